@@ -55,7 +55,8 @@ def binomial(found, total):
 
 def study_config(args):
     base = scenarios.DEFAULT
-    return Config(base.threshold, base.chi2_cut, base.prune_tol, base.match_window, assoc_below=args.assoc_below)
+    return Config(base.threshold, base.chi2_cut, base.prune_tol, base.match_window, comb_cap=args.comb_cap,
+                  assoc_below=args.assoc_below, ghost_after=not args.no_ghost_after)
 
 
 def header(title, command, config):
@@ -201,6 +202,10 @@ def main():
     parser.add_argument("--out", default=os.path.join(REPO, "runs", "model"))
     parser.add_argument("--assoc-below", type=int, default=0,
                         help="study only: also associate hits that reach this many bins below the candidate")
+    parser.add_argument("--comb-cap", type=int, default=8,
+                        help="study only: combinations fitted per candidate")
+    parser.add_argument("--no-ghost-after", action="store_true",
+                        help="study only: ghost cancellation looks at no later crossing")
     args = parser.parse_args()
     command = "python3 model/figures.py " + " ".join(sys.argv[1:])
     os.makedirs(args.out, exist_ok=True)
@@ -210,6 +215,8 @@ def main():
         text = make(args, command)
         suffix = f"_seed{args.seed}" if args.seed != 1 else ""
         suffix += f"_assoc_below{args.assoc_below}" if args.assoc_below else ""
+        suffix += f"_comb_cap{args.comb_cap}" if args.comb_cap != 8 else ""
+        suffix += "_no_ghost_after" if args.no_ghost_after else ""
         with open(os.path.join(args.out, f"{name}{suffix}.md"), "w") as handle:
             handle.write(text)
         print(text)

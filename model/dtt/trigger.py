@@ -18,14 +18,16 @@ EARLIER = ((0, -1), (-1, -1), (-1, 0), (-1, 1))
 
 class Config:
     def __init__(self, threshold=4, chi2_cut=256, prune_tol=48, match_window=256, comb_cap=COMB_CAP,
-                 assoc_below=0):
+                 assoc_below=0, ghost_after=True):
         self.threshold = threshold
         self.chi2_cut = chi2_cut
         self.prune_tol = prune_tol
         self.match_window = match_window
-        # Studies only: the specification fixes the cap at 8 and association at bin b alone.
+        # Studies only: the specification fixes the cap at 8, association at bin b alone and
+        # a ghost window that ends with the slot group.
         self.comb_cap = comb_cap
         self.assoc_below = assoc_below
+        self.ghost_after = ghost_after
 
 
 def deadline(t0):
@@ -338,7 +340,7 @@ class TriggerModel:
         segments = sorted(self.segments[sl], key=lambda seg: (seg.t0, seg.rank))
         kept = []
         for x in segments:
-            window_end = x.t0 | 3
+            window_end = x.t0 | 3 if self.config.ghost_after else x.t0
             dropped = False
             for y in segments:
                 if y is x or not x.t0 - 16 <= y.t0 <= window_end:
