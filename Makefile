@@ -74,10 +74,10 @@ mutants:
 
 # IMPLEMENTATION, OUTSIDE CI
 pnr: $(BUILD)/synth/$(TOP).json
-	flow/pnr.sh $< $(BUILD)/pnr/seed$(SEED) $(SEED)
+	flow/pnr.sh $< $(BUILD)/pnr/seed$(SEED) $(SEED) $(PNR_FLAGS)
 
 pnr-seeds: $(BUILD)/synth/$(TOP).json
-	for s in 1 2 3 4; do flow/pnr.sh $< $(BUILD)/pnr/seed$$s $$s & done; wait
+	for s in 1 2 3 4; do flow/pnr.sh $< $(BUILD)/pnr/seed$$s $$s $(PNR_FLAGS) & done; wait
 
 ooc: $(BUILD)/synth/$(TOP).json
 	flow/ooc.sh $(BUILD)/synth $(BUILD)/ooc

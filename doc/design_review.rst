@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 recomputed its budgets. A second pass over the plan added the cases D16 to D21,
-and D22 was found by the vote generator's unit testbench.
+D22 was found by the vote generator's unit testbench, and D23 by the schedule
+of the segment finder against the correlator's window.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A row whose cover is marked
 "open" is listed in the README's known issues.
@@ -188,3 +189,26 @@ specification, and the test or run that covers it. A row whose cover is marked
        burst, because the hit store takes one hit per cycle. It was not
        adopted.
      - open: ``unit-vote-burst`` and ``top-full-lanes`` are known misses
+   * - D23
+     - After the scan start s of group G (``bx = 4 G + 34``, phase 1) 27
+       cycles remain to the first output bit of slot 0. The last position
+       group leaves the histogram at s + 10, so the candidates of every slot
+       are known at s + 13 at the earliest. Ghost cancellation of slot 0 waits
+       for all four slots of its group, and ghosts, matching, release and the
+       serialiser take 8 cycles, which leaves s + 13 to s + 19 for
+       association and fitting of 8 candidates with up to 8 combinations
+       each. With one association pipeline per superlayer the eighth
+       candidate enters at s + 21, past the limit before any logic depth is
+       counted. The segment finder as built raises ``group_done`` at s + 56.
+     - serious
+     - Open. No implementation of the present schedule can meet it, so the
+       fix must change the budget on both sides of the scan: a shorter vote
+       and read-modify-write path (10 cycles planned) so that the scan starts
+       earlier, a scan in fewer cycles, ghost cancellation that does not wait
+       for the later slots of a group, so that slots leave in order two
+       cycles apart like their candidates, and fit lanes that take two
+       combinations per cycle. In the model at the design background the
+       shorter ghost window keeps 95.83 % and sends 2,080 false primitives in
+       60,000 crossings against 1,628, while 4 combinations per candidate
+       instead of 8 fall to 92.57 % (``runs/model/backend_budget_study.md``).
+     - open: every top-level case that carries a primitive is a known miss
