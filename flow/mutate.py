@@ -144,10 +144,39 @@ def copy_tree(destination):
         shutil.copy2(source, target)
 
 
+def relocate(args):
+    """Follow rows whose line moved, and retire rows whose line is gone."""
+    rows = read_table()
+    ambiguous = 0
+    for row in rows:
+        if row["note"].startswith(("equivalent", "retired")):
+            continue
+        with open(os.path.join(ROOT, row["file"])) as handle:
+            lines = [line.strip() for line in handle.read().split("\n")]
+        number = int(row["line"]) - 1
+        if number < len(lines) and lines[number] == row["original"]:
+            continue
+        matches = [i for i, line in enumerate(lines) if line == row["original"]]
+        if len(matches) == 1:
+            print(f"mutant {row['id']}: {row['file']} line {row['line']} moved to {matches[0] + 1}")
+            row["line"] = str(matches[0] + 1)
+        elif not matches:
+            print(f"mutant {row['id']}: {row['file']}:{row['line']} is gone, retired")
+            row["note"] = f"retired: line gone ({args.reason})"
+        else:
+            print(f"mutant {row['id']}: FAIL, '{row['original']}' occurs {len(matches)} times in {row['file']}")
+            ambiguous += 1
+    write_table(rows)
+    return 1 if ambiguous else 0
+
+
 def run(args):
     rows = read_table()
-    if not rows:
-        print("mutants: the table is empty")
+    active = [row for row in rows if not row["note"].startswith(("equivalent", "retired"))]
+    kinds = {"rtl" if row["file"].startswith("rtl/") else "constraints or flow" for row in active}
+    if len(active) < 3 or kinds != {"rtl", "constraints or flow"}:
+        print(f"mutants: FAIL, {len(active)} active rows, kinds {sorted(kinds)}; at least three are needed, "
+              "one of them in the constraints or the flow")
         return 1
     # Every check must pass on the unchanged tree, or a fault would count as caught for nothing.
     baseline = os.path.join(os.path.abspath(args.build), "baseline")
@@ -169,7 +198,7 @@ def run(args):
     for row in rows:
         if args.ids and row["id"] not in args.ids:
             continue
-        if row["note"].startswith("equivalent"):
+        if row["note"].startswith(("equivalent", "retired")):
             print(f"mutant {row['id']}: listed as {row['note']}")
             continue
         tree = os.path.join(os.path.abspath(args.build), f"mutant{row['id']}")
@@ -218,10 +247,14 @@ def main():
     run_parser.add_argument("--build", default="build/mutants")
     run_parser.add_argument("--keep", action="store_true")
     run_parser.add_argument("ids", nargs="*")
+    relocate_parser = sub.add_parser("relocate")
+    relocate_parser.add_argument("--reason", required=True, help="written into the note of a retired row")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
         return 0
+    if args.command == "relocate":
+        return relocate(args)
     return run(args)
 
 
