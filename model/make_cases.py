@@ -3,14 +3,16 @@
 
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dtt import generator, scenarios  # noqa: E402
 from dtt.cases import write_case  # noqa: E402
-from dtt.lanes import HEAD, TAIL, hit_words  # noqa: E402
-from dtt.trigger import Config, TriggerModel  # noqa: E402
+from dtt.geometry import BX_MOD, LATENCY_BX  # noqa: E402
+from dtt.lanes import HEAD, TAIL, Hit, Receiver, hit_words, lane_of  # noqa: E402
+from dtt.trigger import Config, TriggerModel, empty_frame  # noqa: E402
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TAIL_IDLES = 64
@@ -85,6 +87,341 @@ def committed(root):
            "Muon at x = 1034.6 mm, tan -0.22, threshold 3", delay=1)
 
 
+# TOP-LEVEL CASES
+# These cases use the testbench's own setup commands (idle, at, read, poll) and the gap flag,
+# which the model's case reader does not take, so they are kept out of COMMITTED.
+TOP_IDLE = 24000
+START_PS = 100000               # first crossing edge of the run
+CROSSING_PS = 25000
+OSC_EDGE_PS = 3777              # first rising edge of the control clock
+OSC_PERIOD_PS = 20001
+WRITE_STROBE_PS = 5600000       # 56th SCLK rise of a write after chip select falls
+READ_ADDRESS_PS = 2400000       # 24th SCLK rise of a read
+RESET_CYCLES = 255
+SPY_HIT0 = 0x4000
+COUNTER = 0x1000
+LANE_EVENT, VOTE_EVENT, HIST_EVENT, CORR_EVENT = 0, 128, 144, 176
+
+
+def control_edge_after(time_ps):
+    return OSC_EDGE_PS + ((time_ps - OSC_EDGE_PS) // OSC_PERIOD_PS + 1) * OSC_PERIOD_PS
+
+
+def counter_address(unit, instance, bit):
+    return COUNTER + unit + 8 * instance + bit
+
+
+class TopCase:
+    """Stimulus, timed register accesses and frame flags of one top-level case."""
+
+    def __init__(self, event, seed):
+        self.first = event.first
+        self.lines = scenarios.stream(event, seed)
+        self.lines += scenarios.idle_lines(self.first + len(self.lines), TAIL_IDLES)
+        self.hits = Receiver().run(self.first, self.lines)
+        self.lanes = {}
+        self.accesses = []
+        self.flags = {}
+
+    # TIME BASE
+    def start_ps(self, count):
+        return START_PS + CROSSING_PS * (TOP_IDLE + count - self.first)
+
+    def count_at(self, time_ps):
+        return self.first + (time_ps - START_PS) // CROSSING_PS - TOP_IDLE
+
+    def at(self, time_ps, access):
+        count = self.count_at(time_ps)
+        offset = time_ps - self.start_ps(count)
+        self.accesses.append(f"at {count % BX_MOD:03x}{f'+{offset}' if offset else ''} {access}")
+
+    def after(self, access):
+        """An access that follows the one ahead of it."""
+        count = self.accesses[-1].split()[1].split("+")[0]
+        self.accesses.append(f"at {count} {access}")
+
+    def write(self, count, access, strobe=False):
+        """A write in crossing count, or with its strobe in that crossing, placed so that the strobe
+        falls half a control period before an edge and the SPI synchroniser never sees SCLK change
+        on its clock edge. Returns the first control edge that samples the strobe."""
+        if strobe:
+            count = self.count_at(self.start_ps(count) - WRITE_STROBE_PS)
+        start = self.start_ps(count)
+        time = control_edge_after(start + WRITE_STROBE_PS) - OSC_PERIOD_PS // 2 - WRITE_STROBE_PS
+        if time < start:
+            time += OSC_PERIOD_PS
+        self.at(time, f"write {access}")
+        return control_edge_after(time + WRITE_STROBE_PS)
+
+    # MODEL
+    def frames(self, hits):
+        model = TriggerModel(scenarios.DEFAULT)
+        return model.run_hits(hits, self.first, self.first + len(self.lines))
+
+    def window(self, low, high, frames, variants):
+        """Flags for t0 in [low, high]: a frame that the variants agree on is exact, one that may be
+        lost is or-empty, and one that the variants change is any."""
+        for t0 in range(low, high + 1):
+            seen = {frames[t0]} | {variant[t0] for variant in variants}
+            seen.discard(empty_frame(t0))
+            if len(seen) > 1:
+                self.flags[t0] = "any"
+            elif seen:
+                frames[t0] = seen.pop()
+                self.flags[t0] = "or-empty"
+            else:
+                frames[t0] = empty_frame(t0)
+
+    def save(self, folder, comment, frames):
+        write_case(folder, self.first, self.lines[:-TAIL_IDLES], scenarios.DEFAULT, frames, comment,
+                   lanes=self.lanes)
+        with open(os.path.join(folder, "setup.txt"), "a") as handle:
+            handle.write(f"idle {TOP_IDLE}\n")
+            for access in self.accesses:
+                handle.write(access + "\n")
+        with open(os.path.join(folder, "expect.txt")) as handle:
+            lines = handle.read().splitlines()
+        with open(os.path.join(folder, "expect.txt"), "w") as handle:
+            for line in lines:
+                t0 = self.first + (int(line[:3], 16) - LATENCY_BX - self.first) % BX_MOD
+                flag = self.flags.get(t0)
+                handle.write(f"{line} {flag}\n" if flag else f"{line}\n")
+
+
+def noise(first, length, seed):
+    return generator.design_background(first, length, seed=seed, muon_rate=0.0, quiet=20)
+
+
+def with_muon(event, t0, x_mm, tan):
+    muon = generator.single_muon(event.first, event.length, t0, scenarios.mm(x_mm), tan)
+    event.muons += muon.muons
+    event.hits += muon.hits
+    return event
+
+
+def no_primitive(frames, name):
+    sent = [t0 for t0, bits in frames.items() if (bits >> 82) & 3]
+    if sent:
+        raise ValueError(f"{name}: the model sends primitives at {sent[:4]}, pick another seed")
+
+
+def prepare(case):
+    """Clear both sticky registers and every event counter before the traffic."""
+    case.write(case.first - 1000, "CONTROL 80")
+    case.write(case.first - 700, "CONTROL 20")
+
+
+# RESETS
+
+def soft_reset(case, count, bit, first_access):
+    """Reset one domain through CONTROL with the strobe in crossing count, and place first_access
+    so that its rd_valid falls in the first control cycle after the request drops. Returns the
+    counts of the crossings in which the request rises and drops."""
+    sampled = case.write(count, f"CONTROL {1 << bit:x}", strobe=True)
+    # The strobe passes two synchroniser stages and the strobe register, the stretch register
+    # loads 255 and the request copies follow one cycle later, so the request is high from edge
+    # 4 to edge 258 after the sampling edge. A read address completing between edges 256 and
+    # 257 gives rd_valid in the cycle after edge 259.
+    last_high = RESET_CYCLES + 3
+    case.at(sampled + (last_high - 2) * OSC_PERIOD_PS + OSC_PERIOD_PS // 2 - READ_ADDRESS_PS, first_access)
+    return case.count_at(sampled + 4 * OSC_PERIOD_PS), case.count_at(sampled + (last_high + 1) * OSC_PERIOD_PS)
+
+
+def reset_proc_case(folder, event, seed, comment, muon=False):
+    case = TopCase(event, seed)
+    prepare(case)
+    rise, drop = soft_reset(case, case.first + 120, 0, "read LANE_STATUS 0000ffff 0000ffff")
+    case.after("read STICKY 0")
+    case.after("read STATUS ef")
+    case.after("read BX_STATUS 70000 70000")
+
+    # Hits that arrive up to the release are lost, and the hit store forgets every hit before it.
+    frames = case.frames(case.hits)
+    before = case.frames([h for h in case.hits if h.start < rise - 2])
+    after = case.frames([h for h in case.hits if h.start > drop + 2])
+    case.window(rise - LATENCY_BX - 1, drop + 40, frames, (before, after))
+    if not muon:
+        no_primitive(frames, folder)
+    case.save(folder, comment, frames)
+
+
+def reset_link_case(folder, event, seed, comment, right):
+    case = TopCase(event, seed)
+    prepare(case)
+    lanes = 0xFF00 if right else 0x00FF
+    locked = 0xFFFF ^ lanes
+    rise, drop = soft_reset(case, case.first + 120, 1 if right else 2,
+                            f"read LANE_STATUS {locked << 16 | locked:08x} ffffffff")
+    case.after("read STICKY 0")
+    case.after("read STATUS af")
+    # The reference lane (0) is on the left, so only a left link reset takes its agreement.
+    case.after(f"read BX_STATUS {0x50000 if right else 0x10000:x} 70000")
+    case.after("read PROC_STICKY 40 7f")
+
+    # The lanes of the reset side relock only after a full sweep, long after the last frame, so
+    # the output stays disabled and every later frame is empty. A right link reset also stops
+    # the framer until bx_link has realigned.
+    frames = case.frames(case.hits)
+    no_primitive(frames, folder)
+    for t0 in range(rise - LATENCY_BX - 1, case.first + len(case.lines)):
+        frames[t0] = empty_frame(t0)
+    if right:
+        for t0 in range(rise - LATENCY_BX - 1, drop - LATENCY_BX + 5):
+            case.flags[t0] = "gap"
+    case.save(folder, comment, frames)
+
+
+# DRIFT
+
+DRIFT_LANES = {2: 10, 5: -10, 9: 5, 14: -5}
+
+
+def drift_case(folder, event, seed, comment, muon=False):
+    case = TopCase(event, seed)
+    case.lanes = {lane: (0, 0, ppm) for lane, ppm in DRIFT_LANES.items()}
+    prepare(case)
+    case.at(case.start_ps(case.first + len(case.lines)), "read LANE_STATUS ffffffff")
+    case.after("read STICKY 0")
+    case.after("read PROC_STICKY 0 7f")
+    # Every hit written, none with a parity error and no realign. Word errors are not checked,
+    # because the words still in flight when a probe turns back from a contact count as usual.
+    for lane in sorted(DRIFT_LANES):
+        hits = sum(1 for h in case.hits if h.lane == lane)
+        for bit, value in ((7, hits), (1, 0), (4, 0)):
+            case.after(f"read {counter_address(LANE_EVENT, lane, bit):x} {value:x}")
+    frames = case.frames(case.hits)
+    if not muon:
+        no_primitive(frames, folder)
+    case.save(folder, comment, frames)
+
+
+# ECC
+
+def quiet_event(first, length, seed, quiet, muon_t0=None):
+    """Noise with no hit starting close to quiet, then one hit per lane starting at quiet + 20 +
+    2 lane, so that the first write into every lane FIFO after quiet is known."""
+    event = noise(first, length, seed)
+    event.hits = [h for h in event.hits if not quiet - 24 <= h.stamp < quiet + 56]
+    rng = random.Random(seed)
+    for lane in range(16):
+        stamp = quiet + 19 + 2 * lane
+        column = 32 * (lane & 1) + rng.randrange(32)
+        hit = Hit(lane >> 3, (lane & 7) >> 1, column, stamp, rng.randrange(32), start=stamp + 1)
+        assert hit.lane == lane == lane_of(hit.sl, hit.layer, column)
+        event.hits.append(hit)
+    if muon_t0 is not None:
+        with_muon(event, muon_t0, 1300.0, 0.2)
+    return event
+
+
+def ecc_case(folder, seed, comment, double, muon=False):
+    first = 0x600
+    quiet = first + 140
+    event = quiet_event(first, 320, seed, quiet, muon_t0=first + 250 if muon else None)
+    case = TopCase(event, seed + 1)
+    kind = 1 if double else 0
+
+    # The counter RAM error goes first, because a double error sets some counter to all ones.
+    case.write(first - 1500, "CONTROL 80")
+    case.write(first - 1200, f"ECC_INJECT {1 << (12 + kind):x}")
+    case.write(first - 900, "CONTROL 20")
+
+    sampled = case.write(quiet - 10, f"ECC_INJECT {(0x555 << kind) & 0xFFF:x}", strobe=True)
+    strobe = case.count_at(sampled)
+    assert quiet - 12 <= strobe <= quiet - 8, strobe
+    starts = sorted(h.start for h in case.hits)
+    assert not any(strobe - 3 <= s < quiet + 20 for s in starts)
+
+    # Reload table entry 127 unchanged after the traffic, so that only the scrubber reads it.
+    entry = table_entry(127)
+    end = first + len(case.lines)
+    case.write(end, "TBL_ADDR 7f")
+    for word in range(4):
+        case.after(f"write {0x10 + word:x} {(entry >> (32 * word)) & 0xFFFFFFFF:x}")
+    case.after("write TBL_CMD 1")
+    case.after("poll TBL_CMD 1")
+
+    # Lane FIFOs, histogram ways and, once the scrubber has passed, the table
+    lane_bits = (3, 2) if double else (2, 3)
+    for lane in (0, 7, 8, 15):
+        case.after(f"read {counter_address(LANE_EVENT, lane, lane_bits[0]):x} 1")
+        case.after(f"read {counter_address(LANE_EVENT, lane, lane_bits[1]):x} 0")
+    hist_bits = (2, 1) if double else (1, 2)
+    for sl in range(2):
+        case.after(f"read {counter_address(HIST_EVENT, sl, hist_bits[0]):x} 1")
+        case.after(f"read {counter_address(HIST_EVENT, sl, hist_bits[1]):x} 0")
+    if not double:
+        for sl in range(2):
+            case.after(f"read {counter_address(VOTE_EVENT, sl, 7):x} 1")
+            case.after(f"read {counter_address(VOTE_EVENT, sl, 3):x} 0")
+    if muon:
+        # The muon's first segment is the first word written into the release buffer.
+        case.after(f"read {counter_address(CORR_EVENT, 0, 4):x} 1")
+        case.after(f"read {counter_address(CORR_EVENT, 0, 5):x} 0")
+
+    # The spy entry of the first superlayer-0 hit after the injection
+    index = sum(1 for h in case.hits if h.sl == 0 and h.start < quiet)
+    marker = next(h for h in case.hits if h.lane == 0 and h.start >= quiet)
+    record = ((marker.column & 7) << 29 | (marker.stamp % BX_MOD) << 17 | marker.fine << 12
+              | marker.start % BX_MOD)
+    address = SPY_HIT0 + 2 * index
+    if double:
+        case.after(f"read {address:x} 0 0")
+        case.after("read PROC_STICKY a 7f")
+    else:
+        case.after(f"read {address:x} {record:x}")
+        case.after(f"read {address + 1:x} {marker.layer << 3 | marker.column >> 3:x} 1f")
+        case.after("read PROC_STICKY 5 7f")
+
+    # A double error drops the first hit written into every lane FIFO after the injection.
+    frames = case.frames(case.hits)
+    if double:
+        lost = {min((h for h in case.hits if h.lane == lane and h.start >= quiet), key=lambda h: h.start)
+                for lane in range(16)}
+        variant = case.frames([h for h in case.hits if h not in lost])
+        case.window(case.first, end - 1, frames, (variant,))
+    if not muon:
+        no_primitive(frames, folder)
+    case.save(folder, comment, frames)
+
+
+def table_entry(address):
+    """The 112-bit projection table entry as generated into rtl/gen."""
+    halves = []
+    for name in ("projection_ram0.mem", "projection_ram1.mem"):
+        with open(os.path.join(REPO, "rtl", "gen", name)) as handle:
+            words = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+        halves.append(int(words[address], 16) & ((1 << 56) - 1))
+    return halves[1] << 56 | halves[0]
+
+
+def top_level(root):
+    cases = os.path.join(root, "tests", "cases")
+
+    reset_proc_case(os.path.join(cases, "reset_proc"), noise(0x200, 480, seed=40), 41,
+                    "Processing reset in noise, lane status read in the first control cycle after it")
+    event = with_muon(noise(0x200, 480, seed=40), 0x200 + 400, 871.0, 0.1)
+    reset_proc_case(os.path.join(cases, "reset_proc_muon"), event, 41,
+                    "Processing reset in noise, then a muon 400 crossings into the traffic", muon=True)
+    reset_link_case(os.path.join(cases, "reset_link_right"), noise(0x200, 480, seed=42), 43,
+                    "Right link reset in noise, lane status read in the first control cycle after it", right=True)
+    reset_link_case(os.path.join(cases, "reset_link_left"), noise(0x200, 480, seed=55), 56,
+                    "Left link reset in noise, lane status read in the first control cycle after it", right=False)
+
+    drift_case(os.path.join(cases, "drift_lanes"), noise(0x300, 320, seed=64), 65,
+               "Noise with the phase of lanes 2, 5, 9 and 14 drifting at 5 and 10 ppm")
+    event = with_muon(noise(0x300, 320, seed=64), 0x300 + 200, 1034.6, -0.22)
+    drift_case(os.path.join(cases, "drift_muon"), event, 65,
+               "A muon in noise with the phase of lanes 2, 5, 9 and 14 drifting", muon=True)
+
+    ecc_case(os.path.join(cases, "ecc_single"), 67, "Single-bit error injected into every RAM class in noise",
+             double=False)
+    ecc_case(os.path.join(cases, "ecc_double"), 67, "Double-bit error injected into every RAM class in noise",
+             double=True)
+    ecc_case(os.path.join(cases, "ecc_single_muon"), 67, "Single-bit errors in every RAM class, then a muon",
+             double=False, muon=True)
+
+
 def long_run(folder, length, seed):
     event = generator.design_background(0, length, seed=seed)
     model = finish(folder, event, scenarios.DEFAULT, f"Design background, {length} crossings, seed {seed}", seed=seed + 1)
@@ -102,6 +439,7 @@ def main():
         long_run(args.long, args.crossings, args.seed)
     else:
         committed(args.root)
+        top_level(args.root)
 
 
 if __name__ == "__main__":

@@ -193,8 +193,10 @@ The shared format has no way to say that a crossing may carry no frame at all,
 which happens when the right link domain is reset and the output registers
 stop. The testbench therefore accepts a fourth flag, ``gap``. A crossing
 flagged ``gap`` may have no frame, and a frame with a clipped forwarded clock
-is ignored there. A complete frame in such a crossing must still carry
-``bx - 48``.
+is ignored there. Because a reset can stop the lanes after the forwarded clock
+has fallen, a frame in a ``gap`` crossing counts as complete only when the next
+rising edge of the forwarded clock follows one crossing later (within half a
+bit). A complete frame in such a crossing must still carry ``bx - 48``.
 
 A ``read`` that returns other data, a ``poll`` that never clears, a setup write
 still running when traffic starts and a call of ``$finish`` by the model also
@@ -284,6 +286,9 @@ once.
    * - bad_read
      - a read-back that cannot match
      - fail on the read
+   * - late_read
+     - a timed read that cannot match and ends after the last checked frame
+     - fail on the read
    * - gap_silent
      - no output in the three ``gap`` crossings 828 to 82a
      - pass
@@ -299,6 +304,144 @@ once.
 
 ``run.sh`` without arguments runs the self-test first and counts it as one
 case.
+
+Cases
+-----
+
+``model/make_cases.py`` writes every case folder. The first nine cases below
+use only the shared commands and are also checked against the model by its
+own tests. The others use ``idle``, timed accesses, ``read``, ``poll`` and the
+``gap`` flag, which the model's case reader does not take. Their traffic is
+noise hits and two-layer stubs at the design background, with seeds for which
+the model sends no primitive, so that they check the framing, the latency and
+the registers even while the back end delivers no segments in time. A case
+whose name ends in ``_muon`` adds one muon. All of them run with an idle
+period of 24000 crossings and clear STICKY, PROC_STICKY and the event counters
+(CONTROL 0x80 and 0x20) before the traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Traffic
+     - Checked besides every frame
+   * - ``idle``
+     - idle words
+     - none
+   * - ``single_muon``
+     - one four-hit muon in both superlayers
+     - none
+   * - ``muons_noise``
+     - muons, stubs and noise across the count wrap
+     - none
+   * - ``full_lanes``
+     - every lane full for 16 crossings
+     - none
+   * - ``link_errors``
+     - bad sync, orphan head and tail, parity error, then a muon
+     - none
+   * - ``review_*``
+     - the four cases taken from the design review table
+     - none
+   * - ``reset_proc``
+     - noise, processing reset with its strobe at crossing 0x278
+     - LANE_STATUS 0x0000FFFF (locked bits) in the first control cycle after
+       the request drops, then STICKY 0, STATUS 0xEF and BX_STATUS bits 18:16
+       set. Frames near the reset may be empty (``or-empty``), or ``any`` where
+       the model with the lost hits differs.
+   * - ``reset_proc_muon``
+     - as ``reset_proc``, and a muon at crossing 0x390
+     - the muon's primitive after the reset
+   * - ``reset_link_right``
+     - noise, right link reset with its strobe at crossing 0x278
+     - ``gap`` from the crossing before the reset to four crossings after the
+       request drops, then empty frames (lanes 8 to 15 relock only after a
+       full sweep, long after the last frame). LANE_STATUS 0x00FF00FF in the
+       first control cycle, then STICKY 0, STATUS 0xAF, BX_STATUS 0x50000
+       under 0x70000 and PROC_STICKY 0x40.
+   * - ``reset_link_left``
+     - noise, left link reset with its strobe at crossing 0x278
+     - every frame present, empty from the reset on. LANE_STATUS 0xFF00FF00 in
+       the first control cycle, then STICKY 0, STATUS 0xAF, BX_STATUS 0x10000
+       under 0x70000 and PROC_STICKY 0x40.
+   * - ``drift_lanes``
+     - noise, lanes 2, 5, 9 and 14 drifting at 10, -10, 5 and -5 ppm from
+       time zero
+     - after the traffic every lane locked and agreeing, STICKY and
+       PROC_STICKY 0, and for each drifting lane the hits written (event 7)
+       equal to the hits sent, no parity error and no realign
+   * - ``drift_muon``
+     - as ``drift_lanes``, and a muon at crossing 0x3C8
+     - the muon's primitive
+   * - ``ecc_single``
+     - noise, a single-bit injection into the counter RAM before the traffic
+       and into classes 0 to 5 in mid-traffic, entry 127 of the projection
+       table reloaded unchanged after it
+     - lanes 0, 7, 8 and 15 each count one corrected and no uncorrectable FIFO
+       word, each histogram plane one corrected and no uncorrectable word,
+       each vote generator one scrub write-back and no uncorrectable table
+       word, the spy entry of the first superlayer-0 hit after the injection
+       reads back corrected, and PROC_STICKY is 0x05
+   * - ``ecc_double``
+     - as ``ecc_single`` with double-bit injections
+     - one uncorrectable and no corrected word in the same lanes and in each
+       histogram plane, PROC_STICKY 0x0A after the spy entry is read. The
+       first hit after the injection on every lane is lost, and frames that
+       change without it are ``any``.
+   * - ``ecc_single_muon``
+     - as ``ecc_single``, and a muon at crossing 0x6FA
+     - the muon's primitive, one corrected and no uncorrectable word in the
+       correlator's release buffer
+
+No reset of the control domain is tested, because control is reset only at
+power-up and CONTROL has no bit for it.
+
+An access in the first control cycle after a reset is placed from the
+strobe times above. The write is timed so that its strobe falls half a
+control period before an oscillator edge. Counting from that edge, the strobe
+passes two synchroniser stages and the strobe register, the stretch register
+loads 255 and the request copies follow one cycle later, so the request is
+high from edge 4 to edge 258. The access starts so that its address completes
+half a period after edge 256, which puts ``rd_valid`` in the cycle after edge
+259, the first one with the request low. We confirmed the placement for all
+three domains with copies of the reset cases (not kept), in which a STATUS read
+at this time returned bits 10:8 clear and one control period earlier returned
+the domain's bit set.
+
+ECC injections are timed in the same way. The strobe falls 10 crossings before
+a stretch in which no hit starts, and then every lane sends one hit, lane n
+starting 20 + 2n crossings after the stretch begins, so the first word written
+into every lane FIFO after the injection is known. The injection into the
+event counter RAM comes before the traffic and before the counters are
+cleared, because a double error sets one unknown counter to all ones.
+
+Results with the present RTL (``tb/top/run.sh <case>``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Cause of the failure
+   * - ``reset_proc``, ``reset_proc_muon``
+     - fail at crossing 34d, frame carries crossing fd4
+     - ``link_rx`` clears ``realign_toggle`` in the processing reset, so every
+       lane whose toggle was set sees a realign request and sweeps again. The
+       counter stays unloaded and runs from zero, ``ctrl_bx_link`` aligns to it
+       and ``out_framer`` sends its count. Run alone, the register checks show
+       LANE_STATUS 0 in the first cycle (the access itself is accepted, STICKY
+       stays 0), STATUS 0xAF and BX_STATUS without the load flag.
+   * - ``reset_link_right``
+     - fail at crossing 34a, frame carries crossing fd3
+     - ``out_framer`` sends frames as soon as the right link reset ends, with
+       ``bx_link`` counting from zero before ``ctrl_bx_link`` has aligned. The
+       register checks pass when run alone.
+   * - ``reset_link_left``, ``drift_lanes``, ``ecc_single``, ``ecc_double``
+     - pass
+     -
+   * - ``drift_muon``, ``ecc_single_muon``
+     - fail on the muon's frame (3f8 and 72a arrive empty)
+     - no segments reach the correlator in its window, as in ``single_muon``
 
 What is not checked
 -------------------
@@ -316,4 +459,19 @@ What is not checked
 - An access in the first control cycle after a reset request drops must be
   placed by hand with ``at <count>+<ps>``, from the strobe times above and the
   two-register synchroniser of the SPI pins. The testbench cannot see the
-  request, so it does not confirm that the access met that cycle.
+  request, so it does not confirm that the access met that cycle. The reset
+  cases were confirmed once, as described under Cases.
+- The drift cases do not count word errors, because the words still in flight
+  when a probe turns back from a contact are counted as usual. In
+  ``drift_lanes`` lane 2 counts 2 and lane 14 counts 3 of them. A hit
+  delivered with an even number of wrong bits is not caught either, because
+  noise hits leave every frame empty.
+- Drift faster than 10 ppm is not covered. In a copy of ``drift_lanes`` at 50,
+  -50, 30 and -30 ppm (not kept) all four lanes were unlocked after the
+  traffic, and lane 2 had written none of its hits. The likely cause is the
+  sweep, during which the phase travels about 10 ns at 50 ppm and so crosses
+  the bit several times.
+- The ECC cases inject into the segment finder class, which has no RAM, and
+  into the correlator without segments in noise, so neither has an effect
+  there. The uncorrectable count of a double-bit table error grows with every
+  scrub pass and is not read.

@@ -289,6 +289,7 @@ class Monitor {
       return;
     }
     if (sampling_) note_short_period(now);
+    if (held_) release_held(now);
     rise_ = now;
     fall_ = -1;
     bit_ = 0;
@@ -307,6 +308,7 @@ class Monitor {
 
   // Called once a crossing so that a missing frame is caught without a later one.
   void crossing_started(int64_t crossing) {
+    if (held_ && crossing > held_crossing_ + 2) release_held(-1);
     while (next_ <= last_ && next_ < crossing - 2 && gap(next_)) next_++;
     if (next_ > last_) run_->frames_done = true;
     else if (next_ < crossing - 2) run_->fail("no frame in crossing " + hex3(run_->count(next_)));
@@ -353,6 +355,31 @@ class Monitor {
       run_->fail(at + "forwarded clock high for " + std::to_string(high) + " ps");
       return;
     }
+
+    // A reset can stop the lanes after the forwarded clock has fallen, so a frame in a gap
+    // crossing is checked only once the next rising edge shows that the output kept running.
+    if (gap(crossing)) {
+      held_ = true;
+      held_frame_ = frame;
+      held_crossing_ = crossing;
+      held_rise_ = rise_;
+      return;
+    }
+    verify(frame, crossing, rise_);
+  }
+
+  void release_held(int64_t next_rise) {
+    held_ = false;
+    int64_t period = next_rise - held_rise_;
+    if (period >= kCrossingPs - kUnitPs / 2 && period <= kCrossingPs + kUnitPs / 2)
+      verify(held_frame_, held_crossing_, held_rise_);
+    else if (held_crossing_ == last_)
+      run_->frames_done = true;
+  }
+
+  void verify(Frame frame, int64_t crossing, int64_t rise) {
+    int bx = run_->count(crossing);
+    std::string at = "crossing " + hex3(bx) + ": ";
     int t0 = (bx - run_->latency) & kCountMask;
     if (frame_crossing(frame) != t0) {
       run_->fail(at + "frame " + frame_hex(frame) + " carries crossing " + hex3(frame_crossing(frame)) +
@@ -368,7 +395,7 @@ class Monitor {
       return;
     }
 
-    int64_t phase = rise_ - (kStartPs + crossing * kCrossingPs);
+    int64_t phase = rise - (kStartPs + crossing * kCrossingPs);
     phase_low_ = checked_ == 0 ? phase : std::min(phase_low_, phase);
     phase_high_ = checked_ == 0 ? phase : std::max(phase_high_, phase);
     checked_++;
@@ -384,6 +411,10 @@ class Monitor {
   int bit_ = 0;
   uint16_t words_[8] = {};
   int64_t checked_ = 0;
+  bool held_ = false;
+  Frame held_frame_ = 0;
+  int64_t held_crossing_ = 0;
+  int64_t held_rise_ = 0;
   int64_t phase_low_ = 0;
   int64_t phase_high_ = 0;
 };
@@ -577,7 +608,8 @@ int main(int argc, char** argv) {
 #endif
     monitor.clock(top->out_clk & 1, now);
 
-    if (run.frames_done && !spi.busy() && run.crossing >= last_timed) run.passed = true;
+    // A read that fails after the last frame must not be overtaken by the pass.
+    if (!run.failed && run.frames_done && !spi.busy() && run.crossing >= last_timed) run.passed = true;
     if (context->gotFinish()) run.fail("model called $finish");
     if ((++steps & 0xFFFF) == 0) {
       double elapsed = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();

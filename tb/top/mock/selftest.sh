@@ -27,6 +27,12 @@ rm -rf "$bad_read"
 cp -r $MOCK/basic "$bad_read"
 sed -i 's/^read THRESHOLD 0003$/read THRESHOLD 0004/' "$bad_read/setup.txt"
 
+# A timed read that cannot match and ends after the last checked frame
+late_read=$BUILD_DIR/mock/late_read
+rm -rf "$late_read"
+cp -r $MOCK/basic "$late_read"
+echo "at 830 read 55 0001" >> "$late_read/setup.txt"
+
 passed=0
 failed=0
 
@@ -60,6 +66,7 @@ check one_late     FAIL "crossing 810: frame"     $MOCK/basic $good +mock_late=1
 check or_empty     FAIL "crossing 81e: got"       $MOCK/basic +mock_frames=$MOCK/frames_wrong_or_empty.mem
 check half_late    FAIL "carries crossing"        $MOCK/basic $good +mock_out_delay=14000
 check bad_read     FAIL "returned 3, expected 4"  "$bad_read" $good
+check late_read    FAIL "returned 0, expected 1" "$late_read" $good
 check gap_silent   PASS "29 crossings 810 to 82f" $MOCK/basic $good +mock_silent_from=828 +mock_silent_count=3
 check silent       FAIL "no frame in crossing 827" $MOCK/basic $good +mock_silent_from=827 +mock_silent_count=2
 check diagnosis    DIAG "latency 49 basic: 32"    $MOCK/basic $good +mock_late=1 --latency 49
