@@ -496,8 +496,10 @@ Where two requests meet on one resource, the outcome is:
      - Events before the sweep visits a counter in the clearing round are
        dropped, later ones are counted.
    * - Capture and a spy read of the same entry
-     - The read returns the old or the new entry. A channel should be frozen
-       with SPY_ENABLE before it is read.
+     - The read returns the entry as captured up to and including the cycle
+       of the request, so a read in the capture cycle of its entry returns the
+       new entry. A channel should be frozen with SPY_ENABLE before it is
+       read, because a running ring overwrites its oldest entries.
    * - Table load while the scrubber runs
      - See the vote generator's section of the specification.
    * - Votes and scan on one histogram word

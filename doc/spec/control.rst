@@ -275,56 +275,220 @@ In every handshake the sender holds its data still from one control cycle
 before the request rises until the acknowledge has fallen, so the receiver
 samples settled data two synchroniser stages after the request. A data path
 shorter than one control period (20 ns) is therefore enough. The routed
-cross-domain delays of the out-of-context run below are at most 3.33 ns
-(``clk_ctrl`` to ``clk_proc``). They were read from the nextpnr log by hand,
+cross-domain delays of the out-of-context run below are at most 3.68 ns
+(``clk_link_r`` to ``clk_proc``). They were read from the nextpnr log by hand,
 since the LPF has no per-path maximum-delay constraint.
 
-Size and timing
----------------
+Event counters
+--------------
 
-``ctrl_top`` was placed and routed alone with seed 1, each clock a third above
-its frequency:
+Each of the 186 event bits has a free-running 8-bit count in the processing
+clock, and a sweep moves the counts into 32-bit saturating counters held in
+one EBR pair (256 words of 47 bits with SECDED). The sweep visits one counter
+per cycle in index order, so each counter is visited every 186 cycles. A
+register read takes the RAM port for one cycle and holds the sweep back by
+one.
 
-.. code-block:: sh
+The counts are 8-bit LFSRs rather than binary counters, because a step then
+costs one LUT and no carry chain. A step shifts the count towards bit 7 and
+enters the inverted XOR of bits 7, 5, 4 and 3 as bit 0 (x^8 + x^6 + x^5 +
+x^4 + 1, ``event_step`` in ``ctrl_pkg``). A count is zero after reset and runs
+through 255 states without reaching all ones, and a framer count can take up
+to three steps in one cycle. At each visit a table turns the count into its
+step number (0 to 254), which the RAM keeps beside the counter. The counter
+grows by the difference between the new and the stored step number, modulo
+255, so at most 254 events may fall between two visits of one counter. A
+single-bit event gives at most 186 and a framer event at most 93 (one per
+crossing).
 
-   yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v \
-     rtl/dtt_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/common/tmr_reg.sv rtl/common/ram_sdp.sv \
-     <rtl/ctrl/*.sv except ctrl_pkg.sv> --top ctrl_top; \
-     synth_ecp5 -top ctrl_top -json ctrl_top.json"
-   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json ctrl_top.json \
-     --placer static --seed 1 --pre-pack clocks.py
+.. list-table:: Sweep of one counter
+   :header-rows: 1
 
-where ``clocks.py`` adds 107 MHz on ``clk_proc``, 160 MHz on ``clk_link_r`` and
-``clk_link_l``, 67 MHz on ``clk_ctrl`` and 53 MHz on ``clk_fe``.
+   * - Cycle
+     - Step
+   * - 0
+     - RAM read, 32 to 1 selection of the count
+   * - 1
+     - 6 to 1 selection, RAM output registered
+   * - 2
+     - SECDED decode, step number from the table
+   * - 3
+     - difference modulo 255, addition with saturation
+   * - 4
+     - encoding and write-back
+
+A register read issued in cycle 0 has its data in cycle 3. The EBR leaves a
+read of the word that is written in the same cycle undefined, so no bypass is
+built around it. When a register read meets the write-back of its own counter,
+the pipeline returns the count that the write replaces from a register, which
+is the older value of the interface's collision table, and suppresses the
+read's ECC flags.
+
+Spy buffers
+-----------
+
+The spy buffers (``spy_top``) capture accepted hits, fitted segments and sent
+frames in the processing clock. Each channel is a ring in EBR, whose entries
+hold one to three 64-bit words with 8 SECDED check bits each (formats in
+``doc/interface.rst``). A channel writes one entry in every cycle in which its
+input is valid and its SPY_ENABLE bit is set.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Target
-     - Reached
-   * - ``clk_proc``
-     - 107 MHz
-     - 117.0 MHz
-   * - ``clk_link_r``
-     - 160 MHz
-     - 207.6 MHz
-   * - ``clk_link_l``
-     - 160 MHz
-     - 543.2 MHz
-   * - ``clk_ctrl``
-     - 67 MHz
-     - 135.8 MHz
-   * - ``clk_fe``
-     - 53 MHz
-     - 1154.7 MHz
+   * - Channel
+     - Entries
+     - Words per entry
+     - EBRs
+   * - hits, per superlayer
+     - 1024
+     - 1
+     - 4
+   * - segments, per superlayer
+     - 512
+     - 3
+     - 6
+   * - frames
+     - 512
+     - 2
+     - 4
 
-The mark path from ``clk_fe`` to the falling edge of ``clk_proc`` is 0.79 ns
-routed, against the 6.25 ns it has. The block takes 7,492 logic cells, 4,081
-flip-flops and 2 EBRs in this run, above the 5,500 LUTs of the plan's control
-row. The 186 free-running 8-bit event counts and the triplicated 69-bit
-configuration (live, snapshot and shadow, three copies each) make up most of
-it. The spy buffers are not included and take 24 EBRs.
+One decoder serves all channels. A read request (``rd_req``, one cycle) gives
+its 32-bit half in the third cycle after it, and ``ctrl_proc`` samples it in
+the fourteenth. ``rd_data`` then holds until the next read.
+
+.. list-table:: Read of one half word
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - request, EBR read of the addressed channel
+   * - 1
+     - the addressed word of the EBR outputs selected and registered
+   * - 2
+     - SECDED decode and half selection
+   * - 3
+     - ``rd_data`` valid, corrected or uncorrectable pulse
+
+The EBR leaves a read of the entry that is written in the same cycle
+undefined. A read whose entry equals its channel's write pointer while that
+channel writes is therefore served from the write side, with the half of the
+entry being written and no ECC flag. A read thus returns its entry as written
+up to and including the cycle of its request. Here and in the event counters
+we take the write itself to be unaffected by a read of the same word, which
+has not been checked against the device documentation or on a board.
+
+Size and timing
+---------------
+
+``ctrl_top`` and ``spy_top`` were each synthesised and placed alone, with
+seed 1 and every clock a third above its frequency:
+
+.. code-block:: sh
+
+   flow/synth.sh ctrl_top build/ctrl
+   flow/ooc.sh build/ctrl build/ctrl/ooc ctrl_top
+   flow/synth.sh spy_top build/spy
+   flow/ooc.sh build/spy build/spy/ooc spy_top
+
+``flow/ooc.sh`` runs ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --placer static --seed 1`` with ``flow/ooc_clocks.py``, which
+puts 107 MHz on ``clk`` and ``clk_proc``, 160 MHz on ``clk_link_r`` and
+``clk_link_l``, 67 MHz on ``clk_ctrl`` and 53 MHz on ``clk_fe``. LUT4
+equivalents count a CCU2C or a TRELLIS_DPR16X4 as two LUT4s, from the ``stat``
+of ``flow/synth.sh``. The first column is the same flow at commit e730bf7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Now
+     - Budget
+   * - ``ctrl_top`` LUT4 equivalents (LUT4, CCU2C)
+     - 6,425 (4,283, 1,071)
+     - 5,163 (4,659, 252)
+     - 5,500
+   * - ``ctrl_top`` flip-flops
+     - 4,081
+     - 3,965
+     - 4,000
+   * - ``ctrl_top`` EBRs
+     - 2
+     - 2
+     -
+   * - ``ctrl_top`` ``clk_proc``
+     - 130.7 MHz
+     - 119.0 MHz
+     - 107 MHz
+   * - ``ctrl_top`` ``clk_link_r``, ``clk_link_l``
+     - 179.2, 648.5 MHz
+     - 198.9, 612.0 MHz
+     - 160 MHz
+   * - ``ctrl_top`` ``clk_ctrl``, ``clk_fe``
+     - 131.7, 1154.7 MHz
+     - 129.0, 1154.7 MHz
+     - 67, 53 MHz
+   * - ``spy_top`` LUT4 equivalents (LUT4, CCU2C)
+     - 3,530 (3,474, 28)
+     - 1,958 (1,908, 25)
+     - 2,500
+   * - ``spy_top`` flip-flops
+     - 1,584
+     - 248
+     - 1,600
+   * - ``spy_top`` EBRs
+     - 24
+     - 24
+     - 24
+   * - ``spy_top`` ``clk``
+     - 76.0 MHz
+     - 126.7 MHz
+     - 107 MHz
+
+The area came from four places:
+
+- The event counts were binary 8-bit counters with 744 CCU2Cs between them.
+  As LFSRs they take one LUT each, and the step-number table about 180 LUT4s.
+- Yosys wraps an inferred RAM whose read and write ports share a clock in
+  logic that emulates read-before-write, because the pseudo dual-port EBR
+  does not define a read of the word being written. This took 104 flip-flops
+  in the counters and most of the 1,584 flip-flops of the spy buffers, with a
+  72-bit multiplexer behind every spy RAM word. Both blocks now declare their
+  memories with ``no_rw_check`` and handle the one collision that matters in
+  their own pipelines (see the two sections above).
+- The spy buffers had one 64-bit decoder per channel. One decoder now serves
+  all five channels, and the bx part of the check bits is encoded once for
+  the five words that carry it.
+- Each of the 16 lane agreement tests used a carry chain for ``bx -
+  fe_count`` and a second one for the bound, and the bound is now tested on
+  the bits of the difference (80 CCU2Cs fewer).
+
+The counter sweep selects the visited count in 6 groups of 32 rather than 12
+groups of 16, which halves the register between its two steps. What remains
+largest in ``ctrl_top`` is this selection of one of 186 counts (about 750
+LUT4s at one LUT4 per two input bits), the three triplicated 69-bit
+configuration registers with their votes, load multiplexers and disagreement
+detection, and the register read multiplexers.
+
+The 76.0 MHz path of the spy buffers ran from an EBR output (4.26 ns clock to
+output) through the emulation multiplexer and the decoder into the read data
+register. The EBR output now passes a two-level one-hot selection into a
+register, and the decoder has a cycle of its own (123.5 and 125.7 MHz on seeds
+2 and 3).
+
+The slowest ``clk_proc`` path of ``ctrl_top`` (8.40 ns) now runs from the voted
+sweep pointer through the 32 to 1 count selection, which is why ``clk_proc``
+fell from 130.7 to 119.0 MHz. The ``bx_link`` alignment check now compares the
+voted count with one registered value, already chosen for the next phase,
+rather than selecting between two compares by the voted phase. This took the
+``clk_link_r`` path from 160.4 MHz, which the changed netlist gave before it,
+to 198.9 MHz. Seeds 2 and 3 of the same netlist give 125.1 and 115.9 MHz for
+``clk_proc`` and 211.7 and 179.3 MHz for ``clk_link_r``.
+
+The mark path from ``clk_fe`` to the falling edge of ``clk_proc`` is 0.92 ns
+routed, against the 6.25 ns it has.
 
 Resets
 ------
@@ -420,9 +584,9 @@ Protected state
        ``bx_link``/``ph_link``
      - processing, right link
      - 16, 18
-   * - event counter sweep pointer and clear count
+   * - event counter sweep pointer, clear count and resync count
      - processing
-     - 16
+     - 24
 
 Every copy is a ``tmr_copy`` instance with keep attributes and its own reset
 net. The following state in control is not triplicated, with the effect of an
@@ -433,12 +597,16 @@ upset:
 - Table staging registers: a wrong table word, caught by the read-back.
 - Sticky flags, activity counters and lane agreement flags: a wrong status bit
   until the next update (at most one activity window or one crossing).
-- Event counts and the counter pipeline: one counter is off by up to 255.
+- Event counts and the counter pipeline: one counter is off by up to 254. An
+  upset that leaves an event count in the all-ones state, which the LFSR never
+  leaves, makes that counter read as saturated and sets PROC_STICKY bit 1 at
+  every visit until the next processing reset.
 - Crossing phase mark and its quiet count: at most two cycles of a wrong mark,
   which the four-cycle slip rule ignores.
 - Event counter and spy RAMs carry SECDED (extended Hamming over 40 and 64 data
-  bits). A counter word holds the 32-bit count and the 8-bit event count seen
-  at the last visit. A counter read as uncorrectable is set to all ones.
+  bits). A counter word holds the 32-bit count and the step number of the
+  event count seen at the last visit. A counter read as uncorrectable is set
+  to all ones.
 
 Clock loss and return
 ---------------------
@@ -539,8 +707,8 @@ here.
 Verification
 ------------
 
-``tb/unit/ctrl/run.sh`` builds two testbenches with Verilator and fails unless
-both pass. ``tb_ctrl`` runs the control block with the processing and link
+``tb/unit/ctrl/run.sh`` builds three testbenches with Verilator and fails
+unless all pass. ``tb_ctrl`` runs the control block with the processing and link
 clocks locked to a 25 ns crossing. It checks:
 
 - power-up through the monitor, and a write started inside the power-on reset
@@ -562,7 +730,27 @@ clocks locked to a 25 ns crossing. It checks:
 
 ``tb_spy`` writes hits, a segment and frames into the spy buffers and reads
 them back, checks the pointers, freeze and wrap, and a corrected single-bit
-and flagged double-bit upset.
+and flagged double-bit upset. It also reads five words in consecutive cycles,
+and reads a hit, a segment word and a frame word in the cycle that captures
+their own entry, each of which must return the new entry without an ECC flag.
+
+``tb_counters`` drives ``ctrl_counters`` alone. It checks:
+
+- exact counts of all 186 counters after 5,000 cycles of random events, with
+  one counter pulsed in every cycle (so its step numbers wrap) and the two
+  framer counters taking two and three steps at once
+- reads of one counter at twelve successive phases of the sweep, one of which
+  meets the write-back of that counter, each returning the value stored
+  before the cycle of the request
+- an event count forced to the all-ones state, which must read as saturated
+  and raise the uncorrectable flag
+
+Each of these checks was seen to fail on a copy of the RTL with the matching
+part removed (the older-value register loaded one cycle late, the modulo-255
+correction dropped, the all-ones check dropped, the spy read bypass
+disabled). In simulation the RAM returns the old word on a read-during-write,
+so the counter check proves the held value but cannot show that the hardware
+read is replaced.
 
 ``tb_ctrl`` leaves ``clk_fe`` unconnected, so it runs without a mark and with
 a free ``ph``, and its front-end count model raises ``fe_count_valid`` only in

@@ -34,10 +34,11 @@ module ctrl_bx_link (
   assign step  = bx_sync != bx_prev;
   assign clean = bx_sync == bx_next;
 
-  // The synchronised count is registered with its predecessor, and checked one cycle later
-  // against the voted state, so no adder sits in the voted loop.
+  // The synchronised count, or its predecessor when the next phase is 2, is registered and
+  // checked one cycle later against the voted state, so no adder or phase selection sits in the
+  // voted loop.
   logic        step_q, clean_q;
-  logic [11:0] bx_sync_q, bx_sync_less_q;
+  logic [11:0] bx_sync_q, bx_check_q;
 
   // COUNTER
   // Alignment waits for a clean increment, since a reload in the processing clock changes many
@@ -54,21 +55,21 @@ module ctrl_bx_link (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      step_q         <= 1'b0;
-      clean_q        <= 1'b0;
-      bx_sync_q      <= '0;
-      bx_sync_less_q <= '0;
+      step_q     <= 1'b0;
+      clean_q    <= 1'b0;
+      bx_sync_q  <= '0;
+      bx_check_q <= '0;
     end else begin
-      step_q         <= step;
-      clean_q        <= clean;
-      bx_sync_q      <= bx_sync;
-      bx_sync_less_q <= bx_sync - 12'd1;
+      step_q     <= step;
+      clean_q    <= clean;
+      bx_sync_q  <= bx_sync;
+      bx_check_q <= state_next.ph == 2'd2 ? bx_sync - 12'd1 : bx_sync;
     end
 
   // A step seen in the last cycle of a crossing, now phase 0 with the count advanced, or in its
   // first cycle, now phase 1, must carry the current count. One seen in the middle, now phase 2,
   // must carry the next count.
-  assign expected = state.ph == 2'd2 ? bx_sync_less_q == state.bx : bx_sync_q == state.bx;
+  assign expected = bx_check_q == state.bx;
 
   always_comb begin
     state_next       = state;

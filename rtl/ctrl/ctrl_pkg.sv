@@ -88,4 +88,10 @@ package ctrl_pkg;
   localparam int CNT_FRAMER = 184;
   localparam int N_COUNTER  = 186;
 
+  // One step of an event count, an 8-bit LFSR (x^8 + x^6 + x^5 + x^4 + 1) that starts at zero and
+  // never reaches all ones, so its period is 255.
+  function automatic logic [7:0] event_step(logic [7:0] state);
+    return {state[6:0], ~(state[7] ^ state[5] ^ state[4] ^ state[3])};
+  endfunction
+
 endpackage

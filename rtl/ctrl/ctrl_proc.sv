@@ -269,14 +269,18 @@ module ctrl_proc
   assign ph = count.ph;
 
   // LANE AGREEMENT
-  // A lane agrees when bx minus its front-end count is 0 to 6, the largest lane latency.
+  // A lane agrees when bx minus its front-end count is 0 to 6, the largest lane latency. The
+  // bound is tested on the bits of the difference, so that it needs no second carry chain.
   logic [15:0]       agree;
-  logic [15:0][11:0] last_count;
+  logic [15:0][11:0] last_count, lag;
   logic              count_ok;
   logic [15:0]       lag_ok;
 
   always_comb
-    for (int i = 0; i < 16; i++) lag_ok[i] = 12'(count.bx - lane_fe_count[i]) <= 12'd6;
+    for (int i = 0; i < 16; i++) begin
+      lag[i]    = count.bx - lane_fe_count[i];
+      lag_ok[i] = lag[i][11:3] == '0 && lag[i][2:0] != 3'd7;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

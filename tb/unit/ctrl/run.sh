@@ -7,15 +7,22 @@ mkdir -p "$out"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME --top-module tb_ctrl \
   -Mdir "$out" -o tb_ctrl \
-  rtl/dtt_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/common/tmr_reg.sv rtl/common/ram_sdp.sv \
+  rtl/dtt_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/common/tmr_reg.sv \
   $(ls rtl/ctrl/*.sv | grep -v ctrl_pkg) tb/unit/ctrl/tb_ctrl.sv > "$out/build.log"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME --top-module tb_spy \
   -Mdir "$out/spy" -o tb_spy \
-  rtl/dtt_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/common/ram_sdp.sv rtl/ctrl/ctrl_secded_enc.sv \
+  rtl/dtt_pkg.sv rtl/ctrl/ctrl_pkg.sv rtl/ctrl/ctrl_secded_enc.sv \
   rtl/ctrl/ctrl_secded_dec.sv rtl/spy/spy_ring.sv rtl/spy/spy_top.sv tb/unit/ctrl/tb_spy.sv > "$out/build_spy.log"
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME --top-module tb_counters \
+  -Mdir "$out/counters" -o tb_counters \
+  rtl/ctrl/ctrl_pkg.sv rtl/common/tmr_reg.sv rtl/ctrl/ctrl_secded_enc.sv rtl/ctrl/ctrl_secded_dec.sv \
+  rtl/ctrl/ctrl_counters.sv tb/unit/ctrl/tb_counters.sv > "$out/build_counters.log"
 
 "$out/tb_ctrl" | tee "$out/run.log"
 "$out/spy/tb_spy" | tee "$out/run_spy.log"
+"$out/counters/tb_counters" | tee "$out/run_counters.log"
 grep -q "^PASS tb_ctrl" "$out/run.log"
 grep -q "^PASS tb_spy" "$out/run_spy.log"
+grep -q "^PASS tb_counters" "$out/run_counters.log"

@@ -234,15 +234,25 @@ module tb_ctrl;
     offset = during ? -1 : int'((rd_time - request_fall) / 20000);
   endtask
 
+  // Step number of an LFSR event count, counted from zero.
+  function automatic logic [7:0] step_number(input logic [7:0] state);
+    logic [7:0] walk = '0;
+    for (int n = 0; n < 255; n++) begin
+      if (walk == state) return 8'(n);
+      walk = event_step(walk);
+    end
+    return '0;
+  endfunction
+
   // Write a counter word directly into the RAM, keeping its event count in step. The write is
   // placed well after the sweep's own visit, so its write-back cannot overwrite it.
   task automatic saturate_word(input int index, input logic [31:0] count);
     logic [39:0] data;
     do @(negedge clk_proc); while (u_dut.u_proc.u_counters.sweep.pointer != 8'(index + 10));
-    data      = {u_dut.u_proc.u_counters.events[index], count};
+    data      = {step_number(u_dut.u_proc.u_counters.events[index]), count};
     word_data = data;
     #1;
-    u_dut.u_proc.u_counters.u_ram.mem[index] = word_code;
+    u_dut.u_proc.u_counters.mem[index] = word_code;
 
   endtask
 
@@ -361,7 +371,7 @@ module tb_ctrl;
     check(value[1], $sformatf("uncorrectable counter word flagged, sticky %h", value));
     saturated = 0;
     for (int i = 0; i < N_COUNTER; i++)
-      if (u_dut.u_proc.u_counters.u_ram.mem[i][31:0] == 32'hFFFF_FFFF) saturated++;
+      if (u_dut.u_proc.u_counters.mem[i][31:0] == 32'hFFFF_FFFF) saturated++;
     check(saturated == 2, $sformatf("%0d counters at all ones, expected the saturated one and the upset one", saturated));
     spi_write(A_CONTROL, 32'h0000_0080);
 

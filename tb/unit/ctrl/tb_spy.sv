@@ -54,6 +54,25 @@ module tb_spy;
     value = rd_data;
   endtask
 
+  // A read issued in the cycle that writes its own entry, on channel 0, 2 or 4.
+  task automatic read_colliding(input int channel, input logic [15:0] address, output logic [31:0] value);
+    @(posedge clk) begin
+      hit_valid[0] <= channel == 0;
+      seg_valid[0] <= channel == 2;
+      frame_valid  <= channel == 4;
+      rd_req       <= 1;
+      rd_addr      <= address;
+    end
+    @(posedge clk) begin
+      hit_valid   <= '0;
+      seg_valid   <= '0;
+      frame_valid <= 0;
+      rd_req      <= 0;
+    end
+    repeat (3) @(posedge clk);
+    value = rd_data;
+  endtask
+
   logic [11:0]  bx_at_write;
   logic [31:0]  lo, hi, value;
   logic [130:0] seg_bits;
@@ -134,6 +153,21 @@ module tb_spy;
     @(posedge clk);
     check(seen_uncorrectable, "double upset flagged");
 
+    // BACK-TO-BACK READS
+    fork
+      begin
+        for (int n = 0; n < 5; n++) @(posedge clk) begin rd_req <= 1; rd_addr <= 16'h5000 + 16'(2 * n); end
+        @(posedge clk) rd_req <= 0;
+      end
+      begin
+        repeat (4) @(posedge clk);
+        for (int n = 0; n < 5; n++) begin
+          check(rd_data[16:0] == {5'(n), 12'(103 + n)}, $sformatf("read %0d of a burst %h", n, rd_data));
+          @(posedge clk);
+        end
+      end
+    join
+
     // FREEZE AND WRAP
     enable = 5'h1E;
     @(posedge clk) hit_valid[0] <= 1;
@@ -146,6 +180,30 @@ module tb_spy;
     hit_valid[1] <= 0;
     repeat (2) @(posedge clk);
     check(status[1][15], $sformatf("hit channel wrapped %h", status[1]));
+
+    // READ OF THE ENTRY BEING WRITTEN
+    // Each read meets the write of its own entry and must return the new entry without a flag.
+    seen_corrected = 0;
+    seen_uncorrectable = 0;
+    hit[0] = {2'd3, 6'd21, 12'd300, 5'd17, 12'd301};
+    read_colliding(0, 16'h4000 + 16'(2 * status[0][9:0]), value);
+    check(value == hit[0][31:0], $sformatf("hit read during its write %h", value));
+    read_word(16'h4000 + 16'(2 * (status[0][9:0] - 10'd1) + 1), hi);
+    check(hi[4:0] == hit[0][36:32], $sformatf("hit written during a read %h", hi));
+
+    seg_bits = {$random, $random, $random, $random, $random};
+    seg[0]   = seg_bits;
+    read_colliding(2, 16'h6000 + 16'(8 * status[2][8:0]) + 16'd3, value);
+    check(value == seg_bits[127:96], $sformatf("segment word 1 read during its write %h", value));
+
+    frame       = '0;
+    frame.valid = 2'b10;
+    frame.t0    = 12'h321;
+    frame.prim1 = 40'hAB_CDEF_0123;
+    read_colliding(4, 16'h8000 + 16'(4 * status[4][8:0]) + 16'd2, value);
+    check(value == frame[95:64], $sformatf("frame word 1 read during its write %h", value));
+    @(posedge clk);
+    check(!seen_corrected && !seen_uncorrectable, "no ECC flag on reads during a write");
 
     if (failures == 0) $display("PASS tb_spy");
     else               $display("FAIL tb_spy: %0d failures", failures);
