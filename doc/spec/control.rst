@@ -535,7 +535,7 @@ release after 15 cycles.
      - everything else
      - lanes relock
 
-Both sides of every dual-clock FIFO are reset together. ``dc_fifo_tmr`` takes
+Both sides of every dual-clock FIFO are reset together. ``link_fifo`` takes
 the resets of both of its clocks and resets its own two sides when either is
 asserted. ``ctrl_evt_cross`` does the same for the framer event counts.
 

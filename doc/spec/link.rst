@@ -7,8 +7,8 @@ clocked by the side's 240 MHz edge clock and hands four bits per 120 MHz link
 cycle to the fabric. Everything after the gearbox is fabric logic on the link
 clock: bit slip, word phase, eye centring and phase tracking, the count lock,
 word checks and hit assembly. Hits then cross into ``clk_proc`` through a
-dual-clock FIFO in one EBR with SECDED and triplicated pointers
-(``dc_fifo_tmr``).
+dual-clock FIFO in one EBR with SECDED and triplicated Gray pointers
+(``link_fifo``).
 
 A lane word is 12 bits at 480 Mb/s, so one word arrives every three link
 cycles and every two processing cycles. The unit holds no configuration
@@ -74,7 +74,9 @@ bit slip (0 to 3) selects the word inside the window and the word phase (0 to
 The gearbox output is registered once in the fabric before any logic, because
 the route out of the I/O cell takes most of a link cycle. A word is taken and
 checked in the next cycle, and the state machine acts on the check in the
-cycle after that. A word is in error when:
+cycle after that. The type flags and field checks are registered with the
+word, so the word error is one LUT level behind its registers. A word is in
+error when:
 
 - an idle word does not carry the sync field 1101, or a low-count idle has an
   odd count
@@ -84,7 +86,9 @@ cycle after that. A word is in error when:
   count bits
 
 While hunting, every word in error moves to the next boundary (slip first,
-then phase). The boundary is found when 32 words in a row are free of error.
+then phase). The move is made in the cycle after the state machine sees the
+error, still two cycles before the next word is taken. The boundary is found
+when 32 words in a row are free of error.
 
 Eye centring
 ------------
@@ -108,7 +112,11 @@ The sweep always holds a whole eye or two parts of one. With a closed region
 of C taps around each edge (jitter included), the widest run is at least
 ``min(83 - C, (128 - C) / 2)`` taps, so the chosen tap stays at least half of
 that from any failing tap. For the testbench channel (C = 24, 600 ps) that is
-26 taps, 650 ps.
+26 taps, 650 ps. A channel without jitter (C = 0, the default lane of the top-level
+testbench) has no failing tap at all, because the hunt during each dwell
+follows the word boundary across the bit edge. The run then covers the whole
+range and its centre can lie anywhere in the bit, close to an edge that the
+sweep never saw.
 
 A sweep takes at most 128 dwells of 100 words plus the steps, about 13,000
 crossings (330 us). In the testbench a sweep with reload, hunt and count
@@ -119,9 +127,16 @@ Count lock
 
 After the boundary is found, the receiver waits for a low-count idle followed
 at once by a high-count idle. The high word's count is ``{high[5:0], low[5:0]}
-+ 1``, because the low word is always sent in an even crossing. From then on
++ 1``, because the low word is always sent in an even crossing. The low count
+is even (an odd one is a word error), so the sum only sets bit 0. From then on
 the count advances by one per word, every idle is checked against it, and the
 head of every hit takes it as S.
+
+The count register holds the count in Gray code and is loaded in the cycle
+after the check, so it serves as the source of the count crossing as well. A
+plain register runs one count ahead of it for the checks and the stamp
+extension, and is rebuilt from the voted count whenever the count does not
+change.
 
 Phase tracking
 --------------
@@ -131,15 +146,18 @@ offset, only a slow phase wander. While locked, the receiver keeps the
 sampling point inside the eye by probing its edges with the delay cell. The
 voted tap stays the centre, and the cell leaves it only for a probe:
 
-- The cell sits at the centre for 8 words.
+- The cell sits at the centre for 8 words, also after every lock.
 - It moves Q taps to one side, one MOVE pulse per four link cycles, stays
   there for 4 words and moves back. Two more words are still in flight from
   the probe after the return.
 - A word error anywhere in this excursion is a contact with that edge. The
   excursion then turns back at once.
-- After a contact and a clean centre dwell, the voted tap moves S taps away
-  from that side, one tap per MOVE pulse. Otherwise the next probe goes to the
-  other side.
+- A contact is confirmed when its excursion saw a second word error, or when
+  the excursion before it, on the same side, was a contact too. An
+  unconfirmed contact sends the next probe to the same side again.
+- After a confirmed contact and a clean centre dwell, the voted tap moves S
+  taps away from that side, one tap per MOVE pulse. After a clean excursion
+  the next probe goes to the other side.
 
 Q and S come from the widest run W of the last sweep, ``Q = min(W/4, 6)`` and
 ``S = min(W/2 - Q - 1, 24)``, both at least 1. A probe of a quarter of the eye
@@ -169,6 +187,17 @@ error window and raises no event when it falls on an idle word. Later errors
 of the same excursion count as usual, so a lane whose centre fails during an
 excursion still reaches the error limit.
 
+A single word error never moves the voted tap. A word error that is not
+caused by sampling (a head without its tail, a bad sync field, a parity
+error) can fall into an excursion, and a shift of S taps on its account can
+take the sampling point across the bit edge of a channel without jitter,
+which costs a reload. A real edge contact puts a second error into the same
+excursion, because the words sampled before the error is seen are also at the
+probe offset, or meets the edge again on the retry 750 ns later. The
+confirmation therefore delays a shift by at most one excursion (30 words,
+750 ns), which lowers the wander that the loop follows to about 55 ppm when
+every contact needs the retry.
+
 The tracker cannot move the sampling point by a whole bit. A wander of one bit
 peak to peak needs 83 taps of travel, which the 128-tap range holds only for
 some channel delays. When the voted tap reaches an end of the range, tracking
@@ -189,7 +218,7 @@ and only a burst acts:
 
 A single bit error costs at most two word errors (a head turned into a tail
 also orphans its real tail), so two independent bit errors within the window
-never realign the lane.
+never realign the lane through the error window.
 
 From the start of a reload or sweep until the lane is locked again, errors
 are not counted, no event is raised for them and every word of the lane is
@@ -204,9 +233,11 @@ accepts the tail. The absolute column is ``32 (LANE mod 2) + column`` and the
 layer is ``(LANE mod 8) / 2``. A hit with any error is discarded.
 
 The 9-bit stamp is extended to T, the latest crossing at or before S with the
-same low 9 bits. When the head arrives, ``S[8:0] - {stamp[8:4], 4'b0}`` is
-prepared for both values of the borrow from the tail's four stamp bits, so the
-tail needs only a 4-bit subtraction and a select to give T and ``S - T``.
+same low 9 bits. T[8:0] is the stamp itself. When the tail is taken, the count
+register already holds S + 1, so one 9-bit addition
+``(S + 1)[8:0] + ~stamp`` gives ``(S - T)`` in its low 9 bits and, in its
+carry, whether T[11:9] is S[11:9] (carry set) or one less. Both are
+registered with the tail's field checks.
 
 The FIFO word carries 29 data bits and 7 check bits (``secded29_check``):
 
@@ -235,13 +266,24 @@ arrive on the same lane in stamp order, so it is unaffected.
 FIFO and clock crossing
 -----------------------
 
-The FIFO is 512 words deep, one EBR. Both pointers are binary and Gray
-registers in ``tmr_reg``, and each Gray pointer crosses through two
-synchroniser stages in three copies with a vote after the second stage. Only
-one Gray bit changes per write or read, so the voted crossing settles to the
-old or the new value. The full flag is a triplicated register loaded with the
-outcome of the cycle's write, so a stale read pointer only makes it
-conservative. With ``hit`` the lane holds 513 hits before it overflows.
+The FIFO is 512 words deep, one EBR. Both pointers are 10-bit Gray registers
+in ``tmr_reg``, and each crosses through two synchroniser stages in three
+copies with a vote after the second stage. Only one Gray bit changes per write
+or read, so the voted crossing settles to the old or the new value. No binary
+count is kept:
+
+- The pointer is incremented in Gray code. An even number of ones flips bit
+  0, an odd number flips the bit above the lowest one (the top bit when it is
+  the only one).
+- The RAM address is ``{g[9] ^ g[8], g[7:0]}``, binary bit 8 and the Gray bits
+  below it. It differs for any 512 consecutive counts, so write and read agree
+  on every stored word.
+
+The write side also keeps the pointer after the next write in ``tmr_reg``. The
+full flag is a triplicated register loaded from two kept compares, one for
+each outcome of the cycle's write, so the late write enable only drives the
+last multiplexer. A stale read pointer only makes it conservative. With
+``hit`` the lane holds 513 hits before it overflows.
 
 A reset of either domain resets both sides of the FIFO at once and releases
 each side on its own clock two cycles later. While a side is held, ``full``
@@ -254,13 +296,18 @@ The EBR reads the head every processing cycle, at the read pointer that the
 cycle leaves behind. It reads a new word at the same edge at which the second
 synchroniser stage takes the word's write pointer, so the word is on the FIFO
 output in the cycle in which ``empty`` falls. The write took place at least
-one processing cycle before that read, when the first stage took the pointer. A head with a zero syndrome is
-loaded into ``hit`` with the S rebuild in the same cycle. Any other head goes
-through a correction stage first, which holds the FIFO meanwhile, so a
-corrected word takes one processing cycle more. The zero test is four LUT
+one processing cycle before that read, when the first stage took the pointer.
+A head with a zero syndrome is loaded into ``hit`` with the S rebuild in the
+same cycle. Any other head is loaded into ``hit`` as read, with ``hit_valid``
+low, and is corrected there in the next cycle while the FIFO is held, so a
+corrected word takes one processing cycle more. Only the 7 offset bits and the
+syndrome are kept beside ``hit`` for that cycle. The zero test is four LUT
 levels behind the EBR output, because each syndrome bit covers at most 14 of
-the 36 bits. The correction follows ``secded29_decode`` (same column table),
-and a word with an uncorrectable error is dropped.
+the 36 bits. The correction gives the same result as ``secded29_decode``. Every
+column of the table has three ones, so a data bit is flipped when the syndrome
+has weight three and contains that column's ones, and a weight-one syndrome is
+a check-bit error with the data left as read. Any other syndrome is
+uncorrectable and the word is dropped.
 
 ``fe_count`` is the count register in Gray code, through a triplicated
 two-stage synchroniser and converted back. ``fe_count_valid`` follows the
@@ -336,11 +383,11 @@ Protected state
 
    * - State
      - Protection
-   * - state machine, voted tap, bit slip, word phase, cycle counter, count,
-       tracking phase, probe side and move count
+   * - state machine, voted tap, bit slip, word phase, cycle counter, count
+       (in Gray code), tracking phase, probe side and move count
      - ``tmr_reg``, copies heal from the vote
-   * - count in Gray code, FIFO pointers (binary and Gray), FIFO full flag and
-       the write pointer after the next
+   * - FIFO pointers (Gray only), FIFO full flag and the write pointer after
+       the next
      - ``tmr_reg``
    * - Gray synchronisers (count, both FIFO pointers)
      - three copies of both stages, vote at the output
@@ -348,10 +395,12 @@ Protected state
      - SECDED (36, 29)
    * - DELAYF tap counter
      - none, in the I/O cell
-   * - plain copies of the slip (word multiplexer) and of the locked state
-     - reloaded from the voted value every cycle
+   * - plain copies of the slip (word multiplexer), of the locked state and of
+       the count plus one
+     - reloaded from the voted value every cycle, the count copy in every cycle
+       in which the count does not change
    * - sweep, hunt and error-window counters, tracking pace, word count and
-       contact flags, Q and S, head register, pipeline
+       contact flags, head register, pipeline, ``hit`` during a correction
      - none, flushed within a word, a probe or a sweep
 
 The delay cell's own counter cannot be triplicated. An upset there moves the
@@ -400,6 +449,14 @@ in full-lane bursts of 1 to 8 hits back to back (at most 16 crossings), each
 followed by 1 to 4 idle crossings. The case fails on any lost or wrong hit and
 on any realign.
 
+The ``orphan_head`` case sends, after lock, 40 heads followed at once by the
+head of a good hit, with about 100 crossings and 12 good hits between them,
+so the single word error falls at a different point of the probe cycle each
+time. Each must give one type event and no realign, and every good hit,
+including the one after the orphan head, must arrive. It runs at channel
+delays of 0, 600, 1500 and 24,600 ps, the first without jitter or closed
+region, like the default lane of the top-level testbench.
+
 .. list-table::
    :header-rows: 1
 
@@ -439,9 +496,16 @@ on any realign.
      - 530 hits with no pop: 513 delivered in order, 17 overflow events,
        normal traffic afterwards
      - pass
+   * - ``orphan_head``, 4 channels
+     - 40 type events, no realign, every good hit delivered
+     - pass (the receiver before the contact confirmation failed 3 of the 4
+       with 2 reloads and a sweep)
    * - ``drift`` at 1, 3 and 10 ppm, channel 600 ps
      - no lost or wrong hit, no realign
      - fail, see below
+
+The figures below come from ``OUT=build/link/drift tb/unit/link/run.sh`` with
+the three ``drift`` lines of the case file as arguments.
 
 .. list-table:: Drift cases, 10,000 hits each
    :header-rows: 1
@@ -457,19 +521,24 @@ on any realign.
      - 1
      - 0
      - 0
-     - 146 ps
+     - 145 ps
    * - 3 ppm
      - 3
-     - 5
-     - 2
+     - 6
      - 0
-     - 142 ps
+     - 0
+     - 139 ps
    * - 10 ppm
      - 7
-     - 13
-     - 5
+     - 16
+     - 2
      - 0
-     - 119 ps
+     - 116 ps
+
+Before the contact confirmation the same cases lost 1, 5 and 13 hits and
+delivered 0, 2 and 5 wrong ones, with the same number of shifts. A shift now
+waits for a second error, so a contact whose excursion has only one error
+probes the same edge again, which puts a few more hits at risk.
 
 The margin is the distance of the voted tap from the nearest edge of the open
 eye of the testbench channel. Every lost or wrong hit falls on a contact. Some
@@ -493,7 +562,9 @@ places ``tb/unit/link/link_rx_timing.sv`` instead, with one netlist for all
 seeds. The harness builds the clocks with ECLKSYNCB and CLKDIVF as on the
 board. ``pad_i`` is placed on C4 (LVDS), the edge clock on G3 and ``clk_proc``
 on H4, other ports go on free pins, and the frequency targets are 320, 160 and
-107 MHz for the edge, link and processing clocks.
+107 MHz for the edge, link and processing clocks. The figures below come from
+``OUT=build/link/t18 tb/unit/link/timing.sh 1 2 3 4`` and
+``OUT=build/link/t19 tb/unit/link/timing.sh 5 6 7 8``.
 
 .. list-table::
    :header-rows: 1
@@ -502,50 +573,145 @@ on H4, other ports go on free pins, and the frequency targets are 320, 160 and
      - Link clock (target 160 MHz)
      - Processing clock (target 107 MHz)
    * - 1
-     - 180.3 MHz
-     - 121.1 MHz
+     - 173.2 MHz
+     - 115.6 MHz
    * - 2
-     - 183.5 MHz
-     - 123.0 MHz
+     - 174.4 MHz
+     - 117.1 MHz
    * - 3
-     - 173.8 MHz
-     - 120.9 MHz
+     - 172.5 MHz
+     - 122.5 MHz
    * - 4
-     - 181.0 MHz
-     - 115.4 MHz
+     - 177.5 MHz
+     - 120.2 MHz
+   * - 5
+     - 170.7 MHz
+     - 117.1 MHz
+   * - 6
+     - 170.1 MHz
+     - 117.4 MHz
+   * - 7
+     - 177.5 MHz
+     - 118.9 MHz
+   * - 8
+     - 165.1 MHz
+     - 120.1 MHz
 
-The processing clock is limited by the EBR clock-to-output (4.1 to 4.3 ns)
-and the four LUT levels of the zero syndrome test into ``hit_valid``. The
-syndrome groups carry ``keep``. Without them synthesis shares terms between
-rows, the path is two levels longer, and seeds 1 and 2 failed at 104.2 and
-106.6 MHz.
+The processing clock is limited by the EBR clock-to-output (4.3 ns) and the
+LUT levels of the zero syndrome test into ``hit_valid``. The syndrome groups
+carry ``keep``, and so do the other sources of ``hit_valid``, which leaves the
+zero test to meet them in the last LUT. Without the second ``keep`` the lane
+took about 45 LUT4s fewer, but seeds 1 to 8 reached only 107.8 to 114.8 MHz.
 
-Hold is not reported by this run, and the clock crossings are not constrained in it
-(their longest routed paths are about 2 ns).
+On the link clock the longest paths run from the word checks and the voted
+tracking phase into the state, slip and tap registers. The word type flags
+are registered with the word, the alignment step is applied a cycle after the
+check, the tracker's phase decodes and the shift step of the voted tap are
+registered a cycle ahead, and the error window is a single flag. Q + 2 and
+S - 1 are registered because they change only with a sweep.
 
-One lane uses 867 LUT4s and 113 carry cells, 860 flip-flops, one EBR and one
-I/O logic cell (709 LUT4s, 87 carry cells and 807 flip-flops without
-tracking and the faster read side). Synthesised alone, ``link_align`` takes
-499 LUT4s and ``dc_fifo_tmr`` 185. The estimate is 550 LUTs per lane, so the
-receiver is well over its share. The netlist check
-(``flow/check_tmr.py --expect 20``) finds the 20 triplicated registers with
-three equal copies each.
+Hold is not reported by this run, and the clock crossings are not constrained
+in it (their longest routed paths are about 2 ns).
+
+The size comes from ``flow/synth.sh link_rx build/link/synth -GLANE=2``
+(``stat`` after ``synth_ecp5``), counting LUT4-equivalents as LUT4 + 2 x CCU2C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - LUT4
+     - CCU2C
+     - LUT4-equivalents
+     - Flip-flops
+     - EBR
+   * - before this change
+     - 867
+     - 111
+     - 1,089
+     - 872
+     - 1
+   * - now
+     - 863
+     - 48
+     - 959
+     - 715
+     - 1
+   * - budget per lane
+     -
+     -
+     - 600
+     - 550
+     - 1
+
+Synthesised alone, ``link_align`` takes 504 LUT4s and 42 carry cells (489 and
+89 before, with the Gray count added since) and ``link_fifo`` 153 LUT4s and no
+carry cells (``dc_fifo_tmr`` took 173 and 15). The savings come from:
+
+- the FIFO keeps Gray pointers only, so the binary read and write pointers
+  (60 flip-flops in copies) and their incrementers are gone, and the RAM
+  address needs no conversion
+- the count is held in Gray code, which drops the second triplicated copy
+  that fed the crossing (36 flip-flops)
+- the stamp extension needs one 9-bit addition at the tail and 10 registered
+  bits instead of 38
+- counters share one register where their uses never overlap (clean words,
+  reload moves and tracking words), the reload guard reuses the word counter,
+  and counters clear on the flip-flops' own set/reset input
+- the sweep compares the run with the best length for equality, small
+  constant compares are decoded from bits, and the tap and move counts share
+  one adder each
+- a corrected word is fixed inside ``hit``, which drops a 29-bit holding
+  register, and the column decode uses the weight of the syndrome
+
+The lane stays above its budget. The triplicated state alone takes 399
+flip-flops in copies and 101 LUT4s of votes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Triplicated state
+     - Flip-flops in copies
+   * - alignment state, tap, slip, phase, cycle, count, tracking
+     - 114
+   * - synchroniser of the count
+     - 72
+   * - FIFO pointers, pointer after the next write, full flag
+     - 93
+   * - FIFO pointer synchronisers
+     - 120
+
+That leaves 151 flip-flops of the 550 budget for the gearbox window, the
+word and check registers, the sweep and tracking scratch, the read pipeline
+with ``hit``, the request, event and status crossings and the FIFO reset
+synchronisers, which need 316. On the LUT side ``link_align`` (588
+LUT4-equivalents alone, with its votes, of which phase tracking is about 90)
+and the SECDED encode, zero test and correction (about 130) are the largest
+items. The LUT4 count of the same RTL moves by about 40 with small changes
+elsewhere in the netlist, so single items smaller than that cannot be
+measured by removal. The netlist check (``flow/check_tmr.py --expect 17``)
+finds the 17 triplicated registers with three equal copies each.
 
 Known issues
 ------------
 
 - Phase tracking loses or corrupts hits at contacts. The ``drift`` cases fail
-  with 1, 5 and 13 lost and 0, 2 and 5 wrong hits out of 10,000 at 1, 3 and
+  with 1, 6 and 16 lost and 0, 0 and 2 wrong hits out of 10,000 at 1, 3 and
   10 ppm. A probe cannot be kept to idle words, because the type of a word is
   known only a word and a half after it is sampled, while an excursion lasts
   about 20 words.
+- Two word errors of the link in one excursion, or in two excursions in a row
+  on the same side, still count as a confirmed contact and shift the voted
+  tap. In a channel without jitter such a shift can cross the bit edge and
+  cost a reload.
 - The tracker cannot wrap by a whole bit, so a one-bit wander that runs the
   voted tap out of the delay range still ends in a reload or sweep. The
   ``drift`` cases use a channel delay with room for the full wander.
 - The ``drift`` case starts the wander at the lock. The top-level testbench
   wanders from time zero, so there the sweep itself sees the eye move (up to
   2 ns during a sweep at 10 ppm) and Q and S come from a distorted width.
-- The lane uses 867 LUT4s and 113 carry cells against an estimate of 550 LUTs.
+- The lane uses 959 LUT4-equivalents and 715 flip-flops against a budget of
+  600 and 550. The triplicated state alone needs 399 flip-flops.
 - The unit is timed in a placement harness with real pins, not out of context.
 - The DELAYF step, edge behaviour, MOVE and DIRECTION timing and the IDDRX2F
   bit order in the models are assumed and not checked against hardware. In

@@ -1,18 +1,8 @@
 // Lane word alignment, eye centring, count lock and hit deframing on the link clock.
 module link_align #(
-  parameter int SETTLE_WORDS = 4,    // words ignored after every tap change or reload
-  parameter int CLEAN_WORDS  = 32,   // error-free words that make a tap good or end a hunt
   parameter int DWELL_WORDS  = 100,  // longest dwell on one tap during the sweep
-  parameter int MIN_EYE      = 8,    // narrowest accepted error-free run, in taps
   parameter int ERR_LIMIT    = 4,    // errors within ERR_WINDOW words that start a realign
-  parameter int ERR_WINDOW   = 64,
-  parameter int HUNT_LIMIT   = 512,  // words allowed for the hunt and again for the count
-  parameter int RELOAD_GUARD = 256,  // locked words after a reload in which a new limit sweeps
-  parameter int CENTRE_WORDS = 8,    // words at the centre between two probes
-  parameter int PROBE_WORDS  = 4,    // words at the full probe offset
-  parameter int FLUSH_WORDS  = 2,    // words still in flight from the probe after its return
-  parameter int PROBE_MAX    = 6,    // largest probe offset, in taps
-  parameter int SHIFT_MAX    = 24    // largest centre shift after one contact, in taps
+  parameter int ERR_WINDOW   = 64
 ) (
   input  logic        sclk,
   input  logic [2:0]  rst_tmr,
@@ -28,7 +18,7 @@ module link_align #(
   input  logic        realign,        // one-cycle request, restarts the sweep
   output logic        locked,
   output logic [6:0]  tap,
-  output logic [11:0] count,          // front-end count of the last word taken in
+  output logic [11:0] count_gray,     // front-end count of the last word taken in, Gray code
   output logic        evt_type,
   output logic        evt_parity,
   output logic        evt_realign,
@@ -37,6 +27,14 @@ module link_align #(
   output logic        hit_strobe,
   output logic [28:0] hit_packed      // {column[4:0], fine, T, min(S - T, 127)}
 );
+
+  // Word counts that the counters below decode as single bits or equalities
+  localparam int SETTLE_WORDS = 4;    // words ignored after every tap change or reload
+  localparam int CLEAN_WORDS  = 32;   // error-free words that make a tap good or end a hunt
+  localparam int HUNT_LIMIT   = 512;  // words allowed for the hunt and again for the count
+  localparam int CENTRE_WORDS = 8;    // words at the centre between two probes
+  localparam int PROBE_WORDS  = 4;    // words at the full probe offset
+  localparam int FLUSH_WORDS  = 2;    // words still in flight from the probe after its return
 
   typedef enum logic [3:0] {
     ST_LOAD   = 4'd0,   // sweep start, delay cell to tap 0
@@ -67,7 +65,7 @@ module link_align #(
   logic [1:0]  slip_q, slip_d;
   logic [1:0]  phase_q, phase_d;
   logic [1:0]  cycle_q, cycle_d;
-  logic [11:0] count_q, count_d;
+  logic [11:0] count_q, count_d;    // in Gray code
   logic [2:0]  track_q, track_d;
   logic        side_q, side_d;     // probe side, 1 for more delay
   logic [4:0]  offset_q, offset_d; // moves done in the current excursion or shift
@@ -108,125 +106,127 @@ module link_align #(
   // the next cycle.
   logic [1:0] slip_select;
 
-  always_ff @(posedge sclk or posedge rst)
-    if (rst) slip_select <= '0;
-    else     slip_select <= slip_d;
+  always_ff @(posedge sclk)
+    slip_select <= slip_d;
 
   assign word_strobe = cycle_q == phase_q;
-  assign word        = stream[4'(slip_select) +: 12];
 
-  assign cycle_d = (cycle_q == 2'd2) ? 2'd0 : cycle_q + 2'd1;
+  always_comb
+    case (slip_select)
+      2'd0:    word = stream[11:0];
+      2'd1:    word = stream[12:1];
+      2'd2:    word = stream[13:2];
+      default: word = stream[14:3];
+    endcase
+
+  always_comb
+    case (cycle_q)
+      2'd0:    cycle_d = 2'd1;
+      2'd1:    cycle_d = 2'd2;
+      default: cycle_d = 2'd0;
+    endcase
 
   // WORD CLASSIFICATION
-  // Field checks and the stamp extension are registered one cycle ahead of the state machine.
-  // Words are three cycles apart when the alignment is fixed, so the head and count they use
-  // are settled by then.
+  // Field checks and the stamp extension are registered one cycle ahead of the state machine,
+  // and the word itself is held until the next one. Words are three cycles apart when the
+  // alignment is fixed, so the head and count they use are settled by then.
   logic        pending;          // a head is waiting for its tail
   logic [9:0]  head;
-  logic [2:0]  head_top;         // S[11:9] of the waiting head
   logic [11:0] next_count;
-  logic [5:0]  low_count;
+  logic [5:1]  low_count;
+  logic        count_step, count_load;   // the count takes next_count or the idle pair next cycle
+  logic [11:0] count_binary, count_pair;
 
   logic        check_strobe;
-  logic [11:0] check_word;
-  logic        sync_bad, count_bad, parity_odd;
-  logic [11:0] hit_stamp;
+  logic [10:0] check_word;       // type bit 11 is kept only as the flags below
+  logic        is_idle, is_head, is_tail;
+  logic        idle_bad, count_error, parity_odd;
+  logic [2:0]  stamp_top;        // T[11:9]
   logic [6:0]  hit_offset;
 
   // STAMP EXTENSION
-  // S - {head stamp bits, 4'b0} is prepared when the head arrives, for both values of the
-  // borrow that the tail's 4 low stamp bits can cause. The tail then needs only a 4-bit
-  // subtraction and a select, which fits behind the word multiplexer.
-  logic [9:0]  head_base;
-  logic [5:0]  base_high, base_high_less;
-  logic [3:0]  base_low;
-  logic [4:0]  delta_high [2];
-  logic [2:0]  stamp_top [2];
-  logic [4:0]  tail_low;
-  logic        borrow;
+  // At the tail the count is one past the head's S, so S[8:0] - stamp = next_count + ~stamp in
+  // nine bits. Its carry is set when no borrow reaches T[11:9], and T[8:0] is the stamp itself.
+  logic [8:0]  tail_stamp;
+  logic [9:0]  stamp_sum;
 
-  assign head_base      = {1'b0, next_count[8:0]} - {1'b0, check_word[4:0], 4'b0};
-  assign base_high_less = base_high - 6'd1;
-  assign tail_low       = {1'b0, base_low} - {1'b0, word[9:6]};
-  assign borrow         = tail_low[4];
+  assign tail_stamp = {head[4:0], word[9:6]};
+  assign stamp_sum  = {1'b0, next_count[8:0]} + {1'b0, ~tail_stamp};
 
-  always_ff @(posedge sclk or posedge rst) begin
-    if (rst) begin
-      next_count   <= '0;
-      check_strobe <= 1'b0;
-      check_word   <= '0;
-      sync_bad     <= 1'b0;
-      count_bad    <= 1'b0;
-      parity_odd   <= 1'b0;
-      hit_stamp    <= '0;
-      hit_offset   <= '0;
-    end else begin
-      next_count   <= count_q + 12'd1;
-      check_strobe <= word_strobe;
-      check_word   <= word;
-      sync_bad     <= word[9:6] != SYNC || (!word[10] && word[0]);
-      count_bad    <= (word[10] != next_count[0])
-                   || (word[5:0] != (word[10] ? next_count[11:6] : next_count[5:0]));
-      parity_odd   <= ^{head, word[9:0]};
-      hit_stamp    <= {stamp_top[borrow], head[4:0], word[9:6]};
-      hit_offset   <= (delta_high[borrow][4:3] != '0) ? 7'd127 : {delta_high[borrow][2:0], tail_low[3:0]};
+  // COUNT
+  // The count is held in Gray code, so it crosses to the processing clock without a second
+  // triplicated copy. It is loaded in the cycle after the check, which is when a Gray copy of
+  // a binary count would have changed. next_count runs one ahead of it meanwhile, and is
+  // rebuilt from the voted count in every other cycle.
+  always_comb
+    for (int i = 0; i < 12; i++) count_binary[i] = ^(count_q >> i);
+
+  assign count_pair = {check_word[5:0], low_count, 1'b1};
+
+  always_comb begin
+    count_d = count_q;
+    if (count_step)      count_d = next_count ^ (next_count >> 1);
+    else if (count_load) count_d = count_pair ^ (count_pair >> 1);
+  end
+
+  always_ff @(posedge sclk) begin
+    next_count   <= (count_step ? next_count : count_load ? count_pair : count_binary) + 12'd1;
+    check_strobe <= word_strobe;
+    if (word_strobe) begin
+      check_word  <= word[10:0];
+      is_idle     <= !word[11];
+      is_head     <= word[11:10] == 2'b10;
+      is_tail     <= word[11:10] == 2'b11;
+      idle_bad    <= !word[11] && (word[9:6] != SYNC || (!word[10] && word[0]));
+      count_error <= !word[11] && ((word[10] != next_count[0])
+                  || (word[5:0] != (word[10] ? next_count[11:6] : next_count[5:0])));
+      parity_odd  <= ^{head, word[9:0]};
+      stamp_top   <= stamp_sum[9] ? next_count[11:9] : next_count[11:9] - 3'd1;
+      hit_offset  <= (stamp_sum[8:7] != '0) ? 7'd127 : stamp_sum[6:0];
     end
   end
 
   // WORD CHECKS
-  logic is_idle, is_head, is_tail;
-  logic format_error, parity_error, count_error;
+  // An idle or a head after a head, and a tail after anything else, show as a tail flag that
+  // disagrees with the pending head. The type flags are decoded a cycle early to keep this
+  // to one LUT level.
+  logic format_error, parity_error;
 
-  assign is_idle = !check_word[11];
-  assign is_head = check_word[11:10] == 2'b10;
-  assign is_tail = check_word[11:10] == 2'b11;
-
-  assign format_error = (is_idle && sync_bad)
-                     || ((is_idle || is_head) && pending)
-                     || (is_tail && !pending);
+  assign format_error = idle_bad || (is_tail != pending);
   assign parity_error = is_tail && pending && parity_odd;
-  assign count_error  = is_idle && count_bad;
-
-  always_ff @(posedge sclk)
-    if (check_strobe && is_head) begin
-      base_low      <= head_base[3:0];
-      base_high     <= head_base[9:4];
-      delta_high[0] <= head_base[8:4];
-      stamp_top[0]  <= next_count[11:9] - 3'(head_base[9]);
-    end else begin
-      delta_high[1] <= base_high_less[4:0];
-      stamp_top[1]  <= head_top - 3'(base_high_less[5]);
-    end
 
   // SCRATCH STATE
   // These registers only steer a sweep, a hunt or the error window. An upset in them can cost
-  // one extra realign at most, so they are not triplicated.
+  // one extra realign at most, so they are not triplicated. Counters clear synchronously,
+  // which keeps the clears on the flip-flops' own set/reset input.
   logic        entry;            // first cycle in a new state
-  logic [1:0]  step_count;
-  logic [1:0]  step;
-  logic [6:0]  moves;
-  logic        moves_done;       // registered, read from the second cycle of each move
-  logic [9:0]  words;            // words since the state was entered, for dwell and hunt
+  logic [1:0]  step_count, step; // four-cycle pacing of the delay cell controls
+  logic [9:0]  words;            // words since the state was entered, saturating
+  logic [6:0]  tally;            // clean words, reload moves or words of a tracking phase
   logic        settled;          // registered, words past SETTLE_WORDS
-  logic [5:0]  clean_words;
-  logic        clean_full, dwell_full, limit_full;   // registered counter compares
+  logic        clean_full, dwell_full, limit_full, moves_done;
   logic [6:0]  run_start, best_start;
   logic [7:0]  run_length, best_length;
   logic        low_seen;
-  logic [6:0]  error_timer;
-  logic [2:0]  error_count;
-  logic [8:0]  guard_timer;
+  logic        window_open;      // an error window is running
+  logic [5:0]  window_age;       // words of the window after its first error
+  logic [1:0]  error_count;
+  logic        reloaded;         // a reload since the last sweep, for the guard
 
   // TRACKING SCRATCH
   // These only pace the probes. An upset costs at most one wrong probe or one shift, which
   // stays inside the eye, or a reload through the error window.
   logic [1:0]  track_step;       // move pacing, four cycles per tap
-  logic [2:0]  track_last;
-  logic [3:0]  track_words;      // words since the tracking phase was entered
-  logic        contact;          // a probe excursion saw a word error
+  logic        shift_move;       // registered, the voted tap takes a shift step in this cycle
+  logic        track_entry;      // first cycle in a new tracking phase
+  logic        contact;          // this excursion saw a word error
+  logic        contact_again;    // and at least one more
+  logic        suspect;          // the previous excursion on this side saw one too
+  logic        confirmed;        // the last contact had two errors, or followed another
   logic        centre_dirty;     // a word error in the current centre dwell
-  logic [2:0]  probe_depth;
-  logic [4:0]  shift_size;
+  logic [2:0]  probe_depth;      // Q
+  logic [2:0]  probe_turn;       // Q - 1
+  logic [4:0]  shift_turn;       // S - 1
   logic        out_last, back_last, shift_last;   // registered compares for the next move
   logic        room_up, room_down, shift_up, shift_down;
   logic        probe_room, shift_room;
@@ -235,22 +235,25 @@ module link_align #(
   // vote out of its paths. Words are three cycles apart, so nothing is missed.
   logic        locked_q;
   track_t      track;
-  logic        track_entry, track_moving, track_commit, probing, counted_error;
+  logic        track_moving, track_commit, probing, counted_error;
+  logic        moving_q, probing_q;   // phase decodes registered from the next phase
 
   assign track        = track_t'(track_q);
-  assign track_entry  = track_q != track_last;
-  assign track_moving = locked_q && (track == TR_OUT || track == TR_BACK || track == TR_SHIFT);
+  assign track_moving = locked_q && moving_q;
   assign track_commit = track_moving && track_step == 2'd3;
   assign probe_room   = side_q ? room_up : room_down;
   assign shift_room   = side_q ? shift_down : shift_up;
-  assign probing      = locked_q && (track == TR_OUT || track == TR_PROBE || track == TR_BACK || track == TR_FLUSH);
+  assign probing      = locked_q && probing_q;
 
   // NEXT STATE
   logic        word_error;
   logic        tap_good, tap_done;
   logic        advance;          // try the next of the 12 alignments
+  logic        advance_q;        // registered, applied in the cycle after the check
   logic        to_sweep, to_reload;
   logic [7:0]  run_next;
+  logic [6:0]  tap_next;         // one tap on, or one tap less for a shift to less delay
+  logic [4:0]  offset_next;      // one move more, or one less on the way back
 
   // Counters are cleared at the end of the first cycle in a state, so their comparisons are
   // held off in that cycle. The compares are registered and lag the counters by a cycle,
@@ -261,6 +264,9 @@ module link_align #(
   assign tap_done   = tap_good || (!entry && dwell_full);
   assign run_next   = tap_good ? run_length + 8'd1 : 8'd0;
 
+  assign tap_next    = tap_q + ((locked_q && side_q) ? 7'h7f : 7'h01);
+  assign offset_next = offset_q + ((track == TR_BACK) ? 5'h1f : 5'h01);
+
   // The first error of an excursion is the contact and is left out of the error window.
   // Later ones count, so a centre that fails during an excursion still reaches the limit.
   assign counted_error = (word_error || count_error) && !(probing && !contact);
@@ -270,7 +276,6 @@ module link_align #(
     tap_d     = tap_q;
     slip_d    = slip_q;
     phase_d   = phase_q;
-    count_d   = count_q;
     advance   = 1'b0;
     to_sweep  = 1'b0;
     to_reload = 1'b0;
@@ -288,13 +293,14 @@ module link_align #(
 
       ST_STEP: begin
         if (step == 2'd3) begin
-          tap_d   = tap_q + 7'd1;
+          tap_d   = tap_next;
           state_d = ST_DWELL;
         end
       end
 
+      // Runs under 8 taps restart the sweep.
       ST_PICK: begin
-        if (best_length < 8'(MIN_EYE)) begin
+        if (best_length[7:3] == '0) begin
           state_d = ST_LOAD;
         end else begin
           tap_d   = best_start + 7'(best_length[7:1]);
@@ -316,12 +322,13 @@ module link_align #(
         else if (!entry && limit_full) to_sweep = 1'b1;
       end
 
+      // A low-count idle always has an even count, so the high word's count {high, low} + 1
+      // only sets bit 0.
       ST_COUNT: begin
         if (check_strobe) begin
           if (word_error) begin
             state_d = ST_HUNT;
           end else if (is_idle && check_word[10] && low_seen) begin
-            count_d = {check_word[5:0], low_count} + 12'd1;
             state_d = ST_LOCKED;
           end
         end
@@ -330,10 +337,9 @@ module link_align #(
 
       ST_LOCKED: begin
         if (check_strobe) begin
-          count_d = next_count;
-          if (counted_error && error_timer != '0 && error_count >= 3'(ERR_LIMIT - 1)) begin
-            if (guard_timer != '0) to_sweep = 1'b1;
-            else                   to_reload = 1'b1;
+          if (counted_error && window_open && error_count == 2'(ERR_LIMIT - 1)) begin
+            if (reloaded && words[9:8] == '0) to_sweep = 1'b1;
+            else                              to_reload = 1'b1;
           end
         end
       end
@@ -342,9 +348,10 @@ module link_align #(
     endcase
 
     // PHASE TRACKING
-    // The cell leaves the voted tap by probe_depth taps on one side, dwells and returns. A word
-    // error on the way marks a contact with that edge. After a clean centre dwell the voted tap
-    // then shifts away from that side by one tap per move. Sides alternate otherwise.
+    // The cell leaves the voted tap by Q taps on one side, dwells and returns. A word error on
+    // the way marks a contact with that edge. A confirmed contact followed by a clean centre
+    // dwell shifts the voted tap away from that side, one tap per move. An unconfirmed one
+    // probes the same side again. Sides alternate otherwise.
     track_d  = track_q;
     side_d   = side_q;
     offset_d = offset_q;
@@ -355,34 +362,34 @@ module link_align #(
     end else begin
       case (track)
         TR_CENTRE: begin
-          if (!track_entry && track_words >= 4'(CENTRE_WORDS)) begin
-            if (contact && !centre_dirty && shift_room) track_d = TR_SHIFT;
-            else if (probe_room)                          track_d = TR_OUT;
-            else                                          side_d  = !side_q;
+          if (!track_entry && tally == 7'(CENTRE_WORDS)) begin
+            if (confirmed && !centre_dirty && shift_room) track_d = TR_SHIFT;
+            else if (probe_room)                           track_d = TR_OUT;
+            else                                           side_d  = !side_q;
           end
         end
 
         TR_OUT: begin
           if (track_commit) begin
-            offset_d = offset_q + 5'd1;
+            offset_d = offset_next;
             if (contact)       track_d = TR_BACK;
             else if (out_last) track_d = TR_PROBE;
           end
         end
 
         TR_PROBE: begin
-          if (contact || (!track_entry && track_words >= 4'(PROBE_WORDS))) track_d = TR_BACK;
+          if (contact || (!track_entry && tally == 7'(PROBE_WORDS))) track_d = TR_BACK;
         end
 
         TR_BACK: begin
           if (track_commit) begin
-            offset_d = offset_q - 5'd1;
+            offset_d = offset_next;
             if (back_last) track_d = TR_FLUSH;
           end
         end
 
         TR_FLUSH: begin
-          if (!track_entry && track_words >= 4'(FLUSH_WORDS)) begin
+          if (!track_entry && tally == 7'(FLUSH_WORDS)) begin
             track_d = TR_CENTRE;
             if (!contact) side_d = !side_q;
           end
@@ -390,8 +397,7 @@ module link_align #(
 
         TR_SHIFT: begin
           if (track_commit) begin
-            tap_d    = side_q ? tap_q - 7'd1 : tap_q + 7'd1;
-            offset_d = offset_q + 5'd1;
+            offset_d = offset_next;
             if (shift_last) begin
               track_d  = TR_CENTRE;
               offset_d = '0;
@@ -407,8 +413,14 @@ module link_align #(
       endcase
     end
 
-    // Alignments run slip 0 to 3 within each word phase, so all 12 bit offsets are tried.
-    if (advance) begin
+    // The shift step of the voted tap is decoded a cycle ahead from the pacing, which keeps the
+    // track vote out of the tap's path.
+    if (shift_move && locked_q) tap_d = tap_next;
+
+    // Alignments run slip 0 to 3 within each word phase, so all 12 bit offsets are tried. The
+    // step is taken a cycle after the check, still two cycles before the next word is taken.
+    // The plain lock flag keeps an upset of the registered step away from a locked lane.
+    if (advance_q && !locked_q) begin
       slip_d = slip_q + 2'd1;
       if (slip_q == 2'd3) phase_d = (phase_q == 2'd2) ? 2'd0 : phase_q + 2'd1;
     end
@@ -418,161 +430,158 @@ module link_align #(
   end
 
   // SCRATCH UPDATE
-  always_ff @(posedge sclk or posedge rst) begin
-    if (rst) begin
-      entry       <= 1'b1;
-      step_count  <= '0;
-      moves       <= '0;
-      moves_done  <= 1'b0;
-      words       <= '0;
-      settled     <= 1'b0;
-      clean_words <= '0;
-      clean_full  <= 1'b0;
-      dwell_full  <= 1'b0;
-      limit_full  <= 1'b0;
-      run_start   <= '0;
+  always_ff @(posedge sclk or posedge rst)
+    if (rst) entry <= 1'b1;
+    else     entry <= state_d != state_q;
+
+  always_ff @(posedge sclk) begin
+    step_count <= step + 2'd1;
+
+    // tap sweep
+    if (state == ST_LOAD) begin
       run_length  <= '0;
-      best_start  <= '0;
       best_length <= '0;
-      low_seen    <= 1'b0;
-      low_count   <= '0;
-      pending     <= 1'b0;
-      head        <= '0;
-      head_top    <= '0;
-      error_timer <= '0;
-      error_count <= '0;
-      guard_timer <= '0;
-      track_step   <= '0;
-      track_last   <= '0;
-      track_words  <= '0;
-      out_last     <= 1'b0;
-      back_last    <= 1'b0;
-      shift_last   <= 1'b0;
-      room_up      <= 1'b0;
-      room_down    <= 1'b0;
-      shift_up     <= 1'b0;
-      shift_down   <= 1'b0;
-      contact      <= 1'b0;
-      centre_dirty <= 1'b0;
-      probe_depth  <= 3'd1;
-      shift_size   <= 5'd1;
-    end else begin
-      entry      <= state_d != state_q;
-      step_count <= step + 2'd1;
-
-      // tap sweep
-      if (state == ST_LOAD) begin
-        run_length  <= '0;
-        best_length <= '0;
+    end else if (state == ST_DWELL && tap_done) begin
+      run_length <= run_next;
+      if (tap_good && run_length == '0) run_start <= tap_q;
+      // The run never passes the best length without taking it, so equality is enough.
+      if (tap_good && run_length == best_length) begin
+        best_length <= run_next;
+        best_start  <= (run_length == '0) ? tap_q : run_start;
       end
-
-      if (state == ST_DWELL && tap_done) begin
-        run_length <= run_next;
-        if (tap_good && run_length == '0) run_start <= tap_q;
-        if (tap_good && run_length >= best_length) begin
-          best_length <= run_next;
-          best_start  <= (run_length == '0) ? tap_q : run_start;
-        end
-      end
-
-      // reload moves, one per four cycles
-      if (state != ST_MOVE)  moves <= '0;
-      else if (step == 2'd3) moves <= moves + 7'd1;
-      moves_done <= moves == tap_q;
-
-      // word counters
-      if (entry) begin
-        words       <= '0;
-        clean_words <= '0;
-      end else if (check_strobe) begin
-        if (words != '1) words <= words + 10'd1;
-        if (advance || word_error)
-          clean_words <= '0;
-        else if (settled)
-          clean_words <= clean_words + 6'd1;
-      end
-      settled    <= !entry && words >= 10'(SETTLE_WORDS);
-      clean_full <= !entry && clean_words == 6'(CLEAN_WORDS);
-      dwell_full <= !entry && words == 10'(DWELL_WORDS);
-      limit_full <= !entry && words == 10'(HUNT_LIMIT);
-
-      // head context, cleared whenever the alignment moves
-      if (advance || entry) begin
-        pending <= 1'b0;
-      end else if (check_strobe) begin
-        pending <= is_head;
-        if (is_head) begin
-          head       <= check_word[9:0];
-          head_top   <= next_count[11:9];
-        end
-      end
-
-      // idle pair for the count
-      if (state != ST_COUNT) low_seen <= 1'b0;
-      else if (check_strobe) begin
-        low_seen  <= is_idle && !check_word[10] && !word_error;
-        low_count <= check_word[5:0];
-      end
-
-      // error window
-      if (state != ST_LOCKED) begin
-        error_timer <= '0;
-        error_count <= '0;
-      end else if (check_strobe) begin
-        if (error_timer != '0) error_timer <= error_timer - 7'd1;
-        else                   error_count <= '0;
-        if (counted_error) begin
-          if (error_timer == '0) begin
-            error_timer <= 7'(ERR_WINDOW);
-            error_count <= 3'd1;
-          end else begin
-            error_count <= error_count + 3'd1;
-          end
-        end
-      end
-
-      // probe pacing and contacts
-      track_step <= track_moving ? track_step + 2'd1 : 2'd0;
-
-      track_last <= track_q;
-
-      if (track_entry)                            track_words <= '0;
-      else if (check_strobe && track_words != '1) track_words <= track_words + 4'd1;
-
-      if (!locked_q || track == TR_SHIFT || (track_entry && track == TR_OUT))
-        contact <= 1'b0;
-      else if (probing && check_strobe && (word_error || count_error))
-        contact <= 1'b1;
-
-      if (!locked_q || (track_entry && track == TR_CENTRE))
-        centre_dirty <= 1'b0;
-      else if (track == TR_CENTRE && check_strobe && (word_error || count_error))
-        centre_dirty <= 1'b1;
-
-      // Offsets and the tap change at most once per four cycles, so these compares are ready
-      // well before the next commit.
-      out_last   <= offset_q + 5'd1 == 5'(probe_depth);
-      back_last  <= offset_q == 5'd1;
-      shift_last <= offset_q + 5'd1 == shift_size || (side_q ? tap_q == 7'd1 : tap_q == 7'd126);
-      room_up    <= tap_q <= 7'd127 - 7'(probe_depth);
-      room_down  <= tap_q >= 7'(probe_depth);
-      shift_up   <= tap_q != 7'd127;
-      shift_down <= tap_q != 7'd0;
-
-      // A quarter of the eye for the probe and most of the rest for a shift keep both inside
-      // the eye that the sweep measured.
-      probe_depth <= (best_length[7:2] == '0) ? 3'd1
-                   : (best_length[7:2] > 6'(PROBE_MAX)) ? 3'(PROBE_MAX) : best_length[4:2];
-      shift_size  <= (best_length[7:1] <= 7'(probe_depth) + 7'd1) ? 5'd1
-                   : (best_length[7:1] - 7'(probe_depth) - 7'd1 > 7'(SHIFT_MAX)) ? 5'(SHIFT_MAX)
-                   : 5'(best_length[7:1] - 7'(probe_depth) - 7'd1);
-
-      // a second limit soon after a reload means the reload did not help
-      if (to_reload)                                 guard_timer <= 9'(RELOAD_GUARD);
-      else if (state == ST_LOAD)                     guard_timer <= '0;
-      else if (state == ST_LOCKED && check_strobe && guard_timer != '0)
-        guard_timer <= guard_timer - 9'd1;
     end
+
+    // word counters
+    if (entry) words <= '0;
+    else if (check_strobe && words != 10'(HUNT_LIMIT)) words <= words + 10'd1;
+
+    if (entry || (locked_q ? track_entry : state != ST_MOVE && check_strobe && word_error))
+      tally <= '0;
+    else if (state == ST_MOVE ? step == 2'd3
+             : check_strobe && (locked_q ? tally != 7'(CENTRE_WORDS) : settled))
+      tally <= tally + 7'd1;
+
+    settled    <= !entry && (settled || words == 10'(SETTLE_WORDS));
+    clean_full <= !entry && tally == 7'(CLEAN_WORDS);
+    dwell_full <= !entry && words == 10'(DWELL_WORDS);
+    limit_full <= !entry && words == 10'(HUNT_LIMIT);
+    moves_done <= tally == tap_q;
+
+    // head context, cleared whenever the alignment moves
+    advance_q <= advance;
+
+    if (advance_q || entry) pending <= 1'b0;
+    else if (check_strobe) pending <= is_head;
+
+    if (check_strobe && is_head) head <= check_word[9:0];
+
+    // idle pair for the count, the high word held in check_word for the load
+    if (state != ST_COUNT) low_seen <= 1'b0;
+    else if (check_strobe) low_seen <= is_idle && !check_word[10] && !word_error;
+
+    if (check_strobe && is_idle && !check_word[10]) low_count <= check_word[5:1];
+
+    count_step <= check_strobe && state == ST_LOCKED;
+    count_load <= check_strobe && state == ST_COUNT && state_d == ST_LOCKED;
+
+    // error window, open for the first error and the ERR_WINDOW words after it
+    if (state != ST_LOCKED) begin
+      window_open <= 1'b0;
+    end else if (check_strobe) begin
+      if (!window_open) begin
+        window_open <= counted_error;
+        window_age  <= '0;
+        error_count <= 2'd1;
+      end else begin
+        window_age <= window_age + 6'd1;
+        if (window_age == 6'(ERR_WINDOW - 1)) window_open <= 1'b0;
+        if (counted_error) error_count <= error_count + 2'd1;
+      end
+    end
+
+    // A second limit within the first 256 locked words after a reload means the reload did
+    // not help.
+    if (state == ST_LOAD) reloaded <= 1'b0;
+    else if (to_reload)   reloaded <= 1'b1;
+
+    // probe pacing and contacts
+    track_step  <= track_moving ? track_step + 2'd1 : 2'd0;
+    moving_q    <= track_d == TR_OUT || track_d == TR_BACK || track_d == TR_SHIFT;
+    probing_q   <= track_d == TR_OUT || track_d == TR_PROBE || track_d == TR_BACK
+                || track_d == TR_FLUSH;
+    shift_move  <= locked_q && track == TR_SHIFT && track_step == 2'd2;
+    track_entry <= track_d != track_q;
+
+    if (!locked_q || track == TR_SHIFT || (track_entry && track == TR_OUT)) begin
+      contact       <= 1'b0;
+      contact_again <= 1'b0;
+    end else if (probing && check_strobe && (word_error || count_error)) begin
+      contact       <= 1'b1;
+      contact_again <= contact;
+    end
+
+    // A single word error in an excursion can be a fault of the link rather than the edge, so
+    // it is confirmed by a second error in the same excursion or by a contact on the next
+    // excursion of the same side.
+    // Both flags are taken as the centre dwell begins and are settled long before its end.
+    if (!locked_q || track == TR_SHIFT) begin
+      suspect   <= 1'b0;
+      confirmed <= 1'b0;
+    end else if (track_entry && track == TR_CENTRE) begin
+      suspect   <= contact;
+      confirmed <= contact && (contact_again || suspect);
+    end else if (track == TR_CENTRE && !probe_room) begin
+      suspect   <= 1'b0;
+    end
+
+    if (!locked_q || (track_entry && track == TR_CENTRE))
+      centre_dirty <= 1'b0;
+    else if (track == TR_CENTRE && check_strobe && (word_error || count_error))
+      centre_dirty <= 1'b1;
+
+    // Offsets and the tap change at most once per four cycles, so these compares are ready
+    // well before the next commit. Q is at most 7, so 127 - Q is {4'hf, ~Q}.
+    out_last   <= offset_q == {2'b0, probe_turn};
+    back_last  <= offset_q == 5'd1;
+    shift_last <= offset_q == shift_turn || (side_q ? tap_q == 7'd1 : tap_q == 7'd126);
+    room_up    <= tap_q[6:3] != 4'hf || tap_q[2:0] <= ~probe_depth;
+    room_down  <= tap_q[6:3] != 4'h0 || tap_q[2:0] >= probe_depth;
+    shift_up   <= tap_q != 7'd127;
+    shift_down <= tap_q != 7'd0;
+  end
+
+  // PROBE AND SHIFT SIZES
+  // A quarter of the eye for the probe and most of the rest for a shift keep both inside the
+  // eye that the sweep measured. Q = min(W/4, 6) and S = min(W/2 - Q - 1, 24), both at least 1.
+  // The limits are decoded from bits, because Q is at most 6 and S - 1 at most 23.
+  logic [5:0] quarter;
+  logic [3:0] probe_margin;      // Q + 2
+  logic [7:0] shift_raw;         // W/2 - Q - 2, that is S - 1 before the limits
+
+  assign quarter   = best_length[7:2];
+  assign shift_raw = {1'b0, best_length[7:1]} - {4'b0, probe_margin};
+
+  always_comb begin
+    if (quarter[5:3] != '0 || quarter[2:1] == 2'b11) begin
+      probe_depth = 3'd6;
+      probe_turn  = 3'd5;
+    end else begin
+      probe_depth = (quarter[2:0] == '0) ? 3'd1 : quarter[2:0];
+      probe_turn  = (quarter[2:0] == '0) ? 3'd0 : quarter[2:0] - 3'd1;
+    end
+  end
+
+  // Q and S change only with a sweep, so Q + 2 and S - 1 are registered one after the other,
+  // which keeps the subtraction out of the move compares.
+  always_ff @(posedge sclk) begin
+    probe_margin <= {1'b0, probe_depth} + 4'd2;
+
+    if (shift_raw[7] || shift_raw == '0)
+      shift_turn <= 5'd0;
+    else if (shift_raw[6:5] != '0 || (shift_raw[4] && (shift_raw[3] || shift_raw[2:0] == 3'b111)))
+      shift_turn <= 5'd23;
+    else
+      shift_turn <= shift_raw[4:0];
   end
 
   // DELAY CELL CONTROL
@@ -602,7 +611,8 @@ module link_align #(
 
   assign locked_word = locked_q && check_strobe;
   assign hit_strobe  = locked_word && is_tail && pending && !parity_odd;
-  assign hit_packed  = {head[9:5], check_word[5:1], hit_stamp, hit_offset};
+  assign hit_packed  = {head[9:5], check_word[5:1], stamp_top, head[4:0], check_word[9:6],
+                        hit_offset};
 
   always_ff @(posedge sclk or posedge rst) begin
     if (rst) begin
@@ -618,6 +628,6 @@ module link_align #(
 
   assign locked = locked_q;
   assign tap    = tap_q;
-  assign count  = count_q;
+  assign count_gray = count_q;
 
 endmodule

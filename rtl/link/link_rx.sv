@@ -73,37 +73,36 @@ module link_rx
 
   // REQUESTS INTO THE LINK CLOCK
   // Requests cross as toggles, which survive the slower source clock without a handshake.
+  // Neither side is reset, because a reset of one domain alone would change a toggle or
+  // its copy and fake a request. A request that arrives during a link reset is lost there.
   logic       realign_toggle;
   logic [1:0] inject_toggle, inject_last;
   logic [2:0] realign_sync;
   logic [5:0] inject_sync;       // two stages per bit, then an edge register
 
-  always_ff @(posedge clk_proc or posedge rst_proc) begin
-    if (rst_proc) begin
-      realign_toggle <= 1'b0;
-      inject_toggle  <= '0;
-      inject_last    <= '0;
-    end else begin
-      realign_toggle <= realign_toggle ^ realign;
-      inject_toggle  <= inject_toggle ^ (ecc_inject & ~inject_last);
-      inject_last    <= ecc_inject;
-    end
+  initial begin
+    realign_toggle = 1'b0;
+    inject_toggle  = '0;
+    inject_last    = '0;
+    realign_sync   = '0;
+    inject_sync    = '0;
   end
 
-  always_ff @(posedge sclk or posedge rst_link) begin
-    if (rst_link) begin
-      realign_sync <= '0;
-      inject_sync  <= '0;
-    end else begin
-      realign_sync <= {realign_sync[1:0], realign_toggle};
-      inject_sync  <= {inject_sync[3:0], inject_toggle};
-    end
+  always_ff @(posedge clk_proc) begin
+    realign_toggle <= realign_toggle ^ realign;
+    inject_toggle  <= inject_toggle ^ (ecc_inject & ~inject_last);
+    inject_last    <= ecc_inject;
+  end
+
+  always_ff @(posedge sclk) begin
+    realign_sync <= {realign_sync[1:0], realign_toggle};
+    inject_sync  <= {inject_sync[3:0], inject_toggle};
   end
 
   // ALIGNMENT AND DEFRAMING
   logic        align_locked;
   logic [6:0]  align_tap;
-  logic [11:0] align_count;
+  logic [11:0] align_count_gray;
   logic        evt_type, evt_parity, evt_realign;
   logic        hit_strobe;
   logic [28:0] hit_packed;
@@ -119,7 +118,7 @@ module link_rx
     .realign         (realign_sync[2] ^ realign_sync[1]),
     .locked          (align_locked),
     .tap             (align_tap),
-    .count           (align_count),
+    .count_gray      (align_count_gray),
     .evt_type        (evt_type),
     .evt_parity      (evt_parity),
     .evt_realign     (evt_realign),
@@ -151,7 +150,7 @@ module link_rx
   logic        fifo_empty, fifo_rbusy, fifo_re;
   logic [35:0] fifo_rdata;
 
-  dc_fifo_tmr #(.WIDTH(36), .DEPTH(512)) u_fifo (
+  link_fifo #(.WIDTH(36), .DEPTH(512)) u_fifo (
     .wclk     (sclk),
     .wrst_tmr (rst_link_tmr),
     .wrst     (rst_link),
@@ -177,17 +176,12 @@ module link_rx
                                 ^ {hit_strobe && !fifo_full, overflow, evt_realign, evt_parity, evt_type};
 
   // COUNT AND STATUS INTO THE PROCESSING CLOCK
-  logic [11:0] count_gray, count_gray_proc;
+  logic [11:0] count_gray_proc;
   logic [11:0] count_binary;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  tmr_reg #(.WIDTH(12)) u_count_gray (
-    .clk(sclk), .rst(rst_link_tmr), .en(1'b1),
-    .d(align_count ^ (align_count >> 1)), .q(count_gray), .mismatch()
+  dc_sync_tmr #(.WIDTH(12)) u_count_sync (
+    .clk(clk_proc), .rst(rst_proc_tmr), .d(align_count_gray), .q(count_gray_proc)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  dc_sync_tmr #(.WIDTH(12)) u_count_sync (.clk(clk_proc), .rst(rst_proc_tmr), .d(count_gray), .q(count_gray_proc));
 
   always_comb
     for (int i = 0; i < 12; i++) count_binary[i] = ^(count_gray_proc >> i);
@@ -219,19 +213,20 @@ module link_rx
 
   // READ PIPELINE
   // The FIFO head is on its output as soon as the write pointer arrives. A word with a zero
-  // syndrome goes straight into hit. Any other word takes one more cycle in the correction
-  // stage, which holds the head back meanwhile, because the EBR clock-to-output leaves no room
-  // for the whole decode in one cycle.
+  // syndrome goes straight into hit. Any other word is loaded into hit as it stands, with
+  // hit_valid low, and corrected there in the next cycle, because the EBR clock-to-output leaves
+  // no room for the whole decode in one cycle. The head is popped in both cases.
   logic        head_clean;
   logic        fix_valid;
-  logic [28:0] fix_data;
+  logic [6:0]  raw_offset;       // S - T as read, for the rebuild after a correction
   logic [6:0]  syndrome;
-  logic [28:0] flip, fixed;
-  logic        single_error, double_error;
-  logic        output_free, fix_take;
+  logic [28:0] flip;
+  logic        single_error;
+  logic        output_free;
   (* keep *) logic head_take;
-  logic [28:0] next_data;
-  logic        valid_other;
+  logic [4:0]  next_column, next_fine;
+  logic [11:0] next_stamp;
+  logic [6:0]  next_offset;
 
   // ZERO SYNDROME CHECK
   // Every syndrome bit covers at most 14 of the 36 bits. Each is built from four kept groups of
@@ -269,46 +264,79 @@ module link_rx
   assign clean_take = syndrome_bit[6:4] == '0 && head_take;
   assign head_clean = syndrome_bit == '0;
 
+  // Every column has three ones, so a syndrome of weight three selects a column by its ones
+  // alone, one LUT per data bit. The weight test is a table of all 128 syndromes.
+  function automatic logic [127:0] weight_three_table();
+    logic [127:0] table_bits;
+
+    for (int value = 0; value < 128; value++)
+      table_bits[value] = $countones(7'(value)) == 3;
+    return table_bits;
+  endfunction
+
+  localparam logic [127:0] WEIGHT_THREE = weight_three_table();
+
+  (* keep *) logic weight_three;
+
+  assign weight_three = WEIGHT_THREE[syndrome];
+
   always_comb
-    for (int i = 0; i < 29; i++) flip[i] = syndrome == SECDED29_COL[i];
+    for (int i = 0; i < 29; i++)
+      flip[i] = weight_three && (syndrome & SECDED29_COL[i]) == SECDED29_COL[i];
 
-  assign single_error = ((syndrome & (syndrome - 7'd1)) == '0) || (flip != '0);
-  assign double_error = !single_error;
-  assign fixed        = fix_data ^ flip;
+  // A syndrome with one bit set is an error in that check bit, and the data stands as read.
+  function automatic logic one_bit(input logic [6:0] value);
+    logic seen, more;
 
+    seen = 1'b0;
+    more = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      more = more || (seen && value[i]);
+      seen = seen || value[i];
+    end
+    return !more;
+  endfunction
+
+  assign single_error = one_bit(syndrome) || flip != '0;
+
+  // The other sources of hit_valid are kept apart, so the zero test meets it in the last LUT.
+  (* keep *) logic valid_other;
+
+  assign valid_other = (fix_valid && single_error) || (hit_valid && !hit_pop);
   assign output_free = !hit_valid || hit_pop;
-  assign fix_take    = fix_valid && (double_error || output_free);
   assign head_take   = !fix_valid && output_free && !fifo_empty;
   assign fifo_re     = !fix_valid && output_free;
-  assign next_data   = fix_valid ? fixed : fifo_rdata[28:0];
-  assign valid_other = (fix_take && !double_error) || (hit_valid && !hit_pop);
+
+  assign next_column = fix_valid ? hit.column[4:0] ^ flip[28:24] : fifo_rdata[28:24];
+  assign next_fine   = fix_valid ? hit.fine ^ flip[23:19]        : fifo_rdata[23:19];
+  assign next_stamp  = fix_valid ? hit.stamp ^ flip[18:7]        : fifo_rdata[18:7];
+  assign next_offset = fix_valid ? raw_offset ^ flip[6:0]        : fifo_rdata[6:0];
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
-      fix_valid <= 1'b0;
-      fix_data  <= '0;
-      syndrome  <= '0;
-      hit_valid <= 1'b0;
-      hit       <= '0;
+      fix_valid  <= 1'b0;
+      raw_offset <= '0;
+      syndrome   <= '0;
+      hit_valid  <= 1'b0;
+      hit        <= '0;
     end else if (fifo_rbusy) begin
       fix_valid <= 1'b0;
       hit_valid <= 1'b0;
     end else begin
       // Only the valid flags wait for the zero test, which keeps it off the enables.
       if (head_take) begin
-        fix_data <= fifo_rdata[28:0];
-        syndrome <= syndrome_bit;
+        raw_offset <= fifo_rdata[6:0];
+        syndrome   <= syndrome_bit;
       end
 
-      if (head_take)     fix_valid <= !head_clean;
-      else if (fix_take) fix_valid <= 1'b0;
+      fix_valid <= head_take && !head_clean;
 
-      if (head_take || (fix_take && output_free)) begin
+      if (head_take || fix_valid) begin
         hit.layer  <= LAYER;
-        hit.column <= {HALF, next_data[28:24]};
-        hit.fine   <= next_data[23:19];
-        hit.stamp  <= next_data[18:7];
-        hit.start  <= next_data[18:7] + {5'b0, next_data[6:0]};
+        hit.column <= {HALF, next_column};
+        hit.fine   <= next_fine;
+        hit.stamp  <= next_stamp;
+        hit.start  <= next_stamp + {5'b0, next_offset};
       end
 
       hit_valid <= valid_other || (clean_low && clean_take);
@@ -323,8 +351,8 @@ module link_rx
       evt    <= '0;
       evt[0] <= event_sync[2][0] ^ event_sync[1][0];
       evt[1] <= event_sync[2][1] ^ event_sync[1][1];
-      evt[2] <= fix_take && single_error;
-      evt[3] <= fix_take && double_error;
+      evt[2] <= fix_valid && single_error;
+      evt[3] <= fix_valid && !single_error;
       evt[4] <= event_sync[2][2] ^ event_sync[1][2];
       evt[6] <= event_sync[2][3] ^ event_sync[1][3];
       evt[7] <= event_sync[2][4] ^ event_sync[1][4];

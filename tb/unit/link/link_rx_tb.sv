@@ -576,6 +576,33 @@ module link_rx_tb;
     expected_end.delete();
   endtask
 
+  // A head followed by another head is one word error and must not realign the lane. The orphan
+  // heads are spread over the probe cycle, one per error window, so some land in an excursion.
+  task automatic test_orphan_head();
+    longint n;
+    int     orphans;
+
+    wait_lock(1500);
+    clear_events();
+    hit_train(20);
+    drain();
+    orphans = 0;
+    for (int i = 0; i < 40; i++) begin
+      n = now_crossing() + 4;
+      tx_word[n] = {2'b10, 10'h3ff};
+      send_hit(n + 1, i % 32, 31 - i % 32, 4);
+      orphans++;
+      wait_crossings(8);
+      hit_train(12);
+      wait_crossings(30 + i % 7);
+    end
+    drain();
+    $display("%s: %0d orphan heads, %0d type events, %0d realigns, %0d sweeps", test_name, orphans,
+             event_count[0], event_count[4], sweeps - 1);
+    expect_events(orphans, 0, 0, 0, 0, 0);
+    if (sweeps != 1) fail($sformatf("%0d sweeps, expected only the first", sweeps));
+  endtask
+
   task automatic test_reset();
     wait_lock(1500);
     clear_events();
@@ -642,6 +669,7 @@ module link_rx_tb;
       "tap_upset":  test_tap_upset();
       "ecc":        test_ecc();
       "reset":      test_reset();
+      "orphan_head": test_orphan_head();
       "overflow":   test_overflow();
       "drift":      test_drift();
       default:      fail("unknown test");

@@ -6,8 +6,8 @@ mkdir -p "$out"
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module link_rx_tb -Mdir "$out/obj" -o link_rx_tb \
-  rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/tmr_reg.sv rtl/common/dc_fifo_tmr.sv \
-  rtl/link/link_align.sv rtl/link/link_rx.sv sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v \
+  rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/tmr_reg.sv rtl/common/dc_sync_tmr.sv \
+  rtl/link/link_align.sv rtl/link/link_fifo.sv rtl/link/link_rx.sv sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v \
   tb/unit/link/link_rx_tb.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 cases=$(grep -v '^#' tests/cases/link_unit.txt)

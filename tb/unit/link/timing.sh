@@ -6,8 +6,8 @@ seeds=${*:-1}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-sources="rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/tmr_reg.sv rtl/common/dc_fifo_tmr.sv
-  rtl/link/link_align.sv rtl/link/link_rx.sv tb/unit/link/link_rx_timing.sv"
+sources="rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/tmr_reg.sv rtl/common/dc_sync_tmr.sv
+  rtl/link/link_align.sv rtl/link/link_fifo.sv rtl/link/link_rx.sv tb/unit/link/link_rx_timing.sv"
 sources=$(echo $sources)
 
 yosys -q -l "$out/synth.log" -p "
