@@ -103,7 +103,9 @@ second cycle of each crossing, which is the expected ``ph``.
 
 ``bx_link`` and ``ph_link`` (0 to 2) are kept in the right link clock, also
 triplicated. The processing side sends ``bx`` in Gray code through two
-registers per bit. The link side waits for a clean increment (new value equal
+registers per bit, and only once the counter is loaded. Otherwise the count
+that runs from zero after a processing reset would give a clean increment, and
+``bx_link`` would align to it for the cycles before the load. The link side waits for a clean increment (new value equal
 to the old one plus one), since a reload changes many bits at once. It then
 loads ``bx_link`` and runs freely, three link cycles per crossing. At every
 later step it checks the synchronised value against its own count, allowing

@@ -297,7 +297,7 @@ module ctrl_proc
       end
       count_ok   <= cfg_valid && count.loaded && &(~local_cfg.lane_mask | (lane_locked & agree));
       out_enable <= count_ok;
-      bx_gray    <= count.bx ^ (count.bx >> 1);
+      if (count.loaded) bx_gray <= count.bx ^ (count.bx >> 1);
     end
 
   // EVENT COUNTERS
