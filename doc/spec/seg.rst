@@ -18,18 +18,19 @@ the kept combination into the segment's position and slope. Everything runs at
    * - File
      - Contents
    * - ``rtl/peak/seg_sl.sv``
-     - top level, position and slope of the kept combination, output and
-       ``group_done`` timing, event register
+     - top level, kept hits of every job, positions, identities, position and
+       slope of the kept combination, output and ``group_done`` timing, event
+       register
    * - ``rtl/peak/seg_peak.sv``
      - scan word check, layer counts, peak test, running top two per slot,
        plateau span, candidate output
    * - ``rtl/peak/seg_assoc.sv``
-     - hit store, drift windows, kept hits, options, pruning and the
-       combination vector
+     - hit store, drift windows, kept hits, options, pruning, nonempty rows
+       and the lane job
    * - ``rtl/fit/seg_fit_lane.sv``
      - enumeration, contrasts, squares, scale and selection
    * - ``rtl/fit/fit_pkg.sv``
-     - lane job and result records, combination decode
+     - lane job and result records, row bits, combination decode
 
 Ports
 -----
@@ -104,7 +105,11 @@ Schedule
    * - candidate j enters association
      - s + 19 + j
    * - job of candidate j loaded into lane j
-     - s + 29 + j
+     - s + 28 + j
+   * - combinations of lane j
+     - s + 29 + j to s + 36 + j
+   * - result of lane j
+     - s + 44 + j
    * - segment of lane j on ``seg``
      - s + 48 + j
    * - ``group_done``
@@ -143,12 +148,21 @@ Hit store
 ---------
 
 Hits are written in LUT RAM with two places per cell (layer, column), 22 bits
-a place (stamp, fine time, ``S - T``). Each layer is split into four banks of
-16 cells by column mod 4, so that the columns ``b - 1`` to ``b + 1`` of a
-candidate are read in one cycle from three different banks, and the fourth
-bank is ignored. The places of a cell are written in turn, so a new hit
+a place (stamp, fine time and a drift bound). Each layer is split into four
+banks of 16 cells by column mod 4, so that the columns ``b - 1`` to ``b + 1``
+of a candidate are read in one cycle from three different banks, and the
+fourth bank is ignored. The places of a cell are written in turn, so a new hit
 replaces the older one. A hit with ``S - T`` above 23 can meet no deadline and
 is not stored.
+
+The deadline ``S <= DL(G(t0))`` of a candidate at ``t0 = T - k`` holds exactly
+when ``k <= (23 - w) - ((23 - w - T) mod 4)`` with ``w = S - T``. The store
+keeps this bound, clipped to 15, and a flag that is clear when the bound is
+negative, so the check per place is a 4-bit compare with k.
+
+The pointer to the next place of every cell is in LUT RAM as well and is not
+cleared by ``rst``. Only the alternation of the two places matters, because
+the valid bits are cleared.
 
 Overwriting a place whose hit is at most ``RETAIN`` = 48 crossings old raises
 event 6. That is the age of a slot-0 hit when the last candidate of its group
@@ -172,31 +186,118 @@ and is tabulated at elaboration. The windows agree with the projection table
 for all 128 entries, 16 drift crossings, both choices, three offsets and all
 ten spans, so the store keeps no table entry.
 
-Association is a pipeline of ten stages that takes one candidate per cycle.
-Per candidate, 24 places are checked for ``k = T - t0`` in 0 to 15, the
-deadline ``S <= DL(G(t0))`` and the windows. The kept hits of a layer are the
-first two in the order (drift, column, place), which is the specification's
-order (T, f, c). Each kept hit gives its options, as positions ``y = x - 1024 b``
-in 13 bits. Pruning compares ``y2 - y1`` with half the specification's bounds
-on ``2 (x2 - x1)``, rounded inwards, which gives the same result.
-The valid combinations form a 512-bit vector in enumeration order, as in the
-first version, and the job carries its nonempty rows of 16 and the first row.
+Association is a pipeline of nine stages that takes one candidate per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - records and valid bits of the 32 places at the candidate's columns,
+       ``k = T - t0`` in 0 to 15 and the drift bound
+   * - 2
+     - both windows of every place
+   * - 3, 4
+     - first two hits of every layer, and the two-per-layer cap (event 2)
+   * - 5
+     - options, positions ``y = x - 1024 b`` in 13 bits, pruning bounds
+   * - 6
+     - pruning of the 96 option pairs
+   * - 7
+     - absent options folded into the pair bits, nonempty rows
+   * - 8
+     - first two nonempty rows
+   * - 9
+     - job: bits of the first two rows, the rows after them
+
+The kept hits of a layer are the first two in the order (drift, column,
+place), which is the specification's order (T, f, c). The eight places of a
+layer play a knockout in two stages. Each pair of places of a bank is
+decided, then the best of each half, and the final gives the first hit. The
+second hit is the best of the three places that lost to the first. Two live
+places never tie, because equal drift and column means the same cell, whose
+places differ.
+
+Pruning compares ``y2 - y1`` with half the specification's bounds on
+``2 (x2 - x1)``, rounded inwards, which gives the same result. An option pair
+fits when both options exist and the compare passes, so a combination is
+valid exactly when all its pairs fit. The 512 combinations are never formed
+as a vector. Row r of 16 combinations is built from the pair bits when it is
+needed (function ``row_bits`` in ``fit_pkg``). Row r < 16 holds the
+four-layer combinations with ``o0 = r / 4`` and ``o1 = r mod 4``, bit
+``4 o2 + o3``, and row ``16 + 4 (set - 1) + oa`` the three-layer set with
+first option oa. Every row is ``near[ob] & far[oc] & last[ob][oc]``, with near
+and far each the product of at most two rows of pair bits.
+
+The job carries the 96 pair bits, the 32-bit mask of nonempty rows, the index
+and bits of the first two nonempty rows, and the lowest of the remaining rows.
+Data that only waits is kept in LUT RAM at ``{t0[2], lane}`` rather than in
+pipeline registers. The kept hits (delta and drift) are written along with
+stage 5, and the pair bits along with stage 7, into two copies, one read for
+the row bits of stage 9 and one read with the job. The first kept hit of every
+layer goes out with the job and the second one a cycle later on
+``job_second``. Every entry is written again 16 cycles later, long after it is
+read.
 
 Fit lanes
 ---------
 
 A lane emits the lowest pending combination in each of 8 cycles. It holds the
-current row and fetches the next nonempty row a cycle ahead, so the loop never
-passes the 32:1 row select. A combination left over after the eighth raises
-event 1.
+current row, whose lowest bit is emitted and cleared, and the next nonempty
+row. When the current row runs out, the next row moves up and the row that
+``fetch_row`` points to is built from the pair bits. No loop passes both the
+row logic and a priority encoder. A combination left over after the eighth
+raises event 1.
 
-Each combination then takes six stages: positions, contrast terms, saturated
-contrasts, squares, ``Q`` with its saturation and the scale ``FIT_R``, and the
-product ``Q R``. The kept combination has the most hits, then the lowest chi2,
-then the lowest index, among those with chi2 at most ``chi2_cut``. Its
-positions, hit identities and chi2 leave the lane 16 cycles after the load.
-Lane j finishes j cycles after lane 0, so one stage of 8 multipliers forms
-``x_ref`` and ``tan`` for all lanes.
+Each combination then takes seven stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - options of the combination
+   * - 2
+     - kept hits read from the lane's LUT RAM, positions, neighbour
+       differences ``y0 - y1``, ``y1 - y2``, ``y2 - y3``
+   * - 3
+     - the two terms of each contrast
+   * - 4
+     - contrasts, saturated at -511 to 511
+   * - 5
+     - squares, 18 bits each
+   * - 6
+     - ``Q`` and its saturation
+   * - 7
+     - chi2, bits 32 to 17 of ``Q FIT_R``
+
+With ``d01``, ``d12`` and ``d23`` the neighbour differences, the contrast is
+``d01 - d23`` and ``d01 - 2 d12 + d23`` for four layers, ``d01 - d12``,
+``2 d01 - d12 - d23``, ``d01 + d12 - 2 d23`` and ``d12 - d23`` for the sets
+missing layer 3, 2, 1 and 0. The missing layer's position cancels, so it is
+not cleared.
+
+The kept combination has the most hits, then the lowest chi2, then the lowest
+index, among those with chi2 at most ``chi2_cut``. Only its step, set and chi2
+are kept. The options of every step wait in a 16-entry LUT RAM at (group,
+step), the pair bits in a 2-entry LUT RAM at the group, and the kept hits in
+a 4-entry LUT RAM at (group, hit) per layer. The step counter runs on after a
+job, and jobs come in multiples of 8 cycles, so the step in the last stage
+follows from the counter. The result (set, options, hits and chi2) leaves the
+lane 16 cycles after the load, zero unless valid, and the lanes' results are
+combined by OR.
+
+Lane j finishes j cycles after lane 0, so one segment stage serves all lanes.
+It keeps t0, rank, bin and the kept hits of every job in LUT RAM at
+``{t0[2], lane}`` and reads them one cycle after the lane announces its
+result, in the cycle at whose end the job two groups later writes the entry.
+The stage then forms the positions ``x`` of the kept combination, the 8
+products (34 bits each), and in the last cycle the sums, ``x_ref``, ``tan``
+and the hit identities. The lane result waits one cycle before this stage, which keeps
+the segment cycles of the first version, because association is one stage
+shorter than there. Events 1 and 2 wait one cycle as well.
 
 Events
 ------
@@ -243,10 +344,11 @@ Differences from the specification
 Resources and timing
 --------------------
 
-Each unit is synthesised alone with ``synth_ecp5`` after ``read_slang`` and
-placed out of context with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
---out-of-context --placer static --freq 107``. LUT equivalents count a CCU2C
-or a DPR16X4 as two LUT4. No unit uses an EBR.
+Each unit is synthesised alone with ``flow/synth.sh UNIT OUT`` (``read_slang``
+and ``synth_ecp5``, ``-GSL=0`` for ``seg_sl``) and placed out of context with
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
+static --freq 107``. LUT equivalents count a CCU2C or a DPR16X4 as two LUT4.
+No unit uses an EBR.
 
 .. list-table::
    :header-rows: 1
@@ -268,48 +370,78 @@ or a DPR16X4 as two LUT4. No unit uses an EBR.
      - 0
      - 108.7
    * - ``seg_assoc``
-     - 7925
-     - 3560
-     - 288
-     - 15621
-     - 7819
+     - 5093
+     - 2921
+     - 374
+     - 11683
+     - 2511
      - 0
-     - 119.6
+     - 110.5
    * - ``seg_fit_lane``
-     - 1379
-     - 156
-     - 0
-     - 1691
-     - 2368
+     - 724
+     - 146
+     - 38
+     - 1092
+     - 339
      - 3
-     - 116.4
+     - 120.1
    * - ``seg_sl``
-     - 29446
-     - 5204
-     - 288
-     - 40430
-     - 31821
-     - 32
+     - 20838
+     - 4554
+     - 705
+     - 31356
+     - 10854
+     - 34
      - not placed
 
-The ``seg_sl`` row contains the eight lanes and the shared position and slope
-stage. The first version needed about 143,000 LUT equivalents per superlayer
-(38,089 LUT4 in the peak finder, 15,618 LUT4, 7,248 CCU2C and 1,632 DPR16X4 in
-association, 7,260 LUT4 and 848 CCU2C per lane). The present one needs about
-3.5 times less, but it is still almost seven times the budget of 6,000 LUT
-equivalents per superlayer, and two superlayers alone would nearly fill the
-device. The largest parts are:
+The ``seg_sl`` row contains the peak finder, association, the eight lanes and
+the segment stage. Without the peak finder, a superlayer needs 21,020 LUT
+equivalents and 5,984 flip-flops, against a budget of 7,000 and 6,000. The
+flip-flops meet it and the LUT equivalents are three times over. The version
+before needed 30,094 LUT equivalents and 26,951 flip-flops for the same parts,
+with association at 15,621 and 7,819 and each lane at 1,691 and 2,368.
 
-- the layer counts of the peak finder, because every cycle 1,536 flag bits of
-  24 ports have to be reduced to 128 counts,
-- the peak test and ranking of 128 bins per cycle,
-- the pruning in association (96 option pairs, two compares each) and the
-  24 place checks, which use most of its carry cells,
-- the eight lanes, each with a 512-bit combination vector, the 32:1 row
-  select and its own contrast arithmetic.
+The savings come from structure, not from function:
 
-A cheaper design would need fewer candidates or combinations per group, or a
-scan that the histogram delivers already summed over layers.
+- the lanes receive 96 pair bits and a row mask instead of the 512-bit
+  combination vector, and build each row of 16 combinations when they need it,
+- the lane pipeline carries the set and group of a step only, the options, pair
+  bits and kept hits wait in LUT RAM, and positions and hit identities are
+  formed once in the segment stage instead of in every lane,
+- association keeps its waiting data (kept hits, pair bits) in LUT RAM, checks
+  the deadline with a stored bound, and finds the two kept hits per layer with
+  a knockout of 10 compares per layer instead of 28,
+- pruning forms ``y_b - hi`` and ``y_b - lo`` once per upper option, and every
+  ``a <= b`` or ``a > b`` compare is written as ``b >= a`` or ``b < a``, which
+  synth_ecp5 maps to a carry chain without an operand inversion of 15 to 19
+  LUT4 per compare.
+
+What remains is set by the compares that the specification requires at one
+candidate per cycle. Measured by removing one function at a time from
+``seg_assoc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - LUT equivalents
+   * - pruning, 48 subtractions and 192 compares of 14 bits
+     - 3,704
+   * - drift windows, 128 compares of 10 bits and their tables
+     - 1,420
+   * - nonempty rows of the 512 combinations
+     - 545
+   * - LUT RAM of the hit store, the place pointers and the stamps for event 6
+     - 608
+   * - place checks, knockout, positions, first rows, job and valid bits
+     - the rest
+
+Each lane spends about 490 LUT equivalents on the fit arithmetic (positions,
+contrasts, squares, ``Q`` and the scale) and about 600 on the enumeration,
+selection and result, of which 134 LUT4 build a row from the pair bits. Eight lanes are needed
+because up to 64 combinations per group must be fitted in 8 cycles. The
+budget would need fewer combinations per candidate, fewer candidates per
+group, or pruning on fewer options.
 
 Verification
 ------------
@@ -358,4 +490,6 @@ passes every check on both superlayers.
 Not covered: long runs, the unit together with ``hist_plane`` and
 ``vote_gen``, line coverage, two hits of one cell in consecutive cycles (the
 testbench drives at most one hit per crossing), and a hit left in its cell for
-4096 crossings. The whole ``seg_sl`` has not been placed.
+4096 crossings. Place pointers that keep their value through a reset are
+exercised only by the ``cut`` and ``after`` groups. The whole ``seg_sl`` has
+not been placed, and its segment stage has not been timed alone.

@@ -1,6 +1,5 @@
 // Fit lane: enumerates up to eight combinations of one candidate, fits them and keeps the best.
 module seg_fit_lane
-  import dtt_pkg::*;
   import fit_pkg::*;
   import dtt_constants_pkg::*;
 (
@@ -9,35 +8,59 @@ module seg_fit_lane
   input  logic [15:0]  chi2_cut,
 
   input  logic         load,
-  input  lane_job_t    job,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  lane_job_t    job,            // t0, rank and bin are kept in the segment stage
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  kept_hit_t [3:0] job_second,  // in the cycle after the load
 
-  output logic         result_valid,   // 16 cycles after the load
-  output lane_result_t result,
+  output logic         result_soon,    // the result follows in the next cycle
+  output logic         result_group,   // t0[2] of the job that ends
+  output lane_result_t result,         // 16 cycles after the load, zero unless valid
   output logic         evt_overflow
 );
 
   // JOB CONTEXT
-  // The next load writes the context at the end of the cycle that reads it for the last
-  // step of the job before, so one bank is enough. Everything later travels with the step.
-  logic [11:0]           ctx_t0;
-  logic                  ctx_rank;
-  logic [5:0]            ctx_bin;
-  logic [3:0][3:0][12:0] ctx_y;
-  hit_id_t [3:0][1:0]    ctx_id;
+  // The pair bits sit in LUT RAM at the job's group.
+  pair_fits_t fits_store [2];
+  pair_fits_t ctx_fits;
+  logic       ctx_group;
+  logic       second_load;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      ctx_t0   <= job.t0;
-      ctx_rank <= job.rank;
-      ctx_bin  <= job.bin;
-      ctx_y    <= job.y;
-      ctx_id   <= job.id;
+      fits_store[job.t0[2]] <= job.fits;
+      ctx_group             <= job.t0[2];
     end
   end
 
-  // EXTRACTION, ONE COMBINATION PER CYCLE IN ORDER
-  // The row being emitted is held in row_bits, and the next nonempty row is fetched
-  // into ahead_bits before it is needed, so the loop never passes the row select.
+  assign ctx_fits = fits_store[ctx_group];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) second_load <= 1'b0;
+    else     second_load <= load;
+  end
+
+  // KEPT HITS
+  // One LUT RAM per layer at {group, hit}. The hits are read a cycle after the step,
+  // when the second hit of the job is in place, and the job after next is the first to
+  // write the same group again.
+  logic [1:0]      hit_entry;   // {group, hit}
+  kept_hit_t [3:0] hit_write;
+  logic [3:0][1:0] hit_read;
+  kept_hit_t [3:0] hit_now;
+
+  assign hit_entry = load ? {job.t0[2], 1'b0} : {ctx_group, 1'b1};
+  assign hit_write = load ? job.hit_first : job_second;
+
+  for (genvar l = 0; l < 4; l++) begin : g_hit_store
+    kept_hit_t mem [4];
+
+    always_ff @(posedge clk)
+      if (load || second_load) mem[hit_entry] <= hit_write[l];
+
+    assign hit_now[l] = mem[hit_read[l]];
+  end
+
   function automatic logic [4:0] lowest32(input logic [31:0] bits);
     for (int r = 0; r < 32; r++)
       if (bits[r]) return 5'(r);
@@ -50,312 +73,264 @@ module seg_fit_lane
     return 4'd0;
   endfunction
 
-  logic [N_ROW-1:0][15:0] pending;
-  logic [N_ROW-1:0]       rows_left;
-  logic [15:0]            row_bits, ahead_bits;
-  logic [4:0]             row_index, ahead_index, fetch_index;   // fetch_index is lowest32(rows_left)
-  logic [N_ROW-1:0]       rows_after;
-  logic                   ext_on;
-  logic [2:0]             ext_step;
-  logic [15:0]            use_bits;
-  logic [4:0]             use_index;
-  logic [3:0]             use_bit;
-  logic                   use_ahead, ext_found, ext_more;
+  function automatic logic [2:0] hits_of(input logic [2:0] set);
+    return (set == 3'd0) ? 3'd4 : 3'd3;
+  endfunction
 
-  assign rows_after  = rows_left & ~(32'd1 << fetch_index);
-  assign use_ahead   = row_bits == '0;
-  assign use_bits    = use_ahead ? ahead_bits : row_bits;
-  assign use_index   = use_ahead ? ahead_index : row_index;
-  assign use_bit     = lowest16(use_bits);
-  assign ext_found   = use_bits != '0;
-  assign ext_more    = (use_bits & ~(16'd1 << use_bit)) != '0 || (!use_ahead && ahead_bits != '0)
-                       || rows_left != '0;
+  // EXTRACTION, ONE COMBINATION PER CYCLE IN ORDER
+  // The current row is emitted from the lowest bit up. The next nonempty row waits in
+  // next_bits and is replaced in the cycle it moves up, from the row that fetch_row
+  // already points to, so no loop passes both the row logic and a priority encoder.
+  logic [N_ROW-1:0] rows_left;          // rows after next_row
+  logic [15:0]      row_now, next_bits;
+  logic [4:0]       row_index, next_row, fetch_row;
+  logic             ext_on;
+  logic [2:0]       ext_step;
+  logic [15:0]      row_rest;
+  logic [N_ROW-1:0] rows_after;
+  logic [3:0]       use_bit;
+  logic             ext_found, ext_more;
+
+  assign row_rest   = row_now & (row_now - 16'd1);
+  assign rows_after = rows_left & (rows_left - 32'd1);
+  assign use_bit    = lowest16(row_now);
+  assign ext_found  = row_now != '0;
+  assign ext_more   = row_rest != '0 || next_bits != '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      pending      <= '0;
       rows_left    <= '0;
-      fetch_index  <= '0;
-      row_bits     <= '0;
+      row_now      <= '0;
       row_index    <= '0;
-      ahead_bits   <= '0;
-      ahead_index  <= '0;
+      next_bits    <= '0;
+      next_row     <= '0;
+      fetch_row    <= '0;
       ext_on       <= 1'b0;
       ext_step     <= '0;
       evt_overflow <= 1'b0;
     end else begin
       evt_overflow <= ext_on && ext_step == 3'(COMBO_CAP - 1) && ext_more;
       if (load) begin
-        pending    <= job.combos;
-        row_bits   <= job.first_bits;
-        row_index  <= job.first_row;
-        rows_left   <= job.row_any;
-        fetch_index <= lowest32(job.row_any);
-        ahead_bits <= '0;
-        ext_on     <= 1'b1;
-        ext_step   <= '0;
+        row_now   <= job.first_bits;
+        row_index <= job.first_row;
+        next_bits <= job.second_bits;
+        next_row  <= job.second_row;
+        rows_left <= job.row_any;
+        fetch_row <= job.fetch_row;
+        ext_on    <= 1'b1;
+        ext_step  <= '0;
       end else if (ext_on) begin
-        if (use_ahead) begin
-          row_bits  <= ahead_bits & ~(16'd1 << use_bit);
-          row_index <= ahead_index;
+        if (row_rest != '0) begin
+          row_now <= row_rest;
         end else begin
-          row_bits  <= row_bits & ~(16'd1 << use_bit);
+          row_now   <= next_bits;
+          row_index <= next_row;
+          next_bits <= (rows_left != '0) ? row_bits(ctx_fits, fetch_row) : 16'd0;
+          next_row  <= fetch_row;
+          rows_left <= rows_after;
+          fetch_row <= lowest32(rows_after);
         end
-        if (use_ahead || ahead_bits == '0) begin
-          ahead_bits  <= (rows_left != '0) ? pending[fetch_index] : 16'd0;
-          ahead_index <= fetch_index;
-          rows_left   <= rows_after;
-          fetch_index <= lowest32(rows_after);
-        end
-        ext_step <= ext_step + 3'd1;
         if (ext_step == 3'(COMBO_CAP - 1)) ext_on <= 1'b0;
       end
+      if (!load) ext_step <= ext_step + 3'd1;
     end
   end
 
-  // PIPELINE RECORD
+  // PIPELINE TAG
+  // A step carries its set and its job's group. The options wait in a small LUT RAM,
+  // written at {group, step} when the step is emitted, and are read back for the kept
+  // step. The step counter keeps running after a job, and loads come in multiples of
+  // 8 cycles, so a step leaves the last stage when the counter has moved on by 7.
+  localparam logic [2:0] NO_SET = 3'd7;   // the step holds no combination
+
   typedef struct packed {
-    logic          on;         // a step of a job
-    logic          found;      // the step holds a combination
-    logic          first;
-    logic          last;
-    combo_t        combo;
-    logic [11:0]   t0;
-    logic          rank;
-    logic [5:0]    bin;
-    hit_id_t [3:0] id;
-  } step_t;
+    logic       on;      // a step of a job
+    logic       group;
+    logic [2:0] set;
+  } tag_t;
 
-  function automatic logic missing_layer(input logic [2:0] set, input logic [1:0] layer);
-    return set != 3'd0 && {1'b0, layer} == 3'd4 - set;
-  endfunction
+  combo_t     combo_now;
+  tag_t       tag0, tag1, tag2, tag3, tag4, tag5, tag6, tag7;
+  logic [2:0] last_step;   // step in the last stage
 
-  step_t s0, s1, s2, s3, s4, s5, s6;
-
-  always_comb begin
-    s0       = '0;
-    s0.on    = ext_on;
-    s0.found = ext_found;
-    s0.first = ext_step == 3'd0;
-    s0.last  = ext_step == 3'(COMBO_CAP - 1);
-    s0.combo = combo_decode({use_index, use_bit});
-    s0.t0    = ctx_t0;
-    s0.rank  = ctx_rank;
-    s0.bin   = ctx_bin;
-    for (int l = 0; l < 4; l++)
-      s0.id[l] = missing_layer(s0.combo.set, 2'(l)) ? '0 : ctx_id[l][s0.combo.option[l][1]];
-  end
-
-  // POSITIONS
-  logic signed [12:0] s1_y [4];
+  assign combo_now = combo_decode({row_index, use_bit});
+  assign tag0      = '{on: ext_on, group: ctx_group, set: ext_found ? combo_now.set : NO_SET};
+  assign last_step = ext_step + 3'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      s1 <= '0;
-      for (int l = 0; l < 4; l++) s1_y[l] <= '0;
+      tag1 <= '0;
+      tag2 <= '0;
+      tag3 <= '0;
+      tag4 <= '0;
+      tag5 <= '0;
+      tag6 <= '0;
+      tag7 <= '0;
     end else begin
-      s1 <= s0;
-      for (int l = 0; l < 4; l++)
-        s1_y[l] <= missing_layer(s0.combo.set, 2'(l)) ? 13'sd0 : $signed(ctx_y[l][s0.combo.option[l]]);
+      tag1 <= tag0;
+      tag2 <= tag1;
+      tag3 <= tag2;
+      tag4 <= tag3;
+      tag5 <= tag4;
+      tag6 <= tag5;
+      tag7 <= tag6;
     end
+  end
+
+  logic [3:0][1:0] option_store [16];
+
+  always_ff @(posedge clk)
+    if (ext_on) option_store[{ctx_group, ext_step}] <= combo_now.option;
+
+  // HITS OF THE COMBINATION
+  logic [3:0][1:0] s1_option;
+  kept_hit_t [3:0] s1_hit;
+
+  always_ff @(posedge clk) s1_option <= combo_now.option;
+
+  always_comb
+    for (int l = 0; l < 4; l++) hit_read[l] = {tag1.group, s1_option[l][1]};
+
+  assign s1_hit = hit_now;
+
+  // POSITIONS AND NEIGHBOUR DIFFERENCES
+  // y is relative to the left edge of the candidate's bin, from -1023 to 2559. The value
+  // of a missing layer cancels in every contrast below, so it is not cleared.
+  logic signed [12:0] y [4];
+  logic signed [12:0] s2_d01, s2_d12, s2_d23;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      automatic logic signed [12:0] base  = $signed({1'b0, s1_hit[l].delta, 10'd0}) - ((l % 2 == 0) ? 13'sd512 : 13'sd0);
+      automatic logic signed [12:0] drift = $signed({4'd0, s1_hit[l].drift});
+      y[l] = s1_option[l][0] ? base + drift : base - drift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_d01 <= y[0] - y[1];
+    s2_d12 <= y[1] - y[2];
+    s2_d23 <= y[2] - y[3];
   end
 
   // CONTRASTS
-  // Each contrast is formed as a difference of two terms, the terms in one stage and
-  // the difference with its saturation in the next. A missing layer has y = 0, which
-  // every formula below allows for.
-  function automatic logic signed [9:0] saturate_contrast(input logic signed [16:0] value);
-    if (value > 17'sd511)  return 10'sd511;
-    if (value < -17'sd511) return -10'sd511;
+  // e1 = lead - trail for the set, e2 = y0 - 3 y1 + 3 y2 - y3 = outer - inner.
+  function automatic logic signed [9:0] saturate_contrast(input logic signed [14:0] value);
+    if (value > 15'sd511)  return 10'sd511;
+    if (value < -15'sd511) return -10'sd511;
     return 10'(value);
   endfunction
 
-  logic signed [15:0] s2_t1, s2_t2, s2_u1, s2_u2;
-  logic [3:0][12:0]   s2_y, s3_y, s4_y, s5_y, s6_y;
+  logic signed [13:0] s3_lead, s3_trail, s3_outer, s3_inner;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      s2    <= '0;
-      s2_y  <= '0;
-      s2_t1 <= '0;
-      s2_t2 <= '0;
-      s2_u1 <= '0;
-      s2_u2 <= '0;
-    end else begin
-      automatic logic signed [15:0] y0 = 16'(s1_y[0]);
-      automatic logic signed [15:0] y1 = 16'(s1_y[1]);
-      automatic logic signed [15:0] y2 = 16'(s1_y[2]);
-      automatic logic signed [15:0] y3 = 16'(s1_y[3]);
-      s2 <= s1;
-      for (int l = 0; l < 4; l++) s2_y[l] <= s1_y[l];
-      case (s1.combo.set)
-        3'd0: begin
-          s2_t1 <= y0 - y1;
-          s2_t2 <= y2 - y3;
-        end
-        3'd1: begin
-          s2_t1 <= y0 - y1;
-          s2_t2 <= y1 - y2;
-        end
-        3'd2: begin
-          s2_t1 <= (y0 - y1) <<< 1;
-          s2_t2 <= y1 - y3;
-        end
-        3'd3: begin
-          s2_t1 <= y0 - y2;
-          s2_t2 <= (y2 - y3) <<< 1;
-        end
-        default: begin
-          s2_t1 <= y1 - y2;
-          s2_t2 <= y2 - y3;
-        end
-      endcase
-      s2_u1 <= y0 - y3;
-      s2_u2 <= ((y1 - y2) <<< 1) + (y1 - y2);
-    end
+  always_ff @(posedge clk) begin
+    automatic logic signed [13:0] d01 = 14'(s2_d01);
+    automatic logic signed [13:0] d12 = 14'(s2_d12);
+    automatic logic signed [13:0] d23 = 14'(s2_d23);
+    case (tag2.set)
+      3'd0:    begin s3_lead <= d01;       s3_trail <= d23; end
+      3'd1:    begin s3_lead <= d01;       s3_trail <= d12; end
+      3'd2:    begin s3_lead <= d01 <<< 1; s3_trail <= d12 + d23; end
+      3'd3:    begin s3_lead <= d01 + d12; s3_trail <= d23 <<< 1; end
+      default: begin s3_lead <= d12;       s3_trail <= d23; end
+    endcase
+    s3_outer <= d01 + d23;
+    s3_inner <= d12 <<< 1;
   end
 
-  logic signed [9:0] s3_e1, s3_e2;
+  logic signed [9:0] s4_e1, s4_e2;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      s3    <= '0;
-      s3_y  <= '0;
-      s3_e1 <= '0;
-      s3_e2 <= '0;
-    end else begin
-      s3    <= s2;
-      s3_y  <= s2_y;
-      s3_e1 <= saturate_contrast(17'(s2_t1) - 17'(s2_t2));
-      s3_e2 <= (s2.combo.set == 3'd0) ? saturate_contrast(17'(s2_u1) - 17'(s2_u2)) : 10'sd0;
-    end
+  always_ff @(posedge clk) begin
+    s4_e1 <= saturate_contrast(15'(s3_lead) - 15'(s3_trail));
+    s4_e2 <= (tag3.set == 3'd0) ? saturate_contrast(15'(s3_outer) - 15'(s3_inner)) : 10'sd0;
   end
 
   // SQUARES
-  logic [18:0] s4_sq1, s4_sq2;
+  logic [17:0] s5_sq1, s5_sq2;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      s4     <= '0;
-      s4_y   <= '0;
-      s4_sq1 <= '0;
-      s4_sq2 <= '0;
-    end else begin
-      s4     <= s3;
-      s4_y   <= s3_y;
-      s4_sq1 <= 19'(s3_e1 * s3_e1);
-      s4_sq2 <= 19'(s3_e2 * s3_e2);
-    end
+  always_ff @(posedge clk) begin
+    s5_sq1 <= 18'(s4_e1 * s4_e1);
+    s5_sq2 <= 18'(s4_e2 * s4_e2);
   end
 
-  // RESIDUAL SUM AND SCALE
+  // RESIDUAL SUM
   localparam logic [17:0] Q_MAX = 18'h3ffff;
 
-  logic [17:0] s5_q, s5_scale;
+  logic [17:0] s6_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      s5       <= '0;
-      s5_y     <= '0;
-      s5_q     <= '0;
-      s5_scale <= '0;
-    end else begin
-      automatic logic [21:0] q = (s4.combo.set == 3'd0) ? (22'(s4_sq1) << 2) + 22'(s4_sq1) + 22'(s4_sq2)
-                                                         : 22'(s4_sq1);
-      s5       <= s4;
-      s5_y     <= s4_y;
-      s5_q     <= (q > 22'(Q_MAX)) ? Q_MAX : q[17:0];
-      s5_scale <= 18'(FIT_R[s4.combo.set]);
-    end
+  always_ff @(posedge clk) begin
+    automatic logic [20:0] q = (tag5.set == 3'd0) ? (21'(s5_sq1) << 2) + 21'(s5_sq1) + 21'(s5_sq2)
+                                                 : 21'(s5_sq1);
+    s6_q <= (q > 21'(Q_MAX)) ? Q_MAX : q[17:0];
   end
+
+  // SCALE
+  // Q R stays below 2^33, and chi2 is bits 32 to 17.
+  logic [15:0] s7_chi2;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] s6_product;   // Q R stays below 2^33, and chi2 is bits 32 to 17
+  logic [33:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      s6         <= '0;
-      s6_y       <= '0;
-      s6_product <= '0;
-    end else begin
-      s6         <= s5;
-      s6_y       <= s5_y;
-      s6_product <= s5_q * s5_scale;
-    end
-  end
+  assign product = 34'(s6_q) * 34'(FIT_R[(tag6.set > 3'd4) ? 3'd0 : tag6.set]);
+
+  always_ff @(posedge clk) s7_chi2 <= product[32:17];
 
   // SELECTION
   // Most hits first, then the lowest chi2, then the earlier combination.
-  logic [15:0] chi2;
-  logic [2:0]  hits;
-  logic        pass;
+  logic [2:0] hits;
+  logic       first, last, pass, take;
 
-  assign chi2 = s6_product[32:17];
-  assign hits = (s6.combo.set == 3'd0) ? 3'd4 : 3'd3;
-  assign pass = s6.on && s6.found && chi2 <= chi2_cut;
+  assign hits  = hits_of(tag7.set);
+  assign first = last_step == 3'd0;
+  assign last  = last_step == 3'(COMBO_CAP - 1);
+  assign pass  = tag7.on && tag7.set != NO_SET && chi2_cut >= s7_chi2;
 
-  logic             best_valid;
-  logic [2:0]       best_hits;
-  logic [15:0]      best_chi2;
-  /* verilator lint_off UNUSEDSIGNAL */
-  step_t            best;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0][12:0] best_y;
-  logic             take;
+  logic        best_valid;
+  logic [2:0]  best_set;
+  logic [2:0]  best_step;
+  logic        best_group;
+  logic [15:0] best_chi2;
+  logic        last_done;
 
   always_comb begin
-    if (s6.first) take = pass;
-    else          take = pass && (!best_valid || hits > best_hits || (hits == best_hits && chi2 < best_chi2));
+    if (first) take = pass;
+    else       take = pass && (!best_valid || hits_of(best_set) < hits
+                               || (hits == hits_of(best_set) && s7_chi2 < best_chi2));
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       best_valid <= 1'b0;
-      best_hits  <= '0;
+      best_set   <= '0;
+      best_step  <= '0;
+      best_group <= 1'b0;
       best_chi2  <= '0;
-      best       <= '0;
-      best_y     <= '0;
-    end else if (s6.on) begin
-      if (take) begin
-        best_valid <= 1'b1;
-        best_hits  <= hits;
-        best_chi2  <= chi2;
-        best       <= s6;
-        best_y     <= s6_y;
-      end else if (s6.first) begin
-        best_valid <= 1'b0;
+      last_done  <= 1'b0;
+    end else begin
+      last_done <= tag7.on && last;
+      if (tag7.on) begin
+        if (take) begin
+          best_valid <= 1'b1;
+          best_set   <= tag7.set;
+          best_step  <= last_step;
+          best_group <= tag7.group;
+          best_chi2  <= s7_chi2;
+        end else if (first) begin
+          best_valid <= 1'b0;
+        end
       end
     end
   end
 
   // RESULT
-  logic last_done;
+  // The job after next writes the entry of the kept step again, one cycle after this read.
+  combo_t best_combo;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) last_done <= 1'b0;
-    else     last_done <= s6.on && s6.last;
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      result_valid <= 1'b0;
-      result       <= '0;
-    end else begin
-      result_valid <= last_done && best_valid;
-      if (last_done) begin
-        result.valid <= best_valid;
-        result.t0    <= best.t0;
-        result.rank  <= best.rank;
-        result.set   <= best.combo.set;
-        result.hits  <= best_hits;
-        result.chi2  <= best_chi2;
-        result.id    <= best.id;
-        for (int l = 0; l < 4; l++)
-          result.x[l] <= missing_layer(best.combo.set, 2'(l)) ? 17'd0
-                         : 17'({best.bin, 10'd0}) + 17'($signed(best_y[l]));
-      end
-    end
-  end
+  assign best_combo   = '{set: best_set, option: option_store[{best_group, best_step}]};
+  assign result_soon  = tag7.on && last;
+  assign result_group = tag7.group;
+  assign result       = (last_done && best_valid)
+                        ? '{valid: 1'b1, combo: best_combo, hits: hits_of(best_set), chi2: best_chi2} : '0;
 
 endmodule

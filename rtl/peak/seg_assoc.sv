@@ -1,4 +1,4 @@
-// Hit store and association of one candidate per cycle: kept hits, options, pruning and valid combinations.
+// Hit store and association of one candidate per cycle, from the stored hits to the lane's job.
 module seg_assoc
   import dtt_pkg::*;
   import fit_pkg::*;
@@ -19,40 +19,58 @@ module seg_assoc
   output logic              job_valid,
   output logic [2:0]        job_lane,
   output lane_job_t         job,
+  output kept_hit_t [3:0]   job_second,   // second kept hits of the job of the cycle before
 
   output logic              evt_drop,
   output logic              evt_overflow
 );
 
-  localparam int REC_W = 22;   // {stamp, fine, start - stamp}
+  localparam int REC_W = 22;   // {stamp, fine, usable, last k}
 
   // HIT INPUT
   /* verilator lint_off UNUSEDSIGNAL */
-  hit_t         in_hit;     // the lane start is used through in_wait
+  hit_t         in_hit;     // the lane start is used through in_k_limit
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]   in_wait;
+  logic [4:0]   in_k_limit; // {usable, last k}
   logic         in_store;
   logic         in_place;
   logic [7:0]   in_cell;
-  logic [3:0][63:0] next_place;   // place of the next hit of every cell
+  logic         next_place [256];   // place of the next hit of every cell
+
+  // The deadline S <= 4 G + 23 of a candidate at t0 = T - k holds exactly when
+  // k <= (23 - w) - ((23 - w - T) mod 4) with w = S - T, so the store keeps that bound
+  // instead of w. A negative bound leaves the hit stored but never used.
+  function automatic logic [4:0] k_limit_of(input logic [4:0] wait_x, input logic [1:0] stamp_low);
+    logic [5:0] slack, last;
+    slack = 6'd23 - 6'(wait_x);
+    last  = slack - 6'(2'(slack[1:0] - stamp_low));
+    if (last[5])      return 5'd0;
+    else if (last[4]) return 5'h1f;
+    else              return {1'b1, last[3:0]};
+  endfunction
 
   // A hit that started more than 23 crossings after its stamp misses every deadline and is not stored.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      in_hit   <= '0;
-      in_wait  <= '0;
-      in_store <= 1'b0;
-      in_place <= 1'b0;
+      in_hit     <= '0;
+      in_k_limit <= '0;
+      in_store   <= 1'b0;
+      in_place   <= 1'b0;
     end else begin
-      in_hit   <= assoc_hit;
-      in_wait  <= 5'(assoc_hit.start - assoc_hit.stamp);
-      in_store <= assoc_valid && assoc_hit.start - assoc_hit.stamp <= 12'd23;
+      in_hit     <= assoc_hit;
+      in_k_limit <= k_limit_of(5'(assoc_hit.start - assoc_hit.stamp), assoc_hit.stamp[1:0]);
+      in_store   <= assoc_valid && assoc_hit.start - assoc_hit.stamp <= 12'd23;
       // The place is looked up a cycle early. A hit to the cell written in this cycle
       // takes the other place.
       if (in_store && {assoc_hit.layer, assoc_hit.column} == in_cell) in_place <= !in_place;
-      else in_place <= next_place[assoc_hit.layer][assoc_hit.column];
+      else                                                            in_place <= next_place[{assoc_hit.layer, assoc_hit.column}];
     end
   end
+
+  // The place pointers are LUT RAM and keep their value through a reset. Only the
+  // alternation matters, because the valid bits are cleared.
+  always_ff @(posedge clk)
+    if (in_store) next_place[in_cell] <= !in_place;
 
   // PLACE STATE
   // Places of a cell are written in turn, so a new hit replaces the older one.
@@ -75,7 +93,6 @@ module seg_assoc
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      next_place     <= '0;
       valid          <= '0;
       replaced       <= 1'b0;
       replaced_stamp <= '0;
@@ -87,7 +104,6 @@ module seg_assoc
       replaced_bx    <= bx;
       evt_overflow   <= replaced && replaced_bx - replaced_stamp <= 12'(RETAIN);
       if (in_store) begin
-        next_place[in_hit.layer][in_hit.column] <= !in_place;
         valid[in_hit.layer][in_hit.column[1:0]][in_hit.column[5:2]][in_place] <= 1'b1;
       end
     end
@@ -117,7 +133,7 @@ module seg_assoc
 
         always_ff @(posedge clk)
           if (in_store && in_hit.layer == 2'(l) && in_hit.column[1:0] == 2'(r) && in_place == 1'(p))
-            mem[in_hit.column[5:2]] <= {in_hit.stamp, in_hit.fine, in_wait};
+            mem[in_hit.column[5:2]] <= {in_hit.stamp, in_hit.fine, in_k_limit};
 
         assign record[l][r][p] = mem[bank_col[r][5:2]];
       end
@@ -178,91 +194,56 @@ module seg_assoc
     end
   end
 
-  // STAGE 1, RECORDS AND WINDOWS
-  logic                            a1_valid;
-  candidate_t                      a1;
-  logic [3:0][3:0][1:0][REC_W-1:0] a1_record;
-  logic [3:0][3:0][1:0]            a1_live;
-  logic [3:0][1:0]                 a1_delta;
-  window_t [3:0][3:0][1:0]         a1_window;   // [layer][bank][lr]
+  // STAGE 1, RECORDS AND DEADLINES
+  // Delta and span are registered once per layer to keep the fan-out of the window
+  // lookup low.
+  typedef struct packed {
+    logic       ok;       // valid, k in 0 to 15 and before the deadline
+    logic [8:0] drift;    // 32 k + f
+  } place_t;
+
+  logic                   a1_valid;
+  candidate_t             a1;
+  place_t [3:0][3:0][1:0] a1_place;
+  logic [3:0][3:0][1:0]   a1_delta;   // [layer copy][bank]
+  logic [3:0][1:0]        a1_span_lo, a1_span_hi;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      a1_valid  <= 1'b0;
-      a1        <= '0;
-      a1_record <= '0;
-      a1_live   <= '0;
-      a1_delta  <= '0;
-      a1_window <= '0;
+      a1_valid   <= 1'b0;
+      a1         <= '0;
+      a1_place   <= '0;
+      a1_delta   <= '0;
+      a1_span_lo <= '0;
+      a1_span_hi <= '0;
     end else begin
-      a1_valid  <= cand_valid;
-      a1        <= cand;
-      a1_record <= record;
-      a1_delta  <= bank_delta;
-      for (int l = 0; l < 4; l++)
-        for (int r = 0; r < 4; r++) begin
-          for (int p = 0; p < 2; p++)
-            a1_live[l][r][p] <= bank_use[r] && valid[l][r][bank_col[r][5:2]][p];
-          for (int lr = 0; lr < 2; lr++) begin
-            a1_window[l][r][lr].low   <= low_rom[l][lr][2'd2 - bank_delta[r]]
-                                         [low_from_span_hi(l, lr) ? cand.span_hi : cand.span_lo];
-            a1_window[l][r][lr].limit <= limit_rom[l][lr][2'd2 - bank_delta[r]]
-                                         [low_from_span_hi(l, lr) ? cand.span_lo : cand.span_hi];
+      a1_valid <= cand_valid;
+      a1       <= cand;
+      for (int l = 0; l < 4; l++) begin
+        a1_delta[l]   <= bank_delta;
+        a1_span_lo[l] <= cand.span_lo;
+        a1_span_hi[l] <= cand.span_hi;
+        for (int r = 0; r < 4; r++)
+          for (int p = 0; p < 2; p++) begin
+            automatic logic [11:0] stamp, k_full;
+            automatic logic [4:0]  fine, k_limit;
+            {stamp, fine, k_limit} = record[l][r][p];
+            k_full = stamp - cand.t0;
+            a1_place[l][r][p] <= '{ok: bank_use[r] && valid[l][r][bank_col[r][5:2]][p] && k_full[11:4] == '0
+                                       && k_limit[4] && k_limit[3:0] >= k_full[3:0],
+                                   drift: {k_full[3:0], fine}};
           end
-        end
+      end
     end
   end
 
-  // STAGE 2, HIT CHECK
+  // STAGE 2, WINDOWS
   typedef struct packed {
     logic       ok;
     logic [1:0] lr;       // bit 0 left, bit 1 right
     logic [8:0] drift;    // 32 k + f
     logic [1:0] delta;    // column - b + 1
-    logic [5:0] column;
-    logic [5:0] stamp;
   } item_t;
-
-  // The drift is formed a stage ahead of the deadline and window compares.
-  typedef struct packed {
-    logic       live;
-    logic [8:0] drift;
-    logic [4:0] wait_x;
-    logic [5:0] stamp;
-  } place_t;
-
-  logic                      d_valid;
-  candidate_t                d_cand;
-  place_t [3:0][3:0][1:0]    d_place;
-  logic [3:0][1:0]           d_delta;
-  window_t [3:0][3:0][1:0]   d_window;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      d_valid  <= 1'b0;
-      d_cand   <= '0;
-      d_place  <= '0;
-      d_delta  <= '0;
-      d_window <= '0;
-    end else begin
-      d_valid  <= a1_valid;
-      d_cand   <= a1;
-      d_delta  <= a1_delta;
-      d_window <= a1_window;
-      for (int l = 0; l < 4; l++) begin
-        for (int r = 0; r < 4; r++) begin
-          for (int p = 0; p < 2; p++) begin
-            automatic logic [11:0] stamp, k_full;
-            automatic logic [4:0]  fine, wait_x;
-            {stamp, fine, wait_x} = a1_record[l][r][p];
-            k_full = stamp - a1.t0;
-            d_place[l][r][p] <= '{live: a1_live[l][r][p] && k_full[11:4] == '0, drift: {k_full[3:0], fine},
-                                  wait_x: wait_x, stamp: stamp[5:0]};
-          end
-        end
-      end
-    end
-  end
 
   logic                      a2_valid;
   candidate_t                a2;
@@ -274,37 +255,128 @@ module seg_assoc
       a2       <= '0;
       a2_item  <= '0;
     end else begin
-      a2_valid <= d_valid;
-      a2       <= d_cand;
+      a2_valid <= a1_valid;
+      a2       <= a1;
       for (int l = 0; l < 4; l++) begin
         for (int r = 0; r < 4; r++) begin
           for (int p = 0; p < 2; p++) begin
-            automatic place_t     place = d_place[l][r][p];
+            automatic place_t  place = a1_place[l][r][p];
             automatic logic [1:0] lr;
-            automatic logic       in_time;
-
-            // S <= 4 G + 23 with S = T + wait and T = t0 + k
-            in_time = 7'(place.wait_x) + 7'(d_cand.t0[1:0]) + 7'(place.drift[8:5]) <= 7'd23;
-            for (int c = 0; c < 2; c++)
-              lr[c] = {1'b0, place.drift} >= d_window[l][r][c].low && {1'b0, place.drift} < d_window[l][r][c].limit;
-            a2_item[l][r][p] <= '{ok: place.live && in_time && |lr, lr: lr, drift: place.drift,
-                                   delta: d_delta[r], column: 6'(int'(d_cand.bin) + int'(d_delta[r]) - 1),
-                                   stamp: place.stamp};
+            automatic window_t window;
+            for (int c = 0; c < 2; c++) begin
+              window.low   = low_rom[l][c][2'd2 - a1_delta[l][r]][low_from_span_hi(l, c) ? a1_span_hi[l] : a1_span_lo[l]];
+              window.limit = limit_rom[l][c][2'd2 - a1_delta[l][r]][low_from_span_hi(l, c) ? a1_span_lo[l] : a1_span_hi[l]];
+              lr[c] = {1'b0, place.drift} >= window.low && {1'b0, place.drift} < window.limit;
+            end
+            a2_item[l][r][p] <= '{ok: place.ok && |lr, lr: lr, drift: place.drift, delta: a1_delta[l][r]};
           end
         end
       end
     end
   end
 
-  // STAGE 3, TWO HITS PER LAYER, IN ORDER OF STAMP, FINE TIME AND COLUMN
-  // Stamp and fine time order as the drift does, and the column as delta. Two places
-  // of one cell never hold equal keys that matter, because equal hits give equal options.
+  // STAGES 3 AND 4, TWO HITS PER LAYER, IN ORDER OF STAMP, FINE TIME AND COLUMN
+  // Stamp and fine time order as the drift does, and the column as delta. The eight
+  // records of a layer play a knockout: the winner is the first hit, and the second is
+  // the best of the three records that lost to the winner. Keys of live records differ,
+  // because two records with equal drift and delta sit in the two places of one cell.
+  typedef struct packed {
+    logic       late;    // not ok, sorts last
+    logic [8:0] drift;
+    logic [1:0] delta;
+    logic       place;
+    logic [1:0] lr;
+  } entry_t;
+
+  function automatic entry_t entry_of(input item_t item, input logic place);
+    return '{late: !item.ok, drift: item.drift, delta: item.delta, place: place, lr: item.lr};
+  endfunction
+
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [11:0] order_key(input item_t item, input int place);
-    return {item.drift, item.delta, 1'(place)};
+  function automatic logic ahead(input entry_t a, input entry_t b);
+    return {a.late, a.drift, a.delta, a.place} < {b.late, b.drift, b.delta, b.place};
+  endfunction
+
+  function automatic item_t item_of(input entry_t e);
+    return e.late ? '0 : '{ok: 1'b1, lr: e.lr, drift: e.drift, delta: e.delta};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  function automatic logic [2:0] count_to_three(input logic [7:0] bits);
+    int n = 0;
+    for (int i = 0; i < 8; i++) n += int'(bits[i]);
+    return (n >= 3) ? 3'd3 : 3'(n);
+  endfunction
+
+  logic                   t1_valid;
+  candidate_t             t1;
+  entry_t [3:0][1:0]      t1_win;     // [layer][half], best of four
+  entry_t [3:0][1:0]      t1_semi;    // loser of the half's final
+  entry_t [3:0][1:0]      t1_first;   // loser of the first round against the half's winner
+  logic [3:0]             t1_many;    // three or more records in the layer
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      t1_valid <= 1'b0;
+      t1       <= '0;
+      t1_win   <= '0;
+      t1_semi  <= '0;
+      t1_first <= '0;
+      t1_many  <= '0;
+    end else begin
+      t1_valid <= a2_valid;
+      t1       <= a2;
+      for (int l = 0; l < 4; l++) begin
+        automatic logic [7:0] ok;
+        for (int n = 0; n < 8; n++) ok[n] = a2_item[l][n / 2][n % 2].ok;
+        t1_many[l] <= count_to_three(ok) == 3'd3;
+        for (int h = 0; h < 2; h++) begin
+          automatic entry_t [1:0] win, lose;
+          automatic logic         left;
+          for (int q = 0; q < 2; q++) begin
+            automatic entry_t e0 = entry_of(a2_item[l][2 * h + q][0], 1'b0);
+            automatic entry_t e1 = entry_of(a2_item[l][2 * h + q][1], 1'b1);
+            win[q]  = ahead(e0, e1) ? e0 : e1;
+            lose[q] = ahead(e0, e1) ? e1 : e0;
+          end
+          left = ahead(win[0], win[1]);
+          t1_win[l][h]   <= left ? win[0] : win[1];
+          t1_semi[l][h]  <= left ? win[1] : win[0];
+          t1_first[l][h] <= left ? lose[0] : lose[1];
+        end
+      end
+    end
+  end
+
+  logic                    r2_valid;
+  candidate_t              r2;
+  item_t [3:0][1:0]        r2_kept;   // [layer][hit]
+  logic                    r2_drop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      r2_valid <= 1'b0;
+      r2       <= '0;
+      r2_kept  <= '0;
+      r2_drop  <= 1'b0;
+    end else begin
+      r2_valid <= t1_valid;
+      r2       <= t1;
+      r2_drop  <= t1_valid && |t1_many;
+      for (int l = 0; l < 4; l++) begin
+        automatic logic   left = ahead(t1_win[l][0], t1_win[l][1]);
+        automatic entry_t best = left ? t1_win[l][0] : t1_win[l][1];
+        automatic entry_t a    = left ? t1_win[l][1] : t1_win[l][0];
+        automatic entry_t b    = left ? t1_semi[l][0] : t1_semi[l][1];
+        automatic entry_t c    = left ? t1_first[l][0] : t1_first[l][1];
+        automatic entry_t next = ahead(a, b) ? (ahead(a, c) ? a : c) : (ahead(b, c) ? b : c);
+        r2_kept[l][0] <= item_of(best);
+        r2_kept[l][1] <= item_of(next);
+      end
+    end
+  end
+
+  // PRUNING BOUNDS
   localparam int LAYER_H_U = 317;
 
   // The pruning compares y2 - y1 with ceil(low / 2) and floor(high / 2) of the
@@ -328,77 +400,11 @@ module seg_assoc
     end
   end
 
-  // The order is settled in three steps: pairwise comparison, the place of every
-  // record, and the positions of the kept hits.
-  logic                    r1_valid;
-  candidate_t              r1;
-  item_t [3:0][7:0]        r1_item;
-  logic [3:0][7:0][7:0]    r1_earlier;   // [layer][m][n]: record m sorts before record n
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      r1_valid   <= 1'b0;
-      r1         <= '0;
-      r1_item    <= '0;
-      r1_earlier <= '0;
-    end else begin
-      r1_valid <= a2_valid;
-      r1       <= a2;
-      for (int l = 0; l < 4; l++) begin
-        for (int n = 0; n < 8; n++) r1_item[l][n] <= a2_item[l][n / 2][n % 2];
-        for (int m = 0; m < 8; m++) begin
-          r1_earlier[l][m][m] <= 1'b0;
-          for (int n = m + 1; n < 8; n++) begin
-            automatic logic first = order_key(a2_item[l][m / 2][m % 2], m % 2)
-                                    < order_key(a2_item[l][n / 2][n % 2], n % 2);
-            r1_earlier[l][m][n] <= first;
-            r1_earlier[l][n][m] <= !first;
-          end
-        end
-      end
-    end
-  end
-
-  logic                    r2_valid;
-  candidate_t              r2;
-  item_t [3:0][1:0]        r2_kept;   // [layer][hit]
-  logic                    r2_drop;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      r2_valid <= 1'b0;
-      r2       <= '0;
-      r2_kept  <= '0;
-      r2_drop  <= 1'b0;
-    end else begin
-      automatic logic drop = 1'b0;
-      r2_valid <= r1_valid;
-      r2       <= r1;
-      for (int l = 0; l < 4; l++) begin
-        automatic item_t [1:0] kept = '0;
-        for (int n = 0; n < 8; n++) begin
-          automatic logic [7:0] ahead = '0;   // kept records that sort before record n
-          automatic logic       one, two;
-          for (int m = 0; m < 8; m++) ahead[m] = r1_item[l][m].ok && r1_earlier[l][m][n];
-          two = 1'b0;
-          for (int m = 0; m < 8; m++)
-            for (int k = m + 1; k < 8; k++) two |= ahead[m] && ahead[k];
-          one = |ahead && !two;
-          if (r1_item[l][n].ok && ahead == '0) kept[0] = kept[0] | r1_item[l][n];
-          if (r1_item[l][n].ok && one)         kept[1] = kept[1] | r1_item[l][n];
-          if (r1_item[l][n].ok && two)         drop = 1'b1;
-        end
-        r2_kept[l] <= kept;
-      end
-      r2_drop <= r1_valid && drop;
-    end
-  end
-
+  // STAGE 5, OPTIONS AND POSITIONS
   logic                    a3_valid;
   candidate_t              a3;
   logic [3:0][3:0]         a3_option;   // [layer][option]
   logic [3:0][3:0][12:0]   a3_y;
-  hit_id_t [3:0][1:0]      a3_id;
   logic                    a3_drop;
   logic signed [13:0]      bound_lo [1:3];   // on y2 - y1
   logic signed [13:0]      bound_hi [1:3];
@@ -409,7 +415,6 @@ module seg_assoc
       a3        <= '0;
       a3_option <= '0;
       a3_y      <= '0;
-      a3_id     <= '0;
       a3_drop   <= 1'b0;
       for (int n = 1; n <= 3; n++) begin
         bound_lo[n] <= '0;
@@ -431,23 +436,51 @@ module seg_assoc
             a3_option[l][2 * h + lr] <= item.ok && item.lr[lr];
             a3_y[l][2 * h + lr]      <= (lr != 0) ? base + 13'(item.drift) : base - 13'(item.drift);
           end
-          a3_id[l][h] <= '{valid: item.ok, column: item.column, stamp: item.stamp, fine: item.drift[4:0]};
         end
       end
     end
   end
 
-  // STAGE 4, PRUNING
-  function automatic int pair_of(input int a, input int b);
-    return (a == 0) ? b - 1 : (a == 1) ? b + 1 : 5;
-  endfunction
+  // KEPT HITS OF EVERY JOB
+  // The hits wait in LUT RAM at {t0[2], lane} for the job, and the second hits for the
+  // cycle after it. The same entry is written again sixteen cycles later.
+  kept_hit_t [3:0] first_store [16];
+  kept_hit_t [3:0] second_store [16];
+  logic [3:0]      second_entry;
+
+  kept_hit_t [3:0] first_write, second_write;
+
+  always_comb
+    for (int l = 0; l < 4; l++) begin
+      first_write[l]  = '{delta: r2_kept[l][0].delta, drift: r2_kept[l][0].drift};
+      second_write[l] = '{delta: r2_kept[l][1].delta, drift: r2_kept[l][1].drift};
+    end
+
+  always_ff @(posedge clk) begin
+    if (r2_valid) begin
+      first_store[{r2.t0[2], r2.t0[1:0], r2.rank}]  <= first_write;
+      second_store[{r2.t0[2], r2.t0[1:0], r2.rank}] <= second_write;
+    end
+  end
+
+  // STAGE 6, PRUNING
+  // A pair fits when y_b - hi <= y_a <= y_b - lo. The two ends are formed once per
+  // option of the upper layer and distance, which halves the subtractions.
+  logic signed [13:0] fit_low  [1:3][1:3][4];   // [upper layer][distance][option], y_b - hi
+  logic signed [13:0] fit_high [1:3][1:3][4];   // y_b - lo
+
+  always_comb
+    for (int b = 1; b < 4; b++)
+      for (int n = 1; n < 4; n++)
+        for (int ob = 0; ob < 4; ob++) begin
+          fit_low[b][n][ob]  = (n <= b) ? 14'($signed(a3_y[b][ob])) - bound_hi[n] : '0;
+          fit_high[b][n][ob] = (n <= b) ? 14'($signed(a3_y[b][ob])) - bound_lo[n] : '0;
+        end
 
   logic                    a4_valid, a4_drop;
   candidate_t              a4;
   logic [3:0][3:0]         a4_option;
-  logic [3:0][3:0][12:0]   a4_y;
-  hit_id_t [3:0][1:0]      a4_id;
-  logic [5:0][3:0][3:0]    a4_fits;   // [pair][lower option][upper option]
+  pair_fits_t              a4_fits;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -455,138 +488,143 @@ module seg_assoc
       a4        <= '0;
       a4_drop   <= 1'b0;
       a4_option <= '0;
-      a4_y      <= '0;
-      a4_id     <= '0;
       a4_fits   <= '0;
     end else begin
       a4_valid  <= a3_valid;
       a4        <= a3;
       a4_drop   <= a3_drop;
       a4_option <= a3_option;
-      a4_y      <= a3_y;
-      a4_id     <= a3_id;
       for (int a = 0; a < 3; a++)
         for (int b = a + 1; b < 4; b++)
           for (int oa = 0; oa < 4; oa++)
             for (int ob = 0; ob < 4; ob++) begin
-              automatic logic signed [13:0] diff = 14'($signed(a3_y[b][ob])) - 14'($signed(a3_y[a][oa]));
-              a4_fits[pair_of(a, b)][oa][ob] <= diff >= bound_lo[b - a] && diff <= bound_hi[b - a];
+              automatic logic signed [13:0] y = 14'($signed(a3_y[a][oa]));
+              a4_fits[pair_of(a, b)][oa][ob] <= y >= fit_low[b][b - a][ob] && fit_high[b][b - a][ob] >= y;
             end
     end
   end
 
-  // STAGE 5, VALID COMBINATIONS
-  logic [N_COMBO-1:0] combos;
+  // STAGE 7, NONEMPTY ROWS
+  // Absent options are folded into the pair bits, so that a combination is valid
+  // exactly when all of its pairs fit.
+  pair_fits_t       fits;
+  logic [N_ROW-1:0] row_any;
 
   always_comb begin
-    combos = '0;
-    for (int o0 = 0; o0 < 4; o0++)
-      for (int o1 = 0; o1 < 4; o1++)
-        for (int o2 = 0; o2 < 4; o2++)
-          for (int o3 = 0; o3 < 4; o3++)
-            combos[64 * o0 + 16 * o1 + 4 * o2 + o3] =
-                a4_option[0][o0] && a4_option[1][o1] && a4_option[2][o2] && a4_option[3][o3]
-                && a4_fits[0][o0][o1] && a4_fits[1][o0][o2] && a4_fits[2][o0][o3]
-                && a4_fits[3][o1][o2] && a4_fits[4][o1][o3] && a4_fits[5][o2][o3];
-    for (int set = 1; set <= 4; set++) begin
-      automatic int missing = 4 - set;
-      automatic int la = (missing == 0) ? 1 : 0;
-      automatic int lb = (missing <= 1) ? 2 : 1;
-      automatic int lc = (missing <= 2) ? 3 : 2;
-      for (int oa = 0; oa < 4; oa++)
-        for (int ob = 0; ob < 4; ob++)
-          for (int oc = 0; oc < 4; oc++)
-            combos[256 + 64 * (set - 1) + 16 * oa + 4 * ob + oc] =
-                a4_option[la][oa] && a4_option[lb][ob] && a4_option[lc][oc]
-                && a4_fits[pair_of(la, lb)][oa][ob] && a4_fits[pair_of(la, lc)][oa][oc]
-                && a4_fits[pair_of(lb, lc)][ob][oc];
-    end
+    for (int a = 0; a < 3; a++)
+      for (int b = a + 1; b < 4; b++)
+        for (int oa = 0; oa < 4; oa++)
+          for (int ob = 0; ob < 4; ob++)
+            fits[pair_of(a, b)][oa][ob] = a4_fits[pair_of(a, b)][oa][ob] && a4_option[a][oa] && a4_option[b][ob];
+    for (int r = 0; r < N_ROW; r++) row_any[r] = row_nonempty(fits, r);
   end
 
-  // STAGE 6, ROWS OF THE VECTOR
-  logic                  a5_valid;
+  // The pair bits wait in LUT RAM at {t0[2], lane}, one copy for the row bits of the
+  // job and one for the lanes, which read it with the job.
+  pair_fits_t fits_row_store [16];
+  pair_fits_t fits_lane_store [16];
+  pair_fits_t a6_fits;
+
+  always_ff @(posedge clk)
+    if (a4_valid) begin
+      fits_row_store[{a4.t0[2], a4.t0[1:0], a4.rank}]  <= fits;
+      fits_lane_store[{a4.t0[2], a4.t0[1:0], a4.rank}] <= fits;
+    end
+
+  logic                  a5_valid, a5_drop;
   candidate_t            a5;
-  logic [3:0][3:0][12:0] a5_y;
-  hit_id_t [3:0][1:0]    a5_id;
-  logic [N_COMBO-1:0]    a5_combos;
-  logic [N_ROW-1:0]      row_any;
-  logic                  a5_drop;
-  logic [4:0]            first_row;
+  logic [N_ROW-1:0]      a5_row_any;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      a5_valid  <= 1'b0;
-      a5        <= '0;
-      a5_y      <= '0;
-      a5_id     <= '0;
-      a5_combos <= '0;
-      row_any   <= '0;
-      a5_drop   <= 1'b0;
+      a5_valid   <= 1'b0;
+      a5_drop    <= 1'b0;
+      a5         <= '0;
+      a5_row_any <= '0;
     end else begin
-      a5_valid  <= a4_valid;
-      a5        <= a4;
-      a5_y      <= a4_y;
-      a5_id     <= a4_id;
-      a5_combos <= combos;
-      for (int r = 0; r < N_ROW; r++) row_any[r] <= |combos[16 * r +: 16];
-      a5_drop   <= a4_drop;
+      a5_valid   <= a4_valid;
+      a5_drop    <= a4_drop;
+      a5         <= a4;
+      a5_row_any <= row_any;
     end
   end
 
-  // STAGE 7, FIRST ROW
+  // STAGE 8, FIRST TWO ROWS
+  function automatic logic [4:0] lowest32(input logic [31:0] bits);
+    for (int r = 0; r < 32; r++)
+      if (bits[r]) return 5'(r);
+    return 5'd0;
+  endfunction
+
+  logic [N_ROW-1:0]      rows_one, rows_two;   // nonempty rows after the first, after the second
+
+  assign rows_one = a5_row_any & (a5_row_any - 32'd1);
+
   logic                  a6_valid, a6_drop;
   /* verilator lint_off UNUSEDSIGNAL */
   candidate_t            a6;        // t0, rank and bin go on with the job
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0][3:0][12:0] a6_y;
-  hit_id_t [3:0][1:0]    a6_id;
-  logic [N_COMBO-1:0]    a6_combos;
-  logic [N_ROW-1:0]      a6_row_any;
+  logic [N_ROW-1:0]      a6_rows;   // rows after the first
+  logic [4:0]            first_row, second_row;
+  logic                  second_any;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       a6_valid   <= 1'b0;
       a6_drop    <= 1'b0;
       a6         <= '0;
-      a6_y       <= '0;
-      a6_id      <= '0;
-      a6_combos  <= '0;
-      a6_row_any <= '0;
+      a6_rows    <= '0;
       first_row  <= '0;
+      second_row <= '0;
+      second_any <= 1'b0;
     end else begin
       a6_valid   <= a5_valid;
       a6_drop    <= a5_drop;
       a6         <= a5;
-      a6_y       <= a5_y;
-      a6_id      <= a5_id;
-      a6_combos  <= a5_combos;
-      a6_row_any <= row_any;
-      first_row  <= '0;
-      for (int r = N_ROW - 1; r >= 0; r--)
-        if (row_any[r]) first_row <= 5'(r);
+      a6_rows    <= rows_one;
+      first_row  <= lowest32(a5_row_any);
+      second_row <= lowest32(rows_one);
+      second_any <= rows_one != '0;
     end
   end
 
+  // STAGE 9, JOB
+  lane_job_t job_body;   // everything but the pair bits and the first hits
+
+  assign a6_fits = fits_row_store[{a6.t0[2], a6.t0[1:0], a6.rank}];
+
+  assign rows_two = a6_rows & (a6_rows - 32'd1);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      job_valid <= 1'b0;
-      job_lane  <= '0;
-      job       <= '0;
-      evt_drop  <= 1'b0;
+      job_valid    <= 1'b0;
+      job_lane     <= '0;
+      job_body     <= '0;
+      second_entry <= '0;
+      evt_drop     <= 1'b0;
     end else begin
-      job_valid  <= a6_valid;
-      job_lane   <= {a6.t0[1:0], a6.rank};
-      job.t0     <= a6.t0;
-      job.rank   <= a6.rank;
-      job.bin    <= a6.bin;
-      job.combos <= a6_combos;
-      job.row_any    <= a6_row_any & ~(32'd1 << first_row);
-      job.first_row  <= first_row;
-      job.first_bits <= a6_combos[16 * first_row +: 16];
-      job.y      <= a6_y;
-      job.id     <= a6_id;
-      evt_drop   <= a6_drop;
+      job_valid            <= a6_valid;
+      job_lane             <= {a6.t0[1:0], a6.rank};
+      job_body.t0          <= a6.t0;
+      job_body.rank        <= a6.rank;
+      job_body.bin         <= a6.bin;
+      job_body.first_row   <= first_row;
+      job_body.first_bits  <= row_bits(a6_fits, first_row);
+      job_body.second_row  <= second_row;
+      job_body.second_bits <= second_any ? row_bits(a6_fits, second_row) : 16'd0;
+      job_body.row_any     <= rows_two;
+      job_body.fetch_row   <= lowest32(rows_two);
+      second_entry         <= {job_body.t0[2], job_lane};
+      evt_drop             <= a6_drop;
     end
   end
+
+  always_comb begin
+    job           = job_body;
+    job.fits      = fits_lane_store[{job_body.t0[2], job_lane}];
+    job.hit_first = first_store[{job_body.t0[2], job_lane}];
+  end
+
+  assign job_second = second_store[second_entry];
 
 endmodule
