@@ -56,7 +56,8 @@ def binomial(found, total):
 def study_config(args):
     base = scenarios.DEFAULT
     return Config(base.threshold, base.chi2_cut, base.prune_tol, base.match_window, comb_cap=args.comb_cap,
-                  assoc_below=args.assoc_below, ghost_after=not args.no_ghost_after)
+                  assoc_below=args.assoc_below, ghost_after=not args.no_ghost_after,
+                  cand_per_slot=args.cand_per_slot, hits_per_layer=args.hits_per_layer)
 
 
 def header(title, command, config):
@@ -204,6 +205,8 @@ def main():
                         help="study only: also associate hits that reach this many bins below the candidate")
     parser.add_argument("--comb-cap", type=int, default=8,
                         help="study only: combinations fitted per candidate")
+    parser.add_argument("--cand-per-slot", type=int, default=2, help="study only: candidates per slot")
+    parser.add_argument("--hits-per-layer", type=int, default=2, help="study only: kept hits per layer")
     parser.add_argument("--no-ghost-after", action="store_true",
                         help="study only: ghost cancellation looks at no later crossing")
     args = parser.parse_args()
@@ -217,6 +220,8 @@ def main():
         suffix += f"_assoc_below{args.assoc_below}" if args.assoc_below else ""
         suffix += f"_comb_cap{args.comb_cap}" if args.comb_cap != 8 else ""
         suffix += "_no_ghost_after" if args.no_ghost_after else ""
+        suffix += f"_cand{args.cand_per_slot}" if args.cand_per_slot != 2 else ""
+        suffix += f"_hits{args.hits_per_layer}" if args.hits_per_layer != 2 else ""
         with open(os.path.join(args.out, f"{name}{suffix}.md"), "w") as handle:
             handle.write(text)
         print(text)

@@ -18,16 +18,18 @@ EARLIER = ((0, -1), (-1, -1), (-1, 0), (-1, 1))
 
 class Config:
     def __init__(self, threshold=4, chi2_cut=256, prune_tol=48, match_window=256, comb_cap=COMB_CAP,
-                 assoc_below=0, ghost_after=True):
+                 assoc_below=0, ghost_after=True, cand_per_slot=CAND_PER_SLOT, hits_per_layer=HITS_PER_LAYER):
         self.threshold = threshold
         self.chi2_cut = chi2_cut
         self.prune_tol = prune_tol
         self.match_window = match_window
-        # Studies only: the specification fixes the cap at 8, association at bin b alone and
-        # a ghost window that ends with the slot group.
+        # Studies only: the specification fixes 8 combinations, 2 candidates per slot, 2 kept
+        # hits per layer, association at bin b alone and a ghost window to the end of the group.
         self.comb_cap = comb_cap
         self.assoc_below = assoc_below
         self.ghost_after = ghost_after
+        self.cand_per_slot = cand_per_slot
+        self.hits_per_layer = hits_per_layer
 
 
 def deadline(t0):
@@ -202,7 +204,7 @@ def option_x(hit, k, lr):
     return wire_x(hit.layer, hit.column) + (d if lr else -d)
 
 
-def associate(candidate, hits_by_stamp, below=0):
+def associate(candidate, hits_by_stamp, below=0, keep=HITS_PER_LAYER):
     """Per layer, the kept hits and their options [(x, hit, lr)] in option order. A hit whose range
     reaches any bin from b - below to b is associated."""
     t0, b = candidate.t0, candidate.bin
@@ -225,7 +227,7 @@ def associate(candidate, hits_by_stamp, below=0):
     options = {}
     for layer, entries in per_layer.items():
         entries.sort(key=lambda e: (e[0].stamp, e[0].fine, e[0].column))
-        options[layer] = [(option_x(hit, k, lr), hit, lr) for hit, k, choices in entries[:HITS_PER_LAYER]
+        options[layer] = [(option_x(hit, k, lr), hit, lr) for hit, k, choices in entries[:keep]
                           for lr in choices]
     return options
 
@@ -301,10 +303,11 @@ class TriggerModel:
                 continue
             counts = POPCOUNT[votes.planes[t0]]
             peaks = find_peaks(counts, self.config.threshold)
-            if len(peaks) > CAND_PER_SLOT:
-                self.counters[f"extra_peaks_sl{sl}"] += len(peaks) - CAND_PER_SLOT
-            self.stats["candidates_per_slot"].append(min(len(peaks), CAND_PER_SLOT))
-            for rank, (count, s, b) in enumerate(peaks[:CAND_PER_SLOT]):
+            cap = self.config.cand_per_slot
+            if len(peaks) > cap:
+                self.counters[f"extra_peaks_sl{sl}"] += len(peaks) - cap
+            self.stats["candidates_per_slot"].append(min(len(peaks), cap))
+            for rank, (count, s, b) in enumerate(peaks[:cap]):
                 candidate = Candidate(t0, rank, b, s, plateau(counts, s, b), count)
                 self.candidates[sl].append(candidate)
                 segment = self._fit_candidate(sl, candidate, hits_by_stamp)
@@ -312,7 +315,7 @@ class TriggerModel:
                     self.segments[sl].append(segment)
 
     def _fit_candidate(self, sl, candidate, hits_by_stamp):
-        options = associate(candidate, hits_by_stamp, self.config.assoc_below)
+        options = associate(candidate, hits_by_stamp, self.config.assoc_below, self.config.hits_per_layer)
         combos = combinations(options, candidate.span, self.config.prune_tol)
         self.stats["combinations_per_candidate"].append(len(combos))
         cap = self.config.comb_cap
