@@ -11,7 +11,7 @@ DEVICE  = --85k --package CABGA381 --speed 8
 SEED   ?= 1
 
 .PHONY: ci lint constants suites unit core tb model-test cases synth synth-flat check-tmr \
-        check-tmr-negative check-pins pack mutants model pnr pnr-seeds ooc figures full clean
+        check-tmr-negative check-pins pack mutants model pnr pnr-seeds ooc faults figures full clean
 
 ci: constants lint check-pins suites synth check-tmr check-tmr-negative pack mutants
 
@@ -79,10 +79,13 @@ pnr: $(BUILD)/synth/$(TOP).json
 pnr-seeds: $(BUILD)/synth/$(TOP).json
 	for s in 1 2 3 4; do flow/pnr.sh $< $(BUILD)/pnr/seed$$s $$s $(PNR_FLAGS) & done; wait
 
+faults:
+	BUILD_DIR=$(abspath $(BUILD))/fault tb/fault/run.sh
+
 ooc: $(BUILD)/synth/$(TOP).json
 	flow/ooc.sh $(BUILD)/synth $(BUILD)/ooc
 
-full: ci model figures pnr-seeds ooc
+full: ci model figures faults pnr-seeds ooc
 
 clean:
 	rm -rf $(BUILD)/*

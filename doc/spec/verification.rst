@@ -475,3 +475,246 @@ What is not checked
   into the correlator without segments in noise, so neither has an effect
   there. The uncorrectable count of a double-bit table error grows with every
   scrub pass and is not read.
+
+Fault injection
+---------------
+
+Every triplicated register must mask a single upset in any one of its copies.
+We check this at the top level by flipping one bit of one copy in the middle of
+a passing noise case, and the case must then pass exactly as it does without
+the upset. RAM bits are covered by ``ecc_single`` and ``ecc_double`` through
+ECC_INJECT and are not part of this run.
+
+Hook
+~~~~
+
+With ``DTT_FAULT`` defined, ``tmr_copy`` loads ``d ^ upset`` instead of ``d``.
+Only the fault build defines it, so synthesis and the normal testbench see the
+plain register. Four plusargs select the upset, and each copy compares them
+with its own path once at start-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+fault_reg=<path>``
+     - scope that holds the copies ``g_copy[k].u_copy``
+   * - ``+fault_copies=<mask>``
+     - copies to flip, bit k for copy k, 1 to 6
+   * - ``+fault_bit=<n>``
+     - bit of the copy
+   * - ``+fault_ps=<t>``
+     - time of the upset in ps
+
+The flip is applied from the first falling edge of the copy's clock after
+``+fault_ps`` to the next one, so exactly one rising edge takes it. The copy
+then holds the wrong bit for one cycle, as after an upset just behind that
+edge, and a copy in reset at that edge does not take it at all.
+
+Registers and classes
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/fault/build.sh`` builds the top-level testbench with ``-DDTT_FAULT``,
+``--vpi`` and ``tb/fault/public.vlt``, which makes ``tmr_q`` of every
+``tmr_copy`` readable. The option ``--fault-list`` prints every scope of the
+elaborated model that holds the three copies ``g_copy[0..2].u_copy``, with its
+width and the module names from the top down. This takes in the copies inside
+``tmr_reg``, those of ``dc_sync_stage`` and the reset request copies of
+``ctrl_rst_seq``, whatever the units name their registers.
+
+A class is the chain of module names below ``dtt_top`` with the register's
+instance name, so the 16 lanes and the two superlayers each fall into one
+class. The kind of a class is set by the first matching pattern in
+``tb/fault/cases.txt``, and a class that no pattern names is reported as
+``other`` and still gets its upsets.
+
+Plan
+~~~~
+
+``tb/fault/fault.py plan`` gives every class 3 upsets, and 5 when the register
+is wider than 32 bits. The copies take turns (0, 1, 2), the upsets of a class
+hit different bits, and the instance, the bits, the case and the time are drawn
+from a fixed seed (``SEED``, default 1). Each case has a window of stimulus lines for the upset, so that at
+least 48 checked crossings follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus lines
+     - Reason
+   * - ``idle``, ``review_noise_pair``
+     - 16 to 184
+     - whole traffic
+   * - ``drift_lanes``
+     - 16 to 300
+     - whole traffic
+   * - ``reset_link_left``
+     - 340 to 460
+     - after the left link reset is released (at line 324), because a copy
+       held in reset cannot take the upset
+
+Checks
+~~~~~~
+
+Every frame is checked as in a normal run. On top of that, the harness reads
+the three copies of the target after every evaluation. The run fails unless an
+upset copy differs from an untouched one in the flipped bit at some instant
+after ``+fault_ps``, all three copies are equal again later, and the copies
+part only once. A hook that does nothing therefore cannot pass.
+
+An upset that the vote masks can still set STICKY bit 2 (control) or
+PROC_STICKY bit 4 (processing), and ``drift_lanes`` and ``reset_link_left`` read
+both registers at the end. In an upset run a read that differs is printed as a
+``READ`` line instead of ending the run, and the case then ends with
+``FAIL <case>: N register reads differ``. The driver accepts such a run only
+when every differing bit is one of the ``flag`` bits in ``tb/fault/cases.txt``
+(address 0x3 bit 2, address 0x102 bit 4), and counts it as flagged. Any other
+difference fails.
+
+The driver's own negative check flips bit 4 of the processing crossing counter
+in two copies at once, which the vote cannot mask. It must fail on a frame, and
+does so with the crossing field 16 ahead::
+
+  FAIL idle: crossing 169: frame 149000000000000000000000 carries crossing 149,
+       expected 139
+
+Running
+~~~~~~~
+
+.. code-block:: sh
+
+   tb/fault/run.sh               # build, list, plan, 8 runs side by side, summary
+   tb/fault/run.sh --no-build    # reuse build/fault/obj_fault
+   build/fault/obj_fault/tb_dtt_fault tests/cases/idle --fault-list
+
+Everything goes to ``build/fault`` (``registers.txt``, ``plan.txt``,
+``runs/<n>.log``, ``summary.txt``). ``run.sh`` exits non-zero when an upset run
+fails, a run cannot be read, or the negative check passes. It is not part of
+CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl/common/tmr_reg.sv``
+     - the hook in ``tmr_copy``, only under ``DTT_FAULT``
+   * - ``tb/fault/build.sh``
+     - fault build of the top-level testbench into ``build/fault/obj_fault``
+   * - ``tb/fault/public.vlt``
+     - makes the copies readable from the harness
+   * - ``tb/fault/fault_watch.cpp``
+     - register list and the watch on the target's copies
+   * - ``tb/fault/cases.txt``
+     - case windows, kind patterns, flag bits, upsets per class and the
+       negative check
+   * - ``tb/fault/fault.py``
+     - plan and summary
+   * - ``tb/fault/run.sh``
+     - build, list, plan, runs and summary
+
+Results
+~~~~~~~
+
+With the present RTL and seed 1, the list holds 354 registers in 45 classes.
+Every upset showed in its copy, healed after one cycle of its clock (8.3,
+12.5 or 20 ns) and left every frame as expected. No upset reached an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Classes
+     - Registers
+     - Upsets
+     - Passed
+     - Flagged
+   * - configuration (live, snapshot, shadow)
+     - 3
+     - 3
+     - 15
+     - 15
+     - 8
+   * - crossing counter (``bx``/``ph``, ``bx_link``/``ph_link``)
+     - 2
+     - 2
+     - 6
+     - 6
+     - 1
+   * - lane alignment (``link_align``, lane count and its synchroniser)
+     - 10
+     - 160
+     - 30
+     - 30
+     - 0
+   * - FIFO pointers (lane FIFOs, frame FIFO)
+     - 16
+     - 168
+     - 48
+     - 48
+     - 0
+   * - scrub pointer (table scrub, event counter sweep)
+     - 2
+     - 3
+     - 6
+     - 6
+     - 2
+   * - state machine (SPI, bridge, loop, clock monitor, histogram, vote)
+     - 9
+     - 15
+     - 27
+     - 27
+     - 7
+   * - reset request (request copies, stretch)
+     - 2
+     - 2
+     - 6
+     - 6
+     - 2
+   * - reconfiguration request
+     - 1
+     - 1
+     - 3
+     - 3
+     - 2
+   * - total
+     - 45
+     - 354
+     - 141
+     - 141
+     - 22
+
+The negative check failed as required. The flagged runs read STICKY 0x4 or
+PROC_STICKY 0x10 (0x50 in ``reset_link_left``) where the case expects 0 (0x40),
+and no other register differed. The whole run took 17.9 minutes with 8 runs
+side by side, on a host that other jobs kept at a load of about 30 on 15 cores
+and that was building the normal testbench during the first third. A run took
+59 s on average there, against 17 to 32 s for the same cases in a normal run,
+so about 7 minutes are expected on a quiet host. We have not measured that.
+
+Our first plan opened ``reset_link_left`` at line 240. Two upsets into left
+lanes (``g_lane[0]`` FIFO full flag, ``g_lane[4]`` alignment track) then fell
+while the left link was still held in reset, and the watch failed both runs
+because no copy changed. The window now starts after the release.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- The stages of ``ctrl_rst_stage`` in every domain's reset synchroniser are
+  plain registers, not ``tmr_copy`` instances, so they get no upsets. Nor
+  do the two-stage ``dc_reset_sync`` of the dual-clock FIFOs, the power-up
+  counters of ``ctrl_por`` or any state that the protected state table lists as
+  not triplicated.
+- One upset per run, in mid-traffic of noise cases only. Upsets during
+  alignment, a reset, a register access or muon traffic are not sampled, and
+  with 3 to 5 upsets per class most bits of a wide register are never flipped.
+- The noise cases send empty frames, so an upset in the histogram, vote,
+  segment or correlator logic that escaped the vote would show only if it
+  broke the framing or the crossing field. These classes are weakly observed
+  until cases with primitives pass.
+- Link-domain registers set no disagreement flag, so their upsets are seen
+  only through the frames and the watch.
+- Only ``drift_lanes`` and ``reset_link_left`` read the disagreement flags, so
+  in the other two cases a flag that fails to set is not seen.

@@ -44,11 +44,43 @@ module tmr_copy #(
   output logic [WIDTH-1:0] q
 );
 
+`ifndef DTT_FAULT
   (* keep *) logic [WIDTH-1:0] tmr_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) tmr_q <= INIT;
     else     tmr_q <= d;
+`else
+  // UPSET HOOK, simulation only
+  // The flip is taken through one clock edge, so the copy holds the wrong value for one cycle
+  // as after an upset just behind that edge. Copies are matched by their path, which the
+  // testbench reads from the elaborated hierarchy.
+  logic [WIDTH-1:0] tmr_q;
+  logic [WIDTH-1:0] upset = '0;
+  string  fault_reg, fault_self;
+  int     fault_copies, fault_bit;
+  longint fault_ps;
+
+  initial
+    if ($value$plusargs("fault_reg=%s", fault_reg) && $value$plusargs("fault_copies=%d", fault_copies) &&
+        $value$plusargs("fault_bit=%d", fault_bit) && $value$plusargs("fault_ps=%d", fault_ps)) begin
+      fault_self = $sformatf("%m");
+      for (int k = 0; k < 3; k++)
+        if (fault_copies[k] && fault_self == $sformatf("%s.g_copy[%0d].u_copy", fault_reg, k)) begin
+          if (fault_bit < 0 || fault_bit >= WIDTH) $fatal(1, "%m: bit %0d outside %0d bits", fault_bit, WIDTH);
+          /* verilator lint_off ZERODLY */
+          #(fault_ps);
+          /* verilator lint_on ZERODLY */
+          @(negedge clk) upset[fault_bit] = 1'b1;
+          @(negedge clk) upset = '0;
+          $display("UPSET %s bit %0d through the edge before %0t ps", fault_self, fault_bit, $time);
+        end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tmr_q <= INIT;
+    else     tmr_q <= d ^ upset;
+`endif
 
   assign q = tmr_q;
 

@@ -13,6 +13,9 @@
 #include "Vtb_top.h"
 #include "dtt_case.h"
 #include "verilated.h"
+#ifdef DTT_FAULT
+#include "fault_watch.h"
+#endif
 #if VM_TRACE
 #include "verilated_fst_c.h"
 #endif
@@ -67,6 +70,10 @@ struct Run {
   bool passed = false;
   bool frames_done = false;
   std::string message;
+#ifdef DTT_FAULT
+  bool upset_run = false;
+  int upset_reads = 0;
+#endif
 
   int count(int64_t crossing_index) const {
     return static_cast<int>((test->stim_first - idle + crossing_index) & kCountMask);
@@ -233,7 +240,17 @@ class SpiMaster {
     queue_.pop_front();
     active_ = false;
     uint32_t data = static_cast<uint32_t>(received_);
-    if (command.access == Access::kRead && (data & command.mask) != (command.data & command.mask)) {
+    bool read_wrong = command.access == Access::kRead && (data & command.mask) != (command.data & command.mask);
+#ifdef DTT_FAULT
+    // An upset may set the disagreement flags, so the run goes on and the fault driver judges the bits.
+    if (read_wrong && run_->upset_run) {
+      std::printf("READ %s: address %x returned %x, expected %x under mask %x\n", command.where.c_str(),
+                  command.address, data, command.data, command.mask);
+      run_->upset_reads++;
+      read_wrong = false;
+    }
+#endif
+    if (read_wrong) {
       char text[160];
       std::snprintf(text, sizeof text, "read of %x returned %x, expected %x under mask %x",
                     command.address, data, command.data, command.mask);
@@ -427,6 +444,7 @@ struct Options {
   double timeout_s = 600;
   std::string trace;
   int latency = kLatency;
+  bool fault_list = false;
 };
 
 bool parse_options(int argc, char** argv, Options* options) {
@@ -442,6 +460,8 @@ bool parse_options(int argc, char** argv, Options* options) {
       options->timeout_s = std::atof(argv[++i]);
     } else if (arg == "--latency" && i + 1 < argc) {
       options->latency = std::atoi(argv[++i]);
+    } else if (arg == "--fault-list") {
+      options->fault_list = true;
     } else if (arg == "--trace" && i + 1 < argc) {
       options->trace = argv[++i];
     } else if (arg[0] != '-' && options->folder.empty()) {
@@ -513,6 +533,22 @@ int main(int argc, char** argv) {
 #else
   if (!options.trace.empty()) {
     std::printf("ERROR %s: could not run: --trace needs a build with TRACE=1\n", test.name.c_str());
+    return 2;
+  }
+#endif
+
+  // FAULT INJECTION
+#ifdef DTT_FAULT
+  if (options.fault_list) return fault_list(context.get(), stdout) > 0 ? 0 : 1;
+  FaultWatch watch;
+  if (!watch.setup(context.get(), &error)) {
+    std::printf("ERROR %s: could not run: %s\n", test.name.c_str(), error.c_str());
+    return 2;
+  }
+  run.upset_run = watch.active();
+#else
+  if (options.fault_list) {
+    std::printf("ERROR %s: could not run: --fault-list needs a build with DTT_FAULT\n", test.name.c_str());
     return 2;
   }
 #endif
@@ -603,6 +639,9 @@ int main(int argc, char** argv) {
     if (spi.next_time() == now) spi.fire(top.get());
 
     top->eval();
+#ifdef DTT_FAULT
+    watch.step(now);
+#endif
 #if VM_TRACE
     if (trace) trace->dump(static_cast<uint64_t>(now));
 #endif
@@ -621,6 +660,21 @@ int main(int argc, char** argv) {
   top->final();
 #if VM_TRACE
   if (trace) trace->close();
+#endif
+#ifdef DTT_FAULT
+  // A run whose upset never showed in its copy proves nothing, so it cannot pass.
+  if (watch.active()) {
+    std::printf("%s\n", watch.summary().c_str());
+    std::string problem;
+    if (run.passed && !watch.ok(&problem)) {
+      run.passed = false;
+      run.message = problem;
+    }
+    if (run.passed && run.upset_reads > 0) {
+      run.passed = false;
+      run.message = std::to_string(run.upset_reads) + " register reads differ";
+    }
+  }
 #endif
   std::string verdict = run.latency == kLatency ? "PASS" : "DIAG latency " + std::to_string(run.latency);
   if (run.passed) {

@@ -1,0 +1,39 @@
+#pragma once
+
+#include <cstdint>
+#include <cstdio>
+#include <string>
+#include <vector>
+
+class VerilatedContext;
+class VerilatedScope;
+
+// Prints one line for every triplicated register of the model: the path of the
+// scope that holds its copies, its width and the modules from the top down to it.
+int fault_list(VerilatedContext* context, FILE* out);
+
+// Follows the copies of the register named by +fault_reg after every evaluation.
+class FaultWatch {
+ public:
+  bool setup(VerilatedContext* context, std::string* error);
+  bool active() const { return active_; }
+  void step(int64_t now);
+  bool ok(std::string* problem) const;
+  std::string summary() const;
+
+ private:
+  bool differs() const;
+  bool agree() const;
+
+  bool active_ = false;
+  std::string reg_;
+  int copies_ = 0;
+  int bit_ = 0;
+  int64_t when_ = 0;
+  int width_ = 0;
+  std::vector<const uint8_t*> data_;
+  int64_t first_split_ = -1;    // first instant with an upset copy apart from the others
+  int64_t healed_ = -1;         // first instant after that with all copies equal
+  int splits_ = 0;
+  bool split_now_ = false;
+};

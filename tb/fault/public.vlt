@@ -1,0 +1,4 @@
+`verilator_config
+
+// Copies of triplicated registers, read by the watch and listed by --fault-list
+public_flat_rd -module "tmr_copy" -var "tmr_q"
