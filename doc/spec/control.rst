@@ -530,8 +530,8 @@ release after 15 cycles.
      - link receivers 8 to 15 (alignment restarts), output framer link side,
        ``bx_link``, framer event counts
      - processing logic, left lanes, control
-     - lanes relock, ``bx_link`` aligns within two crossings, frames resume
-       once their crossing matches
+     - lanes relock, ``bx_link`` aligns within two crossings, and no frame
+       leaves before that alignment
    * - left link (CONTROL 2)
      - link receivers 0 to 7 (alignment restarts)
      - everything else

@@ -59,11 +59,11 @@ correlator needs 8 cycles from the last segment to ``frame_valid``:
    * - 2
      - ghost flags updated, buffer read of rank 1, syndrome of rank 0
    * - 3, 4
-     - SECDED correction of rank 0, then rank 1
+     - SECDED correction and tag check of rank 0, then rank 1
    * - 5
      - 8 pair products on the multipliers
    * - 6
-     - match window, greedy assignment, ranking keys
+     - match window, greedy assignment, ranking compares, pair fields
    * - 7
      - best two primitives into the frame register
    * - 8
@@ -75,6 +75,13 @@ because the ODDRX2F sends a nibble one link cycle after it takes it. The top
 level derives them from the control block's ``bx_link``, which lags the
 crossing edge by five link cycles, by adding two crossings. The derivation is
 in the latency table of the control section.
+
+A third input, ``bx_valid``, is low from a reset of the right link clock until
+``bx_link`` has aligned to the processing count for the first time. In that
+time ``bx_link`` counts from zero, so no frame leaves at all: the lanes and the
+forwarded clock stay low. The choice is taken in phase 0, so a frame is never
+cut. A processing reset leaves ``bx_valid`` high, because ``bx_link`` then
+keeps its own correct count while the processing side is quiet.
 
 From the FIFO write (the clock edge that starts crossing T + 47) to the first
 bit at the pins the framer takes 25 ns, three link cycles. The write pointer
@@ -126,7 +133,9 @@ crossing. The word is the payload below with 8 check bits from
 
 The syndrome is registered after the read, and ``corr_correct`` corrects
 the word in the next cycle. It decodes the syndrome by nibble, so each data
-bit needs a single AND of two decoder outputs.
+bit needs a single AND of two decoder outputs. The tag is checked in the same
+cycle, while ``t0_s1`` holds the released crossing and ``ph`` the rank of the
+word, so only the segment fields and three flags per rank are registered.
 
 A word is used when the ghost store kept it, it decodes without an
 uncorrectable error, and its t0, rank and zero bits agree with the crossing
@@ -143,8 +152,8 @@ Ghost cancellation
 
 Each superlayer has a store of five banks of 8 entries, indexed by
 ``{slot, rank}``. Bank 0 holds the newest group and banks 1 to 4 the four
-groups before it. An entry keeps its order key ``{hits, ~chi2}``, the four hit
-identities and a valid flag. Only bank 0 has drop flags, because an older
+groups before it. An entry keeps its order key ``{hits[2], ~chi2}``, the four
+hit identities and a valid flag. Only bank 0 has drop flags, because an older
 group's flags already sit in the release flags. Position and slope stay in the
 release buffer.
 
@@ -165,18 +174,7 @@ specification maps to banks as follows:
 
 For segments of different groups the earlier one is better on equal hits and
 equal chi2, and within a group the order falls back to slot and then rank.
-
-Each of the 40 entries has its own compare unit:
-
-- Four 18-bit identity compares, valid bit included. Bit 16 of a missing hit
-  is stored as 0 and compared as 1, so a missing hit equals nothing.
-- A three-of-four vote on the layer results.
-- The order, taken as the carry out of ``{hits, ~chi2, tie} + {~hits, chi2, 1}``
-  (stored entry first, arrival second) on one 20-bit chain. The tie bit is set
-  when the stored entry wins on equal keys.
-
-The results are registered per entry and reduced to the arrival's drop and
-the bank 0 drops in the following cycle.
+A segment has 3 or 4 hits, so ``hits[2]`` alone orders the hit counts.
 
 The banks shift at the end of phase 1 of bx = 4G + 43. In that cycle the last
 arrival of group G gets its flags, which go straight into the release flags of
@@ -185,33 +183,25 @@ every bank is then taken as one group older. The release flags hold two
 groups, because slot 3 of a group is released after the next group has
 closed.
 
-The compare units set the size of the unit. A full group arrives in 8
-consecutive cycles and the next group follows at once, so every cycle one
-arrival per superlayer meets up to 39 entries (7 of its own group, 24 of the
-three groups before and 8 of the fourth). Spreading the work over more cycles
-cannot bring the count below that. A content index per layer does not help
-either, because an exact index must hold as many distinct identities as the
-store, and finding an identity in it costs the same compares. We therefore
-kept 40 units and made each one as small as we could:
+Order and window
+~~~~~~~~~~~~~~~~
 
-.. list-table:: Compare unit, one entry
-   :header-rows: 1
+Order keys and valid flags of all five banks are held in flip-flops and shift
+with the banks. Each of the 40 entries has its own order compare, the carry
+out of ``{hits[2], ~chi2, tie} + {~hits[2], chi2, 1}`` (stored entry first,
+arrival second) on one 18-bit chain. The tie bit is set when the stored entry
+wins on equal keys. The order, the window and the three-of-four vote are
+registered per entry and reduced to the arrival's drop and the bank 0 drops in
+the following cycle.
 
-   * - Part
-     - LUT4
-     - CCU2C
-   * - identities, 36 two-bit compares and 12 ANDs
-     - 48
-     - 0
-   * - three-of-four vote, window and gating
-     - about 4
-     - 0
-   * - order
-     - 0
-     - 10
+Identities of banks 0 and 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This gives about 2,900 LUT4-equivalents per superlayer before the shared
-logic.
+Banks 0 and 1 hold their identities in flip-flops, because bank 0 is written
+one entry per cycle and must be seen by the next arrival, and bank 1 is the
+source for the LUT RAM below. Each of their 16 entries compares the four 18-bit
+identities, valid bit included. Bit 16 of a missing hit is stored as 0 and
+compared as 1, so a missing hit equals nothing.
 
 The identity compare is cut by ``keep`` attributes into 2-bit compares and
 4-input ANDs. Without them abc9 builds it from LUT5 and LUT6 cells (PFUMX and
@@ -220,20 +210,113 @@ a sum of operands that are inverted before they are stored. A relational
 operator on the padded key, or an inversion inside the sum, adds 20 to 30
 LUT4 per entry.
 
+Identities of banks 2 to 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The identities of the three older groups are held in LUT RAM as nibble
+tables. Each group has a slot of its own, group mod 4. Per slot and layer the
+17 identity bits are cut into six nibbles (bits 2:0, 5:3, 8:6, 11:9, 14:12 and
+16:15). The table of a nibble is an 8 x 8 memory (two TRELLIS_DPR16X4): at
+address v, bit e is set when entry e has a valid hit on that layer whose
+nibble equals v.
+
+- A group is written into its slot while it sits in bank 1. In the cycle with
+  ``{bx[1:0], ph}`` = q the tables of the slot take address q, with every
+  entry's bit computed from the bank 1 flip-flops, so a slot is rewritten
+  whole in the 8 cycles of the stay and needs neither clearing nor a
+  read-modify-write.
+- The slot of bank 1 is ``bx[3:2] + 1`` mod 4 and the slot of bank b is
+  ``bx[3:2] + 2 - b`` mod 4 (b = 2 to 4). Both follow from bx alone, so a reset
+  cannot put the slot pointer and the shift out of step.
+- The arrival reads the tables of all four slots at its own six nibbles. A
+  layer of an entry matches when the arrival's hit is valid and all six bits
+  are set. The three-of-four vote is formed per slot and entry and then taken
+  into bank order, so the window, order and gating are the same as for banks 0
+  and 1.
+
+The slot being written is never read, because its group is in bank 1. In the
+shift cycle the arrival takes banks 2 to 4 as one group older as usual, and
+the last address of the slot of bank 1 is written in that cycle.
+
+The slots assume that bx advances by one crossing every two cycles, as the
+banks do. A jump in bx can leave a slot partly rewritten, with stray bits of
+the group four before it, until the slot's next stay in bank 1, so ghost
+decisions can be wrong for up to four groups after such a jump.
+
+Size
+~~~~
+
+The compare work sets the size of the unit. A full group arrives in 8
+consecutive cycles and the next group follows at once, so every cycle one
+arrival per superlayer meets up to 39 entries (7 of its own group, 24 of the
+three groups before and 8 of the fourth). Spreading the work over more cycles
+cannot bring the count below that, and a shared compare unit needs an 89-bit
+multiplexer in front of it, which costs more than the unit. The LUT RAM
+replaces the flip-flops of the older identities, but not the compare logic:
+the write decode and the per-slot vote cost a little less than the
+flip-flop compares they replace.
+
+We measured bank 0 with the shared logic and bank 1 by synthesising
+``corr_ghost`` alone with the bank loop cut to one and to two banks, before
+the keep attribute of the write decode was added. Banks 2 to 4 are the
+remainder:
+
+.. list-table:: Ghost store, one superlayer
+   :header-rows: 1
+
+   * - Part
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+   * - shared logic and bank 0
+     - 632
+     - 91
+     - 0
+     - 888
+   * - bank 1
+     - 410
+     - 72
+     - 0
+     - 720
+   * - banks 2 to 4, LUT RAM and order
+     - 683
+     - 216
+     - 192
+     - 475
+   * - ``corr_ghost``
+     - 1,725
+     - 379
+     - 192
+     - 2,083
+
+An entry of bank 1 costs 51 LUT4 and 9 CCU2C, of which 48 LUT4 are the
+identity compare. Within banks 2 to 4 the 24 order chains take the 216 CCU2C,
+the write decode takes 384 LUT4 (192 nibble compares with q, two LUT4 each,
+held so by a keep attribute on the low two bits), and the vote of 32 slot
+entries, the bank multiplexer and the gating take the other 299.
+
 Matching and ranking
 --------------------
 
 Pair p = 2a + b joins superlayer-0 rank a with superlayer-1 rank b. For each
 pair the multipliers form ``(tan0 + tan1) * 5730`` and ``(x1 - x0) * 5856``,
 which uses all 8 multipliers of the unit. The next stage applies the match
-window and the greedy assignment, builds the eight possible primitives (four
-pairs, four single segments) and compares their ranking keys. The last stage
-picks the best two.
+window and the greedy assignment, compares the ranking keys and forms the
+fields of the four pairs, which are registered. The last stage picks the best
+two of the eight candidates (four pairs, four single segments). The fields of
+a single segment are taken from the segment copies of the first stage, which
+still hold the crossing in that cycle.
 
-Two primitives that share a segment never exist together, so only the 16
-pairs of candidates built from disjoint segments are compared. Both window
-edges are taken from the sign of ``window - residual`` and
-``window + residual``.
+The residual ``(x1 - x0) - (((tan0 + tan1) * 5730) >> 10)`` fits in 18 bits.
+A residual inside the 12-bit window is within 4096 of zero, so the upper six
+bits select the edge and each edge is a 12-bit carry.
+
+A segment has 3 or 4 hits, so a pair (6 to 8 hits) always ranks before a
+single segment. Candidates that share a segment never exist together, so
+only 8 compares remain: pair 0 with pair 3, pair 1 with pair 2, and the six
+pairs of single segments. Equal keys go to the lower candidate, which gives
+the order of the key below.
 
 .. list-table:: Ranking key, lower ranks first
    :header-rows: 1
@@ -355,6 +438,10 @@ stay bit-exact.
   chain.
 - A primitive from superlayer 1 alone carries that segment's own x_ref.
 - Primitives are ranked on the 16-bit chi2 in u^2, not on the 8-bit field.
+- Every segment has 3 or 4 hits, as the fit keeps only 3- and 4-layer
+  combinations. The ghost order reads only ``hits[2]`` and the ranking puts
+  every pair before every single segment, so other hit counts are not ordered
+  as in the model.
 - Segments and ``group_done`` of group G arrive in the 8 cycles from
   bx = 4G + 39, phase 0 to bx = 4G + 42, phase 1, and the correlator drops
   segments outside that window.
@@ -362,42 +449,46 @@ stay bit-exact.
 Resources and timing
 --------------------
 
-Each unit was synthesised alone with yosys 0.69 and placed and routed alone
-with nextpnr-ecp5, with the clock targets of ``flow/ooc_clocks.py`` (107 MHz
-for ``clk`` and ``clk_proc``, 160 MHz for ``sclk``)::
+Each unit was synthesised alone with the project flow (yosys 0.69,
+``read_slang`` and ``synth_ecp5``) and placed and routed alone with
+nextpnr-ecp5, with the clock targets of ``flow/ooc_clocks.py`` (107 MHz for
+``clk`` and ``clk_proc``, 160 MHz for ``sclk``)::
 
-  yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v \
-    rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/ram_sdp.sv \
-    rtl/common/tmr_reg.sv rtl/corr/*.sv --top correlator; \
-    synth_ecp5 -top correlator -json correlator.json"
+  flow/synth.sh correlator build/corr/synth
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-    --json correlator.json --placer static --seed 1 --pre-pack flow/ooc_clocks.py
+    --json build/corr/synth/correlator.json --placer static --seed 1 \
+    --pre-pack flow/ooc_clocks.py
+  flow/synth.sh out_framer build/corr/synth_framer
 
-nextpnr places an ODDRX2F only next to a pad, so the framer was timed with
-``sim/ecp5/ODDRX2F.v`` read in place of the black box. Its serialiser input
-then ends at a fabric flip-flop.
+LUT4-equivalents count a CCU2C and a TRELLIS_DPR16X4 as two LUT4 each.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - LUT4 + CCU2C
+     - LUT4 + CCU2C + DPR16X4
+     - LUT4-equivalents
      - FF
      - EBR
      - Multipliers
-     - Other
    * - correlator
-     - 5,888 + 1,274 (8,966 packed)
-     - 9,074
+     - 4,797 + 1,096 + 384
+     - 7,757
+     - 5,214
      - 4
      - 8
-     -
    * - out_framer
-     - 429 + 60
+     - 306 + 60 + 24
+     - 474
      - 274
      - 0
      - 0
-     - 24 DPR16X4, 9 ODDRX2F
+
+The framer also holds 9 ODDRX2F. nextpnr places an ODDRX2F only next to a
+pad, so the framer was timed with ``sim/ecp5/ODDRX2F.v`` read in place of the
+black box (``read_slang sim/ecp5/ODDRX2F.v rtl/dtt_pkg.sv
+rtl/common/tmr_reg.sv rtl/corr/frame_fifo.sv rtl/corr/out_framer.sv --top
+out_framer``), and its serialiser input then ends at a fabric flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -411,9 +502,9 @@ then ends at a fabric flip-flop.
    * - correlator
      - ``clk``
      - 107 MHz
-     - 122.6 MHz
-     - 120.3 MHz
-     - 114.6 MHz
+     - 119.0 MHz
+     - 119.6 MHz
+     - 119.0 MHz
    * - out_framer
      - ``clk_proc``
      - 107 MHz
@@ -428,68 +519,91 @@ then ends at a fabric flip-flop.
      - 171.1 MHz
 
 The correlator's worst path on all three seeds runs from the release buffer's
-output through the syndrome into its register. The LUT and flip-flop counts of
-the framer come from a synthesis with the ODDRX2F black box, the timing from
-the run with the model.
+output through the syndrome into its register, as before the rebuild of the
+store.
 
-The sub-blocks were synthesised alone with the same command and their own
-top. The release buffer, decoder and event logic are the difference, of which
-``corr_correct`` alone is 191 LUT4 per superlayer.
+The sub-blocks were synthesised with the corr sources alone and their own
+top (``read_slang ... rtl/corr/corr_ghost.sv rtl/corr/corr_match.sv
+rtl/corr/correlator.sv ... --top corr_ghost``, then ``synth_ecp5``). The
+release buffer, decoder, tag check and event logic are the difference, of
+which ``corr_correct`` alone is 123 LUT4 per superlayer. Its single-error flag
+is a 256-bit table indexed by the syndrome, because abc maps the equivalent
+OR of 72 column compares onto LUT6 cells and needed 191 LUT4.
 
-.. list-table:: Correlator by sub-block, LUT4-equivalents count a CCU2C as two
+.. list-table:: Correlator by sub-block
    :header-rows: 1
 
    * - Block
      - LUT4
      - CCU2C
+     - DPR16X4
      - LUT4-equivalents
      - FF
    * - ``corr_ghost``, one superlayer
-     - 2,278
-     - 419
-     - 3,116
-     - 3,899
+     - 1,725
+     - 379
+     - 192
+     - 2,867
+     - 2,083
    * - ``corr_match``
-     - 712
-     - 436
-     - 1,584
-     - 734
-   * - release buffer, decoder, events
-     - 620
+     - 780
+     - 338
      - 0
-     - 620
-     - 542
+     - 1,456
+     - 574
+   * - release buffer, decoder, events
+     - 567
+     - 0
+     - 0
+     - 567
+     - 474
    * - correlator
-     - 5,888
-     - 1,274
-     - 8,436
-     - 9,074
+     - 4,797
+     - 1,096
+     - 384
+     - 7,757
+     - 5,214
 
-.. list-table:: Correlator before and after the rebuild of the ghost store
+.. list-table:: Correlator before and after the rework
    :header-rows: 1
 
-   * - Block
+   * - Figure
      - Before
      - After
-   * - ``corr_ghost``, one superlayer, LUT4 + CCU2C
-     - 4,218 + 339
-     - 2,278 + 419
-   * - ``corr_match``, LUT4 + CCU2C
-     - 924 + 575
-     - 712 + 436
+   * - correlator, LUT4 + CCU2C + DPR16X4
+     - 5,844 + 1,274 + 0
+     - 4,797 + 1,096 + 384
    * - correlator, LUT4-equivalents
-     - 12,733
-     - 8,436
+     - 8,392
+     - 7,757
    * - correlator, FF
-     - 9,657
      - 9,074
-   * - correlator, ``clk`` seed 1 and 2
-     - 122.3 and 121.0 MHz
-     - 122.6 and 120.3 MHz
+     - 5,214
+   * - ``corr_ghost``, one superlayer, LUT4-equivalents and FF
+     - 3,116 and 3,899
+     - 2,867 and 2,083
+   * - ``corr_match``, LUT4-equivalents and FF
+     - 1,584 and 734
+     - 1,456 and 574
+   * - correlator, ``clk`` seeds 1 to 3
+     - 122.6, 120.3 and 114.6 MHz
+     - 119.0, 119.6 and 119.0 MHz
 
-The unit is still about 2.8 times the 3,000 LUTs planned for it. Three
-quarters of it are the 80 compare units of the two ghost stores, which cannot
-be fewer (see ghost cancellation above).
+Both units together take 8,231 LUT4-equivalents and 5,488 flip-flops, against
+a board budget of 4,500 and 4,000. The gap is the ghost rule. Each
+superlayer must compare one arrival with up to 39 stored segments in every
+cycle, and the parts of that compare alone come to about 2,550
+LUT4-equivalents per superlayer:
+
+- 40 order chains of 9 CCU2C, 720 LUT4-equivalents,
+- 16 identity compares in flip-flops at 48 LUT4, 768 LUT4,
+- the LUT RAM of 24 entries with its write decode, vote, multiplexer and
+  gating, 1,067 LUT4-equivalents (683 LUT4 and 192 DPR16X4).
+
+Two superlayers therefore exceed the budget of both units before matching,
+buffer and framer are counted. The flip-flops are set by the same store:
+identities of banks 0 and 1 (1,152 per superlayer), order keys of all banks
+(680) and the pipeline registers of ``corr_match`` and the decoder.
 
 Verification
 ------------
@@ -517,6 +631,11 @@ segment on a layer, so an identity compare that ignores the valid bit fails.
        0 (ghost dropped), pairs around the bank shift (last arrival of a group
        against the first of the next, the last two arrivals of a group, 16 and
        17 crossings apart with the later segment first in its window)
+   * - corr_identity
+     - a better segment and a later one that share two hits while the third
+       differs in one identity bit, for each of the 17 bits and each bank from
+       the same group to four groups back (both kept), and the same pairs with
+       no bit flipped (later one dropped)
    * - corr_match
      - match residual at the window and one beyond, both signs, with slopes,
        the greedy order, ranking ties, saturation of tan and chi2
@@ -553,6 +672,9 @@ bounds, because the expectation leaves out the crossings around the reset.
    * - corr_ghost
      - 345
      - pass
+   * - corr_identity
+     - 557
+     - pass
    * - corr_match
      - 85
      - pass
@@ -572,14 +694,54 @@ bounds, because the expectation leaves out the crossings around the reset.
      - 343
      - pass
 
-Random seeds 2 to 7, 11 to 13, 21, 22 and 31 also pass. Thirteen faults
-planted by hand in copies of the previous RTL (window edge, tie order,
-shared-hit count, match window edge, superlayer order, bypass of the arrival
-ahead, stale drop, target offset, nibble order and clock pattern among them)
-each failed at least one case. The previous RTL also passes the cases added
-with the rebuilt ghost store.
+Random seeds 2 to 7, 11 to 13, 21, 22 and 31 also pass. The RTL before the
+LUT RAM store passes corr_identity as well.
 
-Faults planted in copies of the rebuilt correlator:
+With ``REPLAY=1`` the core testbench (``tb/core/run.sh``) feeds the model's
+segments into the correlator. In single_muon, review_mirror_ghost,
+review_noise_pair, muons_noise, review_vertical_871mm and
+review_drift16_last_slot every frame equals the model's, 20 of them with
+primitives. Each of these runs still fails on counters of the histogram and
+the segment finder, which the replay does not bypass. That case was added because a
+store that ignores the lowest nibble of every identity passed all other
+cases: their identities never differ in a single bit.
+
+Faults planted in copies of the present correlator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - banks 2 to 4 never share hits
+     - fails corr_identity, corr_random, corr_reset
+   * - bank b read from the slot of bank b - 1
+     - fails corr_identity, corr_random, corr_reset
+   * - group written into the slot of bank 0 instead of bank 1
+     - fails corr_ghost, corr_identity, corr_random, corr_reset
+   * - lowest nibble of every identity left out of the LUT RAM compare
+     - fails corr_identity only
+   * - high bit of each nibble left out of the write decode
+     - fails corr_identity, corr_random, corr_reset
+   * - banks never taken as one group older in the shift cycle
+     - fails corr_ghost, corr_random, corr_reset
+   * - bank 4 inside the window for every slot
+     - fails corr_random, corr_reset
+   * - tie order inverted within a group
+     - fails corr_ghost, corr_random, corr_reset
+   * - negative side of the match window left out
+     - fails corr_match, corr_random, corr_reset
+   * - larger chi2 of a pair taken from the wrong superlayer
+     - fails corr_ghost, corr_match, corr_random, corr_reset
+   * - tie between the two superlayer-0 segments alone given to rank 1
+     - fails corr_match, corr_random, corr_reset
+   * - tag checked against ``t0_s2`` instead of ``t0_s1``
+     - fails every case file
+   * - LUT RAM read with the probe form of the identity
+     - passes, and is equivalent: the two forms differ only for a missing
+       hit, which the layer match gates off
+
+Faults planted in copies of the correlator before the LUT RAM store:
 
 .. list-table::
    :header-rows: 1

@@ -43,8 +43,9 @@ module corr_ghost
   // ENTRY FORMAT
   // Bit 16 of a missing hit is stored as 0 and compared as 1, so a missing
   // hit never equals anything and the layer test is a plain 18-bit compare.
+  // A segment has 3 or 4 hits, so hits[2] alone orders the hit counts.
   typedef struct packed {
-    logic [18:0]   order;               // {hits, ~chi2}
+    logic [16:0]   order;               // {hits[2], ~chi2}
     hit_id_t [3:0] id;
   } entry_t;
 
@@ -57,10 +58,14 @@ module corr_ghost
   endfunction
 
   // STAGE 1 REGISTERS
+  // Stored and probe identities differ only in bit 16, so one copy of the
+  // arrival's identities is registered.
   logic          s1_valid;
+  logic [16:0]   s1_order;
+  hit_id_t [3:0] s1_id;
   entry_t        s1_entry;
   hit_id_t [3:0] s1_probe;
-  logic [19:0]   s1_rival;              // {~hits, chi2, 1}
+  logic [17:0]   s1_rival;              // {~hits[2], chi2, 1}
   logic [2:0]    s1_index;              // {slot, rank}
   logic [7:0]    s1_below;              // entry index below the arrival
   logic [3:0]    s1_reach;              // slot at or after the arrival
@@ -70,15 +75,20 @@ module corr_ghost
     else     s1_valid <= seg_accept;
 
   always_ff @(posedge clk) begin
-    s1_entry.order <= {seg.hits, ~seg.chi2};
-    for (int l = 0; l < 4; l++) begin
-      s1_entry.id[l] <= stored_id(seg.id[l]);
-      s1_probe[l]    <= probe_id(seg.id[l]);
-    end
-    s1_rival <= {~seg.hits, seg.chi2, 1'b1};
+    s1_order <= {seg.hits[2], ~seg.chi2};
+    s1_id    <= seg.id;
+    s1_rival <= {~seg.hits[2], seg.chi2, 1'b1};
     s1_index <= {seg.t0[1:0], seg.rank};
     for (int e = 0; e < 8; e++) s1_below[e] <= 3'(e) < {seg.t0[1:0], seg.rank};
     for (int j = 0; j < 4; j++) s1_reach[j] <= 2'(j) >= seg.t0[1:0];
+  end
+
+  always_comb begin
+    s1_entry.order = s1_order;
+    for (int l = 0; l < 4; l++) begin
+      s1_entry.id[l] = stored_id(s1_id[l]);
+      s1_probe[l]    = probe_id(s1_id[l]);
+    end
   end
 
   // ENTRY STORE
@@ -87,9 +97,13 @@ module corr_ghost
   // its compare cycle, so the next arrival already sees it. Its drop flag
   // follows one cycle later, which is harmless because drop flags take no
   // part in the compare.
-  entry_t     bank  [5][8];
-  logic [7:0] valid [5];
-  logic [7:0] drop;                     // bank 0 only
+  //
+  // Identities of banks 0 and 1 are held in flip-flops. Those of banks 2 to 4
+  // are held in LUT RAM below, and only order keys and valid bits shift.
+  hit_id_t [3:0] near_id [2][8];
+  logic [16:0]   order   [5][8];
+  logic [7:0]    valid   [5];
+  logic [7:0]    drop;                  // bank 0 only
 
   // An arrival in the first cycle of a group window is compared in the shift
   // cycle, while bank 0 still holds the group before, so every bank is then
@@ -98,10 +112,82 @@ module corr_ghost
 
   assign behind = shift_now;
 
+  // OLDER GROUPS IN LUT RAM
+  // Each group has a slot of its own, group mod 4. Per layer the identity is
+  // cut into six 3-bit nibbles, and the RAM of a nibble holds, at each nibble
+  // value, one bit per entry that is set when the entry has that value. The
+  // group in bank 1 is written into its slot over the 8 cycles of its stay
+  // there, one address per cycle, so that a slot needs no clearing and no
+  // read-modify-write. Slots of banks 2 to 4 are read with the arrival's
+  // nibbles, and a layer matches when all six bits of the entry are set.
+  //
+  // Slot and address follow bx alone, so a reset needs no clearing. A jump in
+  // bx can leave a slot partly rewritten until its next stay in bank 1.
+  localparam int NIBBLES = 6;
+
+  function automatic logic [2:0] nibble(input hit_id_t id, input int k);
+    return k < 5 ? id[3 * k +: 3] : {1'b0, id[16:15]};
+  endfunction
+
+  logic [1:0] epoch;                    // group of bank 0, mod 4
+  logic [2:0] sweep;                    // cycle in the stay of bank 1
+  logic [1:0] write_slot;
+
+  assign epoch      = bx[3:2] ^ 2'b10;
+  assign sweep      = {bx[1:0], ph};
+  assign write_slot = epoch - 2'd1;
+
+  logic [7:0] slot_word  [4][4][NIBBLES]; // [slot][layer][nibble], bit per entry
+  logic [7:0] write_word [4][NIBBLES];
+
+  // A keep attribute holds the compare of the two low bits, so that each bit
+  // of a write word is two LUT4. Without it abc builds the 7-input compare
+  // from LUT5 cells and needs half as many LUT4 again.
+  (* keep *) logic [7:0] write_low [4][NIBBLES];
+
+  always_comb
+    for (int l = 0; l < 4; l++)
+      for (int k = 0; k < NIBBLES; k++)
+        for (int e = 0; e < 8; e++) begin
+          logic [2:0] value;
+
+          value = nibble(near_id[1][e][l], k);
+          write_low[l][k][e]  = value[1:0] == sweep[1:0];
+          write_word[l][k][e] = near_id[1][e][l].valid && write_low[l][k][e] && value[2] == sweep[2];
+        end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    for (genvar l = 0; l < 4; l++) begin : g_layer
+      for (genvar k = 0; k < NIBBLES; k++) begin : g_nibble
+        logic [7:0] ram [8];
+
+        always_ff @(posedge clk)
+          if (write_slot == 2'(slot)) ram[sweep] <= write_word[l][k];
+
+        assign slot_word[slot][l][k] = ram[nibble(s1_id[l], k)];
+      end
+    end
+  end
+
+  logic [7:0] slot_shared [4];
+
+  always_comb
+    for (int slot = 0; slot < 4; slot++)
+      for (int e = 0; e < 8; e++) begin
+        logic [3:0] layer_same;
+
+        for (int l = 0; l < 4; l++) begin
+          layer_same[l] = s1_id[l].valid;
+          for (int k = 0; k < NIBBLES; k++) layer_same[l] &= slot_word[slot][l][k][e];
+        end
+        slot_shared[slot][e] = (layer_same[0] && layer_same[1] && (layer_same[2] || layer_same[3]))
+                               || (layer_same[2] && layer_same[3] && (layer_same[0] || layer_same[1]));
+      end
+
   // STAGE 1, COMPARE
-  // The stored entry is better when {hits, ~chi2, tie} + {~hits, chi2, 1} of
-  // the arrival carries out. Tie is set when the stored entry wins on equal
-  // keys (earlier group, or lower index in the same group).
+  // The stored entry is better when {hits[2], ~chi2, tie} + {~hits[2], chi2, 1}
+  // of the arrival carries out. Tie is set when the stored entry wins on
+  // equal keys (earlier group, or lower index in the same group).
   //
   // Keep attributes cut the identity compare into 2-bit compares and 4-input
   // ANDs. Without them abc9 maps it onto LUT5 and LUT6 cells and needs more
@@ -111,26 +197,31 @@ module corr_ghost
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
     for (genvar e = 0; e < 8; e++) begin : g_entry
-      (* keep *) logic [35:0] pair_same;
-      (* keep *) logic [7:0]  quad_same;
-      (* keep *) logic [3:0]  layer_same;
       logic        shared;
       logic        wins;
-      logic [19:0] order_unused;
+      logic [17:0] order_unused;
       logic        age_zero;
       logic        in_window;
       logic        tie;
 
-      always_comb begin
-        for (int l = 0; l < 4; l++) begin
-          for (int k = 0; k < 9; k++)
-            pair_same[9 * l + k] = bank[b][e].id[l][2 * k +: 2] == s1_probe[l][2 * k +: 2];
-          quad_same[2 * l]     = &pair_same[9 * l +: 4];
-          quad_same[2 * l + 1] = &pair_same[9 * l + 4 +: 4];
-          layer_same[l]        = quad_same[2 * l] && quad_same[2 * l + 1] && pair_same[9 * l + 8];
+      if (b < 2) begin : g_flops
+        (* keep *) logic [35:0] pair_same;
+        (* keep *) logic [7:0]  quad_same;
+        (* keep *) logic [3:0]  layer_same;
+
+        always_comb begin
+          for (int l = 0; l < 4; l++) begin
+            for (int k = 0; k < 9; k++)
+              pair_same[9 * l + k] = near_id[b][e][l][2 * k +: 2] == s1_probe[l][2 * k +: 2];
+            quad_same[2 * l]     = &pair_same[9 * l +: 4];
+            quad_same[2 * l + 1] = &pair_same[9 * l + 4 +: 4];
+            layer_same[l]        = quad_same[2 * l] && quad_same[2 * l + 1] && pair_same[9 * l + 8];
+          end
+          shared = (layer_same[0] && layer_same[1] && (layer_same[2] || layer_same[3]))
+                   || (layer_same[2] && layer_same[3] && (layer_same[0] || layer_same[1]));
         end
-        shared = (layer_same[0] && layer_same[1] && (layer_same[2] || layer_same[3]))
-                 || (layer_same[2] && layer_same[3] && (layer_same[0] || layer_same[1]));
+      end else begin : g_ram
+        assign shared = slot_shared[epoch - 2'(b)][e];
       end
 
       // bank 0 is the arrival's own group unless the banks are behind
@@ -149,7 +240,7 @@ module corr_ghost
       end
 
       assign tie       = !age_zero || s1_below[e];
-      assign {wins, order_unused} = {1'b0, bank[b][e].order, tie} + {1'b0, s1_rival};
+      assign {wins, order_unused} = {1'b0, order[b][e], tie} + {1'b0, s1_rival};
 
       always_ff @(posedge clk) begin
         drops_arrival[b][e] <= s1_valid && in_window && shared && wins;
@@ -185,9 +276,14 @@ module corr_ghost
 
   always_ff @(posedge clk)
     for (int e = 0; e < 8; e++) begin
-      if (write_entry[e]) bank[0][e] <= s1_entry;
-      if (shift_now)
-        for (int b = 1; b < 5; b++) bank[b][e] <= bank[b - 1][e];
+      if (write_entry[e]) begin
+        near_id[0][e] <= s1_entry.id;
+        order[0][e]   <= s1_entry.order;
+      end
+      if (shift_now) begin
+        near_id[1][e] <= near_id[0][e];
+        for (int b = 1; b < 5; b++) order[b][e] <= order[b - 1][e];
+      end
     end
 
   // In the shift cycle the stage-2 update still belongs to the closing group
@@ -231,6 +327,6 @@ module corr_ghost
 
   // position and slope are kept in the release buffer only
   logic unused;
-  assign unused = ^{seg.x_ref, seg.tan};
+  assign unused = ^{seg.x_ref, seg.tan, seg.hits[1:0]};
 
 endmodule

@@ -44,7 +44,9 @@ module corr_match
         diff_q[p]    <= pos_diff[p];
       end
 
-  // SEGMENT COPIES FOR STAGE 2
+  // SEGMENT COPIES
+  // They hold the crossing through stage 2 and the output stage, which reads
+  // them in the cycle that loads the next crossing.
   logic [2:0]  hits_q  [2][2];
   logic [15:0] x_ref_q [2][2];
   logic [10:0] tan_q   [2][2];
@@ -63,25 +65,26 @@ module corr_match
     end
 
   // MATCH WINDOW
-  logic signed [18:0] window;
-  logic [3:0]         fits;
+  // The residual fits in 18 bits. Only residuals within one 4096 step of zero
+  // can be inside the 12-bit window, so each edge is a 12-bit carry.
+  logic [3:0] fits;
 
-  assign window = signed'({7'd0, match_window});
-
-  // Both window edges are taken from the sign of a sum. A relational operator
-  // on the signed residual maps to a longer chain and extra LUTs.
   always_comb
     for (int p = 0; p < 4; p++) begin
-      logic signed [18:0] residual;
-      logic               above_sign;
-      logic               below_sign;
-      logic [18:0]        above_unused;
-      logic [18:0]        below_unused;
+      logic signed [17:0] residual;
+      logic        small_pos;
+      logic        small_neg;
+      logic        below_high;
+      logic        above_low;
+      logic [11:0] sum_unused;
+      logic [11:0] diff_unused;
 
-      residual = 19'(diff_q[p]) - 19'(pred_prod[p] >>> 10);
-      {above_sign, above_unused} = 20'(window) - 20'(residual);
-      {below_sign, below_unused} = 20'(window) + 20'(residual);
-      fits[p] = !above_sign && !below_sign;
+      residual  = diff_q[p] - 18'(pred_prod[p] >>> 10);
+      small_pos = residual[17:12] == '0;
+      small_neg = residual[17:12] == '1;
+      {above_low, sum_unused}   = {1'b0, residual[11:0]} + {1'b0, match_window};
+      {below_high, diff_unused} = {1'b0, match_window} - {1'b0, residual[11:0]};
+      fits[p] = (small_pos && !below_high) || (small_neg && above_low);
     end
 
   // GREEDY ASSIGNMENT
@@ -102,13 +105,124 @@ module corr_match
           end
   end
 
-  // CANDIDATE PRIMITIVES
-  // Slots 0 to 3 are the pairs, 4 and 5 superlayer 0 alone, 6 and 7 superlayer 1 alone.
-  // Ranking key, lower is better: {~hit count, chi2, superlayer order, rank 0, rank 1}.
-  typedef logic [23:0] key_t;
+  // CANDIDATES
+  // Candidates 0 to 3 are the pairs, 4 and 5 superlayer 0 alone, 6 and 7
+  // superlayer 1 alone. Candidates that share a segment never exist together.
+  logic [7:0] exists;
 
-  function automatic logic [7:0] chi2_field(input logic [15:4] chi2_high);
-    return chi2_high[15:12] != '0 ? 8'hff : chi2_high[11:4];
+  always_comb begin
+    exists[3:0] = pair_used;
+    exists[4]   = present_q[0][0] && pair_used[1:0] == '0;
+    exists[5]   = present_q[0][1] && pair_used[3:2] == '0;
+    exists[6]   = present_q[1][0] && !taken[0];
+    exists[7]   = present_q[1][1] && !taken[1];
+  end
+
+  // RANKING
+  // A segment has 3 or 4 hits, so a pair (6 to 8) always ranks before a
+  // single segment and only pairs 0 and 3, pairs 1 and 2 and the six pairs of
+  // single segments are compared. Equal keys go to the lower candidate.
+  logic [3:0]  pair_high;              // superlayer 0 has the larger chi2
+  logic [19:0] pair_key [4];           // {~hit count, larger chi2}
+  logic [18:0] single_key [4];         // {~hits, chi2}, candidates 4 to 7
+  logic [7:0]  ahead_of;               // pairs 0-3 and 1-2, then singles 4-5 4-6 4-7 5-6 5-7 6-7
+
+  // The carry of {b, 1} + {~a, 1} is set when a <= b, one chain per compare.
+  function automatic logic pair_ahead(input logic [19:0] a, input logic [19:0] b);
+    logic [20:0] sum_unused;
+    logic        carry;
+
+    {carry, sum_unused} = {1'b0, b, 1'b1} + {1'b0, ~a, 1'b1};
+    return carry;
+  endfunction
+
+  function automatic logic single_ahead(input logic [18:0] a, input logic [18:0] b);
+    logic [19:0] sum_unused;
+    logic        carry;
+
+    {carry, sum_unused} = {1'b0, b, 1'b1} + {1'b0, ~a, 1'b1};
+    return carry;
+  endfunction
+
+  function automatic logic chi2_above(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] sum_unused;
+    logic        carry;
+
+    {carry, sum_unused} = {1'b0, b, 1'b1} + {1'b0, ~a, 1'b1};
+    return !carry;
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic [15:0] chi2_a;
+      logic [15:0] chi2_b;
+
+      chi2_a       = chi2_q[0][p / 2];
+      chi2_b       = chi2_q[1][p % 2];
+      pair_high[p] = chi2_above(chi2_a, chi2_b);
+      pair_key[p]  = {~(4'(hits_q[0][p / 2]) + 4'(hits_q[1][p % 2])), pair_high[p] ? chi2_a : chi2_b};
+    end
+    for (int r = 0; r < 2; r++) begin
+      single_key[r]     = {~hits_q[0][r], chi2_q[0][r]};
+      single_key[2 + r] = {~hits_q[1][r], chi2_q[1][r]};
+    end
+
+    ahead_of[0] = pair_ahead(pair_key[0], pair_key[3]);
+    ahead_of[1] = pair_ahead(pair_key[1], pair_key[2]);
+    ahead_of[2] = single_ahead(single_key[0], single_key[1]);
+    ahead_of[3] = single_ahead(single_key[0], single_key[2]);
+    ahead_of[4] = single_ahead(single_key[0], single_key[3]);
+    ahead_of[5] = single_ahead(single_key[1], single_key[2]);
+    ahead_of[6] = single_ahead(single_key[1], single_key[3]);
+    ahead_of[7] = single_ahead(single_key[2], single_key[3]);
+  end
+
+  logic [7:0]  exists_r;
+  logic [7:0]  ahead_r;
+  logic [11:0] t0_r;
+
+  always_ff @(posedge clk)
+    if (step[1]) begin
+      exists_r    <= exists;
+      ahead_r     <= ahead_of;
+      t0_r        <= t0_q;
+      match_count <= 2'($countones(pair_used));
+    end
+
+  // BEST TWO
+  logic [7:0] first;
+  logic [7:0] second;
+  logic [1:0] pair_count;
+  logic [2:0] total;
+
+  always_comb begin
+    logic [1:0] ahead [8];
+    logic [1:0] single_wins [4];
+
+    pair_count = 2'($countones(exists_r[3:0]));
+    total      = 3'($countones(exists_r));
+
+    ahead[0] = {1'b0, exists_r[3] && !ahead_r[0]};
+    ahead[3] = {1'b0, exists_r[0] && ahead_r[0]};
+    ahead[1] = {1'b0, exists_r[2] && !ahead_r[1]};
+    ahead[2] = {1'b0, exists_r[1] && ahead_r[1]};
+
+    // singles ahead of each single
+    single_wins[0] = 2'(exists_r[5] && !ahead_r[2]) + 2'(exists_r[6] && !ahead_r[3]) + 2'(exists_r[7] && !ahead_r[4]);
+    single_wins[1] = 2'(exists_r[4] && ahead_r[2]) + 2'(exists_r[6] && !ahead_r[5]) + 2'(exists_r[7] && !ahead_r[6]);
+    single_wins[2] = 2'(exists_r[4] && ahead_r[3]) + 2'(exists_r[5] && ahead_r[5]) + 2'(exists_r[7] && !ahead_r[7]);
+    single_wins[3] = 2'(exists_r[4] && ahead_r[4]) + 2'(exists_r[5] && ahead_r[6]) + 2'(exists_r[6] && ahead_r[7]);
+    for (int s = 0; s < 4; s++) ahead[4 + s] = pair_count + single_wins[s];
+
+    for (int i = 0; i < 8; i++) begin
+      first[i]  = exists_r[i] && ahead[i] == 2'd0;
+      second[i] = exists_r[i] && ahead[i] == 2'd1;
+    end
+  end
+
+  // CANDIDATE FIELDS
+  function automatic logic [7:0] chi2_field(input logic [11:0] chi2_high);   // chi2[15:4]
+    return chi2_high[11:8] != '0 ? 8'hff : chi2_high[7:0];
   endfunction
 
   function automatic logic [10:0] tan_saturate(input logic signed [30:0] product);
@@ -119,96 +233,34 @@ module corr_match
     return value[14] ? 11'h400 : 11'h3ff;
   endfunction
 
-  primitive_t candidate [8];
-  key_t       key       [8];
-  logic [7:0] exists;
+  // Pair fields are registered with the ranking. Single segments are read
+  // from the segment copies, which still hold the crossing.
+  primitive_t pair_field   [4];
+  primitive_t pair_field_r [4];
+  primitive_t candidate    [8];
 
-  always_comb begin
+  always_comb
     for (int p = 0; p < 4; p++) begin
-      logic [3:0]  pair_hits;
-      logic [15:0] pair_chi2;
-      logic [15:0] pos_mean;
-      logic a, b;
+      logic [11:0] chi2_high;
 
-      a = 1'(p / 2);
-      b = 1'(p % 2);
-      pair_hits = 4'(hits_q[0][a]) + 4'(hits_q[1][b]);
-      pair_chi2 = chi2_q[0][a] > chi2_q[1][b] ? chi2_q[0][a] : chi2_q[1][b];
-      pos_mean  = 16'((17'(x_ref_q[0][a]) + 17'(x_ref_q[1][b])) >> 1);
-      candidate[p] = '{sl_mask: 2'b11, hits_m1: 3'(pair_hits - 4'd1), position: pos_mean,
-                       tan: tan_saturate(tan_prod[p]), chi2: chi2_field(pair_chi2[15:4])};
-      key[p] = {~pair_hits, pair_chi2, 2'd0, a, b};
+      chi2_high = pair_high[p] ? chi2_q[0][p / 2][15:4] : chi2_q[1][p % 2][15:4];
+      pair_field[p] = '{sl_mask: 2'b11, hits_m1: hits_q[0][p / 2] + hits_q[1][p % 2] - 3'd1,
+                        position: 16'((17'(x_ref_q[0][p / 2]) + 17'(x_ref_q[1][p % 2])) >> 1),
+                        tan: tan_saturate(tan_prod[p]), chi2: chi2_field(chi2_high)};
     end
 
+  always_ff @(posedge clk)
+    if (step[1]) pair_field_r <= pair_field;
+
+  always_comb
     for (int r = 0; r < 2; r++) begin
+      candidate[r]     = pair_field_r[r];
+      candidate[2 + r] = pair_field_r[2 + r];
       candidate[4 + r] = '{sl_mask: 2'b01, hits_m1: hits_q[0][r] - 3'd1, position: x_ref_q[0][r],
                            tan: tan_q[0][r], chi2: chi2_field(chi2_q[0][r][15:4])};
       candidate[6 + r] = '{sl_mask: 2'b10, hits_m1: hits_q[1][r] - 3'd1, position: x_ref_q[1][r],
                            tan: tan_q[1][r], chi2: chi2_field(chi2_q[1][r][15:4])};
-      key[4 + r] = {~{1'b0, hits_q[0][r]}, chi2_q[0][r], 2'd1, 1'(r), 1'b0};
-      key[6 + r] = {~{1'b0, hits_q[1][r]}, chi2_q[1][r], 2'd2, 1'b0, 1'(r)};
     end
-
-    exists[3:0] = pair_used;
-    exists[4]   = present_q[0][0] && pair_used[1:0] == '0;
-    exists[5]   = present_q[0][1] && pair_used[3:2] == '0;
-    exists[6]   = present_q[1][0] && !taken[0];
-    exists[7]   = present_q[1][1] && !taken[1];
-  end
-
-  // STAGE 2 REGISTERS
-  // Keys are distinct, so one comparison per unordered pair is enough. Two
-  // candidates that share a segment never exist together, so only the 16 pairs
-  // built from disjoint segments are compared.
-  function automatic int pair_slot(input int i, input int j);
-    return i * (15 - i) / 2 + j - i - 1;
-  endfunction
-
-  function automatic logic [3:0] uses(input int i);   // {sl1 rank 1, sl1 rank 0, sl0 rank 1, sl0 rank 0}
-    if (i < 4) return 4'(1 << (i / 2)) | 4'(1 << (2 + i % 2));
-    return 4'(1 << (i - 4));
-  endfunction
-
-  function automatic logic together(input int i, input int j);
-    return (uses(i) & uses(j)) == '0;
-  endfunction
-
-  primitive_t candidate_q [8];
-  logic [7:0] exists_q;
-  logic [27:0] beats_q;            // i ranks before j, for i < j
-  logic [11:0] t0_r;
-
-  always_ff @(posedge clk)
-    if (step[1]) begin
-      candidate_q <= candidate;
-      exists_q    <= exists;
-      t0_r        <= t0_q;
-      for (int i = 0; i < 8; i++)
-        for (int j = i + 1; j < 8; j++)
-          beats_q[pair_slot(i, j)] <= together(i, j) && key[i] < key[j];
-      match_count <= 2'($countones(pair_used));
-    end
-
-  // BEST TWO
-  logic [7:0] first;
-  logic [7:0] second;
-  logic [3:0] excess;
-
-  always_comb begin
-    excess = '0;
-    for (int i = 0; i < 8; i++) begin
-      logic [3:0] ahead;
-
-      ahead = '0;
-      for (int j = 0; j < 8; j++)
-        if (j < i ? together(j, i) && exists_q[j] && beats_q[pair_slot(j, i)]
-                  : j > i && together(i, j) && exists_q[j] && !beats_q[pair_slot(i, j)])
-          ahead = ahead + 4'd1;
-      first[i]  = exists_q[i] && ahead == 4'd0;
-      second[i] = exists_q[i] && ahead == 4'd1;
-      if (exists_q[i] && ahead >= 4'd2) excess = excess + 4'd1;
-    end
-  end
 
   primitive_t prim0;
   primitive_t prim1;
@@ -217,12 +269,12 @@ module corr_match
     prim0 = '0;
     prim1 = '0;
     for (int i = 0; i < 8; i++) begin
-      if (first[i])  prim0 |= candidate_q[i];
-      if (second[i]) prim1 |= candidate_q[i];
+      if (first[i])  prim0 |= candidate[i];
+      if (second[i]) prim1 |= candidate[i];
     end
   end
 
   assign frame = '{t0: t0_r, valid: {|second, |first}, zero: 2'b00, prim0: prim0, prim1: prim1};
-  assign beyond_count = excess > 4'd2 ? 2'd2 : excess[1:0];
+  assign beyond_count = total > 3'd2 ? 2'(total - 3'd2) : 2'd0;
 
 endmodule

@@ -114,11 +114,19 @@ module correlator
   // and the full decode do not fit one 80 MHz cycle. Rank 0 is corrected in
   // phase 0 and rank 1 in phase 1, so both are ready for crossing t0_s2 in the
   // following phase 0.
+  typedef struct packed {
+    logic [2:0]  hits;
+    logic [15:0] x_ref;
+    logic [10:0] tan;
+    logic [15:0] chi2;
+  } fields_t;
+
   logic [71:0] syndrome_word [2];
   logic [7:0]  syndrome [2];
-  payload_t    rank_word [2][2];    // [sl][rank]
+  fields_t     rank_word [2][2];    // [sl][rank]
   logic [1:0]  rank_ok   [2];
   logic [1:0]  rank_corrected [2];
+  logic [1:0]  rank_tag  [2];       // word belongs to the released crossing
 
   always_ff @(posedge clk)
     for (int sl = 0; sl < 2; sl++) begin
@@ -140,13 +148,19 @@ module correlator
     );
   end
 
+  // The tag is checked before the register, while t0_s1 holds the crossing
+  // and ph the rank of the word, so only the segment fields are kept.
   always_ff @(posedge clk) begin
     if (ph) t0_s1 <= release_t0;
     else    t0_s2 <= t0_s1;
     for (int sl = 0; sl < 2; sl++) begin
-      rank_word[sl][ph]      <= corrected_data[sl];
+      payload_t word;
+
+      word = corrected_data[sl];
+      rank_word[sl][ph]      <= '{hits: word.hits, x_ref: word.x_ref, tan: word.tan, chi2: word.chi2};
       rank_ok[sl][ph]        <= corrected_ok[sl];
       rank_corrected[sl][ph] <= corrected_single[sl];
+      rank_tag[sl][ph]       <= word.t0 == t0_s1 && word.rank == ph && word.spare == '0;
     end
   end
 
@@ -168,19 +182,14 @@ module correlator
     for (int sl = 0; sl < 2; sl++) begin
       tag_error[sl] = 1'b0;
       for (int r = 0; r < 2; r++) begin
-        payload_t word;
-        logic     tag_match;
-
-        word = rank_word[sl][r];
-        tag_match = word.t0 == t0_s2 && word.rank == 1'(r) && word.spare == '0;
-        present[sl][r]       = keep[sl][r] && rank_ok[sl][r] && tag_match;
+        present[sl][r]       = keep[sl][r] && rank_ok[sl][r] && rank_tag[sl][r];
         ecc_corrected[sl][r] = keep[sl][r] && rank_corrected[sl][r];
         ecc_failed[sl][r]    = keep[sl][r] && !rank_ok[sl][r];
-        if (keep[sl][r] && rank_ok[sl][r] && !tag_match) tag_error[sl] = 1'b1;
-        hits[sl][r]  = word.hits;
-        x_ref[sl][r] = word.x_ref;
-        tan[sl][r]   = word.tan;
-        chi2[sl][r]  = word.chi2;
+        if (keep[sl][r] && rank_ok[sl][r] && !rank_tag[sl][r]) tag_error[sl] = 1'b1;
+        hits[sl][r]  = rank_word[sl][r].hits;
+        x_ref[sl][r] = rank_word[sl][r].x_ref;
+        tan[sl][r]   = rank_word[sl][r].tan;
+        chi2[sl][r]  = rank_word[sl][r].chi2;
       end
     end
 
@@ -276,19 +285,29 @@ module corr_correct
   logic [15:0] high_hot;
   logic [15:0] low_hot;
   logic [63:0] flip;
-  logic        check_bit;
 
   always_comb begin
-    high_hot  = 16'(1) << syndrome[7:4];
-    low_hot   = 16'(1) << syndrome[3:0];
+    high_hot = 16'(1) << syndrome[7:4];
+    low_hot  = 16'(1) << syndrome[3:0];
     for (int i = 0; i < 64; i++) flip[i] = high_hot[SECDED64_COL[i][7:4]] && low_hot[SECDED64_COL[i][3:0]];
-    check_bit = (high_hot[0] && (low_hot[1] || low_hot[2] || low_hot[4] || low_hot[8]))
-                || (low_hot[0] && (high_hot[1] || high_hot[2] || high_hot[4] || high_hot[8]));
   end
 
+  // The single-error flag is a 256-bit table indexed by the syndrome. abc maps
+  // the equivalent OR of 72 column compares onto LUT6 cells at twice the size.
+  function automatic logic [255:0] single_table();
+    logic [255:0] table_bits;
+
+    table_bits = '0;
+    for (int i = 0; i < 64; i++) table_bits[SECDED64_COL[i]] = 1'b1;
+    for (int k = 0; k < 8; k++) table_bits[1 << k] = 1'b1;
+    return table_bits;
+  endfunction
+
+  localparam logic [255:0] SINGLE = single_table();
+
   assign data      = data_in ^ flip;
-  assign corrected = |flip || check_bit;
-  assign ok        = (high_hot[0] && low_hot[0]) || corrected;
+  assign corrected = SINGLE[syndrome];
+  assign ok        = syndrome == '0 || corrected;
 
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -14,6 +14,7 @@ module out_framer
   input  logic        rst_link,
   input  logic [11:0] bx_link,        // crossing count in the link clock
   input  logic [1:0]  ph_link,        // 0 to 2, link cycle within the crossing
+  input  logic        bx_valid,       // bx_link has been aligned since the link reset
 
   output logic [7:0]  lane_o,
   output logic        clk_o,
@@ -96,14 +97,24 @@ module out_framer
     if (head_match) chosen = head;
   end
 
+  // Until bx_link has been aligned after a link reset its count is not the board's, so no frame
+  // leaves at all. The choice is made in phase 0, so that a frame is never cut.
+  logic send, send_now;
+
+  assign send_now = decide ? bx_valid : send;
+
   always_ff @(posedge sclk or posedge rst_link)
     if (rst_link) begin
       out_frame <= '0;
       evt       <= '0;
+      send      <= 1'b0;
     end else begin
       evt[0] <= head_stale;
-      evt[1] <= decide && head_match;
-      if (decide) out_frame <= chosen;
+      evt[1] <= decide && head_match && bx_valid;
+      if (decide) begin
+        out_frame <= chosen;
+        send      <= bx_valid;
+      end
     end
 
   // SERIALISERS
@@ -124,6 +135,10 @@ module out_framer
       2'd1:    clock_nibble = 4'b1100;
       default: clock_nibble = 4'b0000;
     endcase
+    if (!send_now) begin
+      nibble       = '0;
+      clock_nibble = '0;
+    end
   end
 
   for (genvar j = 0; j < 8; j++) begin : g_lane

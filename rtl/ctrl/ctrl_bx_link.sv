@@ -7,6 +7,7 @@ module ctrl_bx_link (
   output logic [11:0] bx_link,
   output logic [1:0]  ph_link,
   output logic        aligned,
+  output logic        valid,        // aligned at least once since the reset
   output logic        mismatch
 );
 
@@ -44,6 +45,7 @@ module ctrl_bx_link (
   // Alignment waits for a clean increment, since a reload in the processing clock changes many
   // bits at once and may be sampled half old and half new.
   typedef struct packed {
+    logic        valid;
     logic        aligned;
     logic [2:0]  quiet;     // link cycles since the last step
     logic [1:0]  ph;
@@ -80,6 +82,7 @@ module ctrl_bx_link (
     if (!state.aligned) begin
       if (step_q && clean_q) begin
         state_next.aligned = 1'b1;
+        state_next.valid   = 1'b1;
         state_next.bx      = bx_sync_q;
         state_next.ph      = 2'd1;
       end
@@ -95,5 +98,6 @@ module ctrl_bx_link (
   assign bx_link = state.bx;
   assign ph_link = state.ph;
   assign aligned = state.aligned;
+  assign valid   = state.valid;
 
 endmodule

@@ -32,6 +32,7 @@ module ctrl_top
   output logic [11:0]                  bx,
   output logic                         ph,
   output logic [11:0]                  bx_link,
+  output logic                         bx_link_valid,
   output logic [1:0]                   ph_link,
   output logic                         out_enable,
   output cfg_t                         cfg,
@@ -189,7 +190,8 @@ module ctrl_top
   // RIGHT LINK CROSSING COUNTER
   ctrl_bx_link u_bx_link (
     .clk(clk_link_r), .rst_tmr(rst_link_r_tmr), .rst(rst_link_r), .bx_gray(bx_gray),
-    .bx_link(bx_link), .ph_link(ph_link), .aligned(aligned), .mismatch(bx_link_mismatch)
+    .bx_link(bx_link), .ph_link(ph_link), .aligned(aligned), .valid(bx_link_valid),
+    .mismatch(bx_link_mismatch)
   );
 
   // STATUS PINS

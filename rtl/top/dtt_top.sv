@@ -112,6 +112,7 @@ module dtt_top
   logic [11:0] bx, bx_link;
   logic        ph;
   logic [1:0]  ph_link;
+  logic        bx_link_valid;
   logic        out_enable;
   cfg_t        cfg;
 
@@ -145,7 +146,7 @@ module dtt_top
     .rst_proc_tmr(rst_proc_tmr), .rst_proc(rst_proc),
     .rst_link_r_tmr(rst_link_r_tmr), .rst_link_r(rst_link_r),
     .rst_link_l_tmr(rst_link_l_tmr), .rst_link_l(rst_link_l),
-    .bx(bx), .ph(ph), .bx_link(bx_link), .ph_link(ph_link), .out_enable(out_enable), .cfg(cfg),
+    .bx(bx), .ph(ph), .bx_link(bx_link), .ph_link(ph_link), .bx_link_valid(bx_link_valid), .out_enable(out_enable), .cfg(cfg),
     .lane_locked(lane_locked), .lane_fe_count(lane_fe_count), .lane_fe_count_valid(lane_fe_count_valid),
     .lane_tap(lane_tap), .realign(realign), .clear_sweep(clear_sweep), .sweep_busy(sweep_busy),
     .ecc_inject(ecc_inject),
@@ -312,6 +313,7 @@ module dtt_top
     .rst_link     (rst_link_r),
     .bx_link      (bx_link + 12'(LINK_LEAD)),
     .ph_link      (ph_link),
+    .bx_valid     (bx_link_valid),
     .lane_o       (lane_o),
     .clk_o        (clk_o),
     .evt          (framer_evt)

@@ -357,6 +357,30 @@ def schedule_case():
     return case, 96, 180
 
 
+def identity_case():
+    case = Case("identity", start_bx=0)
+    # a better segment Y and a later X that share two hits, while the third
+    # differs from Y's in one identity bit, so both are kept; with no bit
+    # flipped X is dropped. X lies 0 to 4 groups after Y, so every bank sees
+    # every bit.
+    tests = [(age, bit) for age in range(5) for bit in list(range(17)) + [None]]
+    t = 100
+    while tests:
+        for sl, rank in itertools.product(range(2), range(2)):
+            if not tests:
+                break
+            age, bit = tests.pop(0)
+            y = case.add(sl, t, rank=rank, hits=4, chi2=50)
+            third = y.ids[2]
+            if bit is not None:
+                value = ((third[0] << 11) | (third[1] << 5) | third[2]) ^ (1 << bit)
+                third = (value >> 11, (value >> 5) & 63, value & 31)
+            ids = [y.ids[0], y.ids[1], third, case.ids.fresh()]
+            case.add(sl, t + (16 if age == 4 else 4 * age + 1), rank=rank, hits=4, chi2=100, ids=ids)
+        t += 24
+    return case, 96, t
+
+
 # RANDOM CASE
 
 def random_case(seed, groups, start_bx, name="random"):
@@ -401,7 +425,7 @@ def main():
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for make in (ghost_case, match_case, schedule_case):
+    for make in (ghost_case, identity_case, match_case, schedule_case):
         case, first, last = make()
         case.write(out / f"corr_{case.name}.txt", first, last)
     case, first, last = random_case(args.seed, 200, 4000)

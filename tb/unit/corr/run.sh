@@ -27,7 +27,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
   || { tail -30 "$out/build_framer.log"; exit 1; }
 
 # extra random seeds go to the build folder
-cases="tests/cases/corr_ghost.txt tests/cases/corr_match.txt tests/cases/corr_schedule.txt tests/cases/corr_random.txt tests/cases/corr_reset.txt"
+cases="tests/cases/corr_ghost.txt tests/cases/corr_identity.txt tests/cases/corr_match.txt tests/cases/corr_schedule.txt tests/cases/corr_random.txt tests/cases/corr_reset.txt"
 for seed in "$@"; do
   mkdir -p "$out/seed$seed"
   python3 tb/unit/corr/corr_cases.py --out "$out/seed$seed" --seed "$seed"

@@ -48,6 +48,7 @@ module tb_out_framer;
     .rst_link     (rst_link),
     .bx_link      (bx_link),
     .ph_link      (ph_link),
+    .bx_valid     (1'b1),
     .lane_o       (lane_o),
     .clk_o        (clk_o),
     .evt          (evt)

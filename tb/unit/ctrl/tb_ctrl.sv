@@ -35,6 +35,7 @@ module tb_ctrl;
   logic [2:0]  rst_proc_tmr, rst_link_r_tmr, rst_link_l_tmr;
   logic        rst_proc, rst_link_r, rst_link_l;
   logic [11:0] bx, bx_link;
+  logic        bx_link_valid;
   logic        ph;
   logic [1:0]  ph_link;
   logic        out_enable;
@@ -67,7 +68,8 @@ module tb_ctrl;
     .rst_proc_tmr(rst_proc_tmr), .rst_proc(rst_proc),
     .rst_link_r_tmr(rst_link_r_tmr), .rst_link_r(rst_link_r),
     .rst_link_l_tmr(rst_link_l_tmr), .rst_link_l(rst_link_l),
-    .bx(bx), .ph(ph), .bx_link(bx_link), .ph_link(ph_link), .out_enable(out_enable), .cfg(cfg),
+    .bx(bx), .ph(ph), .bx_link(bx_link), .ph_link(ph_link), .bx_link_valid(bx_link_valid), .out_enable(out_enable),
+    .cfg(cfg),
     .lane_locked(lane_locked), .lane_fe_count(lane_fe_count), .lane_fe_count_valid(lane_fe_count_valid),
     .lane_tap(lane_tap), .realign(realign), .clear_sweep(clear_sweep), .sweep_busy(2'b00),
     .ecc_inject(ecc_inject),
