@@ -97,11 +97,11 @@ Schedule
    * - scan words of delivery cycle c
      - s + 3 + c
    * - counts of delivery cycle c
-     - s + 5 + c
+     - s + 4 + c
    * - peak test of delivery cycle c
-     - s + 7 + c
+     - s + 6 + c
    * - running top two after delivery cycle 7
-     - s + 18
+     - s + 16
    * - candidate j enters association
      - s + 19 + j
    * - job of candidate j loaded into lane j
@@ -121,28 +121,66 @@ lane j is ready for the next group's job exactly when it arrives.
 Peak finder
 -----------
 
-The four words of one position group lie on ways whose m share ``m mod 3``,
-and in every delivery cycle one of the three classes of m holds no word. The
-accepted words are registered, the others are cleared through the flip-flops'
-reset, and the layer counts are summed per class of 8 ways. The class of each
-position group then selects its sums. This replaces a 12:1 select of every
-word.
+The words are merged before they are counted. Ways m and m + 6 never carry
+accepted words in the same cycle, so each such pair is reduced to one word with
+an AND-OR, and the two pairs of a class (m mod 3) then hold the four layers of
+one position group, or nothing. Each class is counted, and the class of each
+position group selects its counts. The header of each way is compared two bits
+at a time and the matches are gathered in a tree, which keeps the path from the
+decode registers short.
 
-The counts of a delivery cycle wait one cycle for the first position of the
-next one, and the last position of the previous one is kept, so every bin sees
-its 8 neighbours. Positions outside the group (before position 0 and after
-position 63) count as zero. The threshold is taken as 1 when it is 0.
+A count is held as ``{count != 0, count - 1}``, with zero as 000. Two counts are
+then compared with a 2-bit compare and one gate, and ``4 - count`` is the
+inverse of the low bits.
+
+The counts of a delivery cycle wait one cycle for the first position of the next
+one. That position and the last one of the previous cycle are kept in their own
+registers, which are cleared at a group boundary, so every bin sees its 8
+neighbours and positions outside the group count as zero. Every neighbour
+relation is a single comparison, because a bin must be above its later neighbour
+and that neighbour must then not be above the bin.
+
+No two local maxima touch, so each block of two slopes by two positions holds at
+most one. Its count and place are taken from the block with an AND-OR, which
+leaves 8 items per slot and cycle. The threshold is applied to these items and
+sampled at s + 6 + c. It is taken as 1 when it is 0.
 
 A peak's level is ``4 (4 - count) + slope``, and the rank order is level, then
-position. Ranking takes four stages per delivery cycle: the first and second
-position of every level, the two best levels, the cycle's best two, and their
-merge with the slot's running pair. A running entry wins a tie
-because its position is lower. The plateau span is read from the equality of
-neighbouring slope counts at the candidate's position, kept with the entry.
+position. Ranking takes three stages:
+
+- the best two of each slope pair, ranked by count, then the lower slope, then
+  position,
+- the best two of the cycle, merging the two slope pairs like sorted lists,
+  where the lower pair wins equal counts,
+- the merge with the slot's running pair, where a running entry wins a tie
+  because its position is lower.
+
+A peak is above the slope after it, so its plateau only extends downwards. The
+lower end of the span is read from the equality of neighbouring slope counts at
+the position of the block's peak, and the upper end is the peak's own slope.
+
+The running pair is final at s + 16. The candidates enter a shift register two
+places above its output, so that those places still drain the previous group
+while the next one is loaded, and candidate j leaves at s + 19 + j. The fields
+of ``cand`` carry no meaning while ``cand_valid`` is low.
 
 The peaks of each slot are counted. After the group, every peak beyond the
 second leaves as one pulse of event 0, one pulse per cycle, so a slot with 7
 peaks gives 5 pulses, as the model counts them. The backlog saturates at 255.
+
+For depth, synthesis maps a 5- to 7-input function to one wide LUT, so a 6-input
+compare costs four LUT4 where two would do. The compares, selects and small
+gates therefore sit in leaf modules marked ``keep_hierarchy``, which yosys maps
+one at a time and nextpnr flattens. The ``seg_peak`` row of the resources table
+is the design hierarchy total of ``flow/synth.sh seg_peak OUT``, and its Fmax
+comes from the nextpnr command given there, run on ``OUT/seg_peak.json``.
+
+The unit is 1,800 LUT equivalents above the 4,000 planned for it, and the layer
+counts alone need 2,112 LUT4 by construction: 768 for the AND-OR of the ways,
+576 for the counts of three classes and 768 for the class select, which is a 3:1
+select of 384 count bits. The 456 neighbour comparisons take 912 LUT4 and the 96
+slope equalities 192. The remaining 2,600 hold the header check and decode, the
+local maxima, the block items, the ranking, the merges and the output.
 
 Hit store
 ---------
@@ -362,13 +400,13 @@ No unit uses an EBR.
      - MULT18X18D
      - Fmax (MHz)
    * - ``seg_peak``
-     - 9684
-     - 326
+     - 5669
+     - 66
      - 0
-     - 10336
-     - 4870
+     - 5801
+     - 1806
      - 0
-     - 108.7
+     - 123.3
    * - ``seg_assoc``
      - 5093
      - 2921

@@ -9,7 +9,7 @@ type
   word_id_t: 0..NWORD-1;
   flags_t: array [vote_t] of boolean;
   vstate_t: enum { UNSENT, QUEUED, ISSUED, DROPPED, DISCARDED };
-  msgkind_t: enum { M_VOTE, M_SCAN, M_CLEAR };
+  msgkind_t: enum { M_VOTE, M_SCAN };
 
   msg_t: record
     kind: msgkind_t;
@@ -35,8 +35,7 @@ var
   next_started: boolean;   -- scan of the following group has started
   scan_next: 0..NWORD;
   sweeping: boolean;       -- sweep_busy
-  sweep_next: 0..NWORD;
-  sweep_open: 0..NWORD;    -- clears issued but not yet written
+  sweep_next: 0..NWORD;    -- scan reads of the previous ring during the sweep
   late_count: 0..NVOTE;
 
   -- WORDS
@@ -45,11 +44,6 @@ var
   reported: array [word_id_t] of boolean;
 
 -- COMMON PROCEDURES
-
-function open_turn(): boolean;
-begin
-  return started;
-end;
 
 -- A vote is taken only while its group lies in the 15 groups from the scan
 -- pointer on. The turn-1 group is the turn-0 group one ring later, so it
@@ -117,7 +111,7 @@ end;
 -- vote. Later scan reads may interleave with votes.
 
 rule "scan start"
-  !started & ccount < CDEPTH
+  !started & !sweeping & ccount < CDEPTH
 ==>
 begin
   started := true;
@@ -141,13 +135,15 @@ begin
   next_started := true;
 end;
 
-rule "sweep clear"
+-- The sweep has no clear operation. It masks the scans of one whole ring,
+-- here the turn-1 scan of the same words one ring earlier, whose write-backs
+-- leave every word as the zero word of turn 0.
+rule "sweep scan read"
   sweeping & sweep_next < NWORD & ccount < CDEPTH
 ==>
 begin
-  send(M_CLEAR, sweep_next, open_turn(), 0);
+  send(M_SCAN, sweep_next, true, 0);
   sweep_next := sweep_next + 1;
-  sweep_open := sweep_open + 1;
 end;
 
 rule "issue vote"
@@ -192,24 +188,17 @@ begin
         assert mem_flags[mg.word][v] = (vstate[v] = ISSUED & vword[v] = mg.word & vturn[v] = mg.turn)
           "scan flags differ from the accepted votes";
       end;
+      reported[mg.word] := true;
     end;
-    reported[mg.word] := true;
     clear mem_flags[mg.word];
     mem_turn[mg.word] := !mg.turn;
-
-  case M_CLEAR:
-    clear mem_flags[mg.word];
-    mem_turn[mg.word] := mg.turn;
-    sweep_open := sweep_open - 1;
   end;
 end;
 
--- A clear issued after a scan start carries the next turn, so a scan read
--- still to come for that word sees a stale word. The sweep therefore ends
--- only when no scan is part way through.
+-- The sweep ends only when every scan read of its ring has left the
+-- pipeline, because a word not yet read still holds what it held before.
 rule "sweep end"
-  sweeping & sweep_next = NWORD & sweep_open = 0
-  & !(started & scan_next < NWORD)
+  sweeping & sweep_next = NWORD
   & forall i: 0..CDEPTH-1 do i >= ccount | chan[i].kind != M_SCAN end
 ==>
 begin
@@ -260,7 +249,6 @@ begin
   -- memory holds leftovers at clock return, and the sweep runs first
   sweeping := true;
   sweep_next := 0;
-  sweep_open := 0;
   for wd: word_id_t do clear mem_flags[wd]; end;
   mem_flags[0][0] := true;
   mem_turn[0] := false;
@@ -269,4 +257,4 @@ end;
 
 cover "late vote dropped" late_count > 0;
 cover "vote of the next turn taken" exists v: vote_t do vstate[v] = ISSUED & vturn[v] end;
-cover "scan read during the sweep" sweeping & started;
+cover "scan read during the sweep" sweeping & sweep_next > 0;

@@ -6,7 +6,7 @@ type
   addr_t: 0..NADDR-1;
   vote_t: 0..NVOTE-1;
   flags_t: array [vote_t] of boolean;
-  kind_t: enum { OP_VOTE, OP_SCAN, OP_CLEAR };
+  kind_t: enum { OP_VOTE, OP_SCAN };
 
   word_t: record
     data: flags_t;
@@ -19,8 +19,12 @@ type
     addr: addr_t;
     turn: boolean;    -- turn the operation reads
     bit: vote_t;      -- vote only
-    data: flags_t;    -- word read (R, D) or word to write (M, W, X1, X2)
+    data: flags_t;    -- word read (R, D) or word to write (M)
     dturn: boolean;   -- turn of data
+    poison: boolean;  -- read on the edge of a write to its address
+    near3: boolean;   -- R: write of the operation three ahead, captured at issue
+    held: word_t;
+    fwd: boolean;     -- D: data is a forwarded word
     seen: flags_t;    -- ghost, flags a scan must report
     expect: flags_t;  -- ghost, word the operation must write
   end;
@@ -30,11 +34,6 @@ var
   r: stage_t;
   d: stage_t;
   m: stage_t;
-  w: stage_t;
-  -- The last two words written. A read on the same edge as a write to its
-  -- address returns the old word.
-  x1: stage_t;
-  x2: stage_t;
 
   -- ABSTRACT WORDS
   absval: array [addr_t] of flags_t;
@@ -43,7 +42,6 @@ var
   written: array [addr_t] of boolean;
   issued: array [vote_t] of boolean;
   scans_left: 0..1;
-  clears_left: 0..1;
 
 -- COMMON PROCEDURES
 
@@ -73,20 +71,25 @@ begin
   return s.valid & s.addr = a;
 end;
 
--- Word seen by the operation in D. The youngest pending write to the same
--- address wins. A word of the other turn fails its check and reads as zero.
+-- word that the operation in M writes at the end of this cycle
+function written_word(s: stage_t): word_t;
+var w: word_t;
+begin
+  w.data := s.data;
+  w.turn := s.dturn;
+  return w;
+end;
+
+-- Word seen by the operation in D. The write of the operation one ahead is
+-- in M and wins, then the word chosen in R. A word of the other turn fails
+-- its check and reads as zero.
 function base_of(): flags_t;
 var src: word_t;
 begin
   if hits(m, d.addr) then
-    src.data := m.data; src.turn := m.dturn;
-  elsif hits(w, d.addr) then
-    src.data := w.data; src.turn := w.dturn;
-  elsif hits(x1, d.addr) then
-    src.data := x1.data; src.turn := x1.dturn;
-  elsif hits(x2, d.addr) then
-    src.data := x2.data; src.turn := x2.dturn;
+    src := written_word(m);
   else
+    assert d.fwd | !d.poison "read of a word written on the same edge is used";
     src.data := d.data; src.turn := d.dturn;
   end;
   if src.turn != d.turn then
@@ -97,7 +100,7 @@ end;
 
 function in_flight(): boolean;
 begin
-  return r.valid | d.valid | m.valid | w.valid | x1.valid | x2.valid;
+  return r.valid | d.valid | m.valid;
 end;
 
 -- ONE CLOCK EDGE
@@ -105,10 +108,11 @@ end;
 procedure clock(issue: stage_t);
 var
   nr: stage_t;
+  nd: stage_t;
   nm: stage_t;
   base: flags_t;
 begin
-  -- merge in D
+  -- D: merge, the write of the operation one ahead taken from M
   idle(nm);
   if d.valid then
     base := base_of();
@@ -122,32 +126,43 @@ begin
       assert same(base, d.seen) "scan reports a lost or stale flag";
       nm.data := empty_flags();
       nm.dturn := !d.turn;
-    case OP_CLEAR:
-      nm.data := empty_flags();
-      nm.dturn := d.turn;
     end;
   end;
 
-  -- registered read, old word on a same-address write
+  -- R: the write two ahead is in M, the one three ahead was captured at issue
+  idle(nd);
+  if r.valid then
+    nd := r;
+    nd.fwd := true;
+    if hits(m, r.addr) then
+      nd.data := m.data; nd.dturn := m.dturn;
+    elsif r.near3 then
+      nd.data := r.held.data; nd.dturn := r.held.turn;
+    else
+      nd.fwd := false;
+    end;
+  end;
+
+  -- issue: registered read, undefined on a same-address write
   nr := issue;
   if issue.valid then
     nr.data := ram[issue.addr].data;
     nr.dturn := ram[issue.addr].turn;
+    nr.poison := hits(m, issue.addr);
+    nr.near3 := hits(m, issue.addr);
+    if nr.near3 then nr.held := written_word(m); end;
   end;
 
   -- write port
-  if w.valid then
-    assert same(w.data, w.expect) "write-back differs from the abstract word";
-    ram[w.addr].data := w.data;
-    ram[w.addr].turn := w.dturn;
-    written[w.addr] := true;
+  if m.valid then
+    assert same(m.data, m.expect) "write-back differs from the abstract word";
+    ram[m.addr].data := m.data;
+    ram[m.addr].turn := m.dturn;
+    written[m.addr] := true;
   end;
 
-  x2 := x1;
-  x1 := w;
-  w := m;
   m := nm;
-  d := r;
+  d := nd;
   r := nr;
 end;
 
@@ -158,6 +173,9 @@ begin
   s.kind := k;
   s.addr := a;
   s.turn := absturn[a];
+  s.poison := false;
+  s.near3 := false;
+  s.fwd := false;
   s.seen := empty_flags();
 end;
 
@@ -192,18 +210,6 @@ ruleset a: addr_t do
     scans_left := scans_left - 1;
     clock(s);
   end;
-
-  rule "issue clear"
-    clears_left > 0
-  ==>
-  var s: stage_t;
-  begin
-    new_op(s, OP_CLEAR, a);
-    s.expect := empty_flags();
-    absval[a] := empty_flags();
-    clears_left := clears_left - 1;
-    clock(s);
-  end;
 end;
 
 rule "bubble"
@@ -216,7 +222,7 @@ begin
 end;
 
 rule "restart"
-  !in_flight() & scans_left = 0 & clears_left = 0 & forall v: vote_t do issued[v] end
+  !in_flight() & scans_left = 0 & forall v: vote_t do issued[v] end
 ==>
 begin
   for a: addr_t do
@@ -226,16 +232,14 @@ begin
   end;
   clear issued;
   scans_left := 1;
-  clears_left := 1;
 end;
 
 startstate
 begin
-  idle(r); idle(d); idle(m); idle(w); idle(x1); idle(x2);
+  idle(r); idle(d); idle(m);
   clear issued;
   clear written;
   scans_left := 1;
-  clears_left := 1;
 
   -- address 1 holds a word left from the previous turn
   for a: addr_t do
@@ -248,8 +252,7 @@ begin
   ram[1].turn := true;
 end;
 
-cover "forward from M" d.valid & hits(m, d.addr);
-cover "forward from W" d.valid & hits(w, d.addr) & !hits(m, d.addr);
-cover "forward from X1" d.valid & hits(x1, d.addr) & !hits(m, d.addr) & !hits(w, d.addr);
-cover "forward from X2" d.valid & hits(x2, d.addr) & !hits(m, d.addr) & !hits(w, d.addr) & !hits(x1, d.addr);
-cover "stale word read" d.valid & d.dturn != d.turn;
+cover "forward at distance 1" d.valid & hits(m, d.addr);
+cover "forward at distance 2" r.valid & hits(m, r.addr);
+cover "forward at distance 3" r.valid & r.near3 & !hits(m, r.addr);
+cover "stale word read" d.valid & !d.fwd & !hits(m, d.addr) & d.dturn != d.turn;

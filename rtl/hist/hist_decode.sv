@@ -4,6 +4,7 @@ module hist_decode
 (
   input  logic [63:0]   data,
   input  logic [7:0]    syndrome,   // check ^ secded64_check(data, turn)
+  input  logic          kill,       // data out forced to zero
   output secded64_dec_t decoded
 );
 
@@ -37,7 +38,7 @@ module hist_decode
     for (int h = 0; h < 16; h++) known_row[h] = high[h] && |(low & LOW_SET[h]);
     decoded.corrected     = |known_row;
     decoded.uncorrectable = !(high[0] && low[0]) && !decoded.corrected;
-    for (int i = 0; i < 64; i++) decoded.data[i] = !decoded.uncorrectable && (data[i] ^ flip[i]);
+    for (int i = 0; i < 64; i++) decoded.data[i] = !decoded.uncorrectable && !kill && (data[i] ^ flip[i]);
   end
 
 endmodule

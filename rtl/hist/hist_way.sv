@@ -9,24 +9,23 @@ module hist_way
   input  logic             rst,
 
   // VOTES, one queue per input port
-  input  logic [1:0]       push,
-  input  logic [1:0][73:0] push_entry,   // {addr, turn, mask}
+  input  logic [1:0]       push_valid,
+  input  logic [1:0][4:0]  push_way,
+  input  logic [1:0][9:0]  push_head,    // {addr, turn}
+  input  logic [1:0][63:0] push_mask,
   output logic [1:0]       nearly_full,
   input  logic             flush,
 
   // SCHEDULE
   input  logic [4:0]       next_group,   // oldest open group, t0[6:2]
-  input  logic             scan_step_valid,
-  input  logic [1:0]       scan_step,
+  input  logic [11:0]      scan_rotation, // one-hot (G + 10 k) mod 12
+  input  logic [2:0]       scan_cycle,   // k
   input  logic [3:0]       scan_group,
   input  logic             scan_turn,
-  input  logic             sweep_issue,
-  input  logic [8:0]       sweep_addr,
-  input  logic             sweep_turn,
   input  logic             sweep_busy,
 
   // ECC INJECTION
-  output logic             vote_in_m,    // a vote write-back reaches W next cycle
+  output logic             vote_in_r,    // a vote write-back is in M in two cycles
   input  logic [1:0]       inject_flip,  // data bits to invert on this cycle's write
 
   // SCAN OUTPUT
@@ -43,123 +42,146 @@ module hist_way
   localparam int M_INDEX = WAY / 2;
   localparam logic LAYER_HIGH = 1'(WAY % 2);
   localparam logic [4:0] LAST_OPEN_AGE = 5'd14;
-
-  typedef enum logic [1:0] {OP_VOTE, OP_SCAN, OP_CLEAR} op_t;
+  localparam int SLOT_W = $clog2(QUEUE_DEPTH);
 
   // QUEUES
-  logic [1:0][73:0] head;
-  logic [1:0]       empty, pop;
+  logic [1:0][9:0]        head;
+  logic [1:0][SLOT_W-1:0] head_slot;
+  logic [1:0][63:0]       queue_mask;
+  logic [1:0]             empty, pop, push;
+  logic [SLOT_W-1:0]      d_slot;
 
   for (genvar p = 0; p < 2; p++) begin : g_queue
-    hist_queue #(.WIDTH(74), .DEPTH(QUEUE_DEPTH)) u_queue (
+    assign push[p] = push_valid[p] && push_way[p] == 5'(WAY);
+
+    hist_queue #(.HEAD_WIDTH(10), .MASK_WIDTH(64), .DEPTH(QUEUE_DEPTH), .FULL_LEVEL(QUEUE_DEPTH - 3)) u_queue (
       .clk         (clk),
       .rst         (rst),
       .flush       (flush),
       .push        (push[p]),
-      .push_data   (push_entry[p]),
+      .push_head   (push_head[p]),
+      .push_mask   (push_mask[p]),
       .pop         (pop[p]),
       .head        (head[p]),
+      .head_slot   (head_slot[p]),
       .empty       (empty[p]),
-      .nearly_full (nearly_full[p])
+      .nearly_full (nearly_full[p]),
+      .mask_slot   (d_slot),
+      .mask        (queue_mask[p])
     );
   end
 
   // SCAN WORD OF THIS WAY
-  // pg solves (G + 5 pg + 3 l0) mod 12 = WAY / 2, and pg + 12 is a second
-  // word of the same layer when it stays below 16.
-  logic       scan_hit;
-  logic [8:0] scan_addr;
+  // In cycle k the words of pg 2k + pg[0] and layer l sit at m = r + 5 pg[0]
+  // + 3 l[0] with r = (G + 10 k) mod 12, so this way reads at most one.
+  logic scan_hit, scan_pg_low, scan_l0;
 
   always_comb begin
-    scan_hit  = 1'b0;
-    scan_addr = '0;
-    for (int g = 0; g < 16; g++) begin
-      if (scan_group == 4'(g)) begin
-        for (int l0 = 0; l0 < 2; l0++) begin
-          automatic int first_pg = (5 * ((M_INDEX - g - 3 * l0 + 36) % 12)) % 12;
-          if (scan_step == 2'(l0)) begin
-            scan_hit  = 1'b1;
-            scan_addr = {4'(g), 4'(first_pg), 1'(l0)};
-          end
-          if (scan_step == 2'(l0 + 2) && first_pg < 4) begin
-            scan_hit  = 1'b1;
-            scan_addr = {4'(g), 4'(first_pg + 12), 1'(l0)};
-          end
-        end
-      end
-    end
+    scan_hit    = scan_rotation[M_INDEX] || scan_rotation[(M_INDEX + 9) % 12]
+               || scan_rotation[(M_INDEX + 7) % 12] || scan_rotation[(M_INDEX + 4) % 12];
+    scan_pg_low = scan_rotation[(M_INDEX + 7) % 12] || scan_rotation[(M_INDEX + 4) % 12];
+    scan_l0     = scan_rotation[(M_INDEX + 9) % 12] || scan_rotation[(M_INDEX + 4) % 12];
   end
 
   // ISSUE
-  // Scan reads come first, then sweep clears, then the queue whose head has
-  // the older slot group. A vote is late when its group is not among the 15
-  // groups from next_group on, and it is dropped when it is chosen.
-  // Within the window the older head is found from the gap between the two
-  // groups alone, which keeps next_group off the read address path.
-  logic [4:0]  group_gap, vote_age;
-  logic        pick;
-  logic [73:0] vote_head;
-  logic        scan_issue, clear_issue, vote_slot, vote_late;
+  // A scan read takes the cycle, else the queue whose head has the older
+  // slot group. A vote is late when its group is not among the 15 groups
+  // from next_group on, and it is dropped when it is chosen. Within the
+  // window the older head is found from the gap between the two groups
+  // alone, which keeps next_group off the read address path, and the ages
+  // of both heads are found in parallel with the choice.
+  logic [4:0]       group_gap;
+  logic [1:0][4:0]  head_age;
+  logic             pick, vote_slot, vote_late, issue;
+  logic [9:0]       vote_head;
+  logic [8:0]       read_addr;
 
   always_comb begin
-    group_gap   = {head[0][64], head[0][73:70]} - {head[1][64], head[1][73:70]};
+    group_gap   = {head[0][0], head[0][9:6]} - {head[1][0], head[1][9:6]};
     pick        = empty[0] || (!empty[1] && group_gap != 5'd0 && !group_gap[4]);
-    vote_head   = head[pick];
-    vote_age    = {vote_head[64], vote_head[73:70]} - next_group;
-    scan_issue  = scan_step_valid && scan_hit;
-    clear_issue = !scan_issue && sweep_issue;
-    vote_slot   = !scan_issue && !clear_issue && !(empty[0] && empty[1]);
-    vote_late   = vote_age > LAST_OPEN_AGE;
+    vote_head   = pick ? head[1] : head[0];
+    head_age[0] = {head[0][0], head[0][9:6]} - next_group;
+    head_age[1] = {head[1][0], head[1][9:6]} - next_group;
+    vote_slot   = !scan_hit && !(empty[0] && empty[1]);
+    vote_late   = pick ? head_age[1] > LAST_OPEN_AGE : head_age[0] > LAST_OPEN_AGE;
     pop         = vote_slot ? (pick ? 2'b10 : 2'b01) : 2'b00;
+    issue       = scan_hit || (vote_slot && !vote_late);
+    read_addr   = scan_hit ? {scan_group, scan_cycle, scan_pg_low, scan_l0} : vote_head[9:1];
   end
 
+  // PIPELINE REGISTERS
+  // The write of an operation issued in cycle c lands at the end of c + 3.
+  // A read issued in cycle c sees every write made before the end of c - 1,
+  // so the writes of the three operations issued before it are forwarded,
+  // all from M. That of c - 3 is captured at issue, c - 2 is taken in R and
+  // c - 1 in D.
+  logic              r_valid, r_scan, r_port, r_turn, r_near2, r_near3;
+  logic [8:0]        r_addr;
+  logic [SLOT_W-1:0] r_slot;
+  logic [63:0]       r_held;
+  logic              r_held_turn, r_held_scan;
 
-  // R STAGE, read issued
-  logic        r_valid;
-  op_t         r_op;
-  logic [8:0]  r_addr;
-  logic        r_turn;
-  logic [63:0] r_mask;
-  logic [8:0]  read_addr;
-  logic [71:0] read_word;
+  logic              d_valid, d_scan, d_port, d_turn, d_forward, d_kill, d_stale;
+  logic              d_near1, d_near1_live, d_near1_stale;
+  logic [8:0]        d_addr;
+  logic [63:0]       d_data;
+  logic [7:0]        d_syndrome;
+
+  logic              m_valid, m_scan, m_turn;
+  logic [8:0]        m_addr;
+  logic [63:0]       m_data;
+
+  logic [71:0]       read_word;
+  logic              m_write_turn;
+
+  assign m_write_turn = m_scan ? !m_turn : m_turn;
+
+  // ISSUE TO R
+  // The address compares for forwarding are made for all three candidates
+  // and selected afterwards, which keeps them out of the path from the
+  // queue heads through the choice of the older head.
+  logic [2:0] near2, near3;
 
   always_comb begin
-    if (scan_issue)       read_addr = scan_addr;
-    else if (clear_issue) read_addr = sweep_addr;
-    else                  read_addr = vote_head[73:65];
+    for (int i = 0; i < 3; i++) begin
+      automatic logic [8:0] candidate = (i == 2) ? {scan_group, scan_cycle, scan_pg_low, scan_l0} : head[i][9:1];
+      near2[i] = d_valid && d_addr == candidate;
+      near3[i] = m_valid && m_addr == candidate;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) r_valid <= 1'b0;
-    else     r_valid <= scan_issue || clear_issue || (vote_slot && !vote_late);
+    else     r_valid <= issue;
   end
 
   always_ff @(posedge clk) begin
-    r_addr <= read_addr;
-    r_mask <= vote_head[63:0];
-    if (scan_issue) begin
-      r_op   <= OP_SCAN;
-      r_turn <= scan_turn;
-    end else if (clear_issue) begin
-      r_op   <= OP_CLEAR;
-      r_turn <= sweep_turn;
-    end else begin
-      r_op   <= OP_VOTE;
-      r_turn <= vote_head[64];
-    end
+    r_scan      <= scan_hit;
+    r_port      <= pick;
+    r_slot      <= head_slot[pick];
+    r_addr      <= read_addr;
+    r_turn      <= scan_hit ? scan_turn : vote_head[0];
+    r_near2     <= scan_hit ? near2[2] : (pick ? near2[1] : near2[0]);
+    r_near3     <= scan_hit ? near3[2] : (pick ? near3[1] : near3[0]);
+    r_held      <= m_data;
+    r_held_turn <= m_write_turn;
+    r_held_scan <= m_scan;
   end
 
-  // D STAGE, syndrome registered
-  // The EBR output is slow (about 4.3 ns), so only the syndrome is formed
-  // in the read cycle and the correction follows in D.
-  logic          d_valid;
-  op_t           d_op;
-  logic [8:0]    d_addr;
-  logic          d_turn;
-  logic [63:0]   d_mask;
-  logic [63:0]   d_data;
-  logic [7:0]    d_syndrome;
-  secded64_dec_t d_word;
+  // R TO D
+  // The EBR output is slow (about 4.3 ns), so only the syndrome and the
+  // choice of a forwarded word are made in R. A forwarded word bypasses the
+  // correction with a zero syndrome. A forwarded scan write is the zero word,
+  // and a forwarded word of the other turn is stale.
+  logic       forward_now, forward_scan, forward_turn;
+  logic [7:0] syndrome;
+
+  always_comb begin
+    forward_now  = r_near2 || r_near3;
+    forward_scan = r_near2 ? m_scan : r_held_scan;
+    forward_turn = r_near2 ? m_write_turn : r_held_turn;
+    syndrome     = read_word[71:64] ^ secded64_check(read_word[63:0], r_turn);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) d_valid <= 1'b0;
@@ -167,65 +189,51 @@ module hist_way
   end
 
   always_ff @(posedge clk) begin
-    d_op       <= r_op;
-    d_addr     <= r_addr;
-    d_turn     <= r_turn;
-    d_mask     <= r_mask;
-    d_data     <= read_word[63:0];
-    d_syndrome <= read_word[71:64] ^ secded64_check(read_word[63:0], r_turn);
+    d_scan        <= r_scan;
+    d_port        <= r_port;
+    d_slot        <= r_slot;
+    d_addr        <= r_addr;
+    d_turn        <= r_turn;
+    d_forward     <= forward_now;
+    d_stale       <= forward_now && forward_turn != r_turn;
+    d_kill        <= forward_now && (forward_scan || forward_turn != r_turn);
+    d_near1       <= d_valid && d_addr == r_addr;
+    d_near1_live  <= d_valid && d_addr == r_addr && !d_scan && d_turn == r_turn;
+    d_near1_stale <= d_valid && d_addr == r_addr && (d_scan ? !d_turn : d_turn) != r_turn;
+    d_syndrome    <= forward_now ? 8'd0 : syndrome;
+    if (r_near2)      d_data <= m_data;
+    else if (r_near3) d_data <= r_held;
+    else              d_data <= read_word[63:0];
   end
+
+  // D: CORRECTION, FORWARDING FROM M, MERGE
+  // The M word is a scan's flags when M holds a scan, so a scan write is
+  // never forwarded from M as data. Scans during the sweep read as zero.
+  secded64_dec_t decoded;
+  logic          forwarded, kill, stale;
+  logic [63:0]   mask, merged;
 
   hist_decode u_decode (
     .data     (d_data),
     .syndrome (d_syndrome),
-    .decoded  (d_word)
+    .kill     (kill),
+    .decoded  (decoded)
   );
 
-  // FORWARDING
-  // Pending writes from M, W and the last two written words replace the
-  // RAM word, youngest first. X2 covers the write on the same edge as the
-  // read, whose read data the EBR does not define.
-  logic        m_valid, w_valid, x1_valid, x2_valid;
-  logic [8:0]  m_addr, w_addr, x1_addr, x2_addr;
-  logic [63:0] m_data, w_data, x1_data, x2_data;
-  logic        m_turn, w_turn, x1_turn, x2_turn;
-
-  logic        forwarded;
-  logic [63:0] forward_data;
-  logic        forward_turn;
-  logic [63:0] base;
-  logic        stale_forward;
-
   always_comb begin
-    forwarded    = 1'b1;
-    forward_data = x2_data;
-    forward_turn = x2_turn;
-    if (m_valid && m_addr == d_addr) begin
-      forward_data = m_data;
-      forward_turn = m_turn;
-    end else if (w_valid && w_addr == d_addr) begin
-      forward_data = w_data;
-      forward_turn = w_turn;
-    end else if (x1_valid && x1_addr == d_addr) begin
-      forward_data = x1_data;
-      forward_turn = x1_turn;
-    end else if (!(x2_valid && x2_addr == d_addr)) begin
-      forwarded = 1'b0;
-    end
-
-    stale_forward = forwarded && forward_turn != d_turn;
-    if (!forwarded)         base = d_word.data;
-    else if (stale_forward) base = '0;
-    else                    base = forward_data;
+    forwarded = d_forward || d_near1;
+    stale     = d_near1 ? d_near1_stale : d_stale;
+    kill      = d_kill || d_near1 || (d_scan && sweep_busy);
+    mask      = d_scan ? 64'd0 : queue_mask[d_port];
+    merged    = (d_near1_live ? m_data : 64'd0) | decoded.data | mask;
   end
-
-  // MERGE AND ECC EVENTS
-  logic checked_read;
-
-  assign checked_read = d_valid && d_op != OP_CLEAR && !sweep_busy;
 
   // Events are registered here, because the OR over the ways spans the
   // whole plane.
+  logic checked_read;
+
+  assign checked_read = d_valid && !sweep_busy;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       evt_late          <= 1'b0;
@@ -233,92 +241,49 @@ module hist_way
       evt_uncorrectable <= 1'b0;
     end else begin
       evt_late          <= vote_slot && vote_late;
-      evt_corrected     <= checked_read && !forwarded && d_word.corrected;
-      evt_uncorrectable <= checked_read && (forwarded ? stale_forward : d_word.uncorrectable);
+      evt_corrected     <= checked_read && !forwarded && decoded.corrected;
+      evt_uncorrectable <= checked_read && (forwarded ? stale : decoded.uncorrectable);
     end
   end
 
-  logic m_vote;
-
+  // D TO M
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      m_valid    <= 1'b0;
-      scan_valid <= 1'b0;
-    end else begin
-      m_valid    <= d_valid;
-      scan_valid <= d_valid && d_op == OP_SCAN;
-    end
+    if (rst) m_valid <= 1'b0;
+    else     m_valid <= d_valid;
   end
 
   always_ff @(posedge clk) begin
+    m_scan <= d_scan;
     m_addr <= d_addr;
-    m_vote <= d_op == OP_VOTE;
-    case (d_op)
-      OP_VOTE: begin
-        m_data <= base | d_mask;
-        m_turn <= d_turn;
-      end
-      OP_SCAN: begin
-        m_data <= '0;
-        m_turn <= !d_turn;
-      end
-      default: begin
-        m_data <= '0;
-        m_turn <= d_turn;
-      end
-    endcase
-
-    scan_pg    <= d_addr[4:1];
-    scan_layer <= {LAYER_HIGH, d_addr[0]};
-    scan_flags <= sweep_busy ? '0 : base;
+    m_turn <= d_turn;
+    m_data <= merged;
   end
 
-  assign vote_in_m = m_valid && m_vote;
-
-  // W STAGE, encoded
-  logic [7:0] w_check;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) w_valid <= 1'b0;
-    else     w_valid <= m_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    w_addr  <= m_addr;
-    w_data  <= m_data;
-    w_turn  <= m_turn;
-    w_check <= secded64_check(m_data, m_turn);
-  end
-
-  // WRITTEN WORDS
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      x1_valid <= 1'b0;
-      x2_valid <= 1'b0;
-    end else begin
-      x1_valid <= w_valid;
-      x2_valid <= x1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    x1_addr <= w_addr;
-    x1_data <= w_data;
-    x1_turn <= w_turn;
-    x2_addr <= x1_addr;
-    x2_data <= x1_data;
-    x2_turn <= x1_turn;
-  end
+  assign vote_in_r  = r_valid && !r_scan;
+  assign scan_valid = m_valid && m_scan;
+  assign scan_pg    = m_addr[4:1];
+  assign scan_layer = {LAYER_HIGH, m_addr[0]};
+  assign scan_flags = m_data;
 
   // MEMORY
-  // Injected errors reach the EBR only. Forwarded words stay clean, so a
-  // flipped bit is seen by the next read from memory.
-  ram_sdp #(.WIDTH(72), .DEPTH(512)) u_ram (
+  // A scan writes the zero word of the next turn, whose check bits are the
+  // turn column alone. Injected errors reach the EBR only, so a forwarded
+  // word stays clean and the flipped bit is seen by the next read from
+  // memory.
+  logic [63:0] write_data;
+  logic [7:0]  write_check;
+
+  always_comb begin
+    write_data  = m_scan ? 64'd0 : m_data;
+    write_check = m_scan ? {8{m_write_turn}} : secded64_check(m_data, m_write_turn);
+  end
+
+  hist_ram #(.WIDTH(72), .DEPTH(512)) u_ram (
     .clk   (clk),
-    .we    (w_valid),
-    .waddr (w_addr),
-    .wdata ({w_check, w_data ^ {62'd0, inject_flip}}),
-    .re    (scan_issue || clear_issue || vote_slot),
+    .we    (m_valid),
+    .waddr (m_addr),
+    .wdata ({write_check, write_data ^ {62'd0, inject_flip}}),
+    .re    (issue),
     .raddr (read_addr),
     .rdata (read_word)
   );

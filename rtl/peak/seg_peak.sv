@@ -36,7 +36,7 @@ module seg_peak
   assign start_next  = cycle_next - 13'(SCAN_DELAY) - 13'(step_next);
   assign t0_next     = start_next[12:1] - 12'(SCAN_BX_OFFSET);
 
-  // Small modulo helpers, so that no divider is built
+  // Small modulo functions, so that no divider is built
   function automatic logic [3:0] mod12(input logic [5:0] value);
     if (value >= 6'd36) return 4'(value - 6'd36);
     if (value >= 6'd24) return 4'(value - 6'd24);
@@ -50,22 +50,24 @@ module seg_peak
 
   assign rot_next = mod12(6'(t0_next[5:2]) + 6'd24 - {2'b00, step_next, 1'b0});
 
-  logic [2:0]        in_step;
-  logic [11:0]       in_t0;
+  typedef struct packed {
+    logic [9:0] group;   // t0 / 4
+    logic [2:0] step;    // delivery cycle
+  } tag_t;
+
+  tag_t              in_tag;
   logic [N_WAY-1:0]  role_ok, role_parity, role_l0;
   logic [1:0][1:0]   role_class;   // class (m mod 3) of the ways of pg 2c and 2c + 1
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      in_step     <= '0;
-      in_t0       <= '0;
+      in_tag      <= '0;
       role_ok     <= '0;
       role_parity <= '0;
       role_l0     <= '0;
       role_class  <= '0;
     end else begin
-      in_step <= step_next;
-      in_t0   <= {t0_next[11:2], 2'b00};
+      in_tag <= '{group: t0_next[11:2], step: step_next};
       for (int w = 0; w < N_WAY; w++) begin
         automatic logic [3:0] dm = mod12(6'(w / 2 + 12) - 6'(rot_next));
         role_ok[w]     <= dm == 4'd0 || dm == 4'd3 || dm == 4'd5 || dm == 4'd8;
@@ -78,13 +80,28 @@ module seg_peak
   end
 
   // ACCEPTED WORDS
+  // The header is compared two bits at a time and the matches are gathered in a tree,
+  // which keeps the path from the decode registers short.
   logic [N_WAY-1:0] accept;
 
-  always_comb
-    for (int w = 0; w < N_WAY; w++)
-      accept[w] = scan_valid[w] && role_ok[w] && scan[w].group_t0 == in_t0
-                  && scan[w].pg == {in_step, role_parity[w]}
-                  && scan[w].layer == {1'(w % 2), role_l0[w]};
+  for (genvar w = 0; w < N_WAY; w++) begin : g_accept
+    logic [17:0]     header, expected;
+    logic [8:0]      match;
+    logic [2:0]      all;
+
+    assign header   = {scan[w].group_t0, scan[w].pg, scan[w].layer};
+    assign expected = {in_tag.group, 2'b00, in_tag.step, role_parity[w], 1'(w % 2), role_l0[w]};
+
+    for (genvar b = 0; b < 9; b++) begin : g_pair
+      seg_peak_pair_eq u_match (.a(header[2 * b +: 2]), .b(expected[2 * b +: 2]), .eq(match[b]));
+    end
+
+    seg_peak_all u_low  (.a(match[3:0]), .all(all[0]));
+    seg_peak_all u_high (.a(match[7:4]), .all(all[1]));
+    seg_peak_all u_role (.a({match[8], scan_valid[w], role_ok[w], 1'b1}), .all(all[2]));
+
+    assign accept[w] = &all;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) evt_stray <= 1'b0;
@@ -92,363 +109,664 @@ module seg_peak
   end
 
   // LAYER COUNTS
-  // The words that were not accepted are cleared through the flip-flops' reset, so the
-  // sums below need no masks. The four words of one position group lie on ways whose m
-  // share m mod 3, and the class that holds no word this cycle sums to zero. Summing by
-  // class and choosing the class afterwards replaces a 12:1 select of every word.
-  logic [N_WAY-1:0][63:0] word;
-  logic [1:0][1:0]        word_class;
-  logic [2:0]             word_step;
-  logic [11:0]            word_t0;
-
-  always_ff @(posedge clk)
-    for (int w = 0; w < N_WAY; w++)
-      if (!accept[w]) word[w] <= '0;
-      else            word[w] <= scan[w].flags;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      word_class <= '0;
-      word_step  <= '0;
-      word_t0    <= '0;
-    end else begin
-      word_class <= role_class;
-      word_step  <= in_step;
-      word_t0    <= in_t0;
-    end
-  end
-
-  logic [2:0][63:0][2:0]         class_sum;
-  logic [3:0][3:0][7:0][2:0]     count_in;    // [slot][slope][position in cycle]
+  // Ways m and m + 6 never carry accepted words in the same cycle, so each such pair is
+  // merged with an AND-OR. The two pairs of a class (m mod 3) then hold the four layers of
+  // one position group, or nothing, and the class of each position group picks its
+  // counts. A count is held as {count != 0, count - 1}, with zero as 000, so that 4 - count
+  // is the inverse of the low bits. The merged words and the class counts are kept as
+  // nets, which holds each of them to one LUT4 per bit.
+  (* keep *) logic [1:0][2:0][1:0][63:0] merged;        // [way parity][class][pair]
+  (* keep *) logic [2:0][63:0][2:0]       class_count;
+  logic [3:0][3:0][7:0][2:0]              count_in;      // [slot][slope][position in cycle]
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
+    for (int l1 = 0; l1 < 2; l1++)
+      for (int k = 0; k < 3; k++)
+        for (int e = 0; e < 2; e++) begin
+          automatic int w0 = 2 * (k + 3 * e) + l1;
+          automatic int w1 = w0 + 12;
+          merged[l1][k][e] = ({64{accept[w0]}} & scan[w0].flags) | ({64{accept[w1]}} & scan[w1].flags);
+        end
+
+    for (int k = 0; k < 3; k++)
       for (int n = 0; n < 64; n++) begin
-        class_sum[k][n] = '0;
-        for (int m = k; m < 12; m += 3)
-          for (int l1 = 0; l1 < 2; l1++)
-            class_sum[k][n] += 3'(word[2 * m + l1][n]);
+        automatic logic [2:0] sum = 3'(merged[0][k][0][n]) + 3'(merged[0][k][1][n]) + 3'(merged[1][k][0][n])
+                                    + 3'(merged[1][k][1][n]);
+        class_count[k][n] = {sum != 3'd0, 2'(sum - 3'd1)};
       end
-    end
+
     for (int i = 0; i < 4; i++)
       for (int s = 0; s < 4; s++)
-        for (int q = 0; q < 8; q++)
-          count_in[i][s][q] = class_sum[word_class[q / 4]][16 * i + 4 * s + q % 4];
+        for (int q = 0; q < 8; q++) begin
+          automatic logic [1:0] k = role_class[q / 4];
+          automatic int         n = 16 * i + 4 * s + q % 4;
+          count_in[i][s][q] = (k == 2'd0) ? class_count[0][n] : (k == 2'd1) ? class_count[1][n] : class_count[2][n];
+        end
   end
 
   // COUNT WINDOW
-  typedef struct packed {
-    logic [11:0] t0;
-    logic [2:0]  step;
-  } meta_t;
-
+  // Positions outside the group count as zero. The last position of the previous cycle
+  // and the first of the next one are kept in their own registers, which are cleared
+  // synchronously at a group boundary, so the window needs no masks.
   logic [3:0][3:0][7:0][2:0] count_next, count_cur;
-  logic [3:0][3:0][2:0]      count_prev;   // last position of the cycle before count_cur
-  meta_t                     meta_next, meta_cur;
+  logic [3:0][3:0][2:0]      count_prev;   // last position before count_cur, zero at step 0
+  logic [3:0][3:0][2:0]      count_first;  // first position after count_cur, zero at step 7
+  tag_t                      tag_next, tag_cur;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       count_next <= '0;
       count_cur  <= '0;
-      count_prev <= '0;
-      meta_next  <= '0;
-      meta_cur   <= '0;
+      tag_next   <= '0;
+      tag_cur    <= '0;
     end else begin
       count_next <= count_in;
-      meta_next  <= '{t0: word_t0, step: word_step};
+      tag_next   <= in_tag;
       count_cur  <= count_next;
-      meta_cur   <= meta_next;
-      for (int i = 0; i < 4; i++)
-        for (int s = 0; s < 4; s++)
-          count_prev[i][s] <= count_cur[i][s][7];
+      tag_cur    <= tag_next;
     end
   end
 
-  // PEAK TEST
-  logic [2:0] level;
-
-  assign level = (threshold == 3'd0) ? 3'd1 : threshold;
-
-  function automatic logic [2:0] neighbour(input logic [3:0][7:0][2:0] cur, input logic [3:0][2:0] prev,
-                                           input logic [3:0][2:0] next, input int s, input int q);
-    if (s < 0 || s > 3) return 3'd0;
-    if (q < 0)          return prev[s];
-    if (q > 7)          return next[s];
-    return cur[s][q];
-  endfunction
-
-  logic [3:0][3:0][7:0] peak_d;
-  logic [3:0][3:0][2:0] edge_prev, edge_next;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
+  // The tags are held at step 0 during a reset, so these two registers are cleared then too.
+  always_ff @(posedge clk)
+    for (int i = 0; i < 4; i++)
       for (int s = 0; s < 4; s++) begin
-        edge_prev[i][s] = (meta_cur.step == 3'd0) ? 3'd0 : count_prev[i][s];
-        edge_next[i][s] = (meta_cur.step == 3'd7) ? 3'd0 : count_next[i][s][0];
+        if (tag_next.step == 3'd0) count_prev[i][s] <= '0;
+        else                       count_prev[i][s] <= count_cur[i][s][7];
+        if (in_tag.step == 3'd0)   count_first[i][s] <= '0;
+        else                       count_first[i][s] <= count_in[i][s][0];
       end
+
+  // PEAK TEST
+  // Every neighbour relation is one comparison: a bin must be above its later neighbour,
+  // and that neighbour must then not be above the bin. The threshold is applied a cycle
+  // later, on the block items.
+  logic [3:0][3:0][9:0][2:0] window;      // [slot][slope][position + 1]
+  logic [3:0][3:0][8:0]      right;       // window[s][x] above window[s][x + 1]
+  logic [3:0][2:0][9:0][2:0] rise;        // window[s][x] above window[s + 1][x + d - 1]
+  logic [3:0][2:0][7:0]      equal;       // slopes j and j + 1 have equal counts
+  logic [3:0][3:0][7:0]      local_max;
+
+  always_comb
+    for (int i = 0; i < 4; i++)
       for (int s = 0; s < 4; s++) begin
-        for (int q = 0; q < 8; q++) begin
-          automatic logic [2:0] c = count_cur[i][s][q];
-          peak_d[i][s][q] =
-              c >= level
-              && c >  neighbour(count_cur[i], edge_prev[i], edge_next[i], s, q + 1)
-              && c >  neighbour(count_cur[i], edge_prev[i], edge_next[i], s + 1, q - 1)
-              && c >  neighbour(count_cur[i], edge_prev[i], edge_next[i], s + 1, q)
-              && c >  neighbour(count_cur[i], edge_prev[i], edge_next[i], s + 1, q + 1)
-              && c >= neighbour(count_cur[i], edge_prev[i], edge_next[i], s, q - 1)
-              && c >= neighbour(count_cur[i], edge_prev[i], edge_next[i], s - 1, q - 1)
-              && c >= neighbour(count_cur[i], edge_prev[i], edge_next[i], s - 1, q)
-              && c >= neighbour(count_cur[i], edge_prev[i], edge_next[i], s - 1, q + 1);
+        window[i][s][0] = count_prev[i][s];
+        for (int q = 0; q < 8; q++) window[i][s][q + 1] = count_cur[i][s][q];
+        window[i][s][9] = count_first[i][s];
+      end
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot
+    for (genvar s = 0; s < 4; s++) begin : g_right
+      for (genvar x = 0; x < 9; x++) begin : g_x
+        seg_peak_above u_above (.a(window[i][s][x]), .b(window[i][s][x + 1]), .above(right[i][s][x]));
+      end
+    end
+    for (genvar s = 0; s < 3; s++) begin : g_rise
+      for (genvar x = 0; x < 10; x++) begin : g_x
+        for (genvar d = 0; d < 3; d++) begin : g_d
+          if (x + d >= 1 && x + d <= 10 && (x >= 1 && x <= 8 || x + d >= 2 && x + d <= 9)) begin : g_used
+            seg_peak_above u_above (.a(window[i][s][x]), .b(window[i][s + 1][x + d - 1]), .above(rise[i][s][x][d]));
+          end else begin : g_unused
+            assign rise[i][s][x][d] = 1'b0;
+          end
         end
       end
     end
-  end
-
-  logic [3:0][3:0][7:0]      peak;
-  logic [3:0][3:0][7:0][2:0] peak_count;
-  logic [3:0][7:0][2:0]      peak_equal;   // [slot][position][j]: slope j and j + 1 have equal counts
-  meta_t                     meta_peak;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      peak       <= '0;
-      peak_count <= '0;
-      peak_equal <= '0;
-      meta_peak  <= '0;
-    end else begin
-      peak       <= peak_d;
-      peak_count <= count_cur;
-      meta_peak  <= meta_cur;
-      for (int i = 0; i < 4; i++)
-        for (int q = 0; q < 8; q++)
-          for (int j = 0; j < 3; j++)
-            peak_equal[i][q][j] <= count_cur[i][j][q] == count_cur[i][j + 1][q];
+    for (genvar j = 0; j < 3; j++) begin : g_equal
+      for (genvar q = 0; q < 8; q++) begin : g_q
+        seg_peak_same u_same (.a(count_cur[i][j][q]), .b(count_cur[i][j + 1][q]), .same(equal[i][j][q]));
+      end
     end
   end
 
-  // RANKING
-  // A peak's level is 4 (4 - count) + slope, so a lower level ranks first and a lower
-  // position breaks a tie. The best two of a cycle are found in three stages, first
-  // per level, then the two best levels, then the best two items, and a fourth stage
-  // merges them with the slot's running pair.
+  always_comb
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < 4; s++)
+        for (int q = 0; q < 8; q++) begin
+          automatic int   x  = q + 1;
+          automatic logic ok = right[i][s][x] && !right[i][s][x - 1];
+          for (int d = 0; d < 3; d++) begin
+            if (s < 3) ok = ok && rise[i][s][x][d];
+            if (s > 0) ok = ok && !rise[i][s - 1][x + 1 - d][d];
+          end
+          local_max[i][s][q] = ok;
+        end
+
+  // BLOCK ITEMS
+  // No two local maxima touch, so every block of two slopes by two positions holds at
+  // most one. Its count is an AND-OR over the four bins, and its plateau is read from the
+  // equality bits at the position found.
   typedef struct packed {
     logic       valid;
-    logic [3:0] level;
-    logic [5:0] bin;
-    logic [2:0] equal;
-  } item_t;
+    logic [1:0] less;    // count - 1
+    logic       upper;   // odd slope of the pair
+    logic       later;   // odd position of the pair
+    logic [1:0] low;
+  } block_t;
 
-  function automatic logic [2:0] lowest8(input logic [7:0] bits);
-    for (int q = 0; q < 8; q++)
-      if (bits[q]) return 3'(q);
-    return 3'd0;
-  endfunction
+  block_t [3:0][1:0][3:0] block_d, block;   // [slot][slope pair][position pair]
+  tag_t                   tag_block;
 
-  function automatic logic [3:0] lowest16(input logic [15:0] bits);
-    for (int v = 0; v < 16; v++)
-      if (bits[v]) return 4'(v);
-    return 4'd0;
-  endfunction
+  for (genvar i = 0; i < 4; i++) begin : g_block_slot
+    for (genvar h = 0; h < 2; h++) begin : g_pair
+      for (genvar p = 0; p < 4; p++) begin : g_block
+        logic [1:0][1:0] found;   // [slope][position] within the block
+        logic [1:0][1:0] less;    // [slope] count - 1 of the bin found
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [2:0]      same;    // equal slope counts at the position found, lower pair uses bit 0
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic            upper, later;
+        logic [1:0]      low;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic better(input item_t a, input item_t b);
-    return a.valid && (!b.valid || a.level < b.level);
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+        for (genvar b = 0; b < 4; b++) begin : g_bin
+          assign found[b / 2][b % 2] = local_max[i][2 * h + b / 2][2 * p + b % 2];
+        end
+        for (genvar ds = 0; ds < 2; ds++) begin : g_slope
+          for (genvar f = 0; f < 2; f++) begin : g_less
+            seg_peak_select u_select (.take_a(found[ds][0]), .a(count_cur[i][2 * h + ds][2 * p][f]),
+                                      .take_b(found[ds][1]), .b(count_cur[i][2 * h + ds][2 * p + 1][f]),
+                                      .y(less[ds][f]));
+          end
+        end
+        assign upper = found[1][0] || found[1][1];
+        assign later = found[0][1] || found[1][1];
 
-  // PER LEVEL
-  typedef struct packed {
-    logic [15:0]      any;
-    logic [15:0]      two;        // a second peak of the same level in this cycle
-    logic [15:0][2:0] first;
-    logic [15:0][2:0] second;
-    logic [7:0][2:0]  equal;
-    logic [3:0]       found;
-  } level_t;
+        // a peak is above the slope after it, so its plateau only extends downwards
+        for (genvar j = 0; j < 3; j++) begin : g_same
+          if (j < 2 * h + 1) begin : g_used
+            seg_peak_choose u_choose (.take_a(later), .a(equal[i][j][2 * p + 1]), .b(equal[i][j][2 * p]), .y(same[j]));
+          end else begin : g_unused
+            assign same[j] = 1'b0;
+          end
+        end
+        if (h == 0) begin : g_low_pair
+          assign low = {1'b0, upper && !same[0]};
+        end else begin : g_high_pair
+          assign low[1] = upper ? !(same[2] && same[1]) : !same[1];
+          assign low[0] = upper ? !same[2] || same[1] && !same[0] : same[1] && !same[0];
+        end
 
-  level_t [3:0] lev_d, lev_q, pick_q;
-  meta_t        meta_lev, meta_pick;
-  logic [3:0][3:0] level1_q, level2_q;
-  logic [3:0]      more_q;     // a level other than level1 holds a peak
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      lev_d[i] = '0;
-      for (int v = 0; v < 16; v++) begin
-        automatic logic [7:0] row, rest;
-        for (int q = 0; q < 8; q++)
-          row[q] = peak[i][v % 4][q] && peak_count[i][v % 4][q] == 3'(4 - v / 4);
-        rest = row & (row - 8'd1);
-        lev_d[i].any[v]    = |row;
-        lev_d[i].two[v]    = |rest;
-        lev_d[i].first[v]  = lowest8(row);
-        lev_d[i].second[v] = lowest8(rest);
+        assign block_d[i][h][p] = '{valid: |found, less: less[0] | less[1], upper: upper, later: later, low: low};
       end
-      lev_d[i].equal = peak_equal[i];
-      for (int s = 0; s < 4; s++)
-        for (int q = 0; q < 8; q++) lev_d[i].found += 4'(peak[i][s][q]);
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      lev_q     <= '0;
-      meta_lev  <= '0;
-      pick_q    <= '0;
-      meta_pick <= '0;
-      level1_q  <= '0;
-      level2_q  <= '0;
-      more_q    <= '0;
+      block     <= '0;
+      tag_block <= '0;
     end else begin
-      lev_q    <= lev_d;
-      meta_lev <= meta_peak;
-      pick_q    <= lev_q;
-      meta_pick <= meta_lev;
-      for (int i = 0; i < 4; i++) begin
-        automatic logic [3:0]  level1 = lowest16(lev_q[i].any);
-        automatic logic [15:0] any2   = lev_q[i].any & ~(16'd1 << level1);
-        level1_q[i] <= level1;
-        level2_q[i] <= lowest16(any2);
-        more_q[i]   <= |any2;
-      end
+      block     <= block_d;
+      tag_block <= tag_cur;
     end
   end
 
   // BEST TWO OF THE CYCLE
-  item_t [3:0][1:0] cycle_best;
+  // A peak's level is 4 (4 - count) + slope, a lower level ranks first and a lower
+  // position breaks a tie. The four items of a slope pair are ranked among themselves
+  // by (count, lower slope, position), and the two pairs are then merged, where the
+  // lower slope pair wins equal counts.
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] level;
+    logic [5:0] bin;
+    logic [1:0] low;
+  } item_t;
+
+  logic [2:0] threshold_less;   // threshold - 1, at least 0
+  logic       threshold_high;   // above every count
+
+  assign threshold_less = (threshold == 3'd0) ? 3'd0 : threshold - 3'd1;
+  assign threshold_high = threshold_less[2];
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] less;
+    logic       upper;
+    logic [2:0] place;   // position in the cycle
+    logic [1:0] low;
+  } pair_item_t;
+
+  logic       [3:0][1:0][3:0]      pass;
+  logic       [3:0][1:0][3:0][5:0] block_fields;       // low, later, upper, less of each item
+  logic       [3:0][1:0][3:0][3:0] ahead;              // [slot][pair][a][b]: a ranks before b, a < b
+  logic       [3:0][1:0][1:0][3:0] pick;               // [slot][pair][rank] one-hot item
+  pair_item_t [3:0][1:0][1:0]      pair_best, pair_q;  // [slot][slope pair][rank]
+
+  always_comb
+    for (int i = 0; i < 4; i++)
+      for (int h = 0; h < 2; h++)
+        for (int p = 0; p < 4; p++)
+          block_fields[i][h][p] = {block[i][h][p].low, block[i][h][p].later, block[i][h][p].upper, block[i][h][p].less};
+
+  for (genvar i = 0; i < 4; i++) begin : g_rank_slot
+    for (genvar h = 0; h < 2; h++) begin : g_pair
+      for (genvar p = 0; p < 4; p++) begin : g_pass
+        seg_peak_pass u_pass (.valid(block[i][h][p].valid), .less(block[i][h][p].less),
+                              .threshold_less(threshold_less[1:0]), .threshold_high(threshold_high),
+                              .pass(pass[i][h][p]));
+      end
+
+      for (genvar a = 0; a < 4; a++) begin : g_a
+        for (genvar b = 0; b < 4; b++) begin : g_b
+          if (a < b) begin : g_pair_used
+            seg_peak_ahead u_ahead (.pass_a(pass[i][h][a]), .less_a(block[i][h][a].less), .upper_a(block[i][h][a].upper),
+                                    .pass_b(pass[i][h][b]), .less_b(block[i][h][b].less), .upper_b(block[i][h][b].upper),
+                                    .ahead(ahead[i][h][a][b]));
+          end else begin : g_pair_unused
+            assign ahead[i][h][a][b] = 1'b0;
+          end
+        end
+      end
+
+      // an item that passes is beaten by a later one exactly when it is not ahead of it
+      for (genvar p = 0; p < 4; p++) begin : g_pick
+        logic [3:0] beaten;
+        for (genvar u = 0; u < 4; u++) begin : g_u
+          if (u < p) begin : g_earlier
+            assign beaten[u] = ahead[i][h][u][p];
+          end else if (u > p) begin : g_later
+            assign beaten[u] = !ahead[i][h][p][u];
+          end else begin : g_self
+            assign beaten[u] = 1'b0;
+          end
+        end
+        assign pick[i][h][0][p] = pass[i][h][p] && beaten == 4'd0;
+        assign pick[i][h][1][p] = pass[i][h][p] && beaten != 4'd0 && (beaten & (beaten - 4'd1)) == 4'd0;
+      end
+
+      for (genvar r = 0; r < 2; r++) begin : g_rank
+        logic [5:0] field;   // less, upper, later, low
+        for (genvar f = 0; f < 6; f++) begin : g_field
+          logic [1:0] half;
+          for (genvar g = 0; g < 2; g++) begin : g_half
+            if (h == 0 && f == 5) begin : g_zero
+              assign half[g] = 1'b0;
+            end else begin : g_select
+              seg_peak_select u_select (.take_a(pick[i][h][r][2 * g]), .a(block_fields[i][h][2 * g][f]),
+                                        .take_b(pick[i][h][r][2 * g + 1]), .b(block_fields[i][h][2 * g + 1][f]),
+                                        .y(half[g]));
+            end
+          end
+          assign field[f] = |half;
+        end
+        assign pair_best[i][h][r] = '{valid: |pick[i][h][r], less: field[1:0], upper: field[2],
+                                      place: {pick[i][h][r][2] || pick[i][h][r][3], pick[i][h][r][1] || pick[i][h][r][3],
+                                              field[3]},
+                                      low: field[5:4]};
+      end
+    end
+  end
+
+  logic [3:0][3:0] pair_found;
+  tag_t            tag_pair;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pair_q     <= '0;
+      pair_found <= '0;
+      tag_pair   <= '0;
+    end else begin
+      pair_q   <= pair_best;
+      tag_pair <= tag_block;
+      for (int i = 0; i < 4; i++) pair_found[i] <= 4'($countones(pass[i]));
+    end
+  end
+
+  // The slope pairs are merged like two sorted lists. An item of the lower pair comes
+  // first unless its count is lower.
+  item_t [3:0][1:0] cycle_best, cycle_best_d;
   logic  [3:0][3:0] cycle_found;
-  meta_t            meta_best;
+  tag_t             tag_best;
+
+  function automatic item_t widen(input pair_item_t x, input logic h, input logic [2:0] step);
+    return '{valid: x.valid, level: {~x.less, h, x.upper}, bin: {step, x.place}, low: x.low};
+  endfunction
+
+  for (genvar i = 0; i < 4; i++) begin : g_merge_slot
+    logic  lower_first, lower_second, lower_other;
+    item_t second_low, second_high;
+    /* verilator lint_off UNUSEDSIGNAL */
+    item_t a1, a2, b1, b2;   // common position bits are taken from a1 and a2
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign a1 = widen(pair_q[i][0][0], 1'b0, tag_pair.step);
+    assign a2 = widen(pair_q[i][0][1], 1'b0, tag_pair.step);
+    assign b1 = widen(pair_q[i][1][0], 1'b1, tag_pair.step);
+    assign b2 = widen(pair_q[i][1][1], 1'b1, tag_pair.step);
+
+    seg_peak_not_below u_first  (.valid_a(a1.valid), .less_a(pair_q[i][0][0].less), .valid_b(b1.valid),
+                                 .less_b(pair_q[i][1][0].less), .first(lower_first));
+    seg_peak_not_below u_second (.valid_a(a2.valid), .less_a(pair_q[i][0][1].less), .valid_b(b1.valid),
+                                 .less_b(pair_q[i][1][0].less), .first(lower_second));
+    seg_peak_not_below u_other  (.valid_a(a1.valid), .less_a(pair_q[i][0][0].less), .valid_b(b2.valid),
+                                 .less_b(pair_q[i][1][1].less), .first(lower_other));
+
+    // the cycle's position bits are common, and the pair is known from the select
+    for (genvar f = 0; f < $bits(item_t); f++) begin : g_field
+      if (f >= 5 && f <= 7) begin : g_common
+        assign second_low[f]  = a2[f];
+        assign second_high[f] = a1[f];
+      end else if (f == 9) begin : g_pair
+        assign second_low[f]  = !lower_second;
+        assign second_high[f] = !lower_other;
+      end else begin : g_choose
+        seg_peak_choose u_low  (.take_a(lower_second), .a(a2[f]), .b(b1[f]), .y(second_low[f]));
+        seg_peak_choose u_high (.take_a(lower_other), .a(a1[f]), .b(b2[f]), .y(second_high[f]));
+      end
+    end
+
+    assign cycle_best_d[i][0] = lower_first ? a1 : b1;
+    assign cycle_best_d[i][1] = lower_first ? second_low : second_high;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       cycle_best  <= '0;
       cycle_found <= '0;
-      meta_best   <= '0;
+      tag_best    <= '0;
     end else begin
-      meta_best <= meta_pick;
-      for (int i = 0; i < 4; i++) begin
-        automatic logic [3:0] l1 = level1_q[i];
-        automatic logic [3:0] l2 = level2_q[i];
-        automatic logic [2:0] q1 = pick_q[i].first[l1];
-        automatic logic [2:0] q2 = pick_q[i].second[l1];
-        automatic logic [2:0] q3 = pick_q[i].first[l2];
-        cycle_best[i][0] <= '{valid: |pick_q[i].any, level: l1, bin: {meta_pick.step, q1}, equal: pick_q[i].equal[q1]};
-        if (pick_q[i].two[l1])
-          cycle_best[i][1] <= '{valid: 1'b1, level: l1, bin: {meta_pick.step, q2}, equal: pick_q[i].equal[q2]};
-        else
-          cycle_best[i][1] <= '{valid: more_q[i], level: l2, bin: {meta_pick.step, q3}, equal: pick_q[i].equal[q3]};
-        cycle_found[i] <= pick_q[i].found;
-      end
+      cycle_best <= cycle_best_d;
+      tag_best   <= tag_pair;
+      for (int i = 0; i < 4; i++) cycle_found[i] <= pair_found[i];
     end
   end
 
   // MERGE WITH THE RUNNING PAIR
+  // A running entry wins a tie because its position is lower. The running pair is
+  // dropped at the first cycle of a group by clearing its valid bits.
   item_t [3:0][1:0] top, top_d;
   logic  [3:0][6:0] peak_total, peak_total_d;
+  tag_t             tag_top;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      automatic item_t new1 = cycle_best[i][0];
-      automatic item_t new2 = cycle_best[i][1];
-      automatic item_t old1 = (meta_best.step == 3'd0) ? '0 : top[i][0];
-      automatic item_t old2 = (meta_best.step == 3'd0) ? '0 : top[i][1];
-      if (better(new1, old1)) begin
-        top_d[i][0] = new1;
-        top_d[i][1] = better(new2, old1) ? new2 : old1;
-      end else begin
-        top_d[i][0] = old1;
-        top_d[i][1] = better(new1, old2) ? new1 : old2;
-      end
-      peak_total_d[i] = ((meta_best.step == 3'd0) ? 7'd0 : peak_total[i]) + 7'(cycle_found[i]);
+  for (genvar i = 0; i < 4; i++) begin : g_top_slot
+    item_t old1, old2, new1, new2, second_new, second_old;
+    logic  new_first, new_second, new_other;
+
+    always_comb begin
+      new1       = cycle_best[i][0];
+      new2       = cycle_best[i][1];
+      old1       = top[i][0];
+      old2       = top[i][1];
+      old1.valid = top[i][0].valid && tag_best.step != 3'd0;
+      old2.valid = top[i][1].valid && tag_best.step != 3'd0;
     end
-  end
 
-  logic  last_step;
-  /* verilator lint_off UNUSEDSIGNAL */
-  meta_t meta_top;   // the step is not needed after ranking
-  /* verilator lint_on UNUSEDSIGNAL */
+    seg_peak_better u_first  (.valid_a(new1.valid), .level_a(new1.level), .valid_b(old1.valid), .level_b(old1.level),
+                              .better(new_first));
+    seg_peak_better u_second (.valid_a(new2.valid), .level_a(new2.level), .valid_b(old1.valid), .level_b(old1.level),
+                              .better(new_second));
+    seg_peak_better u_other  (.valid_a(new1.valid), .level_a(new1.level), .valid_b(old2.valid), .level_b(old2.level),
+                              .better(new_other));
+
+    for (genvar f = 0; f < $bits(item_t); f++) begin : g_field
+      seg_peak_choose u_new (.take_a(new_second), .a(new2[f]), .b(old1[f]), .y(second_new[f]));
+      seg_peak_choose u_old (.take_a(new_other), .a(new1[f]), .b(old2[f]), .y(second_old[f]));
+    end
+
+    assign top_d[i][0]     = new_first ? new1 : old1;
+    assign top_d[i][1]     = new_first ? second_new : second_old;
+    assign peak_total_d[i] = ((tag_best.step == 3'd0) ? 7'd0 : peak_total[i]) + 7'(cycle_found[i]);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       top        <= '0;
       peak_total <= '0;
-      last_step  <= 1'b0;
-      meta_top   <= '0;
+      tag_top    <= '0;
     end else begin
       top        <= top_d;
       peak_total <= peak_total_d;
-      last_step  <= meta_best.step == 3'd7;
-      meta_top   <= meta_best;
+      tag_top    <= tag_best;
     end
   end
 
   // CANDIDATE OUTPUT
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic candidate_t make_candidate(input item_t item, input int slot, input int rank,
-                                                input logic [11:0] t0);
-    candidate_t c;
-    logic [1:0] slope, low, high;
+  // The running pair is final two cycles before candidate 0 is due. The candidates
+  // enter a shift register two places above its output, so the first two places still
+  // drain the previous group while the next one is loaded.
+  localparam int SPARE = 2;
 
-    slope = item.level[1:0];
-    low   = slope;
-    high  = slope;
-    for (int j = 2; j >= 0; j--)
-      if (low == 2'(j + 1) && item.equal[j]) low = 2'(j);
-    for (int j = 0; j < 3; j++)
-      if (high == 2'(j) && item.equal[j]) high = 2'(j + 1);
-    c.t0      = t0 + 12'(slot);
-    c.rank    = 1'(rank);
-    c.bin     = item.bin;
-    c.slope   = slope;
-    c.span_lo = low;
-    c.span_hi = high;
-    c.count   = 3'd4 - 3'(item.level[3:2]);
-    return c;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 last_step;
+  item_t  [SPARE + 7:0]  hold;
+  logic [SPARE-1:0][9:0] group_wait;
+  logic [SPARE-1:0]      load_wait;
+  logic [9:0]           out_group;
+  logic [2:0]           out_index;   // 2 slot + rank of the candidate on the output
 
-  logic [7:0]       hold_valid;
-  candidate_t [7:0] hold;
+  assign last_step = tag_top.step == 3'd7;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      hold_valid <= '0;
       hold       <= '0;
-    end else if (last_step) begin
-      for (int i = 0; i < 4; i++)
-        for (int r = 0; r < 2; r++) begin
-          hold_valid[2 * i + r] <= top[i][r].valid;
-          hold[2 * i + r]       <= make_candidate(top[i][r], i, r, meta_top.t0);
-        end
+      group_wait <= '0;
+      load_wait  <= '0;
+      out_group  <= '0;
+      out_index  <= '0;
     end else begin
-      hold_valid <= {1'b0, hold_valid[7:1]};
-      hold       <= {candidate_t'('0), hold[7:1]};
+      hold[SPARE+6:0] <= hold[SPARE+7:1];
+      hold[SPARE+7]   <= '0;
+      if (last_step)
+        for (int j = 0; j < 8; j++)
+          hold[SPARE + j] <= top[j / 2][j % 2];
+      group_wait <= {group_wait[SPARE-2:0], tag_top.group};
+      load_wait  <= {load_wait[SPARE-2:0], last_step};
+      out_index  <= load_wait[SPARE-1] ? 3'd0 : out_index + 3'd1;
+      if (load_wait[SPARE-1]) out_group <= group_wait[SPARE-1];
     end
   end
 
+  always_comb begin
+    cand_valid    = hold[0].valid;
+    cand.t0       = {out_group, out_index[2:1]};
+    cand.rank     = out_index[0];
+    cand.bin      = hold[0].bin;
+    cand.slope    = hold[0].level[1:0];
+    cand.span_lo  = hold[0].low;
+    cand.span_hi  = hold[0].level[1:0];
+    cand.count    = 3'd4 - 3'(hold[0].level[3:2]);
+  end
+
   // EXTRA PEAKS
-  // Extra peaks leave as single pulses, one per cycle. The backlog saturates, which
-  // only a group with more than 255 extra peaks would reach.
+  // Extra peaks leave as single pulses, one per cycle. The group's sum waits two cycles
+  // to keep the pulses where the candidates are. The backlog saturates, which only a
+  // group with more than 255 extra peaks would reach.
   logic [3:0][5:0] slot_extra;
   logic [7:0]      group_extra, backlog;
+  logic [SPARE-1:0][7:0] extra_wait;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       slot_extra  <= '0;
       group_extra <= '0;
+      extra_wait  <= '0;
       backlog     <= '0;
       evt_extra   <= 1'b0;
     end else begin
-      automatic logic [8:0] next = 9'(backlog) + 9'(group_extra) - 9'(backlog != 8'd0);
+      automatic logic [8:0] next = 9'(backlog) + 9'(extra_wait[SPARE-1]) - 9'(backlog != 8'd0);
       for (int i = 0; i < 4; i++)
         slot_extra[i] <= (last_step && peak_total[i] > 7'd2) ? 6'(peak_total[i] - 7'd2) : 6'd0;
       group_extra <= 8'(slot_extra[0]) + 8'(slot_extra[1]) + 8'(slot_extra[2]) + 8'(slot_extra[3]);
+      extra_wait  <= {extra_wait[SPARE-2:0], group_extra};
       backlog     <= (next > 9'd255) ? 8'd255 : next[7:0];
       evt_extra   <= backlog != 8'd0;
     end
   end
 
-  assign cand_valid = hold_valid[0];
-  assign cand       = hold[0];
+endmodule
 
+
+// Count comparison a > b, counts held as {count != 0, count - 1}. The hierarchy is kept
+// so that synthesis maps it to a 2-bit compare and one gate rather than to a 6-input LUT,
+// which it otherwise prefers for depth. The modules below are kept for the same reason.
+// They share the file with the peak finder, so that every file list that builds it
+// also builds them.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module seg_peak_above (
+  input  logic [2:0] a,
+  input  logic [2:0] b,
+  output logic       above
+);
+  logic low;
+
+  seg_peak_pair_gt u_low (.a(a[1:0]), .b(b[1:0]), .gt(low));
+
+  assign above = a[2] && (!b[2] || low);
+endmodule
+
+// Count equality.
+(* keep_hierarchy *)
+module seg_peak_same (
+  input  logic [2:0] a,
+  input  logic [2:0] b,
+  output logic       same
+);
+  logic low;
+
+  seg_peak_pair_eq u_low (.a(a[1:0]), .b(b[1:0]), .eq(low));
+
+  assign same = low && a[2] == b[2];
+endmodule
+
+// Block item above the threshold.
+(* keep_hierarchy *)
+module seg_peak_pass (
+  input  logic       valid,
+  input  logic [1:0] less,
+  input  logic [1:0] threshold_less,
+  input  logic       threshold_high,
+  output logic       pass
+);
+  logic enough;
+
+  seg_peak_pair_ge u_enough (.a(less), .b(threshold_less), .ge(enough));
+
+  assign pass = valid && enough && !threshold_high;
+endmodule
+
+// Item a ranks before the later item b of the same slope pair: a higher count, or an
+// equal count on a lower slope, or equal both. An item that does not pass ranks last.
+(* keep_hierarchy *)
+module seg_peak_ahead (
+  input  logic       pass_a,
+  input  logic [1:0] less_a,
+  input  logic       upper_a,
+  input  logic       pass_b,
+  input  logic [1:0] less_b,
+  input  logic       upper_b,
+  output logic       ahead
+);
+  logic low_ahead;
+
+  seg_peak_low_ahead u_low (.less_a(less_a[0]), .upper_a(upper_a), .less_b(less_b[0]), .upper_b(upper_b),
+                            .ahead(low_ahead));
+
+  assign ahead = pass_a && (!pass_b || less_a[1] && !less_b[1] || less_a[1] == less_b[1] && low_ahead);
+endmodule
+
+// Low bit of the count and the slope, as in seg_peak_ahead.
+(* keep_hierarchy *)
+module seg_peak_low_ahead (
+  input  logic less_a,
+  input  logic upper_a,
+  input  logic less_b,
+  input  logic upper_b,
+  output logic ahead
+);
+  assign ahead = less_a && !less_b || less_a == less_b && !(upper_a && !upper_b);
+endmodule
+
+// Item a of the lower slope pair comes before item b of the upper pair.
+(* keep_hierarchy *)
+module seg_peak_not_below (
+  input  logic       valid_a,
+  input  logic [1:0] less_a,
+  input  logic       valid_b,
+  input  logic [1:0] less_b,
+  output logic       first
+);
+  logic enough;
+
+  seg_peak_pair_ge u_enough (.a(less_a), .b(less_b), .ge(enough));
+
+  assign first = valid_a && (!valid_b || enough);
+endmodule
+
+// Item a has a strictly lower level than item b.
+(* keep_hierarchy *)
+module seg_peak_better (
+  input  logic       valid_a,
+  input  logic [3:0] level_a,
+  input  logic       valid_b,
+  input  logic [3:0] level_b,
+  output logic       better
+);
+  logic high_lower, high_equal, low_lower;
+
+  seg_peak_pair_gt u_high  (.a(level_b[3:2]), .b(level_a[3:2]), .gt(high_lower));
+  seg_peak_pair_eq u_equal (.a(level_a[3:2]), .b(level_b[3:2]), .eq(high_equal));
+  seg_peak_pair_gt u_low   (.a(level_b[1:0]), .b(level_a[1:0]), .gt(low_lower));
+
+  assign better = valid_a && (!valid_b || high_lower || high_equal && low_lower);
+endmodule
+
+// Four-input AND.
+(* keep_hierarchy *)
+module seg_peak_all (
+  input  logic [3:0] a,
+  output logic       all
+);
+  assign all = &a;
+endmodule
+
+// Two-way select, one LUT4.
+(* keep_hierarchy *)
+module seg_peak_choose (
+  input  logic take_a,
+  input  logic a,
+  input  logic b,
+  output logic y
+);
+  assign y = take_a ? a : b;
+endmodule
+
+// AND-OR of two one-hot selects.
+(* keep_hierarchy *)
+module seg_peak_select (
+  input  logic take_a,
+  input  logic a,
+  input  logic take_b,
+  input  logic b,
+  output logic y
+);
+  assign y = take_a && a || take_b && b;
+endmodule
+
+// Two-bit compares, one LUT4 each.
+(* keep_hierarchy *)
+module seg_peak_pair_gt (
+  input  logic [1:0] a,
+  input  logic [1:0] b,
+  output logic       gt
+);
+  assign gt = a > b;
+endmodule
+
+(* keep_hierarchy *)
+module seg_peak_pair_ge (
+  input  logic [1:0] a,
+  input  logic [1:0] b,
+  output logic       ge
+);
+  assign ge = a >= b;
+endmodule
+
+(* keep_hierarchy *)
+module seg_peak_pair_eq (
+  input  logic [1:0] a,
+  input  logic [1:0] b,
+  output logic       eq
+);
+  assign eq = a == b;
 endmodule

@@ -14,6 +14,7 @@ module hist_decode_equiv
   hist_decode u_decode (
     .data     (word[63:0]),
     .syndrome (word[71:64] ^ secded64_check(word[63:0], turn)),
+    .kill     (1'b0),
     .decoded  (decoded)
   );
 

@@ -12,7 +12,8 @@ module hist_plane_tb;
 
   // CLOCK AND TIME BASE
   // Cycle c has ph = c[0] and bx = c / 2, so group A (t0 = 4A) starts its
-  // scan in cycle 8A + 69.
+  // scan in cycle 8A + 69. Its words of position group pg are read in cycle
+  // 8A + 69 + pg / 2 and leave three cycles later.
   logic        clk = 0;
   longint      cyc = 0;
   logic [11:0] bx = 0;
@@ -28,6 +29,10 @@ module hist_plane_tb;
 
   function automatic longint scan_cycle(longint group);
     return 8 * group + 2 * SCAN_BX_OFFSET + 1;
+  endfunction
+
+  function automatic longint read_cycle(longint group, int pg);
+    return scan_cycle(group) + pg / 2;
   endfunction
 
   // oldest group whose scan has not started before cycle c
@@ -59,6 +64,23 @@ module hist_plane_tb;
 
   function automatic logic [8:0] addr_of(longint group, int pg, int layer);
     return {4'(group % 16), 4'(pg), 1'(layer % 2)};
+  endfunction
+
+  // way w has a scan read in cycle c
+  function automatic bit way_busy(int w, longint c);
+    longint group = (c - scan_cycle(0)) / 8;
+    int     k = int'((c - scan_cycle(0)) % 8);
+    for (int pg = 2 * k; pg < 2 * k + 2; pg++)
+      for (int layer = 0; layer < 4; layer++)
+        if (way_of(group, pg, layer) == w) return 1;
+    return 0;
+  endfunction
+
+  // way w has no scan read in cycles first to last
+  function automatic bit way_free(int w, longint first, longint last);
+    for (longint c = first; c <= last; c++)
+      if (way_busy(w, c)) return 0;
+    return 1;
   endfunction
 
   // REFERENCE
@@ -119,7 +141,8 @@ module hist_plane_tb;
   endtask
 
   // A vote sent during cycle n is presented in cycle n + 1, accepted at its
-  // end and issued in cycle n + 2 when its queue is empty.
+  // end, registered in n + 2 and issued in cycle n + 3 when its queue is
+  // empty and its way has no scan read.
   always @(posedge clk) begin
     #1;
     for (int p = 0; p < 2; p++) begin
@@ -157,6 +180,13 @@ module hist_plane_tb;
                    cyc, w, s.pg, s.layer, mapped);
           errors++;
         end
+        // delivery cycle pg / 2 of the group is three cycles after its read
+        if (s.group_t0[1:0] != 2'b00
+            || ((cyc - 2 * (longint'(s.group_t0) + SCAN_BX_OFFSET) - 1 - 3 - longint'(s.pg) / 2) % 8192 + 8192) % 8192 != 0) begin
+          $display("ERROR cycle %0d: way %0d delivers group_t0 %0d pg %0d out of order",
+                   cyc, w, s.group_t0, s.pg);
+          errors++;
+        end
         if (check_scan && !sweep_busy) begin
           words_checked++;
           if (known[w][a] ? s.flags != expected[w][a] : (s.flags & expected[w][a]) != expected[w][a]) begin
@@ -171,11 +201,12 @@ module hist_plane_tb;
     end
   end
 
-  // every group must give exactly its 64 words, counted one period later
+  // every group must give exactly its 64 words, counted when the next
+  // group starts to leave
   always @(posedge clk) begin
     if (cyc == 150) scan_count = '{default: 0};
-    if (cyc > 2 * SCAN_BX_OFFSET && (cyc - 2 * SCAN_BX_OFFSET - 1) % 8 == 0) begin
-      automatic int g = int'(((cyc - 2 * SCAN_BX_OFFSET - 1) / 8 - 1) % 32);
+    if (cyc > scan_cycle(0) + 3 && (cyc - scan_cycle(0) - 3) % 8 == 0) begin
+      automatic int g = int'(((cyc - scan_cycle(0) - 3) / 8 - 1) % 32);
       if (scan_count[g] != 64 && check_count && cyc > 200) begin
         $display("ERROR cycle %0d: group %0d gave %0d scan words", cyc, g, scan_count[g]);
         errors++;
@@ -203,8 +234,9 @@ module hist_plane_tb;
   end
 
   // FORWARDING COVERAGE
-  // Counts the source that a read in D takes: M, W, X1 or X2.
-  longint forward_hits [4] = '{default: 0};
+  // Counts the write that a read takes, by its distance in issue cycles:
+  // 1 (M in D), 2 (M in R) or 3 (M at issue).
+  longint forward_hits [3] = '{default: 0};
   int     queue_peak = 0;
 
   for (genvar b = 0; b < N_BANK; b++) begin : g_cover_bank
@@ -212,20 +244,18 @@ module hist_plane_tb;
       always @(posedge clk) begin
         for (int p = 0; p < 2; p++) begin
           automatic int fill = 0;
-          if (p == 0) fill = int'(dut.g_bank[b].u_bank.g_way[i].u_way.g_queue[0].u_queue.count);
-          else        fill = int'(dut.g_bank[b].u_bank.g_way[i].u_way.g_queue[1].u_queue.count);
+          if (p == 0) fill = int'(dut.g_bank[b].u_bank.g_way[i].u_way.g_queue[0].u_queue.fill);
+          else        fill = int'(dut.g_bank[b].u_bank.g_way[i].u_way.g_queue[1].u_queue.fill);
           if (fill > queue_peak) queue_peak = fill;
         end
-        if (dut.g_bank[b].u_bank.g_way[i].u_way.d_valid) begin
-          automatic logic [8:0] a = dut.g_bank[b].u_bank.g_way[i].u_way.d_addr;
-          if (dut.g_bank[b].u_bank.g_way[i].u_way.m_valid && dut.g_bank[b].u_bank.g_way[i].u_way.m_addr == a)
+        if (dut.g_bank[b].u_bank.g_way[i].u_way.r_valid) begin
+          if (dut.g_bank[b].u_bank.g_way[i].u_way.d_valid
+              && dut.g_bank[b].u_bank.g_way[i].u_way.d_addr == dut.g_bank[b].u_bank.g_way[i].u_way.r_addr)
             forward_hits[0]++;
-          else if (dut.g_bank[b].u_bank.g_way[i].u_way.w_valid && dut.g_bank[b].u_bank.g_way[i].u_way.w_addr == a)
+          else if (dut.g_bank[b].u_bank.g_way[i].u_way.r_near2)
             forward_hits[1]++;
-          else if (dut.g_bank[b].u_bank.g_way[i].u_way.x1_valid && dut.g_bank[b].u_bank.g_way[i].u_way.x1_addr == a)
+          else if (dut.g_bank[b].u_bank.g_way[i].u_way.r_near3)
             forward_hits[2]++;
-          else if (dut.g_bank[b].u_bank.g_way[i].u_way.x2_valid && dut.g_bank[b].u_bank.g_way[i].u_way.x2_addr == a)
-            forward_hits[3]++;
         end
       end
     end
@@ -250,12 +280,20 @@ module hist_plane_tb;
     wait_cycles(8 * 17);
   endtask
 
-  // Votes accepted before clear_sweep are wiped by the sweep.
+  // Votes accepted before clear_sweep are wiped by the sweep, which lasts
+  // one ring of 16 whole scan periods and a cycle of drain.
   task automatic sweep();
+    automatic longint start;
     @(negedge clk) clear_sweep = 1;
+    start = cyc;
     @(posedge clk) #1 reference_clear();
     @(negedge clk) clear_sweep = 0;
     while (sweep_busy) @(negedge clk);
+    if (trace) $display("cycle %0d: sweep_busy high for %0d cycles", cyc, cyc - start - 1);
+    if (cyc - start - 1 < 130 || cyc - start - 1 > 137) begin
+      $display("ERROR cycle %0d: sweep_busy high for %0d cycles", cyc, cyc - start - 1);
+      errors++;
+    end
   endtask
 
   function automatic logic [63:0] random_mask();
@@ -300,15 +338,26 @@ module hist_plane_tb;
 
   // DIRECTED CASES
 
-  // Port 0's vote issues d cycles before the step-0 scan read of its word
-  // (layer 0 or 2, pg below 12) and port 1's one cycle earlier. d = 1 to 4
-  // walks the forwarding sources M, W, X1 and X2, larger d the RAM path.
+  // Port 0's vote issues d cycles before the scan read of its word and
+  // port 1's one cycle earlier. d = 1 to 3 walks the forwarding distances,
+  // larger d the RAM path. Only the words read at k = 0 (pg 0 and 1) can be
+  // voted that close. For d up to 4 the word is chosen so that its way has
+  // no scan read when the votes issue.
   task automatic case_forward();
     for (int d = 1; d <= 7; d++) begin
       automatic longint group = open_group(cyc) + 3;
-      automatic int     layer = 2 * (d % 2);
-      automatic int     pg    = (d * 5) % 12;
-      wait_until(scan_cycle(group) - d - 3);
+      automatic int     pg = 0, layer = 0;
+      automatic bit     found = 0;
+      for (int word = 0; word < 8 && !found; word++) begin
+        pg    = (word + d) % 2;
+        layer = (word / 2 + d) % 4;
+        found = d > 4 || way_free(way_of(group, pg, layer), scan_cycle(group) - d - 1, scan_cycle(group) - d);
+      end
+      if (!found) begin
+        $display("ERROR forward: no word with a free way for distance %0d", d);
+        errors++;
+      end
+      wait_until(scan_cycle(group) - d - 4);
       send(1, make_vote(group, pg, layer, 64'(1) << (d + 8)), 0);
       @(negedge clk);
       send(0, make_vote(group, pg, layer, 64'(1) << d), 0);
@@ -327,16 +376,19 @@ module hist_plane_tb;
     settle();
   endtask
 
-  // A vote queued count_before the scan start that issues after it is late.
-  // Both ports push four votes for one way ahead of the scan; the queue
-  // drains one a cycle, so port 1's four issue after the start.
+  // A vote queued before the scan start that issues after it is late.
+  // Both ports push four votes for one way that has no scan read in the
+  // four cycles before the start. Port 0 wins the tie of equal groups, so
+  // its four issue in those cycles and port 1's four after the start.
   task automatic case_queued_late();
     automatic longint group = open_group(cyc) + 3;
     automatic longint count_before = late_seen;
-    wait_until(scan_cycle(group) - 6);
+    automatic int     pg = 2;
+    while (!way_free(way_of(group, pg, 0), scan_cycle(group) - 4, scan_cycle(group) - 1)) pg++;
+    wait_until(scan_cycle(group) - 7);
     for (int i = 0; i < 4; i++) begin
-      send(0, make_vote(group, 2, 0, 64'(1) << i), 0);
-      send(1, make_vote(group, 2, 0, 64'(1) << (i + 16)), 1);
+      send(0, make_vote(group, pg, 0, 64'(1) << i), 0);
+      send(1, make_vote(group, pg, 0, 64'(1) << (i + 16)), 1);
       @(negedge clk);
     end
     settle();
@@ -353,6 +405,8 @@ module hist_plane_tb;
     automatic longint count_before = late_seen;
     wait_until(scan_cycle(group) - 1);
     send(0, make_vote(group + 16, 11, 3, 64'h8000_0000_0000_0001), 1);
+    // one cycle apart, because evt counts cycles and not votes
+    @(negedge clk);
     send(1, make_vote(group + 16, 12, 3, 64'h4000_0000_0000_0002), 1);
     settle();
     if (late_seen - count_before != 2) begin
@@ -483,7 +537,7 @@ module hist_plane_tb;
       end
       "forward": begin
         case_forward();
-        if (forward_hits[0] == 0 || forward_hits[1] == 0 || forward_hits[2] == 0 || forward_hits[3] == 0) begin
+        if (forward_hits[0] == 0 || forward_hits[1] == 0 || forward_hits[2] == 0) begin
           $display("ERROR forward: a forwarding source was never taken");
           errors++;
         end
@@ -505,8 +559,8 @@ module hist_plane_tb;
     $display("votes %0d, words checked %0d, late %0d/%0d, corrected %0d, uncorrectable %0d, full %0d, sweeps %0d",
              votes_sent, words_checked, late_seen, late_sent, corrected_seen, uncorrectable_seen,
              full_seen, sweep_done_seen);
-    $display("forwarded from M %0d, W %0d, X1 %0d, X2 %0d, queue peak %0d",
-             forward_hits[0], forward_hits[1], forward_hits[2], forward_hits[3], queue_peak);
+    $display("forwarded at distance 1 %0d, 2 %0d, 3 %0d, queue peak %0d",
+             forward_hits[0], forward_hits[1], forward_hits[2], queue_peak);
     if (errors == 0 && words_checked > 0) $display("PASS %s seed %0d", test_name, seed);
     else $display("FAIL %s seed %0d: %0d errors", test_name, seed, errors);
     $finish;
