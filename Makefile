@@ -13,7 +13,10 @@ SEED   ?= 1
 .PHONY: ci lint constants suites unit core tb model-test cases synth synth-flat check-tmr \
         check-tmr-negative check-pins pack mutants model pnr pnr-seeds ooc faults figures full clean
 
-ci: constants lint check-pins suites synth check-tmr check-tmr-negative pack mutants
+# The suites and the synthesis take about the same time, so they run side by side.
+ci: constants lint check-pins
+	$(MAKE) -j2 --output-sync=target suites synth
+	$(MAKE) -j2 --output-sync=target check-tmr check-tmr-negative pack mutants
 
 # STATIC CHECKS
 lint:

@@ -187,7 +187,10 @@ specification, and the test or run that covers it. A row whose cover is marked
        background from 387 and 301 to 35 and 10 per superlayer, but doubled the
        histogram plane to about 44,700 LUT4-equivalents and still missed the
        burst, because the hit store takes one hit per cycle. It was not
-       adopted.
+       adopted. A second trial paired one place per cycle and shared one word
+       builder between the ports. It cut the vote generator from 20,882 to
+       5,997 LUT4-equivalents, but took one hit every two cycles, exactly the
+       mean rate, and one word per cycle, so it was not adopted either.
      - open: ``unit-vote-burst`` and ``top-full-lanes`` are known misses
    * - D23
      - After the scan start s of group G (``bx = 4 G + 34``, phase 1) 27

@@ -11,6 +11,11 @@ export TMPDIR=/tmp
 sources="$(flow/rtl_files.sh | tr '\n' ' ') $*"
 yosys -q -l "$out/synth.log" -p "
   read_slang --best-effort-hierarchy -v $(yosys-config --datdir)/ecp5/cells_bb.v $sources --top $top
-  synth_ecp5 -top $top -json $out/$top.json
+  synth_ecp5 -top $top -run :check
+  autoname
+  hierarchy -check
   tee -q -o $out/stat.txt stat
+  check -noinit
+  blackbox =A:whitebox
+  write_json $out/$top.json
 "
