@@ -222,12 +222,15 @@ the zero word of the next turn, whatever it read, so one ring of 16 scan
 periods rewrites every word that the mapping uses with the turn it needs.
 
 ``clear_sweep`` flushes the vote queues and starts the sweep. The sweep counts
-the scan periods that start after ``clear_sweep`` and ends when the 17th
-starts, so the 16 periods in between are scanned whole. Meanwhile the scan
+the scan periods that start after ``clear_sweep`` and ends when the 18th
+starts, so the 17 periods in between are scanned whole. One ring would need
+16. The 17th covers a first period that loses its first reads when
+``clear_sweep`` comes right after a processing reset, which left one word
+position per way at its power-up value in the core testbench. Meanwhile the scan
 flags are forced to zero, ECC events are masked and ``vote_ready`` stays low.
 ``sweep_busy`` stays high for one more cycle, until the last scan read of the
 16th period has passed D, and ``evt[4]`` pulses in the first cycle with
-``sweep_busy`` low. A sweep therefore takes 130 to 137 cycles. Votes accepted
+``sweep_busy`` low. A sweep therefore takes 138 to 145 cycles. Votes accepted
 before ``clear_sweep`` and still in the pipeline land before the scan read of
 their word and are wiped by it.
 
@@ -393,7 +396,7 @@ every group gives exactly 64 words.
      - single and double error injection, corrected and lost word
    * - ``sweep``
      - a sweep started at each of the 8 cycles of the scan period in mid
-       traffic; each must keep ``sweep_busy`` high for 130 to 137 cycles
+       traffic; each must keep ``sweep_busy`` high for 138 to 145 cycles
    * - ``reset``
      - ``rst`` alone in mid traffic with a vote in the first cycle after it,
        then one ``rst_tmr`` copy alone

@@ -78,9 +78,11 @@ module hist_plane
   // CLEAR SWEEP
   // The sweep needs no clear operations, because every scan read writes its
   // word back as the zero word of the next turn. It lasts until the scans
-  // of the 16 periods that start after clear_sweep have all read, and it
+  // of the 17 periods that start after clear_sweep have all read, and it
   // masks their flags and ECC events meanwhile. vote_ready stays low.
-  localparam logic [4:0] SWEEP_PERIODS = 5'd16;
+  // One period more than the ring is swept, because the first one may lose
+  // reads when clear_sweep follows the end of a reset.
+  localparam logic [4:0] SWEEP_PERIODS = 5'd17;
 
   typedef enum logic [1:0] {SWEEP_IDLE, SWEEP_SCAN, SWEEP_DRAIN} sweep_state_t;
 

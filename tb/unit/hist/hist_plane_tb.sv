@@ -290,7 +290,7 @@ module hist_plane_tb;
     @(negedge clk) clear_sweep = 0;
     while (sweep_busy) @(negedge clk);
     if (trace) $display("cycle %0d: sweep_busy high for %0d cycles", cyc, cyc - start - 1);
-    if (cyc - start - 1 < 130 || cyc - start - 1 > 137) begin
+    if (cyc - start - 1 < 138 || cyc - start - 1 > 145) begin
       $display("ERROR cycle %0d: sweep_busy high for %0d cycles", cyc, cyc - start - 1);
       errors++;
     end
