@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 recomputed its budgets. A second pass over the plan added the cases D16 to D21,
-D22 was found by the vote generator's unit testbench, and D23 by the schedule
-of the segment finder against the correlator's window.
+D22 was found by the vote generator's unit testbench, D23 by the schedule
+of the segment finder against the correlator's window, and D24 by the
+synthesis of the whole design.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A row whose cover is marked
 "open" is listed in the README's known issues.
@@ -215,3 +216,21 @@ specification, and the test or run that covers it. A row whose cover is marked
        60,000 crossings against 1,628, while 4 combinations per candidate
        instead of 8 fall to 92.57 % (``runs/model/backend_budget_study.md``).
      - open: every top-level case that carries a primitive is a known miss
+   * - D24
+     - At the rates that the required efficiency fixes (2 candidates per
+       slot, 2 kept hits per layer, 8 combinations per candidate, 48
+       histogram accesses per crossing and superlayer) the units need
+       168,885 LUT4-equivalents against the device's 83,640. Per superlayer
+       the segment finder takes 27,168, the histogram plane 21,026 and the
+       vote generator 20,882. The parts as far as they have been reduced
+       (about 456 per way for the SECDED read-modify-write, 3,700 for the
+       pairwise pruning, 1,100 per fit lane) add up to more than the device
+       before the rest of the board is counted. Lowering a cap does not help:
+       one candidate per slot gives 91.03 %, one kept hit per layer 91.41 %
+       and four combinations 92.57 % against the 95 % target.
+     - serious
+     - Open. Three rounds of reduction (388,445, then 207,195, then 168,885)
+       have not reached the device, so the fit needs a different back end
+       rather than a smaller form of this one, planned together with D23.
+     - open: ``runs/synth-ef135d4.md``; the full design cannot be placed
+

@@ -1,0 +1,57 @@
+# Unit synthesis and packing after the unit reductions
+
+Commit ef135d4 for the figures below, `make synth` in the working tree; the
+clean-clone CI run of commit 398a6cc (the same RTL) gave the same unit counts
+and the packing and copy figures quoted here.
+
+| Unit variant | Synthesis time |
+|---|---|
+| seg_sl__SL0, seg_sl__SL1 | 1,200 to 1,330 s |
+| correlator | 373 to 467 s |
+| vote_gen__SL0, SL1 | 324 to 428 s |
+| hist_plane | 284 to 294 s |
+| ctrl_top | 77 to 111 s |
+| spy_top | 35 s |
+| link_rx, each of 16 | 23 to 32 s |
+
+The segment finder takes longest because read_slang makes a module of every
+instance of the peak finder's small comparison modules (about 2,100), and
+yosys maps each on its own.
+
+Per unit, counted as LUT4 plus two per carry cell and two per distributed-RAM
+cell (`flow/resources.py`):
+
+| Unit | Instances | LUT4-equivalent | At dcbc002 | Plan, LUTs | Flip-flops | At dcbc002 | EBR | Multipliers |
+|---|---|---|---|---|---|---|---|---|
+| `correlator` | 1 | 7,757 | 8,392 | 3,000 | 5,214 | 9,074 | 4 | 8 |
+| `ctrl_top` | 1 | 5,169 | 6,425 | 5,500 | 3,968 | 4,081 | 2 | 0 |
+| `hist_plane` | 2 | 42,052 | 47,950 | 26,000 | 14,082 | 34,438 | 96 | 2 |
+| `link_rx` | 16 | 15,366 | 17,510 | 8,800 | 11,438 | 13,950 | 16 | 0 |
+| `out_framer` | 1 | 483 | 474 | 0 | 275 | 274 | 0 | 0 |
+| `seg_sl` | 2 | 54,336 | 81,150 | 12,200 | 15,620 | 63,642 | 0 | 68 |
+| `spy_top` | 1 | 1,958 | 3,530 | 2,000 | 248 | 1,584 | 24 | 0 |
+| `vote_gen` | 2 | 41,764 | 41,764 | 6,000 | 17,218 | 17,218 | 24 | 0 |
+| Total | | 168,885 | 207,195 | 63,500 | 68,063 | 144,261 | 166 | 78 |
+
+Packing (`make pack`, nextpnr-ecp5 0.11.1 `--pack-only`):
+
+```
+              DP16KD:     166/    208    79%
+          MULT18X18D:      78/    156    50%
+             EHXPLLL:       2/      4    50%
+             IOLOGIC:      29/    224    12%
+          TRELLIS_FF:   68063/  83640    81%
+        TRELLIS_COMB:  200938/  83640   240%
+        TRELLIS_RAMW:    4734/  10455    45%
+```
+
+The flip-flops now fit, and the logic went from 284 % to 240 % of the
+device's cells. The vote generator was not reduced in this round: the one
+reduction that was tried halved its rates and was not adopted (review row
+D22). Review row D24 records why the remaining size follows from the rates
+that the efficiency needs. Place and route at full size cannot run.
+
+The copy check found 306 triplicated registers and 8,118 flip-flops in
+copies, every one with three copies, equal to the elaborated count. The link
+receivers hold 17 triplicated registers each instead of 20, because the
+count crosses in Gray code and one copy of it is gone.
