@@ -718,3 +718,131 @@ What is not covered
   only through the frames and the watch.
 - Only ``drift_lanes`` and ``reset_link_left`` read the disagreement flags, so
   in the other two cases a flag that fails to set is not seen.
+
+Coverage
+--------
+
+We measure line coverage of ``rtl/`` with Verilator's ``--coverage-line``.
+Verilator places a counter on every statement block and on every branch of an
+``if`` or ``case``, and a line counts as covered when a counter on it was
+incremented at least once, in any instance of its module. Continuous
+assignments without a condition and declarations get no counter, so the
+packages and ``vote_adv.sv`` show no lines at all. ``rtl/gen`` and the
+primitive models in ``sim/ecp5`` are left out.
+
+The sign-off figure is the line coverage of the top-level cases that
+``tests/suites.txt`` expects to pass (group ``top``), merged over all of them,
+and it must reach 90 %. The mock self-test is not counted, because it holds no
+RTL. The unit suites that are expected to pass are merged into a second figure,
+which is reported beside the first and never added to it.
+
+Running
+~~~~~~~
+
+.. code-block:: sh
+
+   flow/line_coverage.py                  # both figures
+   flow/line_coverage.py --no-units       # top-level cases only
+   flow/line_coverage.py --no-run         # count the top-level files of the last run again
+   COVERAGE=1 tb/top/run.sh idle     # one case, writes build/coverage/top/coverage/idle.dat
+
+A run from scratch takes about 7 minutes with 8 jobs, most of it the
+top-level build, while the unit suites run beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/coverage``
+     - Contents
+   * - ``coverage.txt``
+     - lines, covered lines and line coverage per file and in total, for both
+       figures
+   * - ``top.dat``, ``unit.dat``
+     - merged counters
+   * - ``top.info``, ``unit.info``
+     - the same in lcov format, from which the tables are counted
+   * - ``annotate/top/``, ``annotate/unit/``
+     - annotated sources, in which a line that never counted starts with
+       ``%000000``
+   * - ``top.log``, ``unit/<suite>.log``
+     - output of the runs
+
+The script exits with 0 when the target is met and every run expected to pass
+passed. A run that fails is left out of its figure and named, and the script
+then exits with 1, as it does when the top-level figure is below the target. It
+exits with 2 whenever a figure cannot be computed. This is the case for a
+missing, empty or cut coverage file, for files of one binary that hold
+different numbers of counters, for an error of ``verilator_coverage``, for a
+line of its lcov output that cannot be read, and when no line of ``rtl/`` has a
+counter. The files are checked before merging because ``verilator_coverage``
+skips an unreadable file and stops quietly at a cut one.
+
+Builds
+~~~~~~
+
+With ``COVERAGE=1``, ``tb/top/run.sh`` builds into ``obj_cov`` with
+``--coverage-line``, uses ``build/coverage/top`` unless ``BUILD_DIR`` is set,
+and skips the mock self-test. The harness never writes the counters, so a
+module with a ``final`` block that writes them is bound into ``tb_top``, and
+each case then writes ``coverage/<case>.dat``. The normal build is unchanged.
+
+The unit suites are run with their own commands from ``tests/suites.txt``, with
+``build/unit/`` replaced by ``build/coverage/unit/``. A wrapper that comes first
+on ``PATH`` adds ``--coverage-line`` to every ``verilator`` call and binds a
+module into the testbench top that names the coverage file after the top and
+the process. Without it every unit binary would write ``coverage.dat`` into the
+repository root.
+
+Results
+~~~~~~~
+
+With the present RTL the eight passing top-level cases cover 2690 of 2848
+lines (94.5 %), so the target is met. The unit figure is 2174 of 2214 lines
+(98.2 %) from five suites. ``unit-ctrl`` fails in its coverage build and is
+left out (see below). The per-file tables and the causes of the missed lines
+are in ``runs/coverage-398a6cc.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Top-level cases
+     - Main cause of the missed lines
+   * - ``ctrl_secded_enc.sv``, ``ctrl_secded_dec.sv``
+     - 0 %
+     - only elaboration-time functions carry counters
+   * - ``hist_decode.sv``
+     - 64.3 %
+     - an elaboration-time function
+   * - ``seg_fit_lane.sv``
+     - 73.0 %
+     - no noise candidate reaches the fit
+   * - ``spy_top.sv``
+     - 78.6 %
+     - no case reads the second hit spy, a segment spy or the frame spy
+   * - ``ctrl_clk_mon.sv``
+     - 89.5 %
+     - the clock never stops
+
+What the figure does not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A covered line was executed, not checked. The passing cases send empty
+  frames only, so the histogram, segment finder and correlator lines count as
+  covered on noise although no primitive of theirs is compared. No case, passing
+  or failing, registers a segment at the output of ``seg_sl`` before it ends.
+- A combinational block runs whenever one of its inputs changes, so each
+  unconditional line in it counts as soon as the block runs once.
+- Functions that only compute a parameter at elaboration keep counters that
+  never count (41 lines in six files). A branch that ends in ``return`` inside
+  a function stays at zero even when the function is called, which we
+  confirmed with a small model, and this costs 6 lines in ``seg_assoc.sv`` and
+  ``vote_store.sv``. Without these 47 lines the top-level figure would be
+  96.0 %.
+- Counters are merged over instances, so a line is covered when one of the 16
+  lanes or one of the two superlayers ran it.
+- ``unit-ctrl`` measures a crossing-counter lag of 45834 ps in its coverage
+  build, against 33334 ps in the normal build and an accepted range of 25000
+  to 42000 ps. Its processing and link clocks have coincident edges, so the
+  cycle in which the Gray synchroniser takes a new count depends on the
+  evaluation order, which the instrumentation changes.

@@ -4,7 +4,10 @@ set -u
 
 export TMPDIR=/tmp
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD_DIR=${BUILD_DIR:-$ROOT/build/tb}
+COVERAGE=${COVERAGE:-0}
+if [ "$COVERAGE" = 1 ]; then BUILD_DIR=${BUILD_DIR:-$ROOT/build/coverage/top}
+else BUILD_DIR=${BUILD_DIR:-$ROOT/build/tb}
+fi
 JOBS=${JOBS:-$(nproc)}
 CASE_TIMEOUT=${CASE_TIMEOUT:-600}
 cd "$ROOT" || exit 2
@@ -36,7 +39,7 @@ fi
 # MOCK SELF-TEST, only in a full run
 mkdir -p "$BUILD_DIR/logs"
 selftest_line=
-if [ $# -eq 0 ]; then
+if [ $# -eq 0 ] && [ "$COVERAGE" != 1 ]; then
   if BUILD_DIR=$BUILD_DIR tb/top/mock/selftest.sh > "$BUILD_DIR/logs/selftest.log" 2>&1; then
     selftest_line="PASS tb_selftest: $(tail -n 1 "$BUILD_DIR/logs/selftest.log") against the mock top"
   else
@@ -59,8 +62,29 @@ if [ "${TRACE:-0}" = 1 ]; then
   mkdir -p "$BUILD_DIR/waves"
   trace_run="--trace $BUILD_DIR/waves/\$(basename \"\$1\").fst"
 fi
-if ! verilator --cc --exe --build --timing -O3 -Wno-fatal "${trace_build[@]}" \
-    -j "$JOBS" --build-jobs "$JOBS" --top-module tb_top --timescale 1ps/1ps --Mdir "$BUILD_DIR/obj_top" -o tb_dtt \
+
+# COVERAGE=1 builds with line coverage into obj_cov and writes coverage/<case>.dat.
+# The harness never writes the counters, so a bound final block does it while
+# the model is closed, before the context is destroyed.
+object_dir=$BUILD_DIR/obj_top
+coverage_build=()
+coverage_run=
+if [ "$COVERAGE" = 1 ]; then
+  object_dir=$BUILD_DIR/obj_cov
+  binary=$object_dir/tb_dtt
+  mkdir -p "$object_dir" "$BUILD_DIR/coverage"
+  cat > "$object_dir/coverage_dump.sv" <<'SV'
+module coverage_dump;
+  final $c("Verilated::threadContextp()->coveragep()->write();");
+endmodule
+
+bind tb_top coverage_dump u_coverage_dump ();
+SV
+  coverage_build=(--coverage-line "$object_dir/coverage_dump.sv")
+  coverage_run="+verilator+coverage+file+$BUILD_DIR/coverage/\$(basename \"\$1\").dat"
+fi
+if ! verilator --cc --exe --build --timing -O3 -Wno-fatal "${trace_build[@]}" "${coverage_build[@]}" \
+    -j "$JOBS" --build-jobs "$JOBS" --top-module tb_top --timescale 1ps/1ps --Mdir "$object_dir" -o tb_dtt \
     -CFLAGS "-O2 -std=c++17" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
     "${sources[@]}" tb/top/tb_top.sv tb/top/tb_main.cpp tb/top/dtt_case.cpp \
     > "$BUILD_DIR/logs/build.log" 2>&1; then
@@ -77,9 +101,11 @@ if ! verilator --cc --exe --build --timing -O3 -Wno-fatal "${trace_build[@]}" \
 fi
 
 # RUN
-for folder in "${cases[@]}"; do rm -f "$BUILD_DIR/logs/$(basename "$folder")".{log,rc}; done
+for folder in "${cases[@]}"; do
+  rm -f "$BUILD_DIR/logs/$(basename "$folder")".{log,rc} "$BUILD_DIR/coverage/$(basename "$folder").dat"
+done
 printf '%s\n' "${cases[@]}" | xargs -P "$JOBS" -I{} sh -c \
-  'timeout '"$CASE_TIMEOUT"' "$0" "$1" --timeout '"$((CASE_TIMEOUT - 10))"' '"$trace_run"' > "$2/logs/$(basename "$1").log" 2>&1; echo $? > "$2/logs/$(basename "$1").rc"' \
+  'timeout '"$CASE_TIMEOUT"' "$0" "$1" --timeout '"$((CASE_TIMEOUT - 10))"' '"$trace_run"' '"$coverage_run"' > "$2/logs/$(basename "$1").log" 2>&1; echo $? > "$2/logs/$(basename "$1").rc"' \
   "$binary" {} "$BUILD_DIR"
 
 passed=0

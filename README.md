@@ -21,7 +21,8 @@ The test command is
 which CI runs from `.ci/run` on a clean checkout. It needs yosys 0.69 with
 read_slang, nextpnr-ecp5 0.11, Verilator 5.046 and Icarus Verilog 13 on the
 PATH (the machine image provides them), and Python 3.11 with numpy and pytest,
-which `.ci/run` installs. `make ci` runs, in order:
+which `.ci/run` installs. `make ci` runs these steps. The suites run beside the
+synthesis, and the last four steps beside each other.
 
 | Step | Target | What it checks |
 |---|---|---|
@@ -43,6 +44,8 @@ Runs outside CI:
 | Target | Run |
 |---|---|
 | `make model` | the Murphi models of the histogram bank (needs `apt-get install rumur`) |
+| `make faults` | single upsets in every class of triplicated register at the pins, checked against the model |
+| `make coverage` | line coverage of the RTL by the passing top-level cases, and separately by the unit testbenches |
 | `make figures` | the model's efficiency and burst figures into `runs/model/` |
 | `make cases` | regenerate the CI cases in `tests/cases/` |
 | `make ooc` | each unit placed and routed alone, a third above its clock |
@@ -53,24 +56,26 @@ Runs outside CI:
 
 ## Status
 
-Each row names the run its figure comes from. The test results are from `.ci/run` on a clean clone of commit dcbc002.
+Each row names the run its figure comes from. The test results are from
+`.ci/run` on a clean clone of commit 398a6cc.
 
 | Target | Status | Figure | Source |
 |---|---|---|---|
 | Right crossing for at least 95 % of four-hit tracks at the design background | met in the model | 95.79 +- 0.41 % (seed 1, 2,397 tracks), 95.32 +- 0.45 % (seed 2) | `runs/model/background.md`, `runs/model/background_seed2.md` |
 | Zero late votes for hits within the front-end bound | met in the model | 0 in the full-lane burst; 420 per 60,000 crossings, all from hits queued beyond the bound | `runs/model/bursts.md`, `test_late_pair_votes_come_only_from_hits_beyond_the_bound` |
-| Histogram protocol model-checked | met | both Murphi models pass | `runs/murphi.md` |
-| Primitives exactly 48 crossings after their crossing | met for the cases that carry no primitive | `idle` and `review_noise_pair` pass at the pins against true time | `tests/suites.txt`, top group |
-| Bit-exact agreement with the model at the pins | open | 2 of 9 cases pass | known issues |
-| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 237,788 logic cells (284 %) and 144,261 flip-flops (172 %) | `runs/synth-dcbc002.md` |
-| Fits the device | open | 207,195 LUT4-equivalents against 83,640; 166 of 208 EBRs and 76 of 156 multipliers fit | `runs/synth-dcbc002.md` |
-| Every clock met, placed and routed at full size | open | the first attempt stopped in global placement | `runs/pnr-first.md` |
-| Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 354 triplicated registers, 9,657 flip-flops in copies, each with three copies | `runs/synth-dcbc002.md` |
-| Single upsets in protected state never reach the outputs | open | fault injection not built | known issues |
+| Histogram protocol model-checked | met | both Murphi models pass for the position-order scan | `doc/spec/hist.rst` |
+| Primitives exactly 48 crossings after their crossing | met for the cases that carry no primitive | 8 top-level cases pass at the pins against true time, through resets of each fast clock domain, drifting lanes and SECDED injection | `tests/suites.txt`, top group |
+| Bit-exact agreement with the model at the pins | open | no case with a primitive passes (review row D23) | known issues |
+| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 200,938 logic cells (240 %) and 68,063 flip-flops (81 %) | `runs/synth-ef135d4.md` |
+| Fits the device | open, three rounds missed | 168,885 LUT4-equivalents against 83,640 (was 207,195); flip-flops (68,063), EBRs (166) and multipliers (78) fit | `runs/synth-ef135d4.md`, review row D24 |
+| Every clock met, placed and routed at full size | open | cannot run until the design fits | review row D24 |
+| Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 306 triplicated registers, 8,118 flip-flops in copies, each with three copies | `runs/synth-ef135d4.md` |
+| Single upsets in protected state never reach the outputs | met for the registers in simulation | 141 of 141 upsets in 45 register classes, the negative check caught; RAM bits by the `ecc_single` and `ecc_double` cases | `make faults`, `doc/spec/verification.rst` |
 | Golden image and flash layout | open | described, not built | `doc/spec/control.rst` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open | control, correlator, link receiver and the segment finder's parts meet it; vote generator 83.4, histogram plane 74.0, spy buffers 74.5 MHz against 107 | `runs/ooc-5b8dcff.md` |
+| Each unit a third faster than its clock when placed alone | open | control, correlator, spy buffers, histogram plane, link receiver and framer meet it; one superlayer's segment finder 94.1 MHz and the vote generator 83.4 MHz against 107 | `runs/ooc-ef135d4.md` |
 | Planted faults caught by CI | met | 4 of 4, one in the constraints and one in the flow | `flow/mutants.tsv`, `make mutants` |
+| Testbench covers 90 % of the RTL's lines | met by line count, see known issues | 94.5 % (2,690 of 2,848 lines) from the passing top-level cases | `runs/coverage-398a6cc.md` |
 
 ## Known issues
 
@@ -78,44 +83,49 @@ Each item is open. A test that fails stays in `tests/suites.txt` as a known
 miss with the same reason.
 
 Size and timing
-- The design does not fit the device. Each unit synthesised alone adds up to
-  207,195 LUT4-equivalents against 83,640 (`runs/synth-dcbc002.md`). The
-  segment finder (81,150 for two superlayers against a plan of 12,200), the
-  vote generators (41,764 against 6,000) and the histogram planes (47,950
-  against 26,000) are the largest, and the link receivers and the correlator
-  are about twice their plan. Place and route at full size therefore cannot
-  run. The one attempt (`runs/pnr-first.md`, before the segment finder's
-  rebuild) was stopped in global placement at 526 % of the logic cells. Every
-  clock, hold and the routed delays of the clock crossings are unchecked until
-  the design fits, and no placement picture exists yet.
-- Units that miss 107 MHz alone: the vote generator (83 to 88 MHz), the
-  histogram plane as a whole (73.8 MHz, one bank alone meets it) and the spy
-  buffers (74 MHz). The segment finder's three parts meet it alone, the whole
-  finder was not placed.
-- `.ci/run` took 27 minutes on a clean clone of commit dcbc002 on a shared
-  machine, against an aim of 20 minutes. The test suites take about 12
-  minutes, mostly the two full-design Verilator builds, the segment finder's
-  synthesis about 10 minutes per superlayer in parallel, and the planted
-  faults about 4 minutes.
+- The design does not fit the device (review row D24). The units synthesised
+  alone add up to 168,885 LUT4-equivalents against 83,640
+  (`runs/synth-ef135d4.md`): the segment finders 54,336 for two superlayers,
+  the histogram planes 42,052, the vote generators 41,764 and the link
+  receivers 15,366. This is the third round of reduction (388,445 at 0511ac5,
+  207,195 at dcbc002). The remaining size follows from the rates that the
+  95 % efficiency needs, which the model shows cannot be lowered
+  (`runs/model/backend_budget_study.md`), so a fit needs a different back
+  end. Place and route at full size therefore has not run, and every clock,
+  hold, the copy bands and the routed delays of the clock crossings are
+  unchecked. No placement picture of the board exists yet.
+- A vote generator that pairs one place per cycle and shares one word builder
+  reached 5,997 LUT4-equivalents per superlayer, but halves the hit rate to
+  the mean and the word rate to 2 per crossing. It was not adopted.
+- Units that miss 107 MHz alone (`runs/ooc-ef135d4.md`): one superlayer's
+  segment finder, placed whole for the first time, reaches 94.1 MHz, limited
+  by the path from the peak finder's candidate into association's hit store,
+  and the vote generator reaches 83.4 MHz. The histogram plane meets its target
+  by less than 1 %.
+- `.ci/run` took 35 minutes 36 seconds on a clean clone of 398a6cc against an aim of 20
+  minutes. The segment finder's synthesis alone takes about 20 minutes per
+  superlayer, because every instance of its small comparison modules is
+  synthesised as a module of its own (about 2,100).
 
 Function
+- No segment reaches the correlator in time (review row D23). After a group's
+  scan start 27 cycles remain to the first output bit, and the segment finder
+  raises `group_done` 56 cycles after it. No implementation of the present
+  schedule can meet it, so every case that carries a primitive fails at the
+  pins and in the core testbench (`top-single-muon`, `top-vertical`,
+  `top-mirror-ghost`, `top-drift16`, `top-full-lanes`, `top-muons-noise`,
+  `top-link-errors`, `top-reset-proc-muon`, `top-drift-muon`, `top-ecc-muon`,
+  `core-*`).
 - The vote generator reaches the histogram through two ports of one word per
   cycle, 4 words per crossing. The design background needs about 7 and the
-  full-lane burst about 28 (review row D22). Vote words land after their
-  group's scan, so no model case yet matches at the pins or in the core
-  testbench (`unit-vote-burst`, `core-*`, `top-*` known misses). The vote
-  generator also needs 11 or more cycles from a hit to its first word against
-  a budget of 5.
-- The segment finder expects the scan in position order, eight words per
-  cycle, which the histogram does not deliver yet, and its `group_done` rises
-  56 cycles after the scan start against the correlator's window of 9 to 16.
-  Its segments therefore miss the 48-crossing release.
-- Six of the nine cases fail at the pins for those two reasons, and
-  `link_errors` fails because lane 2 loses lock 59 words after two heads
-  without a tail, which disables the output.
-- Eye tracking under a one-bit phase wander loses 1, 5 and 13 hits in 10,000
-  at 1, 3 and 10 ppm and delivers a few wrong hits (`unit-link-drift`). The
-  tracker cannot follow a wander of a whole bit.
+  full-lane burst about 28 (review row D22, `unit-vote-burst`). Its latency
+  from a hit to its first word is 11 or more cycles against a budget of 5.
+- In the core testbench one histogram word per superlayer reads as
+  uncorrectable in `review_noise_pair`, where the model has none. The cause
+  is not found yet.
+- Eye tracking under a one-bit phase wander loses 1, 6 and 16 hits in 10,000
+  at 1, 3 and 10 ppm (`unit-link-drift`). A probe contact is confirmed before
+  the tap moves, which lowers the wander the loop follows to about 55 ppm.
 - Model: the mirror ghost of review row D11 (threshold 3) lies in the slot
   group before the muon's and is sent (`test_mirror_ghost_threshold3`, an
   expected failure). About half of the sent primitives at the design
@@ -134,23 +144,34 @@ Function
   once (histogram, correlator).
 - In the histogram code a stale word with one further flipped bit decodes as a
   corrected current word for 16 of the 64 data bits.
+- An upset can lock an event counter's LFSR at all ones, which then reads as
+  saturated until the next processing reset. A correlator ghost-store slot can
+  keep stray identities for up to four groups after a jump of `bx`.
 
 Verification not yet built or run
-- Fault injection into protected registers, RAM bits, reset synchronisers and
-  FIFO pointers.
-- Top-level cases for each clock domain's reset alone in mid-traffic with an
-  access in the first cycle after it, drifting front-end phase, and SECDED
-  single and double errors. The testbench supports them; the cases are not
-  written.
-- Line coverage, the netlist smoke test, and the Icarus four-state run. Icarus
-  rejects the generated package's unpacked array parameters.
+- Fault injection covers the triplicated registers with 3 to 5 upsets per
+  class in mid-traffic of noise cases, whose frames are empty, so upsets in
+  the histogram, vote and segment classes are seen only through framing and
+  the crossing field. Reset-synchroniser stages and the power-on counters are
+  plain registers and get no upsets. No upset is placed during alignment,
+  resets or register accesses.
+- No reset of the control domain is tested, because control is reset only at
+  power up.
+- Line coverage is 94.5 % from the eight passing top-level cases
+  (`runs/coverage-398a6cc.md`), but those cases send empty frames, so a
+  covered line of the histogram, segment finder or correlator is not a checked
+  one. Verilator does not count 47 lines in functions. `make coverage` exits
+  with 1, because the control testbench fails in the coverage build on a race
+  of its own clocks, which rise at the same instant.
+- The netlist smoke test and the Icarus four-state run are not built.
 - Clock loss and relock, the front-end clock outputs, the status pins and the
   reconfiguration output are not driven or checked at the top level.
 - The golden image and flash layout (review row D13) are described but not
   built.
 - The ECP5 primitive models assume a DELAYF step of 25 ps, MOVE on its falling
   edge, the IDDRX2F bit order and a one-cycle ODDRX2F latency. None is
-  confirmed against the device.
+  confirmed against the device. The spy and counter memories assume that an
+  EBR read of the word written in the same cycle leaves the write intact.
 
 ## Layout
 
