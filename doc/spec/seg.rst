@@ -168,14 +168,16 @@ The peaks of each slot are counted. After the group, every peak beyond the
 second leaves as one pulse of event 0, one pulse per cycle, so a slot with 7
 peaks gives 5 pulses, as the model counts them. The backlog saturates at 255.
 
-For depth, synthesis maps a 5- to 7-input function to one wide LUT, so a 6-input
-compare costs four LUT4 where two would do. The compares, selects and small
-gates therefore sit in leaf modules marked ``keep_hierarchy``, which yosys maps
-one at a time and nextpnr flattens. The ``seg_peak`` row of the resources table
-is the design hierarchy total of ``flow/synth.sh seg_peak OUT``, and its Fmax
-comes from the nextpnr command given there, run on ``OUT/seg_peak.json``.
+The compares, selects and small gates sit in leaf modules. Marked
+``keep_hierarchy`` they saved about 220 LUT4, because synthesis otherwise maps
+some 6-input compares to a wide LUT of four LUT4 where two would do. They are
+not kept, because read_slang makes a module of every instance (about 2,100)
+and yosys then needed over ten minutes more for the segment finder. The
+``seg_peak`` row of the resources table is ``flow/synth.sh seg_peak OUT``, and
+its Fmax comes from the nextpnr command given there, run on
+``OUT/seg_peak.json``.
 
-The unit is 1,800 LUT equivalents above the 4,000 planned for it, and the layer
+The unit is 2,000 LUT equivalents above the 4,000 planned for it, and the layer
 counts alone need 2,112 LUT4 by construction: 768 for the AND-OR of the ways,
 576 for the counts of three classes and 768 for the class select, which is a 3:1
 select of 384 count bits. The 456 neighbour comparisons take 912 LUT4 and the 96
@@ -400,13 +402,13 @@ No unit uses an EBR.
      - MULT18X18D
      - Fmax (MHz)
    * - ``seg_peak``
-     - 5669
-     - 66
+     - 5883
+     - 70
      - 0
-     - 5801
+     - 6023
      - 1806
      - 0
-     - 123.3
+     - 113.0
    * - ``seg_assoc``
      - 5093
      - 2921
@@ -424,16 +426,20 @@ No unit uses an EBR.
      - 3
      - 120.1
    * - ``seg_sl``
-     - 20838
-     - 4554
+     - 17162
+     - 4298
      - 705
-     - 31356
-     - 10854
+     - 27168
+     - 7810
      - 34
-     - not placed
+     - 94.1
 
 The ``seg_sl`` row contains the peak finder, association, the eight lanes and
-the segment stage. Without the peak finder, a superlayer needs 21,020 LUT
+the segment stage. It comes from ``runs/synth-ef135d4.md`` and
+``runs/ooc-ef135d4.md``, when the peak finder's leaf modules were still kept
+as hierarchy, which saved about 220 LUT4. Its worst path runs from the
+candidate register of the peak finder through association's column arithmetic
+into the hit store's LUT RAM and a carry compare. Without the peak finder, a superlayer needs 21,020 LUT
 equivalents and 5,984 flip-flops, against a budget of 7,000 and 6,000. The
 flip-flops meet it and the LUT equivalents are three times over. The version
 before needed 30,094 LUT equivalents and 26,951 flip-flops for the same parts,

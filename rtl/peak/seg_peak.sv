@@ -596,13 +596,11 @@ module seg_peak
 endmodule
 
 
-// Count comparison a > b, counts held as {count != 0, count - 1}. The hierarchy is kept
-// so that synthesis maps it to a 2-bit compare and one gate rather than to a 6-input LUT,
-// which it otherwise prefers for depth. The modules below are kept for the same reason.
-// They share the file with the peak finder, so that every file list that builds it
-// also builds them.
+// Count comparison a > b, counts held as {count != 0, count - 1}. The small modules
+// below share the file with the peak finder, so that every file list that builds it
+// also builds them. They are not kept as hierarchy. Kept, they saved about 220 LUT4,
+// but read_slang makes a module of every instance and yosys then took over ten minutes.
 /* verilator lint_off DECLFILENAME */
-(* keep_hierarchy *)
 module seg_peak_above (
   input  logic [2:0] a,
   input  logic [2:0] b,
@@ -616,7 +614,6 @@ module seg_peak_above (
 endmodule
 
 // Count equality.
-(* keep_hierarchy *)
 module seg_peak_same (
   input  logic [2:0] a,
   input  logic [2:0] b,
@@ -630,7 +627,6 @@ module seg_peak_same (
 endmodule
 
 // Block item above the threshold.
-(* keep_hierarchy *)
 module seg_peak_pass (
   input  logic       valid,
   input  logic [1:0] less,
@@ -647,7 +643,6 @@ endmodule
 
 // Item a ranks before the later item b of the same slope pair: a higher count, or an
 // equal count on a lower slope, or equal both. An item that does not pass ranks last.
-(* keep_hierarchy *)
 module seg_peak_ahead (
   input  logic       pass_a,
   input  logic [1:0] less_a,
@@ -666,7 +661,6 @@ module seg_peak_ahead (
 endmodule
 
 // Low bit of the count and the slope, as in seg_peak_ahead.
-(* keep_hierarchy *)
 module seg_peak_low_ahead (
   input  logic less_a,
   input  logic upper_a,
@@ -678,7 +672,6 @@ module seg_peak_low_ahead (
 endmodule
 
 // Item a of the lower slope pair comes before item b of the upper pair.
-(* keep_hierarchy *)
 module seg_peak_not_below (
   input  logic       valid_a,
   input  logic [1:0] less_a,
@@ -694,7 +687,6 @@ module seg_peak_not_below (
 endmodule
 
 // Item a has a strictly lower level than item b.
-(* keep_hierarchy *)
 module seg_peak_better (
   input  logic       valid_a,
   input  logic [3:0] level_a,
@@ -712,7 +704,6 @@ module seg_peak_better (
 endmodule
 
 // Four-input AND.
-(* keep_hierarchy *)
 module seg_peak_all (
   input  logic [3:0] a,
   output logic       all
@@ -721,7 +712,6 @@ module seg_peak_all (
 endmodule
 
 // Two-way select, one LUT4.
-(* keep_hierarchy *)
 module seg_peak_choose (
   input  logic take_a,
   input  logic a,
@@ -732,7 +722,6 @@ module seg_peak_choose (
 endmodule
 
 // AND-OR of two one-hot selects.
-(* keep_hierarchy *)
 module seg_peak_select (
   input  logic take_a,
   input  logic a,
@@ -744,7 +733,6 @@ module seg_peak_select (
 endmodule
 
 // Two-bit compares, one LUT4 each.
-(* keep_hierarchy *)
 module seg_peak_pair_gt (
   input  logic [1:0] a,
   input  logic [1:0] b,
@@ -753,7 +741,6 @@ module seg_peak_pair_gt (
   assign gt = a > b;
 endmodule
 
-(* keep_hierarchy *)
 module seg_peak_pair_ge (
   input  logic [1:0] a,
   input  logic [1:0] b,
@@ -762,7 +749,6 @@ module seg_peak_pair_ge (
   assign ge = a >= b;
 endmodule
 
-(* keep_hierarchy *)
 module seg_peak_pair_eq (
   input  logic [1:0] a,
   input  logic [1:0] b,

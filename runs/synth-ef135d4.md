@@ -14,9 +14,10 @@ and the packing and copy figures quoted here.
 | spy_top | 35 s |
 | link_rx, each of 16 | 23 to 32 s |
 
-The segment finder takes longest because read_slang makes a module of every
+The segment finder took longest because read_slang made a module of every
 instance of the peak finder's small comparison modules (about 2,100), and
-yosys maps each on its own.
+yosys mapped each on its own. Those modules are no longer kept as hierarchy,
+which costs about 220 LUT4 per superlayer (`doc/spec/seg.rst`).
 
 Per unit, counted as LUT4 plus two per carry cell and two per distributed-RAM
 cell (`flow/resources.py`):
