@@ -415,7 +415,7 @@ into every lane FIFO after the injection is known. The injection into the
 event counter RAM comes before the traffic and before the counters are
 cleared, because a double error sets one unknown counter to all ones.
 
-Results with the present RTL (``tb/top/run.sh <case>``):
+Results with the RTL of commit a3b3af2 (``tb/top/run.sh <case>``):
 
 .. list-table::
    :header-rows: 1
@@ -423,25 +423,20 @@ Results with the present RTL (``tb/top/run.sh <case>``):
    * - Case
      - Result
      - Cause of the failure
-   * - ``reset_proc``, ``reset_proc_muon``
-     - fail at crossing 34d, frame carries crossing fd4
-     - ``link_rx`` clears ``realign_toggle`` in the processing reset, so every
-       lane whose toggle was set sees a realign request and sweeps again. The
-       counter stays unloaded and runs from zero, ``ctrl_bx_link`` aligns to it
-       and ``out_framer`` sends its count. Run alone, the register checks show
-       LANE_STATUS 0 in the first cycle (the access itself is accepted, STICKY
-       stays 0), STATUS 0xAF and BX_STATUS without the load flag.
-   * - ``reset_link_right``
-     - fail at crossing 34a, frame carries crossing fd3
-     - ``out_framer`` sends frames as soon as the right link reset ends, with
-       ``bx_link`` counting from zero before ``ctrl_bx_link`` has aligned. The
-       register checks pass when run alone.
-   * - ``reset_link_left``, ``drift_lanes``, ``ecc_single``, ``ecc_double``
+   * - ``reset_proc``, ``reset_link_right``, ``reset_link_left``,
+       ``drift_lanes``, ``ecc_single``, ``ecc_double``
      - pass
      -
-   * - ``drift_muon``, ``ecc_single_muon``
-     - fail on the muon's frame (3f8 and 72a arrive empty)
-     - no segments reach the correlator in its window, as in ``single_muon``
+   * - ``reset_proc_muon``, ``drift_muon``, ``ecc_single_muon``
+     - fail on the muon's frame, which arrives empty
+     - no segment reaches the correlator in its window (review row D23), as in
+       ``single_muon``
+
+The first runs of these cases found two faults, both fixed since. A processing
+reset cleared the toggle of the realign request in ``link_rx``, so every lane
+swept again and the unloaded crossing counter reached the framer. After a
+right link reset the framer sent frames with ``bx_link`` counting from zero,
+before ``ctrl_bx_link`` had aligned.
 
 What is not checked
 -------------------
