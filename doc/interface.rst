@@ -351,8 +351,9 @@ only), RW, WO (write only, reads zero) and W1C (write one to clear).
    * - 6
      - event counter RAM
 
-An injection flips bit 0 (single) or bits 0 and 1 (double) of the stored check
-bits of the next word written into every RAM of the class.
+An injection flips one bit (single) or two bits (double) of the next word
+written into every RAM of the class. Each unit's section names the bits it
+flips.
 
 .. list-table:: Processing-side registers
    :header-rows: 1

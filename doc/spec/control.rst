@@ -686,8 +686,9 @@ here.
 
 - The LVDS pins are written ``IO_TYPE=LVDS`` in the LPF, which is the device's
   2.5 V LVDS standard, because nextpnr knows no ``LVDS25`` type.
-- Configuration defaults, which the model also uses: threshold 3, chi-square
-  cut 1024 u^2, pruning tolerance 64 u, match window 512 u.
+- Configuration defaults, which the model also uses: threshold 4, chi-square
+  cut 256 u^2, pruning tolerance 48 u, match window 256 u (the reset values of
+  the register map).
 - ``realign``, ``clear_sweep`` and each bit of ``ecc_inject`` are one-cycle
   pulses in the processing clock. Bit 0 of ``ecc_inject`` asks for a single
   flip and bit 1 for a double flip.
