@@ -613,81 +613,73 @@ CI.
 Results
 ~~~~~~~
 
-With the present RTL and seed 1, the list holds 354 registers in 45 classes.
-Every upset showed in its copy, healed after one cycle of its clock (8.3,
-12.5 or 20 ns) and left every frame as expected. No upset reached an output.
+With the RTL of commit a3b3af2 and seed 1 (``make faults``), the list holds
+306 registers in 42 classes. Every upset showed in its copy, healed after one
+cycle of its clock (8.3, 12.5 or 20 ns) and left every frame as expected. No
+upset reached an output. The run listed the four pointer classes of
+``link_fifo`` as "other", because the kind pattern still named the FIFO module
+that ``link_fifo`` replaced. They are counted as FIFO pointers below, and the
+pattern is corrected.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Classes
-     - Registers
      - Upsets
      - Passed
      - Flagged
    * - configuration (live, snapshot, shadow)
-     - 3
      - 3
      - 15
      - 15
      - 8
    * - crossing counter (``bx``/``ph``, ``bx_link``/``ph_link``)
      - 2
-     - 2
      - 6
      - 6
      - 1
    * - lane alignment (``link_align``, lane count and its synchroniser)
-     - 10
-     - 160
-     - 30
-     - 30
+     - 9
+     - 27
+     - 27
      - 0
    * - FIFO pointers (lane FIFOs, frame FIFO)
-     - 16
-     - 168
-     - 48
-     - 48
+     - 14
+     - 42
+     - 42
      - 0
    * - scrub pointer (table scrub, event counter sweep)
      - 2
-     - 3
      - 6
      - 6
      - 2
    * - state machine (SPI, bridge, loop, clock monitor, histogram, vote)
      - 9
-     - 15
      - 27
      - 27
      - 7
    * - reset request (request copies, stretch)
-     - 2
      - 2
      - 6
      - 6
      - 2
    * - reconfiguration request
      - 1
-     - 1
      - 3
      - 3
      - 2
    * - total
-     - 45
-     - 354
-     - 141
-     - 141
+     - 42
+     - 132
+     - 132
      - 22
 
 The negative check failed as required. The flagged runs read STICKY 0x4 or
 PROC_STICKY 0x10 (0x50 in ``reset_link_left``) where the case expects 0 (0x40),
-and no other register differed. The whole run took 17.9 minutes with 8 runs
-side by side, on a host that other jobs kept at a load of about 30 on 15 cores
-and that was building the normal testbench during the first third. A run took
-59 s on average there, against 17 to 32 s for the same cases in a normal run,
-so about 7 minutes are expected on a quiet host. We have not measured that.
+and no other register differed. The whole run took about 20 minutes with 8
+runs side by side, on a host shared with other jobs. About 7 minutes are
+expected on a quiet host, which we have not measured.
 
 Our first plan opened ``reset_link_left`` at line 240. Two upsets into left
 lanes (``g_lane[0]`` FIFO full flag, ``g_lane[4]`` alignment track) then fell
