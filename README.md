@@ -70,7 +70,7 @@ Each row names the run its figure comes from. The test results are from
 | Fits the device | open, three rounds missed | 168,885 LUT4-equivalents against 83,640 (was 207,195); flip-flops (68,063), EBRs (166) and multipliers (78) fit | `runs/synth-ef135d4.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 306 triplicated registers, 8,118 flip-flops in copies, each with three copies | `runs/synth-ef135d4.md` |
-| Single upsets in protected state never reach the outputs | met for the registers in simulation | 141 of 141 upsets in 45 register classes, the negative check caught; RAM bits by the `ecc_single` and `ecc_double` cases | `make faults`, `doc/spec/verification.rst` |
+| Single upsets in protected state never reach the outputs | met for the registers in simulation | 132 of 132 upsets in 42 register classes at a3b3af2, the negative check caught; RAM bits by the `ecc_single` and `ecc_double` cases | `make faults`, `doc/spec/verification.rst` |
 | Golden image and flash layout | open | described, not built | `doc/spec/control.rst` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open | control, correlator, spy buffers, histogram plane, link receiver and framer meet it; one superlayer's segment finder 94.1 MHz and the vote generator 83.4 MHz against 107 | `runs/ooc-ef135d4.md` |
