@@ -11,7 +11,7 @@ DEVICE  = --85k --package CABGA381 --speed 8
 SEED   ?= 1
 
 .PHONY: ci lint constants suites unit core tb model-test cases synth synth-flat check-tmr \
-        check-tmr-negative check-pins pack mutants model pnr pnr-seeds ooc faults coverage figures full clean
+        check-tmr-negative check-pins pack mutants model pnr pnr-seeds ooc faults coverage four-state figures full clean
 
 # The suites and the synthesis take about the same time, so they run side by side.
 ci: constants lint check-pins
@@ -88,10 +88,13 @@ faults:
 coverage:
 	$(PYTHON) flow/line_coverage.py
 
+four-state:
+	tb/icarus/run.sh
+
 ooc: $(BUILD)/synth/$(TOP).json
 	flow/ooc.sh $(BUILD)/synth $(BUILD)/ooc
 
-full: ci model figures faults coverage pnr-seeds ooc
+full: ci model figures faults coverage four-state pnr-seeds ooc
 
 clean:
 	rm -rf $(BUILD)/*

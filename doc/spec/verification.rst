@@ -833,3 +833,183 @@ What the figure does not show
   to 42000 ps. Its processing and link clocks have coincident edges, so the
   cycle in which the Gray synchroniser takes a new count depends on the
   evaluation order, which the instrumentation changes.
+
+Four-state run
+--------------
+
+The release sign-off asks for a short four-state run that shows no unknown
+control output after reset. Verilator has two states, so this run uses Icarus
+Verilog 13 (``iverilog -g2012``), in which X and Z propagate as the language
+defines them.
+
+Elaboration
+~~~~~~~~~~~
+
+Icarus Verilog 13 cannot build ``dtt_top`` from its sources. We met these
+constructs in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Construct
+     - Files
+   * - unpacked and packed array parameters
+     - ``rtl/gen/dtt_constants_pkg.sv``, ``hist_decode``
+   * - assignment patterns with member names, ``'{default: ...}``
+     - ``corr_ghost``, ``corr_match``, ``correlator``, ``seg_fit_lane``,
+       ``seg_assoc``, ``seg_peak``, ``seg_sl``
+   * - ``automatic`` declarations inside ``always`` blocks (44 lines)
+     - ``seg_fit_lane``, ``hist_plane``, ``hist_way``, ``seg_assoc``,
+       ``seg_peak``, ``seg_sl``
+   * - ``string`` parameters passed down the hierarchy
+     - ``vote_gen``, ``vote_table``, ``ram_sdp``
+   * - a struct member indexed by a variable as an assignment target
+     - generated SECDED decoders, ``fit_pkg``, ``hist_decode``, ``corr_ghost``
+   * - a variable index in any but the last dimension of a packed array
+     - ``fit_pkg``, ``hist_plane``, ``hist_way``, ``vote_expand``,
+       ``vote_store`` (26 lines), after which Icarus stops on an internal
+       assertion
+
+We rewrote the first five on a copy of the sources without changing the
+logic. The last needs the arrays flattened in five files, and Icarus gives no
+report on the units after the assertion, so we leave the sources alone. ``tb/icarus/run.sh`` instead has
+yosys elaborate the board with ``read_slang`` and ``proc`` only (plus
+``bwmuxmap``, whose cell Icarus does not know) and write it out as a Verilog
+netlist of processes, operators and memories. Icarus runs that netlist with
+the models of ``sim/ecp5``.
+
+A register without a reset or an initial value still starts as X, and the
+memories keep their ``$readmemh`` contents or their zero fill. Every ``if`` and
+``case`` has become a multiplexer, whose X select merges both inputs where the
+RTL takes the ``else`` branch, so the netlist is in general more pessimistic
+than the RTL. An X that it shows must be traced in the RTL before it is
+called a design fault. The upset hook of ``tmr_copy`` is left out, as in
+synthesis.
+
+Stimulus
+~~~~~~~~
+
+The clocks follow the top-level testbench: the timing pair rises first at
+100 ns, and the oscillator has a period of 20001 ps and starts at 3777 ps.
+Every lane sends the idle words of its own count from the first crossing, bit i
+at ``round(25000 i / 12)`` ps, with no delay or jitter, and all lanes are in
+phase. The SPI chip select stays high, with SCLK and MOSI low.
+
+The clock monitor releases the fast domains only after 16 good windows of
+20.48 us. Unless ``+full_powerup`` is given, the testbench moves all three
+copies of the monitor state to the release wait once the first good window has
+been counted, which is the step the sixteenth window would take. This saves
+300 us of identical idle windows, and the rest of the power-up runs unchanged.
+
+Check
+~~~~~
+
+The window opens 4 crossings after the last of ``rst_proc``, ``rst_link_r``
+and ``rst_link_l`` falls, and it lasts ``+check_span`` crossings (1000 by
+default). Within it every bit of every output port is checked at each change
+and every 1 ns, and a bit that is X or Z fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Notes
+   * - ``status_o``
+     - 4
+     -
+   * - ``reconfig_n_o``
+     - 1
+     -
+   * - ``spi_miso_o``
+     - 1
+     - only with the chip select high
+   * - ``fe_clk_o``
+     - 4
+     -
+   * - ``clk_o``
+     - 1
+     -
+   * - ``lane_o``
+     - 8
+     - empty frames only, since no hit is sent
+
+The run also fails when the three resets are not all released by crossing
+``+release_limit`` (3000). ``+force_at=N`` forces ``status_o[2]`` to X for one
+crossing, N crossings into the window, and the run must then fail. The log
+gives, for every port, the last time it was unknown and the release time of
+each reset, so the whole power-up can be read as well.
+
+.. code-block:: sh
+
+   tb/icarus/run.sh                   # CI run, window of 1000 crossings
+   tb/icarus/run.sh +force_at=100     # must fail
+   tb/icarus/run.sh +full_powerup +release_limit=16000 +check_span=8000
+
+Everything goes to ``build/fourstate`` (``dtt_top_net.v``, ``elaborate.log``,
+``build.log``, ``run.log``). The script exits non-zero on a failed check, a
+failed step, a missing result line or a time-out (``RUN_TIMEOUT``, 3000 s). It
+is not yet called by ``make ci``.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Resets released
+     - Window, crossings
+     - Result
+   * - ``tb/icarus/run.sh``
+     - 41.39 us (processing), 41.38 us (both links)
+     - 1655 to 2655
+     - PASS, no X or Z
+   * - ``tb/icarus/run.sh +force_at=100``
+     - as above
+     - 1655 to 2655
+     - FAIL, 27 samples of ``status_o`` from crossing 1755
+   * - full power-up, window of 8000 crossings
+     - 348.6 us (all three)
+     - 13944 to 21944
+     - PASS, no X or Z
+
+In the full power-up run every lane locked at 476.4 us (crossing 19053) and
+the output was enabled 62.5 ns later, so its last 2890 crossings were checked
+with the output enabled and empty frames leaving. That run was made before the
+shortcut and the ``+release_limit`` name were added, with the same check, and
+took 60 minutes beside the other runs.
+
+No output port was X or Z at any sample from 1 ns on, before the resets were
+released as well. The control domain leaves its power-up reset from
+initialised counters, and every output register is reset by it or by a fast
+domain reset that it asserts.
+
+Inside the board many registers are still X when the window opens. A dump of
+every named register at that instant (memories excluded) found 22,698 of
+69,495 bits unknown: pipeline registers without a reset in the vote
+generators, histograms, segment finders and spy read paths, the sweep
+registers of the lane aligners (``best_start``, ``run_start``,
+``window_age``, ``error_count``) and the entry flags of the output framer,
+whose FIFO is still empty. None of them reached a port in the window, but
+idle lanes load few of them, so hits may still carry an X out.
+
+Each of the first two runs took 10.5 to 11.5 minutes (2 minutes of yosys,
+1 minute of Icarus compilation, the rest simulation), side by side on a shared
+host. The simulation covers about 10 crossings per second while the fast
+domains are held and about 4 once they run.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- The lanes do not lock within the default window, because a tap sweep takes
+  165 to 210 us, so the output is never enabled there. Only the full power-up
+  run, which is not quick enough for CI, covers the lock.
+- No hit, no SPI access and no soft reset is sent, so only idle paths are
+  exercised, and ``spi_miso_o`` is seen only with the chip select high.
+- The run is of the elaborated netlist, not of the RTL, with the differences
+  given above.
+- The shortcut writes the monitor state by its netlist names and by the layout
+  of its state record. A renamed register stops the build, and a reordered
+  record most likely delays the release past ``+release_limit``, which fails
+  the run without saying why.

@@ -46,6 +46,7 @@ Runs outside CI:
 | `make model` | the Murphi models of the histogram bank (needs `apt-get install rumur`) |
 | `make faults` | single upsets in every class of triplicated register at the pins, checked against the model |
 | `make coverage` | line coverage of the RTL by the passing top-level cases, and separately by the unit testbenches |
+| `make four-state` | the board from power-up in Icarus with idle lanes, every control output checked for X and Z after reset |
 | `make figures` | the model's efficiency and burst figures into `runs/model/` |
 | `make cases` | regenerate the CI cases in `tests/cases/` |
 | `make ooc` | each unit placed and routed alone, a third above its clock |
@@ -75,6 +76,7 @@ Each row names the run its figure comes from. The test results are from
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open | control, correlator, spy buffers, histogram plane, link receiver and framer meet it; one superlayer's segment finder 94.1 MHz and the vote generator 83.4 MHz against 107 | `runs/ooc-ef135d4.md` |
 | Planted faults caught by CI | met | 4 of 4, one in the constraints and one in the flow | `flow/mutants.tsv`, `make mutants` |
+| No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z for 1,000 crossings after the resets at 398a6cc; a planted X is caught | `make four-state`, `doc/spec/verification.rst` |
 | Testbench covers 90 % of the RTL's lines | met by line count, see known issues | 94.5 % (2,690 of 2,848 lines) from the passing top-level cases | `runs/coverage-398a6cc.md` |
 
 ## Known issues
@@ -163,7 +165,14 @@ Verification not yet built or run
   one. Verilator does not count 47 lines in functions. `make coverage` exits
   with 1, because the control testbench fails in the coverage build on a race
   of its own clocks, which rise at the same instant.
-- The netlist smoke test and the Icarus four-state run are not built.
+- The four-state run simulates a netlist that yosys elaborates from the RTL
+  (`read_slang` and `proc`), because Icarus 13 cannot compile the RTL itself
+  (variable indices in packed arrays of five files end in an internal
+  assertion). Its multiplexers are more pessimistic than the RTL. Its default
+  window of 1,000 crossings ends before the lanes lock, and the one run
+  through lock (60 minutes) used an earlier build of the testbench. It takes
+  about 11 minutes and is not in CI. No hits or register accesses are sent.
+- The netlist smoke test is not built.
 - Clock loss and relock, the front-end clock outputs, the status pins and the
   reconfiguration output are not driven or checked at the top level.
 - The golden image and flash layout (review row D13) are described but not
