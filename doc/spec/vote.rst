@@ -72,15 +72,16 @@ Cycle c is the cycle in which the hit is popped.
    * - c + 3
      - Pair test against every place, store decision
    * - c + 4
-     - Deadline bounds of every pair
+     - Deadline bounds of every pair, as the last allowed k of both hits
    * - c + 5
-     - k masks, read-modify-write of the partners' k masks, own store
+     - k masks decoded from the bounds, own store, read of the stored k masks
    * - c + 6
-     - Own job and first widening handed to an expansion lane, association
-       output
-   * - c + 7 and on
+     - New bits of every partner, write of the k masks, association output
+   * - c + 7
+     - Own job and first widening handed to an expansion lane
+   * - c + 8 and on
      - One widening per cycle, then the expansion lanes
-   * - c + 11
+   * - c + 12
      - Earliest vote word at the port
 
 A hit with w widenings holds the pipeline for w cycles.
@@ -108,7 +109,9 @@ The places are read one stage before the compare, and the place of a stored
 hit is written two stages after it. The compare therefore takes the places
 of the three hits ahead of it (and the places that they clear, see the rules
 below) from their stage registers instead of the RAM, the youngest last. The
-k masks are read and written within one stage, so a hit always sees the masks
+k masks are read in the stage of the place write and written in the stage
+after it. The write of the hit ahead lands at the edge at which the read is
+registered, so it is forwarded into the read, and a hit always sees the masks
 of every earlier hit.
 
 Entering quarter q of the crossing count (``bx[11:10]``) clears the valid flag
@@ -138,15 +141,17 @@ Each hit gives one own job with the union of its pair masks and one widening
 per partner that gains new bits. The own job carries the entry read from the
 table. A widening reads the partner's entry from a 512 x 112 entry store
 (four EBRs) indexed by ``{layer, column, place}``, written when the hit was
-stored. The entry is written one cycle after the hit leaves the store stage.
-Reads happen while the pipeline holds, so a place cannot be reused before its
-widening has taken the entry.
+stored. The entry is written one cycle after the hit leaves the k mask stage,
+and widenings read while the pipeline holds, so a place cannot be reused
+before its widening has taken the entry.
 
 Jobs go to the expansion lane with the emptier queue (eight jobs each). A lane
 walks the job's slot groups from the oldest t0 to the newest, and within a
 group the one or two position groups of columns c - 1 to c + 1. One word is
 built per step. Words whose mask is zero are not issued. A lane steps only
-when its output queue (eight words) has room for every word in flight.
+when its output queue (eight words) has room for every word in flight. The
+room is judged from the counts of the cycle before, and a word that turns out
+empty still counts, which can hold the lane for one cycle.
 
 Projection table
 ----------------
@@ -244,13 +249,13 @@ pairs, 95 expansions and 454 words, or 28 words per crossing, which matches
 the histogram budget. Two ports carry 4 words per crossing, so the burst
 needs at least 227 cycles at the ports. The last hit was popped 207 cycles
 after the first, because the job queues held the pipeline, and the last word
-left 273 cycles after the first pop.
+left 274 cycles after the first pop.
 
 A hit that starts at ``S <= DL(G)`` leaves its receiver by ``bx = S + 6``. The
 scan of G starts at ``bx = 4 G + 34``, phase 1, and the histogram needs 5
 cycles for its queue and read-modify-write. The vote generator therefore has
 5 cycles from the pop of the latest such hit to the vote word of group G.
-Its own minimum latency is 11 cycles.
+Its own minimum latency is 12 cycles.
 
 Test results
 ------------
@@ -273,7 +278,7 @@ to age out shows up as an extra pair.
    * - random
      - 674 hits, tracks and noise, late starts, two crowded cells, 70%
        ready
-     - pass (909 pairs, 3155 words, 121 late pairs, 5 overflows)
+     - pass (904 pairs, 3154 words, 120 late pairs, 5 overflows)
    * - same_cycle
      - partners on different lanes in the same cycle, up to four at once
      - pass
@@ -287,7 +292,7 @@ to age out shows up as an extra pair.
      - pass (no pair across the wrap)
    * - burst
      - 8 lanes full for 16 crossings, lane latency 5 crossings
-     - fails: 353 of 454 words after their deadline, worst by 175 cycles
+     - fails: 357 of 454 words after their deadline, worst by 175 cycles
    * - scrub
      - full table load while scrubbing, a bus write in the cycle after the
        scrub read of a corrupted word, a single error left to the scrubber
@@ -298,42 +303,56 @@ to age out shows up as an extra pair.
      - pass
 
 The scrub case fails when the write-back cancel is removed from the RTL, and
-the aging case fails when the quarter clear is removed. Both were tried once
-by hand.
+the aging case fails when the quarter clear is removed. The random and
+same_cycle cases fail when the forwarding of the k mask write is removed. Each
+was tried once by hand.
 
 Resources and timing
 --------------------
 
 The unit was synthesised and placed alone, with the memory images of
-``rtl/gen``:
+``rtl/gen`` and every clock a third above its frequency:
 
-``yosys -p "read_slang <dtt_pkg, dtt_constants_pkg, rtl/common and rtl/vote
-files> --top vote_gen; synth_ecp5 -top vote_gen -json vote_gen.json"``
+``flow/synth.sh vote_gen OUT -GSL=0``
 
-``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json
-vote_gen.json --placer static --freq 107 --seed N``
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
+--placer static --seed N --pre-pack flow/ooc_clocks.py --json
+OUT/vote_gen.json``
+
+The counts are from the synthesis statistics. The columns give the unit
+before and after the mask stage, the early choice of the widening, the
+registered lane credit and the shorter lookup decode.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource, one superlayer
-     - Used
+     - Before
+     - Now
      - Plan for one superlayer
    * - LUT4 (logic)
-     - 17,068
+     - 16,494
+     - 16,126
      - 3,000
    * - CCU2C (carry, two LUTs each)
-     - 1,550
+     - 1,647
+     - 1,650
      -
    * - TRELLIS_DPR16X4 (distributed RAM)
      - 546
+     - 546
      -
    * - Flip-flops
-     - 8,573
+     - 8,396
+     - 9,439
      -
    * - DP16KD
      - 12 (8 table, 4 entry store)
+     - 12
      - 8
+
+Most of the added flip-flops are the k masks held in the mask stage
+(384) and the masks, stamps and entry carried through it.
 
 .. list-table::
    :header-rows: 1
@@ -342,19 +361,26 @@ vote_gen.json --placer static --freq 107 --seed N``
      - Maximum frequency (target 107 MHz)
      - Critical path
    * - 1
-     - 87.9 MHz, fails
-     - deadline bounds to the partner's k mask (stage B)
+     - 93.3 MHz, fails (83.4 before)
+     - forwarded stamp through the stage A compare to the store decision
+       (``b_keep``)
    * - 2
-     - 82.8 MHz, fails
-     - choice of the next widening to the read address of the entry store
+     - 88.5 MHz, fails
+     - the same path from the stamp of the hit in stage A
+   * - 3
+     - 84.4 MHz, fails
+     - SECDED decode of the read-back and scrub word to its flags
 
-Earlier runs failed on the decode of the hit lookup, the forwarding in the
-store compare, the own k mask, the fan-out of ``adv`` into the entry store
-and the scrub decode. Those paths were cut by the raw-word register, the
-read one stage ahead with forwarding of three hits, the k masks built in the
-bounds stage, the late entry write and a decode register on the scrub path.
-The remaining paths need the bounds stage split in two and the next widening
-chosen one cycle ahead.
+Before this change the worst
+paths ran through the expansion lane's credit sum into its triplicated walk
+state, the lookup decode into the event counters, the deadline bounds into
+the k masks and the choice of the next widening into the entry store. Those
+were cut by the registered credit, by taking the lookup events from stage 2,
+by leaving the entry of an uncorrectable word to be cleared in the store, by
+the mask stage and by choosing the widening a cycle ahead. The remaining
+paths are 10.7 to 11.9 ns with 7.8 to 9.3 ns of routing. The stage A compare
+needs its store decision taken from the liveness in a separate step, and the
+table's decode of the read-back and scrub word has not been changed yet.
 
 Open points
 -----------
@@ -364,8 +390,9 @@ Open points
   up needs about 14 words per cycle into the histogram and two hits per cycle
   through the store, which changes the port list of this unit and of
   ``hist_plane``.
-- The minimum latency of 11 cycles is 6 more than the 5-cycle budget above.
-- The unit misses 107 MHz, see the timing table.
+- The minimum latency of 12 cycles is 7 more than the 5-cycle budget above.
+- The unit misses 107 MHz, by 13 % on the best of three seeds, see the
+  timing table.
 - The unit is more than five times the LUT plan. Most of it is the compare,
   deadline and mask logic of the 24 places, of which the 6 places of the
   hit's own layer only serve the store rule. Rotating the window so that only

@@ -78,7 +78,17 @@ module vote_expand
     col_high = (job_head.column == 6'd63) ? 6'd63 : job_head.column + 6'd1;
   end
 
-  assign credit    = 5'(out_count) + 5'(l1_valid) + 5'(l2_valid) < 5'(OUT_DEPTH);
+  // Credit is registered, to keep the sum off step and its wide fan-out. The count takes every
+  // word of stage 2 as pushed, so a word with an empty mask can hold the lane for one cycle.
+  logic [4:0] in_flight_next;
+
+  assign in_flight_next = 5'(out_count) + 5'(l2_valid) - 5'(vote_ready && vote_valid)
+                          + 5'(l1_valid) + 5'(step);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) credit <= 1'b1;
+    else     credit <= in_flight_next < 5'(OUT_DEPTH);
+
   assign step      = busy && credit;
   assign last_step = group == group_last && (pg_second || pg_low == pg_high);
   assign job_pop   = !job_empty && (!busy || (step && last_step));

@@ -152,24 +152,35 @@ module vote_gen
       d_word <= s1_word;
     end
 
+  // The data bits are corrected here but not cleared on an uncorrectable word, which takes the
+  // flag logic off the entry path. The store clears the entry of such a hit one stage later.
+  logic [1:0][7:0]  d_syndrome;
+  logic [1:0][55:0] d_fixed;
+
   for (genvar h = 0; h < 2; h++) begin : g_decode
-    assign d_dec[h] = secded64_decode(d_word[h], 1'b0);
+    assign d_dec[h]      = secded64_decode(d_word[h], 1'b0);
+    assign d_syndrome[h] = d_word[h][71:64] ^ secded64_check(d_word[h][63:0], 1'b0);
+
+    for (genvar i = 0; i < 56; i++) begin : g_bit
+      assign d_fixed[h][i] = d_word[h][i] ^ (d_syndrome[h] == SECDED64_COL[i]);
+    end
   end
 
-  assign d_entry         = {d_dec[1].data[55:0], d_dec[0].data[55:0]};
+  assign d_entry         = {d_fixed[1], d_fixed[0]};
   assign d_corrected     = d_dec[0].corrected | d_dec[1].corrected;
   assign d_uncorrectable = d_dec[0].uncorrectable | d_dec[1].uncorrectable;
 
   // STAGE 2 INPUT
   logic         s2_valid;
   logic         s2_pair;
+  logic         s2_fixed;
   hit_t         s2_hit;
   logic [111:0] s2_entry;
   logic         look_fixed;
   logic         look_bad;
 
-  assign look_fixed = adv && d_valid && d_corrected && !d_uncorrectable;
-  assign look_bad   = adv && d_valid && d_uncorrectable;
+  assign look_fixed = adv && s2_valid && s2_fixed;
+  assign look_bad   = adv && s2_valid && !s2_pair;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) s2_valid <= 1'b0;
@@ -181,9 +192,13 @@ module vote_gen
       s2_hit   <= d_hit;
       s2_entry <= d_entry;
       s2_pair  <= !d_uncorrectable;
+      s2_fixed <= d_corrected && !d_uncorrectable;
     end
 
-  // STAGES 2 TO 4, STORE AND PAIRING
+  // STAGES 2 TO 5, STORE AND PAIRING
+  logic              s3_early_valid;
+  hit_t              s3_early_hit;
+  logic [111:0]      s3_early_entry;
   logic              s3_valid;
   hit_t              s3_hit;
   logic [111:0]      s3_entry;
@@ -208,6 +223,9 @@ module vote_gen
     .in_pair      (s2_pair),
     .in_hit       (s2_hit),
     .in_entry     (s2_entry),
+    .early_valid  (s3_early_valid),
+    .early_hit    (s3_early_hit),
+    .early_entry  (s3_early_entry),
     .out_valid    (s3_valid),
     .out_hit      (s3_hit),
     .out_entry    (s3_entry),
@@ -300,20 +318,39 @@ module vote_gen
   assign rd_push   = !b_own && rd_pending && lane_free;
   assign push      = own_push || rd_push;
 
-  always_comb begin
-    rd_index = '0;
-    rd_layer = '0;
-    for (int n = 23; n >= 0; n--)
-      if (b_widen[n]) begin
-        rd_index = 5'(n);
-        rd_layer = 2'(n / 6);
-      end
+  // LOWEST PENDING WIDENING
+  function automatic logic [23:0] first_widen(input logic [23:0] pending);
+    logic [23:0] first;
+    for (int n = 0; n < 24; n++)
+      first[n] = pending[n] && (pending & ((24'd1 << n) - 24'd1)) == '0;
+    return first;
+  endfunction
 
+  function automatic logic [6:0] widen_code(input logic [23:0] first);  // {layer, index}
+    logic [6:0] code;
+    code = '0;
+    for (int n = 0; n < 24; n++)
+      if (first[n]) code = code | {2'(n / 6), 5'(n)};
+    return code;
+  endfunction
+
+  logic [23:0] rd_first;
+  logic [23:0] widen_rest;
+  logic [23:0] rest_first;
+  logic [23:0] load_first;
+
+  assign widen_rest = b_widen & ~rd_first;
+  assign rest_first = first_widen(widen_rest);
+  assign load_first = first_widen(widen_valid);
+
+  always_comb begin
     if (b_own) push_job = '{b_hit.layer, b_hit.column, b_hit.stamp, b_kmask, b_entry};
     else       push_job = '{rd_job_layer, rd_job_column, rd_job_stamp, rd_job_kmask, entry_rdata};
   end
 
   // One widening entry is read per cycle, and pushed in the next cycle or as soon as a lane has room.
+  // The next widening is chosen a cycle ahead (rd_first, rd_index), to keep the priority encoder
+  // off the read address of the entry store.
   assign rd_issue    = widen_left && (!rd_pending || rd_push);
   assign entry_re    = rd_issue;
   assign entry_raddr = {rd_layer, b_widen_column[rd_index], rd_index[0]};
@@ -340,17 +377,24 @@ module vote_gen
       b_widen    <= '0;
       widen_left <= 1'b0;
       rd_pending <= 1'b0;
+      rd_first   <= '0;
+      rd_index   <= '0;
+      rd_layer   <= '0;
     end else if (adv) begin
       b_own      <= s3_valid && s3_kmask != '0;
       b_widen    <= s3_valid ? widen_valid : '0;
       widen_left <= s3_valid && widen_valid != '0;
       rd_pending <= 1'b0;
+      rd_first   <= load_first;
+      {rd_layer, rd_index} <= widen_code(load_first);
     end else begin
       if (own_push) b_own <= 1'b0;
       if (rd_issue) begin
-        b_widen[rd_index] <= 1'b0;
-        widen_left        <= (b_widen & ~(24'd1 << rd_index)) != '0;
-        rd_pending        <= 1'b1;
+        b_widen    <= widen_rest;
+        widen_left <= widen_rest != '0;
+        rd_pending <= 1'b1;
+        rd_first   <= rest_first;
+        {rd_layer, rd_index} <= widen_code(rest_first);
       end else if (rd_push) begin
         rd_pending <= 1'b0;
       end
@@ -372,14 +416,16 @@ module vote_gen
     end
 
   // ASSOCIATION
+  // Hits leave for association from the store write stage, one stage ahead of their jobs, which
+  // keeps association six cycles after the pop.
   always_ff @(posedge clk or posedge rst)
     if (rst) assoc_valid <= 1'b0;
-    else     assoc_valid <= adv && s3_valid;
+    else     assoc_valid <= adv && s3_early_valid;
 
   always_ff @(posedge clk)
     if (adv) begin
-      assoc_hit   <= s3_hit;
-      assoc_entry <= s3_entry;
+      assoc_hit   <= s3_early_hit;
+      assoc_entry <= s3_early_entry;
     end
 
   // EXPANSION LANES
@@ -412,7 +458,7 @@ module vote_gen
     evt_add[2] = 5'(look_fixed) + 5'(rb_corrected && !rb_uncorrectable);
     evt_add[3] = 5'(look_bad) + 5'(rb_uncorrectable) + 5'(scrub_uncorrectable);
     evt_add[4] = 5'(dropped[0]) + 5'(dropped[1]);
-    evt_add[5] = 5'(adv && s3_valid);
+    evt_add[5] = 5'(adv && s3_early_valid);
     evt_add[6] = 5'(issued[0]) + 5'(issued[1]);
     evt_add[7] = 5'(scrub_fixed);
   end

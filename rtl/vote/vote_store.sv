@@ -11,9 +11,14 @@ module vote_store
   input  logic [1:0]        read_layer,   // hit entering the read stage at adv
   input  logic [5:0]        read_column,
   input  logic              in_valid,
-  input  logic              in_pair,      // low: pass the hit on without pairing or storing it
+  input  logic              in_pair,      // low: pass the hit on with a zero entry, unpaired and not stored
   input  hit_t              in_hit,
   input  logic [111:0]      in_entry,
+
+  // STORED HIT, one stage ahead of the result, for association
+  output logic              early_valid,
+  output hit_t              early_hit,
+  output logic [111:0]      early_entry,
 
   // RESULT, taken at adv
   output logic              out_valid,
@@ -107,6 +112,7 @@ module vote_store
   logic [NCAND-1:0][21:0][1:0] era_q;       // stamp[11:10] of the stored hit
 
   logic [2:0][4:0]  c_idx;
+  logic [2:0][4:0]  m_idx;
   logic [4:0]       c_own_idx;
   logic [16:0]      c_static;
 
@@ -125,7 +131,7 @@ module vote_store
     vote_lutram #(.WIDTH(16), .DEPTH(22)) u_kmask (
       .clk   (clk),
       .we    (kmask_we[n]),
-      .waddr (c_idx[R]),
+      .waddr (m_idx[R]),
       .wdata (kmask_wd[n]),
       .raddr (c_idx[R]),
       .rdata (kmask_rd[n])
@@ -319,7 +325,7 @@ module vote_store
   always_ff @(posedge clk)
     if (adv) begin
       b_hit            <= in_hit;
-      b_entry          <= in_entry;
+      b_entry          <= in_pair ? in_entry : '0;
       b_stored         <= a_stored;
       b_place          <= a_place;
       b_keep           <= a_place ? a_own_live[0] : a_own_live[1];
@@ -337,7 +343,7 @@ module vote_store
       end
     end
 
-  // K MASKS
+  // K MASK TABLES
   // The k masks come from constant tables, which keeps these compares out of carry chains.
   function automatic logic [15:0] up_to(input logic [4:0] last);
     logic [15:0] mask;
@@ -362,9 +368,11 @@ module vote_store
   endfunction
 
   // STAGE B, DEADLINE BOUNDS
-  logic [NCAND-1:0][15:0] b_mask_new;     // allowed k of the new hit
-  logic [NCAND-1:0][15:0] b_mask_old;     // the same crossings in the partner's k
-  logic [NCAND-1:0]       b_late;
+  // Only the clamped last k is found here, 31 when no k is allowed. The masks are decoded from it
+  // in stage C, so that the adders and the mask tables are in different cycles.
+  logic [NCAND-1:0][4:0] b_last_new;      // last allowed k of the new hit
+  logic [NCAND-1:0][4:0] b_last_old;      // the same crossing in the partner's k
+  logic [NCAND-1:0]      b_late;
 
   // The partner's bound and the new hit's own bound are both moved by d into the partner's k
   // in parallel, so that only one compare follows the adders.
@@ -386,10 +394,8 @@ module vote_store
       own_old   = signed'(b_last_own) + d;
       own_first = signed'(b_last_own) < last;
 
-      b_mask_new[n] = b_pair[n] ? pair_range(b_d[n], 1'b0)
-                                  & up_to(clamp_k(own_first ? signed'(b_last_own) : last)) : '0;
-      b_mask_old[n] = b_pair[n] ? pair_range(b_d[n], 1'b1)
-                                  & up_to(clamp_k(own_first ? own_old : last_old)) : '0;
+      b_last_new[n] = clamp_k(own_first ? signed'(b_last_own) : last);
+      b_last_old[n] = clamp_k(own_first ? own_old : last_old);
       b_late[n]     = b_pair[n] && (last < top || signed'(b_last_own) < top);
     end
   end
@@ -397,8 +403,9 @@ module vote_store
   // STAGE C REGISTERS
   logic [NCAND-1:0]       c_pair;
   logic [NCAND-1:0]       c_late;
-  logic [NCAND-1:0][15:0] mask_new;
-  logic [NCAND-1:0][15:0] mask_old;
+  logic [NCAND-1:0][4:0]  c_d;
+  logic [NCAND-1:0][4:0]  c_last_new;
+  logic [NCAND-1:0][4:0]  c_last_old;
   logic [NCAND-1:0][11:0] c_stamp;
   logic [2:0][5:0]        c_col;
   logic [111:0]           c_entry;
@@ -426,8 +433,9 @@ module vote_store
       c_overflow  <= b_overflow;
       c_start_off <= b_start_off;
       c_static    <= {b_hit.stamp, b_start_off};
-      mask_new    <= b_mask_new;
-      mask_old    <= b_mask_old;
+      c_d         <= b_d;
+      c_last_new  <= b_last_new;
+      c_last_old  <= b_last_old;
       c_stamp     <= b_stamp;
       c_res       <= b_res;
       c_own_idx   <= b_own_idx;
@@ -435,45 +443,110 @@ module vote_store
       c_col       <= b_col;
     end
 
-  // STAGE C, NEW BITS AND STORE UPDATE
+  // STAGE C, K MASKS AND STORE WRITE
+  logic [NCAND-1:0][15:0] mask_new;
+  logic [NCAND-1:0][15:0] mask_old;
+  logic [15:0]            own_kmask;
   logic [NCAND-1:0]       own_here;
   logic [NCAND-1:0]       drop_other;
-  logic [15:0]            own_kmask;
 
   always_comb begin
     own_kmask = '0;
-    for (int n = 0; n < NCAND; n++) own_kmask |= mask_new[n];
-
     for (int n = 0; n < NCAND; n++) begin
       logic own_cell;
+
+      mask_new[n] = c_pair[n] ? pair_range(c_d[n], 1'b0) & up_to(c_last_new[n]) : '0;
+      mask_old[n] = c_pair[n] ? pair_range(c_d[n], 1'b1) & up_to(c_last_old[n]) : '0;
+      own_kmask  |= mask_new[n];
 
       own_cell      = c_valid && c_stored && n / 6 == int'(c_hit.layer) && (n / 2) % 3 == int'(c_res);
       own_here[n]   = own_cell && n % 2 == int'(c_place);
       drop_other[n] = adv && own_cell && !c_keep && n % 2 != int'(c_place);
+      static_we[n]  = adv && own_here[n];
+    end
+  end
 
-      widen_valid[n]  = c_valid && c_pair[n] && (mask_old[n] & ~kmask_rd[n]) != '0;
-      widen_kmask[n]  = mask_old[n] & ~kmask_rd[n];
-      widen_stamp[n]  = c_stamp[n];
-      widen_column[n] = c_col[(n / 2) % 3];
+  // MASK STAGE REGISTERS
+  // The k masks are read in stage C and written from the mask stage, one stage after the place.
+  // The write of the hit in the mask stage lands at the same edge as the read is registered, so
+  // it is forwarded. The result must leave from here, not from stage C, because it writes the
+  // entry store, and the widenings of the hit ahead may still read the entry of a place that
+  // this hit has taken over.
+  logic                   m_valid;
+  logic [NCAND-1:0]       m_pair;
+  logic [NCAND-1:0]       m_late;
+  logic [NCAND-1:0]       m_own_here;
+  logic [NCAND-1:0][15:0] m_mask_old;
+  logic [NCAND-1:0][15:0] m_kmask;         // k mask of every place, as read
+  logic [15:0]            m_own_kmask;
+  logic [NCAND-1:0][11:0] m_stamp;
+  logic [2:0][5:0]        m_col;
+  hit_t                   m_hit;
+  logic [111:0]           m_entry;
+  logic                   m_stored;
+  logic                   m_place;
+  logic                   m_overflow;
 
-      static_we[n] = adv && own_here[n];
-      kmask_we[n]  = adv && c_valid && (own_here[n] || c_pair[n]);
-      kmask_wd[n]  = own_here[n] ? own_kmask : (kmask_rd[n] | mask_old[n]);
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      m_valid <= 1'b0;
+      m_pair  <= '0;
+      m_late  <= '0;
+    end else if (adv) begin
+      m_valid <= c_valid;
+      m_pair  <= c_pair;
+      m_late  <= c_late;
+    end
+
+  always_ff @(posedge clk)
+    if (adv) begin
+      m_own_here  <= own_here;
+      m_mask_old  <= mask_old;
+      for (int n = 0; n < NCAND; n++)
+        if (m_valid && (m_own_here[n] || m_pair[n]) && m_idx[(n / 2) % 3] == c_idx[(n / 2) % 3])
+          m_kmask[n] <= kmask_wd[n];
+        else
+          m_kmask[n] <= kmask_rd[n];
+      m_own_kmask <= own_kmask;
+      m_stamp     <= c_stamp;
+      m_col       <= c_col;
+      m_idx       <= c_idx;
+      m_hit       <= c_hit;
+      m_entry     <= c_entry;
+      m_stored    <= c_stored;
+      m_place     <= c_place;
+      m_overflow  <= c_overflow;
+    end
+
+  // MASK STAGE, NEW BITS
+  always_comb begin
+    for (int n = 0; n < NCAND; n++) begin
+      widen_valid[n]  = m_valid && m_pair[n] && (m_mask_old[n] & ~m_kmask[n]) != '0;
+      widen_kmask[n]  = m_mask_old[n] & ~m_kmask[n];
+      widen_stamp[n]  = m_stamp[n];
+      widen_column[n] = m_col[(n / 2) % 3];
+
+      kmask_we[n] = adv && m_valid && (m_own_here[n] || m_pair[n]);
+      kmask_wd[n] = m_own_here[n] ? m_own_kmask : (m_kmask[n] | m_mask_old[n]);
     end
   end
 
   always_comb begin
     out_late = '0;
-    for (int n = 0; n < NCAND; n++) out_late += 5'(c_late[n]);
+    for (int n = 0; n < NCAND; n++) out_late += 5'(m_late[n]);
   end
 
-  assign out_valid    = c_valid;
-  assign out_hit      = c_hit;
-  assign out_entry    = c_entry;
-  assign out_kmask    = own_kmask;
-  assign out_stored   = c_stored;
-  assign out_place    = {c_hit.layer, c_hit.column, c_place};
-  assign out_overflow = c_valid && c_overflow;
+  assign early_valid  = c_valid;
+  assign early_hit    = c_hit;
+  assign early_entry  = c_entry;
+
+  assign out_valid    = m_valid;
+  assign out_hit      = m_hit;
+  assign out_entry    = m_entry;
+  assign out_kmask    = m_own_kmask;
+  assign out_stored   = m_stored;
+  assign out_place    = {m_hit.layer, m_hit.column, m_place};
+  assign out_overflow = m_valid && m_overflow;
 
   // VALID FLAGS
   // Entering quarter q of the crossing count clears every hit stamped in quarter q - 2. Such a hit

@@ -74,7 +74,7 @@ Each row names the run its figure comes from. The test results are from
 | Single upsets in protected state never reach the outputs | met for the registers in simulation | 132 of 132 upsets in 42 register classes at a3b3af2, the negative check caught; RAM bits by the `ecc_single` and `ecc_double` cases | `make faults`, `doc/spec/verification.rst` |
 | Golden image and flash layout | open | described, not built | `doc/spec/control.rst` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open | control, correlator, spy buffers, histogram plane, link receiver and framer meet it; one superlayer's segment finder 94.1 MHz and the vote generator 83.4 MHz against 107 | `runs/ooc-ef135d4.md` |
+| Each unit a third faster than its clock when placed alone | open | control, correlator, spy buffers, histogram plane, link receiver and framer meet it; one superlayer's segment finder 94.1 MHz and the vote generator 93.3 MHz against 107 | `runs/ooc-ef135d4.md`, `doc/spec/vote.rst` |
 | Planted faults caught by CI | met | 4 of 4, one in the constraints and one in the flow | `flow/mutants.tsv`, `make mutants` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z for 1,000 crossings after the resets at 398a6cc; a planted X is caught | `make four-state`, `doc/spec/verification.rst` |
 | Testbench covers 90 % of the RTL's lines | met by line count, see known issues | 94.5 % (2,690 of 2,848 lines) from the passing top-level cases | `runs/coverage-398a6cc.md` |
@@ -101,8 +101,10 @@ Size and timing
   the mean and the word rate to 2 per crossing. It was not adopted.
 - Units that miss 107 MHz alone (`runs/ooc-ef135d4.md`): one superlayer's
   segment finder, placed whole for the first time, reaches 94.1 MHz, limited
-  by the path from the peak finder's candidate into association's hit store,
-  and the vote generator reaches 83.4 MHz. The histogram plane meets its target
+  by the path from the peak finder's candidate into association's hit store.
+  The vote generator reaches 93.3 MHz after one more pipeline stage
+  (`doc/spec/vote.rst`), limited by the store decision behind the liveness
+  compare and by the table's read-back decode. The histogram plane meets its target
   by less than 1 %.
 - `.ci/run` took 35 minutes 36 seconds on a clean clone of 398a6cc against an aim of 20
   minutes. The segment finder's synthesis alone takes about 20 minutes per
@@ -121,7 +123,7 @@ Function
 - The vote generator reaches the histogram through two ports of one word per
   cycle, 4 words per crossing. The design background needs about 7 and the
   full-lane burst about 28 (review row D22, `unit-vote-burst`). Its latency
-  from a hit to its first word is 11 or more cycles against a budget of 5.
+  from a hit to its first word is 12 cycles against a budget of 5.
 - In the core testbench one histogram word per superlayer reads as
   uncorrectable in `review_noise_pair`, where the model has none. The cause
   is not found yet.
