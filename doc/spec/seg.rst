@@ -105,11 +105,11 @@ Schedule
    * - candidate j enters association
      - s + 19 + j
    * - job of candidate j loaded into lane j
-     - s + 28 + j
+     - s + 29 + j
    * - combinations of lane j
-     - s + 29 + j to s + 36 + j
+     - s + 30 + j to s + 37 + j
    * - result of lane j
-     - s + 44 + j
+     - s + 45 + j
    * - segment of lane j on ``seg``
      - s + 48 + j
    * - ``group_done``
@@ -226,13 +226,18 @@ and is tabulated at elaboration. The windows agree with the projection table
 for all 128 entries, 16 drift crossings, both choices, three offsets and all
 ten spans, so the store keeps no table entry.
 
-Association is a pipeline of nine stages that takes one candidate per cycle.
+Association is a pipeline of ten stages that takes one candidate per cycle.
+Received hits pass one register before the store, as the candidates do in
+stage 0, so a hit is written in the same cycle relative to the reads as
+without that stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
+   * - 0
+     - bank rows of the candidate's columns, one copy per layer
    * - 1
      - records and valid bits of the 32 places at the candidate's columns,
        ``k = T - t0`` in 0 to 15 and the drift bound
@@ -331,13 +336,11 @@ combined by OR.
 
 Lane j finishes j cycles after lane 0, so one segment stage serves all lanes.
 It keeps t0, rank, bin and the kept hits of every job in LUT RAM at
-``{t0[2], lane}`` and reads them one cycle after the lane announces its
-result, in the cycle at whose end the job two groups later writes the entry.
+``{t0[2], lane}`` and reads them in the cycle in which the lane announces its
+result, one cycle before the job two groups later writes the entry.
 The stage then forms the positions ``x`` of the kept combination, the 8
 products (34 bits each), and in the last cycle the sums, ``x_ref``, ``tan``
-and the hit identities. The lane result waits one cycle before this stage, which keeps
-the segment cycles of the first version, because association is one stage
-shorter than there. Events 1 and 2 wait one cycle as well.
+and the hit identities.
 
 Events
 ------
@@ -410,13 +413,13 @@ No unit uses an EBR.
      - 0
      - 113.0
    * - ``seg_assoc``
-     - 5093
-     - 2921
+     - 5070
+     - 2920
      - 374
-     - 11683
-     - 2511
+     - 11658
+     - 2612
      - 0
-     - 110.5
+     - 109.5
    * - ``seg_fit_lane``
      - 724
      - 146
@@ -426,22 +429,49 @@ No unit uses an EBR.
      - 3
      - 120.1
    * - ``seg_sl``
-     - 17162
-     - 4298
+     - 17260
+     - 4343
      - 705
-     - 27168
-     - 7810
+     - 27356
+     - 7898
      - 34
-     - 94.1
+     - 98.7 to 102.9
 
 The ``seg_sl`` row contains the peak finder, association, the eight lanes and
-the segment stage. It comes from ``runs/synth-ef135d4.md`` and
-``runs/ooc-ef135d4.md``, when the peak finder's leaf modules were still kept
-as hierarchy, which saved about 220 LUT4. Its worst path runs from the
-candidate register of the peak finder through association's column arithmetic
-into the hit store's LUT RAM and a carry compare. Without the peak finder, a superlayer needs 21,020 LUT
+the segment stage, with the peak finder's leaf modules flattened. It is placed
+with ``--pre-pack flow/ooc_clocks.py``.
+
+We cut the former worst path, from the candidate register of the peak finder
+through association's column arithmetic into the hit store's LUT RAM and a
+carry compare (94.1 MHz), in three places:
+
+- stage 0 of association registers the bank rows of the candidate, one copy
+  per layer, so the store read starts at a register,
+- the lane results are combined and select one of four positions per layer
+  that are formed from the kept hits in parallel, and the lane result no
+  longer waits a cycle, which gives back the cycle of stage 0,
+- the fit coefficients of the kept set are registered with the positions, so
+  the multipliers start at registers.
+
+Two paths are left, both with about 8 ns of their 10 ns in routing:
+
+- inside the peak finder, from its expected scan tag (``in_tag``) through the
+  accepted words, the merged flags and the class counts into ``count_next``,
+- from a lane's kept step through its option LUT RAM, the OR of the eight lane
+  results and the position select into ``place_x``, because the lanes are
+  spread over the die.
+
+The ``seg_sl`` Fmax is seeds 1 to 3 of a netlist whose stage 1 tested
+``k`` in 0 to 15 with two equalities on the upper stamp bits instead of the
+carry chain. That form cost 490 LUT4 and reached 100.0 and 105.6 MHz in
+``seg_assoc`` alone (seeds 1 and 2), against 109.5 MHz (seed 1) for the carry
+chain, so we kept the chain. The area of the row is that of the RTL as it
+stands, which has not been placed as a whole. Without the cut, the same
+synthesis gives 17,252 LUT4, 4,302 CCU2C and 7,810 flip-flops.
+
+At ef135d4, without the peak finder, a superlayer needed 21,020 LUT
 equivalents and 5,984 flip-flops, against a budget of 7,000 and 6,000. The
-flip-flops meet it and the LUT equivalents are three times over. The version
+flip-flops met it and the LUT equivalents were three times over. The version
 before needed 30,094 LUT equivalents and 26,951 flip-flops for the same parts,
 with association at 15,621 and 7,819 and each lane at 1,691 and 2,368.
 

@@ -28,6 +28,24 @@ module seg_assoc
   localparam int REC_W = 22;   // {stamp, fine, usable, last k}
 
   // HIT INPUT
+  // Hits and bx take one register before the store, as candidates do before their
+  // read, so that every write keeps its cycle relative to the reads.
+  logic        hit_valid;
+  hit_t        hit;
+  logic [11:0] hit_bx;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      hit_valid <= 1'b0;
+      hit       <= '0;
+      hit_bx    <= '0;
+    end else begin
+      hit_valid <= assoc_valid;
+      hit       <= assoc_hit;
+      hit_bx    <= bx;
+    end
+  end
+
   /* verilator lint_off UNUSEDSIGNAL */
   hit_t         in_hit;     // the lane start is used through in_k_limit
   /* verilator lint_on UNUSEDSIGNAL */
@@ -57,13 +75,13 @@ module seg_assoc
       in_store   <= 1'b0;
       in_place   <= 1'b0;
     end else begin
-      in_hit     <= assoc_hit;
-      in_k_limit <= k_limit_of(5'(assoc_hit.start - assoc_hit.stamp), assoc_hit.stamp[1:0]);
-      in_store   <= assoc_valid && assoc_hit.start - assoc_hit.stamp <= 12'd23;
+      in_hit     <= hit;
+      in_k_limit <= k_limit_of(5'(hit.start - hit.stamp), hit.stamp[1:0]);
+      in_store   <= hit_valid && hit.start - hit.stamp <= 12'd23;
       // The place is looked up a cycle early. A hit to the cell written in this cycle
       // takes the other place.
-      if (in_store && {assoc_hit.layer, assoc_hit.column} == in_cell) in_place <= !in_place;
-      else                                                            in_place <= next_place[{assoc_hit.layer, assoc_hit.column}];
+      if (in_store && {hit.layer, hit.column} == in_cell) in_place <= !in_place;
+      else                                                in_place <= next_place[{hit.layer, hit.column}];
     end
   end
 
@@ -87,7 +105,8 @@ module seg_assoc
     if (in_store && in_place)  stamp_place1[in_cell] <= in_hit.stamp;
   end
 
-  // The age of the replaced hit is checked a cycle later, off the write path.
+  // The age of the replaced hit is checked a cycle later, off the write path. The
+  // event leaves without a register, because seg_sl registers it.
   logic        replaced;
   logic [11:0] replaced_stamp, replaced_bx;
 
@@ -97,17 +116,17 @@ module seg_assoc
       replaced       <= 1'b0;
       replaced_stamp <= '0;
       replaced_bx    <= '0;
-      evt_overflow   <= 1'b0;
     end else begin
       replaced       <= in_store && valid[in_hit.layer][in_hit.column[1:0]][in_hit.column[5:2]][in_place];
       replaced_stamp <= old_stamp;
-      replaced_bx    <= bx;
-      evt_overflow   <= replaced && replaced_bx - replaced_stamp <= 12'(RETAIN);
+      replaced_bx    <= hit_bx;
       if (in_store) begin
         valid[in_hit.layer][in_hit.column[1:0]][in_hit.column[5:2]][in_place] <= 1'b1;
       end
     end
   end
+
+  assign evt_overflow = replaced && replaced_bx - replaced_stamp <= 12'(RETAIN);
 
   // STORE BANKS, BY LAYER, COLUMN MOD 4 AND PLACE
   // Columns b - 1 to b + 1 fall in three different banks, and the fourth bank is
@@ -126,6 +145,32 @@ module seg_assoc
     end
   end
 
+  // STAGE 0, BANK ADDRESSES
+  // The bank rows are registered once per layer, so that the store read starts at a
+  // register with a small fan-out.
+  logic                 c0_valid;
+  candidate_t           c0;
+  logic [3:0][3:0][3:0] c0_row;       // [layer][bank], column / 4
+  logic [3:0][1:0]      c0_delta;
+  logic [3:0]           c0_use;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      c0_valid   <= 1'b0;
+      c0         <= '0;
+      c0_row     <= '0;
+      c0_delta   <= '0;
+      c0_use     <= '0;
+    end else begin
+      c0_valid   <= cand_valid;
+      c0         <= cand;
+      c0_delta   <= bank_delta;
+      c0_use     <= bank_use;
+      for (int l = 0; l < 4; l++)
+        for (int r = 0; r < 4; r++) c0_row[l][r] <= bank_col[r][5:2];
+    end
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_layer
     for (genvar r = 0; r < 4; r++) begin : g_bank
       for (genvar p = 0; p < 2; p++) begin : g_place
@@ -135,7 +180,7 @@ module seg_assoc
           if (in_store && in_hit.layer == 2'(l) && in_hit.column[1:0] == 2'(r) && in_place == 1'(p))
             mem[in_hit.column[5:2]] <= {in_hit.stamp, in_hit.fine, in_k_limit};
 
-        assign record[l][r][p] = mem[bank_col[r][5:2]];
+        assign record[l][r][p] = mem[c0_row[l][r]];
       end
     end
   end
@@ -217,19 +262,19 @@ module seg_assoc
       a1_span_lo <= '0;
       a1_span_hi <= '0;
     end else begin
-      a1_valid <= cand_valid;
-      a1       <= cand;
+      a1_valid <= c0_valid;
+      a1       <= c0;
       for (int l = 0; l < 4; l++) begin
-        a1_delta[l]   <= bank_delta;
-        a1_span_lo[l] <= cand.span_lo;
-        a1_span_hi[l] <= cand.span_hi;
+        a1_delta[l]   <= c0_delta;
+        a1_span_lo[l] <= c0.span_lo;
+        a1_span_hi[l] <= c0.span_hi;
         for (int r = 0; r < 4; r++)
           for (int p = 0; p < 2; p++) begin
             automatic logic [11:0] stamp, k_full;
             automatic logic [4:0]  fine, k_limit;
             {stamp, fine, k_limit} = record[l][r][p];
-            k_full = stamp - cand.t0;
-            a1_place[l][r][p] <= '{ok: bank_use[r] && valid[l][r][bank_col[r][5:2]][p] && k_full[11:4] == '0
+            k_full = stamp - c0.t0;
+            a1_place[l][r][p] <= '{ok: c0_use[r] && valid[l][r][c0_row[l][r]][p] && k_full[11:4] == '0
                                        && k_limit[4] && k_limit[3:0] >= k_full[3:0],
                                    drift: {k_full[3:0], fine}};
           end

@@ -40,10 +40,11 @@ module seg_sl
 
   // SCHEDULE, IN CYCLES AFTER THE SCAN START
   localparam int CAND_CYCLE = SCAN_DELAY + 16;        // candidate 0 leaves the peak finder
-  localparam int JOB_CYCLE  = CAND_CYCLE + 9;          // job 0 loaded into lane 0
-  localparam int SEG_CYCLE  = JOB_CYCLE + 20;         // segment of lane 0 on seg
+  localparam int JOB_CYCLE  = CAND_CYCLE + 10;        // job 0 loaded into lane 0
+  localparam int SEG_CYCLE  = JOB_CYCLE + 19;         // segment of lane 0 on seg
   localparam int DONE_CYCLE = SEG_CYCLE + N_LANE_FIT; // group_done
-  // A hit is last read by association when candidate 7 enters it.
+  // A hit is last read by association when candidate 7 enters it. Association delays
+  // hits and candidates alike, so its input stage leaves this bound unchanged.
   localparam int RETAIN     = SCAN_BX_OFFSET + (CAND_CYCLE + 8) / 2 + 1;
 
   // PEAKS
@@ -109,9 +110,8 @@ module seg_sl
   end
 
   // KEPT HITS OF EVERY JOB
-  // Entry {t0[2], lane} is read one cycle after the lane announces its result. The job
-  // of the same lane two groups later is written at the end of that cycle, so the read
-  // still returns the old entry.
+  // Entry {t0[2], lane} is read in the cycle in which the lane announces its result.
+  // The job of the same lane two groups later writes it a cycle after that.
   typedef struct packed {
     logic [11:0]     t0;
     logic            rank;
@@ -123,7 +123,7 @@ module seg_sl
   kept_hit_t [3:0] second_store [16];
   job_head_t       kept_head;
   kept_hit_t [3:0] kept_second;
-  logic [3:0]      soon_entry, read_entry, second_entry;
+  logic [3:0]      soon_entry, second_entry;
   logic            second_valid;
 
   always_ff @(posedge clk)
@@ -150,32 +150,43 @@ module seg_sl
   end
 
   always_ff @(posedge clk) begin
-    read_entry  <= soon_entry;
-    kept_head   <= head_store[read_entry];
-    kept_second <= second_store[read_entry];
+    kept_head   <= head_store[soon_entry];
+    kept_second <= second_store[soon_entry];
   end
 
   // KEPT COMBINATION
-  // Lane j finishes j cycles after lane 0, so one stage serves all lanes. The result
-  // waits one cycle, which keeps the segment and group_done cycles of the first version.
-  lane_result_t any_result, kept;
+  // Lane j finishes j cycles after lane 0, so one stage serves all lanes.
+  lane_result_t kept;
   logic         kept_valid;
 
   always_comb begin
-    any_result = '0;
-    for (int j = 0; j < N_LANE_FIT; j++) any_result = any_result | lane_result[j];
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) kept <= '0;
-    else     kept <= any_result;
+    kept = '0;
+    for (int j = 0; j < N_LANE_FIT; j++) kept = kept | lane_result[j];
   end
 
   assign kept_valid = kept.valid;
 
   // POSITIONS OF THE KEPT COMBINATION
+  // The four positions of every layer are formed from the kept hits while the lane
+  // results are combined, so that the options only select one of them.
+  logic [3:0][3:0][16:0] option_x;   // [layer][option]
+
+  always_comb begin
+    for (int l = 0; l < 4; l++)
+      for (int o = 0; o < 4; o++) begin
+        // The wire sits at 1024 c + 512 in even layers and at 1024 (c + 1) in odd ones,
+        // with c = bin + delta - 1 from 0 to 63.
+        automatic kept_hit_t   hit         = o[1] ? kept_second[l] : kept_head.hit_first[l];
+        automatic logic [6:0]  next_column = 7'(kept_head.bin) + 7'(hit.delta);
+        automatic logic [5:0]  column      = 6'(next_column - 7'd1);
+        automatic logic [16:0] wire_x      = (l % 2 == 0) ? {1'b0, column, 1'b1, 9'd0} : {next_column, 10'd0};
+        option_x[l][o] = o[0] ? wire_x + 17'(hit.drift) : wire_x - 17'(hit.drift);
+      end
+  end
+
   logic                  place_valid;
   logic [2:0]            place_set;
+  logic [3:0][17:0]      place_coef_a, place_coef_b;   // FIT_A and FIT_B of the set
   logic [11:0]           place_t0;
   logic                  place_rank;
   logic [2:0]            place_hits;
@@ -188,6 +199,8 @@ module seg_sl
     if (rst) begin
       place_valid <= 1'b0;
       place_set   <= '0;
+      place_coef_a <= '0;
+      place_coef_b <= '0;
       place_t0    <= '0;
       place_rank  <= '0;
       place_hits  <= '0;
@@ -198,22 +211,19 @@ module seg_sl
     end else begin
       place_valid <= kept_valid;
       place_set   <= kept.combo.set;
+      // The coefficients are looked up here, to keep the table off the multiplier input.
+      for (int l = 0; l < 4; l++) begin
+        place_coef_a[l] <= 18'(FIT_A[kept.combo.set][l]);
+        place_coef_b[l] <= 18'(FIT_B[kept.combo.set][l]);
+      end
       place_t0    <= kept_head.t0;
       place_rank  <= kept_head.rank;
       place_hits  <= kept.hits;
       place_chi2  <= kept.chi2;
       place_bin   <= kept_head.bin;
       for (int l = 0; l < 4; l++) begin
-        // The wire sits at 1024 c + 512 in even layers and at 1024 (c + 1) in odd ones,
-        // with c = bin + delta - 1 from 0 to 63.
-        automatic kept_hit_t   hit         = kept.combo.option[l][1] ? kept_second[l] : kept_head.hit_first[l];
-        automatic logic [6:0]  next_column = 7'(kept_head.bin) + 7'(hit.delta);
-        automatic logic [5:0]  column      = 6'(next_column - 7'd1);
-        automatic logic [16:0] wire_x      = (l % 2 == 0) ? {1'b0, column, 1'b1, 9'd0} : {next_column, 10'd0};
-        place_hit[l] <= hit;
-        if (missing_layer(kept.combo.set, 2'(l))) place_x[l] <= '0;
-        else if (kept.combo.option[l][0])         place_x[l] <= wire_x + 17'(hit.drift);
-        else                                      place_x[l] <= wire_x - 17'(hit.drift);
+        place_hit[l] <= kept.combo.option[l][1] ? kept_second[l] : kept_head.hit_first[l];
+        place_x[l]   <= missing_layer(kept.combo.set, 2'(l)) ? '0 : option_x[l][kept.combo.option[l]];
       end
     end
   end
@@ -238,8 +248,8 @@ module seg_sl
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      product_a[l] <= 34'($signed(18'(FIT_A[place_set][l])) * $signed({1'b0, place_x[l]}));
-      product_b[l] <= 34'($signed(18'(FIT_B[place_set][l])) * $signed({1'b0, place_x[l]}));
+      product_a[l] <= 34'($signed(place_coef_a[l]) * $signed({1'b0, place_x[l]}));
+      product_b[l] <= 34'($signed(place_coef_b[l]) * $signed({1'b0, place_x[l]}));
     end
   end
 
@@ -285,7 +295,6 @@ module seg_sl
 
   // OUTPUT
   logic [12:0] done_delta;
-  logic [1:0]  evt_late;   // events 2 and 1, a cycle late like the segments
 
   assign done_delta = {bx, ph} - 13'(DONE_CYCLE - 1);
 
@@ -296,7 +305,6 @@ module seg_sl
       group_done <= 1'b0;
       group_t0   <= '0;
       evt        <= '0;
-      evt_late   <= '0;
     end else begin
       seg_valid  <= product_valid;
       if (product_valid) begin
@@ -311,9 +319,8 @@ module seg_sl
       group_done <= done_delta[2:0] == 3'b101;
       group_t0   <= done_delta[12:1] - 12'(SCAN_BX_OFFSET);
       evt[0]     <= evt_extra;
-      evt_late   <= {evt_drop, |lane_overflow};
-      evt[1]     <= evt_late[0];
-      evt[2]     <= evt_late[1];
+      evt[1]     <= |lane_overflow;
+      evt[2]     <= evt_drop;
       evt[3]     <= product_valid;
       evt[4]     <= 1'b0;
       evt[5]     <= 1'b0;
