@@ -435,7 +435,7 @@ No unit uses an EBR.
      - 27356
      - 7898
      - 34
-     - 98.7 to 102.9
+     - 104.2, 100.6
 
 The ``seg_sl`` row contains the peak finder, association, the eight lanes and
 the segment stage, with the peak finder's leaf modules flattened. It is placed
@@ -461,13 +461,13 @@ Two paths are left, both with about 8 ns of their 10 ns in routing:
   results and the position select into ``place_x``, because the lanes are
   spread over the die.
 
-The ``seg_sl`` Fmax is seeds 1 to 3 of a netlist whose stage 1 tested
-``k`` in 0 to 15 with two equalities on the upper stamp bits instead of the
-carry chain. That form cost 490 LUT4 and reached 100.0 and 105.6 MHz in
-``seg_assoc`` alone (seeds 1 and 2), against 109.5 MHz (seed 1) for the carry
-chain, so we kept the chain. The area of the row is that of the RTL as it
-stands, which has not been placed as a whole. Without the cut, the same
-synthesis gives 17,252 LUT4, 4,302 CCU2C and 7,810 flip-flops.
+The ``seg_sl`` Fmax is seeds 1 and 2 of the RTL as it stands. On seed 1 the
+worst path is the first one above, inside the peak finder. A variant whose
+stage 1 tested ``k`` in 0 to 15 with two equalities instead of the carry
+chain reached 98.7 to 102.9 MHz on three seeds, cost 490 LUT4, and was slower
+in ``seg_assoc`` alone (100.0 and 105.6 MHz against 109.5), so we kept the
+chain. Without the cut, the same synthesis gives 17,252 LUT4, 4,302 CCU2C
+and 7,810 flip-flops.
 
 At ef135d4, without the peak finder, a superlayer needed 21,020 LUT
 equivalents and 5,984 flip-flops, against a budget of 7,000 and 6,000. The

@@ -47,3 +47,12 @@ Cause and fix of the misses:
 the peak finder in yellow, association in dark blue, the eight fit lanes in
 dark red and the shared segment stage in grey. It is the only placement
 picture so far, because the whole board cannot be placed.
+
+## After the input register of association
+
+Commit 2a19e8c registers the candidate at association's input. Its `seg_sl`
+netlist (`flow/synth.sh seg_sl OUT -GSL=0`), placed alone with the command
+above, reaches 104.2 MHz on seed 1 and 100.6 MHz on seed 2, still short of
+107. The worst path of seed 1 now runs inside the peak finder, from its
+expected scan tag through the accepted words and class counts into the next
+counts, with about 8 ns of its 10 ns in routing.
