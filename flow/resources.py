@@ -16,8 +16,11 @@ def counts(path):
     """Cell counts of the whole unit: the hierarchy total when there is one, else the one module."""
     lines = open(path).read().split("\n")
     marks = [i for i, line in enumerate(lines) if "=== design hierarchy ===" in line]
+    modules = [line for line in lines if re.match(r"=== .* ===$", line)]
     if marks:
         lines = lines[marks[-1]:]
+    elif len(modules) > 1:
+        raise SystemExit(f"{path}: {len(modules)} modules but no design hierarchy section")
     found = {}
     for line in lines:
         match = re.match(r"\s+(\d+)\s+(\S+)\s*$", line)

@@ -14,8 +14,8 @@ yosys -q -l "$out/synth.log" -p "
   synth_ecp5 -top $top -run :check
   autoname
   hierarchy -check
-  tee -q -o $out/stat.txt stat
   check -noinit
   blackbox =A:whitebox
+  tee -q -o $out/stat.txt stat
   write_json $out/$top.json
 "

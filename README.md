@@ -57,8 +57,8 @@ Runs outside CI:
 
 ## Status
 
-Each row names the run its figure comes from. The test results are from
-`.ci/run` on a clean clone of commit 398a6cc.
+Each row names the run its figure comes from. The test results, synthesis
+and packing figures are from `.ci/run` on a clean clone of commit 2a19e8c.
 
 | Target | Status | Figure | Source |
 |---|---|---|---|
@@ -67,8 +67,8 @@ Each row names the run its figure comes from. The test results are from
 | Histogram protocol model-checked | met | both Murphi models pass for the position-order scan | `doc/spec/hist.rst` |
 | Primitives exactly 48 crossings after their crossing | met for the cases that carry no primitive | 8 top-level cases pass at the pins against true time, through resets of each fast clock domain, drifting lanes and SECDED injection | `tests/suites.txt`, top group |
 | Bit-exact agreement with the model at the pins | open | no case with a primitive passes (review row D23) | known issues |
-| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 200,938 logic cells (240 %) and 68,063 flip-flops (81 %) | `runs/synth-ef135d4.md` |
-| Fits the device | open, three rounds missed | 168,885 LUT4-equivalents against 83,640 (was 207,195); flip-flops (68,063), EBRs (166) and multipliers (78) fit | `runs/synth-ef135d4.md`, review row D24 |
+| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 200,612 logic cells (239 %) and 70,325 flip-flops (84 %) | `runs/synth-ef135d4.md`, section 2a19e8c |
+| Fits the device | open, three rounds missed | 168,495 LUT4-equivalents against 83,640 (was 207,195); flip-flops (70,325), EBRs (166) and multipliers (78) fit | `runs/synth-ef135d4.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 306 triplicated registers, 8,118 flip-flops in copies, each with three copies | `runs/synth-ef135d4.md` |
 | Single upsets in protected state never reach the outputs | met for the registers in simulation | 132 of 132 upsets in 42 register classes at a3b3af2, the negative check caught; RAM bits by the `ecc_single` and `ecc_double` cases | `make faults`, `doc/spec/verification.rst` |
@@ -86,10 +86,10 @@ miss with the same reason.
 
 Size and timing
 - The design does not fit the device (review row D24). The units synthesised
-  alone add up to 168,885 LUT4-equivalents against 83,640
-  (`runs/synth-ef135d4.md`): the segment finders 54,336 for two superlayers,
-  the histogram planes 42,052, the vote generators 41,764 and the link
-  receivers 15,366. This is the third round of reduction (388,445 at 0511ac5,
+  alone add up to 168,495 LUT4-equivalents against 83,640 at 2a19e8c
+  (`runs/synth-ef135d4.md`). The segment finders take 54,736 for two
+  superlayers, the histogram planes 41,986, the vote generators 41,040 and
+  the link receivers 15,366. This is the third round of reduction (388,445 at 0511ac5,
   207,195 at dcbc002). The remaining size follows from the rates that the
   95 % efficiency needs, which the model shows cannot be lowered
   (`runs/model/backend_budget_study.md`), so a fit needs a different back
@@ -109,10 +109,11 @@ Size and timing
   (`doc/spec/vote.rst`), limited by the store decision behind the liveness
   compare and by the table's read-back decode. The histogram plane meets its target
   by less than 1 %.
-- `.ci/run` took 35 minutes 36 seconds on a clean clone of 398a6cc against an aim of 20
-  minutes. The segment finder's synthesis alone takes about 20 minutes per
-  superlayer, because every instance of its small comparison modules is
-  synthesised as a module of its own (about 2,100).
+- `.ci/run` took 25 minutes 31 seconds on a clean clone of 2a19e8c, on a
+  machine shared with placement runs, against an aim of 20 minutes. The test
+  suites run beside the synthesis and are now the longer of the two, mostly
+  the two full-design Verilator builds and 18 top-level cases one after
+  another.
 
 Function
 - No segment reaches the correlator in time (review row D23). After a group's

@@ -56,3 +56,21 @@ The copy check found 306 triplicated registers and 8,118 flip-flops in
 copies, every one with three copies, equal to the elaborated count. The link
 receivers hold 17 triplicated registers each instead of 20, because the
 count crosses in Gray code and one copy of it is gone.
+
+## At commit 2a19e8c
+
+The clean-clone CI run of commit 2a19e8c (25 min 31 s) adds the vote
+generator's extra pipeline stage, the flattened peak finder and the input
+register of association. Its unit netlists give 168,495 LUT4-equivalents and
+70,325 flip-flops: segment finders 54,736, histogram planes 41,986, vote
+generators 41,040 (19,304 flip-flops), link receivers 15,366, correlator and
+framer 8,240, control 5,169 and spy buffers 1,958. Packing reports 200,612
+logic cells (239 %) and 70,325 flip-flops (84 %). The segment finder now
+synthesises in 500 s per superlayer.
+
+That run's own table undercounted the flip-flops, because `synth.sh` had
+moved its `stat` before `blackbox =A:whitebox`, where yosys counts the cells
+as submodules and the copies' flip-flops drop out of the hierarchy total. The
+figures above are a fresh `stat` of the same netlists; `synth.sh` now runs
+`stat` after the blackbox step again, and `flow/resources.py` fails on a
+statistics file with several modules and no hierarchy total.
