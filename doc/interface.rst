@@ -18,6 +18,11 @@ device's 2.5 V LVDS standard (LVDS25). Output pairs sit on A/B pairs, which
 have true LVDS drivers. Input pairs use C/D pairs where possible, so that A/B
 pairs stay free.
 
+Every LVDS input (the timing pair and the 16 lanes) is terminated with 100 ohm
+across the pair on the board, next to the pins (assumed board feature). The
+on-chip termination (``DIFFRESISTOR=100``), which banks 2, 3, 6 and 7 provide,
+is not used, so the LPF sets none and the pin check does not look for it.
+
 .. list-table::
    :header-rows: 1
 
@@ -307,7 +312,8 @@ only), RW, WO (write only, reads zero) and W1C (write one to clear).
    * - 3
      - left PLL lock
    * - 5:4
-     - monitor state (0 lost, 1 releasing, 2 running)
+     - monitor state: 0 lost, also while the 16 good windows are counted; 1
+       the 128-cycle wait after the release; 2 running
    * - 6
      - output enabled
    * - 7
@@ -352,8 +358,8 @@ only), RW, WO (write only, reads zero) and W1C (write one to clear).
      - event counter RAM
 
 An injection flips one bit (single) or two bits (double) of the next word
-written into every RAM of the class. Each unit's section names the bits it
-flips.
+written into every RAM of the class. Requests for one class made before its
+next write take effect once. Each unit's section names the bits it flips.
 
 .. list-table:: Processing-side registers
    :header-rows: 1
@@ -411,7 +417,8 @@ flips.
    * - 0, 1
      - event counter word corrected, uncorrectable
    * - 2, 3
-     - spy word corrected, uncorrectable (on read)
+     - spy word corrected, uncorrectable (on read). A read of an
+       uncorrectable word returns the word as stored.
    * - 4
      - disagreement between copies in the processing clock
    * - 5
@@ -422,7 +429,10 @@ flips.
 
 Event counters are numbered by unit, with eight event bits per unit instance.
 The meaning of each bit is given in the owning unit's section of the
-specification.
+specification. The counters count from power-up and through a clock return.
+The histogram's scans before its first clear sweep therefore count
+uncorrectable words, and the framer counts crossing mismatches until
+``bx_link`` is aligned. CONTROL bit 5 clears them once the output is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +470,42 @@ carries the value of bx when it was captured.
    * - frames with at least one valid primitive
      - 512
      - word 0: frame bits 63:0, word 1: [63:52] bx, [31:0] bits 95:64
+
+.. list-table:: Hit record (37 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 36:35
+     - layer
+   * - 34:29
+     - column
+   * - 28:17
+     - stamp T
+   * - 16:12
+     - fine time
+   * - 11:0
+     - lane start S, stored as ``T + min(S - T, 127)``
+
+.. list-table:: Segment (131 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 130:119
+     - crossing t0
+   * - 118
+     - candidate rank
+   * - 117:115
+     - hit count
+   * - 114:99
+     - x_ref in u
+   * - 98:88
+     - tan theta in 1/512, two's complement
+   * - 87:72
+     - chi2 in u^2
+   * - 18 l + 17 : 18 l
+     - hit of layer l (0 to 3): {valid, column, T mod 64, fine}
 
 What is seen at the ports
 -------------------------

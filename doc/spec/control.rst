@@ -519,13 +519,14 @@ release after 15 cycles.
    * - processing (CONTROL 0)
      - vote generators, histograms, segment finders, correlator, spy write
        pointers, crossing counter, lane agreement, event counts (events of the
-       first sweep after release are not counted), bridge slave, configuration
-       shadow (defaults until the next snapshot), processing side of every
-       lane FIFO and of the frame FIFO
+       first sweep after release are not counted), PROC_STICKY, bridge slave,
+       configuration shadow (defaults until the next snapshot), processing
+       side of every lane FIFO and of the frame FIFO
      - lane alignment, link logic, counter and spy contents, control
      - control issues a histogram clear sweep, the counter reloads from the
-       reference lane, ``bx_link`` realigns on the next clean increment, and
-       the output is enabled once the lanes agree
+       reference lane without setting any PROC_STICKY bit, ``bx_link``
+       realigns on the next clean increment, and the output is enabled once
+       the lanes agree
    * - right link (CONTROL 1)
      - link receivers 8 to 15 (alignment restarts), output framer link side,
        ``bx_link``, framer event counts
