@@ -12,13 +12,13 @@ SEED   ?= 1
 LONG_CROSSINGS ?= 20000
 
 .PHONY: ci lint constants suites unit core tb model-test cases synth synth-flat check-tmr \
-        check-tmr-negative check-pins pack mutants model pnr pnr-seeds ooc faults coverage four-state figures long \
+        check-tmr-negative check-pins pack mutants model pnr pnr-seeds check-pnr-negative ooc faults coverage four-state figures long \
         smoke full golden flash clean
 
 # Every step after the two quick checks runs side by side, and the copy check and
 # the packing start as soon as the synthesis is done.
 ci: constants check-pins
-	$(MAKE) -j7 --output-sync=target lint suites synth check-tmr check-tmr-negative pack mutants
+	$(MAKE) -j7 --output-sync=target lint suites synth check-tmr check-tmr-negative check-pnr-negative pack mutants
 
 # STATIC CHECKS
 lint:
@@ -82,11 +82,26 @@ mutants:
 	$(PYTHON) flow/mutate.py run --build $(abspath $(BUILD))/mutants
 
 # IMPLEMENTATION, OUTSIDE CI
-pnr: $(BUILD)/synth/$(TOP).json
-	flow/pnr.sh $< $(BUILD)/pnr/seed$(SEED) $(SEED) $(PNR_FLAGS)
+# The release needs the committed seed and at least one of the other three to meet every clock and hold.
+# PNR_NETLIST and PNR_DIR take another image through the same gate, such as the golden one.
+OTHER_SEEDS ?= 2 3 4
+PNR_JOBS    ?= 4
+PNR_NETLIST ?= $(BUILD)/synth/$(TOP).json
+PNR_DIR     ?= $(BUILD)/pnr
 
-pnr-seeds: $(BUILD)/synth/$(TOP).json
-	for s in 1 2 3 4; do flow/pnr.sh $< $(BUILD)/pnr/seed$$s $$s $(PNR_FLAGS) & done; wait
+pnr: $(PNR_NETLIST)
+	flow/pnr.sh $< $(PNR_DIR)/seed$(SEED) $(SEED) $(PNR_FLAGS)
+
+# A failed run does not stop the others. The summary after them is the gate.
+pnr-seeds: $(PNR_NETLIST) check-pnr-negative
+	mkdir -p $(PNR_DIR)
+	-printf '%s\n' $(SEED) $(OTHER_SEEDS) | xargs -P $(PNR_JOBS) -I{} flow/pnr.sh $< $(PNR_DIR)/seed{} {} $(PNR_FLAGS)
+	set -o pipefail; $(PYTHON) flow/pnr_summary.py --committed $(PNR_DIR)/seed$(SEED) \
+	  $(foreach seed,$(OTHER_SEEDS),$(PNR_DIR)/seed$(seed)) | tee $(PNR_DIR)/seeds.md
+
+# The gate on probe runs and altered copies of them, a few seconds, also in CI
+check-pnr-negative:
+	flow/check_pnr_negative.sh $(BUILD)/pnr_negative
 
 long:
 	$(PYTHON) flow/long_run.py --build $(abspath $(BUILD)) --crossings $(LONG_CROSSINGS)

@@ -179,6 +179,111 @@ takes effect on the 56th rising edge and is dropped if CS_n rises earlier.
 Other command bytes are ignored. A frame that started while control was in
 reset is ignored until CS_n goes high.
 
+Output lane timing
+------------------
+
+The eight output lanes and the forwarded clock leave through nine ODDRX2F
+cells in bank 2, all driven by the right edge clock ``eclk_r`` (240 MHz) and
+``sclk_r`` (120 MHz). A bit lasts 2,083 ps. The forwarded clock rises with the
+first bit of each lane word and falls with the seventh, so clock and data
+edges are aligned at the pins. We assume that the collector multiplies the
+forwarded clock by 12 and samples every lane in the middle of each bit, as the
+top-level testbench does. Figures marked assumed come neither from the
+device's data nor from this design, and must be replaced by those of the
+board, the cable and the collector.
+
+.. list-table:: Bit budget
+   :header-rows: 1
+
+   * - Term
+     - Figure, ps
+     - Source
+   * - Bit time at 480 Mb/s
+     - 2,083
+     -
+   * - Data edge against forwarded clock edge at the pins (tDIB + tDIA)
+     - 320
+     - 160 each, ECP5 and ECP5-5G Family Data Sheet, section External
+       Switching Characteristics, generic DDRX2 outputs with clock and data
+       aligned at the pin, as quoted in ECP5 and ECP5-5G High-Speed I/O
+       Interface, section DDR Clock to Out Constraints for Transmit Interfaces
+   * - Package skew between the nine pairs
+     - 0
+     - contained in tDIA and tDIB, which are given at the pins
+   * - Board trace skew between the nine pairs
+     - 50, assumed
+     - length matched to about 7 mm
+   * - Cable and connector skew between the nine pairs
+     - 100, assumed
+     -
+   * - PLL output jitter, peak to peak
+     - 200, assumed
+     - not yet taken from the data sheet, section sysCLOCK PLL Timing
+   * - Data-dependent jitter of driver, board and cable, peak to peak
+     - 150, assumed
+     -
+   * - Collector setup
+     - 320, assumed
+     - the device's own figure for a centred DDRX2 input at 400 MHz, as
+       quoted in the same note, section Receive Centered Interface
+   * - Collector hold
+     - 320, assumed
+     - as for setup
+   * - Collector sampling point, placement error
+     - 200, assumed
+     - 100 either way
+   * - Sum of the terms
+     - 1,660
+     -
+   * - Margin
+     - 423
+     - 20 % of a bit
+
+The terms are added linearly, which is pessimistic for the random part of the
+jitter. The PLL jitter is counted in full, because the collector's multiplying
+PLL filters the jitter of the forwarded clock but not that of the data. The
+quoted tDIA and tDIB are given for the 400 MHz maximum edge clock, and we use
+them unchanged at 240 MHz. All nine cells are driven from the one edge clock.
+No routed netlist of the board exists yet, so their placement and edge-clock
+connection have not been seen.
+
+The output phase is the time from the timing pair's edge at U16 to the rising
+edge of the forwarded clock at J19. The collector, like the testbench, is
+assumed to count a frame in the crossing whose edge lies within half a
+crossing (12.5 ns) of the frame's start.
+
+.. list-table:: Output phase
+   :header-rows: 1
+
+   * - Term
+     - Figure, ns
+     - Source
+   * - Top-level testbench and netlist smoke test
+     - 0
+     - ``runs/smoke-cc9b7ea.md``, the PLL models put ``sclk_r`` on the timing
+       pair's edge
+   * - ``sclk_r`` one edge-clock period off the crossing edge
+     - -4.17 to +4.17
+     - control section of the specification, latency to the pins
+   * - Timing pair input buffer, PLL static phase offset, edge clock, ODDRX2F
+       and output buffer
+     - +2.0 to +6.0, assumed
+     - the PLL feeds back from CLKOP inside the device, so none of these is
+       compensated
+   * - Jitter of the timing pair and the PLL
+     - -0.2 to +0.2, assumed
+     -
+   * - Output phase on the board
+     - -2.4 to +10.4
+     -
+   * - Margin to half a crossing
+     - 2.1 late, 10.1 early
+     -
+
+The late margin of 2.1 ns rests on the assumed device path. The ``sclk_r``
+term is not fixed by the design, so a collector that calibrates the phase once
+must allow for all of its 8.3 ns.
+
 Register map
 ------------
 
