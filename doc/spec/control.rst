@@ -72,9 +72,9 @@ board count equals the front ends' own count (see the latency table below).
 A lane agrees when it is locked and ``bx - fe_count`` (modulo 4096) was 0 to 6
 at its last count. The output is enabled when the counter is loaded, the
 configuration shadow has arrived, and every lane of LANE_MASK agrees. Until
-then the top level clears the valid flags and both primitives of every frame
-before the output framer, so empty frames leave with their usual crossing
-field. The correlator and framer need no enable port for this.
+then the top level writes no frame into the output framer, which sends the
+empty frame of every crossing with its usual crossing field. The correlator
+and framer need no enable port for this.
 
 Crossing phase
 ~~~~~~~~~~~~~~
@@ -521,7 +521,7 @@ release after 15 cycles.
        pointers, crossing counter, lane agreement, event counts (events of the
        first sweep after release are not counted), PROC_STICKY, bridge slave,
        configuration shadow (defaults until the next snapshot), processing
-       side of every lane FIFO and of the frame FIFO
+       side of every lane FIFO, both sides of the frame FIFO
      - lane alignment, link logic, counter and spy contents, control
      - control issues a histogram clear sweep, the counter reloads from the
        reference lane without setting any PROC_STICKY bit, ``bx_link``
@@ -529,7 +529,7 @@ release after 15 cycles.
        the lanes agree
    * - right link (CONTROL 1)
      - link receivers 8 to 15 (alignment restarts), output framer link side,
-       ``bx_link``, framer event counts
+       both sides of the frame FIFO, ``bx_link``, framer event counts
      - processing logic, left lanes, control
      - lanes relock, ``bx_link`` aligns within two crossings, and no frame
        leaves before that alignment
@@ -538,9 +538,9 @@ release after 15 cycles.
      - everything else
      - lanes relock
 
-Both sides of every dual-clock FIFO are reset together. ``link_fifo`` takes
-the resets of both of its clocks and resets its own two sides when either is
-asserted. ``ctrl_evt_cross`` does the same for the framer event counts.
+Both sides of every dual-clock FIFO are reset together. ``link_fifo`` and
+``frame_fifo`` take the resets of both of their clocks and reset their own two
+sides when either is asserted. ``ctrl_evt_cross`` does the same for the framer event counts.
 
 No port accepts a transfer while the logic behind it is in reset:
 

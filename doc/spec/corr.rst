@@ -79,9 +79,10 @@ in the latency table of the control section.
 A third input, ``bx_valid``, is low from a reset of the right link clock until
 ``bx_link`` has aligned to the processing count for the first time. In that
 time ``bx_link`` counts from zero, so no frame leaves at all: the lanes and the
-forwarded clock stay low. The choice is taken in phase 0, so a frame is never
-cut. A processing reset leaves ``bx_valid`` high, because ``bx_link`` then
-keeps its own correct count while the processing side is quiet.
+forwarded clock stay low, and a discarded frame is not counted. The choice is
+taken in phase 0, so a frame is never cut. A processing reset leaves
+``bx_valid`` high, because ``bx_link`` then keeps its own correct count while
+the processing side is quiet.
 
 From the FIFO write (the clock edge that starts crossing T + 47) to the first
 bit at the pins the framer takes 25 ns, three link cycles. The write pointer
@@ -337,27 +338,45 @@ the order of the key below.
 Output framer
 -------------
 
+A frame enters the FIFO only while the output is enabled (control's
+``out_enable``: the crossing counter is loaded and every lane in LANE_MASK
+agrees), which the top level applies to ``frame_valid``, and only when the
+frame's t0 equals ``bx - 46`` in the writing crossing, which the correlator
+checks. Before the load ``bx`` runs from zero or freely, and in the three
+crossings after a load the pipeline still carries crossings of the old count.
+Frames from that time would reach the framer with a t0 unrelated to
+``bx_link``. While no frame is written, the framer sends the empty frame of
+its own crossing and counts nothing, so once the output is enabled event 1
+counts exactly one frame per crossing.
+
 The frame FIFO holds 8 frames in distributed RAM. Its binary and Gray
 pointers are ``tmr_reg`` instances, and each pointer crosses through two
-triplicated synchroniser stages. Both sides must be reset together. A write
-while ``rst_proc`` is asserted, or into a full FIFO, is dropped. One frame
-per crossing against one read per crossing keeps the FIFO at one or two
-frames.
+triplicated synchroniser stages. Each side is reset by its own domain's reset
+or by the other's, asserted at once and released on its own clock through
+``dc_reset_sync``, as in ``link_fifo``. A processing reset therefore empties
+the link side as well, and a right link reset the processing side, so neither
+side reads the other's pointer jumping back to zero. While its side is in
+reset the FIFO reads as full to the writer and empty to the reader. A write
+into a full FIFO is dropped. One frame per crossing against one read per
+crossing keeps the FIFO at one or two frames.
 
 In phase 0 of every crossing the framer compares the head frame's t0 with
 ``bx_link - 48``:
 
 - equal, the frame is sent and popped (event 1),
-- older (difference 1 to 2047), the frame is popped and counted (event 0) and
-  the empty frame is sent,
-- newer, or no frame, the empty frame (t0 = ``bx_link - 48``, valid 00,
-  everything else zero) is sent.
+- older (difference 1 to 2047), or newer by 5 to 2048, the frame is popped
+  and counted (event 0) and the empty frame is sent,
+- newer by 1 to 4, or no frame, the empty frame (t0 = ``bx_link - 48``, valid
+  00, everything else zero) is sent.
 
-In phases 1 and 2 an older head is also popped and counted, so a backlog of
-stale frames drains at up to three per crossing. The t0 of every FIFO entry
-is also kept in registers beside the FIFO and compared one cycle ahead with
-the next cycle's target (``bx_link - 47`` in every phase), which keeps the
-compare out of the pop path.
+A frame is newer than its crossing by one at most in normal operation. One
+that is further ahead cannot come from the running count, so it is dropped at
+once rather than held, which would stop every frame behind it until its
+crossing came round. In phases 1 and 2 a head that would be dropped is also
+popped and counted, so a backlog drains at up to three frames per crossing.
+The t0 of every FIFO entry is also kept in registers beside the FIFO and
+compared one cycle ahead with the next cycle's target (``bx_link - 47`` in
+every phase), which keeps the compare out of the pop path.
 
 Lane j sends frame bits ``12j + 11 : 12j``, nibble p in phase p, most
 significant bit on D0. The clock lane sends 1111, 1100 and 0000, high for the
@@ -411,7 +430,8 @@ cycle give one pulse, so a count can be low by the cases noted.
      - per crossing
    * - framer
      - 0
-     - frame crossing mismatch (stale frame discarded)
+     - frame crossing mismatch (stale frame, or one more than four crossings
+       ahead, discarded while ``bx_link`` is aligned)
      - per discarded frame
    * - framer
      - 1
@@ -421,10 +441,11 @@ cycle give one pulse, so a count can be low by the cases noted.
 Reset
 -----
 
-``rst`` clears the ghost store, the keep flags and the event outputs. Frames
-stop for about five crossings and then resume as empty frames until segments
-taken after the reset reach the release. Segments taken before the end of the
-reset are lost. ``rst_tmr`` is not used, because
+``rst`` clears the ghost store, the keep flags and the event outputs. The
+processing reset also unloads the crossing counter and disables the output,
+so no frame is written until the output is enabled again, and the framer
+sends empty frames meanwhile. Segments taken before the end of the reset are
+lost. ``rst_tmr`` is not used, because
 the correlator holds no protected state. Everything in it is refilled within
 48 crossings.
 
@@ -472,23 +493,24 @@ LUT4-equivalents count a CCU2C and a TRELLIS_DPR16X4 as two LUT4 each.
      - EBR
      - Multipliers
    * - correlator
-     - 4,797 + 1,096 + 384
-     - 7,757
+     - 4,813 + 1,102 + 384
+     - 7,785
      - 5,214
      - 4
      - 8
    * - out_framer
-     - 306 + 60 + 24
-     - 474
-     - 274
+     - 333 + 60 + 24
+     - 501
+     - 291
      - 0
      - 0
 
 The framer also holds 9 ODDRX2F. nextpnr places an ODDRX2F only next to a
 pad, so the framer was timed with ``sim/ecp5/ODDRX2F.v`` read in place of the
 black box (``read_slang sim/ecp5/ODDRX2F.v rtl/dtt_pkg.sv
-rtl/common/tmr_reg.sv rtl/corr/frame_fifo.sv rtl/corr/out_framer.sv --top
-out_framer``), and its serialiser input then ends at a fabric flip-flop.
+rtl/common/tmr_reg.sv rtl/common/dc_sync_tmr.sv rtl/corr/frame_fifo.sv
+rtl/corr/out_framer.sv --top out_framer``), and its serialiser input then
+ends at a fabric flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -502,25 +524,24 @@ out_framer``), and its serialiser input then ends at a fabric flip-flop.
    * - correlator
      - ``clk``
      - 107 MHz
-     - 119.0 MHz
-     - 119.6 MHz
-     - 119.0 MHz
+     - 124.2 MHz
+     - 115.0 MHz
+     - not run
    * - out_framer
      - ``clk_proc``
      - 107 MHz
-     - 180.0 MHz
-     - 194.9 MHz
-     - 176.5 MHz
+     - 183.5 MHz
+     - 171.8 MHz
+     - not run
    * - out_framer
      - ``sclk``
      - 160 MHz
-     - 176.5 MHz
-     - 176.5 MHz
-     - 171.1 MHz
+     - 176.2 MHz
+     - 172.8 MHz
+     - not run
 
-The correlator's worst path on all three seeds runs from the release buffer's
-output through the syndrome into its register, as before the rebuild of the
-store.
+The correlator's worst path runs from the release buffer's output through the
+syndrome into its register, as before the rebuild of the store.
 
 The sub-blocks were synthesised with the corr sources alone and their own
 top (``read_slang ... rtl/corr/corr_ghost.sv rtl/corr/corr_match.sv
@@ -551,17 +572,17 @@ OR of 72 column compares onto LUT6 cells and needed 191 LUT4.
      - 0
      - 1,456
      - 574
-   * - release buffer, decoder, events
-     - 567
+   * - release buffer, decoder, frame write, events
+     - 583
+     - 6
      - 0
-     - 0
-     - 567
+     - 595
      - 474
    * - correlator
-     - 4,797
-     - 1,096
+     - 4,813
+     - 1,102
      - 384
-     - 7,757
+     - 7,785
      - 5,214
 
 .. list-table:: Correlator before and after the rework
@@ -589,7 +610,7 @@ OR of 72 column compares onto LUT6 cells and needed 191 LUT4.
      - 122.6, 120.3 and 114.6 MHz
      - 119.0, 119.6 and 119.0 MHz
 
-Both units together take 8,231 LUT4-equivalents and 5,488 flip-flops, against
+Both units together take 8,286 LUT4-equivalents and 5,505 flip-flops, against
 a board budget of 4,500 and 4,000. The gap is the ghost rule. Each
 superlayer must compare one arrival with up to 39 stored segments in every
 cycle, and the parts of that compare alone come to about 2,550
@@ -642,6 +663,9 @@ segment on a layer, so an identity compare that ignores the valid bit fails.
    * - corr_schedule
      - late and early segments, single and double buffer errors, four
        primitives in one crossing
+   * - corr_counter
+     - ``bx`` jumping by 2,000 crossings, with no frame whose crossing is not
+       ``bx - 46``
    * - corr_random
      - 200 groups across the 12-bit wrap, random arrival order, full groups,
        ghost candidates and near-matches
@@ -654,14 +678,27 @@ segment on a layer, so an identity compare that ignores the valid bit fails.
        with 50 random double errors
    * - tb_out_framer
      - 400 crossings through the serialiser model and back, with missing,
-       stale, late and early frames and a reset of both sides in mid-traffic
+       stale, late and early frames, frames 100 crossings ahead, and in
+       mid-traffic a reset of the processing side alone, of both sides and of
+       the link side alone
 
 The framer testbench deserialises every lane at the middle of each bit,
 aligns words on the forwarded clock and checks that each word starts one link
 cycle after ``ph_link`` 0 begins, carries that crossing minus 48 and comes with
-the 111111000000 clock pattern. Around its reset it only checks that a frame
-is either the right one or empty. Its event counts are checked as lower
-bounds, because the expectation leaves out the crossings around the reset.
+the 111111000000 clock pattern. Around its resets it only checks that a frame
+is either the right one or empty. Crossings near a reset get no planned
+discard, so the mismatch count (event 0) must equal the planned discards
+exactly, and a side that reads the other's old pointer adds to it. The sent
+count (event 1) is a lower bound, because frames near a reset may be lost.
+
+The top-level case ``frames_sent`` (written by ``corr_cases.py --top
+tests/cases/frames_sent``) reads
+COUNTER 185 right after status pin 1 rises at power-up and again 2,400
+crossings later, then does the same after a processing reset at front-end
+count 3,000. Each rise must be 2,400 within one sweep of the counters (93
+crossings). COUNTER 184 must not rise from the first read to 1,000 crossings
+after a right link reset. The testbench's ``delta`` command compares a count
+with the last read of the same address.
 
 .. list-table:: Results
    :header-rows: 1
@@ -681,6 +718,9 @@ bounds, because the expectation leaves out the crossings around the reset.
    * - corr_schedule
      - 85
      - pass
+   * - corr_counter
+     - 106
+     - pass
    * - corr_random (seed 1)
      - 800
      - pass
@@ -691,7 +731,11 @@ bounds, because the expectation leaves out the crossings around the reset.
      - 24,600 words
      - pass
    * - tb_out_framer
-     - 343
+     - 229
+     - pass
+   * - frames_sent (top level)
+     - 128 at the pins, 2,419 and 2,418 frames counted in 2,400 crossings,
+       no mismatch
      - pass
 
 Random seeds 2 to 7, 11 to 13, 21, 22 and 31 also pass. The RTL before the
@@ -706,7 +750,7 @@ the segment finder, which the replay does not bypass. That case was added becaus
 store that ignores the lowest nibble of every identity passed all other
 cases: their identities never differ in a single bit.
 
-Faults planted in copies of the present correlator:
+Faults planted in copies of the present correlator and framer:
 
 .. list-table::
    :header-rows: 1
@@ -740,6 +784,13 @@ Faults planted in copies of the present correlator:
    * - LUT RAM read with the probe form of the identity
      - passes, and is equivalent: the two forms differ only for a missing
        hit, which the layer match gates off
+   * - frame written without the check of its t0 against ``bx``
+     - fails corr_counter (three frames of the old count after the jump)
+   * - frame FIFO sides reset apart
+     - fails tb_out_framer (42 mismatches for 16) and frames_sent (9
+       mismatches after the right link reset)
+   * - a head ahead of its crossing held until that crossing
+     - fails tb_out_framer
 
 Faults planted in copies of the correlator before the LUT RAM store:
 

@@ -146,6 +146,10 @@ cases that check register behaviour.
    * - ``read <addr> <data> [mask]``
      - read the register and fail unless the bits under the mask (default all)
        equal the data
+   * - ``delta <addr> <low> <high>``
+     - read the register and fail unless its value less that of the last read
+       of the same address lies from low to high (hex); ``read <addr> 0 0``
+       records a value without a check
    * - ``poll <addr> <mask>``
      - read the register until the bits under the mask are zero, at most 64
        times
@@ -465,6 +469,12 @@ period of 24000 crossings and clear STICKY, PROC_STICKY and the event counters
        write on. Instead of the counter read, SWEEP (0x103) reads 3 thirty
        control cycles after the recovery pulse and then 0, followed by
        LANE_STATUS 0 and STICKY 1.
+   * - ``frames_sent``
+     - idle lanes from power-up, CONTROL 0x1 at front-end count 3000 and
+       CONTROL 0x2 later
+     - COUNTER 185 rises by 2,400 (within one sweep) in the 2,400 crossings
+       after the output is first enabled and again after the processing
+       reset, and COUNTER 184 does not rise through either reset
 
 No reset of the control domain is tested, because control is reset only at
 power-up and CONTROL has no bit for it.

@@ -215,18 +215,24 @@ module correlator
 
   // FRAME OUTPUT
   // The first frames after reset wait until the pipeline holds valid crossings.
-  logic [2:0] prime;
+  // A frame is written only when it carries the crossing that is due by bx,
+  // because the crossings in flight when the counter is loaded would reach the
+  // framer with a t0 of the old count.
+  logic [2:0]  prime;
+  logic [11:0] due_t0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)                      prime <= '0;
     else if (ph && prime != 3'd7) prime <= prime + 3'd1;
+
+  assign due_t0 = bx - 12'(LATENCY_BX - 2);
 
   always_ff @(posedge clk)
     if (!ph) frame <= ranked;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) frame_valid <= 1'b0;
-    else     frame_valid <= !ph && prime >= 3'd5;
+    else     frame_valid <= !ph && prime >= 3'd5 && ranked.t0 == due_t0;
 
   // GROUP DONE CHECK
   // Groups close on the schedule, so group_done is only compared with the

@@ -34,13 +34,15 @@ module out_framer
   frame_fifo #(.WIDTH($bits(frame_t)), .ADDR(3)) u_fifo (
     .clk_w        (clk_proc),
     .rst_w_tmr    (rst_proc_tmr),
-    .write        (frame_valid && !rst_proc),
+    .rst_w        (rst_proc),
+    .write        (frame_valid),
     .write_data   (frame),
     .full         (fifo_full),
     .write_taken  (write_taken),
     .write_index  (write_index),
     .clk_r        (sclk),
     .rst_r_tmr    (rst_link_tmr),
+    .rst_r        (rst_link),
     .pop          (fifo_pop),
     .empty        (fifo_empty),
     .read_data    (head),
@@ -53,6 +55,8 @@ module out_framer
   // nibble goes to the serialisers in the same cycle, which leaves the FIFO
   // one more link cycle for the pointer synchroniser. Stale frames are also
   // dropped in phases 1 and 2, so a backlog drains faster than it fills.
+  // A head more than four crossings ahead cannot come from the running count,
+  // so it is dropped like a stale one rather than held until its crossing.
   logic        decide;
   logic [11:0] target_t0;
   logic        head_match;
@@ -84,7 +88,7 @@ module out_framer
 
       age = next_target - entry_t0[i];
       entry_match[i] <= age == '0;
-      entry_stale[i] <= age != '0 && !age[11];
+      entry_stale[i] <= age != '0 && age[11:2] != '1;
     end
 
   assign head_match = !fifo_empty && entry_match[read_index];
@@ -98,7 +102,8 @@ module out_framer
   end
 
   // Until bx_link has been aligned after a link reset its count is not the board's, so no frame
-  // leaves at all. The choice is made in phase 0, so that a frame is never cut.
+  // leaves at all and a discarded frame is not counted. The choice is made in phase 0, so that
+  // a frame is never cut.
   logic send, send_now;
 
   assign send_now = decide ? bx_valid : send;
@@ -109,7 +114,7 @@ module out_framer
       evt       <= '0;
       send      <= 1'b0;
     end else begin
-      evt[0] <= head_stale;
+      evt[0] <= head_stale && bx_valid;
       evt[1] <= decide && head_match && bx_valid;
       if (decide) begin
         out_frame <= chosen;

@@ -265,8 +265,8 @@ module dtt_top
   end
 
   // CORRELATOR AND OUTPUT
-  logic       frame_valid;
-  frame_t     frame, frame_sent;
+  logic       frame_valid, frame_write;
+  frame_t     frame;
   logic [7:0] corr_evt;
 
   correlator u_corr (
@@ -286,15 +286,9 @@ module dtt_top
     .ecc_inject  (ecc_inject[4])
   );
 
-  // Frames leave empty until every enabled lane agrees with the crossing counter.
-  always_comb begin
-    frame_sent = frame;
-    if (!out_enable) begin
-      frame_sent.valid = 2'b00;
-      frame_sent.prim0 = '0;
-      frame_sent.prim1 = '0;
-    end
-  end
+  // Frames are written only while the output is enabled. Before the counter is loaded their
+  // crossing is unrelated to bx_link, and the framer sends empty frames meanwhile.
+  assign frame_write = frame_valid && out_enable;
 
   // bx_link lags the crossing edge by five link cycles (Gray register, two synchroniser stages,
   // conversion and compare), and the ODDRX2F sends a nibble one link cycle after it is chosen.
@@ -305,8 +299,8 @@ module dtt_top
     .clk_proc     (clk_proc),
     .rst_proc_tmr (rst_proc_tmr),
     .rst_proc     (rst_proc),
-    .frame_valid  (frame_valid),
-    .frame        (frame_sent),
+    .frame_valid  (frame_write),
+    .frame        (frame),
     .eclk         (eclk_r),
     .sclk         (sclk_r),
     .rst_link_tmr (rst_link_r_tmr),
@@ -330,8 +324,8 @@ module dtt_top
     .hit               (assoc_hit),
     .seg_valid         (seg_valid),
     .seg               (seg),
-    .frame_valid       (frame_valid),
-    .frame             (frame_sent),
+    .frame_valid       (frame_write),
+    .frame             (frame),
     .rd_req            (spy_rd_req),
     .rd_addr           (spy_rd_addr),
     .rd_data           (spy_rd_data),

@@ -132,6 +132,15 @@ bool parse_access(const std::vector<std::string>& words, size_t first, SpiComman
     }
     return true;
   }
+  if (verb == "delta" && left == 4) {
+    command->access = Access::kDelta;
+    if (!parse_address(words[first + 1], &command->address)) return false;
+    if (!parse_hex(words[first + 2], 8, &value)) return false;
+    command->data = static_cast<uint32_t>(value);
+    if (!parse_hex(words[first + 3], 8, &value)) return false;
+    command->high = static_cast<uint32_t>(value);
+    return command->data <= command->high;
+  }
   if (verb == "poll" && left == 3) {
     command->access = Access::kPoll;
     if (!parse_address(words[first + 1], &command->address)) return false;

@@ -16,7 +16,7 @@ struct Channel {
   int64_t drift_ppm = 0;
 };
 
-enum class Access { kWrite, kRead, kPoll };
+enum class Access { kWrite, kRead, kPoll, kDelta };
 
 // A timed line counts from a front-end count, or from the first missing or
 // the first returning edge of the timing clock.
@@ -31,6 +31,7 @@ struct SpiCommand {
   uint32_t address = 0;
   uint32_t data = 0;
   uint32_t mask = 0;     // read: bits compared, poll: bits that must clear
+  uint32_t high = 0;     // delta: largest rise since the last read of the address, data the least
   std::string where;     // file and line, for messages
 };
 

@@ -319,6 +319,20 @@ class SpiMaster {
                     command.address, data, command.data, command.mask);
       run_->fail(command.where + ": " + text);
     }
+    // A delta read compares the rise of a count since the last read of the same address.
+    if (command.access == Access::kDelta) {
+      auto last = last_read_.find(command.address);
+      char text[160];
+      if (last == last_read_.end()) {
+        std::snprintf(text, sizeof text, "delta read of %x without an earlier read", command.address);
+        run_->fail(command.where + ": " + text);
+      } else if (data - last->second < command.data || data - last->second > command.high) {
+        std::snprintf(text, sizeof text, "read of %x rose by %u since the last read, expected %u to %u",
+                      command.address, data - last->second, command.data, command.high);
+        run_->fail(command.where + ": " + text);
+      }
+    }
+    if (command.access != Access::kWrite) last_read_[command.address] = data;
     if (command.access == Access::kPoll) {
       if ((data & command.mask) != 0) {
         if (++polls_ > kPollLimit) run_->fail(command.where + ": poll never cleared");
@@ -340,6 +354,7 @@ class SpiMaster {
 
   Run* run_;
   std::deque<Pending> queue_;
+  std::map<uint32_t, uint32_t> last_read_;
   bool active_ = false;
   int step_ = 0;
   int bits_ = 0;

@@ -143,6 +143,7 @@ class Case:
         self.segments = []
         self.injects = []       # (cycle, value)
         self.resets = []        # (cycle, length)
+        self.jumps = []         # (cycle, crossings added to bx)
         self.ids = IdPool()
 
     def cycle_of(self, crossing, phase):
@@ -200,6 +201,8 @@ class Case:
             lines.append(f"inject {cycle} {value}")
         for cycle, length in self.resets:
             lines.append(f"reset {cycle} {length}")
+        for cycle, offset in self.jumps:
+            lines.append(f"jump {cycle} {offset}")
         for seg in sorted(self.segments, key=lambda s: (s.cycle, s.sl)):
             ids = " ".join(f"{encode_id(h, layer):05x}" for layer, h in enumerate(seg.ids))
             lines.append(f"seg {seg.cycle} {seg.sl} {seg.t0 % 4096} {seg.rank} {seg.hits} {seg.x_ref} "
@@ -357,6 +360,16 @@ def schedule_case():
     return case, 96, 180
 
 
+def counter_case():
+    case = Case("counter", start_bx=0)
+    # segments and frames before the counter jumps by 2,000 crossings, and
+    # frames with the new count after it
+    for t in (60, 64):
+        case.add(0, t, hits=4, x_ref=11111, chi2=30)
+    case.jumps.append((case.cycle_of(150, 0), 2000))
+    return case, 2150 + 4 - 46, 2150 + 63
+
+
 def identity_case():
     case = Case("identity", start_bx=0)
     # a better segment Y and a later X that share two hits, while the third
@@ -418,14 +431,89 @@ def random_case(seed, groups, start_bx, name="random"):
     return case, 4 * first_group, 4 * (first_group + groups) - 1
 
 
+# TOP-LEVEL CASE
+# Frames sent after power-up and after a processing reset, read from the framer's
+# event counter at the pins. Lines of the stimulus are counted from crossing
+# TOP_IDLE of the run, so the reads can be placed by line before and after the
+# count wraps.
+TOP_IDLE = 18000
+CROSSING_PS = 25000
+START_PS = 100000
+OSC_EDGE_PS = 3777
+OSC_PERIOD_PS = 20001
+SCLK_LEAD_PS = 100000
+FRAME_MISMATCH = 0x1000 + 184
+FRAMES_SENT = 0x1000 + 185
+SPAN = 2400
+SWEEP_BX = 93                   # the counter trails its events by one sweep, 186 cycles
+RESET_COUNT = 3000
+
+
+def idle_word(count):
+    if count & 1:
+        return (1 << 10) | (0xD << 6) | ((count >> 6) & 0x3F)
+    return (0xD << 6) | (count & 0x3F)
+
+
+def spi_offset(line):
+    """Offset into the crossing of a line that puts every SCLK edge of the access at least 4 ns
+    from a control clock edge."""
+    start = START_PS + CROSSING_PS * (TOP_IDLE + line)
+    phase = (start + SCLK_LEAD_PS - OSC_EDGE_PS) % OSC_PERIOD_PS
+    return (5000 - phase) % OSC_PERIOD_PS
+
+
+def frames_case(folder, first_read, reset_line, second_read, link_reset_line):
+    first = (RESET_COUNT - reset_line) % 4096
+    sent = f"delta {FRAMES_SENT:x} {SPAN - SWEEP_BX:x} {SPAN + SWEEP_BX:x}"
+
+    def at(line, access):
+        return f"at @{line}+{spi_offset(line)} {access}"
+
+    setup = [
+        "# Frames sent over 2,400 crossings once the output is enabled, after power-up and after a",
+        "# processing reset at front-end count 3,000. No crossing mismatch from the first read on,",
+        "# through the processing reset and a right link reset.",
+        "write THRESHOLD 4", "write CHI2_CUT 100", "write PRUNE_TOL 30", "write MATCH_WINDOW 100",
+        f"idle {TOP_IDLE}",
+        f"at @{first_read} status 2 2",
+        at(first_read, f"read {FRAMES_SENT:x} 0 0"),
+        f"at @{first_read} read {FRAME_MISMATCH:x} 0 0",
+        at(first_read + SPAN, sent),
+        at(reset_line, "write CONTROL 1"),
+        f"at @{second_read} status 2 2",
+        at(second_read, f"read {FRAMES_SENT:x} 0 0"),
+        at(second_read + SPAN, sent),
+        at(link_reset_line, "write CONTROL 2"),
+        f"at @{link_reset_line + 1000} delta {FRAME_MISMATCH:x} 0 0",
+    ]
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "setup.txt").write_text("\n".join(setup) + "\n")
+
+    # Idle words for the first lines, then the testbench's own idle words. The frames
+    # around the first read are checked, all empty.
+    stim = [f"{(first + n) % 4096:03x} " + " ".join(f"{idle_word(first + n):03x}" for _ in range(16))
+            for n in range(16)]
+    (folder / "stim.txt").write_text("\n".join(stim) + "\n")
+    expect = [f"{(first + n) % 4096:03x} {(first + n - 48) % 4096:03x}" + "0" * 21
+              for n in range(first_read - 64, first_read + 64)]
+    (folder / "expect.txt").write_text("\n".join(expect) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the correlator cases and their expected frames.")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--top", metavar="FOLDER", help="also write the top-level case frames_sent here")
     args = parser.parse_args()
+    if args.top:
+        # Status pin 1 rises near line 1,131 after power-up and near line 4,640 after the
+        # reset. Each first read follows it closely, because a frame held back at the
+        # framer lasts only a few hundred crossings after a reset.
+        frames_case(Path(args.top), 1300, 4200, 4700, 7400)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for make in (ghost_case, identity_case, match_case, schedule_case):
+    for make in (ghost_case, identity_case, match_case, schedule_case, counter_case):
         case, first, last = make()
         case.write(out / f"corr_{case.name}.txt", first, last)
     case, first, last = random_case(args.seed, 200, 4000)

@@ -21,13 +21,13 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module tb_out_framer -Mdir "$out/obj_framer" -o tb_out_framer \
-  sim/ecp5/ODDRX2F.v rtl/dtt_pkg.sv rtl/common/tmr_reg.sv \
+  sim/ecp5/ODDRX2F.v rtl/dtt_pkg.sv rtl/common/tmr_reg.sv rtl/common/dc_sync_tmr.sv \
   rtl/corr/frame_fifo.sv rtl/corr/out_framer.sv \
   tb/unit/corr/tb_out_framer.sv > "$out/build_framer.log" 2>&1 \
   || { tail -30 "$out/build_framer.log"; exit 1; }
 
 # extra random seeds go to the build folder
-cases="tests/cases/corr_ghost.txt tests/cases/corr_identity.txt tests/cases/corr_match.txt tests/cases/corr_schedule.txt tests/cases/corr_random.txt tests/cases/corr_reset.txt"
+cases="tests/cases/corr_ghost.txt tests/cases/corr_identity.txt tests/cases/corr_match.txt tests/cases/corr_schedule.txt tests/cases/corr_counter.txt tests/cases/corr_random.txt tests/cases/corr_reset.txt"
 for seed in "$@"; do
   mkdir -p "$out/seed$seed"
   python3 tb/unit/corr/corr_cases.py --out "$out/seed$seed" --seed "$seed"

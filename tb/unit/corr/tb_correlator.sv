@@ -10,10 +10,16 @@ module tb_correlator;
   logic        ph;
   int          cycle = 0;
   int          start_bx = 0;
+  int          jump_cycle = -1;
+  int          jump_offset = 0;
 
   always #6.25 clk = ~clk;
 
-  assign bx = 12'(start_bx + cycle / 2);
+  function automatic int crossing_at(input int at);
+    return start_bx + at / 2 + (jump_cycle >= 0 && at >= jump_cycle ? jump_offset : 0);
+  endfunction
+
+  assign bx = 12'(crossing_at(cycle));
   assign ph = cycle[0];
 
   // DUT
@@ -107,6 +113,7 @@ module tb_correlator;
           reset_cycle.push_back(at);
           reset_length.push_back(length);
         end
+        "jump":   code = $fscanf(fd, "%d %d", jump_cycle, jump_offset);
         "frame": begin
           int t0;
           logic [95:0] value;
@@ -144,7 +151,7 @@ module tb_correlator;
       if (inject_cycle[i] == next) ecc_inject <= 2'(inject_value[i]);
     begin
       int crossing;
-      crossing = start_bx + next / 2;
+      crossing = crossing_at(next);
       group_done <= (crossing % 4 == 42 % 4 && next % 2 == 1) ? 2'b11 : 2'b00;
       group_t0[0] <= 12'(crossing - 42);
       group_t0[1] <= 12'(crossing - 42);
@@ -176,9 +183,12 @@ module tb_correlator;
         if (cycle == reset_cycle[i] + reset_length[i]) rst = 1'b0;
       end
 
+
   always @(negedge clk) begin
     if (!rst) begin
       for (int b = 0; b < 8; b++) if (evt[b]) counts[b]++;
+      // frames stop for the crossings in flight when bx jumps
+      if (cycle - 1 == jump_cycle) primed = 1'b0;
       if (frame_valid) begin
         int t0;
         logic [95:0] want;

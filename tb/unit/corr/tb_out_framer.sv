@@ -56,10 +56,29 @@ module tb_out_framer;
 
   // PLAN
   // Each crossing gets one treatment. Crossings are counted from START_BX.
-  typedef enum {NORMAL, MISSING, STALE, LATE, EARLY, TAKEN} plan_t;
+  typedef enum {NORMAL, MISSING, STALE, LATE, EARLY, TAKEN, AHEAD} plan_t;
 
   localparam int CROSSINGS = 400;
-  localparam int RESET_AT  = 250;   // both sides reset in this crossing
+  localparam int AHEAD_BY  = 100;   // an AHEAD crossing gets the frame this far ahead
+
+  // Resets in mid-traffic: the processing side alone, both sides, the link side alone
+  localparam int RESET_PROC = 120;
+  localparam int RESET_BOTH = 250;
+  localparam int RESET_LINK = 330;
+  localparam int RESETS [3] = '{RESET_PROC, RESET_BOTH, RESET_LINK};
+
+  // Crossings whose frame may be lost to a reset, and words that a reset may cut
+  function automatic logic near_reset(input int index);
+    foreach (RESETS[r])
+      if (index >= RESETS[r] - LATENCY_BX - 2 && index <= RESETS[r] + 6) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic word_cut(input int crossing);
+    foreach (RESETS[r])
+      if (crossing >= RESETS[r] - 1 && crossing <= RESETS[r] + 3) return 1'b1;
+    return 1'b0;
+  endfunction
 
   plan_t       plan [CROSSINGS + 64];
   logic [83:0] payload [CROSSINGS + 64];
@@ -144,6 +163,7 @@ module tb_out_framer;
         case (plan[index])
           NORMAL, STALE: begin frame_valid <= 1'b1; frame <= make_frame(index); end
           EARLY:         begin frame_valid <= 1'b1; frame <= make_frame(index + 1); end
+          AHEAD:         begin frame_valid <= 1'b1; frame <= make_frame(index + AHEAD_BY); end
           default: ;
         endcase
       end else if (plan[index] == STALE) begin
@@ -179,29 +199,33 @@ module tb_out_framer;
       payload[i] = {$urandom, $urandom, 20'($urandom)};
       plan[i] = NORMAL;
     end
+    // Crossings near a reset keep their frames, so that every discarded frame is planned.
     for (int i = 10; i < CROSSINGS - 10; i += 7) begin
-      case ((i / 7) % 5)
+      if (near_reset(i) || near_reset(i + 1)) continue;
+      case ((i / 7) % 6)
         0: plan[i] = MISSING;
         1: plan[i] = STALE;
         2: plan[i] = LATE;
         3: begin plan[i] = EARLY; plan[i + 1] = TAKEN; end
+        4: plan[i] = AHEAD;
         default: ;
       endcase
     end
 
-    // release both resets, then reset both sides together in mid-traffic
     repeat (10) @(posedge clk_proc);
     @(negedge sclk);
     rst_proc = 1'b0;
     rst_link = 1'b0;
-    wait (proc_cycle / 2 == RESET_AT);
-    @(negedge sclk);
-    rst_proc = 1'b1;
-    rst_link = 1'b1;
-    repeat (7) @(posedge clk_proc);
-    @(negedge sclk);
-    rst_proc = 1'b0;
-    rst_link = 1'b0;
+    foreach (RESETS[r]) begin
+      wait (proc_cycle / 2 == RESETS[r]);
+      @(negedge sclk);
+      rst_proc = RESETS[r] != RESET_LINK;
+      rst_link = RESETS[r] != RESET_PROC;
+      repeat (7) @(posedge clk_proc);
+      @(negedge sclk);
+      rst_proc = 1'b0;
+      rst_link = 1'b0;
+    end
     wait (proc_cycle / 2 >= CROSSINGS + LATENCY_BX + 4);
 
     // every received word must be the frame of its crossing minus 48
@@ -217,8 +241,7 @@ module tb_out_framer;
       end
       crossing = (received_tick[k] - 4) / 12;
       index = crossing - LATENCY_BX;
-      // the reset cuts the word in flight
-      if (crossing >= RESET_AT - 1 && crossing <= RESET_AT + 3) continue;
+      if (word_cut(crossing)) continue;
       if (!received_clock_ok[k]) begin
         errors++;
         $display("crossing %0d: forwarded clock is not 111111000000", START_BX + crossing);
@@ -229,8 +252,8 @@ module tb_out_framer;
         continue;
       end
       if (index < 0 || index >= CROSSINGS) continue;
-      // frames around the reset are lost, only the empty frames are checked there
-      if (index >= RESET_AT - LATENCY_BX - 2 && index <= RESET_AT + 6) begin
+      // frames around a reset may be lost
+      if (near_reset(index)) begin
         if (received[k] != empty_frame(index) && received[k] != make_frame(index)) begin
           errors++;
           $display("crossing %0d near reset: %h", index, received[k]);
@@ -248,18 +271,20 @@ module tb_out_framer;
       end
     end
 
+    // Every discarded frame is planned, so mismatches are counted exactly. A reset of
+    // one side that leaves the other side's pointer adds the old frames it reads.
     for (int i = 0; i < CROSSINGS; i++) begin
-      if (i >= RESET_AT - LATENCY_BX - 2 && i <= RESET_AT + 6) continue;
-      if (plan[i] == STALE || plan[i] == LATE) stale++;
+      if (plan[i] == STALE || plan[i] == LATE || plan[i] == AHEAD) stale++;
+      if (near_reset(i)) continue;
       if (plan[i] == NORMAL || plan[i] == STALE || plan[i] == TAKEN) sent++;
     end
-    $display("%0d words received, %0d checked, %0d stale and %0d sent expected outside the reset, events %p",
+    $display("%0d words received, %0d checked, %0d discarded and %0d sent expected outside the resets, events %p",
              received.size(), checked, stale, sent, counts);
-    if (counts[0] < stale || counts[1] < sent) begin
+    if (counts[0] != stale || counts[1] < sent) begin
       errors++;
-      $display("too few events");
+      $display("event counts differ");
     end
-    if (checked < CROSSINGS - 70) begin
+    if (checked < CROSSINGS - 3 * 60) begin
       errors++;
       $display("only %0d crossings checked", checked);
     end
