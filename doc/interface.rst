@@ -623,7 +623,7 @@ The first bit of each lane leaves with that edge. Frames stay
 empty (valid flags and primitives zero, crossing field as usual) until the
 crossing counter has been loaded from the reference lane and every lane in
 LANE_MASK is locked and agrees, that is, bx minus its front-end count is 0 to
-6. A lane that falls out of agreement empties the frames again until it
+6 in the cycle in which that count changes. A lane that falls out of agreement empties the frames again until it
 returns.
 
 A configuration write reaches the processing clock within 1 us (the

@@ -70,11 +70,16 @@ bound of the specification. With the default and a lane of no extra delay the
 board count equals the front ends' own count (see the latency table below).
 
 A lane agrees when it is locked and ``bx - fe_count`` (modulo 4096) was 0 to 6
-at its last count. The output is enabled when the counter is loaded, the
-configuration shadow has arrived, and every lane of LANE_MASK agrees. Until
-then the top level writes no frame into the output framer, which sends the
-empty frame of every crossing with its usual crossing field. The correlator
-and framer need no enable port for this.
+in the cycle in which its count last changed. The difference is judged only in
+that cycle, because a count that changes in the second cycle of a crossing
+reads one more in the next cycle, before its next count arrives. A difference
+above 7 in any cycle means that the count has stopped, and the lane then
+disagrees at once. While the counter is unloaded no lane agrees, and each lane
+is judged again at its first count after the load. The output is enabled when
+the counter is loaded, the configuration shadow has arrived, and every lane of
+LANE_MASK agrees. Until then the top level writes no frame into the output
+framer, which sends the empty frame of every crossing with its usual crossing
+field. The correlator and framer need no enable port for this.
 
 Crossing phase
 ~~~~~~~~~~~~~~
@@ -202,17 +207,18 @@ in the second cycle of a crossing. So:
 - d from 25 to 50 ns: latency 5
 - d from 50 to 75 ns: latency 6
 
-We checked the rule with the top-level testbench on copies of the ``idle``
-case (not kept in the repository), lane 0 delayed in 5 ns steps from 5 to
-55 ns and each latency from 4 to 6 written to BX_LOAD. Only the setting above
-passed at every step, and the two others failed with every frame one or two
-crossings off. The steps lie between 20 and
-25 ns and between 45 and 50 ns. A lane whose delay is within a few
-nanoseconds of a step should not be the reference, because its count changes
-close to the sampling edge. Every lane must also keep ``bx - fe_count`` within
-0 to 6 to agree, which bounds the extra delay of any lane in LANE_MASK at
-about 75 ns. The top-level cases all run with zero delay and need no write to
-BX_LOAD.
+We checked the rule with the top-level testbench on copies of the ``idle`` case
+(not kept in the repository), lane 0 delayed in 5 ns steps from 5 to 55 ns and
+each latency from 4 to 6 written to BX_LOAD. Only the setting above passed at
+every step, and the two others failed with every frame one or two crossings
+off. The steps lie between 20 and 25 ns and between 45 and 50 ns. A lane whose
+delay is within a few nanoseconds of a step should not be the reference,
+because its count changes close to the sampling edge. Every lane must also keep
+``bx - fe_count`` within 0 to 6 to agree, which bounds the extra delay of any
+lane in LANE_MASK at about 75 ns. Copies of the ``late_lane`` case (not kept)
+with lane 11 delayed 58, 70, 71, 72 and 73 ns passed, and 74 ns failed with the
+output disabled. The top-level cases other than ``late_reference_lane`` and
+``late_lane`` run with zero delay and need no write to BX_LOAD.
 
 Clock crossings
 ---------------
@@ -277,9 +283,34 @@ In every handshake the sender holds its data still from one control cycle
 before the request rises until the acknowledge has fallen, so the receiver
 samples settled data two synchroniser stages after the request. A data path
 shorter than one control period (20 ns) is therefore enough. The routed
-cross-domain delays of the out-of-context run below are at most 3.68 ns
-(``clk_link_r`` to ``clk_proc``). They were read from the nextpnr log by hand,
-since the LPF has no per-path maximum-delay constraint.
+cross-domain delays of the out-of-context run below are at most 3.66 ns
+(``clk_ctrl`` to ``clk_proc``, into the configuration shadow). They were read
+from the nextpnr log by hand, since the LPF has no per-path maximum-delay
+constraint.
+
+Every request, acknowledge, toggle, Gray count and reset request leaves a
+flip-flop, or the vote of the three copies of one triplicated flip-flop, with
+no other gate before the first register of the receiving clock. A decode of
+several state bits can pass through a state that neither side meant when the
+bits change together and arrive over different routes, and the receiver can
+take that pulse as a request. The handshake requests are therefore bits of
+their triplicated state registers (``req`` in the configuration loop and the
+bridge master), set from the next state. The processing reset and the right
+link reset each have their own two-register chain in front of the framer event
+synchroniser, and the two chains are joined only in the processing clock. Only
+the registers that take held data may have logic in front of them: the
+configuration shadow, the bridge request fields and table data in ``ctrl_proc``,
+and the read data and table data in ``ctrl_regs``.
+
+``tb/unit/ctrl/check_crossings.py`` checks these rules on the design that yosys
+elaborates (``read_slang``, ``proc``, ``flatten``, ``techmap``). It traces the
+data, enable and asynchronous reset inputs of every flip-flop and memory back
+through gates to flip-flops, and fails on every input that has a flip-flop of
+another clock behind a gate. A vote passes when its only sources are the three
+copies of one register bit and it computes two of three. A held-data register
+passes by name, and a name that matches no crossing fails, so the list cannot
+go stale. Inputs of the unit and device primitives have no known clock and are
+not judged.
 
 Event counters
 --------------
@@ -399,7 +430,11 @@ seed 1 and every clock a third above its frequency:
 puts 107 MHz on ``clk`` and ``clk_proc``, 160 MHz on ``clk_link_r`` and
 ``clk_link_l``, 67 MHz on ``clk_ctrl`` and 53 MHz on ``clk_fe``. LUT4
 equivalents count a CCU2C or a TRELLIS_DPR16X4 as two LUT4s, from the ``stat``
-of ``flow/synth.sh``. The first column is the same flow at commit e730bf7.
+of ``flow/synth.sh``. The first column is the same flow at commit e730bf7. The
+``ctrl_top`` rows of the second column were taken on 027d675 with the lane
+agreement, clock monitor and clock crossing rules described in this section.
+Without them 027d675 gives 5,169 LUT4 equivalents, 3,968 flip-flops and 121.3,
+117.0 and 114.1 MHz for ``clk_proc`` on seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -410,11 +445,11 @@ of ``flow/synth.sh``. The first column is the same flow at commit e730bf7.
      - Budget
    * - ``ctrl_top`` LUT4 equivalents (LUT4, CCU2C)
      - 6,425 (4,283, 1,071)
-     - 5,163 (4,659, 252)
+     - 5,328 (4,824, 252)
      - 5,500
    * - ``ctrl_top`` flip-flops
      - 4,081
-     - 3,965
+     - 3,979
      - 4,000
    * - ``ctrl_top`` EBRs
      - 2
@@ -422,15 +457,15 @@ of ``flow/synth.sh``. The first column is the same flow at commit e730bf7.
      -
    * - ``ctrl_top`` ``clk_proc``
      - 130.7 MHz
-     - 119.0 MHz
+     - 115.9 MHz
      - 107 MHz
    * - ``ctrl_top`` ``clk_link_r``, ``clk_link_l``
      - 179.2, 648.5 MHz
-     - 198.9, 612.0 MHz
+     - 171.0, 612.0 MHz
      - 160 MHz
    * - ``ctrl_top`` ``clk_ctrl``, ``clk_fe``
      - 131.7, 1154.7 MHz
-     - 129.0, 1154.7 MHz
+     - 117.3, 969.0 MHz
      - 67, 53 MHz
    * - ``spy_top`` LUT4 equivalents (LUT4, CCU2C)
      - 3,530 (3,474, 28)
@@ -465,7 +500,8 @@ The area came from four places:
   the five words that carry it.
 - Each of the 16 lane agreement tests used a carry chain for ``bx -
   fe_count`` and a second one for the bound, and the bound is now tested on
-  the bits of the difference (80 CCU2Cs fewer).
+  the bits of the difference (80 CCU2Cs fewer). The 12-bit comparison that
+  finds each lane's count change adds about 160 LUT4s back.
 
 The counter sweep selects the visited count in 6 groups of 32 rather than 12
 groups of 16, which halves the register between its two steps. What remains
@@ -480,16 +516,16 @@ register. The EBR output now passes a two-level one-hot selection into a
 register, and the decoder has a cycle of its own (123.5 and 125.7 MHz on seeds
 2 and 3).
 
-The slowest ``clk_proc`` path of ``ctrl_top`` (8.40 ns) now runs from the voted
-sweep pointer through the 32 to 1 count selection, which is why ``clk_proc``
-fell from 130.7 to 119.0 MHz. The ``bx_link`` alignment check now compares the
-voted count with one registered value, already chosen for the next phase,
-rather than selecting between two compares by the voted phase. This took the
-``clk_link_r`` path from 160.4 MHz, which the changed netlist gave before it,
-to 198.9 MHz. Seeds 2 and 3 of the same netlist give 125.1 and 115.9 MHz for
-``clk_proc`` and 211.7 and 179.3 MHz for ``clk_link_r``.
+The slowest ``clk_proc`` path of ``ctrl_top`` (8.63 ns on seed 1) runs from
+the configuration shadow's reference lane through the lane selection and the
+load adder into the crossing counter. Seeds 2 and 3 of the same netlist give
+110.0 and 121.2 MHz for ``clk_proc`` and 173.9 and 182.3 MHz for
+``clk_link_r``, so ``clk_proc`` keeps 3 to 13 % over its target. The ``bx_link``
+alignment check compares the voted count with one registered value, already
+chosen for the next phase, rather than selecting between two compares by the
+voted phase, to keep the adder out of the voted loop.
 
-The mark path from ``clk_fe`` to the falling edge of ``clk_proc`` is 0.92 ns
+The mark path from ``clk_fe`` to the falling edge of ``clk_proc`` is 0.94 ns
 routed, against the 6.25 ns it has.
 
 Resets
@@ -573,10 +609,10 @@ Protected state
      - 9
    * - bus bridge master and slave, configuration loop
      - control, processing
-     - 9, 6, 2
-   * - clock monitor (state, good windows, wait count)
+     - 10, 6, 3
+   * - clock monitor (locks seen, state, good windows, wait count)
      - control
-     - 14
+     - 15
    * - soft reset stretch and request registers
      - control
      - 24, 3 per copy
@@ -627,6 +663,15 @@ return, it waits for 16 good windows in a row, releases the resets, waits 128
 control cycles and then sends one pulse that realigns every lane, starts the
 histogram clear sweep and unloads the crossing counter. Power-up takes the
 same path.
+
+STICKY bit 0 is set by every loss that follows a return. The monitor keeps
+whether both locks were high in the last cycle, so a lock that falls sets the
+bit in any state, also while the good windows are counted and during the
+128-cycle wait. A bad window sets it once a good window has been counted or
+the domains have been released. A bad window before that belongs to the loss
+that is still going on and sets nothing new, so a STICKY write during a loss
+clears bit 0 for good once the locks are low. Power-up sets no bit, because
+the locks are taken as low before the first control cycle.
 
 .. list-table:: Time from the clock's return to the first enabled frame
    :header-rows: 1
@@ -900,9 +945,12 @@ here.
 Verification
 ------------
 
-``tb/unit/ctrl/run.sh`` builds three testbenches with Verilator and fails
-unless all pass. ``tb_ctrl`` runs the control block with the processing and link
-clocks locked to a 25 ns crossing. It checks:
+``tb/unit/ctrl/run.sh`` builds three testbenches with Verilator and runs the
+clock crossing check on ``ctrl_top`` and ``dtt_golden``. It fails unless all
+pass, and unless the check rejects the fixture
+``tests/cases/ctrl_request_decode``, whose handshake request is decoded from a
+voted two-bit state register. ``tb_ctrl`` runs the control block with the
+processing and link clocks locked to a 25 ns crossing. It checks:
 
 - power-up through the monitor, and a write started inside the power-on reset
   being ignored
@@ -910,6 +958,9 @@ clocks locked to a 25 ns crossing. It checks:
   processing clock)
 - the crossing counter load, the output enable and its loss when a lane
   disagrees, ``bx_link`` alignment and lag
+- a lane whose count changes in the second cycle of a crossing at a difference
+  of 6 with its valid held high, which must keep the output enabled for 80
+  crossings, and the same lane with its count stopped, which must disable it
 - lane, spy and status registers through the bridge, with no sticky flag raised
 - three event counters (lane, correlator, framer), counter clear, saturation,
   a corrected single-bit and an uncorrectable double-bit counter upset
@@ -919,7 +970,9 @@ clocks locked to a 25 ns crossing. It checks:
 - reads swept cycle by cycle across the end of a processing reset, one of
   which lands in the first cycle after it
 - an upset in one copy of the configuration, outvoted and flagged
-- clock loss and return, and the reconfiguration key
+- clock loss and return, a lock lost again while the good windows are
+  counted after a STICKY write, which must set STICKY bit 0 again, and the
+  reconfiguration key
 
 ``tb_spy`` writes hits, a segment and frames into the spy buffers and reads
 them back, checks the pointers, freeze and wrap, and a corrected single-bit
@@ -955,9 +1008,40 @@ without a mark is still exercised.
 The whole board, with the real units and the PLL models, runs in the
 top-level testbench. The ``idle`` and ``review_noise_pair`` cases pass there
 with every frame leaving in its own crossing (output phase 0 ps), and the
-latency rule above was swept there.
+latency rule above was swept there. Four cases there cover the rules above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Checked
+   * - ``late_reference_lane``
+     - lane 3 64 ns late with 20 ps of jitter, BX_LOAD 0x603
+     - BX_STATUS bits 18:16 set, LANE_STATUS 0xFFFFFFFF, status pins 0 and 1
+       high, and PROC_STICKY bit 6 clear 1,200 crossings after it was cleared
+   * - ``late_lane``
+     - lane 11 64 ns late with 20 ps of jitter, default BX_LOAD
+     - as above
+   * - ``clock_loss_again_windows``
+     - timing pair stopped for 150 us, STICKY cleared 20 us after the return,
+       stopped again 100 us after the return for 30 us
+     - STICKY bit 0 and status pin 2 after the second stop, then the recovery
+       of ``clock_loss``
+   * - ``clock_loss_again_release``
+     - as above, the second stop 332 us after the return, in the release wait
+       (STATUS bits 5:0 read 0x1E in a read started 329.2 us after the return)
+     - as above
+
+The second stop is written as ``stop <count> <crossings> <idle> again
+<crossings after the return> <crossings>`` in ``setup.txt``, and ``again+<ps>``
+times a line from the second return. The second stop must lie in the idle
+crossings after the first, and the traffic resumes that much later.
 
 Not yet checked: upsets in the other triplicated registers and in the mark
 registers, ``bx_link`` with sampling jitter between the clocks (the testbench
 phases are fixed), a ``sclk_r`` one edge-clock period off the crossing edge,
-and the output phase on the board.
+the output phase on the board, and a lane late by 57 to 75 ns with its delay
+drifting across a processing edge. A glitch on a crossing cannot be shown in
+the zero-delay simulation, so the crossings are held to the structural check,
+which judges the elaborated design and not the routed netlist.

@@ -73,6 +73,7 @@ module ctrl_clk_mon (
   typedef enum logic [1:0] {MON_LOST, MON_RELEASE, MON_RUN} mon_e;
 
   typedef struct packed {
+    logic       locked;   // both locks seen high in the last cycle
     mon_e       state;
     logic [4:0] good;     // consecutive good windows
     logic [6:0] wait_count;
@@ -81,9 +82,9 @@ module ctrl_clk_mon (
   mon_t mon, mon_next;
 
   always_comb begin
-    mon_next = mon;
-    recover  = 1'b0;
-    lost     = 1'b0;
+    mon_next        = mon;
+    mon_next.locked = &lock_s;
+    recover         = 1'b0;
     case (mon.state)
       MON_LOST: begin
         mon_next.wait_count = '0;
@@ -104,9 +105,14 @@ module ctrl_clk_mon (
     if (mon.state != MON_LOST && (!(&lock_s) || (window_end && !window_good))) begin
       mon_next.state = MON_LOST;
       mon_next.good  = '0;
-      lost           = mon.state == MON_RUN;
     end
   end
+
+  // A falling lock counts in every state, also while the good windows are counted or the release
+  // wait runs, because the clocks had come back there. A bad window before the first good one
+  // belongs to the loss that is still going on.
+  assign lost = (mon.locked && !(&lock_s))
+                || (window_end && !window_good && (mon.state != MON_LOST || mon.good != '0));
 
   tmr_reg #(.WIDTH($bits(mon_t)), .INIT('0)) u_state (
     .clk(clk), .rst(rst_tmr), .en(1'b1), .d(mon_next), .q(mon), .mismatch(mismatch)

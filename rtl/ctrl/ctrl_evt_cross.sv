@@ -25,17 +25,20 @@ module ctrl_evt_cross #(
         gray_src[i]  <= count_next[i] ^ (count_next[i] >> 1);
       end
 
-  // The destination side is reset with either side, so both restart from zero together.
-  logic rst_both, rst_local;
-  logic [1:0] rst_chain;
+  // The destination side is reset with either side, so both restart from zero together. Each
+  // reset has its own chain, so that no gate joins the two domains before a register.
+  logic       rst_local;
+  logic [1:0] rst_chain, rst_src_chain;
 
-  assign rst_both = rst | rst_src;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rst_chain <= '1;
+    else     rst_chain <= {rst_chain[0], 1'b0};
 
-  always_ff @(posedge clk or posedge rst_both)
-    if (rst_both) rst_chain <= '1;
-    else          rst_chain <= {rst_chain[0], 1'b0};
+  always_ff @(posedge clk or posedge rst_src)
+    if (rst_src) rst_src_chain <= '1;
+    else         rst_src_chain <= {rst_src_chain[0], 1'b0};
 
-  assign rst_local = rst_chain[1];
+  assign rst_local = rst_chain[1] | rst_src_chain[1];
 
   ctrl_sync #(.WIDTH(3 * N)) u_sync (.clk(clk), .rst(rst_local), .d(gray_src), .q(gray_s));
 

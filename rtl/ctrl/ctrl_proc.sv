@@ -269,17 +269,22 @@ module ctrl_proc
   assign ph = count.ph;
 
   // LANE AGREEMENT
-  // A lane agrees when bx minus its front-end count is 0 to 6, the largest lane latency. The
-  // bound is tested on the bits of the difference, so that it needs no second carry chain.
+  // A lane is judged only in the cycle in which its count changes. A count that changes in the
+  // second cycle of a crossing at 6 reads 7 in the next cycle, before the next count arrives.
+  // Above 7 the count has stopped, and the lane disagrees at once. An unloaded counter clears
+  // every lane, which is judged again at its first count after the load. The bounds are tested
+  // on the bits of the difference, so that they need no second carry chain.
   logic [15:0]       agree;
   logic [15:0][11:0] last_count, lag;
   logic              count_ok;
-  logic [15:0]       lag_ok;
+  logic [15:0]       lag_ok, lag_stale, count_step;
 
   always_comb
     for (int i = 0; i < 16; i++) begin
-      lag[i]    = count.bx - lane_fe_count[i];
-      lag_ok[i] = lag[i][11:3] == '0 && lag[i][2:0] != 3'd7;
+      lag[i]        = count.bx - lane_fe_count[i];
+      lag_ok[i]     = lag[i][11:3] == '0 && lag[i][2:0] != 3'd7;
+      lag_stale[i]  = lag[i][11:3] != '0;
+      count_step[i] = lane_fe_count_valid[i] && lane_fe_count[i] != last_count[i];
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -291,8 +296,8 @@ module ctrl_proc
       bx_gray    <= '0;
     end else begin
       for (int i = 0; i < 16; i++) begin
-        if (!lane_locked[i])             agree[i] <= 1'b0;
-        else if (lane_fe_count_valid[i]) agree[i] <= lag_ok[i];
+        if (!lane_locked[i] || !count.loaded || lag_stale[i]) agree[i] <= 1'b0;
+        else if (count_step[i])                               agree[i] <= lag_ok[i];
         if (lane_fe_count_valid[i]) last_count[i] <= lane_fe_count[i];
       end
       count_ok   <= cfg_valid && count.loaded && &(~local_cfg.lane_mask | (lane_locked & agree));

@@ -75,33 +75,38 @@ module ctrl_regs
   // CONFIGURATION LOOP
   // The snapshot is taken one cycle before the request rises and stays still until the
   // acknowledge has fallen again, so the processing side always captures settled data.
+  // The request is a bit of the loop register rather than a decode of its state, because the
+  // step from LOWER to SNAP changes both state bits and a decode could pass through HOLD.
   typedef enum logic [1:0] {LOOP_SNAP, LOOP_RAISE, LOOP_HOLD, LOOP_LOWER} loop_e;
 
-  loop_e      loop_state, loop_next;
-  logic [1:0] loop_q;
-  logic       loop_mismatch, snap_mismatch;
+  typedef struct packed {
+    logic  req;
+    loop_e state;
+  } loop_t;
 
-  assign loop_state = loop_e'(loop_q);
+  loop_t loop, loop_next;
+  logic  loop_mismatch, snap_mismatch;
 
   always_comb begin
-    loop_next = loop_state;
-    case (loop_state)
-      LOOP_SNAP:  loop_next = LOOP_RAISE;
-      LOOP_RAISE: loop_next = LOOP_HOLD;
-      LOOP_HOLD:  if (cfg_ack_s)  loop_next = LOOP_LOWER;
-      LOOP_LOWER: if (!cfg_ack_s) loop_next = LOOP_SNAP;
+    loop_next = loop;
+    case (loop.state)
+      LOOP_SNAP:  loop_next.state = LOOP_RAISE;
+      LOOP_RAISE: loop_next.state = LOOP_HOLD;
+      LOOP_HOLD:  if (cfg_ack_s)  loop_next.state = LOOP_LOWER;
+      LOOP_LOWER: if (!cfg_ack_s) loop_next.state = LOOP_SNAP;
     endcase
+    loop_next.req = loop_next.state == LOOP_HOLD;
   end
 
-  tmr_reg #(.WIDTH(2)) u_loop (
-    .clk(clk), .rst(rst_tmr), .en(1'b1), .d(loop_next), .q(loop_q), .mismatch(loop_mismatch)
+  tmr_reg #(.WIDTH($bits(loop_t))) u_loop (
+    .clk(clk), .rst(rst_tmr), .en(1'b1), .d(loop_next), .q(loop), .mismatch(loop_mismatch)
   );
 
   tmr_reg #(.WIDTH($bits(shadow_t)), .INIT(SHADOW_DEFAULT)) u_snapshot (
-    .clk(clk), .rst(rst_tmr), .en(loop_state == LOOP_SNAP), .d(live), .q(shadow), .mismatch(snap_mismatch)
+    .clk(clk), .rst(rst_tmr), .en(loop.state == LOOP_SNAP), .d(live), .q(shadow), .mismatch(snap_mismatch)
   );
 
-  assign cfg_req = loop_state == LOOP_HOLD;
+  assign cfg_req = loop.req;
 
   // TABLE STAGING
   logic [6:0]   tbl_addr;
@@ -147,6 +152,7 @@ module ctrl_regs
   typedef enum logic [1:0] {BUS_IDLE, BUS_REQ, BUS_DROP} bus_e;
 
   typedef struct packed {
+    logic       req;        // a register bit, as in the loop
     bus_e       state;
     logic       from_spi;
     logic [5:0] timer;
@@ -180,13 +186,14 @@ module ctrl_regs
         if (!bus_ack_s || bus_timeout) bus_next.state = BUS_IDLE;
       default: bus_next.state = BUS_IDLE;
     endcase
+    bus_next.req = bus_next.state == BUS_REQ;
   end
 
   tmr_reg #(.WIDTH($bits(bus_state_t))) u_bus (
     .clk(clk), .rst(rst_tmr), .en(1'b1), .d(bus_next), .q(bus), .mismatch(bus_mismatch)
   );
 
-  assign bus_req  = bus.state == BUS_REQ;
+  assign bus_req  = bus.req;
   assign bus_busy = bus.state != BUS_IDLE || spi_pending || rec_pending || sweep_only;
 
   always_ff @(posedge clk or posedge rst)

@@ -85,7 +85,7 @@ bool read_lines(const std::string& path, std::vector<Line>* lines, std::string* 
   return true;
 }
 
-// <count>, <count>+<ps>, stop+<ps> or return+<ps>
+// <count>, <count>+<ps>, stop+<ps>, return+<ps> or again+<ps>
 bool parse_when(const std::string& text, Anchor* anchor, int* count, int64_t* offset_ps) {
   std::string base = text;
   *offset_ps = 0;
@@ -97,6 +97,7 @@ bool parse_when(const std::string& text, Anchor* anchor, int* count, int64_t* of
   *count = 0;
   if (base == "stop") *anchor = Anchor::kStop;
   else if (base == "return") *anchor = Anchor::kReturn;
+  else if (base == "again") *anchor = Anchor::kAgain;
   else if (!base.empty() && base[0] == '@') {
     int64_t line;
     if (!parse_int(base.substr(1), &line) || line < 0 || line > 10000000) return false;
@@ -185,12 +186,17 @@ bool load_setup(const std::string& path, Case* out, std::string* error) {
       command.where = where;
       ok = parse_when(w[1], &command.anchor, &command.at, &command.offset_ps) && parse_access(w, 2, &command);
       if (ok) out->commands.push_back(command);
-    } else if (w[0] == "stop" && w.size() == 4 && !out->stop.present) {
+    } else if (w[0] == "stop" && (w.size() == 4 || (w.size() == 7 && w[4] == "again")) && !out->stop.present) {
       ClockStop& stop = out->stop;
       stop.where = where;
       ok = parse_count(w[1], &stop.at) && parse_int(w[2], &stop.crossings) && stop.crossings > 0 &&
            stop.crossings <= 1000000 && parse_int(w[3], &stop.idle) && stop.idle >= 0 &&
            stop.idle <= 1000000 && stop.idle % (kCountMask + 1) == 0;
+      // stop <count> <crossings> <idle> again <crossings after the return> <crossings>
+      if (ok && w.size() == 7)
+        ok = parse_int(w[5], &stop.again_after) && parse_int(w[6], &stop.again_crossings) &&
+             stop.again_after > 0 && stop.again_crossings > 0 &&
+             stop.again_after + stop.again_crossings < stop.idle;
       stop.present = ok;
     } else {
       SpiCommand command;

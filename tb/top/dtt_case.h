@@ -19,8 +19,9 @@ struct Channel {
 enum class Access { kWrite, kRead, kPoll, kDelta };
 
 // A timed line counts from a front-end count, or from the first missing or
-// the first returning edge of the timing clock.
-enum class Anchor { kCount, kLine, kStop, kReturn };
+// the first returning edge of the timing clock, or from the first returning
+// edge after a second stop.
+enum class Anchor { kCount, kLine, kStop, kReturn, kAgain };
 
 struct SpiCommand {
   bool timed = false;
@@ -47,12 +48,16 @@ struct PinCheck {
 // The timing clock stays low for `crossings` crossings from the crossing of
 // count `at`, and the lanes send nothing meanwhile. After it returns the lanes
 // send `idle` idle crossings, a multiple of 4096, and then the stimulus line
-// of `at`, so every later count keeps its place.
+// of `at`, so every later count keeps its place. A second stop of
+// `again_crossings` may start `again_after` crossings after the return, inside
+// those idle crossings, and the traffic then resumes that much later.
 struct ClockStop {
   bool present = false;
   int at = 0;
   int64_t crossings = 0;
   int64_t idle = 0;
+  int64_t again_after = -1;
+  int64_t again_crossings = 0;
   std::string where;
 };
 

@@ -85,30 +85,38 @@ struct Run {
   int upset_reads = 0;
 #endif
 
-  // A clock stop, in crossings of the run. stop_first is -1 without one.
+  // A clock stop, in crossings of the run. stop_first is -1 without one, and
+  // again_first is -1 without a second stop.
   int64_t stop_first = -1;
   int64_t stop_length = 0;
   int64_t resume_idle = 0;
+  int64_t again_first = -1;
+  int64_t again_length = 0;
 
-  bool stopped(int64_t n) const { return stop_first >= 0 && n >= stop_first && n < returned(); }
+  bool stopped(int64_t n) const {
+    return (stop_first >= 0 && n >= stop_first && n < returned()) ||
+           (again_first >= 0 && n >= again_first && n < again_first + again_length);
+  }
   bool recovering(int64_t n) const { return stop_first >= 0 && n >= returned() && n < resumed(); }
   int64_t returned() const { return stop_first + stop_length; }
-  int64_t resumed() const { return returned() + resume_idle; }
+  int64_t last_return() const { return again_first >= 0 ? again_first + again_length : returned(); }
+  int64_t resumed() const { return returned() + resume_idle + again_length; }
   int64_t time_of(int64_t n) const { return kStartPs + n * kCrossingPs; }
 
   // Position in the stream of stimulus and expected lines, which leaves out the
   // stop and the idle crossings after it (-1 there).
   int64_t stream(int64_t n) const {
     if (stop_first < 0 || n < stop_first) return n;
-    return n < resumed() ? -1 : n - stop_length - resume_idle;
+    return n < resumed() ? -1 : n - stop_length - resume_idle - again_length;
   }
   int64_t unstream(int64_t position) const {
-    return stop_first >= 0 && position >= stop_first ? position + stop_length + resume_idle : position;
+    return stop_first >= 0 && position >= stop_first ? position + stop_length + resume_idle + again_length : position;
   }
 
   // The front ends take their clock from the board, so their count stands still during a stop.
   int count(int64_t crossing_index) const {
     int64_t position = stop_first >= 0 && crossing_index >= returned() ? crossing_index - stop_length : crossing_index;
+    if (again_first >= 0 && crossing_index >= again_first + again_length) position -= again_length;
     return static_cast<int>((test->stim_first - idle + position) & kCountMask);
   }
   // Counts are placed within 2048 crossings of the first stimulus line.
@@ -130,8 +138,9 @@ struct Run {
       *crossing = unstream(idle + at);
       return true;
     }
-    if (stop_first < 0) return false;
-    *crossing = (anchor == Anchor::kStop ? stop_first : returned()) + offset_ps / kCrossingPs;
+    if (stop_first < 0 || (anchor == Anchor::kAgain && again_first < 0)) return false;
+    int64_t base = anchor == Anchor::kStop ? stop_first : anchor == Anchor::kReturn ? returned() : last_return();
+    *crossing = base + offset_ps / kCrossingPs;
     *offset = offset_ps % kCrossingPs;
     return true;
   }
@@ -389,6 +398,10 @@ class PinWatch {
       after_return_ = true;
       good_periods_ = 0;
     }
+    if (run_->again_first >= 0 && now >= run_->time_of(run_->last_return()) && !after_again_) {
+      after_again_ = true;
+      good_periods_ = 0;
+    }
     // The clocks good pin must not rise before the front-end clocks run again.
     if ((status & 1) && good_periods_ < 2) run_->fail("status pin 0 high before the front-end clocks run");
 
@@ -416,8 +429,12 @@ class PinWatch {
     if (run_->stop_first >= 0 && now > run_->time_of(run_->stop_first) && now < run_->time_of(run_->returned()))
       run_->fail("front-end clock rose " + std::to_string(now - run_->time_of(run_->stop_first)) +
                  " ps into the clock stop");
+    int64_t again = run_->again_first >= 0 ? run_->time_of(run_->again_first) : -1;
+    if (again >= 0 && now > again && now < run_->time_of(run_->last_return()))
+      run_->fail("front-end clock rose " + std::to_string(now - again) + " ps into the second clock stop");
     int64_t stop = run_->stop_first >= 0 ? run_->time_of(run_->stop_first) : -1;
-    bool restart = last_rise_ < 0 || (stop >= 0 && last_rise_ < stop && now > stop);
+    bool restart = last_rise_ < 0 || (stop >= 0 && last_rise_ < stop && now > stop) ||
+                   (again >= 0 && last_rise_ < again && now > again);
     int64_t period = now - last_rise_;
     if (!restart && std::llabs(period - kCrossingPs) > kFeTolerancePs)
       run_->fail("front-end clock period " + std::to_string(period) + " ps");
@@ -437,6 +454,7 @@ class PinWatch {
   int64_t last_rise_ = -1;
   int good_periods_ = 0;
   bool after_return_ = false;
+  bool after_again_ = false;
   bool output_back_ = false;
 };
 
@@ -606,7 +624,7 @@ class Monitor {
     }
     recovery_frames_++;
     if (recovery_ps_ < 0 && (status_ & 2)) {
-      recovery_ps_ = rise_ - run_->time_of(run_->returned());
+      recovery_ps_ = rise_ - run_->time_of(run_->last_return());
       if (recovery_ps_ > kRecoveryLimitPs)
         run_->fail("correct frames again only " + std::to_string(recovery_ps_ / 1000000) +
                    " us after the clock's return");
@@ -731,6 +749,10 @@ int main(int argc, char** argv) {
     run.stop_first = stop_first;
     run.stop_length = test.stop.crossings;
     run.resume_idle = test.stop.idle;
+    if (test.stop.again_after > 0) {
+      run.again_first = run.returned() + test.stop.again_after;
+      run.again_length = test.stop.again_crossings;
+    }
   }
   int64_t first = run.unstream(first_position);
   int64_t last = run.unstream(last_position);

@@ -23,6 +23,24 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-DECLFILENAME --top-module tb_co
 "$out/tb_ctrl" | tee "$out/run.log"
 "$out/spy/tb_spy" | tee "$out/run_spy.log"
 "$out/counters/tb_counters" | tee "$out/run_counters.log"
+
+# CLOCK CROSSINGS
+# The request fixture decodes its request from a state register and must be rejected.
+crossings=0
+python3 tb/unit/ctrl/check_crossings.py --top ctrl_top --out "$out/crossings" > "$out/crossings.log" 2>&1 || crossings=1
+python3 tb/unit/ctrl/check_crossings.py --top dtt_golden --no-held --out "$out/crossings" \
+  > "$out/crossings_golden.log" 2>&1 || crossings=1
+if python3 tb/unit/ctrl/check_crossings.py --top request_decode --no-held --out "$out/crossings" \
+     --source tests/cases/ctrl_request_decode/request_decode.sv > "$out/crossings_negative.log" 2>&1 \
+   || ! grep -q "^FAIL u_sync.meta " "$out/crossings_negative.log"; then
+  echo "FAIL check_crossings: the decoded request of the fixture was not caught"
+  crossings=1
+fi
+tail -n 1 "$out/crossings.log" "$out/crossings_golden.log"
+grep "^FAIL" "$out/crossings.log" "$out/crossings_golden.log" || true
+[ "$crossings" = 0 ] && echo "PASS check_crossings" || echo "FAIL check_crossings"
+
 grep -q "^PASS tb_ctrl" "$out/run.log"
 grep -q "^PASS tb_spy" "$out/run_spy.log"
 grep -q "^PASS tb_counters" "$out/run_counters.log"
+[ "$crossings" = 0 ]

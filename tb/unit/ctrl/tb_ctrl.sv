@@ -104,10 +104,23 @@ module tb_ctrl;
   always @(posedge clk_proc)
     if (fe_second) fe_now <= fe_now + 12'd1;
 
+  // Lane 1 can instead run six crossings behind bx, changing in the second cycle of a crossing
+  // with its valid held high, and its count can stop.
+  logic [11:0] fe_late = '0;
+  bit          late_lane = 0, late_stopped = 0;
+
+  always @(posedge clk_proc)
+    if (!fe_second && !late_stopped) fe_late <= fe_now - 12'd5;
+
   for (genvar i = 0; i < 16; i++) begin : g_lane
-    assign lane_fe_count[i]       = fe_now - 12'd3;
-    assign lane_fe_count_valid[i] = fe_second;
-    assign lane_tap[i]            = 7'(i + 10);
+    if (i == 1) begin : g_late
+      assign lane_fe_count[i]       = late_lane ? fe_late : fe_now - 12'd3;
+      assign lane_fe_count_valid[i] = late_lane || fe_second;
+    end else begin : g_normal
+      assign lane_fe_count[i]       = fe_now - 12'd3;
+      assign lane_fe_count_valid[i] = fe_second;
+    end
+    assign lane_tap[i] = 7'(i + 10);
   end
 
   // TABLE MODEL
@@ -279,6 +292,10 @@ module tb_ctrl;
 
   ctrl_secded_enc #(.WIDTH(40)) u_word_enc (.data(word_data), .word(word_code));
 
+  int enable_falls = 0;
+
+  always @(negedge out_enable) enable_falls++;
+
   // SEQUENCE
   int          saturated;
   logic [31:0] value;
@@ -344,6 +361,20 @@ module tb_ctrl;
     @(negedge clk_proc) release lane_fe_count[1];
     wait_ns(200);
     check(out_enable, "output enabled again");
+
+    // A lane that changes in the second cycle at a difference of 6, with its valid held high as
+    // the receiver holds it, keeps the output enabled. A count that stops disables it.
+    @(negedge clk_proc) late_lane = 1;
+    wait_ns(200);
+    enable_falls = 0;
+    wait_ns(2000);
+    check(out_enable && enable_falls == 0, $sformatf("late lane agrees: output fell %0d times", enable_falls));
+    @(negedge clk_proc) late_stopped = 1;
+    wait_ns(200);
+    check(!out_enable, "output held when a masked lane stops counting");
+    @(negedge clk_proc) {late_lane, late_stopped} = 2'b00;
+    wait_ns(200);
+    check(out_enable, "output enabled again after the late lane");
 
     // LOCAL AND LANE STATUS THROUGH THE BRIDGE
     expect_read(A_LANE_STATUS, 32'h0003_0003, "lane status");
@@ -506,6 +537,24 @@ module tb_ctrl;
     check(u_dut.u_proc.mark_absent && u_dut.u_proc.count.loaded, "counter loaded without a mark");
     spi_read(A_STICKY, value);
     check(value[0], "clock loss flagged");
+
+    // A lock lost again while the good windows are counted is flagged as well.
+    spi_write(A_STICKY, 32'h1);
+    clocks_on = 0;
+    lock_r    = 0;
+    wait_ns(50_000);
+    clocks_on = 1;
+    lock_r    = 1;
+    wait_ns(50_000);
+    check(u_dut.u_clk_mon.mon.state == 2'd0 && u_dut.u_clk_mon.mon.good != '0, "good windows counted after a return");
+    spi_write(A_STICKY, 32'hF);
+    spi_read(A_STICKY, value);
+    check(value[0] == 1'b0, $sformatf("STICKY %h cleared while the good windows are counted", value));
+    lock_r = 0;
+    wait_ns(2000);
+    lock_r = 1;
+    spi_read(A_STICKY, value);
+    check(value[0], "lock loss during the good windows flagged");
 
     // RECONFIGURATION NEEDS THE KEY
     spi_write(A_CONTROL, 32'h0000_0100);
