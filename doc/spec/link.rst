@@ -101,22 +101,29 @@ The sweep loads tap 0 (LOADN low), then measures every tap in turn and steps
 up by one MOVE pulse. At each tap the first 4 words are ignored while the
 delay settles, and the tap is good when 32 words in a row pass the checks
 within 100 words. The alignment search runs during the dwell, so a tap that
-lands one bit further on still counts as good. The widest run of good taps is
-kept and its centre (start plus half the length) becomes the voted tap. The
-delay cell is then reloaded: LOADN, then one MOVE pulse per tap up to the voted
-value, four link cycles each. The receiver hunts for the word boundary at that
-tap and waits for the count. A run shorter than 8 taps restarts the sweep
-instead, without an event, and ``locked`` stays low.
+lands one bit further on still counts as good, but it starts a new run when
+the word boundary had to move during its dwell, because the sampling point has
+then crossed a bit edge. The widest run of good taps is kept and its centre
+(start plus half the length) becomes the voted tap. The delay cell is then
+reloaded: LOADN, then one MOVE pulse per tap up to the voted value, four link
+cycles each. The receiver hunts for the word boundary at that tap and waits
+for the count. A run shorter than 8 taps restarts the sweep instead, without
+an event, and ``locked`` stays low.
 
 The sweep always holds a whole eye or two parts of one. With a closed region
 of C taps around each edge (jitter included), the widest run is at least
 ``min(83 - C, (128 - C) / 2)`` taps, so the chosen tap stays at least half of
 that from any failing tap. For the testbench channel (C = 24, 600 ps) that is
-26 taps, 650 ps. A channel without jitter (C = 0, the default lane of the top-level
-testbench) has no failing tap at all, because the hunt during each dwell
-follows the word boundary across the bit edge. The run then covers the whole
-range and its centre can lie anywhere in the bit, close to an edge that the
-sweep never saw.
+26 taps, 650 ps.
+
+A channel whose edges are sharper than a tap (no jitter) can pass the sweep
+without a failing tap. Its edges then show only as moves of the word boundary
+between two good taps, and the sweep keeps the tap of the last such move. The
+voted tap is then the middle of the delay range (tap 64), or 8 taps from that
+edge towards the middle when tap 64 lies closer to it. Such a lane needs no
+more margin than the probe depth (Q is at most 6), and the middle of the range
+leaves the tracker the most room to follow a wander. Without a seen edge the
+centre of the widest run is used as above.
 
 A sweep takes at most 128 dwells of 100 words plus the steps, about 13,000
 crossings (330 us). In the testbench a sweep with reload, hunt and count
@@ -177,26 +184,30 @@ Words are not known before they are sampled, so a probe cannot be kept to
 idle words. Every word sampled during an excursion is taken as usual, and any
 word error in it marks the contact. A hit sampled at the probe offset at the
 time of a contact can be lost (parity or type error), or delivered wrong when
-the contact puts an even number of errors into it. The first error of a
-contact falls on a hit about as often as hits occupy the lane. Hits are at
-risk only at contacts, because a probe inside the eye samples every word
-correctly.
+the contact puts an even number of errors into it. About three words are
+sampled past the edge at a contact: the word of the first error, the next one,
+sampled before the error is seen, and the one sampled before the first move
+back takes effect. Hits are at risk only at contacts, because a probe inside
+the eye samples every word correctly. A lane needs a contact for every S taps
+of wander, so a wander larger than the margin of the first lock puts hits at
+risk at every contact, in proportion to the occupancy of the lane.
 
-The first word error of an excursion is the contact. It is left out of the
-error window and raises no event when it falls on an idle word. Later errors
-of the same excursion count as usual, so a lane whose centre fails during an
-excursion still reaches the error limit.
+The first 4 word errors of an excursion, from its start to the end of its
+flush, are left out of the error window. That covers the three words or so
+that a contact spoils, so a contact does not reload the lane, while a longer
+burst of link errors still counts. The first error of an excursion raises no
+event when it falls on an idle word.
 
 A single word error never moves the voted tap. A word error that is not
 caused by sampling (a head without its tail, a bad sync field, a parity
-error) can fall into an excursion, and a shift of S taps on its account can
-take the sampling point across the bit edge of a channel without jitter,
-which costs a reload. A real edge contact puts a second error into the same
-excursion, because the words sampled before the error is seen are also at the
-probe offset, or meets the edge again on the retry 750 ns later. The
-confirmation therefore delays a shift by at most one excursion (30 words,
-750 ns), which lowers the wander that the loop follows to about 55 ppm when
-every contact needs the retry.
+error) can fall into an excursion. A shift of S taps on its account can take
+the voted tap of a lane without jitter, which may sit 8 taps from an edge,
+across that edge, and that costs a reload. A real edge contact puts a second
+error into the same excursion, because the words sampled before the error is
+seen are also at the probe offset, or meets the edge again on the retry 750 ns
+later. The confirmation therefore delays a shift by at most one excursion (30
+words, 750 ns), which lowers the wander that the loop follows to about 55 ppm
+when every contact needs the retry.
 
 The tracker cannot move the sampling point by a whole bit. A wander of one bit
 peak to peak needs 83 taps of travel, which the 128-tap range holds only for
@@ -209,12 +220,23 @@ Errors and realign
 A single link error must not cost a sweep, so errors are counted in a window
 and only a burst acts:
 
-- 4 word errors within 64 words of the first one start a reload of the
-  delay cell to the voted tap, followed by a new hunt and count lock.
-- If the limit is reached again within 256 locked words after a reload, or a
-  hunt or the wait for the count does not finish within 512 words, a full
+- 4 word errors within 64 words of the first one, apart from those that
+  phase tracking leaves out, start a reload of the delay cell to the voted
+  tap, followed by a new hunt and count lock.
+- If the limit is reached again within 256 locked words after a reload, or
+  the hunt and the wait for the count do not finish within 512 words, a full
   sweep follows.
 - A ``realign`` request always starts a full sweep.
+
+The 512 words are counted from the start of the hunt and bound the whole wait
+for the lock. A word error during the wait for the count sends the receiver
+back to the hunt without restarting the word count. The pending head is kept
+when the hunt ends, so hits sent back to back keep the receiver in the wait
+for the count until an idle pair arrives or the limit is reached.
+
+An excursion hides at most 4 word errors from the window and the centre dwell
+between two excursions is 8 words long, so a burst of 8 bad words reloads the
+lane wherever it falls in the probe cycle.
 
 A single bit error costs at most two word errors (a head turned into a tail
 also orphans its real tail), so two independent bit errors within the window
@@ -317,7 +339,9 @@ still crossing after a relock.
 Requests from ``clk_proc`` (``realign``, ``ecc_inject``) and events from the
 link side cross as toggles through two flip-flops. A link event bit toggles at
 most once per word, so each level lasts at least two processing cycles and no
-event is lost.
+event is lost. Neither the toggles nor their synchronisers are reset, because
+a reset of one domain alone would turn every toggle that stands at 1 into a
+false event. A reset therefore raises no event on either side.
 
 Events
 ------
@@ -399,8 +423,9 @@ Protected state
        the count plus one
      - reloaded from the voted value every cycle, the count copy in every cycle
        in which the count does not change
-   * - sweep, hunt and error-window counters, tracking pace, word count and
-       contact flags, head register, pipeline, ``hit`` during a correction
+   * - sweep, hunt and error-window counters, the sweep's edge record,
+       tracking pace, word count, contact flags and the error count of an
+       excursion, head register, pipeline, ``hit`` during a correction
      - none, flushed within a word, a probe or a sweep
 
 The delay cell's own counter cannot be triplicated. An upset there moves the
@@ -440,7 +465,9 @@ expected hit, and the events are counted. Hits sent where a loss is allowed
 (across a realign) may arrive, but only unchanged. After every lock the
 sampling point is compared with the middle of the bit, computed from the
 channel delay and the voted tap, and must be within 100 ps. The voted tap is
-used because the cell is off centre during probes.
+used because the cell is off centre during probes. A channel without jitter or
+closed region need only keep 7 taps (175 ps) from the bit edge, as its voted
+tap is chosen for room rather than for the middle of the bit.
 
 The ``drift`` case wanders the channel delay after lock as a triangle of one
 bit (2083 ps) peak to peak at the given rate, the waveform of the top-level
@@ -456,6 +483,32 @@ time. Each must give one type event and no realign, and every good hit,
 including the one after the orphan head, must arrive. It runs at channel
 delays of 0, 600, 1500 and 24,600 ps, the first without jitter or closed
 region, like the default lane of the top-level testbench.
+
+Four further cases cover the lock of a sharp edge, the wait for the count,
+resets and a slow drift:
+
+- ``lock`` without jitter or closed region at 8 channel delays from 4,546 to
+  4,756 ps in steps of 30 ps, for which tap 64 samples within about 100 ps of a
+  bit edge. The case also fails when the lane needs more than one sweep.
+- ``count_wait`` reloads a locked lane with 8 idle words whose sync field is
+  bad and then sends 500 hits back to back without an idle pair. A sweep must
+  start during the hits and count as a second realign event, and the lane must
+  lock again once the idle words return. The case runs four rounds, which put
+  the bad words at different points of the probe cycle and start the hits at
+  two word offsets, so the wait for the count begins before a head and before
+  a tail.
+- ``reset_events`` sets the realign and hit-written toggles of a locked, idle
+  lane to 1 (a requested realign and an odd number of hits), then resets the
+  processing domain alone and the link domain alone. No event may follow
+  either reset. Both resets change between clock edges, as the outputs of the
+  control's reset registers do, because a change at the clock edge races the
+  receiver's flip-flops in simulation and hides the fault.
+- ``ramp`` drifts the channel by 1,200 ps at 10 ppm after lock, towards more
+  delay when the voted tap is 60 or more and towards less otherwise, then holds
+  it for 40 us. It sends one hit every 5 crossings, 1,280 in all, and fails on
+  any lost or wrong hit, on a realign and on a further sweep.
+  ``ramp_realign`` sends the same and fails only on a realign or a further
+  sweep.
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +554,27 @@ region, like the default lane of the top-level testbench.
      - pass (the receiver before the contact confirmation failed 3 of the 4
        with 2 reloads and a sweep)
    * - ``drift`` at 1, 3 and 10 ppm, channel 600 ps
+     - no lost or wrong hit, no realign
+     - fail, see below
+   * - ``lock`` without jitter, 8 channels
+     - as ``lock``, sampling point at least 175 ps from the edge, one sweep
+     - pass. At 027d675 all 8 fail with voted tap 64, 936 to 1,028 ps from
+       the middle of the bit, and lose hits in reloads.
+   * - ``count_wait``, 4 channels
+     - in every round a sweep during the hits, 2 realign events, relock
+       afterwards
+     - pass, the sweep starting 551 to 649 words after the first hit. At
+       027d675 all 4 fail, with 1 or 2 rounds per channel that stay in the
+       wait for the count through the hits.
+   * - ``reset_events``, 2 channels
+     - no event after a processing or a link reset
+     - pass. At 027d675 both fail with events 4 and 7 once after the
+       processing reset.
+   * - ``ramp_realign``, 3 channels with 10 or 20 ps jitter
+     - no realign, one sweep
+     - pass. At 027d675 all 3 fail with two realigns and 465 to 567 lost
+       hits.
+   * - ``ramp``, 4 channels with 25 ps jitter
      - no lost or wrong hit, no realign
      - fail, see below
 
@@ -552,6 +626,40 @@ A build in which the centre is replaced by the run start plus 2 taps is caught
 by the centre check (692 ps off centre), and its first probes towards the near
 edge corrupt hits.
 
+The ramp figures below come from ``OUT=build/link/ramp tb/unit/link/run.sh``
+with the four ``ramp`` lines of the case file as arguments. Every lane makes
+one contact, followed by one shift of 24 taps, and every lost or wrong hit
+falls on that contact.
+
+.. list-table:: Ramp cases, 1,280 hits each, 25 ps jitter
+   :header-rows: 1
+
+   * - Channel
+     - Ramp
+     - Lost
+     - Wrong
+     - Realigns
+   * - 2,000 ps
+     - -1,200 ps
+     - 2
+     - 2
+     - 0
+   * - 7,300 ps
+     - +1,200 ps
+     - 2
+     - 0
+     - 0
+   * - 13,900 ps
+     - +1,200 ps
+     - 1
+     - 0
+     - 0
+   * - 21,700 ps
+     - +1,200 ps
+     - 1
+     - 0
+     - 0
+
 Timing and size
 ---------------
 
@@ -563,8 +671,9 @@ seeds. The harness builds the clocks with ECLKSYNCB and CLKDIVF as on the
 board. ``pad_i`` is placed on C4 (LVDS), the edge clock on G3 and ``clk_proc``
 on H4, other ports go on free pins, and the frequency targets are 320, 160 and
 107 MHz for the edge, link and processing clocks. The figures below come from
-``OUT=build/link/t18 tb/unit/link/timing.sh 1 2 3 4`` and
-``OUT=build/link/t19 tb/unit/link/timing.sh 5 6 7 8``.
+``OUT=build/link/t20 tb/unit/link/timing.sh 1 2 3``,
+``OUT=build/link/t21 tb/unit/link/timing.sh 4 5 6`` and
+``OUT=build/link/t22 tb/unit/link/timing.sh 7 8`` on the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -573,29 +682,34 @@ on H4, other ports go on free pins, and the frequency targets are 320, 160 and
      - Link clock (target 160 MHz)
      - Processing clock (target 107 MHz)
    * - 1
-     - 173.2 MHz
-     - 115.6 MHz
+     - 158.7 MHz
+     - 115.1 MHz
    * - 2
-     - 174.4 MHz
-     - 117.1 MHz
+     - 165.3 MHz
+     - 114.7 MHz
    * - 3
      - 172.5 MHz
-     - 122.5 MHz
+     - 117.3 MHz
    * - 4
-     - 177.5 MHz
-     - 120.2 MHz
+     - 171.8 MHz
+     - 115.7 MHz
    * - 5
-     - 170.7 MHz
-     - 117.1 MHz
+     - 178.0 MHz
+     - 116.1 MHz
    * - 6
-     - 170.1 MHz
-     - 117.4 MHz
+     - 171.8 MHz
+     - 117.7 MHz
    * - 7
-     - 177.5 MHz
-     - 118.9 MHz
+     - 171.4 MHz
+     - 114.8 MHz
    * - 8
-     - 165.1 MHz
-     - 120.1 MHz
+     - 170.9 MHz
+     - 116.6 MHz
+
+Seed 1 misses the link clock by 1.3 MHz. Its worst path runs from the second
+stage of the read pointer synchroniser through five LUTs of the FIFO's full
+compare into the full flag (6.30 ns, 4.83 ns of it routing). That logic is the
+same at 027d675, whose recorded figure for this seed is 173.2 MHz.
 
 The processing clock is limited by the EBR clock-to-output (4.3 ns) and the
 LUT levels of the zero syndrome test into ``hit_valid``. The syndrome groups
@@ -625,17 +739,17 @@ The size comes from ``flow/synth.sh link_rx build/link/synth -GLANE=2``
      - LUT4-equivalents
      - Flip-flops
      - EBR
-   * - before this change
-     - 867
-     - 111
-     - 1,089
-     - 872
+   * - 027d675
+     - 837
+     - 48
+     - 933
+     - 715
      - 1
    * - now
-     - 863
+     - 943
      - 48
-     - 959
-     - 715
+     - 1,039
+     - 729
      - 1
    * - budget per lane
      -
@@ -644,9 +758,13 @@ The size comes from ``flow/synth.sh link_rx build/link/synth -GLANE=2``
      - 550
      - 1
 
-Synthesised alone, ``link_align`` takes 504 LUT4s and 42 carry cells (489 and
-89 before, with the Gray count added since) and ``link_fifo`` 153 LUT4s and no
-carry cells (``dc_fifo_tmr`` took 173 and 15). The savings come from:
+Synthesised alone, ``link_align`` takes 512 LUT4s, 42 carry cells and 304
+flip-flops (504, 42 and 290 at 027d675) and ``link_fifo`` 153 LUT4s and no
+carry cells. The edge record of the sweep, the error count of an excursion and
+the shared word count of the wait for the lock add the 14 flip-flops. The lane
+as a whole measured 106 LUT4s more than at 027d675, against 8 for
+``link_align`` alone, and its LUT4 count moves widely with small changes (see
+below). The size is held down by:
 
 - the FIFO keeps Gray pointers only, so the binary read and write pointers
   (60 flip-flops in copies) and their incrementers are gone, and the RAM
@@ -684,35 +802,58 @@ flip-flops in copies and 101 LUT4s of votes:
 That leaves 151 flip-flops of the 550 budget for the gearbox window, the
 word and check registers, the sweep and tracking scratch, the read pipeline
 with ``hit``, the request, event and status crossings and the FIFO reset
-synchronisers, which need 316. On the LUT side ``link_align`` (588
+synchronisers, which need 330. On the LUT side ``link_align`` (596
 LUT4-equivalents alone, with its votes, of which phase tracking is about 90)
 and the SECDED encode, zero test and correction (about 130) are the largest
-items. The LUT4 count of the same RTL moves by about 40 with small changes
-elsewhere in the netlist, so single items smaller than that cannot be
-measured by removal. The netlist check (``flow/check_tmr.py --expect 17``)
+items. The LUT4 count of the lane moves by up to about 70 with a change of one
+expression elsewhere in the netlist, so single items smaller than that cannot
+be measured by removal. The netlist check (``flow/check_tmr.py --expect 17``)
 finds the 17 triplicated registers with three equal copies each.
 
 Known issues
 ------------
 
-- Phase tracking loses or corrupts hits at contacts. The ``drift`` cases fail
-  with 1, 6 and 16 lost and 0, 0 and 2 wrong hits out of 10,000 at 1, 3 and
-  10 ppm. A probe cannot be kept to idle words, because the type of a word is
-  known only a word and a half after it is sampled, while an excursion lasts
-  about 20 words.
+- Phase tracking loses or corrupts hits at contacts, so the requirement that
+  no hit be lost is not met by a lane that wanders further than the margin of
+  its lock. The ``drift`` cases fail with 1, 6 and 16 lost and 0, 0 and 2
+  wrong hits out of 10,000 at 1, 3 and 10 ppm, and each ``ramp`` case loses 1
+  or 2 of 1,280 hits at its one contact. A probe cannot be kept to idle words,
+  because the type of a word is known only a word and a half after it is
+  sampled, while an excursion lasts about 20 words, and a lane has a single
+  sampler.
 - Two word errors of the link in one excursion, or in two excursions in a row
   on the same side, still count as a confirmed contact and shift the voted
   tap. In a channel without jitter such a shift can cross the bit edge and
   cost a reload.
+- The first 4 errors of a link burst that begins in an excursion are taken
+  for a contact and not counted towards a reload. A contact that spoils more
+  than 4 words in one excursion still counts its further errors, which no
+  unit case has shown.
 - The tracker cannot wrap by a whole bit, so a one-bit wander that runs the
   voted tap out of the delay range still ends in a reload or sweep. The
-  ``drift`` cases use a channel delay with room for the full wander.
-- The ``drift`` case starts the wander at the lock. The top-level testbench
-  wanders from time zero, so there the sweep itself sees the eye move (up to
-  2 ns during a sweep at 10 ppm) and Q and S come from a distorted width.
-- The lane uses 959 LUT4-equivalents and 715 flip-flops against a budget of
+  ``drift`` cases use a channel delay with room for the full wander. In the
+  top-level ``drift_lanes`` case the 10 ppm lane (lane 2) sees its last edge
+  at tap 80 and needs about 60 taps of room below its voted tap after the
+  lock. It passes with tap 64, but a tap half a bit from that edge (38) runs
+  out at tap 0 and disables the output.
+- The ``drift`` and ``ramp`` cases start the wander at the lock. The top-level
+  testbench wanders from time zero, so there the sweep itself sees the eye
+  move (up to 2 ns during a sweep at 10 ppm) and Q and S come from a distorted
+  width. A lane without jitter then keeps an edge that has moved since the
+  sweep saw it. The unit testbench runs such a sweep with ``+wander=PPM``. At
+  5 and 10 ppm in either direction, channels 0, 300, 900 and 1,500 ps and
+  seed 91, 2 of the 16 ``lock`` runs voted a tap 91 and 135 ps from an edge
+  and lost hits, against 1 of 16 at 027d675. These runs are not in the case
+  file.
+- Except in the ``reset_events`` case, the unit testbench changes its resets
+  at the clock edge, which races the receiver's flip-flops in simulation. The
+  ``reset`` case therefore does not see the event fault that ``reset_events``
+  shows.
+- The lane uses 1,039 LUT4-equivalents and 729 flip-flops against a budget of
   600 and 550. The triplicated state alone needs 399 flip-flops.
 - The unit is timed in a placement harness with real pins, not out of context.
+  Seed 1 of the harness misses the link clock target (158.7 MHz against 160)
+  on the FIFO's full compare.
 - The DELAYF step, edge behaviour, MOVE and DIRECTION timing and the IDDRX2F
   bit order in the models are assumed and not checked against hardware. In
   particular, a real delay cell may glitch when its tap changes under data.

@@ -35,6 +35,7 @@ module link_align #(
   localparam int CENTRE_WORDS = 8;    // words at the centre between two probes
   localparam int PROBE_WORDS  = 4;    // words at the full probe offset
   localparam int FLUSH_WORDS  = 2;    // words still in flight from the probe after its return
+  localparam int PROBE_ERRORS = 4;    // errors of one excursion left out of the error window
 
   typedef enum logic [3:0] {
     ST_LOAD   = 4'd0,   // sweep start, delay cell to tap 0
@@ -200,6 +201,7 @@ module link_align #(
   // one extra realign at most, so they are not triplicated. Counters clear synchronously,
   // which keeps the clears on the flip-flops' own set/reset input.
   logic        entry;            // first cycle in a new state
+  logic        rewait;           // that entry passes between the hunt and the count wait
   logic [1:0]  step_count, step; // four-cycle pacing of the delay cell controls
   logic [9:0]  words;            // words since the state was entered, saturating
   logic [6:0]  tally;            // clean words, reload moves or words of a tracking phase
@@ -207,6 +209,12 @@ module link_align #(
   logic        clean_full, dwell_full, limit_full, moves_done;
   logic [6:0]  run_start, best_start;
   logic [7:0]  run_length, best_length;
+  logic        moved;            // the word boundary moved during this dwell
+  logic        tap_failed;       // a tap of this sweep failed
+  logic        edge_seen;        // a boundary move between two good taps
+  logic [6:0]  edge_tap;         // first tap past that move
+  logic        edge_near;        // tap 64 lies within 8 taps of it
+  logic [6:0]  edge_pick;        // tap 64, or 8 taps from the edge towards tap 64
   logic        low_seen;
   logic        window_open;      // an error window is running
   logic [5:0]  window_age;       // words of the window after its first error
@@ -221,6 +229,7 @@ module link_align #(
   logic        track_entry;      // first cycle in a new tracking phase
   logic        contact;          // this excursion saw a word error
   logic        contact_again;    // and at least one more
+  logic [2:0]  probe_errors;     // errors of this excursion so far, saturating at PROBE_ERRORS
   logic        suspect;          // the previous excursion on this side saw one too
   logic        confirmed;        // the last contact had two errors, or followed another
   logic        centre_dirty;     // a word error in the current centre dwell
@@ -262,14 +271,19 @@ module link_align #(
   assign word_error = format_error || parity_error;
   assign tap_good   = !entry && clean_full;
   assign tap_done   = tap_good || (!entry && dwell_full);
-  assign run_next   = tap_good ? run_length + 8'd1 : 8'd0;
+  assign run_next   = !tap_good ? 8'd0 : moved ? 8'd1 : run_length + 8'd1;
 
   assign tap_next    = tap_q + ((locked_q && side_q) ? 7'h7f : 7'h01);
   assign offset_next = offset_q + ((track == TR_BACK) ? 5'h1f : 5'h01);
 
-  // The first error of an excursion is the contact and is left out of the error window.
-  // Later ones count, so a centre that fails during an excursion still reaches the limit.
-  assign counted_error = (word_error || count_error) && !(probing && !contact);
+  // The first PROBE_ERRORS errors of an excursion are taken as the contact and left out of the
+  // error window. A longer burst is taken as a fault of the link and still counts.
+  assign counted_error = (word_error || count_error) && !(probing && probe_errors != 3'(PROBE_ERRORS));
+
+  // The margin of 8 taps is the largest Q + 2. Only edges at taps 57 to 71 are near, and moving
+  // those 8 taps towards tap 64 only changes bits 6 to 3.
+  assign edge_near = edge_tap[6:3] == 4'b1000 || (edge_tap[6:3] == 4'b0111 && edge_tap[2:0] != '0);
+  assign edge_pick = edge_near ? {!edge_tap[6], {3{edge_tap[6]}}, edge_tap[2:0]} : 7'd64;
 
   always_comb begin
     state_d   = state_q;
@@ -298,12 +312,15 @@ module link_align #(
         end
       end
 
-      // Runs under 8 taps restart the sweep.
+      // Runs under 8 taps restart the sweep. In a sweep without a failing tap only the move of
+      // the word boundary shows an edge. Such a lane has margin to spare, so it takes the middle
+      // of the delay range, which leaves the tracker the most room, unless that lies within 8
+      // taps of the edge.
       ST_PICK: begin
         if (best_length[7:3] == '0) begin
           state_d = ST_LOAD;
         end else begin
-          tap_d   = best_start + 7'(best_length[7:1]);
+          tap_d   = (!tap_failed && edge_seen) ? edge_pick : best_start + 7'(best_length[7:1]);
           state_d = ST_RELOAD;
         end
       end
@@ -430,29 +447,53 @@ module link_align #(
   end
 
   // SCRATCH UPDATE
+  logic waiting_q, waiting_d;
+
+  assign waiting_q = state == ST_HUNT || state == ST_COUNT;
+  assign waiting_d = state_t'(state_d) == ST_HUNT || state_t'(state_d) == ST_COUNT;
+
   always_ff @(posedge sclk or posedge rst)
-    if (rst) entry <= 1'b1;
-    else     entry <= state_d != state_q;
+    if (rst) begin
+      entry  <= 1'b1;
+      rewait <= 1'b0;
+    end else begin
+      entry  <= state_d != state_q;
+      rewait <= waiting_q && waiting_d;
+    end
 
   always_ff @(posedge sclk) begin
     step_count <= step + 2'd1;
 
     // tap sweep
+    // A good tap at which the word boundary moved starts a new run, because the sampling point
+    // has crossed a bit edge there even when no tap failed.
     if (state == ST_LOAD) begin
       run_length  <= '0;
       best_length <= '0;
+      tap_failed  <= 1'b0;
+      edge_seen   <= 1'b0;
     end else if (state == ST_DWELL && tap_done) begin
       run_length <= run_next;
-      if (tap_good && run_length == '0) run_start <= tap_q;
+      if (!tap_good) tap_failed <= 1'b1;
+      if (tap_good && (run_length == '0 || moved)) run_start <= tap_q;
+      if (tap_good && moved && run_length != '0) begin
+        edge_seen <= 1'b1;
+        edge_tap  <= tap_q;
+      end
       // The run never passes the best length without taking it, so equality is enough.
-      if (tap_good && run_length == best_length) begin
+      if (tap_good && (moved ? best_length == '0 : run_length == best_length)) begin
         best_length <= run_next;
-        best_start  <= (run_length == '0) ? tap_q : run_start;
+        best_start  <= (run_length == '0 || moved) ? tap_q : run_start;
       end
     end
 
+    if (state != ST_DWELL || entry) moved <= 1'b0;
+    else if (advance)               moved <= 1'b1;
+
     // word counters
-    if (entry) words <= '0;
+    // One word count bounds the whole wait for the lock, however often it passes between the
+    // hunt and the count wait.
+    if (entry && !rewait) words <= '0;
     else if (check_strobe && words != 10'(HUNT_LIMIT)) words <= words + 10'd1;
 
     if (entry || (locked_q ? track_entry : state != ST_MOVE && check_strobe && word_error))
@@ -461,16 +502,16 @@ module link_align #(
              : check_strobe && (locked_q ? tally != 7'(CENTRE_WORDS) : settled))
       tally <= tally + 7'd1;
 
-    settled    <= !entry && (settled || words == 10'(SETTLE_WORDS));
+    settled    <= (!entry || rewait) && (settled || words == 10'(SETTLE_WORDS));
     clean_full <= !entry && tally == 7'(CLEAN_WORDS);
     dwell_full <= !entry && words == 10'(DWELL_WORDS);
-    limit_full <= !entry && words == 10'(HUNT_LIMIT);
+    limit_full <= (!entry || rewait) && words == 10'(HUNT_LIMIT);
     moves_done <= tally == tap_q;
 
-    // head context, cleared whenever the alignment moves
+    // head context, cleared whenever the alignment or the tap moves
     advance_q <= advance;
 
-    if (advance_q || entry) pending <= 1'b0;
+    if (advance_q || (entry && !rewait)) pending <= 1'b0;
     else if (check_strobe) pending <= is_head;
 
     if (check_strobe && is_head) head <= check_word[9:0];
@@ -515,9 +556,11 @@ module link_align #(
     if (!locked_q || track == TR_SHIFT || (track_entry && track == TR_OUT)) begin
       contact       <= 1'b0;
       contact_again <= 1'b0;
+      probe_errors  <= '0;
     end else if (probing && check_strobe && (word_error || count_error)) begin
       contact       <= 1'b1;
       contact_again <= contact;
+      if (probe_errors != 3'(PROBE_ERRORS)) probe_errors <= probe_errors + 3'd1;
     end
 
     // A single word error in an excursion can be a fault of the link rather than the edge, so

@@ -168,12 +168,21 @@ module link_rx
   );
 
   // LINK EVENTS AS TOGGLES
-  logic [4:0] event_toggle;     // type, parity, realign, overflow, hit written
+  // The toggles and their synchroniser below have no reset, like the request toggles, because a
+  // reset of either domain alone would make a toggle that stands at 1 look like an event.
+  logic [4:0]      event_toggle;     // type, parity, realign, overflow, hit written
+  logic [2:0][4:0] event_sync;
 
-  always_ff @(posedge sclk or posedge rst_link)
-    if (rst_link) event_toggle <= '0;
-    else          event_toggle <= event_toggle
-                                ^ {hit_strobe && !fifo_full, overflow, evt_realign, evt_parity, evt_type};
+  initial begin
+    event_toggle = '0;
+    event_sync   = '0;
+  end
+
+  always_ff @(posedge sclk)
+    event_toggle <= event_toggle ^ {hit_strobe && !fifo_full, overflow, evt_realign, evt_parity, evt_type};
+
+  always_ff @(posedge clk_proc)
+    event_sync <= {event_sync[1:0], event_toggle};
 
   // COUNT AND STATUS INTO THE PROCESSING CLOCK
   logic [11:0] count_gray_proc;
@@ -189,19 +198,16 @@ module link_rx
   // The lock flag takes one stage more than the count, so fe_count_valid never rises on a count
   // that is still crossing after a relock.
   logic [2:0]      locked_sync;
-  logic [2:0][4:0] event_sync;
   logic [1:0][6:0] tap_sync;
 
   always_ff @(posedge clk_proc or posedge rst_proc) begin
     if (rst_proc) begin
       locked_sync    <= '0;
-      event_sync     <= '0;
       tap_sync       <= '0;
       fe_count       <= '0;
       fe_count_valid <= 1'b0;
     end else begin
       locked_sync    <= {locked_sync[1:0], align_locked};
-      event_sync     <= {event_sync[1:0], event_toggle};
       tap_sync       <= {tap_sync[0], align_tap};
       fe_count       <= count_binary;
       fe_count_valid <= locked_sync[2] && locked_sync[1];

@@ -163,6 +163,7 @@ module link_rx_tb;
   int pop_percent = 100;
   bit ignore_hits = 0;           // set while hits may be lost or stale, for example across a reset
   bit allow_loss = 0;            // hits may be missing, but those received must be expected ones
+  bit allow_wrong = 0;           // and wrong hits are only counted
   int lost = 0;
   int wrong = 0;
   int rescued = 0;               // hits received from a stretch where loss was allowed
@@ -203,7 +204,7 @@ module link_rx_tb;
             wrong++;
           end
           if (hit !== expected[0]) begin
-            fail($sformatf("hit %p, expected %p", hit, expected[0]));
+            if (!allow_wrong) fail($sformatf("hit %p, expected %p", hit, expected[0]));
           end else begin
             if (now() - expected_end[0] < latency_min) latency_min = now() - expected_end[0];
             if (now() - expected_end[0] > latency_max) latency_max = now() - expected_end[0];
@@ -246,6 +247,9 @@ module link_rx_tb;
                dut.u_delay.tap);
     track_last <= dut.u_align.track_q;
   end
+
+  always @(posedge clk_proc)
+    if (trace && evt != 0) $display("%0t ps: events %b%s", $time, evt, rst_proc ? " in reset" : "");
 
   // fe_count against the crossing whose word has just left the pin
   longint count_lag_min = 1 << 40, count_lag_max = 0;
@@ -350,20 +354,26 @@ module link_rx_tb;
     return int'(offset - bit_ps / 2.0);
   endfunction
 
-  // The cell leaves the voted tap during probes, so the voted tap is the sampling point.
+  // The cell leaves the voted tap during probes, so the voted tap is the sampling point. A channel
+  // without jitter or closed region fails no tap, and its sampling point must only keep 7 taps
+  // (175 ps) from the edge.
   task automatic check_centre();
-    int error_ps;
+    int error_ps, limit_ps;
 
     error_ps = centre_error_ps(dut.u_align.tap_q);
+    limit_ps = (closed_ps == 0 && jitter_ps == 0) ? CROSSING / 24 - 175 : 100;
     $display("%s: sampling %0d ps from the middle of the bit", test_name, error_ps);
-    if (error_ps > 100 || error_ps < -100) fail($sformatf("sampling %0d ps off centre", error_ps));
+    if (error_ps > limit_ps || error_ps < -limit_ps) fail($sformatf("sampling %0d ps off centre", error_ps));
   endtask
 
-  // Phase wander after lock, a triangle of one bit peak to peak at drift_ppm
+  // Phase wander after lock, a triangle of one bit peak to peak at drift_ppm, or a ramp that
+  // stops after drift_limit ps
   int     drift_ppm = 0;
   int     drift_ppm_setting;
   longint drift_start = 0;
   longint channel_base = 0;
+  longint drift_limit = 0;
+  int     drift_sign = 1;
 
   initial
     forever begin
@@ -373,7 +383,9 @@ module link_rx_tb;
 
         travel   = longint'(real'(drift_ppm) * 1.0e-6 * real'(now() - drift_start));
         position = travel % (2 * CROSSING / 12);
-        channel_ps = channel_base + ((position < CROSSING / 12) ? position : 2 * CROSSING / 12 - position);
+        if (drift_limit != 0) position = (travel < drift_limit) ? travel : drift_limit;
+        else if (position >= CROSSING / 12) position = 2 * CROSSING / 12 - position;
+        channel_ps = channel_base + drift_sign * position;
       end
     end
 
@@ -393,6 +405,7 @@ module link_rx_tb;
     expect_events(0, 0, 0, 0, 0, 0);
     if (event_count[7] != 200) fail($sformatf("%0d hits counted, expected 200", event_count[7]));
     if (received - received_before != 200) fail($sformatf("%0d hits received, expected 200", received - received_before));
+    if (sweeps != 1) fail($sformatf("%0d sweeps, expected only the first", sweeps));
   endtask
 
   task automatic test_stamps();
@@ -644,6 +657,137 @@ module link_rx_tb;
     expect_events(0, 0, 0, 0, 0, 0);
   endtask
 
+  // A reload by 8 idle words with a bad sync field, followed by a long run of hits without an idle
+  // pair. The count wait must give up and start a sweep within the run. The four rounds put the
+  // bad words at different points of the probe cycle, and the run starts at two word offsets,
+  // because the count wait may begin before a head or before a tail.
+  task automatic test_count_wait();
+    longint n, first, last, sweep_time;
+    int     sweeps_before, offset;
+
+    for (int round = 0; round < 4; round++) begin
+      offset = round % 2;
+      wait_lock(1500);
+      hit_train(10);
+      drain();
+      clear_events();
+      sweeps_before = sweeps;
+
+      n = now_crossing() + 4 + 7 * round;
+      for (int i = 0; i < 8; i++) tx_word[n + i] = word_of(n + i) ^ 12'h040;
+      first = n + 8 + offset;
+      for (int i = 0; i < 500; i++)
+        send_hit(first + 2 * i, rand_range(0, 31), rand_range(0, 31), rand_range(0, 6), 0);
+      last = first + 1000;
+
+      sweep_time = 0;
+      while (now_crossing() < last) begin
+        @(posedge sclk);
+        if (sweeps > sweeps_before && sweep_time == 0) sweep_time = now();
+      end
+      wait_lock(1500);
+      wait_crossings(20);
+      if (sweep_time != 0)
+        $display("%s: round %0d, sweep %0d words after the first hit", test_name, round,
+                 (sweep_time - channel_ps) / CROSSING - first);
+      $display("%s: round %0d, %0d realigns, %0d sweeps", test_name, round, event_count[4],
+               sweeps - sweeps_before);
+      if (sweep_time == 0) fail($sformatf("round %0d: no sweep during the hits", round));
+      if (event_count[4] != 2) fail($sformatf("round %0d: %0d realigns, expected a reload and a sweep", round,
+                                              event_count[4]));
+      if (sweeps != sweeps_before + 1) fail($sformatf("round %0d: %0d sweeps, expected one", round,
+                                                      sweeps - sweeps_before));
+      clear_events();
+      hit_train(20);
+      drain();
+      expect_events(0, 0, 0, 0, 0, 0);
+    end
+  endtask
+
+  // Resets of either domain alone on a locked, idle lane whose realign and hit toggles stand at
+  // one. Neither may show an event.
+  task automatic check_no_events(string after);
+    foreach (event_count[i])
+      if (event_count[i] != 0) fail($sformatf("event %0d seen %0d times after the %s", i, event_count[i], after));
+  endtask
+
+  task automatic test_reset_events();
+    wait_lock(1500);
+    @(posedge clk_proc) realign <= 1;
+    @(posedge clk_proc) realign <= 0;
+    wait_crossings(10);
+    wait_lock(1500);
+    hit_train(7);
+    if (!dut.event_toggle[4]) hit_train(1);
+    drain();
+    wait_crossings(20);
+    if (dut.event_toggle[4:2] != 3'b101)
+      fail($sformatf("toggles %b, the case needs the realign and hit toggles at one", dut.event_toggle));
+
+    // Both resets change between clock edges, as the outputs of the control's reset registers
+    // do, because a change at the edge races the receiver's own flip-flops in simulation.
+    clear_events();
+    @(negedge clk_proc) rst_proc = 1;
+    wait_crossings(4);
+    @(negedge clk_proc) rst_proc = 0;
+    wait_crossings(20);
+    check_no_events("processing reset");
+    if (!locked) fail("lane lost lock in a processing reset");
+
+    clear_events();
+    @(negedge sclk) rst_link = 1;
+    wait_crossings(4);
+    @(negedge sclk) rst_link = 0;
+    wait_crossings(10);
+    wait_lock(1500);
+    wait_crossings(20);
+    check_no_events("link reset");
+
+    clear_events();
+    hit_train(10);
+    drain();
+    expect_events(0, 0, 0, 0, 0, 0);
+  endtask
+
+  // A lane drifts by 1,200 ps after lock, in the direction in which its voted tap has room, and
+  // then holds. It carries one hit every 5 crossings. The ramp case fails on any lost or wrong hit
+  // and on a realign, ramp_realign on a realign or a sweep only.
+  task automatic test_ramp(bit every_hit);
+    longint n, ramp_end;
+    int     received_before, count;
+
+    wait_lock(1500);
+    clear_events();
+    received_before = received;
+    channel_base = channel_ps;
+    drift_limit = 1200;
+    drift_sign = (tap >= 60) ? 1 : -1;
+    drift_start = now();
+    allow_loss = 1;
+    allow_wrong = !every_hit;
+    count = 0;
+    n = now_crossing() + 4;
+    ramp_end = drift_start + longint'(real'(drift_limit) / (real'(drift_ppm) * 1.0e-6));
+    while (n * CROSSING < ramp_end + 40000000) begin
+      send_hit(n, rand_range(0, 31), rand_range(0, 31), rand_range(0, 6));
+      n += 5;
+      count++;
+    end
+    wait_crossings(n - now_crossing() + 8);
+    wait_crossings(12);
+    lost += expected.size();
+    $display("%s: ramp of %0d ps at %0d ppm, voted tap %0d, %0d hits sent, %0d received, %0d lost, %0d wrong",
+             test_name, drift_sign * drift_limit, drift_ppm_setting, tap, count, received - received_before, lost,
+             wrong);
+    $display("%s: %0d realigns, %0d sweeps, %0d probes, %0d shifts, parity events %0d, type events %0d",
+             test_name, event_count[4], sweeps - 1, probes, shifts, event_count[1], event_count[0]);
+    if (every_hit && lost != 0) fail($sformatf("%0d hits lost", lost));
+    if (every_hit && wrong != 0) fail($sformatf("%0d wrong hits", wrong));
+    if (event_count[4] != 0) fail($sformatf("%0d realigns", event_count[4]));
+    if (sweeps != 1) fail($sformatf("%0d sweeps, expected only the first", sweeps));
+    expected.delete();
+    expected_end.delete();
+  endtask
 
   // MAIN
   initial begin
@@ -655,6 +799,16 @@ module link_rx_tb;
     if (!$value$plusargs("drift=%d", drift_ppm_setting)) drift_ppm_setting = 0;
     drift_ppm = drift_ppm_setting;
     rng = seed;
+
+    // +wander=PPM runs the triangle from time zero, as the top-level testbench does, so the sweep
+    // sees the eye move. A negative rate starts towards less delay.
+    if ($value$plusargs("wander=%d", drift_ppm)) begin
+      drift_sign = (drift_ppm < 0) ? -1 : 1;
+      drift_ppm = (drift_ppm < 0) ? -drift_ppm : drift_ppm;
+      drift_ppm_setting = drift_ppm;
+      channel_base = channel_ps;
+      drift_start = 1;
+    end
     trace = $test$plusargs("trace");
 
     #20000;
@@ -672,6 +826,10 @@ module link_rx_tb;
       "orphan_head": test_orphan_head();
       "overflow":   test_overflow();
       "drift":      test_drift();
+      "count_wait": test_count_wait();
+      "reset_events": test_reset_events();
+      "ramp":       test_ramp(1);
+      "ramp_realign": test_ramp(0);
       default:      fail("unknown test");
     endcase
 
