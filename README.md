@@ -33,6 +33,7 @@ packing start when the synthesis is done.
 | Test suites | `suites` | the model's pytest, every unit testbench, the top-level testbench cases, each held to its expected result in `tests/suites.txt` |
 | Synthesis | `synth` | every unit with `synth_ecp5`, in parallel, stitched into one netlist |
 | Copies | `check-tmr`, `check-tmr-negative` | every triplicated register survives as three copies; the count is shown failing on a netlist built without the attributes |
+| Place-and-route gate | `check-pnr-negative` | the seed gate and the run summary fail on probe runs that miss timing, on altered logs (hold, missing files, unparsed lines, copies outside their band) and on the allow-fail options |
 | Packing | `pack` | `nextpnr-ecp5 --pack-only` for the device |
 | Planted faults | `mutants` | each fault of `flow/mutants.tsv` is caught by a check |
 
@@ -51,7 +52,7 @@ Runs outside CI:
 | `make figures` | the model's efficiency and burst figures into `runs/model/` |
 | `make cases` | regenerate the CI cases in `tests/cases/` |
 | `make ooc` | each unit placed and routed alone, a third above its clock |
-| `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds side by side |
+| `make pnr`, `make pnr-seeds` | place and route on the committed seed, or on four seeds (`PNR_JOBS` at a time); `pnr-seeds` fails unless the committed seed and one other meet every clock and hold |
 | `make smoke` | the top-level testbench on the synthesised netlist: `idle`, `reset_proc`, `ecc_single` and a table read-back, and the block-RAM images checked against the table |
 | `make long` | the design background (20,000 crossings) and the full-lane burst at the pins, frames and the late-vote and lost-hit counters |
 | `make golden` | the golden image: synthesis, place and route on seed 1, bitstream, lint, pin check and the flash check's own tests |
@@ -62,16 +63,17 @@ Runs outside CI:
 
 ## Status
 
-Each row names the run its figure comes from. The test results, synthesis
-and packing figures are from `.ci/run` on a clean clone of commit 4cef4a4,
-which passed in 14 minutes 40 seconds.
+Each row names the run its figure comes from. The test results are from
+`.ci/run` on a clean clone of commit 08624a0, which passed in 9 minutes 41
+seconds; the synthesis and packing figures are from commit 4cef4a4 as each
+row says.
 
 | Target | Status | Figure | Source |
 |---|---|---|---|
 | Right crossing for at least 95 % of four-hit tracks at the design background | met in the model | 95.79 +- 0.41 % (seed 1, 2,397 tracks), 95.32 +- 0.45 % (seed 2) | `runs/model/background.md`, `runs/model/background_seed2.md` |
 | Zero late votes for hits within the front-end bound | met in the model | 0 in the full-lane burst; 420 per 60,000 crossings, all from hits queued beyond the bound | `runs/model/bursts.md`, `test_late_pair_votes_come_only_from_hits_beyond_the_bound` |
 | Histogram protocol model-checked | met | both Murphi models pass for the position-order scan | `doc/spec/hist.rst` |
-| Primitives exactly 48 crossings after their crossing | met for the cases that carry no primitive | 10 top-level cases pass at the pins against true time, through resets of each fast clock domain, a stop of the timing clock, drifting lanes and SECDED injection | `tests/suites.txt`, top group |
+| Primitives exactly 48 crossings after their crossing | met for the cases that carry no primitive | 15 top-level cases pass at the pins against true time, through resets of each fast clock domain, one and two stops of the timing clock, drifting and late lanes, SECDED injection, and one frame sent per crossing after each reset | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.7 us after the return, with the PLL models' lock time; status pins, STATUS and a refused processing-side read checked during the loss | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
 | Long runs with zero late votes and zero lost hits | open | 29,468 late votes dropped by the histogram of superlayer 0 in 20,000 background crossings and 155 in the full-lane burst (review row D22); no primitive arrives (D23) | `make long` at 38d083c, `doc/spec/verification.rst` |
 | Bit-exact agreement with the model at the pins | open | no case with a primitive passes (review row D23) | known issues |
@@ -81,10 +83,10 @@ which passed in 14 minutes 40 seconds.
 | Every target at once on this device | conflict | the logic floors of the board at the required rates come to about 96,000 to 107,000 LUT4-equivalents against 83,640; the fastest schedule found leaves at most two spare cycles at floor logic depths | `runs/architecture-bounds.md`, review row D25 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 306 triplicated registers, 8,118 flip-flops in copies, each with three copies | `runs/synth-ef135d4.md` |
 | Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 132 of 132 upsets in the 42 triplicated register classes; 85 of 92 in the 22 classes of plain reset and synchroniser registers, at cc9b7ea and again at 57fc106; the negative check caught; RAM bits by the `ecc_single` and `ecc_double` cases | `runs/faults-cc9b7ea.md`, `make faults` |
-| Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-cc9b7ea.md`, `make golden` |
+| Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675 with the present clock monitor; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open for the vote generator | control, correlator, spy buffers, histogram plane, link receiver, framer and one superlayer's segment finder (115.7 and 110.3 MHz on seeds 1 and 2) meet it; the vote generator reaches 100.0, 93.5 and 98.6 MHz against 107 | `runs/ooc-ef135d4.md`, `runs/ooc-timing-cc9b7ea.md` |
-| Planted faults caught by CI | met | 4 of 4, one in the constraints and one in the flow | `flow/mutants.tsv`, `make mutants` |
+| Planted faults caught by CI | met | 3 of 3 active rows, one in the constraints and one in the flow; row 2 retired when its line was removed | `flow/mutants.tsv`, `make mutants` at 08624a0 |
 | Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlists of cc9b7ea and 4cef4a4; four bad inputs caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/smoke-cc9b7ea.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z for 1,000 crossings after the resets at 398a6cc; a planted X is caught | `make four-state`, `doc/spec/verification.rst` |
 | Testbench covers 90 % of the RTL's lines | met by line count, see known issues | 94.9 % (2,839 of 2,992 lines) from the ten passing top-level cases at 57cf24a; `make coverage` exits 0 | `runs/coverage-cc9b7ea.md` |
@@ -158,8 +160,35 @@ Function
   full-lane burst about 28 (review row D22, `unit-vote-burst`). Its latency
   from a hit to its first word is 12 cycles against a budget of 5.
 - Eye tracking under a one-bit phase wander loses 1, 6 and 16 hits in 10,000
-  at 1, 3 and 10 ppm (`unit-link-drift`). A probe contact is confirmed before
-  the tap moves, which lowers the wander the loop follows to about 55 ppm.
+  at 1, 3 and 10 ppm (`unit-link-drift`), and 1 or 2 of 1,280 per lane on a
+  1,200 ps ramp at 10 ppm (`unit-link-ramp`). A probe samples about three
+  words past the eye's edge at each contact, and a lane has one sampler, so a
+  hit in flight at a contact is lost and counted as a parity or word error.
+  The first four errors of a probe excursion stay out of the error window, so
+  a contact no longer reloads the lane, but the first four errors of a link
+  burst that starts inside an excursion are not counted either. A probe
+  contact is confirmed before the tap moves, which lowers the wander the loop
+  follows to about 55 ppm.
+- A lane without jitter is placed at tap 64, or 8 taps from the last edge
+  that the sweep's hunts saw, not at the bit centre, because the sweep sees
+  no failing tap. The unit check for such a lane asks for at least 175 ps
+  from the bit edge. With lanes that drift from time zero, 2 of 16
+  exploratory lock runs placed the tap within 91 to 135 ps of an edge and
+  lost hits; these runs are not in the case file.
+- The link receivers grew to 16,458 LUT4-equivalents and 11,662 flip-flops
+  for 16 lanes at 08624a0 (unit synthesis), and one lane's link clock
+  reaches 158.7 MHz on seed 1 of its timing harness against 160, on the FIFO's
+  full-flag compare; seeds 2 to 8 reach 165.3 to 178.0 MHz.
+- A late lane of LANE_MASK keeps agreeing up to 73 ns of extra delay in
+  trial runs, against the specification's about 75 ns.
+- Frames enter the framer only while the output is enabled, but no case has
+  hits before the output is enabled, so removing that gate fails no test.
+  The correlator's check that a frame's t0 is bx - 46 is covered only by its
+  unit test. `frames_sent` reads its counters at stimulus lines placed just
+  after the measured rise of status pin 1, so a change in lock or reload
+  timing moves them, and its window of one counter sweep (93 crossings) would
+  pass a loss of up to about 110 frames. After a jump of `bx` (a reload,
+  BX_LOAD or a phase slip) the frames in flight are dropped uncounted.
 - Model: the mirror ghost of review row D11 (threshold 3) lies in the slot
   group before the muon's and is sent (`test_mirror_ghost_threshold3`, an
   expected failure). About half of the sent primitives at the design
@@ -218,15 +247,35 @@ Verification not yet built or run
   slower than the RTL. Its DP16KD model covers only the x18 and x36 modes
   without output registers and its multiplier is combinational; neither was
   compared with the device.
-- Clock loss is tested with one stop per case, in the timing clock's low
+- Clock loss is tested with at most two stops per case, in the timing clock's low
   phase, with no change of frequency or phase, and the recovery time is that
   of the PLL models, which lock after about ten edges. The heartbeat pin is
   only seen low (its first toggle comes after 335 ms), and the phase of the
   front-end clocks is not checked.
-- A loss of lock during the 128-cycle release wait of the clock monitor puts
-  the domains back in reset but does not set STICKY bit 0, which the
-  interface defines as any loss of a clock or of lock. It was found by reading
-  the code and is not tested, because a case holds only one stop.
+- The clock-crossing check (`tb/unit/ctrl/check_crossings.py`) judges the
+  elaborated design of `ctrl_top` and `dtt_golden`, not the routed netlist
+  and not the whole of `dtt_top`, whose elaborated netlist (1.5 GB) did not
+  fit the check's memory. It accepts a 2-of-3 vote of three copies as a
+  flip-flop, allows any logic in front of a register that takes
+  handshake-held data, and does not judge ports and device primitives (PLL
+  locks, SPI pins). The processing reset releases the crossing mark in
+  `clk_fe` through a flip-flop that is not synchronised to `clk_fe`.
+- The frame FIFO's six new reset synchronisers are not yet in upset
+  injection, and `make faults` has not been rerun since 027d675. An upset of
+  the voted processing or right-link reset now also empties the other side
+  of the frame FIFO.
+- Place and route at full size cannot pass its gate until the design fits,
+  so `make pnr-seeds` and `make full` fail on the board. The gate was
+  exercised on the golden image, where seeds 1 to 4 meet every clock with no
+  hold violation. `make check-pnr-negative` shows it failing on real probe
+  runs and altered logs, but nextpnr never reported a real hold violation
+  here, so the hold rule was tested only on lines written in its format.
+- The output lanes' timing budget (`doc/interface.rst`, output lane timing)
+  leaves 423 ps of a 2,083 ps bit and 2.1 ns of output phase before half a
+  crossing, but only the pin skew comes from the device's data. Board and
+  cable skew, PLL and data-dependent jitter, the collector's setup, hold and
+  sampling point and the device path of the output phase are assumed, and
+  nothing was measured on a board.
 - The operational image is not in the flash, because it cannot be routed
   until the design fits. Nothing was loaded on a device, so the fallback to
   the golden image and the requested reload are unchecked. The golden image
