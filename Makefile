@@ -11,13 +11,13 @@ DEVICE  = --85k --package CABGA381 --speed 8
 SEED   ?= 1
 LONG_CROSSINGS ?= 20000
 
-.PHONY: ci lint constants suites unit core tb model-test cases synth synth-flat check-tmr \
+.PHONY: ci lint constants probe-cases suites unit core tb model-test cases synth synth-flat check-tmr \
         check-tmr-negative check-pins pack mutants model pnr pnr-seeds check-pnr-negative ooc faults coverage four-state figures long \
         smoke full golden flash clean
 
 # Every step after the two quick checks runs side by side, and the copy check and
 # the packing start as soon as the synthesis is done.
-ci: constants check-pins
+ci: constants probe-cases check-pins
 	$(MAKE) -j7 --output-sync=target lint suites synth check-tmr check-tmr-negative check-pnr-negative pack mutants
 
 # STATIC CHECKS
@@ -28,6 +28,15 @@ constants:
 	mkdir -p $(BUILD)/constants
 	$(PYTHON) model/gen_constants.py --out $(BUILD)/constants
 	diff -r -x '*.pyc' $(BUILD)/constants rtl/gen
+
+probe-cases:
+	rm -rf $(BUILD)/probe_cases
+	$(PYTHON) tb/top/probe_cases.py --out $(BUILD)/probe_cases
+	for case in $(BUILD)/probe_cases/*/; do \
+	  name=$$(basename $$case); \
+	  cmp $$case/stim.txt tests/cases/$$name/stim.txt && cmp $$case/expect.txt tests/cases/$$name/expect.txt || exit 1; \
+	done
+	test $$(ls -d $(BUILD)/probe_cases/*/ | wc -l) -eq 9
 
 # TEST SUITES, each held to its expected result in tests/suites.txt
 suites:

@@ -21,13 +21,14 @@ The test command is
 which CI runs from `.ci/run` on a clean checkout. It needs yosys 0.69 with
 read_slang, nextpnr-ecp5 0.11, Verilator 5.046 and Icarus Verilog 13 on the
 PATH (the machine image provides them), and Python 3.11 with numpy and pytest,
-which `.ci/run` installs. `make ci` runs these steps. After the generated constants
+which `.ci/run` installs. `make ci` runs these steps. After the generated constants, the probe cases
 and the pins, every step runs side by side, and the copy check and the
 packing start when the synthesis is done.
 
 | Step | Target | What it checks |
 |---|---|---|
 | Generated constants | `constants` | `rtl/gen/` equals a fresh run of `model/gen_constants.py` |
+| Probe cases | `probe-cases` | the stimuli and expected frames of the nine `probe_*` cases equal a fresh run of `tb/top/probe_cases.py` |
 | Lint | `lint` | Verilator `-Wall` on the whole RTL and the primitive models |
 | Pins | `check-pins` | every port has one pin and standard, banks, sides, A/B pairs, clock frequencies; also shown failing on a bad LPF |
 | Test suites | `suites` | the model's pytest, every unit testbench, the top-level testbench cases, each held to its expected result in `tests/suites.txt` |
@@ -179,8 +180,21 @@ Function
   for 16 lanes at 08624a0 (unit synthesis), and one lane's link clock
   reaches 158.7 MHz on seed 1 of its timing harness against 160, on the FIFO's
   full-flag compare; seeds 2 to 8 reach 165.3 to 178.0 MHz.
-- A late lane of LANE_MASK keeps agreeing up to 73 ns of extra delay in
-  trial runs, against the specification's about 75 ns.
+- A late lane of LANE_MASK keeps agreeing up to 73.4 ns of extra delay and
+  disagrees at 73.6 ns, on both sides, against the specification's about
+  75 ns. The bound applies to the delay at lock: the delay tracker absorbs
+  later drift, so a late lane that drifts past it disagrees only after its
+  next relock.
+- COUNTER 185 (frame sent) counts only the frames that the correlator wrote
+  while the output was enabled, not the empty frames that leave every
+  crossing while it is disabled (`top-probe-frames-disabled`, a known miss).
+- After a processing reset the crossing counter can load from the default
+  reference lane and latency if that lane is ready before the configuration
+  shadow arrives (found by reading the code; in six simulated release
+  timings the configuration arrived first). Hits that arrive during a
+  processing reset are dropped without an event. A lane with 1,000 ps of
+  jitter locked 261 us after release, later than the default idle period of
+  the top-level cases.
 - Frames enter the framer only while the output is enabled, but no case has
   hits before the output is enabled, so removing that gate fails no test.
   The correlator's check that a frame's t0 is bx - 46 is covered only by its
