@@ -8,7 +8,9 @@ D22 was found by the vote generator's unit testbench, D23 by the schedule
 of the segment finder against the correlator's window, D24 by the
 synthesis of the whole design, and D25 by two independent estimates of the
 least logic that the required rates need, which a third pass tried to
-break.
+break. Revision 2 of the plan, which sizes the vote path for the mean rate
+and adopts the shorter schedule, went through one more review pass against
+its budgets, which added D26 to D30.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A row whose cover is marked
 "open" is listed in the README's known issues.
@@ -141,7 +143,7 @@ specification, and the test or run that covers it. A row whose cover is marked
        crossings. With banks of 8 adjacent positions one bank gets about 224
        word writes against 64 free accesses, and on-time votes are dropped.
      - serious
-     - Words are interleaved over all 24 ways of the superlayer by slot
+     - Words are interleaved over all 16 ways of the superlayer by slot
        group, position group and layer, so neighbouring cells and consecutive
        slot groups use different ways.
      - ``test_way_mapping_spreads_a_clustered_shower`` (model) and the clustered shower in ``runs/model/bursts.md``
@@ -149,9 +151,10 @@ specification, and the test or run that covers it. A row whose cover is marked
      - Ghost cancellation up to 3 crossings after a segment needs the next slot
        group's segments, which are not fitted when slots 1 to 3 must leave.
      - serious
-     - The later window ends with the segment's own slot group, identically in
-       the model and the RTL.
-     - the ghost cases at every slot position in ``tb/unit/corr``; efficiency per crossing modulo 4 in ``runs/model/background.md`` (95.6 to 96.0 %)
+     - The window ends at the segment's own crossing, identically in the
+       model and the RTL, so no segment waits for a later one.
+     - the ghost cases in ``tb/unit/corr``; the model's efficiency in
+       ``runs/model/background.md``
    * - D18
      - Nothing loads the board's crossing counter, so after a reset of the
        board alone stamps and primitives are offset by an unknown count.
@@ -185,80 +188,99 @@ specification, and the test or run that covers it. A row whose cover is marked
    * - D22
      - In the full-lane burst a superlayer needs about 28 vote words per
        crossing, but the vote generator reaches the histogram through two
-       ports of one word per cycle, 4 words per crossing. 353 of 454 words of
-       the burst case miss their deadline.
+       ports of one word per cycle, 4 words per crossing, and hands a hit's
+       first word over 12 cycles after the hit against the 5 that the
+       schedule leaves. A clean muon at the last slot of its group loses
+       votes.
      - serious
-     - Planned: the vote generator sends expansion jobs (a hit's table entry,
-       cell, stamp and new k bits) on a broadcast bus, and each way expands only
-       the words that map to it, so the words never cross a 2-port bottleneck.
-       A trial with one expander per bank cut the late cycles at the design
-       background from 387 and 301 to 35 and 10 per superlayer, but doubled the
-       histogram plane to about 44,700 LUT4-equivalents and still missed the
-       burst, because the hit store takes one hit per cycle. It was not
-       adopted. A second trial paired one place per cycle and shared one word
-       builder between the ports. It cut the vote generator from 20,882 to
-       5,997 LUT4-equivalents, but took one hit every two cycles, exactly the
-       mean rate, and one word per cycle, so it was not adopted either.
-     - open: ``unit-vote-burst`` and ``top-full-lanes`` are known misses
+     - The vote path is sized for the mean rate with margin (four word
+       ports, 8 words per crossing), hits are released in (S, lane) order at
+       a fixed cycle after their start, the first word leaves 5 cycles after
+       the release, and a word past its group's cutoff is skipped and
+       counted. The model reproduces the vote path and the ways cycle by
+       cycle, so the skips are the same in both.
+     - ``muon_last_slot``, ``five_hits`` and ``burst`` in ``tb/unit/vote``
+       (skip counts equal to the model's); ``track_five_hits`` at the pins
    * - D23
-     - After the scan start s of group G (``bx = 4 G + 34``, phase 1) 27
-       cycles remain to the first output bit of slot 0. The last position
-       group leaves the histogram at s + 10, so the candidates of every slot
-       are known at s + 13 at the earliest. Ghost cancellation of slot 0 waits
-       for all four slots of its group, and ghosts, matching, release and the
-       serialiser take 8 cycles, which leaves s + 13 to s + 19 for
-       association and fitting of 8 candidates with up to 8 combinations
-       each. With one association pipeline per superlayer the eighth
-       candidate enters at s + 21, past the limit before any logic depth is
-       counted. The segment finder as built raises ``group_done`` at s + 56.
+     - After the scan start of a group 27 cycles remained to the first
+       output bit, and the segment finder raised ``group_done`` 56 cycles
+       after it, so no primitive reached the pins.
      - serious
-     - Open. No implementation of the present schedule can meet it, so the
-       fix must change the budget on both sides of the scan: a shorter vote
-       and read-modify-write path (10 cycles planned) so that the scan starts
-       earlier, a scan in fewer cycles, ghost cancellation that does not wait
-       for the later slots of a group, so that slots leave in order two
-       cycles apart like their candidates, and fit lanes that take two
-       combinations per cycle. In the model at the design background the
-       shorter ghost window keeps 95.83 % and sends 2,080 false primitives in
-       60,000 crossings against 1,628, while 4 combinations per candidate
-       instead of 8 fall to 92.57 % (``runs/model/backend_budget_study.md``).
-     - open: every top-level case that carries a primitive is a known miss
+     - Slot groups of two, a scan of four cycles starting 60 cycles after
+       the group's first crossing, the first two peaks of a slot in position
+       order, association of bins b - 1 to b, all 8 combinations of a
+       candidate fitted at once, and ghosts only before the segment. The
+       segment finder delivers candidate ``2 i + rank`` in cycle
+       ``s + 29 + 2 i + rank`` and the frame reaches the framer 3 cycles
+       after the slot's last result.
+     - the output cycles in ``tb/unit/seg`` and ``tb/unit/corr``;
+       ``single_muon`` and the other primitive cases at the pins
    * - D24
-     - At the rates that the required efficiency fixes (2 candidates per
-       slot, 2 kept hits per layer, 8 combinations per candidate, 48
-       histogram accesses per crossing and superlayer) the units need
-       168,885 LUT4-equivalents against the device's 83,640. Per superlayer
-       the segment finder takes 27,168, the histogram plane 21,026 and the
-       vote generator 20,882. The parts as far as they have been reduced
-       (about 456 per way for the SECDED read-modify-write, 3,700 for the
-       pairwise pruning, 1,100 per fit lane) add up to more than the device
-       before the rest of the board is counted. Lowering a cap does not help:
-       one candidate per slot gives 91.03 %, one kept hit per layer 91.41 %
-       and four combinations 92.57 % against the 95 % target.
+     - The units need far more logic than the device has (168,885
+       LUT4-equivalents at 4cef4a4 against 83,640).
      - serious
-     - Open. Three rounds of reduction (388,445, then 207,195, then 168,885)
-       have not reached the device, so the fit needs a different back end
-       rather than a smaller form of this one, planned together with D23.
-     - open: ``runs/synth-ef135d4.md``; the full design cannot be placed
+     - Open. Revision 2 sets a budget per unit. The units as built for it
+       are over their budgets (figures in the specification's resources
+       table).
+     - open: synthesis report of each release; the full design cannot be
+       placed
    * - D25
-     - At the rates that the 95 % efficiency and the full-lane burst fix (2
-       candidates per slot, 2 kept hits per layer, 8 combinations, about 44
-       histogram accesses and 13 vote words per cycle in the burst, two hits
-       per cycle through pairing), the logic floors of the board come to
-       about 96,000 to 107,000 LUT4-equivalents against 83,640, of which
-       the data path takes about 74,000 to 77,000. The fastest schedule
-       found (groups of two slots, a one-crossing margin, the first two
-       peaks of a slot in position order, association of bins b - 1 to b,
-       ghosts only before the segment) delivers the first slot with at
-       most two spare cycles when every step is at its logic-depth floor,
-       and the built units have come out at about twice their floors.
+     - The targets of 48 crossings, 95 %, the burst without a late vote,
+       SECDED and both superlayers on one board conflict on this device:
+       the logic floors come to about 96,000 to 107,000 LUT4-equivalents.
      - serious
-     - None within the requirements as the specification reads them. The
-       targets of 48 crossings, 95 %, the burst without a late vote, SECDED
-       and both superlayers on one board conflict on this device. The
-       changes that would close it (one superlayer per board, parity on the
-       histogram words with the burst sized for the mean, or a reading of
-       the burst that allows late votes) change or reinterpret requirements
-       and are left to the owner, with their floors in
-       ``runs/architecture-bounds.md``.
-     - open: ``runs/architecture-bounds.md``, ``model/schedule_study.py``
+     - Revision 2 reads the burst as no lost hit: every hit is received,
+       counted, spied and associated, and votes in every group still open
+       when its words are built, while words past their group's cutoff are
+       skipped and counted, as in the model. The vote path and the histogram
+       are sized for the mean rate.
+     - ``runs/architecture-bounds.md``; ``runs/model/bursts.md``
+   * - D26
+     - The last slot of a group has 2 cycles of slack for a drift-16 hit.
+       With one hit paired per cycle, the fifth of five hits of one
+       superlayer in one crossing misses its group's scan whatever the
+       number of ways.
+     - serious
+     - The oldest stamp is paired first, a hit's oldest group is built
+       first, ways serve the group next to be scanned first, and the 95 %
+       target is measured in the model with exactly the skips of the RTL.
+     - ``five_hits`` in ``tb/unit/vote``; ``review_five_hits_one_crossing``
+       at the pins; the model's efficiency on three seeds
+   * - D27
+     - A word built just before its group's scan can wait in its way's
+       queue until after the scan has read the word, and is then written to
+       a cleared word and lost uncounted while the model keeps it.
+     - serious
+     - Each group has a cutoff before its scan start, ways serve the group
+       next to be scanned first, a word that cannot reach the scan read of
+       its word is dropped and counted, never written after the read, and
+       the model's way simulation drops exactly the same words. An assertion
+       in every way checks that no vote is issued after its word's scan
+       read.
+     - ``cutoff`` and ``burst`` in ``tb/unit/hist``; the assertion in every
+       top-level case
+   * - D28
+     - With candidates in position order across both slots, peaks of slot
+       t0 + 1 at bins 50 and 54 enter association before those of slot t0 at
+       58 and 62, and slot t0's second candidate is 3 cycles late.
+     - serious
+     - Candidates enter association by slot first and position second.
+     - the candidate order in ``tb/unit/seg``
+   * - D29
+     - With an even-weight ring-turn column, a stale word with one upset is
+       miscorrected into a current word for some data bits, and a bin at
+       count 2 can reach the threshold.
+     - moderate
+     - Planned: an odd-weight turn column that no stored bit uses, a
+       syndrome equal to it read as a stale word and every even syndrome
+       uncorrectable. Not yet built; the histogram still uses the
+       even-weight column.
+     - open
+   * - D30
+     - The unit budgets add up to 66,500 LUT4-equivalents against the
+       requirement's estimate of 51,900.
+     - not adopted
+     - The requirement's figures are estimates and the measured parts put
+       several floors above them, so the budgets are ceilings toward which
+       each unit is designed.
+     - synthesis report per unit against both figures

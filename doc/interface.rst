@@ -456,7 +456,7 @@ only), RW, WO (write only, reads zero) and W1C (write one to clear).
    * - 3
      - segment finder RAMs
    * - 4
-     - correlator RAMs
+     - none, the correlator holds no RAM
    * - 5
      - spy buffers
    * - 6

@@ -3,11 +3,12 @@ Reference model
 
 The Python package ``model/dtt`` computes, from the words of the 16 input
 lanes, the output frame of every crossing exactly as the board must send it.
-It does not simulate clock cycles. Every rule that depends on arrival is
-written in the lane start S, so the model processes all hits of a run first,
-then scans every slot, and then fits, cancels ghosts, matches and ranks. It
-uses only the standard library and numpy, and a 50,000-crossing run at the
-design background takes about 40 s.
+The vote path and the histogram ways are modelled cycle by cycle, because the
+words that they skip or drop change the planes. Everything after the planes
+follows from rules, so the model scans every slot once all vote words are
+known, and then fits, cancels ghosts, matches and ranks. It uses only the
+standard library and numpy, and a 120,000-crossing run at the design
+background takes about 90 s.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +16,7 @@ design background takes about 40 s.
    * - Module
      - Contents
    * - ``geometry.py``
-     - units, sizes, schedule offsets and caps
+     - units, sizes, schedule offsets, way mapping and caps
    * - ``secded.py``
      - the two Hsiao codes
    * - ``projection.py``
@@ -24,37 +25,176 @@ design background takes about 40 s.
      - layer sets, fit weights, chi-square scales and the fit arithmetic
    * - ``lanes.py``
      - lane words, front-end queue, receiver and word lock
+   * - ``pairs.py``
+     - the pair rule, hit store and vote masks without cycles, the words of a
+       hit and the release-order bound
+   * - ``votepath.py``
+     - the vote generator cycle by cycle (owned with the vote generator)
+   * - ``waysim.py``
+     - the histogram ways cycle by cycle (owned with the histogram)
    * - ``trigger.py``
-     - hit store, pairing, votes, peaks, association, fit, ghosts, matching,
-       frames and counters
+     - planes from the landed words, peaks, association, fit, ghosts,
+       matching, frames and counters
    * - ``generator.py``, ``scenarios.py``
      - muons, stubs, noise, bursts and the named review stimuli
    * - ``cases.py``
      - reader, writer and checker of the case format
    * - ``ring.py``
      - the histogram as SECDED words in the ways, for tests
-   * - ``queues.py``, ``evaluate.py``
-     - way queue model and truth matching, for the figures only
+   * - ``evaluate.py``
+     - truth matching, for the figures only
 
 The scripts are ``model/gen_constants.py``, ``model/make_cases.py``,
-``model/check_cases.py`` and ``model/figures.py``. The tests run with
-``python3 -m pytest -q model/tests``. The test of the generated package builds
-it with Verilator and fails when Verilator is missing.
+``model/check_cases.py``, ``model/dump_core.py`` and ``model/figures.py``. The
+tests run with ``python3 -m pytest -q model/tests``. The test of the generated
+package builds it with Verilator and fails when Verilator is missing.
+
+Time base
+---------
+
+Cycle numbers are ``C = 2 bx + ph`` in the 80 MHz processing clock, unwrapped
+in the model. Crossing t0 belongs to the slot group whose first crossing is
+``t0g = t0 & ~1``, with ``G = t0[5:1]``, slot-in-group ``t0[0]`` and ring turn
+``t0[6]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+   * - Release of a hit of lane start S
+     - ``E(S) = 2 (S + 6)``, one hit per cycle in ascending (S, lane)
+   * - Deadline
+     - ``DL(t0) = (t0 & ~1) + 20``
+   * - Pair vote for t0
+     - only when ``max(S_A, S_B) <= DL(t0)``, otherwise a late pair vote
+   * - Stored hit A live for a new hit B
+     - ``S_B <= T_A + 20``
+   * - Association of a hit for t0
+     - only when ``S <= DL(t0)``
+   * - First vote word of a hit
+     - ``E + 5`` at the earliest
+   * - Scan start of the group
+     - ``s = 2 t0g + 60``
+   * - Vote cutoff
+     - a word of the group is handed over only in a cycle ``h <= s - 3``
+   * - Result of candidate idx
+     - cycle ``s + 29 + idx``
+
+A hit at the deadline (``S = t0g + 20``) is released at ``s - 8`` and hands its
+first word at ``s - 3``. A second hit of that crossing is released a cycle
+later, so it can no longer reach the group. ``model/gen_constants.py`` writes
+these offsets for the RTL.
+
+Vote path and ways
+------------------
+
+The trigger runs each superlayer's hits through two cycle models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Result
+   * - ``VotePath(sl).run(hits)``
+     - vote words ``VoteWord(cycle, way, addr, turn, t0g, pg, layer, mask)`` in
+       handover order, with ``cycle`` the unwrapped handover cycle. The object
+       keeps ``.counters`` (``late_pair_votes``, ``store_overflow``,
+       ``skipped_words``, ``pairs`` and others), ``.hits`` in release order and
+       ``.pairs``.
+   * - ``waysim.land(words)``
+     - the words that reach their ways before the scan read, and a ``Counter``
+       of the dropped words by cause
+
+The planes of a superlayer are built from the landed words alone. Every hit in
+``.hits`` goes to association, paired or not and stored or not.
+``TriggerModel(config, vote_path, land)`` takes other models with the same
+calls, which the figures and tests use.
+
+The pair rule of ``pairs.py`` is the same rule without cycles, and the tests
+hold the vote path to it. The late pair votes and store overflows must be
+equal, and the planes must equal the pair rule's when no word is skipped or
+dropped, or lie inside them otherwise. ``ReleaseBound`` hands the pair rule's
+words at the earliest cycles that the interface allows: hits released one per
+cycle in (S, lane) order from ``E(S)``, and every word of a job five cycles
+after the release of the hit that made the job, with no limit on word
+building. It skips the words that would pass their cutoff. Any vote path
+skips at least these, so a test checks that every flag that the vote path
+lands is also in the bound's planes, and the figures give the bound's
+efficiency beside the vote path's.
+
+A histogram word holds one layer's flags for one slot group and one position
+group ``pg = b >> 3``. Bit ``32 i + 8 s + p`` is slot-in-group i, slope bin s
+and bin ``8 pg + p``. A superlayer has 16 ways of 64 words:
+
+``way = 8 ((pg[2:1] + G) mod 2) + ((4 pg[0] + l + 2 G + 3 pg[2:1]) mod 8)``,
+``addr = {G[4:0], pg[2]}``
+
+In scan cycle k (0 to 3) the scan reads pg 2k and 2k + 1 of every layer. Those
+8 words lie in 8 different ways, and each way serves exactly 2 scan reads per
+group. The mapping repeats every four groups.
+
+Peaks, association and segments
+-------------------------------
+
+The plane of a group is 2 slots by 4 slopes by 64 bins. The peak rule and the
+plateau span are those of the specification. The first two peaks of each slot
+in position order, by bin and then slope, become candidates of rank 0 and 1,
+and further peaks are counted. Candidates are taken slot 0 first, so the index
+``idx = 2 i + rank`` fixes the cycle of each result.
+
+A hit is associated with candidate (t0, b, span) for a left-right choice when
+its range for that choice and some slope bin of the span reaches any bin from
+``b - 1`` to ``b``. Only the hits that the association store keeps take part
+(``association_store``: three places per cell in release order, a hit with
+``S > DL(T)`` never stored, and a stored hit A holding its place while
+``S - T_A <= 30``), and candidate idx sees only those released by cycle
+``s + 2 + idx``, when it reads the store. At most two hits per layer are kept,
+in ascending (T, f, c), and at most 8 combinations are fitted, as in the
+specification.
+
+A segment is dropped as a ghost when another segment of its superlayer from 16
+crossings before up to its own crossing shares three hits and is better. Later
+segments are not waited for.
 
 Generated constants
 -------------------
 
-``model/gen_constants.py [--out DIR]`` writes ``rtl/gen/`` and nothing else.
-Its output depends on no seed, so ``make constants`` can compare a fresh copy
-with the committed one.
+``model/gen_constants.py [--out DIR]`` writes ``rtl/gen/`` and nothing else,
+and each file starts with a line that says so. Its output depends on no seed,
+so ``make constants`` can compare a fresh copy with the committed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item in ``dtt_constants_pkg``
+     - Contents
+   * - ``secded64_check``, ``secded64_decode``, ``SECDED64_*``
+     - the (72, 64) code with the ring turn as a 65th data bit
+   * - ``secded29_check``, ``secded29_decode``, ``SECDED29_*``
+     - the (36, 29) code
+   * - ``SCHED_*``
+     - the offsets of the time base above
+   * - ``HIST_WAY [G[1:0]][pg][layer]``, ``hist_way``, ``hist_addr``
+     - the way mapping
+   * - ``HIST_SCAN_WORD [G[1:0]][k][way]``
+     - the word that each way reads in scan cycle k, as
+       ``{valid, pg[2:0], layer[1:0]}``
+   * - ``hist_bit``
+     - the flag index ``32 i + 8 s + p``
+   * - ``FIT_A``, ``FIT_B``, ``FIT_R``
+     - fit weights and chi-square scales
+
+The ``SCHED_`` and ``HIST_`` prefixes keep the names apart from
+``dtt_pkg``, because several units import both packages.
 
 The (72, 64) code uses all 56 weight-3 columns of 8 check bits and the 8
 rotations of ``0x1f`` as weight-5 columns, which gives every check bit 26 data
 bits. The ring turn enters with the all-ones column ``8'hff``. A word written in
 the other turn therefore has syndrome ``8'hff``, which is even and never a
-column. We chose all-ones because it collides least with a further single-bit
-error: only 16 of the 72 columns, XORed with it, give another column, against
-at least 30 for any other even-weight column.
+column, and reads as uncorrectable. The histogram's scan write-back relies on
+this column, because it writes the zero word of the next turn with the check
+bits all equal to the turn.
 
 The (36, 29) code uses 29 of the 35 weight-3 columns of 7 check bits, picked to
 balance the rows (12 or 13 data bits per check bit).
@@ -91,13 +231,12 @@ choice that keeps the model and the RTL equal, and the RTL must follow it.
      - Rule in the model
    * - Order of receipt
      - "Newly received" means later in the order of (S, lane). The live rule and
-       the store cap are applied in that order. Lanes have different latencies,
-       so the RTL must not rely on arrival order across lanes when two hits can
-       meet in one rule.
+       the store cap are applied in that order.
    * - Late pair votes
      - counted once per pair and crossing of its range that fails the deadline
    * - Hits for association
-     - every hit the receiver delivers, paired or not and stored or not
+     - every released hit that the association store keeps, paired or not and
+       stored in the vote generator's store or not
    * - Options
      - a kept hit gives an option only for the left-right choices for which it
        is associated, in the order of the specification
@@ -113,14 +252,13 @@ choice that keeps the model and the RTL equal, and the RTL must follow it.
        ``secded64_dec_t``
 
 The histogram is kept per absolute crossing rather than as a ring of 64 slots.
-In fault-free operation the two are equal, because the deadline rule never lets
-a vote reach a slot after its scan. ``ring.py`` replays the vote words and the
-scans in time order through 24 ways of 512 SECDED words with the ring turn, and
-two unit tests check that its scans equal the model's planes, also when the
-clear write of a group is lost (the stale words then read as uncorrectable and
-zero). The trigger itself does not use the ring, so its ``ecc_uncorrectable``
-stays zero, and the clear sweep is not modelled. The replay starts with every
-word cleared for the turn in which its group first comes up.
+In fault-free operation the two are equal, because no landed word reaches a
+slot after its scan. ``ring.py`` replays the landed words at their handover
+cycles and the scans at ``s`` through 16 ways of 64 SECDED words with the ring
+turn, and two unit tests check that its scans equal the model's planes, also
+when the clear write of a group is lost (the stale words then read as
+uncorrectable and zero). The trigger itself does not use the ring, so its
+``ecc_uncorrectable`` stays zero, and the clear sweep is not modelled.
 
 Receiver
 --------
@@ -160,9 +298,13 @@ Counters
    * - Counter
      - Meaning
    * - ``late_pair_votes_slN``
-     - pair crossings that fail ``max(S_A, S_B) <= DL(G(t0))``
+     - pair crossings that fail ``max(S_A, S_B) <= DL(t0)``, from the vote path
    * - ``store_overflow_slN``
      - hits not stored because both places of the cell hold live hits
+   * - ``skipped_words_slN``
+     - vote words not built because they would pass their group's cutoff
+   * - ``way_drops_slN``
+     - vote words that the ways drop, all causes
    * - ``extra_peaks_slN``
      - peaks beyond two in a slot
    * - ``combination_overflow_slN``
@@ -174,7 +316,8 @@ Counters
    * - ``link_*``
      - receiver errors, summed over lanes
    * - ``ecc_uncorrectable``, ``primitives_not_ready``
-     - always zero, because the model injects no upsets and has no cycles
+     - always zero, because the model injects no upsets and every result is
+       on time by construction
 
 Generator
 ---------
@@ -225,7 +368,7 @@ in which they are ready.
        every hit pairs
    * - Queued burst
      - 8 hits on every lane of superlayer 0, stamped within 4 crossings, so that
-       the queue pushes the later ones beyond the 5-crossing bound
+       the queue pushes the later ones beyond the front-end bound
    * - Clustered shower
      - every tube of columns 0 to 7 and 32 to 39 of superlayer 0 fires once,
        with stamps uniform over 16 crossings, through the front-end queue
@@ -233,11 +376,16 @@ in which they are ready.
 Case files
 ----------
 
-``python3 model/make_cases.py`` rewrites every case in ``tests/cases/``.
-Each case follows the shared case format. The model's writer puts one comment
-line at the top of ``setup.txt``, writes the four processing registers by name
-and checks every crossing exactly, from the first stim line to 64 crossings
-after the last. The model appends those 64 crossings of idles itself.
+``python3 model/make_cases.py`` (``make cases``) rewrites every case in
+``tests/cases/`` that the model writes. Each case follows the shared case
+format. The model's writer puts one comment line at the top of ``setup.txt``,
+writes the four processing registers by name and checks every crossing
+exactly, from the first stim line to 64 crossings after the last. The model
+appends those 64 crossings of idles itself. For three cases the script also
+checks the property that the case is for, and it exits with an error after
+writing every case when the model does not give it. The cases are written
+from the model as it is, so they still hold the model's frames when a
+property fails.
 
 .. list-table:: Register values of the committed cases
    :header-rows: 1
@@ -253,7 +401,7 @@ after the last. The model appends those 64 crossings of idles itself.
    * - ``MATCH_WINDOW``
      - 256 u
 
-.. list-table:: Committed cases
+.. list-table:: Cases that the model checks
    :header-rows: 1
 
    * - Case
@@ -276,70 +424,134 @@ after the last. The model appends those 64 crossings of idles itself.
      - hits in the first two layers, column 5, stamps 100 and 110
    * - ``review_drift16_last_slot``
      - a vertical muon at a cell edge at crossing 103, whose two odd-layer hits
-       drift 511 u and start 5 crossings after their stamp
+       drift 511 u and start 3 crossings after their stamp
    * - ``review_mirror_ghost``
      - muon at x = 1034.6 mm, tan theta = -0.22, threshold 3
+   * - ``review_five_hits_one_crossing``
+     - the drift-16 muon at crossing 201, whose layer-3 hit starts in crossing
+       219 as the fifth hit of superlayer 0 in that crossing
+   * - ``review_four_peaks_one_group``
+     - two muons at bins 58 and 62 in crossing 0x240 and two at bins 50 and 54
+       in crossing 0x241, which must give candidates in slot order (58, 62,
+       50, 54) and four matched primitives
+   * - ``track_five_hits``
+     - five hits of one track in column 48 of superlayer 1 at crossing 0x242,
+       two of them in layer 1, which must give no late pair vote or skipped
+       word and a four-hit segment
+   * - ``muon_cell_repeats``
+     - a four-hit muon in superlayer 0 at crossing 0x240 and two more hits in
+       its layer-2 cell, stamped 1 and 2 crossings later with fine times 2
+       above and 2 below, which the muon's segment must not take
+
+.. list-table:: Hits of ``track_five_hits``, with t0 = 0x242
+   :header-rows: 1
+
+   * - Layer
+     - T - t0
+     - Fine time
+     - S - t0
+   * - 1
+     - 6
+     - 24
+     - 7
+   * - 1
+     - 7
+     - 21
+     - 9
+   * - 2
+     - 7
+     - 18
+     - 9
+   * - 0
+     - 10
+     - 29
+     - 11
+   * - 3
+     - 10
+     - 3
+     - 13
+
+The other cases that ``make_cases.py`` writes (resets, drifting lanes, ECC
+injection and clock loss) use the top-level testbench's own commands and are
+described with the testbench.
 
 A long run is written outside the repository with
 ``python3 model/make_cases.py --long build/model/long --crossings 50000 --seed 1``.
 ``python3 model/check_cases.py FOLDER ...`` reruns the model on case folders and
 compares every line of ``expect.txt``, and ``model/tests/test_units.py`` does
-the same for every committed case.
+the same for every case above.
+
+``python3 model/dump_core.py CASE OUT`` writes the processing core testbench's
+inputs and expected outputs. Besides ``core_in.txt``, ``core_expect.txt`` and
+``core_pairs.txt`` it writes ``core_votes.txt``, one line per vote word
+(superlayer, handover cycle, way, address, turn, t0g, pg, layer, mask, landed),
+and ``core_expect.txt`` carries the skipped words and way drops per superlayer.
 
 Figures
 -------
 
-``python3 model/figures.py background --crossings 60000 --seed 1`` writes
-``runs/model/background.md``: the right-crossing efficiency of four-hit
-superlayer tracks, overall and by ``t0 mod 4``, the false primitives, the
-candidates per voted slot, the combinations per candidate and all counters. A
-track counts as found when a sent primitive of its crossing holds a segment of
-its superlayer within 512 u of the true position. A false primitive holds no
-such segment for any muon of its crossing.
+``make figures`` runs ``python3 model/figures.py --out runs/model``, which
+writes two records. Each names its command, its commit and the vote path and
+way models that it ran with.
 
-With ``--seed N`` other than 1 the record is named ``background_seedN.md``.
-``--assoc-below 1`` runs the association study below and adds
-``_assoc_below1`` to the name.
+``runs/model/background.md`` has the right-crossing efficiency of four-hit
+superlayer tracks at the design background on seeds 1, 2 and 3 with 120,000
+crossings each, overall and by slot-in-group, the release-order bound's
+efficiency, the lost tracks by stage, the
+vote words, skipped words, way drops and late pair votes, the lead of each word
+before its cutoff, the false primitives, the candidates and combinations and
+all counters. A track counts as found when a sent primitive of its crossing
+holds a segment of its superlayer within 512 u of the true position. A false
+primitive holds no such segment for any muon of its crossing. The options
+``--comb-cap``, ``--cand-per-slot`` and ``--hits-per-layer`` are for studies
+and add their values to the record's name.
 
-``python3 model/figures.py bursts --seed 1`` writes ``runs/model/bursts.md``:
-words per paired hit, vote expansions per paired hit (first votes plus
-widenings), way queue depth and late votes for the full-lane burst, the
-clustered shower and the queued burst.
-
-The way queue model gives each of a superlayer's 24 ways one access per 80 MHz
-cycle. A hit's words enter their way queues 6 crossings and 5 cycles after its
-lane start. The scan of group G puts its 64 words into the queues at
-``bx = 4 G + 34``, phase 1, for every group. Scan words are served first, then
-the word of the oldest group. A vote word served after its group's scan has
-started is counted as queue-late. The model leaves out the lane merge, the
-limit of two expansions per cycle, the read-modify-write forwarding and the
-receiver FIFO.
+``runs/model/bursts.md`` has the vote words, skipped words (also those of the
+release-order bound), way drops, late pair votes and store overflows of the
+full-lane burst, the clustered shower and
+the queued burst, and the efficiency for a muon beside the full-lane burst at
+offsets from 4 crossings before its start to 80 after it.
 
 Known weaknesses
 ----------------
 
-- At threshold 3 the mirror-ghost muon still gives false primitives, and
-  ``test_mirror_ghost_threshold3`` fails. Its three-hit mirror segments lie 1
-  and 3 crossings before the muon, in the previous slot group. The ghost window
-  reaches only to the end of the segment's own group, so the better segment of
-  the muon is not yet fitted when the ghost is released.
-- At the design background about half of the sent primitives are false, most
-  of them three-hit segments a few crossings before a muon, for the same
-  reason.
-- The efficiency margin over 95 % is less than twice the binomial error. Most
-  of the lost tracks have their peak moved one position bin up by the tie rule,
-  because the bins on both sides of a bin boundary often reach the same count.
-  There the plateau span misses the track's slope, or the track's options do
-  not reach the bin. Associating every hit whose range reaches b - 1 or b, a
-  change the specification allows, gains about one point. We have not made it
-  the rule, because the target is met and the association RTL follows the
-  specification. ``runs/model/association_study.md`` has the figures.
+- The ring turn is not yet on an odd-weight column. With the all-ones column,
+  a stale word with one upset decodes as a corrected current word for 16 of
+  the 72 bits, and ``test_stale_word_with_one_upset_reads_as_zero`` fails.
+  Moving the column to ``8'h7f`` is one line in ``secded.py``, and the scan
+  write-back of the histogram must then take ``SECDED64_TURN`` as its check
+  bits.
+- At threshold 3 the mirror-ghost muon still gives a false primitive, and
+  ``test_mirror_ghost_threshold3`` fails. Its three-hit mirror segment lies 3
+  crossings before the muon, and the ghost window ends at the segment's own
+  crossing, so the better segment of the muon is not yet fitted when the
+  mirror must leave.
+- For the same reason more than half of the sent primitives at the design
+  background are false, most of them three-hit segments a few crossings
+  before a muon (``runs/model/background.md``).
+- The right-crossing efficiency at the design background is 75.85, 75.66 and
+  76.69 % on seeds 1 to 3, far below the target of 95 %
+  (``runs/model/background.md``). The vote path skips about 16 % of the vote
+  words, mostly while its word builders are busy with earlier jobs. Even with
+  only the skips that the release order forces, the efficiency would be
+  95.37, 95.01 and 95.26 %, so the interface itself leaves almost no margin.
+- After the full-lane burst, a muon is lost at every offset up to 80
+  crossings after the burst's start, because widenings of the burst's hits
+  are still queued in the vote path and the muon's widenings come after its
+  cutoff (``runs/model/bursts.md``).
+- Two review cases fail as expected failures, and ``make cases`` reports them
+  and exits with an error after writing every case. In
+  ``review_four_peaks_one_group`` two of the four muons lose their
+  superlayer-1 segment to skipped words
+  (``test_four_peaks_in_one_group_are_sent_in_slot_order``), and in
+  ``track_five_hits`` the vote path skips 4 words of a clean track
+  (``test_clean_five_hit_track_skips_no_word``).
+- Late pair votes are not zero at the design background. With the deadline at
+  ``(t0 & ~1) + 20``, a hit of slot 1 at k = 15 must start within 4 crossings
+  of its stamp, so a hit queued behind one other can already lose its oldest
+  crossing.
 - About half of the candidates at the design background have more than 8
   combinations.
-- Late pair votes are not zero at the design background. With the front-end
-  assumption of the specification, about 1 % of the hits wait behind two or
-  more others and start more than 5 crossings after their stamp, and only those
-  hits lose votes.
 - The order of receipt (S, lane) is a rule for the RTL too. A merge that takes
   lanes round robin in arrival order can pair differently from the model when a
   hit overflows the store and a partner on another lane arrives out of that

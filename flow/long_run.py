@@ -18,11 +18,10 @@ SETTLE = 40          # crossings after the last stimulus line before the counter
 
 
 def counter_reads(hits):
-    """Late votes and lost hits must stay zero; every hit must be written into its lane FIFO."""
+    """No hit may be lost or released late; every hit must be written into its lane FIFO."""
     reads = []
     for sl in range(2):
-        reads.append((cases.counter_address(cases.HIST_EVENT, sl, 0), 0))     # late vote dropped
-        reads.append((cases.counter_address(cases.VOTE_EVENT, sl, 4), 0))     # vote word dropped
+        reads.append((cases.counter_address(cases.VOTE_EVENT, sl, 6), 0))     # late release
     for lane in range(LANES):
         written = sum(1 for hit in hits if hit.lane == lane)
         reads.append((cases.counter_address(cases.LANE_EVENT, lane, 7), written))

@@ -4,45 +4,35 @@
 import argparse
 import os
 import sys
-from collections import defaultdict
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dtt.cases import CaseError, read_case, run_case  # noqa: E402
-from dtt.geometry import CAND_PER_SLOT, DL_OFFSET, LATENCY_BX  # noqa: E402
-from dtt.trigger import POPCOUNT, associate, combinations, find_peaks  # noqa: E402
+from dtt.geometry import CAND_PER_SLOT, LATENCY_BX, deadline  # noqa: E402
+from dtt.pairs import late_pairs  # noqa: E402
+from dtt.trigger import POPCOUNT, find_peaks  # noqa: E402
 
 RX_LATENCY = 5      # crossings from the lane start S to the hit at the lane port
 
 
-def late_pairs(votes):
-    """Pairs with at least one crossing that fails the deadline, as the vote generator counts them."""
-    count = 0
-    for other, hit in votes.pairs:
-        earliest = max(other.stamp, hit.stamp) - 15
-        if max(other.start, hit.start) > (earliest & ~3) + DL_OFFSET:
-            count += 1
-    return count
+def pairs_of(path):
+    """The vote path's pairs, which the late-pair count in the RTL's units needs."""
+    if not hasattr(path, "pairs"):
+        raise ValueError("the vote path model does not list its pairs")
+    return path.pairs
+
+
+def word_key(word):
+    return (word.cycle, word.t0g, word.pg, word.layer, word.mask)
 
 
 def extra_peak_slots(model, sl, first, end):
     slots = 0
-    for t0, plane in model.votes[sl].planes.items():
+    for t0, plane in model.planes[sl].items():
         if first - 16 <= t0 < end and len(find_peaks(POPCOUNT[plane], model.config.threshold)) > CAND_PER_SLOT:
             slots += 1
     return slots
-
-
-def overflow_candidates(model, sl):
-    hits_by_stamp = defaultdict(list)
-    for hit in model.votes[sl].hits:
-        hits_by_stamp[hit.stamp].append(hit)
-    count = 0
-    for candidate in model.candidates[sl]:
-        options = associate(candidate, hits_by_stamp, model.config.assoc_below)
-        if len(combinations(options, candidate.span, model.config.prune_tol)) > model.config.comb_cap:
-            count += 1
-    return count
 
 
 def hit_id(key):
@@ -74,13 +64,21 @@ def dump(folder, out, rx_latency):
             handle.write(f"hit {hit.start + rx_latency} {hit.lane} {hit.layer} {hit.column} "
                          f"{hit.stamp} {hit.fine} {hit.start}\n")
 
-    # LATE PAIRS, for diagnosis only
+    # LATE PAIRS AND VOTE WORDS, for diagnosis only
     with open(os.path.join(out, "core_pairs.txt"), "w") as handle:
         for sl in range(2):
-            for other, hit in model.votes[sl].pairs:
+            for other, hit in pairs_of(model.votes[sl]):
                 earliest = max(other.stamp, hit.stamp) - 15
-                if max(other.start, hit.start) > (earliest & ~3) + DL_OFFSET:
+                if max(other.start, hit.start) > deadline(earliest):
                     handle.write(f"late_pair sl{sl} {other!r} {hit!r}\n")
+    with open(os.path.join(out, "core_votes.txt"), "w") as handle:
+        for sl in range(2):
+            landed = Counter(word_key(w) for w in model.landed[sl])
+            for w in model.words[sl]:
+                kept = landed[word_key(w)] > 0
+                landed[word_key(w)] -= kept
+                handle.write(f"vote {sl} {w.cycle} {w.way} {w.addr} {w.turn} {w.t0g} {w.pg} {w.layer} "
+                             f"{w.mask:016x} {int(kept)}\n")
 
     # EXPECTED OUTPUTS
     summary = model.counter_summary()
@@ -93,9 +91,11 @@ def dump(folder, out, rx_latency):
                                   key=lambda s: (s.t0, s.rank)):
                 handle.write(segment_line(segment, id(segment) in ghosts))
         for sl in range(2):
-            handle.write(f"count late_pairs_sl{sl} {late_pairs(model.votes[sl])}\n")
+            handle.write(f"count late_pairs_sl{sl} {late_pairs(pairs_of(model.votes[sl]))}\n")
+            handle.write(f"count skipped_words_sl{sl} {model.counters[f'skipped_words_sl{sl}']}\n")
+            handle.write(f"count way_drops_sl{sl} {model.counters[f'way_drops_sl{sl}']}\n")
             handle.write(f"count extra_peak_slots_sl{sl} {extra_peak_slots(model, sl, first, end)}\n")
-            handle.write(f"count overflow_candidates_sl{sl} {overflow_candidates(model, sl)}\n")
+            handle.write(f"count overflow_candidates_sl{sl} {model.counters[f'overflow_candidates_sl{sl}']}\n")
             fitted = sum(1 for s in model.segments[sl] + model.ghosts if s.sl == sl)
             handle.write(f"count segments_sl{sl} {fitted}\n")
         for name in sorted(summary):
@@ -106,7 +106,7 @@ def dump(folder, out, rx_latency):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", help="case folder with setup.txt, stim.txt and expect.txt")
-    parser.add_argument("out", help="folder for core_in.txt and core_expect.txt")
+    parser.add_argument("out", help="folder for core_in.txt, core_expect.txt, core_pairs.txt and core_votes.txt")
     parser.add_argument("--rx-latency", type=int, default=RX_LATENCY,
                         help="crossings from lane start to the lane port (default %(default)s)")
     args = parser.parse_args()

@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from dtt import geometry  # noqa: E402
 from dtt.fitconst import FIT_A, FIT_B, FIT_R, LAYER_SETS  # noqa: E402
 from dtt.projection import build_table, ram_words  # noqa: E402
 from dtt.secded import SECDED29, SECDED64  # noqa: E402
@@ -73,6 +74,69 @@ def decode_function(name, code, with_turn):
 """
 
 
+def schedule_block():
+    rows = [("SCHED_REL_BX", geometry.REL_BX, "release at E(S) = 2 (S + 6)"),
+            ("SCHED_DL_OFFSET", geometry.DL_OFFSET, "DL(t0) = (t0 & ~1) + 20"),
+            ("SCHED_LIVE_OFFSET", geometry.LIVE_OFFSET, "A live for B while S_B <= T_A + 20"),
+            ("SCHED_PAIRING_CYCLES", geometry.PAIRING_CYCLES, "release to the first vote word"),
+            ("SCHED_SCAN_BX_OFFSET", geometry.SCAN_BX_OFFSET, "s = 2 t0g + 60"),
+            ("SCHED_CUTOFF_CYCLES", geometry.CUTOFF_CYCLES, "last vote word of a group at s - 3"),
+            ("SCHED_SEGMENT_CYCLES", geometry.SEGMENT_CYCLES, "candidate idx delivered at s + 29 + idx")]
+    width = max(len(name) for name, _, _ in rows)
+    lines = ["  // SCHEDULE, crossings or 80 MHz cycles"]
+    for name, value, note in rows:
+        lines.append(f"  localparam int {name:<{width}} = {value:>2};  // {note}")
+    return "\n".join(lines) + "\n"
+
+
+def way_block():
+    n_pg, n_way = geometry.N_PG, geometry.N_WAY
+    ways = []
+    for phase in range(4):
+        rows = [sv_list([geometry.way_of(phase, pg, layer) for layer in range(4)], lambda v: f"4'd{v}")
+                for pg in range(n_pg)]
+        ways.append("'{\n      " + ",\n      ".join(rows) + "}")
+    scans = []
+    for phase in range(4):
+        cycles = []
+        for k in range(4):
+            slots = [0] * n_way
+            for pg in (2 * k, 2 * k + 1):
+                for layer in range(4):
+                    way = geometry.way_of(phase, pg, layer)
+                    assert not slots[way]
+                    slots[way] = 0x20 | (pg << 2) | layer
+            cycles.append(sv_list(slots, lambda v: f"6'h{v:02x}"))
+        scans.append("'{\n      " + ",\n      ".join(cycles) + "}")
+    return (f"""  // HISTOGRAM WAYS
+  // way = 8 ((pg[2:1] + G) mod 2) + ((4 pg[0] + l + 2 G + 3 pg[2:1]) mod 8), addr = {{G, pg[2]}}
+  localparam int HIST_N_WAY = {n_way};
+  localparam int HIST_WAY_DEPTH = {geometry.WAY_DEPTH};
+  localparam logic [3:0] HIST_WAY [4][{n_pg}][4] = '{{
+    """ + ",\n    ".join(ways) + f"""
+  }};
+
+  // Word read from each way in scan cycle k, as {{valid, pg[2:0], layer[1:0]}}, index [G[1:0]][k][way]
+  localparam logic [5:0] HIST_SCAN_WORD [4][4][{n_way}] = '{{
+    """ + ",\n    ".join(scans) + """
+  };
+
+  // The mapping repeats every four groups, so only G[1:0] is taken.
+  function automatic logic [3:0] hist_way(input logic [1:0] group, input logic [2:0] pg, input logic [1:0] layer);
+    return HIST_WAY[group][pg][layer];
+  endfunction
+
+  function automatic logic [5:0] hist_addr(input logic [4:0] group, input logic pg_high);
+    return {group, pg_high};
+  endfunction
+
+  // Flag of slot-in-group i, slope bin s and bin 8 pg + p
+  function automatic logic [5:0] hist_bit(input logic slot, input logic [1:0] slope, input logic [2:0] p);
+    return {slot, slope, p};
+  endfunction
+""")
+
+
 def package_text():
     out = [HEADER, "package dtt_constants_pkg;", "",
            "  // Every unit uses only part of this package, so unused-parameter warnings are off here.",
@@ -104,6 +168,9 @@ def package_text():
     return check;
   endfunction""")
     out.append(decode_function("secded29", SECDED29, False))
+
+    out.append(schedule_block())
+    out.append(way_block())
 
     out.append("  // FIT WEIGHTS, index [set][layer]")
     sets = ", ".join("{" + " ".join(str(l) for l in s) + "}" for s in LAYER_SETS)

@@ -17,7 +17,8 @@ from dtt.trigger import Config, TriggerModel, empty_frame  # noqa: E402
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TAIL_IDLES = 64
 COMMITTED = ("idle", "single_muon", "muons_noise", "full_lanes", "link_errors", "review_vertical_871mm",
-             "review_noise_pair", "review_drift16_last_slot", "review_mirror_ghost")
+             "review_noise_pair", "review_drift16_last_slot", "review_mirror_ghost", "review_five_hits_one_crossing",
+             "review_four_peaks_one_group", "track_five_hits", "muon_cell_repeats")
 
 
 def finish(folder, event, config, comment, seed=0, delay=None, lines=None, lanes=None):
@@ -49,8 +50,10 @@ def link_error_lines(first, count):
 
 
 def committed(root):
+    """Write the cases that the model checks; returns the cases whose property fails."""
     cases = os.path.join(root, "tests", "cases")
     config = scenarios.DEFAULT
+    failed = []
 
     event = generator.Event(0x100, 200)
     finish(os.path.join(cases, "idle"), event, config, "Idle words on every lane", lines=scenarios.idle_lines(0x100, 200))
@@ -78,13 +81,111 @@ def committed(root):
 
     event = scenarios.drift16_last_slot()
     finish(os.path.join(cases, "review_drift16_last_slot"), event, config,
-           "Drift-16 hits in the odd layers at the last slot of a group, starting 5 crossings after the stamp", delay=1)
+           "Drift-16 hits in the odd layers at the last slot of a group, starting 3 crossings after the stamp", delay=1)
+
+    event = scenarios.five_hits_one_crossing()
+    finish(os.path.join(cases, "review_five_hits_one_crossing"), event, config,
+           "Five hits of superlayer 0 start in crossing 219, the last a drift-16 hit of slot 201")
+
+    event = four_peaks_one_group(0x200, 0x240)
+    model = finish(os.path.join(cases, "review_four_peaks_one_group"), event, config,
+                   "Muons at bins 58 and 62 in crossing 0x240 and at bins 50 and 54 in crossing 0x241", delay=1)
+    failed += checked(four_peaks_check, model, 0x240)
+
+    event = track_five_hits(0x200, 0x242)
+    model = finish(os.path.join(cases, "track_five_hits"), event, config,
+                   "Five hits of one track in column 48 of superlayer 1, two of them in layer 1, crossing 0x242")
+    failed += checked(track_five_hits_check, model, 0x242)
+
+    event, own = muon_cell_repeats(0x200, 0x240)
+    model = finish(os.path.join(cases, "muon_cell_repeats"), event, config,
+                   "A four-hit muon in superlayer 0 and two later hits in its layer-2 cell, crossing 0x240", delay=0)
+    failed += checked(muon_cell_repeats_check, model, 0x240, own)
 
     ghost_config = Config(threshold=3, chi2_cut=config.chi2_cut, prune_tol=config.prune_tol,
                           match_window=config.match_window)
     event = scenarios.mirror_ghost()
     finish(os.path.join(cases, "review_mirror_ghost"), event, ghost_config,
            "Muon at x = 1034.6 mm, tan -0.22, threshold 3", delay=1)
+    return failed
+
+
+def checked(check, *args):
+    """Run a case's property check. The case is written either way, so that it can be inspected."""
+    try:
+        check(*args)
+    except ValueError as error:
+        return [str(error)]
+    return []
+
+
+# CLEAN TRACKS
+
+# (bin, slot-in-group, position in the bin in u, tan theta) of four muons of one slot group
+FOUR_PEAKS = ((58, 0, 896, -0.2), (62, 0, 320, -0.3), (50, 1, 576, -0.1), (54, 1, 960, 0.3))
+
+
+def four_peaks_one_group(first, t0):
+    """Two muons in each slot of a group, the later slot's at lower bins, so that position order
+    and candidate order differ."""
+    assert t0 % 2 == 0
+    event = generator.Event(first, 200)
+    for b, slot, offset, tan in FOUR_PEAKS:
+        muon = generator.single_muon(first, 200, t0 + slot, b * 1024 + offset, tan)
+        event.muons += muon.muons
+        event.hits += muon.hits
+    return event
+
+
+def four_peaks_check(model, t0):
+    order = [(c.t0 - t0, c.rank, c.bin) for c in model.candidates[0] if t0 <= c.t0 <= t0 + 1]
+    if order != [(slot, rank, b) for rank, (b, slot, _, _) in zip((0, 1, 0, 1), FOUR_PEAKS)]:
+        raise ValueError(f"review_four_peaks_one_group: candidates {order}")
+    prims = model.primitives[t0] + model.primitives[t0 + 1]
+    if len(prims) != 4 or any(p.sl_mask != 3 or p.hits != 8 for p in prims):
+        raise ValueError(f"review_four_peaks_one_group: primitives {prims}")
+
+
+# (layer, k = T - t0, fine, S - t0) of a track with tan theta about -0.17 in column 48
+FIVE_HITS = ((1, 6, 24, 7), (1, 7, 21, 9), (2, 7, 18, 9), (0, 10, 29, 11), (3, 10, 3, 13))
+
+
+def track_five_hits(first, t0):
+    assert t0 % 4 == 2
+    event = generator.Event(first, 200)
+    for layer, k, fine, lag in FIVE_HITS:
+        event.hits.append(Hit(1, layer, 48, t0 + k, fine, start=t0 + lag))
+    return event
+
+
+def track_five_hits_check(model, t0):
+    for name in ("late_pair_votes_sl1", "skipped_words_sl1", "way_drops_sl1"):
+        if model.counters[name]:
+            raise ValueError(f"track_five_hits: {name} is {model.counters[name]}")
+    prims = model.primitives[t0]
+    if not any(p.segments[1] is not None and p.segments[1].hits == 4 for p in prims):
+        raise ValueError(f"track_five_hits: no four-hit segment is sent at {t0}: {prims}")
+
+
+def muon_cell_repeats(first, t0):
+    """A four-hit muon in superlayer 0 whose heads start one crossing after their stamps, and two
+    hits in its layer-2 cell stamped 1 and 2 crossings later with fine times 2 above and 2 below.
+    The two hits queue behind the muon's hit on the lane."""
+    event = generator.single_muon(first, 200, t0, 30000.0, 0.12)
+    event.hits = [h for h in event.hits if h.sl == 0]
+    event.muons[0].hits[1] = []
+    assert sorted(h.layer for h in event.hits) == [0, 1, 2, 3]
+    own = next(h for h in event.hits if h.layer == 2)
+    assert 2 <= own.fine <= 29
+    for dt, df in ((1, 2), (2, -2)):
+        event.hits.append(Hit(0, 2, own.column, own.stamp + dt, own.fine + df))
+    return event, own
+
+
+def muon_cell_repeats_check(model, t0, own):
+    segments = [s for s in model.segments[0] if s.t0 == t0]
+    if len(segments) != 1 or segments[0].hits != 4 or segments[0].members[2].key() != own.key():
+        raise ValueError(f"muon_cell_repeats: the model gives {segments} at {t0}")
 
 
 # TOP-LEVEL CASES
@@ -350,14 +451,11 @@ def ecc_case(folder, seed, comment, double, muon=False):
     for sl in range(2):
         case.after(f"read {counter_address(HIST_EVENT, sl, hist_bits[0]):x} 1")
         case.after(f"read {counter_address(HIST_EVENT, sl, hist_bits[1]):x} 0")
+    # The injection reaches half 0 of both table copies, so each copy gets one scrub write-back.
     if not double:
         for sl in range(2):
-            case.after(f"read {counter_address(VOTE_EVENT, sl, 7):x} 1")
+            case.after(f"read {counter_address(VOTE_EVENT, sl, 7):x} 2")
             case.after(f"read {counter_address(VOTE_EVENT, sl, 3):x} 0")
-    if muon:
-        # The muon's first segment is the first word written into the release buffer.
-        case.after(f"read {counter_address(CORR_EVENT, 0, 4):x} 1")
-        case.after(f"read {counter_address(CORR_EVENT, 0, 5):x} 0")
 
     # The spy entry of the first superlayer-0 hit after the injection
     index = sum(1 for h in case.hits if h.sl == 0 and h.start < quiet)
@@ -525,9 +623,12 @@ def main():
     if args.long:
         long_run(args.long, args.crossings, args.seed)
     else:
-        committed(args.root)
+        failed = committed(args.root)
         top_level(args.root)
+        for problem in failed:
+            print(f"make_cases: {problem}", file=sys.stderr)
+        return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -10,15 +10,17 @@ package dtt_pkg;
   localparam int N_COL     = 64;
   localparam int N_LANE    = 16;
   localparam int N_LANE_SL = 8;
-  localparam int N_WAY     = 24;  // per superlayer
+  localparam int N_WAY     = 16;  // per superlayer
   localparam int N_BANK    = 8;   // per superlayer
   localparam int N_FITLANE = 16;
   localparam int BX_W      = 12;
 
   // SCHEDULE, in crossings
-  localparam int DL_OFFSET      = 23;  // DL(G) = 4G + 23
-  localparam int LIVE_OFFSET    = 23;  // hit A live for B while S_B <= T_A + 23
-  localparam int SCAN_BX_OFFSET = 34;  // scan of group G starts at bx = 4G + 34, phase 1
+  localparam int DL_OFFSET      = 20;  // DL(t0) = (t0 & ~1) + 20
+  localparam int LIVE_OFFSET    = 20;  // hit A live for B while S_B <= T_A + 20
+  localparam int REL_BX         = 6;   // a hit of start S is released at bx = S + 6, phase 0
+  localparam int N_VPORT        = 4;   // vote word ports into the histogram
+  localparam int SCAN_BX_OFFSET = 30;  // scan of the group from t0g starts at bx = t0g + 30, phase 0
   localparam int LATENCY_BX     = 48;
 
   // RECEIVED HIT
@@ -32,16 +34,16 @@ package dtt_pkg;
 
   // VOTE WORD
   typedef struct packed {
-    logic [4:0]  way;
-    logic [8:0]  addr;    // {G, pg, layer[0]}
+    logic [3:0]  way;
+    logic [5:0]  addr;    // {G, pg[2]}
     logic        turn;    // t0[6]
-    logic [63:0] mask;    // bit 16 i + 4 s + p
+    logic [63:0] mask;    // bit 32 i + 8 s + p
   } vote_t;
 
   // SCAN OUTPUT
   typedef struct packed {
-    logic [11:0] group_t0;  // 4G, crossing of slot 0
-    logic [3:0]  pg;
+    logic [11:0] group_t0;  // t0g, crossing of slot 0
+    logic [2:0]  pg;
     logic [1:0]  layer;
     logic [63:0] flags;
   } scan_word_t;

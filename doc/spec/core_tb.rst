@@ -4,10 +4,12 @@ Processing core testbench
 The core testbench runs the 80 MHz data path of both superlayers against the
 reference model. A wrapper (``tb/core/core_top.sv``) instantiates, per
 superlayer, ``vote_gen``, ``hist_plane`` and ``seg_sl``, and one
-``correlator`` behind them, exactly as ``dtt_top`` connects them. The link
-receivers, the PLLs, control and the output framer are left out. A C++
-harness (``tb/core/core_main.cpp``) plays the receivers and the crossing
-counter, and checks the frames that leave the correlator.
+``correlator`` behind them, connected as in ``dtt_top``. The link receivers,
+the PLLs, control and the output framer are left out. A C++ harness
+(``tb/core/core_main.cpp``) plays the receivers and the crossing counter. It
+compares the vote words, the histogram's scan words, the segments, the frames
+and the event counts with the model, cycle by cycle where the interface fixes
+the cycle.
 
 .. list-table:: Files
    :header-rows: 1
@@ -15,312 +17,429 @@ counter, and checks the frames that leave the correlator.
    * - File
      - Contents
    * - ``tb/core/core_top.sv``
-     - wrapper with flat configuration ports, lane ports, frame, segment,
-       vote and event outputs
+     - wrapper with flat configuration, lane, vote, scan, segment, frame,
+       replay and event ports
    * - ``tb/core/core_main.cpp``
-     - lane queues, crossing counter, reset and sweep, checker and report
+     - lane queues, crossing counter, reset and sweep, checks and report
    * - ``tb/core/run.sh``
      - build, checker self-test and one run per case
    * - ``model/dump_core.py``
      - turns a case folder into the core's inputs and the model's expected
        outputs
 
+Wrapper ports
+-------------
+
+Arrays are indexed by superlayer first. Everything else is tied off as noted
+under Stimulus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Use
+   * - ``lane_valid``, ``lane_hit``, ``lane_pop``
+     - 16 lanes
+     - head of each lane queue, popped by ``vote_gen``
+   * - ``vote_valid``, ``vote``
+     - 2 x 4 ports of ``vote_t``
+     - vote words from ``vote_gen`` to ``hist_plane``, never held
+   * - ``assoc_valid``, ``assoc_hit``
+     - 2, 2 x ``hit_t``
+     - released hits from ``vote_gen`` to ``seg_sl``
+   * - ``scan_valid``, ``scan``
+     - 2 x 16 ways of ``scan_word_t``
+     - scan words from ``hist_plane`` to ``seg_sl``
+   * - ``seg_valid``, ``seg``
+     - 2 x ``segment_t``
+     - results of ``seg_sl``
+   * - ``frame_valid``, ``frame``
+     - ``frame_t``
+     - frames from the correlator
+   * - ``replay``, ``replay_seg_valid``, ``replay_seg``
+     - 1, 2, 2 x ``segment_t``
+     - segment inputs of the correlator when ``replay`` is set
+   * - ``vote_evt``, ``hist_evt``, ``seg_evt``
+     - 16 each
+     - event pulses, superlayer 1 in the upper byte
+   * - ``corr_evt``, ``sweep_busy``
+     - 8, 2
+     - correlator events and the histogram's sweep state
+
 Stimulus
 --------
 
 ``model/dump_core.py`` reads a case with the model's own reader, runs it
-through ``run_case`` and writes three files into the case's build folder:
+through ``run_case`` and writes four files into the case's build folder:
 
 - ``core_in.txt`` holds the four processing registers, the checked range of
   crossings and one line per hit that the model's receiver decodes from the
   lane words (lane, layer, column, stamp T, fine time, lane start S and the
   crossing at which the hit is available).
 - ``core_expect.txt`` holds the model's frame for every crossing of the range,
-  every fitted segment (ghosts included and marked) and the counters listed
-  under Checks.
+  every fitted segment (ghosts included and marked) and the counts listed
+  under Events.
+- ``core_votes.txt`` holds every vote word that the model's vote path hands
+  over, with its cycle, way, address, turn, group, position group, layer,
+  mask and a flag that is set when the model's ways land the word.
 - ``core_pairs.txt`` lists the model's late pairs, for diagnosis only.
 
-All crossings are unwrapped in the files. The harness drives ``bx`` as the
-front ends' count modulo 4096 and ``ph`` as 0 then 1 in each crossing, two
-cycles per crossing.
+All crossings and cycles are unwrapped in the files. A cycle is numbered
+``C = 2 bx + ph``. The harness drives ``bx`` as the front ends' count modulo
+4096 and ``ph`` as 0 then 1 in each crossing.
 
 A hit is placed at the tail of its lane queue in phase 0 of crossing ``S + 5``,
-which is 4 crossings after the crossing of its tail word. This is one crossing
-inside the specification's bound of 6 crossings from the front-end count to
-``bx``. Every hit that starts within the front-end bound is then available
-by ``DL(G) + 5``, 6 crossings before the scan of its group. The latency can be
+one crossing before its release at ``bx = S + 6``, phase 0. The latency can be
 changed with ``RX_LATENCY`` (crossings from S) in the environment of
 ``run.sh``. The queues have no depth limit, and the head of each is shown on
 ``lane_valid`` and ``lane_hit`` until the vote generator pops it.
 
-The run starts 640 crossings before the first stimulus line. Reset
-(``rst`` and all three ``rst_tmr`` nets) is asserted for the first 4 cycles,
-and ``clear_sweep`` is pulsed in the first cycle after reset, so the sweep
-also tests an access in that cycle. The sweep needs 512 crossings and must be
-finished before the first stimulus crossing. The run ends 126 crossings after
-the frame of the last checked crossing is due, so that event pulses that wait
-in the units' counters come out. The projection table is the generated
-image, so the table load and read-back ports are tied off, as are
-``ecc_inject``.
+The run starts 640 crossings before the first stimulus line. Reset (``rst``
+and all three ``rst_tmr`` nets) is asserted for the first 4 cycles, and
+``clear_sweep`` is pulsed in the first cycle after reset, so the sweep also
+tests an access in that cycle. The sweep must end before the scan of the first
+checked group. The run ends 174 crossings after the last checked crossing, so
+that event pulses that wait in the units' counters come out. The projection
+table is the generated image, so the table load and read-back ports are tied
+off, as are ``ecc_inject``.
 
 Checks
 ------
 
-Frames are checked when ``frame_valid`` is asserted. For crossing t0 the
-frame must be valid no later than ``bx = t0 + 46``, phase 1, which is when the
-correlator specification writes it into the frame FIFO. The checks, in order,
-are:
+Every check records each difference with its cycle. The case fails on any
+difference, and the log lists the first 20 in cycle order and, per check, the
+count and the first one. The result line names the earliest difference of
+all checks.
 
-- a second frame for the same t0 fails,
-- a frame after its due cycle fails,
-- the frame must equal the model's frame exactly, and a crossing outside the
-  model's range must carry the empty frame,
-- a crossing of the range whose frame has not come by its due cycle fails.
+.. list-table::
+   :header-rows: 1
 
-The first 16 crossings before the range are not compared, because the model
-fits segments there but frames none.
+   * - Check
+     - Rule
+   * - votes
+     - In every cycle the words on the four ports of a superlayer equal, as a
+       set, the model's words of that handover cycle (way, address, turn and
+       mask). The port of a word is not compared.
+   * - assoc
+     - Every hit popped from a lane of a superlayer appears once on
+       ``assoc_hit``, in the order of the pops and no later than 8 cycles
+       after its pop.
+   * - scan
+     - Every scan word of the groups from ``(first - 48) & ~1`` to
+       ``(end + 16) & ~1`` leaves exactly once, in cycle
+       ``2 t0g + 63 + (pg >> 1)`` on the way of its group, position group and
+       layer. Its flags equal the OR of the masks of the model's landed words
+       for that word.
+   * - segments
+     - The result of candidate ``idx = 2 i + rank`` of the group scanned from
+       ``s`` leaves in cycle ``s + 29 + idx``, which is ``2 t0 + 89 + rank``.
+       Every RTL segment must equal the model's segment of its superlayer and
+       cycle in every field, and every model segment, ghosts included, must
+       arrive.
+   * - frames
+     - One frame per crossing, valid no later than ``2 t0 + 93``
+       (``bx = t0 + 46``, phase 1), equal to the model's frame. A crossing
+       outside the range must carry the empty frame.
+   * - lanes
+     - Every hit is popped by the end of the run, and a pop of an empty lane
+       stops the run.
+   * - sweep
+     - ``sweep_busy`` falls before the scan of the first checked group.
 
-The first failure decides the case. The run continues to its end so that the
-log holds every segment and counter. The log then prints the model's segments
-of the failing slot group for both superlayers, the segments that ``seg_sl``
-delivered for it, and for each RTL segment its cycle relative to the scan
-start of its group (``bx = 4 G + 34``, phase 1).
+The 16 crossings before the range are not compared as frames, because the
+model fits segments there but frames none. The landed flag of a word is
+checked through the scan words, because the histogram does not show which
+words it writes.
 
-Event bits are counted over the whole run after reset. A counter that fails
-its rule fails the case, after the frames.
+Events
+------
 
-.. list-table:: Counters
+Event bits are counted from the cycle in which ``sweep_busy`` falls to the end
+of the run. Pulses before it are printed beside the count but not checked,
+except the sweep-done pulse. A count that fails its rule fails the case.
+
+.. list-table::
    :header-rows: 1
 
    * - Counter
      - RTL source
      - Rule
-   * - ``vote_dropped``
-     - ``vote_gen`` evt 4
-     - zero
-   * - ``hist_late``
-     - ``hist_plane`` evt 0
-     - zero
-   * - ``hist_uncorrectable``
-     - ``hist_plane`` evt 2
-     - zero
-   * - ``seg_scan_dropped``
-     - ``seg_sl`` evt 7
-     - zero
-   * - ``corr_not_ready``
-     - ``correlator`` evt 1
-     - zero
-   * - ``corr_early``
-     - ``correlator`` evt 6
-     - zero
-   * - ``corr_wrong_tag``
-     - ``correlator`` evt 7
-     - zero
    * - ``vote_late_pairs``
      - ``vote_gen`` evt 0
-     - pairs with at least one crossing that fails its deadline
+     - pairs with at least one late crossing (``late_pairs``)
    * - ``vote_store_overflow``
      - ``vote_gen`` evt 1
      - the model's ``store_overflow``
-   * - ``seg_extra_peak_slots``
+   * - ``vote_skipped_words``
+     - ``vote_gen`` evt 4
+     - the model's ``skipped_words``
+   * - ``vote_hits_released``
+     - ``vote_gen`` evt 5
+     - the hits of the superlayer in ``core_in.txt``
+   * - ``vote_table_corrected``, ``vote_table_uncorrectable``,
+       ``vote_late_release``, ``vote_scrub_write_back``
+     - ``vote_gen`` evt 2, 3, 6, 7
+     - zero
+   * - ``hist_drops``
+     - ``hist_plane`` evt 0 plus evt 3
+     - the model's ``way_drops``
+   * - ``hist_sweep_done``
+     - ``hist_plane`` evt 4
+     - one, counted from reset
+   * - ``hist_corrected``, ``hist_uncorrectable``,
+       ``hist_copies_disagree``, ``hist_drop_sweep``
+     - ``hist_plane`` evt 1, 2, 5, 6
+     - zero
+   * - ``seg_extra_peaks``
      - ``seg_sl`` evt 0
-     - slots with more than two peaks
+     - the model's ``extra_peaks``
    * - ``seg_overflow_candidates``
      - ``seg_sl`` evt 1
      - candidates with more than 8 combinations
+   * - ``seg_sent``
+     - ``seg_sl`` evt 3
+     - the model's fitted segments, ghosts included
+   * - ``seg_store_full``
+     - ``seg_sl`` evt 6
+     - the model's ``assoc_store_drops``
+   * - ``seg_scan_dropped``
+     - ``seg_sl`` evt 7
+     - zero
+   * - ``corr_not_ready``, ``corr_early``, evt 4, 5 and 7
+     - ``correlator``
+     - zero
 
-The RTL pulses once per pair, slot or candidate where the model counts
-crossings, peaks or combinations, so ``dump_core.py`` derives the counts in
-the RTL's units from the model's own pairs, planes and candidates. The
-model's counters are printed beside them. Segments sent, ghost pulses and
-primitives beyond two are printed for information only, because the
-correlator merges events of both superlayers into one pulse.
+Counters are kept per superlayer except those of the correlator. The
+histogram ORs its events over the ways, so two drops in the same cycle give
+one pulse and ``hist_drops`` would then be low against the model. Layer-cap
+pulses (``seg_sl`` evt 2), ghost drops, matches and primitives beyond two are
+printed for information only.
 
-The log also prints, per superlayer:
-
-- the vote words taken by the histogram, how many were taken at or after the
-  scan start of their group, and the smallest lead before it,
-- the cycles in which the histogram held a vote word, and the cycles in which
-  a hit waited on a lane and none was popped,
-- the deepest lane queue and the longest wait of a hit in it,
-- the number of slot groups whose RTL segments equal the model's.
+The log also gives the deepest lane queue, the longest wait in it and the
+latest pop against the release cycle ``2 (S + 6)``. With ``--log-votes`` it
+lists every vote word, and every scan word outside the checked groups that is
+off its cycle or way.
 
 Segment replay
 --------------
 
-With ``--replay`` (``REPLAY=1`` for ``run.sh``) the correlator's segment
-inputs are taken from the harness instead of ``seg_sl``. Every fitted segment
-of the model, ghosts included, is presented in the correlator's window: the
-segments of group G and one superlayer in order of (t0, rank), one per cycle
-from the scan start plus 9, and ``group_done`` of every group at the scan
-start plus 16. The rest of the core runs as usual and its segments are still
-compared. Replay separates the correlator from the timing of ``seg_sl``. It
-is a diagnostic only and is never the verdict of a normal run.
-
-Note that a superlayer can deliver 8 segments in a group, which fill the
-window from cycle 9 to 16, so ``group_done`` cannot then follow the last
-segment inside the window. Replay puts it in the cycle of the eighth segment.
+With ``--replay`` (``REPLAY=1`` for ``run.sh``) the correlator takes its
+segments from the harness instead of ``seg_sl``. Every fitted segment of the
+model, ghosts included, is driven on ``replay_seg`` of its superlayer in its
+result cycle ``2 t0 + 89 + rank``. The rest of the core runs as usual, and all
+other checks stay in force. Replay separates the correlator from ``seg_sl``
+and is a diagnostic only.
 
 Running
 -------
 
 .. code-block:: sh
 
-   tb/core/run.sh                     # self-test and every case folder in tests/cases/
-   tb/core/run.sh single_muon idle    # named cases only, no self-test
+   tb/core/run.sh                     # self-test and every core case
+   tb/core/run.sh selftest            # self-test alone
+   tb/core/run.sh single_muon idle    # named cases only
    TRACE=1 BUILD_DIR=build/core/trace tb/core/run.sh single_muon
-   REPLAY=1 tb/core/run.sh single_muon
+   REPLAY=1 BUILD_DIR=build/core/replay tb/core/run.sh single_muon
    build/core/obj/core_tb build/core/cases/link_errors/core_in.txt \
-       build/core/cases/link_errors/core_expect.txt --log-votes
+       build/core/cases/link_errors/core_expect.txt \
+       build/core/cases/link_errors/core_votes.txt --log-votes
 
 The build goes to ``$BUILD_DIR`` (default ``build/core``) with Verilator at
-``-O2``. Each case prints one line, and the script ends with
-``N passed, M failed``. It exits non-zero when any case fails or cannot run.
-A case the model cannot read, a build failure, a crash and a time-out
-(``CASE_TIMEOUT``, 300 s) count as failed. The binary must run from the
-repository root, because ``vote_gen`` loads the table images by relative
-path.
+``-O2`` on ``BUILD_JOBS`` processes (default 3). Each case prints one line,
+and the script ends with ``N passed, M failed``. It exits non-zero when any
+case fails or cannot run. A case the model cannot read, a build failure, a
+crash and a time-out (``CASE_TIMEOUT``, 300 s) count as failed. The binary
+must run from the repository root, because ``vote_gen`` loads the table
+images by relative path. A case folder can also be named by its path.
 
-The self-test of a full run corrupts one expected frame of the ``idle`` case
-(crossing ``first + 100`` is given a primitive valid flag) and passes only
-when the checker fails on exactly that crossing.
+The self-test runs ``single_muon`` once as it is and then five times with one
+planted difference each. A planted run passes only when it fails with the
+matching line and the plain run has no such line.
+
+.. list-table:: Self-test
+   :header-rows: 1
+
+   * - Test
+     - Planted difference
+     - Expected report
+   * - ``frame``
+     - a primitive valid flag in the frame of crossing ``first + 100``
+     - frames, at that crossing
+   * - ``vote``
+     - the lowest mask bit of the first vote word flipped
+     - votes, in the cycle of that word
+   * - ``landed``
+     - the first landed word marked as dropped
+     - scan, on that word's way, group, position group and layer
+   * - ``segment``
+     - the chi2 of the first segment raised by one
+     - segments
+   * - ``counter``
+     - ``skipped_words_sl0`` raised by one
+     - ``vote_skipped_words_sl0``
 
 Results
 -------
 
-The tables give the state of the RTL at the last run, with the receiver
-latency at S + 5. Frames are compared first, so a case whose frames all match
-fails only on its counters.
+Run of base 45032cf with this testbench, receiver latency S + 5. Skipped words
+and way drops are the model's counts, which the RTL met wherever the case
+passed. Frames are those of the range, with primitives in parentheses.
 
-.. list-table:: Normal run
+.. list-table::
    :header-rows: 1
 
    * - Case
      - Result
-     - First failure
-     - Segments equal to the model
-   * - checker self-test
+     - Vote words
+     - Skipped
+     - Way drops
+     - Segments
+     - Frames
+   * - self-test (5 plants)
      - pass
-     - corrupted frame at t0 164 caught
      -
-   * - ``idle``, ``review_noise_pair``
-     - fail
-     - counters, ``seg_scan_dropped`` 1074 per superlayer, ``corr_early`` 268
-     - no segments
+     -
+     -
+     -
+     -
+   * - ``idle``
+     - pass
+     - 0
+     - 0
+     - 0
+     - 0
+     - 264 (0)
+   * - ``review_noise_pair``
+     - pass
+     - 8
+     - 0
+     - 0
+     - 0
+     - 264 (0)
    * - ``single_muon``
-     - fail
-     - t0 240, empty frame, expected ``2404fbc4589a...``
-     - 0 of 2 groups, no RTL segment
+     - pass
+     - 68
+     - 0
+     - 0
+     - 3
+     - 264 (1)
    * - ``review_vertical_871mm``
-     - fail
-     - t0 3e8, empty frame
-     - 0 of 2 groups, no RTL segment
+     - pass
+     - 68
+     - 0
+     - 0
+     - 4
+     - 264 (1)
    * - ``review_mirror_ghost``
-     - fail
-     - t0 3e5, empty frame
-     - 0 of 3 groups, no RTL segment
+     - pass
+     - 79
+     - 0
+     - 0
+     - 4
+     - 264 (2)
    * - ``link_errors``
-     - fail
-     - t0 475, empty frame
-     - 0 of 3 groups, 1 vote late in the histogram
+     - pass
+     - 64
+     - 3
+     - 0
+     - 6
+     - 304 (2)
    * - ``review_drift16_last_slot``
-     - fail
-     - t0 067, empty frame
-     - 0 of 1 group, 1 vote late in the histogram
+     - pass
+     - 34
+     - 0
+     - 0
+     - 1
+     - 264 (1)
    * - ``full_lanes``
      - fail
-     - t0 337, empty frame
-     - 0 of 8 groups, 251 votes late in the histogram
+     - 244
+     - 1249
+     - 0
+     - 4
+     - 4 of 264 differ
    * - ``muons_noise``
-     - fail
-     - t0 f2f, empty frame
-     - 0 of 22 groups, 688 votes late in the histogram
+     - pass
+     - 2196
+     - 559
+     - 1
+     - 23
+     - 384 (16)
+   * - ``track_five_hits``
+     - pass
+     - 52
+     - 4
+     - 0
+     - 3
+     - 264 (3)
+   * - ``muon_cell_repeats``
+     - pass
+     - 47
+     - 2
+     - 0
+     - 2
+     - 264 (1)
+   * - ``review_five_hits_one_crossing``
+     - pass
+     - 32
+     - 2
+     - 0
+     - 0
+     - 264 (0)
+   * - ``review_four_peaks_one_group``
+     - pass
+     - 245
+     - 28
+     - 0
+     - 14
+     - 264 (7)
 
-.. list-table:: Replay of the model's segments
-   :header-rows: 1
+Every frame came exactly at its due cycle, and every released hit reached
+the association port 4 cycles after its pop. In replay every case has the
+model's frames, and ``full_lanes`` still fails on its segments.
 
-   * - Case
-     - Frames
-     - Counters
-   * - every case above
-     - all equal, each at ``bx = t0 + 46``, phase 1
-     - fail on ``seg_scan_dropped`` and the peak and combination counts,
-       and on ``hist_late`` where votes are lost
+In ``full_lanes`` the vote words, scan words and counts of the vote path and
+histogram equal the model's. The hits of the burst leave the lane queues up
+to 138 cycles after ``2 (S + 6)``, in the same cycles as in the model. The
+first difference is the result of candidate t0 33c, rank 0, of superlayer 0
+in cycle 1745 (``bx`` 368, phase 1). ``seg_sl`` sends a three-hit segment
+(ids 16:0:18, -, 16:2:10, 16:0:7, chi2 0) where the model has none. The scan
+of that group starts in cycle 1716, and the candidate reaches association in
+cycle 1725. The model also associates the layer-2 hit of column 17 with T 840,
+which is released in cycle 1733, finds 20 combinations and fits none of the
+first 8. ``seg_sl`` counts no overflowing candidate there (the model counts 4
+in the run) and 8 layer-cap pulses. The model's association ignores the
+release cycle, so the two disagree whenever a hit is released after its
+group's candidates are associated. Four frames differ as a result.
 
-In the last run ``seg_sl`` (parameter ``SCAN_DELAY`` = 3) sends no segment at
-all. It raises evt 7 for 4 scan words per group and superlayer from the first
-scan after reset, also in ``idle``, and its ``group_done`` comes 46 cycles
-after the scan start, still outside the correlator's window of cycles 9 to 16,
-so the correlator counts every one as stray (evt 6). The scan words that
-``hist_plane`` delivers therefore do not meet the schedule that ``seg_sl``
-now assumes.
-
-The previous version of ``seg_sl`` (16-cycle scan window) delivered its
-segments from 52 to 58 cycles after the scan start of their group and
-``group_done`` at 60 cycles. The correlator counted those segments as not
-ready (evt 1). A segment at cycle 52 is at ``bx = 4 G + 60``, later than
-``t0 + 48`` for every slot of the group, so no correlator schedule could send
-it in time. That difference is in ``seg_sl``, against the 48-crossing latency
-of the specification. Where no vote was lost, its segments equaled the
-model's in every field, including the hit identities, and the model's counts
-of late pairs, store overflows, extra-peak slots and overflowing candidates
-were met (``single_muon``, ``review_vertical_871mm``, ``review_mirror_ghost``,
-``link_errors``). With the model's segments on time, the correlator sends the
-model's frames in every case.
-
-Votes are lost in the vote generator. In ``full_lanes`` and ``muons_noise``
-the histogram never held a vote word, but hits waited up to 175 cycles in
-their lane queues (up to 12 deep). At least 83 % of the vote words in
-``full_lanes`` and 79 % in ``muons_noise``, which runs at the design
-background, reached the histogram after the scan of their group had started,
-some of them by 93 crossings or more.
-
-Even one muon loses votes. In ``link_errors`` the superlayer-1 hit of layer 3
-(T 1150, S 1153) is popped at ``bx`` 486, phase 1, and pairs with the layer-0
-hit back to crossing 1135. Its word for group t0 46c (way 20) is taken 17
-cycles later, one cycle after the scan start, behind the words of the jobs
-ahead of it. In ``review_drift16_last_slot`` the odd-layer hits start
-exactly at ``DL(G) = 123`` and are popped 13 cycles before the scan start.
-Their two words for group t0 064 reach the histogram 11 and 12 cycles after
-the first pop, two and one cycles before the scan start. One of them is late
-in its way, and the segment is lost. The specification requires every pair
-crossing with ``max(S_A, S_B) <= DL(G)`` to vote, and the model counts no late
-pair in any of these cases.
-
-A design-background run of 5000 crossings (``model/make_cases.py --long
+A background run of 5000 crossings (``model/make_cases.py --long
 build/core/long/background_5k --crossings 5000 --seed 1``, not committed)
-shows the same at scale. The lane queues reach 44 hits and 599 cycles, and
-at least 27,572 of the 33,457 vote words are late. In replay all 5064 frames (286
-with primitives) equal the model's. ``vote_late_pairs`` of superlayer 0 is 15
-against 17, and one missing pair shows the order rule of the vote generator at
-work. The layer-0 hit (column 19, T 3333, S 3335) is popped at ``bx`` 3355.
-The next hit of its cell (T 3356, S 3358) is popped at 3392 and empties the
-place, because the first hit is not live for it. The layer-1 partner (column
-18, T 3334, S 3340) has waited in its lane queue and is popped only at 3482, so
-it finds the place empty and the pair, with its votes, is lost. In the order
-of the model, (S, lane), the partner comes before the second hit of the cell.
+passes every check: 9,976 hits, each at the association port 4 cycles after
+its pop, 42,058 vote words (28 of them dropped in the ways), 8,659 skipped
+words, 164,160 scan words, 473 segments and 5064 frames, 267 of them with
+primitives.
 
-With the receiver at S + 6, the bound that the specification allows,
-``review_vertical_871mm`` and ``link_errors`` lose one vote in each
-superlayer and ``review_mirror_ghost`` one in superlayer 1.
+With the receiver at S + 6, the bound of the specification, every case gives
+the same result. At S + 7 the vote generator counts late releases and its
+words move (``single_muon``, ``muons_noise``), as expected beyond the bound.
+
+In every case ``seg_sl`` drops 8 scan words per superlayer during the sweep
+(one ``seg_scan_dropped`` pulse each). Four cycles after reset,
+``hist_plane`` sends the words of scan cycle k = 1 of its first group on ways
+0 to 7, where that group's position groups 2 and 3 belong on ways 8 to 15.
+The flags are forced to zero then, so no vote is lost.
 
 What is not checked
 -------------------
 
 - The receivers are ideal. Hits arrive at a fixed latency in (S, lane) order
-  and the lane queues never fill, so back-pressure into ``link_rx`` is not
-  seen.
-- The lane order within one cycle is the harness's, not that of real
-  receivers with different lane latencies. Pairing can depend on it (see the
-  vote generator's rules).
-- Table loads, read-back, scrubbing, ECC injection and resets in
-  mid-traffic are not exercised.
-- Only the first frame mismatch is reported. Later crossings are compared
-  but not listed.
-- Ghost drops, matches and primitives beyond two are not compared as counts.
-- A vote word names its crossing only modulo 128 (G and the ring turn). The
-  harness takes the latest such group at or before the current crossing, so
-  a word more than 93 crossings after its scan start would be counted as
-  early.
-- The vote generator's event counter saturates at 4095 waiting pulses, so
-  its count of issued words is low in long runs. It is printed only.
+  and the lane queues never fill, so back-pressure into ``link_rx`` and late
+  releases are not seen.
+- ``assoc_entry`` is not compared, only its effect on the segments.
+- The port of a vote word and the issue order within a way are not compared.
+- ``hist_drops`` cannot tell two drops in one cycle from one.
+- Table loads, read-back, scrubbing, ECC injection and resets in mid-traffic
+  are not exercised, and events before the end of the sweep are not checked.
+- The model's combination count and layer-cap events have no RTL counterpart
+  in the same units and are printed only.

@@ -2,15 +2,17 @@ Histogram
 =========
 
 One histogram plane (``hist_plane``) serves each superlayer on ``clk_proc``.
-It holds the 1024 words of the superlayer in 24 ways, grouped as 8 banks of 3
-(``hist_bank``). A way (``hist_way``) is a 512 x 72 pseudo dual-port EBR pair
-with registered read, two vote queues and its own read-modify-write pipeline.
+It holds the 1024 words of the superlayer in 16 ways of 64 words. A way
+(``hist_way``) is a 512 x 72 pseudo dual-port EBR pair with registered read and
+its own read-modify-write pipeline, of which the low 64 addresses are used.
 Votes and scan reads both pass through that pipeline, so a word is only ever
 changed by the pipeline of its way, in issue order.
 
-The plane decodes the scan schedule from ``bx`` and ``ph``, registers the two
-vote ports and hands each vote to its way, and keeps the sweep state machine.
-The schedule and the sweep state are triplicated.
+Ways w and w + 8 (w = 0 to 7) never read for the scan in the same cycle, and
+they form bank w (``hist_bank``). The bank holds the vote queues of both ways, one per vote
+port and way, and chooses the vote that each way issues, one cycle ahead. The
+plane decodes the scan schedule from ``bx`` and ``ph`` and keeps the sweep
+state machine. The schedule and the sweep state are triplicated.
 
 Ports
 -----
@@ -24,24 +26,24 @@ Ports
    * - ``rst``
      - in
      - Data path reset. Clears the queues, pipeline valid bits, the ECC
-       injection request and ``evt``. The EBR contents are kept.
+       injection request and ``evt``. The EBR contents are kept. Votes
+       presented during ``rst`` are ignored.
    * - ``rst_tmr``
      - in
      - One reset per copy of the schedule and sweep registers.
    * - ``bx``, ``ph``
      - in
-     - Crossing count and phase. ``ph`` must toggle every cycle, and ``bx``
-       must step by one after ``ph = 1``.
-   * - ``vote_valid``, ``vote``, ``vote_ready``
-     - in, in, out
-     - Two vote ports. A word moves when valid and ready are both high.
-       ``vote_ready[p]`` is low during ``rst``, during ``clear_sweep`` and
-       ``sweep_busy``, and in the cycle after any way's queue of port p held
-       13 or more entries. It does not depend on ``vote_valid`` or on the
-       vote.
-   * - ``scan_valid``, ``scan``
+     - Crossing count and phase. The cycle number is C = 2 bx + ph modulo
+       8192. ``ph`` must toggle every cycle, and ``bx`` must step by one
+       after ``ph = 1``.
+   * - ``vote_valid[3:0]``, ``vote[3:0]``
+     - in
+     - Four vote ports of ``vote_t`` = {way[3:0], addr[5:0], turn,
+       mask[63:0]}. There is no ready. Every word presented is taken into
+       the queue of its port in its way, or dropped and counted (see Drops).
+   * - ``scan_valid[15:0]``, ``scan[15:0]``
      - out
-     - One scan word per way, ``scan_valid[w]`` for way w (see Scan).
+     - One scan word per way and cycle (see Scan).
    * - ``clear_sweep``
      - in
      - Pulse. Starts a sweep, flushes the vote queues and restarts a sweep in
@@ -56,45 +58,111 @@ Ports
      - out
      - Event pulses (see Events).
 
-``scan_valid`` and ``scan`` are arrays of ``N_WAY`` rather than a single scan
-word. A group has 64 words and a new group starts every 8 cycles, so one word
-per cycle cannot carry the scan.
-
 Way mapping
 -----------
 
-The mapping of the specification is used unchanged:
-``m = (G + 5 pg + 3 l[0]) mod 12``, ``way = 2 m + l[1]``,
-``address = {G, pg, l[0]}``. Every way holds 2, 3 or 4 words of each slot
-group, and only about 43 of its 512 addresses are ever used.
+A word holds one layer's flags for one slot group and one position group
+``pg = b >> 3``, with bit ``32 i + 8 s + p`` for slot-in-group i, slope bin s
+and bin ``8 pg + p``. Slot group G = t0[5:1] has its first crossing
+t0g = t0 & ~1, and the ring turn is t0[6]. A word of group G, position group
+pg and layer l lies in
+
+``way = 8 ((pg[2:1] + G) mod 2) + ((4 pg[0] + l + 2 G + 3 pg[2:1]) mod 8)``
+
+at address ``{G, pg[2]}``. Every way holds exactly two words of each group,
+and the 64 addresses hold the 32 groups of the ring. The turn is not part of
+the address. It enters the check bits.
 
 Scan
 ----
 
-The scan follows the order that the segment finder expects. Cycle k = 0 of
-the scan period of group G is the cycle with ``bx = 4 G + 34`` and ``ph = 1``.
-In cycle k (0 to 7) the plane reads position groups 2k and 2k + 1 of all four
-layers. With ``r = (G + 10 k) mod 12`` these eight words lie at
-
-``m = r + 5 pg[0] + 3 l[0]`` (mod 12), ``way = 2 m + l[1]``
-
-which are eight different ways, so every way issues at most one scan read a
-cycle. The schedule carries r as a one-hot vector, and each way finds its
-word with three ORs of four of its bits. A way holds 2 to 4 words of a group
-and is never taken by scan reads for more than 2 cycles in a row.
+The scan of the group from t0g starts at s = 2 t0g + 60, the cycle with
+``bx = t0g + 30`` and ``ph = 0``. In cycle s + k (k = 0 to 3) the plane reads
+position groups 2k and 2k + 1 of all four layers. These eight words lie in the
+eight ways of half (k + G) mod 2, one in each, at address ``{G, k[1]}``. Way
+``8 h + j`` then reads position group ``{k, v[2]}`` of layer ``v[1:0]`` with
+``v = (j - 2 G - 3 k) mod 8``. A way therefore reads in every other cycle of a
+group, and the halves swap at each group boundary, so a way is never busy for
+more than two cycles in a row and has exactly two free cycles per group.
 
 A scan read writes its word back as the zero word of the next turn. Its flags
-leave on ``scan[w]`` three cycles after the read, so delivery cycle c of the
-segment finder is cycle s + 3 + c, and the last word of group G is directly
-followed by the first word of group G + 1. ``scan[w].group_t0`` is ``4 G``,
-decoded separately from ``bx`` for the output cycle.
+leave on ``scan[w]`` three cycles after the read, in cycle s + 3 + k, with
+``group_t0 = t0g``, ``pg`` and ``layer``. The next group's scan starts at
+s + 4, so the words of consecutive groups follow without a gap.
+
+Vote queues and issue
+---------------------
+
+A word presented on port p in cycle a is written at the end of a into queue p
+of its way. Every way has four queues of 16 entries in distributed RAM, with
+the address and turn (7 bits) in one memory, a copy of it for the entry behind
+the head, and the mask in a third. A queue takes at most 15 words, because the
+mask of a popped entry is read two cycles after the pop and its slot must not
+be written before then.
+
+The word ``{G, pg[2]}`` of way w is read in cycle k = 2 pg[2] + (G[0] ^ w[3])
+of its group, so its read slot is the 8-bit number ``{turn, G, pg[2], G[0] ^
+w[3]}``, and the slot of the current cycle is ``(C - 60) mod 256``. A vote is
+kept while its read slot lies 0 to 127 cycles ahead of the current one, that
+is after the read of the same word one ring earlier and not after its own
+read. Each cycle, and for each way:
+
+- every queue head outside that window is popped and dropped, without taking
+  the way's cycle,
+- a way that has no scan read issues the head of its four queues that is read
+  first, the lower port on a tie.
+
+The bank makes both decisions for cycle c + 1 in cycle c, from the entries
+that will be the heads after the pops and pushes of cycle c. It registers the
+pops, the one-hot winner and the candidates of the free way, and selects the
+vote from these registers in cycle c + 1, so the EBR address follows them by
+a few levels of logic. Every pair of heads is ordered
+by the difference of their read slots alone, which gives the right order
+while both lie in the window. The result is the same as deciding at the heads
+in cycle c + 1, which is what ``model/dtt/waysim.py`` does.
+
+A word handed over at the cutoff, h = s - 3, is issued at s - 2 when its way
+has no other work, which is its way's free cycle for position groups 0 and 1
+(the other half reads at s - 2). The vote's write lands at the end of s + 1
+and is forwarded to the scan read at s from distance 2. Words of position
+groups 2 to 7 are read one to three cycles later, and their ways are free at
+s - 2 or s - 1 as well.
+
+Drops
+~~~~~
+
+A dropped word is never written, so a flag can only be lost by a drop, and
+every drop is counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Rule
+     - Event
+   * - late
+     - the word is a queue head outside its window, because its way had no
+       free cycle for it before the scan read of its word, or it was handed
+       over after that read or more than 127 cycles before it
+     - ``evt[0]``
+   * - full
+     - the queue of its port in its way held 15 words at the start of the
+       cycle of the handover
+     - ``evt[3]``
+   * - sweep
+     - the word was presented during ``clear_sweep`` or ``sweep_busy``
+     - ``evt[6]``
+
+``hist_way`` carries a simulation assertion that a vote is never issued to a
+word whose scan read for the vote's turn has already been issued. It tracks
+the scan reads themselves, independently of the read slot arithmetic.
 
 Read-modify-write pipeline
 --------------------------
 
 An operation issued in cycle c moves through the stages below. Every operation
 writes its word back. A vote writes it with its mask ORed in, and a scan
-writes the zero word.
+writes the zero word of the next turn.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +172,7 @@ writes the zero word.
      - Work
    * - c
      - issue
-     - choose the operation, present the read address to the EBR
+     - the scan read or the registered vote of the bank, read address to the EBR
    * - c + 1
      - R
      - EBR output, syndrome ``check ^ secded64_check(data, turn)`` and the
@@ -119,15 +187,14 @@ writes the zero word.
 
 A read issued in cycle c sees every write made before the end of c - 1. The
 EBR read of an address written on the same edge is undefined, and the memory
-is declared so (``hist_ram``), because a defined collision makes synthesis
-add a bypass register and multiplexer for all 72 bits.
+is declared so (``hist_ram``), because a defined collision makes synthesis add
+a bypass register and multiplexer for all 72 bits.
 
 Forwarding
 ~~~~~~~~~~
 
 The writes of the three operations issued just before an operation are not
-yet in the EBR when it reads, and all three are taken from the M register at
-different times:
+yet in the EBR when it reads, and all three are taken from the M register:
 
 .. list-table::
    :header-rows: 1
@@ -145,123 +212,63 @@ different times:
      - M, captured at issue
      - R, replaces the EBR word
 
-The youngest source wins. An operation issued 4 or more cycles after another
-reads that one's write from the EBR. There is no stall. A forwarded word is
-clean and bypasses the correction with a zero syndrome. A forwarded scan
-write is the zero word of the next turn. When the turn of a forwarded word
-differs from the turn that the operation reads, the word is stale and is
-taken as zero, exactly as a stale word from the EBR would be.
+The youngest source wins. There is no stall. A forwarded word is clean and
+bypasses the correction with a zero syndrome. A forwarded scan write is the
+zero word of the next turn. When the turn of a forwarded word differs from the
+turn that the operation reads, the word is stale and is taken as zero, exactly
+as a stale word from the EBR would be. Back-to-back votes to one word,
+issued in consecutive free cycles of its way, therefore lose no flag.
 
 The decoder (``hist_decode``) gives the result of ``secded64_decode`` from the
-registered syndrome. Its ``kill`` input forces the data to zero when the
-word is replaced from M, is a forwarded scan write or a stale forwarded word,
-or is read by a scan during the sweep. With ``kill`` low it is proved equal to
+registered syndrome. Its ``kill`` input forces the data to zero when the word
+is replaced from M, is a forwarded scan write or a stale forwarded word, or is
+read by a scan during the sweep. With ``kill`` low it is proved equal to
 ``secded64_decode`` for every 73-bit input by a SAT check in the unit
 testbench.
-
-Issue
------
-
-Each way issues at most one operation per cycle: its scan read when it has
-one, else the head of one of its two vote queues, the one with the older slot
-group (port 0 on a tie).
-
-The age of a vote is ``({turn, G} - next_group) mod 32``, where ``next_group``
-is ``t0[6:2]`` of the oldest group whose scan has not started. The older head
-is found from ``({turn, G} of port 0 - {turn, G} of port 1) mod 32`` alone,
-which gives the right order while both heads are in the vote window. A late
-head may be taken in the wrong order, which does not matter because it is
-dropped.
-
-Vote queues
-~~~~~~~~~~~
-
-An accepted vote is registered in the plane with its 5-bit way number, and
-each way compares the number itself. The vote is written into the queue of
-its port in the next cycle, so a vote accepted in cycle a issues in a + 2 at
-the earliest and is written at the end of a + 5.
-
-Each way has one queue per vote port, so that both ports can write a way in
-the same cycle. A queue has 16 entries in distributed RAM, with the address
-and turn (10 bits) in one memory and the mask (64 bits) in another. The head
-memory is read at the head pointer for the issue decision. The mask memory
-has its own read address and is read in D, two cycles after the pop, so the
-mask is not carried through R and D.
-
-``vote_ready`` is registered from the fill of the previous cycle, and a vote
-reaches its queue one cycle after it is accepted. With the threshold of 13,
-a queue holds at most 14 entries when it is written, so the slot popped two
-cycles earlier is never overwritten before its mask is read. The pointers
-carry a wrap bit and give the fill by subtraction, and their increments are
-formed from the registers alone, so the late pop only selects. A way is
-taken by scan reads for at most 2 cycles in a row, so the queues only fill
-when votes arrive faster than the way's free cycles.
-
-Late votes
-~~~~~~~~~~
-
-A vote is checked when it reaches the head of its queue and is chosen. It is
-late when its age is above 14. ``next_group`` is G + 1 for the whole scan
-period of G, so a vote for G is late from the scan start on, even when its own
-word is read later in the period. A vote issued before the scan start reaches
-the scan read of its word through the pipeline or the forwarding. A late vote
-is dropped and pulses ``evt[0]``.
-
-The window ends at 14 and not at 15 because the group 15 ahead is the group in
-scan, one ring later, whose words may still be waiting for their scan read.
-It opens with the first cycle of the next period, after the last scan read of
-the group. In normal operation the count stays zero: the deadline
-``DL(G) = 4 G + 23`` lies 11 crossings (22 cycles) before the scan start, and
-the queues are short.
 
 Clear sweep
 -----------
 
-The sweep uses no clear operations. Every scan read writes its word back as
-the zero word of the next turn, whatever it read, so one ring of 16 scan
-periods rewrites every word that the mapping uses with the turn it needs.
+The sweep uses no clear operations. Every scan read writes its word back as the
+zero word of the next turn, whatever it read, so one ring of 32 scan periods
+rewrites every word with the turn it needs.
 
 ``clear_sweep`` flushes the vote queues and starts the sweep. The sweep counts
-the scan periods that start after ``clear_sweep`` and ends when the 18th
-starts, so the 17 periods in between are scanned whole. One ring would need
-16. The 17th covers a first period that loses its first reads when
-``clear_sweep`` comes right after a processing reset, which left one word
-position per way at its power-up value in the core testbench. Meanwhile the scan
-flags are forced to zero, ECC events are masked and ``vote_ready`` stays low.
-``sweep_busy`` stays high for one more cycle, until the last scan read of the
-16th period has passed D, and ``evt[4]`` pulses in the first cycle with
-``sweep_busy`` low. A sweep therefore takes 138 to 145 cycles. Votes accepted
-before ``clear_sweep`` and still in the pipeline land before the scan read of
-their word and are wiped by it.
+the scan periods that start after ``clear_sweep`` and ends when the 34th
+starts, so the 33 periods in between are scanned whole. The period beyond the
+ring covers a first period that loses reads when ``clear_sweep`` follows the
+end of a processing reset. Meanwhile the scan flags are forced to zero, ECC
+events are masked and votes are dropped. ``sweep_busy`` stays high for one
+more cycle, until the last scan read of the ring has passed D, and ``evt[4]``
+pulses in the first cycle with ``sweep_busy`` low. ``sweep_busy`` is
+therefore high for 134 to 137 cycles. Votes issued before ``clear_sweep`` land
+before the scan read of their word, which falls in the sweep and wipes them.
 
-The addresses that no word maps to are not rewritten. Only a vote with a way
-that does not match its address can read them, which the vote generator
-never sends.
+The addresses 64 to 511 of every EBR are never used.
 
 ECC
 ---
 
-Every read from the EBR is checked with the read turn. A corrected word
-pulses ``evt[1]``. An uncorrectable word, which includes a word left from the
-previous turn, is read as zero and pulses ``evt[2]``. A stale forwarded word
-also pulses ``evt[2]``. Reads superseded by forwarding and reads during the
-sweep raise no event.
+Every read from the EBR is checked with the read turn. A corrected word pulses
+``evt[1]``. An uncorrectable word, which includes a word left from the previous
+turn, is read as zero and pulses ``evt[2]``. A stale forwarded word also pulses
+``evt[2]``. Reads superseded by forwarding and reads during the sweep raise no
+event.
 
 ``ecc_inject`` arms a request that the next vote write-back in any way takes
-(the lowest way in a tie). A request seen in cycle t applies to the writes
-from cycle t + 1 on. Bit 0 alone flips data bit 0, bit 1 flips data bits 0
-and 1. The flip is applied on the EBR write data only, so a read that is
-forwarded from that write still gets the clean word. The plane registers
-which ways will hold a vote in D from their R stage, already reduced per
-bank to the lowest way and an any bit, so the choice among 24 ways is a
-short function of local flip-flops.
+(the lowest bank in a tie, and a bank has at most one vote in each stage). A
+request seen in cycle t applies to the writes from cycle t + 1 on. Bit 0 alone
+flips data bit 0, bit 1 flips data bits 0 and 1. The flip is applied on the
+EBR write data only, so a read that is forwarded from that write still gets
+the clean word.
 
 Events
 ------
 
-Each bit is the OR over the 24 ways for one cycle, so a count of ``evt`` pulses
-counts cycles and not words. Bits 0 to 2 follow their cause by two cycles and
-the others by one.
+Each bit is the OR over the ways, or over the ports, for one cycle, so a count
+of ``evt`` pulses counts cycles and not words. Bit 0 follows the drop by one
+cycle, bit 3 the handover by two, bits 1 and 2 the D stage of their read by
+two, and the others their cause by one.
 
 .. list-table::
    :header-rows: 1
@@ -269,27 +276,27 @@ the others by one.
    * - Bit
      - Event
    * - 0
-     - late vote dropped
+     - vote dropped, late
    * - 1
      - ECC corrected
    * - 2
      - ECC uncorrectable, stale turn included
    * - 3
-     - a valid vote held because a queue of its port is nearly full
+     - vote dropped, queue full
    * - 4
      - sweep done
    * - 5
      - copies of the schedule or sweep registers disagree
    * - 6
-     - vote with ``way`` above 23 accepted and dropped
+     - vote dropped during the sweep
    * - 7
      - zero
 
 Protected state and reset
 -------------------------
 
-The schedule register and the sweep state machine are ``tmr_reg`` instances
-on ``rst_tmr``.
+The schedule register and the sweep state machine are ``tmr_reg`` instances on
+``rst_tmr``.
 
 .. list-table::
    :header-rows: 1
@@ -298,56 +305,90 @@ on ``rst_tmr``.
      - Bits
      - Content
    * - schedule
-     - 28
-     - k of the cycle, and for the next cycle k, turn and G in scan, r as
-       one-hot and ``next_group``
+     - 10
+     - k of the cycle, and the slot ``(C - 60) mod 256`` two cycles ahead
    * - sweep
-     - 7
+     - 8
      - state, count of scan periods
 
 The schedule is decoded from the next ``(bx, ph)`` and reloaded every cycle,
-so it follows ``bx`` even after an upset of more than one copy. The fields
-for the ways are decoded one cycle further ahead, and each bank registers
-them and the next sweep state again, so the voters are not in the issue
-path of a way. Synthesis merges these identical copies into one register.
-It and the group on the scan output are plain registers reloaded every
-cycle, and an upset of one lasts one cycle.
+so it follows ``bx`` even after an upset of more than one copy. Each bank
+registers the slot twice behind the voters, for its choice and for its ways,
+and the sweep state once, so the voters are not in the issue path. The bank
+copies carry ``keep``, because a single merged copy drives the push logic of
+all 64 queues and its routing alone took 2.5 ns. They and the group on the
+scan output are plain registers reloaded every cycle, and an upset of one
+lasts one cycle.
 
 ``rst`` alone empties the queues and the pipeline. Operations in flight are
 lost and words keep their last written value, so a sweep is needed after a
 data path reset. A reset of ``rst_tmr`` alone during a sweep ends the sweep.
 
+Bandwidth
+---------
+
+Each way makes one access per 80 MHz cycle, so 16 ways give 32 accesses per
+crossing. The figures below are per superlayer and crossing at the design
+background. The words per paired hit and the paired hits per crossing are the
+first revision's model figures with words of two slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Accesses per crossing
+   * - Scan and clear, 32 words per group of 2 crossings
+     - 16
+   * - Votes, 6.85 words per paired hit at 0.70 paired hits per crossing
+     - 4.8
+   * - Total
+     - 20.8 of 32 (65 %)
+
+The scan takes exactly half of every way, so the ways have 16 free cycles per
+crossing for votes against a mean of 4.8 (30 %). The four vote ports carry at
+most 8 words per crossing, so the ports, and not the ways, bound the vote
+rate. In ``model/dtt/waysim.py``, random streams of 2.4 words per cycle (4.8
+per crossing) handed over 3 to 45 cycles before their scan start lose 0.05 to
+0.06 % of their words as late (seeds 11 to 13, 20,000 cycles, the ``random``
+stream without its deliberately late words), and the ``burst`` streams of 4
+words per cycle to groups 3 to 14 cycles ahead lose 0.8 and 1.1 %. Every such
+loss comes from a word that waits behind earlier work of its own way.
+
 Model findings
 --------------
 
 Two Murphi models in ``formal/murphi/`` check the protocol. ``hist_bank.m``
-treats the way as messages to the words of one group (3 votes, 2 words, a
-queue of 2, one scan and a sweep), and a word raises an error on a vote or
-scan of a turn it does not hold. ``hist_rmw.m`` is the pipeline above cycle by
-cycle, with the three forwarding distances, an EBR whose read on the edge of a
-write to the same address is poisoned, 2 addresses, 3 votes, one scan and one
-stale word. ``hist_bank.m`` uses the abstraction that a vote lands in a word
-exactly when it is issued.
+treats the way as messages to the words of one group (3 votes, 2 words, two
+vote queues of 2, one scan and a sweep), and a word raises an error on a vote
+or scan of a turn it does not hold. A queue head outside its window is dropped,
+and any head inside it may issue, which covers the choice of the one read
+first. ``hist_rmw.m`` is the pipeline above cycle by cycle, with the three
+forwarding distances, an EBR whose read on the edge of a write to the same
+address is poisoned, 2 addresses, 3 votes, one scan and one stale word.
+``hist_bank.m`` uses the abstraction that a vote lands in a word exactly when
+it is issued.
 
 They gave these decisions:
 
-- The late check is made at issue. Checked when the vote enters the queue, a
-  vote queued before the scan start and issued after it reaches a word of the
-  next turn and its flag is lost (``hist_bank.m``).
-- The vote window is 15 groups. With 16, a vote for the next turn of the group
-  in scan can be issued between the scan start and the scan read of its word,
-  and the scan then wipes it (``hist_bank.m``).
+- The window is checked at the head, per word, in the cycle of issue. A vote
+  for the next turn opens with the scan read of its own word, not with the
+  start of its group's scan. Opening it with the scan start lets a vote for
+  the next turn reach a word that its group's scan has not yet read, and that
+  read wipes it (``hist_bank.m``). The ``next_turn`` case of the testbench
+  sends such votes around the reads of their words.
 - The sweep may end only when every scan read of its ring has left the
   pipeline. Ending it when the last read is issued lets a word be checked
-  before it is rewritten (``hist_bank.m``, failed with the drain condition
-  removed).
+  before it is rewritten (``hist_bank.m``).
 - The write of the operation 3 cycles ahead lands on the edge of the read and
-  must be forwarded. Without it the poisoned read is used
-  (``hist_rmw.m``, failed with that source removed).
+  must be forwarded. Without it the poisoned read is used (``hist_rmw.m``).
+  The ``forward`` case of the testbench fails without it.
 
-Not modelled: a ``clear_sweep`` in mid traffic (the model sweeps only at
-start-up), more than one scan, ECC errors other than a stale turn, and the
-OR of events over ways.
+``formal/murphi/negative.sh`` undoes each of the three decisions in a copy of
+its model and passes only when the copy fails with a counterexample.
+
+The models leave out a ``clear_sweep`` in mid traffic (the bank model sweeps
+only at start-up), more than one scan, more than one way, ECC errors other
+than a stale turn, the full queue and the OR of events over ways.
 
 .. list-table::
    :header-rows: 1
@@ -356,76 +397,82 @@ OR of events over ways.
      - States
      - Rules fired
    * - ``hist_bank.m``
-     - 21,603
-     - 56,058
+     - 72,222
+     - 246,369
    * - ``hist_rmw.m``
      - 666,925
      - 1,538,012
 
-Both figures come from ``formal/murphi/run.sh build/hist/murphi`` with rumur,
-and each model finishes within a few seconds.
+Both figures come from ``make model`` (``formal/murphi/run.sh``) with rumur
+2025.02.02, and each model finishes within a few seconds.
 
 Verification
 ------------
 
-``tb/unit/hist/run.sh`` builds the Verilator testbench, runs the cases below
-and the decoder proof. The reference keeps the expected flags of every word
-of its open group and checks every scan word, that it is delivered exactly in
-cycle s + 3 + pg / 2 of its group on the way that the mapping names, and that
-every group gives exactly 64 words.
+``tb/unit/hist/run.sh`` builds the Verilator testbench and runs each case in
+three steps. ``tb/unit/hist/stream.py make`` writes the vote stream and the
+commands of the case, the testbench applies them in their cycles and dumps
+every scan word with a flag set and every drop, and ``stream.py check``
+replays the stream through ``model/dtt/waysim.py`` and compares word for word.
+A scan word must carry exactly the OR of the masks of the words that the model
+lands, in cycle s + 3 + k on the way that the mapping names, and the late and
+full drops must equal the model's. The testbench itself checks the delivery
+cycle and way of every scan word, the 32 words of every group, zero flags
+during the sweep and the write order assertion.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Content
+   * - ``random``
+     - 2.4 words per cycle for 6,000 cycles, 3 % of them handed over after
+       the cutoff, seeds 11 to 13
+   * - ``burst``
+     - 4 words per cycle to groups 3 to 14 cycles ahead, seeds 14 and 15
+   * - ``hot``
+     - every port on two words of one group until the queues fill
    * - ``forward``
-     - votes issued 1 to 7 cycles before the scan read of their word, from
-       both ports; every forwarding distance must be taken
-   * - ``same_word``
-     - both ports vote into one word every cycle for 24 cycles
-   * - ``queued_late``
-     - eight votes queued for one way before its scan start; the four that
-       issue after it must be dropped and counted
+     - four ports on one word for one to four cycles up to the cutoff, every
+       position group. Each forwarding distance must be taken.
+   * - ``cutoff``
+     - four words handed over exactly at the cutoff, then four one cycle
+       later. Every word at the cutoff must land.
    * - ``next_turn``
-     - votes for the next turn of the group in scan, right after its start,
-       must be dropped
-   * - ``backpressure``
-     - both queues of one way filled until ``vote_ready`` falls
+     - votes for the next turn of the group in scan around the reads of their
+       words
    * - ``ecc``
-     - single and double error injection, corrected and lost word
+     - single and double error injection, a vote after a double error, and
+       two stale words, one read by a vote first. Exactly one corrected and
+       four uncorrectable events must be seen.
    * - ``sweep``
-     - a sweep started at each of the 8 cycles of the scan period in mid
-       traffic; each must keep ``sweep_busy`` high for 138 to 145 cycles
-   * - ``reset``
-     - ``rst`` alone in mid traffic with a vote in the first cycle after it,
-       then one ``rst_tmr`` copy alone
-   * - ``random``, ``burst``
-     - random votes at 1.2 and 2 per cycle, with late votes in ``random``
+     - a sweep in mid traffic at each cycle k of the scan period, with votes
+       during it. Each keeps ``sweep_busy`` high for 134 to 137 cycles.
    * - ``decode_equiv``
      - ``hist_decode`` against ``secded64_decode`` by SAT
 
-The four model findings are the cases ``queued_late``, ``next_turn``,
-``sweep`` and ``forward`` (distance 3). All 13 pass with
-``BUILD_DIR=build/hist/unit tb/unit/hist/run.sh``. Runs of 40,000 cycles
-(``random`` with seeds 21 to 23, ``burst`` with seeds 31 and 32, through
-``+cycles=40000``) pass as well.
+All 12 pass with ``BUILD_DIR=build/unit/hist tb/unit/hist/run.sh``.
+``tb/unit/hist/negative.sh`` plants three differences, each in a copy of its
+file. The RTL without forwarding at distance 3 must lose flags in
+``forward``. The RTL that still issues a head whose word was read in the
+cycle before must fire the write order assertion in ``next_turn``. The model
+with queues of 16 must differ from the RTL in the full drops of ``hot``.
 
 Implementation
 --------------
 
-The figures below come from ``flow/synth.sh hist_plane build/hist/final/synth``
-and, for seeds N = 1 to 3,
+The figures below come from ``flow/synth.sh hist_plane build/synth12``, the
+script that ``flow/synth_units.py`` runs for each unit, on the RTL of this
+revision (based on 027d675), and for seeds N = 1 and 2 from
 
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
---placer static --freq 107 --seed N --json
-build/hist/final/synth/hist_plane.json --log build/hist/final/ooc_sN.log``
+--placer static --pre-pack flow/ooc_clocks.py --seed N --json
+build/synth12/hist_plane.json``
 
-The previous revision's figures are its synthesis with the same script and
-its own record of seed 1.
-
-A LUT4-equivalent is one LUT4, two per carry cell and two per
-distributed-RAM cell.
+which ``flow/ooc.sh`` runs for seed 1, with the clock at 107 MHz. A
+LUT4-equivalent is one LUT4, two per carry cell and two per distributed-RAM
+cell. The previous revision's figures are its own record (24 ways, groups of
+four slots, two vote ports).
 
 .. list-table::
    :header-rows: 1
@@ -437,115 +484,77 @@ distributed-RAM cell.
      - LUT4-eq
      - FF
      - EBR
-     - Fmax, seeds 1 to 3
-   * - previous, commit e730bf7
-     - 21,343
-     - 404
-     - 912
-     - 23,975
-     - 17,219
-     - 48
-     - 73.83 MHz (seed 1)
-   * - this revision
+     - Fmax, seeds 1 and 2
+   * - previous
      - 18,164
      - 519
      - 912
      - 21,026
      - 7,041
      - 48
-     - 107.90, 108.54, 111.54 MHz
+     - 107.90, 108.54 MHz
+   * - this revision
+     - 16,953
+     - 666
+     - 1,280
+     - 20,845
+     - 6,693
+     - 32
+     - 113.43, 116.17 MHz
 
-The budget is 11,500 LUT4-equivalents, 8,000 flip-flops and 48 EBRs per
-plane at 107 MHz. The flip-flops, EBRs and timing meet it, and the logic
-does not. The plane also uses one MULT18X18D, into which synthesis maps
-``10 k`` of the rotation index.
-
-We removed the following, largest first:
-
-- The shared ``ram_sdp`` defines the read of a word written in the same
-  cycle, and synthesis emulated that with a 72-bit bypass register and
-  multiplexer in every way. The way forwards that word anyway, so its own
-  memory (``hist_ram``) leaves the collision undefined.
-- The mask went through R and D, and the written words through W, X1 and X2,
-  each 64 bits wide, into a five-way forwarding multiplexer. The write now
-  lands one cycle earlier in M, the three younger writes are taken from M at
-  issue, in R and in D, the mask stays in the queue's distributed RAM until
-  D, and the scan flags are the M register.
-- The clear operation, its address and turn are gone, because the sweep
-  uses the scan write-back.
-
-One way has 279 flip-flops instead of 711. Its logic, synthesised alone, is
-about 890 LUT4. The table gives what removing each function alone saves.
-It is only a guide, because the mapping of the rest of the way changes with
-every edit.
+With ``synth_ecp5 -nowidelut`` the plane has 16,652 LUT4, so 20,544
+LUT4-equivalents. The plan's ceiling is 9,000 LUT4-equivalents per
+superlayer and the requirement's estimate 7,200. The plane misses both by
+more than a factor of two. Its 32 EBRs are within the plan's 32 to 40. The
+parts below were synthesised alone with ``synth_ecp5 -nowidelut``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Function of one way
-     - LUT4 saved when removed
-   * - SECDED correction (``hist_decode``)
-     - 230
-   * - merge with the queue's mask and the distance-1 forwarding
-     - 190
-   * - distance-2 and -3 forwarding in R, with their compares
-     - 195
-   * - check bits of the written word
-     - 75
-   * - syndrome of the read word
-     - 75
-   * - zero data of a scan write
-     - 60
-   * - two queues, 38 DPR16X4
-     - 76 LUT4-equivalents
+   * - Part
+     - LUT4-eq
+     - For the plane
+   * - read-modify-write pipeline of one way (``hist_way``)
+     - 564
+     - 9,024
+   * - vote queues and choice of one bank (8 queues, 160 DPR16X4), the
+       bank (2,549) less its two ways
+     - 1,421
+     - 11,368
 
-Every one of these is needed once per way while every way keeps its own
-read-modify-write per cycle, and 24 ways of the syndrome, correction,
-check bits and queues alone come to about 11,000 LUT4-equivalents. The
-budget therefore needs two ways to share one pipeline. Ways m and m + 6
-(mod 12) never scan in the same cycle, so such a pair could share one
-pipeline and one pair of queues, which would halve the logic. It would also
-halve the accesses per crossing of the section Histogram bandwidth of the
-specification, and a way would get 2 or 3 free cycles per scan period instead of 4
-to 6. In a cycle count of the ``same_word`` case, 18 of its 48 votes would
-then issue after their scan start and be dropped. We have not made that
-change.
+The pipelines alone reach the ceiling. Each way needs its own, because every
+way reads in every cycle, for the scan in half of them and for a vote in the
+other half. The queues cost as much again. Four ports that may all write one
+way in a cycle need four queues per way, so 64 queues of 16 entries of 71
+bits, and each way selects the mask of its vote from four of them. A queue
+shared by the two ways of a bank halves the queues and the mask selection
+(16,753 LUT4-equivalents for the plane in our synthesis of that variant), but
+a word then waits behind a word for the other way of its bank, and a word
+handed over at the cutoff can miss its read although its own way is free. It
+was not adopted.
 
-In seeds 1 and 2 the critical path runs from the EBR output (4.26 ns clock
-to output) through the syndrome into the R register, 9.27 and 9.22 ns. In
-seed 3 it runs from the registered syndrome through the correction and the
-merge into M, 8.97 ns. Three earlier paths were removed on the way:
-
-- the choice of the ECC injection way over 24 ways (51.1 MHz), now reduced
-  per bank from the R stage,
-- the voter of the schedule driving the issue logic of every way, now
-  registered again behind the voters,
-- the queue head, the choice of the older head and the forwarding compare
-  after the address multiplexer (102.6 MHz), now compared for all three
-  candidate addresses and selected, with the pointer increments formed
-  from the registers alone.
-
-Small edits move the plane's LUT4 count by up to 1,000 through a different
-mapping. Writing the rotation index as a table removed the multiplier but
-gave 19,191 LUT4, and a threshold of the queue fill written as logic gave
-20,839 LUT4-equivalents but 106.54 and 104.21 MHz (seeds 1 and 2). Neither
-was kept.
+On both seeds the critical path runs from the EBR output (4.26 ns clock to
+output) through the syndrome into the R register, 8.81 and 8.60 ns, as in
+the previous revision. The bank makes its choice one cycle ahead and
+registers it. With the choice made in the cycle of issue, from the queue heads
+through the read-slot arithmetic and the choice into the EBR address, the
+plane reached 98.71 and 98.64 MHz (seeds 1 and 2). Ordering the candidates of
+the free way after selecting them by half, and one copy of the sweep state
+for the whole plane, each kept it below 107 MHz.
 
 Known weaknesses
 ----------------
 
-- The plane is larger than its budget of 11,500 LUT4-equivalents (see
+- The plane is larger than the plan's ceiling of 9,000 LUT4-equivalents per
+  superlayer and far above the requirement's estimate of 7,200 (see
   Implementation).
 - A stale word with one flipped data bit is not always caught. The turn
   column is ``8'hff``, and for 16 of the 64 data columns ``8'hff ^ column`` is
   another data column, so such a word decodes as a corrected word of the
   current turn and its old flags are used. This follows from the code in the
   specification and is not fixed here.
-- The two vote ports carry at most 4 words per crossing. A paired hit gives 5
-  to 10 vote words, so at a mean of one hit per crossing the ports, and not
-  the 48 way accesses per crossing, limit the vote rate.
-- ``evt`` bits are ORed over the ways, so two late votes in one cycle count
-  once.
+- ``evt`` bits are ORed over the ways and ports, so several drops in one cycle
+  count once. The testbench counts the drops per word inside the plane.
 - After ``rst`` alone the words are not cleared. Operations cut off in the
-  pipeline leave their words unchanged, and the next sweep repairs them.
-- The sweep leaves the addresses that no word maps to as they were.
+  pipeline leave their words unchanged, and the next sweep repairs them. No
+  case of the unit testbench resets the data path in mid traffic.

@@ -1,16 +1,16 @@
 Segment finder
 ==============
 
-Each superlayer has one ``seg_sl``. The histogram scans a slot group in
-position order, and the peak finder streams through it, eight positions of all
-four slots per cycle, keeping the best two peaks of every slot as it goes. The
-eight candidates of a group then pass one per cycle through hit association,
-which reads the stored hits of three columns and builds the valid
-combinations. Candidate j = 2 slot + rank goes to fit lane j, which fits up to
-eight combinations, one per cycle, and keeps the best. One shared stage turns
-the kept combination into the segment's position and slope. Everything runs at
-80 MHz on a fixed schedule counted from the scan start s, the cycle with
-``bx = 4 G + 34`` and phase 1, so the output timing never depends on the load.
+Each superlayer has one ``seg_sl``. The histogram scans a slot group of two
+slots in position order, sixteen positions of both slots per cycle, and the
+peak finder streams through it, keeping the first two peaks of every slot. The
+four candidates of a group then pass one per cycle through hit association,
+which reads the stored hits of four columns, keeps two hits per layer and
+forms the first eight valid combinations. Combination j of a candidate goes to
+fit lane j, so the eight lanes fit one candidate per cycle together. One shared
+stage picks the kept combination and turns it into the segment's position and
+slope. Everything runs at 80 MHz on a fixed schedule counted from the scan
+start s, so the output timing never depends on the load.
 
 .. list-table:: Sources
    :header-rows: 1
@@ -18,24 +18,23 @@ the kept combination into the segment's position and slope. Everything runs at
    * - File
      - Contents
    * - ``rtl/peak/seg_sl.sv``
-     - top level, kept hits of every job, positions, identities, position and
-       slope of the kept combination, output and ``group_done`` timing, event
-       register
+     - top level, selection of the kept combination, position, slope and hit
+       identities, event register
    * - ``rtl/peak/seg_peak.sv``
-     - scan word check, layer counts, peak test, running top two per slot,
+     - scan word check, layer counts, peak test, first two peaks per slot,
        plateau span, candidate output
    * - ``rtl/peak/seg_assoc.sv``
-     - hit store, drift windows, kept hits, options, pruning, nonempty rows
-       and the lane job
+     - hit store, drift windows, kept hits, options, pruning, combination rows
+       and the first eight combinations
    * - ``rtl/fit/seg_fit_lane.sv``
-     - enumeration, contrasts, squares, scale and selection
+     - contrasts, squares, scale and positions of one combination per cycle
+   * - ``rtl/fit/seg_delay.sv``
+     - fixed delay in LUT RAM for data that only waits
    * - ``rtl/fit/fit_pkg.sv``
-     - lane job and result records, row bits, combination decode
+     - schedule figures, scan word, combination records and row bits
 
 Ports
 -----
-
-The ports are those of the first version.
 
 .. list-table::
    :header-rows: 1
@@ -43,12 +42,13 @@ The ports are those of the first version.
    * - Port
      - Direction
      - Description
-   * - ``scan_valid[23:0]``, ``scan[23:0]``
+   * - ``scan_valid[15:0]``, ``scan[15:0]``
      - in
-     - one scan word per way and cycle, in the order given below
+     - one scan word per way (``seg_scan_t``), in the order given below
    * - ``assoc_valid``, ``assoc_hit``
      - in
-     - every received hit, at most one per cycle
+     - every released hit, at most one per cycle, within 8 cycles of its
+       release ``E(S) = 2 (S + 6)``
    * - ``assoc_entry``
      - in
      - unused, association works from the drift and the layer alone
@@ -57,10 +57,7 @@ The ports are those of the first version.
      - ``threshold``, ``chi2_cut`` and ``prune_tol`` are used
    * - ``seg_valid``, ``seg``
      - out
-     - one segment per cycle at most
-   * - ``group_done``, ``group_t0``
-     - out
-     - one-cycle pulse with the group's first crossing, after its last segment
+     - the result of candidate idx, in cycle s + 29 + idx exactly
    * - ``evt[7:0]``
      - out
      - one-cycle event pulses, see Events
@@ -68,169 +65,167 @@ The ports are those of the first version.
      - in
      - unused, the unit holds neither protected state nor EBR
 
+The scan word is ``{group_t0[11:0], pg[2:0], layer[1:0], flags[63:0]}`` with
+flag ``32 i + 8 s + p`` for slot i, slope bin s and bin ``8 pg + p``.
+``fit_pkg`` carries the revision-2 figures that the unit needs (16 ways, scan
+start ``bx = t0g + 30``, deadline ``(t0 & ~1) + 20``) under names of its own,
+so that the unit does not depend on the other units' constants in
+``dtt_pkg``.
+
 Scan order
 ----------
 
-The histogram delivers the 64 words of group G in eight consecutive delivery
-cycles. Delivery cycle c (0 to 7) is cycle s + 3 + c and carries position
-groups 2c and 2c + 1 of all four layers, eight words in all. The word of
-position group pg and layer l is driven on the port of its own way,
-``w = 2 ((G + 5 pg + 3 l[0]) mod 12) + l[1]``, with ``scan_valid[w]`` set and
-``group_t0 = 4 G``, ``pg`` and ``layer`` filled in. The other 16 ports carry
-``scan_valid`` low. The eight ways of one cycle are always distinct, and the
-last cycle of group G (s + 10) is followed directly by the first cycle of
-group G + 1 (s + 11).
+The scan of the group with first crossing t0g starts at
+``s = 2 t0g + 60``, in the cycle with ``bx = t0g + 30`` and phase 0. Scan
+cycle k (0 to 3) delivers position groups 2k and 2k + 1 of all four layers in
+cycle s + 3 + k. The word of position group pg and layer l is driven on way
+``8 ((pg[2:1] + G) mod 2) + ((4 pg[0] + l + 2 G + 3 pg[2:1]) mod 8)`` with
+``G = t0g[5:1]``. The next group's words follow directly in cycle s + 7.
 
-The expected group, delivery cycle and way of every port are decoded a cycle
-ahead from ``bx`` and ``ph``. A word is accepted when all of them match. Any
-other valid word is dropped and raises event 7, and a word that never arrives
-counts as all zero.
+Every cycle therefore expects exactly one (t0g, k). The peak finder decodes it
+a cycle ahead from ``bx`` and ``ph`` and accepts a word when its way, group,
+position group and layer all match. Any other valid word is dropped and raises
+event 7, and a word that never arrives counts as all zero. Only one half of the
+ways carries words in a cycle, so ways m and m + 8 are merged with an AND-OR,
+and of the merged words m and m + 4 exactly one belongs to each position group.
 
 Schedule
 --------
+
+Candidate idx = 2 i + rank of a group is the candidate of slot i with that
+rank, so the older slot always leaves first.
 
 .. list-table:: Cycles after the scan start s
    :header-rows: 1
 
    * - Step
      - Cycle
-   * - scan words of delivery cycle c
-     - s + 3 + c
-   * - counts of delivery cycle c
-     - s + 4 + c
-   * - peak test of delivery cycle c
-     - s + 6 + c
-   * - running top two after delivery cycle 7
-     - s + 16
-   * - candidate j enters association
-     - s + 19 + j
-   * - job of candidate j loaded into lane j
-     - s + 29 + j
-   * - combinations of lane j
-     - s + 30 + j to s + 37 + j
-   * - result of lane j
-     - s + 45 + j
-   * - segment of lane j on ``seg``
-     - s + 48 + j
-   * - ``group_done``
-     - s + 56
+   * - scan words of scan cycle k, on the ports
+     - s + 3 + k
+   * - layer counts of scan cycle k
+     - s + 4 + k
+   * - peak bits, plateau and count of every tested bin
+     - s + 5 + k
+   * - first two peaks of each slot final (k = 3)
+     - s + 8
+   * - candidate idx enters association
+     - s + 9 + idx
+   * - bank rows, records, windows (association stages 0 to 2)
+     - s + 10 + idx to s + 12 + idx
+   * - kept hits, options and positions (stages 3 to 5)
+     - s + 13 + idx to s + 15 + idx
+   * - pair bits, combination rows and counts (stages 6, 7)
+     - s + 16 + idx, s + 17 + idx
+   * - combinations before every row, lane rows, lane combinations
+       (stages 8 to 11)
+     - s + 18 + idx to s + 21 + idx
+   * - fit lanes: contrast terms, contrasts and positions, squares, Q, chi2
+     - s + 22 + idx to s + 26 + idx
+   * - selection of the kept lane
+     - s + 27 + idx
+   * - products of the kept positions
+     - s + 28 + idx
+   * - result on ``seg_valid`` and ``seg``
+     - s + 29 + idx
 
-Every lane receives at most one job per group and finishes it in 8 cycles, so
-lane j is ready for the next group's job exactly when it arrives.
+A cycle figure is the cycle in which the named registers hold the result. The
+four candidates of a group occupy association in four consecutive cycles, and
+the next group's candidates follow directly, so every stage takes one
+candidate per cycle and nothing waits. From the last scan word (s + 6) to the
+first result (s + 29) there are 23 cycles: peaks 3 (the last one loads the
+candidate register), association 12, fit 5, selection 1 and segment 2. The
+plan's floors (peaks 3, hand-off 2, second candidate 1, association 8, fit 7
+with the selection, segment 2) also add up to 23. Association took 4 cycles
+more than its floor. They came out of the hand-off (2), the second candidate
+(1), which enters association a cycle after the first in both counts, and the
+fit with the selection (1), so no cycle is spare.
 
 Peak finder
 -----------
 
-The words are merged before they are counted. Ways m and m + 6 never carry
-accepted words in the same cycle, so each such pair is reduced to one word with
-an AND-OR, and the two pairs of a class (m mod 3) then hold the four layers of
-one position group, or nothing. The class of each position group is selected
-before the count, and each count is a kept ``seg_peak_count`` module, because
-synthesis otherwise chains the three count bits. The header of each way is
-compared two bits at a time and the matches are gathered in a tree. The
-resulting accept gate is repeated once per slot as a kept ``seg_peak_gate``,
-so that no gate drives all 64 bins of a word.
-
-A count is held as ``{count != 0, count - 1}``, with zero as 000. Two counts are
-then compared with a 2-bit compare and one gate, and ``4 - count`` is the
-inverse of the low bits.
-
-The counts of a delivery cycle wait one cycle for the first position of the next
-one. That position and the last one of the previous cycle are kept in their own
-registers, which are cleared at a group boundary, so every bin sees its 8
-neighbours and positions outside the group count as zero. Every neighbour
-relation is a single comparison, because a bin must be above its later neighbour
-and that neighbour must then not be above the bin.
-
-No two local maxima touch, so each block of two slopes by two positions holds at
-most one. Its count and place are taken from the block with an AND-OR, which
-leaves 8 items per slot and cycle. The threshold is applied to these items and
-sampled at s + 6 + c. It is taken as 1 when it is 0.
-
-A peak's level is ``4 (4 - count) + slope``, and the rank order is level, then
-position. Ranking takes three stages:
-
-- the best two of each slope pair, ranked by count, then the lower slope, then
-  position,
-- the best two of the cycle, merging the two slope pairs like sorted lists,
-  where the lower pair wins equal counts,
-- the merge with the slot's running pair, where a running entry wins a tie
-  because its position is lower.
+The counts of a scan cycle are registered as 3-bit values. A cycle tests the
+last position of the previous scan cycle and its own positions 0 to 14, and
+position 15 only in the last scan cycle, where its later neighbour lies
+outside the plane. The two last counts of the previous cycle are kept for
+this, and cleared at the first cycle of a group, so every bin sees its 8
+neighbours and positions outside the group count as zero. The threshold is
+taken as 1 when it is 0.
 
 A peak is above the slope after it, so its plateau only extends downwards. The
-lower end of the span is read from the equality of neighbouring slope counts at
-the position of the block's peak, and the upper end is the peak's own slope.
+span is read at the peak's own position and ends at its own slope.
 
-The running pair is final at s + 16. The candidates enter a shift register two
-places above its output, so that those places still drain the previous group
-while the next one is loaded, and candidate j leaves at s + 19 + j. The fields
-of ``cand`` carry no meaning while ``cand_valid`` is low.
+The peaks of a cycle are ordered by position and then slope. The first two
+places with a peak are isolated as one-hot vectors in plain logic, because two
+carry chains in a row were deeper, and the first two peaks of the cycle lie in
+them. The slot's running pair comes before them. The pair is final in the last scan cycle and is
+loaded into a four-place shift register, which is empty again exactly when the
+next group's pair is final. The fields of ``cand`` carry no meaning while
+``cand_valid`` is low.
 
 The peaks of each slot are counted. After the group, every peak beyond the
 second leaves as one pulse of event 0, one pulse per cycle, so a slot with 7
 peaks gives 5 pulses, as the model counts them. The backlog saturates at 255.
 
-The other compares, selects and small gates sit in leaf modules that are not
-kept, because read_slang makes a module of every instance (about 2,100) and
-yosys then needed over ten minutes more for the segment finder. Kept, they
-saved about 220 LUT4. Only the 96 gates and 128 counts above are kept. The
-``seg_peak`` row of the resources table is ``flow/synth.sh seg_peak OUT``, and
-its Fmax comes from the nextpnr command given there, run on
-``OUT/seg_peak.json``.
-
-The unit is 2,000 LUT equivalents above the 4,000 planned for it, and the layer
-counts alone need 2,112 LUT4 by construction: 768 for the AND-OR of the ways,
-576 for the counts of three classes and 768 for the class select, which is a 3:1
-select of 384 count bits. The 456 neighbour comparisons take 912 LUT4 and the 96
-slope equalities 192. The remaining 2,600 hold the header check and decode, the
-local maxima, the block items, the ranking, the merges and the output.
-
 Hit store
 ---------
 
-Hits are written in LUT RAM with two places per cell (layer, column), 22 bits
-a place (stamp, fine time and a drift bound). Each layer is split into four
-banks of 16 cells by column mod 4, so that the columns ``b - 1`` to ``b + 1``
-of a candidate are read in one cycle from three different banks, and the
-fourth bank is ignored. The places of a cell are written in turn, so a new hit
-replaces the older one. A hit with ``S - T`` above 23 can meet no deadline and
-is not stored.
+Every hit passes three stages before the store: an input register, the lookup
+of its cell and the choice of its place. A hit with ``S > DL(T)``,
+where ``DL(T) = (T & ~1) + 20``, misses every deadline and is not stored.
+For a stored hit the deadline ``S <= DL(T - k)`` holds exactly when
+``k <= slack + T[0] - slack[0]``, with ``slack = DL(T) - S``. The store keeps
+this bound, clipped to 15, instead of S, so the check per place is a 4-bit
+compare with k.
 
-The deadline ``S <= DL(G(t0))`` of a candidate at ``t0 = T - k`` holds exactly
-when ``k <= (23 - w) - ((23 - w - T) mod 4)`` with ``w = S - T``. The store
-keeps this bound, clipped to 15, and a flag that is clear when the bound is
-negative, so the check per place is a 4-bit compare with k.
+A cell (layer, column) has three places. The store rule, which the model
+applies in the same form, is:
 
-The pointer to the next place of every cell is in LUT RAM as well and is not
-cleared by ``rst``. Only the alternation of the two places matters, because
-the valid bits are cleared.
+- A cell takes its hits in order of S.
+- A hit A blocks its place for a later hit B of the cell while
+  ``S_B - T_A <= 30``.
+- B takes the first place that is empty or not blocked. When all three places
+  are blocked, B is not stored and event 6 pulses.
 
-Overwriting a place whose hit is at most ``RETAIN`` = 48 crossings old raises
-event 6. That is the age of a slot-0 hit when the last candidate of its group
-is associated. A separate LUT RAM keeps the 12-bit stamps for this check.
+Association sees exactly the stored hits. The bound keeps a place from being
+reused while a candidate may still read it. A hit A is read last by candidate
+3 of the group with ``t0g = T_A & ~1``, at association stage 1 in cycle
+``2 t0g + 73 <= 2 T_A + 73``. A hit B is written three cycles after it
+arrives, in cycle ``2 S_B + 15`` at the earliest, and that write lands after
+the read whenever ``S_B >= T_A + 29``. The bound of 30 leaves two crossings of
+margin. A hit whose S meets a candidate's deadline arrives by the scan start,
+ten cycles before the candidate reads the store.
+
+Records (stamp, fine time, bound) are held in LUT RAM per layer, column mod 4
+and place, so that the columns b - 2 to b + 1 of a candidate are read in one
+cycle, one from each bank. A copy of the stamps in LUT RAM, per place and
+addressed by the cell, serves the place choice. The lookup reads the cell's
+stamps and forms a blocked flag per place. It also notes whether each of the
+two hits ahead of it would block, because their writes to the same cell come
+too late for the lookup to see. The next cycle picks the place, and the write
+follows a cycle later from registers, so that the choice does not drive the
+write enables of every place. The valid bits are flip-flops, cleared by
+``rst``. Stamps are compared in 12 bits, so a hit that stays in its cell for
+4096 crossings aliases into a later window.
 
 Association and combinations
 ----------------------------
 
-A hit in column c matches a candidate bin b for a left-right choice exactly
-when
+A hit in column c reaches bin b - 1 or b for a left-right choice exactly when
+its drift ``d = 32 k + f`` lies in a window ``[low, limit)``. With the hit's
+point ``x_rel = 512 (1 + l[0]) -+ d`` relative to the left edge of its cell,
+and m_lo and m_hi the smallest and largest of ``tan (1.5 - l) H`` over the
+tan range of the span, the range of bins is
 
-``floor((x_rel + m_lo - 16) / 1024) <= b - c <= floor((x_rel + m_hi + 16) / 1024)``
+``floor((x_rel + m_lo - 16) / 1024) <= b - c`` and
+``b - 1 - c <= floor((x_rel + m_hi + 16) / 1024)``.
 
-where ``x_rel = 512 (1 + l[0]) -+ d`` is the hit's point relative to the left
-edge of its cell, ``d = 32 k + f``, and m_lo and m_hi are the smallest and
-largest of ``tan (1.5 - l) H`` over the tan range of the candidate's span.
-Four times m_lo and m_hi are integers, so each side becomes a threshold on d,
-and the hit matches when d lies in a window ``[low, limit)``. Each end of the
-window depends on the layer, the choice, ``b - c`` and one end of the span,
-and is tabulated at elaboration. The windows agree with the projection table
-for all 128 entries, 16 drift crossings, both choices, three offsets and all
-ten spans, so the store keeps no table entry.
+Four times m_lo and m_hi are integers, so each side becomes a threshold on d.
+Each end of the window depends on the layer, the choice, ``b - c`` and one end
+of the span, and is tabulated at elaboration. The windows agree with the
+model's association with ``below = 1`` for all 128 entries, 16 drift crossings,
+both choices, the four columns and all ten spans.
 
-Association is a pipeline of ten stages that takes one candidate per cycle.
-Received hits pass one register before the store, as the candidates do in
-stage 0, so a hit is written in the same cycle relative to the reads as
-without that stage.
+Association is a pipeline of twelve stages that takes one candidate per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -240,65 +235,55 @@ without that stage.
    * - 0
      - bank rows of the candidate's columns, one copy per layer
    * - 1
-     - records and valid bits of the 32 places at the candidate's columns,
-       ``k = T - t0`` in 0 to 15 and the drift bound
+     - records and valid bits of the 48 places, ``k = T - t0`` in 0 to 15
+       and the deadline bound
    * - 2
      - both windows of every place
-   * - 3, 4
-     - first two hits of every layer, and the two-per-layer cap (event 2)
+   * - 3
+     - best two places of every bank, the cap count (event 2)
+   * - 4
+     - best two of each pair of banks
    * - 5
-     - options, positions ``y = x - 1024 b`` in 13 bits, pruning bounds
+     - best two of the layer, options, positions ``y = x - 1024 b`` in 13
+       bits, pruning bounds
    * - 6
-     - pruning of the 96 option pairs
+     - pair bits of the 96 option pairs, absent options folded in
    * - 7
-     - absent options folded into the pair bits, nonempty rows
+     - the 32 rows of 16 combinations and their counts
    * - 8
-     - first two nonempty rows
+     - combinations before every row within its group of four rows, and of
+       every group
    * - 9
-     - job: bits of the first two rows, the rows after them
+     - combinations before every group, the place of every lane within each
+       group, the overflow (event 1)
+   * - 10
+     - row of every lane
+   * - 11
+     - combination of every lane
 
 The kept hits of a layer are the first two in the order (drift, column,
-place), which is the specification's order (T, f, c). The eight places of a
-layer play a knockout in two stages. Each pair of places of a bank is
-decided, then the best of each half, and the final gives the first hit. The
-second hit is the best of the three places that lost to the first. Two live
-places never tie, because equal drift and column means the same cell, whose
-places differ.
+place), which is the specification's order (T, f, c). Each step of stages 3 to
+5 compares all of its inputs at once and then selects, so no compare waits for
+another, and the last one feeds the options in the same cycle.
 
 Pruning compares ``y2 - y1`` with half the specification's bounds on
-``2 (x2 - x1)``, rounded inwards, which gives the same result. An option pair
-fits when both options exist and the compare passes, so a combination is
-valid exactly when all its pairs fit. The 512 combinations are never formed
-as a vector. Row r of 16 combinations is built from the pair bits when it is
-needed (function ``row_bits`` in ``fit_pkg``). Row r < 16 holds the
-four-layer combinations with ``o0 = r / 4`` and ``o1 = r mod 4``, bit
-``4 o2 + o3``, and row ``16 + 4 (set - 1) + oa`` the three-layer set with
-first option oa. Every row is ``near[ob] & far[oc] & last[ob][oc]``, with near
-and far each the product of at most two rows of pair bits.
+``2 (x2 - x1)``, rounded inwards, which gives the same result. Row r < 16
+holds the four-layer combinations with ``o0 = r / 4`` and ``o1 = r mod 4``,
+bit ``4 o2 + o3``, and row ``16 + 4 (set - 1) + oa`` the three-layer set with
+first option oa. Combination ``16 r + bit`` is then the index in the
+specification's order. Lane j takes the row whose combinations before it are
+at most j and through it more than j, and in that row the set bit of rank j
+less the combinations before it. The counts before a row are summed in two
+steps, within groups of four rows and then over the eight groups. The sums are
+plain and wide enough for all 512 combinations, so that no saturation sits
+between the adders. Within the row the set bits before each bit are counted
+per nibble.
 
-The job carries the 96 pair bits, the index and bits of the first two
-nonempty rows, the lowest nonempty row after them (``fetch_row``), the mask of
-the nonempty rows after that one (``row_any``) and whether there is any
-(``fetch_any``), so that the lane's encoder starts at a register.
-Data that only waits is kept in LUT RAM at ``{t0[2], lane}`` rather than in
-pipeline registers. The kept hits (delta and drift) are written along with
-stage 5, and the pair bits along with stage 7, into two copies, one read for
-the row bits of stage 9 and one read with the job. The first kept hit of every
-layer goes out with the job and the second one a cycle later on
-``job_second``. Every entry is written again 16 cycles later, long after it is
-read.
+Fit lanes and selection
+-----------------------
 
-Fit lanes
----------
-
-A lane emits the lowest pending combination in each of 8 cycles. It holds the
-current row, whose lowest bit is emitted and cleared, and the next nonempty
-row. When the current row runs out, the next row moves up and the row that
-``fetch_row`` points to is built from the pair bits. No loop passes both the
-row logic and a priority encoder. A combination left over after the eighth
-raises event 1.
-
-Each combination then takes seven stages.
+Each lane takes its combination, the positions of all options and the
+candidate's bin, and needs five stages.
 
 .. list-table::
    :header-rows: 1
@@ -306,45 +291,30 @@ Each combination then takes seven stages.
    * - Stage
      - Work
    * - 1
-     - options of the combination
+     - positions of the combination, the two terms of every contrast
    * - 2
-     - kept hits read from the lane's LUT RAM, positions, neighbour
-       differences ``y0 - y1``, ``y1 - y2``, ``y2 - y3``
+     - contrasts saturated at -511 to 511, positions ``x = 1024 b + y``
    * - 3
-     - the two terms of each contrast
+     - squares
    * - 4
-     - contrasts, saturated at -511 to 511
-   * - 5
-     - squares, 18 bits each
-   * - 6
      - ``Q`` and its saturation
-   * - 7
+   * - 5
      - chi2, bits 32 to 17 of ``Q FIT_R``
 
-With ``d01``, ``d12`` and ``d23`` the neighbour differences, the contrast is
-``d01 - d23`` and ``d01 - 2 d12 + d23`` for four layers, ``d01 - d12``,
-``2 d01 - d12 - d23``, ``d01 + d12 - 2 d23`` and ``d12 - d23`` for the sets
-missing layer 3, 2, 1 and 0. The missing layer's position cancels, so it is
-not cleared.
+Every contrast is a lead term less a trail term, each the sum of up to three
+scaled positions: ``(y0 + y3) - (y1 + y2)`` and ``(y0 + 3 y2) - (3 y1 + y3)``
+for four layers, and ``(y0 + y2) - 2 y1``, ``(2 y0 + y3) - 3 y1``,
+``(y0 + 2 y3) - 3 y2`` and ``(y1 + y3) - 2 y2`` for the sets missing layer 3,
+2, 1 and 0. The missing layer's position cancels, so it is not cleared.
 
-The kept combination has the most hits, then the lowest chi2, then the lowest
-index, among those with chi2 at most ``chi2_cut``. Its step, set and chi2
-are kept, and its options are read from the LUT RAM when the step is kept, so
-the result leaves from registers. The options of every step wait in a 16-entry LUT RAM at (group,
-step), the pair bits in a 2-entry LUT RAM at the group, and the kept hits in
-a 4-entry LUT RAM at (group, hit) per layer. The step counter runs on after a
-job, and jobs come in multiples of 8 cycles, so the step in the last stage
-follows from the counter. The result (set, options, hits and chi2) leaves the
-lane 16 cycles after the load, zero unless valid, and the lanes' results are
-combined by OR.
-
-Lane j finishes j cycles after lane 0, so one segment stage serves all lanes.
-It keeps t0, rank, bin and the kept hits of every job in LUT RAM at
-``{t0[2], lane}`` and reads them in the cycle in which the lane announces its
-result, one cycle before the job two groups later writes the entry.
-The stage then forms the positions ``x`` of the kept combination, the 8
-products (34 bits each), and in the last cycle the sums, ``x_ref``, ``tan``
-and the hit identities.
+The lanes hold the combinations in order, and a lane ahead of another has at
+least its hits. Lane j is kept when it passes the cut, no lane before it
+passes with more hits or a chi2 at most its own, and every lane after it fails,
+has fewer hits or a chi2 not below its own. That is the specification's rule:
+most hits, then lowest chi2, then first in order. The winner is registered as
+a one-hot vector with the lanes' positions and their set's coefficients, so
+that the multipliers start behind one AND-OR. The products take a cycle, and
+the sums, rounding, saturation and hit identities the last one.
 
 Events
 ------
@@ -361,12 +331,11 @@ Events
    * - 2
      - a candidate lost a hit to the two-per-layer cap
    * - 3
-     - a segment was sent
+     - a segment was sent, with ``seg_valid``
    * - 4, 5
      - never, the unit holds no EBR
    * - 6
-     - a stored hit was overwritten at most ``RETAIN`` crossings after its
-       stamp
+     - a hit was not stored because its cell had three blocked places
    * - 7
      - a scan word was dropped (late, stray or misrouted)
 
@@ -374,28 +343,27 @@ Events 1 and 2 pulse once per candidate. The model counts every extra
 combination, so that counter differs from the model's when a candidate has
 more than 9.
 
-Differences from the specification
-----------------------------------
+Visibility of late hits
+-----------------------
 
-- The scan port carries 24 words per cycle, 8 of them valid, in the order
-  above.
-- ``group_done`` rises at s + 56, far past the s + 16 that the correlator's
-  schedule needs. The serial parts are the scan itself (8 cycles), the
-  ranking pipeline, one candidate per cycle into association (8 cycles) and
-  one combination per cycle in the lanes (8 cycles). The 48-crossing latency
-  cannot be held with this figure.
-- The model keeps every hit. The RTL keeps two per cell, so a third live hit in
-  one cell loses the oldest one. Stamps are compared in 12 bits, so a hit
-  that stays in its cell for 4096 crossings aliases into a later window.
+A hit released in cycle E reaches the association port in E + 4 and can be
+read from the store from E + 8. Candidate idx reads the store in cycle
+s + 10 + idx, so it sees the stored hits released by s + 2 + idx. Hits are
+released at ``E(S)`` unless the vote generator is busy, and a hit that meets
+its deadline is then released by s - 8. In a burst a release can lag behind
+``E(S)``, and a late hit is not associated with a candidate that has already
+read the store. The model applies the same store rule and the same cut.
 
 Resources and timing
 --------------------
 
-Each unit is synthesised alone with ``flow/synth.sh UNIT OUT`` (``read_slang``
-and ``synth_ecp5``, ``-GSL=0`` for ``seg_sl``) and placed out of context with
-``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
-static --freq 107``. LUT equivalents count a CCU2C or a DPR16X4 as two LUT4.
-No unit uses an EBR.
+Each part is synthesised alone with ``flow/synth.sh UNIT OUT`` (``read_slang``
+and ``synth_ecp5``, ``-GSL=0`` for ``seg_sl``), and ``seg_sl`` is placed out of
+context with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --placer static --pre-pack flow/ooc_clocks.py`` on seeds 1
+and 2, which sets 107 MHz. LUT equivalents count a CCU2C or a DPR16X4 as two
+LUT4. The figures are from the sources as this section describes them, on base
+027d675. No part uses an EBR.
 
 .. list-table::
    :header-rows: 1
@@ -409,164 +377,107 @@ No unit uses an EBR.
      - MULT18X18D
      - Fmax (MHz)
    * - ``seg_peak``
-     - 5822
-     - 73
+     - 7749
+     - 40
      - 0
-     - 5968
-     - 1808
+     - 7829
+     - 1396
      - 0
-     - not placed again
+     - not placed alone
    * - ``seg_assoc``
-     - 5070
-     - 2920
-     - 374
-     - 11658
-     - 2612
+     - 13588
+     - 4385
+     - 506
+     - 23370
+     - 6295
      - 0
-     - 109.5
+     - not placed alone
    * - ``seg_fit_lane``
-     - 724
-     - 146
-     - 38
-     - 1092
-     - 339
+     - 456
+     - 144
+     - 0
+     - 744
+     - 542
      - 3
-     - 120.1
+     - not placed alone
    * - ``seg_sl``
-     - 17099
-     - 4358
-     - 705
-     - 27225
-     - 7973
-     - 34
-     - 115.7, 110.3
+     - 23574
+     - 5924
+     - 533
+     - 36488
+     - 12797
+     - 32
+     - 85.6, 83.7
 
-The ``seg_sl`` row contains the peak finder, association, the eight lanes and
-the segment stage, with the peak finder's leaf modules flattened except the 96
-copies of ``seg_peak_gate`` and the 128 of ``seg_peak_count``. It is placed
-with ``--pre-pack flow/ooc_clocks.py`` on seeds 1 and 2. The ``seg_peak`` row
-is the synthesis of the present peak finder. The ``seg_assoc`` and ``seg_fit_lane`` rows are from
-3ec8743 and were not synthesised again after the changes below.
-
-We cut the former worst path, from the candidate register of the peak finder
-through association's column arithmetic into the hit store's LUT RAM and a
-carry compare (94.1 MHz), in three places:
-
-- stage 0 of association registers the bank rows of the candidate, one copy
-  per layer, so the store read starts at a register,
-- the lane results are combined and select one of four positions per layer
-  that are formed from the kept hits in parallel, and the lane result no
-  longer waits a cycle, which gives back the cycle of stage 0,
-- the fit coefficients of the kept set are registered with the positions, so
-  the multipliers start at registers.
-
-At 3ec8743 three paths were left, each with most of its delay in routing:
-
-- inside the peak finder, from its expected scan tag (``in_tag``) through the
-  accepted words, the merged flags and the class counts into ``count_next``,
-  because one gate per way had to reach all 64 bins,
-- from a lane's kept step through its option LUT RAM, the OR of the eight lane
-  results and the position select into ``place_x``,
-- inside a lane, from ``rows_left`` through the 32-bit decrement and the
-  priority encoder into ``fetch_row``.
-
-We cut them without a new cycle:
-
-- the last AND of every way's header check is repeated once per slot
-  (``seg_peak_gate``, 96 instances kept as hierarchy so that synthesis does not
-  merge them), and each copy is placed with the merged words of its slot,
-- the class of each position group picks its four merged words with a one-hot
-  select ahead of the count, so the three class counts and their 3:1 select
-  are gone, and each count is a kept ``seg_peak_count`` of three LUT4, because
-  synthesis otherwise chained the three bits of a count through each other,
-- a lane reads the options of a step from its LUT RAM when the step is kept,
-  so the lane result leaves from registers,
-- the job carries the nonempty rows after ``fetch_row`` and a flag for
-  ``fetch_row`` itself (``row_any`` and ``fetch_any`` of ``lane_job_t``), so the
-  next fetch row is encoded from a register while the decrement runs beside it,
-- association takes the 32 valid bits of the next hit's bank a cycle early,
-  with the write of that cycle forwarded, so the overwrite check of event 6
-  selects from 32 bits instead of 512.
-
-Both seeds now meet 107 MHz, seed 1 at 115.7 MHz and seed 2 at 110.3 MHz. On
-both the worst path is association's knockout of the kept hits, from the
-stage 2 registers into the options of stage 3 (8.64 and 9.07 ns). The netlist
-of 3ec8743 placed again with the same command reached 94.9 and 106.4 MHz, not
-the 104.2 and 100.6 MHz recorded for it, because the synthesis does not repeat
-to the cell. The unit has 143 LUT equivalents fewer than that netlist.
-
-A variant whose stage 1 tested ``k`` in 0 to 15 with two equalities instead of
-the carry chain reached 98.7 to 102.9 MHz on three seeds, cost 490 LUT4, and was
-slower in ``seg_assoc`` alone (100.0 and 105.6 MHz against 109.5), so we kept the
-chain. Without the cut, the same synthesis gives 17,252 LUT4, 4,302 CCU2C
-and 7,810 flip-flops.
-
-At ef135d4, without the peak finder, a superlayer needed 21,020 LUT
-equivalents and 5,984 flip-flops, against a budget of 7,000 and 6,000. The
-flip-flops met it and the LUT equivalents were three times over. The version
-before needed 30,094 LUT equivalents and 26,951 flip-flops for the same parts,
-with association at 15,621 and 7,819 and each lane at 1,691 and 2,368.
-
-The savings come from structure, not from function:
-
-- the lanes receive 96 pair bits and a row mask instead of the 512-bit
-  combination vector, and build each row of 16 combinations when they need it,
-- the lane pipeline carries the set and group of a step only, the options, pair
-  bits and kept hits wait in LUT RAM, and positions and hit identities are
-  formed once in the segment stage instead of in every lane,
-- association keeps its waiting data (kept hits, pair bits) in LUT RAM, checks
-  the deadline with a stored bound, and finds the two kept hits per layer with
-  a knockout of 10 compares per layer instead of 28,
-- pruning forms ``y_b - hi`` and ``y_b - lo`` once per upper option, and every
-  ``a <= b`` or ``a > b`` compare is written as ``b >= a`` or ``b < a``, which
-  synth_ecp5 maps to a carry chain without an operand inversion of 15 to 19
-  LUT4 per compare.
-
-What remains is set by the compares that the specification requires at one
-candidate per cycle. Measured by removing one function at a time from
-``seg_assoc``:
+The ``seg_sl`` row contains the peak finder, association, the eight lanes, the
+selection and the segment stage. Against the plan's ceilings per superlayer
+the unit is far over:
 
 .. list-table::
    :header-rows: 1
 
-   * - Function
-     - LUT equivalents
-   * - pruning, 48 subtractions and 192 compares of 14 bits
-     - 3,704
-   * - drift windows, 128 compares of 10 bits and their tables
-     - 1,420
-   * - nonempty rows of the 512 combinations
-     - 545
-   * - LUT RAM of the hit store, the place pointers and the stamps for event 6
-     - 608
-   * - place checks, knockout, positions, first rows, job and valid bits
-     - the rest
+   * - Part
+     - Ceiling
+     - Requirements' estimate
+     - Synthesised alone
+   * - peak finder and association
+     - 4,500
+     - 2,500
+     - 31,199
+   * - fit lanes
+     - 4,000
+     - 3,600
+     - 5,952
+   * - multipliers
+     - 40
+     - 40
+     - 32
 
-Each lane spends about 490 LUT equivalents on the fit arithmetic (positions,
-contrasts, squares, ``Q`` and the scale) and about 600 on the enumeration,
-selection and result, of which 134 LUT4 build a row from the pair bits. Eight lanes are needed
-because up to 64 combinations per group must be fitted in 8 cycles. The
-budget would need fewer combinations per candidate, fewer candidates per
-group, or pruning on fewer options.
+The logic follows from what one candidate per cycle needs in parallel:
+
+- the peak finder counts, compares and ranks 136 bins per cycle, with about 240
+  neighbour compares per slot and the two first peaks picked from 17 places,
+- association forms 192 window compares of 10 bits for the 48 places, 84
+  compares of 14-bit keys for the kept hits, 48 subtractions and 192 compares
+  of 14 bits for pruning, 512 combination bits with their 32 row counts, and
+  eight 32-to-1 selects of a 16-bit row,
+- each lane holds its own contrasts, squares and scale, about 750 LUT
+  equivalents, because the 8 combinations of a candidate are fitted at once.
+
+Neither seed meets 107 MHz. nextpnr reports 85.6 MHz on seed 1 and 83.7 MHz
+on seed 2, with 43,474 of 83,640 logic cells. On both the worst path runs in
+association from the counts within the groups of four rows (stage 8) through
+the sums over the groups into the lane conditions of stage 9 (11.7 and
+12.0 ns against 9.35 ns). nextpnr names one path per clock, so the depth of
+the other stages at 107 MHz is not known from these runs. From their logic we
+expect the pick of the first two peaks, the row counts of stage 7, the rank
+within a row in stage 11 and the sums of the segment stage to be next. Every
+one of them is a stage of the 23 that the schedule needs, so a faster unit
+needs less logic per stage rather than more stages.
 
 Verification
 ------------
 
 ``tb/unit/seg/run.sh`` regenerates ``tests/cases/seg_unit.txt`` with
-``tb/unit/seg/make_seg_cases.py``, which takes the expected candidates and
-segments from the model's own functions, and runs ``seg_sl_tb`` in Verilator
-with one ``seg_sl`` per superlayer on the same input. The testbench drives the
-scan in the order above.
+``tb/unit/seg/make_seg_cases.py`` and compares it with the committed file. The
+generator takes the expected candidates and segments from the model's own
+functions (``find_peaks``, ``plateau``, ``associate`` with ``below = 1``,
+``combinations`` and the fit), after the store rule above and with the
+deadline ``(t0 & ~1) + 20``. The testbench runs one ``seg_sl`` per superlayer
+on the same input, drives the scan in the order above and each hit from its
+release cycle ``2 (S + 6)``, one per cycle. It then runs again on a copy of
+the case file with one expected chi2 changed, and must fail.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Contents
-   * - ``peaks``
-     - tie in position and on the diagonal, two peaks of equal count ranked by
-       order, extra peaks in two slots, the three-bin plateau (peak at slope
+   * - ``peaks``, ``corners``
+     - tie in position and on the diagonal, peaks of equal position ordered by
+       slope, extra peaks in both slots, the three-bin plateau (peak at slope
        bin 3, span 1 to 3), a bin below threshold, peaks at both plane corners
+       and next to the scan cycle boundaries
    * - ``track``
      - four hits at x = 20661, 20740, 20850, 20899, also checked against the
        hand-computed chi2 648, ``x_ref`` 20788 and ``tan`` 133
@@ -574,28 +485,34 @@ scan in the order above.
      - both left-right options in every layer and the widest pruning tolerance,
        more than 8 combinations
    * - ``full``
-     - 8 candidates per superlayer, each with its own track
+     - 4 candidates per superlayer, each with its own track
+   * - ``cell``
+     - a four-hit muon whose layer-2 cell takes two more hits, stamped one and
+       two crossings after the muon's with fine times 2 above and 2 below, and
+       the segment must keep the muon's own hit
+   * - ``forward``
+     - two hits of one cell in consecutive cycles, the second turned away by
+       the first and two older hits (the ``cell`` group has hits of one cell
+       two cycles apart)
    * - ``caps``
-     - a third kept hit in layer 0 (event 2), a third live hit in one cell
-       (event 6) and a scan word 20 cycles after the scan start (event 7)
+     - a third kept hit in layer 0 (event 2), a fourth hit in a cell with three
+       blocked places (event 6) and a scan word 20 cycles after the scan start
+       (event 7)
    * - ``cut``, ``after``
      - ``rst`` for three crossings while the lanes of ``cut`` are busy, and the
        first hit of ``after`` driven in the first cycle after the reset,
        ``after`` fully checked
-   * - ``random0`` to ``random11``
-     - random planes with up to 24 bins per slot, up to two tracks per slot
-       (some with three hits), noise hits with lane starts 1 to 7 crossings
-       after their stamps, random threshold, cut and tolerance
+   * - ``random0`` to ``random23``
+     - random planes with up to 11 noise bins per slot, up to three tracks per
+       slot (some with three hits), noise hits with lane starts 1 to 24
+       crossings after their stamps and some in cells that already hold a hit,
+       random threshold, cut and tolerance
 
-Every checked group is compared for its candidates, segments, event 1, the
-cycle of each segment and the ``group_done`` cycle. Event 0 is compared per
-group at the end of the run, because its pulses may still drain after
-``group_done``, and events 2, 6 and 7 as totals over the run. The present RTL
-passes every check on both superlayers.
+Every checked group is compared for its candidates and their cycle
+(s + 9 + idx at the association input), its segments and their cycle
+(s + 29 + idx), and events 1 and 2. Event 0 is compared per group at the end
+of the run, because its pulses may drain later, and events 6 and 7 as totals
+over the run.
 
 Not covered: long runs, the unit together with ``hist_plane`` and
-``vote_gen``, line coverage, two hits of one cell in consecutive cycles (the
-testbench drives at most one hit per crossing), and a hit left in its cell for
-4096 crossings. Place pointers that keep their value through a reset are
-exercised only by the ``cut`` and ``after`` groups. The whole ``seg_sl`` has
-not been placed, and its segment stage has not been timed alone.
+``vote_gen``, line coverage, and a hit left in its cell for 4096 crossings.

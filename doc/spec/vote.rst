@@ -2,19 +2,22 @@ Vote generator
 ==============
 
 One vote generator serves each superlayer on ``clk_proc``. It takes the hits
-of the superlayer's eight lanes, pairs every hit with the live hits around it,
-looks up the projection table and turns the crossings that each hit may vote
-for into 64-bit histogram words. Every accepted hit also goes to association
-with its table entry.
+of the superlayer's eight lanes in order of start, pairs each hit with the
+live hits of the store, and turns the crossings that a hit gains into 64-bit
+histogram words through the projection table. Four word builders hand up to
+four words per cycle to the histogram, which never holds them back. Every
+released hit also goes to association with its table entry.
 
-The unit is a short pipeline that moves one hit per cycle, followed by two
-expansion lanes that each issue one vote word per cycle. The pipeline moves
-on (``adv``) only when the previous hit has handed all of its expansion jobs
-to the lanes, so back-pressure from the histogram reaches the lanes of the
-receivers and nothing is dropped.
+A hit's own words are built by the builder that takes the hit from the pair
+stage. The crossings that a new pair adds to an older partner (a widening) are
+found one partner per cycle from a store indexed by release number, and go to
+a builder of their own. ``model/dtt/votepath.py`` (``VotePath``) follows the
+unit cycle by cycle, and the unit testbench compares the two word for word.
 
 Ports
 -----
+
+Cycle numbers below are ``C = 2 bx + ph``.
 
 .. list-table::
    :header-rows: 1
@@ -26,162 +29,206 @@ Ports
      - in, in, out
      - Head of each receiver FIFO. ``lane_pop`` takes the head in the same
        cycle. At most one lane is popped per cycle.
-   * - ``vote_valid``, ``vote``, ``vote_ready``
-     - out, out, in
-     - Two vote word ports. A word is held until ``vote_ready``.
+   * - ``vote_valid[3:0]``, ``vote[3:0]``
+     - out
+     - Four word ports (``N_VPORT``), one word each per cycle, no ready.
+       ``vote_t`` is ``{way[3:0], addr[5:0], turn, mask[63:0]}``.
    * - ``assoc_valid``, ``assoc_hit``, ``assoc_entry``
      - out
-     - One pulse per hit taken from a lane, six cycles after the pop when
-       the pipeline does not hold, with the corrected 112-bit table entry.
+     - One pulse per released hit, four cycles after its release, with the
+       corrected 112-bit table entry.
    * - ``tbl_we``, ``tbl_addr``, ``tbl_wdata``
      - in
      - Writes entry ``tbl_addr`` into both table copies.
    * - ``tbl_re``, ``tbl_rdata``
      - in, out
-     - ``tbl_rdata`` holds the corrected entry of ``tbl_addr`` of copy 0
-       from the sixth cycle after ``tbl_re`` until the next read back.
-       Read backs must be at least two cycles apart.
+     - ``tbl_rdata`` holds the corrected entry of ``tbl_addr`` from the sixth
+       cycle after ``tbl_re`` until the next read back. Read backs must be at
+       least two cycles apart.
    * - ``ecc_inject``
      - in
      - Bit 0 arms a single-bit error, bit 1 a double-bit error, for the next
-       table write. The error is written into copy 0, half 0 only.
+       table write. The error goes into half 0 of both copies.
    * - ``evt``
      - out
      - Event pulses, see below.
 
-``bx[11:10]`` is used to age the hit store. ``ph`` and ``SL`` are not used.
-Parameters ``TABLE_INIT0`` and ``TABLE_INIT1`` name the memory images and
-default to ``rtl/gen/projection_ram0.mem`` and ``projection_ram1.mem``.
+``bx`` and ``ph`` give the release and cutoff cycles and age the store.
+``SL`` is not used. ``TABLE_INIT0`` and ``TABLE_INIT1`` name the memory
+images.
+
+Release
+-------
+
+A hit of start S is released in cycle ``E(S) = 2 (S + 6)`` (``REL_BX`` = 6)
+at the earliest. Among the lane heads whose release cycle has come, the unit
+takes the one with the lowest ``(S, lane)``, one per cycle. Because every rule
+below is applied in this order, the pairs, the store and the words do not
+depend on the latency of the lanes, as long as each hit reaches the unit by
+its release cycle. A hit can also be taken later than ``E(S)`` when hits of
+lower ``(S, lane)`` are still queued or the pair stage holds.
+
+A hit that reaches the unit after ``E(S)`` is taken when it arrives and counted
+as a late release (``evt[6]``). The count covers a hit taken after its
+release cycle although the cycle before could take one, and a hit taken after
+a hit of higher ``(S, lane)``. The model assumes no late release.
 
 Pipeline
 --------
 
-Cycle c is the cycle in which the hit is popped.
+E is the release cycle of the hit (its pop).
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Stage
-   * - c
-     - Round-robin lane merge, table read
-   * - c + 1
-     - Raw table word registered
-   * - c + 2
-     - SECDED decode of both halves, read of the 24 places around the hit
-   * - c + 3
-     - Pair test against every place, store decision
-   * - c + 4
-     - Deadline bounds of every pair, as the last allowed k of both hits
-   * - c + 5
-     - k masks decoded from the bounds, own store, read of the stored k masks
-   * - c + 6
-     - New bits of every partner, write of the k masks, association output
-   * - c + 7
-     - Own job and first widening handed to an expansion lane
-   * - c + 8 and on
-     - One widening per cycle, then the expansion lanes
-   * - c + 12
-     - Earliest vote word at the port
+   * - E
+     - Oldest eligible lane head popped
+   * - E + 1
+     - Read stage: the places of the store around the hit are read and
+       tested, copy 0 of the table is read
+   * - E + 2
+     - Pair stage: own crossings, store write, own job loaded into a free
+       builder, first partner fetched (F0)
+   * - E + 3
+     - Builder's first step (slot group, table correction, drift against the
+       move points), widened crossings of the first partner found (F1),
+       its table entry read from copy 1
+   * - E + 4
+     - Word mask, way and address. Association output. First widening
+       loaded into a builder
+   * - E + 5
+     - First own word at the port
+   * - E + 7
+     - First word of the first widening at the port
 
-A hit with w widenings holds the pipeline for w cycles.
+The pair stage holds while the own job finds no builder or the bundle queue is
+full. The read and release stages then hold with it, and the hits wait in the
+lane FIFOs.
 
-Hit store
----------
+Hit store and pairing
+---------------------
 
 The store has two places per cell (layer, column). It is kept in distributed
-RAM as 24 banks, one per layer, column mod 3 and place, each 22 deep and
-indexed by column / 3. The three columns around a hit then fall into three
-different banks, so every bank sees at most one read and one write per
-cycle. A place holds the stamp and ``S - T`` saturated at 31 (any value above
-23 already makes every crossing of the hit late). The k mask of each place
-is in a second set of banks with the same layout. The valid flags are
-flip-flops.
+RAM as 16 banks, one per layer and column mod 4, 16 rows deep and indexed by
+column / 4, so that the columns c - 1 to c + 1 of every layer fall into
+different banks. Per cell it holds the valid flags and which place is newer,
+and per place the stamp, the deadline cut, the release number and the hit's
+window. The read stage tests all 32 places of the 16 banks in parallel.
 
-A new hit B is compared with both places of every cell in the window. A place
-holding hit A is a partner when it is valid, A is live for B, the layers
-differ and ``|T_A - T_B| <= 15``. The own cell is read in the same way for the
-store rule. When a place is free or dead, B takes place 0 if that place is not
-live and place 1 otherwise. When both places are live, B is not stored and
-``evt[1]`` pulses.
+A hit's window is the set of crossings ``[max(T - 15, m), T]``, where m is the
+first even crossing with ``S <= m + 20``. It is kept as a ring of 32 bits
+indexed by ``t0 mod 32``. The rules are:
 
-The places are read one stage before the compare, and the place of a stored
-hit is written two stages after it. The compare therefore takes the places
-of the three hits ahead of it (and the places that they clear, see the rules
-below) from their stage registers instead of the RAM, the youngest last. The
-k masks are read in the stage of the place write and written in the stage
-after it. The write of the hit ahead lands at the edge at which the read is
-registered, so it is forwarded into the read, and a hit always sees the masks
-of every earlier hit.
+- A stored hit A is live for a new hit B when ``S_B <= T_A + 20``.
+- A and B are partners when A is live, the layers differ, the columns differ
+  by at most 1 and ``|T_A - T_B| <= 15``.
+- The pair votes crossing t0 when t0 lies in both windows, which is
+  ``max(S_A, S_B) <= (t0 & ~1) + 20`` over the range
+  ``[max(T_A, T_B) - 15, min(T_A, T_B)]``. The other crossings of the range
+  are late pair votes. ``evt[0]`` counts pairs with at least one.
+- B's own crossings are the union of its pairs. A pair adds to A only the
+  crossings that A has not voted yet (its own crossings and earlier
+  widenings).
+- B takes the first place of its cell that is not live for it, and the other
+  place keeps its hit only if that one is live. When both are live, B still
+  pairs but is not stored, and ``evt[1]`` counts it.
 
-Entering quarter q of the crossing count (``bx[11:10]``) clears the valid flag
-of every place whose stamp lies in quarter q - 2. Such a hit is long dead, and
-the clear keeps every stored stamp within 2048 crossings of ``bx``, where the
-modulo-4096 differences are exact.
+The place of the hit ahead is written at the edge at which the next hit's
+tests are registered. The next hit therefore tests the hit ahead from the pair
+stage's registers, and the place that the write empties is dead for it too,
+because hits come in order of start.
 
-Deadline arithmetic
--------------------
+A background sweep empties every place whose stamp lies two quarters of the
+crossing count behind ``bx``, in cycles with no hit in the read or pair stage.
+Every row is visited many times a quarter at any rate the board sustains, so a
+stored stamp never aliases across the 4096-crossing wrap. After a reset the
+store is cleared for 16 cycles, during which no hit is released.
 
-Crossing ``t0 = T_B - k`` of a pair meets its deadline when
-``max(S_A, S_B) <= (t0 & ~3) + 23``. For a start offset ``o = S - T_B`` the
-last allowed k of the new hit is
+Widenings
+---------
 
-``k_last(o) = T_B[1:0] - ((o + T_B[1:0] - 20) & ~3)``
+A hit that leaves the pair stage with partners writes a bundle (its partner
+places with their release numbers and stamp distances) into a 16-deep queue.
+The oldest bundle is fetched one partner per cycle. A bundle that finds the
+queue and the fetch idle is fetched at once.
 
-and the two starts are taken separately, because ``k_last`` falls as ``o``
-rises. In the partner's own k the bound moves by ``d = T_A - T_B``. The pair
-range is ``k_B`` in ``[max(-d, 0), 15 - max(d, 0)]`` and ``k_A`` in
-``[max(d, 0), 15 - max(-d, 0)]``. These masks and the deadline masks are built
-from constant tables, which keeps the 24 compares out of carry chains.
+Each hit's own record ``{fine, window, own crossings}`` is written when it
+leaves the pair stage, at its release number (7 bits, 128 hits). The crossings
+that its widenings add are kept apart, with a flag per release number that
+the own write clears, so that the two memories never share a write port.
+Release numbers cannot alias, because every partner was released less than
+about 88 hits before its newer partner.
 
-Jobs and expansion
-------------------
+F0 reads the partner's record and widened crossings. F1 finds the crossings
+``window_A & window_B`` that A has not voted, writes them back, and queues
+the widening when there are any. A fetch of the partner that the fetch before
+wrote takes that write from a register.
 
-Each hit gives one own job with the union of its pair masks and one widening
-per partner that gains new bits. The own job carries the entry read from the
-table. A widening reads the partner's entry from a 512 x 112 entry store
-(four EBRs) indexed by ``{layer, column, place}``, written when the hit was
-stored. The entry is written one cycle after the hit leaves the k mask stage,
-and widenings read while the pipeline holds, so a place cannot be reused
-before its widening has taken the entry.
+Jobs and word builders
+----------------------
 
-Jobs go to the expansion lane with the emptier queue (eight jobs each). A lane
-walks the job's slot groups from the oldest t0 to the newest, and within a
-group the one or two position groups of columns c - 1 to c + 1. One word is
-built per step. Words whose mask is zero are not issued. A lane steps only
-when its output queue (eight words) has room for every word in flight. The
-room is judged from the counts of the cycle before, and a word that turns out
-empty still counts, which can hold the lane for one cycle.
+A builder takes one job, a hit with the crossings it still has to vote, and
+makes one step per cycle. A step is one slot group and one position group of
+the columns c - 1 to c + 1 (one or two position groups). The slot groups are
+walked oldest first, and within a group the lower position group first.
+
+Jobs are given out as follows:
+
+- The own job of the pair stage's hit takes the lowest free builder, unless
+  only one builder is free and a widening waits for it.
+- A widening reads its table entry from copy 1 when a builder is free, and
+  loads in the first later cycle without an own job.
+- Widenings are queued in order of release of the new hit, and within one
+  hit its partners in order of layer, then column, then the older hit of a
+  cell first.
+- A builder with one step left counts as free, so that it takes the next job
+  in the cycle of its last step.
+
+The word of a step has bit ``32 i + 8 s + p`` for slot i of the group, slope
+bin s and bin ``8 pg + p``. A bin is set when the table's range of the hit for
+that crossing and either left-right choice reaches it. A step whose word is
+empty hands nothing over. The way and address follow the histogram's mapping,
+``way = 8 ((pg[2:1] + G) mod 2) + ((4 pg[0] + l + 2 G + 3 pg[2:1]) mod 8)``
+and ``addr = {G, pg[2]}`` with ``G = t0g[5:1]``.
+
+Cutoff
+------
+
+A step in cycle n hands its word over in n + 2. A word of the group with
+first crossing t0g may be handed over only in a cycle ``h <= 2 t0g + 57``.
+Before each step the builder drops every group of the job that is past its
+cutoff and counts its steps as skipped words (``evt[4]``), then steps to the
+oldest open group in the same cycle. A skip therefore costs no cycle, and the
+builder goes on with words that can still be used. A skipped step whose word
+would have been empty is counted as well.
 
 Projection table
 ----------------
 
 Each copy is two 512 x 72 memories holding entry bits 55:0 and 111:56, each
-with check bits from ``secded64_check`` with turn 0 over ``{8'h00, half}``.
-Rows 128 to 511 are unused. The copy for hits alternates every cycle, and
-that copy reads the address of the hit at the head of the merge whether or
-not the hit is taken. The other copy is free for the read back and the
-scrubber, so neither depends on the pipeline advance. A hit takes its raw
-word in the cycle after the read into its own stage register.
+with check bits from ``secded64_check`` over ``{8'h00, half}``. Rows 128 to
+511 are unused. Copy 0 is read for every released hit in its first cycle in
+the read stage, and its output then stays until the next hit's read. The
+association path and the own job correct that word. Copy 1 is read for the
+widenings. A widening that waits for its builder holds copy 1.
 
-The read back reads copy 0 in the first cycle after ``tbl_re`` in which that
-copy is free. The scrubber takes the free copy when the read back does not.
-Both register the raw word, register its syndrome in the next cycle and
-correct it in the cycle after, and the result is registered before it is
-used. The read back's port timing is the same as with a one-step decode.
+The read back reads copy 1 in the cycle after ``tbl_re`` and takes it from the
+widenings, which do not start a read while a read back is pending. When a
+widening already holds copy 1, the read back waits for it, and ``tbl_rdata``
+can be late by the cycles the widening waits for a builder. The scrubber reads
+a copy only in a cycle in which no lookup needs it.
 
 The scrub pointer ``{copy, address}`` is a triplicated register that walks
-all 256 words, at most one read every third cycle. A word that decodes as
-corrected is re-encoded in the next cycle and written back to the copy it
-came from when no bus write is in progress. The write-back is dropped when
-the bus writes the same address in the cycle of the scrub read or any later
-cycle before the write-back, because the bus data is newer. A bus write to
-another address only delays it. A word that is uncorrectable is counted and
-left for the next table load.
+all 256 words, at most one read every third cycle. A corrected word is
+re-encoded and written back to its copy when no bus write is in progress. The
+write-back is dropped when the bus writes the same address in the cycle of
+the scrub read or later before the write-back, because the bus data is newer.
+A word that is uncorrectable is counted and left for the next table load.
 
-A hit whose entry is uncorrectable goes to association with a zero entry and
-is neither paired nor stored, because a wrong entry would vote into wrong
-bins.
+A job whose entry is uncorrectable builds no words. The hit is still paired
+and stored, so its partners vote.
 
 Events
 ------
@@ -200,241 +247,204 @@ bit, which saturates at 4095.
    * - 1
      - Store overflow, hit not stored
    * - 2
-     - Table word corrected in a hit lookup or a read back
+     - Table word corrected in a released hit's lookup, a widening's lookup
+       or a read back
    * - 3
-     - Table word uncorrectable in a hit lookup, read back or scrub read
+     - Table word uncorrectable in a lookup, read back or scrub read
    * - 4
-     - Vote word dropped (written into a full output queue, must stay zero)
+     - Vote word skipped at the cutoff
    * - 5
-     - Hit accepted and sent to association
+     - Hit released
    * - 6
-     - Vote word issued
+     - Late release
    * - 7
      - Scrub write-back
 
 Protected state
 ---------------
 
-The scrub pointer, the round-robin pointer of the lane merge and the walk
-state of each expansion lane (busy flag, current and last slot group,
-position groups) are ``tmr_reg`` instances. An upset slot group would
-otherwise walk up to 1024 groups of wrong votes. The pipeline registers, the
-store, the job and vote queues and the scrub write-back register are
-pipeline state. The store ages out within 2048 crossings and the queues drain
-within the burst, so an upset there disturbs only the hits in flight.
+The scrub pointer is a ``tmr_reg``. The store, the records, the queues and the
+builders are pipeline state. A place ages out within 3072 crossings, and the
+queues and builders drain within a burst, so an upset there disturbs only the
+hits in flight.
 
 Rules fixed here
 ----------------
 
-The specification leaves these points open, and we fix them as follows.
+- ``evt[0]`` counts pairs. The model counts them as ``late_pairs`` and the
+  late crossings as ``late_pair_votes``.
+- ``evt[4]`` counts steps, so it can exceed the words that would have
+  reached the histogram.
+- A hit whose start lies more than 84 crossings after its stamp is stored as
+  if it lay 84 after. Such a hit pairs with nothing.
 
-- When a hit is stored, a place of its cell that is not live for it is
-  emptied. This matches the model. Without it, a hit that is dead for the
-  newcomer could pair again with a later hit from another lane whose start is
-  earlier.
-- ``evt[0]`` counts pairs, not crossings. The model's ``late_pair_votes``
-  counter counts crossings and differs from this count.
-- Liveness is judged against each newcomer's start, and a hit that is not
-  stored pairs only when it arrives. Both make the pairs depend on the order
-  in which hits of different lanes are merged, so the model must take the
-  hits in the order of ``assoc_hit`` to be bit exact.
-
-Throughput and latency
-----------------------
-
-The pipeline accepts one hit per cycle and one widening per cycle, and the two
-ports issue two words per cycle. A hit costs 5 to 10 words and, in the
-worst case, one expansion for each of its partners, up to 18. In the
-full-lane burst (8 lanes, 16 crossings, 64 hits in tracks) we measured 182
-pairs, 95 expansions and 454 words, or 28 words per crossing, which matches
-the histogram budget. Two ports carry 4 words per crossing, so the burst
-needs at least 227 cycles at the ports. The last hit was popped 207 cycles
-after the first, because the job queues held the pipeline, and the last word
-left 274 cycles after the first pop.
-
-A hit that starts at ``S <= DL(G)`` leaves its receiver by ``bx = S + 6``. The
-scan of G starts at ``bx = 4 G + 34``, phase 1, and the histogram needs 5
-cycles for its queue and read-modify-write. The vote generator therefore has
-5 cycles from the pop of the latest such hit to the vote word of group G.
-Its own minimum latency is 12 cycles.
-
-Test results
+Verification
 ------------
 
 ``tb/unit/vote/run.sh`` builds ``tb_vote_gen`` with Verilator and runs the
-cases in ``tests/cases/vote/``. ``vote_ref.py`` generates the cases and checks
-each log against its own reference of the pairing rule, which takes the hits
-in association order. It compares the multiset of (way, address, turn, bit)
-flags, the association entries, the read backs and the event counts, and for
-the burst the deadline of every word. The reference unwraps every stamp
-against the crossing count at its pop, so a stale place that the store failed
-to age out shows up as an extra pair.
+cases of ``tests/cases/vote/``, which ``vote_ref.py gen`` writes. For every
+case ``vote_ref.py check`` runs ``VotePath`` on the released hits and
+requires the same release cycles, the same words on the same ports in the same
+cycles, and event counts equal to the model's counters. It also checks the
+association output and entry, the read backs and the cutoff of every word.
+The two lane-order cases must hand over the same words, and the check must
+fail on a model word with one flipped bit.
+
+Results at commit e7a1808 (design background and burst from
+``model/dtt/generator.py``, superlayer 0). Words are those handed over,
+skipped are ``evt[4]``.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Content
+     - Hits
+     - Words
+     - Skipped
      - Result
    * - random
-     - 674 hits, tracks and noise, late starts, two crowded cells, 70%
-       ready
-     - pass (904 pairs, 3154 words, 120 late pairs, 5 overflows)
-   * - same_cycle
-     - partners on different lanes in the same cycle, up to four at once
+     - 170 tracks and 150 noise hits over 700 crossings, some late starts,
+       a crowded cell
+     - 751
+     - 2,859
+     - 2,587
      - pass
-   * - widen
-     - stamps 0, 3, 6, 9 in four layers of column 10, across the wrap, and
-       again at 1000
-     - pass (12 expansions)
-   * - aging
-     - neighbours of two stored hits arriving exactly 4096 and 8192
-       crossings later
-     - pass (no pair across the wrap)
+   * - background
+     - design background, 1,000 crossings
+     - 977
+     - 4,215
+     - 707
+     - pass
+   * - lane_order_a, lane_order_b
+     - 40 tracks and noise, arriving 1 to 2 and 1 to 9 cycles before release
+     - 220
+     - 1,509
+     - 50
+     - pass, same words
+   * - muon_last_slot
+     - a muon at the last slot of its group, every hit at the front-end bound
+     - 4
+     - 32
+     - 0
+     - pass
+   * - five_hits
+     - five hits of one start, the last a drift-16 hit of a group's last slot
+     - 5
+     - 14
+     - 10
+     - pass
    * - burst
-     - 8 lanes full for 16 crossings, lane latency 5 crossings
-     - fails: 357 of 454 words after their deadline, worst by 175 cycles
-   * - scrub
-     - full table load while scrubbing, a bus write in the cycle after the
-       scrub read of a corrupted word, a single error left to the scrubber
+     - every lane full for 16 crossings
+     - 64
+     - 139
+     - 551
      - pass
-   * - ecc
-     - single error read by hits on both copies, double error read back and
-       scrubbed, then reloaded
+   * - widen, aging, late
+     - widenings across the stamp wrap, neighbours 4096 and 8192 crossings
+       apart, two hits arriving after their release cycle
+     -
+     -
+     -
      - pass
-
-The scrub case fails when the write-back cancel is removed from the RTL, and
-the aging case fails when the quarter clear is removed. The random and
-same_cycle cases fail when the forwarding of the k mask write is removed. Each
-was tried once by hand.
+   * - scrub, ecc
+     - table load while scrubbing, bus write after a scrub read, single and
+       double errors
+     -
+     -
+     -
+     - pass
 
 Resources and timing
 --------------------
 
-The unit was synthesised and placed alone, with the memory images of
-``rtl/gen`` and every clock a third above its frequency:
-
-``flow/synth.sh vote_gen OUT -GSL=0``
-
-``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
---placer static --seed N --pre-pack flow/ooc_clocks.py --json
-OUT/vote_gen.json``
-
-The counts are from the synthesis statistics of the unit before and after the
-timing changes below. They add no cycle to the hit path.
+The unit was synthesised alone with ``flow/synth.sh vote_gen OUT -GSL=0`` and
+placed and routed out of context with
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
+static --seed N --pre-pack flow/ooc_clocks.py``, at commit e7a1808. The
+previous generator's figures are those of its last run.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource, one superlayer
-     - Before
-     - Now
-     - Plan for one superlayer
+     - Previous unit
+     - This unit
+     - Budget
    * - LUT4 (logic)
-     - 16,128
      - 16,516
-     - 3,000
+     - 11,660
+     -
    * - CCU2C (carry, two LUTs each)
-     - 1,650
      - 1,649
+     - 1,818
      -
-   * - TRELLIS_DPR16X4 (distributed RAM)
+   * - TRELLIS_DPR16X4 (distributed RAM, two LUTs each)
      - 546
-     - 546
+     - 600
      -
+   * - LUT4-equivalents
+     - 20,906
+     - 16,496
+     - 5,000 (estimate 3,000)
    * - Flip-flops
-     - 9,652
      - 10,250
+     - 4,896
      -
    * - DP16KD
-     - 12 (8 table, 4 entry store)
      - 12
+     - 11 (8 table, 2 records, 1 widened crossings)
      - 8
 
-Counting a CCU2C or a DPR16X4 as two LUT4, the unit grew from 20,520 to
-20,906 LUT equivalents (1.9 %). The added flip-flops hold decoded
-forms of state that exists already.
+Synthesised alone, the parts come to 5,725 LUT4-equivalents for the store
+and pairing (``vote_pair``, 928 of them distributed RAM), 1,051 for each
+builder (4,204 for four), 1,360 for the table and scrubber, and 5,207 for the
+rest (release, association and job entry correction, bundle and widening
+queues, the widening fetch and the event counters).
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - Before (MHz)
-     - Now (MHz, target 107)
-     - Critical path now
+     - Fmax (MHz, target 107)
+     - Critical path
    * - 1
-     - 93.3
-     - 100.0, fails
-     - round-robin grant through the taken hit's select into the table
-       address of a DP16KD
+     - 46.5, fails
+     - first partner of the bundle through its release number into the read
+       address of the widened-crossings memory
    * - 2
-     - 88.5
-     - 93.5, fails
+     - 45.9, fails
      - the same path
-   * - 3
-     - 84.4
-     - 98.6, fails
-     - stamp and start of the hit in stage A through its own start offset and
-       the bound ``a_last_own``, three carry chains in a row
 
-Before the change the worst paths ran from the forwarded stamp of stage D or
-the stamp of the hit in stage A through the stage A compare and the OR over
-the window to the store decision (``b_keep``), and through the SECDED decode of
-the read-back and scrub word. Each was cut without a new cycle on the hit path:
-
-- The store decision reads the two places of the hit's own cell from registers
-  of their own, selected in the read stage, and compares them with two compare
-  units of its own. The loop from one hit's decision to the next hit's
-  forwarding no longer passes the 24 places.
-- The forwarding of the hits in stages D and C is decided when those hits move
-  on, as a take and a drop flag per place. Only stage B, whose decision was
-  taken in the cycle before, still selects from its own registers.
-- The read-back and scrub decode registers the syndrome with the raw word and
-  corrects from registers in the next cycle. The corrected word was registered
-  once more before use, so ``tbl_rdata`` still holds the entry from the sixth
-  cycle after ``tbl_re``, and the port's rule is unchanged.
-- The lookup's corrected and uncorrectable flags are read from a 256-entry
-  table of the syndrome (``SYNDROME_FIXABLE`` in ``vote_pkg``) instead of the
-  decoder's loop over the 64 columns.
-
-The next round of paths, found after these cuts, was shortened in the same
-way:
-
-- The lane merge grants one-hot, so that the table address of the taken hit is
-  an AND-OR rather than a select behind the priority encoder.
-- The store write of stage C (place taken, place emptied, row) is decoded when
-  the hit enters the stage, because its enables reach the 528 valid flags and
-  their crossing quarters.
-- The new bits of every partner are found before the mask-stage register, so
-  that the choice of the next widening starts at flip-flops.
-- Each small FIFO derives its fill from two pointers with an extra bit, instead
-  of a count register updated from both ends, which was placed between the
-  expansion lane and the vote port.
-
-The unit testbench gives the same log, cycle for cycle, as before these
-changes, in every case (burst included).
-
-The unit still misses 107 MHz, by 7 % on the best seed. Forming the hit's own
-start offset and bound in the read stage, which takes the three carry chains
-of seed 3 out of stage A, was tried once and left out: 81.8, 103.2 and
-92.6 MHz, with the grant path worse on seed 1 (12.2 ns, one route of 3.5 ns
-to the table). The grant path has no cut of that kind, because the table
-address must come from the lane heads in the cycle of the pop.
+The path runs from the bundle registers (or the pair stage's registers for a
+bundle that goes straight to the fetch) through the canonical reorder of the
+32 places, the priority pick and the select of the release number. Its
+logic is about a third of the delay and the rest is routing.
 
 Open points
 -----------
 
-- The burst fails its deadlines. The two vote ports carry 4 words per
-  crossing against 28 needed, and the pipeline serialises widenings. Keeping
-  up needs about 14 words per cycle into the histogram and two hits per cycle
-  through the store, which changes the port list of this unit and of
-  ``hist_plane``.
-- The minimum latency of 12 cycles is 7 more than the 5-cycle budget above.
-- The unit misses 107 MHz, by 7 % on the best of three seeds, see the
-  timing table.
-- The unit is more than five times the LUT plan. Most of it is the compare,
-  deadline and mask logic of the 24 places, of which the 6 places of the
-  hit's own layer only serve the store rule. Rotating the window so that only
-  18 partner places carry the pair logic, and moving the k masks into the
-  expansion lanes, are the obvious reductions.
-- The entry store adds 4 EBRs to the 8 of the table.
+- The unit is 3.3 times its budget of 5,000 LUT4-equivalents. The 32 places
+  tested in parallel (a hit uses 20 of them), the per-builder comparisons of
+  the drift crossing with the table's move points, and two entry correctors
+  are the largest items. A table that holds bin masks per drift crossing
+  would remove most of the builders' logic, but changes the table format and
+  the register bus.
+- The unit misses 107 MHz by a factor of 2.3. The widening fetch picks a
+  partner and reads its record in the cycle it leaves the pair stage, which
+  the no-skip case of a muon at its group's last slot needs. Reading copy 1
+  for the first partner in that cycle, and picking one cycle later, would
+  keep the widening's first word at E + 7 with a registered pick.
+- At the design background 707 of 4,922 word steps (14 %) are skipped,
+  mostly words of widenings, whose first word comes at E + 7 at the earliest
+  while the oldest group of a pair can close at E + 5. The model's efficiency
+  has to be measured again with ``VotePath``.
+- In the full-lane burst 551 of 690 steps are skipped, and the release lags
+  by up to 102 cycles, because the 64 hits need 221 pair tests and each
+  partner costs one fetch cycle.
+- A read back can be late by the cycles that a waiting widening holds copy 1.
+- Neither the store nor the record memories carry SECDED. Both are pipeline
+  state that the traffic rewrites.
+- The model does not follow table errors, read backs, late releases or the
+  store sweep. A corrected table word is used in the same cycle, so only an
+  uncorrectable one changes the words.

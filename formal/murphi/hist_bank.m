@@ -1,12 +1,14 @@
 const
   NVOTE: 3;
   NWORD: 2;
+  NQUEUE: 2;
   QDEPTH: 2;
   CDEPTH: 3;
 
 type
   vote_t: 0..NVOTE-1;
   word_id_t: 0..NWORD-1;
+  queue_id_t: 0..NQUEUE-1;
   flags_t: array [vote_t] of boolean;
   vstate_t: enum { UNSENT, QUEUED, ISSUED, DROPPED, DISCARDED };
   msgkind_t: enum { M_VOTE, M_SCAN };
@@ -24,9 +26,9 @@ var
   vword: array [vote_t] of word_id_t;
   vturn: array [vote_t] of boolean;
 
-  -- WAY QUEUE AND PIPELINE CHANNEL
-  queue: array [0..QDEPTH-1] of vote_t;
-  qcount: 0..QDEPTH;
+  -- WAY QUEUES, ONE PER PORT, AND PIPELINE CHANNEL
+  queue: array [queue_id_t] of array [0..QDEPTH-1] of vote_t;
+  qcount: array [queue_id_t] of 0..QDEPTH;
   chan: array [0..CDEPTH-1] of msg_t;
   ccount: 0..CDEPTH;
 
@@ -45,15 +47,21 @@ var
 
 -- COMMON PROCEDURES
 
--- A vote is taken only while its group lies in the 15 groups from the scan
--- pointer on. The turn-1 group is the turn-0 group one ring later, so it
--- opens with the start of the following group's scan.
-function accepts(t: boolean): boolean;
+-- A vote is kept while the scan read of its word for its turn lies ahead
+-- and the read of the same word one ring earlier has been issued. The words
+-- are read in order, so the turn-0 read of word wd has been issued once
+-- scan_next passes it. The turn-1 group is the turn-0 group one ring later.
+function read_done(wd: word_id_t): boolean;
+begin
+  return started & scan_next > wd;
+end;
+
+function accepts(wd: word_id_t; t: boolean): boolean;
 begin
   if t then
-    return next_started;
+    return read_done(wd);
   end;
-  return !started;
+  return !read_done(wd);
 end;
 
 procedure send(k: msgkind_t; wd: word_id_t; t: boolean; v: vote_t);
@@ -67,13 +75,13 @@ begin
   ccount := ccount + 1;
 end;
 
-procedure pop_queue();
+procedure pop_queue(q: queue_id_t);
 begin
   for i: 0..QDEPTH-2 do
-    if i + 1 < qcount then queue[i] := queue[i+1]; end;
+    if i + 1 < qcount[q] then queue[q][i] := queue[q][i+1]; end;
   end;
-  undefine queue[qcount-1];
-  qcount := qcount - 1;
+  undefine queue[q][qcount[q]-1];
+  qcount[q] := qcount[q] - 1;
 end;
 
 procedure pop_chan();
@@ -87,22 +95,22 @@ end;
 
 function quiet(): boolean;
 begin
-  return qcount = 0 & ccount = 0 & next_started & !sweeping
+  return (forall q: queue_id_t do qcount[q] = 0 end) & ccount = 0 & next_started & !sweeping
          & forall v: vote_t do vstate[v] != UNSENT end;
 end;
 
 -- VOTE GENERATOR
 
-ruleset v: vote_t; wd: word_id_t; t: boolean do
+ruleset v: vote_t; wd: word_id_t; t: boolean; q: queue_id_t do
   rule "send vote"
-    vstate[v] = UNSENT & qcount < QDEPTH & !sweeping
+    vstate[v] = UNSENT & qcount[q] < QDEPTH & !sweeping
   ==>
   begin
     vstate[v] := QUEUED;
     vword[v] := wd;
     vturn[v] := t;
-    queue[qcount] := v;
-    qcount := qcount + 1;
+    queue[q][qcount[q]] := v;
+    qcount[q] := qcount[q] + 1;
   end;
 end;
 
@@ -127,7 +135,7 @@ begin
   scan_next := scan_next + 1;
 end;
 
--- the following group starts 8 cycles later, after the last scan read
+-- the following group starts 4 cycles later, after the last scan read
 rule "next scan start"
   started & scan_next = NWORD & !next_started
 ==>
@@ -146,17 +154,28 @@ begin
   sweep_next := sweep_next + 1;
 end;
 
-rule "issue vote"
-  qcount > 0 & !sweeping & ccount < CDEPTH
-==>
-var v: vote_t;
-begin
-  v := queue[0];
-  pop_queue();
-  if !accepts(vturn[v]) then
+-- A head outside its window is dropped without taking an issue cycle. Of
+-- the heads in their window any one may issue, which covers the choice of
+-- the one read first.
+ruleset q: queue_id_t do
+  rule "drop late head"
+    qcount[q] > 0 & !accepts(vword[queue[q][0]], vturn[queue[q][0]])
+  ==>
+  var v: vote_t;
+  begin
+    v := queue[q][0];
+    pop_queue(q);
     vstate[v] := DROPPED;
     late_count := late_count + 1;
-  else
+  end;
+
+  rule "issue vote"
+    qcount[q] > 0 & !sweeping & ccount < CDEPTH & accepts(vword[queue[q][0]], vturn[queue[q][0]])
+  ==>
+  var v: vote_t;
+  begin
+    v := queue[q][0];
+    pop_queue(q);
     vstate[v] := ISSUED;
     send(M_VOTE, vword[v], vturn[v], v);
   end;
@@ -237,7 +256,7 @@ startstate
 begin
   for v: vote_t do vstate[v] := UNSENT; undefine vword[v]; undefine vturn[v]; end;
   undefine queue;
-  qcount := 0;
+  for q: queue_id_t do qcount[q] := 0; end;
   undefine chan;
   ccount := 0;
   started := false;

@@ -18,7 +18,7 @@ def efficiency(model, event):
         for sl in range(2):
             if len({h.layer for h in muon.hits[sl]}) != 4:
                 continue
-            phase = muon.t0 % 4
+            phase = muon.t0 % 2
             total["all"] += 1
             total[phase] += 1
             if any(segment_matches(p.segments[sl], muon) for p in prims):

@@ -14,18 +14,33 @@ N_SLOPE = 4
 N_BIN = 64
 ZSEP = 5730                 # u, superlayer separation
 
-# SCHEDULE
+# SCHEDULE, in crossings or 80 MHz cycles
 BX_MOD = 4096
-DL_OFFSET = 23
-LIVE_OFFSET = 23
-SCAN_BX_OFFSET = 34
+N_GROUP = 32
+DL_OFFSET = 20              # DL(t0) = (t0 & ~1) + 20
+LIVE_OFFSET = 20
+REL_BX = 6                  # release at E(S) = 2 (S + 6)
+PAIRING_CYCLES = 5          # release to the first vote word
+SCAN_BX_OFFSET = 30         # scan of the group starting at t0g begins at s = 2 t0g + 60
+CUTOFF_CYCLES = 3           # last handover of a group's word at s - 3
+SEGMENT_CYCLES = 29         # result of candidate idx at s + 29 + idx
 LATENCY_BX = 48
-FE_BOUND = 5                # crossings from stamp to lane start
 PROJ_MARGIN = 16            # u
+GHOST_BEFORE = 16
+
+# HISTOGRAM
+N_WAY = 16                  # per superlayer
+WAY_DEPTH = 64
+N_PG = 8                    # position groups of 8 bins
+N_VPORT = 4
 
 # CAPS
 CAND_PER_SLOT = 2
 HITS_PER_LAYER = 2
+STORE_PLACES = 3             # association store, places per cell
+STORE_LIVE = 30              # a stored hit A holds its place for B while S_B - T_A <= 30
+ASSOC_READ_CYCLES = 10       # candidate idx reads the association store in cycle s + 10 + idx
+ASSOC_STORE_CYCLES = 8       # a hit released in cycle E is in the store from cycle E + 8
 COMB_CAP = 8
 PRIM_PER_FRAME = 2
 
@@ -41,9 +56,49 @@ def bx_diff(a, b):
 
 
 def group_of(t0):
-    return (t0 >> 2) & 0xF
+    """G = t0[5:1]."""
+    return (t0 >> 1) & (N_GROUP - 1)
+
+
+def group_start(t0):
+    return t0 & ~1
+
+
+def turn_of(t0):
+    return (t0 >> 6) & 1
 
 
 def deadline(t0):
-    """DL(G(t0)) as an unwrapped crossing, given an unwrapped t0."""
-    return (t0 & ~3) + DL_OFFSET
+    """DL(t0) as an unwrapped crossing, given an unwrapped t0."""
+    return (t0 & ~1) + DL_OFFSET
+
+
+def release_cycle(start):
+    """E(S), the unwrapped cycle 2 bx + ph in which a hit of lane start S is released."""
+    return 2 * (start + REL_BX)
+
+
+def scan_cycle(t0g):
+    """s, the first scan read of the group whose first crossing is t0g."""
+    return 2 * (t0g + SCAN_BX_OFFSET)
+
+
+def cutoff_cycle(t0g):
+    """Last cycle in which a vote word of the group may be handed to the histogram."""
+    return scan_cycle(t0g) - CUTOFF_CYCLES
+
+
+def way_of(group, pg, layer):
+    """Way of the word of slot group G, position group pg and layer."""
+    high = pg >> 1
+    return 8 * ((high + group) % 2) + ((4 * (pg & 1) + layer + 2 * group + 3 * high) % 8)
+
+
+def address_of(group, pg):
+    """{G[4:0], pg[2]}."""
+    return ((group & (N_GROUP - 1)) << 1) | (pg >> 2)
+
+
+def word_bit(slot, slope, p):
+    """Flag of slot-in-group i, slope bin s and bin 8 pg + p."""
+    return 32 * slot + 8 * slope + p

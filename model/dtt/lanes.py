@@ -8,7 +8,7 @@ IDLE_LOW, IDLE_HIGH, HEAD, TAIL = 0, 1, 2, 3
 
 
 class Hit:
-    __slots__ = ("sl", "layer", "column", "stamp", "fine", "start", "lane", "mask", "track")
+    __slots__ = ("sl", "layer", "column", "stamp", "fine", "start", "lane", "track")
 
     def __init__(self, sl, layer, column, stamp, fine, start=None, lane=None, track=None):
         self.sl = sl
@@ -18,7 +18,6 @@ class Hit:
         self.fine = fine
         self.start = start          # S, unwrapped crossing of the head word
         self.lane = lane_of(sl, layer, column) if lane is None else lane
-        self.mask = 0               # voted k bits
         self.track = track          # generator truth, never used by the trigger
 
     def key(self):

@@ -2,32 +2,28 @@
 
 import numpy as np
 
-from .geometry import N_BIN, N_SLOPE, SCAN_BX_OFFSET
-from .queues import CYCLES_PER_BX, EXPANSION_CYCLES, ISSUE_DELAY_BX
+from .geometry import (N_BIN, N_GROUP, N_PG, N_SLOPE, N_WAY, WAY_DEPTH, address_of, group_of, scan_cycle, turn_of,
+                       way_of)
 from .secded import SECDED64
-from .trigger import address_of, way_of
-
-N_WAY = 24
-DEPTH = 512
-
-
-def turn_of_group(group):
-    """Ring turn t0[6] of an absolute slot group."""
-    return (group >> 4) & 1
 
 
 class HistogramRing:
-    def __init__(self, first_group):
+    def __init__(self, first_t0g):
         # Every word starts cleared for the first turn in which its group comes up.
-        self.words = [[0] * DEPTH for _ in range(N_WAY)]
-        for offset in range(16):
-            group = first_group + offset
-            for pg in range(16):
+        self.words = [[0] * WAY_DEPTH for _ in range(N_WAY)]
+        for offset in range(N_GROUP):
+            t0g = first_t0g + 2 * offset
+            for pg in range(N_PG):
                 for layer in range(4):
-                    way, address = way_of(group, pg, layer), address_of(group, pg, layer)
-                    self.words[way][address] = SECDED64.encode(0, turn_of_group(group))
+                    way, address = self.place(t0g, pg, layer)
+                    self.words[way][address] = SECDED64.encode(0, turn_of(t0g))
         self.uncorrectable = 0
         self.corrected = 0
+
+    @staticmethod
+    def place(t0g, pg, layer):
+        group = group_of(t0g)
+        return way_of(group, pg, layer), address_of(group, pg)
 
     def _read(self, way, address, turn):
         data, corrected, bad = SECDED64.decode(self.words[way][address], turn)
@@ -35,47 +31,43 @@ class HistogramRing:
         self.uncorrectable += bad
         return data
 
-    def vote(self, group, pg, layer, mask):
-        way, address = way_of(group, pg, layer), address_of(group, pg, layer)
-        turn = turn_of_group(group)
-        data = self._read(way, address, turn) | mask
-        self.words[way][address] = SECDED64.encode(data, turn)
+    def vote(self, word):
+        way, address = self.place(word.t0g, word.pg, word.layer)
+        assert (way, address, turn_of(word.t0g)) == (word.way, word.addr, word.turn), word
+        data = self._read(way, address, word.turn) | word.mask
+        self.words[way][address] = SECDED64.encode(data, word.turn)
 
-    def scan(self, group):
-        """Read the group's 64 words, clear them for the next turn, return {t0: layer flags}."""
-        planes = {4 * group + i: np.zeros((N_SLOPE, N_BIN), dtype=np.uint8) for i in range(4)}
-        turn = turn_of_group(group)
-        for pg in range(16):
+    def scan(self, t0g):
+        """Read the group's 32 words, clear them for the next turn, return {t0: layer flags}."""
+        planes = {t0g + i: np.zeros((N_SLOPE, N_BIN), dtype=np.uint8) for i in range(2)}
+        turn = turn_of(t0g)
+        for pg in range(N_PG):
             for layer in range(4):
-                way, address = way_of(group, pg, layer), address_of(group, pg, layer)
+                way, address = self.place(t0g, pg, layer)
                 data = self._read(way, address, turn)
                 self.words[way][address] = SECDED64.encode(0, 1 - turn)
                 for bit in range(64):
                     if data >> bit & 1:
-                        i, s, p = bit >> 4, (bit >> 2) & 3, bit & 3
-                        planes[4 * group + i][s, 4 * pg + p] |= 1 << layer
+                        i, s, p = bit >> 5, (bit >> 3) & 3, bit & 7
+                        planes[t0g + i][s, 8 * pg + p] |= 1 << layer
         return planes
 
 
-def replay(expansions, first_group, last_group, upset=None):
-    """Apply vote words and scans in time order. upset(ring, cycle) may change the ring between
-    events. Returns the scanned planes and the ring."""
-    events = []
-    for issue, _, _, words in expansions:
-        cycle = CYCLES_PER_BX * (issue + ISSUE_DELAY_BX) + EXPANSION_CYCLES
-        for group, pg, layer, mask in words:
-            events.append((cycle, 1, (group, pg, layer, mask)))
-    for group in range(first_group, last_group + 1):
-        events.append((CYCLES_PER_BX * (4 * group + SCAN_BX_OFFSET) + 1, 0, group))
+def replay(words, first_t0g, last_t0g, upset=None):
+    """Apply the vote words at their handover cycles and the scans at theirs, in time order.
+    upset(ring, cycle) may change the ring between events. Returns the scanned planes and the ring."""
+    events = [(word.cycle, 1, word) for word in words]
+    for t0g in range(first_t0g, last_t0g + 1, 2):
+        events.append((scan_cycle(t0g), 0, t0g))
     events.sort(key=lambda event: (event[0], event[1]))
 
-    ring = HistogramRing(first_group)
+    ring = HistogramRing(first_t0g)
     planes = {}
     for cycle, kind, payload in events:
         if upset is not None:
             upset(ring, cycle)
         if kind:
-            ring.vote(*payload)
+            ring.vote(payload)
         else:
             planes.update(ring.scan(payload))
     return planes, ring

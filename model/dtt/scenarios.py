@@ -29,10 +29,10 @@ def noise_pair(first=40):
     return event
 
 
-def drift16_last_slot(first=40, t0=103, lag=5):
+def drift16_last_slot(first=40, t0=103, lag=3):
     """A vertical muon at a cell edge at the last slot of a slot group: the two odd layers drift
     511 u (16 crossings) and their heads start `lag` crossings after the stamp."""
-    assert t0 % 4 == 3
+    assert t0 % 2 == 1
     event = generator.Event(first, 200)
     muon = generator.Muon(t0, 1024 * 10 + 512 + 0.4, 0.0)
     event.muons.append(muon)
@@ -51,3 +51,21 @@ def stream(event, seed=0, delay=None):
 
 def idle_lines(first, count):
     return lane_stream(first, count, {})
+
+
+def five_hits_one_crossing(first=40, t0=201):
+    """The drift-16 muon of drift16_last_slot, whose layer-3 hit starts at t0 + 18 with four
+    isolated hits of lower lanes, so that it is the fifth hit of its superlayer in that crossing."""
+    assert t0 % 2 == 1
+    event = drift16_last_slot(first, t0, lag=3)
+    start = t0 + 18
+    muon = event.muons[0]
+    for hit in event.hits:
+        if hit.layer != 3:
+            hit.start = hit.stamp + 1 if hit.layer != 1 else hit.stamp + 2
+        else:
+            hit.start = start
+    for layer, column in ((0, 20), (0, 40), (1, 50), (2, 25)):
+        event.hits.append(Hit(0, layer, column, start - 1, 9, start=start))
+    assert sorted(h.lane for h in event.hits if h.start == start)[-1] == muon.hits[0][3].lane
+    return event

@@ -1,15 +1,19 @@
-"""The trigger: pairing, votes, histogram, peaks, association, fit, ghosts, matching and frames."""
+"""The trigger behind the vote path: planes, peaks, association, fit, ghosts, matching and frames."""
 
 from collections import Counter, defaultdict
 from itertools import product
 
 import numpy as np
 
-from . import projection
+from . import projection, waysim
 from .fitconst import LAYER_SETS, fit, sat
-from .geometry import (BX_MOD, CAND_PER_SLOT, COMB_CAP, DL_OFFSET, HITS_PER_LAYER, LAYER_H,
-                       LIVE_OFFSET, N_BIN, N_SLOPE, PRIM_PER_FRAME, wire_x)
+from .geometry import (BX_MOD, CAND_PER_SLOT, COMB_CAP, GHOST_BEFORE, HITS_PER_LAYER, LAYER_H, N_BIN,
+                       N_SLOPE, PRIM_PER_FRAME, SEGMENT_CYCLES, STORE_LIVE, STORE_PLACES, ASSOC_READ_CYCLES,
+                       ASSOC_STORE_CYCLES, deadline, group_start, release_cycle,
+                       scan_cycle, wire_x)
 from .lanes import Receiver
+from .pairs import add_word
+from .votepath import VotePath
 
 POPCOUNT = np.array([bin(v).count("1") for v in range(16)], dtype=np.int8)
 LATER = ((0, 1), (1, -1), (1, 0), (1, 1))
@@ -18,13 +22,14 @@ EARLIER = ((0, -1), (-1, -1), (-1, 0), (-1, 1))
 
 class Config:
     def __init__(self, threshold=4, chi2_cut=256, prune_tol=48, match_window=256, comb_cap=COMB_CAP,
-                 assoc_below=0, ghost_after=True, cand_per_slot=CAND_PER_SLOT, hits_per_layer=HITS_PER_LAYER):
+                 assoc_below=1, ghost_after=False, cand_per_slot=CAND_PER_SLOT, hits_per_layer=HITS_PER_LAYER):
         self.threshold = threshold
         self.chi2_cut = chi2_cut
         self.prune_tol = prune_tol
         self.match_window = match_window
-        # Studies only: the specification fixes 8 combinations, 2 candidates per slot, 2 kept
-        # hits per layer, association at bin b alone and a ghost window to the end of the group.
+        # Studies only: the specification fixes 8 combinations, association of bins b - 1 to b, a
+        # ghost window that ends at the segment's own crossing, 2 candidates per slot and 2 kept
+        # hits per layer.
         self.comb_cap = comb_cap
         self.assoc_below = assoc_below
         self.ghost_after = ghost_after
@@ -32,24 +37,22 @@ class Config:
         self.hits_per_layer = hits_per_layer
 
 
-def deadline(t0):
-    return (t0 & ~3) + DL_OFFSET
-
-
-def way_of(group, pg, layer):
-    m = ((group & 15) + 5 * pg + 3 * (layer & 1)) % 12
-    return 2 * m + (layer >> 1)
-
-
-def address_of(group, pg, layer):
-    return ((group & 15) << 5) | (pg << 1) | (layer & 1)
-
-
 class Candidate:
     __slots__ = ("t0", "rank", "bin", "slope", "span", "count")
 
     def __init__(self, t0, rank, b, s, span, count):
         self.t0, self.rank, self.bin, self.slope, self.span, self.count = t0, rank, b, s, span, count
+
+    def index(self):
+        """Order of the candidate in its group: slot 0 rank 0 and 1, then slot 1."""
+        return 2 * (self.t0 - group_start(self.t0)) + self.rank
+
+    def result_cycle(self):
+        """Unwrapped cycle in which the segment finder delivers its result."""
+        return scan_cycle(group_start(self.t0)) + SEGMENT_CYCLES + self.index()
+
+    def __repr__(self):
+        return f"Candidate(t0={self.t0} rank={self.rank} b={self.bin} s={self.slope} span={self.span})"
 
 
 class Segment:
@@ -90,89 +93,20 @@ def frame_bits(t0, primitives):
     return ((t0 % BX_MOD) << 84) | (valid << 82) | value
 
 
-# PAIRING AND VOTES
+# PLANES
 
-class SuperlayerVotes:
-    """Hit store, pairing and vote expansion of one superlayer."""
-
-    def __init__(self, sl):
-        self.sl = sl
-        self.store = defaultdict(list)
-        self.planes = {}                      # t0 -> uint8 [slope][bin] layer flags
-        self.hits = []
-        self.counters = Counter()
-        self.expansions = []                  # (issue crossing S, hit, new k mask, words)
-        self.pairs = []
-
-    def receive(self, hit):
-        self.hits.append(hit)
-        partners = []
-        for layer in range(4):
-            if layer == hit.layer:
-                continue
-            for column in (hit.column - 1, hit.column, hit.column + 1):
-                for other in self.store.get((layer, column), ()):
-                    if hit.start <= other.stamp + LIVE_OFFSET and abs(other.stamp - hit.stamp) <= 15:
-                        partners.append(other)
-
-        # store, two places per cell
-        places = self.store[(hit.layer, hit.column)]
-        live = [other for other in places if hit.start <= other.stamp + LIVE_OFFSET]
-        if len(live) >= 2:
-            self.counters["store_overflow"] += 1
-        else:
-            places[:] = live + [hit]
-
-        new_mask = 0
-        widened = {}
-        for other in partners:
-            self.pairs.append((other, hit))
-            late_start = max(other.start, hit.start)
-            allowed = []
-            for t0 in range(max(other.stamp, hit.stamp) - 15, min(other.stamp, hit.stamp) + 1):
-                if late_start <= deadline(t0):
-                    allowed.append(t0)
-                else:
-                    self.counters["late_pair_votes"] += 1
-            new_mask |= sum(1 << (hit.stamp - t0) for t0 in allowed)
-            entry = widened.setdefault(id(other), [other, 0])
-            entry[1] |= sum(1 << (other.stamp - t0) for t0 in allowed)
-
-        # the new hit's first votes go out before the widenings of its partners
-        self._expand(hit, new_mask, hit.start)
-        for other, kmask in widened.values():
-            self._expand(other, kmask, hit.start)
-
-    def _expand(self, hit, kmask, issue):
-        new = kmask & ~hit.mask
-        if not new:
-            return
-        hit.mask |= new
-        fields = projection.unpacked(hit.layer, hit.fine)
-        flag = 1 << hit.layer
-        words = {}
-        for k in range(16):
-            if not new >> k & 1:
-                continue
-            t0 = hit.stamp - k
-            plane = self.planes.get(t0)
-            if plane is None:
-                plane = self.planes[t0] = np.zeros((N_SLOPE, N_BIN), dtype=np.uint8)
-            for p, (lo, hi) in enumerate(projection.ranges_at(fields, k)):
-                s = p & 3
-                b_lo = max(hit.column + lo, 0)
-                b_hi = min(hit.column + hi, N_BIN - 1)
-                for b in range(b_lo, b_hi + 1):
-                    plane[s, b] |= flag
-                    key = (t0 >> 2, b >> 2)
-                    words[key] = words.get(key, 0) | (1 << (16 * (t0 & 3) + 4 * s + (b & 3)))
-        self.expansions.append((issue, hit, new, [(g, pg, hit.layer, mask) for (g, pg), mask in words.items()]))
+def build_planes(words):
+    """{t0: uint8 [slope][bin] layer flags} from the vote words that land."""
+    planes = {}
+    for word in words:
+        add_word(planes, word.t0g, word.pg, word.layer, word.mask)
+    return planes
 
 
 # PEAKS
 
 def find_peaks(plane_counts, threshold):
-    """Peaks of a (4, 64) count plane as (count, slope, bin), in rank order."""
+    """Peaks of a (4, 64) count plane as (count, slope, bin), in position order (bin, then slope)."""
     padded = np.zeros((N_SLOPE + 2, N_BIN + 2), dtype=np.int8)
     padded[1:-1, 1:-1] = plane_counts
     centre = padded[1:-1, 1:-1]
@@ -182,7 +116,7 @@ def find_peaks(plane_counts, threshold):
     for ds, db in EARLIER:
         ok &= centre >= padded[1 + ds:1 + ds + N_SLOPE, 1 + db:1 + db + N_BIN]
     peaks = [(int(plane_counts[s, b]), int(s), int(b)) for s, b in zip(*np.nonzero(ok))]
-    peaks.sort(key=lambda item: (-item[0], item[1], item[2]))
+    peaks.sort(key=lambda item: (item[2], item[1]))
     return peaks
 
 
@@ -199,12 +133,31 @@ def plateau(plane_counts, s, b):
 
 # ASSOCIATION AND FIT
 
+def association_store(hits):
+    """The hits that the association store keeps, and how many it turns away. A cell takes its hits
+    in release order. A hit with S > DL(T) is not stored, and any other hit is stored unless every
+    place of its cell holds a hit A with S - T_A <= STORE_LIVE."""
+    kept = []
+    dropped = 0
+    cells = defaultdict(list)
+    for hit in hits:
+        if hit.start > deadline(hit.stamp):
+            continue
+        cell = cells[(hit.layer, hit.column)]
+        if sum(hit.start - other.stamp <= STORE_LIVE for other in cell) >= STORE_PLACES:
+            dropped += 1
+            continue
+        cell.append(hit)
+        kept.append(hit)
+    return kept, dropped
+
+
 def option_x(hit, k, lr):
     d = 32 * k + hit.fine
     return wire_x(hit.layer, hit.column) + (d if lr else -d)
 
 
-def associate(candidate, hits_by_stamp, below=0, keep=HITS_PER_LAYER):
+def associate(candidate, hits_by_stamp, below=1, keep=HITS_PER_LAYER):
     """Per layer, the kept hits and their options [(x, hit, lr)] in option order. A hit whose range
     reaches any bin from b - below to b is associated."""
     t0, b = candidate.t0, candidate.bin
@@ -261,10 +214,16 @@ def combinations(options, span, tol):
 # MODEL
 
 class TriggerModel:
-    def __init__(self, config=None):
+    def __init__(self, config=None, vote_path=VotePath, land=waysim.land):
         self.config = config or Config()
+        self.vote_path = vote_path
+        self.land = land
         self.receiver = Receiver()
-        self.votes = [SuperlayerVotes(0), SuperlayerVotes(1)]
+        self.votes = [None, None]             # the vote path of each superlayer
+        self.words = [[], []]                 # vote words in handover order
+        self.landed = [[], []]
+        self.drops = [Counter(), Counter()]
+        self.planes = [{}, {}]
         self.counters = Counter()
         self.stats = defaultdict(list)
         self.segments = [[], []]
@@ -282,26 +241,35 @@ class TriggerModel:
         """Hits with S set; returns {t0: frame bits} for t0 in [first, end)."""
         for sl in range(2):
             ordered = sorted((h for h in hits if h.sl == sl), key=lambda h: (h.start, h.lane))
-            for hit in ordered:
-                self.votes[sl].receive(hit)
-            self.counters[f"late_pair_votes_sl{sl}"] = self.votes[sl].counters["late_pair_votes"]
-            self.counters[f"store_overflow_sl{sl}"] = self.votes[sl].counters["store_overflow"]
-            self._segments(sl, first - 16, end)
+            path = self.vote_path(sl)
+            self.votes[sl] = path
+            self.words[sl] = path.run(ordered)
+            self.landed[sl], self.drops[sl] = self.land(self.words[sl])
+            self.planes[sl] = build_planes(self.landed[sl])
+            for name in ("late_pair_votes", "store_overflow", "skipped_words"):
+                self.counters[f"{name}_sl{sl}"] = path.counters[name]
+            self.counters[f"way_drops_sl{sl}"] = sum(self.drops[sl].values())
+            self._segments(sl, first - GHOST_BEFORE, end)
         for sl in range(2):
             self._ghosts(sl)
         return self._frames(first, end)
 
-    # SCAN, CANDIDATES, SEGMENTS
+    # PEAKS, CANDIDATES, SEGMENTS
 
     def _segments(self, sl, first, end):
-        votes = self.votes[sl]
+        kept, dropped = association_store(self.votes[sl].hits)
+        self.counters[f"assoc_store_drops_sl{sl}"] = dropped
+        # Vote paths without a release record release every hit at E(S).
+        released = {id(hit): release_cycle(hit.start) for hit in self.votes[sl].hits}
+        released.update((id(hit), cycle) for cycle, hit in getattr(self.votes[sl], "releases", ()))
         hits_by_stamp = defaultdict(list)
-        for hit in votes.hits:
-            hits_by_stamp[hit.stamp].append(hit)
-        for t0 in sorted(votes.planes):
+        for hit in kept:
+            hits_by_stamp[hit.stamp].append((released[id(hit)], hit))
+        planes = self.planes[sl]
+        for t0 in sorted(planes):
             if not first <= t0 < end:
                 continue
-            counts = POPCOUNT[votes.planes[t0]]
+            counts = POPCOUNT[planes[t0]]
             peaks = find_peaks(counts, self.config.threshold)
             cap = self.config.cand_per_slot
             if len(peaks) > cap:
@@ -310,7 +278,14 @@ class TriggerModel:
             for rank, (count, s, b) in enumerate(peaks[:cap]):
                 candidate = Candidate(t0, rank, b, s, plateau(counts, s, b), count)
                 self.candidates[sl].append(candidate)
-                segment = self._fit_candidate(sl, candidate, hits_by_stamp)
+                # A candidate sees the hits that reach the store before it reads it: a hit leaves
+                # the vote generator 4 cycles after its release and is written 3 cycles later, and
+                # candidate idx reads the store in cycle s + 10 + idx.
+                idx = 2 * (t0 & 1) + rank
+                last_release = scan_cycle(group_start(t0)) + ASSOC_READ_CYCLES + idx - ASSOC_STORE_CYCLES
+                seen = {t0 + k: [hit for cycle, hit in hits_by_stamp.get(t0 + k, ()) if cycle <= last_release]
+                        for k in range(16)}
+                segment = self._fit_candidate(sl, candidate, seen)
                 if segment is not None:
                     self.segments[sl].append(segment)
 
@@ -321,6 +296,7 @@ class TriggerModel:
         cap = self.config.comb_cap
         if len(combos) > cap:
             self.counters[f"combination_overflow_sl{sl}"] += len(combos) - cap
+            self.counters[f"overflow_candidates_sl{sl}"] += 1
         best = None
         for order, (set_index, chosen) in enumerate(combos[:cap]):
             x = [chosen[l][0] if l in chosen else 0 for l in range(4)]
@@ -343,10 +319,10 @@ class TriggerModel:
         segments = sorted(self.segments[sl], key=lambda seg: (seg.t0, seg.rank))
         kept = []
         for x in segments:
-            window_end = x.t0 | 3 if self.config.ghost_after else x.t0
+            window_end = group_start(x.t0) + 1 if self.config.ghost_after else x.t0
             dropped = False
             for y in segments:
-                if y is x or not x.t0 - 16 <= y.t0 <= window_end:
+                if y is x or not x.t0 - GHOST_BEFORE <= y.t0 <= window_end:
                     continue
                 shared = sum(1 for a, b in zip(x.ids, y.ids) if a is not None and a == b)
                 if shared < 3:

@@ -131,6 +131,96 @@ package dtt_constants_pkg;
     return result;
   endfunction
 
+  // SCHEDULE, crossings or 80 MHz cycles
+  localparam int SCHED_REL_BX         =  6;  // release at E(S) = 2 (S + 6)
+  localparam int SCHED_DL_OFFSET      = 20;  // DL(t0) = (t0 & ~1) + 20
+  localparam int SCHED_LIVE_OFFSET    = 20;  // A live for B while S_B <= T_A + 20
+  localparam int SCHED_PAIRING_CYCLES =  5;  // release to the first vote word
+  localparam int SCHED_SCAN_BX_OFFSET = 30;  // s = 2 t0g + 60
+  localparam int SCHED_CUTOFF_CYCLES  =  3;  // last vote word of a group at s - 3
+  localparam int SCHED_SEGMENT_CYCLES = 29;  // candidate idx delivered at s + 29 + idx
+
+  // HISTOGRAM WAYS
+  // way = 8 ((pg[2:1] + G) mod 2) + ((4 pg[0] + l + 2 G + 3 pg[2:1]) mod 8), addr = {G, pg[2]}
+  localparam int HIST_N_WAY = 16;
+  localparam int HIST_WAY_DEPTH = 64;
+  localparam logic [3:0] HIST_WAY [4][8][4] = '{
+    '{
+      '{4'd0, 4'd1, 4'd2, 4'd3},
+      '{4'd4, 4'd5, 4'd6, 4'd7},
+      '{4'd11, 4'd12, 4'd13, 4'd14},
+      '{4'd15, 4'd8, 4'd9, 4'd10},
+      '{4'd6, 4'd7, 4'd0, 4'd1},
+      '{4'd2, 4'd3, 4'd4, 4'd5},
+      '{4'd9, 4'd10, 4'd11, 4'd12},
+      '{4'd13, 4'd14, 4'd15, 4'd8}},
+    '{
+      '{4'd10, 4'd11, 4'd12, 4'd13},
+      '{4'd14, 4'd15, 4'd8, 4'd9},
+      '{4'd5, 4'd6, 4'd7, 4'd0},
+      '{4'd1, 4'd2, 4'd3, 4'd4},
+      '{4'd8, 4'd9, 4'd10, 4'd11},
+      '{4'd12, 4'd13, 4'd14, 4'd15},
+      '{4'd3, 4'd4, 4'd5, 4'd6},
+      '{4'd7, 4'd0, 4'd1, 4'd2}},
+    '{
+      '{4'd4, 4'd5, 4'd6, 4'd7},
+      '{4'd0, 4'd1, 4'd2, 4'd3},
+      '{4'd15, 4'd8, 4'd9, 4'd10},
+      '{4'd11, 4'd12, 4'd13, 4'd14},
+      '{4'd2, 4'd3, 4'd4, 4'd5},
+      '{4'd6, 4'd7, 4'd0, 4'd1},
+      '{4'd13, 4'd14, 4'd15, 4'd8},
+      '{4'd9, 4'd10, 4'd11, 4'd12}},
+    '{
+      '{4'd14, 4'd15, 4'd8, 4'd9},
+      '{4'd10, 4'd11, 4'd12, 4'd13},
+      '{4'd1, 4'd2, 4'd3, 4'd4},
+      '{4'd5, 4'd6, 4'd7, 4'd0},
+      '{4'd12, 4'd13, 4'd14, 4'd15},
+      '{4'd8, 4'd9, 4'd10, 4'd11},
+      '{4'd7, 4'd0, 4'd1, 4'd2},
+      '{4'd3, 4'd4, 4'd5, 4'd6}}
+  };
+
+  // Word read from each way in scan cycle k, as {valid, pg[2:0], layer[1:0]}, index [G[1:0]][k][way]
+  localparam logic [5:0] HIST_SCAN_WORD [4][4][16] = '{
+    '{
+      '{6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00},
+      '{6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h2d, 6'h2e, 6'h2f, 6'h28, 6'h29, 6'h2a, 6'h2b, 6'h2c},
+      '{6'h32, 6'h33, 6'h34, 6'h35, 6'h36, 6'h37, 6'h30, 6'h31, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00},
+      '{6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h3f, 6'h38, 6'h39, 6'h3a, 6'h3b, 6'h3c, 6'h3d, 6'h3e}},
+    '{
+      '{6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h26, 6'h27, 6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25},
+      '{6'h2b, 6'h2c, 6'h2d, 6'h2e, 6'h2f, 6'h28, 6'h29, 6'h2a, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00},
+      '{6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h30, 6'h31, 6'h32, 6'h33, 6'h34, 6'h35, 6'h36, 6'h37},
+      '{6'h3d, 6'h3e, 6'h3f, 6'h38, 6'h39, 6'h3a, 6'h3b, 6'h3c, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00}},
+    '{
+      '{6'h24, 6'h25, 6'h26, 6'h27, 6'h20, 6'h21, 6'h22, 6'h23, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00},
+      '{6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h29, 6'h2a, 6'h2b, 6'h2c, 6'h2d, 6'h2e, 6'h2f, 6'h28},
+      '{6'h36, 6'h37, 6'h30, 6'h31, 6'h32, 6'h33, 6'h34, 6'h35, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00},
+      '{6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h3b, 6'h3c, 6'h3d, 6'h3e, 6'h3f, 6'h38, 6'h39, 6'h3a}},
+    '{
+      '{6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h20, 6'h21},
+      '{6'h2f, 6'h28, 6'h29, 6'h2a, 6'h2b, 6'h2c, 6'h2d, 6'h2e, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00},
+      '{6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h34, 6'h35, 6'h36, 6'h37, 6'h30, 6'h31, 6'h32, 6'h33},
+      '{6'h39, 6'h3a, 6'h3b, 6'h3c, 6'h3d, 6'h3e, 6'h3f, 6'h38, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00}}
+  };
+
+  // The mapping repeats every four groups, so only G[1:0] is taken.
+  function automatic logic [3:0] hist_way(input logic [1:0] group, input logic [2:0] pg, input logic [1:0] layer);
+    return HIST_WAY[group][pg][layer];
+  endfunction
+
+  function automatic logic [5:0] hist_addr(input logic [4:0] group, input logic pg_high);
+    return {group, pg_high};
+  endfunction
+
+  // Flag of slot-in-group i, slope bin s and bin 8 pg + p
+  function automatic logic [5:0] hist_bit(input logic slot, input logic [1:0] slope, input logic [2:0] p);
+    return {slot, slope, p};
+  endfunction
+
   // FIT WEIGHTS, index [set][layer]
   // Layer sets in order: {0 1 2 3}, {0 1 2}, {0 1 3}, {0 2 3}, {1 2 3}.
   localparam logic signed [19:0] FIT_A [5][4] = '{

@@ -1,4 +1,4 @@
-// Histogram of one superlayer: 24 ways in 8 banks, vote queues, scan and clear.
+// Histogram of one superlayer: 16 ways in 8 banks, vote queues, scan and clear.
 module hist_plane
   import dtt_pkg::*;
 #(
@@ -11,9 +11,8 @@ module hist_plane
   input  logic                     ph,
   input  logic                     clear_sweep,   // pulse: clear every word for both turns
 
-  input  logic [1:0]               vote_valid,
-  input  vote_t [1:0]              vote,
-  output logic [1:0]               vote_ready,
+  input  logic [3:0]               vote_valid,
+  input  vote_t [3:0]              vote,
 
   output logic [N_WAY-1:0]         scan_valid,    // one scan word per way
   output scan_word_t [N_WAY-1:0]   scan,
@@ -24,39 +23,29 @@ module hist_plane
 );
 
   // SCHEDULE
-  // Cycle k = 0 of the scan period of group G is the cycle with
-  // bx = 4G + 34 and phase 1, and in cycle k the plane reads position groups
-  // 2k and 2k + 1 of all layers. The oldest open group is G + 1 for the
-  // whole period, so a vote for G issued from k = 0 on is late.
-  // The triplicated register holds k of the current cycle for the sweep and
-  // the fields that the ways use one cycle early. The banks register the
-  // voted fields again, so the voters stay out of the issue logic.
+  // The scan of the group from t0g starts in cycle C = 2 t0g + 60, so with
+  // x = C - 60 the cycle is k = x[1:0] of the group {turn, G} = x[7:2], and
+  // x[7:0] is the slot that the banks compare the read slots of their votes
+  // with. The triplicated register holds k of this cycle for the sweep and
+  // the slot two cycles ahead, which every bank registers twice behind the
+  // voters, because it chooses its votes one cycle ahead.
   logic [11:0] next_bx;
   logic        next_ph;
-  logic [12:0] next_time;
-  logic [7:0]  ahead_time;
-  logic [9:0]  out_group_d;
-  logic [3:0]  ahead_rotation_index;
-  logic [27:0] schedule_d, schedule_q;
+  logic [12:0] next_x, out_x_d;
+  logic [7:0]  ahead_slot;
+  logic [9:0]  schedule_d, schedule_q;
   logic        schedule_mismatch;
 
   always_comb begin
-    next_bx     = ph ? bx + 12'd1 : bx;
-    next_ph     = !ph;
-    next_time   = {next_bx - 12'(SCAN_BX_OFFSET), next_ph} - 13'd1;
-    ahead_time  = next_time[7:0] + 8'd1;
-    out_group_d = 10'((next_time - 13'd3) >> 3);
-    ahead_rotation_index = 4'((int'(ahead_time[6:3]) + 10 * int'(ahead_time[2:0])) % 12);
-    schedule_d = {
-      next_time[2:0],                    // k of the cycle
-      ahead_time[2:0],                   // k
-      ahead_time[7:3],                   // turn and G in scan
-      12'(1) << ahead_rotation_index,    // (G + 10 k) mod 12, one-hot
-      ahead_time[7:3] + 5'd1             // oldest open group
-    };
+    next_bx    = ph ? bx + 12'd1 : bx;
+    next_ph    = !ph;
+    next_x     = {next_bx, next_ph} - 13'(2 * SCAN_BX_OFFSET);
+    ahead_slot = next_x[7:0] + 8'd2;
+    out_x_d    = next_x - 13'd3;
+    schedule_d = {next_x[1:0], ahead_slot};
   end
 
-  tmr_reg #(.WIDTH(28)) u_schedule (
+  tmr_reg #(.WIDTH(10)) u_schedule (
     .clk      (clk),
     .rst      (rst_tmr),
     .en       (1'b1),
@@ -65,29 +54,30 @@ module hist_plane
     .mismatch (schedule_mismatch)
   );
 
-  logic [2:0] scan_cycle;
+  logic [1:0] scan_cycle;
+  logic [7:0] slot_early;
 
-  assign scan_cycle = schedule_q[27:25];
+  assign {scan_cycle, slot_early} = schedule_q;
 
-  // The words leave three cycles after their read, so the group of the
-  // scan output is decoded separately. It is reloaded every cycle.
-  logic [9:0] out_group;
+  // The words leave three cycles after their read, so the group and cycle
+  // of the scan output are decoded separately, reloaded every cycle.
+  logic [12:0] out_x;
 
-  always_ff @(posedge clk) out_group <= out_group_d;
+  always_ff @(posedge clk) out_x <= out_x_d;
 
   // CLEAR SWEEP
   // The sweep needs no clear operations, because every scan read writes its
   // word back as the zero word of the next turn. It lasts until the scans
-  // of the 17 periods that start after clear_sweep have all read, and it
-  // masks their flags and ECC events meanwhile. vote_ready stays low.
-  // One period more than the ring is swept, because the first one may lose
+  // of the 33 periods that start after clear_sweep have all read, and it
+  // masks their flags and ECC events meanwhile. Votes are dropped. One
+  // period more than the ring is swept, because the first one may lose
   // reads when clear_sweep follows the end of a reset.
-  localparam logic [4:0] SWEEP_PERIODS = 5'd17;
+  localparam logic [5:0] SWEEP_PERIODS = 6'd33;
 
   typedef enum logic [1:0] {SWEEP_IDLE, SWEEP_SCAN, SWEEP_DRAIN} sweep_state_t;
 
   sweep_state_t sweep_state, sweep_state_d;
-  logic [4:0]   sweep_count, sweep_count_d;
+  logic [5:0]   sweep_count, sweep_count_d;
   logic         sweep_done, sweep_mismatch;
 
   always_comb begin
@@ -95,8 +85,8 @@ module hist_plane
     sweep_count_d = sweep_count;
     sweep_done    = 1'b0;
     case (sweep_state)
-      SWEEP_SCAN: if (scan_cycle == 3'd0) begin
-        sweep_count_d = sweep_count + 5'd1;
+      SWEEP_SCAN: if (scan_cycle == 2'd0) begin
+        sweep_count_d = sweep_count + 6'd1;
         if (sweep_count == SWEEP_PERIODS) sweep_state_d = SWEEP_DRAIN;
       end
       SWEEP_DRAIN: begin
@@ -112,7 +102,7 @@ module hist_plane
     end
   end
 
-  tmr_reg #(.WIDTH(7)) u_sweep (
+  tmr_reg #(.WIDTH(8)) u_sweep (
     .clk      (clk),
     .rst      (rst_tmr),
     .en       (1'b1),
@@ -128,59 +118,33 @@ module hist_plane
 
   assign sweep_busy_next = sweep_state_d != SWEEP_IDLE;
 
-  // VOTE ROUTING
-  // An accepted vote is registered with its way number, and each way
-  // compares the number itself. vote_ready is registered from the queue
-  // fill of the cycle before.
-  logic [N_WAY-1:0][1:0] nearly_full;
-  logic [1:0]            port_room, accept, bad_way;
-  logic [1:0]            push_valid;
-  logic [1:0][4:0]       push_way;
-  logic [1:0][9:0]       push_head;
-  logic [1:0][63:0]      push_mask;
+  // VOTE PORTS
+  // There is no ready. Every bank compares the way number of every port and
+  // writes its own queues at the end of the cycle. A word presented during
+  // the sweep is dropped.
+  logic [3:0]       vote_swept;
+  logic [3:0][3:0]  vote_way;
+  logic [3:0][6:0]  vote_head;
+  logic [3:0][63:0] vote_mask;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      vote_ready[p] = port_room[p] && !rst && !sweep_busy && !clear_sweep;
-      accept[p]     = vote_valid[p] && vote_ready[p];
-      bad_way[p]    = accept[p] && vote[p].way >= 5'(N_WAY);
-    end
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      port_room  <= 2'b11;
-      push_valid <= 2'b00;
-    end else begin
-      push_valid <= accept;
-      for (int p = 0; p < 2; p++) begin
-        port_room[p] <= 1'b1;
-        for (int w = 0; w < N_WAY; w++)
-          if (nearly_full[w][p]) port_room[p] <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      push_way[p]  <= vote[p].way;
-      push_head[p] <= {vote[p].addr, vote[p].turn};
-      push_mask[p] <= vote[p].mask;
+    for (int p = 0; p < 4; p++) begin
+      vote_swept[p] = vote_valid[p] && (sweep_busy || clear_sweep);
+      vote_way[p]   = vote[p].way[3:0];
+      vote_head[p]  = {vote[p].addr[5:0], vote[p].turn};
+      vote_mask[p]  = vote[p].mask;
     end
   end
 
   // ECC INJECTION
   // A request waits for the next vote write-back in any way and goes to the
-  // lowest such way. The way is chosen while the vote is in D, from the
-  // request as it will stand in the cycle of the write, and the flip is
-  // applied in M. Two bits are flipped when ecc_inject[1] is set.
-  // The votes in D are registered here from R, already reduced per bank to
-  // the lowest way and an any bit, so the choice over 24 ways is short.
+  // lowest bank that has one. A bank has at most one vote in each stage. The
+  // bank is chosen while the vote is in D, from the request as it will stand
+  // in the cycle of the write, and the flip is applied in M. Two bits are
+  // flipped when ecc_inject[1] is set.
   logic [1:0]             inject_armed, inject_armed_next;
-  logic [N_WAY-1:0]       vote_in_r;
-  logic [N_BANK-1:0]      bank_vote_any;
-  logic [N_BANK-1:0][2:0] bank_vote_low;
-  logic [N_WAY-1:0][1:0]  inject_next, inject_flip;
+  logic [N_BANK-1:0]      vote_in_r, vote_in_d;
+  logic [N_BANK-1:0][1:0] inject_next, inject_flip;
   logic                   inject_taken;
 
   always_comb begin
@@ -188,71 +152,70 @@ module hist_plane
     else if (inject_taken)   inject_armed_next = 2'b00;
     else                     inject_armed_next = inject_armed;
 
-    for (int b = 0; b < N_BANK; b++) begin
-      automatic logic lower_bank = b > 0 && (bank_vote_any & ((N_BANK)'(1) << b) - 1'b1) != '0;
-      for (int i = 0; i < 3; i++)
-        inject_next[3*b + i] = (bank_vote_low[b][i] && !lower_bank) ? inject_armed_next : 2'b00;
-    end
+    for (int b = 0; b < N_BANK; b++)
+      inject_next[b] = (vote_in_d[b] && (vote_in_d & N_BANK'((1 << b) - 1)) == '0) ? inject_armed_next : 2'b00;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      bank_vote_any <= '0;
-      bank_vote_low <= '0;
-      inject_armed  <= 2'b00;
-      inject_taken  <= 1'b0;
-      inject_flip   <= '0;
+      vote_in_d    <= '0;
+      inject_armed <= 2'b00;
+      inject_taken <= 1'b0;
+      inject_flip  <= '0;
     end else begin
-      for (int b = 0; b < N_BANK; b++) begin
-        bank_vote_any[b]    <= vote_in_r[3*b] || vote_in_r[3*b + 1] || vote_in_r[3*b + 2];
-        bank_vote_low[b][0] <= vote_in_r[3*b];
-        bank_vote_low[b][1] <= vote_in_r[3*b + 1] && !vote_in_r[3*b];
-        bank_vote_low[b][2] <= vote_in_r[3*b + 2] && !vote_in_r[3*b + 1] && !vote_in_r[3*b];
-      end
+      vote_in_d    <= vote_in_r;
       inject_armed <= inject_armed_next;
-      inject_taken <= inject_armed_next != 2'b00 && bank_vote_any != '0;
+      inject_taken <= inject_armed_next != 2'b00 && vote_in_d != '0;
       inject_flip  <= inject_next;
     end
   end
 
   // BANKS
-  logic [N_WAY-1:0]       way_scan_valid, way_late, way_corrected, way_uncorrectable;
-  logic [N_WAY-1:0][3:0]  way_pg;
-  logic [N_WAY-1:0][1:0]  way_layer;
-  logic [N_WAY-1:0][63:0] way_flags;
+  // Bank b holds way b of half 0 and way b + 8 of half 1.
+  logic [N_BANK-1:0]           bank_corrected, bank_uncorrectable;
+  logic [N_BANK-1:0][7:0]      drop_late;
+  logic [N_BANK-1:0][3:0]      drop_full;
+  logic [N_BANK-1:0][1:0]      bank_scan_valid;
+  logic [N_BANK-1:0][1:0][63:0] bank_flags;
 
   for (genvar b = 0; b < N_BANK; b++) begin : g_bank
     hist_bank #(.BANK(b), .QUEUE_DEPTH(QUEUE_DEPTH)) u_bank (
       .clk               (clk),
       .rst               (rst),
-      .push_valid        (push_valid),
-      .push_way          (push_way),
-      .push_head         (push_head),
-      .push_mask         (push_mask),
-      .nearly_full       (nearly_full[3*b +: 3]),
+      .vote_valid        (vote_valid),
+      .vote_way          (vote_way),
+      .vote_head         (vote_head),
+      .vote_mask         (vote_mask),
       .flush             (clear_sweep),
-      .schedule_next     (schedule_q[24:0]),
+      .slot_early        (slot_early),
       .sweep_busy_next   (sweep_busy_next),
-      .vote_in_r         (vote_in_r[3*b +: 3]),
-      .inject_flip       (inject_flip[3*b +: 3]),
-      .scan_valid        (way_scan_valid[3*b +: 3]),
-      .scan_pg           (way_pg[3*b +: 3]),
-      .scan_layer        (way_layer[3*b +: 3]),
-      .scan_flags        (way_flags[3*b +: 3]),
-      .evt_late          (way_late[3*b +: 3]),
-      .evt_corrected     (way_corrected[3*b +: 3]),
-      .evt_uncorrectable (way_uncorrectable[3*b +: 3])
+      .vote_in_r         (vote_in_r[b]),
+      .inject_flip       (inject_flip[b]),
+      .scan_valid        (bank_scan_valid[b]),
+      .scan_flags        (bank_flags[b]),
+      .drop_late         (drop_late[b]),
+      .drop_full         (drop_full[b]),
+      .evt_corrected     (bank_corrected[b]),
+      .evt_uncorrectable (bank_uncorrectable[b])
     );
   end
 
   // SCAN OUTPUT
+  // Way 8 h + j reads pg {k, v[2]} of layer v[1:0] with v = (j - 2G - 3k) mod 8.
+  logic [1:0] out_cycle;
+  logic [2:0] out_rotation;
+
+  assign out_cycle    = out_x[1:0];
+  assign out_rotation = {out_x[3:2], 1'b0} + {1'b0, out_cycle} + {out_cycle, 1'b0};
+
   always_comb begin
     for (int w = 0; w < N_WAY; w++) begin
-      scan_valid[w]     = way_scan_valid[w];
-      scan[w].group_t0  = {out_group, 2'b00};
-      scan[w].pg        = way_pg[w];
-      scan[w].layer     = way_layer[w];
-      scan[w].flags     = way_flags[w];
+      automatic logic [2:0] v = 3'(w) - out_rotation;
+      scan_valid[w]    = bank_scan_valid[w % N_BANK][w / N_BANK];
+      scan[w].group_t0 = {out_x[12:2], 1'b0};
+      scan[w].pg       = {out_cycle, v[2]};
+      scan[w].layer    = v[1:0];
+      scan[w].flags    = bank_flags[w % N_BANK][w / N_BANK];
     end
   end
 
@@ -260,13 +223,13 @@ module hist_plane
   always_ff @(posedge clk or posedge rst) begin
     if (rst) evt <= '0;
     else begin
-      evt[0] <= |way_late;
-      evt[1] <= |way_corrected;
-      evt[2] <= |way_uncorrectable;
-      evt[3] <= |(vote_valid & ~port_room) && !sweep_busy;
+      evt[0] <= |drop_late;
+      evt[1] <= |bank_corrected;
+      evt[2] <= |bank_uncorrectable;
+      evt[3] <= |drop_full;
       evt[4] <= sweep_done;
       evt[5] <= schedule_mismatch || sweep_mismatch;
-      evt[6] <= |bad_way;
+      evt[6] <= |vote_swept;
       evt[7] <= 1'b0;
     end
   end

@@ -1,112 +1,46 @@
-// One histogram way: vote queues, issue and the ECC read-modify-write pipeline.
+// One histogram way: the ECC read-modify-write pipeline around its EBR pair.
 module hist_way
   import dtt_constants_pkg::*;
 #(
-  parameter int WAY         = 0,
-  parameter int QUEUE_DEPTH = 16
+  parameter int WAY = 0
 ) (
   input  logic             clk,
   input  logic             rst,
 
-  // VOTES, one queue per input port
-  input  logic [1:0]       push_valid,
-  input  logic [1:0][4:0]  push_way,
-  input  logic [1:0][9:0]  push_head,    // {addr, turn}
-  input  logic [1:0][63:0] push_mask,
-  output logic [1:0]       nearly_full,
-  input  logic             flush,
+  // VOTE FROM THE BANK
+  input  logic             vote_valid,
+  input  logic [6:0]       vote_word,     // {addr, turn}
+  input  logic [63:0]      vote_mask,     // mask of the vote in D
 
   // SCHEDULE
-  input  logic [4:0]       next_group,   // oldest open group, t0[6:2]
-  input  logic [11:0]      scan_rotation, // one-hot (G + 10 k) mod 12
-  input  logic [2:0]       scan_cycle,   // k
-  input  logic [3:0]       scan_group,
-  input  logic             scan_turn,
+  input  logic [7:0]       slot,          // {turn, G, k} of the scan in this cycle
   input  logic             sweep_busy,
 
   // ECC INJECTION
-  output logic             vote_in_r,    // a vote write-back is in M in two cycles
-  input  logic [1:0]       inject_flip,  // data bits to invert on this cycle's write
+  output logic             vote_in_r,     // a vote write-back is in M in two cycles
+  input  logic [1:0]       inject_flip,   // data bits to invert on this cycle's vote write
 
   // SCAN OUTPUT
   output logic             scan_valid,
-  output logic [3:0]       scan_pg,
-  output logic [1:0]       scan_layer,
   output logic [63:0]      scan_flags,
 
-  output logic             evt_late,
   output logic             evt_corrected,
   output logic             evt_uncorrectable
 );
 
-  localparam int M_INDEX = WAY / 2;
-  localparam logic LAYER_HIGH = 1'(WAY % 2);
-  localparam logic [4:0] LAST_OPEN_AGE = 5'd14;
-  localparam int SLOT_W = $clog2(QUEUE_DEPTH);
+  localparam logic HALF = 1'(WAY / 8);
 
-  // QUEUES
-  logic [1:0][9:0]        head;
-  logic [1:0][SLOT_W-1:0] head_slot;
-  logic [1:0][63:0]       queue_mask;
-  logic [1:0]             empty, pop, push;
-  logic [SLOT_W-1:0]      d_slot;
-
-  for (genvar p = 0; p < 2; p++) begin : g_queue
-    assign push[p] = push_valid[p] && push_way[p] == 5'(WAY);
-
-    hist_queue #(.HEAD_WIDTH(10), .MASK_WIDTH(64), .DEPTH(QUEUE_DEPTH), .FULL_LEVEL(QUEUE_DEPTH - 3)) u_queue (
-      .clk         (clk),
-      .rst         (rst),
-      .flush       (flush),
-      .push        (push[p]),
-      .push_head   (push_head[p]),
-      .push_mask   (push_mask[p]),
-      .pop         (pop[p]),
-      .head        (head[p]),
-      .head_slot   (head_slot[p]),
-      .empty       (empty[p]),
-      .nearly_full (nearly_full[p]),
-      .mask_slot   (d_slot),
-      .mask        (queue_mask[p])
-    );
-  end
-
-  // SCAN WORD OF THIS WAY
-  // In cycle k the words of pg 2k + pg[0] and layer l sit at m = r + 5 pg[0]
-  // + 3 l[0] with r = (G + 10 k) mod 12, so this way reads at most one.
-  logic scan_hit, scan_pg_low, scan_l0;
+  // SCAN READ OF THIS WAY
+  // In cycle k of group G the ways of half (k + G) mod 2 read, each the word
+  // at {G, k[1]}.
+  logic       scan_hit, issue;
+  logic [5:0] scan_addr, read_addr;
 
   always_comb begin
-    scan_hit    = scan_rotation[M_INDEX] || scan_rotation[(M_INDEX + 9) % 12]
-               || scan_rotation[(M_INDEX + 7) % 12] || scan_rotation[(M_INDEX + 4) % 12];
-    scan_pg_low = scan_rotation[(M_INDEX + 7) % 12] || scan_rotation[(M_INDEX + 4) % 12];
-    scan_l0     = scan_rotation[(M_INDEX + 9) % 12] || scan_rotation[(M_INDEX + 4) % 12];
-  end
-
-  // ISSUE
-  // A scan read takes the cycle, else the queue whose head has the older
-  // slot group. A vote is late when its group is not among the 15 groups
-  // from next_group on, and it is dropped when it is chosen. Within the
-  // window the older head is found from the gap between the two groups
-  // alone, which keeps next_group off the read address path, and the ages
-  // of both heads are found in parallel with the choice.
-  logic [4:0]       group_gap;
-  logic [1:0][4:0]  head_age;
-  logic             pick, vote_slot, vote_late, issue;
-  logic [9:0]       vote_head;
-  logic [8:0]       read_addr;
-
-  always_comb begin
-    group_gap   = {head[0][0], head[0][9:6]} - {head[1][0], head[1][9:6]};
-    pick        = empty[0] || (!empty[1] && group_gap != 5'd0 && !group_gap[4]);
-    vote_head   = pick ? head[1] : head[0];
-    head_age[0] = {head[0][0], head[0][9:6]} - next_group;
-    head_age[1] = {head[1][0], head[1][9:6]} - next_group;
-    vote_slot   = !scan_hit && !(empty[0] && empty[1]);
-    vote_late   = pick ? head_age[1] > LAST_OPEN_AGE : head_age[0] > LAST_OPEN_AGE;
-    pop         = vote_slot ? (pick ? 2'b10 : 2'b01) : 2'b00;
-    issue       = scan_hit || (vote_slot && !vote_late);
-    read_addr   = scan_hit ? {scan_group, scan_cycle, scan_pg_low, scan_l0} : vote_head[9:1];
+    scan_hit  = (slot[0] ^ slot[2]) == HALF;
+    scan_addr = {slot[6:2], slot[1]};
+    issue     = scan_hit || vote_valid;
+    read_addr = scan_hit ? scan_addr : vote_word[6:1];
   end
 
   // PIPELINE REGISTERS
@@ -115,21 +49,20 @@ module hist_way
   // so the writes of the three operations issued before it are forwarded,
   // all from M. That of c - 3 is captured at issue, c - 2 is taken in R and
   // c - 1 in D.
-  logic              r_valid, r_scan, r_port, r_turn, r_near2, r_near3;
-  logic [8:0]        r_addr;
-  logic [SLOT_W-1:0] r_slot;
+  logic              r_valid, r_scan, r_turn, r_near2, r_near3;
+  logic [5:0]        r_addr;
   logic [63:0]       r_held;
   logic              r_held_turn, r_held_scan;
 
-  logic              d_valid, d_scan, d_port, d_turn, d_forward, d_kill, d_stale;
+  logic              d_valid, d_scan, d_turn, d_forward, d_kill, d_stale;
   logic              d_near1, d_near1_live, d_near1_stale;
-  logic [8:0]        d_addr;
+  logic [5:0]        d_addr;
   logic [63:0]       d_data;
   logic [7:0]        d_syndrome;
 
   logic              m_valid, m_scan, m_turn;
-  logic [8:0]        m_addr;
-  logic [63:0]       m_data;
+  logic [5:0]        m_addr;
+  logic [63:0]       m_data, m_write;
 
   logic [71:0]       read_word;
   logic              m_write_turn;
@@ -137,17 +70,11 @@ module hist_way
   assign m_write_turn = m_scan ? !m_turn : m_turn;
 
   // ISSUE TO R
-  // The address compares for forwarding are made for all three candidates
-  // and selected afterwards, which keeps them out of the path from the
-  // queue heads through the choice of the older head.
-  logic [2:0] near2, near3;
+  logic near2, near3;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      automatic logic [8:0] candidate = (i == 2) ? {scan_group, scan_cycle, scan_pg_low, scan_l0} : head[i][9:1];
-      near2[i] = d_valid && d_addr == candidate;
-      near3[i] = m_valid && m_addr == candidate;
-    end
+    near2 = d_valid && d_addr == read_addr;
+    near3 = m_valid && m_addr == read_addr;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -157,12 +84,10 @@ module hist_way
 
   always_ff @(posedge clk) begin
     r_scan      <= scan_hit;
-    r_port      <= pick;
-    r_slot      <= head_slot[pick];
     r_addr      <= read_addr;
-    r_turn      <= scan_hit ? scan_turn : vote_head[0];
-    r_near2     <= scan_hit ? near2[2] : (pick ? near2[1] : near2[0]);
-    r_near3     <= scan_hit ? near3[2] : (pick ? near3[1] : near3[0]);
+    r_turn      <= scan_hit ? slot[7] : vote_word[0];
+    r_near2     <= near2;
+    r_near3     <= near3;
     r_held      <= m_data;
     r_held_turn <= m_write_turn;
     r_held_scan <= m_scan;
@@ -190,8 +115,6 @@ module hist_way
 
   always_ff @(posedge clk) begin
     d_scan        <= r_scan;
-    d_port        <= r_port;
-    d_slot        <= r_slot;
     d_addr        <= r_addr;
     d_turn        <= r_turn;
     d_forward     <= forward_now;
@@ -224,7 +147,7 @@ module hist_way
     forwarded = d_forward || d_near1;
     stale     = d_near1 ? d_near1_stale : d_stale;
     kill      = d_kill || d_near1 || (d_scan && sweep_busy);
-    mask      = d_scan ? 64'd0 : queue_mask[d_port];
+    mask      = d_scan ? 64'd0 : vote_mask;
     merged    = (d_near1_live ? m_data : 64'd0) | decoded.data | mask;
   end
 
@@ -236,11 +159,9 @@ module hist_way
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      evt_late          <= 1'b0;
       evt_corrected     <= 1'b0;
       evt_uncorrectable <= 1'b0;
     end else begin
-      evt_late          <= vote_slot && vote_late;
       evt_corrected     <= checked_read && !forwarded && decoded.corrected;
       evt_uncorrectable <= checked_read && (forwarded ? stale : decoded.uncorrectable);
     end
@@ -252,40 +173,59 @@ module hist_way
     else     m_valid <= d_valid;
   end
 
+  // The write data of a scan is cleared by the register's own reset, which
+  // costs no logic, and M keeps the flags for the scan output.
   always_ff @(posedge clk) begin
     m_scan <= d_scan;
     m_addr <= d_addr;
     m_turn <= d_turn;
     m_data <= merged;
+    if (d_scan) m_write <= 64'd0;
+    else        m_write <= merged;
   end
 
   assign vote_in_r  = r_valid && !r_scan;
   assign scan_valid = m_valid && m_scan;
-  assign scan_pg    = m_addr[4:1];
-  assign scan_layer = {LAYER_HIGH, m_addr[0]};
   assign scan_flags = m_data;
 
   // MEMORY
   // A scan writes the zero word of the next turn, whose check bits are the
   // turn column alone. Injected errors reach the EBR only, so a forwarded
   // word stays clean and the flipped bit is seen by the next read from
-  // memory.
-  logic [63:0] write_data;
-  logic [7:0]  write_check;
+  // memory. Only the low 64 addresses are used.
+  logic [7:0] write_check;
 
-  always_comb begin
-    write_data  = m_scan ? 64'd0 : m_data;
-    write_check = m_scan ? {8{m_write_turn}} : secded64_check(m_data, m_write_turn);
-  end
+  assign write_check = m_scan ? {8{m_write_turn}} : secded64_check(m_data, m_write_turn);
 
   hist_ram #(.WIDTH(72), .DEPTH(512)) u_ram (
     .clk   (clk),
     .we    (m_valid),
-    .waddr (m_addr),
-    .wdata ({write_check, write_data ^ {62'd0, inject_flip}}),
+    .waddr ({3'd0, m_addr}),
+    .wdata ({write_check, m_write ^ {62'd0, m_scan ? 2'b00 : inject_flip}}),
     .re    (issue),
-    .raddr (read_addr),
+    .raddr ({3'd0, read_addr}),
     .rdata (read_word)
   );
+
+`ifndef SYNTHESIS
+  // WRITE ORDER CHECK
+  // A vote must be issued before the scan read of its word for its turn.
+  // owner holds the turn that each word belongs to after its last scan read.
+  logic [63:0] owner, owner_known;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) owner_known <= '0;
+    else if (scan_hit) begin
+      owner[scan_addr]       <= !slot[7];
+      owner_known[scan_addr] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vote_valid && owner_known[read_addr])
+      assert (owner[read_addr] == vote_word[0])
+        else $error("way %0d: vote for addr %0d turn %0d issued after its scan read", WAY, read_addr, vote_word[0]);
+  end
+`endif
 
 endmodule

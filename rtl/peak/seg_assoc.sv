@@ -1,197 +1,204 @@
-// Hit store and association of one candidate per cycle, from the stored hits to the lane's job.
+// Hit store and association of one candidate per cycle, from the stored hits to the first eight combinations.
 module seg_assoc
   import dtt_pkg::*;
   import fit_pkg::*;
-#(
-  parameter int RETAIN = 46   // crossings a stored hit counts as live for the overwrite event
-) (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic [11:0]       bx,
-  input  logic [9:0]        prune_tol,
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic [9:0]                    prune_tol,
 
-  input  logic              assoc_valid,
-  input  hit_t              assoc_hit,
+  input  logic                          assoc_valid,
+  input  hit_t                          assoc_hit,
 
-  input  logic              cand_valid,
-  input  candidate_t        cand,
+  input  logic                          cand_valid,
+  input  candidate_t                    cand,
 
-  output logic              job_valid,
-  output logic [2:0]        job_lane,
-  output lane_job_t         job,
-  output kept_hit_t [3:0]   job_second,   // second kept hits of the job of the cycle before
+  // twelve cycles after the candidate
+  output logic                          job_valid,
+  output candidate_t                    job_cand,
+  output logic [N_LANE_FIT-1:0]         lane_valid,
+  output combo_t [N_LANE_FIT-1:0]       lane_combo,
+  output logic [3:0][3:0][12:0]         lane_y,       // [layer][option], x - 1024 bin
+  output kept_hit_t [3:0][1:0]          lane_hit,     // [layer][hit]
 
-  output logic              evt_drop,
-  output logic              evt_overflow
+  output logic                          evt_cap,      // a candidate lost a hit to the two-per-layer cap
+  output logic                          evt_overflow, // a candidate had more than 8 combinations
+  output logic                          evt_store     // a hit found its cell full
 );
 
-  localparam int REC_W = 22;   // {stamp, fine, usable, last k}
-
   // HIT INPUT
-  // Hits and bx take one register before the store, as candidates do before their
-  // read, so that every write keeps its cycle relative to the reads.
-  logic        hit_valid;
-  hit_t        hit;
-  logic [11:0] hit_bx;
+  logic hit_valid;
+  hit_t hit;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       hit_valid <= 1'b0;
       hit       <= '0;
-      hit_bx    <= '0;
     end else begin
       hit_valid <= assoc_valid;
       hit       <= assoc_hit;
-      hit_bx    <= bx;
     end
   end
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  hit_t         in_hit;     // the lane start is used through in_k_limit
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]   in_k_limit; // {usable, last k}
-  logic         in_store;
-  logic         in_place;
-  logic [7:0]   in_cell;
-  logic         next_place [256];   // place of the next hit of every cell
+  // PLACE LOOKUP
+  // A hit with S > DL(T) misses every deadline and is not stored. For a stored hit the
+  // deadline S <= DL(T - k) holds exactly for k <= last, with slack = DL(T) - S and
+  // last = slack + T[0] - slack[0], so the store keeps last instead of S.
+  localparam int REC_W   = 21;   // {stamp, fine, last k}
+  localparam int N_PLACE = 3;    // places per cell, as the bank sort below takes them
 
-  // The deadline S <= 4 G + 23 of a candidate at t0 = T - k holds exactly when
-  // k <= (23 - w) - ((23 - w - T) mod 4) with w = S - T, so the store keeps that bound
-  // instead of w. A negative bound leaves the hit stored but never used.
-  function automatic logic [4:0] k_limit_of(input logic [4:0] wait_x, input logic [1:0] stamp_low);
-    logic [5:0] slack, last;
-    slack = 6'd23 - 6'(wait_x);
-    last  = slack - 6'(2'(slack[1:0] - stamp_low));
-    if (last[5])      return 5'd0;
-    else if (last[4]) return 5'h1f;
-    else              return {1'b1, last[3:0]};
-  endfunction
+  logic [7:0]                 hit_cell;
+  logic [11:0]                hit_deadline, hit_slack;
+  logic [4:0]                 last_k;
+  logic [N_PLACE-1:0][11:0]   place_stamp_now;
+  logic [3:0][3:0][15:0][N_PLACE-1:0] valid;   // [layer][column mod 4][column / 4][place]
 
-  // A hit that started more than 23 crossings after its stamp misses every deadline and is not stored.
+  assign hit_cell     = {hit.layer, hit.column};
+  assign hit_deadline = {hit.stamp[11:1], 1'b0} + 12'(DL_OFFSET);
+  assign hit_slack    = hit_deadline - hit.start;
+  assign last_k       = hit_slack[4:0] + 5'(hit.stamp[0]) - 5'(hit_slack[0]);
+
+  // A stored hit blocks its place for this one while S - T <= STORE_LIVE. The two hits
+  // ahead may still be written to the same cell, which the lookup cannot see, so whether
+  // each of them would block is noted here too.
+  typedef struct packed {
+    logic [7:0]  cell_index;
+    logic [11:0] stamp;
+    logic [4:0]  fine;
+    logic [3:0]  last;
+  } store_hit_t;
+
+  logic [N_PLACE-1:0] blocked_now;
+  logic [1:0]         close_now;      // the hit one and two stages ahead blocks
+  store_hit_t         in_hit, write_hit;
+
+  always_comb begin
+    for (int p = 0; p < N_PLACE; p++)
+      blocked_now[p] = valid[hit.layer][hit.column[1:0]][hit.column[5:2]][p]
+                       && hit.start - place_stamp_now[p] <= 12'(STORE_LIVE);
+    close_now[0] = hit_cell == in_hit.cell_index && hit.start - in_hit.stamp <= 12'(STORE_LIVE);
+    close_now[1] = hit_cell == write_hit.cell_index && hit.start - write_hit.stamp <= 12'(STORE_LIVE);
+  end
+
+  logic               in_store;
+  logic [N_PLACE-1:0] in_blocked;
+  logic [1:0]         in_close;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      in_hit     <= '0;
-      in_k_limit <= '0;
       in_store   <= 1'b0;
-      in_place   <= 1'b0;
+      in_hit     <= '0;
+      in_blocked <= '0;
+      in_close   <= '0;
     end else begin
-      in_hit     <= hit;
-      in_k_limit <= k_limit_of(5'(hit.start - hit.stamp), hit.stamp[1:0]);
-      in_store   <= hit_valid && hit.start - hit.stamp <= 12'd23;
-      // The place is looked up a cycle early. A hit to the cell written in this cycle
-      // takes the other place.
-      if (in_store && {hit.layer, hit.column} == in_cell) in_place <= !in_place;
-      else                                                in_place <= next_place[{hit.layer, hit.column}];
+      in_store   <= hit_valid && hit_slack <= 12'(DL_OFFSET);
+      in_hit     <= '{cell_index: hit_cell, stamp: hit.stamp, fine: hit.fine,
+                      last: (last_k > 5'd15) ? 4'd15 : last_k[3:0]};
+      in_blocked <= blocked_now;
+      in_close   <= close_now;
     end
   end
 
-  // The place pointers are LUT RAM and keep their value through a reset. Only the
-  // alternation matters, because the valid bits are cleared.
-  always_ff @(posedge clk)
-    if (in_store) next_place[in_cell] <= !in_place;
+  // PLACE CHOICE
+  // The hit takes the first place that is not blocked, and is turned away when there is
+  // none. The write follows a cycle later, so that the choice does not drive the enables
+  // of every place.
+  logic [N_PLACE-1:0] live;
+  logic [1:0]         place;
+  logic               full;
+  logic [1:0]         write_on, write_place [2];   // [0] the write of this cycle, [1] of the last one
 
-  // PLACE STATE
-  // Places of a cell are written in turn, so a new hit replaces the older one.
-  logic [3:0][3:0][15:0][1:0] valid;        // [layer][column mod 4][column / 4][place]
-  logic [15:0][1:0]           in_valid_row; // valid[in_hit.layer][in_hit.column mod 4]
-  logic [11:0]                stamp_place0 [256];
-  logic [11:0]                stamp_place1 [256];
-  logic [11:0]                old_stamp;
-
-  assign in_cell   = {in_hit.layer, in_hit.column};
-  assign old_stamp = in_place ? stamp_place1[in_cell] : stamp_place0[in_cell];
-
-  always_ff @(posedge clk) begin
-    if (in_store && !in_place) stamp_place0[in_cell] <= in_hit.stamp;
-    if (in_store && in_place)  stamp_place1[in_cell] <= in_hit.stamp;
+  always_comb begin
+    for (int p = 0; p < N_PLACE; p++)
+      live[p] = in_blocked[p] || in_close[0] && write_on[0] && write_place[0] == 2'(p)
+                || in_close[1] && write_on[1] && write_place[1] == 2'(p);
+    place = 2'd0;
+    for (int p = N_PLACE - 1; p >= 0; p--)
+      if (!live[p]) place = 2'(p);
+    full = &live;
   end
-
-  // The age of the replaced hit is checked a cycle later, off the write path. The
-  // event leaves without a register, because seg_sl registers it.
-  logic        replaced;
-  logic [11:0] replaced_stamp, replaced_bx;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      write_on       <= '0;
+      write_place[0] <= '0;
+      write_place[1] <= '0;
+      write_hit      <= '0;
       valid          <= '0;
-      replaced       <= 1'b0;
-      replaced_stamp <= '0;
-      replaced_bx    <= '0;
+      evt_store      <= 1'b0;
     end else begin
-      replaced       <= in_store && in_valid_row[in_hit.column[5:2]][in_place];
-      replaced_stamp <= old_stamp;
-      replaced_bx    <= hit_bx;
-      if (in_store) begin
-        valid[in_hit.layer][in_hit.column[1:0]][in_hit.column[5:2]][in_place] <= 1'b1;
-      end
+      write_on       <= {write_on[0], in_store && !full};
+      write_place[0] <= place;
+      write_place[1] <= write_place[0];
+      write_hit      <= in_hit;
+      evt_store      <= in_store && full;
+      if (write_on[0]) valid[write_hit.cell_index[7:6]][write_hit.cell_index[1:0]][write_hit.cell_index[5:2]][write_place[0]] <= 1'b1;
     end
   end
 
-  assign evt_overflow = replaced && replaced_bx - replaced_stamp <= 12'(RETAIN);
+  // The stamps of every place, for the choice above. They are kept out of block RAM,
+  // which would hold lasting state without SECDED.
+  for (genvar p = 0; p < N_PLACE; p++) begin : g_stamp
+    (* ram_style = "distributed" *)
+    logic [11:0] mem [256];
 
-  // The valid bits of the next hit's bank are taken a cycle early, with the write of this
-  // cycle forwarded, so that the check above selects from 32 bits and not from 512.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      in_valid_row <= '0;
-    end else begin
-      in_valid_row <= valid[hit.layer][hit.column[1:0]];
-      if (in_store && in_hit.layer == hit.layer && in_hit.column[1:0] == hit.column[1:0])
-        in_valid_row[in_hit.column[5:2]][in_place] <= 1'b1;
-    end
+    always_ff @(posedge clk)
+      if (write_on[0] && write_place[0] == 2'(p)) mem[write_hit.cell_index] <= write_hit.stamp;
+
+    assign place_stamp_now[p] = mem[hit_cell];
   end
 
   // STORE BANKS, BY LAYER, COLUMN MOD 4 AND PLACE
-  // Columns b - 1 to b + 1 fall in three different banks, and the fourth bank is
-  // read but ignored.
-  logic [3:0][5:0]                 bank_col;
-  logic [3:0]                      bank_use;
-  logic [3:0][1:0]                 bank_delta;   // column - b + 1
-  logic [3:0][3:0][1:0][REC_W-1:0] record;
+  // Columns b - 2 to b + 1 fall in the four banks, one each.
+  logic [3:0][5:0] bank_col;
+  logic [3:0]      bank_use;
+  logic [3:0][1:0] bank_delta;   // column - b + 2
 
-  always_comb begin
+  always_comb
     for (int r = 0; r < 4; r++) begin
-      automatic logic [1:0] rel = 2'(r) - cand.bin[1:0];
-      bank_delta[r] = (rel == 2'd0) ? 2'd1 : (rel == 2'd1) ? 2'd2 : 2'd0;
-      bank_col[r]   = cand.bin + 6'(bank_delta[r]) - 6'd1;
-      bank_use[r]   = rel != 2'd2 && !(rel == 2'd3 && cand.bin == 6'd0) && !(rel == 2'd1 && cand.bin == 6'd63);
+      automatic logic [6:0] column;
+      bank_delta[r] = 2'(r) - cand.bin[1:0] + 2'd2;
+      column        = 7'(cand.bin) + 7'(bank_delta[r]) - 7'd2;
+      bank_col[r]   = column[5:0];
+      bank_use[r]   = !column[6];
     end
-  end
 
-  // STAGE 0, BANK ADDRESSES
-  // The bank rows are registered once per layer, so that the store read starts at a
-  // register with a small fan-out.
+  // STAGE 0, BANK ROWS
+  // The rows are registered once per layer, so that the store read starts at a register
+  // with a small fan-out.
   logic                 c0_valid;
   candidate_t           c0;
-  logic [3:0][3:0][3:0] c0_row;       // [layer][bank], column / 4
+  logic [3:0][3:0][3:0] c0_row;     // [layer][bank]
   logic [3:0][1:0]      c0_delta;
   logic [3:0]           c0_use;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      c0_valid   <= 1'b0;
-      c0         <= '0;
-      c0_row     <= '0;
-      c0_delta   <= '0;
-      c0_use     <= '0;
+      c0_valid <= 1'b0;
+      c0       <= '0;
+      c0_row   <= '0;
+      c0_delta <= '0;
+      c0_use   <= '0;
     end else begin
-      c0_valid   <= cand_valid;
-      c0         <= cand;
-      c0_delta   <= bank_delta;
-      c0_use     <= bank_use;
+      c0_valid <= cand_valid;
+      c0       <= cand;
+      c0_delta <= bank_delta;
+      c0_use   <= bank_use;
       for (int l = 0; l < 4; l++)
         for (int r = 0; r < 4; r++) c0_row[l][r] <= bank_col[r][5:2];
     end
   end
 
+  logic [3:0][3:0][N_PLACE-1:0][REC_W-1:0] record;
+
   for (genvar l = 0; l < 4; l++) begin : g_layer
     for (genvar r = 0; r < 4; r++) begin : g_bank
-      for (genvar p = 0; p < 2; p++) begin : g_place
+      for (genvar p = 0; p < N_PLACE; p++) begin : g_place
         logic [REC_W-1:0] mem [16];
 
         always_ff @(posedge clk)
-          if (in_store && in_hit.layer == 2'(l) && in_hit.column[1:0] == 2'(r) && in_place == 1'(p))
-            mem[in_hit.column[5:2]] <= {in_hit.stamp, in_hit.fine, in_k_limit};
+          if (write_on[0] && write_hit.cell_index[7:6] == 2'(l) && write_hit.cell_index[1:0] == 2'(r) && write_place[0] == 2'(p))
+            mem[write_hit.cell_index[5:2]] <= {write_hit.stamp, write_hit.fine, write_hit.last};
 
         assign record[l][r][p] = mem[c0_row[l][r]];
       end
@@ -199,17 +206,10 @@ module seg_assoc
   end
 
   // DRIFT WINDOWS
-  // A hit at drift d = 32 k + f matches the candidate's bin for a left-right choice
-  // exactly when d lies in a window that depends on the layer, the choice, the
-  // column offset and the slope span. The windows reproduce the projection table,
-  // so the store keeps no table entry.
-  typedef struct packed {
-    logic [9:0] low;     // first matching d
-    logic [9:0] limit;   // last matching d plus one
-  } window_t;
-
-  // Each end of the window depends on one end of the span only, the lower end of
-  // the span for layers 0 and 1 and the upper end for layers 2 and 3, or the reverse.
+  // A hit at drift d = 32 k + f reaches bin b - 1 or b for a left-right choice exactly
+  // when d lies in a window that depends on the layer, the choice, the column offset and
+  // one end of the slope span each. The windows reproduce the projection table for
+  // association down to bin b - 1, so the store keeps no table entry.
   function automatic int window_end(input int layer, input int lr, input int delta, input int span,
                                     input bit upper);
     int w4, lever, reach, bound, value;
@@ -233,63 +233,69 @@ module seg_assoc
     return (value < 0) ? 0 : (value > 512) ? 512 : value;
   endfunction
 
-  // Which span end sets each window end
+  // The end that reaches bin b - 1 takes offset b - c - 1.
+  function automatic int window_low(input int layer, input int lr, input int offset, input int span);
+    return window_end(layer, lr, (lr != 0) ? offset - 1 : offset, span, 1'b0);
+  endfunction
+
+  function automatic int window_limit(input int layer, input int lr, input int offset, input int span);
+    return window_end(layer, lr, (lr != 0) ? offset : offset - 1, span, 1'b1);
+  endfunction
+
   function automatic bit low_from_span_hi(input int layer, input int lr);
     return (layer < 2) == (lr != 0);
   endfunction
 
-  logic [9:0] low_rom   [4][2][3][4];   // [layer][lr][b - column + 1][span end]
-  logic [9:0] limit_rom [4][2][3][4];
+  logic [9:0] low_rom   [4][2][4][4];   // [layer][lr][column - b + 2][span end]
+  logic [9:0] limit_rom [4][2][4][4];
 
   for (genvar l = 0; l < 4; l++) begin : g_rom_layer
     for (genvar lr = 0; lr < 2; lr++) begin : g_rom_lr
-      for (genvar d = 0; d < 3; d++) begin : g_rom_delta
+      for (genvar d = 0; d < 4; d++) begin : g_rom_delta
         for (genvar e = 0; e < 4; e++) begin : g_rom_end
-          assign low_rom[l][lr][d][e]   = 10'(window_end(l, lr, d - 1, e, 1'b0));
-          assign limit_rom[l][lr][d][e] = 10'(window_end(l, lr, d - 1, e, 1'b1));
+          assign low_rom[l][lr][d][e]   = 10'(window_low(l, lr, 2 - d, e));
+          assign limit_rom[l][lr][d][e] = 10'(window_limit(l, lr, 2 - d, e));
         end
       end
     end
   end
 
   // STAGE 1, RECORDS AND DEADLINES
-  // Delta and span are registered once per layer to keep the fan-out of the window
-  // lookup low.
   typedef struct packed {
     logic       ok;       // valid, k in 0 to 15 and before the deadline
-    logic [8:0] drift;    // 32 k + f
+    logic [8:0] drift;
   } place_t;
 
-  logic                   a1_valid;
-  candidate_t             a1;
-  place_t [3:0][3:0][1:0] a1_place;
-  logic [3:0][3:0][1:0]   a1_delta;   // [layer copy][bank]
-  logic [3:0][1:0]        a1_span_lo, a1_span_hi;
+  logic                         s1_valid;
+  candidate_t                   s1;
+  place_t [3:0][3:0][N_PLACE-1:0] s1_place;
+  logic [3:0][3:0][1:0]         s1_delta;   // [layer copy][bank]
+  logic [3:0][1:0]              s1_span_lo, s1_span_hi;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      a1_valid   <= 1'b0;
-      a1         <= '0;
-      a1_place   <= '0;
-      a1_delta   <= '0;
-      a1_span_lo <= '0;
-      a1_span_hi <= '0;
+      s1_valid   <= 1'b0;
+      s1         <= '0;
+      s1_place   <= '0;
+      s1_delta   <= '0;
+      s1_span_lo <= '0;
+      s1_span_hi <= '0;
     end else begin
-      a1_valid <= c0_valid;
-      a1       <= c0;
+      s1_valid <= c0_valid;
+      s1       <= c0;
       for (int l = 0; l < 4; l++) begin
-        a1_delta[l]   <= c0_delta;
-        a1_span_lo[l] <= c0.span_lo;
-        a1_span_hi[l] <= c0.span_hi;
+        s1_delta[l]   <= c0_delta;
+        s1_span_lo[l] <= c0.span_lo;
+        s1_span_hi[l] <= c0.span_hi;
         for (int r = 0; r < 4; r++)
-          for (int p = 0; p < 2; p++) begin
-            automatic logic [11:0] stamp, k_full;
-            automatic logic [4:0]  fine, k_limit;
-            {stamp, fine, k_limit} = record[l][r][p];
-            k_full = stamp - c0.t0;
-            a1_place[l][r][p] <= '{ok: c0_use[r] && valid[l][r][c0_row[l][r]][p] && k_full[11:4] == '0
-                                       && k_limit[4] && k_limit[3:0] >= k_full[3:0],
-                                   drift: {k_full[3:0], fine}};
+          for (int p = 0; p < N_PLACE; p++) begin
+            automatic logic [11:0] stamp, k;
+            automatic logic [4:0]  fine;
+            automatic logic [3:0]  last;
+            {stamp, fine, last} = record[l][r][p];
+            k = stamp - c0.t0;
+            s1_place[l][r][p] <= '{ok: c0_use[r] && valid[l][r][c0_row[l][r]][p] && k[11:4] == '0 && last >= k[3:0],
+                                   drift: {k[3:0], fine}};
           end
       end
     end
@@ -297,154 +303,120 @@ module seg_assoc
 
   // STAGE 2, WINDOWS
   typedef struct packed {
-    logic       ok;
+    logic       late;     // not associated, sorts last
+    logic [8:0] drift;
+    logic [1:0] delta;
+    logic [1:0] place;
     logic [1:0] lr;       // bit 0 left, bit 1 right
-    logic [8:0] drift;    // 32 k + f
-    logic [1:0] delta;    // column - b + 1
-  } item_t;
+  } entry_t;
 
-  logic                      a2_valid;
-  candidate_t                a2;
-  item_t [3:0][3:0][1:0]     a2_item;
+  logic                             s2_valid;
+  candidate_t                       s2;
+  entry_t [3:0][3:0][N_PLACE-1:0]   s2_entry;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      a2_valid <= 1'b0;
-      a2       <= '0;
-      a2_item  <= '0;
+      s2_valid <= 1'b0;
+      s2       <= '0;
+      s2_entry <= '0;
     end else begin
-      a2_valid <= a1_valid;
-      a2       <= a1;
-      for (int l = 0; l < 4; l++) begin
-        for (int r = 0; r < 4; r++) begin
-          for (int p = 0; p < 2; p++) begin
-            automatic place_t  place = a1_place[l][r][p];
+      s2_valid <= s1_valid;
+      s2       <= s1;
+      for (int l = 0; l < 4; l++)
+        for (int r = 0; r < 4; r++)
+          for (int p = 0; p < N_PLACE; p++) begin
+            automatic place_t     item = s1_place[l][r][p];
             automatic logic [1:0] lr;
-            automatic window_t window;
             for (int c = 0; c < 2; c++) begin
-              window.low   = low_rom[l][c][2'd2 - a1_delta[l][r]][low_from_span_hi(l, c) ? a1_span_hi[l] : a1_span_lo[l]];
-              window.limit = limit_rom[l][c][2'd2 - a1_delta[l][r]][low_from_span_hi(l, c) ? a1_span_lo[l] : a1_span_hi[l]];
-              lr[c] = {1'b0, place.drift} >= window.low && {1'b0, place.drift} < window.limit;
+              automatic logic [9:0] low   = low_rom[l][c][s1_delta[l][r]][low_from_span_hi(l, c) ? s1_span_hi[l] : s1_span_lo[l]];
+              automatic logic [9:0] limit = limit_rom[l][c][s1_delta[l][r]][low_from_span_hi(l, c) ? s1_span_lo[l] : s1_span_hi[l]];
+              lr[c] = {1'b0, item.drift} >= low && {1'b0, item.drift} < limit;
             end
-            a2_item[l][r][p] <= '{ok: place.ok && |lr, lr: lr, drift: place.drift, delta: a1_delta[l][r]};
+            s2_entry[l][r][p] <= '{late: !(item.ok && |lr), drift: item.drift, delta: s1_delta[l][r],
+                                   place: 2'(p), lr: lr};
           end
-        end
-      end
     end
   end
 
-  // STAGES 3 AND 4, TWO HITS PER LAYER, IN ORDER OF STAMP, FINE TIME AND COLUMN
-  // Stamp and fine time order as the drift does, and the column as delta. The eight
-  // records of a layer play a knockout: the winner is the first hit, and the second is
-  // the best of the three records that lost to the winner. Keys of live records differ,
-  // because two records with equal drift and delta sit in the two places of one cell.
-  typedef struct packed {
-    logic       late;    // not ok, sorts last
-    logic [8:0] drift;
-    logic [1:0] delta;
-    logic       place;
-    logic [1:0] lr;
-  } entry_t;
-
-  function automatic entry_t entry_of(input item_t item, input logic place);
-    return '{late: !item.ok, drift: item.drift, delta: item.delta, place: place, lr: item.lr};
-  endfunction
-
+  // STAGES 3 TO 5, TWO HITS PER LAYER IN ORDER OF STAMP, FINE TIME AND COLUMN
+  // Stamp and fine time order as the drift does, and the column as delta. The best two
+  // of each bank are found first, then of each pair of banks, then of the layer. Every
+  // step compares all its inputs at once and then selects.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic ahead(input entry_t a, input entry_t b);
     return {a.late, a.drift, a.delta, a.place} < {b.late, b.drift, b.delta, b.place};
   endfunction
-
-  function automatic item_t item_of(input entry_t e);
-    return e.late ? '0 : '{ok: 1'b1, lr: e.lr, drift: e.drift, delta: e.delta};
-  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [2:0] count_to_three(input logic [7:0] bits);
-    int n = 0;
-    for (int i = 0; i < 8; i++) n += int'(bits[i]);
-    return (n >= 3) ? 3'd3 : 3'(n);
+  typedef entry_t [1:0] two_t;
+
+  function automatic two_t best_two(input entry_t a, input entry_t b, input entry_t c);
+    logic ab, ac, bc;
+    ab = ahead(a, b);
+    ac = ahead(a, c);
+    bc = ahead(b, c);
+    if (ab && ac)       return {bc ? b : c, a};
+    else if (!ab && bc) return {ac ? a : c, b};
+    else                return {ab ? a : b, c};
   endfunction
 
-  logic                   t1_valid;
-  candidate_t             t1;
-  entry_t [3:0][1:0]      t1_win;     // [layer][half], best of four
-  entry_t [3:0][1:0]      t1_semi;    // loser of the half's final
-  entry_t [3:0][1:0]      t1_first;   // loser of the first round against the half's winner
-  logic [3:0]             t1_many;    // three or more records in the layer
+  // best two of two pairs, each already in order
+  function automatic two_t merge_two(input two_t a, input two_t b);
+    logic first, a_second, b_second;
+    first    = ahead(a[0], b[0]);
+    a_second = ahead(a[1], b[0]);
+    b_second = ahead(b[1], a[0]);
+    if (first) return {a_second ? a[1] : b[0], a[0]};
+    else       return {b_second ? b[1] : a[0], b[0]};
+  endfunction
+
+  function automatic logic many(input entry_t [3:0][N_PLACE-1:0] entries);
+    int n = 0;
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < N_PLACE; p++) n += int'(!entries[r][p].late);
+    return n > 2;
+  endfunction
+
+  logic                 s3_valid, s4_valid;
+  candidate_t           s3, s4;
+  two_t [3:0][3:0]      s3_bank;    // [layer][bank]
+  two_t [3:0][1:0]      s4_pair;
+  logic                 s3_cap;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      t1_valid <= 1'b0;
-      t1       <= '0;
-      t1_win   <= '0;
-      t1_semi  <= '0;
-      t1_first <= '0;
-      t1_many  <= '0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s3       <= '0;
+      s4       <= '0;
+      s3_bank  <= '0;
+      s4_pair  <= '0;
+      s3_cap   <= 1'b0;
+      evt_cap  <= 1'b0;
     end else begin
-      t1_valid <= a2_valid;
-      t1       <= a2;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+      s3       <= s2;
+      s4       <= s3;
+      s3_cap   <= s2_valid && (many(s2_entry[0]) || many(s2_entry[1]) || many(s2_entry[2]) || many(s2_entry[3]));
+      evt_cap  <= s3_cap;
       for (int l = 0; l < 4; l++) begin
-        automatic logic [7:0] ok;
-        for (int n = 0; n < 8; n++) ok[n] = a2_item[l][n / 2][n % 2].ok;
-        t1_many[l] <= count_to_three(ok) == 3'd3;
-        for (int h = 0; h < 2; h++) begin
-          automatic entry_t [1:0] win, lose;
-          automatic logic         left;
-          for (int q = 0; q < 2; q++) begin
-            automatic entry_t e0 = entry_of(a2_item[l][2 * h + q][0], 1'b0);
-            automatic entry_t e1 = entry_of(a2_item[l][2 * h + q][1], 1'b1);
-            win[q]  = ahead(e0, e1) ? e0 : e1;
-            lose[q] = ahead(e0, e1) ? e1 : e0;
-          end
-          left = ahead(win[0], win[1]);
-          t1_win[l][h]   <= left ? win[0] : win[1];
-          t1_semi[l][h]  <= left ? win[1] : win[0];
-          t1_first[l][h] <= left ? lose[0] : lose[1];
-        end
-      end
-    end
-  end
-
-  logic                    r2_valid;
-  candidate_t              r2;
-  item_t [3:0][1:0]        r2_kept;   // [layer][hit]
-  logic                    r2_drop;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      r2_valid <= 1'b0;
-      r2       <= '0;
-      r2_kept  <= '0;
-      r2_drop  <= 1'b0;
-    end else begin
-      r2_valid <= t1_valid;
-      r2       <= t1;
-      r2_drop  <= t1_valid && |t1_many;
-      for (int l = 0; l < 4; l++) begin
-        automatic logic   left = ahead(t1_win[l][0], t1_win[l][1]);
-        automatic entry_t best = left ? t1_win[l][0] : t1_win[l][1];
-        automatic entry_t a    = left ? t1_win[l][1] : t1_win[l][0];
-        automatic entry_t b    = left ? t1_semi[l][0] : t1_semi[l][1];
-        automatic entry_t c    = left ? t1_first[l][0] : t1_first[l][1];
-        automatic entry_t next = ahead(a, b) ? (ahead(a, c) ? a : c) : (ahead(b, c) ? b : c);
-        r2_kept[l][0] <= item_of(best);
-        r2_kept[l][1] <= item_of(next);
+        for (int r = 0; r < 4; r++) s3_bank[l][r] <= best_two(s2_entry[l][r][0], s2_entry[l][r][1], s2_entry[l][r][2]);
+        for (int h = 0; h < 2; h++) s4_pair[l][h] <= merge_two(s3_bank[l][2 * h], s3_bank[l][2 * h + 1]);
       end
     end
   end
 
   // PRUNING BOUNDS
+  // Pruning compares y2 - y1 with ceil(low / 2) and floor(high / 2) of the bounds on
+  // 2 (x2 - x1). The slope terms take 4 values per layer distance and are tabulated.
   localparam int LAYER_H_U = 317;
 
-  // The pruning compares y2 - y1 with ceil(low / 2) and floor(high / 2) of the
-  // specification's bounds on 2 (x2 - x1). The slope terms take 4 values per layer
-  // distance, so they are tabulated rather than multiplied.
-  function automatic logic signed [13:0] half_term(input logic [1:0] span, input int offset, input int n,
+  function automatic logic signed [13:0] half_term(input int span, input int offset, input int n,
                                                    input bit round_up);
     int value;
 
-    value = (int'(span) - offset) * LAYER_H_U * n;
+    value = (span - offset) * LAYER_H_U * n;
     return 14'(round_up ? -((-value) >>> 1) : value >>> 1);
   endfunction
 
@@ -453,237 +425,297 @@ module seg_assoc
 
   for (genvar n = 1; n <= 3; n++) begin : g_half_distance
     for (genvar e = 0; e < 4; e++) begin : g_half_end
-      assign half_lo_rom[n][e] = half_term(2'(e), 2, n, 1'b1);
-      assign half_hi_rom[n][e] = half_term(2'(e), 1, n, 1'b0);
+      assign half_lo_rom[n][e] = half_term(e, 2, n, 1'b1);
+      assign half_hi_rom[n][e] = half_term(e, 1, n, 1'b0);
     end
   end
 
-  // STAGE 5, OPTIONS AND POSITIONS
-  logic                    a3_valid;
-  candidate_t              a3;
-  logic [3:0][3:0]         a3_option;   // [layer][option]
-  logic [3:0][3:0][12:0]   a3_y;
-  logic                    a3_drop;
+  // STAGE 5, KEPT HITS, OPTIONS AND POSITIONS
+  // The last merge of the kept hits feeds the options directly. y = x - 1024 b, from
+  // -2047 to 2559.
+  logic                    s5_valid;
+  candidate_t              s5;
+  logic [3:0][3:0]         s5_option;   // [layer][option]
+  logic [3:0][3:0][12:0]   s5_y;
   logic signed [13:0]      bound_lo [1:3];   // on y2 - y1
   logic signed [13:0]      bound_hi [1:3];
+  kept_hit_t [3:0][1:0]    s5_hit;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      a3_valid  <= 1'b0;
-      a3        <= '0;
-      a3_option <= '0;
-      a3_y      <= '0;
-      a3_drop   <= 1'b0;
+      s5_valid  <= 1'b0;
+      s5        <= '0;
+      s5_option <= '0;
+      s5_y      <= '0;
+      s5_hit    <= '0;
       for (int n = 1; n <= 3; n++) begin
         bound_lo[n] <= '0;
         bound_hi[n] <= '0;
       end
     end else begin
-      a3_valid <= r2_valid;
-      a3       <= r2;
-      a3_drop  <= r2_drop;
+      s5_valid <= s4_valid;
+      s5       <= s4;
       for (int n = 1; n <= 3; n++) begin
-        bound_lo[n] <= half_lo_rom[n][r2.span_lo] - 14'(prune_tol);
-        bound_hi[n] <= half_hi_rom[n][r2.span_hi] + 14'(prune_tol);
+        bound_lo[n] <= half_lo_rom[n][s4.span_lo] - 14'(prune_tol);
+        bound_hi[n] <= half_hi_rom[n][s4.span_hi] + 14'(prune_tol);
       end
       for (int l = 0; l < 4; l++) begin
+        /* verilator lint_off UNUSEDSIGNAL */
+        automatic two_t kept = merge_two(s4_pair[l][0], s4_pair[l][1]);
+        /* verilator lint_on UNUSEDSIGNAL */
         for (int h = 0; h < 2; h++) begin
-          automatic item_t              item = r2_kept[l][h];
-          automatic logic signed [12:0] base = 13'(1024 * (int'(item.delta) - 1) + ((l % 2 == 0) ? 512 : 1024));
+          automatic logic signed [12:0] base = 13'(1024 * (int'(kept[h].delta) - 2) + ((l % 2 == 0) ? 512 : 1024));
+          s5_hit[l][h] <= '{delta: kept[h].delta, drift: kept[h].drift};
           for (int lr = 0; lr < 2; lr++) begin
-            a3_option[l][2 * h + lr] <= item.ok && item.lr[lr];
-            a3_y[l][2 * h + lr]      <= (lr != 0) ? base + 13'(item.drift) : base - 13'(item.drift);
+            s5_option[l][2 * h + lr] <= !kept[h].late && kept[h].lr[lr];
+            s5_y[l][2 * h + lr]      <= (lr != 0) ? base + 13'(kept[h].drift) : base - 13'(kept[h].drift);
           end
         end
       end
     end
   end
 
-  // KEPT HITS OF EVERY JOB
-  // The hits wait in LUT RAM at {t0[2], lane} for the job, and the second hits for the
-  // cycle after it. The same entry is written again sixteen cycles later.
-  kept_hit_t [3:0] first_store [16];
-  kept_hit_t [3:0] second_store [16];
-  logic [3:0]      second_entry;
-
-  kept_hit_t [3:0] first_write, second_write;
-
-  always_comb
-    for (int l = 0; l < 4; l++) begin
-      first_write[l]  = '{delta: r2_kept[l][0].delta, drift: r2_kept[l][0].drift};
-      second_write[l] = '{delta: r2_kept[l][1].delta, drift: r2_kept[l][1].drift};
-    end
-
-  always_ff @(posedge clk) begin
-    if (r2_valid) begin
-      first_store[{r2.t0[2], r2.t0[1:0], r2.rank}]  <= first_write;
-      second_store[{r2.t0[2], r2.t0[1:0], r2.rank}] <= second_write;
-    end
-  end
-
   // STAGE 6, PRUNING
-  // A pair fits when y_b - hi <= y_a <= y_b - lo. The two ends are formed once per
-  // option of the upper layer and distance, which halves the subtractions.
-  logic signed [13:0] fit_low  [1:3][1:3][4];   // [upper layer][distance][option], y_b - hi
-  logic signed [13:0] fit_high [1:3][1:3][4];   // y_b - lo
+  // A pair fits when y_b - high <= y_a <= y_b - low and both options exist. The two ends
+  // are formed once per option of the upper layer and distance.
+  logic signed [13:0] fit_low  [1:3][1:3][4];   // [upper layer][distance][option]
+  logic signed [13:0] fit_high [1:3][1:3][4];
 
   always_comb
     for (int b = 1; b < 4; b++)
       for (int n = 1; n < 4; n++)
         for (int ob = 0; ob < 4; ob++) begin
-          fit_low[b][n][ob]  = (n <= b) ? 14'($signed(a3_y[b][ob])) - bound_hi[n] : '0;
-          fit_high[b][n][ob] = (n <= b) ? 14'($signed(a3_y[b][ob])) - bound_lo[n] : '0;
+          fit_low[b][n][ob]  = (n <= b) ? 14'($signed(s5_y[b][ob])) - bound_hi[n] : '0;
+          fit_high[b][n][ob] = (n <= b) ? 14'($signed(s5_y[b][ob])) - bound_lo[n] : '0;
         end
 
-  logic                    a4_valid, a4_drop;
-  candidate_t              a4;
-  logic [3:0][3:0]         a4_option;
-  pair_fits_t              a4_fits;
+  logic        s6_valid;
+  candidate_t  s6;
+  pair_fits_t  s6_fits;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      a4_valid  <= 1'b0;
-      a4        <= '0;
-      a4_drop   <= 1'b0;
-      a4_option <= '0;
-      a4_fits   <= '0;
+      s6_valid <= 1'b0;
+      s6       <= '0;
+      s6_fits  <= '0;
     end else begin
-      a4_valid  <= a3_valid;
-      a4        <= a3;
-      a4_drop   <= a3_drop;
-      a4_option <= a3_option;
+      s6_valid <= s5_valid;
+      s6       <= s5;
       for (int a = 0; a < 3; a++)
         for (int b = a + 1; b < 4; b++)
           for (int oa = 0; oa < 4; oa++)
             for (int ob = 0; ob < 4; ob++) begin
-              automatic logic signed [13:0] y = 14'($signed(a3_y[a][oa]));
-              a4_fits[pair_of(a, b)][oa][ob] <= y >= fit_low[b][b - a][ob] && fit_high[b][b - a][ob] >= y;
+              automatic logic signed [13:0] y = 14'($signed(s5_y[a][oa]));
+              s6_fits[pair_of(a, b)][oa][ob] <= s5_option[a][oa] && s5_option[b][ob]
+                                                && y >= fit_low[b][b - a][ob] && fit_high[b][b - a][ob] >= y;
             end
     end
   end
 
-  // STAGE 7, NONEMPTY ROWS
-  // Absent options are folded into the pair bits, so that a combination is valid
-  // exactly when all of its pairs fit.
-  pair_fits_t       fits;
-  logic [N_ROW-1:0] row_any;
-
-  always_comb begin
-    for (int a = 0; a < 3; a++)
-      for (int b = a + 1; b < 4; b++)
-        for (int oa = 0; oa < 4; oa++)
-          for (int ob = 0; ob < 4; ob++)
-            fits[pair_of(a, b)][oa][ob] = a4_fits[pair_of(a, b)][oa][ob] && a4_option[a][oa] && a4_option[b][ob];
-    for (int r = 0; r < N_ROW; r++) row_any[r] = row_nonempty(fits, r);
-  end
-
-  // The pair bits wait in LUT RAM at {t0[2], lane}, one copy for the row bits of the
-  // job and one for the lanes, which read it with the job.
-  pair_fits_t fits_row_store [16];
-  pair_fits_t fits_lane_store [16];
-  pair_fits_t a6_fits;
-
-  always_ff @(posedge clk)
-    if (a4_valid) begin
-      fits_row_store[{a4.t0[2], a4.t0[1:0], a4.rank}]  <= fits;
-      fits_lane_store[{a4.t0[2], a4.t0[1:0], a4.rank}] <= fits;
-    end
-
-  logic                  a5_valid, a5_drop;
-  candidate_t            a5;
-  logic [N_ROW-1:0]      a5_row_any;
+  // STAGE 7, COMBINATIONS AND ROW COUNTS
+  // The counts are plain sums, wide enough for all 512 combinations, because a
+  // saturation after every adder doubled the depth of the prefix.
+  logic                         s7_valid;
+  candidate_t                   s7;
+  logic [N_ROW-1:0][15:0]       s7_rows;
+  logic [N_ROW-1:0][4:0]        s7_count;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      a5_valid   <= 1'b0;
-      a5_drop    <= 1'b0;
-      a5         <= '0;
-      a5_row_any <= '0;
+      s7_valid <= 1'b0;
+      s7       <= '0;
+      s7_rows  <= '0;
+      s7_count <= '0;
     end else begin
-      a5_valid   <= a4_valid;
-      a5_drop    <= a4_drop;
-      a5         <= a4;
-      a5_row_any <= row_any;
+      s7_valid <= s6_valid;
+      s7       <= s6;
+      for (int r = 0; r < N_ROW; r++) begin
+        automatic logic [15:0] bits = row_bits(s6_fits, r);
+        s7_rows[r]  <= bits;
+        s7_count[r] <= 5'($countones(bits));
+      end
     end
   end
 
-  // STAGE 8, FIRST TWO ROWS
-  function automatic logic [4:0] lowest32(input logic [31:0] bits);
-    for (int r = 0; r < 32; r++)
-      if (bits[r]) return 5'(r);
-    return 5'd0;
+  // STAGE 8, COMBINATIONS BEFORE EACH ROW OF ITS GROUP OF FOUR ROWS
+  logic                         s8_valid;
+  candidate_t                   s8;
+  logic [N_ROW-1:0][15:0]       s8_rows;
+  logic [N_ROW-1:0][6:0]        s8_before, s8_through;   // within the row's group
+  logic [7:0][6:0]              s8_group;                // combinations of each group
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s8_valid   <= 1'b0;
+      s8         <= '0;
+      s8_rows    <= '0;
+      s8_before  <= '0;
+      s8_through <= '0;
+      s8_group   <= '0;
+    end else begin
+      s8_valid <= s7_valid;
+      s8       <= s7;
+      s8_rows  <= s7_rows;
+      for (int g = 0; g < 8; g++) begin
+        automatic logic [6:0] count0 = 7'(s7_count[4 * g]);
+        automatic logic [6:0] count1 = 7'(s7_count[4 * g + 1]);
+        automatic logic [6:0] count2 = 7'(s7_count[4 * g + 2]);
+        automatic logic [6:0] count3 = 7'(s7_count[4 * g + 3]);
+        s8_before[4 * g]      <= '0;
+        s8_before[4 * g + 1]  <= count0;
+        s8_before[4 * g + 2]  <= count0 + count1;
+        s8_before[4 * g + 3]  <= (count0 + count1) + count2;
+        s8_through[4 * g]     <= count0;
+        s8_through[4 * g + 1] <= count0 + count1;
+        s8_through[4 * g + 2] <= (count0 + count1) + count2;
+        s8_through[4 * g + 3] <= (count0 + count1) + (count2 + count3);
+        s8_group[g]           <= (count0 + count1) + (count2 + count3);
+      end
+    end
+  end
+
+  // STAGE 9, LANES LEFT FOR EACH GROUP
+  // Lane j lies in group g when the combinations before the group are at most j, and
+  // then at offset j - (combinations before the group) within it.
+  logic [7:0][9:0] group_ahead;   // combinations before each group
+
+  always_comb begin
+    automatic logic [9:0] pair01 = 10'(s8_group[0]) + 10'(s8_group[1]);
+    automatic logic [9:0] pair45 = 10'(s8_group[4]) + 10'(s8_group[5]);
+    automatic logic [9:0] first4 = pair01 + (10'(s8_group[2]) + 10'(s8_group[3]));
+    group_ahead[0] = '0;
+    group_ahead[1] = 10'(s8_group[0]);
+    group_ahead[2] = pair01;
+    group_ahead[3] = pair01 + 10'(s8_group[2]);
+    group_ahead[4] = first4;
+    group_ahead[5] = first4 + 10'(s8_group[4]);
+    group_ahead[6] = first4 + pair45;
+    group_ahead[7] = first4 + (pair45 + 10'(s8_group[6]));
+  end
+
+  logic                                s9_valid;
+  candidate_t                          s9;
+  logic [N_ROW-1:0][15:0]              s9_rows;
+  logic [N_ROW-1:0][6:0]               s9_before, s9_through;
+  logic [7:0][N_LANE_FIT-1:0]          s9_reach;    // [group][lane], lane j is not before the group
+  logic [7:0][N_LANE_FIT-1:0][2:0]     s9_offset;   // j less the combinations before the group
+  logic [9:0]                          s9_last_ahead;
+  logic [6:0]                          s9_last_group;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s9_valid      <= 1'b0;
+      s9            <= '0;
+      s9_rows       <= '0;
+      s9_before     <= '0;
+      s9_through    <= '0;
+      s9_reach      <= '0;
+      s9_offset     <= '0;
+      s9_last_ahead <= '0;
+      s9_last_group <= '0;
+    end else begin
+      s9_valid      <= s8_valid;
+      s9            <= s8;
+      s9_rows       <= s8_rows;
+      s9_before     <= s8_before;
+      s9_through    <= s8_through;
+      s9_last_ahead <= group_ahead[7];
+      s9_last_group <= s8_group[7];
+      for (int g = 0; g < 8; g++)
+        for (int j = 0; j < N_LANE_FIT; j++) begin
+          s9_reach[g][j]  <= group_ahead[g][9:3] == '0 && group_ahead[g][2:0] <= 3'(j);
+          s9_offset[g][j] <= 3'(j) - group_ahead[g][2:0];
+        end
+    end
+  end
+
+  // STAGE 10, ROW OF EACH LANE
+  // Lane j takes the row whose combinations before it are at most j and through it more
+  // than j, and in it the set bit of rank j less the combinations before the row.
+  logic                           s10_valid;
+  candidate_t                     s10;
+  logic [N_LANE_FIT-1:0]          s10_on;
+  logic [N_LANE_FIT-1:0][15:0]    s10_bits;
+  logic [N_LANE_FIT-1:0][4:0]     s10_row;
+  logic [N_LANE_FIT-1:0][2:0]     s10_offset, s10_before;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s10_valid  <= 1'b0;
+      s10        <= '0;
+      s10_on     <= '0;
+      s10_bits   <= '0;
+      s10_row    <= '0;
+      s10_offset <= '0;
+      s10_before <= '0;
+      evt_overflow <= 1'b0;
+    end else begin
+      s10_valid <= s9_valid;
+      evt_overflow <= s9_valid && 10'(s9_last_ahead) + 10'(s9_last_group) > 10'd8;
+      s10       <= s9;
+      for (int j = 0; j < N_LANE_FIT; j++) begin
+        automatic logic [15:0] bits   = '0;
+        automatic logic [4:0]  row    = '0;
+        automatic logic [2:0]  offset = '0;
+        automatic logic [2:0]  lower  = '0;
+        automatic logic        on     = 1'b0;
+        for (int r = 0; r < N_ROW; r++) begin
+          automatic logic [2:0] left = s9_offset[r / 4][j];
+          if (s9_reach[r / 4][j] && s9_before[r] <= 7'(left) && s9_through[r] > 7'(left)) begin
+            bits   = bits | s9_rows[r];
+            row    = row | 5'(r);
+            offset = offset | left;
+            lower  = lower | s9_before[r][2:0];
+            on     = 1'b1;
+          end
+        end
+        s10_on[j]     <= s9_valid && on;
+        s10_bits[j]   <= bits;
+        s10_row[j]    <= row;
+        s10_offset[j] <= offset;
+        s10_before[j] <= lower;
+      end
+    end
+  end
+
+  // STAGE 11, COMBINATION OF EACH LANE
+  // The set bits before each bit are counted per nibble and the nibbles' counts added,
+  // so that no count ripples through the sixteen bits.
+  function automatic logic [3:0] nth_bit(input logic [15:0] bits, input logic [2:0] rank);
+    logic [3:0]      index;
+    logic [2:0][2:0] nibble_count;
+    logic [3:0][3:0] nibble_before;
+    index = '0;
+    for (int h = 0; h < 3; h++) nibble_count[h] = 3'($countones(bits[4 * h +: 4]));
+    nibble_before[0] = '0;
+    nibble_before[1] = 4'(nibble_count[0]);
+    nibble_before[2] = 4'(nibble_count[0]) + 4'(nibble_count[1]);
+    nibble_before[3] = 4'(nibble_count[0]) + 4'(nibble_count[1]) + 4'(nibble_count[2]);
+    for (int b = 0; b < 16; b++) begin
+      automatic logic [3:0] seen = nibble_before[b / 4] + 4'($countones(bits[4 * (b / 4) +: 4] & 4'((1 << (b % 4)) - 1)));
+      if (bits[b] && seen == {1'b0, rank}) index = index | 4'(b);
+    end
+    return index;
   endfunction
 
-  logic [N_ROW-1:0]      rows_one, rows_two;   // nonempty rows after the first, after the second
-
-  assign rows_one = a5_row_any & (a5_row_any - 32'd1);
-
-  logic                  a6_valid, a6_drop;
-  /* verilator lint_off UNUSEDSIGNAL */
-  candidate_t            a6;        // t0, rank and bin go on with the job
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [N_ROW-1:0]      a6_rows;   // rows after the first
-  logic [4:0]            first_row, second_row;
-  logic                  second_any;
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      a6_valid   <= 1'b0;
-      a6_drop    <= 1'b0;
-      a6         <= '0;
-      a6_rows    <= '0;
-      first_row  <= '0;
-      second_row <= '0;
-      second_any <= 1'b0;
+      job_valid  <= 1'b0;
+      job_cand   <= '0;
+      lane_valid <= '0;
+      lane_combo <= '0;
     end else begin
-      a6_valid   <= a5_valid;
-      a6_drop    <= a5_drop;
-      a6         <= a5;
-      a6_rows    <= rows_one;
-      first_row  <= lowest32(a5_row_any);
-      second_row <= lowest32(rows_one);
-      second_any <= rows_one != '0;
+      job_valid <= s10_valid;
+      job_cand  <= s10;
+      for (int j = 0; j < N_LANE_FIT; j++) begin
+        lane_valid[j] <= s10_on[j];
+        lane_combo[j] <= combo_decode({s10_row[j], nth_bit(s10_bits[j], s10_offset[j] - s10_before[j])});
+      end
     end
   end
 
-  // STAGE 9, JOB
-  lane_job_t job_body;   // everything but the pair bits and the first hits
-
-  assign a6_fits = fits_row_store[{a6.t0[2], a6.t0[1:0], a6.rank}];
-
-  assign rows_two = a6_rows & (a6_rows - 32'd1);
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      job_valid    <= 1'b0;
-      job_lane     <= '0;
-      job_body     <= '0;
-      second_entry <= '0;
-      evt_drop     <= 1'b0;
-    end else begin
-      job_valid            <= a6_valid;
-      job_lane             <= {a6.t0[1:0], a6.rank};
-      job_body.t0          <= a6.t0;
-      job_body.rank        <= a6.rank;
-      job_body.bin         <= a6.bin;
-      job_body.first_row   <= first_row;
-      job_body.first_bits  <= row_bits(a6_fits, first_row);
-      job_body.second_row  <= second_row;
-      job_body.second_bits <= second_any ? row_bits(a6_fits, second_row) : 16'd0;
-      job_body.row_any     <= rows_two & (rows_two - 32'd1);
-      job_body.fetch_any   <= rows_two != '0;
-      job_body.fetch_row   <= lowest32(rows_two);
-      second_entry         <= {job_body.t0[2], job_lane};
-      evt_drop             <= a6_drop;
-    end
-  end
-
-  always_comb begin
-    job           = job_body;
-    job.fits      = fits_lane_store[{job_body.t0[2], job_lane}];
-    job.hit_first = first_store[{job_body.t0[2], job_lane}];
-  end
-
-  assign job_second = second_store[second_entry];
+  // POSITIONS AND KEPT HITS OF THE JOB
+  seg_delay #(.W($bits(lane_y)), .D(6)) u_y_delay (.clk(clk), .d(s5_y), .q(lane_y));
+  seg_delay #(.W($bits(lane_hit)), .D(6)) u_hit_delay (.clk(clk), .d(s5_hit), .q(lane_hit));
 
 endmodule

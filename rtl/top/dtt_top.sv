@@ -189,16 +189,15 @@ module dtt_top
   end
 
   // SUPERLAYERS
-  logic [1:0]            assoc_valid, seg_valid, group_done;
+  logic [1:0]            assoc_valid, seg_valid;
   hit_t [1:0]            assoc_hit;
   logic [1:0][111:0]     assoc_entry;
   segment_t [1:0]        seg;
-  logic [11:0]           group_t0 [2];
   logic [1:0][7:0]       vote_evt, hist_evt, seg_evt;
 
   for (genvar s = 0; s < N_SL; s++) begin : g_sl
-    logic [1:0]  vote_valid, vote_ready;
-    vote_t [1:0] vote;
+    logic [N_VPORT-1:0]  vote_valid;
+    vote_t [N_VPORT-1:0] vote;
     logic [N_WAY-1:0]       scan_valid;
     scan_word_t [N_WAY-1:0] scan;
 
@@ -213,7 +212,6 @@ module dtt_top
       .lane_pop    (hit_pop[N_LANE_SL*s +: N_LANE_SL]),
       .vote_valid  (vote_valid),
       .vote        (vote),
-      .vote_ready  (vote_ready),
       .assoc_valid (assoc_valid[s]),
       .assoc_hit   (assoc_hit[s]),
       .assoc_entry (assoc_entry[s]),
@@ -235,7 +233,6 @@ module dtt_top
       .clear_sweep (clear_sweep),
       .vote_valid  (vote_valid),
       .vote        (vote),
-      .vote_ready  (vote_ready),
       .scan_valid  (scan_valid),
       .scan        (scan),
       .sweep_busy  (sweep_busy[s]),
@@ -257,8 +254,6 @@ module dtt_top
       .assoc_entry (assoc_entry[s]),
       .seg_valid   (seg_valid[s]),
       .seg         (seg[s]),
-      .group_done  (group_done[s]),
-      .group_t0    (group_t0[s]),
       .evt         (seg_evt[s]),
       .ecc_inject  (ecc_inject[3])
     );
@@ -278,8 +273,6 @@ module dtt_top
     .cfg         (cfg),
     .seg_valid   (seg_valid),
     .seg         (seg),
-    .group_done  (group_done),
-    .group_t0    (group_t0),
     .frame_valid (frame_valid),
     .frame       (frame),
     .evt         (corr_evt),

@@ -1,4 +1,4 @@
-// Projection table: two copies for the hit lookups, bus load and read back, scrubber.
+// Projection table: a copy for released hits, a copy for widenings, bus load and read back, scrubber.
 module vote_table
   import dtt_constants_pkg::*;
   import vote_pkg::*;
@@ -10,12 +10,13 @@ module vote_table
   input  logic [2:0]        rst_tmr,
   input  logic              rst,
 
-  // HIT LOOKUP, raw words in the cycle after the read
-  // Copy look_copy reads look_addr in every cycle, whether or not a hit is taken, so the
-  // other copy is always free for the read back and the scrubber.
-  input  logic              look_copy,
-  input  logic [6:0]        look_addr,
+  // LOOKUPS, raw words in the cycle after the read, held until the next read of the copy
+  input  logic [1:0]        look_re,       // per copy
+  input  logic [1:0][6:0]   look_addr,
+  input  logic              copy0_idle,    // no hit waits for the output of copy 0
+  input  logic              copy1_hold,    // a widening waits for the output of copy 1
   output logic [1:0][1:0][71:0] look_word,   // copy, half
+  output logic              rb_busy,       // a read back is about to take copy 1
 
   // BUS
   input  logic              tbl_we,
@@ -96,7 +97,7 @@ module vote_table
 
   assign write_word = bus_we ? bus_word : wb_word;
 
-  // An injected error is written into copy 0, half 0 only, so that the other copy still reads clean.
+  // An injected error is written into half 0 of both copies.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       inject_single <= 1'b0;
@@ -110,7 +111,8 @@ module vote_table
     end
 
   // READ BACK AND SCRUB READS
-  // Both use the copy that no hit can read in that cycle. The raw word is registered before
+  // The read back takes copy 1 ahead of the widenings, which hold off while rb_busy is high. The
+  // scrubber reads a copy only in a cycle that no lookup needs. The raw word is registered before
   // the decode to keep the EBR output delay and the decoder in separate cycles.
   logic       rb_req;
   logic       rb_issue;
@@ -143,11 +145,11 @@ module vote_table
   logic       bus_hits_scrub;
   logic       bus_hits_wb;
 
-  assign svc_copy    = !look_copy;
-  // The read back always reads copy 0, so it waits at most one cycle for that copy to be free.
-  assign rb_issue    = rb_req && look_copy;
+  assign rb_busy     = tbl_re || rb_req;
+  assign rb_issue    = rb_req && !look_re[1] && !copy1_hold;
+  assign svc_copy    = rb_issue ? 1'b1 : scrub_ptr[7];
   assign scrub_issue = !rst && !rb_issue && !wb_pending && !scrub_read && !raw_scrub && !dec_scrub
-                       && look_copy != scrub_ptr[7];
+                       && (scrub_ptr[7] ? !look_re[1] && !copy1_hold : !look_re[0] && copy0_idle);
 
   tmr_reg #(.WIDTH(8)) u_scrub_ptr (
     .clk      (clk),
@@ -246,9 +248,9 @@ module vote_table
     for (int c = 0; c < 2; c++) begin
       ram_re[c]    = 1'b0;
       ram_raddr[c] = '0;
-      if (look_copy == c[0]) begin
+      if (look_re[c]) begin
         ram_re[c]    = 1'b1;
-        ram_raddr[c] = {2'b00, look_addr};
+        ram_raddr[c] = {2'b00, look_addr[c]};
       end else if (svc_copy == c[0] && rb_issue) begin
         ram_re[c]    = 1'b1;
         ram_raddr[c] = {2'b00, rb_addr};
@@ -262,8 +264,10 @@ module vote_table
       ram_wdata[c] = write_word;
     end
 
-    if (bus_we && inject_single) ram_wdata[0][0][0]   = ~ram_wdata[0][0][0];
-    if (bus_we && inject_double) ram_wdata[0][0][1:0] = ~ram_wdata[0][0][1:0];
+    for (int c = 0; c < 2; c++) begin
+      if (bus_we && inject_single) ram_wdata[c][0][0]   = ~ram_wdata[c][0][0];
+      if (bus_we && inject_double) ram_wdata[c][0][1:0] = ~ram_wdata[c][0][1:0];
+    end
   end
 
   wire unused = scrub_ptr_mismatch;

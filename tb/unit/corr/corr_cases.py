@@ -2,15 +2,18 @@
 import argparse
 import itertools
 import random
+import sys
 from pathlib import Path
 
-OPEN_BX = 39        # group G takes segments from bx = 4G + 39
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
+from dtt import trigger  # noqa: E402
+
+ARRIVAL = 89        # rank r of crossing T arrives in cycle 2 T + 89 + r
 ZSEP = 5730
-ZSEP_TAN = 5856
 
 
 class Segment:
-    def __init__(self, sl, t0, rank, hits, x_ref, tan, chi2, ids, slot=None):
+    def __init__(self, sl, t0, rank, hits, x_ref, tan, chi2, ids, cycle=None):
         self.sl = sl
         self.t0 = t0
         self.rank = rank
@@ -19,11 +22,8 @@ class Segment:
         self.tan = tan
         self.chi2 = chi2
         self.ids = ids          # four (column, stamp mod 64, fine) or None
-        self.slot = slot        # arrival cycle within the group window, or an absolute cycle
-        self.cycle = None
+        self.cycle = cycle      # arrival cycle, the due one when None
         self.accepted = True
-        self.lost = False
-        self.dropped = False
 
 
 class IdPool:
@@ -56,127 +56,49 @@ def encode_id(hit, layer):
     return (1 << 17) | (column << 11) | (stamp << 5) | fine
 
 
-def shared(a, b):
-    return sum(1 for x, y in zip(a.ids, b.ids) if x is not None and x == y)
-
-
-def better(y, x):
-    if y.hits != x.hits:
-        return y.hits > x.hits
-    if y.chi2 != x.chi2:
-        return y.chi2 < x.chi2
-    if y.t0 != x.t0:
-        return y.t0 < x.t0
-    return y.rank < x.rank
-
-
-def ghosts(segments):
-    live = [s for s in segments if s.accepted]
-    for x in live:
-        end = (x.t0 // 4) * 4 + 3
-        for y in live:
-            if y is x or y.sl != x.sl:
-                continue
-            if x.t0 - 16 <= y.t0 <= end and shared(x, y) >= 3 and better(y, x):
-                x.dropped = True
-                break
-
-
 def saturate(value, low, high):
     return max(low, min(high, value))
 
 
-def chi2_field(chi2):
-    return min(chi2 >> 4, 255)
-
-
-def primitive(sl_mask, hits, position, tan, chi2):
-    return (sl_mask << 38) | ((hits - 1) << 35) | (position << 19) | ((tan & 0x7FF) << 8) | chi2_field(chi2)
-
-
-def crossing_frame(t0, segments, window):
-    a_list = sorted([s for s in segments if s.sl == 0], key=lambda s: s.rank)
-    b_list = sorted([s for s in segments if s.sl == 1], key=lambda s: s.rank)
-    taken = set()
-    prims = []
-    for a in a_list:
-        partner = None
-        for b in b_list:
-            if b.rank in taken:
-                continue
-            diff = b.x_ref - a.x_ref
-            pred = ((a.tan + b.tan) * ZSEP) >> 10
-            if abs(diff - pred) <= window:
-                partner = b
-                break
-        if partner is None:
-            prims.append(((-a.hits, a.chi2, 1, a.rank, 0),
-                          primitive(1, a.hits, a.x_ref, a.tan, a.chi2)))
-            continue
-        b = partner
-        taken.add(b.rank)
-        diff = b.x_ref - a.x_ref
-        tan = saturate((diff * ZSEP_TAN + 32768) >> 16, -1024, 1023)
-        chi2 = max(a.chi2, b.chi2)
-        prims.append(((-(a.hits + b.hits), chi2, 0, a.rank, b.rank),
-                      primitive(3, a.hits + b.hits, (a.x_ref + b.x_ref) >> 1, tan, chi2)))
-    for b in b_list:
-        if b.rank not in taken:
-            prims.append(((-b.hits, b.chi2, 2, 0, b.rank),
-                          primitive(2, b.hits, b.x_ref, b.tan, b.chi2)))
-    prims.sort()
-    best = [p for _, p in prims[:2]]
-    valid = (1 if len(best) > 0 else 0) | (2 if len(best) > 1 else 0)
-    p0 = best[0] if len(best) > 0 else 0
-    p1 = best[1] if len(best) > 1 else 0
-    matches = len(a_list) + len(b_list) - len(prims)
-    return ((t0 % 4096) << 84) | (valid << 82) | (p0 << 40) | p1, matches, max(0, len(prims) - 2)
-
-
-# Crossings are absolute here and wrap to 12 bits only in the case file.
+# Crossings are absolute here and wrap to 12 bits only in the case file. The
+# expected frames come from the model's ghost rule with the window ending at
+# the segment's own crossing, its matching and its frame bits.
 class Case:
-    def __init__(self, name, start_bx=0, window=40, shuffle=None):
+    def __init__(self, name, start_bx=0, window=40):
         self.name = name
-        self.shuffle = shuffle  # random arrival order inside the window
         self.start_bx = start_bx
         self.window = window
         self.segments = []
-        self.injects = []       # (cycle, value)
         self.resets = []        # (cycle, length)
         self.jumps = []         # (cycle, crossings added to bx)
+        self.absent = []        # crossings whose frame must not be written
         self.ids = IdPool()
 
     def cycle_of(self, crossing, phase):
+        for cycle, offset in self.jumps:
+            if crossing >= self.start_bx + cycle // 2 + offset:
+                crossing -= offset
         return 2 * (crossing - self.start_bx) + phase
 
-    def add(self, sl, t0, rank=0, hits=4, x_ref=20000, tan=0, chi2=100, ids=None, slot=None):
+    def due(self, seg):
+        cycle = 2 * seg.t0 + ARRIVAL + seg.rank
+        return self.cycle_of(cycle // 2, cycle % 2)
+
+    def add(self, sl, t0, rank=0, hits=4, x_ref=20000, tan=0, chi2=100, ids=None, cycle=None):
         if ids is None:
             ids = self.ids.layers(hits)
-        seg = Segment(sl, t0, rank, hits, x_ref, tan, chi2, ids, slot)
+        seg = Segment(sl, t0, rank, hits, x_ref, tan, chi2, ids, cycle)
         self.segments.append(seg)
         return seg
 
     def schedule(self):
-        """Give every segment a free arrival cycle inside its group window."""
         busy = set()
-        for seg in sorted(self.segments, key=lambda s: (s.slot is None, s.t0, s.rank)):
-            if seg.slot is not None and seg.slot >= 8:
-                seg.cycle = seg.slot
-            else:
-                group = seg.t0 // 4
-                first = self.cycle_of(4 * group + OPEN_BX, 0)
-                offsets = [seg.slot] if seg.slot is not None else list(range(8))
-                if self.shuffle is not None and seg.slot is None:
-                    self.shuffle.shuffle(offsets)
-                for k in offsets:
-                    if (seg.sl, first + k) not in busy:
-                        seg.cycle = first + k
-                        break
-                assert seg.cycle is not None, "group window full"
+        for seg in self.segments:
+            if seg.cycle is None:
+                seg.cycle = self.due(seg)
+            assert (seg.sl, seg.cycle) not in busy, f"two segments in cycle {seg.cycle}"
             busy.add((seg.sl, seg.cycle))
-            group = seg.t0 // 4
-            first = self.cycle_of(4 * group + OPEN_BX, 0)
-            seg.accepted = first <= seg.cycle < first + 8
+            seg.accepted = seg.cycle == self.due(seg)
             # a reset clears every segment taken before it ends
             for start, length in self.resets:
                 if seg.cycle < start + length:
@@ -184,45 +106,37 @@ class Case:
 
     def write(self, path, first, last):
         self.schedule()
-        ghosts(self.segments)
-        for cycle, value in self.injects:
-            later = sorted((s for s in self.segments if s.accepted and s.cycle >= cycle),
-                           key=lambda s: (s.cycle, s.sl))
-            if later and value & 2:
-                later[0].lost = True
-        counts = {"match": 0, "beyond": 0, "ghost": 0, "late": 0, "early": 0,
-                  "corrected": 0, "uncorrectable": 0}
-        for cycle, value in self.injects:
-            later = [s for s in self.segments if s.accepted and s.cycle >= cycle]
-            if later:
-                counts["uncorrectable" if value & 2 else "corrected"] += 1
+        model = trigger.TriggerModel(trigger.Config(match_window=self.window, ghost_after=False))
+        for sl in range(2):
+            model.segments[sl] = [trigger.Segment(s.sl, s.t0, s.rank, s.hits, s.x_ref, s.tan, s.chi2, s.ids,
+                                                  None, None)
+                                  for s in self.segments if s.sl == sl and s.accepted]
+            model._ghosts(sl)
+        counts = {"match": 0, "beyond": 0, "ghost": 0, "late": 0, "early": 0}
         lines = [f"start {self.start_bx}", f"window {self.window}", f"range {first % 4096} {last - first + 1}"]
-        for cycle, value in self.injects:
-            lines.append(f"inject {cycle} {value}")
         for cycle, length in self.resets:
             lines.append(f"reset {cycle} {length}")
         for cycle, offset in self.jumps:
             lines.append(f"jump {cycle} {offset}")
+        for t0 in self.absent:
+            lines.append(f"absent {t0 % 4096}")
         for seg in sorted(self.segments, key=lambda s: (s.cycle, s.sl)):
             ids = " ".join(f"{encode_id(h, layer):05x}" for layer, h in enumerate(seg.ids))
             lines.append(f"seg {seg.cycle} {seg.sl} {seg.t0 % 4096} {seg.rank} {seg.hits} {seg.x_ref} "
                          f"{seg.tan & 0x7FF} {seg.chi2} {ids}")
             if any(seg.cycle < start + length for start, length in self.resets):
                 continue
-            if not seg.accepted:
-                group = seg.t0 // 4
-                if seg.cycle < self.cycle_of(4 * group + OPEN_BX, 0):
-                    counts["early"] += 1
-                else:
-                    counts["late"] += 1
+            if seg.cycle > self.due(seg):
+                counts["late"] += 1
+            elif seg.cycle < self.due(seg):
+                counts["early"] += 1
+        counts["ghost"] = len({(g.t0, g.rank) for g in model.ghosts if first <= g.t0 <= last})
         for t0 in range(first, last + 1):
-            here = [s for s in self.segments if s.accepted and s.t0 == t0]
-            ghost_ranks = {s.rank for s in here if s.dropped}
-            counts["ghost"] += len(ghost_ranks)
-            kept = [s for s in here if not s.dropped and not s.lost]
-            frame, matches, beyond = crossing_frame(t0, kept, self.window)
-            counts["match"] += matches
-            counts["beyond"] += beyond
+            kept = [sorted((s for s in model.segments[sl] if s.t0 == t0), key=lambda s: s.rank) for sl in range(2)]
+            prims = model.match(t0, kept[0], kept[1])
+            counts["match"] += sum(1 for p in prims if p.sl_mask == 0b11)
+            counts["beyond"] += max(0, len(prims) - 2)
+            frame = trigger.frame_bits(t0, prims[:2])
             if frame != (t0 % 4096) << 84:
                 lines.append(f"frame {t0 % 4096} {frame:024x}")
         for name, value in counts.items():
@@ -234,69 +148,61 @@ class Case:
 
 def ghost_case():
     case = Case("ghost", start_bx=0)
-    base = 100
-    for slot in range(4):
-        # later in the same group and better: dropped
-        t = base + 4 * (8 * slot)
-        x = case.add(0, t + slot, hits=3, chi2=50)
-        case.add(0, t + 3, rank=1, hits=4, chi2=80, ids=[x.ids[0], x.ids[1], x.ids[2], case.ids.fresh()])
-        # earlier in the same group and worse: the earlier one is dropped
-        y = case.add(1, t + slot, hits=4, chi2=60)
-        if slot > 0:
-            case.add(1, t, rank=1, hits=4, chi2=61, ids=[y.ids[0], y.ids[1], case.ids.fresh(), y.ids[3]])
-        # a better segment 16 crossings earlier drops it, one 17 earlier does not
-        u = case.add(0, t + 20 + slot, hits=4, chi2=200)
-        case.add(0, t + 4 + slot, hits=4, chi2=100, ids=[u.ids[0], case.ids.fresh(), u.ids[2], u.ids[3]])
-        v = case.add(1, t + 21 + slot, hits=4, chi2=200)
-        case.add(1, t + 4 + slot, rank=1, hits=4, chi2=100, ids=[v.ids[0], v.ids[1], v.ids[2], case.ids.fresh()])
-        # next group and better: outside the window
-        w = case.add(0, t + 8 + slot, rank=1, hits=3, chi2=500)
-        case.add(0, t + 12 + slot, rank=1, hits=4, chi2=10, ids=[w.ids[0], w.ids[1], w.ids[2], case.ids.fresh()])
+    t = 100
+    for sl in range(2):
+        # the same crossing: the better rank drops the other, rank 0 wins ties
+        for r0_chi2, r1_chi2 in ((80, 50), (50, 80), (60, 60)):
+            x = case.add(sl, t, rank=0, hits=4, chi2=r0_chi2)
+            case.add(sl, t, rank=1, hits=4, chi2=r1_chi2, ids=[x.ids[0], x.ids[1], x.ids[2], case.ids.fresh()])
+            t += 1
+        # more hits wins over a lower chi2
+        x = case.add(sl, t, rank=0, hits=3, chi2=5)
+        case.add(sl, t, rank=1, hits=4, chi2=500, ids=[x.ids[0], x.ids[1], x.ids[2], case.ids.fresh()])
+        t += 1
+        # a better segment 16 crossings before drops it, one 17 before does not
+        for distance in (1, 8, 15, 16, 17):
+            for rank in range(2):
+                y = case.add(sl, t, rank=rank, hits=4, chi2=100)
+                case.add(sl, t + distance, rank=1 - rank, hits=4, chi2=200,
+                         ids=[y.ids[0], case.ids.fresh(), y.ids[2], y.ids[3]])
+                t += 20
+        # a better segment in a later crossing drops nothing, and the later one is kept
+        y = case.add(sl, t + 1, rank=0, hits=4, chi2=10)
+        case.add(sl, t, rank=1, hits=4, chi2=300, ids=[y.ids[0], y.ids[1], y.ids[2], case.ids.fresh()])
+        t += 4
+        # equal keys in two crossings: the earlier one wins
+        y = case.add(sl, t, rank=1, hits=3, chi2=77)
+        case.add(sl, t + 3, rank=0, hits=3, chi2=77, ids=list(y.ids))
+        t += 6
 
-    # pairs around the bank shift, with the arrival cycle in the group window
-    # given: the last arrival of a group and the first of the next, where the
-    # better earlier one drops the later one and the better later one does not
-    # touch the earlier one
-    y = case.add(0, 243, hits=4, chi2=50, slot=7)
-    case.add(0, 244, hits=4, chi2=60, ids=[y.ids[0], y.ids[1], y.ids[2], case.ids.fresh()], slot=0)
-    y = case.add(1, 251, hits=4, chi2=60, slot=7)
-    case.add(1, 252, hits=4, chi2=50, ids=[case.ids.fresh(), y.ids[1], y.ids[2], y.ids[3]], slot=0)
-    # the last two arrivals of one group, the later one better
-    y = case.add(0, 257, hits=3, chi2=90, slot=6)
-    case.add(0, 258, hits=4, chi2=90, ids=[y.ids[0], y.ids[1], y.ids[2], case.ids.fresh()], slot=7)
-    # four groups apart, 16 crossings (dropped) and 17 crossings (kept), with
-    # the later segment first in its group
-    y = case.add(0, 267, hits=4, chi2=10, slot=7)
-    case.add(0, 283, hits=4, chi2=20, ids=[y.ids[0], case.ids.fresh(), y.ids[2], y.ids[3]], slot=0)
-    y = case.add(1, 265, hits=4, chi2=10, slot=7)
-    case.add(1, 282, hits=4, chi2=20, ids=[y.ids[0], y.ids[1], case.ids.fresh(), y.ids[3]], slot=0)
-
-    # ties: equal hits and chi2, earlier crossing wins, then rank 0
-    t = 300
-    p = case.add(0, t + 1, hits=4, chi2=77)
-    case.add(0, t + 2, hits=4, chi2=77, ids=list(p.ids))
-    q = case.add(1, t + 1, rank=1, hits=4, chi2=77)
-    case.add(1, t + 1, rank=0, hits=4, chi2=77, ids=[q.ids[0], q.ids[1], q.ids[2], case.ids.fresh()])
-    # two shared hits only
-    r = case.add(0, t + 5, hits=4, chi2=500)
-    case.add(0, t + 6, hits=4, chi2=5, ids=[r.ids[0], r.ids[1], case.ids.fresh(), case.ids.fresh()])
-    # two shared hits and the same missing layer, once per layer: all kept
+    # two shared hits only, and two shared hits with the same missing layer: kept
+    case.add(0, t, hits=4, chi2=500, ids=case.ids.layers(4))
+    r = case.segments[-1]
+    case.add(0, t + 1, hits=4, chi2=5, ids=[r.ids[0], r.ids[1], case.ids.fresh(), case.ids.fresh()])
     for layer in range(4):
         ids = case.ids.layers(4)
         ids[layer] = None
         other = list(ids)
         other[(layer + 1) % 4] = case.ids.fresh()
-        case.add(layer % 2, t + 8 + 2 * layer, hits=3, chi2=300, ids=ids)
-        case.add(layer % 2, t + 9 + 2 * layer, hits=3, chi2=30, ids=other)
+        case.add(layer % 2, t + 3 + 2 * layer, hits=3, chi2=300, ids=ids)
+        case.add(layer % 2, t + 4 + 2 * layer, hits=3, chi2=30, ids=other)
+    t += 14
+
+    # decisions do not chain: a dropped segment still drops a worse one that
+    # shares three hits with it but not with the best
+    a = case.add(1, t, hits=4, chi2=10)
+    b = case.add(1, t + 2, hits=4, chi2=20, ids=[a.ids[0], a.ids[1], a.ids[2], case.ids.fresh()])
+    case.add(1, t + 4, hits=4, chi2=30, ids=[case.ids.fresh(), a.ids[1], a.ids[2], b.ids[3]])
+    t += 8
 
     # a muon at crossing 4 and a worse ghost at 3 sharing three hits: both kept,
     # the same at 1 and 0: the ghost is dropped
-    t = 400
     m = case.add(0, t + 4, hits=4, chi2=20)
     case.add(0, t + 3, hits=3, chi2=40, ids=[m.ids[0], m.ids[1], m.ids[2], None])
     n = case.add(1, t + 1, hits=4, chi2=20)
     case.add(1, t + 0, hits=3, chi2=40, ids=[n.ids[0], None, n.ids[2], n.ids[3]])
-    return case, 96, 440
+    t += 8
+    return case, 96, t + 20
 
 
 def match_case():
@@ -337,20 +243,20 @@ def match_case():
 
 def schedule_case():
     case = Case("schedule", start_bx=0)
-    # a late segment, an early segment, single and double buffer errors
+    # late and early segments, and rank 1 in the cycle of rank 0
     t = 100
-    group = t // 4
     case.add(0, t, hits=4, chi2=30)
     late = case.add(1, t + 1, hits=4, chi2=30)
-    late.slot = case.cycle_of(4 * group + OPEN_BX + 4, 0)
+    late.cycle = case.due(late) + 3
     early = case.add(0, t + 6, hits=4, chi2=30)
-    early.slot = case.cycle_of(4 * group + OPEN_BX, 1)
-    t = 120
-    case.add(0, t, hits=4, x_ref=12345, chi2=30)
-    case.injects.append((case.cycle_of(4 * (t // 4) + OPEN_BX, 0) - 4, 1))
-    t = 140
-    case.add(1, t + 2, hits=4, x_ref=23456, chi2=30)
-    case.injects.append((case.cycle_of(4 * (t // 4) + OPEN_BX, 0) - 4, 2))
+    early.cycle = case.due(early) - 5
+    swapped = case.add(1, t + 8, rank=1, hits=4, chi2=30)
+    swapped.cycle = case.due(swapped) - 1
+    earlier = case.add(1, t + 14, rank=0, hits=4, chi2=30)
+    earlier.cycle = case.due(earlier) - 2
+    case.add(0, t + 9, rank=0, hits=3, chi2=30)
+    one_late = case.add(0, t + 12, rank=0, hits=4, chi2=30)
+    one_late.cycle = case.due(one_late) + 1
     # beyond the best two
     t = 160
     case.add(0, t, rank=0, hits=4, x_ref=10000, chi2=10)
@@ -362,50 +268,56 @@ def schedule_case():
 
 def counter_case():
     case = Case("counter", start_bx=0)
-    # segments and frames before the counter jumps by 2,000 crossings, and
-    # frames with the new count after it
-    for t in (60, 64):
-        case.add(0, t, hits=4, x_ref=11111, chi2=30)
+    # bx jumps from 150 to 2,150. Segments of crossings 95 to 105 sit in the
+    # ghost store or wait for their crossing, and worse ones sharing their hits
+    # follow at 2,106 to 2,116, which must not be dropped. The frames of 2,104 and 2,105 would carry the
+    # segments of 104 and 105 in flight and are not written.
     case.jumps.append((case.cycle_of(150, 0), 2000))
-    return case, 2150 + 4 - 46, 2150 + 63
+    old = [case.add(0, t, rank=t % 2, hits=4, x_ref=11111, chi2=30) for t in range(95, 105)]
+    old.append(case.add(0, 105, rank=0, hits=4, x_ref=22222, chi2=30))
+    for k, y in enumerate(old):
+        case.add(0, 2106 + k, rank=k % 2, hits=4, x_ref=33333, chi2=300,
+                 ids=[y.ids[0], y.ids[1], y.ids[2], case.ids.fresh()])
+    case.absent = [2104, 2105]
+    return case, 2104, 2104 + 63
 
 
 def identity_case():
     case = Case("identity", start_bx=0)
     # a better segment Y and a later X that share two hits, while the third
     # differs from Y's in one identity bit, so both are kept; with no bit
-    # flipped X is dropped. X lies 0 to 4 groups after Y, so every bank sees
-    # every bit.
-    tests = [(age, bit) for age in range(5) for bit in list(range(17)) + [None]]
+    # flipped X is dropped. X lies in the same crossing or 1 to 16 crossings
+    # after Y, so every stored position sees every bit.
+    tests = [(age, bit) for age in (0, 1, 2, 5, 9, 13, 16) for bit in list(range(17)) + [None]]
     t = 100
     while tests:
-        for sl, rank in itertools.product(range(2), range(2)):
+        for sl in range(2):
             if not tests:
                 break
             age, bit = tests.pop(0)
+            rank = (t // 20) % 2 if age else 0
             y = case.add(sl, t, rank=rank, hits=4, chi2=50)
             third = y.ids[2]
             if bit is not None:
                 value = ((third[0] << 11) | (third[1] << 5) | third[2]) ^ (1 << bit)
                 third = (value >> 11, (value >> 5) & 63, value & 31)
             ids = [y.ids[0], y.ids[1], third, case.ids.fresh()]
-            case.add(sl, t + (16 if age == 4 else 4 * age + 1), rank=rank, hits=4, chi2=100, ids=ids)
-        t += 24
+            case.add(sl, t + age, rank=1 if age == 0 else 1 - rank, hits=4, chi2=100, ids=ids)
+        t += 20
     return case, 96, t
 
 
 # RANDOM CASE
 
-def random_case(seed, groups, start_bx, name="random"):
+def random_case(seed, crossings, start_bx, name="random"):
     rng = random.Random(seed)
-    case = Case(name, start_bx=start_bx, window=rng.choice([20, 60, 200]), shuffle=rng)
-    first_group = (start_bx + 8) // 4
-    for group in range(first_group, first_group + groups):
+    case = Case(name, start_bx=start_bx, window=rng.choice([20, 60, 200]))
+    first = start_bx + 8
+    for t0 in range(first, first + crossings):
         density = rng.choice([0.2, 0.4, 1.0])
-        for sl, slot, rank in itertools.product(range(2), range(4), range(2)):
+        for sl, rank in itertools.product(range(2), range(2)):
             if rng.random() >= density:
                 continue
-            t0 = 4 * group + slot
             hits = rng.choice([3, 4, 4])
             ids = case.ids.layers(hits, missing=rng.randrange(4))
             recent = [s for s in case.segments if s.sl == sl and t0 - 20 <= s.t0 <= t0]
@@ -428,7 +340,7 @@ def random_case(seed, groups, start_bx, name="random"):
                 x_ref = saturate(a.x_ref + pred + rng.randrange(-2 * case.window, 2 * case.window + 1), 0, 65535)
             case.add(sl, t0, rank=rank, hits=hits, x_ref=x_ref, tan=tan,
                      chi2=rng.choice([10, 10, 300, 4000, rng.randrange(65536)]), ids=ids)
-    return case, 4 * first_group, 4 * (first_group + groups) - 1
+    return case, first, first + crossings - 1
 
 
 # TOP-LEVEL CASE
@@ -516,23 +428,20 @@ def main():
     for make in (ghost_case, identity_case, match_case, schedule_case, counter_case):
         case, first, last = make()
         case.write(out / f"corr_{case.name}.txt", first, last)
-    case, first, last = random_case(args.seed, 200, 4000)
+    case, first, last = random_case(args.seed, 800, 4000)
     case.write(out / "corr_random.txt", first, last)
 
-    # reset in mid-traffic, ending in the first cycle of a group window, where
-    # a segment arrives
-    case, first, last = random_case(args.seed + 1000, 60, 0, name="reset")
-    group = first // 4 + 20
-    end = case.cycle_of(4 * group + OPEN_BX, 0)
+    # reset in mid-traffic, ending in the cycle in which a segment arrives
+    case, first, last = random_case(args.seed + 1000, 240, 0, name="reset")
+    t = first + 80
+    end = case.cycle_of(t, 0) + ARRIVAL
     case.resets.append((end - 9, 9))
-    taken = {(0, 4 * group + 2, 1), (1, 4 * group, 0), (1, 4 * group + 1, 0)}
-    case.segments = [s for s in case.segments if (s.sl, s.t0, s.rank) not in taken]
-    case.add(0, 4 * group + 2, rank=1, hits=4, x_ref=33333, chi2=33, slot=0)
-    # a ghost pair inside the first group after the reset
-    ghost = case.add(1, 4 * group, hits=3, chi2=90, slot=1)
-    case.add(1, 4 * group + 1, hits=4, chi2=20, ids=[ghost.ids[0], ghost.ids[1], ghost.ids[2], case.ids.fresh()],
-             slot=3)
-    case.write(out / "corr_reset.txt", 4 * group, last)
+    case.segments = [s for s in case.segments if not t - 1 <= s.t0 <= t + 1]
+    case.add(0, t, rank=0, hits=4, x_ref=33333, chi2=33)
+    # a ghost pair right after the reset
+    better = case.add(1, t, rank=1, hits=4, chi2=20)
+    case.add(1, t + 1, rank=0, hits=3, chi2=90, ids=[better.ids[0], better.ids[1], better.ids[2], None])
+    case.write(out / "corr_reset.txt", t, last)
 
 
 if __name__ == "__main__":

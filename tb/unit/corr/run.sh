@@ -1,5 +1,5 @@
 #!/bin/sh
-# Build the correlator, correction and framer testbenches and run their cases: run.sh [seed ...]
+# Build the correlator and framer testbenches and run their cases: run.sh [seed ...]
 set -e
 cd "$(dirname "$0")/../../.."
 out=${CORR_TB_OUT:-build/corr/tb}
@@ -7,17 +7,9 @@ mkdir -p "$out"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module tb_correlator -Mdir "$out/obj_correlator" -o tb_correlator \
-  rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/ram_sdp.sv \
-  rtl/corr/corr_ghost.sv rtl/corr/corr_match.sv rtl/corr/correlator.sv \
+  rtl/dtt_pkg.sv rtl/corr/corr_ghost.sv rtl/corr/corr_match.sv rtl/corr/correlator.sv \
   tb/unit/corr/tb_correlator.sv > "$out/build_correlator.log" 2>&1 \
   || { tail -30 "$out/build_correlator.log"; exit 1; }
-
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
-  --top-module tb_corr_correct -Mdir "$out/obj_correct" -o tb_corr_correct \
-  rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/ram_sdp.sv \
-  rtl/corr/corr_ghost.sv rtl/corr/corr_match.sv rtl/corr/correlator.sv \
-  tb/unit/corr/tb_corr_correct.sv > "$out/build_correct.log" 2>&1 \
-  || { tail -30 "$out/build_correct.log"; exit 1; }
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module tb_out_framer -Mdir "$out/obj_framer" -o tb_out_framer \
@@ -35,13 +27,6 @@ for seed in "$@"; do
 done
 
 failed=0
-if "$out/obj_correct/tb_corr_correct" > "$out/correct.log" 2>&1; then
-  echo "PASS tb_corr_correct: $(grep -m1 'words' "$out/correct.log")"
-else
-  echo "FAIL tb_corr_correct, see $out/correct.log"
-  failed=$((failed + 1))
-fi
-
 for case in $cases; do
   name=$(echo "$case" | tr '/' '_')
   if "$out/obj_correlator/tb_correlator" +case="$case" > "$out/$name.log" 2>&1; then

@@ -26,8 +26,6 @@ module tb_correlator;
   cfg_t           cfg;
   logic [1:0]     seg_valid;
   segment_t [1:0] seg;
-  logic [1:0]     group_done;
-  logic [11:0]    group_t0 [2];
   logic           frame_valid;
   frame_t         frame;
   logic [7:0]     evt;
@@ -42,8 +40,6 @@ module tb_correlator;
     .cfg         (cfg),
     .seg_valid   (seg_valid),
     .seg         (seg),
-    .group_done  (group_done),
-    .group_t0    (group_t0),
     .frame_valid (frame_valid),
     .frame       (frame),
     .evt         (evt),
@@ -58,12 +54,11 @@ module tb_correlator;
   } arrival_t;
 
   arrival_t    arrivals [$];
-  int          inject_cycle [$];
   int          reset_cycle [$];
   int          reset_length [$];
-  int          inject_value [$];
   logic [95:0] expected [int];
   int          expected_count [string];
+  logic        absent [int];        // crossings whose frame must not be written
   int          first_t0;
   int          span;
 
@@ -85,12 +80,6 @@ module tb_correlator;
           cfg.match_window = 12'(window);
         end
         "range":  code = $fscanf(fd, "%d %d", first_t0, span);
-        "inject": begin
-          int at, value;
-          code = $fscanf(fd, "%d %d", at, value);
-          inject_cycle.push_back(at);
-          inject_value.push_back(value);
-        end
         "seg": begin
           arrival_t a;
           int t0, rank, hits, x_ref, tan, chi2;
@@ -114,6 +103,11 @@ module tb_correlator;
           reset_length.push_back(length);
         end
         "jump":   code = $fscanf(fd, "%d %d", jump_cycle, jump_offset);
+        "absent": begin
+          int t0;
+          code = $fscanf(fd, "%d", t0);
+          absent[t0] = 1'b1;
+        end
         "frame": begin
           int t0;
           logic [95:0] value;
@@ -133,8 +127,7 @@ module tb_correlator;
   endtask
 
   // STIMULUS
-  // Inputs change on the falling edge. group_done is given in the last cycle
-  // of each group window.
+  // Inputs change on the falling edge.
   always @(negedge clk) begin
     int next;
 
@@ -147,15 +140,6 @@ module tb_correlator;
         seg_valid[arrivals[i].sl] <= 1'b1;
         seg[arrivals[i].sl]       <= arrivals[i].seg;
       end
-    foreach (inject_cycle[i])
-      if (inject_cycle[i] == next) ecc_inject <= 2'(inject_value[i]);
-    begin
-      int crossing;
-      crossing = crossing_at(next);
-      group_done <= (crossing % 4 == 42 % 4 && next % 2 == 1) ? 2'b11 : 2'b00;
-      group_t0[0] <= 12'(crossing - 42);
-      group_t0[1] <= 12'(crossing - 42);
-    end
   end
 
   // CHECKS
@@ -200,7 +184,10 @@ module tb_correlator;
           $display("frame at bx %0d phase %0d carries crossing %0d", bx, ph, frame.t0);
         end
         t0 = int'(frame.t0);
-        if (((t0 - first_t0 + 4096) % 4096) < span) begin
+        if (absent.exists(t0)) begin
+          errors++;
+          $display("frame of crossing %0d written", t0);
+        end else if (((t0 - first_t0 + 4096) % 4096) < span) begin
           checked++;
           if (expected.exists(t0)) want = expected[t0];
           else                     want = 96'(frame.t0) << 84;
@@ -233,7 +220,6 @@ module tb_correlator;
     seg_valid = '0;
     seg = '0;
     ecc_inject = '0;
-    group_done = '0;
     if (!$value$plusargs("case=%s", path)) $fatal(1, "no +case given");
     read_case(path);
     last_cycle = 2 * (((first_t0 - start_bx + 4096) % 4096) + span + LATENCY_BX);
@@ -249,14 +235,13 @@ module tb_correlator;
     check_count("late", 1);
     check_count("beyond", 2);
     check_count("match", 3);
-    check_count("corrected", 4);
-    check_count("uncorrectable", 5);
     check_count("early", 6);
-    if (counts[7] != 0) begin
-      errors++;
-      $display("event tag error: %0d", counts[7]);
-    end
-    if (checked != span) begin
+    for (int b = 4; b < 8; b++)
+      if (b != 6 && counts[b] != 0) begin
+        errors++;
+        $display("event %0d: %0d, want 0", b, counts[b]);
+      end
+    if (checked != span - absent.size()) begin
       errors++;
       $display("checked %0d crossings of %0d", checked, span);
     end

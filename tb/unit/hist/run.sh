@@ -1,43 +1,44 @@
 #!/bin/sh
-# Build the histogram plane testbench and run its cases: run.sh [case seed ...]
+# Build the histogram plane testbench and run its cases against the way model: run.sh [case seed [options]]
 set -e
 cd "$(dirname "$0")/../../.."
 out=${BUILD_DIR:-build/hist/tb}
+hist=${HIST_RTL:-rtl/hist}
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module hist_plane_tb -Mdir "$out/obj" -o hist_plane_tb \
-  rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/tmr_reg.sv rtl/common/ram_sdp.sv \
-  rtl/hist/hist_ram.sv rtl/hist/hist_queue.sv rtl/hist/hist_decode.sv rtl/hist/hist_way.sv rtl/hist/hist_bank.sv \
-  rtl/hist/hist_plane.sv tb/unit/hist/hist_plane_tb.sv > "$out/build.log" 2>&1 \
+  rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/tmr_reg.sv \
+  $hist/hist_ram.sv $hist/hist_queue.sv $hist/hist_decode.sv $hist/hist_way.sv $hist/hist_bank.sv \
+  $hist/hist_plane.sv tb/unit/hist/hist_plane_tb.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
-# test seed
+# case seed, and what the check must see besides the model's words and drops
 cases="
-forward 1
-same_word 2
-queued_late 3
-next_turn 4
-backpressure 5
-ecc 6
-sweep 7
-reset 8
 random 11
 random 12
 random 13
 burst 14
+burst 15
+hot 16
+forward 17 --cover=forward1,forward2,forward3
+cutoff 18 --cutoff-lands
+next_turn 21
+ecc 19 --expect=corrected=1,uncorrectable=4
+sweep 20 --expect=sweeps=4
 "
-[ $# -gt 0 ] && cases=$(printf '%s %s\n' "$@")
+[ $# -gt 0 ] && cases="$*"
 
-echo "$cases" | while read -r name seed; do
+echo "$cases" | while read -r name seed options; do
   [ -z "$name" ] && continue
-  log="$out/$name-$seed.log"
-  if timeout 1200 "$out/obj/hist_plane_tb" +test="$name" +seed="$seed" > "$log" 2>&1 \
-     && grep -q "^PASS $name " "$log"; then
-    echo "PASS $name seed $seed"
+  run="$out/$name-$seed"
+  if python3 tb/unit/hist/stream.py make "$name" "$seed" "$run.stim" > "$run.log" 2>&1 \
+     && timeout 1200 "$out/obj/hist_plane_tb" +stim="$run.stim" +dump="$run.dump" >> "$run.log" 2>&1 \
+     && python3 tb/unit/hist/stream.py check "$run.stim" "$run.dump" $options >> "$run.log" 2>&1; then
+    echo "PASS $name seed $seed: $(tail -1 "$run.log")"
   else
-    echo "FAIL $name seed $seed (see $log)"
+    echo "FAIL $name seed $seed (see $run.log)"
   fi
 done | tee "$out/summary.txt"
 

@@ -13,9 +13,8 @@ module tb_vote_gen;
   logic [7:0]   lane_valid = '0;
   hit_t [7:0]   lane_hit = '0;
   logic [7:0]   lane_pop;
-  logic [1:0]   vote_valid;
-  vote_t [1:0]  vote;
-  logic [1:0]   vote_ready = '0;
+  logic [N_VPORT-1:0]  vote_valid;
+  vote_t [N_VPORT-1:0] vote;
   logic         assoc_valid;
   hit_t         assoc_hit;
   logic [111:0] assoc_entry;
@@ -37,7 +36,6 @@ module tb_vote_gen;
   int          cmd_arg   [N_CMD][6];
   logic [111:0] cmd_data [N_CMD];
   int          n_cmd = 0;
-  int          ready_percent = 100;
   int          bx0 = 0;
   int          end_cycle = 0;
   int          log_fd;
@@ -59,7 +57,7 @@ module tb_vote_gen;
       if ($sscanf(line, "%d %d %d %d %d %d %d %d %h", code, cycle, a, b, c, d, e, f, data) != 9)
         $fatal(1, "bad line: %s", line);
       case (code)
-        6: ready_percent = a;
+        6: ;
         7: bx0 = a;
         8: end_cycle = cycle;
         default: begin
@@ -85,7 +83,6 @@ module tb_vote_gen;
   logic scrub_fire = 1'b0;
   int   scrub_addr;
   logic [111:0] scrub_data;
-  logic [1:0] ready_draw;
 
   always @(negedge clk) begin
     cycle_now++;
@@ -143,9 +140,6 @@ module tb_vote_gen;
       lane_valid[i] = lane_queue[i].size() != 0;
       lane_hit[i]   = lane_valid[i] ? lane_queue[i][0] : '0;
     end
-    ready_draw[0] = ($urandom_range(99) < ready_percent);
-    ready_draw[1] = ($urandom_range(99) < ready_percent);
-    vote_ready = ready_draw;
   end
 
   // MONITOR, at each rising edge
@@ -155,8 +149,8 @@ module tb_vote_gen;
         $fwrite(log_fd, "P %0d %0d\n", cycle_now, i);
         void'(lane_queue[i].pop_front());
       end
-    for (int e = 0; e < 2; e++)
-      if (vote_valid[e] && vote_ready[e])
+    for (int e = 0; e < N_VPORT; e++)
+      if (vote_valid[e])
         $fwrite(log_fd, "V %0d %0d %0d %0d %0d %016h\n", cycle_now, e, vote[e].way, vote[e].addr,
                 vote[e].turn, vote[e].mask);
     if (assoc_valid)

@@ -1,20 +1,24 @@
 #!/usr/bin/env python3
-"""Reference of the pairing rule and checker for the vote generator testbench."""
+"""Case writer and checker of the vote generator testbench, against model/dtt/votepath.py."""
 
 import argparse
 import random
 import sys
-from collections import Counter
+from collections import Counter, deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from dtt import generator                     # noqa: E402
+from dtt.lanes import Hit                      # noqa: E402
+from dtt.votepath import CUTOFF, VotePath, release_cycle  # noqa: E402
+
 CASES = ROOT / "tests" / "cases" / "vote"
 
-H_CMD, W_CMD, R_CMD, I_CMD, X_CMD, READY, BX0, END, DEADLINE, EXPECT = range(1, 11)
-
-
-def sdiff(a, b):
-    return ((a - b + 2048) % 4096) - 2048
+H_CMD, W_CMD, R_CMD, I_CMD, X_CMD, READY, BX0, END, EXPECT, NOMODEL = range(1, 11)
+EVENTS = ("late pair", "overflow", "corrected", "uncorrectable", "skipped word", "hit", "late release",
+          "scrub write-back")
 
 
 # PROJECTION TABLE
@@ -27,207 +31,186 @@ def read_table():
     return [lo | (hi << 56) for lo, hi in zip(*halves)]
 
 
-def ranges(entry, k):
-    """(lo, hi) per pair p = 4 lr + s at drift crossing k."""
-    result = []
-    for p in range(8):
-        field = (entry >> (14 * p)) & 0x3FFF
-        lo0, hi0 = field & 3, (field >> 7) & 3
-        lo0 -= 4 if lo0 & 2 else 0
-        hi0 -= 4 if hi0 & 2 else 0
-        step = 1 if p >= 4 else -1
-        result.append((lo0 + (step if k >= (field >> 2) & 31 else 0), hi0 + (step if k >= (field >> 9) & 31 else 0)))
-    return result
-
-
-def vote_bits(hit, entry, kmask):
-    """(way, addr, turn, bit) of every flag set by one expansion."""
-    bits = set()
-    layer, column, stamp = hit["layer"], hit["column"], hit["stamp"]
-    for k in range(16):
-        if not kmask >> k & 1:
-            continue
-        t0 = (stamp - k) % 4096
-        group, slot, turn = (t0 >> 2) & 15, t0 & 3, (t0 >> 6) & 1
-        for p, (lo, hi) in enumerate(ranges(entry, k)):
-            for b in range(max(column + lo, 0), min(column + hi, 63) + 1):
-                pg = b >> 2
-                way = 2 * ((group + 5 * pg + 3 * (layer & 1)) % 12) + (layer >> 1)
-                addr = (group << 5) | (pg << 1) | (layer & 1)
-                bits.add((way, addr, turn, 16 * slot + 4 * (p & 3) + (b & 3)))
-    return bits
-
-
-# PAIRING REFERENCE
-
-def pair_reference(hits, entries):
-    """Hits in processing order, with unwrapped stamps and starts. Returns the expected flag
-    multiset and the counters."""
-    store = {}
-    flags = Counter()
-    late_pairs = overflow = pairs = expansions = 0
-    for hit, entry in zip(hits, entries):
-        hit["mask"] = 0
-        hit["entry"] = entry
-        if not hit.get("pair", True):
-            continue
-        live = lambda other: hit["start"] - other["stamp"] <= 23
-        partners = []
-        for layer in range(4):
-            if layer == hit["layer"]:
-                continue
-            for column in (hit["column"] - 1, hit["column"], hit["column"] + 1):
-                for other in store.get((layer, column), []):
-                    if live(other) and abs(other["stamp"] - hit["stamp"]) <= 15:
-                        partners.append(other)
-
-        places = [other for other in store.get((hit["layer"], hit["column"]), []) if live(other)]
-        if len(places) >= 2:
-            overflow += 1
-        else:
-            store[(hit["layer"], hit["column"])] = places + [hit]
-
-        own = 0
-        widen = []
-        for other in partners:
-            pairs += 1
-            d = other["stamp"] - hit["stamp"]
-            s_max = max(hit["start"], other["start"])
-            allowed_new = allowed_old = 0
-            late = False
-            for rel in range(max(d, 0) - 15, min(d, 0) + 1):
-                t0 = hit["stamp"] + rel
-                if s_max <= (t0 & ~3) + 23:
-                    allowed_new |= 1 << -rel
-                    allowed_old |= 1 << (d - rel)
-                else:
-                    late = True
-            late_pairs += late
-            own |= allowed_new
-            widen.append((other, allowed_old))
-
-        for target, kmask in [(hit, own)] + widen:
-            new = kmask & ~target["mask"]
-            if new:
-                target["mask"] |= new
-                expansions += 1
-                flags.update(vote_bits(target, target["entry"], new))
-    return flags, dict(late_pairs=late_pairs, overflow=overflow, pairs=pairs, expansions=expansions)
-
-
 # CASE FILES
+# Stamps and starts are written unwrapped and the testbench keeps their low 12 bits.
 
 def line(code, cycle=0, args=(), data=0):
     args = list(args) + [0] * (6 - len(args))
     return f"{code} {cycle} " + " ".join(str(a) for a in args) + f" {data:028x}\n"
 
 
-def hit_line(cycle, layer, column, stamp, fine, start):
-    lane = 2 * layer + (column >= 32)
-    return line(H_CMD, cycle, (lane, layer, column, stamp % 4096, fine, start % 4096))
+def lane_of(layer, column):
+    return 2 * layer + (column >= 32)
 
 
-def schedule(hits, bx0, latency):
-    """Assign lane starts (one hit per two crossings per lane) and presentation cycles."""
-    lane_free = {}
-    out = []
-    for h in sorted(hits, key=lambda h: (h["start"], h["stamp"])):
-        lane = 2 * h["layer"] + (h["column"] >= 32)
-        start = max(h["start"], lane_free.get(lane, -99))
-        lane_free[lane] = start + 2
-        out.append((2 * (start + latency - bx0), h["layer"], h["column"], h["stamp"], h["fine"], start))
-    return sorted(out)
+def front_end(hits):
+    """Lane starts: a hit is ready at its start and a lane carries one hit per two crossings."""
+    free = {}
+    for h in sorted(hits, key=lambda h: (h["start"], h["stamp"], h["layer"], h["column"])):
+        lane = lane_of(h["layer"], h["column"])
+        h["start"] = max(h["start"], free.get(lane, -99))
+        free[lane] = h["start"] + 2
+    return hits
 
 
-def case_random(seed=1):
-    rng = random.Random(seed)
-    bx0 = 100
+def hit_lines(hits, bx0, rng=None, early=(1, 10), late=()):
+    """One line per hit at its arrival cycle: some cycles before its release, or after it for the
+    hits listed in late."""
+    text = ""
+    rows = []
+    for index, h in enumerate(hits):
+        release = release_cycle(h["start"]) - 2 * bx0
+        if index in late:
+            arrival = release + 3
+        elif rng is None:
+            arrival = release - early[0]
+        else:
+            arrival = release - rng.randint(*early)
+        rows.append((arrival, index, h))
+    lane_last = {}
+    for row in sorted(rows, key=lambda r: (r[2]["start"], r[1])):
+        lane = lane_of(row[2]["layer"], row[2]["column"])
+        if row[1] not in late:
+            row_arrival = max(row[0], lane_last.get(lane, -99))
+            rows[rows.index(row)] = (row_arrival, row[1], row[2])
+            lane_last[lane] = row_arrival
+    for arrival, _, h in sorted(rows, key=lambda r: (r[0], r[2]["start"], r[1])):
+        text += line(H_CMD, arrival, (lane_of(h["layer"], h["column"]), h["layer"], h["column"], h["stamp"],
+                                      h["fine"], h["start"]))
+    return text
+
+
+def track(t0, column, drifts, rng, delay=5, layers=range(4)):
     hits = []
-    for _ in range(160):
-        t0 = rng.randrange(bx0 + 10, bx0 + 600)
-        column = rng.choice([rng.randrange(6, 20), rng.randrange(28, 36), rng.randrange(44, 60)])
+    for layer, k in zip(layers, drifts):
+        stamp = t0 + k
+        hits.append(dict(layer=layer, column=column, stamp=stamp, fine=rng.randrange(32), start=stamp + delay))
+    return hits
+
+
+def case_random(seed=1, bx0=100):
+    rng = random.Random(seed)
+    hits = []
+    for _ in range(170):
+        t0 = rng.randrange(bx0 + 20, bx0 + 700)
+        column = rng.choice([rng.randrange(1, 20), rng.randrange(28, 36), rng.randrange(44, 63)])
         for layer in range(4):
             if rng.random() < 0.85:
                 stamp = t0 + rng.randrange(16)
-                delay = rng.randrange(6) if rng.random() < 0.9 else rng.randrange(6, 30)
+                delay = rng.randrange(1, 6) if rng.random() < 0.9 else rng.randrange(6, 30)
                 hits.append(dict(layer=layer, column=min(63, max(0, column + rng.randrange(-1, 2))),
                                  stamp=stamp, fine=rng.randrange(32), start=stamp + delay))
-    for _ in range(120):
-        stamp = rng.randrange(bx0 + 10, bx0 + 600)
+    for _ in range(150):
+        stamp = rng.randrange(bx0 + 20, bx0 + 700)
         hits.append(dict(layer=rng.randrange(4), column=rng.randrange(64), stamp=stamp,
-                         fine=rng.randrange(32), start=stamp + rng.randrange(6)))
+                         fine=rng.randrange(32), start=stamp + rng.randrange(1, 6)))
     for base in (200, 400):                          # a crowded cell for the store cap
         for j in range(4):
             hits.append(dict(layer=2, column=17, stamp=bx0 + base + 3 * j, fine=5, start=bx0 + base + 3 * j + 1))
-    text = line(BX0, args=(bx0,)) + line(READY, args=(70,))
-    for cycle, *h in schedule(hits, bx0, 4):
-        text += hit_line(cycle, *h)
-    return text + line(END, 1400)
+    front_end(hits)
+    return line(BX0, args=(bx0,)) + hit_lines(hits, bx0, random.Random(seed + 10)) + line(END, 1800)
 
 
-def case_same_cycle():
-    bx0 = 500
-    text = line(BX0, args=(bx0,)) + line(READY, args=(100,))
-    cycle = 20
-    for layers, stamps in [((0, 1), (600, 604)), ((1, 3), (620, 610)), ((0, 1, 2, 3), (640, 643, 646, 649)),
-                           ((2, 3), (660, 660))]:
-        for layer, stamp in zip(layers, stamps):
-            text += hit_line(cycle, layer, 20 + (layer & 1), stamp, 7 + layer, stamp + 2)
-        cycle += 40
-    return text + line(END, cycle + 50)
+def case_lane_order(order):
+    """The same hits as lane_order_a, arriving in another order of lanes."""
+    rng = random.Random(4)
+    bx0 = 300
+    hits = []
+    for m in range(40):
+        t0 = bx0 + 20 + 9 * m
+        hits += track(t0, rng.randrange(2, 62), [rng.randrange(16) for _ in range(4)], rng,
+                      delay=rng.randrange(1, 6))
+    for _ in range(60):
+        stamp = rng.randrange(bx0 + 20, bx0 + 380)
+        hits.append(dict(layer=rng.randrange(4), column=rng.randrange(64), stamp=stamp, fine=rng.randrange(32),
+                         start=stamp + rng.randrange(1, 6)))
+    front_end(hits)
+    arrival_rng = random.Random(10 if order == "a" else 11)
+    early = (1, 2) if order == "a" else (1, 9)
+    return line(BX0, args=(bx0,)) + hit_lines(hits, bx0, arrival_rng, early) + line(END, 900)
 
 
-def case_widen():
-    bx0 = 4090
-    text = line(BX0, args=(bx0,)) + line(READY, args=(100,))
-    for base, cycle0 in ((0, 30), (1000, 2 * (1000 - 4090 + 4096) + 40)):
-        for layer, offset in enumerate((0, 3, 6, 9)):
-            stamp = base + offset
-            text += hit_line(cycle0 + 30 * layer, layer, 10, stamp, 3 * layer + 1, stamp + 1)
-    return text + line(END, 2 * (1000 - 4090 + 4096) + 300)
+def case_muon_last_slot():
+    """A clean muon whose crossing is the last slot of its group, every hit at the front-end bound."""
+    rng = random.Random(5)
+    bx0 = 1000
+    t0 = 1041                                        # group 1040, slot 1
+    hits = track(t0, 20, (3, 12, 5, 14), rng, delay=5)
+    return (line(BX0, args=(bx0,)) + hit_lines(hits, bx0) + line(EXPECT, args=(4, 0, 0)) + line(END, 300))
 
 
-def case_aging():
-    """A hit and a neighbour exactly 4096 crossings later must not pair."""
-    bx0 = 60
-    text = line(BX0, args=(bx0,)) + line(READY, args=(100,))
-    text += hit_line(2 * (105 - bx0), 0, 5, 100, 4, 102)
-    text += hit_line(2 * (112 - bx0), 1, 5, 108, 9, 110)
-    for turn in (1, 2):
-        base = 100 + 4096 * turn
-        cycle = 2 * (base + 5 - bx0)
-        text += hit_line(cycle, 2, 5, base, 12, base + 2)
-        text += hit_line(cycle + 40, 3, 6, base + 20, 3, base + 21)
-    return text + line(END, 2 * (100 + 8192 + 60 - bx0))
+def case_five_hits():
+    """Five hits with one start, the last in (S, lane) order a drift-16 hit of a group's last slot."""
+    rng = random.Random(6)
+    bx0 = 2000
+    t0 = 2041
+    start = t0 + 15 + 4                              # at the deadline of group 2040
+    hits = [dict(layer=0, column=40, stamp=t0 + 6, fine=rng.randrange(32), start=start),
+            dict(layer=1, column=40, stamp=t0 + 9, fine=rng.randrange(32), start=start),
+            dict(layer=2, column=41, stamp=t0 + 2, fine=rng.randrange(32), start=start),
+            dict(layer=0, column=12, stamp=t0 + 4, fine=rng.randrange(32), start=start),
+            dict(layer=3, column=40, stamp=t0 + 15, fine=31, start=start)]
+    return line(BX0, args=(bx0,)) + hit_lines(hits, bx0) + line(END, 300)
+
+
+def generated(event, seed, bx0, end):
+    """Superlayer 0 of a generated event, with the front end's lane starts."""
+    generator.schedule(event, seed)
+    hits = [dict(layer=h.layer, column=h.column, stamp=h.stamp, fine=h.fine, start=h.start)
+            for h in event.hits if h.sl == 0]
+    return line(BX0, args=(bx0,)) + hit_lines(hits, bx0, random.Random(seed)) + line(END, end)
 
 
 def case_burst(seed=2):
-    rng = random.Random(seed)
-    bx0 = 700
-    s0 = 720
+    """Every lane of the superlayer full for 16 crossings, as in the model's burst runs."""
+    return generated(generator.full_lane_burst(700, 200, 760, seed, superlayers=(0,)), seed, 740, 500)
+
+
+def case_background(seed=3):
+    """The design background over 1,000 crossings."""
+    return generated(generator.design_background(1000, 1080, seed), seed, 1000, 2300)
+
+
+def case_widen():
+    rng = random.Random(7)
+    bx0 = 4080
     hits = []
-    for m in range(8):
-        for half in range(2):
-            column = 32 * half + 8 + 3 * (m % 4)
-            t0 = s0 + 2 * m - 15
-            for layer in range(4):
-                start = s0 + 2 * m
-                stamp = start - rng.randrange(4)
-                hits.append(dict(layer=layer, column=column + rng.randrange(-1, 2), stamp=stamp,
-                                 fine=rng.randrange(32), start=start))
-                assert stamp - t0 <= 15
-    text = line(BX0, args=(bx0,)) + line(READY, args=(100,)) + line(DEADLINE, args=(1,))
-    for cycle, *h in schedule(hits, bx0, 5):
-        text += hit_line(cycle, *h)
-    return text + line(END, 200)
+    for base in (4090, 5100):                         # across the wrap of the stamp, then again
+        for layer, offset in enumerate((0, 3, 6, 9)):
+            stamp = base + offset
+            hits.append(dict(layer=layer, column=10, stamp=stamp, fine=rng.randrange(32), start=stamp + 1 + layer))
+    return line(BX0, args=(bx0,)) + hit_lines(hits, bx0, rng) + line(END, 2 * (5100 - bx0) + 300)
+
+
+def case_aging():
+    """Neighbours of stored hits arriving exactly 4096 and 8192 crossings later must not pair."""
+    rng = random.Random(8)
+    bx0 = 60
+    hits = [dict(layer=0, column=5, stamp=100, fine=4, start=102),
+            dict(layer=1, column=5, stamp=108, fine=9, start=110)]
+    for turn in (1, 2):
+        base = 100 + 4096 * turn
+        hits.append(dict(layer=2, column=5, stamp=base, fine=12, start=base + 2))
+        hits.append(dict(layer=3, column=6, stamp=base + 20, fine=3, start=base + 21))
+    return line(BX0, args=(bx0,)) + hit_lines(hits, bx0, rng) + line(END, 2 * (100 + 8192 + 60 - bx0))
+
+
+def case_late():
+    """Two hits that reach the unit three cycles after their release cycle."""
+    rng = random.Random(9)
+    bx0 = 500
+    hits = track(541, 30, (2, 7, 11, 4), rng, delay=3)
+    hits.append(dict(layer=0, column=50, stamp=560, fine=3, start=563))
+    return (line(BX0, args=(bx0,)) + hit_lines(hits, bx0, late=(1, 4)) + line(EXPECT, args=(6, 2, 2))
+            + line(NOMODEL) + line(END, 300))
 
 
 def case_scrub(seed=3):
     rng = random.Random(seed)
     table = read_table()
     bx0 = 0
-    text = line(BX0, args=(bx0,)) + line(READY, args=(100,))
-    cycle = 10
+    text = line(BX0, args=(bx0,))
+    cycle = 30
     # reload the whole table, reversing the fine-time order within each layer, while the scrubber runs
     for addr in range(128):
         text += line(W_CMD, cycle, (addr,), table[(addr & ~31) | (31 - (addr & 31))])
@@ -242,93 +225,107 @@ def case_scrub(seed=3):
     for addr in range(128):
         text += line(R_CMD, cycle + 2 * addr, (addr,))
     cycle += 300
-    for j, (layer, fine) in enumerate(((0, 3), (1, 3), (2, 30), (3, 9))):
-        stamp = cycle // 2 + 5
-        text += hit_line(cycle + 2 * j, layer, 33, stamp, fine, stamp + 1)
-    return text + line(EXPECT, args=(7, 1, 1000)) + line(EXPECT, args=(2, 0, 1000)) + line(END, cycle + 100)
+    stamp = cycle // 2 + 5
+    hits = [dict(layer=layer, column=33, stamp=stamp, fine=fine, start=stamp + 1 + j)
+            for j, (layer, fine) in enumerate(((0, 3), (1, 3), (2, 30), (3, 9)))]
+    return (text + hit_lines(hits, bx0) + line(EXPECT, args=(7, 1, 1000)) + line(EXPECT, args=(2, 0, 1000))
+            + line(END, cycle + 100))
 
 
 def case_ecc():
     table = read_table()
     bx0 = 0
-    text = line(BX0, args=(bx0,)) + line(READY, args=(100,))
-    # single error on {layer 1, fine 7}, used at once by hits on both copies
-    text += line(I_CMD, 10, (1,)) + line(W_CMD, 11, (39,), table[39])
+    text = line(BX0, args=(bx0,))
+    # single error on {layer 1, fine 7}, used by released hits and by widenings
+    text += line(I_CMD, 30, (1,)) + line(W_CMD, 31, (39,), table[39])
+    hits = []
     for j in range(6):
-        stamp = 20 + 3 * j
-        layer = 1 if j < 3 else 2
-        text += hit_line(14 + j, layer, 40 + 4 * (j % 3), stamp, 7, stamp + 1)
+        stamp = 40 + 3 * j
+        hits.append(dict(layer=1 if j < 3 else 2, column=40 + 4 * (j % 3), stamp=stamp, fine=7, start=stamp + 1))
+    text += hit_lines(hits, bx0)
     # double error on {layer 3, fine 0}, seen by the read back and the scrubber
-    text += line(I_CMD, 400, (2,)) + line(W_CMD, 401, (96,), table[96])
-    text += line(R_CMD, 410, (96,)) + line(R_CMD, 420, (39,))
+    text += line(I_CMD, 600, (2,)) + line(W_CMD, 601, (96,), table[96])
+    text += line(R_CMD, 610, (96,)) + line(R_CMD, 620, (39,))
     text += line(W_CMD, 3000, (96,), table[96]) + line(R_CMD, 3010, (96,))
     return (text + line(EXPECT, args=(2, 1, 1000)) + line(EXPECT, args=(3, 2, 1000))
             + line(EXPECT, args=(7, 1, 1000)) + line(END, 3100))
 
 
-CASE_MAKERS = {"random": case_random, "same_cycle": case_same_cycle, "widen": case_widen,
-               "aging": case_aging, "burst": case_burst, "scrub": case_scrub, "ecc": case_ecc}
+CASE_MAKERS = {
+    "random": case_random, "lane_order_a": lambda: case_lane_order("a"),
+    "lane_order_b": lambda: case_lane_order("b"), "muon_last_slot": case_muon_last_slot,
+    "five_hits": case_five_hits, "burst": case_burst, "background": case_background, "widen": case_widen, "aging": case_aging,
+    "late": case_late, "scrub": case_scrub, "ecc": case_ecc,
+}
 
 
 # CHECK
 
-def check(case_path, log_path):
-    table = read_table()
-    writes = []
-    bx0 = 0
-    deadline = False
-    expects = []
+def read_case(case_path):
+    case = dict(bx0=0, writes=[], expects=[], hits=[], doubles=[], model=True, x_data={})
     inject = 0
-    doubles = []                 # a double error reads back with half 0 cleared until the next write
     for text in Path(case_path).read_text().splitlines():
         if not text or text.startswith("#"):
             continue
         f = text.split()
         code, cycle, args, data = int(f[0]), int(f[1]), [int(x) for x in f[2:8]], int(f[8], 16)
-        if code == I_CMD:
+        if code == H_CMD:
+            case["hits"].append((cycle, args))
+        elif code == I_CMD:
             inject = args[0]
         elif code == W_CMD:
-            writes.append((cycle, args[0], data))
+            case["writes"].append((cycle, args[0], data))
             if inject & 2:
-                doubles.append((cycle, args[0]))
+                case["doubles"].append((cycle, args[0]))
             inject = 0
         elif code == X_CMD:
-            pass
+            case["x_data"][args[0]] = data
         elif code == BX0:
-            bx0 = args[0]
-        elif code == DEADLINE:
-            deadline = True
+            case["bx0"] = args[0]
         elif code == EXPECT:
-            expects.append(args[:3])
+            case["expects"].append(args[:3])
+        elif code == NOMODEL:
+            case["model"] = False
+    return case
 
-    pops, assoc, votes, requests, rdata = [], [], [], [], {}
-    events = Counter()
-    finished = False
+
+def read_log(log_path):
+    log = dict(pops=[], assoc=[], votes=[], requests=[], rdata={}, events=Counter(), finished=False, scrub=[])
     for text in Path(log_path).read_text().splitlines():
         f = text.split()
         if f[0] == "P":
-            pops.append((int(f[1]), int(f[2])))
+            log["pops"].append((int(f[1]), int(f[2])))
         elif f[0] == "A":
-            c, layer, column, stamp, fine, start = (int(x) for x in f[1:7])
-            assoc.append(dict(cycle=c, layer=layer, column=column, stamp=stamp, fine=fine, start=start,
-                              entry=int(f[7], 16)))
+            log["assoc"].append((int(f[1]), tuple(int(x) for x in f[2:7]), int(f[7], 16)))
         elif f[0] == "V":
-            votes.append((int(f[1]), int(f[2]), int(f[3]), int(f[4]), int(f[5]), int(f[6], 16)))
+            log["votes"].append((int(f[1]), int(f[2]), int(f[3]), int(f[4]), int(f[5]), int(f[6], 16)))
         elif f[0] == "E":
             value = int(f[2])
             for b in range(8):
-                events[b] += value >> b & 1
+                log["events"][b] += value >> b & 1
         elif f[0] == "Q":
-            requests.append((int(f[1]), int(f[2])))
+            log["requests"].append((int(f[1]), int(f[2])))
         elif f[0] == "S":
-            writes.append((int(f[1]), int(f[2]), None))
+            log["scrub"].append((int(f[1]), int(f[2])))
         elif f[0] == "T":
-            rdata[int(f[1])] = int(f[2], 16)
+            log["rdata"][int(f[1])] = int(f[2], 16)
         elif f[0] == "F":
-            finished = True
-    x_data = {int(t.split()[2]): int(t.split()[8], 16) for t in Path(case_path).read_text().splitlines()
-              if t.startswith(f"{X_CMD} ")}
-    writes = sorted((c, a, x_data[a] if d is None else d) for c, a, d in writes)
+            log["finished"] = True
+    return log
+
+
+def group_start(cycle, addr, turn):
+    """First crossing of the group of a word handed over in cycle (C from the first cycle)."""
+    low = (turn << 6) | ((addr >> 1) << 1)
+    return cycle // 2 - ((cycle // 2 - low) % 128)
+
+
+def check(case_path, log_path, plant=False):
+    case = read_case(case_path)
+    log = read_log(log_path)
+    bx0 = case["bx0"]
+    table = read_table()
+    writes = sorted(case["writes"] + [(c, a, case["x_data"][a]) for c, a in log["scrub"]])
 
     def table_at(cycle):
         state = list(table)
@@ -338,77 +335,116 @@ def check(case_path, log_path):
         return state
 
     failures = []
-    if not finished:
+    if not log["finished"]:
         failures.append("simulation did not finish")
-    if len(pops) != len(assoc):
-        failures.append(f"{len(pops)} hits popped but {len(assoc)} sent to association")
 
-    # association, entries, and stamps unwrapped against the crossing count at the pop
-    entries = []
-    for (cycle, _), hit in zip(pops, assoc):
-        bx = bx0 + cycle // 2
-        hit["stamp"] = bx - (bx - hit["stamp"]) % 4096
-        hit["start"] = bx - (bx - hit["start"]) % 4096
-        expected = table_at(cycle)[(hit["layer"] << 5) | hit["fine"]]
-        entries.append(expected)
-        if hit["entry"] != expected:
-            failures.append(f"assoc entry of hit {hit} is {hit['entry']:028x}, expected {expected:028x}")
+    # released hits, in the order of the lane queues
+    queues = {lane: deque() for lane in range(8)}
+    for cycle, args in sorted(case["hits"], key=lambda item: item[0]):
+        queues[args[0]].append((cycle, args))
+    released = []
+    for cycle, lane in log["pops"]:
+        if not queues[lane]:
+            failures.append(f"pop of empty lane {lane} at cycle {cycle}")
+            continue
+        arrival, args = queues[lane].popleft()
+        _, layer, column, stamp, fine, start = args
+        released.append((cycle, Hit(0, layer, column, stamp, fine, start=start, lane=lane), arrival))
+    left = sum(len(q) for q in queues.values())
+    if left:
+        failures.append(f"{left} hits never released")
 
-    flags, counts = pair_reference(assoc, entries)
-    got = Counter()
-    for cycle, port, way, addr, turn, mask in votes:
+    # association, four cycles after the release, with the table entry
+    if len(log["assoc"]) != len(released):
+        failures.append(f"{len(released)} hits released but {len(log['assoc'])} sent to association")
+    for (cycle, hit, _), (a_cycle, a_hit, entry) in zip(released, log["assoc"]):
+        expected = table_at(cycle + 1)[(hit.layer << 5) | hit.fine]
+        key = (hit.layer, hit.column, hit.stamp % 4096, hit.fine, hit.start % 4096)
+        if a_cycle != cycle + 4 or a_hit != key or entry != expected:
+            failures.append(f"association of {hit} released at {cycle}: cycle {a_cycle}, hit {a_hit}, entry "
+                            f"{entry:028x}, expected cycle {cycle + 4}, entry {expected:028x}")
+
+    counts = Counter()
+    words = [(c, p, w, a, t, m) for c, p, w, a, t, m in log["votes"]]
+    if case["model"]:
+        final = table_at(10 ** 9)
+        model = VotePath(0, table=lambda index: final[index])
+        expected_words = [(w.cycle - 2 * bx0, w.port, w.way, w.addr, w.turn, w.mask)
+                          for w in model.run([hit for _, hit, _ in released])]
+        if plant and expected_words:
+            c, p, w, a, t, m = expected_words[0]
+            expected_words[0] = (c, p, w, a, t, m ^ 1 << 63)
+        counts = model.counters
+        model_releases = [(cycle - 2 * bx0, (h.layer, h.column, h.stamp, h.start)) for cycle, h in model.releases]
+        rtl_releases = [(cycle, (h.layer, h.column, h.stamp, h.start)) for cycle, h, _ in released]
+        if model_releases != rtl_releases:
+            first = next((i for i, (a, b) in enumerate(zip(model_releases, rtl_releases)) if a != b),
+                         min(len(model_releases), len(rtl_releases)))
+            failures.append(f"releases differ from the model at release {first}: model "
+                            f"{model_releases[first:first + 2]}, RTL {rtl_releases[first:first + 2]}")
+        if words != expected_words:
+            first = next((i for i, (a, b) in enumerate(zip(words, expected_words)) if a != b),
+                         min(len(words), len(expected_words)))
+            failures.append(f"words differ from the model at word {first} of {len(words)} (model "
+                            f"{len(expected_words)}): RTL {fmt(words[first:first + 2])}, model "
+                            f"{fmt(expected_words[first:first + 2])}")
+        for bit, name in ((0, "late_pairs"), (1, "store_overflow"), (4, "skipped_words"), (5, "hits"),
+                          (6, "late_release")):
+            if log["events"][bit] != counts[name]:
+                failures.append(f"event {bit} ({EVENTS[bit]}) pulsed {log['events'][bit]} times, "
+                                f"model {name} is {counts[name]}")
+    elif log["events"][5] != len(released):
+        failures.append(f"event 5 pulsed {log['events'][5]} times for {len(released)} hits")
+
+    for bit, low, high in case["expects"]:
+        if not low <= log["events"][bit] <= high:
+            failures.append(f"event {bit} ({EVENTS[bit]}) pulsed {log['events'][bit]} times, expected {low} to {high}")
+
+    # cutoff of every handed word
+    worst = None
+    for cycle, port, way, addr, turn, mask in words:
+        t0g = group_start(cycle + 2 * bx0, addr, turn)
+        slack = 2 * t0g + CUTOFF - (cycle + 2 * bx0)
+        worst = slack if worst is None else min(worst, slack)
+        if slack < 0:
+            failures.append(f"word of group {t0g} handed over in cycle {cycle}, {-slack} after its cutoff")
         if mask == 0:
-            failures.append(f"zero mask issued at cycle {cycle}")
-        for b in range(64):
-            if mask >> b & 1:
-                got[(way, addr, turn, b)] += 1
-    if got != flags:
-        missing = flags - got
-        extra = got - flags
-        failures.append(f"vote flags differ: {sum(missing.values())} missing, {sum(extra.values())} extra "
-                        f"(e.g. missing {list(missing)[:3]}, extra {list(extra)[:3]})")
-
-    # events
-    for bit, name, value in ((0, "late pair", counts["late_pairs"]), (1, "overflow", counts["overflow"]),
-                             (4, "drop", 0), (5, "accepted", len(assoc)), (6, "issued", len(votes))):
-        if events[bit] != value:
-            failures.append(f"event {bit} ({name}) pulsed {events[bit]} times, expected {value}")
-    for bit, low, high in expects:
-        if not low <= events[bit] <= high:
-            failures.append(f"event {bit} pulsed {events[bit]} times, expected {low} to {high}")
+            failures.append(f"empty word handed over in cycle {cycle}")
 
     # read back, valid from the sixth cycle after the request
-    for cycle, addr in requests:
+    for cycle, addr in log["requests"]:
         expected = table_at(cycle + 1)[addr]
         last = max((c for c, a, _ in writes if a == addr and c < cycle + 1), default=None)
-        if last is not None and (last, addr) in doubles:
+        if last is not None and (last, addr) in case["doubles"]:
             expected &= ~((1 << 56) - 1)
-        value = rdata.get(cycle + 6)
+        value = log["rdata"].get(cycle + 6)
         if value != expected:
-            failures.append(f"read back of {addr} requested at {cycle}: {value if value is None else hex(value)}, "
-                            f"expected {expected:028x}")
+            failures.append(f"read back of {addr} requested at {cycle}: "
+                            f"{value if value is None else hex(value)}, expected {expected:028x}")
 
-    # deadlines: a word for slot group g must leave 5 cycles before its scan at bx = 4 g + 34, phase 1
-    slack_min = None
-    late_words = 0
-    latency = []
-    if votes:
-        for cycle, port, way, addr, turn, mask in votes:
-            bx = bx0 + cycle // 2
-            low5 = (turn << 4) | (addr >> 5)
-            g = (bx // 4 + 2) - (((bx // 4 + 2) - low5) % 32)
-            slack = 2 * (4 * g + 34 - bx0) + 1 - 5 - cycle
-            slack_min = slack if slack_min is None else min(slack_min, slack)
-            late_words += slack < 0
-    if deadline and late_words:
-        failures.append(f"{late_words} of {len(votes)} words left after their deadline (worst slack {slack_min} cycles)")
-
-    summary = (f"hits {len(assoc)}, pairs {counts['pairs']}, expansions {counts['expansions']}, words {len(votes)}, "
-               f"late pairs {counts['late_pairs']}, overflows {counts['overflow']}, "
-               f"events {[events[b] for b in range(8)]}, worst slack {slack_min}, late words {late_words}")
-    if votes and assoc:
-        summary += f", first pop {pops[0][0]}, last pop {pops[-1][0]}, last word {votes[-1][0]}"
+    first_word = {}
+    for cycle, port, *_ in words:
+        first_word.setdefault(port, cycle)
+    summary = (f"hits {len(released)}, pairs {counts['pairs']}, jobs {counts['jobs']}, words {len(words)}, "
+               f"skipped {log['events'][4]}, late pairs {log['events'][0]}, overflows {log['events'][1]}, "
+               f"late releases {log['events'][6]}, worst slack {worst}")
+    if released and words:
+        summary += f", first release {released[0][0]}, last release {released[-1][0]}, last word {words[-1][0]}"
     return failures, summary
+
+
+def fmt(words):
+    return [f"c{c} p{p} w{w} a{a} t{t} {m:016x}" for c, p, w, a, t, m in words]
+
+
+def compare_logs(first, second):
+    """Two runs of the same hits must hand over the same words."""
+    a = read_log(first)["votes"]
+    b = read_log(second)["votes"]
+    if a != b:
+        return [f"{len(a)} and {len(b)} words, first difference at "
+                f"{next((i for i, (x, y) in enumerate(zip(a, b)) if x != y), min(len(a), len(b)))}"]
+    return []
 
 
 def main():
@@ -418,13 +454,23 @@ def main():
     p = sub.add_parser("check")
     p.add_argument("case")
     p.add_argument("log")
+    p.add_argument("--plant", action="store_true", help="flip one bit of the model's first word")
+    p = sub.add_parser("same")
+    p.add_argument("first")
+    p.add_argument("second")
     args = parser.parse_args()
     if args.command == "gen":
         CASES.mkdir(parents=True, exist_ok=True)
+        for old in CASES.glob("*.txt"):
+            if old.stem not in CASE_MAKERS:
+                old.unlink()
         for name, maker in CASE_MAKERS.items():
-            (CASES / f"{name}.txt").write_text(maker())
+            (CASES / f"{name}.txt").write_text("# written by tb/unit/vote/vote_ref.py gen\n" + maker())
         return 0
-    failures, summary = check(args.case, args.log)
+    if args.command == "same":
+        failures, summary = compare_logs(args.first, args.second), "same words in both runs"
+    else:
+        failures, summary = check(args.case, args.log, args.plant)
     print(summary)
     for failure in failures[:20]:
         print("FAIL", failure)

@@ -1,110 +1,51 @@
-# Bursts: words per hit, vote expansions, way queues and late votes
+# Bursts: skipped vote words, way drops and late pair votes
 
-Command: `python3 model/figures.py all --crossings 60000 --seed 1`
+Command: `python3 model/figures.py --out runs/model all`
 
-Commit: 9ff2b06 with uncommitted changes
+Commit: fa4127d with uncommitted changes
+
+Vote path: Vote generator of one superlayer, cycle by cycle: release, pairing, hit store, jobs and word builders.
+
+Histogram ways: Cycle model of the histogram ways of one superlayer: which vote words land and which are dropped.
 
 Configuration: threshold 4, chi-square cut 256 u^2, pruning tolerance 48 u, match window 256 u.
 
-The queue model gives every way of a superlayer one access per 80 MHz cycle (two per crossing). A hit's words enter their way queues 6 crossings and 5 cycles after its lane start, the scan of group G puts its 64 words into the queues at bx = 4 G + 34, phase 1, and scan words go first, then the oldest group. A vote word served after its group's scan has started is queue-late. The model leaves out the lane merge, the limit of two expansions per cycle, the read-modify-write forwarding and the receiver's FIFO.
+Every hit of a burst is received, stored for association and paired. Vote words that would reach the histogram after their group's cutoff are skipped and counted by the vote path, and words that a way cannot write before the scan read are dropped and counted by the ways. The words skipped at least are those of the release-order bound described with the background figure.
 
-### Full-lane burst, both superlayers
+| Burst | Superlayer | Hits | Vote words handed over | Skipped words | Skipped at least | Way drops | Late pair votes | Store overflows | Span of lane starts, crossings |
+|---|---|---|---|---|---|---|---|---|---|
+| full-lane | 0 | 64 | 109 | 604 | 281 | 0 | 0 | 4 | 15 |
+| full-lane | 1 | 64 | 135 | 607 | 296 | 0 | 0 | 2 | 15 |
+| clustered shower | 0 | 64 | 155 | 452 | 204 | 1 | 197 | 0 | 21 |
+| queued | 0 | 64 | 106 | 435 | 252 | 0 | 1328 | 5 | 17 |
 
-128 hits, 128 received, 128 of them paired.
+The full-lane burst puts 8 hits with stamps 2 apart on every lane of both superlayers from crossing 100, each starting 2 crossings after its stamp. The clustered shower fires every tube of columns 0 to 7 and 32 to 39 of superlayer 0 once within 16 crossings, and the queued burst puts 8 hits stamped within 4 crossings on every lane of superlayer 0.
 
-| Words per paired hit | hits |
-|---|---|
-| 3 | 2 |
-| 4 | 2 |
-| 5 | 52 |
-| 6 | 30 |
-| 7 | 8 |
-| 8 | 6 |
-| 9 | 1 |
-| 10 | 7 |
-| 11 | 4 |
-| 12 | 16 |
+## A muon through the full-lane burst
 
-Mean 6.82, maximum 12 words per paired hit.
+A muon at x = 28.5 cells and tan theta = 0.1, at crossing 100 plus the offset, runs beside the burst's columns and shares its lanes. Its hits are ready one crossing after their stamp and queue behind the burst's hits on their lanes.
 
-| Vote expansions per paired hit | hits |
-|---|---|
-| 1 | 78 |
-| 2 | 50 |
-
-| Superlayer | Vote words | Largest way queue | Ways at that depth | Longest wait, cycles | Queue-late words | Late pair votes |
-|---|---|---|---|---|---|---|
-| 0 | 433 | 10 | 1 | 23 | 0 | 0 |
-| 1 | 440 | 9 | 2 | 19 | 0 | 0 |
-
-Queue depth per way, superlayer 0: 6 4 5 7 4 7 5 6 7 7 10 5 4 4 6 6 8 6 7 4 8 5 7 7
-
-Lane start minus stamp: 2 to 2 crossings.
-
-### Clustered shower, superlayer 0
-
-64 hits, 64 received, 64 of them paired.
-
-| Words per paired hit | hits |
-|---|---|
-| 3 | 3 |
-| 4 | 10 |
-| 5 | 19 |
-| 6 | 13 |
-| 7 | 3 |
-| 8 | 4 |
-| 9 | 3 |
-| 10 | 6 |
-| 11 | 1 |
-| 12 | 2 |
-
-Mean 6.20, maximum 12 words per paired hit.
-
-| Vote expansions per paired hit | hits |
-|---|---|
-| 1 | 35 |
-| 2 | 21 |
-| 3 | 8 |
-
-| Superlayer | Vote words | Largest way queue | Ways at that depth | Longest wait, cycles | Queue-late words | Late pair votes |
-|---|---|---|---|---|---|---|
-| 0 | 397 | 6 | 1 | 10 | 0 | 46 |
-
-Queue depth per way, superlayer 0: 5 3 3 4 5 6 4 3 4 3 5 4 4 4 3 4 3 4 5 4 3 5 5 4
-
-Lane start minus stamp: 1 to 8 crossings.
-
-### Queued burst, superlayer 0, 8 hits per lane stamped within 4 crossings
-
-64 hits, 64 received, 64 of them paired.
-
-| Words per paired hit | hits |
-|---|---|
-| 2 | 3 |
-| 3 | 9 |
-| 4 | 12 |
-| 5 | 9 |
-| 6 | 10 |
-| 7 | 5 |
-| 8 | 4 |
-| 9 | 1 |
-| 10 | 4 |
-| 11 | 3 |
-| 12 | 4 |
-
-Mean 5.98, maximum 12 words per paired hit.
-
-| Vote expansions per paired hit | hits |
-|---|---|
-| 1 | 42 |
-| 2 | 20 |
-| 3 | 2 |
-
-| Superlayer | Vote words | Largest way queue | Ways at that depth | Longest wait, cycles | Queue-late words | Late pair votes |
-|---|---|---|---|---|---|---|
-| 0 | 383 | 10 | 1 | 24 | 0 | 864 |
-
-Queue depth per way, superlayer 0: 7 7 2 6 3 3 3 3 4 3 8 4 5 6 3 4 10 4 8 4 4 2 4 3
-
-Lane start minus stamp: 1 to 14 crossings.
-
+| Offset, crossings | Four-hit tracks found | Lane start minus stamp | Skipped words |
+|---|---|---|---|
+| -4 | 0 of 2 | 2 to 19 | 1238 |
+| 0 | 0 of 2 | 3 to 18 | 1252 |
+| 4 | 0 of 2 | 2 to 14 | 1261 |
+| 8 | 0 of 2 | 2 to 10 | 1269 |
+| 12 | 0 of 2 | 2 to 6 | 1275 |
+| 16 | 0 of 2 | 2 to 2 | 1275 |
+| 20 | 0 of 2 | 2 to 2 | 1275 |
+| 24 | 0 of 2 | 2 to 2 | 1275 |
+| 28 | 0 of 2 | 2 to 2 | 1275 |
+| 32 | 0 of 2 | 2 to 2 | 1275 |
+| 36 | 0 of 2 | 2 to 2 | 1275 |
+| 40 | 0 of 2 | 2 to 2 | 1275 |
+| 44 | 0 of 2 | 2 to 2 | 1275 |
+| 48 | 0 of 2 | 2 to 2 | 1275 |
+| 52 | 0 of 2 | 2 to 2 | 1273 |
+| 56 | 0 of 2 | 2 to 2 | 1271 |
+| 60 | 0 of 2 | 2 to 2 | 1266 |
+| 64 | 0 of 2 | 2 to 2 | 1258 |
+| 68 | 0 of 2 | 2 to 2 | 1250 |
+| 72 | 0 of 2 | 2 to 2 | 1243 |
+| 76 | 0 of 2 | 2 to 2 | 1241 |
+| 80 | 0 of 2 | 2 to 2 | 1240 |
