@@ -10,9 +10,11 @@ released hit also goes to association with its table entry.
 
 A hit's own words are built by the builder that takes the hit from the pair
 stage. The crossings that a new pair adds to an older partner (a widening) are
-found one partner per cycle from a store indexed by release number, and go to
-a builder of their own. ``model/dtt/votepath.py`` (``VotePath``) follows the
-unit cycle by cycle, and the unit testbench compares the two word for word.
+found for all partners at once in the pair stage, because every place of the
+store keeps the crossings of its window that it has not voted yet. A fetch
+buffer then hands the widenings to the builders one per cycle.
+``model/dtt/votepath.py`` (``VotePath``) follows the unit cycle by cycle, and
+the unit testbench compares the two word for word.
 
 Ports
 -----
@@ -89,12 +91,12 @@ E is the release cycle of the hit (its pop).
      - Read stage: the places of the store around the hit are read and
        tested, copy 0 of the table is read
    * - E + 2
-     - Pair stage: own crossings, store write, own job loaded into a free
-       builder, first partner fetched (F0)
+     - Pair stage: own crossings, the crossings each partner gains, store
+       write, own job loaded into a free builder
    * - E + 3
      - Builder's first step (slot group, table correction, drift against the
-       move points), widened crossings of the first partner found (F1),
-       its table entry read from copy 1
+       move points). The fetch buffer hands out the first widening, which
+       reads its table entry from copy 1
    * - E + 4
      - Word mask, way and address. Association output. First widening
        loaded into a builder
@@ -103,9 +105,9 @@ E is the release cycle of the hit (its pop).
    * - E + 7
      - First word of the first widening at the port
 
-The pair stage holds while the own job finds no builder or the bundle queue is
-full. The read and release stages then hold with it, and the hits wait in the
-lane FIFOs.
+The pair stage holds while the own job finds no builder, and a hit with
+partners also holds until the fetch buffer is empty. The read and release
+stages then hold with it, and the hits wait in the lane FIFOs.
 
 Hit store and pairing
 ---------------------
@@ -114,8 +116,10 @@ The store has two places per cell (layer, column). It is kept in distributed
 RAM as 16 banks, one per layer and column mod 4, 16 rows deep and indexed by
 column / 4, so that the columns c - 1 to c + 1 of every layer fall into
 different banks. Per cell it holds the valid flags and which place is newer,
-and per place the stamp, the deadline cut, the release number and the hit's
-window. The read stage tests all 32 places of the 16 banks in parallel.
+and per place the stamp, the deadline cut, the fine time, the hit's window and
+the crossings of that window that the hit has not voted yet (its open
+crossings). The read stage tests all 32 places of the 16 banks in parallel,
+and the pair stage reads the windows and open crossings of the same rows.
 
 A hit's window is the set of crossings ``[max(T - 15, m), T]``, where m is the
 first even crossing with ``S <= m + 20``. It is kept as a ring of 32 bits
@@ -130,7 +134,9 @@ indexed by ``t0 mod 32``. The rules are:
   are late pair votes. ``evt[0]`` counts pairs with at least one.
 - B's own crossings are the union of its pairs. A pair adds to A only the
   crossings that A has not voted yet (its own crossings and earlier
-  widenings).
+  widenings). These are A's open crossings within B's window, and B's window
+  is then removed from A's open crossings. B starts with its window less its
+  own crossings.
 - B takes the first place of its cell that is not live for it, and the other
   place keeps its hit only if that one is live. When both are live, B still
   pairs but is not stored, and ``evt[1]`` counts it.
@@ -138,7 +144,8 @@ indexed by ``t0 mod 32``. The rules are:
 The place of the hit ahead is written at the edge at which the next hit's
 tests are registered. The next hit therefore tests the hit ahead from the pair
 stage's registers, and the place that the write empties is dead for it too,
-because hits come in order of start.
+because hits come in order of start. The open crossings are read in the pair
+stage, after the write of the hit ahead, so they need no forwarding.
 
 A background sweep empties every place whose stamp lies two quarters of the
 crossing count behind ``bx``, in cycles with no hit in the read or pair stage.
@@ -149,22 +156,18 @@ store is cleared for 16 cycles, during which no hit is released.
 Widenings
 ---------
 
-A hit that leaves the pair stage with partners writes a bundle (its partner
-places with their release numbers and stamp distances) into a 16-deep queue.
-The oldest bundle is fetched one partner per cycle. A bundle that finds the
-queue and the fetch idle is fetched at once.
+A hit that leaves the pair stage with partners loads the fetch buffer with
+the open crossings, stamp and fine time of every place and a flag per partner
+that gains crossings. The buffer hands out one widening per cycle, in order of
+layer, column mod 4 and age (the older place of a cell first), while the next
+hits pair. A widening whose builder is free and which finds the queue empty
+reads its table entry from copy 1 in the cycle it is handed out, and otherwise
+it waits in a 16-deep queue. The buffer hands out nothing while the queue is
+full.
 
-Each hit's own record ``{fine, window, own crossings}`` is written when it
-leaves the pair stage, at its release number (7 bits, 128 hits). The crossings
-that its widenings add are kept apart, with a flag per release number that
-the own write clears, so that the two memories never share a write port.
-Release numbers cannot alias, because every partner was released less than
-about 88 hits before its newer partner.
-
-F0 reads the partner's record and widened crossings. F1 finds the crossings
-``window_A & window_B`` that A has not voted, writes them back, and queues
-the widening when there are any. A fetch of the partner that the fetch before
-wrote takes that write from a register.
+A partner that gains no crossing costs no cycle. A hit with partners leaves
+the pair stage only when the buffer is empty at the start of the cycle, so
+that the buffer holds one hit at a time.
 
 Jobs and word builders
 ----------------------
@@ -181,8 +184,8 @@ Jobs are given out as follows:
 - A widening reads its table entry from copy 1 when a builder is free, and
   loads in the first later cycle without an own job.
 - Widenings are queued in order of release of the new hit, and within one
-  hit its partners in order of layer, then column, then the older hit of a
-  cell first.
+  hit its partners in order of layer, then column mod 4, then the older hit
+  of a cell first.
 - A builder with one step left counts as free, so that it takes the next job
   in the cycle of its last step.
 
@@ -218,7 +221,10 @@ The read back reads copy 1 in the cycle after ``tbl_re`` and takes it from the
 widenings, which do not start a read while a read back is pending. When a
 widening already holds copy 1, the read back waits for it, and ``tbl_rdata``
 can be late by the cycles the widening waits for a builder. The scrubber reads
-a copy only in a cycle in which no lookup needs it.
+copy 0 only when neither the read stage nor the pair stage holds a hit, and
+copy 1 only when no widening waits, the queue is empty and the fetch buffer
+was empty in the cycle before. These conditions come from registers, so that
+the read address does not wait for the dispatch.
 
 The scrub pointer ``{copy, address}`` is a triplicated register that walks
 all 256 words, at most one read every third cycle. A corrected word is
@@ -227,8 +233,8 @@ write-back is dropped when the bus writes the same address in the cycle of
 the scrub read or later before the write-back, because the bus data is newer.
 A word that is uncorrectable is counted and left for the next table load.
 
-A job whose entry is uncorrectable builds no words. The hit is still paired
-and stored, so its partners vote.
+A job whose entry is uncorrectable steps as usual and hands over no word. The
+hit is still paired and stored, so its partners vote.
 
 Events
 ------
@@ -263,10 +269,19 @@ bit, which saturates at 4095.
 Protected state
 ---------------
 
-The scrub pointer is a ``tmr_reg``. The store, the records, the queues and the
-builders are pipeline state. A place ages out within 3072 crossings, and the
-queues and builders drain within a burst, so an upset there disturbs only the
-hits in flight.
+The scrub pointer is a ``tmr_reg``. The store, the fetch buffer, the queues
+and the builders are pipeline state. A place ages out within 3072 crossings,
+and the queues and builders drain within a burst, so an upset there disturbs
+only the hits in flight.
+
+The store has no SECDED. Its 735 distributed-RAM cells (windows, open
+crossings, stamps, cuts, fine times and cell flags) are read by all 32 place
+tests in the cycle of the read, so a check needs a decoder per place on an
+86-bit word and an encoder on each of the up to 19 place writes of a cycle.
+The unit's own decoder for the table's two 56-bit halves takes 524 LUT4, so
+the decoders alone would take about 13,000 LUT4 and add five logic levels in
+front of the place tests, which the cycle does not have. The fetch buffer and
+the queues are registers and distributed RAM that drain within a burst.
 
 Rules fixed here
 ----------------
@@ -275,8 +290,6 @@ Rules fixed here
   late crossings as ``late_pair_votes``.
 - ``evt[4]`` counts steps, so it can exceed the words that would have
   reached the histogram.
-- A hit whose start lies more than 84 crossings after its stamp is stored as
-  if it lay 84 after. Such a hit pairs with nothing.
 
 Verification
 ------------
@@ -290,9 +303,9 @@ association output and entry, the read backs and the cutoff of every word.
 The two lane-order cases must hand over the same words, and the check must
 fail on a model word with one flipped bit.
 
-Results at commit e7a1808 (design background and burst from
-``model/dtt/generator.py``, superlayer 0). Words are those handed over,
-skipped are ``evt[4]``.
+Results of this revision (parent b1a0554), with the design background and the
+burst from ``model/dtt/generator.py``, superlayer 0. Words are those handed
+over, skipped are ``evt[4]``.
 
 .. list-table::
    :header-rows: 1
@@ -307,20 +320,20 @@ skipped are ``evt[4]``.
      - 170 tracks and 150 noise hits over 700 crossings, some late starts,
        a crowded cell
      - 751
-     - 2,859
-     - 2,587
+     - 2,798
+     - 2,660
      - pass
    * - background
      - design background, 1,000 crossings
      - 977
-     - 4,215
-     - 707
+     - 4,231
+     - 690
      - pass
    * - lane_order_a, lane_order_b
      - 40 tracks and noise, arriving 1 to 2 and 1 to 9 cycles before release
      - 220
-     - 1,509
-     - 50
+     - 1,512
+     - 47
      - pass, same words
    * - muon_last_slot
      - a muon at the last slot of its group, every hit at the front-end bound
@@ -331,14 +344,14 @@ skipped are ``evt[4]``.
    * - five_hits
      - five hits of one start, the last a drift-16 hit of a group's last slot
      - 5
-     - 14
+     - 15
      - 10
      - pass
    * - burst
      - every lane full for 16 crossings
      - 64
-     - 139
-     - 551
+     - 128
+     - 562
      - pass
    * - widen, aging, late
      - widenings across the stamp wrap, neighbours 4096 and 8192 crossings
@@ -355,52 +368,55 @@ skipped are ``evt[4]``.
      -
      - pass
 
+At the design background 690 of 4,921 word steps (14.0 %) are skipped. In the
+burst the release lags its cycle ``E(S)`` by up to 73 cycles.
+
 Resources and timing
 --------------------
 
 The unit was synthesised alone with ``flow/synth.sh vote_gen OUT -GSL=0`` and
 placed and routed out of context with
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
-static --seed N --pre-pack flow/ooc_clocks.py``, at commit e7a1808. The
-previous generator's figures are those of its last run.
+static --seed N --pre-pack flow/ooc_clocks.py``, on this revision (parent
+b1a0554). The first version's figures are those of its last run.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource, one superlayer
-     - Previous unit
+     - First version
      - This unit
      - Budget
    * - LUT4 (logic)
-     - 16,516
      - 11,660
+     - 12,272
      -
    * - CCU2C (carry, two LUTs each)
-     - 1,649
      - 1,818
+     - 1,698
      -
    * - TRELLIS_DPR16X4 (distributed RAM, two LUTs each)
-     - 546
      - 600
+     - 735
      -
    * - LUT4-equivalents
-     - 20,906
      - 16,496
+     - 17,138
      - 5,000 (estimate 3,000)
    * - Flip-flops
-     - 10,250
      - 4,896
+     - 5,999
      -
    * - DP16KD
-     - 12
-     - 11 (8 table, 2 records, 1 widened crossings)
+     - 11
+     - 8 (table)
      - 8
 
-Synthesised alone, the parts come to 5,725 LUT4-equivalents for the store
-and pairing (``vote_pair``, 928 of them distributed RAM), 1,051 for each
-builder (4,204 for four), 1,360 for the table and scrubber, and 5,207 for the
-rest (release, association and job entry correction, bundle and widening
-queues, the widening fetch and the event counters).
+Synthesised alone, the parts come to 9,912 LUT4-equivalents for the store,
+pairing and fetch buffer (``vote_pair``, 1,440 of them distributed RAM), 910
+for each builder (3,640 for four), 1,396 for the table and scrubber, and
+2,190 for the rest (release, association and job entry correction, the
+widening queue, job selection and the event counters).
 
 .. list-table::
    :header-rows: 1
@@ -409,42 +425,44 @@ queues, the widening fetch and the event counters).
      - Fmax (MHz, target 107)
      - Critical path
    * - 1
-     - 46.5, fails
-     - first partner of the bundle through its release number into the read
-       address of the widened-crossings memory
+     - 71.2, fails
+     - the fetch buffer's priority pick through the select of the widening
+       into the queue
    * - 2
-     - 45.9, fails
-     - the same path
+     - 62.1, fails
+     - windows of the partner places through the union of B's own crossings,
+       the rotation into the job and the one-group test into a builder
 
-The path runs from the bundle registers (or the pair stage's registers for a
-bundle that goes straight to the fetch) through the canonical reorder of the
-32 places, the priority pick and the select of the release number. Its
-logic is about a third of the delay and the rest is routing.
+Routing takes 70 to 80 % of both paths. The block RAM's clock-to-output delay
+of 4.1 to 4.3 ns leaves about four logic levels behind every table read, so
+each table word goes into a register straight after its syndrome.
 
 Open points
 -----------
 
-- The unit is 3.3 times its budget of 5,000 LUT4-equivalents. The 32 places
-  tested in parallel (a hit uses 20 of them), the per-builder comparisons of
-  the drift crossing with the table's move points, and two entry correctors
-  are the largest items. A table that holds bin masks per drift crossing
+- The unit misses 107 MHz by a factor of 1.5 to 1.7. The own job's first
+  step at E + 3 needs its slot groups at the end of the pair stage, which puts
+  the store read, the union over 32 places and the rotation into the job in
+  one cycle. The fetch buffer's pick and select take a second cycle of
+  similar depth. Both are the price of the first word at E + 5 and the first
+  widening word at E + 7.
+- The unit is 3.4 times its budget of 5,000 LUT4-equivalents. The per-place
+  logic of the pair stage (the union of windows, the new crossings of every
+  partner, the write of the open crossings and the fetch buffer's select)
+  comes to an estimated 3,000 of the store's 9,912 by count of its terms,
+  and the 32 place tests with their carries to most of the rest. A table that holds bin masks per drift crossing
   would remove most of the builders' logic, but changes the table format and
   the register bus.
-- The unit misses 107 MHz by a factor of 2.3. The widening fetch picks a
-  partner and reads its record in the cycle it leaves the pair stage, which
-  the no-skip case of a muon at its group's last slot needs. Reading copy 1
-  for the first partner in that cycle, and picking one cycle later, would
-  keep the widening's first word at E + 7 with a registered pick.
-- At the design background 707 of 4,922 word steps (14 %) are skipped,
+- At the design background 690 of 4,921 word steps (14.0 %) are skipped,
   mostly words of widenings, whose first word comes at E + 7 at the earliest
   while the oldest group of a pair can close at E + 5. The model's efficiency
   has to be measured again with ``VotePath``.
-- In the full-lane burst 551 of 690 steps are skipped, and the release lags
-  by up to 102 cycles, because the 64 hits need 221 pair tests and each
-  partner costs one fetch cycle.
+- In the full-lane burst 562 of 690 steps are skipped, and the release lags
+  by up to 73 cycles.
 - A read back can be late by the cycles that a waiting widening holds copy 1.
-- Neither the store nor the record memories carry SECDED. Both are pipeline
-  state that the traffic rewrites.
+- The store has no SECDED (see Protected state).
+- Paths from the lane ports, such as the release's age comparison into the
+  store rows and the window cut, are not timed out of context.
 - The model does not follow table errors, read backs, late releases or the
   store sweep. A corrected table word is used in the same cycle, so only an
   uncorrectable one changes the words.

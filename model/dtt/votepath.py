@@ -11,7 +11,6 @@ N_VPORT = 4
 CUTOFF = 57                 # last handover cycle of group t0g is 2 t0g + 57
 BUILD_CYCLES = 2            # select cycle to handover
 N_GROUP = 9                 # slot groups a job can touch
-BUNDLE_DEPTH = 16           # hits with partners waiting for their widenings
 JOB_DEPTH = 16              # widenings waiting for a builder
 
 VoteWord = namedtuple("VoteWord", "cycle way addr turn t0g pg layer mask port")
@@ -103,14 +102,14 @@ class VotePath:
             for column in (hit.column - 1, hit.column, hit.column + 1):
                 if not 0 <= column < 64:
                     continue
-                for other in cells.get((layer, column), []):
+                for age, other in enumerate(cells.get((layer, column), [])):
                     if hit.start <= other.stamp + LIVE_OFFSET and abs(other.stamp - hit.stamp) <= 15:
-                        partners.append(other)
+                        partners.append((layer, column % 4, age, other))
 
         own_window = window(hit)
         own = set()
         widenings = []
-        for other in partners:
+        for layer, residue, age, other in sorted(partners, key=lambda p: p[:3]):
             self.counters["pairs"] += 1
             self.pairs.append((other, hit))
             joint = set(range(max(other.stamp, hit.stamp) - 15, min(other.stamp, hit.stamp) + 1))
@@ -121,7 +120,8 @@ class VotePath:
             own |= allowed
             new = allowed - self.voted[id(other)]
             self.voted[id(other)] |= allowed
-            widenings.append((other, new))
+            if new:
+                widenings.append((other, new))
 
         places = cells.setdefault((hit.layer, hit.column), [])
         live = [other for other in places if hit.start <= other.stamp + LIVE_OFFSET]
@@ -131,7 +131,7 @@ class VotePath:
             places[:] = live + [hit]
         self.windows[id(hit)] = own_window
         self.voted[id(hit)] = set(own)
-        return own, widenings
+        return own, widenings, bool(partners)
 
     # BUILDERS
 
@@ -183,15 +183,13 @@ class VotePath:
 
         queue = list(ordered)
         stage_r = None                # hit popped in the cycle before
-        stage_w = None                # (hit, own crossings, widenings) in the pair stage
-        bundles = []                  # partner lists waiting for the fetch
-        pending = []                  # partners of the bundle being fetched
-        fetched = None                # partner read in the cycle before
-        jobs = []                     # widenings that add crossings, waiting for a builder
+        stage_w = None                # hit in the pair stage, with its own crossings and widenings
+        buffer = []                   # widenings of the hit that left the pair stage
+        jobs = []                     # widenings waiting for a builder
         dispatched = None             # widening whose entry is read, loads now
         n = release_cycle(ordered[0].start)
         while True:
-            busy = (stage_r or stage_w or bundles or pending or fetched or jobs or dispatched
+            busy = (stage_r or stage_w or buffer or jobs or dispatched
                     or any(b is not None for b in self.builders))
             if not busy:
                 if not queue:
@@ -215,50 +213,30 @@ class VotePath:
                 self.load(n, idle.pop(0), dispatched[0], "widen", dispatched[1])
                 dispatched = None
 
-            # a widening goes to its builder from the queue, or straight from F1 when the queue is empty
-            job_room = len(jobs) + (fetched is not None) < JOB_DEPTH
-            if dispatched is None and idle:
-                if jobs:
-                    dispatched = jobs.pop(0)
-                elif fetched is not None and fetched[1]:
-                    dispatched = fetched
-                    fetched = None
-            if fetched is not None:
-                if fetched[1]:
-                    jobs.append(fetched)
-                fetched = None
-
-            # the bundle leaves the pair stage at once, straight to the fetch when that is idle
-            handoff = direct = False
-            if stage_w is not None and stage_w["partners"] and not stage_w["handed"]:
-                direct = not pending and not bundles
-                handoff = direct or len(bundles) < BUNDLE_DEPTH
-            reload = False
-            if (pending or direct) and job_room:
-                if direct:
-                    pending = list(stage_w["partners"])
-                fetched = pending.pop(0)
+            # the fetch buffer hands out one widening per cycle, straight to a free builder's table read or
+            # into the queue
+            buffer_free = not buffer
+            picked = None
+            if buffer and len(jobs) < JOB_DEPTH:
+                picked = buffer.pop(0)
                 self.counters["fetches"] += 1
-                reload = not pending
-            elif direct:
-                pending = list(stage_w["partners"])
-            elif not pending:
-                reload = True
-            if reload and bundles:
-                pending = bundles.pop(0)
-            if handoff:
-                if not direct:
-                    bundles.append(list(stage_w["partners"]))
-                stage_w["handed"] = True
+            if dispatched is None and idle and (jobs or picked):
+                dispatched = jobs.pop(0) if jobs else picked
+                if dispatched is picked:
+                    picked = None
+            if picked is not None:
+                jobs.append(picked)
 
             adv = stage_w is None or ((not stage_w["own"] or stage_w["own_done"])
-                                      and (not stage_w["partners"] or stage_w["handed"]))
+                                      and (not stage_w["partners"] or buffer_free))
             if adv:
+                if stage_w is not None and stage_w["widen"]:
+                    buffer = list(stage_w["widen"])
                 stage_w = None
                 if stage_r is not None:
-                    own_crossings, widenings = self.pair(stage_r)
-                    stage_w = dict(hit=stage_r, own=own_crossings, partners=widenings, own_done=False,
-                                   handed=False)
+                    own_crossings, widenings, partners = self.pair(stage_r)
+                    stage_w = dict(hit=stage_r, own=own_crossings, widen=widenings, partners=partners,
+                                   own_done=False)
                 stage_r = None
                 if queue and release_cycle(queue[0].start) <= n:
                     stage_r = queue.pop(0)

@@ -5,11 +5,14 @@ module vote_build
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic [12:0]  cycle,          // {bx, ph}
 
   // JOB
   input  logic         load,
   input  vote_job_t    job_in,
+  input  logic [12:0]  margin_in,      // n + 1 - 55 - 2 base for a job loaded in cycle n
+  input  logic [8:0]   closed_in,      // the groups closed at that margin
+  input  logic [8:0]   pending_in,     // the job's slot groups
+  input  logic         single_in,      // exactly one of them
   input  logic [113:0] entry_in,       // {bad, fixed, entry}, read in the first step only
   output logic         busy,
   output logic         ending,         // one step left, so the builder may take a job in this cycle
@@ -18,7 +21,7 @@ module vote_build
   output logic         vote_valid,
   output vote_t        vote,
 
-  output logic [4:0]   skipped
+  output logic [4:0]   skipped         // steps dropped at the cutoff, one cycle late
 );
 
   // JOB STATE
@@ -26,92 +29,105 @@ module vote_build
   logic [8:0]   pending;
   logic         half;
   logic         first;
+  logic         two_pg;
+  logic         bad;
   logic [111:0] entry_q;
   logic [111:0] entry;
-  logic         entry_bad;
   logic [2:0]   pg_low;
   logic [2:0]   pg_high;
+  logic [1:0][7:0][1:0] offset;   // per position group (low, high) and bin
 
-  assign entry     = first ? entry_in[111:0] : entry_q;
-  assign entry_bad = first && entry_in[113];
+  assign entry = first ? entry_in[111:0] : entry_q;
 
   // CUTOFF
   // A step in cycle n hands its word over in n + 2, so group g is closed when
   // n + 2 > 2 (base + 2 g) + 57, that is 4 g < n - 55 - 2 base. The margin n - 55 - 2 base is
-  // kept for the next cycle, so that the closed groups come from a register.
+  // kept for the next cycle, so that the closed groups come from a register. They always form a
+  // run from group 0 up.
   logic [12:0] margin;
   logic [12:0] margin_next;
   logic [8:0]  closed;
-  logic [8:0]  closed_next;
 
-  function automatic logic [8:0] closed_groups(input logic [12:0] m);
-    logic [5:0]  m_sat;
-    logic [8:0]  result;
+  assign margin_next = margin + 13'd1;
 
-    if (m[12])              m_sat = '0;
-    else if (m[11:6] != '0) m_sat = '1;
-    else                    m_sat = m[5:0];
-    for (int g = 0; g < 9; g++) result[g] = m_sat > 6'(4 * g);
+  always_ff @(posedge clk) begin
+    margin <= load ? margin_in : margin_next;
+    closed <= load ? closed_in : closed_groups(margin_next);
+  end
+
+  // STEP
+  // The open groups are the pending ones above the closed run. The low position group of the
+  // lowest pending group is done when half is set, and its high one is due unless that group has
+  // closed.
+  logic [8:0] open;
+  logic [8:0] pick;
+  logic [3:0] group;
+  logic       high;
+  logic       split;          // this step leaves the high position group of its group to come
+  logic       step;
+  logic       one_open;
+  logic       two_open;
+  logic [8:0] pending_next;
+  logic [3:0] closed_count;
+
+  always_comb begin
+    logic [3:0] open_count;
+
+    open       = pending & ~closed;
+    pick       = open & (~open + 9'd1);
+    group      = '0;
+    for (int g = 0; g < 9; g++)
+      if (pick[g]) group = 4'(g);
+    open_count = '0;
+    closed_count = '0;
+    for (int g = 0; g < 9; g++) begin
+      open_count   = open_count + 4'(open[g]);
+      closed_count = closed_count + 4'(pending[g] && closed[g]);
+    end
+    one_open = open_count == 4'd1;
+    two_open = open_count == 4'd2;
+
+    high         = half && (pending & closed) == '0;
+    split        = two_pg && !high;
+    step         = busy && open != '0;
+    pending_next = split ? open : open & ~pick;
+  end
+
+  // Skipped steps, counted from registers in the next cycle
+  logic [3:0] skip_groups;
+  logic       skip_half;
+  logic       skip_two;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      skip_groups <= '0;
+      skip_half   <= 1'b0;
+    end else begin
+      skip_groups <= busy ? closed_count : 4'd0;
+      skip_half   <= busy && half && (pending & closed) != '0;
+    end
+
+  always_ff @(posedge clk) skip_two <= two_pg;
+
+  assign skipped = (skip_two ? {skip_groups, 1'b0} : {1'b0, skip_groups}) - 5'(skip_half);
+
+  logic [2:0] load_pg_low;
+  logic [2:0] load_pg_high;
+
+  // Offset of bin 8 pg + p from the column: 0 none, 1 column - 1, 2 column, 3 column + 1
+  function automatic logic [7:0][1:0] bin_offsets(input logic [2:0] pg, input logic [5:0] column);
+    logic [7:0][1:0] result;
+
+    for (int p = 0; p < 8; p++) begin
+      logic signed [7:0] rel;
+
+      rel       = signed'(8'({pg, 3'(p)})) - signed'(8'(column));
+      result[p] = (rel >= -8'sd1 && rel <= 8'sd1) ? 2'(rel + 8'sd2) : 2'd0;
+    end
     return result;
   endfunction
 
   always_comb begin
-    margin_next = load ? cycle + 13'd1 - 13'd55 - {job_in.base, 1'b0} : margin + 13'd1;
-    closed_next = closed_groups(margin_next);
-  end
-
-  always_ff @(posedge clk) begin
-    margin <= margin_next;
-    closed <= closed_next;
-  end
-
-  // STEP
-  logic [8:0] lowest_pending;
-  logic [8:0] open;
-  logic [8:0] pick;
-  logic [3:0] group;
-  logic       two_pg;
-  logic       high;
-  logic       step;
-  logic       last;
-  logic [8:0] pending_next;
-  logic [4:0] skip_count;
-
-  assign two_pg = pg_low != pg_high;
-  assign open   = pending & ~closed;
-
-  always_comb begin
-    lowest_pending = pending & (~pending + 9'd1);
-    pick           = open & (~open + 9'd1);
-    group          = '0;
-    for (int g = 0; g < 9; g++)
-      if (pick[g]) group = 4'(g);
-
-    skip_count = '0;
-    for (int g = 0; g < 9; g++)
-      if (pending[g] && closed[g]) skip_count = skip_count + (two_pg ? 5'd2 : 5'd1);
-    if (half && (lowest_pending & closed) != '0) skip_count = skip_count - 5'd1;
-
-    high = half && pick == lowest_pending;
-    step = busy && open != '0 && !entry_bad;
-    if (two_pg && !high) pending_next = open;
-    else                 pending_next = open & ~pick;
-    last = !step || pending_next == '0;
-  end
-
-  assign skipped = busy && !entry_bad ? skip_count : 5'd0;
-
-
-  function automatic logic single(input logic [8:0] groups);
-    return groups != '0 && (groups & (groups - 9'd1)) == '0;
-  endfunction
-
-  logic [8:0] load_pending;
-  logic [2:0] load_pg_low;
-  logic [2:0] load_pg_high;
-
-  always_comb begin
-    for (int g = 0; g < 9; g++) load_pending[g] = job_in.x[2 * g] | job_in.x[2 * g + 1];
     load_pg_low  = 3'((job_in.column == 6'd0 ? 6'd0 : job_in.column - 6'd1) >> 3);
     load_pg_high = 3'((job_in.column == 6'd63 ? 6'd63 : job_in.column + 6'd1) >> 3);
   end
@@ -124,24 +140,29 @@ module vote_build
     end else if (load) begin
       busy   <= 1'b1;
       first  <= 1'b1;
-      ending <= single(load_pending) && load_pg_low == load_pg_high;
+      ending <= single_in && load_pg_low == load_pg_high;
     end else if (busy) begin
-      busy   <= !last;
+      busy   <= step && (split || !one_open);
       first  <= 1'b0;
-      ending <= !last && single(pending_next) && (!two_pg || (step && two_pg && !high));
+      ending <= step && (split ? one_open : !two_pg && two_open);
     end
 
   always_ff @(posedge clk)
     if (load) begin
       job     <= job_in;
-      pending <= load_pending;
+      pending <= pending_in;
       half    <= 1'b0;
       pg_low  <= load_pg_low;
       pg_high <= load_pg_high;
+      offset  <= '{bin_offsets(load_pg_high, job_in.column), bin_offsets(load_pg_low, job_in.column)};
+      two_pg  <= load_pg_low != load_pg_high;
     end else if (busy) begin
       pending <= pending_next;
-      half    <= step && two_pg && !high;
-      if (first) entry_q <= entry;
+      half    <= step && split;
+      if (first) begin
+        entry_q <= entry;
+        bad     <= entry_in[113];
+      end
     end
 
   // STAGE 1, DRIFT CROSSINGS AGAINST THE TABLE'S MOVE POINTS
@@ -156,9 +177,10 @@ module vote_build
   logic [1:0]      s1_layer;
   logic [7:0][1:0] s1_offset;     // per bin p: 0 none, 1 column - 1, 2 column, 3 column + 1
 
+  // A job whose entry is uncorrectable steps as usual but hands over no word.
   always_ff @(posedge clk or posedge rst)
     if (rst) s1_valid <= 1'b0;
-    else     s1_valid <= step;
+    else     s1_valid <= step && !(first ? entry_in[113] : bad);
 
   always_ff @(posedge clk)
     if (step) begin
@@ -176,13 +198,10 @@ module vote_build
         end
       end
       for (int p = 0; p < 8; p++) begin
-        logic signed [7:0] rel;
-
         s1_lo0[p] <= entry[14 * p +: 2];
         s1_hi0[p] <= entry[14 * p + 7 +: 2];
-        rel = signed'(8'({pg, 3'(p)})) - signed'(8'(job.column));
-        s1_offset[p] <= (rel >= -8'sd1 && rel <= 8'sd1) ? 2'(rel + 8'sd2) : 2'd0;
       end
+      s1_offset <= offset[high];
       s1_group <= job.base[6:1] + 6'(group);
       s1_pg    <= pg;
       s1_layer <= job.layer;
@@ -231,6 +250,6 @@ module vote_build
       vote.mask <= mask;
     end
 
-  wire unused = entry_in[112];
+  wire unused = ^{entry_in[112], job.column};
 
 endmodule

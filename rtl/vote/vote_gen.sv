@@ -89,8 +89,6 @@ module vote_gen
   hit_t        r_hit;
   logic [2:0]  r_lane;
   logic [12:0] r_pop_cycle;
-  logic [6:0]  r_id;
-  logic [6:0]  next_id;
   logic        r_after_idle;  // nothing was taken in the cycle before the pop, though it could be
   logic        could_take;
 
@@ -105,13 +103,8 @@ module vote_gen
       could_take <= adv && !clearing && !take;
     end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)       next_id <= '0;
-    else if (take) next_id <= next_id + 7'd1;
-
   always_ff @(posedge clk)
     if (take) begin
-      r_id         <= next_id;
       r_hit        <= take_hit;
       r_lane       <= take_lane;
       r_pop_cycle  <= cycle;
@@ -160,10 +153,10 @@ module vote_gen
   logic                  scrub_uncorrectable;
   logic                  scrub_fixed;
   logic                  w_valid;
-  logic [1:0]            f1_layer;
-  logic [4:0]            f1_fine;
   logic                  dispatch;
   logic                  wd_valid;
+  logic                  wq_empty;
+  logic                  buffer_quiet;
   logic [1:0]            dispatch_layer;
   logic [4:0]            dispatch_fine;
 
@@ -182,6 +175,7 @@ module vote_gen
     .look_re             (look_re),
     .look_addr           (look_addr),
     .copy0_idle          (!r_valid && !w_valid),
+    .copy1_idle          (!wd_valid && wq_empty && buffer_quiet),
     .copy1_hold          (wd_valid),
     .look_word           (look_word),
     .rb_busy             (rb_busy),
@@ -200,8 +194,18 @@ module vote_gen
   vote_raw_t raw0;
   vote_raw_t raw1;
 
-  assign raw0 = raw_entry(look_word[0]);
-  assign raw1 = raw_entry(look_word[1]);
+  vote_syndrome u_syndrome0 (
+    .word     (look_word[0]),
+    .syndrome (raw0.syndrome)
+  );
+
+  vote_syndrome u_syndrome1 (
+    .word     (look_word[1]),
+    .syndrome (raw1.syndrome)
+  );
+
+  assign raw0.word = look_word[0];
+  assign raw1.word = look_word[1];
 
   // ASSOCIATION, four cycles after the pop
   logic         r1_valid;
@@ -243,49 +247,49 @@ module vote_gen
   end
 
   // PAIRING AND STORE
-  hit_t             w_hit;
-  logic [31:0]      w_ring;
-  logic             w_own_any;
-  logic [31:0]      w_window;
-  logic [4:0]       w_late;
-  logic             w_overflow;
-  logic             w_store;
-  logic             w_slot;
-  logic [31:0]      w_partner;
-  logic [6:0]       w_id;
-  logic [31:0][6:0] w_ids;
-  logic [31:0][4:0] w_dist;
-  logic [15:0]      w_newer;
+  hit_t        w_hit;
+  logic [31:0] w_ring;
+  logic        w_own_any;
+  logic [31:0] w_window;
+  logic [4:0]  w_late;
+  logic        w_overflow;
+  logic        w_store;
+  logic        w_slot;
+  logic        w_paired;
+  logic        fetch_room;
+  logic        fetch_valid;
+  vote_widen_t fetch;
+  logic        buffer_free;
 
   vote_pair u_pair (
-    .clk        (clk),
-    .rst        (rst),
-    .bx         (bx),
-    .adv        (adv),
-    .clearing   (clearing),
-    .take       (take),
-    .take_column (take_hit.column),
-    .r_valid    (r_valid),
-    .r_hit      (r_hit),
-    .r_id       (r_id),
-    .w_valid    (w_valid),
-    .w_hit      (w_hit),
-    .w_id       (w_id),
-    .w_ring     (w_ring),
-    .w_own_any  (w_own_any),
-    .w_window   (w_window),
-    .w_late     (w_late),
-    .w_overflow (w_overflow),
-    .w_store    (w_store),
-    .w_slot     (w_slot),
-    .w_partner  (w_partner),
-    .w_ids      (w_ids),
-    .w_dist     (w_dist),
-    .w_newer    (w_newer)
+    .clk         (clk),
+    .rst         (rst),
+    .bx          (bx),
+    .adv         (adv),
+    .clearing    (clearing),
+    .take        (take),
+    .take_hit    (take_hit),
+    .r_valid     (r_valid),
+    .r_hit       (r_hit),
+    .w_valid     (w_valid),
+    .w_hit       (w_hit),
+    .w_ring      (w_ring),
+    .w_own_any   (w_own_any),
+    .w_window    (w_window),
+    .w_late      (w_late),
+    .w_overflow  (w_overflow),
+    .w_store     (w_store),
+    .w_slot      (w_slot),
+    .w_paired    (w_paired),
+    .fetch_room  (fetch_room),
+    .fetch_valid (fetch_valid),
+    .fetch       (fetch),
+    .buffer_free (buffer_free),
+    .buffer_quiet (buffer_quiet)
   );
 
-  // The raw entry of the pair stage's hit is on copy 0 in its first cycle there, and is kept
-  // for an own job that has to wait.
+  // The raw entry of the pair stage's hit is on copy 0 in its first cycle there. It is kept here
+  // until the next hit enters, which is after the first step of this hit's own job.
   logic      w_fresh;
   vote_raw_t w_raw;
 
@@ -296,191 +300,32 @@ module vote_gen
   always_ff @(posedge clk)
     if (w_fresh) w_raw <= raw0;
 
-  // BUNDLES
-  // Each hit that leaves the pair stage with partners queues its partner places, their release
-  // numbers and stamp distances, so that the next hits pair while earlier widenings are
-  // fetched. A bundle that finds the queue and the fetch idle goes straight to the fetch.
-  typedef struct packed {
-    logic [31:0]      partner;
-    logic [31:0][6:0] ids;
-    logic [31:0][4:0] gap;
-    logic [15:0]      newer;
-    logic [5:0]       column;
-    logic [11:0]      stamp;
-    logic [31:0]      window;
-  } bundle_t;
-
-  bundle_t    w_bundle;
-  bundle_t    bundle_head;
-  logic [4:0] bundle_wptr;
-  logic [4:0] bundle_rptr;
-  logic       bundle_full;
-  logic       bundle_empty;
-  logic       bundle_push;
-  logic       bundle_pop;
-
-  assign w_bundle     = '{w_partner, w_ids, w_dist, w_newer, w_hit.column, w_hit.stamp, w_window};
-  assign bundle_full  = bundle_wptr - bundle_rptr == 5'd16;
-  assign bundle_empty = bundle_wptr == bundle_rptr;
-
-  vote_lutram #(.WIDTH($bits(bundle_t)), .DEPTH(16)) u_bundles (
-    .clk   (clk),
-    .we    (bundle_push),
-    .waddr (bundle_wptr[3:0]),
-    .wdata (w_bundle),
-    .raddr (bundle_rptr[3:0]),
-    .rdata (bundle_head)
-  );
-
-  // WIDENINGS
-  // The partners of one bundle are fetched one per cycle, in order of layer, column and age. A
-  // fetch (F0) reads the partner's own record and widened crossings by release number, and F1
-  // finds the crossings that the pair adds. A widening with crossings waits in a queue for a
-  // builder, reads its table entry from copy 1 when it gets one and loads in the next cycle.
-  bundle_t     d;
-  logic [31:0] d_partner;
-  logic        d_any;
-  logic        direct;
-  logic        from_d;
-  bundle_t     src;
-  logic [4:0]  pick;         // place {layer, column mod 4, slot}
-  logic [1:0]  pick_layer;
-  logic [1:0]  pick_offset;
-  logic [6:0]  pick_id;
-  logic        f0;
-  logic        job_room;
-
-  assign d_any     = d_partner != '0;
-  assign d.partner = d_partner;
-
-  // First partner in order of {layer, column offset, age}
-  function automatic logic [8:0] first_partner(input logic [31:0] partner, input logic [15:0] newer_slot,
-                                               input logic [1:0] column);
-    logic [23:0] order;
-    logic [23:0] first;
-    logic [8:0]  result;   // {layer, offset, place}
-
-    for (int l = 0; l < 4; l++)
-      for (int o = 0; o < 3; o++)
-        for (int a = 0; a < 2; a++) begin
-          logic [1:0] r;
-          logic       newer;
-
-          r     = column + 2'(o) - 2'd1;
-          newer = newer_slot[{2'(l), r}];
-          order[6 * l + 2 * o + a] = partner[{2'(l), r, a[0] ? newer : !newer}];
-        end
-    first  = order & (~order + 24'd1);
-    result = '0;
-    for (int l = 0; l < 4; l++)
-      for (int o = 0; o < 3; o++)
-        for (int a = 0; a < 2; a++) begin
-          logic [1:0] r;
-          logic       newer;
-
-          r     = column + 2'(o) - 2'd1;
-          newer = newer_slot[{2'(l), r}];
-          if (first[6 * l + 2 * o + a]) result = {2'(l), 2'(o), 2'(l), r, a[0] ? newer : !newer};
-        end
-    return result;
-  endfunction
-
-  assign src = from_d ? d : w_bundle;
-  assign {pick_layer, pick_offset, pick} = first_partner(src.partner, src.newer, src.column[1:0]);
-  assign pick_id = src.ids[pick];
-
-  // OWN RECORDS AND WIDENED CROSSINGS, by release number
-  // A hit's own record {fine, window, own crossings} is written when it leaves the pair stage.
-  // The crossings added by its widenings are kept apart with a valid flag per release number,
-  // which that write clears, so that the two never share a write port.
-  logic [71:0]  record;
-  logic [31:0]  widened;
-  logic [127:0] widened_valid;
-  logic         own_write;
-
-  assign own_write = adv && w_valid && w_store;
-
-  ram_sdp #(.WIDTH(72), .DEPTH(128)) u_records (
-    .clk   (clk),
-    .we    (own_write),
-    .waddr (w_id),
-    .wdata ({3'b000, w_hit.fine, w_window, w_ring}),
-    .re    (f0),
-    .raddr (pick_id),
-    .rdata (record)
-  );
-
-  logic        f1_valid_q;
-  logic [6:0]  f1_id;
-  logic [31:0] f1_widened;
-
-  ram_sdp #(.WIDTH(32), .DEPTH(128)) u_widened (
-    .clk   (clk),
-    .we    (f1_valid_q),
-    .waddr (f1_id),
-    .wdata (f1_widened),
-    .re    (f0),
-    .raddr (pick_id),
-    .rdata (widened)
-  );
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) widened_valid <= '0;
-    else begin
-      if (f1_valid_q) widened_valid[f1_id] <= 1'b1;
-      if (own_write)  widened_valid[w_id]  <= 1'b0;
-    end
-
-  // F1
-  typedef struct packed {
-    logic [1:0]  layer;
-    logic [5:0]  column;
-    logic [11:0] stamp;
-    logic [4:0]  fine;
-    logic [31:0] crossings;
-  } widen_t;
-
-  logic [5:0]  f1_column;
-  logic [11:0] f1_stamp;
-  logic [31:0] f1_window;
-  logic        f1_seen;       // the partner has widened crossings
-  logic        f1_forward;    // the fetch before wrote this partner's widened crossings
-  logic [31:0] f1_widened_q;
-  logic [31:0] f1_before;
-  logic [31:0] f1_both;
-  logic [31:0] f1_new;
-  logic        f1_job;
-  widen_t      f1_widen;
-
-  assign f1_fine    = record[68:64];
-  assign f1_seen    = widened_valid[f1_id];
-  assign f1_before  = f1_forward ? f1_widened_q : (f1_seen ? widened : '0);
-  assign f1_both    = record[63:32] & f1_window;
-  assign f1_new     = f1_both & ~(record[31:0] | f1_before);
-  assign f1_widened = f1_before | f1_both;
-  assign f1_job     = f1_valid_q && f1_new != '0;
-  assign f1_widen   = '{f1_layer, f1_column, f1_stamp, f1_fine, f1_new};
-
   // WIDENING QUEUE
-  widen_t     wq_head;
-  logic [4:0] wq_wptr;
-  logic [4:0] wq_rptr;
-  logic       wq_empty;
-  logic       wq_push;
-  logic       wq_pop;
-  widen_t     dispatch_job;
+  // A widening from the fetch buffer reads its table entry from copy 1 at once when a builder is
+  // free and nothing is queued, and otherwise waits here.
+  vote_widen_t wq_head;
+  logic [4:0]  wq_wptr;
+  logic [4:0]  wq_rptr;
+  logic        wq_push;
+  logic        wq_pop;
+  vote_widen_t dispatch_job;
 
-  assign wq_empty = wq_wptr == wq_rptr;
-  assign job_room = 5'(wq_wptr - wq_rptr) + 5'(f1_valid_q) < 5'd16;
+  assign wq_empty   = wq_wptr == wq_rptr;
+  assign fetch_room = 5'(wq_wptr - wq_rptr) < 5'd16;
 
-  vote_lutram #(.WIDTH($bits(widen_t)), .DEPTH(16)) u_widenings (
+  vote_lutram #(.WIDTH($bits(vote_widen_t)), .DEPTH(16)) u_widenings (
     .clk   (clk),
     .we    (wq_push),
     .waddr (wq_wptr[3:0]),
-    .wdata (f1_widen),
+    .wdata (fetch),
     .raddr (wq_rptr[3:0]),
     .rdata (wq_head)
   );
+
+  // 2 base + 55 of a job of this stamp
+  function automatic logic [12:0] deadline(input logic [11:0] stamp);
+    return {job_base(stamp), 1'b0} + 13'd55;
+  endfunction
 
   // DISPATCH
   // Own jobs go first. A widening whose entry is read keeps one builder for itself and loads
@@ -492,16 +337,24 @@ module vote_gen
   logic [2:0]   idle_count;
   logic         own_load;
   logic         wload;
-  logic         w_handed;
   logic         w_own_done;
-  logic         handoff;
-  logic         d_single;
-  widen_t       wd;
-  logic         d_empty_next;
+  vote_widen_t  wd;
   logic [3:0]   load;
   vote_job_t    job;
-  vote_raw_t    je;
+  logic [12:0]  job_margin;
+  logic [12:0]  own_margin;
+  logic [12:0]  wd_margin;
+  logic [8:0]   job_closed;
+  logic [8:0]   job_pending;
+  logic         job_single;
+  vote_job_t    own_job;
+  vote_job_t    wd_job;
+  logic [12:0]  w_deadline;    // 2 base + 55 of the pair stage's hit
+  logic [11:0]  w_base;
+  logic         je_own;        // the job loaded in the cycle before is an own job
   logic         je_widen;
+  logic         widen_fixed;
+  logic         widen_bad;
   logic [113:0] je_fixed;
 
   always_comb begin
@@ -511,108 +364,81 @@ module vote_gen
 
     own_load = w_valid && w_own_any && !w_own_done && idle_count > 3'(wd_valid);
     wload    = wd_valid && !own_load;
-    adv      = !w_valid || ((!w_own_any || w_own_done || own_load) && (w_partner == '0 || w_handed || handoff));
+    adv      = !w_valid || ((!w_own_any || w_own_done || own_load) && (!w_paired || buffer_free));
 
     dispatch     = (!wd_valid || wload) && idle_count > 3'(own_load) + 3'(wload) && !rb_busy
-                   && (!wq_empty || f1_job);
-    dispatch_job = wq_empty ? f1_widen : wq_head;
+                   && (!wq_empty || fetch_valid);
+    dispatch_job = wq_empty ? fetch : wq_head;
     wq_pop       = dispatch && !wq_empty;
-    wq_push      = f1_job && !(dispatch && wq_empty);
-
+    wq_push      = fetch_valid && !(dispatch && wq_empty);
 
     load = '0;
     if (own_load || wload) load = first_idle;
+    own_margin = cycle + 13'd1 - w_deadline;
+    wd_margin  = cycle + 13'd1 - deadline(wd.stamp);
+    own_job = make_job(w_hit.layer, w_hit.column, !w_hit.stamp[0], w_base, w_ring);
+    wd_job  = make_job(wd.layer, wd.column, !wd.stamp[0], job_base(wd.stamp), wd.crossings);
     if (own_load) begin
-      job = make_job(w_hit.layer, w_hit.column, w_hit.stamp, w_ring);
-      je  = w_fresh ? raw0 : w_raw;
+      job        = own_job;
+      job_margin = own_margin;
+      job_closed = closed_groups(own_margin);
+      job_single = single_group(w_ring);
     end else begin
-      job = make_job(wd.layer, wd.column, wd.stamp, wd.crossings);
-      je  = raw1;
+      job        = wd_job;
+      job_margin = wd_margin;
+      job_closed = closed_groups(wd_margin);
+      job_single = single_group(wd.crossings);
     end
+    for (int g = 0; g < 9; g++) job_pending[g] = job.x[2 * g] | job.x[2 * g + 1];
   end
 
-  // The bundle leaves the pair stage in its first cycle there, independently of the own job.
-
-  assign handoff      = w_valid && w_partner != '0 && !w_handed && ((!d_any && bundle_empty) || !bundle_full);
-  assign direct       = handoff && !d_any && bundle_empty;
-  assign from_d       = d_any;
-  assign f0           = (d_any || direct) && job_room;
-  assign d_single     = (d_partner & (d_partner - 32'd1)) == '0;
-  assign d_empty_next = from_d && f0 ? d_single : !d_any;
-  assign bundle_pop   = d_empty_next && !bundle_empty;
-  assign bundle_push  = handoff && !direct;
+  always_ff @(posedge clk)
+    if (adv) begin
+      w_deadline <= deadline(r_hit.stamp);
+      w_base     <= job_base(r_hit.stamp);
+    end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      w_handed   <= 1'b0;
-      w_own_done <= 1'b0;
-    end else if (adv) begin
-      w_handed   <= 1'b0;
-      w_own_done <= 1'b0;
-    end else begin
-      if (handoff)  w_handed   <= 1'b1;
-      if (own_load) w_own_done <= 1'b1;
-    end
+    if (rst)      w_own_done <= 1'b0;
+    else if (adv) w_own_done <= 1'b0;
+    else if (own_load) w_own_done <= 1'b1;
 
   assign dispatch_layer = dispatch_job.layer;
   assign dispatch_fine  = dispatch_job.fine;
 
-  // The builder corrects the entry in its first step, from this register.
-  vote_raw_t je_q;
+  // The builder corrects the entry in its first step, from w_raw for an own job and otherwise
+  // from copy 1 registered here. Each register takes the memory output straight after its
+  // syndrome, because the block RAM's output delay leaves no room for a select.
+  vote_raw_t wd_raw;
 
-  assign je_fixed = fix_entry(je_q);
+  logic [1:0] wd_flags;        // {uncorrectable, corrected} of copy 1's word
+
+  assign je_fixed = fix_entry(je_own ? w_raw : wd_raw);
+  assign wd_flags = entry_flags(wd_raw.syndrome);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      d_partner   <= '0;
-      f1_valid_q  <= 1'b0;
-      wd_valid    <= 1'b0;
-      je_widen    <= 1'b0;
-      bundle_wptr <= '0;
-      bundle_rptr <= '0;
-      wq_wptr     <= '0;
-      wq_rptr     <= '0;
+      wd_valid <= 1'b0;
+      je_widen <= 1'b0;
+      je_own   <= 1'b0;
+      widen_fixed <= 1'b0;
+      widen_bad   <= 1'b0;
+      wq_wptr  <= '0;
+      wq_rptr  <= '0;
     end else begin
-      if (direct)          d_partner <= w_partner & ~(f0 ? 32'd1 << pick : 32'd0);
-      else if (bundle_pop) d_partner <= bundle_head.partner;
-      else if (f0)         d_partner[pick] <= 1'b0;
-      if (bundle_push) bundle_wptr <= bundle_wptr + 5'd1;
-      if (bundle_pop)  bundle_rptr <= bundle_rptr + 5'd1;
-      if (wq_push)     wq_wptr <= wq_wptr + 5'd1;
-      if (wq_pop)      wq_rptr <= wq_rptr + 5'd1;
-      f1_valid_q <= f0;
+      if (wq_push)    wq_wptr <= wq_wptr + 5'd1;
+      if (wq_pop)     wq_rptr <= wq_rptr + 5'd1;
       if (dispatch)   wd_valid <= 1'b1;
       else if (wload) wd_valid <= 1'b0;
-      je_widen   <= wload;
+      je_widen <= wload;
+      je_own   <= own_load;
+      widen_fixed <= je_widen && wd_flags[0] && !wd_flags[1];
+      widen_bad   <= je_widen && wd_flags[1];
     end
 
   always_ff @(posedge clk) begin
-    if (direct) begin
-      d.ids    <= w_ids;
-      d.gap    <= w_dist;
-      d.newer  <= w_newer;
-      d.column <= w_hit.column;
-      d.stamp  <= w_hit.stamp;
-      d.window <= w_window;
-    end else if (bundle_pop) begin
-      d.ids    <= bundle_head.ids;
-      d.gap    <= bundle_head.gap;
-      d.newer  <= bundle_head.newer;
-      d.column <= bundle_head.column;
-      d.stamp  <= bundle_head.stamp;
-      d.window <= bundle_head.window;
-    end
-    if (f0) begin
-      f1_id      <= pick_id;
-      f1_layer   <= pick_layer;
-      f1_column  <= src.column + 6'(pick_offset) - 6'd1;
-      f1_stamp   <= src.stamp - 12'(signed'(src.gap[pick]));
-      f1_window  <= src.window;
-      f1_forward <= f1_valid_q && f1_id == pick_id;
-    end
-    f1_widened_q <= f1_widened;
     if (dispatch) wd <= dispatch_job;
-    if (load != '0) je_q <= je;
+    wd_raw <= raw1;
   end
 
   // BUILDERS
@@ -622,9 +448,12 @@ module vote_gen
     vote_build u_build (
       .clk        (clk),
       .rst        (rst),
-      .cycle      (cycle),
       .load       (load[b]),
       .job_in     (job),
+      .margin_in  (job_margin),
+      .closed_in  (job_closed),
+      .pending_in (job_pending),
+      .single_in  (job_single),
       .entry_in   (je_fixed),
       .busy       (busy[b]),
       .ending     (ending[b]),
@@ -640,9 +469,9 @@ module vote_gen
   always_comb begin
     evt_add[0] = (adv && w_valid) ? 7'(w_late) : 7'd0;
     evt_add[1] = 7'(adv && w_valid && w_overflow);
-    evt_add[2] = 7'(a3_fixed) + 7'(je_widen && je_fixed[112] && !je_fixed[113])
+    evt_add[2] = 7'(a3_fixed) + 7'(widen_fixed)
                  + 7'(rb_corrected && !rb_uncorrectable);
-    evt_add[3] = 7'(a3_bad) + 7'(je_widen && je_fixed[113]) + 7'(rb_uncorrectable)
+    evt_add[3] = 7'(a3_bad) + 7'(widen_bad) + 7'(rb_uncorrectable)
                  + 7'(scrub_uncorrectable);
     evt_add[4] = 7'(skipped[0]) + 7'(skipped[1]) + 7'(skipped[2]) + 7'(skipped[3]);
     evt_add[5] = 7'(take);
@@ -657,6 +486,6 @@ module vote_gen
     .pulse (evt)
   );
 
-  wire unused = ^{SL[0], rst_tmr, a2_fixed[112], w_hit.start, w_slot, record[71:69], wd.fine};
+  wire unused = ^{SL[0], rst_tmr, a2_fixed[112], w_hit.start, w_hit.fine, w_window, w_slot, wd.fine, w_store};
 
 endmodule

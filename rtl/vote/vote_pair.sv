@@ -1,4 +1,4 @@
-// Hit store and pairing: place tests in the read stage, own crossings and the store write in the next.
+// Hit store and pairing: place tests in the read stage, own and new crossings and the store write in the next.
 module vote_pair
   import dtt_pkg::*;
   import vote_pkg::*;
@@ -11,15 +11,13 @@ module vote_pair
 
   // READ STAGE
   input  logic                 take,           // a hit enters the read stage
-  input  logic [5:0]           take_column,
+  input  hit_t                 take_hit,
   input  logic                 r_valid,
   input  hit_t                 r_hit,
-  input  logic [6:0]           r_id,           // release number
 
   // PAIR STAGE
   output logic                 w_valid,
   output hit_t                 w_hit,
-  output logic [6:0]           w_id,
   output logic [31:0]          w_ring,         // own crossings, ring of 32
   output logic                 w_own_any,      // some pair has a crossing to vote
   output logic [31:0]          w_window,
@@ -27,25 +25,32 @@ module vote_pair
   output logic                 w_overflow,
   output logic                 w_store,
   output logic                 w_slot,
-  output logic [31:0]          w_partner,      // per place {layer, column mod 4, slot}
-  output logic [31:0][6:0]     w_ids,
-  output logic [31:0][4:0]     w_dist,         // T_B - T_A
-  output logic [15:0]          w_newer         // per cell {layer, column mod 4}
+  output logic                 w_paired,       // some place is a partner
+
+  // WIDENINGS, one per cycle from the fetch buffer
+  input  logic                 fetch_room,
+  output logic                 fetch_valid,
+  output vote_widen_t          fetch,
+  output logic                 buffer_free,    // the buffer is empty and can take the pair stage's partners
+  output logic                 buffer_quiet    // registered, no widening is handed out in this cycle
 );
 
   // PLACE MEMORIES, bank {layer, column mod 4}, row column / 4
-  // Control {newer slot, valid 1, valid 0} per cell, and per slot {T, cut, release number} and
-  // the hit's window on the ring of 32.
+  // Control {newer slot, valid 1, valid 0} per cell, and per slot {T, cut, fine}, the hit's window
+  // and the crossings of its window that it has not voted yet, both on the ring of 32.
   logic [15:0]           ctrl_we;
   logic [15:0][3:0]      ctrl_waddr;
   logic [15:0][2:0]      ctrl_wdata;
   logic [15:0][3:0]      raddr;
   logic [15:0][2:0]      ctrl_rdata;
   logic [31:0]           data_we;
-  logic [31:0][23:0]     data_rdata;
+  logic [31:0][21:0]     data_rdata;
   logic [31:0][31:0]     ring_rdata;
+  logic [31:0]           open_we;
+  logic [31:0][31:0]     open_wdata;
+  logic [31:0][31:0]     open_rdata;
   logic [3:0]            write_row;
-  logic [23:0]           write_data;
+  logic [21:0]           write_data;
   logic [31:0]           write_ring;
   logic [15:0][3:0]      w_raddr;
 
@@ -60,7 +65,7 @@ module vote_pair
     );
 
     for (genvar s = 0; s < 2; s++) begin : g_slot
-      vote_lutram #(.WIDTH(24), .DEPTH(16)) u_data (
+      vote_lutram #(.WIDTH(22), .DEPTH(16)) u_data (
         .clk   (clk),
         .we    (data_we[2 * b + s]),
         .waddr (write_row),
@@ -77,49 +82,64 @@ module vote_pair
         .raddr (w_raddr[b]),
         .rdata (ring_rdata[2 * b + s])
       );
+
+      vote_lutram #(.WIDTH(32), .DEPTH(16)) u_open (
+        .clk   (clk),
+        .we    (open_we[2 * b + s]),
+        .waddr (w_raddr[b]),
+        .wdata (open_wdata[2 * b + s]),
+        .raddr (w_raddr[b]),
+        .rdata (open_rdata[2 * b + s])
+      );
     end
   end
 
   // HIT OF THE READ STAGE
-  logic [1:0]        layer;
-  logic [5:0]        column;
-  logic [11:0]       delay;          // S - T
-  logic signed [6:0] limit;          // a place is live while T_B - T_A <= limit
-  logic [4:0]        cut;
-  logic [31:0]       window;
-  logic [3:0][3:0]   row;
-  logic [3:0]        near;           // column mod 4 of this residue is c - 1, c or c + 1
+  // The rows of the hit's neighbourhood and its window cut are found at the pop, one cycle ahead
+  // of the read.
+  logic [1:0]      layer;
+  logic [5:0]      column;
+  logic [4:0]      cut;
+  logic [31:0]     window;
+  logic [3:0][3:0] row;
+  logic [3:0]      near;           // column mod 4 of this residue is c - 1, c or c + 1
 
   assign layer  = r_hit.layer;
   assign column = r_hit.column;
-  assign delay  = r_hit.start - r_hit.stamp;
+
+  logic [4:0] take_cut;
 
   always_comb begin
+    logic [11:0]        delay;
     logic signed [12:0] over;
 
-    if (delay[11])                              limit = 7'sd63;
-    else if (delay > 12'd84)                    limit = -7'sd64;
-    else                                        limit = 7'(8'sd20 - signed'({1'b0, 7'(delay)}));
-
-    over = signed'({1'b0, delay}) - 13'sd5 + 13'(r_hit.start[0]);
-    if (delay[11] || over < 0)                  cut = '0;
-    else if (over > 13'sd16)                    cut = 5'd16;
-    else                                        cut = 5'(over);
-
+    delay = take_hit.start - take_hit.stamp;
+    over  = signed'({1'b0, delay}) - 13'sd5 + 13'(take_hit.start[0]);
+    if (delay[11] || over < 0) take_cut = '0;
+    else if (over > 13'sd16)   take_cut = 5'd16;
+    else                       take_cut = 5'(over);
   end
 
-  // The rows of the hit's neighbourhood are found at the pop, one cycle ahead of the read.
-  always_ff @(posedge clk)
-    if (take)
-      for (int r = 0; r < 4; r++) begin
-        logic [1:0] step;
-        logic [4:0] col_row;
+  logic [3:0][3:0] take_row;
+  logic [3:0]      take_near;
 
-        step    = 2'(r) - take_column[1:0] + 2'd1;
-        col_row = 5'(({1'b0, take_column} + 7'(step) - 7'd1) >> 2);
-        near[r] <= step != 2'd3 && !col_row[4];
-        row[r]  <= col_row[3:0];
-      end
+  always_comb
+    for (int r = 0; r < 4; r++) begin
+      logic [1:0] step;
+      logic [4:0] col_row;
+
+      step         = 2'(r) - take_hit.column[1:0] + 2'd1;
+      col_row      = 5'(({1'b0, take_hit.column} + 7'(step) - 7'd1) >> 2);
+      take_near[r] = step != 2'd3 && !col_row[4];
+      take_row[r]  = col_row[3:0];
+    end
+
+  always_ff @(posedge clk)
+    if (take) begin
+      near <= take_near;
+      row  <= take_row;
+      cut  <= take_cut;
+    end
 
   assign window = window_ring(r_hit.stamp[4:0], cut);
 
@@ -127,8 +147,9 @@ module vote_pair
   // Stale places are emptied so that a stamp never aliases across the 4096-crossing wrap. A
   // place whose stamp lies two quarters behind bx is at least 1024 crossings old, and every row
   // is visited at least once a quarter in cycles without a hit in either stage.
-  logic [3:0] sweep_row;
-  logic       sweep;
+  logic [3:0]      sweep_row;
+  logic            sweep;
+  logic [3:0][3:0] read_row;       // the rows read in this cycle, by column mod 4
 
   assign sweep = !r_valid && !w_valid;
 
@@ -141,23 +162,38 @@ module vote_pair
       if (sweep_row == 4'd15) clearing <= 1'b0;
     end
 
+  // The read rows of the next cycle are registered, so that the read does not wait for the
+  // sweep decision.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) read_row <= '0;
+    else begin
+      logic sweep_next;
+      logic clearing_next;
+      logic [3:0] sweep_row_next;
+
+      sweep_next     = !(adv ? take : r_valid) && !(adv ? r_valid : w_valid);
+      clearing_next  = clearing && sweep_row != 4'd15;
+      sweep_row_next = (clearing || sweep) ? sweep_row + 4'd1 : sweep_row;
+      for (int r = 0; r < 4; r++)
+        if (clearing_next || sweep_next) read_row[r] <= sweep_row_next;
+        else if (take)                   read_row[r] <= take_row[r];
+        else                             read_row[r] <= row[r];
+    end
+
   // PLACE TESTS
   logic [31:0]      partner;
   logic [31:0]      overlap;
   logic [31:0]      late;
-  logic [31:0][4:0] place_dist;
   logic [1:0]       own_live;
   logic             own_newer;
 
-  // {live, live and within 15 crossings}
-  function automatic logic [1:0] place_test(input logic [11:0] d, input logic signed [6:0] lim);
-    logic narrow;
+  // {live, live and within 15 crossings} of a stamp against the hit's start and stamp
+  function automatic logic [1:0] place_test(input logic [11:0] to_start, input logic [11:0] to_stamp);
     logic live;
     logic near15;
 
-    narrow = d[11:6] == '0 || d[11:6] == '1;
-    live   = (narrow && signed'(d[6:0]) <= lim) || (d[11:10] == 2'b11 && d[9:6] != 4'hF);
-    near15 = d[11:4] == '0 || (d[11:4] == '1 && d[3:0] != '0);
+    live   = to_start[11:5] == '0 && to_start[4:0] <= 5'd20;
+    near15 = to_stamp[11:4] == '0 || (to_stamp[11:4] == '1 && to_stamp[3:0] != '0);
     return {live, live && near15};
   endfunction
 
@@ -183,18 +219,19 @@ module vote_pair
     for (int b = 0; b < 16; b++)
       for (int s = 0; s < 2; s++) begin
         logic [11:0] d;
+        logic [11:0] f;
         logic [1:0]  test;
         logic        valid;
         logic        own_cell;
 
         valid    = ctrl_rdata[b][s];
-        d        = r_hit.stamp - data_rdata[2 * b + s][23:12];
-        test     = place_test(d, limit);
+        d        = r_hit.stamp - data_rdata[2 * b + s][21:10];
+        f        = r_hit.start - data_rdata[2 * b + s][21:10];
+        test     = place_test(f, d);
         own_cell = 2'(b / 4) == layer && 2'(b % 4) == column[1:0];
         partner[2 * b + s] = valid && 2'(b / 4) != layer && near[b % 4] && test[0];
-        late[2 * b + s]    = late_test(d[4:0], data_rdata[2 * b + s][11:7], cut);
-        overlap[2 * b + s] = overlap_test(d[4:0], data_rdata[2 * b + s][11:7], cut);
-        place_dist[2 * b + s]    = d[4:0];
+        late[2 * b + s]    = late_test(d[4:0], data_rdata[2 * b + s][9:5], cut);
+        overlap[2 * b + s] = overlap_test(d[4:0], data_rdata[2 * b + s][9:5], cut);
         if (own_cell) begin
           own_live[s] = valid && test[1];
           own_newer   = ctrl_rdata[b][2];
@@ -207,9 +244,9 @@ module vote_pair
   // is made here from the pair stage's registers. A place that the write empties is dead for
   // this hit as well, because hits are taken in order of start.
   logic [11:0] ahead_d;
+  logic [11:0] ahead_f;
   logic [1:0]  ahead_test;
   logic        ahead_lands;
-  logic [1:0]  ahead_dc;
   logic [4:0]  ahead_index;
   logic        ahead_near;
   logic        ahead_own;
@@ -218,11 +255,11 @@ module vote_pair
     logic [6:0] dc;
 
     ahead_d     = r_hit.stamp - w_hit.stamp;
-    ahead_test  = place_test(ahead_d, limit);
+    ahead_f     = r_hit.start - w_hit.stamp;
+    ahead_test  = place_test(ahead_f, ahead_d);
     ahead_lands = w_valid && w_store;
     dc          = {1'b0, w_hit.column} - {1'b0, column} + 7'd1;
     ahead_near  = dc <= 7'd2;
-    ahead_dc    = dc[1:0];
     ahead_index = {w_hit.layer, w_hit.column[1:0], w_slot};
     ahead_own   = w_hit.layer == layer && w_hit.column == column;
   end
@@ -230,41 +267,55 @@ module vote_pair
   logic [31:0]      r_partner;
   logic [31:0]      r_overlap;
   logic [31:0]      r_late;
-  logic [31:0][6:0] r_ids;
-  logic [31:0][4:0] r_dist;
+  logic [31:0][4:0] r_fine;
+  logic [31:0][11:0] r_stamp;
   logic [1:0]       r_own_live;
   logic [15:0]      r_newer;
+  logic [7:0]       r_paired_part;
+  logic [7:0]       r_own_part;
 
   always_comb begin
     r_partner  = partner;
     r_overlap  = overlap & partner;
     r_late     = late & partner;
-    r_dist     = place_dist;
+    for (int p = 0; p < 32; p++) r_stamp[p] = data_rdata[p][21:10];
     r_own_live = own_live;
-    for (int p = 0; p < 32; p++) r_ids[p] = data_rdata[p][6:0];
+    for (int p = 0; p < 32; p++) r_fine[p] = data_rdata[p][4:0];
     for (int b = 0; b < 16; b++) r_newer[b] = ctrl_rdata[b][2];
 
     if (ahead_lands && ahead_near && w_hit.layer != layer) begin
       r_partner[ahead_index] = ahead_test[0];
       r_overlap[ahead_index] = ahead_test[0] && overlap_test(ahead_d[4:0], w_cut, cut);
       r_late[ahead_index]    = ahead_test[0] && late_test(ahead_d[4:0], w_cut, cut);
-      r_dist[ahead_index]    = ahead_d[4:0];
-      r_ids[ahead_index]     = w_id;
+      r_stamp[ahead_index]   = w_hit.stamp;
+      r_fine[ahead_index]    = w_hit.fine;
       r_newer[ahead_index[4:1]] = w_slot;
     end
     if (ahead_lands && ahead_own)
       r_own_live[w_slot] = ahead_test[1];
+
+    // Partial sums, finished in the pair stage
+    for (int k = 0; k < 8; k++) begin
+      r_paired_part[k] = r_partner[4 * k +: 4] != '0;
+      r_own_part[k]    = r_overlap[4 * k +: 4] != '0;
+    end
   end
 
   // READ ADDRESSES
   always_comb
     for (int b = 0; b < 16; b++)
-      raddr[b] = (clearing || sweep) ? sweep_row : row[b % 4];
+      raddr[b] = read_row[b % 4];
 
   // PAIR STAGE REGISTERS
   logic [3:0][3:0] w_row;
   logic [1:0]      w_own_live;
   logic [31:0]     w_late_place;
+  logic [31:0]      w_partner;
+  logic [7:0]       w_paired_part;
+  logic [7:0]       w_own_part;
+  logic [31:0][4:0] w_fine;
+  logic [31:0][11:0] w_stamp;
+  logic [15:0]      w_newer;
   logic [5:0]      late_sum;
 
   always_comb begin
@@ -272,7 +323,9 @@ module vote_pair
     for (int p = 0; p < 32; p++) late_sum = late_sum + 6'(w_late_place[p]);
   end
 
-  assign w_late = 5'(late_sum);
+  assign w_late    = 5'(late_sum);
+  assign w_paired  = w_paired_part != '0;
+  assign w_own_any = w_own_part != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) w_valid <= 1'b0;
@@ -281,28 +334,40 @@ module vote_pair
   always_ff @(posedge clk)
     if (adv) begin
       w_hit      <= r_hit;
-      w_id       <= r_id;
       w_window   <= window;
       w_cut      <= cut;
       w_row      <= row;
       w_partner  <= r_partner;
       w_late_place <= r_late;
-      w_own_any  <= r_overlap != '0;
-      w_ids      <= r_ids;
-      w_dist     <= r_dist;
+      w_own_part <= r_own_part;
+      w_fine     <= r_fine;
+      w_paired_part <= r_paired_part;
+      w_stamp    <= r_stamp;
       w_newer    <= r_newer;
       w_own_live <= r_own_live;
     end
 
-  // OWN CROSSINGS, the union of the pair ranges
-  always_comb begin
-    logic [31:0] any;
+  // OWN AND NEW CROSSINGS
+  // A pair votes the crossings of both windows. B's own crossings are their union, and a partner
+  // gains those of B's window that it has not voted yet. The union is taken per layer first and
+  // the partial terms are kept, so that synthesis builds a tree of three levels.
+  logic [31:0]            has_new;
+  (* keep *) logic [3:0][31:0] layer_ring;
+  (* keep *) logic [31:0][7:0] open_part;
 
+  always_comb begin
     for (int b = 0; b < 16; b++) w_raddr[b] = w_row[b % 4];
-    any = '0;
-    for (int p = 0; p < 32; p++)
-      if (w_partner[p]) any = any | ring_rdata[p];
-    w_ring = any & w_window;
+    for (int l = 0; l < 4; l++) begin
+      layer_ring[l] = '0;
+      for (int p = 8 * l; p < 8 * l + 8; p++)
+        if (w_partner[p]) layer_ring[l] = layer_ring[l] | ring_rdata[p];
+    end
+    w_ring = (layer_ring[0] | layer_ring[1] | layer_ring[2] | layer_ring[3]) & w_window;
+
+    for (int p = 0; p < 32; p++) begin
+      for (int q = 0; q < 8; q++) open_part[p][q] = (open_rdata[p][4 * q +: 4] & w_window[4 * q +: 4]) != '0;
+      has_new[p] = w_partner[p] && open_part[p] != '0;
+    end
   end
 
   // STORE WRITE
@@ -315,30 +380,122 @@ module vote_pair
 
   assign own_bank   = {w_hit.layer, w_hit.column[1:0]};
   assign write_row  = w_hit.column[5:2];
-  assign write_data = {w_hit.stamp, w_cut, w_id};
+  assign write_data = {w_hit.stamp, w_cut, w_hit.fine};
   assign write_ring = w_window;
+
+  // The write data and addresses do not wait for the advance. A sweep or clear never meets a hit
+  // in the pair stage.
+  logic write_own;
+
+  assign write_own = adv && w_valid && w_store;
 
   always_comb begin
     data_we = '0;
-    if (adv && w_valid && w_store) data_we[{own_bank, w_slot}] = 1'b1;
+    if (write_own) data_we[{own_bank, w_slot}] = 1'b1;
+
+    for (int p = 0; p < 32; p++) begin
+      logic own_place;
+
+      own_place     = w_store && 5'(p) == {own_bank, w_slot};
+      open_we[p]    = adv && w_valid && (w_partner[p] || own_place);
+      open_wdata[p] = own_place ? w_window & ~w_ring : open_rdata[p] & ~w_window;
+    end
 
     for (int b = 0; b < 16; b++) begin
       logic [1:0] stale;
+      logic       own_cell;
 
       for (int s = 0; s < 2; s++)
-        stale[s] = ctrl_rdata[b][s] && data_rdata[2 * b + s][23:22] == bx[11:10] - 2'd2;
-      ctrl_waddr[b] = sweep_row;
-      ctrl_wdata[b] = {ctrl_rdata[b][2], ctrl_rdata[b][1:0] & ~stale};
-      ctrl_we[b]    = clearing || (sweep && stale != '0);
-      if (clearing) ctrl_wdata[b] = '0;
-      if (adv && w_valid && w_store && 4'(b) == own_bank) begin
-        ctrl_we[b]    = 1'b1;
+        stale[s] = ctrl_rdata[b][s] && data_rdata[2 * b + s][21:20] == bx[11:10] - 2'd2;
+      own_cell = w_valid && 4'(b) == own_bank;
+      if (own_cell) begin
         ctrl_waddr[b] = write_row;
         ctrl_wdata[b] = {w_slot, w_slot ? 1'b1 : w_own_live[1], w_slot ? w_own_live[0] : 1'b1};
+      end else begin
+        ctrl_waddr[b] = sweep_row;
+        ctrl_wdata[b] = clearing ? 3'b000 : {ctrl_rdata[b][2], ctrl_rdata[b][1:0] & ~stale};
       end
+      ctrl_we[b] = own_cell ? write_own : clearing || (sweep && stale != '0);
     end
   end
 
-  wire unused = ^{own_newer, ahead_dc, bx[9:0]};
+  // FETCH BUFFER
+  // The partners of the hit that leaves the pair stage are kept with the crossings they gain, and
+  // handed out one per cycle in order of layer, column mod 4 and age. The order bit of a place is
+  // {bank, age}, so the older place of a cell comes first.
+  logic [31:0]       remain;          // by order
+  logic [31:0][31:0] buffer_open;     // by place
+  logic [31:0]       buffer_window;
+  logic [31:0][4:0]  buffer_fine;
+  logic [31:0][11:0] buffer_stamp;
+  logic [3:0][5:0]   buffer_column;   // by column mod 4
+  logic [15:0]       buffer_newer;
+  logic [31:0]       order_new;
+  logic [31:0]       first;
+  logic [31:0]       first_place;
+  logic              remain_any;
+  logic              load_buffer;
+
+  always_comb
+    for (int b = 0; b < 16; b++) begin
+      order_new[2 * b]     = has_new[2 * b + 32'(!w_newer[b])];
+      order_new[2 * b + 1] = has_new[2 * b + 32'(w_newer[b])];
+    end
+
+  assign fetch_valid = remain_any && fetch_room;
+  assign buffer_free = !remain_any;
+  assign load_buffer = adv && w_valid && w_paired;
+  assign first       = remain & (~remain + 32'd1);
+
+  always_comb
+    for (int b = 0; b < 16; b++) begin
+      first_place[2 * b]     = first[2 * b + 32'(!buffer_newer[b])];
+      first_place[2 * b + 1] = first[2 * b + 32'(buffer_newer[b])];
+    end
+
+  // remain_any is kept in a register, because the advance depends on it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      remain       <= '0;
+      remain_any   <= 1'b0;
+      buffer_quiet <= 1'b0;
+    end else begin
+      if (load_buffer) begin
+        remain     <= order_new;
+        remain_any <= order_new != '0;
+      end else if (fetch_valid) begin
+        remain     <= remain & ~first;
+        remain_any <= (remain & ~first) != '0;
+      end
+      buffer_quiet <= !load_buffer && !remain_any;
+    end
+
+  // The places are copied in every cycle in which the buffer is empty.
+  always_ff @(posedge clk)
+    if (!remain_any) begin
+      buffer_open   <= open_rdata;
+      buffer_window <= w_window;
+      buffer_fine   <= w_fine;
+      buffer_stamp  <= w_stamp;
+      buffer_newer  <= w_newer;
+      for (int r = 0; r < 4; r++)
+        buffer_column[r] <= w_hit.column + 6'(2'(2'(r) - w_hit.column[1:0] + 2'd1)) - 6'd1;
+    end
+
+  // Widening of the first place
+  always_comb begin
+    fetch = '0;
+    for (int p = 0; p < 32; p++)
+      if (first_place[p]) begin
+        fetch.layer     = fetch.layer | 2'(p / 8);
+        fetch.column    = fetch.column | buffer_column[(p / 2) % 4];
+        fetch.stamp     = fetch.stamp | buffer_stamp[p];
+        fetch.fine      = fetch.fine | buffer_fine[p];
+        fetch.crossings = fetch.crossings | buffer_open[p];
+      end
+    fetch.crossings = fetch.crossings & buffer_window;
+  end
+
+  wire unused = ^{own_newer, bx[9:0], take_hit.layer, take_hit.fine};
 
 endmodule

@@ -14,6 +14,7 @@ module vote_table
   input  logic [1:0]        look_re,       // per copy
   input  logic [1:0][6:0]   look_addr,
   input  logic              copy0_idle,    // no hit waits for the output of copy 0
+  input  logic              copy1_idle,    // no widening can read copy 1 in this cycle
   input  logic              copy1_hold,    // a widening waits for the output of copy 1
   output logic [1:0][1:0][71:0] look_word,   // copy, half
   output logic              rb_busy,       // a read back is about to take copy 1
@@ -112,8 +113,9 @@ module vote_table
 
   // READ BACK AND SCRUB READS
   // The read back takes copy 1 ahead of the widenings, which hold off while rb_busy is high. The
-  // scrubber reads a copy only in a cycle that no lookup needs. The raw word is registered before
-  // the decode to keep the EBR output delay and the decoder in separate cycles.
+  // scrubber reads a copy only in a cycle that registered state shows free of lookups, so that
+  // the read address does not wait for the dispatch. The raw word is registered before the decode
+  // to keep the EBR output delay and the decoder in separate cycles.
   logic       rb_req;
   logic       rb_issue;
   logic [6:0] rb_addr;
@@ -146,10 +148,10 @@ module vote_table
   logic       bus_hits_wb;
 
   assign rb_busy     = tbl_re || rb_req;
-  assign rb_issue    = rb_req && !look_re[1] && !copy1_hold;
+  assign rb_issue    = rb_req && !copy1_hold;
   assign svc_copy    = rb_issue ? 1'b1 : scrub_ptr[7];
   assign scrub_issue = !rst && !rb_issue && !wb_pending && !scrub_read && !raw_scrub && !dec_scrub
-                       && (scrub_ptr[7] ? !look_re[1] && !copy1_hold : !look_re[0] && copy0_idle);
+                       && (scrub_ptr[7] ? copy1_idle : copy0_idle);
 
   tmr_reg #(.WIDTH(8)) u_scrub_ptr (
     .clk      (clk),
