@@ -22,9 +22,10 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def commit():
+    # The records that this script writes do not count as changes to the model.
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=REPO, capture_output=True, text=True)
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=REPO,
-                           capture_output=True, text=True)
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                            ":(exclude)runs/model"], cwd=REPO, capture_output=True, text=True)
     if head.returncode:
         return "unknown (git failed)"
     return head.stdout.strip() + (" with uncommitted changes" if dirty.stdout.strip() else "")

@@ -400,8 +400,32 @@ period of 24000 crossings and clear STICKY, PROC_STICKY and the event counters
      - bad sync, orphan head and tail, parity error, then a muon
      - none
    * - ``review_*``
-     - the four cases taken from the design review table
+     - the cases taken from the design review table, among them five hits of
+       one superlayer in one crossing and four muons in the two slots of one
+       group at bins 50, 54, 58 and 62
      - none
+   * - ``track_five_hits``
+     - a clean five-hit track (tan theta about -0.17) in column 48 of
+       superlayer 1 at a crossing t0 with t0 mod 4 = 2
+     - none
+   * - ``muon_cell_repeats``
+     - a muon with two more hits in its layer-2 cell, one and two crossings
+       later
+     - none
+   * - ``late_reference_lane``, ``late_lane``
+     - idle words, one lane 64 ns late, as the reference lane with
+       BX_LOAD 0x603 or as another lane
+     - the output enable steady and every lane agreeing
+   * - ``clock_loss_again_windows``, ``clock_loss_again_release``
+     - as ``clock_loss``, and a second stop while the good windows are
+       counted or in the release wait
+     - STICKY bit 0 set after the second stop
+   * - ``probe_*``
+     - nine cases written from the interface: lanes 0 to 73 ns late, lanes
+       without jitter at eight bit phases, a dead lane, reference reloads,
+       clock stops at power-up, counters through a processing reset, and
+       frames after each reset (``tb/top/probe_cases.py``)
+     - as each setup file states
    * - ``reset_proc``
      - noise, processing reset with its strobe at crossing 0x278
      - LANE_STATUS 0x0000FFFF (locked bits) in the first control cycle after
