@@ -64,33 +64,32 @@ Runs outside CI:
 
 ## Status
 
-Each row names the run its figure comes from. The test results are from
-`.ci/run` on a clean clone of commit 08624a0, which passed in 9 minutes 41
-seconds; the synthesis and packing figures are from commit 4cef4a4 as each
-row says.
+Each row names the run its figure comes from. The test results, synthesis
+and packing figures are from `.ci/run` on a clean clone of commit c4b6d2c,
+which passed in 7 minutes 50 seconds. The data path follows revision 2 of the plan: slot
+groups of two crossings, a vote path sized for the mean rate whose late words
+are skipped and counted, and the shorter back-end schedule.
 
 | Target | Status | Figure | Source |
 |---|---|---|---|
-| Right crossing for at least 95 % of four-hit tracks at the design background | met in the model | 95.79 +- 0.41 % (seed 1, 2,397 tracks), 95.32 +- 0.45 % (seed 2) | `runs/model/background.md`, `runs/model/background_seed2.md` |
-| Zero late votes for hits within the front-end bound | met in the model | 0 in the full-lane burst; 420 per 60,000 crossings, all from hits queued beyond the bound | `runs/model/bursts.md`, `test_late_pair_votes_come_only_from_hits_beyond_the_bound` |
-| Histogram protocol model-checked | met | both Murphi models pass for the position-order scan | `doc/spec/hist.rst` |
-| Primitives exactly 48 crossings after their crossing | met for the cases that carry no primitive | 15 top-level cases pass at the pins against true time, through resets of each fast clock domain, one and two stops of the timing clock, drifting and late lanes, SECDED injection, and one frame sent per crossing after each reset | `tests/suites.txt`, top group |
-| Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.7 us after the return, with the PLL models' lock time; status pins, STATUS and a refused processing-side read checked during the loss | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
-| Long runs with zero late votes and zero lost hits | open | 29,468 late votes dropped by the histogram of superlayer 0 in 20,000 background crossings and 155 in the full-lane burst (review row D22); no primitive arrives (D23) | `make long` at 38d083c, `doc/spec/verification.rst` |
-| Bit-exact agreement with the model at the pins | open | no case with a primitive passes (review row D23) | known issues |
-| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 201,098 logic cells (240 %) and 71,671 flip-flops (85 %) | `runs/synth-ef135d4.md`, section 4cef4a4 |
-| Fits the device | open, three rounds missed | 168,981 LUT4-equivalents against 83,640 at 4cef4a4 (207,195 at dcbc002); flip-flops (71,671), EBRs (166) and multipliers (78) fit | `runs/synth-ef135d4.md`, review row D24 |
-| Every clock met, placed and routed at full size | open | cannot run until the design fits | review row D24 |
-| Every target at once on this device | conflict | the logic floors of the board at the required rates come to about 96,000 to 107,000 LUT4-equivalents against 83,640; the fastest schedule found leaves at most two spare cycles at floor logic depths | `runs/architecture-bounds.md`, review row D25 |
-| Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 306 triplicated registers, 8,118 flip-flops in copies, each with three copies | `runs/synth-ef135d4.md` |
-| Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 132 of 132 upsets in the 42 triplicated register classes; 85 of 92 in the 22 classes of plain reset and synchroniser registers, at cc9b7ea and again at 57fc106; the negative check caught; RAM bits by the `ecc_single` and `ecc_double` cases | `runs/faults-cc9b7ea.md`, `make faults` |
-| Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675 with the present clock monitor; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
+| Right crossing for at least 95 % of four-hit tracks at the design background | not met in the model | 73.29, 73.36 and 73.59 % on seeds 1 to 3 (120,000 crossings each) with the vote path as built (75.83, 75.64 and 76.71 % at 8cb0a1e, before the vote generator's timing rework); a vote path without a limit on word building would keep 95.35, 94.99 and 95.28 % | `runs/model/background.md` |
+| Every hit received, counted, spied and associated in the full-lane burst; skipped vote words equal in the model and the RTL | met in simulation | no hit lost in the burst; the vote generator's skip count equals the model's in its unit testbench, and every vote word, scan word, segment and frame of the burst equals the model in the core testbench | `unit-vote-burst`, `core-full_lanes`, `top-full-lanes`, `runs/model/bursts.md` |
+| Histogram protocol model-checked | met | both Murphi models pass for the 16-way plane with its vote queues and drops (72,222 and 666,925 states), and fail on three planted faults | `doc/spec/hist.rst`, `make model` |
+| Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 37 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
+| Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
+| Long runs equal to the model at the pins | open | the full-lane burst passes; the design background (20,000 crossings) matches for 15,273 crossings, then the board sends one three-hit segment that the model does not have; the counter runs pass | `make long` at c4b6d2c, `doc/spec/verification.rst` |
+| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 216,532 logic cells (258 %) and 74,072 flip-flops (88 %) | `runs/rev2-c4b6d2c.md` |
+| Fits the device | open | 179,384 LUT4-equivalents against 83,640 and the plan's budget of 66,500; every unit of the data path is over its budget; flip-flops (74,072), EBRs (122) and multipliers (68) fit | `runs/rev2-c4b6d2c.md`, review row D24 |
+| Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
+| Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
+| Single upsets in protected state never reach the outputs | open for the revision-2 data path | 132 of 132 upsets in the triplicated register classes and 85 of 92 in the plain reset and synchroniser classes at cc9b7ea and 57fc106, before the data path changed; not rerun since | `runs/faults-cc9b7ea.md`, `make faults` |
+| Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open for the vote generator | control, correlator, spy buffers, histogram plane, link receiver, framer and one superlayer's segment finder (115.7 and 110.3 MHz on seeds 1 and 2) meet it; the vote generator reaches 100.0, 93.5 and 98.6 MHz against 107 | `runs/ooc-ef135d4.md`, `runs/ooc-timing-cc9b7ea.md` |
-| Planted faults caught by CI | met | 3 of 3 active rows, one in the constraints and one in the flow; row 2 retired when its line was removed | `flow/mutants.tsv`, `make mutants` at 08624a0 |
-| Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlists of cc9b7ea and 4cef4a4; four bad inputs caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/smoke-cc9b7ea.md` |
-| No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z for 1,000 crossings after the resets at 398a6cc; a planted X is caught | `make four-state`, `doc/spec/verification.rst` |
-| Testbench covers 90 % of the RTL's lines | met by line count, see known issues | 94.9 % (2,839 of 2,992 lines) from the ten passing top-level cases at 57cf24a; `make coverage` exits 0 | `runs/coverage-cc9b7ea.md` |
+| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 113.4 and 116.2 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 71.2 and 62.1, segment finder 85.6 and 83.7; one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev2-c4b6d2c.md` |
+| Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
+| Smoke test passes on the synthesised netlist | open for the revision-2 data path | passed on the netlists of cc9b7ea and 4cef4a4; not rerun since | `runs/smoke-cc9b7ea.md` |
+| No unknown control output after reset in a four-state run | open for the revision-2 data path | passed at 398a6cc; not rerun since | `make four-state`, `doc/spec/verification.rst` |
+| Testbench covers 90 % of the RTL's lines | open for the revision-2 data path | 94.9 % at 57cf24a, before the data path changed; not rerun since | `runs/coverage-cc9b7ea.md` |
 
 ## Known issues
 
@@ -98,68 +97,79 @@ Each item is open. A test that fails stays in `tests/suites.txt` as a known
 miss with the same reason.
 
 Size and timing
-- The targets conflict on this device (review row D25,
-  `runs/architecture-bounds.md`). Two independent estimates and a third pass
-  that tried to break them put the least logic that the required rates need
-  (95 %, the full-lane burst without a late vote, SECDED, both superlayers on
-  one board) at about 96,000 to 107,000 LUT4-equivalents for the board
-  against 83,640. The fastest schedule found for 48 crossings (groups of two
-  slots, a one-crossing margin, peaks in position order, association of bins
-  b - 1 to b, ghosts only before the segment) keeps 96.18 % in the model but
-  leaves at most two spare cycles at floor logic depths, and the units built
-  so far came out at about twice their floors. The changes that would close
-  it change requirements and are the owner's: one superlayer per board,
-  parity on the histogram words with the burst sized for the mean, or a
-  reading of the burst that allows late votes.
 - The design does not fit the device (review row D24). The units synthesised
-  alone add up to 168,981 LUT4-equivalents against 83,640 at 4cef4a4
-  (`runs/synth-ef135d4.md`). The segment finders take 54,450 for two
-  superlayers, the histogram planes 41,986, the vote generators 41,812 and
-  the link receivers 15,366. This is the third round of reduction (388,445 at 0511ac5,
-  207,195 at dcbc002). The remaining size follows from the rates that the
-  95 % efficiency needs, which the model shows cannot be lowered
-  (`runs/model/backend_budget_study.md`), so a fit needs a different back
-  end. Place and route at full size therefore has not run, and every clock,
-  hold, the copy bands and the routed delays of the clock crossings are
-  unchecked. No placement picture of the board exists yet. The one picture
-  shows one superlayer's segment finder placed alone
-  (`runs/ooc-ef135d4-seg_sl.png`).
-- A vote generator that pairs one place per cycle and shares one word builder
-  reached 5,997 LUT4-equivalents per superlayer, but halves the hit rate to
-  the mean and the word rate to 2 per crossing. It was not adopted.
-- The vote generator misses 107 MHz alone, at 100.0, 93.5 and 98.6 MHz on
-  seeds 1 to 3 (`runs/ooc-timing-cc9b7ea.md`). Its worst paths run from the
-  round-robin grant into the table's EBR address and through three chained
-  carries into the store's last-allowed-k bound. The segment finder now meets
-  its target, with association's knockout as its worst path (8.64 and 9.07
-  ns), and the histogram plane meets it by less than 1 %. Hold is not
-  reported out of context, and two runs of the same synthesis can differ by
-  up to 10 % in Fmax on one seed.
-- `.ci/run` took 14 minutes 40 seconds on a clean clone of 4cef4a4 on a
-  quiet machine, and 19 to 47 minutes when other builds shared it. The
-  synthesis of the two segment finders (about 11 minutes) is now its longest
-  branch.
+  alone add up to 179,384 LUT4-equivalents against 83,640 and the plan's
+  budget of 66,500 (`runs/rev2-c4b6d2c.md`): segment finders 72,976
+  (budget 17,000), histogram planes 41,606 (18,000), vote generators 34,276
+  (10,000), link receivers 16,458 (10,500), correlator and framer 6,782
+  (3,500). The segment finder's association enumerates the first 8
+  combinations of a candidate in one pass (23,370 per superlayer), and the
+  histogram's 64 vote queues cost more than its 16 read-modify-write
+  pipelines (11,368 against 9,024 per superlayer). Place and route at full
+  size therefore has not run, and every clock, hold, the copy bands and the
+  routed delays of the clock crossings are unchecked.
+- Out of context the vote generator reaches 71.2 and 62.1 MHz against 107
+  (46.5 and 45.9 before its last rework). Keeping the first own word at 5
+  cycles and the first widening word at 7 cycles after the release forces
+  the store read, the union over the 32 places around a hit and the rotation
+  into one cycle, and the fetch pick and select into another; routing is 70
+  to 80 % of both worst paths, and the block RAM's clock-to-output delay
+  (4.1 to 4.3 ns) leaves about four logic levels after every table read. The segment
+  finder reaches 85.6 and 83.7 MHz, on the sums over the row groups in
+  association stage 9; its association takes 12 cycles against the plan's 8,
+  so no stage can be added without moving the output cycle. Hold is not
+  reported out of context.
+- `.ci/run` took 7 minutes 50 seconds on a clean clone of c4b6d2c.
 
 Function
-- No segment reaches the correlator in time (review row D23). After a group's
-  scan start 27 cycles remain to the first output bit, and the segment finder
-  raises `group_done` 56 cycles after it. No implementation of the present
-  schedule can meet it, so every case that carries a primitive fails at the
-  pins and in the core testbench (`top-single-muon`, `top-vertical`,
-  `top-mirror-ghost`, `top-drift16`, `top-full-lanes`, `top-muons-noise`,
-  `top-link-errors`, `top-reset-proc-muon`, `top-drift-muon`, `top-ecc-muon`,
-  `core-*`).
-- `make long` fails: at the design background the histogram of superlayer 0
-  drops 29,468 late votes in 20,000 crossings, and 155 in the full-lane
-  burst, and no primitive arrives. Only the first failing counter is printed.
-- The specification itself misses its burst rule. With the limit of two
-  expansions per cycle in a queue model, 10, 26 and 42 vote words are late
-  in the full-lane, shower and queued bursts, where it expects none with 24
-  ways (`runs/architecture-bounds.md`, section on the burst).
-- The vote generator reaches the histogram through two ports of one word per
-  cycle, 4 words per crossing. The design background needs about 7 and the
-  full-lane burst about 28 (review row D22, `unit-vote-burst`). Its latency
-  from a hit to its first word is 12 cycles against a budget of 5.
+- The model misses the 95 % target with the vote path as built: 73.29, 73.36 and 73.59 % on seeds 1 to 3 (76.06 % over the three seeds at 8cb0a1e; the timing rework of 6068f66 makes a hit with partners wait for an empty fetch buffer).
+  The vote generator skips about 16 % of the vote words at the design
+  background, mostly while its four word builders are busy with earlier
+  jobs and for widenings, whose first word leaves 7 cycles after the
+  release while the oldest group of a pair can close 5 cycles after it.
+  Even a vote path without a limit on word building (the release-order
+  bound, one hit per cycle and every word 5 cycles after the release) keeps
+  only 95.35, 94.99 and 95.28 %, so the revision-2 interface leaves almost no margin.
+- `make long` fails on the design background: after 15,273 crossings that
+  equal the model, the segment finder sends a three-hit segment of
+  superlayer 0 (crossing 0xca9, layers 0, 1 and 3, chi2 4) that the model
+  does not have, because the model's first 8 combinations of that candidate
+  hold no such combination. The vote words, scan words and association hits
+  before it equal the model (core testbench on the same run). The cause is
+  not yet found, and the case is not in CI.
+- The clean five-hit track of `track_five_hits` keeps its segments, but the
+  vote path skips 4 of its words (for crossings before the track's), and
+  the four muons of `review_four_peaks_one_group` lose two superlayer-1
+  segments to skipped words. Both cases match the model at the pins, and
+  both properties are expected failures of the model's own tests
+  (`test_clean_five_hit_track_skips_no_word`,
+  `test_four_peaks_in_one_group_are_sent_in_slot_order`), so `make cases`
+  exits 1 after writing every case.
+- The full-lane burst loses a muon beside it at every offset up to 80
+  crossings after the burst starts, because the burst's widenings are still
+  queued in the vote path past the muon's cutoff (`runs/model/bursts.md`).
+  In the burst, releases lag up to 138 cycles behind ``E(S)``.
+- Late pair votes at the design background are 5,020 to 5,436 per 120,000
+  crossings, because a hit of a group's second slot at k = 15 must start
+  within 4 crossings of its stamp. About 60 % of the sent primitives are
+  false.
+- The hit stores of the vote generator and of the association are
+  distributed RAM without SECDED, against the requirement that every RAM
+  carries SECDED. Decoders for the 32 places that the vote generator reads
+  per cycle would take about 13,000 LUT4 and five logic levels.
+- The histogram still adds the ring turn through an even-weight column, so a
+  stale word with one further flipped bit decodes as a corrected current
+  word for 16 of the 64 data bits (review row D29, planned, and
+  `test_stale_word_with_one_upset_reads_as_zero`, an expected failure). The change needs
+  the code in `model/dtt/secded.py` and the scan write-back of `hist_way`
+  together.
+- The segment finder's store compares stamps in 12 bits, so a hit left in
+  its cell for 4,096 crossings aliases into a later window. Its events 1 and
+  2 pulse once per candidate, while the model counts every extra
+  combination. A hit released after its candidate has read the store is not
+  associated, which the model reproduces.
+- The correlator keeps no release buffer, so its events 4, 5 and 7 are
+  always zero and ECC injection class 4 has no RAM behind it.
 - Eye tracking under a one-bit phase wander loses 1, 6 and 16 hits in 10,000
   at 1, 3 and 10 ppm (`unit-link-drift`), and 1 or 2 of 1,280 per lane on a
   1,200 ps ramp at 10 ppm (`unit-link-ramp`). A probe samples about three
@@ -203,29 +213,20 @@ Function
   timing moves them, and its window of one counter sweep (93 crossings) would
   pass a loss of up to about 110 frames. After a jump of `bx` (a reload,
   BX_LOAD or a phase slip) the frames in flight are dropped uncounted.
-- Model: the mirror ghost of review row D11 (threshold 3) lies in the slot
-  group before the muon's and is sent (`test_mirror_ghost_threshold3`, an
-  expected failure). About half of the sent primitives at the design
-  background hold no muon segment of their crossing (1,628 of 3,071,
-  `runs/model/background.md`), mostly three-hit segments a few crossings
-  before or after a muon.
-- Late pair votes at the design background are not zero (420 in 60,000
-  crossings). Every one comes from a hit queued behind two or more others on
-  its lane, beyond the front-end bound, which the specification shows 48
-  crossings cannot absorb.
-- The vote generator pairs in lane-merge order. When a store overflow meets a
-  partner that arrives out of (S, lane) order, its pairs can differ from the
-  model's. Its late-pair event counts pairs, the model counts pairs and
-  crossings.
 - Events of one kind in several ways or superlayers in the same cycle count
-  once (histogram, correlator).
-- In the histogram code a stale word with one further flipped bit decodes as a
-  corrected current word for 16 of the 64 data bits.
+  once (histogram, correlator), so the histogram's drop counts can read low.
+- Model: the mirror ghost of review row D11 (threshold 3) lies 3 crossings
+  before the muon and is sent (`test_mirror_ghost_threshold3`, an expected
+  failure).
 - An upset can lock an event counter's LFSR at all ones, which then reads as
   saturated until the next processing reset. A correlator ghost-store slot can
   keep stray identities for up to four groups after a jump of `bx`.
 
 Verification not yet built or run
+- Upset injection, line coverage, the netlist smoke test and the four-state
+  run have not been rerun on the revision-2 data path, and `tb/fault`,
+  `tb/smoke` and `tb/icarus` were not checked to build with it. Their
+  figures below are from before it.
 - Four classes of plain registers fail upset injection
   (`runs/faults-cc9b7ea.md`). A flipped lock bit in the clock monitor's
   synchroniser, and an upset of the voted control reset, which clears that

@@ -2,7 +2,7 @@
 
 Command: `python3 model/figures.py --out runs/model all`
 
-Commit: fa4127d
+Commit: c4b6d2c
 
 Vote path: Vote generator of one superlayer, cycle by cycle: release, pairing, hit store, jobs and word builders.
 
@@ -16,10 +16,10 @@ Each seed runs 120000 crossings at the design background, with 0.992 hits per cr
 
 | Seed | Four-hit tracks | Found | Efficiency | Slot 0 of the group | Slot 1 of the group | Release-order bound |
 |---|---|---|---|---|---|---|
-| 1 | 4840 | 3670 | 75.83 +- 0.62 % | 79.02 +- 0.82 % | 72.55 +- 0.91 % | 95.35 +- 0.30 % |
-| 2 | 4651 | 3518 | 75.64 +- 0.63 % | 78.65 +- 0.86 % | 72.73 +- 0.92 % | 94.99 +- 0.32 % |
-| 3 | 4813 | 3692 | 76.71 +- 0.61 % | 81.09 +- 0.80 % | 72.44 +- 0.90 % | 95.28 +- 0.31 % |
-| all | 14304 | 10880 | 76.06 +- 0.36 % | | | 95.21 +- 0.18 % |
+| 1 | 4840 | 3547 | 73.29 +- 0.64 % | 77.63 +- 0.84 % | 68.83 +- 0.95 % | 95.35 +- 0.30 % |
+| 2 | 4651 | 3412 | 73.36 +- 0.65 % | 77.52 +- 0.87 % | 69.34 +- 0.95 % | 94.99 +- 0.32 % |
+| 3 | 4813 | 3542 | 73.59 +- 0.64 % | 77.77 +- 0.85 % | 69.52 +- 0.93 % | 95.28 +- 0.31 % |
+| all | 14304 | 10501 | 73.41 +- 0.37 % | | | 95.21 +- 0.18 % |
 
 The target of at least 95 % on each seed is not met. A track is found when a sent primitive of its crossing holds a segment of its superlayer within 512 u of the true position.
 
@@ -29,58 +29,57 @@ Lost tracks of all seeds by the first stage that misses them:
 
 | Stage | Tracks |
 |---|---|
-| no candidate within one bin | 3050 |
-| candidate in a neighbouring bin, span misses the slope | 211 |
-| candidate, no passing combination among the first 8 | 140 |
+| no candidate within one bin | 3452 |
+| candidate in a neighbouring bin, span misses the slope | 195 |
+| candidate, no passing combination among the first 8 | 133 |
 | segment dropped as a ghost | 23 |
 
 ## Vote words
 
 | Seed | Vote words | Per crossing and superlayer | Skipped | Way drops | Late pair votes |
 |---|---|---|---|---|---|
-| 1 | 997044 | 4.15 | 186977 | 688 | 5020 |
-| 2 | 997942 | 4.16 | 188721 | 626 | 5436 |
-| 3 | 999007 | 4.16 | 188118 | 652 | 5425 |
+| 1 | 993123 | 4.14 | 189938 | 679 | 5020 |
+| 2 | 994077 | 4.14 | 191668 | 604 | 5436 |
+| 3 | 995533 | 4.15 | 190591 | 601 | 5425 |
 
-Way drops by cause: late 1966.
+Way drops by cause: late 1884.
 
 | Cycles from handover to the cutoff, seed 1 | words (40 means 40 or more) |
 |---|---|
-| 0 | 28565 |
-| 1 | 34082 |
-| 2 | 51201 |
-| 3 | 67881 |
-| 4 | 65071 |
-| 5 | 60470 |
-| 6 | 76329 |
-| 7 | 62206 |
-| 8 | 57066 |
-| 9 | 64735 |
-| 10 | 51855 |
-| 11 | 46318 |
-| 12 | 51571 |
-| 13 | 40470 |
-| 14 | 35453 |
-| 15 | 38384 |
-| 16 | 28786 |
-| 17 | 24160 |
-| 18 | 25447 |
-| 19 | 18563 |
-| 20 | 15592 |
-| 21 | 15380 |
-| 22 | 11272 |
-| 23 | 8781 |
-| 24 | 7106 |
-| 25 | 4752 |
-| 26 | 2934 |
-| 27 | 1493 |
-| 28 | 681 |
-| 29 | 295 |
-| 30 | 70 |
-| 31 | 52 |
-| 32 | 15 |
-| 33 | 6 |
-| 34 | 2 |
+| 0 | 31035 |
+| 1 | 36082 |
+| 2 | 53359 |
+| 3 | 71171 |
+| 4 | 65102 |
+| 5 | 60595 |
+| 6 | 77243 |
+| 7 | 61161 |
+| 8 | 56241 |
+| 9 | 64838 |
+| 10 | 50838 |
+| 11 | 45050 |
+| 12 | 51409 |
+| 13 | 39175 |
+| 14 | 34074 |
+| 15 | 37667 |
+| 16 | 27622 |
+| 17 | 22904 |
+| 18 | 24852 |
+| 19 | 17784 |
+| 20 | 14708 |
+| 21 | 14732 |
+| 22 | 10709 |
+| 23 | 8135 |
+| 24 | 6789 |
+| 25 | 4392 |
+| 26 | 2779 |
+| 27 | 1473 |
+| 28 | 709 |
+| 29 | 323 |
+| 30 | 102 |
+| 31 | 46 |
+| 32 | 16 |
+| 33 | 8 |
 
 The smallest lead before the cutoff over all seeds is 0 cycles.
 
@@ -115,46 +114,46 @@ The smallest lead before the cutoff over all seeds is 0 cycles.
 
 ## False primitives
 
-10660 of 18266 sent primitives hold no segment of a muon of their crossing, 0.0296 per crossing. Their segments, by the nearest muon within 16 crossings and 2048 u:
+10438 of 17881 sent primitives hold no segment of a muon of their crossing, 0.0290 per crossing. Their segments, by the nearest muon within 16 crossings and 2048 u:
 
 | Segment | Count |
 |---|---|
-| after a muon, 3 hits | 2904 |
-| after a muon, 4 hits | 53 |
-| before a muon, 3 hits | 6276 |
-| before a muon, 4 hits | 117 |
-| no muon near, 3 hits | 1385 |
-| no muon near, 4 hits | 27 |
+| after a muon, 3 hits | 3017 |
+| after a muon, 4 hits | 49 |
+| before a muon, 3 hits | 5981 |
+| before a muon, 4 hits | 118 |
+| no muon near, 3 hits | 1338 |
+| no muon near, 4 hits | 29 |
 
 ## Candidates and combinations, seed 1
 
 | Candidates per voted slot | slots |
 |---|---|
-| 0 | 206853 |
-| 1 | 23585 |
-| 2 | 730 |
+| 0 | 207100 |
+| 1 | 23257 |
+| 2 | 656 |
 
 | Combinations per candidate | candidates (16 means 16 or more) |
 |---|---|
-| 0 | 2308 |
-| 1 | 1107 |
-| 2 | 1260 |
-| 3 | 869 |
-| 4 | 904 |
-| 5 | 1328 |
-| 6 | 1642 |
-| 7 | 1212 |
-| 8 | 962 |
-| 9 | 2260 |
-| 10 | 421 |
-| 11 | 2914 |
-| 12 | 535 |
-| 13 | 653 |
-| 14 | 214 |
-| 15 | 240 |
-| 16 | 6216 |
+| 0 | 2344 |
+| 1 | 1105 |
+| 2 | 1247 |
+| 3 | 858 |
+| 4 | 882 |
+| 5 | 1302 |
+| 6 | 1614 |
+| 7 | 1217 |
+| 8 | 906 |
+| 9 | 2214 |
+| 10 | 408 |
+| 11 | 2894 |
+| 12 | 522 |
+| 13 | 620 |
+| 14 | 202 |
+| 15 | 226 |
+| 16 | 6008 |
 
-The mean is 9.86 combinations per candidate, the maximum 120.
+The mean is 9.78 combinations per candidate, the maximum 140.
 
 ## Counters
 
@@ -162,13 +161,13 @@ The mean is 9.86 combinations per candidate, the maximum 120.
 |---|---|---|---|
 | assoc_store_drops_sl0 | 19 | 14 | 22 |
 | assoc_store_drops_sl1 | 19 | 15 | 22 |
-| combination_overflow_sl0 | 49377 | 45094 | 47422 |
-| combination_overflow_sl1 | 47454 | 43024 | 48141 |
+| combination_overflow_sl0 | 47556 | 43183 | 45844 |
+| combination_overflow_sl1 | 46416 | 41584 | 46339 |
 | ecc_uncorrectable | 0 | 0 | 0 |
-| extra_peaks_sl0 | 5 | 4 | 8 |
-| extra_peaks_sl1 | 1 | 10 | 7 |
-| ghosts_dropped_sl0 | 1337 | 1263 | 1318 |
-| ghosts_dropped_sl1 | 1253 | 1259 | 1345 |
+| extra_peaks_sl0 | 4 | 3 | 9 |
+| extra_peaks_sl1 | 1 | 10 | 8 |
+| ghosts_dropped_sl0 | 1319 | 1228 | 1264 |
+| ghosts_dropped_sl1 | 1216 | 1244 | 1308 |
 | late_pair_votes_sl0 | 2546 | 2824 | 2801 |
 | late_pair_votes_sl1 | 2474 | 2612 | 2624 |
 | link_count | 0 | 0 | 0 |
@@ -176,15 +175,15 @@ The mean is 9.86 combinations per candidate, the maximum 120.
 | link_parity | 0 | 0 | 0 |
 | link_sync | 0 | 0 | 0 |
 | link_tail_without_head | 0 | 0 | 0 |
-| overflow_candidates_sl0 | 6770 | 6449 | 6586 |
-| overflow_candidates_sl1 | 6683 | 6358 | 6640 |
+| overflow_candidates_sl0 | 6576 | 6249 | 6394 |
+| overflow_candidates_sl1 | 6518 | 6224 | 6423 |
 | primitives_not_ready | 0 | 0 | 0 |
-| primitives_not_sent | 4 | 3 | 3 |
-| skipped_words_sl0 | 94841 | 96757 | 96920 |
-| skipped_words_sl1 | 92136 | 91964 | 91198 |
+| primitives_not_sent | 3 | 3 | 4 |
+| skipped_words_sl0 | 96023 | 98076 | 98420 |
+| skipped_words_sl1 | 93915 | 93592 | 92171 |
 | store_overflow_sl0 | 279 | 272 | 264 |
 | store_overflow_sl1 | 254 | 244 | 278 |
-| way_drops_sl0 | 361 | 333 | 304 |
-| way_drops_sl1 | 327 | 293 | 348 |
+| way_drops_sl0 | 355 | 304 | 310 |
+| way_drops_sl1 | 324 | 300 | 291 |
 
-Run times: seed 1 172 s, seed 2 174 s, seed 3 177 s.
+Run times: seed 1 240 s, seed 2 249 s, seed 3 247 s.
