@@ -204,8 +204,16 @@ two hits ahead of it would block, because their writes to the same cell come
 too late for the lookup to see. The next cycle picks the place, and the write
 follows a cycle later from registers, so that the choice does not drive the
 write enables of every place. The valid bits are flip-flops, cleared by
-``rst``. Stamps are compared in 12 bits, so a hit that stays in its cell for
-4096 crossings aliases into a later window.
+``rst``.
+
+Stamps are compared in 12 bits, so a hit must not stay in its place for 4096
+crossings, or it would appear in the window of a candidate one wrap later. Each
+place therefore holds bit 11 of its hit's stamp in a flip-flop beside its valid
+bit. In the cycle after ``bx[11]`` changes, every place whose bit equals the
+new ``bx[11]`` is emptied. The hits emptied this way are 2048 to 4096
+crossings old, while a hit is read last within 37 crossings of its stamp and
+blocks its place for 30, so the clear changes neither the store rule nor
+association. A write in the same cycle takes precedence.
 
 Association and combinations
 ----------------------------
@@ -362,8 +370,11 @@ and ``synth_ecp5``, ``-GSL=0`` for ``seg_sl``), and ``seg_sl`` is placed out of
 context with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --placer static --pre-pack flow/ooc_clocks.py`` on seeds 1
 and 2, which sets 107 MHz. LUT equivalents count a CCU2C or a DPR16X4 as two
-LUT4. The figures are from the sources as this section describes them, on base
-027d675. No part uses an EBR.
+LUT4. The figures are from the sources as this section describes them. The
+``seg_peak`` and ``seg_fit_lane`` rows are from base 027d675, and the
+``seg_assoc`` and ``seg_sl`` rows from base fa4127d with the clear of stale
+places. Without that clear, fa4127d gives the figures of 027d675 for both. No
+part uses an EBR.
 
 .. list-table::
    :header-rows: 1
@@ -385,11 +396,11 @@ LUT4. The figures are from the sources as this section describes them, on base
      - 0
      - not placed alone
    * - ``seg_assoc``
-     - 13588
-     - 4385
+     - 15143
+     - 4403
      - 506
-     - 23370
-     - 6295
+     - 24961
+     - 7065
      - 0
      - not placed alone
    * - ``seg_fit_lane``
@@ -401,13 +412,13 @@ LUT4. The figures are from the sources as this section describes them, on base
      - 3
      - not placed alone
    * - ``seg_sl``
-     - 23574
-     - 5924
+     - 24999
+     - 5895
      - 533
-     - 36488
-     - 12797
+     - 37855
+     - 13567
      - 32
-     - 85.6, 83.7
+     - 87.1 (seed 1)
 
 The ``seg_sl`` row contains the peak finder, association, the eight lanes, the
 selection and the segment stage. Against the plan's ceilings per superlayer
@@ -423,7 +434,7 @@ the unit is far over:
    * - peak finder and association
      - 4,500
      - 2,500
-     - 31,199
+     - 32,790
    * - fit lanes
      - 4,000
      - 3,600
@@ -442,14 +453,21 @@ The logic follows from what one candidate per cycle needs in parallel:
   of 14 bits for pruning, 512 combination bits with their 32 row counts, and
   eight 32-to-1 selects of a 16-bit row,
 - each lane holds its own contrasts, squares and scale, about 750 LUT
-  equivalents, because the 8 combinations of a candidate are fitted at once.
+  equivalents, because the 8 combinations of a candidate are fitted at once,
+- the clear of stale places gives each of the 768 valid bits its own clear
+  condition and a flip-flop for its half, about 1,600 LUT equivalents and 770
+  flip-flops in ``seg_assoc``.
 
-Neither seed meets 107 MHz. nextpnr reports 85.6 MHz on seed 1 and 83.7 MHz
-on seed 2, with 43,474 of 83,640 logic cells. On both the worst path runs in
-association from the counts within the groups of four rows (stage 8) through
-the sums over the groups into the lane conditions of stage 9 (11.7 and
-12.0 ns against 9.35 ns). nextpnr names one path per clock, so the depth of
-the other stages at 107 MHz is not known from these runs. From their logic we
+The unit misses 107 MHz. With the clear of stale places, nextpnr reports
+87.1 MHz on seed 1 with 44,807 of 83,640 logic cells, and the worst path runs
+in association from the pair bits of stage 6 through the row counts of
+stage 7 (11.48 ns, of which 8.91 ns is routing). Seed 2 was not run on these
+sources. Without the clear, at 027d675, seeds 1 and 2 gave 85.6 and 83.7 MHz
+with 43,474 logic cells, and on both the worst path ran from the counts within
+the groups of four rows (stage 8) through the sums over the groups into the
+lane conditions of stage 9 (11.7 and 12.0 ns against 9.35 ns). nextpnr names
+one path per clock, so the depth of the other stages at 107 MHz is not known
+from these runs. From their logic we
 expect the pick of the first two peaks, the row counts of stage 7, the rank
 within a row in stage 11 and the sums of the segment stage to be next. Every
 one of them is a stage of the 23 that the schedule needs, so a faster unit
@@ -465,8 +483,13 @@ functions (``find_peaks``, ``plateau``, ``associate`` with ``below = 1``,
 ``combinations`` and the fit), after the store rule above and with the
 deadline ``(t0 & ~1) + 20``. The testbench runs one ``seg_sl`` per superlayer
 on the same input, drives the scan in the order above and each hit from its
-release cycle ``2 (S + 6)``, one per cycle. It then runs again on a copy of
-the case file with one expected chi2 changed, and must fail.
+release cycle ``2 (S + 6)``, one per cycle, in file order. Its schedule counts
+crossings without the wrap, while the unit sees the 12-bit ``bx``. A candidate
+sees the hits that the model's rule puts in the store before its read, and
+each hit is passed to the model as released four cycles before the testbench
+drives it, because the testbench leaves out the vote generator's four cycles.
+The testbench then runs again on a copy of the case file with one expected
+chi2 changed, and must fail.
 
 .. list-table::
    :header-rows: 1
@@ -502,6 +525,11 @@ the case file with one expected chi2 changed, and must fail.
      - ``rst`` for three crossings while the lanes of ``cut`` are busy, and the
        first hit of ``after`` driven in the first cycle after the reset,
        ``after`` fully checked
+   * - ``held``, ``wrap``
+     - two hits of a layer-2 cell that no later hit displaces, and 4088
+       crossings later a four-hit track whose own hit in that cell has the
+       larger drift. Read with their 12-bit stamps, the held hits would be
+       kept instead of it and raise event 2.
    * - ``random0`` to ``random23``
      - random planes with up to 11 noise bins per slot, up to three tracks per
        slot (some with three hits), noise hits with lane starts 1 to 24
@@ -515,4 +543,4 @@ of the run, because its pulses may drain later, and events 6 and 7 as totals
 over the run.
 
 Not covered: long runs, the unit together with ``hist_plane`` and
-``vote_gen``, line coverage, and a hit left in its cell for 4096 crossings.
+``vote_gen``, and line coverage.

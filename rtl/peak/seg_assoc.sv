@@ -5,6 +5,7 @@ module seg_assoc
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          bx_half,      // bx[11]
   input  logic [9:0]                    prune_tol,
 
   input  logic                          assoc_valid,
@@ -52,6 +53,7 @@ module seg_assoc
   logic [4:0]                 last_k;
   logic [N_PLACE-1:0][11:0]   place_stamp_now;
   logic [3:0][3:0][15:0][N_PLACE-1:0] valid;   // [layer][column mod 4][column / 4][place]
+  logic [3:0][3:0][15:0][N_PLACE-1:0] written_half;   // stamp[11] of the hit in the place
 
   assign hit_cell     = {hit.layer, hit.column};
   assign hit_deadline = {hit.stamp[11:1], 1'b0} + 12'(DL_OFFSET);
@@ -118,6 +120,24 @@ module seg_assoc
     full = &live;
   end
 
+  // STALE PLACES
+  // A place is emptied when bx enters again the half of the count in which its hit was
+  // stamped, 2048 to 4096 crossings later, so that its 12-bit stamp never aliases into a
+  // later window. No candidate reads a hit that old and none is blocked by it.
+  logic half_seen, clear_on, clear_half;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      half_seen  <= 1'b0;
+      clear_on   <= 1'b0;
+      clear_half <= 1'b0;
+    end else begin
+      half_seen  <= bx_half;
+      clear_on   <= bx_half != half_seen;
+      clear_half <= bx_half;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_on       <= '0;
@@ -125,6 +145,7 @@ module seg_assoc
       write_place[1] <= '0;
       write_hit      <= '0;
       valid          <= '0;
+      written_half   <= '0;
       evt_store      <= 1'b0;
     end else begin
       write_on       <= {write_on[0], in_store && !full};
@@ -132,7 +153,16 @@ module seg_assoc
       write_place[1] <= write_place[0];
       write_hit      <= in_hit;
       evt_store      <= in_store && full;
-      if (write_on[0]) valid[write_hit.cell_index[7:6]][write_hit.cell_index[1:0]][write_hit.cell_index[5:2]][write_place[0]] <= 1'b1;
+      if (clear_on)
+        for (int l = 0; l < 4; l++)
+          for (int r = 0; r < 4; r++)
+            for (int row = 0; row < 16; row++)
+              for (int p = 0; p < N_PLACE; p++)
+                if (written_half[l][r][row][p] == clear_half) valid[l][r][row][p] <= 1'b0;
+      if (write_on[0]) begin
+        valid[write_hit.cell_index[7:6]][write_hit.cell_index[1:0]][write_hit.cell_index[5:2]][write_place[0]] <= 1'b1;
+        written_half[write_hit.cell_index[7:6]][write_hit.cell_index[1:0]][write_hit.cell_index[5:2]][write_place[0]] <= write_hit.stamp[11];
+      end
     end
   end
 

@@ -68,6 +68,7 @@ module seg_sl
   seg_assoc u_assoc (
     .clk          (clk),
     .rst          (rst),
+    .bx_half      (bx[11]),
     .prune_tol    (cfg.prune_tol),
     .assoc_valid  (assoc_valid),
     .assoc_hit    (assoc_hit),

@@ -10,18 +10,40 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import numpy as np  # noqa: E402
 
 from dtt import projection  # noqa: E402
-from dtt.geometry import wire_x  # noqa: E402
+from dtt.geometry import ASSOC_READ_CYCLES, ASSOC_STORE_CYCLES, scan_cycle, wire_x  # noqa: E402
 from dtt.lanes import Hit  # noqa: E402
 from dtt.trigger import (COMB_CAP, Candidate, Config, TriggerModel, associate, association_store,  # noqa: E402
                          combinations, find_peaks, plateau)
 
 BELOW = 1           # association reaches bins b - 1 to b
+PORT_CYCLES = 4     # the core's vote generator holds a hit for 4 cycles after its release, the testbench for none
 
 
 def stored(hits):
     """The hits that the association store holds, and how many it turns away, for hits released in
     order of S."""
     return association_store(sorted(hits, key=lambda h: h.start))
+
+
+def drive_cycles(groups):
+    """The cycle in which the testbench drives each hit: in file order, one per cycle, from 2 (S + 6) on."""
+    cycles = {}
+    last = None
+    for group in groups:
+        for hit in group.ordered():
+            cycle = 2 * (hit.start + 6)
+            if last is not None and cycle <= last:
+                cycle = last + 1
+            cycles[id(hit)] = cycle
+            last = cycle
+    return cycles
+
+
+def seen_by(candidate, by_stamp):
+    """The hits that the candidate reads, by stamp, under the model's rule for the store's write delay."""
+    idx = 2 * (candidate.t0 & 1) + candidate.rank
+    last = scan_cycle(candidate.t0 & ~1) + ASSOC_READ_CYCLES + idx - ASSOC_STORE_CYCLES
+    return {stamp: [hit for cycle, hit in entries if cycle <= last] for stamp, entries in by_stamp.items()}
 
 
 def track_hits(t0, positions, wait=1):
@@ -59,7 +81,43 @@ class Group:
     def peak(self, slot, slope, b, count):
         self.bins.append((slot, slope, b, count))
 
-    def write(self, out):
+    def plane(self, slot):
+        counts = np.zeros((4, 64), dtype=np.int8)
+        for s_slot, slope, b, count in self.bins:
+            if s_slot == slot:
+                counts[slope, b] = count
+        return counts
+
+    def ordered(self):
+        return sorted(self.hits, key=lambda h: (h.start, h.layer, h.column))
+
+    def expected(self, hits, cycles):
+        """Candidates with their segments or None, and the counts of events 1 and 2, for the stored hits among hits."""
+        cfg = self.config
+        model = TriggerModel(cfg)
+        kept, _ = stored(hits)
+        by_stamp = defaultdict(list)
+        for hit in kept:
+            by_stamp[hit.stamp].append((cycles[id(hit)] - PORT_CYCLES, hit))
+        results = []
+        overflow = 0
+        cap = 0
+        for slot in range(2):
+            counts = self.plane(slot)
+            # the first two peaks in position order
+            peaks = sorted(find_peaks(counts, cfg.threshold), key=lambda p: (p[2], p[1]))
+            for rank, (count, slope, b) in enumerate(peaks[:2]):
+                span = plateau(counts, slope, b)
+                candidate = Candidate(self.t0g + slot, rank, b, slope, span, count)
+                seen = seen_by(candidate, by_stamp)
+                combos = combinations(associate(candidate, seen, BELOW), span, cfg.prune_tol)
+                overflow += len(combos) > COMB_CAP
+                every = associate(candidate, seen, BELOW, keep=64)
+                cap += any(len({id(hit) for _, hit, _ in options}) > 2 for options in every.values())
+                results.append((candidate, model._fit_candidate(0, candidate, seen)))
+        return results, overflow, cap
+
+    def write(self, out, cycles):
         cfg = self.config
         out.write(f"group {self.name} {self.t0g} {cfg.threshold} {cfg.chi2_cut} {cfg.prune_tol}\n")
         for slot, slope, b, count in self.bins:
@@ -68,35 +126,20 @@ class Group:
             out.write(f"reset {self.reset_release}\n")
         if not self.check:
             out.write("nocheck\n")
-        for hit in sorted(self.hits, key=lambda h: (h.start, h.layer, h.column)):
+        for hit in self.ordered():
             entry = projection.table()[(hit.layer << 5) | hit.fine]
             out.write(f"hit {hit.layer} {hit.column} {hit.stamp} {hit.fine} {hit.start} {entry:028x}\n")
 
-        model = TriggerModel(cfg)
-        kept, dropped = stored(self.hits)
-        by_stamp = defaultdict(list)
-        for hit in kept:
-            by_stamp[hit.stamp].append(hit)
-        overflow = 0
-        cap = 0
+        results, overflow, cap = self.expected(self.hits, cycles)
+        _, dropped = stored(self.hits)
         for slot in range(2):
-            counts = np.zeros((4, 64), dtype=np.int8)
-            for s_slot, slope, b, count in self.bins:
-                if s_slot == slot:
-                    counts[slope, b] = count
-            # the first two peaks in position order
-            peaks = sorted(find_peaks(counts, cfg.threshold), key=lambda p: (p[2], p[1]))
-            if len(peaks) > 2:
-                out.write(f"extra {slot} {len(peaks) - 2}\n")
-            for rank, (count, slope, b) in enumerate(peaks[:2]):
-                span = plateau(counts, slope, b)
-                out.write(f"cand {slot} {rank} {b} {slope} {span[0]} {span[1]} {count}\n")
-                candidate = Candidate(self.t0g + slot, rank, b, slope, span, count)
-                combos = combinations(associate(candidate, by_stamp, BELOW), span, cfg.prune_tol)
-                overflow += len(combos) > COMB_CAP
-                every = associate(candidate, by_stamp, BELOW, keep=64)
-                cap += any(len({id(hit) for _, hit, _ in options}) > 2 for options in every.values())
-                seg = model._fit_candidate(0, candidate, by_stamp)
+            extra = len(find_peaks(self.plane(slot), cfg.threshold)) - 2
+            if extra > 0:
+                out.write(f"extra {slot} {extra}\n")
+            for c, seg in results:
+                if c.t0 != self.t0g + slot:
+                    continue
+                out.write(f"cand {slot} {c.rank} {c.bin} {c.slope} {c.span[0]} {c.span[1]} {c.count}\n")
                 if seg is None:
                     continue
                 ids = []
@@ -110,6 +153,11 @@ class Group:
         out.write(f"store {dropped}\n")
         out.write(f"stray {self.stray}\n")
         out.write("end\n")
+
+
+def summary(expected):
+    results, _, cap = expected
+    return [None if seg is None else (seg.hits, seg.x_ref, seg.tan, seg.chi2, seg.ids) for _, seg in results], cap
 
 
 def config(**values):
@@ -257,9 +305,27 @@ def main():
         groups.append(g)
         t0g += 64
 
+    # TWO HITS HELD IN A CELL ACROSS THE WRAP OF THE CROSSING COUNT
+    held = Group("held", t0g, config(threshold=4))
+    for late, fine in ((2, 5), (4, 9)):
+        held.hits.append(Hit(0, 2, 40, t0g + late, fine, start=t0g + late + 1))
+    groups.append(held)
+    wrap = Group("wrap", t0g + 4096 - 8, config(threshold=4))
+    wrap.peak(0, 2, 40, 4)
+    wrap.hits += track_hits(wrap.t0g, line(40986, 0.1))
+    groups.append(wrap)
+
+    cycles = drive_cycles(groups)
+
+    # The held hits, read with 12-bit stamps, would come before the track's own hit in layer 2.
+    aliases = [Hit(0, h.layer, h.column, h.stamp + 4096, h.fine, start=h.start + 4096) for h in held.hits]
+    cycles.update((id(alias), cycles[id(h)]) for alias, h in zip(aliases, held.hits))
+    if summary(wrap.expected(wrap.hits + aliases, cycles)) == summary(wrap.expected(wrap.hits, cycles)):
+        sys.exit("group wrap: the held hits would not change its result")
+
     with open(args.out, "w") as out:
         for group in groups:
-            group.write(out)
+            group.write(out, cycles)
 
 
 if __name__ == "__main__":

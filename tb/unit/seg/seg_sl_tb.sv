@@ -19,6 +19,7 @@ module seg_sl_tb;
   int           plane        [MAX_GROUP][2][4][64];
   int           n_hit        [MAX_GROUP];
   hit_t         hit_list     [MAX_GROUP][MAX_ITEM];
+  int           hit_start    [MAX_GROUP][MAX_ITEM];   // S before the wrap to 12 bits
   logic [111:0] entry_list   [MAX_GROUP][MAX_ITEM];
   int           n_cand       [MAX_GROUP];
   candidate_t   cand_list    [MAX_GROUP][4];
@@ -75,6 +76,7 @@ module seg_sl_tb;
           code = $fscanf(fd, "%d %d %d %d %d %h", a, b, c, d, e, entry);
           if (code != 6 || n_hit[n_group] >= MAX_ITEM) $fatal(1, "bad hit record");
           hit_list[n_group][n_hit[n_group]] = '{layer: 2'(a), column: 6'(b), stamp: 12'(c), fine: 5'(d), start: 12'(e)};
+          hit_start[n_group][n_hit[n_group]] = e;
           entry_list[n_group][n_hit[n_group]] = entry;
           n_hit[n_group]++;
         end
@@ -141,6 +143,7 @@ module seg_sl_tb;
   logic [2:0]  rst_tmr;
   logic [11:0] bx = 12'd990;
   logic        ph = 0;
+  longint      crossing = 990;   // bx without the wrap, for the schedule
 
   always #6.25 clk = ~clk;
 
@@ -149,7 +152,7 @@ module seg_sl_tb;
   always @(negedge clk) begin
     mid_rst <= 1'b0;
     for (int grp = 0; grp < n_group; grp++)
-      if (reset_at[grp] != 0 && int'(bx) >= reset_at[grp] - 3 && int'(bx) < reset_at[grp]) mid_rst <= 1'b1;
+      if (reset_at[grp] != 0 && crossing >= reset_at[grp] - 3 && crossing < reset_at[grp]) mid_rst <= 1'b1;
   end
 
   assign rst     = start_rst || mid_rst;
@@ -157,11 +160,14 @@ module seg_sl_tb;
 
   always_ff @(posedge clk) begin
     ph <= !ph;
-    if (ph) bx <= bx + 12'd1;
+    if (ph) begin
+      bx       <= bx + 12'd1;
+      crossing <= crossing + 1;
+    end
   end
 
   function automatic longint now();
-    return 2 * longint'(bx) + longint'(ph);
+    return 2 * crossing + longint'(ph);
   endfunction
 
   function automatic longint scan_start(input int grp);
@@ -195,7 +201,7 @@ module seg_sl_tb;
 
     // configuration, ahead of the group's scan
     for (int grp = 0; grp < n_group; grp++)
-      if (bx == 12'(group_t0g[grp] + 26)) cfg <= group_cfg[grp];
+      if (crossing == longint'(group_t0g[grp] + 26)) cfg <= group_cfg[grp];
 
     // hits in file order, one per cycle, from their release cycle 2 (S + 6) on
     if (hit_group < n_group && !start_rst) begin
@@ -203,7 +209,7 @@ module seg_sl_tb;
         hit_group++;
         hit_next = 0;
       end
-      if (hit_group < n_group && now() >= 2 * (longint'(hit_list[hit_group][hit_next].start) + 6)) begin
+      if (hit_group < n_group && now() >= 2 * (longint'(hit_start[hit_group][hit_next]) + 6)) begin
         assoc_valid <= 1'b1;
         assoc_hit   <= hit_list[hit_group][hit_next];
         assoc_entry <= entry_list[hit_group][hit_next];
@@ -427,7 +433,7 @@ module seg_sl_tb;
     end
     repeat (6) @(posedge clk);
     start_rst <= 1'b0;
-    wait (bx == 12'(group_t0g[n_group - 1] + 80));
+    wait (crossing == longint'(group_t0g[n_group - 1] + 80));
     if (hit_group < n_group) begin
       $display("ERROR: hits of group %s were never driven", group_name[hit_group]);
       errors++;
