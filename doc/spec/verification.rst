@@ -589,7 +589,7 @@ cycles with a drop rather than words. The core testbench compares both with
 the model (``doc/spec/core_tb.rst``).
 
 Results with the revision-2 data path (``make long``, 20,000 background
-crossings), at the commit named in the README's status table:
+crossings) at ec363f2:
 
 .. list-table::
    :header-rows: 1
@@ -597,9 +597,7 @@ crossings), at the commit named in the README's status table:
    * - Run
      - Result
    * - background, frames
-     - fails at crossing 0xcd9 after 15,273 crossings equal to the model: the
-       board sends a three-hit superlayer-0 primitive of crossing 0xca9 that
-       the model does not have
+     - pass, 20,064 crossings, 1,012 frames with primitives
    * - background, counters
      - pass
    * - burst, frames
@@ -607,8 +605,8 @@ crossings), at the commit named in the README's status table:
    * - burst, counters
      - pass
 
-The core testbench on the same background finds the vote words, scan words
-and association hits equal to the model up to that segment.
+The core testbench on the same background also passes, with every vote
+word, scan word, association hit, segment and frame equal to the model.
 
 What is not checked
 -------------------

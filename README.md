@@ -65,8 +65,8 @@ Runs outside CI:
 ## Status
 
 Each row names the run its figure comes from. The test results, synthesis
-and packing figures are from `.ci/run` on a clean clone of commit c4b6d2c,
-which passed in 7 minutes 50 seconds. The data path follows revision 2 of the plan: slot
+and packing figures are from `.ci/run` on a clean clone of commit ec363f2,
+which passed in 9 minutes 53 seconds. The data path follows revision 2 of the plan: slot
 groups of two crossings, a vote path sized for the mean rate whose late words
 are skipped and counted, and the shorter back-end schedule.
 
@@ -77,18 +77,18 @@ are skipped and counted, and the shorter back-end schedule.
 | Histogram protocol model-checked | met | both Murphi models pass for the 16-way plane with its vote queues and drops (72,222 and 666,925 states), and fail on three planted faults | `doc/spec/hist.rst`, `make model` |
 | Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 37 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
-| Long runs equal to the model at the pins | open | the full-lane burst passes; the design background (20,000 crossings) matches for 15,273 crossings, then the board sends one three-hit segment that the model does not have; the counter runs pass | `make long` at c4b6d2c, `doc/spec/verification.rst` |
-| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 216,532 logic cells (258 %) and 74,072 flip-flops (88 %) | `runs/rev2-c4b6d2c.md` |
-| Fits the device | open | 179,384 LUT4-equivalents against 83,640 and the plan's budget of 66,500; every unit of the data path is over its budget; flip-flops (74,072), EBRs (122) and multipliers (68) fit | `runs/rev2-c4b6d2c.md`, review row D24 |
+| Long runs equal to the model at the pins | met in simulation | the design background (20,064 crossings, 1,012 frames with primitives) and the full-lane burst equal the model frame for frame, and no hit is lost or released late | `make long` at ec363f2, `runs/rev2-c4b6d2c.md` |
+| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 219,198 logic cells (262 %) and 75,612 flip-flops (90 %) | `runs/rev2-c4b6d2c.md` |
+| Fits the device | open | 182,118 LUT4-equivalents against 83,640 and the plan's budget of 66,500; every unit of the data path is over its budget; flip-flops (75,612), EBRs (122) and multipliers (68) fit | `runs/rev2-c4b6d2c.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
 | Single upsets in protected state never reach the outputs | open for the revision-2 data path | 132 of 132 upsets in the triplicated register classes and 85 of 92 in the plain reset and synchroniser classes at cc9b7ea and 57fc106, before the data path changed; not rerun since | `runs/faults-cc9b7ea.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 113.4 and 116.2 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 71.2 and 62.1, segment finder 85.6 and 83.7; one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev2-c4b6d2c.md` |
+| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 113.4 and 116.2 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 71.2 and 62.1, segment finder 87.1 on seed 1 (85.6 and 83.7 before its store clear); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev2-c4b6d2c.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
 | Smoke test passes on the synthesised netlist | open for the revision-2 data path | passed on the netlists of cc9b7ea and 4cef4a4; not rerun since | `runs/smoke-cc9b7ea.md` |
-| No unknown control output after reset in a four-state run | open for the revision-2 data path | passed at 398a6cc; not rerun since | `make four-state`, `doc/spec/verification.rst` |
+| No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at 6b942b4 | `make four-state`, `runs/rev2-c4b6d2c.md` |
 | Testbench covers 90 % of the RTL's lines | open for the revision-2 data path | 94.9 % at 57cf24a, before the data path changed; not rerun since | `runs/coverage-cc9b7ea.md` |
 
 ## Known issues
@@ -98,12 +98,12 @@ miss with the same reason.
 
 Size and timing
 - The design does not fit the device (review row D24). The units synthesised
-  alone add up to 179,384 LUT4-equivalents against 83,640 and the plan's
-  budget of 66,500 (`runs/rev2-c4b6d2c.md`): segment finders 72,976
+  alone add up to 182,118 LUT4-equivalents against 83,640 and the plan's
+  budget of 66,500 (`runs/rev2-c4b6d2c.md`, CI of ec363f2): segment finders 75,710
   (budget 17,000), histogram planes 41,606 (18,000), vote generators 34,276
   (10,000), link receivers 16,458 (10,500), correlator and framer 6,782
   (3,500). The segment finder's association enumerates the first 8
-  combinations of a candidate in one pass (23,370 per superlayer), and the
+  combinations of a candidate in one pass (24,961 per superlayer), and the
   histogram's 64 vote queues cost more than its 16 read-modify-write
   pipelines (11,368 against 9,024 per superlayer). Place and route at full
   size therefore has not run, and every clock, hold, the copy bands and the
@@ -119,7 +119,7 @@ Size and timing
   association stage 9; its association takes 12 cycles against the plan's 8,
   so no stage can be added without moving the output cycle. Hold is not
   reported out of context.
-- `.ci/run` took 7 minutes 50 seconds on a clean clone of c4b6d2c.
+- `.ci/run` took 9 minutes 53 seconds on a clean clone of ec363f2 (7 minutes 50 seconds at c4b6d2c).
 
 Function
 - The model misses the 95 % target with the vote path as built: 73.29, 73.36 and 73.59 % on seeds 1 to 3 (76.06 % over the three seeds at 8cb0a1e; the timing rework of 6068f66 makes a hit with partners wait for an empty fetch buffer).
@@ -130,13 +130,12 @@ Function
   Even a vote path without a limit on word building (the release-order
   bound, one hit per cycle and every word 5 cycles after the release) keeps
   only 95.35, 94.99 and 95.28 %, so the revision-2 interface leaves almost no margin.
-- `make long` fails on the design background: after 15,273 crossings that
-  equal the model, the segment finder sends a three-hit segment of
-  superlayer 0 (crossing 0xca9, layers 0, 1 and 3, chi2 4) that the model
-  does not have, because the model's first 8 combinations of that candidate
-  hold no such combination. The vote words, scan words and association hits
-  before it equal the model (core testbench on the same run). The cause is
-  not yet found, and the case is not in CI.
+- The long runs are not in CI. The association store empties its places
+  when bx[11] changes, which assumes that bx counts without jumps (a reset
+  empties the store anyway), and the clear costs about 1,600
+  LUT4-equivalents per superlayer. The vote generator's store clears old
+  places only in idle cycles, so its guarantee against aliased stamps
+  depends on the load.
 - The clean five-hit track of `track_five_hits` keeps its segments, but the
   vote path skips 4 of its words (for crossings before the track's), and
   the four muons of `review_four_peaks_one_group` lose two superlayer-1
@@ -223,10 +222,10 @@ Function
   keep stray identities for up to four groups after a jump of `bx`.
 
 Verification not yet built or run
-- Upset injection, line coverage, the netlist smoke test and the four-state
-  run have not been rerun on the revision-2 data path, and `tb/fault`,
-  `tb/smoke` and `tb/icarus` were not checked to build with it. Their
-  figures below are from before it.
+- Upset injection, line coverage and the netlist smoke test have not been
+  rerun on the revision-2 data path, and `tb/fault` and `tb/smoke` were not
+  checked to build with it. Their figures below are from before it. The
+  four-state run passes at 6b942b4.
 - Four classes of plain registers fail upset injection
   (`runs/faults-cc9b7ea.md`). A flipped lock bit in the clock monitor's
   synchroniser, and an upset of the voted control reset, which clears that

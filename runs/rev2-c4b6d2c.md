@@ -83,11 +83,38 @@ another 2.7 points. Even the release-order bound (one hit per cycle, every
 word 5 cycles after the release, no limit on word building) keeps only about
 95.2 %, so the interface leaves almost no margin.
 
+## The extra segment of the long background run (ec363f2)
+
+At c4b6d2c the background frames left the model at crossing 0xcd9. The core
+testbench on the same run found the vote words, scan words and association
+hits equal to the model, and the first difference in the segments of
+crossing 0xca9. A place of the association store still held a hit 8,192
+crossings old, which its 12-bit stamp compare took for a hit at t0 + 4. Each
+place now keeps bit 11 of its stamp and is emptied when bx[11] takes that
+value again. The new unit group `wrap` fails on the old store.
+
+| Run at ec363f2 | Result |
+|---|---|
+| `make long`, background frames | pass, 20,064 crossings, 1,012 frames with primitives |
+| `make long`, background counters, burst frames and counters | pass |
+| core testbench on the background | every vote word, scan word, segment and frame equal to the model |
+| `seg_sl` alone, seed 1 | 37,855 LUT4-equivalents (36,488 before), 87.1 MHz |
+| `.ci/run` on a clean clone | passed in 9 minutes 53 seconds, 60 suites and 3 known misses; 182,118 LUT4-equivalents; packing 219,198 logic cells (262 %), 75,612 flip-flops (90 %) |
+
+The four-state run (`make four-state`, Icarus on the elaborated netlist) at
+6b942b4:
+
+```
+all 16 lanes locked: 0 ps, output enabled: 0 ps (0 for never)
+lane_o        last X/Z 0 ps, known since 1000 ps
+PASS fourstate: no X or Z on any checked output over crossings 1655 to 2655
+```
+
 ## Not run or not met
 
 - Place and route at full size: the design is 2.6 times the device.
-- Upset injection, line coverage, the netlist smoke test and the four-state
-  run were not rerun on this data path.
-- The extra segment of the long background run is not explained yet; the
-  core testbench shows the vote words, scan words and association hits equal
-  to the model up to it.
+- Upset injection and the netlist smoke test were not rerun on this data
+  path.
+- The model's efficiency misses 95 % with this vote path. The release-order
+  bound, a vote path without a limit on word building, keeps 95.35, 94.99 and
+  95.28 %, so the interface leaves almost no margin.

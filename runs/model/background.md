@@ -2,7 +2,7 @@
 
 Command: `python3 model/figures.py --out runs/model all`
 
-Commit: c4b6d2c
+Commit: ec363f2
 
 Vote path: Vote generator of one superlayer, cycle by cycle: release, pairing, hit store, jobs and word builders.
 
@@ -186,4 +186,4 @@ The mean is 9.78 combinations per candidate, the maximum 140.
 | way_drops_sl0 | 355 | 304 | 310 |
 | way_drops_sl1 | 324 | 300 | 291 |
 
-Run times: seed 1 240 s, seed 2 249 s, seed 3 247 s.
+Run times: seed 1 411 s, seed 2 434 s, seed 3 419 s.

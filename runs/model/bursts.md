@@ -2,7 +2,7 @@
 
 Command: `python3 model/figures.py --out runs/model all`
 
-Commit: c4b6d2c
+Commit: ec363f2
 
 Vote path: Vote generator of one superlayer, cycle by cycle: release, pairing, hit store, jobs and word builders.
 
