@@ -89,7 +89,7 @@ are skipped and counted, and the shorter back-end schedule.
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
 | Smoke test passes on the synthesised netlist | open for the revision-2 data path | passed on the netlists of cc9b7ea and 4cef4a4; not rerun since | `runs/smoke-cc9b7ea.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at 6b942b4 | `make four-state`, `runs/rev2-c4b6d2c.md` |
-| Testbench covers 90 % of the RTL's lines | open for the revision-2 data path | 94.9 % at 57cf24a, before the data path changed; not rerun since | `runs/coverage-cc9b7ea.md` |
+| Testbench covers 90 % of the RTL's lines | met by line count; `make coverage` exits 1 | 97.0 % of the top level's lines from 34 passing top-level cases at 6b942b4; three clock-loss cases timed out at 600 s in the coverage build and are left out | `runs/coverage-6b942b4.md` |
 
 ## Known issues
 
@@ -222,10 +222,12 @@ Function
   keep stray identities for up to four groups after a jump of `bx`.
 
 Verification not yet built or run
-- Upset injection, line coverage and the netlist smoke test have not been
-  rerun on the revision-2 data path, and `tb/fault` and `tb/smoke` were not
-  checked to build with it. Their figures below are from before it. The
-  four-state run passes at 6b942b4.
+- Upset injection and the netlist smoke test have not been rerun on the
+  revision-2 data path, and `tb/fault` and `tb/smoke` were not checked to
+  build with it. Their figures below are from before it. The four-state run
+  passes at 6b942b4, and line coverage is 97.0 % there
+  (`runs/coverage-6b942b4.md`), but `make coverage` exits 1 because three
+  clock-loss cases time out at 600 s in the coverage build.
 - Four classes of plain registers fail upset injection
   (`runs/faults-cc9b7ea.md`). A flipped lock bit in the clock monitor's
   synchroniser, and an upset of the voted control reset, which clears that
@@ -242,10 +244,8 @@ Verification not yet built or run
   first clipped frame, so a domain reset that recovers cannot pass.
 - No reset of the control domain is tested, because control is reset only at
   power up.
-- Line coverage is 94.9 % from the ten passing top-level cases at 57cf24a
-  (`runs/coverage-cc9b7ea.md`), but those cases send empty frames, so a
-  covered line of the histogram, segment finder or correlator is not a checked
-  one. Verilator does not count lines in functions. The golden image's RTL is
+- Verilator does not count lines in functions, so the control SECDED
+  functions show no covered line. The golden image's RTL is
   not instantiated by the top-level testbench, so its lines are outside the
   figure.
 - The four-state run simulates a netlist that yosys elaborates from the RTL
