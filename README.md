@@ -99,8 +99,8 @@ miss with the same reason.
 Size and timing
 - The design does not fit the device (review row D24). The units synthesised
   alone add up to 182,118 LUT4-equivalents against 83,640 and the plan's
-  budget of 66,500 (`runs/rev2-c4b6d2c.md`, CI of ec363f2): segment finders 75,710
-  (budget 17,000), histogram planes 41,606 (18,000), vote generators 34,276
+  budget of 66,500 (`runs/rev2-c4b6d2c.md`, CI of ec363f2): segment
+  finders 75,710 (budget 17,000), histogram planes 41,606 (18,000), vote generators 34,276
   (10,000), link receivers 16,458 (10,500), correlator and framer 6,782
   (3,500). The segment finder's association enumerates the first 8
   combinations of a candidate in one pass (24,961 per superlayer), and the
@@ -114,22 +114,28 @@ Size and timing
   the store read, the union over the 32 places around a hit and the rotation
   into one cycle, and the fetch pick and select into another; routing is 70
   to 80 % of both worst paths, and the block RAM's clock-to-output delay
-  (4.1 to 4.3 ns) leaves about four logic levels after every table read. The segment
-  finder reaches 85.6 and 83.7 MHz, on the sums over the row groups in
-  association stage 9; its association takes 12 cycles against the plan's 8,
-  so no stage can be added without moving the output cycle. Hold is not
-  reported out of context.
-- `.ci/run` took 9 minutes 53 seconds on a clean clone of ec363f2 (7 minutes 50 seconds at c4b6d2c).
+  (4.1 to 4.3 ns) leaves about four logic levels after every table read.
+- The segment finder reaches 87.1 MHz on seed 1 at ec363f2 (85.6 and 83.7
+  on seeds 1 and 2 before its store clear), with association stages 6 to 7
+  as its worst path (11.48 ns, 8.91 ns of it routing). Its association takes
+  12 cycles against the plan's 8, so no stage can be added without moving
+  the output cycle. Hold is not reported out of context.
+- `.ci/run` took 9 minutes 53 seconds on a clean clone of ec363f2 (7
+  minutes 50 seconds at c4b6d2c).
 
 Function
-- The model misses the 95 % target with the vote path as built: 73.29, 73.36 and 73.59 % on seeds 1 to 3 (76.06 % over the three seeds at 8cb0a1e; the timing rework of 6068f66 makes a hit with partners wait for an empty fetch buffer).
+- The model misses the 95 % target with the vote path as built: 73.29,
+  73.36 and 73.59 % on seeds 1 to 3 (76.06 % over the three seeds at
+  8cb0a1e; the timing rework of 6068f66 makes a hit with partners wait for
+  an empty fetch buffer).
   The vote generator skips about 16 % of the vote words at the design
   background, mostly while its four word builders are busy with earlier
   jobs and for widenings, whose first word leaves 7 cycles after the
   release while the oldest group of a pair can close 5 cycles after it.
   Even a vote path without a limit on word building (the release-order
   bound, one hit per cycle and every word 5 cycles after the release) keeps
-  only 95.35, 94.99 and 95.28 %, so the revision-2 interface leaves almost no margin.
+  only 95.35, 94.99 and 95.28 %, so the revision-2 interface leaves almost
+  no margin.
 - The long runs are not in CI. The association store empties its places
   when bx[11] changes, which assumes that bx counts without jumps (a reset
   empties the store anyway), and the clear costs about 1,600
@@ -159,12 +165,10 @@ Function
 - The histogram still adds the ring turn through an even-weight column, so a
   stale word with one further flipped bit decodes as a corrected current
   word for 16 of the 64 data bits (review row D29, planned, and
-  `test_stale_word_with_one_upset_reads_as_zero`, an expected failure). The change needs
-  the code in `model/dtt/secded.py` and the scan write-back of `hist_way`
-  together.
-- The segment finder's store compares stamps in 12 bits, so a hit left in
-  its cell for 4,096 crossings aliases into a later window. Its events 1 and
-  2 pulse once per candidate, while the model counts every extra
+  `test_stale_word_with_one_upset_reads_as_zero`, an expected failure). The
+  change needs the code in `model/dtt/secded.py` and the scan write-back of
+  `hist_way` together.
+- The segment finder's events 1 and 2 pulse once per candidate, while the model counts every extra
   combination. A hit released after its candidate has read the store is not
   associated, which the model reproduces.
 - The correlator keeps no release buffer, so its events 4, 5 and 7 are
