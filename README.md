@@ -82,7 +82,7 @@ are skipped and counted, and the shorter back-end schedule.
 | Fits the device | open | 182,118 LUT4-equivalents against 83,640 and the plan's budget of 66,500; every unit of the data path is over its budget; flip-flops (75,612), EBRs (122) and multipliers (68) fit | `runs/rev2-c4b6d2c.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
-| Single upsets in protected state never reach the outputs | open for the revision-2 data path | 132 of 132 upsets in the triplicated register classes and 85 of 92 in the plain reset and synchroniser classes at cc9b7ea and 57fc106, before the data path changed; not rerun since | `runs/faults-cc9b7ea.md`, `make faults` |
+| Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 219 of 226 upsets pass at 1b467fd, every one in a triplicated class among them; the 7 failures are in the same four plain classes as before; the negative check held | `runs/faults-1b467fd.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 113.4 and 116.2 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 71.2 and 62.1, segment finder 87.1 on seed 1 (85.6 and 83.7 before its store clear); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev2-c4b6d2c.md` |
@@ -226,14 +226,13 @@ Function
   keep stray identities for up to four groups after a jump of `bx`.
 
 Verification not yet built or run
-- Upset injection and the netlist smoke test have not been rerun on the
-  revision-2 data path, and `tb/fault` and `tb/smoke` were not checked to
-  build with it. Their figures below are from before it. The four-state run
-  passes at 6b942b4, and line coverage is 97.0 % there
+- The netlist smoke test has not been rerun on the revision-2 data path.
+  Upset injection gives 219 of 226 at 1b467fd (`runs/faults-1b467fd.md`).
+  The four-state run passes at 6b942b4, and line coverage is 97.0 % there
   (`runs/coverage-6b942b4.md`), but `make coverage` exits 1 because three
   clock-loss cases time out at 600 s in the coverage build.
 - Four classes of plain registers fail upset injection
-  (`runs/faults-cc9b7ea.md`). A flipped lock bit in the clock monitor's
+  (`runs/faults-1b467fd.md`). A flipped lock bit in the clock monitor's
   synchroniser, and an upset of the voted control reset, which clears that
   synchroniser, are taken as a loss of PLL lock, and the board holds every
   fast domain in reset for about 0.5 ms of frames. An upset of the voted
