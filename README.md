@@ -87,7 +87,7 @@ are skipped and counted, and the shorter back-end schedule.
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 113.4 and 116.2 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 71.2 and 62.1, segment finder 87.1 on seed 1 (85.6 and 83.7 before its store clear); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev2-c4b6d2c.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
-| Smoke test passes on the synthesised netlist | open for the revision-2 data path | passed on the netlists of cc9b7ea and 4cef4a4; not rerun since | `runs/smoke-cc9b7ea.md` |
+| Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of 1b467fd; four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/smoke-1b467fd.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at 6b942b4 | `make four-state`, `runs/rev2-c4b6d2c.md` |
 | Testbench covers 90 % of the RTL's lines | met by line count; `make coverage` exits 1 | 97.0 % of the top level's lines from 34 passing top-level cases at 6b942b4; three clock-loss cases timed out at 600 s in the coverage build and are left out | `runs/coverage-6b942b4.md` |
 
@@ -226,8 +226,8 @@ Function
   keep stray identities for up to four groups after a jump of `bx`.
 
 Verification not yet built or run
-- The netlist smoke test has not been rerun on the revision-2 data path.
-  Upset injection gives 219 of 226 at 1b467fd (`runs/faults-1b467fd.md`).
+- Upset injection gives 219 of 226 at 1b467fd (`runs/faults-1b467fd.md`),
+  and the netlist smoke test passes there (`runs/smoke-1b467fd.md`).
   The four-state run passes at 6b942b4, and line coverage is 97.0 % there
   (`runs/coverage-6b942b4.md`), but `make coverage` exits 1 because three
   clock-loss cases time out at 600 s in the coverage build.
