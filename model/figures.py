@@ -12,10 +12,10 @@ from concurrent.futures import ProcessPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dtt import generator, scenarios, votepath, waysim  # noqa: E402
+from dtt import generator, scenarios, tablepath  # noqa: E402
 from dtt.evaluate import efficiency, false_segment_classes, loss_classes  # noqa: E402
-from dtt.geometry import cutoff_cycle  # noqa: E402
-from dtt.pairs import ReleaseBound  # noqa: E402
+from dtt.geometry import read_cycle  # noqa: E402
+from dtt.pairs import RuleVotes  # noqa: E402
 from dtt.trigger import Config, TriggerModel  # noqa: E402
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -60,16 +60,16 @@ def study_config(args):
 
 def header(title, command, config):
     return (f"# {title}\n\nCommand: `{command}`\n\nCommit: {commit()}\n\n"
-            f"Vote path: {first_line(votepath)}\n\nHistogram ways: {first_line(waysim)}\n\n"
+            f"Vote path: {first_line(tablepath)}\n\n"
             f"Configuration: threshold {config.threshold}, chi-square cut {config.chi2_cut} u^2, "
             f"pruning tolerance {config.prune_tol} u, match window {config.match_window} u.\n\n")
 
 
 def word_statistics(model):
-    """Vote words per crossing, lead of each word before its group's cutoff, and hits per release crossing."""
+    """Lead of each vote word before its scan read, and hits per release crossing."""
     leads = []
     for words in model.words:
-        leads.extend(cutoff_cycle(w.t0g) - w.cycle for w in words)
+        leads.extend(read_cycle(w.t0g, w.pg) - w.cycle for w in words)
     crowd = Counter()
     for path in model.votes:
         crowd.update(Counter(h.start for h in path.hits).values())
@@ -86,12 +86,11 @@ def background_run(args, seed):
     model.run_lines(0, lines)
     found, total, false, sent = efficiency(model, event)
     leads, crowd = word_statistics(model)
-    bound = TriggerModel(study_config(args), vote_path=ReleaseBound, land=all_land)
+    bound = TriggerModel(study_config(args), vote_path=RuleVotes, land=all_land)
     bound.run_lines(0, lines)
     bound_found = efficiency(bound, event)[0]
-    bound_skipped = bound.counters["skipped_words_sl0"] + bound.counters["skipped_words_sl1"]
     return {
-        "bound_found": bound_found, "bound_skipped": bound_skipped,
+        "bound_found": bound_found,
         "seed": seed, "elapsed": time.time() - started, "muons": len(event.muons),
         "hits": len(event.hits) / args.crossings / 2, "found": found, "total": total, "false": false,
         "sent": sent, "losses": loss_classes(model, event), "classes": false_segment_classes(model, event),
@@ -99,7 +98,7 @@ def background_run(args, seed):
         "combinations": model.stats["combinations_per_candidate"],
         "words": sum(len(w) for w in model.words), "leads": leads, "crowd": crowd,
         "lags": Counter(h.start - h.stamp for path in model.votes for h in path.hits),
-        "drops": model.drops[0] + model.drops[1], "summary": model.counter_summary(),
+"summary": model.counter_summary(),
     }
 
 
@@ -114,7 +113,7 @@ def background(args, command):
 
     text += "## Right-crossing efficiency of four-hit superlayer tracks\n\n"
     rows = ["| Seed | Four-hit tracks | Found | Efficiency | Slot 0 of the group | Slot 1 of the group "
-            "| Release-order bound |", "|---|---|---|---|---|---|---|"]
+            "| Pair rule, no word skipped |", "|---|---|---|---|---|---|---|"]
     found_all = total_all = bound_all = 0
     for run in runs:
         p, e = binomial(run["found"]["all"], run["total"]["all"])
@@ -137,32 +136,25 @@ def background(args, command):
     text += (f"The target of at least 95 % on each seed is {'met' if all(met) else 'not met'}. A track is "
              "found when a sent primitive of its crossing holds a segment of its superlayer within 512 u of "
              "the true position.\n\n")
-    text += ("The release-order bound runs the pair rule with hits released one per cycle in (S, lane) order "
-             "from E(S) and every word of a job handed five cycles after the release of the hit that made it, "
-             "with no limit on word building and no way drops. Any vote path skips at least its words ("
-             + ", ".join(f"{r['bound_skipped']}" for r in runs) + " on the seeds above), so its efficiency "
-             "is about the most that the interface allows.\n\n")
+    text += ("The last column runs the pair rule with every word landed, so the vote path's own losses are "
+             "the difference between the two.\n\n")
     losses = sum((r["losses"] for r in runs), Counter())
     text += "Lost tracks of all seeds by the first stage that misses them:\n\n| Stage | Tracks |\n|---|---|\n"
     text += "".join(f"| {name} | {count} |\n" for name, count in losses.most_common()) + "\n"
 
     text += "## Vote words\n\n"
-    rows = ["| Seed | Vote words | Per crossing and superlayer | Skipped | Way drops | Late pair votes |",
-            "|---|---|---|---|---|---|"]
+    rows = ["| Seed | Vote words | Per crossing and superlayer | Skipped | Late pair votes |",
+            "|---|---|---|---|---|"]
     for run in runs:
         s = run["summary"]
         skipped = s["skipped_words_sl0"] + s["skipped_words_sl1"]
         late = s["late_pair_votes_sl0"] + s["late_pair_votes_sl1"]
-        rows.append(f"| {run['seed']} | {run['words']} | {run['words'] / args.crossings / 2:.2f} | {skipped} | "
-                    f"{sum(run['drops'].values())} | {late} |")
+        rows.append(f"| {run['seed']} | {run['words']} | {run['words'] / args.crossings / 2:.2f} | {skipped} | {late} |")
     text += "\n".join(rows) + "\n\n"
-    drops = sum((r["drops"] for r in runs), Counter())
-    if drops:
-        text += "Way drops by cause: " + ", ".join(f"{n} {c}" for n, c in sorted(drops.items())) + ".\n\n"
     leads = [lead for r in runs for lead in r["leads"]]
-    text += histogram_table("Cycles from handover to the cutoff, seed 1", [min(x, 40) for x in runs[0]["leads"]],
+    text += histogram_table("Cycles from issue to the scan read, seed 1", [min(x, 40) for x in runs[0]["leads"]],
                             "words (40 means 40 or more)") + "\n\n"
-    text += f"The smallest lead before the cutoff over all seeds is {min(leads)} cycles.\n\n"
+    text += f"The smallest lead before the scan read over all seeds is {min(leads)} cycles.\n\n"
     crowd = sum((r["crowd"] for r in runs), Counter())
     text += histogram_table("Hits of one superlayer with one lane start, all seeds", sorted(crowd.elements()),
                             "crossings") + "\n\n"
@@ -234,7 +226,7 @@ def burst_model(event, seed, config):
     return model
 
 
-def burst_row(name, event, model, bound):
+def burst_row(name, event, model):
     s = model.counter_summary()
     rows = []
     for sl in range(2):
@@ -243,8 +235,7 @@ def burst_row(name, event, model, bound):
             continue
         words = model.words[sl]
         rows.append(f"| {name} | {sl} | {len(hits)} | {len(words)} | {s[f'skipped_words_sl{sl}']} | "
-                    f"{bound.counters[f'skipped_words_sl{sl}']} | "
-                    f"{s[f'way_drops_sl{sl}']} | {s[f'late_pair_votes_sl{sl}']} | {s[f'store_overflow_sl{sl}']} | "
+                    f"{s[f'late_pair_votes_sl{sl}']} | {s[f'store_overflow_sl{sl}']} | "
                     f"{max(h.start for h in hits) - min(h.start for h in hits) + 1} |")
     return rows
 
@@ -270,21 +261,16 @@ def muon_scan(args, config):
 
 def bursts(args, command):
     config = study_config(args)
-    text = header("Bursts: skipped vote words, way drops and late pair votes", command, config)
-    text += ("Every hit of a burst is received, stored for association and paired. Vote words that would "
-             "reach the histogram after their group's cutoff are skipped and counted by the vote path, and "
-             "words that a way cannot write before the scan read are dropped and counted by the ways. The "
-             "words skipped at least are those of the release-order bound described with the background "
-             "figure.\n\n")
-    rows = ["| Burst | Superlayer | Hits | Vote words handed over | Skipped words | Skipped at least | Way drops "
+    text = header("Bursts: skipped vote words and late pair votes", command, config)
+    text += ("Every hit of a burst is received, stored for association and paired. Vote words that cannot "
+             "be issued into their way before its scan read are skipped and counted by the vote path.\n\n")
+    rows = ["| Burst | Superlayer | Hits | Vote words issued | Skipped words "
             "| Late pair votes | Store overflows | Span of lane starts, crossings |",
-            "|---|---|---|---|---|---|---|---|---|---|"]
+            "|---|---|---|---|---|---|---|---|"]
     for kind, name in (("full", "full-lane"), ("shower", "clustered shower"), ("queued", "queued")):
         event = burst_event(kind, args.seed)
         model = burst_model(event, args.seed, config)
-        bound = TriggerModel(config, vote_path=ReleaseBound, land=all_land)
-        bound.run_hits(event.hits, event.first, event.first + event.length)
-        rows += burst_row(name, event, model, bound)
+        rows += burst_row(name, event, model)
     text += "\n".join(rows) + "\n\n"
     text += ("The full-lane burst puts 8 hits with stamps 2 apart on every lane of both superlayers from "
              "crossing 100, each starting 2 crossings after its stamp. The clustered shower fires every tube of "

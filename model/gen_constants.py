@@ -78,9 +78,8 @@ def schedule_block():
     rows = [("SCHED_REL_BX", geometry.REL_BX, "release at E(S) = 2 (S + 6)"),
             ("SCHED_DL_OFFSET", geometry.DL_OFFSET, "DL(t0) = (t0 & ~1) + 20"),
             ("SCHED_LIVE_OFFSET", geometry.LIVE_OFFSET, "A live for B while S_B <= T_A + 20"),
-            ("SCHED_PAIRING_CYCLES", geometry.PAIRING_CYCLES, "release to the first vote word"),
+            ("SCHED_ISSUE_CYCLES", geometry.ISSUE_CYCLES, "release to the first own vote word in its way"),
             ("SCHED_SCAN_BX_OFFSET", geometry.SCAN_BX_OFFSET, "s = 2 t0g + 60"),
-            ("SCHED_CUTOFF_CYCLES", geometry.CUTOFF_CYCLES, "last vote word of a group at s - 3"),
             ("SCHED_SEGMENT_CYCLES", geometry.SEGMENT_CYCLES, "candidate idx delivered at s + 29 + idx")]
     width = max(len(name) for name, _, _ in rows)
     lines = ["  // SCHEDULE, crossings or 80 MHz cycles"]

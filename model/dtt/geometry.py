@@ -20,9 +20,8 @@ N_GROUP = 32
 DL_OFFSET = 20              # DL(t0) = (t0 & ~1) + 20
 LIVE_OFFSET = 20
 REL_BX = 6                  # release at E(S) = 2 (S + 6)
-PAIRING_CYCLES = 5          # release to the first vote word
+ISSUE_CYCLES = 6            # release to the first own vote word issued into its way
 SCAN_BX_OFFSET = 30         # scan of the group starting at t0g begins at s = 2 t0g + 60
-CUTOFF_CYCLES = 3           # last handover of a group's word at s - 3
 SEGMENT_CYCLES = 29         # result of candidate idx at s + 29 + idx
 LATENCY_BX = 48
 PROJ_MARGIN = 16            # u
@@ -32,7 +31,7 @@ GHOST_BEFORE = 16
 N_WAY = 16                  # per superlayer
 WAY_DEPTH = 64
 N_PG = 8                    # position groups of 8 bins
-N_VPORT = 4
+N_VPORT = 8                 # port p carries the words of ways p and p + 8
 
 # CAPS
 CAND_PER_SLOT = 2
@@ -83,9 +82,10 @@ def scan_cycle(t0g):
     return 2 * (t0g + SCAN_BX_OFFSET)
 
 
-def cutoff_cycle(t0g):
-    """Last cycle in which a vote word of the group may be handed to the histogram."""
-    return scan_cycle(t0g) - CUTOFF_CYCLES
+def read_cycle(t0g, pg):
+    """Scan read of the word of position group pg: pair k = pg >> 1 is read in s + k. A vote word
+    must be issued into its way before this cycle."""
+    return scan_cycle(t0g) + (pg >> 1)
 
 
 def way_of(group, pg, layer):

@@ -5,7 +5,7 @@ from collections import Counter, defaultdict, namedtuple
 import numpy as np
 
 from . import projection
-from .geometry import (LIVE_OFFSET, N_BIN, N_SLOPE, PAIRING_CYCLES, address_of, cutoff_cycle, deadline, group_of,
+from .geometry import (LIVE_OFFSET, N_BIN, N_SLOPE, ISSUE_CYCLES, address_of, deadline, group_of,
                        group_start, release_cycle, turn_of, way_of, word_bit)
 
 
@@ -125,11 +125,10 @@ def add_word(planes, t0g, pg, layer, mask):
 BoundWord = namedtuple("BoundWord", "cycle way addr turn t0g pg layer mask")
 
 
-class ReleaseBound:
-    """The pair rule's vote words at the earliest cycles the interface allows: hits released one
-    per cycle in (S, lane) order from E(S), and every word of a hit's job handed five cycles after
-    the release of the hit that made the job. Words past their group's cutoff are skipped, so any
-    vote path skips at least these. Same calls as the vote path."""
+class RuleVotes:
+    """Every word of the pair rule lands: hits released one per cycle in (S, lane) order from E(S),
+    every word of a job issued six cycles after the release of the hit that made it, and no word
+    skipped. Same calls as the vote path, for property checks that must not depend on it."""
 
     def __init__(self, sl):
         self.sl = sl
@@ -151,13 +150,10 @@ class ReleaseBound:
 
         words = []
         for source, hit, kmask in pairing.expansions:
-            handover = released[id(source)] + PAIRING_CYCLES
+            issue = released[id(source)] + ISSUE_CYCLES
             for (t0g, pg), mask in hit_words(hit, kmask).items():
-                if handover > cutoff_cycle(t0g):
-                    self.counters["skipped_words"] += 1
-                    continue
                 group = group_of(t0g)
-                words.append(BoundWord(handover, way_of(group, pg, hit.layer), address_of(group, pg), turn_of(t0g),
+                words.append(BoundWord(issue, way_of(group, pg, hit.layer), address_of(group, pg), turn_of(t0g),
                                        t0g, pg, hit.layer, mask))
         words.sort(key=lambda w: w.cycle)
         return words

@@ -37,11 +37,13 @@ class HistogramRing:
         data = self._read(way, address, word.turn) | word.mask
         self.words[way][address] = SECDED64.encode(data, word.turn)
 
-    def scan(self, t0g):
-        """Read the group's 32 words, clear them for the next turn, return {t0: layer flags}."""
-        planes = {t0g + i: np.zeros((N_SLOPE, N_BIN), dtype=np.uint8) for i in range(2)}
+    def scan(self, t0g, pair, planes):
+        """Read the words of position groups 2 pair and 2 pair + 1, clear them for the next turn and
+        add their flags to planes {t0: layer flags}."""
+        for i in range(2):
+            planes.setdefault(t0g + i, np.zeros((N_SLOPE, N_BIN), dtype=np.uint8))
         turn = turn_of(t0g)
-        for pg in range(N_PG):
+        for pg in (2 * pair, 2 * pair + 1):
             for layer in range(4):
                 way, address = self.place(t0g, pg, layer)
                 data = self._read(way, address, turn)
@@ -50,15 +52,15 @@ class HistogramRing:
                     if data >> bit & 1:
                         i, s, p = bit >> 5, (bit >> 3) & 3, bit & 7
                         planes[t0g + i][s, 8 * pg + p] |= 1 << layer
-        return planes
 
 
 def replay(words, first_t0g, last_t0g, upset=None):
-    """Apply the vote words at their handover cycles and the scans at theirs, in time order.
+    """Apply the vote words at their issue cycles and the scan reads at theirs, in time order.
     upset(ring, cycle) may change the ring between events. Returns the scanned planes and the ring."""
     events = [(word.cycle, 1, word) for word in words]
     for t0g in range(first_t0g, last_t0g + 1, 2):
-        events.append((scan_cycle(t0g), 0, t0g))
+        for pair in range(N_PG // 2):
+            events.append((scan_cycle(t0g) + pair, 0, (t0g, pair)))
     events.sort(key=lambda event: (event[0], event[1]))
 
     ring = HistogramRing(first_t0g)
@@ -69,5 +71,5 @@ def replay(words, first_t0g, last_t0g, upset=None):
         if kind:
             ring.vote(payload)
         else:
-            planes.update(ring.scan(payload))
+            ring.scan(*payload, planes)
     return planes, ring

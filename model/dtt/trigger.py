@@ -5,7 +5,7 @@ from itertools import product
 
 import numpy as np
 
-from . import projection, waysim
+from . import projection, tablepath
 from .fitconst import LAYER_SETS, fit, sat
 from .geometry import (BX_MOD, CAND_PER_SLOT, COMB_CAP, GHOST_BEFORE, HITS_PER_LAYER, LAYER_H, N_BIN,
                        N_SLOPE, PRIM_PER_FRAME, SEGMENT_CYCLES, STORE_LIVE, STORE_PLACES, ASSOC_READ_CYCLES,
@@ -13,7 +13,6 @@ from .geometry import (BX_MOD, CAND_PER_SLOT, COMB_CAP, GHOST_BEFORE, HITS_PER_L
                        scan_cycle, wire_x)
 from .lanes import Receiver
 from .pairs import add_word
-from .votepath import VotePath
 
 POPCOUNT = np.array([bin(v).count("1") for v in range(16)], dtype=np.int8)
 LATER = ((0, 1), (1, -1), (1, 0), (1, 1))
@@ -214,7 +213,7 @@ def combinations(options, span, tol):
 # MODEL
 
 class TriggerModel:
-    def __init__(self, config=None, vote_path=VotePath, land=waysim.land):
+    def __init__(self, config=None, vote_path=tablepath.TablePath, land=tablepath.land):
         self.config = config or Config()
         self.vote_path = vote_path
         self.land = land

@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from dtt import scenarios
-from dtt.geometry import cutoff_cycle, deadline, release_cycle
+from dtt.geometry import ISSUE_CYCLES, deadline, read_cycle, release_cycle
 from dtt.pairs import hit_words
 from dtt.trigger import Config, TriggerModel
 
@@ -78,10 +78,11 @@ def test_five_hits_in_one_crossing_skip_the_last_hits_oldest_group():
     last = max(event.hits, key=lambda h: (h.start, h.lane))
     assert (last.layer, last.stamp - 201, last.start) == (3, 15, 219)
 
-    # The fifth hit is released at s - 6 and cannot hand a word of group 200 before s - 1.
-    assert release_cycle(last.start) + 4 + 5 > cutoff_cycle(200)
+    # The fifth hit is released at s - 6 and cannot issue a word of group 200 before its read.
+    pg = last.column >> 3
+    assert release_cycle(last.start) + 4 + ISSUE_CYCLES >= read_cycle(200, pg)
     for word in model.words[0]:
-        assert word.cycle <= cutoff_cycle(word.t0g), word
+        assert word.cycle < read_cycle(word.t0g, word.pg), word
     own = [key for key in hit_words(last, 1 << 15) if key[0] == 200]
     assert own and model.counters["skipped_words_sl0"] >= len(own)
     assert model.counters["skipped_words_sl0"] == model.votes[0].counters["skipped_words"]
@@ -93,9 +94,6 @@ def test_five_hits_in_one_crossing_skip_the_last_hits_oldest_group():
     assert not [s for s in model.segments[0] if s.t0 == 201]
 
 
-# Known miss: the vote path's word builders are still busy with the earlier hits of the
-# group when the last hits of the four muons come, and skip some of their words.
-@pytest.mark.xfail(strict=True, reason="the vote path skips words of two of the four muons")
 def test_four_peaks_in_one_group_are_sent_in_slot_order():
     import make_cases
 
@@ -103,9 +101,6 @@ def test_four_peaks_in_one_group_are_sent_in_slot_order():
     make_cases.four_peaks_check(model, 0x240)
 
 
-# Known miss: the layer-3 hit's own job waits for a free word builder and misses the cutoff
-# of its oldest groups.
-@pytest.mark.xfail(strict=True, reason="the vote path skips words of a clean five-hit track")
 def test_clean_five_hit_track_skips_no_word():
     import make_cases
 

@@ -8,10 +8,10 @@ import pytest
 
 from dtt import generator, projection, scenarios
 from dtt.cases import check_case
-from dtt.geometry import (CELL_PITCH, LAYER_H, N_GROUP, N_PG, N_VPORT, N_WAY, address_of, cutoff_cycle,
+from dtt.geometry import (CELL_PITCH, LAYER_H, N_GROUP, N_PG, N_VPORT, N_WAY, address_of, read_cycle,
                           release_cycle, way_of, wire_x)
 from dtt.lanes import Hit, Receiver, hit_words, idle_word, serialize, word_lock
-from dtt.pairs import PairVotes, ReleaseBound, planes_of
+from dtt.pairs import PairVotes, RuleVotes, planes_of
 from dtt.pairs import hit_words as hit_words_of
 from dtt.secded import SECDED64
 from dtt.trigger import POPCOUNT, Config, TriggerModel, find_peaks, plateau
@@ -274,12 +274,14 @@ def test_stored_hit_is_live_until_its_stamp_plus_20(start, pairs):
     assert model.counters["late_pair_votes_sl0"] == 0
 
 
-def test_no_vote_word_after_its_cutoff():
+def test_every_vote_word_issued_before_its_read_in_a_free_cycle_of_its_way():
+    from dtt.tablepath import scan_half
     event, model = background_model(3000, 31)
     for sl in range(2):
         assert model.words[sl]
         for word in model.words[sl]:
-            assert word.t0g % 2 == 0 and word.cycle <= cutoff_cycle(word.t0g), word
+            assert word.t0g % 2 == 0 and word.cycle < read_cycle(word.t0g, word.pg), word
+            assert word.way >> 3 != scan_half(word.cycle) and word.port == word.way & 7, word
             assert (word.way, word.addr) == (way_of(word.t0g >> 1, word.pg, word.layer),
                                              address_of(word.t0g >> 1, word.pg))
 
@@ -289,6 +291,7 @@ def test_at_most_one_word_per_port_and_cycle():
     for sl in range(2):
         per_cycle = Counter(word.cycle for word in model.words[sl])
         assert max(per_cycle.values()) <= N_VPORT
+        assert max(Counter((word.cycle, word.port) for word in model.words[sl]).values()) == 1
 
 
 def test_handover_order_and_first_word_after_release():
@@ -297,7 +300,7 @@ def test_handover_order_and_first_word_after_release():
         cycles = [word.cycle for word in model.words[sl]]
         assert cycles == sorted(cycles)
         released = [release_cycle(hit.start) for hit in model.votes[sl].hits]
-        assert min(cycles) >= min(released) + 5
+        assert min(cycles) >= min(released) + 6
 
 
 def test_planes_are_the_landed_words_and_equal_the_pair_rule_without_skips():
@@ -315,17 +318,6 @@ def test_planes_are_the_landed_words_and_equal_the_pair_rule_without_skips():
             assert sorted(model.planes[sl]) == sorted(expected)
             for t0, plane in expected.items():
                 assert (model.planes[sl][t0] == plane).all(), t0
-
-
-def test_vote_path_skips_at_least_what_the_release_order_forces():
-    event, model = background_model(3000, 35)
-    bound = TriggerModel(Config(), vote_path=ReleaseBound, land=lambda words: (words, Counter()))
-    bound.run_lines(0, generator.lane_words(event, seed=36))
-    for sl in range(2):
-        assert bound.counters[f"skipped_words_sl{sl}"] > 0
-        assert model.counters[f"skipped_words_sl{sl}"] + model.counters[f"way_drops_sl{sl}"] > 0
-        for t0, plane in model.planes[sl].items():
-            assert not (plane & ~bound.planes[sl].get(t0, 0)).any(), t0
 
 
 # HISTOGRAM RING
@@ -375,9 +367,9 @@ def test_ring_reads_a_missed_clear_as_zero():
 # CASE WRITERS
 
 def bound_run(event, first, delay=None):
-    """The model with only the skips that the release order forces, so that a property check can
-    be seen to pass whatever the vote path does."""
-    model = TriggerModel(scenarios.DEFAULT, vote_path=ReleaseBound, land=lambda words: (words, Counter()))
+    """The model with every word of the pair rule, so that a property check can be seen to pass
+    whatever the vote path does."""
+    model = TriggerModel(scenarios.DEFAULT, vote_path=RuleVotes, land=lambda words: (words, Counter()))
     model.run_lines(first, scenarios.stream(event, 0, delay) + scenarios.idle_lines(first + 200, 64))
     return model
 

@@ -135,9 +135,8 @@ package dtt_constants_pkg;
   localparam int SCHED_REL_BX         =  6;  // release at E(S) = 2 (S + 6)
   localparam int SCHED_DL_OFFSET      = 20;  // DL(t0) = (t0 & ~1) + 20
   localparam int SCHED_LIVE_OFFSET    = 20;  // A live for B while S_B <= T_A + 20
-  localparam int SCHED_PAIRING_CYCLES =  5;  // release to the first vote word
+  localparam int SCHED_ISSUE_CYCLES   =  6;  // release to the first own vote word in its way
   localparam int SCHED_SCAN_BX_OFFSET = 30;  // s = 2 t0g + 60
-  localparam int SCHED_CUTOFF_CYCLES  =  3;  // last vote word of a group at s - 3
   localparam int SCHED_SEGMENT_CYCLES = 29;  // candidate idx delivered at s + 29 + idx
 
   // HISTOGRAM WAYS
