@@ -215,8 +215,9 @@ def counter_address(unit, instance, bit):
 class TopCase:
     """Stimulus, timed register accesses and frame flags of one top-level case."""
 
-    def __init__(self, event, seed):
+    def __init__(self, event, seed, idle=TOP_IDLE):
         self.first = event.first
+        self.idle = idle
         self.lines = scenarios.stream(event, seed)
         self.lines += scenarios.idle_lines(self.first + len(self.lines), TAIL_IDLES)
         self.hits = Receiver().run(self.first, self.lines)
@@ -226,10 +227,10 @@ class TopCase:
 
     # TIME BASE
     def start_ps(self, count):
-        return START_PS + CROSSING_PS * (TOP_IDLE + count - self.first)
+        return START_PS + CROSSING_PS * (self.idle + count - self.first)
 
     def count_at(self, time_ps):
-        return self.first + (time_ps - START_PS) // CROSSING_PS - TOP_IDLE
+        return self.first + (time_ps - START_PS) // CROSSING_PS - self.idle
 
     def at(self, time_ps, access):
         count = self.count_at(time_ps)
@@ -277,7 +278,7 @@ class TopCase:
         write_case(folder, self.first, self.lines[:-TAIL_IDLES], scenarios.DEFAULT, frames, comment,
                    lanes=self.lanes)
         with open(os.path.join(folder, "setup.txt"), "a") as handle:
-            handle.write(f"idle {TOP_IDLE}\n")
+            handle.write(f"idle {self.idle}\n")
             for access in self.accesses:
                 handle.write(access + "\n")
         with open(os.path.join(folder, "expect.txt")) as handle:
@@ -576,6 +577,25 @@ def clock_loss_case(folder, seed, comment, reconfig=False):
     case.save(folder, comment, frames)
 
 
+# FIRST ENABLE
+# With idle lanes and the count of the idle case in crossing 0, status pin 1 rises in crossing 19115,
+# shortly after the crossing counter has loaded. The traffic starts in the next crossing, while the
+# histogram words are still held for the turns of the scans made before the load.
+ENABLE_IDLE = 19116
+ENABLE_FIRST = (0x100 - TOP_IDLE + ENABLE_IDLE) % BX_MOD
+
+
+def first_enable_case(folder, seed, comment):
+    first = ENABLE_FIRST
+    event = generator.design_background(first, 200, seed, muon_rate=0.0, stub_rate=0.0, noise_rate=1.5, quiet=0)
+    event.hits = [h for h in event.hits if first + 24 <= h.stamp < first + 64]
+    with_muon(event, first + 6, 1300.0, 0.2)
+    case = TopCase(event, seed + 1, idle=ENABLE_IDLE)
+    case.at(case.start_ps(first - 8), "status 1")
+    case.at(case.start_ps(first), "status 3")
+    case.save(folder, comment, case.frames(case.hits))
+
+
 def top_level(root):
     cases = os.path.join(root, "tests", "cases")
 
@@ -605,6 +625,9 @@ def top_level(root):
     clock_loss_case(os.path.join(cases, "clock_loss"), 71, "Timing clock stopped for 150 us in noise, then back")
     clock_loss_case(os.path.join(cases, "clock_loss_reconfig"), 75,
                     "Timing clock stopped in noise, reconfiguration requested during the loss", reconfig=True)
+
+    first_enable_case(os.path.join(cases, "enable_noise_muon"), 81,
+                      "A muon 6 crossings after the output is first enabled, then noise in crossings 24 to 63")
 
 
 def long_run(folder, length, seed):
