@@ -155,7 +155,12 @@ every drop is counted.
 
 ``hist_way`` carries a simulation assertion that a vote is never issued to a
 word whose scan read for the vote's turn has already been issued. It tracks
-the scan reads themselves, independently of the read slot arithmetic.
+the scan reads themselves, independently of the read slot arithmetic. Each
+scan read records the turn that its word belongs to until the next one. The
+slot steps by one every cycle while bx counts, and in a cycle where it does
+not (a load, reload or slip of bx, or a reset) every recorded turn is
+cleared, because it belongs to the old count. A word is then checked again
+from its next scan read, and a vote issued in that cycle is not checked.
 
 Read-modify-write pipeline
 --------------------------

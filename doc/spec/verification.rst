@@ -498,6 +498,12 @@ period of 24000 crossings and clear STICKY, PROC_STICKY and the event counters
      - COUNTER 185 rises by 2,400 (within one sweep) in the 2,400 crossings
        after the output is first enabled and again after the processing
        reset, and COUNTER 184 does not rise through either reset
+   * - ``enable_noise_muon``
+     - an idle period of 19116 crossings, which ends in the crossing after
+       status pin 1 first rises, then a muon at crossing 6 and noise at 1.5
+       hits per crossing and superlayer in crossings 24 to 63
+     - status pins 1 eight crossings before the traffic and 3 at its first
+       crossing, and the muon's primitive
 
 No reset of the control domain is tested, because control is reset only at
 power-up and CONTROL has no bit for it.

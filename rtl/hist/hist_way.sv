@@ -211,18 +211,32 @@ module hist_way
   // WRITE ORDER CHECK
   // A vote must be issued before the scan read of its word for its turn.
   // owner holds the turn that each word belongs to after its last scan read.
+  // The slot steps by one every cycle while bx counts. Any other step (a load,
+  // reload or slip of bx, or a reset) forgets the turns of the earlier scans,
+  // because they belong to the old count, and a word is checked again from
+  // its next scan read. A vote in the cycle of the step is not checked,
+  // since the old turns are cleared only at its end.
   logic [63:0] owner, owner_known;
+  logic [7:0]  slot_last;
+  logic        slot_steady;
+
+  always_ff @(posedge clk) slot_last <= slot;
+
+  assign slot_steady = slot == slot_last + 8'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) owner_known <= '0;
-    else if (scan_hit) begin
-      owner[scan_addr]       <= !slot[7];
-      owner_known[scan_addr] <= 1'b1;
+    else begin
+      if (!slot_steady) owner_known <= '0;
+      if (scan_hit) begin
+        owner[scan_addr]       <= !slot[7];
+        owner_known[scan_addr] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (vote_valid && owner_known[read_addr])
+    if (vote_valid && slot_steady && owner_known[read_addr])
       assert (owner[read_addr] == vote_word[0])
         else $error("way %0d: vote for addr %0d turn %0d issued after its scan read", WAY, read_addr, vote_word[0]);
   end
