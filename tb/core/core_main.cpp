@@ -23,7 +23,7 @@ namespace {
 
 constexpr int kBxMod = 4096;
 constexpr int kLanes = 16;
-constexpr int kPorts = 4;
+constexpr int kPorts = 8;
 constexpr int kWays = 16;
 constexpr int kHitBits = 37;
 constexpr int kSegBits = 131;
