@@ -27,11 +27,14 @@ background takes about 90 s.
      - lane words, front-end queue, receiver and word lock
    * - ``pairs.py``
      - the pair rule, hit store and vote masks without cycles, the words of a
-       hit and the release-order bound
+       hit, and ``RuleVotes``, which lands every word of the pair rule
    * - ``votepath.py``
-     - the vote generator cycle by cycle (owned with the vote generator)
-   * - ``waysim.py``
-     - the histogram ways cycle by cycle (owned with the histogram)
+     - release, pair stage and hit store of the vote generator, and the word
+       mask of a step
+   * - ``tablepath.py``
+     - the vote generator's hit table, word selection and ports cycle by cycle,
+       and the rule by which the ways take the words (owned with the vote
+       generator)
    * - ``trigger.py``
      - planes from the landed words, peaks, association, fit, ghosts,
        matching, frames and counters
@@ -72,39 +75,44 @@ in the model. Crossing t0 belongs to the slot group whose first crossing is
      - ``S_B <= T_A + 20``
    * - Association of a hit for t0
      - only when ``S <= DL(t0)``
-   * - First vote word of a hit
-     - ``E + 5`` at the earliest
+   * - First vote word of a hit, issued into its way
+     - ``E + 6`` at the earliest for its own words, ``E + 8`` for a widening
    * - Scan start of the group
      - ``s = 2 t0g + 60``
-   * - Vote cutoff
-     - a word of the group is handed over only in a cycle ``h <= s - 3``
+   * - Scan read of the word of position group pg
+     - ``R = s + pg[2:1]``; a vote word is issued only before R, in a cycle
+       in which its way does not read
    * - Result of candidate idx
      - cycle ``s + 29 + idx``
 
-A hit at the deadline (``S = t0g + 20``) is released at ``s - 8`` and hands its
-first word at ``s - 3``. A second hit of that crossing is released a cycle
-later, so it can no longer reach the group. ``model/gen_constants.py`` writes
+A hit at the deadline (``S = t0g + 20``) is released at ``s - 8`` and issues
+its first word at ``s - 2`` at the earliest, so only its words for position
+groups 2 to 7 can reach the group when a second hit of that crossing is
+released before it. ``model/gen_constants.py`` writes
 these offsets for the RTL.
 
 Vote path and ways
 ------------------
 
-The trigger runs each superlayer's hits through two cycle models:
+The trigger runs each superlayer's hits through the cycle model of its vote
+path:
 
 .. list-table::
    :header-rows: 1
 
    * - Call
      - Result
-   * - ``VotePath(sl).run(hits)``
-     - vote words ``VoteWord(cycle, way, addr, turn, t0g, pg, layer, mask)`` in
-       handover order, with ``cycle`` the unwrapped handover cycle. The object
-       keeps ``.counters`` (``late_pair_votes``, ``store_overflow``,
+   * - ``TablePath(sl).run(hits)``
+     - vote words ``VoteWord(cycle, way, addr, turn, t0g, pg, layer, mask,
+       port)`` in issue order, with ``cycle`` the unwrapped cycle in which the
+       word is issued into its way and ``port = way & 7``. The object keeps
+       ``.counters`` (``late_pair_votes``, ``store_overflow``,
        ``skipped_words``, ``pairs`` and others), ``.hits`` in release order and
        ``.pairs``.
-   * - ``waysim.land(words)``
-     - the words that reach their ways before the scan read, and a ``Counter``
-       of the dropped words by cause
+   * - ``tablepath.land(words)``
+     - every word, after checking that each is issued before its read, in a
+       cycle in which its way does not read, one per way and cycle; the
+       ``Counter`` of dropped words is always empty
 
 The planes of a superlayer are built from the landed words alone. Every hit in
 ``.hits`` goes to association, paired or not and stored or not.
@@ -114,14 +122,10 @@ calls, which the figures and tests use.
 The pair rule of ``pairs.py`` is the same rule without cycles, and the tests
 hold the vote path to it. The late pair votes and store overflows must be
 equal, and the planes must equal the pair rule's when no word is skipped or
-dropped, or lie inside them otherwise. ``ReleaseBound`` hands the pair rule's
-words at the earliest cycles that the interface allows: hits released one per
-cycle in (S, lane) order from ``E(S)``, and every word of a job five cycles
-after the release of the hit that made the job, with no limit on word
-building. It skips the words that would pass their cutoff. Any vote path
-skips at least these, so a test checks that every flag that the vote path
-lands is also in the bound's planes, and the figures give the bound's
-efficiency beside the vote path's.
+dropped, or lie inside them otherwise. ``RuleVotes`` lands every word of the
+pair rule six cycles after its hit's release, which the case writers use for
+property checks that must not depend on the vote path, and the figures give
+its efficiency beside the vote path's.
 
 A histogram word holds one layer's flags for one slot group and one position
 group ``pg = b >> 3``. Bit ``32 i + 8 s + p`` is slot-in-group i, slope bin s
@@ -302,9 +306,11 @@ Counters
    * - ``store_overflow_slN``
      - hits not stored because both places of the cell hold live hits
    * - ``skipped_words_slN``
-     - vote words not built because they would pass their group's cutoff
+     - vote words not built because they can no longer be issued before
+       their scan read
    * - ``way_drops_slN``
-     - vote words that the ways drop, all causes
+     - vote words that the ways drop, always zero since the ways take every
+       issued word
    * - ``extra_peaks_slN``
      - peaks beyond two in a slot
    * - ``combination_overflow_slN``
@@ -484,30 +490,30 @@ the same for every case above.
 ``python3 model/dump_core.py CASE OUT`` writes the processing core testbench's
 inputs and expected outputs. Besides ``core_in.txt``, ``core_expect.txt`` and
 ``core_pairs.txt`` it writes ``core_votes.txt``, one line per vote word
-(superlayer, handover cycle, way, address, turn, t0g, pg, layer, mask, landed),
+(superlayer, issue cycle, way, address, turn, t0g, pg, layer, mask, landed),
 and ``core_expect.txt`` carries the skipped words and way drops per superlayer.
 
 Figures
 -------
 
 ``make figures`` runs ``python3 model/figures.py --out runs/model``, which
-writes two records. Each names its command, its commit and the vote path and
-way models that it ran with.
+writes two records. Each names its command, its commit and the vote path
+that it ran with.
 
 ``runs/model/background.md`` has the right-crossing efficiency of four-hit
 superlayer tracks at the design background on seeds 1, 2 and 3 with 120,000
-crossings each, overall and by slot-in-group, the release-order bound's
-efficiency, the lost tracks by stage, the
-vote words, skipped words, way drops and late pair votes, the lead of each word
-before its cutoff, the false primitives, the candidates and combinations and
+crossings each, overall and by slot-in-group, the efficiency of the pair rule
+with every word landed, the lost tracks by stage, the vote words, skipped
+words and late pair votes, the lead of each word before its scan read, the
+false primitives, the candidates and combinations and
 all counters. A track counts as found when a sent primitive of its crossing
 holds a segment of its superlayer within 512 u of the true position. A false
 primitive holds no such segment for any muon of its crossing. The options
 ``--comb-cap``, ``--cand-per-slot`` and ``--hits-per-layer`` are for studies
 and add their values to the record's name.
 
-``runs/model/bursts.md`` has the vote words, skipped words (also those of the
-release-order bound), way drops, late pair votes and store overflows of the
+``runs/model/bursts.md`` has the vote words, skipped words, late pair votes
+and store overflows of the
 full-lane burst, the clustered shower and
 the queued burst, and the efficiency for a muon beside the full-lane burst at
 offsets from 4 crossings before its start to 80 after it.
@@ -529,23 +535,14 @@ Known weaknesses
 - For the same reason more than half of the sent primitives at the design
   background are false, most of them three-hit segments a few crossings
   before a muon (``runs/model/background.md``).
-- The right-crossing efficiency at the design background is 75.85, 75.66 and
-  76.69 % on seeds 1 to 3, far below the target of 95 %
-  (``runs/model/background.md``). The vote path skips about 16 % of the vote
-  words, mostly while its word builders are busy with earlier jobs. Even with
-  only the skips that the release order forces, the efficiency would be
-  95.37, 95.01 and 95.26 %, so the interface itself leaves almost no margin.
-- After the full-lane burst, a muon is lost at every offset up to 80
-  crossings after the burst's start, because widenings of the burst's hits
-  are still queued in the vote path and the muon's widenings come after its
-  cutoff (``runs/model/bursts.md``).
-- Two review cases fail as expected failures, and ``make cases`` reports them
-  and exits with an error after writing every case. In
-  ``review_four_peaks_one_group`` two of the four muons lose their
-  superlayer-1 segment to skipped words
-  (``test_four_peaks_in_one_group_are_sent_in_slot_order``), and in
-  ``track_five_hits`` the vote path skips 4 words of a clean track
-  (``test_clean_five_hit_track_skips_no_word``).
+- The right-crossing efficiency at the design background is 95.62, 95.42 and
+  95.47 % on seeds 1 to 3 (``runs/model/background.md``), which meets the
+  target with about half a point of margin. The pair rule with every word
+  landed keeps 96.28, 96.00 and 96.07 %, and each cycle between release and
+  issue costs about 0.3 points (``runs/vote-path-capacity.md``).
+- A muon beside the full-lane burst is lost at offsets up to 16 crossings
+  after the burst's start, while the burst's words fill the table and its
+  hits queue on the muon's lanes (``runs/model/bursts.md``).
 - Late pair votes are not zero at the design background. With the deadline at
   ``(t0 & ~1) + 20``, a hit of slot 1 at k = 15 must start within 4 crossings
   of its stamp, so a hit queued behind one other can already lose its oldest
