@@ -10,7 +10,9 @@ synthesis of the whole design, and D25 by two independent estimates of the
 least logic that the required rates need, which a third pass tried to
 break. Revision 2 of the plan, which sizes the vote path for the mean rate
 and adopts the shorter schedule, went through one more review pass against
-its budgets, which added D26 to D30.
+its budgets, which added D26 to D30. Revision 3 replaced the vote
+generator's builders and the histogram's vote queues after D31, and one pass
+given only the requirements and the revised plan added D32 to D37.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A row whose cover is marked
 "open" is listed in the README's known issues.
@@ -251,12 +253,11 @@ specification, and the test or run that covers it. A row whose cover is marked
        queue until after the scan has read the word, and is then written to
        a cleared word and lost uncounted while the model keeps it.
      - serious
-     - Each group has a cutoff before its scan start, ways serve the group
-       next to be scanned first, a word that cannot reach the scan read of
-       its word is dropped and counted, never written after the read, and
-       the model's way simulation drops exactly the same words. An assertion
-       in every way checks that no vote is issued after its word's scan
-       read.
+     - The ways have no vote queue (revision 3). The vote generator issues a
+       word straight into its way only before the word's own scan read and
+       only in a cycle in which the way does not read, and skips and counts
+       a word that can no longer be issued. An assertion in every way checks
+       that no vote is issued after its word's scan read.
      - ``cutoff`` and ``burst`` in ``tb/unit/hist``; the assertion in every
        top-level case
    * - D28
@@ -284,3 +285,67 @@ specification, and the test or run that covers it. A row whose cover is marked
        several floors above them, so the budgets are ceilings toward which
        each unit is designed.
      - synthesis report per unit against both figures
+   * - D31
+     - At the design background the four-port vote path keeps 73.3 to
+       73.6 % of four-hit tracks. Even an ideal scheduler that issues, each
+       cycle, the four pending words with the earliest read of all released
+       hits keeps about 93 %, because the four hits of a muon are released
+       within a few crossings with 30 to 40 words.
+     - serious
+     - Revision 3: eight ports, port p for ways p and p + 8, words issued
+       straight into the ways before their own read, and a table of 16 own
+       and 16 widening places from which every free way takes the most urgent
+       offered word.
+     - ``runs/vote-path-capacity.md``; the model's efficiency on three seeds
+       in ``runs/model/background.md``; ``unit-vote``
+   * - D32
+     - The place data of the hit table sit in distributed RAM without
+       SECDED. One upset in a copy's projection entry between the entry's
+       write and its word's build drops a layer's flag, and the primitive
+       differs from the model.
+     - serious
+     - None yet. A code per crossing-offset field, decoded by the builder for
+       the fields it reads, was proposed; an extra builder cycle would cost
+       about 0.3 points of efficiency. Listed with the hit stores of the vote
+       generator and the association, which have no SECDED either.
+     - open
+   * - D33
+     - An upset in a place's base moves its words to groups up to 64
+       crossings away: one bit sends votes to crossings not yet seen and
+       keeps the place 56 crossings, another aliases the ring turn so the
+       word is issued after its scan and lands in the next turn.
+     - moderate
+     - Proposed: drop any offered word whose read lies more than 45 cycles
+       after its issue, the longest legal lead. Not yet built.
+     - open
+   * - D34
+     - The vote generators' own parts come to about 16,000 LUT4-equivalents
+       for two against their budget of 10,000, before release, pairing and
+       the store.
+     - moderate
+     - Reported with the unit's measured figure against its budget. The
+       histogram's budget gains the queues' share.
+     - synthesis of ``vote_gen`` and ``hist_plane`` alone (unit sections)
+   * - D35
+     - The pick feeds back within one cycle: a place that wins a way in
+       cycle n offers its next word in n + 1, so flags, the oldest group,
+       the port decode, the pick and the grant return form a loop of 12 to
+       14 logic levels.
+     - moderate
+     - Each place precomputes its next offer for either outcome of the
+       grant from registers, so the loop is a select by the grant.
+     - the vote generator alone out of context
+   * - D36
+     - With base ``(T - 15) & ~1`` crossing T - 16 cannot be held for odd T.
+     - not adopted
+     - A hit votes only for k = 0 to 15, so T - 16 is never a crossing of
+       its window.
+     - ``test_units.py`` pair-rule tests
+   * - D37
+     - A vote issued at R - 1 is followed by the scan read of the same word
+       at R, and an upset in a word's way bits can send a vote to a way in
+       its scan cycle.
+     - minor
+     - The read-modify-write forwards the vote into the scan read. A scan
+       takes the way when both arrive, and the assertion flags the vote.
+     - ``tb/unit/hist``; the way's assertions
