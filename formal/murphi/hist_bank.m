@@ -1,20 +1,22 @@
 const
-  NVOTE: 3;
+  NVOTE: 4;
   NWORD: 2;
-  NQUEUE: 2;
-  QDEPTH: 2;
-  CDEPTH: 3;
+  DEPTH: 3;        -- an operation issued in cycle c writes at the end of c + 3
+  GAP: 4;          -- the rest of the ring, repeated at will
+  SCAN: 5;         -- the scan reads word w in cycle SCAN + 2 w, the sweep in cycle 2 w
+  LAST_VOTE: 9;
+  LAST: 13;
 
 type
   vote_t: 0..NVOTE-1;
   word_id_t: 0..NWORD-1;
-  queue_id_t: 0..NQUEUE-1;
+  cycle_t: 0..LAST;
   flags_t: array [vote_t] of boolean;
-  vstate_t: enum { UNSENT, QUEUED, ISSUED, DROPPED, DISCARDED };
-  msgkind_t: enum { M_VOTE, M_SCAN };
+  vstate_t: enum { UNSENT, HANDED, DISCARDED };
+  kind_t: enum { OP_IDLE, OP_VOTE, OP_SCAN };
 
-  msg_t: record
-    kind: msgkind_t;
+  op_t: record
+    kind: kind_t;
     word: word_id_t;
     turn: boolean;
     vote: vote_t;
@@ -26,19 +28,12 @@ var
   vword: array [vote_t] of word_id_t;
   vturn: array [vote_t] of boolean;
 
-  -- WAY QUEUES, ONE PER PORT, AND PIPELINE CHANNEL
-  queue: array [queue_id_t] of array [0..QDEPTH-1] of vote_t;
-  qcount: array [queue_id_t] of 0..QDEPTH;
-  chan: array [0..CDEPTH-1] of msg_t;
-  ccount: 0..CDEPTH;
-
-  -- SCAN POINTER AND SWEEP
-  started: boolean;        -- scan of the turn-0 group has started
-  next_started: boolean;   -- scan of the following group has started
-  scan_next: 0..NWORD;
-  sweeping: boolean;       -- sweep_busy
-  sweep_next: 0..NWORD;    -- scan reads of the previous ring during the sweep
-  late_count: 0..NVOTE;
+  -- WAY: THE OPERATION OF THIS CYCLE AND THE READ-MODIFY-WRITE PIPELINE
+  now: cycle_t;
+  issue: op_t;
+  port_used: boolean;
+  pipe: array [0..DEPTH-1] of op_t;   -- pipe[i] was issued i + 1 cycles ago
+  sweeping: boolean;                  -- sweep_busy
 
   -- WORDS
   mem_flags: array [word_id_t] of flags_t;
@@ -47,233 +42,190 @@ var
 
 -- COMMON PROCEDURES
 
--- A vote is kept while the scan read of its word for its turn lies ahead
--- and the read of the same word one ring earlier has been issued. The words
--- are read in order, so the turn-0 read of word wd has been issued once
--- scan_next passes it. The turn-1 group is the turn-0 group one ring later.
-function read_done(wd: word_id_t): boolean;
+procedure idle(var op: op_t);
 begin
-  return started & scan_next > wd;
+  op.kind := OP_IDLE;
+  op.word := 0;
+  op.turn := false;
+  op.vote := 0;
 end;
 
-function accepts(wd: word_id_t; t: boolean): boolean;
+-- The sweep reads the words for the previous turn in cycles 0 and 2, the
+-- scan for this turn in cycles SCAN and SCAN + 2. The way is free in every
+-- other cycle.
+function scan_cycle(c: cycle_t): boolean;
 begin
+  return c = 0 | c = 2 | c = SCAN | c = SCAN + 2;
+end;
+
+procedure start_cycle(c: cycle_t);
+begin
+  now := c;
+  port_used := false;
+  idle(issue);
+  if scan_cycle(c) then
+    issue.kind := OP_SCAN;
+    if c < GAP then
+      issue.word := c / 2;
+      issue.turn := true;
+    else
+      issue.word := (c - SCAN) / 2;
+    end;
+  end;
+end;
+
+-- The issue rule of the vote generator: a word is handed over in a cycle in
+-- which its way does not scan, after the read of its word one turn earlier
+-- and before the read for its own turn.
+function may_hand(wd: word_id_t; t: boolean): boolean;
+begin
+  if scan_cycle(now) then return false; end;
   if t then
-    return read_done(wd);
+    return now > SCAN + 2 * wd;
   end;
-  return !read_done(wd);
+  return now > 2 * wd & now < SCAN + 2 * wd;
 end;
 
-procedure send(k: msgkind_t; wd: word_id_t; t: boolean; v: vote_t);
+-- The write-back of an operation. A word raises an error on an operation it
+-- does not expect.
+procedure write_back(op: op_t);
 begin
-  assert ccount < CDEPTH "pipeline channel overflow";
-  undefine chan[ccount];
-  chan[ccount].kind := k;
-  chan[ccount].word := wd;
-  chan[ccount].turn := t;
-  if k = M_VOTE then chan[ccount].vote := v; end;
-  ccount := ccount + 1;
-end;
-
-procedure pop_queue(q: queue_id_t);
-begin
-  for i: 0..QDEPTH-2 do
-    if i + 1 < qcount[q] then queue[q][i] := queue[q][i+1]; end;
-  end;
-  undefine queue[q][qcount[q]-1];
-  qcount[q] := qcount[q] - 1;
-end;
-
-procedure pop_chan();
-begin
-  for i: 0..CDEPTH-2 do
-    if i + 1 < ccount then chan[i] := chan[i+1]; end;
-  end;
-  undefine chan[ccount-1];
-  ccount := ccount - 1;
-end;
-
-function quiet(): boolean;
-begin
-  return (forall q: queue_id_t do qcount[q] = 0 end) & ccount = 0 & next_started & !sweeping
-         & forall v: vote_t do vstate[v] != UNSENT end;
-end;
-
--- VOTE GENERATOR
-
-ruleset v: vote_t; wd: word_id_t; t: boolean; q: queue_id_t do
-  rule "send vote"
-    vstate[v] = UNSENT & qcount[q] < QDEPTH & !sweeping
-  ==>
-  begin
-    vstate[v] := QUEUED;
-    vword[v] := wd;
-    vturn[v] := t;
-    queue[q][qcount[q]] := v;
-    qcount[q] := qcount[q] + 1;
-  end;
-end;
-
--- WAY ISSUE
--- The scan start sends the first scan read in the same cycle, ahead of any
--- vote. Later scan reads may interleave with votes.
-
-rule "scan start"
-  !started & !sweeping & ccount < CDEPTH
-==>
-begin
-  started := true;
-  send(M_SCAN, 0, false, 0);
-  scan_next := 1;
-end;
-
-rule "scan read"
-  started & scan_next < NWORD & ccount < CDEPTH
-==>
-begin
-  send(M_SCAN, scan_next, false, 0);
-  scan_next := scan_next + 1;
-end;
-
--- the following group starts 4 cycles later, after the last scan read
-rule "next scan start"
-  started & scan_next = NWORD & !next_started
-==>
-begin
-  next_started := true;
-end;
-
--- The sweep has no clear operation. It masks the scans of one whole ring,
--- here the turn-1 scan of the same words one ring earlier, whose write-backs
--- leave every word as the zero word of turn 0.
-rule "sweep scan read"
-  sweeping & sweep_next < NWORD & ccount < CDEPTH
-==>
-begin
-  send(M_SCAN, sweep_next, true, 0);
-  sweep_next := sweep_next + 1;
-end;
-
--- A head outside its window is dropped without taking an issue cycle. Of
--- the heads in their window any one may issue, which covers the choice of
--- the one read first.
-ruleset q: queue_id_t do
-  rule "drop late head"
-    qcount[q] > 0 & !accepts(vword[queue[q][0]], vturn[queue[q][0]])
-  ==>
-  var v: vote_t;
-  begin
-    v := queue[q][0];
-    pop_queue(q);
-    vstate[v] := DROPPED;
-    late_count := late_count + 1;
-  end;
-
-  rule "issue vote"
-    qcount[q] > 0 & !sweeping & ccount < CDEPTH & accepts(vword[queue[q][0]], vturn[queue[q][0]])
-  ==>
-  var v: vote_t;
-  begin
-    v := queue[q][0];
-    pop_queue(q);
-    vstate[v] := ISSUED;
-    send(M_VOTE, vword[v], vturn[v], v);
-  end;
-end;
-
--- WORDS
--- A word raises an error on a message it does not expect. The
--- read-modify-write of one message is atomic here.
-
-rule "word takes message"
-  ccount > 0
-==>
-var mg: msg_t;
-begin
-  mg := chan[0];
-  pop_chan();
-  switch mg.kind
-  case M_VOTE:
-    assert mem_turn[mg.word] = mg.turn "vote reaches a word of another turn";
+  switch op.kind
+  case OP_VOTE:
+    assert mem_turn[op.word] = op.turn "vote reaches a word of another turn";
     assert !sweeping "vote during the sweep";
-    mem_flags[mg.word][mg.vote] := true;
+    mem_flags[op.word][op.vote] := true;
 
-  case M_SCAN:
+  case OP_SCAN:
     -- during the sweep a stale word is read as zero and the flags are masked
     if !sweeping then
-      assert mem_turn[mg.word] = mg.turn "scan reads a word that was not cleared for its turn";
-      assert !reported[mg.word] "word scanned twice";
+      assert mem_turn[op.word] = op.turn "scan reads a word that was not cleared for its turn";
+      assert !reported[op.word] "word scanned twice";
       for v: vote_t do
-        assert mem_flags[mg.word][v] = (vstate[v] = ISSUED & vword[v] = mg.word & vturn[v] = mg.turn)
-          "scan flags differ from the accepted votes";
+        assert mem_flags[op.word][v] = (vstate[v] = HANDED & vword[v] = op.word & vturn[v] = op.turn)
+          "scan flags differ from the handed-over votes";
       end;
-      reported[mg.word] := true;
+      reported[op.word] := true;
     end;
-    clear mem_flags[mg.word];
-    mem_turn[mg.word] := !mg.turn;
+    clear mem_flags[op.word];
+    mem_turn[op.word] := !op.turn;
+
+  else
   end;
 end;
 
--- The sweep ends only when every scan read of its ring has left the
--- pipeline, because a word not yet read still holds what it held before.
+procedure clock(next: cycle_t);
+begin
+  write_back(pipe[DEPTH-1]);
+  for i: 1..DEPTH-1 do
+    pipe[DEPTH-i] := pipe[DEPTH-1-i];
+  end;
+  pipe[0] := issue;
+  start_cycle(next);
+end;
+
+function drained(): boolean;
+begin
+  return forall i: 0..DEPTH-1 do pipe[i].kind = OP_IDLE end;
+end;
+
+-- VOTE GENERATOR AND PORT
+-- The word enters the way in the cycle it is handed over. A word handed
+-- over in a scan cycle of its way is lost, because the way takes the scan.
+
+ruleset v: vote_t; wd: word_id_t; t: boolean do
+  rule "hand over word"
+    vstate[v] = UNSENT & !port_used & now <= LAST_VOTE & may_hand(wd, t)
+  ==>
+  begin
+    port_used := true;
+    vword[v] := wd;
+    vturn[v] := t;
+    if sweeping then
+      vstate[v] := DISCARDED;
+    else
+      vstate[v] := HANDED;
+      if issue.kind = OP_IDLE then
+        issue.kind := OP_VOTE;
+        issue.word := wd;
+        issue.turn := t;
+        issue.vote := v;
+      end;
+    end;
+  end;
+end;
+
+-- CLOCK
+
+rule "clock"
+  now < LAST & now != GAP
+==>
+begin
+  clock(now + 1);
+end;
+
+rule "clock in the gap"
+  now = GAP
+==>
+begin
+  clock(GAP);
+end;
+
+rule "leave the gap"
+  now = GAP & !sweeping
+==>
+begin
+  clock(GAP + 1);
+end;
+
+-- The sweep has no clear operation. It masks the reads of one whole ring,
+-- here those of the previous turn in cycles 0 and 2, whose write-backs leave
+-- every word as the zero word of this turn. It ends only when every read of
+-- its ring has left the pipeline, because a word not yet written back still
+-- holds what it held before.
 rule "sweep end"
-  sweeping & sweep_next = NWORD
-  & forall i: 0..CDEPTH-1 do i >= ccount | chan[i].kind != M_SCAN end
+  sweeping & now > 2
+  & forall i: 0..DEPTH-1 do pipe[i].kind != OP_SCAN end
 ==>
 begin
   sweeping := false;
 end;
 
 rule "rest"
-  quiet()
+  now = LAST
 ==>
-var dropped: 0..NVOTE;
 begin
+  assert drained() & issue.kind = OP_IDLE "operation in flight at rest";
   for v: vote_t do
-    if vstate[v] = ISSUED & vturn[v] = mem_turn[vword[v]] then
-      assert mem_flags[vword[v]][v] "accepted vote missing at rest";
+    if vstate[v] = HANDED & vturn[v] = mem_turn[vword[v]] then
+      assert mem_flags[vword[v]][v] "handed-over vote missing at rest";
     end;
   end;
-  dropped := 0;
-  for v: vote_t do
-    if vstate[v] = DROPPED then dropped := dropped + 1; end;
-  end;
-  assert late_count = dropped "late count differs";
-  clear vstate;
-  late_count := 0;
-  for v: vote_t do vstate[v] := UNSENT; undefine vword[v]; undefine vturn[v]; end;
-  started := false;
-  next_started := false;
-  scan_next := 0;
+  for v: vote_t do vstate[v] := UNSENT; vword[v] := 0; vturn[v] := false; end;
   clear reported;
   for wd: word_id_t do
     clear mem_flags[wd];
     mem_turn[wd] := false;
   end;
+  start_cycle(GAP);
 end;
 
 startstate
 begin
-  for v: vote_t do vstate[v] := UNSENT; undefine vword[v]; undefine vturn[v]; end;
-  undefine queue;
-  for q: queue_id_t do qcount[q] := 0; end;
-  undefine chan;
-  ccount := 0;
-  started := false;
-  next_started := false;
-  scan_next := 0;
-  late_count := 0;
+  for v: vote_t do vstate[v] := UNSENT; vword[v] := 0; vturn[v] := false; end;
+  for i: 0..DEPTH-1 do idle(pipe[i]); end;
   clear reported;
 
   -- memory holds leftovers at clock return, and the sweep runs first
   sweeping := true;
-  sweep_next := 0;
   for wd: word_id_t do clear mem_flags[wd]; end;
   mem_flags[0][0] := true;
   mem_turn[0] := false;
   mem_turn[1] := true;
+  start_cycle(0);
 end;
 
-cover "late vote dropped" late_count > 0;
-cover "vote of the next turn taken" exists v: vote_t do vstate[v] = ISSUED & vturn[v] end;
-cover "scan read during the sweep" sweeping & sweep_next > 0;
+cover "vote of the next turn landed" exists wd: word_id_t do mem_turn[wd] & mem_flags[wd][0] end;
+cover "vote discarded in the sweep" exists v: vote_t do vstate[v] = DISCARDED end;
+cover "vote in the cycle before its read" issue.kind = OP_VOTE & !issue.turn & now + 1 = SCAN + 2 * issue.word;
+cover "votes in consecutive cycles" issue.kind = OP_VOTE & pipe[0].kind = OP_VOTE;

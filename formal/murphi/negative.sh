@@ -24,11 +24,14 @@ plant() {
   fi
 }
 
-# a vote for the next turn taken from the start of its group's scan
-plant group_window hist_bank 's/^    return read_done(wd);/    return started;/'
+# a vote for the next turn handed over from the start of its group's scan
+plant group_window hist_bank 's/^    return now > SCAN + 2 \* wd;$/    return now > SCAN;/'
 
 # the sweep ends with its last read issued, not drained
-plant no_drain hist_bank '/^  & forall i: 0..CDEPTH-1 do i >= ccount | chan\[i\].kind != M_SCAN end$/d'
+plant no_drain hist_bank '/^  & forall i: 0..DEPTH-1 do pipe\[i\].kind != OP_SCAN end$/d'
+
+# a word handed over in a scan cycle of its way
+plant scan_cycle hist_bank '/^  if scan_cycle(now) then return false; end;$/d'
 
 # no forwarding from the operation three cycles ahead
 plant no_near3 hist_rmw '/^    elsif r.near3 then$/,+1d'

@@ -9,6 +9,7 @@ if [ $# -gt 0 ] && [ "${1%.m}" = "$1" ]; then
   shift
 fi
 limit=${MURPHI_TIMEOUT:-300}
+threads=${MURPHI_THREADS:-0}
 mkdir -p "$out"
 
 if [ $# -eq 0 ]; then
@@ -20,7 +21,7 @@ for model in "$@"; do
   name=$(basename "$model" .m)
   log=$out/$name.log
 
-  if ! rumur --output "$out/$name.c" "$model" > "$log" 2>&1; then
+  if ! rumur --threads "$threads" --output "$out/$name.c" "$model" > "$log" 2>&1; then
     echo "FAIL $name: rumur did not translate the model (see $log)"
     status=1
     continue
