@@ -1,9 +1,7 @@
-// Histogram of one superlayer: 16 ways in 8 banks, vote queues, scan and clear.
+// Histogram of one superlayer: 16 ways in 8 banks, one vote port per bank, scan and clear.
 module hist_plane
   import dtt_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 16
-) (
+(
   input  logic                     clk,
   input  logic [2:0]               rst_tmr,
   input  logic                     rst,
@@ -11,8 +9,8 @@ module hist_plane
   input  logic                     ph,
   input  logic                     clear_sweep,   // pulse: clear every word for both turns
 
-  input  logic [3:0]               vote_valid,
-  input  vote_t [3:0]              vote,
+  input  logic [N_VPORT-1:0]       vote_valid,    // port p carries ways p and p + 8
+  input  vote_t [N_VPORT-1:0]      vote,
 
   output logic [N_WAY-1:0]         scan_valid,    // one scan word per way
   output scan_word_t [N_WAY-1:0]   scan,
@@ -27,8 +25,7 @@ module hist_plane
   // x = C - 60 the cycle is k = x[1:0] of the group {turn, G} = x[7:2], and
   // x[7:0] is the slot that the banks compare the read slots of their votes
   // with. The triplicated register holds k of this cycle for the sweep and
-  // the slot two cycles ahead, which every bank registers twice behind the
-  // voters, because it chooses its votes one cycle ahead.
+  // the slot one cycle ahead, which every bank registers behind the voters.
   logic [11:0] next_bx;
   logic        next_ph;
   logic [12:0] next_x, out_x_d;
@@ -40,7 +37,7 @@ module hist_plane
     next_bx    = ph ? bx + 12'd1 : bx;
     next_ph    = !ph;
     next_x     = {next_bx, next_ph} - 13'(2 * SCAN_BX_OFFSET);
-    ahead_slot = next_x[7:0] + 8'd2;
+    ahead_slot = next_x[7:0] + 8'd1;
     out_x_d    = next_x - 13'd3;
     schedule_d = {next_x[1:0], ahead_slot};
   end
@@ -119,22 +116,10 @@ module hist_plane
   assign sweep_busy_next = sweep_state_d != SWEEP_IDLE;
 
   // VOTE PORTS
-  // There is no ready. Every bank compares the way number of every port and
-  // writes its own queues at the end of the cycle. A word presented during
-  // the sweep is dropped.
-  logic [3:0]       vote_swept;
-  logic [3:0][3:0]  vote_way;
-  logic [3:0][6:0]  vote_head;
-  logic [3:0][63:0] vote_mask;
+  // There is no ready. A word presented during the sweep is dropped.
+  logic [N_VPORT-1:0] vote_swept;
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      vote_swept[p] = vote_valid[p] && (sweep_busy || clear_sweep);
-      vote_way[p]   = vote[p].way[3:0];
-      vote_head[p]  = {vote[p].addr[5:0], vote[p].turn};
-      vote_mask[p]  = vote[p].mask;
-    end
-  end
+  assign vote_swept = vote_valid & {N_VPORT{sweep_busy || clear_sweep}};
 
   // ECC INJECTION
   // A request waits for the next vote write-back in any way and goes to the
@@ -171,30 +156,30 @@ module hist_plane
   end
 
   // BANKS
-  // Bank b holds way b of half 0 and way b + 8 of half 1.
-  logic [N_BANK-1:0]           bank_corrected, bank_uncorrectable;
-  logic [N_BANK-1:0][7:0]      drop_late;
-  logic [N_BANK-1:0][3:0]      drop_full;
-  logic [N_BANK-1:0][1:0]      bank_scan_valid;
+  // Bank b holds way b of half 0 and way b + 8 of half 1, and takes port b.
+  if (N_VPORT != N_BANK) begin : g_port_check
+    $error("hist_plane needs exactly one vote port per bank");
+  end
+
+  logic [N_BANK-1:0]            bank_corrected, bank_uncorrectable;
+  logic [N_BANK-1:0]            vote_refused;
+  logic [N_BANK-1:0][1:0]       bank_scan_valid;
   logic [N_BANK-1:0][1:0][63:0] bank_flags;
 
   for (genvar b = 0; b < N_BANK; b++) begin : g_bank
-    hist_bank #(.BANK(b), .QUEUE_DEPTH(QUEUE_DEPTH)) u_bank (
+    hist_bank #(.BANK(b)) u_bank (
       .clk               (clk),
       .rst               (rst),
-      .vote_valid        (vote_valid),
-      .vote_way          (vote_way),
-      .vote_head         (vote_head),
-      .vote_mask         (vote_mask),
-      .flush             (clear_sweep),
+      .vote_valid        (vote_valid[b]),
+      .vote              (vote[b]),
+      .clear_sweep       (clear_sweep),
       .slot_early        (slot_early),
       .sweep_busy_next   (sweep_busy_next),
       .vote_in_r         (vote_in_r[b]),
       .inject_flip       (inject_flip[b]),
       .scan_valid        (bank_scan_valid[b]),
       .scan_flags        (bank_flags[b]),
-      .drop_late         (drop_late[b]),
-      .drop_full         (drop_full[b]),
+      .refused           (vote_refused[b]),
       .evt_corrected     (bank_corrected[b]),
       .evt_uncorrectable (bank_uncorrectable[b])
     );
@@ -223,10 +208,10 @@ module hist_plane
   always_ff @(posedge clk or posedge rst) begin
     if (rst) evt <= '0;
     else begin
-      evt[0] <= |drop_late;
+      evt[0] <= |vote_refused;
       evt[1] <= |bank_corrected;
       evt[2] <= |bank_uncorrectable;
-      evt[3] <= |drop_full;
+      evt[3] <= 1'b0;
       evt[4] <= sweep_done;
       evt[5] <= schedule_mismatch || sweep_mismatch;
       evt[6] <= |vote_swept;

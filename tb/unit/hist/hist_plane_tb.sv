@@ -26,8 +26,8 @@ module hist_plane_tb;
   logic [11:0]             bx;
   logic                    ph;
   logic                    clear_sweep = 0;
-  logic [3:0]              vote_valid = 0;
-  vote_t [3:0]             vote;
+  logic [N_VPORT-1:0]      vote_valid = 0;
+  vote_t [N_VPORT-1:0]     vote;
   logic [N_WAY-1:0]        scan_valid;
   scan_word_t [N_WAY-1:0]  scan;
   logic                    sweep_busy;
@@ -103,7 +103,7 @@ module hist_plane_tb;
       case (kind)
         "V": begin
           if ($fscanf(stim, "%d %d %d %d %h %d %d %d %d", port, way, addr, turn, mask, t0g, pg, layer, lost) != 9
-              || port < 0 || port > 3) begin
+              || port < 0 || port >= N_VPORT) begin
             $display("ERROR stimulus: unreadable vote in cycle %0d", cyc);
             errors++;
             port = 0;
@@ -153,7 +153,7 @@ module hist_plane_tb;
   int     words_in_group = 0;
   longint group_seen = -1, groups_seen = 0;
   longint scan_words = 0, sweep_start = -1;
-  longint count_corrected = 0, count_uncorrectable = 0, count_late = 0, count_full = 0;
+  longint count_corrected = 0, count_uncorrectable = 0, count_refused = 0;
   longint count_swept = 0, count_sweeps = 0, count_mismatch = 0;
   logic   sweep_busy_before = 0;   // in the D stage of the word on scan
 
@@ -193,10 +193,10 @@ module hist_plane_tb;
         end
       end
 
-      // drops of this cycle, per word
-      if (dut.drop_late != '0 || dut.drop_full != '0)
-        $fdisplay(dump, "D %0d %0d %0d", cyc, $countones(dut.drop_late), $countones(dut.drop_full));
-      for (int p = 0; p < 4; p++)
+      // refused words of this cycle, per word
+      if (dut.vote_refused != '0)
+        $fdisplay(dump, "D %0d %0d", cyc, $countones(dut.vote_refused));
+      for (int p = 0; p < N_VPORT; p++)
         if (vote_valid[p] && (sweep_busy || clear_sweep)) $fdisplay(dump, "W %0d %0d", cyc, p);
       if (clear_sweep) sweep_start = cyc;
       if (sweep_start >= 0 && !sweep_busy && !clear_sweep) begin
@@ -204,10 +204,13 @@ module hist_plane_tb;
         sweep_start = -1;
       end
 
-      if (evt[0]) count_late++;
+      if (evt[0]) count_refused++;
       if (evt[1]) count_corrected++;
       if (evt[2]) count_uncorrectable++;
-      if (evt[3]) count_full++;
+      if (evt[3] || evt[7]) begin
+        $display("ERROR cycle %0d: event bit 3 or 7 set, evt %b", cyc, evt);
+        errors++;
+      end
       if (evt[4]) count_sweeps++;
       if (evt[5]) count_mismatch++;
       if (evt[6]) count_swept++;
@@ -247,8 +250,8 @@ module hist_plane_tb;
     end
     repeat (8) @(negedge clk);
 
-    $fdisplay(dump, "F words=%0d late=%0d full=%0d corrected=%0d uncorrectable=%0d swept=%0d sweeps=%0d mismatch=%0d forward1=%0d forward2=%0d forward3=%0d",
-              scan_words, count_late, count_full, count_corrected, count_uncorrectable, count_swept,
+    $fdisplay(dump, "F words=%0d refused=%0d corrected=%0d uncorrectable=%0d swept=%0d sweeps=%0d mismatch=%0d forward1=%0d forward2=%0d forward3=%0d",
+              scan_words, count_refused, count_corrected, count_uncorrectable, count_swept,
               count_sweeps, count_mismatch, forwarded[0], forwarded[1], forwarded[2]);
     $fdisplay(dump, "DONE %0d", errors);
     $fclose(dump);

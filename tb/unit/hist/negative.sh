@@ -1,5 +1,5 @@
 #!/bin/sh
-# Plant differences in copies of the RTL and of the way model; each must fail its case.
+# Plant differences in copies of the RTL and of the stream model; each must fail its case.
 set -u
 cd "$(dirname "$0")/../../.."
 out=${BUILD_DIR:-build/hist/negative}
@@ -24,38 +24,36 @@ else
   echo "PASS caught: $(grep -m1 '^FAIL' "$out/rtl.log")"
 fi
 
-# a head whose word was read in the cycle before is still issued, which the write order assertion must catch
-mkdir -p "$out/rtl_late"
-cp rtl/hist/*.sv "$out/rtl_late/"
-sed -i -e 's/late\[h\]\[p\]           = present\[h\]\[p\] \&\& ahead\[h\]\[p\]\[7\];/late[h][p]           = present[h][p] \&\& ahead[h][p][7] \&\& ahead[h][p] != 8'"'"'hff;/' \
-       -e 's/ready\[h\]\[p\]          = present\[h\]\[p\] \&\& !ahead\[h\]\[p\]\[7\];/ready[h][p]          = present[h][p] \&\& (!ahead[h][p][7] || ahead[h][p] == 8'"'"'hff);/' \
-       "$out/rtl_late/hist_bank.sv"
-if [ "$(diff rtl/hist/hist_bank.sv "$out/rtl_late/hist_bank.sv" | grep -c '^>')" -ne 2 ]; then
-  echo "FAIL the late-window fault was not planted"
+# a word handed over in the cycle before its read is refused
+mkdir -p "$out/rtl_refuse"
+cp rtl/hist/*.sv "$out/rtl_refuse/"
+sed -i 's/^                \&\& ahead != 8'"'"'d0 \&\& !ahead\[7\];$/                \&\& ahead > 8'"'"'d1 \&\& !ahead[7];/' "$out/rtl_refuse/hist_bank.sv"
+if cmp -s rtl/hist/hist_bank.sv "$out/rtl_refuse/hist_bank.sv"; then
+  echo "FAIL the refusal fault was not planted"
   status=1
-elif BUILD_DIR="$out/late_run" HIST_RTL="$out/rtl_late" tb/unit/hist/run.sh next_turn 21 > "$out/late.log" 2>&1; then
-  echo "FAIL the testbench passed the RTL that issues a vote after its read"
+elif BUILD_DIR="$out/refuse_run" HIST_RTL="$out/rtl_refuse" tb/unit/hist/run.sh last 18 > "$out/refuse.log" 2>&1; then
+  echo "FAIL the testbench passed the RTL that refuses words in the cycle before their read"
   status=1
-elif ! grep -q "issued after its scan read" "$out/late_run/next_turn-21.log"; then
-  echo "FAIL the write order assertion did not fire"
+elif ! grep -q "^ERROR the RTL refused" "$out/refuse_run/last-18.log"; then
+  echo "FAIL the RTL that refuses words in the cycle before their read failed without refused words"
   status=1
 else
-  echo "PASS caught: $(grep -m1 -o 'way [0-9]*: vote .*' "$out/late_run/next_turn-21.log")"
+  echo "PASS caught: $(grep -m1 '^ERROR the RTL refused' "$out/refuse_run/last-18.log")"
 fi
 
-# the model takes a sixteenth word into a queue
+# the stream hands words over two cycles late, which the issue rule assertion must catch
 cp -r model/dtt "$out/model/"
-sed -i 's/^QUEUE_CAPACITY = 15 /QUEUE_CAPACITY = 16 /' "$out/model/dtt/waysim.py"
-if cmp -s model/dtt/waysim.py "$out/model/dtt/waysim.py"; then
-  echo "FAIL the model fault was not planted"
+sed -i 's/^    return 2 \* t0g + SCAN_OFFSET + (pg >> 1)$/    return 2 * t0g + SCAN_OFFSET + 2 + (pg >> 1)/' "$out/model/dtt/tablepath.py"
+if cmp -s model/dtt/tablepath.py "$out/model/dtt/tablepath.py"; then
+  echo "FAIL the stream fault was not planted"
   status=1
-elif BUILD_DIR="$out/model_run" HIST_MODEL="$out/model" tb/unit/hist/run.sh hot 16 > "$out/model.log" 2>&1; then
-  echo "FAIL the testbench passed the model with queues of 16"
+elif BUILD_DIR="$out/model_run" HIST_MODEL="$out/model" tb/unit/hist/run.sh last 18 > "$out/model.log" 2>&1; then
+  echo "FAIL the testbench passed words handed over after their read"
   status=1
-elif ! grep -q "^ERROR full drops" "$out/model_run/hot-16.log"; then
-  echo "FAIL the model with queues of 16 failed without a difference in the full drops"
+elif ! grep -q "before its scan read, not 1 to 127" "$out/model_run/last-18.log"; then
+  echo "FAIL the issue rule assertion did not fire"
   status=1
 else
-  echo "PASS caught: $(grep -m1 '^FAIL' "$out/model.log")"
+  echo "PASS caught: $(grep -m1 -o 'bank [0-9]*: word .*' "$out/model_run/last-18.log")"
 fi
 exit $status

@@ -10,11 +10,11 @@ export TMPDIR=/tmp
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module hist_plane_tb -Mdir "$out/obj" -o hist_plane_tb \
   rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/common/tmr_reg.sv \
-  $hist/hist_ram.sv $hist/hist_queue.sv $hist/hist_decode.sv $hist/hist_way.sv $hist/hist_bank.sv \
+  $hist/hist_ram.sv $hist/hist_decode.sv $hist/hist_way.sv $hist/hist_bank.sv \
   $hist/hist_plane.sv tb/unit/hist/hist_plane_tb.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
-# case seed, and what the check must see besides the model's words and drops
+# case seed, and what the check must see besides the model's words
 cases="
 random 11
 random 12
@@ -23,7 +23,7 @@ burst 14
 burst 15
 hot 16
 forward 17 --cover=forward1,forward2,forward3
-cutoff 18 --cutoff-lands
+last 18
 next_turn 21
 ecc 19 --expect=corrected=1,uncorrectable=4
 sweep 20 --expect=sweeps=4
