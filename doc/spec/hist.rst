@@ -9,10 +9,11 @@ Votes and scan reads both pass through that pipeline, so a word is only ever
 changed by the pipeline of its way, in issue order.
 
 Ways w and w + 8 (w = 0 to 7) never read for the scan in the same cycle, and
-they form bank w (``hist_bank``). The bank holds the vote queues of both ways, one per vote
-port and way, and chooses the vote that each way issues, one cycle ahead. The
-plane decodes the scan schedule from ``bx`` and ``ph`` and keeps the sweep
-state machine. The schedule and the sweep state are triplicated.
+they form bank w (``hist_bank``). Vote port w feeds bank w, and a word on it
+enters the read-modify-write of its way in the cycle it arrives. There is no
+vote queue. The plane decodes the scan schedule from ``bx`` and ``ph`` and
+keeps the sweep state machine. The schedule and the sweep state are
+triplicated.
 
 Ports
 -----
@@ -25,8 +26,8 @@ Ports
      - Use
    * - ``rst``
      - in
-     - Data path reset. Clears the queues, pipeline valid bits, the ECC
-       injection request and ``evt``. The EBR contents are kept. Votes
+     - Data path reset. Clears the pipeline valid bits, the ECC injection
+       request and ``evt``. The EBR contents are kept. Votes
        presented during ``rst`` are ignored.
    * - ``rst_tmr``
      - in
@@ -36,18 +37,18 @@ Ports
      - Crossing count and phase. The cycle number is C = 2 bx + ph modulo
        8192. ``ph`` must toggle every cycle, and ``bx`` must step by one
        after ``ph = 1``.
-   * - ``vote_valid[3:0]``, ``vote[3:0]``
+   * - ``vote_valid[7:0]``, ``vote[7:0]``
      - in
-     - Four vote ports of ``vote_t`` = {way[3:0], addr[5:0], turn,
-       mask[63:0]}. There is no ready. Every word presented is taken into
-       the queue of its port in its way, or dropped and counted (see Drops).
+     - Eight vote ports (``N_VPORT``) of ``vote_t`` = {way[3:0], addr[5:0],
+       turn, mask[63:0]}. Port p carries words of ways p and p + 8 only.
+       There is no ready. A word is issued into its way in the cycle it is
+       presented (see Vote input).
    * - ``scan_valid[15:0]``, ``scan[15:0]``
      - out
      - One scan word per way and cycle (see Scan).
    * - ``clear_sweep``
      - in
-     - Pulse. Starts a sweep, flushes the vote queues and restarts a sweep in
-       progress.
+     - Pulse. Starts a sweep, or restarts a sweep in progress.
    * - ``sweep_busy``
      - out
      - High from the cycle after ``clear_sweep`` until the sweep has drained.
@@ -90,72 +91,54 @@ leave on ``scan[w]`` three cycles after the read, in cycle s + 3 + k, with
 ``group_t0 = t0g``, ``pg`` and ``layer``. The next group's scan starts at
 s + 4, so the words of consecutive groups follow without a gap.
 
-Vote queues and issue
----------------------
+Vote input
+----------
 
-A word presented on port p in cycle a is written at the end of a into queue p
-of its way. Every way has four queues of 16 entries in distributed RAM, with
-the address and turn (7 bits) in one memory, a copy of it for the entry behind
-the head, and the mask in a third. A queue takes at most 15 words, because the
-mask of a popped entry is read two cycles after the pop and its slot must not
-be written before then.
+Port p feeds bank p. A word presented in cycle c is issued into the
+read-modify-write of its way (way[3] selects the half) in the same cycle c,
+through the same address multiplexer as a scan read, and takes the way's
+cycle. The bank adds no register in front of the issue. It registers only
+the mask, which the pipeline merges two cycles later in D.
 
-The word ``{G, pg[2]}`` of way w is read in cycle k = 2 pg[2] + (G[0] ^ w[3])
-of its group, so its read slot is the 8-bit number ``{turn, G, pg[2], G[0] ^
-w[3]}``, and the slot of the current cycle is ``(C - 60) mod 256``. A vote is
-kept while its read slot lies 0 to 127 cycles ahead of the current one, that
-is after the read of the same word one ring earlier and not after its own
-read. Each cycle, and for each way:
+The vote generator guarantees the rule below for every word it hands over,
+so every word lands before the scan read of its word and nothing is dropped
+outside the sweep:
 
-- every queue head outside that window is popped and dropped, without taking
-  the way's cycle,
-- a way that has no scan read issues the head of its four queues that is read
-  first, the lower port on a tie.
+- the word's way is p or p + 8 (``way[2:0] = p``),
+- the way does not scan in cycle c,
+- c is before the scan read of the word, R = 2 t0g + 60 + pg[2:1], and
+  after the read of the same address one turn earlier, R - 128.
 
-The bank makes both decisions for cycle c + 1 in cycle c, from the entries
-that will be the heads after the pops and pushes of cycle c. It registers the
-pops, the one-hot winner and the candidates of the free way, and selects the
-vote from these registers in cycle c + 1, so the EBR address follows them by
-a few levels of logic. Every pair of heads is ordered
-by the difference of their read slots alone, which gives the right order
-while both lie in the window. The result is the same as deciding at the heads
-in cycle c + 1, which is what ``model/dtt/waysim.py`` does.
+At most one word per port and cycle means at most one per way.
+``tablepath.land`` in ``model/dtt/tablepath.py`` checks the second
+condition, the read bound and one word per way and cycle on unwrapped
+cycles, and the unit testbench checks the port and the lower bound.
 
-A word handed over at the cutoff, h = s - 3, is issued at s - 2 when its way
-has no other work, which is its way's free cycle for position groups 0 and 1
-(the other half reads at s - 2). The vote's write lands at the end of s + 1
-and is forwarded to the scan read at s from distance 2. Words of position
-groups 2 to 7 are read one to three cycles later, and their ways are free at
-s - 2 or s - 1 as well.
+The word ``{G, pg[2]}`` of way w is read in cycle k = 2 pg[2] + (G[0] ^
+w[3]) of its group, so its read slot is the 8-bit number ``{turn, G, pg[2],
+G[0] ^ w[3]}``, and the slot of the current cycle is ``(C - 60) mod 256``.
+The bank checks the rule on these slots. A word is refused, and not
+written, when its way is not in the bank, its way scans in the cycle, or its
+read slot is not 1 to 127 cycles ahead of the current slot. Writing it
+would put its flags into a word of another layer, lose it behind the scan
+read, or give a word of the next turn back the word's own turn. The model
+predicts no refused word, and ``evt[0]`` counts them (see Events).
+``hist_bank`` also carries a simulation assertion that fires on every word
+against the rule, and ``hist_way`` one that fires on a vote issued to a
+word whose scan read for the vote's turn has already been issued. The
+latter tracks the scan reads themselves, independently of the slot
+arithmetic.
+
+The last free cycle of a way before the read of a word is R - 1 for
+pg[2:1] = 1 to 3 and R - 2 for pg[2:1] = 0, because at a group boundary the
+same half reads in two consecutive cycles. A word issued in R - 1 is
+forwarded to the scan read from distance 1.
 
 Drops
 ~~~~~
 
-A dropped word is never written, so a flag can only be lost by a drop, and
-every drop is counted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cause
-     - Rule
-     - Event
-   * - late
-     - the word is a queue head outside its window, because its way had no
-       free cycle for it before the scan read of its word, or it was handed
-       over after that read or more than 127 cycles before it
-     - ``evt[0]``
-   * - full
-     - the queue of its port in its way held 15 words at the start of the
-       cycle of the handover
-     - ``evt[3]``
-   * - sweep
-     - the word was presented during ``clear_sweep`` or ``sweep_busy``
-     - ``evt[6]``
-
-``hist_way`` carries a simulation assertion that a vote is never issued to a
-word whose scan read for the vote's turn has already been issued. It tracks
-the scan reads themselves, independently of the read slot arithmetic.
+Outside the sweep no word is dropped. A word presented during
+``clear_sweep`` or ``sweep_busy`` is dropped and pulses ``evt[6]``.
 
 Read-modify-write pipeline
 --------------------------
@@ -172,14 +155,14 @@ writes the zero word of the next turn.
      - Work
    * - c
      - issue
-     - the scan read or the registered vote of the bank, read address to the EBR
+     - the scan read or the word on the bank's port, read address to the EBR
    * - c + 1
      - R
      - EBR output, syndrome ``check ^ secded64_check(data, turn)`` and the
        forwarded word, registered
    * - c + 2
      - D
-     - correction, forwarding from M, OR of the mask read from the queue
+     - correction, forwarding from M, OR of the mask registered by the bank
    * - c + 3
      - M
      - ``secded64_check`` of the new word, EBR write at the end of the cycle,
@@ -233,7 +216,7 @@ The sweep uses no clear operations. Every scan read writes its word back as the
 zero word of the next turn, whatever it read, so one ring of 32 scan periods
 rewrites every word with the turn it needs.
 
-``clear_sweep`` flushes the vote queues and starts the sweep. The sweep counts
+``clear_sweep`` starts the sweep. The sweep counts
 the scan periods that start after ``clear_sweep`` and ends when the 34th
 starts, so the 33 periods in between are scanned whole. The period beyond the
 ring covers a first period that loses reads when ``clear_sweep`` follows the
@@ -266,9 +249,10 @@ Events
 ------
 
 Each bit is the OR over the ways, or over the ports, for one cycle, so a count
-of ``evt`` pulses counts cycles and not words. Bit 0 follows the drop by one
-cycle, bit 3 the handover by two, bits 1 and 2 the D stage of their read by
-two, and the others their cause by one.
+of ``evt`` pulses counts cycles and not words. Bits 1 and 2 follow the D stage
+of their read by two cycles, and the others their cause by one. Bit 0 counts
+cycles with refused words, which the vote generator never hands over, so any
+count is a fault. Bits 3 and 7 are always zero.
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +260,13 @@ two, and the others their cause by one.
    * - Bit
      - Event
    * - 0
-     - vote dropped, late
+     - vote refused, against the issue rule (expected zero)
    * - 1
      - ECC corrected
    * - 2
      - ECC uncorrectable, stale turn included
    * - 3
-     - vote dropped, queue full
+     - zero
    * - 4
      - sweep done
    * - 5
@@ -306,21 +290,20 @@ The schedule register and the sweep state machine are ``tmr_reg`` instances on
      - Content
    * - schedule
      - 10
-     - k of the cycle, and the slot ``(C - 60) mod 256`` two cycles ahead
+     - k of the cycle, and the slot ``(C - 60) mod 256`` one cycle ahead
    * - sweep
      - 8
      - state, count of scan periods
 
 The schedule is decoded from the next ``(bx, ph)`` and reloaded every cycle,
 so it follows ``bx`` even after an upset of more than one copy. Each bank
-registers the slot twice behind the voters, for its choice and for its ways,
-and the sweep state once, so the voters are not in the issue path. The bank
-copies carry ``keep``, because a single merged copy drives the push logic of
-all 64 queues and its routing alone took 2.5 ns. They and the group on the
-scan output are plain registers reloaded every cycle, and an upset of one
-lasts one cycle.
+registers the slot and the sweep state once behind the voters, so the
+voters are not in the issue path. The bank copies carry ``keep`` so that
+synthesis does not merge them into one register for the plane. They and the
+group on the scan output are plain registers reloaded every cycle, and an
+upset of one lasts one cycle.
 
-``rst`` alone empties the queues and the pipeline. Operations in flight are
+``rst`` alone empties the pipeline. Operations in flight are
 lost and words keep their last written value, so a sweep is needed after a
 data path reset. A reset of ``rst_tmr`` alone during a sweep ends the sweep.
 
@@ -345,50 +328,56 @@ first revision's model figures with words of two slots.
      - 20.8 of 32 (65 %)
 
 The scan takes exactly half of every way, so the ways have 16 free cycles per
-crossing for votes against a mean of 4.8 (30 %). The four vote ports carry at
-most 8 words per crossing, so the ports, and not the ways, bound the vote
-rate. In ``model/dtt/waysim.py``, random streams of 2.4 words per cycle (4.8
-per crossing) handed over 3 to 45 cycles before their scan start lose 0.05 to
-0.06 % of their words as late (seeds 11 to 13, 20,000 cycles, the ``random``
-stream without its deliberately late words), and the ``burst`` streams of 4
-words per cycle to groups 3 to 14 cycles ahead lose 0.8 and 1.1 %. Every such
-loss comes from a word that waits behind earlier work of its own way.
+crossing for votes against a mean of 4.8 (30 %). In every cycle exactly one
+way of each bank is free, so the eight ports can carry 16 words per
+crossing, which is every free cycle of the ways. Which word goes into which
+free cycle is decided by the vote generator. The histogram itself loses no
+word, and the ``burst`` case of the testbench fills every port in every
+cycle.
 
 Model findings
 --------------
 
 Two Murphi models in ``formal/murphi/`` check the protocol. ``hist_bank.m``
-treats the way as messages to the words of one group (3 votes, 2 words, two
-vote queues of 2, one scan and a sweep), and a word raises an error on a vote
-or scan of a turn it does not hold. A queue head outside its window is dropped,
-and any head inside it may issue, which covers the choice of the one read
-first. ``hist_rmw.m`` is the pipeline above cycle by cycle, with the three
-forwarding distances, an EBR whose read on the edge of a write to the same
-address is poisoned, 2 addresses, 3 votes, one scan and one stale word.
-``hist_bank.m`` uses the abstraction that a vote lands in a word exactly when
-it is issued.
+follows one way cycle by cycle over the two words of one group, with 4
+votes. The sweep reads the words for the previous turn in cycles 0 and 2,
+a gap cycle that may repeat stands for the rest of the ring, and the scan
+reads them for their own turn in cycles 5 and 7. A word may be handed over
+in any other cycle, at most one per cycle, after the read of its word one
+turn earlier and before the read for its own turn. It enters a three-stage
+write-back pipeline at once, and a word handed over in a scan cycle is lost,
+as in the way. A word raises an error on a vote or scan of a turn it does
+not hold, a scan must report exactly the votes handed over for its word and
+turn, and every handed-over vote must be in its word at rest. ``hist_rmw.m``
+is the pipeline above cycle by cycle, with the three forwarding distances,
+an EBR whose read on the edge of a write to the same address is poisoned,
+2 addresses, 3 votes, one scan and one stale word. Rumur reports a deadlock
+in either model as an error.
 
 They gave these decisions:
 
-- The window is checked at the head, per word, in the cycle of issue. A vote
-  for the next turn opens with the scan read of its own word, not with the
-  start of its group's scan. Opening it with the scan start lets a vote for
-  the next turn reach a word that its group's scan has not yet read, and that
-  read wipes it (``hist_bank.m``). The ``next_turn`` case of the testbench
-  sends such votes around the reads of their words.
+- A vote for the next turn may be handed over only after the scan read of
+  its own word, not from the start of its group's scan. Otherwise it can
+  reach a word that its group's scan has not yet read, and that read wipes
+  it (``hist_bank.m``). The ``next_turn`` case of the testbench sends such
+  votes right after the reads of their words.
 - The sweep may end only when every scan read of its ring has left the
   pipeline. Ending it when the last read is issued lets a word be checked
   before it is rewritten (``hist_bank.m``).
+- A word must not be handed over in a scan cycle of its way, because the
+  way takes the scan and the word is lost (``hist_bank.m``).
 - The write of the operation 3 cycles ahead lands on the edge of the read and
   must be forwarded. Without it the poisoned read is used (``hist_rmw.m``).
   The ``forward`` case of the testbench fails without it.
 
-``formal/murphi/negative.sh`` undoes each of the three decisions in a copy of
+``formal/murphi/negative.sh`` undoes each of the four decisions in a copy of
 its model and passes only when the copy fails with a counterexample.
 
 The models leave out a ``clear_sweep`` in mid traffic (the bank model sweeps
-only at start-up), more than one scan, more than one way, ECC errors other
-than a stale turn, the full queue and the OR of events over ways.
+only at start-up), more than one group, the other ways of the bank, ECC
+errors other than a stale turn, the refusal of words against the rule (the
+model's vote generator keeps the rule, and the way takes every word it is
+handed) and the OR of events over ways.
 
 .. list-table::
    :header-rows: 1
@@ -397,14 +386,15 @@ than a stale turn, the full queue and the OR of events over ways.
      - States
      - Rules fired
    * - ``hist_bank.m``
-     - 72,222
-     - 246,369
+     - 67,774
+     - 103,436
    * - ``hist_rmw.m``
      - 666,925
      - 1,538,012
 
 Both figures come from ``make model`` (``formal/murphi/run.sh``) with rumur
-2025.02.02, and each model finishes within a few seconds.
+2025.02.02 on commit f6bad48, and each model finishes within 3 s of
+verification (9 s with translation and compilation).
 
 Verification
 ------------
@@ -412,13 +402,15 @@ Verification
 ``tb/unit/hist/run.sh`` builds the Verilator testbench and runs each case in
 three steps. ``tb/unit/hist/stream.py make`` writes the vote stream and the
 commands of the case, the testbench applies them in their cycles and dumps
-every scan word with a flag set and every drop, and ``stream.py check``
-replays the stream through ``model/dtt/waysim.py`` and compares word for word.
-A scan word must carry exactly the OR of the masks of the words that the model
-lands, in cycle s + 3 + k on the way that the mapping names, and the late and
-full drops must equal the model's. The testbench itself checks the delivery
-cycle and way of every scan word, the 32 words of every group, zero flags
-during the sweep and the write order assertion.
+every scan word with a flag set and every refused word, and ``stream.py
+check`` replays the stream and compares word for word. Every stream keeps
+the issue rule. The check confirms it with ``tablepath.land``, the port of
+every word and the ring bound. A scan word must carry exactly the OR of the
+masks of the words handed over outside the sweeps, in cycle s + 3 + k on the
+way that the mapping names, and the RTL must refuse no word. The testbench
+itself checks the delivery cycle and way of every scan word, the 32 words of
+every group, zero flags during the sweep, ``evt[3]`` and ``evt[7]`` low, and
+the issue rule and write order assertions.
 
 .. list-table::
    :header-rows: 1
@@ -426,21 +418,22 @@ during the sweep and the write order assertion.
    * - Case
      - Content
    * - ``random``
-     - 2.4 words per cycle for 6,000 cycles, 3 % of them handed over after
-       the cutoff, seeds 11 to 13
+     - 2.4 words per cycle for 6,000 cycles to groups 3 to 45 cycles ahead,
+       3 % of them to groups whose scan starts within 3 cycles, seeds 11 to 13
    * - ``burst``
-     - 4 words per cycle to groups 3 to 14 cycles ahead, seeds 14 and 15
+     - every port in every cycle (8 words) to groups 3 to 14 cycles ahead,
+       seeds 14 and 15
    * - ``hot``
-     - every port on two words of one group until the queues fill
+     - every port in every cycle on the words of one group, for 30 cycles
    * - ``forward``
-     - four ports on one word for one to four cycles up to the cutoff, every
-       position group. Each forwarding distance must be taken.
-   * - ``cutoff``
-     - four words handed over exactly at the cutoff, then four one cycle
-       later. Every word at the cutoff must land.
+     - one word of each group in the last one to four free cycles of its way,
+       every position group. Each forwarding distance must be taken.
+   * - ``last``
+     - every word of a group in the last free cycle of its way and again in
+       the free cycle before
    * - ``next_turn``
-     - votes for the next turn of the group in scan around the reads of their
-       words
+     - votes for the next turn of the group in scan right after the reads of
+       their words
    * - ``ecc``
      - single and double error injection, a vote after a double error, and
        two stale words, one read by a vote first. Exactly one corrected and
@@ -451,33 +444,34 @@ during the sweep and the write order assertion.
    * - ``decode_equiv``
      - ``hist_decode`` against ``secded64_decode`` by SAT
 
-All 12 pass with ``BUILD_DIR=build/unit/hist tb/unit/hist/run.sh``.
-``tb/unit/hist/negative.sh`` plants three differences, each in a copy of its
-file. The RTL without forwarding at distance 3 must lose flags in
-``forward``. The RTL that still issues a head whose word was read in the
-cycle before must fire the write order assertion in ``next_turn``. The model
-with queues of 16 must differ from the RTL in the full drops of ``hot``.
+All 12 pass with ``BUILD_DIR=build/unit/hist tb/unit/hist/run.sh`` on commit
+e37c0d6. ``tb/unit/hist/negative.sh`` plants three differences, each in a
+copy of its file. The RTL without forwarding at distance 3 must lose flags
+in ``forward``. The RTL that refuses a word handed over in the cycle before
+its read must show refused words in ``last``. A stream model whose reads lie
+two cycles late hands words over after their reads, and the issue rule
+assertion must fire in ``last``.
 
 Implementation
 --------------
 
-The figures below come from ``flow/synth.sh hist_plane build/synth12``, the
-script that ``flow/synth_units.py`` runs for each unit, on the RTL of this
-revision (based on 027d675), and for seeds N = 1 and 2 from
+The figures below come from ``flow/synth.sh hist_plane OUT``, the script
+that ``flow/synth_units.py`` runs for each unit, and for seeds N = 1 and 2
+from
 
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
 --placer static --pre-pack flow/ooc_clocks.py --seed N --json
-build/synth12/hist_plane.json``
+OUT/hist_plane.json``
 
 which ``flow/ooc.sh`` runs for seed 1, with the clock at 107 MHz. A
 LUT4-equivalent is one LUT4, two per carry cell and two per distributed-RAM
-cell. The previous revision's figures are its own record (24 ways, groups of
-four slots, two vote ports).
+cell. The queued input is the plane of commit 1cb6c63 and the direct input
+that of commit e37c0d6, both synthesised with the same tools.
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision
+   * - Vote input
      - LUT4
      - CCU2C
      - DPR16X4
@@ -485,76 +479,58 @@ four slots, two vote ports).
      - FF
      - EBR
      - Fmax, seeds 1 and 2
-   * - previous
-     - 18,164
-     - 519
-     - 912
-     - 21,026
-     - 7,041
-     - 48
-     - 107.90, 108.54 MHz
-   * - this revision
-     - 16,953
+   * - queued, 4 ports
+     - 16,911
      - 666
      - 1,280
-     - 20,845
+     - 20,803
      - 6,693
      - 32
-     - 113.43, 116.17 MHz
+     - 112.23, 104.09 MHz
+   * - direct, 8 ports
+     - 12,041
+     - 58
+     - 0
+     - 12,157
+     - 6,044
+     - 32
+     - 116.97, 113.64 MHz
 
-With ``synth_ecp5 -nowidelut`` the plane has 16,652 LUT4, so 20,544
+The difference of 8,646 LUT4-equivalents and 649 flip-flops per superlayer
+is the 64 queues and their choice, less the 128 flip-flops per bank that
+carry the mask to D and the issue check of each port.
+With ``synth_ecp5 -nowidelut`` the plane has 9,218 LUT4, so 9,334
 LUT4-equivalents. The plan's ceiling is 9,000 LUT4-equivalents per
-superlayer and the requirement's estimate 7,200. The plane misses both by
-more than a factor of two. Its 32 EBRs are within the plan's 32 to 40. The
-parts below were synthesised alone with ``synth_ecp5 -nowidelut``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - LUT4-eq
-     - For the plane
-   * - read-modify-write pipeline of one way (``hist_way``)
-     - 564
-     - 9,024
-   * - vote queues and choice of one bank (8 queues, 160 DPR16X4), the
-       bank (2,549) less its two ways
-     - 1,421
-     - 11,368
-
-The pipelines alone reach the ceiling. Each way needs its own, because every
-way reads in every cycle, for the scan in half of them and for a vote in the
-other half. The queues cost as much again. Four ports that may all write one
-way in a cycle need four queues per way, so 64 queues of 16 entries of 71
-bits, and each way selects the mask of its vote from four of them. A queue
-shared by the two ways of a bank halves the queues and the mask selection
-(16,753 LUT4-equivalents for the plane in our synthesis of that variant), but
-a word then waits behind a word for the other way of its bank, and a word
-handed over at the cutoff can miss its read although its own way is free. It
-was not adopted.
+superlayer and the requirement's estimate 7,200, so the plane is now close
+to the ceiling and still above the estimate. Its 32 EBRs are within the
+plan's 32 to 40. Most of what is left is the read-modify-write pipeline of
+the 16 ways. ``hist_way`` synthesised alone with ``-nowidelut`` has 564
+LUT4 and 303 flip-flops, so 9,024 LUT4 for the plane. Each way needs its
+own pipeline, because every way reads in every cycle, for the scan in half
+of them and for a vote in the other half.
 
 On both seeds the critical path runs from the EBR output (4.26 ns clock to
-output) through the syndrome into the R register, 8.81 and 8.60 ns, as in
-the previous revision. The bank makes its choice one cycle ahead and
-registers it. With the choice made in the cycle of issue, from the queue heads
-through the read-slot arithmetic and the choice into the EBR address, the
-plane reached 98.71 and 98.64 MHz (seeds 1 and 2). Ordering the candidates of
-the free way after selecting them by half, and one copy of the sweep state
-for the whole plane, each kept it below 107 MHz.
+output) through the syndrome into the D register, 8.55 and 8.80 ns. The
+queued plane failed 107 MHz on seed 2 (9.61 ns on the same path). The
+vote ports are inputs of the unit, so the path from the vote generator's
+output register through the issue check into the EBR address and the R
+registers is not timed out of context. It is timed only in the place and
+route of the whole design.
 
 Known weaknesses
 ----------------
 
-- The plane is larger than the plan's ceiling of 9,000 LUT4-equivalents per
-  superlayer and far above the requirement's estimate of 7,200 (see
-  Implementation).
+- The plane is slightly larger than the plan's ceiling of 9,000
+  LUT4-equivalents per superlayer with ``-nowidelut`` and above the
+  requirement's estimate of 7,200 (see Implementation).
 - A stale word with one flipped data bit is not always caught. The turn
   column is ``8'hff``, and for 16 of the 64 data columns ``8'hff ^ column`` is
   another data column, so such a word decodes as a corrected word of the
   current turn and its old flags are used. This follows from the code in the
   specification and is not fixed here.
-- ``evt`` bits are ORed over the ways and ports, so several drops in one cycle
-  count once. The testbench counts the drops per word inside the plane.
+- ``evt`` bits are ORed over the ways and ports, so several refused or swept
+  words in one cycle count once. The testbench counts the refused words per
+  word inside the plane.
 - After ``rst`` alone the words are not cleared. Operations cut off in the
   pipeline leave their words unchanged, and the next sweep repairs them. No
   case of the unit testbench resets the data path in mid traffic.
