@@ -126,6 +126,7 @@ module hist_plane_tb;
           ecc_inject = 2'(inject);
         end
         "C": clear_sweep = 1;
+        "A": $assertoff;
         "P": begin
           if ($fscanf(stim, "%d %d %h", poke_way, poke_addr, poke_word) != 3) begin
             $display("ERROR stimulus: unreadable word in cycle %0d", cyc);

@@ -26,6 +26,7 @@ forward 17 --cover=forward1,forward2,forward3
 last 18
 next_turn 21
 ecc 19 --expect=corrected=1,uncorrectable=4
+refuse 22 --expect=corrected=0,uncorrectable=0
 sweep 20 --expect=sweeps=4
 "
 [ $# -gt 0 ] && cases="$*"

@@ -35,16 +35,18 @@ class Stream:
         self.lines = []
         self.used = {}       # cycle -> ports taken
 
-    def word(self, cycle, t0g, pg, layer, mask, lost=False):
-        """Hand the word over on the port of its way, if that port is free in the cycle."""
+    def word(self, cycle, t0g, pg, layer, mask, lost=False, port=None, fate=None):
+        """Hand the word over on the port of its way, if that port is free in the cycle. The fate is
+        0 for a word that lands, 1 for one lost to an injected error, 2 for one the RTL must refuse."""
         way = tablepath.way_of(t0g, pg, layer)
-        port = way % N_PORT
+        port = way % N_PORT if port is None else port
         ports = self.used.setdefault(cycle, set())
         if port in ports:
             return False
         ports.add(port)
+        fate = int(lost) if fate is None else fate
         self.lines.append((cycle, 0, f"V {cycle} {port} {way} {tablepath.address_of(t0g, pg)} "
-                                     f"{turn_of(t0g)} {mask:016x} {t0g} {pg} {layer} {int(lost)}"))
+                                     f"{turn_of(t0g)} {mask:016x} {t0g} {pg} {layer} {fate}"))
         return True
 
     def word_from(self, cycle, t0g, pg, layer, mask, lost=False, step=1):
@@ -221,6 +223,35 @@ def case_ecc(stream, cycles):
     return cycle + 300
 
 
+def case_refuse(stream, cycles):
+    # words against the issue rule among legal traffic, with the assertions off
+    stream.command(START, "A")
+    traffic(stream, START, START + cycles, 0.1)
+    kinds = ("port", "scan", "after", "early")
+    for index, cycle in enumerate(range(START + 10, START + cycles, 23)):
+        kind = kinds[index % len(kinds)]
+        for _ in range(50):
+            t0g = stream.group_ahead(cycle, -20, 45)
+            pg, layer = stream.rng.randrange(8), stream.rng.randrange(4)
+            way = tablepath.way_of(t0g, pg, layer)
+            ahead = tablepath.read_cycle(t0g, pg) - cycle
+            free = way >> 3 != tablepath.scan_half(cycle)
+            if kind == "port" and free and 0 < ahead < RING:
+                port = (way + 1 + stream.rng.randrange(N_PORT - 1)) % N_PORT
+            elif kind == "scan" and not free and 0 <= ahead < RING:
+                port = None
+            elif kind == "after" and free and ahead < 0:
+                port = None
+            elif kind == "early" and free and 0 <= ahead:
+                t0g += 64
+                port = None
+            else:
+                continue
+            if stream.word(cycle, t0g, pg, layer, stream.mask(), port=port, fate=2):
+                break
+    return START + cycles + 200
+
+
 def case_sweep(stream, cycles):
     cycle = START
     for phase in range(4):
@@ -234,7 +265,8 @@ def case_sweep(stream, cycles):
 
 
 CASES = {"random": case_random, "burst": case_burst, "hot": case_hot, "forward": case_forward,
-         "last": case_last, "next_turn": case_next_turn, "ecc": case_ecc, "sweep": case_sweep}
+         "last": case_last, "next_turn": case_next_turn, "ecc": case_ecc, "refuse": case_refuse,
+         "sweep": case_sweep}
 
 
 # CHECK
@@ -247,7 +279,8 @@ def read_stim(path):
             cycle, port, way, addr, turn = (int(f) for f in fields[1:6])
             words.append(SimpleNamespace(cycle=cycle, port=port, way=way, addr=addr, turn=turn,
                                          mask=int(fields[6], 16), t0g=int(fields[7]), pg=int(fields[8]),
-                                         layer=int(fields[9]), lost=fields[10] == "1"))
+                                         layer=int(fields[9]), lost=fields[10] == "1",
+                                         refused=fields[10] == "2"))
         else:
             commands.append((fields[0], int(fields[1])))
     words.sort(key=lambda w: (w.cycle, w.port))
@@ -297,6 +330,8 @@ def check(stim, dump_path):
     errors = []
 
     # the port and the ring window, which tablepath.land leaves to the vote path
+    bad = [w for w in words if w.refused]
+    words = [w for w in words if not w.refused]
     for word in words:
         if word.port != word.way % N_PORT:
             errors.append(f"cycle {word.cycle}: word for way {word.way} on port {word.port}")
@@ -326,8 +361,8 @@ def check(stim, dump_path):
     swept = sum(1 for w in words for start, end in sweeps if start <= w.cycle <= end)
 
     refused = sum(count for _, count in dump["D"])
-    if refused:
-        errors.append(f"the RTL refused {refused} words, the model none")
+    if refused != len(bad):
+        errors.append(f"the RTL refused {refused} words, the stimulus has {len(bad)} against the rule")
 
     seen = dump["S"]
     for key in sorted(set(expected) | set(seen)):
@@ -342,7 +377,7 @@ def check(stim, dump_path):
     if not dump["PASS"]:
         errors.append("the testbench reported errors of its own")
     summary = (f"{len(words)} words, {len(landed_all)} landed, {len(expected)} scan words with flags, "
-               f"swept {swept}, in the last free cycle {last}, events {dump['F']}")
+               f"swept {swept}, in the last free cycle {last}, refused {refused}, events {dump['F']}")
     return errors, summary
 def main():
     parser = argparse.ArgumentParser()
