@@ -403,11 +403,12 @@ Verification
 three steps. ``tb/unit/hist/stream.py make`` writes the vote stream and the
 commands of the case, the testbench applies them in their cycles and dumps
 every scan word with a flag set and every refused word, and ``stream.py
-check`` replays the stream and compares word for word. Every stream keeps
-the issue rule. The check confirms it with ``tablepath.land``, the port of
-every word and the ring bound. A scan word must carry exactly the OR of the
-masks of the words handed over outside the sweeps, in cycle s + 3 + k on the
-way that the mapping names, and the RTL must refuse no word. The testbench
+check`` replays the stream and compares word for word. Every stream except
+that of ``refuse`` keeps the issue rule, and the check confirms it with
+``tablepath.land``, the port of every word and the ring bound. A scan word
+must carry exactly the OR of the masks of the words handed over outside the
+sweeps and within the rule, in cycle s + 3 + k on the way that the mapping
+names, and the RTL must refuse exactly the words that break the rule. The testbench
 itself checks the delivery cycle and way of every scan word, the 32 words of
 every group, zero flags during the sweep, ``evt[3]`` and ``evt[7]`` low, and
 the issue rule and write order assertions.
@@ -438,14 +439,19 @@ the issue rule and write order assertions.
      - single and double error injection, a vote after a double error, and
        two stale words, one read by a vote first. Exactly one corrected and
        four uncorrectable events must be seen.
+   * - ``refuse``
+     - light traffic with words on the port of another bank, in a scan cycle
+       of their way, after their read and a ring early, with the
+       assertions off. Every such word must be refused and none may raise
+       an ECC event.
    * - ``sweep``
      - a sweep in mid traffic at each cycle k of the scan period, with votes
        during it. Each keeps ``sweep_busy`` high for 134 to 137 cycles.
    * - ``decode_equiv``
      - ``hist_decode`` against ``secded64_decode`` by SAT
 
-All 12 pass with ``BUILD_DIR=build/unit/hist tb/unit/hist/run.sh`` on commit
-e37c0d6. ``tb/unit/hist/negative.sh`` plants three differences, each in a
+All 13 pass with ``BUILD_DIR=build/unit/hist tb/unit/hist/run.sh`` on commit
+be28d26. ``tb/unit/hist/negative.sh`` plants three differences, each in a
 copy of its file. The RTL without forwarding at distance 3 must lose flags
 in ``forward``. The RTL that refuses a word handed over in the cycle before
 its read must show refused words in ``last``. A stream model whose reads lie
