@@ -342,10 +342,10 @@ const Event kEvents[] = {
     {"vote_hits_released", 0, 5, Rule::kHits, ""},
     {"vote_late_release", 0, 6, Rule::kZero, ""},
     {"vote_scrub_write_back", 0, 7, Rule::kZero, ""},
-    {"hist_drop_late", 1, 0, Rule::kInfo, ""},
+    {"hist_refused", 1, 0, Rule::kZero, ""},
     {"hist_corrected", 1, 1, Rule::kZero, ""},
     {"hist_uncorrectable", 1, 2, Rule::kZero, ""},
-    {"hist_drop_full", 1, 3, Rule::kInfo, ""},
+    {"hist_zero", 1, 3, Rule::kZero, ""},
     {"hist_sweep_done", 1, 4, Rule::kOnce, ""},
     {"hist_copies_disagree", 1, 5, Rule::kZero, ""},
     {"hist_drop_sweep", 1, 6, Rule::kZero, ""},
@@ -764,15 +764,6 @@ int main(int argc, char** argv) {
       else if (e.rule == Rule::kHits) want = hitsPerSl[sl];
       report(e.name + suffix, e.rule, want);
     }
-    // The histogram ORs its drops over the ways, so two drops in one cycle give one pulse.
-    std::string drops = "hist_drops" + suffix;
-    events[drops] = events["hist_drop_late" + suffix] + events["hist_drop_full" + suffix];
-    sweepEvents[drops] = sweepEvents["hist_drop_late" + suffix] + sweepEvents["hist_drop_full" + suffix];
-    firstSweepEvent[drops] = std::min(sweepEvents["hist_drop_late" + suffix] ? firstSweepEvent["hist_drop_late" + suffix] : 1L << 40,
-                                      sweepEvents["hist_drop_full" + suffix] ? firstSweepEvent["hist_drop_full" + suffix] : 1L << 40);
-    firstEvent[drops] = std::min(events["hist_drop_late" + suffix] ? firstEvent["hist_drop_late" + suffix] : 1L << 40,
-                                 events["hist_drop_full" + suffix] ? firstEvent["hist_drop_full" + suffix] : 1L << 40);
-    report(drops, Rule::kCount, c.counts["way_drops" + suffix]);
   }
   std::set<std::string> corrNames;
   for (const Event& e : kCorrEvents) {
