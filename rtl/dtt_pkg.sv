@@ -19,7 +19,7 @@ package dtt_pkg;
   localparam int DL_OFFSET      = 20;  // DL(t0) = (t0 & ~1) + 20
   localparam int LIVE_OFFSET    = 20;  // hit A live for B while S_B <= T_A + 20
   localparam int REL_BX         = 6;   // a hit of start S is released at bx = S + 6, phase 0
-  localparam int N_VPORT        = 4;   // vote word ports into the histogram
+  localparam int N_VPORT        = 8;   // vote word ports into the histogram
   localparam int SCAN_BX_OFFSET = 30;  // scan of the group from t0g starts at bx = t0g + 30, phase 0
   localparam int LATENCY_BX     = 48;
 

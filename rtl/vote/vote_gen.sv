@@ -1,4 +1,4 @@
-// Vote generator: release in start order, pairing, widenings and four word builders.
+// Vote generator: release in start order, pairing, a table of hits to vote and eight word builders.
 module vote_gen
   import dtt_pkg::*;
   import dtt_constants_pkg::*;
@@ -19,7 +19,7 @@ module vote_gen
   input  hit_t [7:0]          lane_hit,
   output logic [7:0]          lane_pop,
 
-  // VOTE WORDS TO THE HISTOGRAM, never held
+  // VOTE WORDS, issued into way p or p + 8 in the cycle they are valid
   output logic [N_VPORT-1:0]  vote_valid,
   output vote_t [N_VPORT-1:0] vote,
 
@@ -153,17 +153,15 @@ module vote_gen
   logic                  scrub_uncorrectable;
   logic                  scrub_fixed;
   logic                  w_valid;
-  logic                  dispatch;
-  logic                  wd_valid;
-  logic                  wq_empty;
+  logic                  fetch_valid;
+  vote_widen_t           fetch;
+  logic                  rd_valid;
   logic                  buffer_quiet;
-  logic [1:0]            dispatch_layer;
-  logic [4:0]            dispatch_fine;
 
   assign look_re[0]   = r_fresh;
   assign look_addr[0] = {r_hit.layer, r_hit.fine};
-  assign look_re[1]   = dispatch;
-  assign look_addr[1] = {dispatch_layer, dispatch_fine};
+  assign look_re[1]   = fetch_valid;
+  assign look_addr[1] = {fetch.layer, fetch.fine};
 
   vote_table #(
     .INIT0 (TABLE_INIT0),
@@ -175,8 +173,8 @@ module vote_gen
     .look_re             (look_re),
     .look_addr           (look_addr),
     .copy0_idle          (!r_valid && !w_valid),
-    .copy1_idle          (!wd_valid && wq_empty && buffer_quiet),
-    .copy1_hold          (wd_valid),
+    .copy1_idle          (!rd_valid && buffer_quiet),
+    .copy1_hold          (rd_valid),
     .look_word           (look_word),
     .rb_busy             (rb_busy),
     .tbl_we              (tbl_we),
@@ -257,39 +255,37 @@ module vote_gen
   logic        w_slot;
   logic        w_paired;
   logic        fetch_room;
-  logic        fetch_valid;
-  vote_widen_t fetch;
-  logic        buffer_free;
+  logic        buffer_done;
 
   vote_pair u_pair (
-    .clk         (clk),
-    .rst         (rst),
-    .bx          (bx),
-    .adv         (adv),
-    .clearing    (clearing),
-    .take        (take),
-    .take_hit    (take_hit),
-    .r_valid     (r_valid),
-    .r_hit       (r_hit),
-    .w_valid     (w_valid),
-    .w_hit       (w_hit),
-    .w_ring      (w_ring),
-    .w_own_any   (w_own_any),
-    .w_window    (w_window),
-    .w_late      (w_late),
-    .w_overflow  (w_overflow),
-    .w_store     (w_store),
-    .w_slot      (w_slot),
-    .w_paired    (w_paired),
-    .fetch_room  (fetch_room),
-    .fetch_valid (fetch_valid),
-    .fetch       (fetch),
-    .buffer_free (buffer_free),
+    .clk          (clk),
+    .rst          (rst),
+    .bx           (bx),
+    .adv          (adv),
+    .clearing     (clearing),
+    .take         (take),
+    .take_hit     (take_hit),
+    .r_valid      (r_valid),
+    .r_hit        (r_hit),
+    .w_valid      (w_valid),
+    .w_hit        (w_hit),
+    .w_ring       (w_ring),
+    .w_own_any    (w_own_any),
+    .w_window     (w_window),
+    .w_late       (w_late),
+    .w_overflow   (w_overflow),
+    .w_store      (w_store),
+    .w_slot       (w_slot),
+    .w_paired     (w_paired),
+    .fetch_room   (fetch_room),
+    .fetch_valid  (fetch_valid),
+    .fetch        (fetch),
+    .buffer_done  (buffer_done),
     .buffer_quiet (buffer_quiet)
   );
 
   // The raw entry of the pair stage's hit is on copy 0 in its first cycle there. It is kept here
-  // until the next hit enters, which is after the first step of this hit's own job.
+  // until the hit moves on.
   logic      w_fresh;
   vote_raw_t w_raw;
 
@@ -300,166 +296,138 @@ module vote_gen
   always_ff @(posedge clk)
     if (w_fresh) w_raw <= raw0;
 
-  // WIDENING QUEUE
-  // A widening from the fetch buffer reads its table entry from copy 1 at once when a builder is
-  // free and nothing is queued, and otherwise waits here.
-  vote_widen_t wq_head;
-  logic [4:0]  wq_wptr;
-  logic [4:0]  wq_rptr;
-  logic        wq_push;
-  logic        wq_pop;
-  vote_widen_t dispatch_job;
+  // OWN STAGE
+  // The own crossings of the hit that leaves the pair stage wait here for a free own place.
+  logic [1:0]      job_valid;
+  vote_job_t [1:0] job;
+  logic [1:0]      job_done;
+  logic [1:0][3:0] job_place;
+  logic [1:0]      job_room;
+  logic            own_valid;
+  hit_t            own_hit;
+  logic [31:0]     own_ring;
+  vote_raw_t       own_raw;
+  logic [11:0]     own_base;
+  logic            own_load;
 
-  assign wq_empty   = wq_wptr == wq_rptr;
-  assign fetch_room = 5'(wq_wptr - wq_rptr) < 5'd16;
-
-  vote_lutram #(.WIDTH($bits(vote_widen_t)), .DEPTH(16)) u_widenings (
-    .clk   (clk),
-    .we    (wq_push),
-    .waddr (wq_wptr[3:0]),
-    .wdata (fetch),
-    .raddr (wq_rptr[3:0]),
-    .rdata (wq_head)
-  );
-
-  // 2 base + 55 of a job of this stamp
-  function automatic logic [12:0] deadline(input logic [11:0] stamp);
-    return {job_base(stamp), 1'b0} + 13'd55;
-  endfunction
-
-  // DISPATCH
-  // Own jobs go first. A widening whose entry is read keeps one builder for itself and loads
-  // in the first cycle without an own job. Copy 1 is left alone while it waits.
-  logic [3:0]   busy;
-  logic [3:0]   ending;
-  logic [3:0]   idle;
-  logic [3:0]   first_idle;
-  logic [2:0]   idle_count;
-  logic         own_load;
-  logic         wload;
-  logic         w_own_done;
-  vote_widen_t  wd;
-  logic [3:0]   load;
-  vote_job_t    job;
-  logic [12:0]  job_margin;
-  logic [12:0]  own_margin;
-  logic [12:0]  wd_margin;
-  logic [8:0]   job_closed;
-  logic [8:0]   job_pending;
-  logic         job_single;
-  vote_job_t    own_job;
-  vote_job_t    wd_job;
-  logic [12:0]  w_deadline;    // 2 base + 55 of the pair stage's hit
-  logic [11:0]  w_base;
-  logic         je_own;        // the job loaded in the cycle before is an own job
-  logic         je_widen;
-  logic         widen_fixed;
-  logic         widen_bad;
-  logic [113:0] je_fixed;
-
-  always_comb begin
-    idle       = ~busy | ending;
-    first_idle = idle & (~idle + 4'd1);
-    idle_count = 3'($countones(idle));
-
-    own_load = w_valid && w_own_any && !w_own_done && idle_count > 3'(wd_valid);
-    wload    = wd_valid && !own_load;
-    adv      = !w_valid || ((!w_own_any || w_own_done || own_load) && (!w_paired || buffer_free));
-
-    dispatch     = (!wd_valid || wload) && idle_count > 3'(own_load) + 3'(wload) && !rb_busy
-                   && (!wq_empty || fetch_valid);
-    dispatch_job = wq_empty ? fetch : wq_head;
-    wq_pop       = dispatch && !wq_empty;
-    wq_push      = fetch_valid && !(dispatch && wq_empty);
-
-    load = '0;
-    if (own_load || wload) load = first_idle;
-    own_margin = cycle + 13'd1 - w_deadline;
-    wd_margin  = cycle + 13'd1 - deadline(wd.stamp);
-    own_job = make_job(w_hit.layer, w_hit.column, !w_hit.stamp[0], w_base, w_ring);
-    wd_job  = make_job(wd.layer, wd.column, !wd.stamp[0], job_base(wd.stamp), wd.crossings);
-    if (own_load) begin
-      job        = own_job;
-      job_margin = own_margin;
-      job_closed = closed_groups(own_margin);
-      job_single = single_group(w_ring);
-    end else begin
-      job        = wd_job;
-      job_margin = wd_margin;
-      job_closed = closed_groups(wd_margin);
-      job_single = single_group(wd.crossings);
-    end
-    for (int g = 0; g < 9; g++) job_pending[g] = job.x[2 * g] | job.x[2 * g + 1];
-  end
-
-  always_ff @(posedge clk)
-    if (adv) begin
-      w_deadline <= deadline(r_hit.stamp);
-      w_base     <= job_base(r_hit.stamp);
-    end
+  assign own_load = adv && w_valid && w_own_any;
+  assign adv      = !w_valid || ((!w_own_any || !own_valid || job_done[0]) && (!w_paired || buffer_done));
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)      w_own_done <= 1'b0;
-    else if (adv) w_own_done <= 1'b0;
-    else if (own_load) w_own_done <= 1'b1;
+    if (rst) own_valid <= 1'b0;
+    else     own_valid <= own_load || (own_valid && !job_done[0]);
 
-  assign dispatch_layer = dispatch_job.layer;
-  assign dispatch_fine  = dispatch_job.fine;
+  always_ff @(posedge clk)
+    if (own_load) begin
+      own_hit  <= w_hit;
+      own_ring <= w_ring;
+      own_raw  <= w_fresh ? raw0 : w_raw;
+      own_base <= job_base(w_hit.stamp);
+    end
 
-  // The builder corrects the entry in its first step, from w_raw for an own job and otherwise
-  // from copy 1 registered here. Each register takes the memory output straight after its
-  // syndrome, because the block RAM's output delay leaves no room for a select.
-  vote_raw_t wd_raw;
+  // WIDENING PATH
+  // A widening handed out by the fetch buffer reads copy 1 (read stage), has its syndrome
+  // registered (fix stage) and is corrected and written into a free widening place. It waits in
+  // the fix stage while no such place is free, and the read stage and the buffer wait with it.
+  vote_widen_t  rd;
+  logic         rd_moves;
+  logic         fx_valid;
+  vote_widen_t  fx;
+  vote_raw_t    fx_raw;
+  logic [17:0]  fx_x;
+  logic [11:0]  fx_base;
 
-  logic [1:0] wd_flags;        // {uncorrectable, corrected} of copy 1's word
-
-  assign je_fixed = fix_entry(je_own ? w_raw : wd_raw);
-  assign wd_flags = entry_flags(wd_raw.syndrome);
+  assign rd_moves   = rd_valid && (!fx_valid || job_done[1]);
+  assign fetch_room = (!rd_valid || rd_moves) && !rb_busy;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      wd_valid <= 1'b0;
-      je_widen <= 1'b0;
-      je_own   <= 1'b0;
-      widen_fixed <= 1'b0;
-      widen_bad   <= 1'b0;
-      wq_wptr  <= '0;
-      wq_rptr  <= '0;
+      rd_valid <= 1'b0;
+      fx_valid <= 1'b0;
     end else begin
-      if (wq_push)    wq_wptr <= wq_wptr + 5'd1;
-      if (wq_pop)     wq_rptr <= wq_rptr + 5'd1;
-      if (dispatch)   wd_valid <= 1'b1;
-      else if (wload) wd_valid <= 1'b0;
-      je_widen <= wload;
-      je_own   <= own_load;
-      widen_fixed <= je_widen && wd_flags[0] && !wd_flags[1];
-      widen_bad   <= je_widen && wd_flags[1];
+      rd_valid <= fetch_valid || (rd_valid && !rd_moves);
+      fx_valid <= rd_moves || (fx_valid && !job_done[1]);
     end
 
   always_ff @(posedge clk) begin
-    if (dispatch) wd <= dispatch_job;
-    wd_raw <= raw1;
+    if (fetch_valid) rd <= fetch;
+    if (rd_moves) begin
+      fx      <= rd;
+      fx_raw  <= raw1;
+      fx_base <= job_base(rd.stamp);
+      fx_x    <= place_crossings(rd.crossings, job_base(rd.stamp)[4:0]);
+    end
   end
 
-  // BUILDERS
-  logic [N_VPORT-1:0][4:0] skipped;
+  // TABLE WRITES
+  logic [113:0]         own_fixed;
+  logic [113:0]         fx_fixed;
+  vote_place_t [1:0]    place_data;
+  logic [1:0]           wd_flags;     // {uncorrectable, corrected} of the widening's entry
+  logic                 widen_fixed;
+  logic                 widen_bad;
 
-  for (genvar b = 0; b < N_VPORT; b++) begin : g_build
+  assign own_fixed = fix_entry(own_raw);
+  assign fx_fixed  = fix_entry(fx_raw);
+  assign wd_flags  = entry_flags(fx_raw.syndrome);
+
+  always_comb begin
+    job_valid = {fx_valid, own_valid};
+    job[0] = '{layer: own_hit.layer, column: own_hit.column, base: own_base,
+               x: place_crossings(own_ring, own_base[4:0])};
+    job[1] = '{layer: fx.layer, column: fx.column, base: fx_base, x: fx_x};
+    place_data[0] = '{layer: own_hit.layer, column: own_hit.column, group: own_base[6:1],
+                      even: !own_hit.stamp[0], x: job[0].x, bad: own_fixed[113], entry: own_fixed[111:0]};
+    place_data[1] = '{layer: fx.layer, column: fx.column, group: fx_base[6:1], even: !fx.stamp[0],
+                      x: fx_x, bad: fx_fixed[113], entry: fx_fixed[111:0]};
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      widen_fixed <= 1'b0;
+      widen_bad   <= 1'b0;
+    end else begin
+      widen_fixed <= job_done[1] && wd_flags[0] && !wd_flags[1];
+      widen_bad   <= job_done[1] && wd_flags[1];
+    end
+
+  // HIT TABLE AND PICK
+  logic [7:0]       sel_valid;
+  logic [7:0][4:0]  sel_place;
+  logic [7:0]       sel_high;
+  logic [31:0][3:0] sel_group;
+  logic [6:0]       skipped;
+
+  vote_select u_select (
+    .clk       (clk),
+    .rst       (rst),
+    .cycle     (cycle),
+    .job_valid (job_valid),
+    .job       (job),
+    .job_done  (job_done),
+    .job_place (job_place),
+    .job_room  (job_room),
+    .sel_valid (sel_valid),
+    .sel_place (sel_place),
+    .sel_high  (sel_high),
+    .sel_group (sel_group),
+    .skipped   (skipped)
+  );
+
+  // BUILDERS
+  for (genvar p = 0; p < N_VPORT; p++) begin : g_build
     vote_build u_build (
       .clk        (clk),
       .rst        (rst),
-      .load       (load[b]),
-      .job_in     (job),
-      .margin_in  (job_margin),
-      .closed_in  (job_closed),
-      .pending_in (job_pending),
-      .single_in  (job_single),
-      .entry_in   (je_fixed),
-      .busy       (busy[b]),
-      .ending     (ending[b]),
-      .vote_valid (vote_valid[b]),
-      .vote       (vote[b]),
-      .skipped    (skipped[b])
+      .place_we   (job_done),
+      .place_addr (job_place),
+      .place_data (place_data),
+      .sel_valid  (sel_valid[p]),
+      .sel_place  (sel_place[p]),
+      .sel_high   (sel_high[p]),
+      .sel_group  (sel_group),
+      .vote_valid (vote_valid[p]),
+      .vote       (vote[p])
     );
   end
 
@@ -473,7 +441,7 @@ module vote_gen
                  + 7'(rb_corrected && !rb_uncorrectable);
     evt_add[3] = 7'(a3_bad) + 7'(widen_bad) + 7'(rb_uncorrectable)
                  + 7'(scrub_uncorrectable);
-    evt_add[4] = 7'(skipped[0]) + 7'(skipped[1]) + 7'(skipped[2]) + 7'(skipped[3]);
+    evt_add[4] = skipped;
     evt_add[5] = 7'(take);
     evt_add[6] = 7'(late_release);
     evt_add[7] = 7'(scrub_fixed);
@@ -486,6 +454,7 @@ module vote_gen
     .pulse (evt)
   );
 
-  wire unused = ^{SL[0], rst_tmr, a2_fixed[112], w_hit.start, w_hit.fine, w_window, w_slot, wd.fine, w_store};
+  wire unused = ^{SL[0], rst_tmr, a2_fixed[112], w_hit.start, w_hit.fine, w_window, w_slot, fx.fine, fx.stamp,
+                  w_store, own_fixed[112], fx_fixed[112], job_room, own_hit.start, own_hit.fine, fx.crossings};
 
 endmodule

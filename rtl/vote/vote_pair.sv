@@ -31,7 +31,7 @@ module vote_pair
   input  logic                 fetch_room,
   output logic                 fetch_valid,
   output vote_widen_t          fetch,
-  output logic                 buffer_free,    // the buffer is empty and can take the pair stage's partners
+  output logic                 buffer_done,    // the buffer is empty at the end of this cycle
   output logic                 buffer_quiet    // registered, no widening is handed out in this cycle
 );
 
@@ -431,10 +431,11 @@ module vote_pair
   logic [3:0][5:0]   buffer_column;   // by column mod 4
   logic [15:0]       buffer_newer;
   logic [31:0]       order_new;
-  logic [31:0]       first;
+  logic [31:0]       first;           // lowest bit of remain
   logic [31:0]       first_place;
   logic              remain_any;
   logic              load_buffer;
+  logic [31:0]       remain_next;
 
   always_comb
     for (int b = 0; b < 16; b++) begin
@@ -443,9 +444,9 @@ module vote_pair
     end
 
   assign fetch_valid = remain_any && fetch_room;
-  assign buffer_free = !remain_any;
+  assign buffer_done = !remain_any || (fetch_valid && (remain & ~first) == '0);
   assign load_buffer = adv && w_valid && w_paired;
-  assign first       = remain & (~remain + 32'd1);
+  assign remain_next = load_buffer ? order_new : remain & ~first;
 
   always_comb
     for (int b = 0; b < 16; b++) begin
@@ -453,26 +454,26 @@ module vote_pair
       first_place[2 * b + 1] = first[2 * b + 32'(buffer_newer[b])];
     end
 
-  // remain_any is kept in a register, because the advance depends on it.
+  // remain_any and the lowest bit are kept in registers, because the advance and the table read
+  // depend on them.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       remain       <= '0;
       remain_any   <= 1'b0;
+      first        <= '0;
       buffer_quiet <= 1'b0;
     end else begin
-      if (load_buffer) begin
-        remain     <= order_new;
-        remain_any <= order_new != '0;
-      end else if (fetch_valid) begin
-        remain     <= remain & ~first;
-        remain_any <= (remain & ~first) != '0;
+      if (load_buffer || fetch_valid) begin
+        remain     <= remain_next;
+        remain_any <= remain_next != '0;
+        first      <= lowest32(remain_next);
       end
       buffer_quiet <= !load_buffer && !remain_any;
     end
 
-  // The places are copied in every cycle in which the buffer is empty.
+  // The places are copied in every cycle at whose end the buffer is empty.
   always_ff @(posedge clk)
-    if (!remain_any) begin
+    if (buffer_done) begin
       buffer_open   <= open_rdata;
       buffer_window <= w_window;
       buffer_fine   <= w_fine;

@@ -1,13 +1,23 @@
 // Local records and helpers of the vote generator.
 package vote_pkg;
 
-  // BUILDER JOB
-  // x[u] is crossing base + u, with base = (T - 15) & ~1, so group g holds x[2g] and x[2g + 1].
+  // TABLE PLACE, as the word builders read it
+  // x[u] is crossing base + u, with base = (T - 15) & ~1, so slot group g holds x[2g] and x[2g + 1].
+  typedef struct packed {
+    logic [1:0]   layer;
+    logic [5:0]   column;
+    logic [5:0]   group;    // base[6:1]
+    logic         even;     // T even, so k = 16 - u rather than 15 - u
+    logic [17:0]  x;
+    logic         bad;
+    logic [111:0] entry;
+  } vote_place_t;
+
+  // JOB, the crossings of one hit still to vote, as the table's flags need it
   typedef struct packed {
     logic [1:0]  layer;
     logic [5:0]  column;
     logic [11:0] base;
-    logic        even;     // T even, so k = 16 - u rather than 15 - u
     logic [17:0] x;
   } vote_job_t;
 
@@ -71,18 +81,6 @@ package vote_pkg;
     return {bad, fixed, entry};
   endfunction
 
-  // Slot groups of a job past their cutoff at margin m = n - 55 - 2 base, for a step in cycle n
-  function automatic logic [8:0] closed_groups(input logic [12:0] m);
-    logic [5:0] m_sat;
-    logic [8:0] result;
-
-    if (m[12])              m_sat = '0;
-    else if (m[11:6] != '0) m_sat = '1;
-    else                    m_sat = m[5:0];
-    for (int g = 0; g < 9; g++) result[g] = m_sat > 6'(4 * g);
-    return result;
-  endfunction
-
   // Crossings [T - 15 + cut, T] of a hit as a ring of 32 (bit t0 mod 32)
   function automatic logic [31:0] window_ring(input logic [4:0] stamp, input logic [4:0] cut);
     logic [31:0] reversed;   // bit 31 - k is crossing T - k
@@ -96,19 +94,14 @@ package vote_pkg;
     return ring;
   endfunction
 
-  // Exactly one of the 16 crossing pairs of a ring is set. A job's slot groups are such pairs, so
-  // this tells a one-group job without the rotation.
-  function automatic logic single_group(input logic [31:0] ring);
-    logic [15:0] pairs;
-    logic [3:0]  any;
-    logic [3:0]  many;
+  // Position groups {high, low} of the columns c - 1 to c + 1
+  function automatic logic [1:0][2:0] position_groups(input logic [5:0] column);
+    logic [5:0] below;
+    logic [5:0] above;
 
-    for (int m = 0; m < 16; m++) pairs[m] = ring[2 * m] | ring[2 * m + 1];
-    for (int q = 0; q < 4; q++) begin
-      any[q]  = pairs[4 * q +: 4] != '0;
-      many[q] = $countones(pairs[4 * q +: 4]) > 1;
-    end
-    return many == '0 && $countones(any) == 1;
+    below = column == 6'd0 ? 6'd0 : column - 6'd1;
+    above = column == 6'd63 ? 6'd63 : column + 6'd1;
+    return {3'(above >> 3), 3'(below >> 3)};
   endfunction
 
   // First even crossing of the window [T - 15, T]
@@ -116,18 +109,50 @@ package vote_pkg;
     return (stamp - 12'd15) & ~12'd1;
   endfunction
 
-  // Job of one hit from its crossings on the ring of 32 and its base
-  function automatic vote_job_t make_job(input logic [1:0] layer, input logic [5:0] column, input logic even,
-                                         input logic [11:0] base, input logic [31:0] ring);
-    vote_job_t job;
+  // Crossings of a hit from the ring of 32 and its base
+  function automatic logic [17:0] place_crossings(input logic [31:0] ring, input logic [4:0] base);
+    logic [17:0] x;
 
-    job.layer  = layer;
-    job.column = column;
-    job.base   = base;
-    job.even   = even;
     for (int u = 0; u < 18; u++)
-      job.x[u] = ring[5'(u) + base[4:0]];
-    return job;
+      x[u] = ring[5'(u) + base];
+    return x;
+  endfunction
+
+  // Lowest set bit of 64, from prefix ORs over groups of 4 and 16
+  function automatic logic [63:0] lowest64(input logic [63:0] v);
+    logic [15:0] quad;
+    logic [3:0]  hex;
+    logic [63:0] result;
+
+    for (int q = 0; q < 16; q++) quad[q] = v[4 * q +: 4] != '0;
+    for (int h = 0; h < 4; h++) hex[h] = quad[4 * h +: 4] != '0;
+    for (int i = 0; i < 64; i++) begin
+      logic ahead;
+
+      ahead = 1'b0;
+      for (int j = 4 * (i / 4); j < i; j++) ahead |= v[j];
+      for (int q = 4 * (i / 16); q < i / 4; q++) ahead |= quad[q];
+      for (int h = 0; h < i / 16; h++) ahead |= hex[h];
+      result[i] = v[i] && !ahead;
+    end
+    return result;
+  endfunction
+
+  // Lowest set bit
+  function automatic logic [31:0] lowest32(input logic [31:0] v);
+    logic [7:0]  quad;
+    logic [31:0] result;
+
+    for (int q = 0; q < 8; q++) quad[q] = v[4 * q +: 4] != '0;
+    for (int i = 0; i < 32; i++) begin
+      logic ahead;
+
+      ahead = 1'b0;
+      for (int j = 4 * (i / 4); j < i; j++) ahead |= v[j];
+      for (int q = 0; q < i / 4; q++) ahead |= quad[q];
+      result[i] = v[i] && !ahead;
+    end
+    return result;
   endfunction
 
 endpackage

@@ -153,6 +153,10 @@ module tb_vote_gen;
       if (vote_valid[e])
         $fwrite(log_fd, "V %0d %0d %0d %0d %0d %016h\n", cycle_now, e, vote[e].way, vote[e].addr,
                 vote[e].turn, vote[e].mask);
+    for (int k = 0; k < 2; k++)
+      if (dut.job_done[k])
+        $fwrite(log_fd, "J %0d %0d %0d %0d %0d %h\n", cycle_now, 16 * k + dut.job_place[k], dut.job[k].layer,
+                dut.job[k].column, dut.job[k].base, dut.job[k].x);
     if (assoc_valid)
       $fwrite(log_fd, "A %0d %0d %0d %0d %0d %0d %028h\n", cycle_now, assoc_hit.layer, assoc_hit.column,
               assoc_hit.stamp, assoc_hit.fine, assoc_hit.start, assoc_entry);

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Case writer and checker of the vote generator testbench, against model/dtt/votepath.py."""
+"""Case writer and checker of the vote generator testbench, against model/dtt/tablepath.py."""
 
 import argparse
 import random
@@ -12,12 +12,13 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from dtt import generator                     # noqa: E402
 from dtt.lanes import Hit                      # noqa: E402
-from dtt.votepath import CUTOFF, VotePath, release_cycle  # noqa: E402
+from dtt.tablepath import TablePath, read_cycle, scan_half  # noqa: E402
+from dtt.votepath import release_cycle  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "vote"
 
 H_CMD, W_CMD, R_CMD, I_CMD, X_CMD, READY, BX0, END, EXPECT, NOMODEL = range(1, 11)
-EVENTS = ("late pair", "overflow", "corrected", "uncorrectable", "skipped word", "hit", "late release",
+EVENTS = ("late pair", "overflow", "corrected", "uncorrectable", "dropped word", "hit", "late release",
           "scrub write-back")
 
 
@@ -290,11 +291,13 @@ def read_case(case_path):
 
 
 def read_log(log_path):
-    log = dict(pops=[], assoc=[], votes=[], requests=[], rdata={}, events=Counter(), finished=False, scrub=[])
+    log = dict(pops=[], jobs=[], assoc=[], votes=[], requests=[], rdata={}, events=Counter(), finished=False, scrub=[])
     for text in Path(log_path).read_text().splitlines():
         f = text.split()
         if f[0] == "P":
             log["pops"].append((int(f[1]), int(f[2])))
+        elif f[0] == "J":
+            log["jobs"].append((int(f[1]), int(f[2])))
         elif f[0] == "A":
             log["assoc"].append((int(f[1]), tuple(int(x) for x in f[2:7]), int(f[7], 16)))
         elif f[0] == "V":
@@ -315,7 +318,7 @@ def read_log(log_path):
 
 
 def group_start(cycle, addr, turn):
-    """First crossing of the group of a word handed over in cycle (C from the first cycle)."""
+    """First crossing of the group of a word issued in cycle C."""
     low = (turn << 6) | ((addr >> 1) << 1)
     return cycle // 2 - ((cycle // 2 - low) % 128)
 
@@ -368,7 +371,7 @@ def check(case_path, log_path, plant=False):
     words = [(c, p, w, a, t, m) for c, p, w, a, t, m in log["votes"]]
     if case["model"]:
         final = table_at(10 ** 9)
-        model = VotePath(0, table=lambda index: final[index])
+        model = TablePath(0, table=lambda index: final[index])
         expected_words = [(w.cycle - 2 * bx0, w.port, w.way, w.addr, w.turn, w.mask)
                           for w in model.run([hit for _, hit, _ in released])]
         if plant and expected_words:
@@ -382,6 +385,12 @@ def check(case_path, log_path, plant=False):
                          min(len(model_releases), len(rtl_releases)))
             failures.append(f"releases differ from the model at release {first}: model "
                             f"{model_releases[first:first + 2]}, RTL {rtl_releases[first:first + 2]}")
+        model_jobs = [(n - 2 * bx0, index) for n, index, *_ in model.jobs]
+        if log["jobs"] != model_jobs:
+            first = next((i for i, (a, b) in enumerate(zip(log["jobs"], model_jobs)) if a != b),
+                         min(len(log["jobs"]), len(model_jobs)))
+            failures.append(f"table writes differ from the model at write {first}: RTL {log['jobs'][first:first + 2]}, "
+                            f"model {model_jobs[first:first + 2]}")
         if words != expected_words:
             first = next((i for i, (a, b) in enumerate(zip(words, expected_words)) if a != b),
                          min(len(words), len(expected_words)))
@@ -400,16 +409,22 @@ def check(case_path, log_path, plant=False):
         if not low <= log["events"][bit] <= high:
             failures.append(f"event {bit} ({EVENTS[bit]}) pulsed {log['events'][bit]} times, expected {low} to {high}")
 
-    # cutoff of every handed word
+    # every word lands: issued before its scan read and not in a scan cycle of its way
     worst = None
     for cycle, port, way, addr, turn, mask in words:
-        t0g = group_start(cycle + 2 * bx0, addr, turn)
-        slack = 2 * t0g + CUTOFF - (cycle + 2 * bx0)
+        issue = cycle + 2 * bx0
+        t0g = group_start(issue, addr, turn)
+        pg = (addr & 1) << 2 | ((way >> 3) ^ (addr >> 1 & 1)) << 1
+        slack = read_cycle(t0g, pg) - issue - 1
         worst = slack if worst is None else min(worst, slack)
         if slack < 0:
-            failures.append(f"word of group {t0g} handed over in cycle {cycle}, {-slack} after its cutoff")
+            failures.append(f"word of group {t0g} issued in cycle {cycle}, {-slack} cycles at or after its read")
+        if way >> 3 == scan_half(issue):
+            failures.append(f"word for way {way} issued in cycle {cycle}, a scan cycle of the way")
+        if way & 7 != port:
+            failures.append(f"word for way {way} on port {port} in cycle {cycle}")
         if mask == 0:
-            failures.append(f"empty word handed over in cycle {cycle}")
+            failures.append(f"empty word issued in cycle {cycle}")
 
     # read back, valid from the sixth cycle after the request
     for cycle, addr in log["requests"]:
@@ -426,7 +441,7 @@ def check(case_path, log_path, plant=False):
     for cycle, port, *_ in words:
         first_word.setdefault(port, cycle)
     summary = (f"hits {len(released)}, pairs {counts['pairs']}, jobs {counts['jobs']}, words {len(words)}, "
-               f"skipped {log['events'][4]}, late pairs {log['events'][0]}, overflows {log['events'][1]}, "
+               f"dropped {log['events'][4]}, late pairs {log['events'][0]}, overflows {log['events'][1]}, "
                f"late releases {log['events'][6]}, worst slack {worst}")
     if released and words:
         summary += f", first release {released[0][0]}, last release {released[-1][0]}, last word {words[-1][0]}"
