@@ -26,19 +26,27 @@ module vote_select
 
   // Margins are 7-bit two's complement, saturated at -64 and 63. past(e, delta) holds
   // e - delta >= 4 g for each slot group g: the group's words of that position group are at or
-  // past their read when issued two cycles after a pick with margin e.
-  function automatic logic [8:0] past(input logic [7:0] e, input logic delta);
-    logic [8:0] v;
+  // past their read when issued two cycles after a pick with margin e. It is built from e / 4 so
+  // that it maps to LUTs rather than to carry chains.
+  function automatic logic [8:0] past(input logic [6:0] e, input logic delta);
+    logic [9:0] reached;     // e / 4 >= g
     logic [8:0] result;
 
-    v = {e[7], e} - 9'(delta);
+    for (int q = 0; q < 16; q++)
+      if (e[5:2] == 4'(q))
+        for (int g = 0; g < 10; g++) reached[g] = q >= g;
     for (int g = 0; g < 9; g++)
-      result[g] = !v[8] && v[7:0] >= 8'(4 * g);
+      result[g] = !e[6] && (delta ? reached[g + 1] || (reached[g] && e[1:0] != '0) : reached[g]);
     return result;
   endfunction
 
-  function automatic logic [7:0] widen7(input logic [6:0] e);
-    return {e[6], e};
+  // The words of group 0 are urgent from e - delta >= -4 on, and those of group g from
+  // past(e, delta)[g - 1] on.
+  function automatic logic [8:0] urgent(input logic [6:0] e, input logic delta, input logic [7:0] closed);
+    logic soon;
+
+    soon = !e[6] || (e[5:2] == '1 && (!delta || e[1:0] != '0));
+    return {closed[7:0], soon};
   endfunction
 
   function automatic logic [6:0] step_margin(input logic [6:0] e);
@@ -112,8 +120,8 @@ module vote_select
       else                                        new_e[s] = margin[6:0];
 
       for (int g = 0; g < 9; g++) groups[g] = job[s].x[2 * g] | job[s].x[2 * g + 1];
-      closed[0] = past(widen7(new_e[s]), 1'b0);
-      closed[1] = past(widen7(new_e[s]), new_delta[s]);
+      closed[0] = past(new_e[s], 1'b0);
+      closed[1] = past(new_e[s], new_delta[s]);
       for (int g = 0; g < 9; g++) begin
         new_flags[s][2 * g]     = groups[g];
         new_flags[s][2 * g + 1] = groups[g] && new_two[s];
@@ -129,6 +137,7 @@ module vote_select
   // this pick: the head group keeps a word (A, the first group), or it is emptied (B, the next).
   logic [N_PLACE-1:0][17:0]       flags;
   logic [N_PLACE-1:0][6:0]       margin_e;
+  logic [N_PLACE-1:0][1:0][8:0]  closed_q;     // past() of this cycle's margin
   logic [N_PLACE-1:0]             delta;
   logic [N_PLACE-1:0][1:0][2:0]   port0;
   logic [N_PLACE-1:0][1:0]        half0;
@@ -141,10 +150,12 @@ module vote_select
   logic [N_PLACE-1:0][1:0]        a_valid;
   logic [N_PLACE-1:0][1:0]        b_valid;
   logic [N_PLACE-1:0]             third;        // a group after B
-  logic [N_PLACE-1:0][1:0][7:0]   a_urgent;     // candidate per word and port
-  logic [N_PLACE-1:0][1:0][7:0]   a_normal;
-  logic [N_PLACE-1:0][1:0][7:0]   b_urgent;
-  logic [N_PLACE-1:0][1:0][7:0]   b_normal;
+  logic [N_PLACE-1:0][1:0][2:0]   a_port;       // per word: port, offered (way free), urgent
+  logic [N_PLACE-1:0][1:0]        a_ok;
+  logic [N_PLACE-1:0][1:0]        a_urgent;
+  logic [N_PLACE-1:0][1:0][2:0]   b_port;
+  logic [N_PLACE-1:0][1:0]        b_ok;
+  logic [N_PLACE-1:0][1:0]        b_urgent;
   logic [7:0][63:0]               offer_urgent;  // port, word 2 k + i
   logic [7:0][63:0]               offer_normal;
   logic [N_PLACE-1:0][1:0]        dropped;
@@ -179,24 +190,32 @@ module vote_select
       stay = !a_head[k] || (a_valid[k][0] && !won_q[k][0]) || (a_valid[k][1] && !won_q[k][1]);
       head = stay ? a_group[k] : b_group[k];
       for (int i = 0; i < 2; i++) begin
+        logic [2:0] port;
+        logic       ok;
+        logic       urg;
+
         head_valid[i] = stay ? a_valid[k][i] && !(a_head[k] && won_q[k][i]) : b_valid[k][i];
+        port = stay ? a_port[k][i] : b_port[k][i];
+        ok   = stay ? a_ok[k][i] && !(a_head[k] && won_q[k][i]) : b_ok[k][i];
+        urg  = stay ? a_urgent[k][i] : b_urgent[k][i];
         for (int p = 0; p < 8; p++) begin
-          offer_urgent[p][2 * k + i] = stay ? a_urgent[k][i][p] && !(a_head[k] && won_q[k][i]) : b_urgent[k][i][p];
-          offer_normal[p][2 * k + i] = stay ? a_normal[k][i][p] && !(a_head[k] && won_q[k][i]) : b_normal[k][i][p];
+          offer_urgent[p][2 * k + i] = ok && urg && port == 3'(p);
+          offer_normal[p][2 * k + i] = ok && !urg && port == 3'(p);
         end
       end
-      keep = (stay ? b_valid[k] != '0 : third[k]) || (head_valid[0] && !won[k][0]) || (head_valid[1] && !won[k][1]);
 
       for (int g = 0; g < 9; g++)
         for (int i = 0; i < 2; i++)
           pending[2 * g + i] = flags[k][2 * g + i] && !(won_q[k][i] && head_q[k] == 4'(g));
-      closed[0] = past(widen7(margin_e[k]), 1'b0);
-      closed[1] = past(widen7(margin_e[k]), delta[k]);
+      closed = closed_q[k];
       for (int i = 0; i < 2; i++) begin
         dropped[k][i] = 1'b0;
         for (int g = 0; g < 9; g++) dropped[k][i] |= pending[2 * g + i] && closed[i][g];
       end
     end
+
+    assign keep = (stay ? b_valid[k] != '0 : third[k]) || (head_valid[0] && !won[k][0])
+                  || (head_valid[1] && !won[k][1]);
 
     // NEXT PICK
     always_comb begin
@@ -205,10 +224,10 @@ module vote_select
       port_next  = write ? new_port[S] : port0[k];
       half_next  = write ? new_half[S] : half0[k];
       source     = write ? new_flags[S] : pending;
-      closed_next[0] = past(widen7(e_next), 1'b0);
-      closed_next[1] = past(widen7(e_next), delta_next);
-      urgent_next[0] = past(widen7(e_next) + 8'd4, 1'b0);
-      urgent_next[1] = past(widen7(e_next) + 8'd4, delta_next);
+      closed_next[0] = past(e_next, 1'b0);
+      closed_next[1] = past(e_next, delta_next);
+      urgent_next[0] = urgent(e_next, 1'b0, closed_next[0][7:0]);
+      urgent_next[1] = urgent(e_next, delta_next, closed_next[1][7:0]);
       for (int g = 0; g < 9; g++) begin
         left[2 * g]     = source[2 * g] && !closed_next[0][g];
         left[2 * g + 1] = source[2 * g + 1] && !closed_next[1][g];
@@ -228,10 +247,8 @@ module vote_select
         a_head[k] <= 1'b0;
         a_valid[k] <= '0;
         b_valid[k] <= '0;
-        a_urgent[k] <= '0;
-        a_normal[k] <= '0;
-        b_urgent[k] <= '0;
-        b_normal[k] <= '0;
+        a_ok[k]     <= '0;
+        b_ok[k]     <= '0;
         third[k] <= 1'b0;
       end else begin
         logic [3:0] ag;
@@ -248,32 +265,25 @@ module vote_select
         a_head[k] <= !write && ag == head;
         third[k]  <= (left_groups & ~first & ~second) != '0;
         for (int i = 0; i < 2; i++) begin
-          logic [2:0] a_port;
-          logic [2:0] b_port;
-          logic       a_free;
-          logic       b_free;
-          logic       a_urg;
-          logic       b_urg;
+          logic a_free;
+          logic b_free;
 
           a_valid[k][i] <= (word_flags[i] & first) != '0;
           b_valid[k][i] <= (word_flags[i] & second) != '0;
-          a_port = port_next[i] + {ag[1:0], 1'b0};
-          b_port = port_next[i] + {bg[1:0], 1'b0};
           a_free = (half_next[i] ^ ag[0]) == free_half;
           b_free = (half_next[i] ^ bg[0]) == free_half;
-          a_urg  = (urgent_next[i] & first) != '0;
-          b_urg  = (urgent_next[i] & second) != '0;
-          for (int p = 0; p < 8; p++) begin
-            a_urgent[k][i][p] <= (word_flags[i] & first) != '0 && a_free && a_urg && a_port == 3'(p);
-            a_normal[k][i][p] <= (word_flags[i] & first) != '0 && a_free && !a_urg && a_port == 3'(p);
-            b_urgent[k][i][p] <= (word_flags[i] & second) != '0 && b_free && b_urg && b_port == 3'(p);
-            b_normal[k][i][p] <= (word_flags[i] & second) != '0 && b_free && !b_urg && b_port == 3'(p);
-          end
+          a_ok[k][i]     <= (word_flags[i] & first) != '0 && a_free;
+          b_ok[k][i]     <= (word_flags[i] & second) != '0 && b_free;
+          a_urgent[k][i] <= (urgent_next[i] & first) != '0;
+          b_urgent[k][i] <= (urgent_next[i] & second) != '0;
+          a_port[k][i]   <= port_next[i] + {ag[1:0], 1'b0};
+          b_port[k][i]   <= port_next[i] + {bg[1:0], 1'b0};
         end
       end
 
     always_ff @(posedge clk) begin
       margin_e[k] <= e_next;
+      closed_q[k] <= closed_next;
       delta[k]    <= delta_next;
       port0[k]    <= port_next;
       half0[k]    <= half_next;
