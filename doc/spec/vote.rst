@@ -4,17 +4,19 @@ Vote generator
 One vote generator serves each superlayer on ``clk_proc``. It takes the hits
 of the superlayer's eight lanes in order of start, pairs each hit with the
 live hits of the store, and turns the crossings that a hit gains into 64-bit
-histogram words through the projection table. Four word builders hand up to
-four words per cycle to the histogram, which never holds them back. Every
-released hit also goes to association with its table entry.
+histogram words through the projection table. Eight word ports, one per pair
+of ways, issue up to eight words per cycle straight into the histogram's
+read-modify-write. Every released hit also goes to association with its table
+entry.
 
-A hit's own words are built by the builder that takes the hit from the pair
-stage. The crossings that a new pair adds to an older partner (a widening) are
+A hit's own crossings and the crossings that a new pair adds to an older
+partner (a widening) are written into a table of 32 places. The widenings are
 found for all partners at once in the pair stage, because every place of the
-store keeps the crossings of its window that it has not voted yet. A fetch
-buffer then hands the widenings to the builders one per cycle.
-``model/dtt/votepath.py`` (``VotePath``) follows the unit cycle by cycle, and
-the unit testbench compares the two word for word.
+store keeps the crossings of its window that it has not voted yet, and a fetch
+buffer hands them out one per cycle. Each cycle every port picks one word
+among the oldest pending slot groups of the places.
+``model/dtt/tablepath.py`` (``TablePath``) follows the unit cycle by cycle,
+and the unit testbench compares the two word for word.
 
 Ports
 -----
@@ -31,10 +33,12 @@ Cycle numbers below are ``C = 2 bx + ph``.
      - in, in, out
      - Head of each receiver FIFO. ``lane_pop`` takes the head in the same
        cycle. At most one lane is popped per cycle.
-   * - ``vote_valid[3:0]``, ``vote[3:0]``
+   * - ``vote_valid[7:0]``, ``vote[7:0]``
      - out
-     - Four word ports (``N_VPORT``), one word each per cycle, no ready.
-       ``vote_t`` is ``{way[3:0], addr[5:0], turn, mask[63:0]}``.
+     - Eight word ports (``N_VPORT``), one word each per cycle, no ready.
+       Port p carries only words of ways p and p + 8, and a word is issued
+       into its way in the cycle it is valid. ``vote_t`` is
+       ``{way[3:0], addr[5:0], turn, mask[63:0]}``.
    * - ``assoc_valid``, ``assoc_hit``, ``assoc_entry``
      - out
      - One pulse per released hit, four cycles after its release, with the
@@ -55,7 +59,8 @@ Cycle numbers below are ``C = 2 bx + ph``.
      - out
      - Event pulses, see below.
 
-``bx`` and ``ph`` give the release and cutoff cycles and age the store.
+``bx`` and ``ph`` give the release cycles and the read cycles of the words and
+age the store.
 ``SL`` is not used. ``TABLE_INIT0`` and ``TABLE_INIT1`` name the memory
 images.
 
@@ -92,22 +97,26 @@ E is the release cycle of the hit (its pop).
        tested, copy 0 of the table is read
    * - E + 2
      - Pair stage: own crossings, the crossings each partner gains, store
-       write, own job loaded into a free builder
+       write
    * - E + 3
-     - Builder's first step (slot group, table correction, drift against the
-       move points). The fetch buffer hands out the first widening, which
-       reads its table entry from copy 1
+     - Own stage: the own crossings and the corrected entry are written into
+       a free own place. The fetch buffer hands out the first widening, which
+       reads copy 1
    * - E + 4
-     - Word mask, way and address. Association output. First widening
-       loaded into a builder
+     - First pick of an own word. Association output. The widening's
+       syndrome is registered
    * - E + 5
-     - First own word at the port
-   * - E + 7
-     - First word of the first widening at the port
+     - Own word built. The widening is corrected and written into a free
+       widening place
+   * - E + 6
+     - First own word issued
+   * - E + 8
+     - First word of the first widening issued
 
-The pair stage holds while the own job finds no builder, and a hit with
-partners also holds until the fetch buffer is empty. The read and release
-stages then hold with it, and the hits wait in the lane FIFOs.
+The pair stage holds while the own stage cannot be emptied in the cycle, and
+a hit with partners also holds until the fetch buffer is empty at the end of
+the cycle. The read and release stages then hold with it, and the hits wait
+in the lane FIFOs.
 
 Hit store and pairing
 ---------------------
@@ -160,52 +169,64 @@ A hit that leaves the pair stage with partners loads the fetch buffer with
 the open crossings, stamp and fine time of every place and a flag per partner
 that gains crossings. The buffer hands out one widening per cycle, in order of
 layer, column mod 4 and age (the older place of a cell first), while the next
-hits pair. A widening whose builder is free and which finds the queue empty
-reads its table entry from copy 1 in the cycle it is handed out, and otherwise
-it waits in a 16-deep queue. The buffer hands out nothing while the queue is
-full.
+hits pair. A widening reads its table entry from copy 1 in the cycle it is
+handed out (read stage), its syndrome is registered in the next cycle (fix
+stage), and in the cycle after it is corrected and written into a free
+widening place. While no widening place is free it waits in the fix stage, and
+the read stage and the buffer wait with it. The buffer hands out nothing while
+a read back is pending.
 
 A partner that gains no crossing costs no cycle. A hit with partners leaves
-the pair stage only when the buffer is empty at the start of the cycle, so
-that the buffer holds one hit at a time.
+the pair stage only when the buffer is empty at the end of the cycle, after
+that cycle's hand-out, so that the buffer holds one hit at a time.
 
-Jobs and word builders
-----------------------
+Hit table and pick
+------------------
 
-A builder takes one job, a hit with the crossings it still has to vote, and
-makes one step per cycle. A step is one slot group and one position group of
-the columns c - 1 to c + 1 (one or two position groups). The slot groups are
-walked oldest first, and within a group the lower position group first.
+The table has 16 own places and 16 widening places. A job takes the lowest
+free place of its kind. A place holds the hit's layer, column, base
+``(T - 15) & ~1``, its crossings ``x[17:0]`` from the base, the corrected
+entry and its bad flag, and one pending flag per slot group (9) and position
+group of the columns c - 1 to c + 1 (low, high). The data that the word
+builders read is written into a distributed-RAM copy per port when the job
+enters. The flags, the margin of each place and the candidates of the next
+pick are registers.
 
-Jobs are given out as follows:
+A word of the group with first crossing t0g and position group pg is read by
+the scan in cycle ``R = 2 t0g + 60 + pg[2:1]``. A pick in cycle n issues its
+words in n + 2, and does the following:
 
-- The own job of the pair stage's hit takes the lowest free builder, unless
-  only one builder is free and a widening waits for it.
-- A widening reads its table entry from copy 1 when a builder is free, and
-  loads in the first later cycle without an own job.
-- Widenings are queued in order of release of the new hit, and within one
-  hit its partners in order of layer, then column mod 4, then the older hit
-  of a cell first.
-- A builder with one step left counts as free, so that it takes the next job
-  in the cycle of its last step.
+- Every pending word with ``n + 2 >= R`` is dropped and counted (``evt[4]``).
+  The flags that are already past their read when a job enters are dropped at
+  the write.
+- Each place offers the words of its oldest pending slot group whose way is
+  free in ``n + 2``. The ways of half h scan in cycle c when
+  ``((x & 1) ^ ((x >> 2) & 1)) == h`` with ``x = c - 60``.
+- On each port the first offered word wins, urgent words
+  (``R - (n + 2) <= 4``) first, then in place order (own places 0 to 15, then
+  widening places 16 to 31), the low position group before the high one. The
+  winner's flag is cleared.
+- A place with no flag left is freed at the end of the cycle. A place written
+  in cycle n is offered from n + 1.
 
-The word of a step has bit ``32 i + 8 s + p`` for slot i of the group, slope
-bin s and bin ``8 pg + p``. A bin is set when the table's range of the hit for
-that crossing and either left-right choice reaches it. A step whose word is
-empty hands nothing over. The way and address follow the histogram's mapping,
-``way = 8 ((pg[2:1] + G) mod 2) + ((4 pg[0] + l + 2 G + 3 pg[2:1]) mod 8)``
-and ``addr = {G, pg[2]}`` with ``G = t0g[5:1]``.
+Every issued word therefore lands before its read, outside the scan cycles of
+its way, and one per way and cycle. The offered group of the next pick is
+prepared from registers for both outcomes of the current pick (the head group
+keeps a word, or it is emptied), and the pick selects between them with the
+registered wins.
 
-Cutoff
-------
+Word builders
+-------------
 
-A step in cycle n hands its word over in n + 2. A word of the group with
-first crossing t0g may be handed over only in a cycle ``h <= 2 t0g + 57``.
-Before each step the builder drops every group of the job that is past its
-cutoff and counts its steps as skipped words (``evt[4]``), then steps to the
-oldest open group in the same cycle. A skip therefore costs no cycle, and the
-builder goes on with words that can still be used. A skipped step whose word
-would have been empty is counted as well.
+Each port has a builder. In the cycle after the pick it reads the winning
+place from its own copy and builds the word. The word has bit
+``32 i + 8 s + p`` for slot i of the group, slope bin s and bin ``8 pg + p``.
+A bin is set when the table's range of the hit for that crossing and either
+left-right choice reaches it. The way and address follow the histogram's
+mapping, ``way = 8 ((pg[2:1] + G) mod 2) + ((4 pg[0] + l + 2 G + 3 pg[2:1])
+mod 8)`` and ``addr = {G, pg[2]}`` with ``G = t0g[5:1]``. The word is
+registered and valid in the next cycle. A word whose mask is empty or whose
+entry is uncorrectable takes its port for the cycle and is not issued.
 
 Projection table
 ----------------
@@ -214,16 +235,16 @@ Each copy is two 512 x 72 memories holding entry bits 55:0 and 111:56, each
 with check bits from ``secded64_check`` over ``{8'h00, half}``. Rows 128 to
 511 are unused. Copy 0 is read for every released hit in its first cycle in
 the read stage, and its output then stays until the next hit's read. The
-association path and the own job correct that word. Copy 1 is read for the
-widenings. A widening that waits for its builder holds copy 1.
+association path and the own stage correct that word. Copy 1 is read for the
+widenings. A widening in the read stage holds copy 1 until it moves on.
 
 The read back reads copy 1 in the cycle after ``tbl_re`` and takes it from the
 widenings, which do not start a read while a read back is pending. When a
 widening already holds copy 1, the read back waits for it, and ``tbl_rdata``
-can be late by the cycles the widening waits for a builder. The scrubber reads
-copy 0 only when neither the read stage nor the pair stage holds a hit, and
-copy 1 only when no widening waits, the queue is empty and the fetch buffer
-was empty in the cycle before. These conditions come from registers, so that
+can be late by the cycles the widening waits for a widening place. The
+scrubber reads copy 0 only when neither the read stage nor the pair stage
+holds a hit, and copy 1 only when no widening is in the read stage and the
+fetch buffer was empty in the cycle before. These conditions come from registers, so that
 the read address does not wait for the dispatch.
 
 The scrub pointer ``{copy, address}`` is a triplicated register that walks
@@ -233,8 +254,8 @@ write-back is dropped when the bus writes the same address in the cycle of
 the scrub read or later before the write-back, because the bus data is newer.
 A word that is uncorrectable is counted and left for the next table load.
 
-A job whose entry is uncorrectable steps as usual and hands over no word. The
-hit is still paired and stored, so its partners vote.
+A place whose entry is uncorrectable offers and wins its words as usual, and
+none is issued. The hit is still paired and stored, so its partners vote.
 
 Events
 ------
@@ -258,7 +279,7 @@ bit, which saturates at 4095.
    * - 3
      - Table word uncorrectable in a lookup, read back or scrub read
    * - 4
-     - Vote word skipped at the cutoff
+     - Vote word dropped at its read
    * - 5
      - Hit released
    * - 6
@@ -269,10 +290,10 @@ bit, which saturates at 4095.
 Protected state
 ---------------
 
-The scrub pointer is a ``tmr_reg``. The store, the fetch buffer, the queues
-and the builders are pipeline state. A place ages out within 3072 crossings,
-and the queues and builders drain within a burst, so an upset there disturbs
-only the hits in flight.
+The scrub pointer is a ``tmr_reg``. The store, the fetch buffer, the hit
+table and the builders are pipeline state. A place of the store ages out
+within 3072 crossings, and a table place is freed at the read of its last
+group at the latest, so an upset there disturbs only the hits in flight.
 
 The store has no SECDED. Its 735 distributed-RAM cells (windows, open
 crossings, stamps, cuts, fine times and cell flags) are read by all 32 place
@@ -281,31 +302,34 @@ tests in the cycle of the read, so a check needs a decoder per place on an
 The unit's own decoder for the table's two 56-bit halves takes 524 LUT4, so
 the decoders alone would take about 13,000 LUT4 and add five logic levels in
 front of the place tests, which the cycle does not have. The fetch buffer and
-the queues are registers and distributed RAM that drain within a burst.
+the hit table are registers and distributed RAM that drain within a burst.
 
 Rules fixed here
 ----------------
 
 - ``evt[0]`` counts pairs. The model counts them as ``late_pairs`` and the
   late crossings as ``late_pair_votes``.
-- ``evt[4]`` counts steps, so it can exceed the words that would have
-  reached the histogram.
+- ``evt[4]`` counts dropped flags, the model's ``skipped_words``. A dropped
+  word whose mask would have been empty is counted as well.
 
 Verification
 ------------
 
 ``tb/unit/vote/run.sh`` builds ``tb_vote_gen`` with Verilator and runs the
 cases of ``tests/cases/vote/``, which ``vote_ref.py gen`` writes. For every
-case ``vote_ref.py check`` runs ``VotePath`` on the released hits and
-requires the same release cycles, the same words on the same ports in the same
-cycles, and event counts equal to the model's counters. It also checks the
-association output and entry, the read backs and the cutoff of every word.
-The two lane-order cases must hand over the same words, and the check must
-fail on a model word with one flipped bit.
+case ``vote_ref.py check`` runs ``TablePath`` on the released hits and
+requires the same release cycles, the same table writes (cycle and place),
+the same words (issue cycle, port, way, address, turn and mask) and event
+counts equal to the model's counters. It also checks the association output
+and entry and the read backs, and that every word is issued before its read,
+outside the scan cycles of its way and on the port of its way. The two
+lane-order cases must issue the same words, and the check must fail on a
+model word with one flipped bit. The model does not follow read backs,
+scrubbing, table errors or late releases.
 
-Results of this revision (parent b1a0554), with the design background and the
-burst from ``model/dtt/generator.py``, superlayer 0. Words are those handed
-over, skipped are ``evt[4]``.
+Results of this revision (parent c0cb744), with the design background and the
+burst from ``model/dtt/generator.py``, superlayer 0. Words are those issued,
+dropped are ``evt[4]``.
 
 .. list-table::
    :header-rows: 1
@@ -314,26 +338,26 @@ over, skipped are ``evt[4]``.
      - Content
      - Hits
      - Words
-     - Skipped
+     - Dropped
      - Result
    * - random
      - 170 tracks and 150 noise hits over 700 crossings, some late starts,
        a crowded cell
      - 751
-     - 2,798
-     - 2,660
+     - 5,099
+     - 149
      - pass
    * - background
      - design background, 1,000 crossings
      - 977
-     - 4,231
-     - 690
+     - 4,815
+     - 49
      - pass
    * - lane_order_a, lane_order_b
      - 40 tracks and noise, arriving 1 to 2 and 1 to 9 cycles before release
      - 220
-     - 1,512
-     - 47
+     - 1,543
+     - 15
      - pass, same words
    * - muon_last_slot
      - a muon at the last slot of its group, every hit at the front-end bound
@@ -344,14 +368,14 @@ over, skipped are ``evt[4]``.
    * - five_hits
      - five hits of one start, the last a drift-16 hit of a group's last slot
      - 5
-     - 15
-     - 10
+     - 19
+     - 4
      - pass
    * - burst
      - every lane full for 16 crossings
      - 64
-     - 128
-     - 562
+     - 270
+     - 409
      - pass
    * - widen, aging, late
      - widenings across the stamp wrap, neighbours 4096 and 8192 crossings
@@ -368,8 +392,9 @@ over, skipped are ``evt[4]``.
      -
      - pass
 
-At the design background 690 of 4,921 word steps (14.0 %) are skipped. In the
-burst the release lags its cycle ``E(S)`` by up to 73 cycles.
+At the design background 49 words are dropped against 4,815 issued. In the
+burst the release lags its cycle ``E(S)`` by up to 46 cycles while the table
+is full.
 
 Resources and timing
 --------------------
@@ -378,45 +403,45 @@ The unit was synthesised alone with ``flow/synth.sh vote_gen OUT -GSL=0`` and
 placed and routed out of context with
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
 static --seed N --pre-pack flow/ooc_clocks.py``, on this revision (parent
-b1a0554). The first version's figures are those of its last run.
+c0cb744). The revision-2 figures are those of its last run.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource, one superlayer
-     - First version
+     - Revision 2
      - This unit
      - Budget
    * - LUT4 (logic)
-     - 11,660
      - 12,272
+     - 29,172
      -
    * - CCU2C (carry, two LUTs each)
-     - 1,818
      - 1,698
+     - 2,807
      -
    * - TRELLIS_DPR16X4 (distributed RAM, two LUTs each)
-     - 600
      - 735
+     - 1,312
      -
    * - LUT4-equivalents
-     - 16,496
      - 17,138
+     - 37,410
      - 5,000 (estimate 3,000)
    * - Flip-flops
-     - 4,896
      - 5,999
+     - 8,319
      -
    * - DP16KD
-     - 11
+     - 8 (table)
      - 8 (table)
      - 8
 
-Synthesised alone, the parts come to 9,912 LUT4-equivalents for the store,
-pairing and fetch buffer (``vote_pair``, 1,440 of them distributed RAM), 910
-for each builder (3,640 for four), 1,396 for the table and scrubber, and
-2,190 for the rest (release, association and job entry correction, the
-widening queue, job selection and the event counters).
+Synthesised alone, ``vote_pair`` (store, pairing and fetch buffer) takes
+9,677 LUT4-equivalents, ``vote_select`` (table flags and pick) 17,709 and
+each ``vote_build`` 1,437, of which 148 are its copy of the places. These
+add up to more than the whole unit, in which synthesis merges logic across
+the module boundaries.
 
 .. list-table::
    :header-rows: 1
@@ -425,44 +450,40 @@ widening queue, job selection and the event counters).
      - Fmax (MHz, target 107)
      - Critical path
    * - 1
-     - 71.2, fails
-     - the fetch buffer's priority pick through the select of the widening
-       into the queue
+     - 38.3, fails
+     - winner register of the pick through the builder's place read, drift
+       compares, mask and its non-zero test into ``vote_valid`` (45 cells)
    * - 2
-     - 62.1, fails
-     - windows of the partner places through the union of B's own crossings,
-       the rotation into the job and the one-group test into a builder
+     - 38.4, fails
+     - the same path on another port (48 cells)
+   * - 3
+     - 39.4, fails
+     - a place's registered A group through the offer, the per-port pick and
+       the winner index into ``sel_place`` (24 LUT levels)
 
-Routing takes 70 to 80 % of both paths. The block RAM's clock-to-output delay
-of 4.1 to 4.3 ns leaves about four logic levels behind every table read, so
-each table word goes into a register straight after its syndrome.
+Routing takes 64 to 79 % of the three paths. Synthesis turns the prefix ORs
+of the pick and the builder's compares into long chains of LUTs and carries,
+far deeper than the eight to ten levels that either cycle was laid out for.
 
 Open points
 -----------
 
-- The unit misses 107 MHz by a factor of 1.5 to 1.7. The own job's first
-  step at E + 3 needs its slot groups at the end of the pair stage, which puts
-  the store read, the union over 32 places and the rotation into the job in
-  one cycle. The fetch buffer's pick and select take a second cycle of
-  similar depth. Both are the price of the first word at E + 5 and the first
-  widening word at E + 7.
-- The unit is 3.4 times its budget of 5,000 LUT4-equivalents. The per-place
-  logic of the pair stage (the union of windows, the new crossings of every
-  partner, the write of the open crossings and the fetch buffer's select)
-  comes to an estimated 3,000 of the store's 9,912 by count of its terms,
-  and the 32 place tests with their carries to most of the rest. A table that holds bin masks per drift crossing
-  would remove most of the builders' logic, but changes the table format and
-  the register bus.
-- At the design background 690 of 4,921 word steps (14.0 %) are skipped,
-  mostly words of widenings, whose first word comes at E + 7 at the earliest
-  while the oldest group of a pair can close at E + 5. The model's efficiency
-  has to be measured again with ``VotePath``.
-- In the full-lane burst 562 of 690 steps are skipped, and the release lags
-  by up to 73 cycles.
-- A read back can be late by the cycles that a waiting widening holds copy 1.
+- The unit misses 107 MHz by a factor of 2.7 to 2.8. The pick and the word
+  builder each need their logic restructured, for example the pick's prefix
+  ORs kept as explicit trees and the builder's drift compares replaced by
+  thresholds stored with the place.
+- The unit is 7.5 times its budget of 5,000 LUT4-equivalents and 2.2 times
+  revision 2. The table flags and pick take about 17,700 and the eight
+  builders about 11,500, against estimates of 2,500 and 4,400.
+- In the full-lane burst 409 words are dropped, and the release lags by up
+  to 46 cycles while the table is full.
+- The top level still connects four vote ports to the histogram, so
+  ``make lint`` fails on ``dtt_top`` until it is wired for eight.
+- A read back can be late by the cycles that a widening waits in the read
+  stage for a widening place.
 - The store has no SECDED (see Protected state).
 - Paths from the lane ports, such as the release's age comparison into the
   store rows and the window cut, are not timed out of context.
-- The model does not follow table errors, read backs, late releases or the
-  store sweep. A corrected table word is used in the same cycle, so only an
-  uncorrectable one changes the words.
+- The model does not follow table errors, read backs, scrubbing, late
+  releases or the store sweep. A corrected table word is used in the same
+  cycle, so only an uncorrectable one changes the words.
