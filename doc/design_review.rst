@@ -315,9 +315,11 @@ specification, and the test or run that covers it. A row whose cover is marked
        keeps the place 56 crossings, another aliases the ring turn so the
        word is issued after its scan and lands in the next turn.
      - moderate
-     - Proposed: drop any offered word whose read lies more than 45 cycles
+     - The histogram refuses and counts a word whose read is not 1 to 127
+       cycles ahead of its issue, which stops the turn alias. Proposed for
+       the rest: drop any offered word whose read lies more than 45 cycles
        after its issue, the longest legal lead. Not yet built.
-     - open
+     - ``refuse`` in ``tb/unit/hist``; the rest open
    * - D34
      - The vote generators' own parts come to about 16,000 LUT4-equivalents
        for two against their budget of 10,000, before release, pairing and
@@ -347,5 +349,6 @@ specification, and the test or run that covers it. A row whose cover is marked
        its scan cycle.
      - minor
      - The read-modify-write forwards the vote into the scan read. A scan
-       takes the way when both arrive, and the assertion flags the vote.
-     - ``tb/unit/hist``; the way's assertions
+       takes the way when both arrive, and the bank refuses and counts the
+       vote, which its assertion also flags.
+     - ``last`` and ``refuse`` in ``tb/unit/hist``

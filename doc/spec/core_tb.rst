@@ -181,9 +181,9 @@ except the sweep-done pulse. A count that fails its rule fails the case.
        ``vote_late_release``, ``vote_scrub_write_back``
      - ``vote_gen`` evt 2, 3, 6, 7
      - zero
-   * - ``hist_drops``
-     - ``hist_plane`` evt 0 plus evt 3
-     - the model's ``way_drops``
+   * - ``hist_refused``, ``hist_zero``
+     - ``hist_plane`` evt 0, 3
+     - zero
    * - ``hist_sweep_done``
      - ``hist_plane`` evt 4
      - one, counted from reset
@@ -211,8 +211,8 @@ except the sweep-done pulse. A count that fails its rule fails the case.
      - zero
 
 Counters are kept per superlayer except those of the correlator. The
-histogram ORs its events over the ways, so two drops in the same cycle give
-one pulse and ``hist_drops`` would then be low against the model. Layer-cap
+histogram ORs its events over the ways, so a count of its events counts
+cycles. Layer-cap
 pulses (``seg_sl`` evt 2), ghost drops, matches and primitives beyond two are
 printed for information only.
 
@@ -282,7 +282,9 @@ matching line and the plain run has no such line.
 Results
 -------
 
-Run of base 45032cf with this testbench, receiver latency S + 5. Skipped words
+Run of base 45032cf with this testbench, receiver latency S + 5, with the
+four-builder vote path and the queued ways that the unit had then. At the
+current vote path every case below passes again (``make suites``). Skipped words
 and way drops are the model's counts, which the RTL met wherever the case
 passed. Frames are those of the range, with primitives in parentheses.
 
@@ -437,8 +439,7 @@ What is not checked
   and the lane queues never fill, so back-pressure into ``link_rx`` and late
   releases are not seen.
 - ``assoc_entry`` is not compared, only its effect on the segments.
-- The port of a vote word and the issue order within a way are not compared.
-- ``hist_drops`` cannot tell two drops in one cycle from one.
+- The port of a vote word is not compared, only its way.
 - Table loads, read-back, scrubbing, ECC injection and resets in mid-traffic
   are not exercised, and events before the end of the sweep are not checked.
 - The model's combination count and layer-cap events have no RTL counterpart

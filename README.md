@@ -72,9 +72,9 @@ are skipped and counted, and the shorter back-end schedule.
 
 | Target | Status | Figure | Source |
 |---|---|---|---|
-| Right crossing for at least 95 % of four-hit tracks at the design background | not met in the model | 73.29, 73.36 and 73.59 % on seeds 1 to 3 (120,000 crossings each) with the vote path as built (75.83, 75.64 and 76.71 % at 8cb0a1e, before the vote generator's timing rework); a vote path without a limit on word building would keep 95.35, 94.99 and 95.28 % | `runs/model/background.md` |
+| Right crossing for at least 95 % of four-hit tracks at the design background | met in the model, with the RTL equal to the model at the pins in every CI case | 95.62, 95.42 and 95.47 % on seeds 1 to 3 (120,000 crossings each) with the hit-table vote path as built (73.29, 73.36 and 73.59 % with the four-builder vote path at ec363f2); the pair rule with every word landed keeps 96.28, 96.00 and 96.07 % | `runs/model/background.md`, `runs/vote-path-capacity.md` |
 | Every hit received, counted, spied and associated in the full-lane burst; skipped vote words equal in the model and the RTL | met in simulation | no hit lost in the burst; the vote generator's skip count equals the model's in its unit testbench, and every vote word, scan word, segment and frame of the burst equals the model in the core testbench | `unit-vote-burst`, `core-full_lanes`, `top-full-lanes`, `runs/model/bursts.md` |
-| Histogram protocol model-checked | met | both Murphi models pass for the 16-way plane with its vote queues and drops (72,222 and 666,925 states), and fail on three planted faults | `doc/spec/hist.rst`, `make model` |
+| Histogram protocol model-checked | met | both Murphi models pass for the bank with votes handed straight into the way under the issue rule (67,774 states) and for the read-modify-write pipeline (666,925 states), and fail on four planted faults | `doc/spec/hist.rst`, `make model` |
 | Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 37 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
 | Long runs equal to the model at the pins | met in simulation | the design background (20,064 crossings, 1,012 frames with primitives) and the full-lane burst equal the model frame for frame, and no hit is lost or released late | `make long` at ec363f2, `runs/rev2-c4b6d2c.md` |
@@ -124,44 +124,33 @@ Size and timing
   minutes 50 seconds at c4b6d2c).
 
 Function
-- The model misses the 95 % target with the vote path as built: 73.29,
-  73.36 and 73.59 % on seeds 1 to 3 (76.06 % over the three seeds at
-  8cb0a1e; the timing rework of 6068f66 makes a hit with partners wait for
-  an empty fetch buffer).
-  The vote generator skips about 16 % of the vote words at the design
-  background, mostly while its four word builders are busy with earlier
-  jobs and for widenings, whose first word leaves 7 cycles after the
-  release while the oldest group of a pair can close 5 cycles after it.
-  Even a vote path without a limit on word building (the release-order
-  bound, one hit per cycle and every word 5 cycles after the release) keeps
-  only 95.35, 94.99 and 95.28 %, so the revision-2 interface leaves almost
-  no margin.
+- The efficiency target is met with about half a point of margin (95.42 %
+  on seed 2). Each cycle between release and issue costs about 0.3 points
+  (`runs/vote-path-capacity.md`), so a timing fix of the vote generator
+  that adds a cycle must be measured again on the three seeds.
 - The long runs are not in CI. The association store empties its places
   when bx[11] changes, which assumes that bx counts without jumps (a reset
   empties the store anyway), and the clear costs about 1,600
   LUT4-equivalents per superlayer. The vote generator's store clears old
   places only in idle cycles, so its guarantee against aliased stamps
   depends on the load.
-- The clean five-hit track of `track_five_hits` keeps its segments, but the
-  vote path skips 4 of its words (for crossings before the track's), and
-  the four muons of `review_four_peaks_one_group` lose two superlayer-1
-  segments to skipped words. Both cases match the model at the pins, and
-  both properties are expected failures of the model's own tests
-  (`test_clean_five_hit_track_skips_no_word`,
-  `test_four_peaks_in_one_group_are_sent_in_slot_order`), so `make cases`
-  exits 1 after writing every case.
-- The full-lane burst loses a muon beside it at every offset up to 80
-  crossings after the burst starts, because the burst's widenings are still
-  queued in the vote path past the muon's cutoff (`runs/model/bursts.md`).
-  In the burst, releases lag up to 138 cycles behind ``E(S)``.
+- The full-lane burst loses a muon beside it at offsets up to 16 crossings
+  after the burst starts, while the burst's words fill the hit table and its
+  hits queue on the muon's lanes (`runs/model/bursts.md`). In the vote
+  generator's burst case releases lag up to 46 cycles behind ``E(S)``.
 - Late pair votes at the design background are 5,020 to 5,436 per 120,000
   crossings, because a hit of a group's second slot at k = 15 must start
   within 4 crossings of its stamp. About 60 % of the sent primitives are
   false.
-- The hit stores of the vote generator and of the association are
-  distributed RAM without SECDED, against the requirement that every RAM
-  carries SECDED. Decoders for the 32 places that the vote generator reads
-  per cycle would take about 13,000 LUT4 and five logic levels.
+- The hit stores of the vote generator and of the association, and the
+  eight copies of the vote generator's hit table, are distributed RAM
+  without SECDED, against the requirement that every RAM carries SECDED
+  (review row D32). Decoders for the 32 places that the vote generator's
+  store reads per cycle would take about 13,000 LUT4 and five logic levels.
+- An upset in a hit-table place's base can move its words by up to 64
+  crossings (review row D33). The histogram refuses and counts a word whose
+  read is not 1 to 127 cycles ahead of its issue, which catches the turn
+  alias but not a word moved to a later group of the same turn.
 - The histogram still adds the ring turn through an even-weight column, so a
   stale word with one further flipped bit decodes as a corrected current
   word for 16 of the 64 data bits (review row D29, planned, and
