@@ -2,11 +2,9 @@
 
 Command: `python3 model/figures.py --out runs/model all`
 
-Commit: ec363f2
+Commit: 6354b4e
 
-Vote path: Vote generator of one superlayer, cycle by cycle: release, pairing, hit store, jobs and word builders.
-
-Histogram ways: Cycle model of the histogram ways of one superlayer: which vote words land and which are dropped.
+Vote path: Vote path with a hit table and one word port per pair of ways, cycle by cycle.
 
 Configuration: threshold 4, chi-square cut 256 u^2, pruning tolerance 48 u, match window 256 u.
 
@@ -14,74 +12,73 @@ Each seed runs 120000 crossings at the design background, with 0.992 hits per cr
 
 ## Right-crossing efficiency of four-hit superlayer tracks
 
-| Seed | Four-hit tracks | Found | Efficiency | Slot 0 of the group | Slot 1 of the group | Release-order bound |
+| Seed | Four-hit tracks | Found | Efficiency | Slot 0 of the group | Slot 1 of the group | Pair rule, no word skipped |
 |---|---|---|---|---|---|---|
-| 1 | 4840 | 3547 | 73.29 +- 0.64 % | 77.63 +- 0.84 % | 68.83 +- 0.95 % | 95.35 +- 0.30 % |
-| 2 | 4651 | 3412 | 73.36 +- 0.65 % | 77.52 +- 0.87 % | 69.34 +- 0.95 % | 94.99 +- 0.32 % |
-| 3 | 4813 | 3542 | 73.59 +- 0.64 % | 77.77 +- 0.85 % | 69.52 +- 0.93 % | 95.28 +- 0.31 % |
-| all | 14304 | 10501 | 73.41 +- 0.37 % | | | 95.21 +- 0.18 % |
+| 1 | 4840 | 4628 | 95.62 +- 0.29 % | 96.20 +- 0.39 % | 95.02 +- 0.44 % | 96.28 +- 0.27 % |
+| 2 | 4651 | 4438 | 95.42 +- 0.31 % | 95.76 +- 0.42 % | 95.10 +- 0.44 % | 96.00 +- 0.29 % |
+| 3 | 4813 | 4595 | 95.47 +- 0.30 % | 96.55 +- 0.37 % | 94.42 +- 0.46 % | 96.07 +- 0.28 % |
+| all | 14304 | 13661 | 95.50 +- 0.17 % | | | 96.12 +- 0.16 % |
 
-The target of at least 95 % on each seed is not met. A track is found when a sent primitive of its crossing holds a segment of its superlayer within 512 u of the true position.
+The target of at least 95 % on each seed is met. A track is found when a sent primitive of its crossing holds a segment of its superlayer within 512 u of the true position.
 
-The release-order bound runs the pair rule with hits released one per cycle in (S, lane) order from E(S) and every word of a job handed five cycles after the release of the hit that made it, with no limit on word building and no way drops. Any vote path skips at least its words (6092, 6300, 6380 on the seeds above), so its efficiency is about the most that the interface allows.
+The last column runs the pair rule with every word landed, so the vote path's own losses are the difference between the two.
 
 Lost tracks of all seeds by the first stage that misses them:
 
 | Stage | Tracks |
 |---|---|
-| no candidate within one bin | 3452 |
-| candidate in a neighbouring bin, span misses the slope | 195 |
-| candidate, no passing combination among the first 8 | 133 |
-| segment dropped as a ghost | 23 |
+| candidate in a neighbouring bin, span misses the slope | 229 |
+| no candidate within one bin | 209 |
+| candidate, no passing combination among the first 8 | 170 |
+| segment dropped as a ghost | 32 |
+| segment found, not among the two sent | 3 |
 
 ## Vote words
 
-| Seed | Vote words | Per crossing and superlayer | Skipped | Way drops | Late pair votes |
-|---|---|---|---|---|---|
-| 1 | 993123 | 4.14 | 189938 | 679 | 5020 |
-| 2 | 994077 | 4.14 | 191668 | 604 | 5436 |
-| 3 | 995533 | 4.15 | 190591 | 601 | 5425 |
+| Seed | Vote words | Per crossing and superlayer | Skipped | Late pair votes |
+|---|---|---|---|---|
+| 1 | 1158707 | 4.83 | 10494 | 5020 |
+| 2 | 1161760 | 4.84 | 10388 | 5436 |
+| 3 | 1161928 | 4.84 | 10708 | 5425 |
 
-Way drops by cause: late 1884.
-
-| Cycles from handover to the cutoff, seed 1 | words (40 means 40 or more) |
+| Cycles from issue to the scan read, seed 1 | words (40 means 40 or more) |
 |---|---|
-| 0 | 31035 |
-| 1 | 36082 |
-| 2 | 53359 |
-| 3 | 71171 |
-| 4 | 65102 |
-| 5 | 60595 |
-| 6 | 77243 |
-| 7 | 61161 |
-| 8 | 56241 |
-| 9 | 64838 |
-| 10 | 50838 |
-| 11 | 45050 |
-| 12 | 51409 |
-| 13 | 39175 |
-| 14 | 34074 |
-| 15 | 37667 |
-| 16 | 27622 |
-| 17 | 22904 |
-| 18 | 24852 |
-| 19 | 17784 |
-| 20 | 14708 |
-| 21 | 14732 |
-| 22 | 10709 |
-| 23 | 8135 |
-| 24 | 6789 |
-| 25 | 4392 |
-| 26 | 2779 |
-| 27 | 1473 |
-| 28 | 709 |
-| 29 | 323 |
-| 30 | 102 |
-| 31 | 46 |
-| 32 | 16 |
-| 33 | 8 |
+| 1 | 10212 |
+| 2 | 22133 |
+| 3 | 3876 |
+| 4 | 126562 |
+| 5 | 33476 |
+| 6 | 61714 |
+| 7 | 136411 |
+| 9 | 111818 |
+| 10 | 81840 |
+| 11 | 15972 |
+| 12 | 125276 |
+| 13 | 32770 |
+| 14 | 45844 |
+| 15 | 88864 |
+| 17 | 60513 |
+| 18 | 41241 |
+| 19 | 4999 |
+| 20 | 58382 |
+| 21 | 12367 |
+| 22 | 18647 |
+| 23 | 27856 |
+| 25 | 17049 |
+| 26 | 6548 |
+| 27 | 1368 |
+| 28 | 8228 |
+| 29 | 607 |
+| 30 | 2084 |
+| 31 | 1106 |
+| 33 | 652 |
+| 34 | 73 |
+| 35 | 127 |
+| 36 | 83 |
+| 38 | 8 |
+| 39 | 1 |
 
-The smallest lead before the cutoff over all seeds is 0 cycles.
+The smallest lead before the scan read over all seeds is 1 cycles.
 
 | Hits of one superlayer with one lane start, all seeds | crossings |
 |---|---|
@@ -114,46 +111,46 @@ The smallest lead before the cutoff over all seeds is 0 cycles.
 
 ## False primitives
 
-10438 of 17881 sent primitives hold no segment of a muon of their crossing, 0.0290 per crossing. Their segments, by the nearest muon within 16 crossings and 2048 u:
+13134 of 21745 sent primitives hold no segment of a muon of their crossing, 0.0365 per crossing. Their segments, by the nearest muon within 16 crossings and 2048 u:
 
 | Segment | Count |
 |---|---|
-| after a muon, 3 hits | 3017 |
-| after a muon, 4 hits | 49 |
-| before a muon, 3 hits | 5981 |
-| before a muon, 4 hits | 118 |
-| no muon near, 3 hits | 1338 |
-| no muon near, 4 hits | 29 |
+| after a muon, 3 hits | 2780 |
+| after a muon, 4 hits | 48 |
+| before a muon, 3 hits | 8449 |
+| before a muon, 4 hits | 164 |
+| no muon near, 3 hits | 1803 |
+| no muon near, 4 hits | 33 |
 
 ## Candidates and combinations, seed 1
 
 | Candidates per voted slot | slots |
 |---|---|
-| 0 | 207100 |
-| 1 | 23257 |
-| 2 | 656 |
+| 0 | 200862 |
+| 1 | 28502 |
+| 2 | 1846 |
 
 | Combinations per candidate | candidates (16 means 16 or more) |
 |---|---|
-| 0 | 2344 |
-| 1 | 1105 |
-| 2 | 1247 |
-| 3 | 858 |
-| 4 | 882 |
-| 5 | 1302 |
-| 6 | 1614 |
-| 7 | 1217 |
-| 8 | 906 |
-| 9 | 2214 |
-| 10 | 408 |
-| 11 | 2894 |
-| 12 | 522 |
-| 13 | 620 |
-| 14 | 202 |
-| 15 | 226 |
-| 16 | 6008 |
+| 0 | 3064 |
+| 1 | 1546 |
+| 2 | 1681 |
+| 3 | 1096 |
+| 4 | 1161 |
+| 5 | 1678 |
+| 6 | 2186 |
+| 7 | 1474 |
+| 8 | 1211 |
+| 9 | 3035 |
+| 10 | 552 |
+| 11 | 3709 |
+| 12 | 690 |
+| 13 | 806 |
+| 14 | 288 |
+| 15 | 303 |
+| 16 | 7714 |
 
-The mean is 9.78 combinations per candidate, the maximum 140.
+The mean is 9.73 combinations per candidate, the maximum 140.
 
 ## Counters
 
@@ -161,13 +158,13 @@ The mean is 9.78 combinations per candidate, the maximum 140.
 |---|---|---|---|
 | assoc_store_drops_sl0 | 19 | 14 | 22 |
 | assoc_store_drops_sl1 | 19 | 15 | 22 |
-| combination_overflow_sl0 | 47556 | 43183 | 45844 |
-| combination_overflow_sl1 | 46416 | 41584 | 46339 |
+| combination_overflow_sl0 | 61878 | 56828 | 60782 |
+| combination_overflow_sl1 | 60182 | 53692 | 59008 |
 | ecc_uncorrectable | 0 | 0 | 0 |
-| extra_peaks_sl0 | 4 | 3 | 9 |
-| extra_peaks_sl1 | 1 | 10 | 8 |
-| ghosts_dropped_sl0 | 1319 | 1228 | 1264 |
-| ghosts_dropped_sl1 | 1216 | 1244 | 1308 |
+| extra_peaks_sl0 | 48 | 24 | 54 |
+| extra_peaks_sl1 | 23 | 34 | 45 |
+| ghosts_dropped_sl0 | 1789 | 1647 | 1748 |
+| ghosts_dropped_sl1 | 1672 | 1620 | 1729 |
 | late_pair_votes_sl0 | 2546 | 2824 | 2801 |
 | late_pair_votes_sl1 | 2474 | 2612 | 2624 |
 | link_count | 0 | 0 | 0 |
@@ -175,15 +172,15 @@ The mean is 9.78 combinations per candidate, the maximum 140.
 | link_parity | 0 | 0 | 0 |
 | link_sync | 0 | 0 | 0 |
 | link_tail_without_head | 0 | 0 | 0 |
-| overflow_candidates_sl0 | 6576 | 6249 | 6394 |
-| overflow_candidates_sl1 | 6518 | 6224 | 6423 |
+| overflow_candidates_sl0 | 8595 | 8329 | 8426 |
+| overflow_candidates_sl1 | 8502 | 8013 | 8177 |
 | primitives_not_ready | 0 | 0 | 0 |
-| primitives_not_sent | 3 | 3 | 4 |
-| skipped_words_sl0 | 96023 | 98076 | 98420 |
-| skipped_words_sl1 | 93915 | 93592 | 92171 |
+| primitives_not_sent | 15 | 12 | 16 |
+| skipped_words_sl0 | 5200 | 5217 | 5561 |
+| skipped_words_sl1 | 5294 | 5171 | 5147 |
 | store_overflow_sl0 | 279 | 272 | 264 |
 | store_overflow_sl1 | 254 | 244 | 278 |
-| way_drops_sl0 | 355 | 304 | 310 |
-| way_drops_sl1 | 324 | 300 | 291 |
+| way_drops_sl0 | 0 | 0 | 0 |
+| way_drops_sl1 | 0 | 0 | 0 |
 
-Run times: seed 1 411 s, seed 2 434 s, seed 3 419 s.
+Run times: seed 1 478 s, seed 2 488 s, seed 3 464 s.
