@@ -65,27 +65,29 @@ Runs outside CI:
 ## Status
 
 Each row names the run its figure comes from. The test results, synthesis
-and packing figures are from `.ci/run` on a clean clone of commit ec363f2,
-which passed in 9 minutes 53 seconds. The data path follows revision 2 of the plan: slot
-groups of two crossings, a vote path sized for the mean rate whose late words
-are skipped and counted, and the shorter back-end schedule.
+and packing figures are from `.ci/run` on a clean clone of commit 714860c,
+which passed in 18 minutes 10 seconds; later commits change documents and
+records only. The data path follows revision 3 of the plan: slot groups of
+two crossings, a vote path sized for the mean rate whose words go straight
+into the histogram's ways before their own scan read, late words skipped
+and counted, and the shorter back-end schedule.
 
 | Target | Status | Figure | Source |
 |---|---|---|---|
 | Right crossing for at least 95 % of four-hit tracks at the design background | met in the model, with the RTL equal to the model at the pins in every CI case | 95.62, 95.42 and 95.47 % on seeds 1 to 3 (120,000 crossings each) with the hit-table vote path as built (73.29, 73.36 and 73.59 % with the four-builder vote path at ec363f2); the pair rule with every word landed keeps 96.28, 96.00 and 96.07 % | `runs/model/background.md`, `runs/vote-path-capacity.md` |
-| Every hit received, counted, spied and associated in the full-lane burst; skipped vote words equal in the model and the RTL | met in simulation | no hit lost in the burst; the vote generator's skip count equals the model's in its unit testbench, and every vote word, scan word, segment and frame of the burst equals the model in the core testbench | `unit-vote-burst`, `core-full_lanes`, `top-full-lanes`, `runs/model/bursts.md` |
+| Every hit received, counted, spied and associated in the full-lane burst; skipped vote words equal in the model and the RTL | met in simulation | no hit lost in the burst; the vote generator's words and skip count equal the model's in its unit testbench, and every vote word, scan word, segment and frame of the burst equals the model in the core testbench | `unit-vote-burst`, `core-full_lanes`, `top-full-lanes`, `runs/model/bursts.md` |
 | Histogram protocol model-checked | met | both Murphi models pass for the bank with votes handed straight into the way under the issue rule (67,774 states) and for the read-modify-write pipeline (666,925 states), and fail on four planted faults | `doc/spec/hist.rst`, `make model` |
-| Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 37 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
+| Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 38 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
-| Long runs equal to the model at the pins | met in simulation | the design background (20,064 crossings, 1,012 frames with primitives) and the full-lane burst equal the model frame for frame, and no hit is lost or released late | `make long` at ec363f2, `runs/rev2-c4b6d2c.md` |
-| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 219,198 logic cells (262 %) and 75,612 flip-flops (90 %) | `runs/rev2-c4b6d2c.md` |
-| Fits the device | open | 182,118 LUT4-equivalents against 83,640 and the plan's budget of 66,500; every unit of the data path is over its budget; flip-flops (75,612), EBRs (122) and multipliers (68) fit | `runs/rev2-c4b6d2c.md`, review row D24 |
+| Long runs equal to the model at the pins | not rerun on revision 3 | at ec363f2, with the four-builder vote path, the design background (20,064 crossings, 1,012 frames with primitives) and the full-lane burst equalled the model frame for frame | `make long`, `runs/rev2-c4b6d2c.md` |
+| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 238,394 logic cells (285 %) and 78,954 flip-flops (94 %) | `runs/rev3-714860c.md` |
+| Fits the device | open | 205,370 LUT4-equivalents against 83,640 and the plan's budget of 66,500 (182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (78,954), EBRs (122) and multipliers (68) fit | `runs/rev3-714860c.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
 | Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 219 of 226 upsets pass at 1b467fd, every one in a triplicated class among them; the 7 failures are in the same four plain classes as before; the negative check held | `runs/faults-1b467fd.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 113.4 and 116.2 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 71.2 and 62.1, segment finder 87.1 on seed 1 (85.6 and 83.7 before its store clear); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev2-c4b6d2c.md` |
+| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 38.3, 38.4 and 39.4 (71.2 and 62.1 with the four builders), segment finder 87.1 on seed 1 (85.6 and 83.7 before its store clear); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev3-714860c.md`, `runs/rev2-c4b6d2c.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
 | Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of 1b467fd; four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/smoke-1b467fd.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at 6b942b4 | `make four-state`, `runs/rev2-c4b6d2c.md` |
@@ -98,30 +100,33 @@ miss with the same reason.
 
 Size and timing
 - The design does not fit the device (review row D24). The units synthesised
-  alone add up to 182,118 LUT4-equivalents against 83,640 and the plan's
-  budget of 66,500 (`runs/rev2-c4b6d2c.md`, CI of ec363f2): segment
-  finders 75,710 (budget 17,000), histogram planes 41,606 (18,000), vote generators 34,276
-  (10,000), link receivers 16,458 (10,500), correlator and framer 6,782
-  (3,500). The segment finder's association enumerates the first 8
-  combinations of a candidate in one pass (24,961 per superlayer), and the
-  histogram's 64 vote queues cost more than its 16 read-modify-write
-  pipelines (11,368 against 9,024 per superlayer). Place and route at full
-  size therefore has not run, and every clock, hold, the copy bands and the
-  routed delays of the clock crossings are unchecked.
-- Out of context the vote generator reaches 71.2 and 62.1 MHz against 107
-  (46.5 and 45.9 before its last rework). Keeping the first own word at 5
-  cycles and the first widening word at 7 cycles after the release forces
-  the store read, the union over the 32 places around a hit and the rotation
-  into one cycle, and the fetch pick and select into another; routing is 70
-  to 80 % of both worst paths, and the block RAM's clock-to-output delay
-  (4.1 to 4.3 ns) leaves about four logic levels after every table read.
+  alone add up to 205,370 LUT4-equivalents against 83,640 and the plan's
+  budget of 66,500 (`runs/rev3-714860c.md`, CI of 714860c): segment
+  finders 75,710 (budget 17,000), vote generators 74,820 (10,000),
+  histogram planes 24,314 (18,000), link receivers 16,458 (10,500),
+  correlator and framer 6,782 (3,500). The segment finder's association
+  enumerates the first 8 combinations of a candidate in one pass (24,961
+  per superlayer), and the vote generator's hit table and pick take 17,709
+  per superlayer. Place and route at full size therefore has not run, and
+  every clock, hold, the copy bands and the routed delays of the clock
+  crossings are unchecked.
+- Out of context the vote generator reaches 38.3, 38.4 and 39.4 MHz against
+  107 on seeds 1 to 3, and it is 37,410 LUT4-equivalents per superlayer,
+  against 71.2 and 62.1 MHz and 17,138 with the four builders of revision 2
+  (`runs/rev3-714860c.md`). Synthesis turns the pick's prefix ORs and the
+  builder's drift compares into chains of 24 to 48 cells, and routing is 64
+  to 79 % of the worst paths. The pick as explicit trees and drift
+  thresholds stored with each place are the next steps; a place that waits a
+  cycle before offering its next group keeps only about 94.5 %.
 - The segment finder reaches 87.1 MHz on seed 1 at ec363f2 (85.6 and 83.7
   on seeds 1 and 2 before its store clear), with association stages 6 to 7
   as its worst path (11.48 ns, 8.91 ns of it routing). Its association takes
   12 cycles against the plan's 8, so no stage can be added without moving
   the output cycle. Hold is not reported out of context.
-- `.ci/run` took 9 minutes 53 seconds on a clean clone of ec363f2 (7
-  minutes 50 seconds at c4b6d2c).
+- `.ci/run` took 18 minutes 10 seconds on a clean clone of 714860c (9
+  minutes 53 seconds at ec363f2). Verilator's lint of the whole design now
+  takes about 5 minutes, most of it the conversion of the vote generator's
+  pick, and the lint and the planted fault that lint catches both pay it.
 
 Function
 - The efficiency target is met with about half a point of margin (95.42 %
@@ -215,6 +220,10 @@ Function
   keep stray identities for up to four groups after a jump of `bx`.
 
 Verification not yet built or run
+- Upset injection, the netlist smoke test, the four-state run, line coverage
+  and `make long` were not rerun on revision 3 of the vote path; the figures
+  below are those of the four-builder vote path. The hit table's places and
+  pick have no upset hook yet.
 - Upset injection gives 219 of 226 at 1b467fd (`runs/faults-1b467fd.md`),
   and the netlist smoke test passes there (`runs/smoke-1b467fd.md`).
   The four-state run passes at 6b942b4, and line coverage is 97.0 % there
