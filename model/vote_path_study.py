@@ -10,8 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dtt import generator, tablepath  # noqa: E402
 from dtt.evaluate import efficiency  # noqa: E402
-from dtt.geometry import address_of, group_of, release_cycle, turn_of, way_of  # noqa: E402
-from dtt.pairs import BoundWord, PairVotes, RuleVotes, hit_words  # noqa: E402
+from dtt.geometry import address_of, group_of, turn_of, way_of  # noqa: E402
+from dtt.pairs import BoundWord, RuleVotes, hit_words, pair_in_release_order  # noqa: E402
 from dtt.trigger import TriggerModel  # noqa: E402
 
 
@@ -22,13 +22,7 @@ def ideal(ports):
 
     class Ideal(RuleVotes):
         def run(self, hits):
-            pairing = PairVotes(self.sl)
-            released = {}
-            cycle = None
-            for hit in sorted(hits, key=lambda h: (h.start, h.lane)):
-                cycle = release_cycle(hit.start) if cycle is None else max(release_cycle(hit.start), cycle + 1)
-                released[id(hit)] = cycle
-                pairing.receive(hit)
+            pairing, released = pair_in_release_order(self.sl, hits)
             self.hits, self.pairs = pairing.hits, pairing.pairs
             self.counters.update(pairing.counters)
             self.counters["skipped_words"] += 0

@@ -125,6 +125,19 @@ def add_word(planes, t0g, pg, layer, mask):
 BoundWord = namedtuple("BoundWord", "cycle way addr turn t0g pg layer mask")
 
 
+def pair_in_release_order(sl, hits):
+    """The pair rule over hits in (S, lane) order, released one per cycle from E(S), and the release
+    cycle of every hit by id."""
+    pairing = PairVotes(sl)
+    released = {}
+    cycle = None
+    for hit in sorted(hits, key=lambda h: (h.start, h.lane)):
+        cycle = release_cycle(hit.start) if cycle is None else max(release_cycle(hit.start), cycle + 1)
+        released[id(hit)] = cycle
+        pairing.receive(hit)
+    return pairing, released
+
+
 class RuleVotes:
     """Every word of the pair rule lands: hits released one per cycle in (S, lane) order from E(S),
     every word of a job issued six cycles after the release of the hit that made it, and no word
@@ -137,13 +150,7 @@ class RuleVotes:
         self.pairs = []
 
     def run(self, hits):
-        pairing = PairVotes(self.sl)
-        released = {}
-        cycle = None
-        for hit in sorted(hits, key=lambda h: (h.start, h.lane)):
-            cycle = release_cycle(hit.start) if cycle is None else max(release_cycle(hit.start), cycle + 1)
-            released[id(hit)] = cycle
-            pairing.receive(hit)
+        pairing, released = pair_in_release_order(self.sl, hits)
         self.hits, self.pairs = pairing.hits, pairing.pairs
         self.counters.update(pairing.counters)
         self.counters["skipped_words"] += 0
