@@ -65,9 +65,9 @@ Runs outside CI:
 ## Status
 
 Each row names the run its figure comes from. The test results, synthesis
-and packing figures are from `.ci/run` on a clean clone of commit 714860c,
-which passed in 18 minutes 10 seconds; later commits change documents and
-records only. The data path follows revision 3 of the plan: slot groups of
+and packing figures are from `.ci/run` on a clean clone of commit 97a35cf,
+which passed in 17 minutes 43 seconds (the synthesis and packing figures are
+the same as at 714860c, whose RTL it shares). The data path follows revision 3 of the plan: slot groups of
 two crossings, a vote path sized for the mean rate whose words go straight
 into the histogram's ways before their own scan read, late words skipped
 and counted, and the shorter back-end schedule.
@@ -123,7 +123,7 @@ Size and timing
   as its worst path (11.48 ns, 8.91 ns of it routing). Its association takes
   12 cycles against the plan's 8, so no stage can be added without moving
   the output cycle. Hold is not reported out of context.
-- `.ci/run` took 18 minutes 10 seconds on a clean clone of 714860c (9
+- `.ci/run` took 17 minutes 43 seconds on a clean clone of 97a35cf (9
   minutes 53 seconds at ec363f2). Verilator's lint of the whole design now
   takes about 5 minutes, most of it the conversion of the vote generator's
   pick, and the lint and the planted fault that lint catches both pay it.
