@@ -38,8 +38,10 @@ package fit_pkg;
 
   // Row r < 16 holds the four-layer combinations with o0 = r / 4 and o1 = r mod 4, bit 4 o2 + o3.
   // Row 16 + 4 (set - 1) + oa holds the three-layer set with first option oa, bit 4 ob + oc.
-  // Combination 16 r + bit is then the index in the enumeration order.
-  function automatic logic [15:0] row_bits(input pair_fits_t fits, input int row);
+  // Combination 16 r + bit is then the index in the enumeration order. with2[o0][o1] holds
+  // the options of layer 2 that fit with o0 and o1, and with3[o0][o1] those of layer 3.
+  function automatic logic [15:0] row_bits(input pair_fits_t fits, input logic [3:0][3:0][3:0] with2,
+                                           input logic [3:0][3:0][3:0] with3, input int row);
     logic [15:0] bits;
     int          high, low;
 
@@ -48,8 +50,7 @@ package fit_pkg;
     for (int ob = 0; ob < 4; ob++)
       for (int oc = 0; oc < 4; oc++) begin
         if (row < 16)
-          bits[4 * ob + oc] = fits[0][high][low] && fits[1][high][ob] && fits[2][high][oc]
-                              && fits[3][low][ob] && fits[4][low][oc] && fits[5][ob][oc];
+          bits[4 * ob + oc] = with2[high][low][ob] && with3[high][low][oc] && fits[5][ob][oc];
         else if (row < 20)
           bits[4 * ob + oc] = fits[0][low][ob] && fits[1][low][oc] && fits[3][ob][oc];
         else if (row < 24)

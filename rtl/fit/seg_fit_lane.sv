@@ -9,13 +9,12 @@ module seg_fit_lane
   input  logic                  in_valid,
   input  combo_t                in_combo,
   input  logic [3:0][3:0][12:0] in_y,        // [layer][option], x - 1024 bin
-  input  logic [5:0]            in_bin,
 
   // five cycles later
   output logic                  out_valid,
   output combo_t                out_combo,
-  output logic [15:0]           out_chi2,
-  output logic [3:0][16:0]      out_x
+  output logic                  out_full,    // all four layers
+  output logic [15:0]           out_chi2
 );
 
   // PIPELINE TAG
@@ -34,6 +33,7 @@ module seg_fit_lane
       tag4      <= '0;
       out_valid <= 1'b0;
       out_combo <= '0;
+      out_full  <= 1'b0;
     end else begin
       tag1      <= '{valid: in_valid, combo: in_combo};
       tag2      <= tag1;
@@ -41,6 +41,7 @@ module seg_fit_lane
       tag4      <= tag3;
       out_valid <= tag4.valid;
       out_combo <= tag4.combo;
+      out_full  <= tag4.combo.set == 3'd0;
     end
   end
 
@@ -49,8 +50,6 @@ module seg_fit_lane
   // of a missing layer cancels, so it is not cleared.
   logic signed [12:0] y [4];
   logic signed [15:0] s1_lead, s1_trail, s1_lead2, s1_trail2;
-  logic [3:0][12:0]   s1_y;
-  logic [5:0]         s1_bin;
 
   always_comb
     for (int l = 0; l < 4; l++) y[l] = $signed(in_y[l][in_combo.option[l]]);
@@ -69,11 +68,9 @@ module seg_fit_lane
     endcase
     s1_lead2  <= y0 + (y2 <<< 1) + y2;
     s1_trail2 <= (y1 <<< 1) + y1 + y3;
-    for (int l = 0; l < 4; l++) s1_y[l] <= in_y[l][in_combo.option[l]];
-    s1_bin <= in_bin;
   end
 
-  // CONTRASTS AND POSITIONS
+  // CONTRASTS
   function automatic logic signed [9:0] saturate_contrast(input logic signed [15:0] value);
     if (value > 16'sd511)  return 10'sd511;
     if (value < -16'sd511) return -10'sd511;
@@ -81,12 +78,10 @@ module seg_fit_lane
   endfunction
 
   logic signed [9:0] s2_e1, s2_e2;
-  logic [3:0][16:0]  s2_x, s3_x, s4_x;
 
   always_ff @(posedge clk) begin
     s2_e1 <= saturate_contrast(s1_lead - s1_trail);
     s2_e2 <= (tag1.combo.set == 3'd0) ? saturate_contrast(s1_lead2 - s1_trail2) : 10'sd0;
-    for (int l = 0; l < 4; l++) s2_x[l] <= {7'({1'b0, s1_bin} + 7'($signed(s1_y[l][12:10]))), s1_y[l][9:0]};
   end
 
   // SQUARES
@@ -95,19 +90,19 @@ module seg_fit_lane
   always_ff @(posedge clk) begin
     s3_sq1 <= 18'(s2_e1 * s2_e1);
     s3_sq2 <= 18'(s2_e2 * s2_e2);
-    s3_x   <= s2_x;
   end
 
   // RESIDUAL SUM
   localparam logic [17:0] Q_MAX = 18'h3ffff;
 
   logic [17:0] s4_q;
+  logic [15:0] s4_scale;   // FIT_R of the set, looked up here to keep the table off the multiplier
 
   always_ff @(posedge clk) begin
     automatic logic [20:0] q = (tag3.combo.set == 3'd0) ? (21'(s3_sq1) << 2) + 21'(s3_sq1) + 21'(s3_sq2)
                                                         : 21'(s3_sq1);
-    s4_q <= (q[20:18] != '0) ? Q_MAX : q[17:0];
-    s4_x <= s3_x;
+    s4_q     <= (q[20:18] != '0) ? Q_MAX : q[17:0];
+    s4_scale <= FIT_R[(tag3.combo.set > 3'd4) ? 3'd0 : tag3.combo.set];
   end
 
   // SCALE
@@ -116,11 +111,8 @@ module seg_fit_lane
   logic [33:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign product = 34'(s4_q) * 34'(FIT_R[(tag4.combo.set > 3'd4) ? 3'd0 : tag4.combo.set]);
+  assign product = 34'(s4_q) * 34'(s4_scale);
 
-  always_ff @(posedge clk) begin
-    out_chi2 <= product[32:17];
-    out_x    <= s4_x;
-  end
+  always_ff @(posedge clk) out_chi2 <= product[32:17];
 
 endmodule

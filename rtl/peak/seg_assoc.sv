@@ -194,28 +194,40 @@ module seg_assoc
     end
 
   // STAGE 0, BANK ROWS
-  // The rows are registered once per layer, so that the store read starts at a register
-  // with a small fan-out.
+  // The rows, the bank use and t0 are registered once per layer, so that the store read
+  // starts at a register with a small fan-out. The copies are kept, because synthesis
+  // would otherwise merge them back into one register.
   logic                 c0_valid;
   candidate_t           c0;
   logic [3:0][3:0][3:0] c0_row;     // [layer][bank]
+  logic [3:0][3:0]      c0_use;     // [layer][bank]
+  logic [3:0][11:0]     c0_t0;      // [layer]
   logic [3:0][1:0]      c0_delta;
-  logic [3:0]           c0_use;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       c0_valid <= 1'b0;
       c0       <= '0;
-      c0_row   <= '0;
       c0_delta <= '0;
-      c0_use   <= '0;
     end else begin
       c0_valid <= cand_valid;
       c0       <= cand;
       c0_delta <= bank_delta;
-      c0_use   <= bank_use;
-      for (int l = 0; l < 4; l++)
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      c0_row <= '0;
+      c0_use <= '0;
+      c0_t0  <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        c0_use[l] <= bank_use;
+        c0_t0[l]  <= cand.t0;
         for (int r = 0; r < 4; r++) c0_row[l][r] <= bank_col[r][5:2];
+      end
     end
   end
 
@@ -304,29 +316,37 @@ module seg_assoc
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      s1_valid   <= 1'b0;
-      s1         <= '0;
-      s1_place   <= '0;
-      s1_delta   <= '0;
-      s1_span_lo <= '0;
-      s1_span_hi <= '0;
+      s1_valid <= 1'b0;
+      s1       <= '0;
+      s1_place <= '0;
     end else begin
       s1_valid <= c0_valid;
       s1       <= c0;
-      for (int l = 0; l < 4; l++) begin
-        s1_delta[l]   <= c0_delta;
-        s1_span_lo[l] <= c0.span_lo;
-        s1_span_hi[l] <= c0.span_hi;
+      for (int l = 0; l < 4; l++)
         for (int r = 0; r < 4; r++)
           for (int p = 0; p < N_PLACE; p++) begin
             automatic logic [11:0] stamp, k;
             automatic logic [4:0]  fine;
             automatic logic [3:0]  last;
             {stamp, fine, last} = record[l][r][p];
-            k = stamp - c0.t0;
-            s1_place[l][r][p] <= '{ok: c0_use[r] && valid[l][r][c0_row[l][r]][p] && k[11:4] == '0 && last >= k[3:0],
+            k = stamp - c0_t0[l];
+            s1_place[l][r][p] <= '{ok: c0_use[l][r] && valid[l][r][c0_row[l][r]][p] && k[11:4] == '0 && last >= k[3:0],
                                    drift: {k[3:0], fine}};
           end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      s1_delta   <= '0;
+      s1_span_lo <= '0;
+      s1_span_hi <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        s1_delta[l]   <= c0_delta;
+        s1_span_lo[l] <= c0.span_lo;
+        s1_span_hi[l] <= c0.span_hi;
       end
     end
   end
@@ -460,16 +480,32 @@ module seg_assoc
     end
   end
 
-  // STAGE 5, KEPT HITS, OPTIONS AND POSITIONS
+  // STAGE 5, KEPT HITS, OPTIONS, POSITIONS AND PAIR WINDOWS
   // The last merge of the kept hits feeds the options directly. y = x - 1024 b, from
-  // -2047 to 2559.
-  logic                    s5_valid;
-  candidate_t              s5;
-  logic [3:0][3:0]         s5_option;   // [layer][option]
-  logic [3:0][3:0][12:0]   s5_y;
-  logic signed [13:0]      bound_lo [1:3];   // on y2 - y1
-  logic signed [13:0]      bound_hi [1:3];
-  kept_hit_t [3:0][1:0]    s5_hit;
+  // -2047 to 2559. A pair fits when y_b - high <= y_a <= y_b - low. Both ends are formed
+  // here beside y_b, from the same column and drift, so that stage 6 only compares.
+  // edge_low and edge_high are y_b - high and y_b - low at column offset 0 and drift 0.
+  two_t [3:0]         kept;
+  logic signed [13:0] edge_low  [1:3][1:3];   // [upper layer][distance]
+  logic signed [13:0] edge_high [1:3][1:3];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) kept[l] = merge_two(s4_pair[l][0], s4_pair[l][1]);
+    for (int b = 1; b < 4; b++)
+      for (int n = 1; n < 4; n++) begin
+        automatic logic signed [13:0] origin = 14'((b % 2 == 0) ? 512 - 2048 : 1024 - 2048);
+        edge_low[b][n]  = origin - half_hi_rom[n][s4.span_hi] - 14'(prune_tol);
+        edge_high[b][n] = origin - half_lo_rom[n][s4.span_lo] + 14'(prune_tol);
+      end
+  end
+
+  logic                        s5_valid;
+  candidate_t                  s5;
+  logic [3:0][3:0]             s5_option;   // [layer][option]
+  logic [3:0][3:0][12:0]       s5_y;
+  logic signed [13:0]          s5_low  [1:3][1:3][4];   // [upper layer][distance][option]
+  logic signed [13:0]          s5_high [1:3][1:3][4];
+  kept_hit_t [3:0][1:0]        s5_hit;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -478,73 +514,100 @@ module seg_assoc
       s5_option <= '0;
       s5_y      <= '0;
       s5_hit    <= '0;
-      for (int n = 1; n <= 3; n++) begin
-        bound_lo[n] <= '0;
-        bound_hi[n] <= '0;
-      end
+      for (int b = 1; b < 4; b++)
+        for (int n = 1; n < 4; n++)
+          for (int ob = 0; ob < 4; ob++) begin
+            s5_low[b][n][ob]  <= '0;
+            s5_high[b][n][ob] <= '0;
+          end
     end else begin
       s5_valid <= s4_valid;
       s5       <= s4;
-      for (int n = 1; n <= 3; n++) begin
-        bound_lo[n] <= half_lo_rom[n][s4.span_lo] - 14'(prune_tol);
-        bound_hi[n] <= half_hi_rom[n][s4.span_hi] + 14'(prune_tol);
-      end
-      for (int l = 0; l < 4; l++) begin
-        /* verilator lint_off UNUSEDSIGNAL */
-        automatic two_t kept = merge_two(s4_pair[l][0], s4_pair[l][1]);
-        /* verilator lint_on UNUSEDSIGNAL */
+      for (int l = 0; l < 4; l++)
         for (int h = 0; h < 2; h++) begin
-          automatic logic signed [12:0] base = 13'(1024 * (int'(kept[h].delta) - 2) + ((l % 2 == 0) ? 512 : 1024));
-          s5_hit[l][h] <= '{delta: kept[h].delta, drift: kept[h].drift};
+          automatic logic signed [12:0] base = 13'(1024 * (int'(kept[l][h].delta) - 2) + ((l % 2 == 0) ? 512 : 1024));
+          s5_hit[l][h] <= '{delta: kept[l][h].delta, drift: kept[l][h].drift};
           for (int lr = 0; lr < 2; lr++) begin
-            s5_option[l][2 * h + lr] <= !kept[h].late && kept[h].lr[lr];
-            s5_y[l][2 * h + lr]      <= (lr != 0) ? base + 13'(kept[h].drift) : base - 13'(kept[h].drift);
+            s5_option[l][2 * h + lr] <= !kept[l][h].late && kept[l][h].lr[lr];
+            s5_y[l][2 * h + lr]      <= (lr != 0) ? base + 13'(kept[l][h].drift) : base - 13'(kept[l][h].drift);
           end
         end
-      end
+      for (int b = 1; b < 4; b++)
+        for (int n = 1; n <= b; n++)
+          for (int h = 0; h < 2; h++) begin
+            automatic logic signed [13:0] low  = {edge_low[b][n][13:10] + 4'(kept[b][h].delta), edge_low[b][n][9:0]};
+            automatic logic signed [13:0] high = {edge_high[b][n][13:10] + 4'(kept[b][h].delta), edge_high[b][n][9:0]};
+            s5_low[b][n][2 * h]      <= low - 14'(kept[b][h].drift);
+            s5_low[b][n][2 * h + 1]  <= low + 14'(kept[b][h].drift);
+            s5_high[b][n][2 * h]     <= high - 14'(kept[b][h].drift);
+            s5_high[b][n][2 * h + 1] <= high + 14'(kept[b][h].drift);
+          end
     end
   end
 
   // STAGE 6, PRUNING
-  // A pair fits when y_b - high <= y_a <= y_b - low and both options exist. The two ends
-  // are formed once per option of the upper layer and distance.
-  logic signed [13:0] fit_low  [1:3][1:3][4];   // [upper layer][distance][option]
-  logic signed [13:0] fit_high [1:3][1:3][4];
+  // Besides the pair bits, each four-layer row (o0, o1) gets the options of layer 2 that
+  // fit with o0 and o1, and the options of layer 3 that fit with o0 and o1, so that every
+  // bit of the row is an AND of three.
+  pair_fits_t  fits;
 
   always_comb
-    for (int b = 1; b < 4; b++)
-      for (int n = 1; n < 4; n++)
-        for (int ob = 0; ob < 4; ob++) begin
-          fit_low[b][n][ob]  = (n <= b) ? 14'($signed(s5_y[b][ob])) - bound_hi[n] : '0;
-          fit_high[b][n][ob] = (n <= b) ? 14'($signed(s5_y[b][ob])) - bound_lo[n] : '0;
-        end
+    for (int a = 0; a < 3; a++)
+      for (int b = a + 1; b < 4; b++)
+        for (int oa = 0; oa < 4; oa++)
+          for (int ob = 0; ob < 4; ob++) begin
+            automatic logic signed [13:0] y = 14'($signed(s5_y[a][oa]));
+            fits[pair_of(a, b)][oa][ob] = s5_option[a][oa] && s5_option[b][ob]
+                                          && y >= s5_low[b][b - a][ob] && s5_high[b][b - a][ob] >= y;
+          end
 
-  logic        s6_valid;
-  candidate_t  s6;
-  pair_fits_t  s6_fits;
+  logic                  s6_valid;
+  candidate_t            s6;
+  pair_fits_t            s6_fits;
+  logic [3:0][3:0][3:0]  s6_with2, s6_with3;   // [o0][o1][option of layer 2 or 3]
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s6_valid <= 1'b0;
       s6       <= '0;
       s6_fits  <= '0;
+      s6_with2 <= '0;
+      s6_with3 <= '0;
     end else begin
       s6_valid <= s5_valid;
       s6       <= s5;
-      for (int a = 0; a < 3; a++)
-        for (int b = a + 1; b < 4; b++)
-          for (int oa = 0; oa < 4; oa++)
-            for (int ob = 0; ob < 4; ob++) begin
-              automatic logic signed [13:0] y = 14'($signed(s5_y[a][oa]));
-              s6_fits[pair_of(a, b)][oa][ob] <= s5_option[a][oa] && s5_option[b][ob]
-                                                && y >= fit_low[b][b - a][ob] && fit_high[b][b - a][ob] >= y;
-            end
+      s6_fits  <= fits;
+      for (int o0 = 0; o0 < 4; o0++)
+        for (int o1 = 0; o1 < 4; o1++)
+          for (int o = 0; o < 4; o++) begin
+            s6_with2[o0][o1][o] <= fits[0][o0][o1] && fits[1][o0][o] && fits[3][o1][o];
+            s6_with3[o0][o1][o] <= fits[2][o0][o] && fits[4][o1][o];
+          end
     end
   end
 
   // STAGE 7, COMBINATIONS AND ROW COUNTS
-  // The counts are plain sums, wide enough for all 512 combinations, because a
-  // saturation after every adder doubled the depth of the prefix.
+  // A row's count adds the counts of its nibbles, two by two. These sums of a few bits
+  // are written as gates, because a carry chain for them costs a routed hop more.
+  function automatic logic [4:0] add_small(input logic [4:0] a, input logic [4:0] b);
+    logic [4:0] sum;
+    logic       carry;
+    carry = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry;
+      carry  = a[i] & b[i] | carry & (a[i] ^ b[i]);
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [2:0] ones4(input logic [3:0] bits);
+    logic [2:0] count;
+    count[0] = ^bits;
+    count[1] = (bits[0] & bits[1]) ^ (bits[2] & bits[3]) ^ ((bits[0] ^ bits[1]) & (bits[2] ^ bits[3]));
+    count[2] = &bits;
+    return count;
+  endfunction
+
   logic                         s7_valid;
   candidate_t                   s7;
   logic [N_ROW-1:0][15:0]       s7_rows;
@@ -560,150 +623,140 @@ module seg_assoc
       s7_valid <= s6_valid;
       s7       <= s6;
       for (int r = 0; r < N_ROW; r++) begin
-        automatic logic [15:0] bits = row_bits(s6_fits, r);
+        automatic logic [15:0] bits = row_bits(s6_fits, s6_with2, s6_with3, r);
+        automatic logic [4:0]  low  = add_small(5'(ones4(bits[3:0])), 5'(ones4(bits[7:4])));
+        automatic logic [4:0]  high = add_small(5'(ones4(bits[11:8])), 5'(ones4(bits[15:12])));
         s7_rows[r]  <= bits;
-        s7_count[r] <= 5'($countones(bits));
+        s7_count[r] <= add_small(low, high);
       end
     end
   end
 
-  // STAGE 8, COMBINATIONS BEFORE EACH ROW OF ITS GROUP OF FOUR ROWS
+  // STAGE 8, COMBINATIONS BEFORE EACH ROW OF ITS GROUP OF EIGHT ROWS
+  // Lanes only look at the first eight combinations, so the sums are kept to 4 bits and
+  // 15 stands for 15 or more.
+  function automatic logic [3:0] clip(input logic [7:0] count);
+    return (count[7:4] != '0) ? 4'd15 : count[3:0];
+  endfunction
+
   logic                         s8_valid;
   candidate_t                   s8;
   logic [N_ROW-1:0][15:0]       s8_rows;
-  logic [N_ROW-1:0][6:0]        s8_before, s8_through;   // within the row's group
-  logic [7:0][6:0]              s8_group;                // combinations of each group
+  logic [N_ROW-1:0][3:0]        s8_before;   // within the row's group
+  logic [3:0][3:0]              s8_group;    // combinations of each group
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      s8_valid   <= 1'b0;
-      s8         <= '0;
-      s8_rows    <= '0;
-      s8_before  <= '0;
-      s8_through <= '0;
-      s8_group   <= '0;
+      s8_valid  <= 1'b0;
+      s8        <= '0;
+      s8_rows   <= '0;
+      s8_before <= '0;
+      s8_group  <= '0;
     end else begin
       s8_valid <= s7_valid;
       s8       <= s7;
       s8_rows  <= s7_rows;
-      for (int g = 0; g < 8; g++) begin
-        automatic logic [6:0] count0 = 7'(s7_count[4 * g]);
-        automatic logic [6:0] count1 = 7'(s7_count[4 * g + 1]);
-        automatic logic [6:0] count2 = 7'(s7_count[4 * g + 2]);
-        automatic logic [6:0] count3 = 7'(s7_count[4 * g + 3]);
-        s8_before[4 * g]      <= '0;
-        s8_before[4 * g + 1]  <= count0;
-        s8_before[4 * g + 2]  <= count0 + count1;
-        s8_before[4 * g + 3]  <= (count0 + count1) + count2;
-        s8_through[4 * g]     <= count0;
-        s8_through[4 * g + 1] <= count0 + count1;
-        s8_through[4 * g + 2] <= (count0 + count1) + count2;
-        s8_through[4 * g + 3] <= (count0 + count1) + (count2 + count3);
-        s8_group[g]           <= (count0 + count1) + (count2 + count3);
+      for (int g = 0; g < 4; g++) begin
+        automatic logic [7:0] count [8];
+        automatic logic [7:0] pair01, pair45, first4;
+        for (int i = 0; i < 8; i++) count[i] = 8'(s7_count[8 * g + i]);
+        pair01 = count[0] + count[1];
+        pair45 = count[4] + count[5];
+        first4 = pair01 + (count[2] + count[3]);
+        s8_before[8 * g]     <= '0;
+        s8_before[8 * g + 1] <= clip(count[0]);
+        s8_before[8 * g + 2] <= clip(pair01);
+        s8_before[8 * g + 3] <= clip(pair01 + count[2]);
+        s8_before[8 * g + 4] <= clip(first4);
+        s8_before[8 * g + 5] <= clip(first4 + count[4]);
+        s8_before[8 * g + 6] <= clip(first4 + pair45);
+        s8_before[8 * g + 7] <= clip(first4 + (pair45 + count[6]));
+        s8_group[g]          <= clip(first4 + (pair45 + (count[6] + count[7])));
       end
     end
   end
 
-  // STAGE 9, LANES LEFT FOR EACH GROUP
-  // Lane j lies in group g when the combinations before the group are at most j, and
-  // then at offset j - (combinations before the group) within it.
-  logic [7:0][9:0] group_ahead;   // combinations before each group
+  // STAGE 9, COMBINATIONS BEFORE EACH ROW
+  // s9_above[r][j] tells whether more than j combinations lie before row r, which a sum of
+  // clipped counts tells as well as the full one.
+  logic [N_ROW:0][5:0] total_before;
 
   always_comb begin
-    automatic logic [9:0] pair01 = 10'(s8_group[0]) + 10'(s8_group[1]);
-    automatic logic [9:0] pair45 = 10'(s8_group[4]) + 10'(s8_group[5]);
-    automatic logic [9:0] first4 = pair01 + (10'(s8_group[2]) + 10'(s8_group[3]));
-    group_ahead[0] = '0;
-    group_ahead[1] = 10'(s8_group[0]);
-    group_ahead[2] = pair01;
-    group_ahead[3] = pair01 + 10'(s8_group[2]);
-    group_ahead[4] = first4;
-    group_ahead[5] = first4 + 10'(s8_group[4]);
-    group_ahead[6] = first4 + pair45;
-    group_ahead[7] = first4 + (pair45 + 10'(s8_group[6]));
+    automatic logic [5:0] pair01 = 6'(s8_group[0]) + 6'(s8_group[1]);
+    for (int i = 0; i < 8; i++) begin
+      total_before[i]      = 6'(s8_before[i]);
+      total_before[8 + i]  = 6'(s8_group[0]) + 6'(s8_before[8 + i]);
+      total_before[16 + i] = pair01 + 6'(s8_before[16 + i]);
+      total_before[24 + i] = pair01 + (6'(s8_group[2]) + 6'(s8_before[24 + i]));
+    end
+    total_before[N_ROW] = pair01 + (6'(s8_group[2]) + 6'(s8_group[3]));
   end
 
   logic                                s9_valid;
   candidate_t                          s9;
   logic [N_ROW-1:0][15:0]              s9_rows;
-  logic [N_ROW-1:0][6:0]               s9_before, s9_through;
-  logic [7:0][N_LANE_FIT-1:0]          s9_reach;    // [group][lane], lane j is not before the group
-  logic [7:0][N_LANE_FIT-1:0][2:0]     s9_offset;   // j less the combinations before the group
-  logic [9:0]                          s9_last_ahead;
-  logic [6:0]                          s9_last_group;
+  logic [N_ROW:0][N_LANE_FIT-1:0]      s9_above;   // [row][lane]
+  logic [N_ROW-1:0][2:0]               s9_ahead;   // combinations before the row, when at most 7
+  logic                                s9_over;    // more than 8 combinations
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      s9_valid      <= 1'b0;
-      s9            <= '0;
-      s9_rows       <= '0;
-      s9_before     <= '0;
-      s9_through    <= '0;
-      s9_reach      <= '0;
-      s9_offset     <= '0;
-      s9_last_ahead <= '0;
-      s9_last_group <= '0;
+      s9_valid <= 1'b0;
+      s9       <= '0;
+      s9_rows  <= '0;
+      s9_above <= '0;
+      s9_ahead <= '0;
+      s9_over  <= 1'b0;
     end else begin
-      s9_valid      <= s8_valid;
-      s9            <= s8;
-      s9_rows       <= s8_rows;
-      s9_before     <= s8_before;
-      s9_through    <= s8_through;
-      s9_last_ahead <= group_ahead[7];
-      s9_last_group <= s8_group[7];
-      for (int g = 0; g < 8; g++)
-        for (int j = 0; j < N_LANE_FIT; j++) begin
-          s9_reach[g][j]  <= group_ahead[g][9:3] == '0 && group_ahead[g][2:0] <= 3'(j);
-          s9_offset[g][j] <= 3'(j) - group_ahead[g][2:0];
-        end
+      s9_valid <= s8_valid;
+      s9       <= s8;
+      s9_rows  <= s8_rows;
+      s9_over  <= total_before[N_ROW] > 6'd8;
+      for (int r = 0; r <= N_ROW; r++)
+        for (int j = 0; j < N_LANE_FIT; j++) s9_above[r][j] <= total_before[r] > 6'(j);
+      for (int r = 0; r < N_ROW; r++) s9_ahead[r] <= total_before[r][2:0];
     end
   end
 
   // STAGE 10, ROW OF EACH LANE
-  // Lane j takes the row whose combinations before it are at most j and through it more
-  // than j, and in it the set bit of rank j less the combinations before the row.
+  // Lane j takes the row with at most j combinations before it and more than j through
+  // it, and in it the set bit of rank j less the combinations before the row.
   logic                           s10_valid;
   candidate_t                     s10;
   logic [N_LANE_FIT-1:0]          s10_on;
   logic [N_LANE_FIT-1:0][15:0]    s10_bits;
   logic [N_LANE_FIT-1:0][4:0]     s10_row;
-  logic [N_LANE_FIT-1:0][2:0]     s10_offset, s10_before;
+  logic [N_LANE_FIT-1:0][2:0]     s10_rank;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      s10_valid  <= 1'b0;
-      s10        <= '0;
-      s10_on     <= '0;
-      s10_bits   <= '0;
-      s10_row    <= '0;
-      s10_offset <= '0;
-      s10_before <= '0;
+      s10_valid    <= 1'b0;
+      s10          <= '0;
+      s10_on       <= '0;
+      s10_bits     <= '0;
+      s10_row      <= '0;
+      s10_rank     <= '0;
       evt_overflow <= 1'b0;
     end else begin
-      s10_valid <= s9_valid;
-      evt_overflow <= s9_valid && 10'(s9_last_ahead) + 10'(s9_last_group) > 10'd8;
-      s10       <= s9;
+      s10_valid    <= s9_valid;
+      s10          <= s9;
+      evt_overflow <= s9_valid && s9_over;
       for (int j = 0; j < N_LANE_FIT; j++) begin
-        automatic logic [15:0] bits   = '0;
-        automatic logic [4:0]  row    = '0;
-        automatic logic [2:0]  offset = '0;
-        automatic logic [2:0]  lower  = '0;
-        automatic logic        on     = 1'b0;
-        for (int r = 0; r < N_ROW; r++) begin
-          automatic logic [2:0] left = s9_offset[r / 4][j];
-          if (s9_reach[r / 4][j] && s9_before[r] <= 7'(left) && s9_through[r] > 7'(left)) begin
-            bits   = bits | s9_rows[r];
-            row    = row | 5'(r);
-            offset = offset | left;
-            lower  = lower | s9_before[r][2:0];
-            on     = 1'b1;
+        automatic logic [15:0] bits  = '0;
+        automatic logic [4:0]  row   = '0;
+        automatic logic [2:0]  lower = '0;
+        automatic logic        on    = 1'b0;
+        for (int r = 0; r < N_ROW; r++)
+          if (!s9_above[r][j] && s9_above[r + 1][j]) begin
+            bits  = bits | s9_rows[r];
+            row   = row | 5'(r);
+            lower = lower | s9_ahead[r];
+            on    = 1'b1;
           end
-        end
-        s10_on[j]     <= s9_valid && on;
-        s10_bits[j]   <= bits;
-        s10_row[j]    <= row;
-        s10_offset[j] <= offset;
-        s10_before[j] <= lower;
+        s10_on[j]   <= s9_valid && on;
+        s10_bits[j] <= bits;
+        s10_row[j]  <= row;
+        s10_rank[j] <= 3'(j) - lower;
       end
     end
   end
@@ -713,17 +766,13 @@ module seg_assoc
   // so that no count ripples through the sixteen bits.
   function automatic logic [3:0] nth_bit(input logic [15:0] bits, input logic [2:0] rank);
     logic [3:0]      index;
-    logic [2:0][2:0] nibble_count;
-    logic [3:0][3:0] nibble_before;
+    logic [3:0][4:0] nibble_before;
     index = '0;
-    for (int h = 0; h < 3; h++) nibble_count[h] = 3'($countones(bits[4 * h +: 4]));
     nibble_before[0] = '0;
-    nibble_before[1] = 4'(nibble_count[0]);
-    nibble_before[2] = 4'(nibble_count[0]) + 4'(nibble_count[1]);
-    nibble_before[3] = 4'(nibble_count[0]) + 4'(nibble_count[1]) + 4'(nibble_count[2]);
+    for (int h = 1; h < 4; h++) nibble_before[h] = add_small(nibble_before[h - 1], 5'(ones4(bits[4 * (h - 1) +: 4])));
     for (int b = 0; b < 16; b++) begin
-      automatic logic [3:0] seen = nibble_before[b / 4] + 4'($countones(bits[4 * (b / 4) +: 4] & 4'((1 << (b % 4)) - 1)));
-      if (bits[b] && seen == {1'b0, rank}) index = index | 4'(b);
+      automatic logic [4:0] seen = add_small(nibble_before[b / 4], 5'(ones4(bits[4 * (b / 4) +: 4] & 4'((1 << (b % 4)) - 1))));
+      if (bits[b] && seen == {2'b00, rank}) index = index | 4'(b);
     end
     return index;
   endfunction
@@ -739,7 +788,7 @@ module seg_assoc
       job_cand  <= s10;
       for (int j = 0; j < N_LANE_FIT; j++) begin
         lane_valid[j] <= s10_on[j];
-        lane_combo[j] <= combo_decode({s10_row[j], nth_bit(s10_bits[j], s10_offset[j] - s10_before[j])});
+        lane_combo[j] <= combo_decode({s10_row[j], nth_bit(s10_bits[j], s10_rank[j])});
       end
     end
   end

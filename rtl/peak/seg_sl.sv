@@ -86,10 +86,9 @@ module seg_sl
   );
 
   // FIT LANES
-  logic [N_LANE_FIT-1:0]   fit_valid;
+  logic [N_LANE_FIT-1:0]   fit_valid, fit_full;
   combo_t                  fit_combo [N_LANE_FIT];
   logic [15:0]             fit_chi2 [N_LANE_FIT];
-  logic [3:0][16:0]        fit_x [N_LANE_FIT];
 
   for (genvar j = 0; j < N_LANE_FIT; j++) begin : g_lane
     seg_fit_lane u_lane (
@@ -98,20 +97,27 @@ module seg_sl
       .in_valid  (lane_valid[j]),
       .in_combo  (lane_combo[j]),
       .in_y      (lane_y),
-      .in_bin    (job_cand.bin),
       .out_valid (fit_valid[j]),
       .out_combo (fit_combo[j]),
-      .out_chi2  (fit_chi2[j]),
-      .out_x     (fit_x[j])
+      .out_full  (fit_full[j]),
+      .out_chi2  (fit_chi2[j])
     );
   end
 
   // JOB CONTEXT OF THE SEGMENT STAGE
-  logic                 head_valid;
-  logic [11:0]          head_t0;
-  logic                 head_rank;
-  logic [5:0]           head_bin;
-  kept_hit_t [3:0][1:0] head_hit;
+  // The positions x = 1024 b + y of every option wait beside the lanes, so that the kept
+  // combination selects its positions after the lanes rather than among them.
+  logic                  head_valid;
+  logic [11:0]           head_t0;
+  logic                  head_rank;
+  logic [5:0]            head_bin;
+  kept_hit_t [3:0][1:0]  head_hit;
+  logic [3:0][3:0][16:0] job_x, option_x;   // [layer][option]
+
+  always_comb
+    for (int l = 0; l < 4; l++)
+      for (int o = 0; o < 4; o++)
+        job_x[l][o] = {7'({1'b0, job_cand.bin} + 7'($signed(lane_y[l][o][12:10]))), lane_y[l][o][9:0]};
 
   seg_delay #(.W(20), .D(7)) u_head_delay (
     .clk (clk),
@@ -119,6 +125,7 @@ module seg_sl
     .q   ({head_valid, head_t0, head_rank, head_bin})
   );
   seg_delay #(.W($bits(lane_hit)), .D(7)) u_hit_delay (.clk(clk), .d(lane_hit), .q(head_hit));
+  seg_delay #(.W($bits(job_x)), .D(6)) u_x_delay (.clk(clk), .d(job_x), .q(option_x));
 
   // SELECTION
   // The lanes hold the combinations in order, and every lane ahead of another has at
@@ -130,6 +137,7 @@ module seg_sl
 
   logic [N_LANE_FIT-1:0] pass;
   logic [N_LANE_FIT-1:0] win_d;
+  combo_t                win_combo_d;
 
   always_comb begin
     for (int j = 0; j < N_LANE_FIT; j++) pass[j] = fit_valid[j] && cfg.chi2_cut >= fit_chi2[j];
@@ -137,38 +145,40 @@ module seg_sl
       win_d[j] = pass[j];
       for (int n = 0; n < N_LANE_FIT; n++) begin
         if (n < j)
-          win_d[j] = win_d[j] && !(pass[n] && (fit_combo[n].set == 3'd0 && fit_combo[j].set != 3'd0
-                                               || fit_chi2[j] >= fit_chi2[n]));
+          win_d[j] = win_d[j] && !(pass[n] && (fit_full[n] && !fit_full[j] || fit_chi2[j] >= fit_chi2[n]));
         else if (n > j)
-          win_d[j] = win_d[j] && (!pass[n] || fit_combo[j].set == 3'd0 && fit_combo[n].set != 3'd0
-                                  || fit_chi2[n] >= fit_chi2[j]);
+          win_d[j] = win_d[j] && (!pass[n] || fit_full[j] && !fit_full[n] || fit_chi2[n] >= fit_chi2[j]);
       end
     end
+    win_combo_d = '0;
+    for (int j = 0; j < N_LANE_FIT; j++)
+      if (win_d[j]) win_combo_d = win_combo_d | fit_combo[j];
   end
 
+  // The winner's combination is registered with the decision, so that only a table or
+  // a 4:1 select sits in front of each multiplier. The coefficients of each layer and
+  // sum read their own kept copy of the set, because synthesis otherwise derives the
+  // table bits from one another in a chain of LUTs. At most one lane wins. Without a
+  // winner the products carry no meaning, because the segment is not sent.
   logic [N_LANE_FIT-1:0] win;
-  combo_t                pick_combo [N_LANE_FIT];
+  combo_t                win_combo;
+  logic [3:0][1:0][2:0]  win_set;   // [layer][A or B]
   logic [15:0]           pick_chi2 [N_LANE_FIT];
-  logic [3:0][16:0]      pick_x [N_LANE_FIT];
-  logic [3:0][17:0]      pick_coef_a [N_LANE_FIT];   // FIT_A and FIT_B of the lane's set
-  logic [3:0][17:0]      pick_coef_b [N_LANE_FIT];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) win <= '0;
     else     win <= win_d;
   end
 
-  // The coefficients are looked up here, to keep the table off the multiplier input.
+  always_ff @(posedge clk) begin
+    win_combo <= win_combo_d;
+    for (int j = 0; j < N_LANE_FIT; j++) pick_chi2[j] <= fit_chi2[j];
+  end
+
+  (* keep *)
   always_ff @(posedge clk)
-    for (int j = 0; j < N_LANE_FIT; j++) begin
-      pick_combo[j] <= fit_combo[j];
-      pick_chi2[j]  <= fit_chi2[j];
-      pick_x[j]     <= fit_x[j];
-      for (int l = 0; l < 4; l++) begin
-        pick_coef_a[j][l] <= 18'(FIT_A[(fit_combo[j].set > 3'd4) ? 3'd0 : fit_combo[j].set][l]);
-        pick_coef_b[j][l] <= 18'(FIT_B[(fit_combo[j].set > 3'd4) ? 3'd0 : fit_combo[j].set][l]);
-      end
-    end
+    for (int l = 0; l < 4; l++)
+      for (int c = 0; c < 2; c++) win_set[l][c] <= win_combo_d.set;
 
   // PRODUCTS OF THE KEPT COMBINATION
   // Each product stays below 2^33 in magnitude, the sums below 2^35.
@@ -177,26 +187,25 @@ module seg_sl
   logic               kept_valid;
   logic signed [33:0] product_a [4];
   logic signed [33:0] product_b [4];
+  logic [3:0][16:0]   operand_x;
+  logic [3:0][17:0]   operand_a, operand_b;
+
+  always_comb
+    for (int l = 0; l < 4; l++) begin
+      operand_x[l] = option_x[l][win_combo.option[l]];
+      operand_a[l] = 18'(FIT_A[(win_set[l][0] > 3'd4) ? 3'd0 : win_set[l][0]][l]);
+      operand_b[l] = 18'(FIT_B[(win_set[l][1] > 3'd4) ? 3'd0 : win_set[l][1]][l]);
+    end
 
   always_ff @(posedge clk) begin
-    automatic combo_t           combo  = '0;
-    automatic logic [15:0]      chi2   = '0;
-    automatic logic [3:0][16:0] x      = '0;
-    automatic logic [3:0][17:0] coef_a = '0;
-    automatic logic [3:0][17:0] coef_b = '0;
+    automatic logic [15:0] chi2 = '0;
     for (int j = 0; j < N_LANE_FIT; j++)
-      if (win[j]) begin
-        combo  = combo | pick_combo[j];
-        chi2   = chi2 | pick_chi2[j];
-        x      = x | pick_x[j];
-        coef_a = coef_a | pick_coef_a[j];
-        coef_b = coef_b | pick_coef_b[j];
-      end
-    kept_combo <= combo;
+      if (win[j]) chi2 = chi2 | pick_chi2[j];
+    kept_combo <= win_combo;
     kept_chi2  <= chi2;
     for (int l = 0; l < 4; l++) begin
-      product_a[l] <= 34'($signed(coef_a[l]) * $signed({1'b0, x[l]}));
-      product_b[l] <= 34'($signed(coef_b[l]) * $signed({1'b0, x[l]}));
+      product_a[l] <= 34'($signed(operand_a[l]) * $signed({1'b0, operand_x[l]}));
+      product_b[l] <= 34'($signed(operand_b[l]) * $signed({1'b0, operand_x[l]}));
     end
   end
 
@@ -206,21 +215,35 @@ module seg_sl
   end
 
   // POSITION, SLOPE AND HIT IDENTITIES
+  // The rounding half is added with the first pair of products, as a carry-save step,
+  // so that the sums take two carry chains. Both hits of a layer get their identity, and
+  // the kept one is chosen after the adders.
   logic signed [35:0] sum_a, sum_b;
   logic signed [19:0] x_ref_wide, tan_wide;
   hit_id_t [3:0]      kept_id;
 
+  function automatic logic signed [35:0] round_pair(input logic signed [33:0] first, input logic signed [33:0] second);
+    logic [35:0] a, b, half, bits;
+    logic [34:0] carry;
+    a     = 36'(first);
+    b     = 36'(second);
+    half  = 36'd32768;
+    bits  = a ^ b ^ half;
+    carry = 35'((a & b) | (a & half) | (b & half));
+    return bits + {carry, 1'b0};
+  endfunction
+
   always_comb begin
-    sum_a = (36'(product_a[0]) + 36'(product_a[1])) + (36'(product_a[2]) + 36'(product_a[3]));
-    sum_b = (36'(product_b[0]) + 36'(product_b[1])) + (36'(product_b[2]) + 36'(product_b[3]));
-    x_ref_wide = 20'((sum_a + 36'sd32768) >>> 16);
-    tan_wide   = 20'((sum_b + 36'sd32768) >>> 16);
+    sum_a = round_pair(product_a[0], product_a[1]) + (36'(product_a[2]) + 36'(product_a[3]));
+    sum_b = round_pair(product_b[0], product_b[1]) + (36'(product_b[2]) + 36'(product_b[3]));
+    x_ref_wide = 20'(sum_a >>> 16);
+    tan_wide   = 20'(sum_b >>> 16);
     for (int l = 0; l < 4; l++) begin
-      automatic kept_hit_t  hit    = head_hit[l][kept_combo.option[l][1]];
-      automatic logic [5:0] column = head_bin + 6'(hit.delta) - 6'd2;
-      automatic logic [5:0] stamp  = head_t0[5:0] + 6'(hit.drift[8:5]);
-      kept_id[l] = missing_layer(kept_combo.set, 2'(l)) ? '0
-                   : '{valid: 1'b1, column: column, stamp: stamp, fine: hit.drift[4:0]};
+      automatic hit_id_t [1:0] both;
+      for (int h = 0; h < 2; h++)
+        both[h] = '{valid: 1'b1, column: head_bin + 6'(head_hit[l][h].delta) - 6'd2,
+                    stamp: head_t0[5:0] + 6'(head_hit[l][h].drift[8:5]), fine: head_hit[l][h].drift[4:0]};
+      kept_id[l] = missing_layer(kept_combo.set, 2'(l)) ? '0 : both[kept_combo.option[l][1]];
     end
   end
 
