@@ -27,7 +27,7 @@ start s, so the output timing never depends on the load.
      - hit store, drift windows, kept hits, options, pruning, combination rows
        and the first eight combinations
    * - ``rtl/fit/seg_fit_lane.sv``
-     - contrasts, squares, scale and positions of one combination per cycle
+     - contrasts, squares and scale of one combination per cycle
    * - ``rtl/fit/seg_delay.sv``
      - fixed delay in LUT RAM for data that only waits
    * - ``rtl/fit/fit_pkg.sv``
@@ -119,9 +119,9 @@ rank, so the older slot always leaves first.
    * - combinations before every row, lane rows, lane combinations
        (stages 8 to 11)
      - s + 18 + idx to s + 21 + idx
-   * - fit lanes: contrast terms, contrasts and positions, squares, Q, chi2
+   * - fit lanes: contrast terms, contrasts, squares, Q, chi2
      - s + 22 + idx to s + 26 + idx
-   * - selection of the kept lane
+   * - selection of the kept lane and its combination
      - s + 27 + idx
    * - products of the kept positions
      - s + 28 + idx
@@ -253,19 +253,21 @@ Association is a pipeline of twelve stages that takes one candidate per cycle.
      - best two of each pair of banks
    * - 5
      - best two of the layer, options, positions ``y = x - 1024 b`` in 13
-       bits, pruning bounds
+       bits, both pruning ends of every option of layers 1 to 3 and distance
    * - 6
-     - pair bits of the 96 option pairs, absent options folded in
+     - pair bits of the 96 option pairs, absent options folded in, and for
+       each four-layer row the options of layers 2 and 3 that fit with its
+       first two
    * - 7
      - the 32 rows of 16 combinations and their counts
    * - 8
-     - combinations before every row within its group of four rows, and of
+     - combinations before every row within its group of eight rows, and of
        every group
    * - 9
-     - combinations before every group, the place of every lane within each
-       group, the overflow (event 1)
+     - for every row and lane whether more combinations than the lane's
+       number lie before the row, the overflow (event 1)
    * - 10
-     - row of every lane
+     - row of every lane and its rank in the row
    * - 11
      - combination of every lane
 
@@ -282,16 +284,17 @@ first option oa. Combination ``16 r + bit`` is then the index in the
 specification's order. Lane j takes the row whose combinations before it are
 at most j and through it more than j, and in that row the set bit of rank j
 less the combinations before it. The counts before a row are summed in two
-steps, within groups of four rows and then over the eight groups. The sums are
-plain and wide enough for all 512 combinations, so that no saturation sits
-between the adders. Within the row the set bits before each bit are counted
-per nibble.
+steps, within groups of eight rows and then over the four groups. Every sum
+is clipped to 15, because a lane only asks whether at most j of the first
+eight combinations lie before a row, and the overflow only whether there are
+more than 8. Within the row the set bits before each bit are counted per
+nibble.
 
 Fit lanes and selection
 -----------------------
 
-Each lane takes its combination, the positions of all options and the
-candidate's bin, and needs five stages.
+Each lane takes its combination and the positions of all options, and needs
+five stages.
 
 .. list-table::
    :header-rows: 1
@@ -301,11 +304,11 @@ candidate's bin, and needs five stages.
    * - 1
      - positions of the combination, the two terms of every contrast
    * - 2
-     - contrasts saturated at -511 to 511, positions ``x = 1024 b + y``
+     - contrasts saturated at -511 to 511
    * - 3
      - squares
    * - 4
-     - ``Q`` and its saturation
+     - ``Q`` and its saturation, ``FIT_R`` of the set
    * - 5
      - chi2, bits 32 to 17 of ``Q FIT_R``
 
@@ -320,9 +323,11 @@ least its hits. Lane j is kept when it passes the cut, no lane before it
 passes with more hits or a chi2 at most its own, and every lane after it fails,
 has fewer hits or a chi2 not below its own. That is the specification's rule:
 most hits, then lowest chi2, then first in order. The winner is registered as
-a one-hot vector with the lanes' positions and their set's coefficients, so
-that the multipliers start behind one AND-OR. The products take a cycle, and
-the sums, rounding, saturation and hit identities the last one.
+a one-hot vector together with its combination. The positions ``x = 1024 b +
+y`` of all options wait in LUT RAM beside the lanes, so that the multipliers
+start behind a 4:1 select of the positions and a table of the set's
+coefficients. The products take a cycle, and the sums, rounding, saturation
+and hit identities the last one.
 
 Events
 ------
@@ -371,10 +376,8 @@ context with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --placer static --pre-pack flow/ooc_clocks.py`` on seeds 1
 and 2, which sets 107 MHz. LUT equivalents count a CCU2C or a DPR16X4 as two
 LUT4. The figures are from the sources as this section describes them. The
-``seg_peak`` and ``seg_fit_lane`` rows are from base 027d675, and the
-``seg_assoc`` and ``seg_sl`` rows from base fa4127d with the clear of stale
-places. Without that clear, fa4127d gives the figures of 027d675 for both. No
-part uses an EBR.
+``seg_peak`` row is from base 027d675, whose peak finder is unchanged, and the
+other rows from 29e687f. No part uses an EBR.
 
 .. list-table::
    :header-rows: 1
@@ -396,29 +399,29 @@ part uses an EBR.
      - 0
      - not placed alone
    * - ``seg_assoc``
-     - 15143
-     - 4403
+     - 15409
+     - 3966
      - 506
-     - 24961
-     - 7065
+     - 24353
+     - 7863
      - 0
      - not placed alone
    * - ``seg_fit_lane``
-     - 456
-     - 144
+     - 450
+     - 128
      - 0
-     - 744
-     - 542
+     - 706
+     - 219
      - 3
      - not placed alone
    * - ``seg_sl``
-     - 24999
-     - 5895
-     - 533
-     - 37855
-     - 13567
+     - 24708
+     - 5497
+     - 601
+     - 36904
+     - 11483
      - 32
-     - 87.1 (seed 1)
+     - 91.75 and 91.92 (seeds 1 and 2)
 
 The ``seg_sl`` row contains the peak finder, association, the eight lanes, the
 selection and the segment stage. Against the plan's ceilings per superlayer
@@ -434,11 +437,11 @@ the unit is far over:
    * - peak finder and association
      - 4,500
      - 2,500
-     - 32,790
+     - 32,182
    * - fit lanes
      - 4,000
      - 3,600
-     - 5,952
+     - 5,648
    * - multipliers
      - 40
      - 40
@@ -449,29 +452,59 @@ The logic follows from what one candidate per cycle needs in parallel:
 - the peak finder counts, compares and ranks 136 bins per cycle, with about 240
   neighbour compares per slot and the two first peaks picked from 17 places,
 - association forms 192 window compares of 10 bits for the 48 places, 84
-  compares of 14-bit keys for the kept hits, 48 subtractions and 192 compares
+  compares of 14-bit keys for the kept hits, 48 sums and 192 compares
   of 14 bits for pruning, 512 combination bits with their 32 row counts, and
   eight 32-to-1 selects of a 16-bit row,
-- each lane holds its own contrasts, squares and scale, about 750 LUT
+- each lane holds its own contrasts, squares and scale, about 700 LUT
   equivalents, because the 8 combinations of a candidate are fitted at once,
 - the clear of stale places gives each of the 768 valid bits its own clear
   condition and a flip-flop for its half, about 1,600 LUT equivalents and 770
   flip-flops in ``seg_assoc``.
 
-The unit misses 107 MHz. With the clear of stale places, nextpnr reports
-87.1 MHz on seed 1 with 44,807 of 83,640 logic cells, and the worst path runs
-in association from the pair bits of stage 6 through the row counts of
-stage 7 (11.48 ns, of which 8.91 ns is routing). Seed 2 was not run on these
-sources. Without the clear, at 027d675, seeds 1 and 2 gave 85.6 and 83.7 MHz
-with 43,474 logic cells, and on both the worst path ran from the counts within
-the groups of four rows (stage 8) through the sums over the groups into the
-lane conditions of stage 9 (11.7 and 12.0 ns against 9.35 ns). nextpnr names
-one path per clock, so the depth of the other stages at 107 MHz is not known
-from these runs. From their logic we
-expect the pick of the first two peaks, the row counts of stage 7, the rank
-within a row in stage 11 and the sums of the segment stage to be next. Every
-one of them is a stage of the 23 that the schedule needs, so a faster unit
-needs less logic per stage rather than more stages.
+The unit misses 107 MHz. At 29e687f nextpnr reports 91.75 and 91.92 MHz on
+seeds 1 and 2 with 43,586 of 83,640 logic cells. On both, the worst path runs
+in association stage 11 from the lane's row and rank through the set bit of
+that rank and the decode into the lane's combination (10.90 and 10.88 ns
+against 9.35 ns, 8.5 ns of it routing, through eleven logic cells). The detailed net
+timing of the same runs gives the arrival at every register. The other stages
+over 9.35 ns are, on seeds 1 and 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Seed 1 (ns)
+     - Seed 2 (ns)
+   * - selection of the winning combination and its set
+     - 10.67
+     - 9.33
+   * - first two peaks of a slot, into the running pair and the candidates
+     - 10.25
+     - 10.24
+   * - count of the peaks beyond the second
+     - 10.17
+     - 9.10
+   * - association stage 1, store read and deadline
+     - 10.06
+     - 8.85
+   * - products of the kept combination
+     - 9.96
+     - 9.54
+   * - place lookup of the hit store
+     - 9.92
+     - 9.70
+   * - sums, rounding and saturation of the segment stage
+     - 9.74
+     - 8.36
+   * - layer counts of the scan words
+     - 9.65
+     - 8.82
+   * - association stage 5, kept hits and pruning ends
+     - 8.75
+     - 9.45
+
+Every one of them is a stage of the 23 that the schedule needs, so a faster
+unit needs less logic per stage rather than more stages.
 
 Verification
 ------------

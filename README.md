@@ -85,7 +85,7 @@ are skipped and counted, and the shorter back-end schedule.
 | Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 219 of 226 upsets pass at 1b467fd, every one in a triplicated class among them; the 7 failures are in the same four plain classes as before; the negative check held | `runs/faults-1b467fd.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 113.4 and 116.2 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 71.2 and 62.1, segment finder 87.1 on seed 1 (85.6 and 83.7 before its store clear); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev2-c4b6d2c.md` |
+| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 113.4 and 116.2 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 71.2 and 62.1, segment finder 91.75 and 91.92; one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev2-c4b6d2c.md`, `runs/seg-timing-29e687f.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
 | Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of 1b467fd; four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/smoke-1b467fd.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at 6b942b4 | `make four-state`, `runs/rev2-c4b6d2c.md` |
@@ -115,11 +115,12 @@ Size and timing
   into one cycle, and the fetch pick and select into another; routing is 70
   to 80 % of both worst paths, and the block RAM's clock-to-output delay
   (4.1 to 4.3 ns) leaves about four logic levels after every table read.
-- The segment finder reaches 87.1 MHz on seed 1 at ec363f2 (85.6 and 83.7
-  on seeds 1 and 2 before its store clear), with association stages 6 to 7
-  as its worst path (11.48 ns, 8.91 ns of it routing). Its association takes
-  12 cycles against the plan's 8, so no stage can be added without moving
-  the output cycle. Hold is not reported out of context.
+- The segment finder reaches 91.75 and 91.92 MHz on seeds 1 and 2 at
+  29e687f, with association stage 11 as its worst path on both (10.90 and
+  10.88 ns, 8.5 ns of it routing) and eight more stages between 9.35 and
+  10.7 ns. Its association takes 12 cycles against the plan's 8, so no stage
+  can be added without moving the output cycle. Hold is not reported out of
+  context.
 - `.ci/run` took 9 minutes 53 seconds on a clean clone of ec363f2 (7
   minutes 50 seconds at c4b6d2c).
 
