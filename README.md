@@ -65,9 +65,8 @@ Runs outside CI:
 ## Status
 
 Each row names the run its figure comes from. The test results, synthesis
-and packing figures are from `.ci/run` on a clean clone of commit 97a35cf,
-which passed in 17 minutes 43 seconds (the synthesis and packing figures are
-the same as at 714860c, whose RTL it shares). The data path follows revision 3 of the plan: slot groups of
+and packing figures are from `.ci/run` on a clean clone of commit 12b7b4a,
+which passed in 16 minutes 52 seconds. The data path follows revision 3 of the plan: slot groups of
 two crossings, a vote path sized for the mean rate whose words go straight
 into the histogram's ways before their own scan read, late words skipped
 and counted, and the shorter back-end schedule.
@@ -80,8 +79,8 @@ and counted, and the shorter back-end schedule.
 | Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 38 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
 | Long runs equal to the model at the pins | not rerun on revision 3 | at ec363f2, with the four-builder vote path, the design background (20,064 crossings, 1,012 frames with primitives) and the full-lane burst equalled the model frame for frame | `make long`, `runs/rev2-c4b6d2c.md` |
-| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 238,394 logic cells (285 %) and 78,954 flip-flops (94 %) | `runs/rev3-714860c.md` |
-| Fits the device | open | 205,370 LUT4-equivalents against 83,640 and the plan's budget of 66,500 (182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (78,954), EBRs (122) and multipliers (68) fit | `runs/rev3-714860c.md`, review row D24 |
+| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 235,952 logic cells (282 %) and 74,786 flip-flops (89 %) at 12b7b4a (238,394 and 78,954 at 714860c) | CI of 12b7b4a, `runs/rev3-714860c.md` |
+| Fits the device | open | 203,468 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at 12b7b4a (205,370 at 714860c, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (74,786), EBRs (122) and multipliers (68) fit | `runs/rev3-714860c.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
 | Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 219 of 226 upsets pass at 1b467fd, every one in a triplicated class among them; the 7 failures are in the same four plain classes as before; the negative check held | `runs/faults-1b467fd.md`, `make faults` |
@@ -100,9 +99,8 @@ miss with the same reason.
 
 Size and timing
 - The design does not fit the device (review row D24). The units synthesised
-  alone add up to 205,370 LUT4-equivalents against 83,640 and the plan's
-  budget of 66,500 (`runs/rev3-714860c.md`, CI of 714860c): segment
-  finders 75,710 (budget 17,000), vote generators 74,820 (10,000),
+  alone add up to 203,468 LUT4-equivalents against 83,640 and the plan's
+  budget of 66,500 (CI of 12b7b4a): segment finders 73,808 (budget 17,000), vote generators 74,820 (10,000),
   histogram planes 24,314 (18,000), link receivers 16,458 (10,500),
   correlator and framer 6,782 (3,500). The segment finder's association
   enumerates the first 8 combinations of a candidate in one pass (24,961
@@ -126,7 +124,7 @@ Size and timing
   cycle. A faster pick of the first two peaks made the unit 1,700 to 3,800
   LUT4-equivalents larger and was not kept. Hold is not reported out of
   context.
-- `.ci/run` took 17 minutes 43 seconds on a clean clone of 97a35cf (9
+- `.ci/run` took 16 minutes 52 seconds on a clean clone of 12b7b4a (9
   minutes 53 seconds at ec363f2). Verilator's lint of the whole design now
   takes about 5 minutes, most of it the conversion of the vote generator's
   pick, and the lint and the planted fault that lint catches both pay it.
