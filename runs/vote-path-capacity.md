@@ -64,6 +64,12 @@ crossings, seeds 1 to 3): 8 + 8 places with the two oldest groups offered
 95.47 %. Each cycle between release and issue costs about 0.3 points, so the
 first own word is issued six cycles after the release and a widening's eight.
 
+Smaller tables with the oldest group only were run again at 71ac0dd, when the
+size of the vote generator was reviewed, with `N_OWN` and `N_WIDEN` changed in
+a copy of the model: 12 + 12 places keep 95.50, 95.31 and 95.47 %, and 8 + 8
+places 94.52, 94.43 and 94.18 %. The table stays at 16 + 16, because 12 + 12
+leaves 0.31 points on seed 2 for every later change of the schedule.
+
 ## Result
 
 `runs/model/background.md`: 95.62, 95.42 and 95.47 % on seeds 1 to 3, against
