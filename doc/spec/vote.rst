@@ -325,7 +325,40 @@ and entry and the read backs, and that every word is issued before its read,
 outside the scan cycles of its way and on the port of its way. The two
 lane-order cases must issue the same words, and the check must fail on a
 model word with one flipped bit. The model does not follow read backs,
-scrubbing, table errors or late releases.
+scrubbing, corrected table errors or late releases. The check runs it with
+every entry whose last write carried a double error as an entry whose ranges
+are all empty, so that those words take their ports and are not issued. A
+hit with such an entry is expected at association with half 0 read as zero,
+as in a read back.
+
+Six directed cases place each hit by layer, column, stamp, fine time and
+start. ``vote_ref.py gen`` runs every one of them through the model, prints
+what it drove and fails when that no longer occurs.
+
+- ``table_full``: twelve four-layer tracks at once. Every own and widening
+  place is taken, the own stage and the widening fix stage wait, and a
+  waiting job takes a place in the cycle after it is freed.
+- ``port_race``: tracks over all eight position groups and two late pairs.
+  Eight words are issued in one cycle, urgent words of higher places win
+  over normal words of lower places, and place order decides among equals.
+- ``drops``: a widening whose first group is past its read when it enters,
+  then six tracks in position groups 2 and 6, whose words share ways (layer
+  l in group 2 with layer l + 2 in group 6), until words wait past their
+  read.
+- ``edge_columns``: tracks at columns 0, 7, 8, 56 and 63 in every layer, with
+  words of one and two position groups and of bins 0 and 63.
+- ``empty_bad``: hits whose low position group is never reached, and an
+  entry written with a double error that is used by an own place and a
+  widening place.
+- ``partners``: a hit with partners in all 18 places around it, six of which
+  gain crossings and are written on six consecutive cycles, after pairs whose
+  first hit had no partner.
+
+All but ``empty_bad`` pass at 71ac0dd. In ``empty_bad`` the words and events
+equal the model's, but the unit sends the uncorrectable entry to association
+as stored, with the two injected bits, so the case is a known miss. Note that
+the low-before-high rule of the pick never decides. The two position groups
+of a place's head group always fall on different ports.
 
 Results of this revision (parent c0cb744), with the design background and the
 burst from ``model/dtt/generator.py``, superlayer 0. Words are those issued,
@@ -486,4 +519,8 @@ Open points
   store rows and the window cut, are not timed out of context.
 - The model does not follow table errors, read backs, scrubbing, late
   releases or the store sweep. A corrected table word is used in the same
-  cycle, so only an uncorrectable one changes the words.
+  cycle, so only an uncorrectable one changes the words, and the check
+  models it.
+- The association output of a hit whose table entry is uncorrectable is
+  not specified. The unit passes the stored word on, while a read back reads
+  the half as zero (``empty_bad``).

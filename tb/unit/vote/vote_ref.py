@@ -12,8 +12,9 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from dtt import generator                     # noqa: E402
 from dtt.lanes import Hit                      # noqa: E402
-from dtt.tablepath import TablePath, read_cycle, scan_half  # noqa: E402
-from dtt.votepath import release_cycle  # noqa: E402
+from dtt.tablepath import (TablePath, read_cycle, scan_half, N_OWN, URGENT,  # noqa: E402
+                           SELECT_TO_ISSUE)
+from dtt.votepath import release_cycle, way_of, word_mask  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "vote"
 
@@ -252,11 +253,297 @@ def case_ecc():
             + line(EXPECT, args=(7, 1, 1000)) + line(END, 3100))
 
 
+# DIRECTED CASES
+# Each case is run through the model when it is written, and gen fails when the situation that the
+# case was written for no longer occurs.
+
+def tracks(columns, stamp, drifts, fine, delay=1):
+    hits = []
+    for k, column in enumerate(columns):
+        for layer, drift in enumerate(drifts):
+            hits.append(dict(layer=layer, column=column, stamp=stamp + drift, fine=fine(k, layer),
+                             start=stamp + drift + delay))
+    return hits
+
+
+def directed(hits, bx0, end, text=""):
+    front_end(hits)
+    return line(BX0, args=(bx0,)) + text + hit_lines(hits, bx0) + line(END, end)
+
+
+def case_table_full():
+    """Twelve tracks at once, more own and widening jobs than the table has places."""
+    hits = tracks(range(2, 64, 5), 300, (0, 8, 4, 12), lambda k, layer: (7 * k + 3 * layer) % 32)
+    return directed(hits, 280, 300)
+
+
+def case_port_race():
+    """Four tracks over the eight position groups, then two late pairs whose first words are urgent."""
+    hits = tracks((8, 24, 40, 56), 500, (0, 8, 4, 12), lambda k, layer: (5 * k + 9 * layer) % 32)
+    for column, fine in ((12, 3), (44, 20)):
+        hits += [dict(layer=0, column=column, stamp=512, fine=fine, start=518),
+                 dict(layer=1, column=column, stamp=512, fine=fine, start=520)]
+    return directed(hits, 480, 300)
+
+
+def case_drops():
+    """Widenings whose first group is past its read when they enter, then six tracks in position groups 2
+    and 6, whose words share ways (layer l in group 2 with layer l + 2 in group 6), until words wait past
+    their read."""
+    hits = []
+    for column, stamp in ((4, 600), (36, 610)):
+        hits += [dict(layer=2, column=column, stamp=stamp, fine=11, start=stamp + 1),
+                 dict(layer=3, column=column, stamp=stamp + 2, fine=11, start=stamp + 20)]
+    hits += tracks((17, 19, 21, 49, 51, 53), 640, (0, 8, 4, 12), lambda k, layer: (3 * k + 7 * layer) % 32)
+    return directed(hits, 590, 300)
+
+
+EDGE_COLUMNS = (0, 7, 8, 56, 63)
+
+
+def case_edge_columns():
+    """Four-layer tracks at the plane's edges and at both sides of the first position group boundary."""
+    hits = []
+    for k, column in enumerate(EDGE_COLUMNS):
+        hits += tracks((column,), 800 + 40 * k, (0, 8, 4, 12), lambda _, layer: (11 * k + 5 * layer) % 32)
+    return directed(hits, 780, 500)
+
+
+BAD_ENTRY = (2 << 5) | 13
+
+
+def case_empty_bad():
+    """Hits whose low position group is never reached, and hits whose table entry is uncorrectable, in
+    own and widening places."""
+    table = read_table()
+    text = line(I_CMD, 20, (2,)) + line(W_CMD, 21, (BAD_ENTRY,), table[BAD_ENTRY])
+    hits = [dict(layer=1, column=8, stamp=1000, fine=4, start=1001),
+            dict(layer=3, column=8, stamp=1006, fine=17, start=1007),
+            dict(layer=2, column=8, stamp=1003, fine=13, start=1010),
+            dict(layer=2, column=40, stamp=1020, fine=13, start=1021),
+            dict(layer=0, column=40, stamp=1024, fine=9, start=1025),
+            dict(layer=1, column=41, stamp=1030, fine=22, start=1031)]
+    return (directed(hits, 990, 400, text) + line(EXPECT, args=(2, 0, 0)) + line(EXPECT, args=(3, 3, 1000)))
+
+
+def case_partners():
+    """A hit with a partner in every place around it, of which the six closest in time gain crossings, after
+    pairs that follow unpaired hits."""
+    hits = []
+    for j, column in enumerate((4, 12, 20)):
+        hits += [dict(layer=0, column=column, stamp=1200 + j, fine=j, start=1201 + j),
+                 dict(layer=1, column=column, stamp=1200 + j, fine=j + 8, start=1201 + j)]
+    for column in (30, 31, 32):
+        for place in range(2):
+            hits += [dict(layer=1, column=column, stamp=1230, fine=3 + place, start=1231),
+                     dict(layer=2, column=column, stamp=1230, fine=11 + place, start=1231),
+                     dict(layer=3, column=column, stamp=1237, fine=19 + place, start=1238)]
+    hits.append(dict(layer=0, column=31, stamp=1240, fine=16, start=1245))
+    return directed(hits, 1190, 300)
+
+
+class ModelPath(TablePath):
+    """TablePath with a set of uncorrectable table entries, whose words win their ports and are not
+    issued, as words with an empty mask."""
+
+    def __init__(self, sl, table=None, bad=()):
+        super().__init__(sl, table)
+        self.bad = set(bad)
+
+    def fields(self, hit):
+        if (hit.layer << 5) | hit.fine in self.bad:
+            return [(1, 31, -2, 31)] * 8          # every range empty
+        return super().fields(hit)
+
+
+class TracedPath(ModelPath):
+    """ModelPath that records what the directed cases are written to drive. It repeats the offer rules
+    of the pick to see who competed, and stops when the model's pick took a different number of words."""
+
+    def __init__(self, sl, table=None, bad=()):
+        super().__init__(sl, table, bad)
+        self.trace = Counter()
+        self.partners = []                          # (hit, partners, widenings) per paired hit
+        self.occupied = (set(), set())              # places held at the start of the last two cycles
+        self.waited = {}
+        self.cycle = None
+
+    def free_place(self, table, first, end):
+        place = TablePath.free_place(table, first, end)
+        if place is None:
+            kind = "own" if first == 0 else "widen"
+            self.trace[f"{kind} wait"] += 1
+            self.waited[kind] = self.cycle
+        return place
+
+    def enter(self, table, index, job, kind, n):
+        super().enter(table, index, job, kind, n)
+        if index in self.occupied[0] and self.waited.get(kind) == n - 1:
+            self.trace[f"{kind} refill"] += 1
+        if (job[0].layer << 5) | job[0].fine in self.bad:
+            self.trace[f"bad {kind}"] += 1
+
+    def pair(self, hit):
+        before = self.counters["pairs"]
+        own, widenings, partners = super().pair(hit)
+        self.partners.append((hit, self.counters["pairs"] - before, len(widenings)))
+        return own, widenings, partners
+
+    def select(self, table, n):
+        self.cycle = n
+        issue = n + SELECT_TO_ISSUE
+        self.occupied = (self.occupied[1], {i for i, e in enumerate(table) if e is not None})
+        self.trace["own peak"] = max(self.trace["own peak"], sum(e is not None for e in table[:N_OWN]))
+        self.trace["widen peak"] = max(self.trace["widen peak"], sum(e is not None for e in table[N_OWN:]))
+
+        # offers, after the drops
+        offers = {}
+        for entry in table:
+            if entry is None or entry.born >= n:
+                continue
+            job = entry.job
+            kept = []
+            for g, i, pg in entry.words():
+                if issue >= read_cycle(job.base + 2 * g, pg):
+                    self.trace["drop at write" if n == entry.born + 1 else "drop at pick"] += 1
+                else:
+                    kept.append((g, i, pg))
+            if not kept:
+                continue
+            head = kept[0][0]
+            for g, i, pg in kept:
+                t0g = job.base + 2 * g
+                way = way_of(t0g, pg, job.hit.layer)
+                if g == head and way >> 3 != scan_half(issue):
+                    offers.setdefault(way, []).append(
+                        (read_cycle(t0g, pg) - issue > URGENT, entry.index, i, entry, t0g, pg))
+
+        words, empty = len(self.words), self.counters["empty_steps"]
+        super().select(table, n)
+        issued = len(self.words) - words
+        self.trace["most words"] = max(self.trace["most words"], issued)
+
+        # winners
+        withheld = urgent_beat = place_order = 0
+        for offered in offers.values():
+            offered.sort(key=lambda o: o[:3])
+            normal, index, _, entry, t0g, pg = offered[0]
+            job = entry.job
+            if (job.hit.layer << 5) | job.hit.fine in self.bad:
+                self.trace["bad words"] += 1
+                withheld += 1
+            elif not word_mask(job.fields, job.hit.column, t0g, pg, job.kmask_of):
+                self.trace["empty words"] += 1
+                withheld += 1
+            if not normal and any(o[0] and o[1] < index for o in offered):
+                urgent_beat = 1
+            if any(o[0] == normal for o in offered[1:]):
+                place_order = 1
+        if issued + withheld != len(offers) or self.counters["empty_steps"] - empty != withheld:
+            raise AssertionError(f"cycle {n}: {len(offers)} ways offered, model issued {issued} words "
+                                 f"and withheld {self.counters['empty_steps'] - empty}")
+        self.trace["urgent beat"] += urgent_beat
+        self.trace["place order"] += place_order
+
+
+def bad_entries(case):
+    """Table entries whose last write carried a double-bit error."""
+    last = {}
+    for cycle, addr, _ in sorted(case["writes"]):
+        last[addr] = cycle
+    return {addr for addr, cycle in last.items() if (cycle, addr) in case["doubles"]}
+
+
+def traced(case_path):
+    case = read_case(case_path)
+    table = read_table()
+    for _, addr, data in sorted(case["writes"]):
+        table[addr] = data
+    hits = [Hit(0, layer, column, stamp, fine, start=start, lane=lane)
+            for _, (lane, layer, column, stamp, fine, start) in case["hits"]]
+    model = TracedPath(0, table=lambda index: table[index], bad=bad_entries(case))
+    model.run(hits)
+    return model
+
+
+def longest_run(cycles):
+    best = run = 0
+    last = None
+    for cycle in sorted(cycles):
+        run = run + 1 if last is not None and cycle == last + 1 else 1
+        best = max(best, run)
+        last = cycle
+    return best
+
+
+def shows_table_full(model):
+    t = model.trace
+    ok = (t["own peak"] == N_OWN and t["widen peak"] == N_OWN and t["own wait"] and t["widen wait"]
+          and t["own refill"] and t["widen refill"])
+    return ok, (f"peak places own {t['own peak']} widening {t['widen peak']}, waiting cycles own {t['own wait']} "
+                f"fix {t['widen wait']}, places refilled the cycle after they were freed own {t['own refill']} "
+                f"widening {t['widen refill']}")
+
+
+def shows_port_race(model):
+    t = model.trace
+    ok = t["most words"] == 8 and t["urgent beat"] and t["place order"]
+    return ok, (f"most words in one cycle {t['most words']}, cycles in which an urgent word beat a lower place "
+                f"{t['urgent beat']}, cycles decided by place order {t['place order']}")
+
+
+def shows_drops(model):
+    t = model.trace
+    ok = t["drop at write"] and t["drop at pick"]
+    return ok, (f"words dropped at the write {t['drop at write']}, at a later pick {t['drop at pick']}, "
+                f"issued {len(model.words)}")
+
+
+def shows_edge_columns(model):
+    voted = {(hit.layer, hit.column) for _, _, hit, _, _ in model.jobs}
+    edges = {(layer, column) for layer in range(4) for column in EDGE_COLUMNS}
+    two = sum(1 for _, _, hit, _, _ in model.jobs if hit.column in (7, 8, 56))
+    first = sum(1 for w in model.words if w.pg == 0 and w.mask & 0x0101010101010101)
+    last = sum(1 for w in model.words if w.pg == 7 and w.mask & 0x8080808080808080)
+    ok = edges <= voted and two and first and last
+    return ok, (f"edge hits with a table job {len(edges & voted)} of {len(edges)}, jobs over two position groups "
+                f"{two}, words with bin 0 {first}, with bin 63 {last}")
+
+
+def shows_empty_bad(model):
+    t = model.trace
+    ok = t["empty words"] and t["bad words"] and t["bad own"] and t["bad widen"]
+    return ok, (f"empty words that took a port {t['empty words']}, places with an uncorrectable entry own "
+                f"{t['bad own']} widening {t['bad widen']}, their words that took a port {t['bad words']}")
+
+
+def shows_partners(model):
+    most = max(model.partners, key=lambda p: (p[2], p[1]))
+    widen_cycles = [n for n, _, _, kind, _ in model.jobs if kind == "widen"]
+    after = 0
+    released = {id(hit): cycle for cycle, hit in model.releases}
+    for (hit_a, partners_a, _), (hit_b, partners_b, _) in zip(model.partners, model.partners[1:]):
+        if not partners_a and partners_b and released[id(hit_b)] == released[id(hit_a)] + 1:
+            after += 1
+    back_to_back = longest_run(widen_cycles)
+    ok = most[1] == 18 and most[2] >= 6 and back_to_back >= 6 and after
+    return ok, (f"most partners {most[1]} with {most[2]} widenings in the fetch buffer, widenings written on "
+                f"consecutive cycles {back_to_back}, paired hits released right after an unpaired one {after}")
+
+
+DIRECTED = {
+    "table_full": (case_table_full, shows_table_full), "port_race": (case_port_race, shows_port_race),
+    "drops": (case_drops, shows_drops), "edge_columns": (case_edge_columns, shows_edge_columns),
+    "empty_bad": (case_empty_bad, shows_empty_bad), "partners": (case_partners, shows_partners),
+}
+
+
 CASE_MAKERS = {
     "random": case_random, "lane_order_a": lambda: case_lane_order("a"),
     "lane_order_b": lambda: case_lane_order("b"), "muon_last_slot": case_muon_last_slot,
     "five_hits": case_five_hits, "burst": case_burst, "background": case_background, "widen": case_widen, "aging": case_aging,
     "late": case_late, "scrub": case_scrub, "ecc": case_ecc,
+    **{name: maker for name, (maker, _) in DIRECTED.items()},
 }
 
 
@@ -337,6 +624,14 @@ def check(case_path, log_path, plant=False):
                 state[a] = d
         return state
 
+    def entry_at(cycle, addr):
+        """Corrected entry as read in the cycle. A half with a double error reads as zero."""
+        value = table_at(cycle)[addr]
+        last = max((c for c, a, _ in writes if a == addr and c < cycle), default=None)
+        if last is not None and (last, addr) in case["doubles"]:
+            value &= ~((1 << 56) - 1)
+        return value
+
     failures = []
     if not log["finished"]:
         failures.append("simulation did not finish")
@@ -361,7 +656,7 @@ def check(case_path, log_path, plant=False):
     if len(log["assoc"]) != len(released):
         failures.append(f"{len(released)} hits released but {len(log['assoc'])} sent to association")
     for (cycle, hit, _), (a_cycle, a_hit, entry) in zip(released, log["assoc"]):
-        expected = table_at(cycle + 1)[(hit.layer << 5) | hit.fine]
+        expected = entry_at(cycle + 1, (hit.layer << 5) | hit.fine)
         key = (hit.layer, hit.column, hit.stamp % 4096, hit.fine, hit.start % 4096)
         if a_cycle != cycle + 4 or a_hit != key or entry != expected:
             failures.append(f"association of {hit} released at {cycle}: cycle {a_cycle}, hit {a_hit}, entry "
@@ -371,7 +666,7 @@ def check(case_path, log_path, plant=False):
     words = [(c, p, w, a, t, m) for c, p, w, a, t, m in log["votes"]]
     if case["model"]:
         final = table_at(10 ** 9)
-        model = TablePath(0, table=lambda index: final[index])
+        model = ModelPath(0, table=lambda index: final[index], bad=bad_entries(case))
         expected_words = [(w.cycle - 2 * bx0, w.port, w.way, w.addr, w.turn, w.mask)
                           for w in model.run([hit for _, hit, _ in released])]
         if plant and expected_words:
@@ -428,10 +723,7 @@ def check(case_path, log_path, plant=False):
 
     # read back, valid from the sixth cycle after the request
     for cycle, addr in log["requests"]:
-        expected = table_at(cycle + 1)[addr]
-        last = max((c for c, a, _ in writes if a == addr and c < cycle + 1), default=None)
-        if last is not None and (last, addr) in case["doubles"]:
-            expected &= ~((1 << 56) - 1)
+        expected = entry_at(cycle + 1, addr)
         value = log["rdata"].get(cycle + 6)
         if value != expected:
             failures.append(f"read back of {addr} requested at {cycle}: "
@@ -481,7 +773,12 @@ def main():
                 old.unlink()
         for name, maker in CASE_MAKERS.items():
             (CASES / f"{name}.txt").write_text("# written by tb/unit/vote/vote_ref.py gen\n" + maker())
-        return 0
+        missing = 0
+        for name, (_, shows) in DIRECTED.items():
+            ok, evidence = shows(traced(CASES / f"{name}.txt"))
+            print(f"{name}: {evidence}" + ("" if ok else ", not the situation the case was written for"))
+            missing += not ok
+        return 1 if missing else 0
     if args.command == "same":
         failures, summary = compare_logs(args.first, args.second), "same words in both runs"
     else:

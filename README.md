@@ -166,6 +166,11 @@ Function
 - The segment finder's events 1 and 2 pulse once per candidate, while the model counts every extra
   combination. A hit released after its candidate has read the store is not
   associated, which the model reproduces.
+- The vote generator sends a hit whose table entry is uncorrectable to
+  association with the entry as stored, injected bits included, while a read
+  back of the same entry reads the half as zero (`unit-vote-bad-entry`).
+  The specification leaves this output open. The words of such a place take
+  their ports and are not issued, as specified.
 - The correlator keeps no release buffer, so its events 4, 5 and 7 are
   always zero and ECC injection class 4 has no RAM behind it.
 - Eye tracking under a one-bit phase wander loses 1, 6 and 16 hits in 10,000
