@@ -358,7 +358,7 @@ class ModelPath(TablePath):
 
 class TracedPath(ModelPath):
     """ModelPath that records what the directed cases are written to drive. It repeats the offer rules
-    of the pick to see who competed, and stops when the model's pick took a different number of words."""
+    of the pick to see who competed, and stops when the model's pick took other words."""
 
     def __init__(self, sl, table=None, bad=()):
         super().__init__(sl, table, bad)
@@ -427,8 +427,11 @@ class TracedPath(ModelPath):
         withheld = urgent_beat = place_order = 0
         for offered in offers.values():
             offered.sort(key=lambda o: o[:3])
-            normal, index, _, entry, t0g, pg = offered[0]
+            normal, index, i, entry, t0g, pg = offered[0]
             job = entry.job
+            still = [o[3].pending[(o[4] - o[3].job.base) // 2][o[2]] for o in offered]
+            if still != [False] + [True] * (len(offered) - 1):
+                raise AssertionError(f"cycle {n}: the model's pick differs from the offer rules")
             if (job.hit.layer << 5) | job.hit.fine in self.bad:
                 self.trace["bad words"] += 1
                 withheld += 1
