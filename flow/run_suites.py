@@ -19,7 +19,7 @@ SERIAL_GROUPS = {"core"}
 # first suite of a shared build carries its cost, and an unlisted suite starts last.
 SECONDS = {"top-idle": 880, "core-idle": 630, "unit-seg": 240, "unit-corr": 170, "unit-ctrl": 160,
            "unit-link": 130, "unit-vote-burst": 110, "unit-vote": 100, "unit-hist": 100,
-           "unit-link-drift": 90, "top-selftest": 55, "model": 45}
+           "unit-link-drift": 90, "unit-vote-bad-entry": 90, "top-selftest": 55, "model": 45}
 
 
 def read_suites(path):
