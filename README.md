@@ -78,12 +78,12 @@ and counted, and the shorter back-end schedule.
 | Histogram protocol model-checked | met | both Murphi models pass for the bank with votes handed straight into the way under the issue rule (67,774 states) and for the read-modify-write pipeline (666,925 states), and fail on four planted faults | `doc/spec/hist.rst`, `make model` |
 | Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 38 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
-| Long runs equal to the model at the pins | not rerun on revision 3 | at ec363f2, with the four-builder vote path, the design background (20,064 crossings, 1,012 frames with primitives) and the full-lane burst equalled the model frame for frame | `make long`, `runs/rev2-c4b6d2c.md` |
+| Long runs equal to the model at the pins | met in simulation | at aad2bff, with the revision-3 vote path, the design background (20,064 crossings) and the full-lane burst equal the model frame for frame and counter for counter | `make long`, `runs/faults-aad2bff.md` |
 | Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 235,952 logic cells (282 %) and 74,786 flip-flops (89 %) at 12b7b4a (238,394 and 78,954 at 714860c) | CI of 12b7b4a, `runs/rev3-714860c.md` |
 | Fits the device | open | 203,468 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at 12b7b4a (205,370 at 714860c, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (74,786), EBRs (122) and multipliers (68) fit | `runs/rev3-714860c.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
-| Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 219 of 226 upsets pass at 1b467fd, every one in a triplicated class among them; the 7 failures are in the same four plain classes as before; the negative check held | `runs/faults-1b467fd.md`, `make faults` |
+| Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 219 of 226 upsets pass at aad2bff (revision 3), as at 1b467fd, every one in a triplicated class among them; the 7 failures are in the same four plain classes; the negative check held | `runs/faults-aad2bff.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 38.3, 38.4 and 39.4 (71.2 and 62.1 with the four builders), segment finder 91.75 and 91.92 at 29e687f; one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev3-714860c.md`, `runs/seg-timing-29e687f.md`, `runs/rev2-c4b6d2c.md` |
@@ -226,17 +226,17 @@ Function
   keep stray identities for up to four groups after a jump of `bx`.
 
 Verification not yet built or run
-- Upset injection, the netlist smoke test, the four-state run, line coverage
-  and `make long` were not rerun on revision 3 of the vote path; the figures
-  below are those of the four-builder vote path. The hit table's places and
-  pick have no upset hook yet.
-- Upset injection gives 219 of 226 at 1b467fd (`runs/faults-1b467fd.md`),
-  and the netlist smoke test passes there (`runs/smoke-1b467fd.md`).
+- The netlist smoke test, the four-state run and line coverage were not
+  rerun on revision 3 of the vote path; the figures below are those of the
+  four-builder vote path. Upset injection and `make long` were rerun at
+  aad2bff (`runs/faults-aad2bff.md`). The hit table's places and pick have
+  no upset hook yet.
+- The netlist smoke test passes at 1b467fd (`runs/smoke-1b467fd.md`).
   The four-state run passes at 6b942b4, and line coverage is 97.0 % there
   (`runs/coverage-6b942b4.md`), but `make coverage` exits 1 because three
   clock-loss cases time out at 600 s in the coverage build.
 - Four classes of plain registers fail upset injection
-  (`runs/faults-1b467fd.md`). A flipped lock bit in the clock monitor's
+  (`runs/faults-aad2bff.md`). A flipped lock bit in the clock monitor's
   synchroniser, and an upset of the voted control reset, which clears that
   synchroniser, are taken as a loss of PLL lock, and the board holds every
   fast domain in reset for about 0.5 ms of frames. An upset of the voted
