@@ -37,7 +37,9 @@ module vote_pair
 
   // PLACE MEMORIES, bank {layer, column mod 4}, row column / 4
   // Control {newer slot, valid 1, valid 0} per cell, and per slot {T, cut, fine}, the hit's window
-  // and the crossings of its window that it has not voted yet, both on the ring of 32.
+  // on the ring of 32 and the crossings of its window that it has not voted yet. A window spans
+  // at most 16 crossings, so the open crossings are kept folded to 16 bits (bit t0 mod 16) and
+  // unfolded with the window.
   logic [15:0]           ctrl_we;
   logic [15:0][3:0]      ctrl_waddr;
   logic [15:0][2:0]      ctrl_wdata;
@@ -47,8 +49,8 @@ module vote_pair
   logic [31:0][21:0]     data_rdata;
   logic [31:0][31:0]     ring_rdata;
   logic [31:0]           open_we;
-  logic [31:0][31:0]     open_wdata;
-  logic [31:0][31:0]     open_rdata;
+  logic [31:0][15:0]     open_wdata;
+  logic [31:0][15:0]     open_rdata;
   logic [3:0]            write_row;
   logic [21:0]           write_data;
   logic [31:0]           write_ring;
@@ -79,11 +81,11 @@ module vote_pair
         .we    (data_we[2 * b + s]),
         .waddr (write_row),
         .wdata (write_ring),
-        .raddr (w_raddr[b]),
+        .raddr (raddr[b]),
         .rdata (ring_rdata[2 * b + s])
       );
 
-      vote_lutram #(.WIDTH(32), .DEPTH(16)) u_open (
+      vote_lutram #(.WIDTH(16), .DEPTH(16)) u_open (
         .clk   (clk),
         .we    (open_we[2 * b + s]),
         .waddr (w_raddr[b]),
@@ -108,7 +110,11 @@ module vote_pair
   assign column = r_hit.column;
 
   logic [4:0] take_cut;
+  logic [4:0] take_near_low;
+  logic [4:0] take_near_high;
 
+  // A live place lies within 15 crossings of the hit's stamp when its distance to the start is in
+  // [near_low, near_high], which follows from the hit's delay.
   always_comb begin
     logic [11:0]        delay;
     logic signed [12:0] over;
@@ -118,6 +124,17 @@ module vote_pair
     if (delay[11] || over < 0) take_cut = '0;
     else if (over > 13'sd16)   take_cut = 5'd16;
     else                       take_cut = 5'(over);
+
+    if (delay <= 12'd35) begin
+      take_near_low  = delay > 12'd15 ? 5'(delay - 12'd15) : 5'd0;
+      take_near_high = delay > 12'd16 ? 5'd31 : 5'(delay + 12'd15);
+    end else if (delay >= 12'd4081) begin
+      take_near_low  = 5'd0;
+      take_near_high = 5'(delay - 12'd4081);
+    end else begin
+      take_near_low  = 5'd31;
+      take_near_high = 5'd0;
+    end
   end
 
   logic [3:0][3:0] take_row;
@@ -134,11 +151,18 @@ module vote_pair
       take_row[r]  = col_row[3:0];
     end
 
+  logic [4:0] near_low;
+  logic [4:0] near_high;
+  logic [3:0] own_bank_r;
+
   always_ff @(posedge clk)
     if (take) begin
-      near <= take_near;
-      row  <= take_row;
-      cut  <= take_cut;
+      near       <= take_near;
+      row        <= take_row;
+      cut        <= take_cut;
+      near_low   <= take_near_low;
+      near_high  <= take_near_high;
+      own_bank_r <= {take_hit.layer, take_hit.column[1:0]};
     end
 
   assign window = window_ring(r_hit.stamp[4:0], cut);
@@ -181,94 +205,114 @@ module vote_pair
     end
 
   // PLACE TESTS
+  // The compares of the small differences are written out as logic, which maps to fewer LUTs
+  // than the carry chains that synthesis would build for them.
   logic [31:0]      partner;
   logic [31:0]      overlap;
   logic [31:0]      late;
   logic [1:0]       own_live;
   logic             own_newer;
 
-  // {live, live and within 15 crossings} of a stamp against the hit's start and stamp
-  function automatic logic [1:0] place_test(input logic [11:0] to_start, input logic [11:0] to_stamp);
-    logic live;
-    logic near15;
+  // x < y
+  function automatic logic less(input logic [4:0] x, input logic [4:0] y);
+    logic result;
 
-    live   = to_start[11:5] == '0 && to_start[4:0] <= 5'd20;
-    near15 = to_stamp[11:4] == '0 || (to_stamp[11:4] == '1 && to_stamp[3:0] != '0);
-    return {live, live && near15};
+    result = 1'b0;
+    for (int i = 0; i < 5; i++)
+      result = (!x[i] && y[i]) || (x[i] == y[i] && result);
+    return result;
   endfunction
 
-  // The two windows overlap
+  // The place lies 0 to 20 crossings before the hit's start
+  function automatic logic live_test(input logic [11:0] to_start);
+    return to_start[11:5] == '0 && !less(5'd20, to_start[4:0]);
+  endfunction
+
+  // The two windows overlap. With d = T_B - T_A taken as signed 5 bits and its sign bit
+  // inverted (biased), d >= cut_a - 15 and d <= 15 - cut_b become unsigned compares.
   function automatic logic overlap_test(input logic [4:0] d, input logic [4:0] cut_a, input logic [4:0] cut_b);
-    return cut_a <= 5'd15 && cut_b <= 5'd15 && signed'({d[4], d}) >= signed'(6'(cut_a) - 6'sd15)
-           && signed'({d[4], d}) <= signed'(6'sd15 - 6'(cut_b));
+    logic [4:0] biased;
+
+    biased = {!d[4], d[3:0]};
+    return !cut_a[4] && !cut_b[4] && less(cut_a, biased) && !less(~cut_b, biased);
   endfunction
 
+  // Some crossing of the pair's range lies outside a window: |d| < cut of the later stamp, or
+  // the earlier stamp's window is cut.
   function automatic logic late_test(input logic [4:0] d, input logic [4:0] cut_a, input logic [4:0] cut_b);
-    logic [4:0] magnitude;
+    logic [4:0] biased;
 
-    magnitude = d[4] ? 5'(-d) : d;
-    return d[4] ? (magnitude < cut_b || cut_a != '0) : (magnitude < cut_a || cut_b != '0);
+    biased = {!d[4], d[3:0]};
+    return d[4] ? (cut_b > 5'd16 || less(5'(5'd16 - cut_b), biased) || cut_a != '0)
+                : (less(d, cut_a) || cut_b != '0);
   endfunction
 
   // Pair stage state used to forward the hit ahead, whose store write lands with this advance.
   logic [4:0]  w_cut;
 
+  // A live place lies 0 to 20 crossings before the hit's start, so its stamp is kept for the
+  // fetch buffer as that distance (age).
+  logic [31:0][4:0] age;
+  logic [31:0]      live;
+
   always_comb begin
-    own_live  = '0;
-    own_newer = 1'b0;
     for (int b = 0; b < 16; b++)
       for (int s = 0; s < 2; s++) begin
-        logic [11:0] d;
+        logic [4:0]  d;
         logic [11:0] f;
-        logic [1:0]  test;
         logic        valid;
-        logic        own_cell;
 
         valid    = ctrl_rdata[b][s];
-        d        = r_hit.stamp - data_rdata[2 * b + s][21:10];
+        d        = r_hit.stamp[4:0] - data_rdata[2 * b + s][14:10];
         f        = r_hit.start - data_rdata[2 * b + s][21:10];
-        test     = place_test(f, d);
-        own_cell = 2'(b / 4) == layer && 2'(b % 4) == column[1:0];
-        partner[2 * b + s] = valid && 2'(b / 4) != layer && near[b % 4] && test[0];
-        late[2 * b + s]    = late_test(d[4:0], data_rdata[2 * b + s][9:5], cut);
-        overlap[2 * b + s] = overlap_test(d[4:0], data_rdata[2 * b + s][9:5], cut);
-        if (own_cell) begin
-          own_live[s] = valid && test[1];
-          own_newer   = ctrl_rdata[b][2];
-        end
+        age[2 * b + s]     = f[4:0];
+        live[2 * b + s]    = valid && live_test(f);
+        partner[2 * b + s] = valid && 2'(b / 4) != layer && near[b % 4] && live_test(f)
+                             && !less(f[4:0], near_low) && !less(near_high, f[4:0]);
+        late[2 * b + s]    = late_test(d, data_rdata[2 * b + s][9:5], cut);
+        overlap[2 * b + s] = overlap_test(d, data_rdata[2 * b + s][9:5], cut);
       end
+
+    own_newer = 1'b0;
+    for (int s = 0; s < 2; s++) own_live[s] = live[{own_bank_r, 1'(s)}];
+    for (int b = 0; b < 16; b++)
+      if (4'(b) == own_bank_r) own_newer = ctrl_rdata[b][2];
   end
 
   // FORWARDING OF THE HIT AHEAD
   // Its place is written at the edge at which this hit's tests are registered, so its pair test
   // is made here from the pair stage's registers. A place that the write empties is dead for
-  // this hit as well, because hits are taken in order of start.
+  // this hit as well, because hits are taken in order of start. The age and fine time of the
+  // forwarded place are kept aside and replace the place's own at the fetch.
   logic [11:0] ahead_d;
   logic [11:0] ahead_f;
-  logic [1:0]  ahead_test;
+  logic        ahead_near15;
+  logic [1:0]  ahead_test;     // {live, live and within 15 crossings}
   logic        ahead_lands;
   logic [4:0]  ahead_index;
   logic        ahead_near;
   logic        ahead_own;
+  logic        ahead_partner;
 
   always_comb begin
     logic [6:0] dc;
 
-    ahead_d     = r_hit.stamp - w_hit.stamp;
-    ahead_f     = r_hit.start - w_hit.stamp;
-    ahead_test  = place_test(ahead_f, ahead_d);
-    ahead_lands = w_valid && w_store;
-    dc          = {1'b0, w_hit.column} - {1'b0, column} + 7'd1;
-    ahead_near  = dc <= 7'd2;
-    ahead_index = {w_hit.layer, w_hit.column[1:0], w_slot};
-    ahead_own   = w_hit.layer == layer && w_hit.column == column;
+    ahead_d       = r_hit.stamp - w_hit.stamp;
+    ahead_f       = r_hit.start - w_hit.stamp;
+    ahead_near15  = ahead_d[11:4] == '0 || (ahead_d[11:4] == '1 && ahead_d[3:0] != '0);
+    ahead_test    = {live_test(ahead_f), live_test(ahead_f) && ahead_near15};
+    ahead_lands   = w_valid && w_store;
+    dc            = {1'b0, w_hit.column} - {1'b0, column} + 7'd1;
+    ahead_near    = dc <= 7'd2;
+    ahead_index   = {w_hit.layer, w_hit.column[1:0], w_slot};
+    ahead_own     = w_hit.layer == layer && w_hit.column == column;
+    ahead_partner = ahead_lands && ahead_near && w_hit.layer != layer;
   end
 
   logic [31:0]      r_partner;
   logic [31:0]      r_overlap;
   logic [31:0]      r_late;
-  logic [31:0][4:0] r_fine;
-  logic [31:0][11:0] r_stamp;
+  logic [31:0]      r_forward;
   logic [1:0]       r_own_live;
   logic [15:0]      r_newer;
   logic [7:0]       r_paired_part;
@@ -278,17 +322,15 @@ module vote_pair
     r_partner  = partner;
     r_overlap  = overlap & partner;
     r_late     = late & partner;
-    for (int p = 0; p < 32; p++) r_stamp[p] = data_rdata[p][21:10];
+    r_forward  = '0;
     r_own_live = own_live;
-    for (int p = 0; p < 32; p++) r_fine[p] = data_rdata[p][4:0];
     for (int b = 0; b < 16; b++) r_newer[b] = ctrl_rdata[b][2];
 
-    if (ahead_lands && ahead_near && w_hit.layer != layer) begin
+    if (ahead_partner) begin
       r_partner[ahead_index] = ahead_test[0];
       r_overlap[ahead_index] = ahead_test[0] && overlap_test(ahead_d[4:0], w_cut, cut);
       r_late[ahead_index]    = ahead_test[0] && late_test(ahead_d[4:0], w_cut, cut);
-      r_stamp[ahead_index]   = w_hit.stamp;
-      r_fine[ahead_index]    = w_hit.fine;
+      r_forward[ahead_index] = 1'b1;
       r_newer[ahead_index[4:1]] = w_slot;
     end
     if (ahead_lands && ahead_own)
@@ -301,22 +343,35 @@ module vote_pair
     end
   end
 
+  // Crossings of both windows, folded, for every place, from the window of the hit ahead for its
+  // place
+  logic [31:0][15:0] joint;
+
+  always_comb
+    for (int p = 0; p < 32; p++)
+      if (r_forward[p]) joint[p] = (w_window[15:0] & window[15:0]) | (w_window[31:16] & window[31:16]);
+      else joint[p] = (ring_rdata[p][15:0] & window[15:0]) | (ring_rdata[p][31:16] & window[31:16]);
+
   // READ ADDRESSES
   always_comb
     for (int b = 0; b < 16; b++)
       raddr[b] = read_row[b % 4];
 
   // PAIR STAGE REGISTERS
-  logic [3:0][3:0] w_row;
-  logic [1:0]      w_own_live;
-  logic [31:0]     w_late_place;
+  logic [3:0][3:0]  w_row;
+  logic [1:0]       w_own_live;
+  logic [31:0]      w_late_place;
   logic [31:0]      w_partner;
   logic [7:0]       w_paired_part;
   logic [7:0]       w_own_part;
   logic [31:0][4:0] w_fine;
-  logic [31:0][11:0] w_stamp;
+  logic [31:0][4:0] w_age;
+  logic [31:0][15:0] w_joint;
+  logic [31:0]      w_forward;        // the place of the hit ahead, by place
+  logic [4:0]       w_forward_age;
+  logic [4:0]       w_forward_fine;
   logic [15:0]      w_newer;
-  logic [5:0]      late_sum;
+  logic [5:0]       late_sum;
 
   always_comb begin
     late_sum = '0;
@@ -333,41 +388,53 @@ module vote_pair
 
   always_ff @(posedge clk)
     if (adv) begin
-      w_hit      <= r_hit;
-      w_window   <= window;
-      w_cut      <= cut;
-      w_row      <= row;
-      w_partner  <= r_partner;
-      w_late_place <= r_late;
-      w_own_part <= r_own_part;
-      w_fine     <= r_fine;
-      w_paired_part <= r_paired_part;
-      w_stamp    <= r_stamp;
-      w_newer    <= r_newer;
-      w_own_live <= r_own_live;
+      w_hit          <= r_hit;
+      w_window       <= window;
+      w_cut          <= cut;
+      w_row          <= row;
+      w_partner      <= r_partner;
+      w_late_place   <= r_late;
+      w_own_part     <= r_own_part;
+      w_paired_part  <= r_paired_part;
+      w_newer        <= r_newer;
+      w_own_live     <= r_own_live;
+      w_forward      <= r_forward;
+      w_forward_age  <= ahead_f[4:0];
+      w_forward_fine <= w_hit.fine;
+      w_joint        <= joint;
+      for (int p = 0; p < 32; p++) begin
+        w_fine[p] <= data_rdata[p][4:0];
+        w_age[p]  <= age[p];
+      end
     end
 
   // OWN AND NEW CROSSINGS
   // A pair votes the crossings of both windows. B's own crossings are their union, and a partner
-  // gains those of B's window that it has not voted yet. The union is taken per layer first and
-  // the partial terms are kept, so that synthesis builds a tree of three levels.
+  // gains those of B's window that it has not voted yet. B's window spans at most 16 crossings,
+  // so every term is folded to 16 bits and unfolded with it at the end. The union is taken per
+  // layer first and the partial terms are kept, so that synthesis builds a tree of three levels.
+  logic [15:0]            window_fold;
+  logic [31:0][15:0]      gain;         // crossings the place gains, folded
   logic [31:0]            has_new;
-  (* keep *) logic [3:0][31:0] layer_ring;
-  (* keep *) logic [31:0][7:0] open_part;
+  logic [15:0]            ring_fold;
+  (* keep *) logic [3:0][15:0] layer_ring;
 
   always_comb begin
     for (int b = 0; b < 16; b++) w_raddr[b] = w_row[b % 4];
+    window_fold = w_window[15:0] | w_window[31:16];
+
+    for (int p = 0; p < 32; p++) begin
+      gain[p]    = open_rdata[p] & w_joint[p];
+      has_new[p] = w_partner[p] && gain[p] != '0;
+    end
+
     for (int l = 0; l < 4; l++) begin
       layer_ring[l] = '0;
       for (int p = 8 * l; p < 8 * l + 8; p++)
-        if (w_partner[p]) layer_ring[l] = layer_ring[l] | ring_rdata[p];
+        if (w_partner[p]) layer_ring[l] = layer_ring[l] | w_joint[p];
     end
-    w_ring = (layer_ring[0] | layer_ring[1] | layer_ring[2] | layer_ring[3]) & w_window;
-
-    for (int p = 0; p < 32; p++) begin
-      for (int q = 0; q < 8; q++) open_part[p][q] = (open_rdata[p][4 * q +: 4] & w_window[4 * q +: 4]) != '0;
-      has_new[p] = w_partner[p] && open_part[p] != '0;
-    end
+    ring_fold = layer_ring[0] | layer_ring[1] | layer_ring[2] | layer_ring[3];
+    w_ring    = {ring_fold, ring_fold} & w_window;
   end
 
   // STORE WRITE
@@ -398,7 +465,7 @@ module vote_pair
 
       own_place     = w_store && 5'(p) == {own_bank, w_slot};
       open_we[p]    = adv && w_valid && (w_partner[p] || own_place);
-      open_wdata[p] = own_place ? w_window & ~w_ring : open_rdata[p] & ~w_window;
+      open_wdata[p] = own_place ? window_fold & ~ring_fold : open_rdata[p] & ~w_joint[p];
     end
 
     for (int b = 0; b < 16; b++) begin
@@ -424,13 +491,19 @@ module vote_pair
   // handed out one per cycle in order of layer, column mod 4 and age. The order bit of a place is
   // {bank, age}, so the older place of a cell comes first.
   logic [31:0]       remain;          // by order
-  logic [31:0][31:0] buffer_open;     // by place
+  logic [31:0][15:0] buffer_gain;     // by place
   logic [31:0]       buffer_window;
   logic [31:0][4:0]  buffer_fine;
-  logic [31:0][11:0] buffer_stamp;
+  logic [31:0][4:0]  buffer_age;
+  logic [31:0]       buffer_forward;
+  logic [4:0]        buffer_forward_age;
+  logic [4:0]        buffer_forward_fine;
+  logic [11:0]       buffer_start;
   logic [3:0][5:0]   buffer_column;   // by column mod 4
   logic [15:0]       buffer_newer;
   logic [31:0]       order_new;
+  logic [15:0]       bank_new;
+  logic [15:0]       bank_first;
   logic [31:0]       first;           // lowest bit of remain
   logic [31:0]       first_place;
   logic              remain_any;
@@ -441,12 +514,28 @@ module vote_pair
     for (int b = 0; b < 16; b++) begin
       order_new[2 * b]     = has_new[2 * b + 32'(!w_newer[b])];
       order_new[2 * b + 1] = has_new[2 * b + 32'(w_newer[b])];
+      bank_new[b]          = has_new[2 * b] || has_new[2 * b + 1];
     end
+
+  // First bank with a new crossing, from ORs over groups of four
+  always_comb begin
+    logic [3:0] quad;
+
+    for (int q = 0; q < 4; q++) quad[q] = bank_new[4 * q +: 4] != '0;
+    for (int b = 0; b < 16; b++) begin
+      logic ahead;
+
+      ahead = 1'b0;
+      for (int c = 4 * (b / 4); c < b; c++) ahead |= bank_new[c];
+      for (int q = 0; q < b / 4; q++) ahead |= quad[q];
+      bank_first[b] = bank_new[b] && !ahead;
+    end
+  end
 
   assign fetch_valid = remain_any && fetch_room;
   assign buffer_done = !remain_any || (fetch_valid && (remain & ~first) == '0);
   assign load_buffer = adv && w_valid && w_paired;
-  assign remain_next = load_buffer ? order_new : remain & ~first;
+  assign remain_next = remain & ~first;
 
   always_comb
     for (int b = 0; b < 16; b++) begin
@@ -463,7 +552,12 @@ module vote_pair
       first        <= '0;
       buffer_quiet <= 1'b0;
     end else begin
-      if (load_buffer || fetch_valid) begin
+      if (load_buffer) begin
+        remain     <= order_new;
+        remain_any <= bank_new != '0;
+        for (int b = 0; b < 16; b++)
+          first[2 * b +: 2] <= bank_first[b] ? {!order_new[2 * b], order_new[2 * b]} : 2'b00;
+      end else if (fetch_valid) begin
         remain     <= remain_next;
         remain_any <= remain_next != '0;
         first      <= lowest32(remain_next);
@@ -474,27 +568,44 @@ module vote_pair
   // The places are copied in every cycle at whose end the buffer is empty.
   always_ff @(posedge clk)
     if (buffer_done) begin
-      buffer_open   <= open_rdata;
-      buffer_window <= w_window;
-      buffer_fine   <= w_fine;
-      buffer_stamp  <= w_stamp;
-      buffer_newer  <= w_newer;
+      buffer_gain         <= gain;
+      buffer_window       <= w_window;
+      buffer_fine         <= w_fine;
+      buffer_age          <= w_age;
+      buffer_forward      <= w_forward;
+      buffer_forward_age  <= w_forward_age;
+      buffer_forward_fine <= w_forward_fine;
+      buffer_start        <= w_hit.start;
+      buffer_newer        <= w_newer;
       for (int r = 0; r < 4; r++)
         buffer_column[r] <= w_hit.column + 6'(2'(2'(r) - w_hit.column[1:0] + 2'd1)) - 6'd1;
     end
 
   // Widening of the first place
   always_comb begin
-    fetch = '0;
+    logic [15:0] gain_fold;
+    logic [4:0]  fetch_age;
+    logic        forward;
+
+    fetch     = '0;
+    gain_fold = '0;
+    fetch_age = '0;
+    forward   = 1'b0;
     for (int p = 0; p < 32; p++)
       if (first_place[p]) begin
-        fetch.layer     = fetch.layer | 2'(p / 8);
-        fetch.column    = fetch.column | buffer_column[(p / 2) % 4];
-        fetch.stamp     = fetch.stamp | buffer_stamp[p];
-        fetch.fine      = fetch.fine | buffer_fine[p];
-        fetch.crossings = fetch.crossings | buffer_open[p];
+        fetch.layer  = fetch.layer | 2'(p / 8);
+        fetch.column = fetch.column | buffer_column[(p / 2) % 4];
+        fetch.fine   = fetch.fine | buffer_fine[p];
+        fetch_age    = fetch_age | buffer_age[p];
+        gain_fold    = gain_fold | buffer_gain[p];
+        forward      = forward | buffer_forward[p];
       end
-    fetch.crossings = fetch.crossings & buffer_window;
+    if (forward) begin
+      fetch.fine = buffer_forward_fine;
+      fetch_age  = buffer_forward_age;
+    end
+    fetch.stamp     = buffer_start - 12'(fetch_age);
+    fetch.crossings = {gain_fold, gain_fold} & buffer_window;
   end
 
   wire unused = ^{own_newer, bx[9:0], take_hit.layer, take_hit.fine};

@@ -81,16 +81,35 @@ package vote_pkg;
     return {bad, fixed, entry};
   endfunction
 
-  // Crossings [T - 15 + cut, T] of a hit as a ring of 32 (bit t0 mod 32)
+  // v <= j for a constant j, as plain logic rather than a carry chain
+  function automatic logic at_most(input logic [4:0] v, input int j);
+    logic result;
+
+    result = 1'b1;
+    for (int i = 0; i < 5; i++)
+      result = j[i] ? (!v[i] || result) : (!v[i] && result);
+    return result;
+  endfunction
+
+  // Crossings [T - 15 + cut, T] of a hit as a ring of 32 (bit t0 mod 32), the circular interval
+  // from its first crossing to T
   function automatic logic [31:0] window_ring(input logic [4:0] stamp, input logic [4:0] cut);
-    logic [31:0] reversed;   // bit 31 - k is crossing T - k
+    logic [3:0]  last;     // 15 - cut
+    logic [4:0]  first;
+    logic        wraps;
     logic [31:0] ring;
 
-    reversed = '0;
-    for (int k = 0; k < 16; k++)
-      reversed[31 - k] = 6'(k) + 6'(cut) <= 6'd15;
-    for (int j = 0; j < 32; j++)
-      ring[j] = reversed[5'(j) - stamp - 5'd1];
+    last  = 4'(5'd15 - cut);
+    first = stamp - 5'(last);
+    wraps = stamp < 5'(last);
+    for (int j = 0; j < 32; j++) begin
+      logic from_first;
+      logic to_stamp;
+
+      from_first = at_most(first, j);
+      to_stamp   = at_most(~stamp, 31 - j);
+      ring[j]    = cut <= 5'd15 && (wraps ? from_first || to_stamp : from_first && to_stamp);
+    end
     return ring;
   endfunction
 
