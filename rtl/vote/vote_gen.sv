@@ -447,7 +447,7 @@ module vote_gen
     evt_add[7] = 7'(scrub_fixed);
   end
 
-  vote_evt #(.N(8), .CW(7)) u_evt (
+  vote_evt #(.N(8), .CW(7), .SINGLE(8'b1110_0010)) u_evt (
     .clk   (clk),
     .rst   (rst),
     .add   (evt_add),
