@@ -127,12 +127,17 @@ column / 4, so that the columns c - 1 to c + 1 of every layer fall into
 different banks. Per cell it holds the valid flags and which place is newer,
 and per place the stamp, the deadline cut, the fine time, the hit's window and
 the crossings of that window that the hit has not voted yet (its open
-crossings). The read stage tests all 32 places of the 16 banks in parallel,
-and the pair stage reads the windows and open crossings of the same rows.
+crossings). The read stage tests all 32 places of the 16 banks in parallel and
+reads their windows, and the pair stage reads the open crossings of the same
+rows.
 
 A hit's window is the set of crossings ``[max(T - 15, m), T]``, where m is the
 first even crossing with ``S <= m + 20``. It is kept as a ring of 32 bits
-indexed by ``t0 mod 32``. The rules are:
+indexed by ``t0 mod 32``. A window spans at most 16 crossings, so no two of
+its crossings share ``t0 mod 16``. The open crossings and every per-place
+intersection with the new hit's window are therefore kept folded to 16 bits
+(bit ``t0 mod 16``), and a folded set is unfolded by ANDing it, repeated, with
+the window it lies in. The rules are:
 
 - A stored hit A is live for a new hit B when ``S_B <= T_A + 20``.
 - A and B are partners when A is live, the layers differ, the columns differ
@@ -152,9 +157,17 @@ indexed by ``t0 mod 32``. The rules are:
 
 The place of the hit ahead is written at the edge at which the next hit's
 tests are registered. The next hit therefore tests the hit ahead from the pair
-stage's registers, and the place that the write empties is dead for it too,
+stage's registers and intersects its own window with the window of the hit
+ahead for that place, and the place that the write empties is dead for it too,
 because hits come in order of start. The open crossings are read in the pair
 stage, after the write of the hit ahead, so they need no forwarding.
+
+The compares of the place tests on 5-bit differences are written as logic
+rather than arithmetic, because synthesis builds a carry chain for every
+compare. The full 12-bit difference is taken only against the start (live
+test). For a live place, ``|T_A - T_B| <= 15`` holds exactly when the distance
+``S_B - T_A`` lies in a range that follows from the delay ``S_B - T_B``, and
+that range is found at the pop.
 
 A background sweep empties every place whose stamp lies two quarters of the
 crossing count behind ``bx``, in cycles with no hit in the read or pair stage.
@@ -166,13 +179,16 @@ Widenings
 ---------
 
 A hit that leaves the pair stage with partners loads the fetch buffer with
-the open crossings, stamp and fine time of every place and a flag per partner
-that gains crossings. The buffer hands out one widening per cycle, in order of
-layer, column mod 4 and age (the older place of a cell first), while the next
-hits pair. A widening reads its table entry from copy 1 in the cycle it is
-handed out (read stage), its syndrome is registered in the next cycle (fix
-stage), and in the cycle after it is corrected and written into a free
-widening place. While no widening place is free it waits in the fix stage, and
+the folded crossings that each place gains, its fine time and its distance
+``S_B - T_A`` (0 to 20 for a partner, from which the stamp is restored at the
+hand-out), and a flag per partner that gains crossings. The place of the hit
+ahead was read before its write, so its fine time and distance are kept
+aside and replace the place's own at the hand-out. The buffer hands out one
+widening per cycle, in order of layer, column mod 4 and age (the older place
+of a cell first), while the next hits pair. A widening reads its table entry
+from copy 1 in the cycle it is handed out (read stage), its syndrome is
+registered in the next cycle (fix stage), and in the cycle after it is
+corrected and written into a free widening place. While no widening place is free it waits in the fix stage, and
 the read stage and the buffer wait with it. The buffer hands out nothing while
 a read back is pending.
 
@@ -261,8 +277,9 @@ Events
 ------
 
 Every event gives one pulse, two cycles after the event at the earliest.
-Events that arrive faster than one per cycle wait in a 12-bit counter per
-bit, which saturates at 4095.
+Events that can arrive faster than one per cycle (bits 0, 2, 3 and 4) wait in
+a 12-bit counter per bit, which saturates at 4095. The other bits never wait,
+so each is delayed by registers alone.
 
 .. list-table::
    :header-rows: 1
@@ -295,12 +312,12 @@ table and the builders are pipeline state. A place of the store ages out
 within 3072 crossings, and a table place is freed at the read of its last
 group at the latest, so an upset there disturbs only the hits in flight.
 
-The store has no SECDED. Its 735 distributed-RAM cells (windows, open
+The store has no SECDED. Its 592 distributed-RAM cells (windows, folded open
 crossings, stamps, cuts, fine times and cell flags) are read by all 32 place
-tests in the cycle of the read, so a check needs a decoder per place on an
-86-bit word and an encoder on each of the up to 19 place writes of a cycle.
+tests in the cycle of the read, so a check needs a decoder per place on a
+70-bit word and an encoder on each of the up to 19 place writes of a cycle.
 The unit's own decoder for the table's two 56-bit halves takes 524 LUT4, so
-the decoders alone would take about 13,000 LUT4 and add five logic levels in
+the decoders alone would take about 11,000 LUT4 and add five logic levels in
 front of the place tests, which the cycle does not have. The fetch buffer and
 the hit table are registers and distributed RAM that drain within a burst.
 
@@ -438,7 +455,7 @@ c0cb744). The revision-2 figures are those of its last run.
      - 8
 
 Synthesised alone, ``vote_pair`` (store, pairing and fetch buffer) takes
-9,677 LUT4-equivalents, ``vote_select`` (table flags and pick) 17,709 and
+7,608 LUT4-equivalents, ``vote_select`` (table flags and pick) 17,709 and
 each ``vote_build`` 1,437, of which 148 are its copy of the places. These
 add up to more than the whole unit, in which synthesis merges logic across
 the module boundaries.
@@ -465,8 +482,19 @@ Routing takes 64 to 79 % of the three paths. Synthesis turns the prefix ORs
 of the pick and the builder's compares into long chains of LUTs and carries,
 far deeper than the eight to ten levels that either cycle was laid out for.
 
+Placed alone on seed 1, ``vote_pair`` reaches 84.65 MHz. Two paths of about
+11.8 ns limit it, each with 9 ns of routing: the read stage's window from
+the cut register into the 32 window intersections, and the pair stage's
+open-crossing read through the new-crossing test and the first-place choice
+of the fetch buffer.
+
 Open points
 -----------
+
+- ``vote_pair`` alone misses 107 MHz by a factor of 1.26. The window can be
+  registered with the hit at the pop, and the first place of the fetch
+  buffer needs a shallower choice than the 16-bank priority over the
+  new-crossing tests.
 
 - The unit misses 107 MHz by a factor of 2.7 to 2.8. The pick and the word
   builder each need their logic restructured, for example the pick's prefix
