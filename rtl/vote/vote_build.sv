@@ -15,12 +15,79 @@ module vote_build
   input  logic                   sel_valid,
   input  logic [4:0]             sel_place,
   input  logic                   sel_high,
-  input  logic [31:0][3:0]       sel_group,
+  input  logic [3:0]             sel_group,
 
   // WORD, issued in the cycle after the build
   output logic                   vote_valid,
   output vote_t                  vote
 );
+
+  // LOOKUP TABLES
+  // Compares are read from constant tables, so that they map to LUTs and not to carry chains,
+  // which would put the compares of a word in series.
+
+  // a < b for 2-bit a and b, at {a, b}
+  function automatic logic [15:0] below_table();
+    logic [15:0] table_bits;
+
+    for (int n = 0; n < 16; n++) table_bits[n] = (n >> 2) < (n & 3);
+    return table_bits;
+  endfunction
+
+  // {a, 0} < b for 2-bit a and 3-bit b, at {a, b}
+  function automatic logic [31:0] below_even_table();
+    logic [31:0] table_bits;
+
+    for (int n = 0; n < 32; n++) table_bits[n] = 2 * (n >> 3) < (n & 7);
+    return table_bits;
+  endfunction
+
+  // Columns c - 1 to c + 1 on the inner side of one end of a pair, at {step up, high end,
+  // end offset, moved}
+  function automatic logic [31:0][2:0] bound_table();
+    logic [31:0][2:0] table_bits;
+
+    for (int n = 0; n < 32; n++) begin
+      int offset;
+
+      offset = (n >> 1) & 3;
+      if (offset >= 2) offset -= 4;
+      if ((n & 1) != 0) offset += (n & 16) != 0 ? 1 : -1;
+      for (int r = 0; r < 3; r++)
+        table_bits[n][r] = (n & 8) != 0 ? r - 1 <= offset : offset <= r - 1;
+    end
+    return table_bits;
+  endfunction
+
+  // Per bin p of the word the column it holds (0 none, 1 + r for column c - 1 + r), and which
+  // of the three columns lie in the word, at {high, edge column, column[2:0]}
+  function automatic logic [31:0][18:0] bin_table();
+    logic [31:0][18:0] table_bits;
+
+    for (int n = 0; n < 32; n++) begin
+      int first;   // column - 8 pg
+
+      first = n & 7;
+      if ((n & 16) == 0 && first == 0 && (n & 8) == 0) first = 8;
+      if ((n & 16) != 0 && first == 7 && (n & 8) == 0) first = -1;
+      table_bits[n] = '0;
+      for (int r = 0; r < 3; r++) begin
+        int p;
+
+        p = first + r - 1;
+        if (p >= 0 && p < 8) begin
+          table_bits[n][16 + r]     = 1'b1;
+          table_bits[n][2 * p +: 2] = 2'(r + 1);
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [15:0]       BELOW      = below_table();
+  localparam logic [31:0]       BELOW_EVEN = below_even_table();
+  localparam logic [31:0][2:0]  BOUND      = bound_table();
+  localparam logic [31:0][18:0] BINS       = bin_table();
 
   // PLACE COPY
   vote_place_t [1:0] bank;
@@ -37,88 +104,98 @@ module vote_build
   end
 
   vote_place_t place;
-  logic [3:0]  group;
 
   assign place = bank[sel_place[4]];
-  assign group = sel_group[sel_place];
 
-  // Offset of bin 8 pg + p from the column: 0 none, 1 column - 1, 2 column, 3 column + 1
-  function automatic logic [7:0][1:0] bin_offsets(input logic [2:0] pg, input logic [5:0] column);
-    logic [7:0][1:0] result;
+  // BIN PLACEMENT
+  logic [7:0][1:0] bin_column;
+  logic [2:0]      present;
 
-    for (int p = 0; p < 8; p++) begin
-      logic signed [7:0] rel;
+  assign {present, bin_column} = BINS[{sel_high, place.edge_column, place.bin}];
 
-      rel       = signed'(8'({pg, 3'(p)})) - signed'(8'(column));
-      result[p] = (rel >= -8'sd1 && rel <= 8'sd1) ? 2'(rel + 8'sd2) : 2'd0;
+  // MOVED ENDS
+  // Slot u = 2 g + i is below the move point t when g < t[4:1], or for the even slot also when
+  // g = t[4:1] and t[0] is set. Each compare is split at bit 2 of g to keep it two LUTs deep.
+  (* keep *) logic [15:0]      above;     // g[3:2] < t[4:3]
+  (* keep *) logic [15:0]      level;     // g[3:2] = t[4:3]
+  (* keep *) logic [1:0][15:0] below_low; // slot i is below t within the block of g[3:2]
+
+  always_comb
+    for (int e = 0; e < 16; e++) begin
+      above[e]     = BELOW[{sel_group[3:2], place.move[e][4:3]}];
+      level[e]     = sel_group[3:2] == place.move[e][4:3];
+      below_low[0][e] = BELOW_EVEN[{sel_group[1:0], place.move[e][2:0]}];
+      below_low[1][e] = BELOW[{sel_group[1:0], place.move[e][2:1]}];
     end
-    return result;
-  endfunction
 
-  // DRIFT CROSSINGS AGAINST THE TABLE'S MOVE POINTS
-  logic [2:0]      pg;
-  logic [7:0][1:0] offset;
-  logic [1:0]      on;
-  logic [1:0][7:0] lo_moved;
-  logic [1:0][7:0] hi_moved;
+  // COLUMNS INSIDE EACH END
+  (* keep *) logic [1:0][7:0][1:0][2:0] bound;
 
-  always_comb begin
-    pg     = position_groups(place.column)[sel_high];
-    offset = bin_offsets(pg, place.column);
-    for (int i = 0; i < 2; i++) begin
-      logic [3:0] k;
-
-      k     = 4'((place.even ? 5'd16 : 5'd15) - {group, 1'b0} - 5'(i));
-      on[i] = place.x[5'({group, 1'b0}) + 5'(i)];
-      for (int p = 0; p < 8; p++) begin
-        lo_moved[i][p] = {1'b0, k} >= place.entry[14 * p + 2 +: 5];
-        hi_moved[i][p] = {1'b0, k} >= place.entry[14 * p + 9 +: 5];
-      end
-    end
-  end
-
-  // MASK, WAY AND ADDRESS
-  logic [63:0] mask;
-  logic [5:0]  g6;
-  logic [2:0]  way_low;
-
-  always_comb begin
+  always_comb
     for (int i = 0; i < 2; i++)
-      for (int s = 0; s < 4; s++) begin
-        logic [2:0] reach;    // column - 1, column, column + 1
+      for (int p = 0; p < 8; p++)
+        for (int e = 0; e < 2; e++) begin
+          logic moved;
 
-        for (int r = 0; r < 3; r++) begin
-          reach[r] = 1'b0;
-          for (int lr = 0; lr < 2; lr++) begin
-            logic signed [2:0] lo;
-            logic signed [2:0] hi;
-            logic signed [2:0] move;
-
-            move = (lr == 1) ? 3'sd1 : -3'sd1;
-            lo = 3'(signed'(place.entry[14 * (4 * lr + s) +: 2]))
-                 + (lo_moved[i][4 * lr + s] ? move : 3'sd0);
-            hi = 3'(signed'(place.entry[14 * (4 * lr + s) + 7 +: 2]))
-                 + (hi_moved[i][4 * lr + s] ? move : 3'sd0);
-            if (lo <= signed'(3'(r - 1)) && signed'(3'(r - 1)) <= hi) reach[r] = 1'b1;
-          end
+          moved = above[2 * p + e] || (level[2 * p + e] && below_low[i][2 * p + e]);
+          bound[i][p][e] = BOUND[{p >= 4, e == 1, e == 1 ? place.hi[p] : place.lo[p], moved}];
         end
-        for (int p = 0; p < 8; p++)
-          mask[32 * i + 8 * s + p] = on[i] && offset[p] != 2'd0 && reach[offset[p] - 2'd1];
-      end
 
-    g6      = place.group + 6'(group);
-    way_low = 3'({pg[0], 2'b00}) + 3'(place.layer) + {g6[1:0], 1'b0} + {pg[2:1], 1'b0} + 3'(pg[2:1]);
+  // REACH PER SLOT, SLOPE BIN AND COLUMN
+  (* keep *) logic [1:0][2:0]      open_column;   // slot to vote and column in the word
+  (* keep *) logic [1:0][3:0][2:0] reach;
+
+  always_comb
+    for (int i = 0; i < 2; i++) begin
+      logic [31:0] slots;
+
+      slots          = 32'(place.x);
+      open_column[i] = {3{slots[{sel_group, 1'(i)}]}} & present;
+      for (int s = 0; s < 4; s++)
+        reach[i][s] = open_column[i] & (bound[i][s][0] & bound[i][s][1]
+                                        | bound[i][4 + s][0] & bound[i][4 + s][1]);
+    end
+
+  // MASK
+  logic [63:0] mask;
+
+  always_comb
+    for (int i = 0; i < 2; i++)
+      for (int s = 0; s < 4; s++)
+        for (int p = 0; p < 8; p++)
+          case (bin_column[p])
+            2'd1:    mask[32 * i + 8 * s + p] = reach[i][s][0];
+            2'd2:    mask[32 * i + 8 * s + p] = reach[i][s][1];
+            2'd3:    mask[32 * i + 8 * s + p] = reach[i][s][2];
+            default: mask[32 * i + 8 * s + p] = 1'b0;
+          endcase
+
+  // WAY AND ADDRESS
+  logic [5:0] group;
+  logic [2:0] way_low;
+  logic [1:0] pg_high;
+
+  always_comb begin
+    group   = place.group + 6'(sel_group);
+    pg_high = place.pg_high[sel_high];
+    way_low = place.way_base[sel_high] + {group[1:0], 1'b0};
   end
 
-  // A word whose entry is uncorrectable or whose mask is empty takes the port and is not issued.
+  // A word whose entry is uncorrectable has no slot set, so it takes the port and is not issued
+  // like a word with an empty mask.
+  (* keep *) logic [3:0] any_reach;
+
+  always_comb
+    for (int h = 0; h < 4; h++) any_reach[h] = reach[h / 2][2 * (h % 2) +: 2] != '0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) vote_valid <= 1'b0;
-    else     vote_valid <= sel_valid && !place.bad && mask != '0;
+    else     vote_valid <= sel_valid && any_reach != '0;
 
   always_ff @(posedge clk) begin
-    vote.way  <= {pg[1] ^ g6[0], way_low};
-    vote.addr <= {g6[4:0], pg[2]};
-    vote.turn <= g6[5];
+    vote.way  <= {pg_high[0] ^ group[0], way_low};
+    vote.addr <= {group[4:0], pg_high[1]};
+    vote.turn <= group[5];
     vote.mask <= mask;
   end
 

@@ -360,9 +360,14 @@ module vote_gen
   end
 
   // TABLE WRITES
+  // The builders' copies are written one cycle after the table place. A place written in cycle
+  // n is picked from n + 1 and read by the builders from n + 2, and a place is never written
+  // in the cycle it is picked, so the later write is always in time.
   logic [113:0]         own_fixed;
   logic [113:0]         fx_fixed;
   vote_place_t [1:0]    place_data;
+  logic [1:0]           place_we;
+  logic [1:0][3:0]      place_addr;
   logic [1:0]           wd_flags;     // {uncorrectable, corrected} of the widening's entry
   logic                 widen_fixed;
   logic                 widen_bad;
@@ -376,26 +381,34 @@ module vote_gen
     job[0] = '{layer: own_hit.layer, column: own_hit.column, base: own_base,
                x: place_crossings(own_ring, own_base[4:0])};
     job[1] = '{layer: fx.layer, column: fx.column, base: fx_base, x: fx_x};
-    place_data[0] = '{layer: own_hit.layer, column: own_hit.column, group: own_base[6:1],
-                      even: !own_hit.stamp[0], x: job[0].x, bad: own_fixed[113], entry: own_fixed[111:0]};
-    place_data[1] = '{layer: fx.layer, column: fx.column, group: fx_base[6:1], even: !fx.stamp[0],
-                      x: fx_x, bad: fx_fixed[113], entry: fx_fixed[111:0]};
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      place_we    <= '0;
       widen_fixed <= 1'b0;
       widen_bad   <= 1'b0;
     end else begin
+      place_we    <= job_done;
       widen_fixed <= job_done[1] && wd_flags[0] && !wd_flags[1];
       widen_bad   <= job_done[1] && wd_flags[1];
     end
+
+  always_ff @(posedge clk) begin
+    place_addr <= job_place;
+    if (job_done[0])
+      place_data[0] <= place_record(own_hit.layer, own_hit.column, own_base[6:1], !own_hit.stamp[0],
+                                    job[0].x[16:0], own_fixed[113], own_fixed[111:0]);
+    if (job_done[1])
+      place_data[1] <= place_record(fx.layer, fx.column, fx_base[6:1], !fx.stamp[0], fx_x[16:0],
+                                    fx_fixed[113], fx_fixed[111:0]);
+  end
 
   // HIT TABLE AND PICK
   logic [7:0]       sel_valid;
   logic [7:0][4:0]  sel_place;
   logic [7:0]       sel_high;
-  logic [31:0][3:0] sel_group;
+  logic [7:0][3:0]  sel_group;
   logic [6:0]       skipped;
 
   vote_select u_select (
@@ -419,13 +432,13 @@ module vote_gen
     vote_build u_build (
       .clk        (clk),
       .rst        (rst),
-      .place_we   (job_done),
-      .place_addr (job_place),
+      .place_we   (place_we),
+      .place_addr (place_addr),
       .place_data (place_data),
       .sel_valid  (sel_valid[p]),
       .sel_place  (sel_place[p]),
       .sel_high   (sel_high[p]),
-      .sel_group  (sel_group),
+      .sel_group  (sel_group[p]),
       .vote_valid (vote_valid[p]),
       .vote       (vote[p])
     );

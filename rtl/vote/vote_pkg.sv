@@ -2,15 +2,18 @@
 package vote_pkg;
 
   // TABLE PLACE, as the word builders read it
-  // x[u] is crossing base + u, with base = (T - 15) & ~1, so slot group g holds x[2g] and x[2g + 1].
+  // Slot u of the place is crossing base + u, with base = (T - 15) & ~1, so slot group g holds
+  // slots 2g and 2g + 1. An end of pair p has moved for slot u when u < move[2p + end].
   typedef struct packed {
-    logic [1:0]   layer;
-    logic [5:0]   column;
-    logic [5:0]   group;    // base[6:1]
-    logic         even;     // T even, so k = 16 - u rather than 15 - u
-    logic [17:0]  x;
-    logic         bad;
-    logic [111:0] entry;
+    logic [5:0]        group;      // base[6:1]
+    logic [1:0][2:0]   way_base;   // per position group: (4 pg[0] + layer + 3 pg[2:1]) mod 8
+    logic [1:0][1:0]   pg_high;    // per position group: pg[2:1]
+    logic [2:0]        bin;        // column[2:0]
+    logic              edge_column;  // column 0 or 63
+    logic [16:0]       x;          // slots to vote, none when the entry is uncorrectable
+    logic [7:0][1:0]   lo;
+    logic [7:0][1:0]   hi;
+    logic [15:0][4:0]  move;       // {hi, lo} per pair
   } vote_place_t;
 
   // JOB, the crossings of one hit still to vote, as the table's flags need it
@@ -153,6 +156,38 @@ package vote_pkg;
       result[i] = v[i] && !ahead;
     end
     return result;
+  endfunction
+
+  // Place record of a job. The drift crossing of slot u is k = (even ? 16 : 15) - u, and an end
+  // with move point m has moved when k >= m, that is when u < max(0, (even ? 17 : 16) - m).
+  // Only the slots of the window [T - 15, T] can be set in x, so k never wraps there.
+  function automatic vote_place_t place_record(input logic [1:0] layer, input logic [5:0] column,
+                                               input logic [5:0] group, input logic even,
+                                               input logic [16:0] x, input logic bad,
+                                               input logic [111:0] entry);
+    vote_place_t     place;
+    logic [1:0][2:0] pg;
+
+    pg = position_groups(column);
+    place.group = group;
+    for (int h = 0; h < 2; h++) begin
+      place.way_base[h] = {pg[h][0], 2'b00} + 3'(layer) + {pg[h][2:1], 1'b0} + 3'(pg[h][2:1]);
+      place.pg_high[h]  = pg[h][2:1];
+    end
+    place.bin         = column[2:0];
+    place.edge_column = column == 6'd0 || column == 6'd63;
+    place.x           = bad ? '0 : x;
+    for (int p = 0; p < 8; p++) begin
+      place.lo[p] = entry[14 * p +: 2];
+      place.hi[p] = entry[14 * p + 7 +: 2];
+      for (int e = 0; e < 2; e++) begin
+        logic [5:0] limit;
+
+        limit = (even ? 6'd17 : 6'd16) - {1'b0, entry[14 * p + 7 * e + 2 +: 5]};
+        place.move[2 * p + e] = limit[5] ? 5'd0 : limit[4:0];
+      end
+    end
+    return place;
   endfunction
 
 endpackage

@@ -17,7 +17,7 @@ module vote_select
   output logic [7:0]           sel_valid,
   output logic [7:0][4:0]      sel_place,
   output logic [7:0]           sel_high,
-  output logic [31:0][3:0]     sel_group,      // group each place offered in the cycle of the pick
+  output logic [7:0][3:0]      sel_group,      // slot group of each port's winner
 
   output logic [6:0]           skipped         // words dropped at their read, one cycle late
 );
@@ -144,6 +144,7 @@ module vote_select
   logic [N_PLACE-1:0][1:0]        won;          // this pick, by word
   logic [N_PLACE-1:0][1:0]        won_q;
   logic [N_PLACE-1:0][3:0]        head_q;       // group offered in the cycle before
+  logic [N_PLACE-1:0][3:0]        offered;
   logic [N_PLACE-1:0][3:0]        a_group;
   logic [N_PLACE-1:0][3:0]        b_group;
   logic [N_PLACE-1:0]             a_head;       // A is the group offered in the cycle before
@@ -292,7 +293,7 @@ module vote_select
       b_group[k]  <= encode9(second);
     end
 
-    assign sel_group[k] = head_q[k];
+    assign offered[k] = head;
   end
 
   // PICK, per port: the first urgent word in place order, or else the first word
@@ -322,12 +323,18 @@ module vote_select
   always_ff @(posedge clk)
     for (int p = 0; p < 8; p++) begin
       logic [5:0] index;
+      logic [3:0] group;
 
       index = '0;
+      group = '0;
       for (int j = 0; j < 64; j++)
-        if (win[p][j]) index |= 6'(j);
+        if (win[p][j]) begin
+          index |= 6'(j);
+          group |= offered[j / 2];
+        end
       sel_place[p] <= index[5:1];
       sel_high[p]  <= index[0];
+      sel_group[p] <= group;
     end
 
   // DROPS
