@@ -186,11 +186,11 @@ Hit table and pick
 The table has 16 own places and 16 widening places. A job takes the lowest
 free place of its kind. A place holds the hit's layer, column, base
 ``(T - 15) & ~1``, its crossings ``x[17:0]`` from the base, the corrected
-entry and its bad flag, and one pending flag per slot group (9) and position
-group of the columns c - 1 to c + 1 (low, high). The data that the word
-builders read is written into a distributed-RAM copy per port when the job
-enters. The flags, the margin of each place and the candidates of the next
-pick are registers.
+entry and its bad flag. A word is pending for each slot group (9) with a
+crossing and each position group of the columns c - 1 to c + 1 (low, high).
+The data that the word builders read is written into a distributed-RAM copy
+per port when the job enters. The pending words, the margin of each place and
+the offers of the next pick are registers.
 
 A word of the group with first crossing t0g and position group pg is read by
 the scan in cycle ``R = 2 t0g + 60 + pg[2:1]``. A pick in cycle n issues its
@@ -210,10 +210,26 @@ words in n + 2, and does the following:
   in cycle n is offered from n + 1.
 
 Every issued word therefore lands before its read, outside the scan cycles of
-its way, and one per way and cycle. The offered group of the next pick is
-prepared from registers for both outcomes of the current pick (the head group
-keeps a word, or it is emptied), and the pick selects between them with the
-registered wins.
+its way, and one per way and cycle.
+
+A place keeps its pending groups in order as A (the first group with a word
+left), B (the next) and a tail mask of the groups after B. Only the offered
+group can have lost a word to a pick, and only its words can pass their read
+while it is offered, so every later group still holds all its words and a
+single head group needs word flags. The margin ``e = n + 2 - (2 base + 60 +
+pg[2:1])`` of the low position group is a 7-bit register saturated at -64 and
+63. With ``r = floor((e - d) / 4) + 1``, where d is 1 for the high word when
+its position group reads a cycle later, a group g is past its read when
+``g < r`` and urgent when ``g <= r``.
+
+The next pick is prepared from registers for both outcomes of the current one
+(the head group keeps a word, or it is emptied), and the registered wins
+select between them. The port of each word of A and B is registered one-hot.
+The two words of a group always go to different ports, so a place offers at
+most one word per port. Each port ranks 64 entries (urgent places 0 to 31, then the others) in
+a tree of groups of four. The winner's place, position group and slot group
+(``sel_group``) are registered together for the builders. A job is prepared
+once per kind and copied into the place that takes it.
 
 Word builders
 -------------

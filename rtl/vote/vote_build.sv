@@ -15,7 +15,7 @@ module vote_build
   input  logic                   sel_valid,
   input  logic [4:0]             sel_place,
   input  logic                   sel_high,
-  input  logic [31:0][3:0]       sel_group,
+  input  logic [3:0]             sel_group,
 
   // WORD, issued in the cycle after the build
   output logic                   vote_valid,
@@ -40,7 +40,7 @@ module vote_build
   logic [3:0]  group;
 
   assign place = bank[sel_place[4]];
-  assign group = sel_group[sel_place];
+  assign group = sel_group;
 
   // Offset of bin 8 pg + p from the column: 0 none, 1 column - 1, 2 column, 3 column + 1
   function automatic logic [7:0][1:0] bin_offsets(input logic [2:0] pg, input logic [5:0] column);

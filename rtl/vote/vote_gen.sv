@@ -395,7 +395,7 @@ module vote_gen
   logic [7:0]       sel_valid;
   logic [7:0][4:0]  sel_place;
   logic [7:0]       sel_high;
-  logic [31:0][3:0] sel_group;
+  logic [7:0][3:0]  sel_group;
   logic [6:0]       skipped;
 
   vote_select u_select (
@@ -425,7 +425,7 @@ module vote_gen
       .sel_valid  (sel_valid[p]),
       .sel_place  (sel_place[p]),
       .sel_high   (sel_high[p]),
-      .sel_group  (sel_group),
+      .sel_group  (sel_group[p]),
       .vote_valid (vote_valid[p]),
       .vote       (vote[p])
     );

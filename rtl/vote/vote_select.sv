@@ -17,40 +17,75 @@ module vote_select
   output logic [7:0]           sel_valid,
   output logic [7:0][4:0]      sel_place,
   output logic [7:0]           sel_high,
-  output logic [31:0][3:0]     sel_group,      // group each place offered in the cycle of the pick
+  output logic [7:0][3:0]      sel_group,      // slot group of the winning word
 
   output logic [6:0]           skipped         // words dropped at their read, one cycle late
 );
 
   localparam int N_PLACE = 32;
 
+  // One group of a place as the next pick offers it
+  typedef struct packed {
+    logic [3:0]      group;
+    logic [1:0]      valid;      // pending, by word
+    logic [1:0]      urgent;     // offered and urgent
+    logic [1:0]      normal;     // offered and not urgent
+    logic [1:0][2:0] port;
+    logic [1:0][7:0] ports;      // port, one-hot
+  } offer_t;
+
   // Margins are 7-bit two's complement, saturated at -64 and 63. past(e, delta) holds
-  // e - delta >= 4 g for each slot group g: the group's words of that position group are at or
-  // past their read when issued two cycles after a pick with margin e. It is built from e / 4 so
-  // that it maps to LUTs rather than to carry chains.
-  function automatic logic [8:0] past(input logic [6:0] e, input logic delta);
-    logic [9:0] reached;     // e / 4 >= g
-    logic [8:0] result;
+  // e - delta >= 4 g for each slot group g, flags indexed 2 g + i: the words of position group i
+  // are at or past their read when issued two cycles after a pick with margin e.
+  function automatic logic [17:0] past(input logic [6:0] e, input logic delta);
+    logic [9:0]  reached;    // e / 4 >= g
+    logic [17:0] result;
 
     for (int q = 0; q < 16; q++)
       if (e[5:2] == 4'(q))
         for (int g = 0; g < 10; g++) reached[g] = q >= g;
-    for (int g = 0; g < 9; g++)
-      result[g] = !e[6] && (delta ? reached[g + 1] || (reached[g] && e[1:0] != '0) : reached[g]);
+    for (int g = 0; g < 9; g++) begin
+      result[2 * g]     = !e[6] && reached[g];
+      result[2 * g + 1] = !e[6] && (delta ? reached[g + 1] || (reached[g] && e[1:0] != '0) : reached[g]);
+    end
     return result;
-  endfunction
-
-  // The words of group 0 are urgent from e - delta >= -4 on, and those of group g from
-  // past(e, delta)[g - 1] on.
-  function automatic logic [8:0] urgent(input logic [6:0] e, input logic delta, input logic [7:0] closed);
-    logic soon;
-
-    soon = !e[6] || (e[5:2] == '1 && (!delta || e[1:0] != '0));
-    return {closed[7:0], soon};
   endfunction
 
   function automatic logic [6:0] step_margin(input logic [6:0] e);
     return e == 7'd63 ? e : e + 7'd1;
+  endfunction
+
+  // The words of group g are past their read for g < reach and urgent for g <= reach, with
+  // reach = floor((e - delta) / 4) + 1, signed.
+  function automatic logic [1:0][5:0] reach(input logic [6:0] e, input logic delta);
+    logic [5:0] quarter;
+
+    quarter = 6'(signed'(e[6:2])) + 6'd1;
+    return {delta && e[1:0] == '0 ? quarter - 6'd1 : quarter, quarter};
+  endfunction
+
+  function automatic logic below(input logic [3:0] group, input logic [5:0] limit);
+    return signed'({2'b00, group}) < signed'(limit);
+  endfunction
+
+  function automatic offer_t offer(input logic [3:0] group, input logic [1:0] valid, input logic [1:0][5:0] limit,
+                                   input logic [1:0][2:0] port0, input logic [1:0] half0, input logic free);
+    offer_t result;
+
+    result.group = group;
+    result.valid = valid;
+    for (int i = 0; i < 2; i++) begin
+      logic ok;
+      logic urgent;
+
+      ok     = valid[i] && (half0[i] ^ group[0]) == free;
+      urgent = below(group, limit[i]) || {2'b00, group} == limit[i];
+      result.urgent[i] = ok && urgent;
+      result.normal[i] = ok && !urgent;
+      result.port[i]   = port0[i] + {group[1:0], 1'b0};
+      for (int p = 0; p < 8; p++) result.ports[i][p] = result.port[i] == 3'(p);
+    end
+    return result;
   endfunction
 
   function automatic logic [3:0] encode9(input logic [8:0] onehot);
@@ -63,7 +98,15 @@ module vote_select
   endfunction
 
   function automatic logic [8:0] lowest9(input logic [8:0] v);
-    return v & (~v + 9'd1);
+    logic [8:0] result;
+    logic       seen;
+
+    seen = 1'b0;
+    for (int g = 0; g < 9; g++) begin
+      result[g] = v[g] && !seen;
+      seen |= v[g];
+    end
+    return result;
   endfunction
 
   // Free half in the issue cycle of the next pick, two cycles after it
@@ -75,17 +118,19 @@ module vote_select
 
   // WRITE SIDE
   // The lowest free place of the kind takes the job. Its margin is that of the first pick that
-  // sees it, in the next cycle, and the flags that are already past their read are dropped here.
+  // sees it, in the next cycle, and the words that are already past their read are dropped here.
+  // Everything a place registers from a job is prepared once per kind.
   logic [N_PLACE-1:0]         occ;
   logic [1:0][15:0]           free_first;
-  logic [1:0][17:0]           new_flags;
-  logic [1:0][17:0]           new_past;
-  logic [1:0][6:0]            new_e;
+  logic [1:0][6:0]            new_e;         // margin of the second pick
   logic [1:0]                 new_delta;
   logic [1:0]                 new_two;
   logic [1:0][1:0][2:0]       new_port;
   logic [1:0][1:0]            new_half;
   logic [1:0][4:0]            new_dropped;
+  offer_t [1:0]               new_a;
+  offer_t [1:0]               new_b;
+  logic [1:0][8:0]            new_tail;
 
   always_comb
     for (int s = 0; s < 2; s++) begin
@@ -93,8 +138,15 @@ module vote_select
       logic [1:0][2:0]   pg;
       logic [1:0]        g0;
       logic [12:0]       margin;
+      logic [6:0]        e;
+      logic [17:0]       words;
+      logic [17:0]       closed;
+      logic [17:0]       left;
       logic [8:0]        groups;
-      logic [1:0][8:0]   closed;
+      logic [8:0]        first;
+      logic [8:0]        second;
+      logic [1:0]        a_valid;
+      logic [1:0]        b_valid;
 
       free          = ~occ[16 * s +: 16];
       free_first[s] = 16'(lowest32({16'd0, free}));
@@ -115,223 +167,267 @@ module vote_select
       end
 
       margin = cycle + 13'd1 - 13'd58 - {job[s].base, 1'b0} - 13'(pg[0][2:1]);
-      if (margin[12] && margin[11:6] != '1)       new_e[s] = 7'h40;
-      else if (!margin[12] && margin[11:6] != '0) new_e[s] = 7'h3f;
-      else                                        new_e[s] = margin[6:0];
+      if (margin[12] && margin[11:6] != '1)       e = 7'h40;
+      else if (!margin[12] && margin[11:6] != '0) e = 7'h3f;
+      else                                        e = margin[6:0];
+      new_e[s] = step_margin(e);
 
-      for (int g = 0; g < 9; g++) groups[g] = job[s].x[2 * g] | job[s].x[2 * g + 1];
-      closed[0] = past(new_e[s], 1'b0);
-      closed[1] = past(new_e[s], new_delta[s]);
       for (int g = 0; g < 9; g++) begin
-        new_flags[s][2 * g]     = groups[g];
-        new_flags[s][2 * g + 1] = groups[g] && new_two[s];
-        new_past[s][2 * g]      = closed[0][g];
-        new_past[s][2 * g + 1]  = closed[1][g];
+        words[2 * g]     = job[s].x[2 * g] | job[s].x[2 * g + 1];
+        words[2 * g + 1] = words[2 * g] && new_two[s];
       end
-      new_dropped[s] = 5'($countones(new_flags[s] & new_past[s]));
+      closed         = past(e, new_delta[s]);
+      left           = words & ~closed;
+      new_dropped[s] = 5'($countones(words & closed));
+
+      for (int g = 0; g < 9; g++) groups[g] = left[2 * g] || left[2 * g + 1];
+      first       = lowest9(groups);
+      second      = lowest9(groups & ~first);
+      new_tail[s] = groups & ~first & ~second;
+      for (int i = 0; i < 2; i++) begin
+        a_valid[i] = 1'b0;
+        b_valid[i] = 1'b0;
+        for (int g = 0; g < 9; g++) begin
+          a_valid[i] |= first[g] && left[2 * g + i];
+          b_valid[i] |= second[g] && left[2 * g + i];
+        end
+      end
+      new_a[s] = offer(encode9(first), a_valid, reach(e, new_delta[s]), new_port[s], new_half[s], free_half);
+      new_b[s] = offer(encode9(second), b_valid, reach(e, new_delta[s]), new_port[s], new_half[s], free_half);
     end
 
   // PLACES
-  // Flags are indexed 2 g + i, i the low or high position group. A place offers the words of its
-  // oldest pending group. The candidates of the next pick are prepared here for two outcomes of
-  // this pick: the head group keeps a word (A, the first group), or it is emptied (B, the next).
-  logic [N_PLACE-1:0][17:0]       flags;
-  logic [N_PLACE-1:0][6:0]       margin_e;
-  logic [N_PLACE-1:0][1:0][8:0]  closed_q;     // past() of this cycle's margin
-  logic [N_PLACE-1:0]             delta;
-  logic [N_PLACE-1:0][1:0][2:0]   port0;
-  logic [N_PLACE-1:0][1:0]        half0;
-  logic [N_PLACE-1:0][1:0]        won;          // this pick, by word
-  logic [N_PLACE-1:0][1:0]        won_q;
-  logic [N_PLACE-1:0][3:0]        head_q;       // group offered in the cycle before
-  logic [N_PLACE-1:0][3:0]        a_group;
-  logic [N_PLACE-1:0][3:0]        b_group;
-  logic [N_PLACE-1:0]             a_head;       // A is the group offered in the cycle before
-  logic [N_PLACE-1:0][1:0]        a_valid;
-  logic [N_PLACE-1:0][1:0]        b_valid;
-  logic [N_PLACE-1:0]             third;        // a group after B
-  logic [N_PLACE-1:0][1:0][2:0]   a_port;       // per word: port, offered (way free), urgent
-  logic [N_PLACE-1:0][1:0]        a_ok;
-  logic [N_PLACE-1:0][1:0]        a_urgent;
-  logic [N_PLACE-1:0][1:0][2:0]   b_port;
-  logic [N_PLACE-1:0][1:0]        b_ok;
-  logic [N_PLACE-1:0][1:0]        b_urgent;
-  logic [7:0][63:0]               offer_urgent;  // port, word 2 k + i
-  logic [7:0][63:0]               offer_normal;
-  logic [N_PLACE-1:0][1:0]        dropped;
+  // A place keeps its pending groups in order: A, the first, B, the next, and the tail mask of
+  // the groups after B. Only the head group, the one offered, can have lost a word to a pick,
+  // and only its words can pass their read while it is offered, so every later group still has
+  // all its words. The next pick is prepared for both outcomes of this pick: the head group
+  // keeps a word (offer A), or it is emptied (offer B). The two words of a group always go to
+  // different ports, so a place offers at most one word per port.
+  logic [N_PLACE-1:0][6:0]       margin_e;     // margin of the next pick
+  logic [N_PLACE-1:0]            delta;
+  logic [N_PLACE-1:0]            two;
+  logic [N_PLACE-1:0][1:0][2:0]  port0;
+  logic [N_PLACE-1:0][1:0]       half0;
+  logic [N_PLACE-1:0]            stay_q;       // the head group keeps a word, offer A
+  logic [N_PLACE-1:0]            a_head;       // A is the group offered in the pick before
+  logic [N_PLACE-1:0][1:0]       won_q;
+  offer_t [N_PLACE-1:0]          a_q;
+  offer_t [N_PLACE-1:0]          b_q;
+  logic [N_PLACE-1:0][8:0]       tail;
+  logic [N_PLACE-1:0][3:0]       head;
+  logic [N_PLACE-1:0][1:0]       dropped;
+  logic [7:0][N_PLACE-1:0]       offer_urgent;
+  logic [7:0][N_PLACE-1:0]       offer_normal;
+  logic [7:0][N_PLACE-1:0]       offer_high;   // the word on the port is the high one
+  logic [7:0][N_PLACE-1:0]       win;
 
   for (genvar k = 0; k < N_PLACE; k++) begin : g_place
     localparam int S = k / 16;
 
     logic        write;
     logic        stay;
-    logic [3:0]  head;
+    logic [1:0]  offered;
+    logic [1:0][2:0] port;
     logic [1:0]  head_valid;
+    logic [1:0]  won;
     logic        keep;
-    logic [17:0] pending;
-    logic [1:0][8:0] closed;
-    logic [6:0]  e_next;
-    logic        delta_next;
-    logic [1:0][2:0] port_next;
-    logic [1:0]  half_next;
-    logic [17:0] source;
-    logic [1:0][8:0] closed_next;
-    logic [1:0][8:0] urgent_next;
-    logic [17:0] left;
-    logic [8:0]  left_groups;
-    logic [8:0]  first;
-    logic [8:0]  second;
-    logic [1:0][8:0] word_flags;
+    logic [1:0][5:0] limit;
+    logic [1:0]  head_closed;
+    logic [1:0]  kept;
+    logic [8:0]  c_onehot;
+    logic [8:0]  d_onehot;
+    logic [1:0]  c_valid;
+    logic [1:0]  d_valid;
+    logic [1:0]  shift;
+    logic [3:0]  a_group;
+    logic [1:0]  a_valid;
+    logic [3:0]  b_group;
+    logic [1:0]  b_valid;
+    logic [8:0]  tail_next;
+    offer_t      a_next;
+    offer_t      b_next;
 
     assign write = job_done[S] && free_first[S][k % 16];
+    assign stay  = stay_q[k];
 
     // THIS PICK
     always_comb begin
-      stay = !a_head[k] || (a_valid[k][0] && !won_q[k][0]) || (a_valid[k][1] && !won_q[k][1]);
-      head = stay ? a_group[k] : b_group[k];
+      head[k] = stay ? a_q[k].group : b_q[k].group;
       for (int i = 0; i < 2; i++) begin
-        logic [2:0] port;
-        logic       ok;
-        logic       urg;
-
-        head_valid[i] = stay ? a_valid[k][i] && !(a_head[k] && won_q[k][i]) : b_valid[k][i];
-        port = stay ? a_port[k][i] : b_port[k][i];
-        ok   = stay ? a_ok[k][i] && !(a_head[k] && won_q[k][i]) : b_ok[k][i];
-        urg  = stay ? a_urgent[k][i] : b_urgent[k][i];
-        for (int p = 0; p < 8; p++) begin
-          offer_urgent[p][2 * k + i] = ok && urg && port == 3'(p);
-          offer_normal[p][2 * k + i] = ok && !urg && port == 3'(p);
-        end
+        head_valid[i] = stay ? a_q[k].valid[i] && !(a_head[k] && won_q[k][i]) : b_q[k].valid[i];
+        offered[i]    = stay ? a_q[k].urgent[i] || a_q[k].normal[i] : b_q[k].urgent[i] || b_q[k].normal[i];
+        port[i]       = stay ? a_q[k].port[i] : b_q[k].port[i];
+      end
+      for (int p = 0; p < 8; p++) begin
+        offer_urgent[p][k] = stay ? (a_q[k].ports[0][p] && a_q[k].urgent[0]) || (a_q[k].ports[1][p] && a_q[k].urgent[1])
+                                  : (b_q[k].ports[0][p] && b_q[k].urgent[0]) || (b_q[k].ports[1][p] && b_q[k].urgent[1]);
+        offer_normal[p][k] = stay ? (a_q[k].ports[0][p] && a_q[k].normal[0]) || (a_q[k].ports[1][p] && a_q[k].normal[1])
+                                  : (b_q[k].ports[0][p] && b_q[k].normal[0]) || (b_q[k].ports[1][p] && b_q[k].normal[1]);
+        offer_high[p][k]   = two[k] && (stay ? a_q[k].ports[1][p] : b_q[k].ports[1][p]);
       end
 
-      for (int g = 0; g < 9; g++)
-        for (int i = 0; i < 2; i++)
-          pending[2 * g + i] = flags[k][2 * g + i] && !(won_q[k][i] && head_q[k] == 4'(g));
-      closed = closed_q[k];
-      for (int i = 0; i < 2; i++) begin
-        dropped[k][i] = 1'b0;
-        for (int g = 0; g < 9; g++) dropped[k][i] |= pending[2 * g + i] && closed[i][g];
-      end
+      // A place offers one word per port, so the word won is the one offered on the port won.
+      for (int i = 0; i < 2; i++) won[i] = offered[i] && win[port[i]][k];
     end
 
-    assign keep = (stay ? b_valid[k] != '0 : third[k]) || (head_valid[0] && !won[k][0])
-                  || (head_valid[1] && !won[k][1]);
+    assign keep = (stay ? b_q[k].valid != '0 : tail[k] != '0) || (head_valid[0] && !won[0])
+                  || (head_valid[1] && !won[1]);
 
     // NEXT PICK
+    // The head group is A again if a word of it is left at the next pick, and the later groups
+    // move up by one for each of: B was offered, the head group is left empty.
     always_comb begin
-      e_next     = write ? new_e[S] : step_margin(margin_e[k]);
-      delta_next = write ? new_delta[S] : delta[k];
-      port_next  = write ? new_port[S] : port0[k];
-      half_next  = write ? new_half[S] : half0[k];
-      source     = write ? new_flags[S] : pending;
-      closed_next[0] = past(e_next, 1'b0);
-      closed_next[1] = past(e_next, delta_next);
-      urgent_next[0] = urgent(e_next, 1'b0, closed_next[0][7:0]);
-      urgent_next[1] = urgent(e_next, delta_next, closed_next[1][7:0]);
-      for (int g = 0; g < 9; g++) begin
-        left[2 * g]     = source[2 * g] && !closed_next[0][g];
-        left[2 * g + 1] = source[2 * g + 1] && !closed_next[1][g];
-        left_groups[g]  = left[2 * g] || left[2 * g + 1];
-        word_flags[0][g] = left[2 * g];
-        word_flags[1][g] = left[2 * g + 1];
+      limit    = reach(margin_e[k], delta[k]);
+      for (int i = 0; i < 2; i++) begin
+        head_closed[i] = below(head[k], limit[i]);
+        kept[i]        = head_valid[i] && !head_closed[i];
       end
-      first  = lowest9(left_groups);
-      second = lowest9(left_groups & ~first);
+      c_onehot = lowest9(tail[k]);
+      d_onehot = lowest9(tail[k] & ~c_onehot);
+      c_valid  = {two[k], 1'b1} & {2{c_onehot != '0}};
+      d_valid  = {two[k], 1'b1} & {2{d_onehot != '0}};
+      shift    = 2'(!stay) + 2'(kept == '0);
+
+      case (shift)
+        2'd0: begin
+          a_group   = a_q[k].group;
+          a_valid   = kept;
+          b_group   = b_q[k].group;
+          b_valid   = b_q[k].valid;
+          tail_next = tail[k];
+        end
+        2'd1: begin
+          a_group   = b_q[k].group;
+          a_valid   = stay ? b_q[k].valid : kept;
+          b_group   = encode9(c_onehot);
+          b_valid   = c_valid;
+          tail_next = tail[k] & ~c_onehot;
+        end
+        default: begin
+          a_group   = encode9(c_onehot);
+          a_valid   = c_valid;
+          b_group   = encode9(d_onehot);
+          b_valid   = d_valid;
+          tail_next = tail[k] & ~c_onehot & ~d_onehot;
+        end
+      endcase
+      a_next = offer(a_group, a_valid, limit, port0[k], half0[k], free_half);
+      b_next = offer(b_group, b_valid, limit, port0[k], half0[k], free_half);
+
+      // The A word just won is gone if A is this pick's group.
+      if (kept != '0) begin
+        a_next.urgent &= ~won;
+        a_next.normal &= ~won;
+      end
     end
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        occ[k]   <= 1'b0;
-        flags[k] <= '0;
-        won_q[k] <= '0;
-        a_head[k] <= 1'b0;
-        a_valid[k] <= '0;
-        b_valid[k] <= '0;
-        a_ok[k]     <= '0;
-        b_ok[k]     <= '0;
-        third[k] <= 1'b0;
+        occ[k]      <= 1'b0;
+        margin_e[k] <= '0;
+        delta[k]    <= 1'b0;
+        two[k]      <= 1'b0;
+        port0[k]    <= '0;
+        half0[k]    <= '0;
+        won_q[k]    <= '0;
+        stay_q[k]   <= 1'b1;
+        a_head[k]   <= 1'b0;
+        a_q[k]      <= '0;
+        b_q[k]      <= '0;
+        tail[k]     <= '0;
+        dropped[k]  <= '0;
       end else begin
-        logic [3:0] ag;
-        logic [1:0] bg;
-
         occ[k]   <= write || (occ[k] && keep);
-        for (int g = 0; g < 9; g++)
-          for (int i = 0; i < 2; i++)
-            flags[k][2 * g + i] <= write ? new_flags[S][2 * g + i] && !new_past[S][2 * g + i]
-                                         : pending[2 * g + i] && !closed[i][g];
-        won_q[k] <= won[k];
-        ag = encode9(first);
-        bg = 2'(encode9(second));
-        a_head[k] <= !write && ag == head;
-        third[k]  <= (left_groups & ~first & ~second) != '0;
-        for (int i = 0; i < 2; i++) begin
-          logic a_free;
-          logic b_free;
-
-          a_valid[k][i] <= (word_flags[i] & first) != '0;
-          b_valid[k][i] <= (word_flags[i] & second) != '0;
-          a_free = (half_next[i] ^ ag[0]) == free_half;
-          b_free = (half_next[i] ^ bg[0]) == free_half;
-          a_ok[k][i]     <= (word_flags[i] & first) != '0 && a_free;
-          b_ok[k][i]     <= (word_flags[i] & second) != '0 && b_free;
-          a_urgent[k][i] <= (urgent_next[i] & first) != '0;
-          b_urgent[k][i] <= (urgent_next[i] & second) != '0;
-          a_port[k][i]   <= port_next[i] + {ag[1:0], 1'b0};
-          b_port[k][i]   <= port_next[i] + {bg[1:0], 1'b0};
+        won_q[k] <= won;
+        if (write) begin
+          margin_e[k] <= new_e[S];
+          delta[k]    <= new_delta[S];
+          two[k]      <= new_two[S];
+          port0[k]    <= new_port[S];
+          half0[k]    <= new_half[S];
+          stay_q[k]   <= 1'b1;
+          a_head[k]   <= 1'b0;
+          a_q[k]      <= new_a[S];
+          b_q[k]      <= new_b[S];
+          tail[k]     <= new_tail[S];
+          dropped[k]  <= '0;
+        end else begin
+          margin_e[k] <= step_margin(margin_e[k]);
+          stay_q[k]   <= kept == '0 || (kept[0] && !won[0]) || (kept[1] && !won[1]);
+          a_head[k]   <= kept != '0;
+          a_q[k]      <= a_next;
+          b_q[k]      <= b_next;
+          tail[k]     <= tail_next;
+          dropped[k]  <= head_valid & ~won & head_closed;
         end
       end
-
-    always_ff @(posedge clk) begin
-      margin_e[k] <= e_next;
-      closed_q[k] <= closed_next;
-      delta[k]    <= delta_next;
-      port0[k]    <= port_next;
-      half0[k]    <= half_next;
-      head_q[k]   <= head;
-      a_group[k]  <= encode9(first);
-      b_group[k]  <= encode9(second);
-    end
-
-    assign sel_group[k] = head_q[k];
   end
 
-  // PICK, per port: the first urgent word in place order, or else the first word
-  logic [7:0][63:0] win;
-
+  // PICK, per port
+  // The offers of a port form one priority over 64 entries, urgent places 0 to 31 and then
+  // normal places 0 to 31, built as a tree of groups of four. The nets of each level are kept
+  // so that synthesis does not fold the prefix ORs back into chains.
   for (genvar p = 0; p < 8; p++) begin : g_pick
-    logic [63:0] first_urgent;
-    logic [63:0] first_normal;
+    (* keep *) logic [63:0] entry;
+    (* keep *) logic [15:0] quad_any;
+    (* keep *) logic [3:0]  hex_any;
+    (* keep *) logic [63:0] quad_first;    // first in its group of 4
+    (* keep *) logic [63:0] hex_first;     // first in its group of 16
+    logic [4:0]  index;
+    logic        high;
+    logic [3:0]  group;
 
-    assign first_urgent = lowest64(offer_urgent[p]);
-    assign first_normal = lowest64(offer_normal[p]);
-    assign win[p]       = offer_urgent[p] != '0 ? first_urgent : first_normal;
-  end
+    assign entry = {offer_normal[p], offer_urgent[p]};
 
-  always_comb
-    for (int k = 0; k < N_PLACE; k++)
-      for (int i = 0; i < 2; i++) begin
-        won[k][i] = 1'b0;
-        for (int p = 0; p < 8; p++) won[k][i] |= win[p][2 * k + i];
+    always_comb begin
+      for (int q = 0; q < 16; q++) quad_any[q] = entry[4 * q +: 4] != '0;
+      for (int h = 0; h < 4; h++) hex_any[h] = quad_any[4 * h +: 4] != '0;
+
+      for (int j = 0; j < 64; j++) begin
+        logic ahead_entry;
+        logic ahead_quad;
+
+        ahead_entry = 1'b0;
+        ahead_quad  = 1'b0;
+        for (int m = 4 * (j / 4); m < j; m++) ahead_entry |= entry[m];
+        for (int q = 4 * (j / 16); q < j / 4; q++) ahead_quad |= quad_any[q];
+        quad_first[j] = entry[j] && !ahead_entry;
+        hex_first[j]  = quad_first[j] && !ahead_quad;
       end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) sel_valid <= '0;
-    else
-      for (int p = 0; p < 8; p++) sel_valid[p] <= offer_urgent[p] != '0 || offer_normal[p] != '0;
+      for (int k = 0; k < N_PLACE; k++) begin
+        logic urgent_first;
+        logic normal_first;
 
-  always_ff @(posedge clk)
-    for (int p = 0; p < 8; p++) begin
-      logic [5:0] index;
+        urgent_first = hex_first[k] && !(k >= 16 && hex_any[0]);
+        normal_first = hex_first[32 + k] && !hex_any[0] && !hex_any[1] && !(k >= 16 && hex_any[2]);
+        win[p][k] = urgent_first || normal_first;
+      end
 
       index = '0;
-      for (int j = 0; j < 64; j++)
-        if (win[p][j]) index |= 6'(j);
-      sel_place[p] <= index[5:1];
-      sel_high[p]  <= index[0];
+      high  = 1'b0;
+      group = '0;
+      for (int k = 0; k < N_PLACE; k++)
+        if (win[p][k]) begin
+          index |= 5'(k);
+          high  |= offer_high[p][k];
+          group |= head[k];
+        end
     end
 
+    always_ff @(posedge clk or posedge rst)
+      if (rst) sel_valid[p] <= 1'b0;
+      else     sel_valid[p] <= hex_any != '0;
+
+    always_ff @(posedge clk) begin
+      sel_place[p] <= index;
+      sel_high[p]  <= high;
+      sel_group[p] <= group;
+    end
+  end
+
   // DROPS
-  logic [63:0] dropped_q;
+  logic [63:0]     dropped_q;
   logic [1:0][4:0] new_dropped_q;
 
   always_ff @(posedge clk or posedge rst)
