@@ -16,8 +16,8 @@ cycle for its first and second group, through a 7-bit margin that was
 recomputed for a new job in each of the 32 places. Each port then took the
 lowest of 64 urgent and 64 normal words with prefix ORs, which synthesis
 turned into long chains. The builders indexed a 32-way bus of offered groups
-with the registered winner. Alone, the worst path ran from a place's flags
-through the search and the candidates into the next flags:
+with the registered winner. Alone, the worst path ran from a place's
+registered candidate through the pick into `sel_place`:
 
     Info: 3.90 ns logic, 18.15 ns routing                    (seed 1, 22.05 ns)
 
@@ -42,8 +42,8 @@ margins from -100 to 40 (so the saturation at -64 is reached), load levels
 from 5 to 100 % and random resets (3 runs of 200,000 cycles, not committed),
 compared `job_done`, `job_place`, `job_room`, `sel_valid`, `sel_place`,
 `sel_high`, `skipped` and the group of every valid pick in every cycle and
-found no difference. It failed on a planted change of the kill of a won word
-on one port and on a planted change of the expected group.
+found no difference. It failed on a planted change that keeps a won high word
+on offer, and on a planted change of the expected group.
 
 The unit suites `unit-vote` and `unit-vote-burst` pass, and the core
 testbench passes its self-test and `single_muon`, `review_noise_pair`,
@@ -61,8 +61,8 @@ testbench passes its self-test and `single_muon`, `review_noise_pair`,
 | `vote_gen` LUT4, CCU2C, DPR16X4 | see note | 27,318, 3,204, 1,312 |
 | `vote_gen` LUT4-equivalents | 37,410 | 36,350 |
 
-The figures of `vote_gen` at 71ac0dd were not repeated here. They are those
-of the same flow at 71ac0dd (38.3, 38.4 and 39.4 MHz on seeds 1 to 3).
+The `vote_gen` figures of 71ac0dd were not rerun. They are the ones recorded
+for 71ac0dd with the same flow, which gives only the LUT4-equivalents.
 
 `vote_gen` placed alone at 85336f5:
 
@@ -96,6 +96,7 @@ report. The select is not at 107 MHz alone. Its worst path is the loop from a
 place's registered offer through the port's tree, the won word and the next
 offer. Routing is 79 % of it, and synthesis still derived some tree nodes
 from other kept nodes, so the tree is deeper than the four levels written.
-The size did not fall. Each place still maps to about 450 LUT4, most of it
+The size did not fall. One place synthesised on its own maps to about 500
+LUT4, most of it
 in the preparation of A and B and in the offers, which synthesis merges into
 wide cones.
