@@ -47,7 +47,8 @@ on offer, and on a planted change of the expected group.
 
 The unit suites `unit-vote` and `unit-vote-burst` pass, and the core
 testbench passes its self-test and `single_muon`, `review_noise_pair`,
-`muons_noise`, `full_lanes` and `idle`.
+`muons_noise`, `full_lanes` and `idle`. The top-level cases `single_muon`,
+`muons_noise`, `track_five_hits` and `enable_noise_muon` pass.
 
 ## Results
 
