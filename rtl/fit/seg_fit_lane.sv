@@ -47,41 +47,43 @@ module seg_fit_lane
 
   // CONTRAST TERMS
   // Every contrast is lead - trail, each a sum of up to three scaled positions. The value
-  // of a missing layer cancels, so it is not cleared.
+  // of a missing layer cancels, so it is not cleared. The operands are selected by the set
+  // ahead of a single adder per term.
   logic signed [12:0] y [4];
-  logic signed [15:0] s1_lead, s1_trail, s1_lead2, s1_trail2;
+  logic signed [14:0] lead_a, lead_b, trail_a, trail_b;
+  logic signed [14:0] s1_lead, s1_trail, s1_lead2, s1_trail2;
 
-  always_comb
+  always_comb begin
     for (int l = 0; l < 4; l++) y[l] = $signed(in_y[l][in_combo.option[l]]);
+    case (in_combo.set)
+      3'd0:    begin lead_a = 15'(y[0]);        lead_b = 15'(y[3]);        trail_a = 15'(y[1]);        trail_b = 15'(y[2]); end
+      3'd1:    begin lead_a = 15'(y[0]);        lead_b = 15'(y[2]);        trail_a = 15'(y[1]) <<< 1;  trail_b = '0;        end
+      3'd2:    begin lead_a = 15'(y[0]) <<< 1;  lead_b = 15'(y[3]);        trail_a = 15'(y[1]) <<< 1;  trail_b = 15'(y[1]); end
+      3'd3:    begin lead_a = 15'(y[0]);        lead_b = 15'(y[3]) <<< 1;  trail_a = 15'(y[2]) <<< 1;  trail_b = 15'(y[2]); end
+      default: begin lead_a = 15'(y[1]);        lead_b = 15'(y[3]);        trail_a = 15'(y[2]) <<< 1;  trail_b = '0;        end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    automatic logic signed [15:0] y0 = 16'(y[0]);
-    automatic logic signed [15:0] y1 = 16'(y[1]);
-    automatic logic signed [15:0] y2 = 16'(y[2]);
-    automatic logic signed [15:0] y3 = 16'(y[3]);
-    case (in_combo.set)
-      3'd0:    begin s1_lead <= y0 + y3;         s1_trail <= y1 + y2; end
-      3'd1:    begin s1_lead <= y0 + y2;         s1_trail <= y1 <<< 1; end
-      3'd2:    begin s1_lead <= (y0 <<< 1) + y3; s1_trail <= (y1 <<< 1) + y1; end
-      3'd3:    begin s1_lead <= y0 + (y3 <<< 1); s1_trail <= (y2 <<< 1) + y2; end
-      default: begin s1_lead <= y1 + y3;         s1_trail <= y2 <<< 1; end
-    endcase
-    s1_lead2  <= y0 + (y2 <<< 1) + y2;
-    s1_trail2 <= (y1 <<< 1) + y1 + y3;
+    s1_lead   <= lead_a + lead_b;
+    s1_trail  <= trail_a + trail_b;
+    s1_lead2  <= 15'(y[0]) + (15'(y[2]) <<< 1) + 15'(y[2]);
+    s1_trail2 <= (15'(y[1]) <<< 1) + 15'(y[1]) + 15'(y[3]);
   end
 
   // CONTRASTS
+  // The bounds are tested on the bits above the result, to keep carry chains off them.
   function automatic logic signed [9:0] saturate_contrast(input logic signed [15:0] value);
-    if (value > 16'sd511)  return 10'sd511;
-    if (value < -16'sd511) return -10'sd511;
+    if (!value[15] && value[14:9] != '0)                      return 10'sd511;
+    if (value[15] && (value[14:9] != '1 || value[8:0] == '0)) return -10'sd511;
     return 10'(value);
   endfunction
 
   logic signed [9:0] s2_e1, s2_e2;
 
   always_ff @(posedge clk) begin
-    s2_e1 <= saturate_contrast(s1_lead - s1_trail);
-    s2_e2 <= (tag1.combo.set == 3'd0) ? saturate_contrast(s1_lead2 - s1_trail2) : 10'sd0;
+    s2_e1 <= saturate_contrast(16'(s1_lead) - 16'(s1_trail));
+    s2_e2 <= (tag1.combo.set == 3'd0) ? saturate_contrast(16'(s1_lead2) - 16'(s1_trail2)) : 10'sd0;
   end
 
   // SQUARES

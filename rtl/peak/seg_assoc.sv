@@ -70,6 +70,13 @@ module seg_assoc
     logic [3:0]  last;
   } store_hit_t;
 
+  // x <= bound for a bound below 32, split at bit 4 so that no compare takes a carry chain
+  function automatic logic at_most(input logic [11:0] x, input int bound);
+    if (x[11:5] != '0) return 1'b0;
+    if (x[4])          return bound >= 16 && x[3:0] <= 4'(bound - 16);
+    return bound >= 16 || x[3:0] <= 4'(bound);
+  endfunction
+
   logic [N_PLACE-1:0] blocked_now;
   logic [1:0]         close_now;      // the hit one and two stages ahead blocks
   store_hit_t         in_hit, write_hit;
@@ -77,9 +84,9 @@ module seg_assoc
   always_comb begin
     for (int p = 0; p < N_PLACE; p++)
       blocked_now[p] = valid[hit.layer][hit.column[1:0]][hit.column[5:2]][p]
-                       && hit.start - place_stamp_now[p] <= 12'(STORE_LIVE);
-    close_now[0] = hit_cell == in_hit.cell_index && hit.start - in_hit.stamp <= 12'(STORE_LIVE);
-    close_now[1] = hit_cell == write_hit.cell_index && hit.start - write_hit.stamp <= 12'(STORE_LIVE);
+                       && at_most(hit.start - place_stamp_now[p], STORE_LIVE);
+    close_now[0] = hit_cell == in_hit.cell_index && at_most(hit.start - in_hit.stamp, STORE_LIVE);
+    close_now[1] = hit_cell == write_hit.cell_index && at_most(hit.start - write_hit.stamp, STORE_LIVE);
   end
 
   logic               in_store;
@@ -93,9 +100,9 @@ module seg_assoc
       in_blocked <= '0;
       in_close   <= '0;
     end else begin
-      in_store   <= hit_valid && hit_slack <= 12'(DL_OFFSET);
+      in_store   <= hit_valid && at_most(hit_slack, DL_OFFSET);
       in_hit     <= '{cell_index: hit_cell, stamp: hit.stamp, fine: hit.fine,
-                      last: (last_k > 5'd15) ? 4'd15 : last_k[3:0]};
+                      last: last_k[4] ? 4'd15 : last_k[3:0]};
       in_blocked <= blocked_now;
       in_close   <= close_now;
     end
@@ -288,19 +295,85 @@ module seg_assoc
     return (layer < 2) == (lr != 0);
   endfunction
 
-  logic [9:0] low_rom   [4][2][4][4];   // [layer][lr][column - b + 2][span end]
-  logic [9:0] limit_rom [4][2][4][4];
+  // Of the four column offsets of a layer and choice, one window is always open, one is
+  // always shut, one is bounded only from below and one only from above, each by one end
+  // of the span. A place therefore needs one compare per choice, against the bound of its
+  // bank's offset.
+  localparam int SHUT = 0, OPEN = 1, FROM_LOW = 2, FROM_LIMIT = 3;
+
+  function automatic int window_kind(input int layer, input int lr, input int delta);
+    bit low_zero, limit_full, shut;
+
+    low_zero   = 1'b1;
+    limit_full = 1'b1;
+    shut       = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      low_zero   = low_zero && window_low(layer, lr, 2 - delta, e) == 0;
+      limit_full = limit_full && window_limit(layer, lr, 2 - delta, e) == 512;
+      for (int f = 0; f < 4; f++)
+        shut = shut && window_low(layer, lr, 2 - delta, e) >= window_limit(layer, lr, 2 - delta, f);
+    end
+    if (shut)                    return SHUT;
+    if (low_zero && limit_full)  return OPEN;
+    if (limit_full)              return FROM_LOW;
+    if (low_zero)                return FROM_LIMIT;
+    return -1;
+  endfunction
+
+  function automatic int bounded_delta(input int layer, input int lr, input int kind);
+    int found = -1;
+    for (int d = 0; d < 4; d++)
+      if (window_kind(layer, lr, d) == kind) found = (found < 0) ? d : 4;
+    return found;
+  endfunction
+
+  logic [1:0] kind_rom  [4][2][4];   // [layer][lr][column - b + 2]
+  logic [9:0] low_rom   [4][2][4];   // [layer][lr][span end], at the offset bounded from below
+  logic [9:0] limit_rom [4][2][4];   // at the offset bounded from above
 
   for (genvar l = 0; l < 4; l++) begin : g_rom_layer
     for (genvar lr = 0; lr < 2; lr++) begin : g_rom_lr
+      localparam int LOW_DELTA   = bounded_delta(l, lr, FROM_LOW);
+      localparam int LIMIT_DELTA = bounded_delta(l, lr, FROM_LIMIT);
+
+      if (LOW_DELTA < 0 || LOW_DELTA > 3 || LIMIT_DELTA < 0 || LIMIT_DELTA > 3) begin : g_no_bound
+        $error("window of layer %0d, choice %0d has no single bounded offset", l, lr);
+      end
       for (genvar d = 0; d < 4; d++) begin : g_rom_delta
-        for (genvar e = 0; e < 4; e++) begin : g_rom_end
-          assign low_rom[l][lr][d][e]   = 10'(window_low(l, lr, 2 - d, e));
-          assign limit_rom[l][lr][d][e] = 10'(window_limit(l, lr, 2 - d, e));
+        if (window_kind(l, lr, d) < 0) begin : g_two_bounds
+          $error("window of layer %0d, choice %0d, offset %0d has two bounds", l, lr, d);
         end
+        assign kind_rom[l][lr][d] = 2'(window_kind(l, lr, d));
+      end
+      for (genvar e = 0; e < 4; e++) begin : g_rom_end
+        assign low_rom[l][lr][e]   = 10'(window_low(l, lr, 2 - LOW_DELTA, e));
+        assign limit_rom[l][lr][e] = 10'(window_limit(l, lr, 2 - LIMIT_DELTA, e));
       end
     end
   end
+
+  // Per bank and choice, the bound and how the compare with it is used: a place is in the
+  // window when (drift >= edge) ^ invert, or when invert alone without the compare.
+  typedef struct packed {
+    logic       compare;
+    logic       invert;
+    logic [9:0] edge_value;
+  } rule_t;
+
+  function automatic rule_t window_rule(input int layer, input int lr, input logic [1:0] delta,
+                                        input logic [1:0] span_lo, input logic [1:0] span_hi);
+    rule_t      rule;
+    logic [1:0] low_end, limit_end;
+    logic [1:0] kind;
+
+    low_end   = low_from_span_hi(layer, lr) ? span_hi : span_lo;
+    limit_end = low_from_span_hi(layer, lr) ? span_lo : span_hi;
+    kind      = kind_rom[layer][lr][delta];
+    rule.compare    = kind == 2'(FROM_LOW) || kind == 2'(FROM_LIMIT);
+    rule.invert     = kind == 2'(OPEN) || kind == 2'(FROM_LIMIT);
+    rule.edge_value = (kind == 2'(FROM_LIMIT)) ? limit_rom[layer][lr][limit_end] : low_rom[layer][lr][low_end];
+    return rule;
+  endfunction
 
   // STAGE 1, RECORDS AND DEADLINES
   typedef struct packed {
@@ -312,7 +385,7 @@ module seg_assoc
   candidate_t                   s1;
   place_t [3:0][3:0][N_PLACE-1:0] s1_place;
   logic [3:0][3:0][1:0]         s1_delta;   // [layer copy][bank]
-  logic [3:0][1:0]              s1_span_lo, s1_span_hi;
+  rule_t [3:0][3:0][1:0]        s1_rule;    // [layer][bank][lr]
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -339,16 +412,18 @@ module seg_assoc
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      s1_delta   <= '0;
-      s1_span_lo <= '0;
-      s1_span_hi <= '0;
+      s1_delta <= '0;
     end else begin
-      for (int l = 0; l < 4; l++) begin
-        s1_delta[l]   <= c0_delta;
-        s1_span_lo[l] <= c0.span_lo;
-        s1_span_hi[l] <= c0.span_hi;
-      end
+      for (int l = 0; l < 4; l++) s1_delta[l] <= c0_delta;
     end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) s1_rule <= '0;
+    else
+      for (int l = 0; l < 4; l++)
+        for (int r = 0; r < 4; r++)
+          for (int c = 0; c < 2; c++) s1_rule[l][r][c] <= window_rule(l, c, c0_delta[r], c0.span_lo, c0.span_hi);
   end
 
   // STAGE 2, WINDOWS
@@ -356,7 +431,6 @@ module seg_assoc
     logic       late;     // not associated, sorts last
     logic [8:0] drift;
     logic [1:0] delta;
-    logic [1:0] place;
     logic [1:0] lr;       // bit 0 left, bit 1 right
   } entry_t;
 
@@ -378,23 +452,28 @@ module seg_assoc
             automatic place_t     item = s1_place[l][r][p];
             automatic logic [1:0] lr;
             for (int c = 0; c < 2; c++) begin
-              automatic logic [9:0] low   = low_rom[l][c][s1_delta[l][r]][low_from_span_hi(l, c) ? s1_span_hi[l] : s1_span_lo[l]];
-              automatic logic [9:0] limit = limit_rom[l][c][s1_delta[l][r]][low_from_span_hi(l, c) ? s1_span_lo[l] : s1_span_hi[l]];
-              lr[c] = {1'b0, item.drift} >= low && {1'b0, item.drift} < limit;
+              automatic rule_t rule  = s1_rule[l][r][c];
+              automatic logic  reach = {1'b0, item.drift} >= rule.edge_value;
+              lr[c] = rule.compare ? reach ^ rule.invert : rule.invert;
             end
-            s2_entry[l][r][p] <= '{late: !(item.ok && |lr), drift: item.drift, delta: s1_delta[l][r],
-                                   place: 2'(p), lr: lr};
+            s2_entry[l][r][p] <= '{late: !(item.ok && |lr), drift: item.drift, delta: s1_delta[l][r], lr: lr};
           end
     end
   end
 
-  // STAGES 3 TO 5, TWO HITS PER LAYER IN ORDER OF STAMP, FINE TIME AND COLUMN
+  // STAGES 3 TO 5, TWO HITS PER LAYER IN ORDER OF STAMP, FINE TIME, COLUMN AND PLACE
   // Stamp and fine time order as the drift does, and the column as delta. The best two
   // of each bank are found first, then of each pair of banks, then of the layer. Every
-  // step compares all its inputs at once and then selects.
+  // step compares all its inputs at once and then selects. Within a bank the place
+  // decides a tie, and across banks delta always does, so no key holds the place.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic ahead(input entry_t a, input entry_t b);
-    return {a.late, a.drift, a.delta, a.place} < {b.late, b.drift, b.delta, b.place};
+    return {a.late, a.drift, a.delta} < {b.late, b.drift, b.delta};
+  endfunction
+
+  // a in an earlier place of the same bank than b
+  function automatic logic ahead_in_bank(input entry_t a, input entry_t b);
+    return {a.late, a.drift} <= {b.late, b.drift};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -402,9 +481,9 @@ module seg_assoc
 
   function automatic two_t best_two(input entry_t a, input entry_t b, input entry_t c);
     logic ab, ac, bc;
-    ab = ahead(a, b);
-    ac = ahead(a, c);
-    bc = ahead(b, c);
+    ab = ahead_in_bank(a, b);
+    ac = ahead_in_bank(a, c);
+    bc = ahead_in_bank(b, c);
     if (ab && ac)       return {bc ? b : c, a};
     else if (!ab && bc) return {ac ? a : c, b};
     else                return {ab ? a : b, c};
@@ -608,25 +687,33 @@ module seg_assoc
     return count;
   endfunction
 
+  // The rows themselves are not carried on. Every row bit is an AND of an option of its
+  // first free layer, one of its second and their pair bit, so stages 7 to 9 carry the
+  // pair bits and the options that fit, and each lane forms its own row again in stage 10.
+  typedef struct packed {
+    pair_fits_t           fits;
+    logic [3:0][3:0][3:0] with2, with3;
+  } row_parts_t;
+
   logic                         s7_valid;
   candidate_t                   s7;
-  logic [N_ROW-1:0][15:0]       s7_rows;
+  row_parts_t                   s7_parts;
   logic [N_ROW-1:0][4:0]        s7_count;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s7_valid <= 1'b0;
       s7       <= '0;
-      s7_rows  <= '0;
+      s7_parts <= '0;
       s7_count <= '0;
     end else begin
       s7_valid <= s6_valid;
       s7       <= s6;
+      s7_parts <= '{fits: s6_fits, with2: s6_with2, with3: s6_with3};
       for (int r = 0; r < N_ROW; r++) begin
         automatic logic [15:0] bits = row_bits(s6_fits, s6_with2, s6_with3, r);
         automatic logic [4:0]  low  = add_small(5'(ones4(bits[3:0])), 5'(ones4(bits[7:4])));
         automatic logic [4:0]  high = add_small(5'(ones4(bits[11:8])), 5'(ones4(bits[15:12])));
-        s7_rows[r]  <= bits;
         s7_count[r] <= add_small(low, high);
       end
     end
@@ -641,7 +728,7 @@ module seg_assoc
 
   logic                         s8_valid;
   candidate_t                   s8;
-  logic [N_ROW-1:0][15:0]       s8_rows;
+  row_parts_t                   s8_parts;
   logic [N_ROW-1:0][3:0]        s8_before;   // within the row's group
   logic [3:0][3:0]              s8_group;    // combinations of each group
 
@@ -649,13 +736,13 @@ module seg_assoc
     if (rst) begin
       s8_valid  <= 1'b0;
       s8        <= '0;
-      s8_rows   <= '0;
+      s8_parts  <= '0;
       s8_before <= '0;
       s8_group  <= '0;
     end else begin
       s8_valid <= s7_valid;
       s8       <= s7;
-      s8_rows  <= s7_rows;
+      s8_parts <= s7_parts;
       for (int g = 0; g < 4; g++) begin
         automatic logic [7:0] count [8];
         automatic logic [7:0] pair01, pair45, first4;
@@ -678,7 +765,8 @@ module seg_assoc
 
   // STAGE 9, COMBINATIONS BEFORE EACH ROW
   // s9_above[r][j] tells whether more than j combinations lie before row r, which a sum of
-  // clipped counts tells as well as the full one.
+  // clipped counts tells as well as the full one. The compares with the lane numbers are
+  // split at bit 3, because synthesis puts a carry chain on every compare wider than 4 bits.
   logic [N_ROW:0][5:0] total_before;
 
   always_comb begin
@@ -694,33 +782,62 @@ module seg_assoc
 
   logic                                s9_valid;
   candidate_t                          s9;
-  logic [N_ROW-1:0][15:0]              s9_rows;
+  row_parts_t                          s9_parts;
   logic [N_ROW:0][N_LANE_FIT-1:0]      s9_above;   // [row][lane]
-  logic [N_ROW-1:0][2:0]               s9_ahead;   // combinations before the row, when at most 7
   logic                                s9_over;    // more than 8 combinations
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s9_valid <= 1'b0;
       s9       <= '0;
-      s9_rows  <= '0;
+      s9_parts <= '0;
       s9_above <= '0;
-      s9_ahead <= '0;
       s9_over  <= 1'b0;
     end else begin
       s9_valid <= s8_valid;
       s9       <= s8;
-      s9_rows  <= s8_rows;
-      s9_over  <= total_before[N_ROW] > 6'd8;
+      s9_parts <= s8_parts;
+      s9_over  <= total_before[N_ROW][5:4] != '0 || total_before[N_ROW][3] && total_before[N_ROW][2:0] != '0;
       for (int r = 0; r <= N_ROW; r++)
-        for (int j = 0; j < N_LANE_FIT; j++) s9_above[r][j] <= total_before[r] > 6'(j);
-      for (int r = 0; r < N_ROW; r++) s9_ahead[r] <= total_before[r][2:0];
+        for (int j = 0; j < N_LANE_FIT; j++) s9_above[r][j] <= total_before[r][5:3] != '0 || total_before[r][2:0] > 3'(j);
     end
   end
 
   // STAGE 10, ROW OF EACH LANE
   // Lane j takes the row with at most j combinations before it and more than j through
-  // it, and in it the set bit of rank j less the combinations before the row.
+  // it, and in it the set bit of rank j less the combinations before the row. That rank
+  // counts the combinations since the last one that starts a row, and combination i
+  // starts a row exactly when some row has i combinations before it.
+  logic [N_ROW-1:0][3:0] row_first, row_second;   // options of the row's two free layers that fit
+  logic [N_LANE_FIT-1:0] starts;
+
+  always_comb begin
+    for (int r = 0; r < N_ROW; r++) begin
+      automatic int low = r % 4;
+      if (r < 16) begin
+        row_first[r]  = s9_parts.with2[r / 4][low];
+        row_second[r] = s9_parts.with3[r / 4][low];
+      end else if (r < 20) begin
+        row_first[r]  = s9_parts.fits[0][low];
+        row_second[r] = s9_parts.fits[1][low];
+      end else if (r < 24) begin
+        row_first[r]  = s9_parts.fits[0][low];
+        row_second[r] = s9_parts.fits[2][low];
+      end else if (r < 28) begin
+        row_first[r]  = s9_parts.fits[1][low];
+        row_second[r] = s9_parts.fits[2][low];
+      end else begin
+        row_first[r]  = s9_parts.fits[3][low];
+        row_second[r] = s9_parts.fits[4][low];
+      end
+    end
+    starts[0] = 1'b1;
+    for (int i = 1; i < N_LANE_FIT; i++) begin
+      starts[i] = 1'b0;
+      for (int r = 0; r <= N_ROW; r++) starts[i] = starts[i] || s9_above[r][i - 1] && !s9_above[r][i];
+    end
+  end
+
   logic                           s10_valid;
   candidate_t                     s10;
   logic [N_LANE_FIT-1:0]          s10_on;
@@ -742,21 +859,33 @@ module seg_assoc
       s10          <= s9;
       evt_overflow <= s9_valid && s9_over;
       for (int j = 0; j < N_LANE_FIT; j++) begin
-        automatic logic [15:0] bits  = '0;
-        automatic logic [4:0]  row   = '0;
-        automatic logic [2:0]  lower = '0;
-        automatic logic        on    = 1'b0;
+        automatic logic [3:0]  first  = '0;
+        automatic logic [3:0]  second = '0;
+        automatic logic [4:0]  row    = '0;
+        automatic logic [2:0]  rank   = '0;
+        automatic logic        on     = 1'b0;
+        automatic logic        set1   = 1'b0;
+        automatic logic        set2   = 1'b0;
+        automatic logic [3:0][3:0] pair;
+        automatic logic [15:0] bits;
         for (int r = 0; r < N_ROW; r++)
           if (!s9_above[r][j] && s9_above[r + 1][j]) begin
-            bits  = bits | s9_rows[r];
-            row   = row | 5'(r);
-            lower = lower | s9_ahead[r];
-            on    = 1'b1;
+            first  = first | row_first[r];
+            second = second | row_second[r];
+            row    = row | 5'(r);
+            on     = 1'b1;
+            set1   = set1 || r / 4 == 4;
+            set2   = set2 || r / 4 == 5;
           end
+        // the pair bits of the row's two free layers: 12 for set 1, 13 for set 2, 23 otherwise
+        pair = set1 ? s9_parts.fits[3] : set2 ? s9_parts.fits[4] : s9_parts.fits[5];
+        for (int ob = 0; ob < 4; ob++)
+          for (int oc = 0; oc < 4; oc++) bits[4 * ob + oc] = first[ob] && second[oc] && pair[ob][oc];
+        for (int i = 1; i <= j; i++) rank = starts[i] ? 3'd0 : rank + 3'd1;
         s10_on[j]   <= s9_valid && on;
         s10_bits[j] <= bits;
         s10_row[j]  <= row;
-        s10_rank[j] <= 3'(j) - lower;
+        s10_rank[j] <= rank;
       end
     end
   end

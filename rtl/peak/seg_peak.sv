@@ -356,12 +356,12 @@ module seg_peak
       for (int i = 0; i < 2; i++) begin
         found[i]      <= 7'($countones(peak[i]));
         peak_total[i] <= ((step_found == 2'd0) ? 8'd0 : peak_total[i]) + 8'(found[i]);
-        slot_extra[i] <= (total_done[0] && peak_total[i] > 8'd2) ? peak_total[i] - 8'd2 : 8'd0;
+        slot_extra[i] <= (total_done[0] && (peak_total[i][7:2] != '0 || peak_total[i][1:0] == 2'd3)) ? peak_total[i] - 8'd2 : 8'd0;
       end
       step_found  <= tag_peak.step;
       total_done  <= {total_done[0], step_found == 2'd3};
       group_extra <= total_done[1] ? slot_extra[0] + slot_extra[1] : 8'd0;
-      backlog     <= (next > 9'd255) ? 8'd255 : next[7:0];
+      backlog     <= next[8] ? 8'd255 : next[7:0];
       evt_extra   <= backlog != 8'd0;
     end
   end
