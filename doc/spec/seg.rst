@@ -229,7 +229,11 @@ tan range of the span, the range of bins is
 
 Four times m_lo and m_hi are integers, so each side becomes a threshold on d.
 Each end of the window depends on the layer, the choice, ``b - c`` and one end
-of the span, and is tabulated at elaboration. The windows agree with the
+of the span, and is tabulated at elaboration. For every layer and choice, one
+of the four offsets ``b - c`` always reaches the bins, one never does, one is
+bounded only from below and one only from above. Stage 1 therefore picks one
+bound per bank and choice, and stage 2 makes one compare per place and choice.
+Elaboration stops with an error if a window were bounded at both ends. The windows agree with the
 model's association with ``below = 1`` for all 128 entries, 16 drift crossings,
 both choices, the four columns and all ten spans.
 
@@ -243,10 +247,10 @@ Association is a pipeline of twelve stages that takes one candidate per cycle.
    * - 0
      - bank rows of the candidate's columns, one copy per layer
    * - 1
-     - records and valid bits of the 48 places, ``k = T - t0`` in 0 to 15
-       and the deadline bound
+     - records and valid bits of the 48 places, ``k = T - t0`` in 0 to 15,
+       the deadline bound and the window bound of every bank and choice
    * - 2
-     - both windows of every place
+     - window of every place for both choices
    * - 3
      - best two places of every bank, the cap count (event 2)
    * - 4
@@ -259,7 +263,7 @@ Association is a pipeline of twelve stages that takes one candidate per cycle.
        each four-layer row the options of layers 2 and 3 that fit with its
        first two
    * - 7
-     - the 32 rows of 16 combinations and their counts
+     - the counts of the 32 rows of 16 combinations
    * - 8
      - combinations before every row within its group of eight rows, and of
        every group
@@ -267,12 +271,15 @@ Association is a pipeline of twelve stages that takes one candidate per cycle.
      - for every row and lane whether more combinations than the lane's
        number lie before the row, the overflow (event 1)
    * - 10
-     - row of every lane and its rank in the row
+     - row of every lane, rebuilt from its options and pair bits, and its
+       rank in the row
    * - 11
      - combination of every lane
 
 The kept hits of a layer are the first two in the order (drift, column,
-place), which is the specification's order (T, f, c). Each step of stages 3 to
+place), which is the specification's order (T, f, c). The sort keys hold no
+place, because within a bank the place is fixed by position and across banks
+the columns always differ. Each step of stages 3 to
 5 compares all of its inputs at once and then selects, so no compare waits for
 another, and the last one feeds the options in the same cycle.
 
@@ -287,8 +294,13 @@ less the combinations before it. The counts before a row are summed in two
 steps, within groups of eight rows and then over the four groups. Every sum
 is clipped to 15, because a lane only asks whether at most j of the first
 eight combinations lie before a row, and the overflow only whether there are
-more than 8. Within the row the set bits before each bit are counted per
-nibble.
+more than 8. Stages 7 to 9 carry the pair bits and the options that fit
+rather than the 512 row bits. Every row bit is the AND of an option of the
+row's first free layer, one of its second and their pair bit, so each lane
+selects those eight options of its row and forms the row again. The rank in the
+row counts the combinations since the last one that starts a row, and
+combination i starts a row exactly when some row has i combinations before it.
+Within the row the set bits before each bit are counted per nibble.
 
 Fit lanes and selection
 -----------------------
@@ -316,7 +328,9 @@ Every contrast is a lead term less a trail term, each the sum of up to three
 scaled positions: ``(y0 + y3) - (y1 + y2)`` and ``(y0 + 3 y2) - (3 y1 + y3)``
 for four layers, and ``(y0 + y2) - 2 y1``, ``(2 y0 + y3) - 3 y1``,
 ``(y0 + 2 y3) - 3 y2`` and ``(y1 + y3) - 2 y2`` for the sets missing layer 3,
-2, 1 and 0. The missing layer's position cancels, so it is not cleared.
+2, 1 and 0. The missing layer's position cancels, so it is not cleared. The
+set selects the two operands of the lead and of the trail term ahead of one
+adder each.
 
 The lanes hold the combinations in order, and a lane ahead of another has at
 least its hits. Lane j is kept when it passes the cut, no lane before it
@@ -375,9 +389,8 @@ and ``synth_ecp5``, ``-GSL=0`` for ``seg_sl``), and ``seg_sl`` is placed out of
 context with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --placer static --pre-pack flow/ooc_clocks.py`` on seeds 1
 and 2, which sets 107 MHz. LUT equivalents count a CCU2C or a DPR16X4 as two
-LUT4. The figures are from the sources as this section describes them. The
-``seg_peak`` row is from base 027d675, whose peak finder is unchanged, and the
-other rows from 29e687f. No part uses an EBR.
+LUT4. The figures are from the sources as this section describes them, at
+67eea24. No part uses an EBR.
 
 .. list-table::
    :header-rows: 1
@@ -391,37 +404,37 @@ other rows from 29e687f. No part uses an EBR.
      - MULT18X18D
      - Fmax (MHz)
    * - ``seg_peak``
-     - 7749
+     - 7206
      - 40
      - 0
-     - 7829
+     - 7286
      - 1396
      - 0
      - not placed alone
    * - ``seg_assoc``
-     - 15409
-     - 3966
+     - 14113
+     - 3256
      - 506
-     - 24353
-     - 7863
+     - 21637
+     - 7016
      - 0
      - not placed alone
    * - ``seg_fit_lane``
-     - 450
-     - 128
+     - 413
+     - 58
      - 0
-     - 706
-     - 219
+     - 529
+     - 217
      - 3
      - not placed alone
    * - ``seg_sl``
-     - 24708
-     - 5497
+     - 24069
+     - 4252
      - 601
-     - 36904
-     - 11483
+     - 33775
+     - 10620
      - 32
-     - 91.75 and 91.92 (seeds 1 and 2)
+     - 98.20 and 94.63 (seeds 1 and 2)
 
 The ``seg_sl`` row contains the peak finder, association, the eight lanes, the
 selection and the segment stage. Against the plan's ceilings per superlayer
@@ -437,11 +450,11 @@ the unit is far over:
    * - peak finder and association
      - 4,500
      - 2,500
-     - 32,182
+     - 28,923
    * - fit lanes
      - 4,000
      - 3,600
-     - 5,648
+     - 4,232
    * - multipliers
      - 40
      - 40
@@ -451,23 +464,25 @@ The logic follows from what one candidate per cycle needs in parallel:
 
 - the peak finder counts, compares and ranks 136 bins per cycle, with about 240
   neighbour compares per slot and the two first peaks picked from 17 places,
-- association forms 192 window compares of 10 bits for the 48 places, 84
-  compares of 14-bit keys for the kept hits, 48 sums and 192 compares
-  of 14 bits for pruning, 512 combination bits with their 32 row counts, and
-  eight 32-to-1 selects of a 16-bit row,
-- each lane holds its own contrasts, squares and scale, about 700 LUT
+- association forms 96 window compares of 10 bits for the 48 places, 84
+  compares of 10-bit and 12-bit keys for the kept hits, 48 sums and 192
+  compares of 14 bits for pruning, 512 combination bits with their 32 row
+  counts, and eight 32-to-1 selects of the eight options of a row,
+- each lane holds its own contrasts, squares and scale, about 530 LUT
   equivalents, because the 8 combinations of a candidate are fitted at once,
 - the clear of stale places gives each of the 768 valid bits its own clear
   condition and a flip-flop for its half, about 1,600 LUT equivalents and 770
   flip-flops in ``seg_assoc``.
 
-The unit misses 107 MHz. At 29e687f nextpnr reports 91.75 and 91.92 MHz on
-seeds 1 and 2 with 43,586 of 83,640 logic cells. On both, the worst path runs
-in association stage 11 from the lane's row and rank through the set bit of
-that rank and the decode into the lane's combination (10.90 and 10.88 ns
-against 9.35 ns, 8.5 ns of it routing, through eleven logic cells). The detailed net
-timing of the same runs gives the arrival at every register. The other stages
-over 9.35 ns are, on seeds 1 and 2:
+The unit misses 107 MHz. At 67eea24 nextpnr reports 98.20 and 94.63 MHz on
+seeds 1 and 2 with 39,405 of 83,640 logic cells. On seed 1 the worst path runs
+from the peaks of a scan cycle through the first two places with a peak into
+the running pair of a slot (10.18 ns against 9.35 ns, 7.5 ns of it routing,
+through twelve logic cells). On seed 2 it runs in association stage 11 from the
+lane's row through the set bit of its rank and the decode into the lane's
+combination (10.57 ns, 8.4 ns of it routing, through ten logic cells). The
+detailed net timing of the same runs gives the arrival at every register. The
+stages that reach 9.35 ns on either seed are:
 
 .. list-table::
    :header-rows: 1
@@ -475,33 +490,24 @@ over 9.35 ns are, on seeds 1 and 2:
    * - Path
      - Seed 1 (ns)
      - Seed 2 (ns)
-   * - selection of the winning combination and its set
-     - 10.67
-     - 9.33
    * - first two peaks of a slot, into the running pair and the candidates
-     - 10.25
-     - 10.24
-   * - count of the peaks beyond the second
-     - 10.17
-     - 9.10
-   * - association stage 1, store read and deadline
-     - 10.06
-     - 8.85
-   * - products of the kept combination
-     - 9.96
-     - 9.54
-   * - place lookup of the hit store
-     - 9.92
-     - 9.70
-   * - sums, rounding and saturation of the segment stage
-     - 9.74
-     - 8.36
-   * - layer counts of the scan words
+     - 10.18
+     - 10.09
+   * - association stage 11, set bit of the rank and decode
      - 9.65
-     - 8.82
-   * - association stage 5, kept hits and pruning ends
-     - 8.75
-     - 9.45
+     - 10.57
+   * - place lookup of the hit store
+     - 9.99
+     - 9.85
+   * - association stage 3, count of the kept hits for the cap
+     - 9.65
+     - 9.56
+   * - selection of the winning combination and its set
+     - 9.11
+     - 9.58
+   * - association stage 6, pair bits and fitting options
+     - 8.92
+     - 9.43
 
 Every one of them is a stage of the 23 that the schedule needs, so a faster
 unit needs less logic per stage rather than more stages.
