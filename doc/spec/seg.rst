@@ -233,9 +233,9 @@ of the span, and is tabulated at elaboration. For every layer and choice, one
 of the four offsets ``b - c`` always reaches the bins, one never does, one is
 bounded only from below and one only from above. Stage 1 therefore picks one
 bound per bank and choice, and stage 2 makes one compare per place and choice.
-Elaboration stops with an error if a window were bounded at both ends. The windows agree with the
-model's association with ``below = 1`` for all 128 entries, 16 drift crossings,
-both choices, the four columns and all ten spans.
+Elaboration stops with an error if a window is bounded at both ends. The
+windows agree with the model's association with ``below = 1`` for all 128
+entries, 16 drift crossings, both choices, the four columns and all ten spans.
 
 Association is a pipeline of twelve stages that takes one candidate per cycle.
 
@@ -279,9 +279,9 @@ Association is a pipeline of twelve stages that takes one candidate per cycle.
 The kept hits of a layer are the first two in the order (drift, column,
 place), which is the specification's order (T, f, c). The sort keys hold no
 place, because within a bank the place is fixed by position and across banks
-the columns always differ. Each step of stages 3 to
-5 compares all of its inputs at once and then selects, so no compare waits for
-another, and the last one feeds the options in the same cycle.
+the columns always differ. Each step of stages 3 to 5 compares all of its
+inputs at once and then selects, so no compare waits for another, and the last
+one feeds the options in the same cycle.
 
 Pruning compares ``y2 - y1`` with half the specification's bounds on
 ``2 (x2 - x1)``, rounded inwards, which gives the same result. Row r < 16

@@ -40,11 +40,12 @@ lead and three trail sums and then selected one of each.
 - Compares with constants are split at bit 4 or tested on the upper bits.
 
 The lockstep against 71ac0dd on random planes, hits, configurations and
-resets (seeds 1 to 4 at 50,000 and 60,000 cycles, not committed) compared
+resets (seeds 1 to 4, 60,000 cycles each, not committed) compared
 every candidate, lane combination, chi2, segment and event in every cycle and
 found no difference. It failed with 26 differences when the reference's low
 window compare was changed from `>=` to `>`. The unit testbench passes and
-fails on its planted chi2, and `make lint` passes.
+fails on its planted chi2, the core testbench passes its self-test and 13
+cases, and `make lint` passes.
 
 ## Results
 
