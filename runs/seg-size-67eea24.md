@@ -45,7 +45,9 @@ every candidate, lane combination, chi2, segment and event in every cycle and
 found no difference. It failed with 26 differences when the reference's low
 window compare was changed from `>=` to `>`. The unit testbench passes and
 fails on its planted chi2, the core testbench passes its self-test and 13
-cases, and `make lint` passes.
+cases, the top-level cases `single_muon`, `muons_noise`,
+`review_four_peaks_one_group`, `track_five_hits` and `muon_cell_repeats`
+pass, and `make lint` passes.
 
 ## Results
 
