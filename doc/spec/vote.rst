@@ -205,7 +205,9 @@ free place of its kind. A place holds the hit's layer, column, base
 entry and its bad flag. A word is pending for each slot group (9) with a
 crossing and each position group of the columns c - 1 to c + 1 (low, high).
 The data that the word builders read is written into a distributed-RAM copy
-per port when the job enters. The pending words, the margin of each place and
+per port in the cycle after the job enters. A place written in cycle n is
+picked from n + 1 and read by the builders from n + 2, and it is never written
+while it is picked, so the copy is always in time. The pending words, the margin of each place and
 the offers of the next pick are registers.
 
 A word of the group with first crossing t0g and position group pg is read by
@@ -259,6 +261,20 @@ mapping, ``way = 8 ((pg[2:1] + G) mod 2) + ((4 pg[0] + l + 2 G + 3 pg[2:1])
 mod 8)`` and ``addr = {G, pg[2]}`` with ``G = t0g[5:1]``. The word is
 registered and valid in the next cycle. A word whose mask is empty or whose
 entry is uncorrectable takes its port for the cycle and is not issued.
+
+The copy does not hold the entry itself. When the job is written, each of the
+16 move points m of the entry (two ends of eight slope and left-right pairs)
+is turned into the slot at which that end moves, ``max(0, (even ? 17 : 16) -
+m)``, so that slot u = 2 g + i has moved when u is below it. The copy keeps
+these 16 slot limits, the two end offsets of each pair, the base group, the
+low way bits and ``pg[2:1]`` of both position groups, ``column[2:0]``, an edge
+flag for columns 0 and 63, and the slots to vote, which are cleared when the
+entry is uncorrectable. The builder compares the winner's slot group with the
+limits through constant tables split at bit 2 of the group, so that no carry
+chain lies in the path, and reads the columns inside each end, the reach of
+each slope bin and the placement into the word's bins from small constant
+tables as well. The word is valid when some slot, slope bin and column of the
+word is reached.
 
 Projection table
 ----------------
@@ -468,8 +484,8 @@ Resources and timing
 The unit was synthesised alone with ``flow/synth.sh vote_gen OUT -GSL=0`` and
 placed and routed out of context with
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
-static --seed N --pre-pack flow/ooc_clocks.py``, on this revision (parent
-c0cb744). The revision-2 figures are those of its last run.
+static --seed N --pre-pack flow/ooc_clocks.py`` at a849741. The revision-2
+figures are those of its last run (four builders).
 
 .. list-table::
    :header-rows: 1
@@ -480,23 +496,23 @@ c0cb744). The revision-2 figures are those of its last run.
      - Budget
    * - LUT4 (logic)
      - 12,272
-     - 29,172
+     - 28,653
      -
    * - CCU2C (carry, two LUTs each)
      - 1,698
-     - 2,807
+     - 1,602
      -
    * - TRELLIS_DPR16X4 (distributed RAM, two LUTs each)
      - 735
-     - 1,312
+     - 1,200
      -
    * - LUT4-equivalents
      - 17,138
-     - 37,410
+     - 34,257
      - 5,000 (estimate 3,000)
    * - Flip-flops
      - 5,999
-     - 8,319
+     - 8,324
      -
    * - DP16KD
      - 8 (table)
@@ -504,10 +520,8 @@ c0cb744). The revision-2 figures are those of its last run.
      - 8
 
 Synthesised alone, ``vote_pair`` (store, pairing and fetch buffer) takes
-7,608 LUT4-equivalents, ``vote_select`` (table flags and pick) 17,709 and
-each ``vote_build`` 1,437, of which 148 are its copy of the places. These
-add up to more than the whole unit, in which synthesis merges logic across
-the module boundaries.
+7,608 LUT4-equivalents, ``vote_select`` (pending words and pick) 18,164 and
+each ``vote_build`` with its place copies 995.
 
 .. list-table::
    :header-rows: 1
@@ -516,46 +530,45 @@ the module boundaries.
      - Fmax (MHz, target 107)
      - Critical path
    * - 1
-     - 38.3, fails
-     - winner register of the pick through the builder's place read, drift
-       compares, mask and its non-zero test into ``vote_valid`` (45 cells)
+     - 54.57, fails
+     - widening fix stage ``fx`` through the new job's margin, past-read
+       flags, first and second group and offers into a place's registers
+       (18.33 ns, 30 cells)
    * - 2
-     - 38.4, fails
-     - the same path on another port (48 cells)
+     - 54.85, fails
+     - own stage ``own_hit`` through the same preparation into a port's pick
+       entry (18.23 ns)
    * - 3
-     - 39.4, fails
-     - a place's registered A group through the offer, the per-port pick and
-       the winner index into ``sel_place`` (24 LUT levels)
+     - 53.30, fails
+     - ``fx`` into a port's pick entry (18.76 ns)
 
-Routing takes 64 to 79 % of the three paths. Synthesis turns the prefix ORs
-of the pick and the builder's compares into long chains of LUTs and carries,
-far deeper than the eight to ten levels that either cycle was laid out for.
-
-Placed alone on seed 1, ``vote_pair`` reaches 84.65 MHz. Two paths of about
-11.8 ns limit it, each with 9 ns of routing: the read stage's window from
-the cut register into the 32 window intersections, and the pair stage's
-open-crossing read through the new-crossing test and the first-place choice
-of the fetch buffer.
+Routing takes 75 % of the three paths. The pick loop alone reaches 62.12 to
+63.70 MHz (``vote_select`` placed alone, whose job inputs are ports and so
+not timed), and ``vote_pair`` alone 84.65 and 83.54 MHz on seeds 1 and 2.
+Two paths of about 11.8 ns limit ``vote_pair``, each with 9 ns of routing:
+the read stage's window from the cut register into the 32 window
+intersections, and the pair stage's open-crossing read through the
+new-crossing test and the first-place choice of the fetch buffer.
 
 Open points
 -----------
 
-- ``vote_pair`` alone misses 107 MHz by a factor of 1.26. The window can be
-  registered with the hit at the pop, and the first place of the fetch
-  buffer needs a shallower choice than the 16-bank priority over the
-  new-crossing tests.
-
-- The unit misses 107 MHz by a factor of 2.7 to 2.8. The pick and the word
-  builder each need their logic restructured, for example the pick's prefix
-  ORs kept as explicit trees and the builder's drift compares replaced by
-  thresholds stored with the place.
-- The unit is 7.5 times its budget of 5,000 LUT4-equivalents and 2.2 times
-  revision 2. The table flags and pick take about 17,700 and the eight
-  builders about 11,500, against estimates of 2,500 and 4,400.
+- The unit misses 107 MHz by a factor of about 2. The new job's preparation
+  (margin, past-read flags, first two groups and their offers) runs from the
+  own stage and the widening fix stage into the places in one cycle. It can
+  be prepared a cycle earlier from the values that load those stages, with
+  the margin kept as a 13-bit count that steps while the job waits. The pick
+  loop itself reaches about 62 MHz, and ``vote_pair`` about 84 MHz. The
+  window can be registered with the hit at the pop, and the first place of
+  the fetch buffer needs a shallower choice than the 16-bank priority over
+  the new-crossing tests.
+- The unit is 6.9 times its budget of 5,000 LUT4-equivalents and 2.0 times
+  revision 2. The pending words and pick take about 18,200 and the eight
+  builders about 8,000, against estimates of 2,500 and 4,400. A table of
+  12 + 12 places keeps 95.31 % on seed 2, and one of 8 + 8 places 94.18 %
+  (``runs/vote-path-capacity.md``).
 - In the full-lane burst 409 words are dropped, and the release lags by up
   to 46 cycles while the table is full.
-- The top level still connects four vote ports to the histogram, so
-  ``make lint`` fails on ``dtt_top`` until it is wired for eight.
 - A read back can be late by the cycles that a widening waits in the read
   stage for a widening place.
 - The store has no SECDED (see Protected state).

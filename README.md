@@ -80,13 +80,13 @@ and counted, and the shorter back-end schedule.
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
 | Long runs equal to the model at the pins | met in simulation | at aad2bff, with the revision-3 vote path, the design background (20,064 crossings) and the full-lane burst equal the model frame for frame and counter for counter | `make long`, `runs/faults-aad2bff.md` |
 | Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 235,952 logic cells (282 %) and 74,786 flip-flops (89 %) at 12b7b4a (238,394 and 78,954 at 714860c) | CI of 12b7b4a, `runs/rev3-714860c.md` |
-| Fits the device | open | 203,468 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at 12b7b4a (205,370 at 714860c, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (74,786), EBRs (122) and multipliers (68) fit | `runs/rev3-714860c.md`, review row D24 |
+| Fits the device | open | 190,904 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at a849741 (203,468 at 12b7b4a, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (73,118), EBRs (122) and multipliers (68) fit | `runs/vote-gen-timing-a849741.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
 | Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 219 of 226 upsets pass at aad2bff (revision 3), as at 1b467fd, every one in a triplicated class among them; the 7 failures are in the same four plain classes; the negative check held | `runs/faults-aad2bff.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 38.3, 38.4 and 39.4 (71.2 and 62.1 with the four builders), segment finder 91.75 and 91.92 at 29e687f; one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/rev3-714860c.md`, `runs/seg-timing-29e687f.md`, `runs/rev2-c4b6d2c.md` |
+| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 54.57, 54.85 and 53.30 at a849741 (38.3, 38.4 and 39.4 at 714860c, 71.2 and 62.1 with the four builders), segment finder 98.20 and 94.63 at 67eea24 (91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-gen-timing-a849741.md`, `runs/seg-size-67eea24.md`, `runs/rev2-c4b6d2c.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
 | Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of 1b467fd; four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/smoke-1b467fd.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at 6b942b4 | `make four-state`, `runs/rev2-c4b6d2c.md` |
@@ -99,35 +99,39 @@ miss with the same reason.
 
 Size and timing
 - The design does not fit the device (review row D24). The units synthesised
-  alone add up to 203,468 LUT4-equivalents against 83,640 and the plan's
-  budget of 66,500 (CI of 12b7b4a): segment finders 73,808 (budget 17,000), vote generators 74,820 (10,000),
-  histogram planes 24,314 (18,000), link receivers 16,458 (10,500),
-  correlator and framer 6,782 (3,500). The segment finder's association
-  enumerates the first 8 combinations of a candidate in one pass (24,961
-  per superlayer), and the vote generator's hit table and pick take 17,709
-  per superlayer. Place and route at full size therefore has not run, and
+  alone add up to 190,904 LUT4-equivalents against 83,640 and the plan's
+  budget of 66,500 (`make synth` at a849741): segment finders 67,550 (budget
+  17,000), vote generators 68,514 (10,000), histogram planes 24,314
+  (18,000), link receivers 16,458 (10,500), correlator and framer 6,782
+  (3,500). This is still more than the 168,981 of the first data path. The
+  segment finder's association enumerates the first 8 combinations of a
+  candidate in one pass (21,637 per superlayer alone), and the vote
+  generator's pending words and pick take 18,164 per superlayer alone. Place and route at full size therefore has not run, and
   every clock, hold, the copy bands and the routed delays of the clock
   crossings are unchecked.
-- Out of context the vote generator reaches 38.3, 38.4 and 39.4 MHz against
-  107 on seeds 1 to 3, and it is 37,410 LUT4-equivalents per superlayer,
-  against 71.2 and 62.1 MHz and 17,138 with the four builders of revision 2
-  (`runs/rev3-714860c.md`). Synthesis turns the pick's prefix ORs and the
-  builder's drift compares into chains of 24 to 48 cells, and routing is 64
-  to 79 % of the worst paths. The pick as explicit trees and drift
-  thresholds stored with each place are the next steps; a place that waits a
-  cycle before offering its next group keeps only about 94.5 %.
-- The segment finder reaches 91.75 and 91.92 MHz on seeds 1 and 2 at
-  29e687f, with association stage 11 as its worst path on both (10.90 and
-  10.88 ns, 8.5 ns of it routing) and eight more stages between 9.35 and
-  10.7 ns (`runs/seg-timing-29e687f.md`). Its association takes 12 cycles
+- Out of context the vote generator reaches 54.57, 54.85 and 53.30 MHz
+  against 107 on seeds 1 to 3 at a849741, and it is 34,257
+  LUT4-equivalents per superlayer, against 71.2 and 62.1 MHz and 17,138 with
+  the four builders of revision 2 (`runs/vote-gen-timing-a849741.md`). Every
+  seed now ends in the write of a new job into the table (about 18.3 ns, 75 %
+  routing), which can be prepared a cycle earlier; behind it the pick loop
+  reaches about 62 MHz and the store and pairing about 84 MHz. A place that
+  waits a cycle before offering its next group keeps only about 94.5 %, a
+  pick without the urgent class 93.79 % on seed 2, and a table of 12 + 12
+  places 95.31 % on seed 2 (`runs/vote-path-capacity.md`).
+- The segment finder reaches 98.20 and 94.63 MHz on seeds 1 and 2 at
+  67eea24, with the first two peaks of a slot (10.18 ns) and association
+  stage 11 (10.57 ns) as the worst paths, about 75 % routing
+  (`runs/seg-size-67eea24.md`). Its association takes 12 cycles
   against the plan's 8, so no stage can be added without moving the output
   cycle. A faster pick of the first two peaks made the unit 1,700 to 3,800
   LUT4-equivalents larger and was not kept. Hold is not reported out of
   context.
 - `.ci/run` took 16 minutes 52 seconds on a clean clone of 12b7b4a (9
-  minutes 53 seconds at ec363f2). Verilator's lint of the whole design now
-  takes about 5 minutes, most of it the conversion of the vote generator's
-  pick, and the lint and the planted fault that lint catches both pay it.
+  minutes 53 seconds at ec363f2). Verilator's lint of the whole design took
+  about 5 minutes there and 85 s at a849741, where the vote generator's pick
+  converts faster; the lint and the planted fault that lint catches both pay
+  it.
 
 Function
 - The efficiency target is met with about half a point of margin (95.42 %

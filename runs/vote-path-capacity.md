@@ -69,6 +69,9 @@ size of the vote generator was reviewed, with `N_OWN` and `N_WIDEN` changed in
 a copy of the model: 12 + 12 places keep 95.50, 95.31 and 95.47 %, and 8 + 8
 places 94.52, 94.43 and 94.18 %. The table stays at 16 + 16, because 12 + 12
 leaves 0.31 points on seed 2 for every later change of the schedule.
+A pick that drops the urgent class and takes the words in place order alone
+keeps 94.21, 93.79 and 94.27 % with 16 + 16 places, so the urgent class
+stays.
 
 ## Result
 
