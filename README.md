@@ -79,7 +79,7 @@ and counted, and the shorter back-end schedule.
 | Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 38 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
 | Long runs equal to the model at the pins | met in simulation | at aad2bff, with the revision-3 vote path, the design background (20,064 crossings) and the full-lane burst equal the model frame for frame and counter for counter | `make long`, `runs/faults-aad2bff.md` |
-| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 235,952 logic cells (282 %) and 74,786 flip-flops (89 %) at 12b7b4a (238,394 and 78,954 at 714860c) | CI of 12b7b4a, `runs/rev3-714860c.md` |
+| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 217,020 logic cells (259 %) and 73,118 flip-flops (87 %) at a849741 (235,952 and 74,786 at 12b7b4a) | `make pack` at a849741, `runs/vote-gen-timing-a849741.md` |
 | Fits the device | open | 190,904 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at a849741 (203,468 at 12b7b4a, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (73,118), EBRs (122) and multipliers (68) fit | `runs/vote-gen-timing-a849741.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |

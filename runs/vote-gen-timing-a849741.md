@@ -25,6 +25,7 @@ side:
 | segment finder, LUT4-equivalents per superlayer | 36,904 | 33,775 |
 | whole design, LUT4-equivalents (`make synth`) | 203,468 | 190,904 |
 | whole design, flip-flops | 74,786 | 73,118 |
+| packing, logic cells and flip-flops | 235,952 (282 %), 74,786 | 217,020 (259 %), 73,118 |
 | `make lint` | about 5 minutes | 85 s |
 
 The vote generator of revision 2 (four builders, ec363f2) reached 71.2 and
