@@ -88,7 +88,7 @@ and counted, and the shorter back-end schedule.
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 54.57, 54.85 and 53.30 at a849741 (38.3, 38.4 and 39.4 at 714860c, 71.2 and 62.1 with the four builders), segment finder 98.20 and 94.63 at 67eea24 (91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-gen-timing-a849741.md`, `runs/seg-size-67eea24.md`, `runs/rev2-c4b6d2c.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
-| Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of 1b467fd; four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/smoke-1b467fd.md` |
+| Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of a849741 (and of 1b467fd); four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/vote-gen-timing-a849741.md`, `runs/smoke-1b467fd.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at a849741 (and at 6b942b4) | `make four-state`, `runs/vote-gen-timing-a849741.md` |
 | Testbench covers 90 % of the RTL's lines | met by line count; `make coverage` exits 1 | 97.0 % of the top level's lines from 34 passing top-level cases at 6b942b4; three clock-loss cases timed out at 600 s in the coverage build and are left out | `runs/coverage-6b942b4.md` |
 
@@ -230,13 +230,12 @@ Function
   keep stray identities for up to four groups after a jump of `bx`.
 
 Verification not yet built or run
-- The netlist smoke test and line coverage were not rerun on revision 3 of
-  the vote path; the figures below are those of the four-builder vote path.
-  Upset injection and `make long` were rerun at aad2bff
-  (`runs/faults-aad2bff.md`), and the four-state run passes at a849741. The hit table's places and pick have
-  no upset hook yet.
-- The netlist smoke test passes at 1b467fd (`runs/smoke-1b467fd.md`).
-  Line coverage is 97.0 % at 6b942b4
+- Line coverage was not rerun on revision 3 of the vote path. Upset
+  injection and `make long` were rerun at aad2bff
+  (`runs/faults-aad2bff.md`), and the netlist smoke test and the four-state
+  run pass at a849741. The hit table's places and pick have no upset hook
+  yet.
+- Line coverage is 97.0 % at 6b942b4
   (`runs/coverage-6b942b4.md`), but `make coverage` exits 1 because three
   clock-loss cases time out at 600 s in the coverage build.
 - Four classes of plain registers fail upset injection

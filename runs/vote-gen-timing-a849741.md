@@ -64,6 +64,17 @@ known misses: 4, each listed in tests/suites.txt and the README
 PASS fourstate: no X or Z on any checked output over crossings 1655 to 2655
 ```
 
+`make smoke` (the netlist of `make synth` at a849741, written as Verilog and
+built with Verilator in 2,345 s on a loaded machine):
+
+```
+PASS idle: 264 crossings 130 to 237 checked, output phase 0 to 0 ps
+PASS reset_proc: 544 crossings 230 to 44f checked, output phase 0 to 0 ps
+PASS ecc_single: 384 crossings 630 to 7af checked, output phase 0 to 0 ps
+PASS table_readback: 264 crossings 130 to 237 checked, output phase 0 to 0 ps
+4 passed, 0 failed
+```
+
 `make lint` passes. Every unit, core and top-level suite passes, among them
 the vote generator's eleven cases, its burst and five new directed cases for
 the table, the pick, drops, edge columns and partners. The sixth directed
