@@ -14,7 +14,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -O2 \
   --top-module tb_vote_gen -Mdir "$OUT/obj" -o sim_vote \
   rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/vote/vote_pkg.sv \
   rtl/common/ram_sdp.sv rtl/common/tmr_reg.sv \
-  rtl/vote/vote_lutram.sv rtl/vote/vote_syndrome.sv rtl/vote/vote_evt.sv rtl/vote/vote_table.sv rtl/vote/vote_pair.sv \
+  rtl/common/ram_lut.sv rtl/vote/vote_syndrome.sv rtl/vote/vote_evt.sv rtl/vote/vote_table.sv rtl/vote/vote_pair.sv \
   rtl/vote/vote_select.sv rtl/vote/vote_build.sv rtl/vote/vote_gen.sv \
   tb/unit/vote/tb_vote_gen.sv > "$OUT/build.log" 2>&1 || { echo "build failed, see $OUT/build.log"; exit 1; }
 
