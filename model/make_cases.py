@@ -596,6 +596,47 @@ def first_enable_case(folder, seed, comment):
     case.save(folder, comment, case.frames(case.hits))
 
 
+# COUNTER JUMPS
+# The reference lane's latency is raised by one crossing before the traffic, so the reload in
+# mid traffic moves bx one crossing forward, and a second reload moves it back. Frames are checked
+# up to the first reload only, because the board's crossing field then differs from the front
+# ends' by one. The refused-word counters of both histograms must not move.
+JUMP_FIRST_RELOAD = 100
+JUMP_SECOND_RELOAD = 700
+JUMP_LENGTH = 1400
+
+
+def jump_event(first, seed):
+    event = generator.design_background(first, JUMP_LENGTH, seed, muon_rate=0.0, stub_rate=0.0, noise_rate=1.0,
+                                        quiet=0)
+    event.length += 40
+    rng = random.Random(seed + 1)
+    for n, t0 in enumerate(range(first + 10, first + JUMP_LENGTH - 10, 20)):
+        x_ref = rng.uniform(0.1, 0.9) * generator.CHAMBER_WIDTH
+        muon = generator.single_muon(first, JUMP_LENGTH, t0, x_ref, rng.uniform(-0.5, 0.5))
+        event.muons += muon.muons
+        event.hits += [hit for hit in muon.hits if hit.sl == n % 2]
+    return event
+
+
+def jump_case(folder, seed, comment):
+    first = 0x200
+    case = TopCase(jump_event(first, seed), seed + 2)
+    refused = [counter_address(HIST_EVENT, sl, 0) for sl in range(2)]
+    case.at(case.start_ps(first - 1000), f"read {refused[0]:x} 0 0")
+    case.after(f"read {refused[1]:x} 0 0")
+    case.write(first - 400, "BX_LOAD 500")
+    case.write(first + JUMP_FIRST_RELOAD, "CONTROL 40", strobe=True)
+    case.write(first + JUMP_FIRST_RELOAD + 100, "BX_LOAD 400")
+    case.write(first + JUMP_SECOND_RELOAD, "CONTROL 40", strobe=True)
+    case.at(case.start_ps(first + JUMP_LENGTH - 20), f"delta {refused[0]:x} 0 0")
+    case.after(f"delta {refused[1]:x} 0 0")
+    case.after("read BX_STATUS 70000 70000")
+    frames = case.frames(case.hits)
+    last = first + JUMP_FIRST_RELOAD - LATENCY_BX - 4
+    case.save(folder, comment, {t0: bits for t0, bits in frames.items() if t0 <= last})
+
+
 def top_level(root):
     cases = os.path.join(root, "tests", "cases")
 
@@ -628,6 +669,9 @@ def top_level(root):
 
     first_enable_case(os.path.join(cases, "enable_noise_muon"), 81,
                       "A muon 6 crossings after the output is first enabled, then noise in crossings 24 to 63")
+
+    jump_case(os.path.join(cases, "jump_reload"), 93,
+              "Noise and muons with two reloads of the crossing counter, one crossing forward and back")
 
 
 def long_run(folder, length, seed):

@@ -101,8 +101,8 @@ cycle. The bank adds no register in front of the issue. It registers only
 the mask, which the pipeline merges two cycles later in D.
 
 The vote generator guarantees the rule below for every word it hands over,
-so every word lands before the scan read of its word and nothing is dropped
-outside the sweep:
+also across a load or jump of ``bx``, so every word lands before the scan
+read of its word and nothing is dropped outside the sweep:
 
 - the word's way is p or p + 8 (``way[2:0] = p``),
 - the way does not scan in cycle c,

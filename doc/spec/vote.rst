@@ -249,6 +249,32 @@ a tree of groups of four. The winner's place, position group and slot group
 (``sel_group``) are registered together for the builders. A job is prepared
 once per kind and copied into the place that takes it.
 
+Jumps of the count
+------------------
+
+The release cycles, the margins of the table places and the free half of the
+next pick all assume that ``C`` steps by one every cycle. A load or reload of
+``bx`` breaks this (CONTROL bit 6, a reload after a phase slip, the first load
+after power-up or a clock return), and the step can go either way. The
+histogram decodes its slot from the same count, but two cycles later than the
+pick that issues into it, so the words picked in the cycle of the step would
+land under the new count. The unit registers ``C`` and compares the next count
+with it plus one. In the cycle after a count that did not step by one, it
+
+- drops the hits of the read, pair and own stages, the fetch buffer and the
+  two widening stages,
+- empties every table place with its pending words,
+- issues no word picked in the cycle of the step or in this cycle.
+
+Hits still queued in the lane FIFOs are then released under the new count
+as usual, some of them as late releases. A hit stored before the step stays
+in the store and can pair with later hits, which vote only crossings of their
+own window. Every word issued after the step therefore comes from a hit
+released under the new count and keeps the issue rule. The dropped words are
+lost with the frames of their crossings. After a backward step, a queued hit
+waits at its lane head until the new count reaches its release cycle, and the
+hits behind it on that lane are released late.
+
 Word builders
 -------------
 
@@ -359,7 +385,8 @@ Rules fixed here
 - ``evt[0]`` counts pairs. The model counts them as ``late_pairs`` and the
   late crossings as ``late_pair_votes``.
 - ``evt[4]`` counts dropped flags, the model's ``skipped_words``. A dropped
-  word whose mask would have been empty is counted as well.
+  word whose mask would have been empty is counted as well. The words that a
+  step of the count empties from the table are not counted.
 
 Verification
 ------------
@@ -402,6 +429,16 @@ what it drove and fails when that no longer occurs.
 - ``partners``: a hit with partners in all 18 places around it, six of which
   gain crossings and are written on six consecutive cycles, after pairs whose
   first hit had no partner.
+
+``tb/unit/vote/jump.sh`` runs the ``background``, ``random`` and ``burst``
+cases into a ``hist_plane`` and steps the count in mid traffic, forward and
+back by one cycle (a slip), one, six, 100 and 300 crossings, and twice in
+consecutive cycles. A hit queued after a step carries its start and stamp on
+the new count. The histogram's issue-rule assertion and its refusals check
+every word, and the run prints the range of the leads ``R - c``. There is no
+model of the words after a step. The RTL before the flush (5a494ef) stops on
+the assertion in 9 of the 12 runs, and the top-level case ``jump_reload``
+stops on it at the first of its two reloads.
 
 All but ``empty_bad`` pass at 71ac0dd. In ``empty_bad`` the words and events
 equal the model's, but the unit sends the uncorrectable entry to association

@@ -45,6 +45,20 @@ module vote_gen
 
   assign cycle = {bx, ph};
 
+  // JUMP OF THE COUNT
+  // A count that did not step by one (a load or reload of bx, a phase slip) flushes every hit
+  // released before it and every table place in the next cycle, because their release cycles and
+  // margins belong to the old count. The histogram sees the new count two cycles after this unit,
+  // so the pick of the cycle of the jump must not issue either.
+  logic [12:0] cycle_last;
+  logic        flush;
+
+  always_ff @(posedge clk) cycle_last <= cycle;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) flush <= 1'b0;
+    else     flush <= cycle != cycle_last + 13'd1;
+
   // RELEASE
   // A lane head is eligible from bx = S + 6 on. The oldest start wins and the lower lane breaks
   // a tie. Ages above 255 crossings saturate, which only reorders hits that are long overdue.
@@ -98,7 +112,7 @@ module vote_gen
       r_fresh    <= 1'b0;
       could_take <= 1'b0;
     end else begin
-      if (adv) r_valid <= take;
+      if (adv || flush) r_valid <= take;
       r_fresh    <= take;
       could_take <= adv && !clearing && !take;
     end
@@ -261,6 +275,7 @@ module vote_gen
     .clk          (clk),
     .rst          (rst),
     .bx           (bx),
+    .flush        (flush),
     .adv          (adv),
     .clearing     (clearing),
     .take         (take),
@@ -315,7 +330,7 @@ module vote_gen
 
   always_ff @(posedge clk or posedge rst)
     if (rst) own_valid <= 1'b0;
-    else     own_valid <= own_load || (own_valid && !job_done[0]);
+    else     own_valid <= !flush && (own_load || (own_valid && !job_done[0]));
 
   always_ff @(posedge clk)
     if (own_load) begin
@@ -345,8 +360,8 @@ module vote_gen
       rd_valid <= 1'b0;
       fx_valid <= 1'b0;
     end else begin
-      rd_valid <= fetch_valid || (rd_valid && !rd_moves);
-      fx_valid <= rd_moves || (fx_valid && !job_done[1]);
+      rd_valid <= !flush && (fetch_valid || (rd_valid && !rd_moves));
+      fx_valid <= !flush && (rd_moves || (fx_valid && !job_done[1]));
     end
 
   always_ff @(posedge clk) begin
@@ -415,6 +430,7 @@ module vote_gen
     .clk       (clk),
     .rst       (rst),
     .cycle     (cycle),
+    .flush     (flush),
     .job_valid (job_valid),
     .job       (job),
     .job_done  (job_done),
@@ -435,7 +451,7 @@ module vote_gen
       .place_we   (place_we),
       .place_addr (place_addr),
       .place_data (place_data),
-      .sel_valid  (sel_valid[p]),
+      .sel_valid  (sel_valid[p] && !flush),
       .sel_place  (sel_place[p]),
       .sel_high   (sel_high[p]),
       .sel_group  (sel_group[p]),

@@ -6,6 +6,7 @@ module vote_pair
   input  logic                 clk,
   input  logic                 rst,
   input  logic [11:0]          bx,
+  input  logic                 flush,          // drop the pair stage and the fetch buffer
   input  logic                 adv,            // read stage to pair stage, pair stage out
   output logic                 clearing,       // store being emptied after reset
 
@@ -384,6 +385,7 @@ module vote_pair
 
   always_ff @(posedge clk or posedge rst)
     if (rst) w_valid <= 1'b0;
+    else if (flush) w_valid <= 1'b0;
     else if (adv) w_valid <= r_valid;
 
   always_ff @(posedge clk)
@@ -562,6 +564,7 @@ module vote_pair
         remain_any <= remain_next != '0;
         first      <= lowest32(remain_next);
       end
+      if (flush) remain_any <= 1'b0;
       buffer_quiet <= !load_buffer && !remain_any;
     end
 

@@ -5,6 +5,7 @@ module vote_select
   input  logic                 clk,
   input  logic                 rst,
   input  logic [12:0]          cycle,
+  input  logic                 flush,          // empty every place, the count jumped
 
   // WRITES, own places 0 to 15 and widening places 16 to 31
   input  logic [1:0]           job_valid,      // own, widening
@@ -337,7 +338,7 @@ module vote_select
         tail[k]     <= '0;
         dropped[k]  <= '0;
       end else begin
-        occ[k]   <= write || (occ[k] && keep);
+        occ[k]   <= !flush && (write || (occ[k] && keep));
         won_q[k] <= won;
         if (write) begin
           margin_e[k] <= new_e[S];
@@ -359,6 +360,16 @@ module vote_select
           b_q[k]      <= b_next;
           tail[k]     <= tail_next;
           dropped[k]  <= head_valid & ~won & head_closed;
+        end
+        if (flush) begin
+          a_q[k].valid  <= '0;
+          a_q[k].urgent <= '0;
+          a_q[k].normal <= '0;
+          b_q[k].valid  <= '0;
+          b_q[k].urgent <= '0;
+          b_q[k].normal <= '0;
+          tail[k]       <= '0;
+          dropped[k]    <= '0;
         end
       end
   end
@@ -417,7 +428,7 @@ module vote_select
 
     always_ff @(posedge clk or posedge rst)
       if (rst) sel_valid[p] <= 1'b0;
-      else     sel_valid[p] <= hex_any != '0;
+      else     sel_valid[p] <= hex_any != '0 && !flush;
 
     always_ff @(posedge clk) begin
       sel_place[p] <= index;
@@ -437,7 +448,7 @@ module vote_select
       skipped       <= '0;
     end else begin
       dropped_q <= dropped;
-      for (int s = 0; s < 2; s++) new_dropped_q[s] <= job_done[s] ? new_dropped[s] : 5'd0;
+      for (int s = 0; s < 2; s++) new_dropped_q[s] <= job_done[s] && !flush ? new_dropped[s] : 5'd0;
       skipped <= 7'($countones(dropped_q)) + 7'(new_dropped_q[0]) + 7'(new_dropped_q[1]);
     end
 
