@@ -94,7 +94,7 @@ specification, and the test or run that covers it. A row whose cover is marked
      - serious
      - The check bits cover the ring turn on an even-weight column, so a
        leftover word decodes as uncorrectable and reads as zero.
-     - ``test_ring_reads_a_missed_clear_as_zero`` (model) and ``next_turn`` in ``tb/unit/hist``; fault injection on the scan write-back is open
+     - ``test_ring_reads_a_missed_clear_as_zero`` (model) and the stale words of ``ecc`` in ``tb/unit/hist``; fault injection on the scan write-back is open
    * - D10
      - Edge clocks take only their own side's PLLs, so one PLL cannot serve
        both sides.
@@ -315,11 +315,13 @@ specification, and the test or run that covers it. A row whose cover is marked
        keeps the place 56 crossings, another aliases the ring turn so the
        word is issued after its scan and lands in the next turn.
      - moderate
-     - The histogram refuses and counts a word whose read is not 1 to 127
-       cycles ahead of its issue, which stops the turn alias. Proposed for
-       the rest: drop any offered word whose read lies more than 45 cycles
-       after its issue, the longest legal lead. Not yet built.
-     - ``refuse`` in ``tb/unit/hist``; the rest open
+     - The histogram refuses and counts a word whose read is not 1 to 45
+       cycles ahead of its issue, the longest lead of a legitimate word.
+       This stops the turn alias and every vote to a crossing not yet seen.
+       A word moved to an earlier group whose read is still ahead lands in
+       the wrong crossing.
+     - ``refuse`` in ``tb/unit/hist`` (words 46 to 53 cycles ahead); the
+       move to an earlier group open
    * - D34
      - The vote generators' own parts come to about 16,000 LUT4-equivalents
        for two against their budget of 10,000, before release, pairing and

@@ -22,6 +22,7 @@ package dtt_pkg;
   localparam int N_VPORT        = 8;   // vote word ports into the histogram
   localparam int SCAN_BX_OFFSET = 30;  // scan of the group from t0g starts at bx = t0g + 30, phase 0
   localparam int LATENCY_BX     = 48;
+  localparam int VOTE_LEAD      = 45;  // cycles, a vote word is issued at most this far ahead of its read
 
   // RECEIVED HIT
   typedef struct packed {

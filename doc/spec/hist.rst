@@ -106,23 +106,38 @@ read of its word and nothing is dropped outside the sweep:
 
 - the word's way is p or p + 8 (``way[2:0] = p``),
 - the way does not scan in cycle c,
-- c is before the scan read of the word, R = 2 t0g + 60 + pg[2:1], and
-  after the read of the same address one turn earlier, R - 128.
+- c is before the scan read of the word, R = 2 t0g + 60 + pg[2:1], by 1 to
+  45 cycles (``VOTE_LEAD``).
 
 At most one word per port and cycle means at most one per way.
-``tablepath.land`` in ``model/dtt/tablepath.py`` checks the second
-condition, the read bound and one word per way and cycle on unwrapped
-cycles, and the unit testbench checks the port and the lower bound.
+``tablepath.land`` in ``model/dtt/tablepath.py`` checks the second and
+third conditions and one word per way and cycle on unwrapped cycles, and the
+unit testbench checks the port.
+
+The bound of 45 is the longest lead a word can have. A word of crossing t0
+comes from a hit whose window holds t0, so t0g <= t0 <= T <= S, because the
+receiver extends the stamp to the latest crossing at or before the start.
+The read is therefore at most R = 2 S + 63. The hit is released no earlier
+than E(S) = 2 (S + 6), and its first own word is issued six cycles after the
+release at the earliest, a widening two cycles later. A widening votes
+crossings of the new hit's window, so the same bound on t0 holds for it. The
+issue cycle is thus at least 2 S + 18, and R - c <= 45. Equality needs an
+own word of crossing t0g = T = S in position group 6 or 7, issued at the
+earliest.
+A word with a longer lead belongs to a crossing later than ``bx - 6``, whose
+hits cannot have been released.
 
 The word ``{G, pg[2]}`` of way w is read in cycle k = 2 pg[2] + (G[0] ^
 w[3]) of its group, so its read slot is the 8-bit number ``{turn, G, pg[2],
 G[0] ^ w[3]}``, and the slot of the current cycle is ``(C - 60) mod 256``.
 The bank checks the rule on these slots. A word is refused, and not
 written, when its way is not in the bank, its way scans in the cycle, or its
-read slot is not 1 to 127 cycles ahead of the current slot. Writing it
-would put its flags into a word of another layer, lose it behind the scan
-read, or give a word of the next turn back the word's own turn. The model
-predicts no refused word, and ``evt[0]`` counts them (see Events).
+read slot is not 1 to 45 cycles ahead of the current slot, which is one
+compare of the 8-bit difference. Writing it would put its flags into a word
+of another layer, lose it behind the scan read, or add them to a crossing
+that no released hit can have voted, such as a word moved by an upset of a
+table place's base or a word of the next turn. The model predicts no refused
+word, and ``evt[0]`` counts them (see Events).
 ``hist_bank`` also carries a simulation assertion that fires on every word
 against the rule, and ``hist_way`` one that fires on a vote issued to a
 word whose scan read for the vote's turn has already been issued. The
@@ -350,8 +365,10 @@ follows one way cycle by cycle over the two words of one group, with 4
 votes. The sweep reads the words for the previous turn in cycles 0 and 2,
 a gap cycle that may repeat stands for the rest of the ring, and the scan
 reads them for their own turn in cycles 5 and 7. A word may be handed over
-in any other cycle, at most one per cycle, after the read of its word one
-turn earlier and before the read for its own turn. It enters a three-stage
+in any other cycle from the gap on, at most one per cycle, before the read
+for its own turn. The gap stands for more than the 45 cycles of the lead
+bound, so no cycle before it is open to a word, and a word of the next turn
+is never handed over. It enters a three-stage
 write-back pipeline at once, and a word handed over in a scan cycle is lost,
 as in the way. A word raises an error on a vote or scan of a turn it does
 not hold, a scan must report exactly the votes handed over for its word and
@@ -366,8 +383,9 @@ They gave these decisions:
 - A vote for the next turn may be handed over only after the scan read of
   its own word, not from the start of its group's scan. Otherwise it can
   reach a word that its group's scan has not yet read, and that read wipes
-  it (``hist_bank.m``). The ``next_turn`` case of the testbench sends such
-  votes right after the reads of their words.
+  it (``hist_bank.m``). The lead bound keeps every vote of the next turn
+  out, and ``negative.sh`` still lets such votes in from the start of the
+  group's scan.
 - The sweep may end only when every scan read of its ring has left the
   pipeline. Ending it when the last read is issued lets a word be checked
   before it is rewritten (``hist_bank.m``).
@@ -393,15 +411,17 @@ handed) and the OR of events over ways.
      - States
      - Rules fired
    * - ``hist_bank.m``
-     - 67,774
-     - 103,436
+     - 38,009
+     - 64,623
    * - ``hist_rmw.m``
      - 666,925
      - 1,538,012
 
 Both figures come from ``make model`` (``formal/murphi/run.sh``) with rumur
-2025.02.02 on commit f6bad48, and each model finishes within 3 s of
-verification (9 s with translation and compilation).
+2025.02.02, ``hist_bank.m`` with the lead bound on the child of 8aa0ce3 and
+``hist_rmw.m`` on commit f6bad48 (unchanged since). ``hist_bank.m`` finishes
+within 2 s of verification and ``hist_rmw.m`` within 21 s on a shared
+machine.
 
 Verification
 ------------
@@ -412,7 +432,7 @@ commands of the case, the testbench applies them in their cycles and dumps
 every scan word with a flag set and every refused word, and ``stream.py
 check`` replays the stream and compares word for word. Every stream except
 that of ``refuse`` keeps the issue rule, and the check confirms it with
-``tablepath.land``, the port of every word and the ring bound. A scan word
+``tablepath.land`` and the port of every word. A scan word
 must carry exactly the OR of the masks of the words handed over outside the
 sweeps and within the rule, in cycle s + 3 + k on the way that the mapping
 names, and the RTL must refuse exactly the words that break the rule. The testbench
@@ -439,31 +459,33 @@ the issue rule and write order assertions.
    * - ``last``
      - every word of a group in the last free cycle of its way and again in
        the free cycle before
-   * - ``next_turn``
-     - votes for the next turn of the group in scan right after the reads of
-       their words
+   * - ``first``
+     - every word of a group in the first free cycle of its way at most 45
+       cycles before its read, and again in the free cycle after
    * - ``ecc``
      - single and double error injection, a vote after a double error, and
        two stale words, one read by a vote first. Exactly one corrected and
        four uncorrectable events must be seen.
    * - ``refuse``
      - light traffic with words on the port of another bank, in a scan cycle
-       of their way, after their read and a ring early, with the
-       assertions off. Every such word must be refused and none may raise
-       an ECC event.
+       of their way, after their read, 46 to 53 cycles before it and a ring
+       early, with the assertions off. Every such word must be refused and
+       none may raise an ECC event.
    * - ``sweep``
      - a sweep in mid traffic at each cycle k of the scan period, with votes
        during it. Each keeps ``sweep_busy`` high for 134 to 137 cycles.
    * - ``decode_equiv``
      - ``hist_decode`` against ``secded64_decode`` by SAT
 
-All 13 pass with ``BUILD_DIR=build/unit/hist tb/unit/hist/run.sh`` on commit
-be28d26. ``tb/unit/hist/negative.sh`` plants three differences, each in a
-copy of its file. The RTL without forwarding at distance 3 must lose flags
-in ``forward``. The RTL that refuses a word handed over in the cycle before
-its read must show refused words in ``last``. A stream model whose reads lie
-two cycles late hands words over after their reads, and the issue rule
-assertion must fire in ``last``.
+All 13 pass with ``BUILD_DIR=build/unit/hist tb/unit/hist/run.sh`` with the
+lead bound (parent 8aa0ce3). ``tb/unit/hist/negative.sh`` plants four
+differences, each in a copy of its file. The RTL without forwarding at
+distance 3 must lose flags in ``forward``. The RTL that refuses a word
+handed over in the cycle before its read must show refused words in
+``last``. The RTL that takes a word up to a ring ahead of its read, as
+before the lead bound, must miss refusals in ``refuse``. A stream model whose
+reads lie two cycles late hands words over after their reads, and the issue
+rule assertion must fire in ``last``.
 
 Implementation
 --------------

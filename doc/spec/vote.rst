@@ -228,7 +228,11 @@ words in n + 2, and does the following:
   in cycle n is offered from n + 1.
 
 Every issued word therefore lands before its read, outside the scan cycles of
-its way, and one per way and cycle.
+its way, and one per way and cycle. It is also issued at most 45 cycles
+before its read, because a hit is released no earlier than ``E(S)``, its
+first word goes six cycles later, and its crossings lie at or before ``S``
+(the histogram's vote input derives the bound, which the histogram
+enforces).
 
 A place keeps its pending groups in order as A (the first group with a word
 left), B (the next) and a tail mask of the groups after B. Only the offered
@@ -270,7 +274,8 @@ Hits still queued in the lane FIFOs are then released under the new count
 as usual, some of them as late releases. A hit stored before the step stays
 in the store and can pair with later hits, which vote only crossings of their
 own window. Every word issued after the step therefore comes from a hit
-released under the new count and keeps the issue rule. The dropped words are
+released under the new count and keeps the issue rule, the 45-cycle bound
+included, also after a backward step. The dropped words are
 lost with the frames of their crossings. After a backward step, a queued hit
 waits at its lane head until the new count reaches its release cycle, and the
 hits behind it on that lane are released late.
@@ -435,7 +440,8 @@ cases into a ``hist_plane`` and steps the count in mid traffic, forward and
 back by one cycle (a slip), one, six, 100 and 300 crossings, and twice in
 consecutive cycles. A hit queued after a step carries its start and stamp on
 the new count. The histogram's issue-rule assertion and its refusals check
-every word, and the run prints the range of the leads ``R - c``. There is no
+every word, and the run prints the range of the leads ``R - c``, which the
+histogram bounds at 45. There is no
 model of the words after a step. The RTL before the flush (5a494ef) stops on
 the assertion in 9 of the 12 runs, and the top-level case ``jump_reload``
 stops on it at the first of its two reloads.

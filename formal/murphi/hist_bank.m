@@ -75,15 +75,15 @@ begin
 end;
 
 -- The issue rule of the vote generator: a word is handed over in a cycle in
--- which its way does not scan, after the read of its word one turn earlier
--- and before the read for its own turn.
+-- which its way does not scan, before the read for its own turn and at most
+-- 45 cycles before it. The gap stands for more than 45 cycles, so the first
+-- cycle open to a word is in the gap, and a word of the next turn, read a
+-- ring later, is never handed over.
 function may_hand(wd: word_id_t; t: boolean): boolean;
 begin
   if scan_cycle(now) then return false; end;
-  if t then
-    return now > SCAN + 2 * wd;
-  end;
-  return now > 2 * wd & now < SCAN + 2 * wd;
+  if t then return false; end;
+  return now >= GAP & now < SCAN + 2 * wd;
 end;
 
 -- The write-back of an operation. A word raises an error on an operation it
@@ -225,7 +225,7 @@ begin
   start_cycle(0);
 end;
 
-cover "vote of the next turn landed" exists wd: word_id_t do mem_turn[wd] & mem_flags[wd][0] end;
+cover "vote in the gap" issue.kind = OP_VOTE & now = GAP;
 cover "vote discarded in the sweep" exists v: vote_t do vstate[v] = DISCARDED end;
 cover "vote in the cycle before its read" issue.kind = OP_VOTE & !issue.turn & now + 1 = SCAN + 2 * issue.word;
 cover "votes in consecutive cycles" issue.kind = OP_VOTE & pipe[0].kind = OP_VOTE;

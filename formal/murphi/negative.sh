@@ -25,7 +25,7 @@ plant() {
 }
 
 # a vote for the next turn handed over from the start of its group's scan
-plant group_window hist_bank 's/^    return now > SCAN + 2 \* wd;$/    return now > SCAN;/'
+plant group_window hist_bank 's/^  if t then return false; end;$/  if t then return now > SCAN; end;/'
 
 # the sweep ends with its last read issued, not drained
 plant no_drain hist_bank '/^  & forall i: 0..DEPTH-1 do pipe\[i\].kind != OP_SCAN end$/d'

@@ -10,6 +10,7 @@ N_PORT = 8                  # port p serves ways p and p + 8
 SCAN_OFFSET = 60            # scan of the group from t0g starts at C = 2 t0g + 60
 URGENT = 4                  # a word read within this many cycles after its issue goes first
 SELECT_TO_ISSUE = 2         # a word selected in cycle n is issued into its way in n + 2
+LEAD = 45                   # a word is issued at most this many cycles before its read
 
 
 def read_cycle(t0g, pg):
@@ -197,6 +198,9 @@ def land(words):
     for word in words:
         if word.cycle >= read_cycle(word.t0g, word.pg):
             raise ValueError(f"word for group {word.t0g} issued in cycle {word.cycle}, at or after its read")
+        if read_cycle(word.t0g, word.pg) - word.cycle > LEAD:
+            raise ValueError(f"word for group {word.t0g} issued in cycle {word.cycle}, more than {LEAD} cycles "
+                             f"before its read")
         if word.way >> 3 == scan_half(word.cycle):
             raise ValueError(f"word for way {word.way} issued in cycle {word.cycle}, a scan cycle of the way")
         if (word.cycle, word.way) in seen:

@@ -41,9 +41,9 @@ module hist_bank
   // cycle. The word {G, pg[2]} of half h is read in cycle k = 2 pg[2] +
   // (G[0] ^ h) of its group, so its read slot is {turn, G, pg[2], G[0] ^ h}.
   // A word is refused, and never written, when its way is not in this bank,
-  // its way scans now or its read slot is not 1 to 127 cycles ahead. Its
-  // write would otherwise land in another layer's word, be lost behind the
-  // scan, or turn a word of the next ring back to its own turn.
+  // its way scans now or its read slot is not 1 to VOTE_LEAD cycles ahead.
+  // Its write would otherwise land in another layer's word, be lost behind
+  // the scan, or go to a crossing that no released hit can have voted.
   logic       vote_half, scan_half, swept, take;
   logic [7:0] read_slot, ahead;
 
@@ -54,7 +54,7 @@ module hist_bank
     read_slot = {vote.turn, vote.addr, vote.addr[1] ^ vote_half};
     ahead     = read_slot - slot;
     take      = vote_valid && !swept && vote.way[2:0] == 3'(BANK) && vote_half != scan_half
-                && ahead != 8'd0 && !ahead[7];
+                && ahead != 8'd0 && ahead <= 8'(VOTE_LEAD);
     refused   = vote_valid && !swept && !take;
   end
 
@@ -94,17 +94,17 @@ module hist_bank
 `ifndef SYNTHESIS
   // ISSUE RULE CHECK
   // The vote generator hands over a word only to the bank of its way, in a
-  // cycle in which its way does not scan, and before the scan read of its
-  // word.
+  // cycle in which its way does not scan, and at most VOTE_LEAD cycles
+  // before the scan read of its word.
   always_ff @(posedge clk) begin
     if (vote_valid) begin
       assert (vote.way[2:0] == 3'(BANK))
         else $error("bank %0d: word for way %0d on the port of another bank", BANK, vote.way);
       assert (vote.way[3] != (slot[0] ^ slot[2]))
         else $error("bank %0d: word for way %0d handed over in a scan cycle of its way", BANK, vote.way);
-      assert (ahead != 8'd0 && !ahead[7])
-        else $error("bank %0d: word for way %0d addr %0d turn %0d handed over %0d slots before its scan read, not 1 to 127",
-                    BANK, vote.way, vote.addr, vote.turn, ahead);
+      assert (ahead != 8'd0 && ahead <= 8'(VOTE_LEAD))
+        else $error("bank %0d: word for way %0d addr %0d turn %0d handed over %0d slots before its scan read, not 1 to %0d",
+                    BANK, vote.way, vote.addr, vote.turn, ahead, VOTE_LEAD);
     end
   end
 `endif

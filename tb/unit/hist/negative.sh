@@ -27,7 +27,7 @@ fi
 # a word handed over in the cycle before its read is refused
 mkdir -p "$out/rtl_refuse"
 cp rtl/hist/*.sv "$out/rtl_refuse/"
-sed -i 's/^                \&\& ahead != 8'"'"'d0 \&\& !ahead\[7\];$/                \&\& ahead > 8'"'"'d1 \&\& !ahead[7];/' "$out/rtl_refuse/hist_bank.sv"
+sed -i 's/^                \&\& ahead != 8'"'"'d0 \&\& ahead <= 8'"'"'(VOTE_LEAD);$/                \&\& ahead > 8'"'"'d1 \&\& ahead <= 8'"'"'(VOTE_LEAD);/' "$out/rtl_refuse/hist_bank.sv"
 if cmp -s rtl/hist/hist_bank.sv "$out/rtl_refuse/hist_bank.sv"; then
   echo "FAIL the refusal fault was not planted"
   status=1
@@ -41,6 +41,23 @@ else
   echo "PASS caught: $(grep -m1 '^ERROR the RTL refused' "$out/refuse_run/last-18.log")"
 fi
 
+# a word up to a ring ahead of its read is taken, as before the lead bound
+mkdir -p "$out/rtl_ring"
+cp rtl/hist/*.sv "$out/rtl_ring/"
+sed -i 's/^                \&\& ahead != 8'"'"'d0 \&\& ahead <= 8'"'"'(VOTE_LEAD);$/                \&\& ahead != 8'"'"'d0 \&\& !ahead[7];/' "$out/rtl_ring/hist_bank.sv"
+if cmp -s rtl/hist/hist_bank.sv "$out/rtl_ring/hist_bank.sv"; then
+  echo "FAIL the ring bound was not planted"
+  status=1
+elif BUILD_DIR="$out/ring_run" HIST_RTL="$out/rtl_ring" tb/unit/hist/run.sh refuse 22 > "$out/ring.log" 2>&1; then
+  echo "FAIL the testbench passed the RTL that takes words up to a ring ahead"
+  status=1
+elif ! grep -q "^ERROR the RTL refused" "$out/ring_run/refuse-22.log"; then
+  echo "FAIL the RTL that takes words up to a ring ahead failed without a refusal count"
+  status=1
+else
+  echo "PASS caught: $(grep -m1 '^ERROR the RTL refused' "$out/ring_run/refuse-22.log")"
+fi
+
 # the stream hands words over two cycles late, which the issue rule assertion must catch
 cp -r model/dtt "$out/model/"
 sed -i 's/^    return 2 \* t0g + SCAN_OFFSET + (pg >> 1)$/    return 2 * t0g + SCAN_OFFSET + 2 + (pg >> 1)/' "$out/model/dtt/tablepath.py"
@@ -50,7 +67,7 @@ if cmp -s model/dtt/tablepath.py "$out/model/dtt/tablepath.py"; then
 elif BUILD_DIR="$out/model_run" HIST_MODEL="$out/model" tb/unit/hist/run.sh last 18 > "$out/model.log" 2>&1; then
   echo "FAIL the testbench passed words handed over after their read"
   status=1
-elif ! grep -q "before its scan read, not 1 to 127" "$out/model_run/last-18.log"; then
+elif ! grep -q "before its scan read, not 1 to 45" "$out/model_run/last-18.log"; then
   echo "FAIL the issue rule assertion did not fire"
   status=1
 else

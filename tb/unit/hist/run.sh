@@ -24,7 +24,7 @@ burst 15
 hot 16
 forward 17 --cover=forward1,forward2,forward3
 last 18
-next_turn 21
+first 21
 ecc 19 --expect=corrected=1,uncorrectable=4
 refuse 22 --expect=corrected=0,uncorrectable=0
 sweep 20 --expect=sweeps=4

@@ -14,7 +14,7 @@ from dtt.secded import SECDED64                          # noqa: E402
 START = 600        # first stimulus cycle, after the reset and the start-up sweep
 SWEEP_CYCLES = (134, 137)
 N_PORT = tablepath.N_PORT
-RING = 128         # cycles between the reads of one address, one turn apart
+LEAD = tablepath.LEAD
 
 
 def turn_of(t0g):
@@ -22,9 +22,9 @@ def turn_of(t0g):
 
 
 def legal(cycle, t0g, pg, layer):
-    """The issue rule: the way is free in the cycle, which lies 1 to 127 cycles before the read."""
+    """The issue rule: the way is free in the cycle, which lies 1 to LEAD cycles before the read."""
     way = tablepath.way_of(t0g, pg, layer)
-    return way >> 3 != tablepath.scan_half(cycle) and 0 < tablepath.read_cycle(t0g, pg) - cycle < RING
+    return way >> 3 != tablepath.scan_half(cycle) and 0 < tablepath.read_cycle(t0g, pg) - cycle <= LEAD
 
 
 # STIMULUS
@@ -53,7 +53,7 @@ class Stream:
         """Hand the word over in the first legal cycle with its port free, from cycle on (step 1) or
         back from it (step -1). Returns the cycle, or None when there is none."""
         read = tablepath.read_cycle(t0g, pg)
-        while 0 < read - cycle < RING:
+        while 0 < read - cycle <= LEAD:
             if legal(cycle, t0g, pg, layer) and self.word(cycle, t0g, pg, layer, mask, lost):
                 return cycle
             cycle += step
@@ -174,24 +174,28 @@ def case_last(stream, cycles):
     return cycle + 150
 
 
-def case_next_turn(stream, cycles):
-    # votes for the same groups one ring later, just after the scan reads of their words
+def first_free(t0g, pg, layer):
+    """First cycle within LEAD cycles of the read of the word in which its way is free."""
+    cycle = tablepath.read_cycle(t0g, pg) - LEAD
+    while not legal(cycle, t0g, pg, layer):
+        cycle += 1
+    return cycle
+
+
+def case_first(stream, cycles):
+    # every word of a group in the first free cycle of its way within the lead, and again in the next
     cycle = START
+    round_ = 0
     while cycle < START + cycles:
-        t0g = stream.group_ahead(cycle, 8, 11)
-        start = scan_start(t0g)
-        for h in range(start - 2, start + 5):
-            for port in range(N_PORT):
-                options = stream.choices(h, port, t0g + 64)
-                if options:
-                    pg, layer = stream.rng.choice(options)
-                    stream.word(h, t0g + 64, pg, layer, stream.mask())
-                options = stream.choices(h - 6, port, t0g)
-                if options:
-                    pg, layer = stream.rng.choice(options)
-                    stream.word(h - 6, t0g, pg, layer, stream.mask())
-        cycle = start + 12
-    return cycle + 300
+        t0g = stream.group_ahead(cycle, 50, 53)
+        for pg in range(8):
+            layer = (pg + round_) % 4
+            handed = stream.word_from(first_free(t0g, pg, layer), t0g, pg, layer, stream.mask())
+            if handed is not None:
+                stream.word_from(handed + 1, t0g, pg, layer, stream.mask())
+        round_ += 1
+        cycle = scan_start(t0g) + 27
+    return cycle + 150
 
 
 def case_ecc(stream, cycles):
@@ -227,23 +231,25 @@ def case_refuse(stream, cycles):
     # words against the issue rule among legal traffic, with the assertions off
     stream.command(START, "A")
     traffic(stream, START, START + cycles, 0.1)
-    kinds = ("port", "scan", "after", "early")
+    kinds = ("port", "scan", "after", "early", "far")
     for index, cycle in enumerate(range(START + 10, START + cycles, 23)):
         kind = kinds[index % len(kinds)]
         for _ in range(50):
-            t0g = stream.group_ahead(cycle, -20, 45)
+            t0g = stream.group_ahead(cycle, -20, LEAD + 8)
             pg, layer = stream.rng.randrange(8), stream.rng.randrange(4)
             way = tablepath.way_of(t0g, pg, layer)
             ahead = tablepath.read_cycle(t0g, pg) - cycle
             free = way >> 3 != tablepath.scan_half(cycle)
-            if kind == "port" and free and 0 < ahead < RING:
+            if kind == "port" and free and 0 < ahead <= LEAD:
                 port = (way + 1 + stream.rng.randrange(N_PORT - 1)) % N_PORT
-            elif kind == "scan" and not free and 0 <= ahead < RING:
+            elif kind == "scan" and not free and 0 <= ahead <= LEAD:
                 port = None
             elif kind == "after" and free and ahead < 0:
                 port = None
             elif kind == "early" and free and 0 <= ahead:
                 t0g += 64
+                port = None
+            elif kind == "far" and free and LEAD < ahead <= LEAD + 8:
                 port = None
             else:
                 continue
@@ -265,7 +271,7 @@ def case_sweep(stream, cycles):
 
 
 CASES = {"random": case_random, "burst": case_burst, "hot": case_hot, "forward": case_forward,
-         "last": case_last, "next_turn": case_next_turn, "ecc": case_ecc, "refuse": case_refuse,
+         "last": case_last, "first": case_first, "ecc": case_ecc, "refuse": case_refuse,
          "sweep": case_sweep}
 
 
@@ -335,8 +341,8 @@ def check(stim, dump_path):
     for word in words:
         if word.port != word.way % N_PORT:
             errors.append(f"cycle {word.cycle}: word for way {word.way} on port {word.port}")
-        if tablepath.read_cycle(word.t0g, word.pg) - word.cycle >= RING:
-            errors.append(f"cycle {word.cycle}: word for group {word.t0g} a ring or more before its read")
+        if tablepath.read_cycle(word.t0g, word.pg) - word.cycle > LEAD:
+            errors.append(f"cycle {word.cycle}: word for group {word.t0g} more than {LEAD} cycles before its read")
 
     # segments between sweeps
     sweeps = dump["B"]

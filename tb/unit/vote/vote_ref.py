@@ -709,12 +709,14 @@ def check(case_path, log_path, plant=False):
 
     # every word lands: issued before its scan read and not in a scan cycle of its way
     worst = None
+    lead = None
     for cycle, port, way, addr, turn, mask in words:
         issue = cycle + 2 * bx0
         t0g = group_start(issue, addr, turn)
         pg = (addr & 1) << 2 | ((way >> 3) ^ (addr >> 1 & 1)) << 1
         slack = read_cycle(t0g, pg) - issue - 1
         worst = slack if worst is None else min(worst, slack)
+        lead = slack + 1 if lead is None else max(lead, slack + 1)
         if slack < 0:
             failures.append(f"word of group {t0g} issued in cycle {cycle}, {-slack} cycles at or after its read")
         if way >> 3 == scan_half(issue):
@@ -737,7 +739,7 @@ def check(case_path, log_path, plant=False):
         first_word.setdefault(port, cycle)
     summary = (f"hits {len(released)}, pairs {counts['pairs']}, jobs {counts['jobs']}, words {len(words)}, "
                f"dropped {log['events'][4]}, late pairs {log['events'][0]}, overflows {log['events'][1]}, "
-               f"late releases {log['events'][6]}, worst slack {worst}")
+               f"late releases {log['events'][6]}, worst slack {worst}, largest lead {lead}")
     if released and words:
         summary += f", first release {released[0][0]}, last release {released[-1][0]}, last word {words[-1][0]}"
     return failures, summary

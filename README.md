@@ -75,7 +75,7 @@ and counted, and the shorter back-end schedule.
 |---|---|---|---|
 | Right crossing for at least 95 % of four-hit tracks at the design background | met in the model, with the RTL equal to the model at the pins in every CI case | 95.62, 95.42 and 95.47 % on seeds 1 to 3 (120,000 crossings each) with the hit-table vote path as built (73.29, 73.36 and 73.59 % with the four-builder vote path at ec363f2); the pair rule with every word landed keeps 96.28, 96.00 and 96.07 % | `runs/model/background.md`, `runs/vote-path-capacity.md` |
 | Every hit received, counted, spied and associated in the full-lane burst; skipped vote words equal in the model and the RTL | met in simulation | no hit lost in the burst; the vote generator's words and skip count equal the model's in its unit testbench, and every vote word, scan word, segment and frame of the burst equals the model in the core testbench | `unit-vote-burst`, `core-full_lanes`, `top-full-lanes`, `runs/model/bursts.md` |
-| Histogram protocol model-checked | met | both Murphi models pass for the bank with votes handed straight into the way under the issue rule (67,774 states) and for the read-modify-write pipeline (666,925 states), and fail on four planted faults | `doc/spec/hist.rst`, `make model` |
+| Histogram protocol model-checked | met | both Murphi models pass for the bank with votes handed straight into the way under the issue rule and its 45-cycle lead (38,009 states) and for the read-modify-write pipeline (666,925 states), and fail on four planted faults | `doc/spec/hist.rst`, `make model` |
 | Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 38 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
 | Long runs equal to the model at the pins | met in simulation | at aad2bff, with the revision-3 vote path, the design background (20,064 crossings) and the full-lane burst equal the model frame for frame and counter for counter | `make long`, `runs/faults-aad2bff.md` |
@@ -159,8 +159,10 @@ Function
   store reads per cycle would take about 13,000 LUT4 and five logic levels.
 - An upset in a hit-table place's base can move its words by up to 64
   crossings (review row D33). The histogram refuses and counts a word whose
-  read is not 1 to 127 cycles ahead of its issue, which catches the turn
-  alias but not a word moved to a later group of the same turn.
+  read is not 1 to 45 cycles ahead of its issue, the longest lead of a
+  legitimate word, which catches the turn alias and every word moved to a
+  crossing later than ``bx - 6``, but not a word moved to an earlier group
+  whose read is still ahead.
 - The histogram still adds the ring turn through an even-weight column, so a
   stale word with one further flipped bit decodes as a corrected current
   word for 16 of the 64 data bits (review row D29, planned, and
