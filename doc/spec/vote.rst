@@ -267,8 +267,14 @@ with it plus one. In the cycle after a count that did not step by one, it
 
 - drops the hits of the read, pair and own stages, the fetch buffer and the
   two widening stages,
-- empties every table place with its pending words,
-- issues no word picked in the cycle of the step or in this cycle.
+- empties every table place with its pending words by clearing their valid
+  bits and tail masks,
+- issues no word picked in the cycle of the step, in this cycle or in the
+  next.
+
+The offers of the next pick are registers that the flush leaves alone, so
+that no gate is added to the end of the pick loop. They still hold the old
+count's words for one more pick, and that pick is not issued.
 
 Hits still queued in the lane FIFOs are then released under the new count
 as usual, some of them as late releases. A hit stored before the step stays

@@ -362,17 +362,20 @@ module vote_select
           dropped[k]  <= head_valid & ~won & head_closed;
         end
         if (flush) begin
-          a_q[k].valid  <= '0;
-          a_q[k].urgent <= '0;
-          a_q[k].normal <= '0;
-          b_q[k].valid  <= '0;
-          b_q[k].urgent <= '0;
-          b_q[k].normal <= '0;
-          tail[k]       <= '0;
-          dropped[k]    <= '0;
+          a_q[k].valid <= '0;
+          b_q[k].valid <= '0;
+          tail[k]      <= '0;
+          dropped[k]   <= '0;
         end
       end
   end
+
+  // The offers of the pick after the flush are still those of the old count.
+  logic flush_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) flush_last <= 1'b0;
+    else     flush_last <= flush;
 
   // PICK, per port
   // The offers of a port form one priority over 64 entries, urgent places 0 to 31 and then
@@ -428,7 +431,7 @@ module vote_select
 
     always_ff @(posedge clk or posedge rst)
       if (rst) sel_valid[p] <= 1'b0;
-      else     sel_valid[p] <= hex_any != '0 && !flush;
+      else     sel_valid[p] <= hex_any != '0 && !flush && !flush_last;
 
     always_ff @(posedge clk) begin
       sel_place[p] <= index;
