@@ -117,15 +117,16 @@ unit testbench checks the port.
 The bound of 45 is the longest lead a word can have. A word of crossing t0
 comes from a hit whose window holds t0, so t0g <= t0 <= T <= S, because the
 receiver extends the stamp to the latest crossing at or before the start.
-The read is therefore at most R = 2 S + 63. The hit is released no earlier
+The read is therefore at most 2 S + 63. The hit is released no earlier
 than E(S) = 2 (S + 6), and its first own word is issued six cycles after the
 release at the earliest, a widening two cycles later. A widening votes
 crossings of the new hit's window, so the same bound on t0 holds for it. The
 issue cycle is thus at least 2 S + 18, and R - c <= 45. Equality needs an
 own word of crossing t0g = T = S in position group 6 or 7, issued at the
-earliest.
-A word with a longer lead belongs to a crossing later than ``bx - 6``, whose
-hits cannot have been released.
+earliest. A word with a longer lead belongs to a crossing later than
+``bx - 6``, whose hits cannot have been released. The largest lead seen is
+35 over the vote generator's unit cases and 36 in the model at the design
+background (``runs/bx-jump-8aa0ce3.md``).
 
 The word ``{G, pg[2]}`` of way w is read in cycle k = 2 pg[2] + (G[0] ^
 w[3]) of its group, so its read slot is the 8-bit number ``{turn, G, pg[2],
@@ -418,10 +419,9 @@ handed) and the OR of events over ways.
      - 1,538,012
 
 Both figures come from ``make model`` (``formal/murphi/run.sh``) with rumur
-2025.02.02, ``hist_bank.m`` with the lead bound on the child of 8aa0ce3 and
-``hist_rmw.m`` on commit f6bad48 (unchanged since). ``hist_bank.m`` finishes
-within 2 s of verification and ``hist_rmw.m`` within 21 s on a shared
-machine.
+2025.02.02, ``hist_bank.m`` on commit 49709ea and ``hist_rmw.m`` on commit
+f6bad48 (unchanged since). ``hist_bank.m`` finishes within 2 s of
+verification and ``hist_rmw.m`` within 21 s on a shared machine.
 
 Verification
 ------------
@@ -477,9 +477,9 @@ the issue rule and write order assertions.
    * - ``decode_equiv``
      - ``hist_decode`` against ``secded64_decode`` by SAT
 
-All 13 pass with ``BUILD_DIR=build/unit/hist tb/unit/hist/run.sh`` with the
-lead bound (parent 8aa0ce3). ``tb/unit/hist/negative.sh`` plants four
-differences, each in a copy of its file. The RTL without forwarding at
+All 13 pass with ``BUILD_DIR=build/unit/hist tb/unit/hist/run.sh`` on commit
+49709ea. ``tb/unit/hist/negative.sh`` plants four differences, each in a
+copy of its file. The RTL without forwarding at
 distance 3 must lose flags in ``forward``. The RTL that refuses a word
 handed over in the cycle before its read must show refused words in
 ``last``. The RTL that takes a word up to a ring ahead of its read, as
