@@ -169,6 +169,9 @@ cases that check register behaviour.
    * - ``at <when> status <value> [mask]``
      - fail unless the status pins under the mask (default f) equal the value
        at that instant
+   * - ``at <when> latency <n>``
+     - from the crossing of that instant on, check the crossing field of
+       every frame against ``bx - n`` instead of ``bx - 48`` (see Checks)
 
 Accesses without ``at`` start at crossing 128 of the idle period and run back
 to back. An ``at`` access starts in the crossing with the given count that lies
@@ -230,7 +233,8 @@ For every crossing of the window, in this order:
 - the forwarded clock must stay high for 6 bit times, within half a bit
   (11459 to 13541 ps),
 - the frame's crossing field must equal ``bx - 48``, where bx is the
-  testbench's own count of the crossing,
+  testbench's own count of the crossing, or ``bx - n`` after a ``latency``
+  line,
 - the frame must equal the line, or the empty frame for ``or-empty``, and any
   frame passes for ``any``.
 
@@ -242,6 +246,13 @@ is ignored there. Because a reset can stop the lanes after the forwarded clock
 has fallen, a frame in a ``gap`` crossing counts as complete only when the next
 rising edge of the forwarded clock follows one crossing later (within half a
 bit). A complete frame in such a crossing must still carry ``bx - 48``.
+
+A reload with another reference latency moves the board's count against the
+front ends', and every later frame leaves that many crossings earlier or later.
+A case states the new latency with a ``latency`` line at the reload and flags
+the crossings in which the count can change as ``gap``. A complete frame in
+those crossings may carry either the latency of its crossing or the one in
+force before the latest ``latency`` line.
 
 A ``read`` that returns other data, a ``poll`` that never clears, a setup write
 still running when traffic starts and a call of ``$finish`` by the model also
@@ -360,6 +371,21 @@ once.
    * - lane_delay
      - mock samples lane 7 one crossing late
      - fail, the mock sees a broken lane word
+   * - ahead
+     - every frame from crossing 820 on one crossing early, the case ``ahead``
+     - pass
+   * - ahead_unset
+     - as ahead, checked with ``basic``, which has no ``latency`` line
+     - fail on the crossing field at 820
+   * - ahead_late
+     - the frames of good, checked with the case ``ahead``
+     - fail on the crossing field at 821
+
+``selftest.sh`` writes the case ``ahead`` and its frame table from
+``basic/stim.txt`` and ``frames_good.mem``. From crossing 820 on, each crossing
+sends the frame of the next one, as after a reload with one more crossing of
+latency. The case has ``at 81f latency 47``, and crossings 81f and 820 are
+``gap``, so 81f passes with the old latency and 820 with the new one.
 
 ``run.sh`` without arguments runs the self-test first and counts it as one
 case.

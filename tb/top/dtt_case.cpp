@@ -180,6 +180,14 @@ bool load_setup(const std::string& path, Case* out, std::string* error) {
       check.value = static_cast<uint32_t>(value);
       check.mask = static_cast<uint32_t>(mask);
       if (ok) out->pin_checks.push_back(check);
+    } else if (w[0] == "at" && w.size() >= 3 && w[2] == "latency") {
+      LatencyChange change;
+      change.where = where;
+      int64_t latency = 0;
+      ok = parse_when(w[1], &change.anchor, &change.at, &change.offset_ps) && w.size() == 4 &&
+           parse_int(w[3], &latency) && latency >= 1 && latency <= 1000;
+      change.latency = static_cast<int>(latency);
+      if (ok) out->latency_changes.push_back(change);
     } else if (w[0] == "at" && w.size() >= 3) {
       SpiCommand command;
       command.timed = true;

@@ -45,6 +45,16 @@ struct PinCheck {
   std::string where;
 };
 
+// From the crossing of a latency line on, the crossing field of a frame is
+// checked against bx - latency.
+struct LatencyChange {
+  Anchor anchor = Anchor::kCount;
+  int at = 0;
+  int64_t offset_ps = 0;
+  int latency = 0;
+  std::string where;
+};
+
 // The timing clock stays low for `crossings` crossings from the crossing of
 // count `at`, and the lanes send nothing meanwhile. After it returns the lanes
 // send `idle` idle crossings, a multiple of 4096, and then the stimulus line
@@ -74,6 +84,7 @@ struct Case {
   std::array<Channel, kLanes> lanes{};
   std::vector<SpiCommand> commands;
   std::vector<PinCheck> pin_checks;
+  std::vector<LatencyChange> latency_changes;
   ClockStop stop;
   int idle = -1;         // idle crossings before the first stim line, -1 for the default
   int stim_first = 0;

@@ -103,6 +103,21 @@ struct Run {
   int64_t resumed() const { return returned() + resume_idle + again_length; }
   int64_t time_of(int64_t n) const { return kStartPs + n * kCrossingPs; }
 
+  // Latency lines in crossing order, each in force from its crossing on
+  std::vector<std::pair<int64_t, int>> latency_changes;
+  int latency_at(int64_t n) const {
+    int value = kLatency;
+    for (const auto& change : latency_changes)
+      if (n >= change.first) value = change.second;
+    return value + latency - kLatency;
+  }
+  int latency_before_change(int64_t n) const {
+    int64_t change_at = -1;
+    for (const auto& change : latency_changes)
+      if (n >= change.first) change_at = change.first;
+    return change_at < 0 ? latency_at(n) : latency_at(change_at - 1);
+  }
+
   // Position in the stream of stimulus and expected lines, which leaves out the
   // stop and the idle crossings after it (-1 there).
   int64_t stream(int64_t n) const {
@@ -590,7 +605,11 @@ class Monitor {
   void verify(Frame frame, int64_t crossing, int64_t rise) {
     int bx = run_->count(crossing);
     std::string at = "crossing " + hex3(bx) + ": ";
-    int t0 = (bx - run_->latency) & kCountMask;
+    int t0 = (bx - run_->latency_at(crossing)) & kCountMask;
+    // The board's count moves at a jump within the gap crossings around it, so a frame
+    // there may still carry the latency that held before the change.
+    int before = (bx - run_->latency_before_change(crossing)) & kCountMask;
+    if (gap(crossing) && frame_crossing(frame) == before) t0 = before;
     if (frame_crossing(frame) != t0) {
       run_->fail(at + "frame " + frame_hex(frame) + " carries crossing " + hex3(frame_crossing(frame)) +
                  ", expected " + hex3(t0));
@@ -840,6 +859,16 @@ int main(int argc, char** argv) {
     last_timed = std::max(last_timed, crossing);
   }
   std::stable_sort(pin_checks.begin(), pin_checks.end(),
+                   [](const auto& a, const auto& b) { return a.first < b.first; });
+  for (const LatencyChange& change : test.latency_changes) {
+    int64_t crossing, offset;
+    if (!run.place(change.anchor, change.at, change.offset_ps, &crossing, &offset)) {
+      std::printf("ERROR %s: could not run: %s: the case has no clock stop\n", test.name.c_str(), change.where.c_str());
+      return 2;
+    }
+    run.latency_changes.push_back({crossing, change.latency});
+  }
+  std::stable_sort(run.latency_changes.begin(), run.latency_changes.end(),
                    [](const auto& a, const auto& b) { return a.first < b.first; });
   size_t next_pin_check = 0;
   int pin_levels = -1;

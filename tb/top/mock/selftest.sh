@@ -33,6 +33,24 @@ rm -rf "$late_read"
 cp -r $MOCK/basic "$late_read"
 echo "at 830 read 55 0001" >> "$late_read/setup.txt"
 
+# From crossing 820 on the mock sends the next crossing's frame, as a board does after a reload
+# with one more crossing of latency, and the case names the change with a latency line.
+ahead=$BUILD_DIR/mock/ahead
+rm -rf "$ahead"
+mkdir -p "$ahead"
+cp $MOCK/basic/stim.txt "$ahead"
+printf 'idle 1000\nat 81f latency 47\n' > "$ahead/setup.txt"
+declare -A good_frame
+while read -r address frame; do good_frame[$((16#${address#@}))]=$frame; done < $MOCK/frames_good.mem
+for crossing in $(seq $((16#810)) $((16#82e))); do
+  if [ "$crossing" -lt $((16#820)) ]; then source=$crossing; else source=$((crossing + 1)); fi
+  frame=${good_frame[$source]:-$(printf '%03x%021d' $((source - 48)) 0)}
+  printf '@%03x %s\n' "$crossing" "$frame" >> "$ahead/frames.mem"
+  flag=
+  if [ "$crossing" -eq $((16#81f)) ] || [ "$crossing" -eq $((16#820)) ]; then flag=" gap"; fi
+  printf '%03x %s%s\n' "$crossing" "$frame" "$flag" >> "$ahead/expect.txt"
+done
+
 passed=0
 failed=0
 
@@ -71,6 +89,9 @@ check gap_silent   PASS "29 crossings 810 to 82f" $MOCK/basic $good +mock_silent
 check silent       FAIL "no frame in crossing 827" $MOCK/basic $good +mock_silent_from=827 +mock_silent_count=2
 check diagnosis    DIAG "latency 49 basic: 32"    $MOCK/basic $good +mock_late=1 --latency 49
 check lane_delay   FAIL "carries crossing"        $MOCK/basic $good +mock_delay_7=14083 $lanes
+check ahead        PASS "31 crossings 810 to 82e" "$ahead" +mock_frames=$ahead/frames.mem
+check ahead_unset  FAIL "crossing 820: frame"     $MOCK/basic +mock_frames=$ahead/frames.mem
+check ahead_late   FAIL "crossing 821: frame"     "$ahead" $good
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
