@@ -596,6 +596,95 @@ def first_enable_case(folder, seed, comment):
     case.save(folder, comment, case.frames(case.hits))
 
 
+# RELOAD WITH ANOTHER LATENCY
+# Status pin 1 rises in crossing 19115 of a run with clean lanes, so the idle period leaves room
+# for the clears and the BX_LOAD write after it.
+RELOAD_IDLE = 20400
+RELOAD_TRAFFIC = 1400
+MUON_SPACING = 20
+# A reload moves the count, and with it the crossing field, within JUMP_SETTLE crossings of its
+# strobe (10 at 5a494ef). The frames of the 48 crossings before the jump are then in flight and
+# may be dropped, and the ghost window of the correlator reaches GHOST_REACH crossings beyond
+# them, so frames are exact again from 81 crossings after the strobe.
+JUMP_SETTLE = 16
+GHOST_REACH = 16
+
+
+def reload_event(first, seed):
+    """Noise at one hit per crossing and superlayer, and a four-hit muon every 20 crossings in the
+    two superlayers in turn."""
+    rng = random.Random(seed)
+    event = generator.Event(first, RELOAD_TRAFFIC + 24)
+    for t0 in range(first, first + RELOAD_TRAFFIC):
+        for sl in range(2):
+            for _ in range(generator.poisson(rng, 1.0)):
+                event.hits.append(Hit(sl, rng.randrange(4), rng.randrange(64), t0, rng.randrange(32)))
+    for number, t0 in enumerate(range(first + 10, first + RELOAD_TRAFFIC - 20, MUON_SPACING)):
+        sl = number % 2
+        while True:
+            x_ref, tan = rng.uniform(4096, 61440), rng.uniform(-0.6, 0.6)
+            muon = generator.single_muon(first, event.length, t0, x_ref, tan)
+            hits = [h for h in muon.hits if h.sl == sl]
+            if len(hits) == 4:
+                break
+        muon.muons[0].hits[1 - sl] = []
+        event.muons += muon.muons
+        event.hits += hits
+    return event
+
+
+def reload_with(case, count, latency):
+    """BX_LOAD with the reference latency, then a reload whose strobe falls in crossing count.
+    The BX_LOAD write ends before the reload write starts. Returns the strobe's crossing."""
+    case.write(count - 480, f"BX_LOAD {latency << 8:x}")
+    return case.count_at(case.write(count, "CONTROL 40", strobe=True))
+
+
+def reload_case(folder, seed, comment):
+    first = 0x400
+    case = TopCase(reload_event(first, seed), seed + 1, idle=RELOAD_IDLE)
+    case.at(case.start_ps(first - 1050), "status 3")
+    prepare(case)
+
+    # One crossing more of latency puts bx one ahead of the front ends' count. Stamps and starts
+    # are still their counts, so the board sends the model's frame of t0 in their crossing t0 + 47
+    # until the jump back restores 48.
+    jumps = ((reload_with(case, first + 100, 5), 47), (reload_with(case, first + 700, 4), LATENCY_BX))
+    end = first + len(case.lines)
+    case.at(case.start_ps(end + 100), f"read {counter_address(HIST_EVENT, 0, 0):x} 0")
+    case.after(f"read {counter_address(HIST_EVENT, 1, 0):x} 0")
+    case.after("read BX_STATUS 70000 70000")
+    case.after("read PROC_STICKY 20 20")
+
+    # Lines and flags are keyed by n - 48 for crossing n of the front ends' count.
+    frames = case.frames(case.hits)
+    lines = dict(frames)
+    for strobe, latency in jumps:
+        case.accesses.append(f"at {strobe % BX_MOD:03x} latency {latency}")
+        for n in range(strobe, end + LATENCY_BX):
+            lines[n - LATENCY_BX] = frames.get(n - latency, empty_frame(n - latency))
+        for n in range(strobe, strobe + JUMP_SETTLE + 1):
+            case.flags[n - LATENCY_BX] = "gap"
+
+        # Frames in flight are or-empty, or any where the hits around the jump change them.
+        settled = strobe + JUMP_SETTLE
+        before = case.frames([h for h in case.hits if h.start < strobe])
+        after = case.frames([h for h in case.hits if h.start > settled + 2])
+        exact = settled + LATENCY_BX + GHOST_REACH + 1
+        for n in range(settled + 1, exact):
+            t0 = n - latency
+            seen = {frames[t0], before[t0], after[t0]} - {empty_frame(t0)}
+            if len(seen) > 1:
+                case.flags[n - LATENCY_BX] = "any"
+            elif seen:
+                lines[n - LATENCY_BX] = seen.pop()
+                case.flags[n - LATENCY_BX] = "or-empty"
+        later = [t0 for t0 in range(exact - latency, end) if frames[t0] != after[t0]]
+        if later:
+            raise ValueError(f"{folder}: hits before the jump at {strobe:x} change the frames of {later[:4]}")
+    case.save(folder, comment, {t0: bits for t0, bits in lines.items() if t0 >= first})
+
+
 def top_level(root):
     cases = os.path.join(root, "tests", "cases")
 
@@ -628,6 +717,9 @@ def top_level(root):
 
     first_enable_case(os.path.join(cases, "enable_noise_muon"), 81,
                       "A muon 6 crossings after the output is first enabled, then noise in crossings 24 to 63")
+
+    reload_case(os.path.join(cases, "reload_traffic"), 1,
+                "Reloads to reference latency 5 and back to 4 in noise and muons, written by model/make_cases.py")
 
 
 def long_run(folder, length, seed):

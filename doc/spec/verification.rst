@@ -530,6 +530,46 @@ period of 24000 crossings and clear STICKY, PROC_STICKY and the event counters
        hits per crossing and superlayer in crossings 24 to 63
      - status pins 1 eight crossings before the traffic and 3 at its first
        crossing, and the muon's primitive
+   * - ``reload_traffic``
+     - an idle period of 20400 crossings, BX_LOAD 0x500 once status pin 1 is
+       high, then noise at one hit per crossing and superlayer and a four-hit
+       muon every 20 crossings in the two superlayers in turn for 1,400
+       crossings. A reload (CONTROL 0x40) has its strobe 100 crossings into
+       the traffic, and BX_LOAD 0x400 and a second reload follow 600 crossings
+       later.
+     - frames at latency 47 between the reloads, histogram event 0 (COUNTER
+       144 and 152) zero after the traffic, BX_STATUS bits 18:16 and
+       PROC_STICKY bit 5 set
+
+``reload_traffic`` holds the vote generator to the histogram's issue rule
+across jumps of ``bx``. With latency 5 and a reference lane without extra
+delay, the reload loads ``bx = fe_count + 6``, one crossing ahead of the
+front ends' count. The stamps and starts of the hits are still the front
+ends' counts, so the board computes the model's frames and sends the frame of
+t0 when its own count reaches t0 + 48, which is crossing t0 + 47 of the
+testbench. The case therefore has ``latency 47`` at the first strobe and
+``latency 48`` at the second. Counted from the crossing of each strobe, the
+expected lines are flagged as follows:
+
+- Crossings 0 to 16 are ``gap``, because the count, and with it the crossing
+  field, moves in this stretch (10 crossings after the strobe at 5a494ef).
+- Crossings 17 to 80 are ``or-empty`` where the model sends a primitive, or
+  ``any`` where the hits around the jump change the frame. They hold the 48
+  crossings whose frames were in flight at the jump and the 16 crossings of
+  the correlator's ghost window behind them.
+- From crossing 81 on, every frame must equal the model.
+
+``model/make_cases.py`` checks that the model gives the same frames from
+crossing 81 on when only the hits that start after the jump are kept. A word
+against the issue rule stops the run on the assertion in ``hist_bank``, and
+the refused words that it would count must stay at zero.
+
+At 5a494ef the case stops 193 ns after the first strobe, on the assertion
+for bank 0 of superlayer 0 (a word for way 0 handed over 255 slots before its
+scan read). The case uses noise seed 1. Of seeds 1 to 12, seeds 1, 5, 6, 10
+and 11 stop in the same way, and the others pass at 5a494ef. In the runs of
+seeds 2 to 4 each jump dropped 1 to 4 frames with primitives, all within 7
+crossings of the jump.
 
 No reset of the control domain is tested, because control is reset only at
 power-up and CONTROL has no bit for it.
