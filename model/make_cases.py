@@ -603,9 +603,9 @@ RELOAD_IDLE = 20400
 RELOAD_TRAFFIC = 1400
 MUON_SPACING = 20
 # A reload moves the count, and with it the crossing field, within JUMP_SETTLE crossings of its
-# strobe (10 at 5a494ef). The frames of the 48 crossings before the jump are then in flight and
-# may be dropped, and the ghost window of the correlator reaches GHOST_REACH crossings beyond
-# them, so frames are exact again from 81 crossings after the strobe.
+# strobe (10 at 5a494ef). The frames of the 48 crossings before the jump are then in flight, and
+# the ghost window of the correlator reaches GHOST_REACH crossings beyond them, so frames are
+# exact again from 81 crossings after the strobe.
 JUMP_SETTLE = 16
 GHOST_REACH = 16
 
@@ -666,19 +666,13 @@ def reload_case(folder, seed, comment):
         for n in range(strobe, strobe + JUMP_SETTLE + 1):
             case.flags[n - LATENCY_BX] = "gap"
 
-        # Frames in flight are or-empty, or any where the hits around the jump change them.
+        # Words in flight can be dropped at the jump, and the votes that remain can give other
+        # segments, so these frames are any.
         settled = strobe + JUMP_SETTLE
-        before = case.frames([h for h in case.hits if h.start < strobe])
-        after = case.frames([h for h in case.hits if h.start > settled + 2])
         exact = settled + LATENCY_BX + GHOST_REACH + 1
         for n in range(settled + 1, exact):
-            t0 = n - latency
-            seen = {frames[t0], before[t0], after[t0]} - {empty_frame(t0)}
-            if len(seen) > 1:
-                case.flags[n - LATENCY_BX] = "any"
-            elif seen:
-                lines[n - LATENCY_BX] = seen.pop()
-                case.flags[n - LATENCY_BX] = "or-empty"
+            case.flags[n - LATENCY_BX] = "any"
+        after = case.frames([h for h in case.hits if h.start > settled + 2])
         later = [t0 for t0 in range(exact - latency, end) if frames[t0] != after[t0]]
         if later:
             raise ValueError(f"{folder}: hits before the jump at {strobe:x} change the frames of {later[:4]}")

@@ -553,10 +553,11 @@ expected lines are flagged as follows:
 
 - Crossings 0 to 16 are ``gap``, because the count, and with it the crossing
   field, moves in this stretch (10 crossings after the strobe at 5a494ef).
-- Crossings 17 to 80 are ``or-empty`` where the model sends a primitive, or
-  ``any`` where the hits around the jump change the frame. They hold the 48
-  crossings whose frames were in flight at the jump and the 16 crossings of
-  the correlator's ghost window behind them.
+- Crossings 17 to 80 are ``any``. They hold the 48 crossings whose frames
+  were in flight at the jump and the 16 crossings of the correlator's ghost
+  window behind them. Words in flight can be dropped at a jump, so such a
+  frame can lose a segment or carry another one, found from the votes that
+  remain.
 - From crossing 81 on, every frame must equal the model.
 
 ``model/make_cases.py`` checks that the model gives the same frames from
