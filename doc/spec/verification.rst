@@ -169,6 +169,9 @@ cases that check register behaviour.
    * - ``at <when> status <value> [mask]``
      - fail unless the status pins under the mask (default f) equal the value
        at that instant
+   * - ``at <when> latency <n>``
+     - from the crossing of that instant on, check the crossing field of
+       every frame against ``bx - n`` instead of ``bx - 48`` (see Checks)
 
 Accesses without ``at`` start at crossing 128 of the idle period and run back
 to back. An ``at`` access starts in the crossing with the given count that lies
@@ -230,7 +233,8 @@ For every crossing of the window, in this order:
 - the forwarded clock must stay high for 6 bit times, within half a bit
   (11459 to 13541 ps),
 - the frame's crossing field must equal ``bx - 48``, where bx is the
-  testbench's own count of the crossing,
+  testbench's own count of the crossing, or ``bx - n`` after a ``latency``
+  line,
 - the frame must equal the line, or the empty frame for ``or-empty``, and any
   frame passes for ``any``.
 
@@ -242,6 +246,13 @@ is ignored there. Because a reset can stop the lanes after the forwarded clock
 has fallen, a frame in a ``gap`` crossing counts as complete only when the next
 rising edge of the forwarded clock follows one crossing later (within half a
 bit). A complete frame in such a crossing must still carry ``bx - 48``.
+
+A reload with another reference latency moves the board's count against the
+front ends', and every later frame leaves that many crossings earlier or later.
+A case states the new latency with a ``latency`` line at the reload and flags
+the crossings in which the count can change as ``gap``. A complete frame in
+those crossings may carry either the latency of its crossing or the one in
+force before the latest ``latency`` line.
 
 A ``read`` that returns other data, a ``poll`` that never clears, a setup write
 still running when traffic starts and a call of ``$finish`` by the model also
@@ -360,6 +371,21 @@ once.
    * - lane_delay
      - mock samples lane 7 one crossing late
      - fail, the mock sees a broken lane word
+   * - ahead
+     - every frame from crossing 820 on one crossing early, the case ``ahead``
+     - pass
+   * - ahead_unset
+     - as ahead, checked with ``basic``, which has no ``latency`` line
+     - fail on the crossing field at 820
+   * - ahead_late
+     - the frames of good, checked with the case ``ahead``
+     - fail on the crossing field at 821
+
+``selftest.sh`` writes the case ``ahead`` and its frame table from
+``basic/stim.txt`` and ``frames_good.mem``. From crossing 820 on, each crossing
+sends the frame of the next one, as after a reload with one more crossing of
+latency. The case has ``at 81f latency 47``, and crossings 81f and 820 are
+``gap``, so 81f passes with the old latency and 820 with the new one.
 
 ``run.sh`` without arguments runs the self-test first and counts it as one
 case.
@@ -504,6 +530,47 @@ period of 24000 crossings and clear STICKY, PROC_STICKY and the event counters
        hits per crossing and superlayer in crossings 24 to 63
      - status pins 1 eight crossings before the traffic and 3 at its first
        crossing, and the muon's primitive
+   * - ``reload_traffic``
+     - an idle period of 20400 crossings, BX_LOAD 0x500 once status pin 1 is
+       high, then noise at one hit per crossing and superlayer and a four-hit
+       muon every 20 crossings in the two superlayers in turn for 1,400
+       crossings. A reload (CONTROL 0x40) has its strobe 100 crossings into
+       the traffic, and BX_LOAD 0x400 and a second reload follow 600 crossings
+       later.
+     - frames at latency 47 between the reloads, histogram event 0 (COUNTER
+       144 and 152) zero after the traffic, BX_STATUS bits 18:16 and
+       PROC_STICKY bit 5 set
+
+``reload_traffic`` holds the vote generator to the histogram's issue rule
+across jumps of ``bx``. With latency 5 and a reference lane without extra
+delay, the reload loads ``bx = fe_count + 6``, one crossing ahead of the
+front ends' count. The stamps and starts of the hits are still the front
+ends' counts, so the board computes the model's frames and sends the frame of
+t0 when its own count reaches t0 + 48, which is crossing t0 + 47 of the
+testbench. The case therefore has ``latency 47`` at the first strobe and
+``latency 48`` at the second. Counted from the crossing of each strobe, the
+expected lines are flagged as follows:
+
+- Crossings 0 to 16 are ``gap``, because the count, and with it the crossing
+  field, moves in this stretch (10 crossings after the strobe at 5a494ef).
+- Crossings 17 to 80 are ``any``. They hold the 48 crossings whose frames
+  were in flight at the jump and the 16 crossings of the correlator's ghost
+  window behind them. Words in flight can be dropped at a jump, so such a
+  frame can lose a segment or carry another one, found from the votes that
+  remain.
+- From crossing 81 on, every frame must equal the model.
+
+``model/make_cases.py`` checks that the model gives the same frames from
+crossing 81 on when only the hits that start after the jump are kept. A word
+against the issue rule stops the run on the assertion in ``hist_bank``, and
+the refused words that it would count must stay at zero.
+
+At 5a494ef the case stops 193 ns after the first strobe, on the assertion
+for bank 0 of superlayer 0 (a word for way 0 handed over 255 slots before its
+scan read). The case uses noise seed 1. Of seeds 1 to 12, seeds 1, 5, 6, 10
+and 11 stop in the same way, and the others pass at 5a494ef. In the runs of
+seeds 2 to 4 each jump dropped 1 to 4 frames with primitives, all within 7
+crossings of the jump.
 
 No reset of the control domain is tested, because control is reset only at
 power-up and CONTROL has no bit for it.
