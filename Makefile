@@ -72,7 +72,8 @@ smoke: $(BUILD)/synth/$(TOP).json
 	BUILD_DIR=$(abspath $(BUILD))/smoke NETLIST=$(abspath $<) tb/smoke/run.sh
 
 check-tmr: $(BUILD)/synth/$(TOP).json
-	$(PYTHON) flow/check_tmr.py $< --expect $$(flow/count_tmr.sh $(TOP))
+	flow/list_ram_tmr.sh $(TOP) > $(BUILD)/synth/ram_tmr.txt
+	$(PYTHON) flow/check_tmr.py $< --expect $$(flow/count_tmr.sh $(TOP)) --rams $(BUILD)/synth/ram_tmr.txt
 
 check-tmr-negative:
 	flow/check_tmr_negative.sh $(BUILD)/tmr_negative

@@ -93,7 +93,7 @@ module vote_build
   vote_place_t [1:0] bank;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    ram_lut #(.WIDTH($bits(vote_place_t)), .DEPTH(16)) u_places (
+    ram_lut_tmr #(.WIDTH($bits(vote_place_t)), .DEPTH(16)) u_places (
       .clk   (clk),
       .we    (place_we[b]),
       .waddr (place_addr[b]),

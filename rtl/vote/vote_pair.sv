@@ -57,7 +57,7 @@ module vote_pair
   logic [15:0][3:0]      w_raddr;
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
-    ram_lut #(.WIDTH(3), .DEPTH(16)) u_ctrl (
+    ram_lut_tmr #(.WIDTH(3), .DEPTH(16)) u_ctrl (
       .clk   (clk),
       .we    (ctrl_we[b]),
       .waddr (ctrl_waddr[b]),
@@ -67,7 +67,7 @@ module vote_pair
     );
 
     for (genvar s = 0; s < 2; s++) begin : g_slot
-      ram_lut #(.WIDTH(22), .DEPTH(16)) u_data (
+      ram_lut_tmr #(.WIDTH(22), .DEPTH(16)) u_data (
         .clk   (clk),
         .we    (data_we[2 * b + s]),
         .waddr (write_row),
@@ -76,7 +76,7 @@ module vote_pair
         .rdata (data_rdata[2 * b + s])
       );
 
-      ram_lut #(.WIDTH(32), .DEPTH(16)) u_ring (
+      ram_lut_tmr #(.WIDTH(32), .DEPTH(16)) u_ring (
         .clk   (clk),
         .we    (data_we[2 * b + s]),
         .waddr (write_row),
@@ -85,7 +85,7 @@ module vote_pair
         .rdata (ring_rdata[2 * b + s])
       );
 
-      ram_lut #(.WIDTH(16), .DEPTH(16)) u_open (
+      ram_lut_tmr #(.WIDTH(16), .DEPTH(16)) u_open (
         .clk   (clk),
         .we    (open_we[2 * b + s]),
         .waddr (w_raddr[b]),
