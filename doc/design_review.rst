@@ -300,15 +300,21 @@ specification, and the test or run that covers it. A row whose cover is marked
        in ``runs/model/background.md``; ``unit-vote``
    * - D32
      - The place data of the hit table sit in distributed RAM without
-       SECDED. One upset in a copy's projection entry between the entry's
-       write and its word's build drops a layer's flag, and the primitive
-       differs from the model.
+       SECDED. A clean four-hit muon in superlayer 0 is written into own
+       place 0, and in that cycle bit 4 of the place's group field flips in
+       builder 0's copy alone, 45 to 61. The words that builder 0 builds go
+       32 crossings late, and no primitive leaves in the muon's frame. The
+       hit stores of the vote generator and the association have no SECDED
+       either.
      - serious
-     - None yet. A code per crossing-offset field, decoded by the builder for
-       the fields it reads, was proposed; an extra builder cycle would cost
-       about 0.3 points of efficiency. Listed with the hit stores of the vote
-       generator and the association, which have no SECDED either.
-     - open
+     - The vote generator keeps its store and the place copies of every
+       builder in three copies written together and voted at the read
+       (``ram_lut_tmr``), which adds one logic level where SECDED would add
+       five or six (``doc/spec/vote.rst``, Protected state). The
+       association's hit store is still without SECDED.
+     - ``unit-ram``; the count of TRELLIS_DPR16X4 per copy in
+       ``make check-tmr``; upsets in each memory of the vote generator in
+       ``runs/vote-ram-2f4e8e1.md``; open for the association
    * - D33
      - An upset in a place's base moves its words to groups up to 64
        crossings away: one bit sends votes to crossings not yet seen and

@@ -339,19 +339,89 @@ so each is delayed by registers alone.
 Protected state
 ---------------
 
-The scrub pointer is a ``tmr_reg``. The store, the fetch buffer, the hit
-table and the builders are pipeline state. A place of the store ages out
-within 3072 crossings, and a table place is freed at the read of its last
-group at the latest, so an upset there disturbs only the hits in flight.
+The projection table carries SECDED and the scrub pointer is a ``tmr_reg``.
+Every distributed RAM of the unit is kept in three copies that are written
+together and voted bit by bit at the read (``ram_lut_tmr``):
 
-The store has no SECDED. Its 592 distributed-RAM cells (windows, folded open
-crossings, stamps, cuts, fine times and cell flags) are read by all 32 place
-tests in the cycle of the read, so a check needs a decoder per place on a
-70-bit word and an encoder on each of the up to 19 place writes of a cycle.
-The unit's own decoder for the table's two 56-bit halves takes 524 LUT4, so
-the decoders alone would take about 11,000 LUT4 and add five logic levels in
-front of the place tests, which the cycle does not have. The fetch buffer and
-the hit table are registers and distributed RAM that drain within a burst.
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instances
+     - Words x bits
+     - TRELLIS_DPR16X4 (three copies)
+   * - Cell flags of the store
+     - ``u_pair.g_bank[b].u_ctrl``, 16
+     - 16 x 3
+     - 48
+   * - Stamp, cut and fine time of a place
+     - ``u_data``, 32
+     - 16 x 22
+     - 576
+   * - Window of a place
+     - ``u_ring``, 32
+     - 16 x 32
+     - 768
+   * - Open crossings of a place
+     - ``u_open``, 32
+     - 16 x 16
+     - 384
+   * - Place copies of the builders
+     - ``g_build[p].u_build.g_bank[k].u_places``, 16
+     - 16 x 149
+     - 1,824
+
+A flipped cell is outvoted until its word is written again. The open
+crossings of a place are written back from the voted read whenever the
+place gains a partner, and the cell flags whenever the sweep empties a place
+of the cell, which also repairs the upset copy. A store place ages out
+within 3072 crossings and a table place is rewritten by its next job, so two
+upsets of one bit in different copies would have to fall within the life of
+one word. The fetch buffer, the pending words and the
+pick are registers that drain within a burst, so an upset there disturbs
+only the hits in flight.
+
+We chose the copies over SECDED for both memories. A 16-deep copy costs one
+TRELLIS_DPR16X4 per four bits, which the synthesis count takes as two
+LUT4-equivalents but which packs into six LUT places (four RAM LUTs and two
+RAMW LUTs). The vote is one LUT4 per read bit and one logic level. A SECDED
+decoder costs 2 to 5 LUT4 per data bit (the table's decoder takes 524 LUT4
+for 112 bits) and needs an encoder on every write port and check bits in
+the RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Per unit
+     - Store
+     - Place copies
+   * - Bits read per cycle
+     - 2,288 (32 places of 70 bits, 16 cells of 3)
+     - 2,384 (8 builders, 2 banks of 149 bits)
+   * - Three copies
+     - 1,184 more TRELLIS_DPR16X4 and 2,288 LUT4, about 4,700
+       LUT4-equivalents or 9,400 LUT places
+     - 1,216 more TRELLIS_DPR16X4 and 2,384 LUT4, about 4,800
+       LUT4-equivalents or 9,700 LUT places
+   * - SECDED
+     - 32 place decoders of about 11,000 LUT4, 19 write encoders and 144
+       TRELLIS_DPR16X4 of check bits, about 12,000 LUT places
+     - 8 decoders of 149 bits (3,000 to 5,600 LUT4), 2 encoders (about 450)
+       and 32 TRELLIS_DPR16X4 of check bits, 3,600 to 6,200 LUT places
+   * - Levels added to the read
+     - 1 against 5, in front of the place tests
+     - 1 against about 6, between the copy read and the word register
+
+For the store the copies are cheaper and shallower. For the place copies
+SECDED would take fewer LUT places, but the builder reads its copy in the
+cycle before the word is registered and reached 111.8 MHz alone against the
+107 MHz clock (``runs/vote-build-21c6926.md``). The decoder cannot move into
+another cycle without issuing every word one cycle later, which changes the
+unit's ports.
+
+The copy check (``flow/check_tmr.py --rams``, in ``make check-tmr``) counts
+the TRELLIS_DPR16X4 of every copy in the netlist against the width and depth
+of each ``ram_lut_tmr`` of the elaborated design.
 
 Rules fixed here
 ----------------
@@ -484,44 +554,59 @@ Resources and timing
 The unit was synthesised alone with ``flow/synth.sh vote_gen OUT -GSL=0`` and
 placed and routed out of context with
 ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
-static --seed N --pre-pack flow/ooc_clocks.py`` at a849741. The revision-2
-figures are those of its last run (four builders).
+static --seed N --pre-pack flow/ooc_clocks.py`` at a849741, and synthesised
+and placed again at 2f4e8e1 with three copies of every distributed RAM
+(``runs/vote-ram-2f4e8e1.md``). The revision-2 figures are those of its last
+run (four builders).
 
 .. list-table::
    :header-rows: 1
 
    * - Resource, one superlayer
      - Revision 2
-     - This unit
+     - a849741
+     - 2f4e8e1
      - Budget
    * - LUT4 (logic)
      - 12,272
      - 28,653
+     - 32,624
      -
    * - CCU2C (carry, two LUTs each)
      - 1,698
+     - 1,602
      - 1,602
      -
    * - TRELLIS_DPR16X4 (distributed RAM, two LUTs each)
      - 735
      - 1,200
+     - 3,600
      -
    * - LUT4-equivalents
      - 17,138
      - 34,257
+     - 43,028
      - 5,000 (estimate 3,000)
+   * - LUT places after packing (TRELLIS_COMB)
+     -
+     - 40,869
+     - 59,240
+     -
    * - Flip-flops
      - 5,999
+     - 8,324
      - 8,324
      -
    * - DP16KD
      - 8 (table)
      - 8 (table)
+     - 8 (table)
      - 8
 
-Synthesised alone, ``vote_pair`` (store, pairing and fetch buffer) takes
-7,608 LUT4-equivalents, ``vote_select`` (pending words and pick) 18,164 and
-each ``vote_build`` with its place copies 995.
+At a849741, synthesised alone, ``vote_pair`` (store, pairing and fetch
+buffer) takes 7,608 LUT4-equivalents, ``vote_select`` (pending words and
+pick) 18,164 and each ``vote_build`` with its place copies 995. The copies of
+2f4e8e1 add 2,400 TRELLIS_DPR16X4 and 3,971 LUT4.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +626,12 @@ each ``vote_build`` with its place copies 995.
    * - 3
      - 53.30, fails
      - ``fx`` into a port's pick entry (18.76 ns)
+
+At 2f4e8e1 routing with nextpnr's default router did not finish on any of
+the three seeds. With ``--router router2`` the unit reaches 42.61, 42.62 and
+45.64 MHz against 46.08, 46.46 and 46.83 MHz at 5a494ef, and every worst
+path runs from the hit table's place state through the own stage's load and
+the pipeline advance, none through a RAM vote (``runs/vote-ram-2f4e8e1.md``).
 
 Routing takes 75 % of the three paths. The pick loop alone reaches 62.12 to
 63.70 MHz (``vote_select`` placed alone, whose job inputs are ports and so
@@ -562,16 +653,16 @@ Open points
   window can be registered with the hit at the pop, and the first place of
   the fetch buffer needs a shallower choice than the 16-bank priority over
   the new-crossing tests.
-- The unit is 6.9 times its budget of 5,000 LUT4-equivalents and 2.0 times
+- The unit is 8.6 times its budget of 5,000 LUT4-equivalents and 2.5 times
   revision 2. The pending words and pick take about 18,200 and the eight
-  builders about 8,000, against estimates of 2,500 and 4,400. A table of
+  builders about 8,000, against estimates of 2,500 and 4,400, and the second
+  and third RAM copies with their votes 8,771. A table of
   12 + 12 places keeps 95.31 % on seed 2, and one of 8 + 8 places 94.18 %
   (``runs/vote-path-capacity.md``).
 - In the full-lane burst 409 words are dropped, and the release lags by up
   to 46 cycles while the table is full.
 - A read back can be late by the cycles that a widening waits in the read
   stage for a widening place.
-- The store has no SECDED (see Protected state).
 - Paths from the lane ports, such as the release's age comparison into the
   store rows and the window cut, are not timed out of context.
 - The model does not follow table errors, read backs, scrubbing, late
