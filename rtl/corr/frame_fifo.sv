@@ -1,4 +1,4 @@
-// Dual-clock frame FIFO with triplicated Gray pointers.
+// Dual-clock frame FIFO with triplicated Gray pointers and three voted copies of its frames.
 module frame_fifo #(
   parameter int WIDTH = 96,
   parameter int ADDR  = 3
@@ -30,8 +30,6 @@ module frame_fifo #(
   function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
     return value ^ (value >> 1);
   endfunction
-
-  logic [WIDTH-1:0] mem [2**ADDR];
 
   // SHARED RESET
   // Either side's reset resets both sides, asserted at once and released on each side's own
@@ -83,9 +81,6 @@ module frame_fifo #(
   assign write_taken = write_enable;
   assign write_index = write_bin[ADDR-1:0];
 
-  always_ff @(posedge clk_w)
-    if (write_enable) mem[write_bin[ADDR-1:0]] <= write_data;
-
   // READ POINTERS
   logic [PW-1:0] read_bin;
   logic [PW-1:0] write_gray_meta;
@@ -117,8 +112,14 @@ module frame_fifo #(
   );
 
   assign empty      = rside_rst || read_gray == write_gray_sync;
-  assign read_data  = mem[read_bin[ADDR-1:0]];
   assign read_index = read_bin[ADDR-1:0];
+
+  // FRAME STORE
+  // Three voted copies written on clk_w and read asynchronously on the read side
+  ram_lut_tmr #(.WIDTH(WIDTH), .DEPTH(2**ADDR)) u_ram (
+    .clk(clk_w), .we(write_enable), .waddr(write_bin[ADDR-1:0]), .wdata(write_data),
+    .raddr(read_bin[ADDR-1:0]), .rdata(read_data)
+  );
 
   assign tmr_mismatch = {|read_mismatch, |write_mismatch};
 

@@ -173,16 +173,35 @@ module seg_assoc
     end
   end
 
-  // The stamps of every place, for the choice above. They are kept out of block RAM,
-  // which would hold lasting state without SECDED.
+  // The stamps of every place, for the choice above, with SECDED. They are read a cycle
+  // ahead with the cell at the port and decoded into a register, so that the decoder
+  // stays out of the lookup, and the write of that cycle is forwarded. A word that
+  // cannot be corrected reads as the hit's own start, which blocks a valid place.
+  logic [5:0] stamp_check;
+
+  secded_enc #(.WIDTH(12)) u_stamp_enc (.data(write_hit.stamp), .check(stamp_check));
+
   for (genvar p = 0; p < N_PLACE; p++) begin : g_stamp
-    (* ram_style = "distributed" *)
-    logic [11:0] mem [256];
+    logic        stamp_we, unusable;
+    logic [17:0] code;
+    logic [11:0] stamp, stamp_ahead;
+
+    assign stamp_we = write_on[0] && write_place[0] == 2'(p);
+
+    ram_lut #(.WIDTH(18), .DEPTH(256)) u_ram (
+      .clk(clk), .we(stamp_we), .waddr(write_hit.cell_index), .wdata({stamp_check, write_hit.stamp}),
+      .raddr({assoc_hit.layer, assoc_hit.column}), .rdata(code)
+    );
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    secded_dec #(.WIDTH(12)) u_dec (.code(code), .data(stamp), .corrected(), .uncorrectable(unusable));
+    /* verilator lint_on PINCONNECTEMPTY */
 
     always_ff @(posedge clk)
-      if (write_on[0] && write_place[0] == 2'(p)) mem[write_hit.cell_index] <= write_hit.stamp;
+      if (stamp_we && write_hit.cell_index == {assoc_hit.layer, assoc_hit.column}) stamp_ahead <= write_hit.stamp;
+      else stamp_ahead <= unusable ? assoc_hit.start : stamp;
 
-    assign place_stamp_now[p] = mem[hit_cell];
+    assign place_stamp_now[p] = stamp_ahead;
   end
 
   // STORE BANKS, BY LAYER, COLUMN MOD 4 AND PLACE
@@ -243,13 +262,11 @@ module seg_assoc
   for (genvar l = 0; l < 4; l++) begin : g_layer
     for (genvar r = 0; r < 4; r++) begin : g_bank
       for (genvar p = 0; p < N_PLACE; p++) begin : g_place
-        logic [REC_W-1:0] mem [16];
-
-        always_ff @(posedge clk)
-          if (write_on[0] && write_hit.cell_index[7:6] == 2'(l) && write_hit.cell_index[1:0] == 2'(r) && write_place[0] == 2'(p))
-            mem[write_hit.cell_index[5:2]] <= {write_hit.stamp, write_hit.fine, write_hit.last};
-
-        assign record[l][r][p] = mem[c0_row[l][r]];
+        ram_lut_tmr #(.WIDTH(REC_W), .DEPTH(16)) u_ram (
+          .clk(clk), .we(write_on[0] && write_hit.cell_index[7:6] == 2'(l) && write_hit.cell_index[1:0] == 2'(r) && write_place[0] == 2'(p)),
+          .waddr(write_hit.cell_index[5:2]), .wdata({write_hit.stamp, write_hit.fine, write_hit.last}),
+          .raddr(c0_row[l][r]), .rdata(record[l][r][p])
+        );
       end
     end
   end

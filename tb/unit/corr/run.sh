@@ -14,7 +14,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module tb_out_framer -Mdir "$out/obj_framer" -o tb_out_framer \
   sim/ecp5/ODDRX2F.v rtl/dtt_pkg.sv rtl/common/tmr_reg.sv rtl/common/dc_sync_tmr.sv \
-  rtl/corr/frame_fifo.sv rtl/corr/out_framer.sv \
+  rtl/common/ram_lut.sv rtl/corr/frame_fifo.sv rtl/corr/out_framer.sv \
   tb/unit/corr/tb_out_framer.sv > "$out/build_framer.log" 2>&1 \
   || { tail -30 "$out/build_framer.log"; exit 1; }
 
