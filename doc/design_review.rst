@@ -304,11 +304,16 @@ specification, and the test or run that covers it. A row whose cover is marked
        write and its word's build drops a layer's flag, and the primitive
        differs from the model.
      - serious
-     - None yet. A code per crossing-offset field, decoded by the builder for
-       the fields it reads, was proposed; an extra builder cycle would cost
-       about 0.3 points of efficiency. Listed with the hit stores of the vote
-       generator and the association, which have no SECDED either.
-     - open
+     - None yet for the hit table. A code per crossing-offset field, decoded
+       by the builder for the fields it reads, was proposed; an extra builder
+       cycle would cost about 0.3 points of efficiency. Listed with the hit
+       store of the vote generator, which has no SECDED either. The segment
+       finder's hit store and delay lines and the frame FIFO now correct one
+       flipped bit: SECDED on the stamp copies, three voted copies of the
+       records, the delay lines and the frames (segment finder and correlator
+       sections).
+     - open for the vote generator; the lockstep with one upset per run in
+       ``runs/seg-ram-f66f4ab.md`` for the segment finder
    * - D33
      - An upset in a place's base moves its words to groups up to 64
        crossings away: one bit sends votes to crossings not yet seen and

@@ -202,9 +202,10 @@ segments were taken under the old count. While no frame is written, the
 framer sends the empty frame of its own crossing and counts nothing, so once
 the output is enabled event 1 counts exactly one frame per crossing.
 
-The frame FIFO holds 8 frames in distributed RAM. Its binary and Gray
-pointers are ``tmr_reg`` instances, and each pointer crosses through two
-triplicated synchroniser stages. Each side is reset by its own domain's reset
+The frame FIFO holds 8 frames in three voted copies of distributed RAM
+(``ram_lut_tmr``), written on ``clk_proc`` and read asynchronously on
+``sclk``. Its binary and Gray pointers are ``tmr_reg`` instances, and each
+pointer crosses through two triplicated synchroniser stages. Each side is reset by its own domain's reset
 or by the other's, asserted at once and released on its own clock through
 ``dc_reset_sync``, as in ``link_fifo``. A processing reset therefore empties
 the link side as well, and a right link reset the processing side, so neither
@@ -212,6 +213,14 @@ side reads the other's pointer jumping back to zero. While its side is in
 reset the FIFO reads as full to the writer and empty to the reader. A write
 into a full FIFO is dropped. One frame per crossing against one read per
 crossing keeps the FIFO at one or two frames.
+
+A flipped cell of the FIFO is outvoted until its entry is written again. We
+chose copies over SECDED because the head goes straight to the serialisers in
+phase 0, where a decoder would add three to five levels at 120 MHz, and
+because it costs less. One 8 x 96 memory synthesised alone at f66f4ab takes
+48 LUT4-equivalents plain, 240 with three copies and 495 with SECDED (8 check
+bits, encoder and decoder). In the framer the copies add 48 DPR16X4 and 50
+LUT4.
 
 In phase 0 of every crossing the framer compares the head frame's t0 with
 ``bx_link - 48``:
@@ -348,8 +357,8 @@ LUT4-equivalents count a CCU2C and a TRELLIS_DPR16X4 as two LUT4 each.
      - 0
      - 4
    * - out_framer
-     - 333 + 60 + 24
-     - 501
+     - 383 + 60 + 72
+     - 647
      - 291
      - 0
      - 0
@@ -357,9 +366,10 @@ LUT4-equivalents count a CCU2C and a TRELLIS_DPR16X4 as two LUT4 each.
 The framer also holds 9 ODDRX2F. nextpnr places an ODDRX2F only next to a
 pad, so the framer was timed with ``sim/ecp5/ODDRX2F.v`` read in place of the
 black box (``read_slang sim/ecp5/ODDRX2F.v rtl/dtt_pkg.sv
-rtl/common/tmr_reg.sv rtl/common/dc_sync_tmr.sv rtl/corr/frame_fifo.sv
-rtl/corr/out_framer.sv --top out_framer``), and its serialiser input then
-ends at a fabric flip-flop.
+rtl/common/tmr_reg.sv rtl/common/dc_sync_tmr.sv rtl/common/ram_lut.sv
+rtl/corr/frame_fifo.sv rtl/corr/out_framer.sv --top out_framer``), and its
+serialiser input then ends at a fabric flip-flop. The framer's figures are
+from f66f4ab, with the three copies of the FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -379,14 +389,14 @@ ends at a fabric flip-flop.
    * - out_framer
      - ``clk_proc``
      - 107 MHz
-     - 183.5 MHz
-     - 171.8 MHz
+     - 143.4 MHz
+     - 168.9 MHz
      - not run
    * - out_framer
      - ``sclk``
      - 160 MHz
-     - 176.2 MHz
-     - 172.8 MHz
+     - 166.5 MHz
+     - 168.1 MHz
      - not run
 
 The correlator's worst path on both seeds runs from the registered arrival of
@@ -395,6 +405,10 @@ the ghost flags. With the primitive multiplexer in front of a frame register,
 the path from the ghost flags through the greedy assignment and the best two
 reached 105.7 MHz on seed 1, which is why the choice is registered and the
 primitives are selected in the next cycle.
+
+The framer's worst ``clk_proc`` path on seed 1 runs from the voted write
+pointer through the full flag into the write enable, which drives 72 DPR16X4
+and the t0 registers (6.98 ns, 5.5 ns of it routing).
 
 The sub-blocks were synthesised with the corr sources alone and their own
 top (``read_slang rtl/dtt_pkg.sv rtl/corr/corr_ghost.sv rtl/corr/corr_match.sv

@@ -29,9 +29,11 @@ start s, so the output timing never depends on the load.
    * - ``rtl/fit/seg_fit_lane.sv``
      - contrasts, squares and scale of one combination per cycle
    * - ``rtl/fit/seg_delay.sv``
-     - fixed delay in LUT RAM for data that only waits
+     - fixed delay in three voted copies of LUT RAM for data that only waits
    * - ``rtl/fit/fit_pkg.sv``
      - schedule figures, scan word, combination records and row bits
+   * - ``rtl/common/ram_lut.sv``, ``rtl/common/secded.sv``
+     - LUT RAM alone and in three voted copies, SECDED encoder and decoder
 
 Ports
 -----
@@ -63,7 +65,7 @@ Ports
      - one-cycle event pulses, see Events
    * - ``rst_tmr``, ``ecc_inject``
      - in
-     - unused, the unit holds neither protected state nor EBR
+     - unused, the unit holds no triplicated register and no EBR
 
 The scan word is ``{group_t0[11:0], pg[2:0], layer[1:0], flags[63:0]}`` with
 flag ``32 i + 8 s + p`` for slot i, slope bin s and bin ``8 pg + p``.
@@ -198,12 +200,14 @@ ten cycles before the candidate reads the store.
 Records (stamp, fine time, bound) are held in LUT RAM per layer, column mod 4
 and place, so that the columns b - 2 to b + 1 of a candidate are read in one
 cycle, one from each bank. A copy of the stamps in LUT RAM, per place and
-addressed by the cell, serves the place choice. The lookup reads the cell's
-stamps and forms a blocked flag per place. It also notes whether each of the
-two hits ahead of it would block, because their writes to the same cell come
-too late for the lookup to see. The next cycle picks the place, and the write
-follows a cycle later from registers, so that the choice does not drive the
-write enables of every place. The valid bits are flip-flops, cleared by
+addressed by the cell, serves the place choice. The stamps are read in the
+cycle before the lookup, with the cell of the hit at the input, and the write
+of that cycle is forwarded. The lookup forms a blocked flag per place from
+them. It also notes whether each of the two hits ahead of it would block,
+because their writes to the same cell come too late for the lookup to see.
+The next cycle picks the place, and the write follows a cycle later from
+registers, so that the choice does not drive the write enables of every
+place. The valid bits are flip-flops, cleared by
 ``rst``.
 
 Stamps are compared in 12 bits, so a hit must not stay in its place for 4096
@@ -381,6 +385,82 @@ its deadline is then released by s - 8. In a burst a release can lag behind
 ``E(S)``, and a late hit is not associated with a candidate that has already
 read the store. The model applies the same store rule and the same cut.
 
+Protected state
+---------------
+
+Every RAM of the unit corrects one flipped bit, and each is built from
+``ram_lut`` leaves, so that the fault build can flip any of its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Words and bits
+     - Instances
+     - Protection
+   * - stamp copy of the hit store, per place
+     - 256 x 12
+     - 3
+     - SECDED, 6 check bits
+   * - records of the hit store, per layer, bank and place
+     - 16 x 21
+     - 48
+     - three voted copies
+   * - positions and kept hits in ``seg_assoc`` (``seg_delay``, 6 cycles)
+     - 16 x 208, 16 x 88
+     - 1 each
+     - three voted copies
+   * - head, kept hits and positions in ``seg_sl`` (``seg_delay``, 7, 7 and
+       6 cycles)
+     - 16 x 20, 16 x 88, 16 x 272
+     - 1 each
+     - three voted copies
+
+Three voted copies cost two more memories and a vote per read bit, one LUT
+level.
+SECDED costs the check bits, an encoder at the write and a decoder at every
+read port, three to five LUT levels. We synthesised one memory of each shape
+alone both ways (``ram_lut`` with ``ram_lut_tmr``, or with ``secded_enc`` and
+``secded_dec``, at f66f4ab):
+
+.. list-table:: LUT4-equivalents of one memory
+   :header-rows: 1
+
+   * - Shape
+     - Plain
+     - Three copies
+     - SECDED
+   * - 256 x 12, stamp copy
+     - 368
+     - 790
+     - 626
+   * - 16 x 21, record
+     - 12
+     - 57
+     - 160
+   * - 16 x 208, positions
+     - 104
+     - 520
+     - 2,368
+
+The stamp copy is deep and has one read per place, so SECDED is the cheaper
+choice there. Its decoder would lie in the place lookup, one of the slowest
+paths of the unit, so the stamps are read a cycle early and decoded into a
+register, as the hit store section describes. A stamp word that cannot be
+corrected reads as the start of the hit being looked up, so that a valid
+place counts as blocked. The hit then takes another place or is turned away
+with event 6, and a place that may still hold a live hit is never written
+over. A place that is not valid is free whatever its stamp.
+
+The records have 48 read ports, and a decoder per port costs about three
+times as much as two more copies, so the records are voted. The vote adds one
+level in stage 1. The delay lines are wide and shallow, and their vote sits
+in front of the output register. Two upsets in the same bit of two copies of
+one word are not corrected.
+
+The valid bits, their halves, the delay pointers and every pipeline register
+are flip-flops without a check.
+
 Resources and timing
 --------------------
 
@@ -389,8 +469,8 @@ and ``synth_ecp5``, ``-GSL=0`` for ``seg_sl``), and ``seg_sl`` is placed out of
 context with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --placer static --pre-pack flow/ooc_clocks.py`` on seeds 1
 and 2, which sets 107 MHz. LUT equivalents count a CCU2C or a DPR16X4 as two
-LUT4. The figures are from the sources as this section describes them, at
-67eea24. No part uses an EBR.
+LUT4. The figures of ``seg_peak`` and ``seg_fit_lane`` are from 67eea24, and
+those of ``seg_assoc`` and ``seg_sl`` from f66f4ab. No part uses an EBR.
 
 .. list-table::
    :header-rows: 1
@@ -412,11 +492,11 @@ LUT4. The figures are from the sources as this section describes them, at
      - 0
      - not placed alone
    * - ``seg_assoc``
-     - 14113
+     - 16159
      - 3256
-     - 506
-     - 21637
-     - 7016
+     - 1326
+     - 25323
+     - 7052
      - 0
      - not placed alone
    * - ``seg_fit_lane``
@@ -428,13 +508,13 @@ LUT4. The figures are from the sources as this section describes them, at
      - 3
      - not placed alone
    * - ``seg_sl``
-     - 24069
-     - 4252
-     - 601
-     - 33775
-     - 10620
+     - 25930
+     - 4240
+     - 1611
+     - 37632
+     - 10656
      - 32
-     - 98.20 and 94.63 (seeds 1 and 2)
+     - 96.45 and 90.73 (seeds 1 and 2)
 
 The ``seg_sl`` row contains the peak finder, association, the eight lanes, the
 selection and the segment stage. Against the plan's ceilings per superlayer
@@ -450,7 +530,7 @@ the unit is far over:
    * - peak finder and association
      - 4,500
      - 2,500
-     - 28,923
+     - 32,609
    * - fit lanes
      - 4,000
      - 3,600
@@ -472,17 +552,20 @@ The logic follows from what one candidate per cycle needs in parallel:
   equivalents, because the 8 combinations of a candidate are fitted at once,
 - the clear of stale places gives each of the 768 valid bits its own clear
   condition and a flip-flop for its half, about 1,600 LUT equivalents and 770
-  flip-flops in ``seg_assoc``.
+  flip-flops in ``seg_assoc``,
+- the protection of the RAMs takes 3,857 LUT equivalents: two more copies of
+  the records and the delay lines with their votes (1,010 DPR16X4 more in
+  all), and the check bits, encoder and decoders of the stamp copies.
 
-The unit misses 107 MHz. At 67eea24 nextpnr reports 98.20 and 94.63 MHz on
-seeds 1 and 2 with 39,405 of 83,640 logic cells. On seed 1 the worst path runs
-from the peaks of a scan cycle through the first two places with a peak into
-the running pair of a slot (10.18 ns against 9.35 ns, 7.5 ns of it routing,
-through twelve logic cells). On seed 2 it runs in association stage 11 from the
-lane's row through the set bit of its rank and the decode into the lane's
-combination (10.57 ns, 8.4 ns of it routing, through ten logic cells). The
-detailed net timing of the same runs gives the arrival at every register. The
-stages that reach 9.35 ns on either seed are:
+The unit misses 107 MHz. At f66f4ab nextpnr reports 96.45 and 90.73 MHz on
+seeds 1 and 2 with 47,294 of 83,640 logic cells. On seed 1 the
+worst path runs from the peaks of a scan cycle through the first two places
+with a peak into the running pair of a slot (10.37 ns against 9.35 ns, 7.6 ns
+of it routing, through twelve logic cells). On seed 2 it runs in association
+stage 11 from the lane's row through the set bit of its rank and the decode
+into the lane's combination (11.02 ns, 8.7 ns of it routing, through ten logic
+cells). The detailed net timing of the same runs gives the arrival at every
+register. The stages that reach 9.35 ns on either seed are:
 
 .. list-table::
    :header-rows: 1
@@ -491,23 +574,32 @@ stages that reach 9.35 ns on either seed are:
      - Seed 1 (ns)
      - Seed 2 (ns)
    * - first two peaks of a slot, into the running pair and the candidates
-     - 10.18
-     - 10.09
+     - 10.37
+     - 10.56
    * - association stage 11, set bit of the rank and decode
-     - 9.65
-     - 10.57
-   * - place lookup of the hit store
-     - 9.99
-     - 9.85
-   * - association stage 3, count of the kept hits for the cap
-     - 9.65
-     - 9.56
+     - 10.07
+     - 11.02
+   * - association stages 1 and 2, records through the deadline and window
+       compares
+     - 9.53
+     - 10.93
    * - selection of the winning combination and its set
-     - 9.11
-     - 9.58
+     - 9.41
+     - 10.60
+   * - association stage 3, count of the kept hits for the cap
+     - 8.94
+     - 9.71
    * - association stage 6, pair bits and fitting options
-     - 8.92
-     - 9.43
+     - 9.71
+     - 9.23
+   * - products of the kept combination
+     - 9.63
+     - 9.99
+
+The place lookup of the hit store starts at the registered stamps and
+reaches 8.10 and 8.33 ns, and the early read of the stamps with their decoder
+7.30 and 7.20 ns. Stages 1 and 2 carry the vote of the records and the
+spread of their three copies.
 
 Every one of them is a stage of the 23 that the schedule needs, so a faster
 unit needs less logic per stage rather than more stages.

@@ -86,7 +86,7 @@ and counted, and the shorter back-end schedule.
 | Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 219 of 226 upsets pass at aad2bff (revision 3), as at 1b467fd, every one in a triplicated class among them; the 7 failures are in the same four plain classes; the negative check held | `runs/faults-aad2bff.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 54.57, 54.85 and 53.30 at a849741 (38.3, 38.4 and 39.4 at 714860c, 71.2 and 62.1 with the four builders), segment finder 98.20 and 94.63 at 67eea24 (91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-gen-timing-a849741.md`, `runs/seg-size-67eea24.md`, `runs/rev2-c4b6d2c.md` |
+| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 54.57, 54.85 and 53.30 at a849741 (38.3, 38.4 and 39.4 at 714860c, 71.2 and 62.1 with the four builders), segment finder 96.45 and 90.73 at f66f4ab with its RAMs protected (98.20 and 94.63 at 67eea24, 91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-gen-timing-a849741.md`, `runs/seg-ram-f66f4ab.md`, `runs/rev2-c4b6d2c.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
 | Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of a849741 (and of 1b467fd); four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/vote-gen-timing-a849741.md`, `runs/smoke-1b467fd.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at a849741 (and at 6b942b4) | `make four-state`, `runs/vote-gen-timing-a849741.md` |
@@ -106,7 +106,10 @@ Size and timing
   (3,500). This is still more than the 168,981 of the first data path. The
   segment finder's association enumerates the first 8 combinations of a
   candidate in one pass (21,637 per superlayer alone), and the vote
-  generator's pending words and pick take 18,164 per superlayer alone. Place and route at full size therefore has not run, and
+  generator's pending words and pick take 18,164 per superlayer alone. The
+  protection of the segment finder's RAMs at f66f4ab adds 3,857 per
+  superlayer, and that of the frame FIFO 146 (`runs/seg-ram-f66f4ab.md`).
+  Place and route at full size therefore has not run, and
   every clock, hold, the copy bands and the routed delays of the clock
   crossings are unchecked.
 - Out of context the vote generator reaches 54.57, 54.85 and 53.30 MHz
@@ -119,10 +122,11 @@ Size and timing
   waits a cycle before offering its next group keeps only about 94.5 %, a
   pick without the urgent class 93.79 % on seed 2, and a table of 12 + 12
   places 95.31 % on seed 2 (`runs/vote-path-capacity.md`).
-- The segment finder reaches 98.20 and 94.63 MHz on seeds 1 and 2 at
-  67eea24, with the first two peaks of a slot (10.18 ns) and association
-  stage 11 (10.57 ns) as the worst paths, about 75 % routing
-  (`runs/seg-size-67eea24.md`). Its association takes 12 cycles
+- The segment finder reaches 96.45 and 90.73 MHz on seeds 1 and 2 at
+  f66f4ab, with the first two peaks of a slot (10.37 ns) and association
+  stage 11 (11.02 ns) as the worst paths, about 75 % routing, and the three
+  copies of the store's records bring association stage 1 to 10.93 ns on
+  seed 2 (`runs/seg-ram-f66f4ab.md`). Its association takes 12 cycles
   against the plan's 8, so no stage can be added without moving the output
   cycle. A faster pick of the first two peaks made the unit 1,700 to 3,800
   LUT4-equivalents larger and was not kept. Hold is not reported out of
@@ -152,8 +156,8 @@ Function
   crossings, because a hit of a group's second slot at k = 15 must start
   within 4 crossings of its stamp. About 60 % of the sent primitives are
   false.
-- The hit stores of the vote generator and of the association, and the
-  eight copies of the vote generator's hit table, are distributed RAM
+- The hit store of the vote generator and the eight copies of its hit
+  table are distributed RAM
   without SECDED, against the requirement that every RAM carries SECDED
   (review row D32). Decoders for the 32 places that the vote generator's
   store reads per cycle would take about 13,000 LUT4 and five logic levels.
