@@ -674,4 +674,5 @@ of the run, because its pulses may drain later, and events 6 and 7 as totals
 over the run.
 
 Not covered: long runs, the unit together with ``hist_plane`` and
-``vote_gen``, and line coverage.
+``vote_gen``, line coverage, and upsets in the RAMs, which only the lockstep
+of ``runs/seg-ram-f66f4ab.md`` placed.
