@@ -310,11 +310,14 @@ specification, and the test or run that covers it. A row whose cover is marked
      - The vote generator keeps its store and the place copies of every
        builder in three copies written together and voted at the read
        (``ram_lut_tmr``), which adds one logic level where SECDED would add
-       five or six (``doc/spec/vote.rst``, Protected state). The
-       association's hit store is still without SECDED.
-     - ``unit-ram``; the count of TRELLIS_DPR16X4 per copy in
-       ``make check-tmr``; upsets in each memory of the vote generator in
-       ``runs/vote-ram-2f4e8e1.md``; open for the association
+       five or six (``doc/spec/vote.rst``, Protected state). The segment
+       finder keeps SECDED on its stamp copies and three voted copies of its
+       records and delay lines, and the frame FIFO three voted copies
+       (segment finder and correlator sections).
+     - ``unit-ram``, ``unit-secded``; the count of TRELLIS_DPR16X4 per copy
+       in ``make check-tmr``; the RAM upsets and directed upsets of
+       ``make faults`` in ``runs/faults-ram-2ed012a.md``;
+       ``runs/vote-ram-2f4e8e1.md``, ``runs/seg-ram-f66f4ab.md``
    * - D33
      - An upset in a place's base moves its words to groups up to 64
        crossings away: one bit sends votes to crossings not yet seen and
