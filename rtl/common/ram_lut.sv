@@ -24,6 +24,7 @@ module ram_lut #(
   // The first write at or after +fault_ps stores its word with bit +fault_bit flipped, as after
   // an upset of that cell just behind the write. A clean twin of that word follows the later
   // writes to its address, and fault_apart is high while the stored word differs from it.
+  // From +fault_census on, every write is printed, so that upsets can be timed on live writes.
   string                    fault_reg;
   int                       fault_bit;
   longint                   fault_ps;
@@ -47,8 +48,13 @@ module ram_lut #(
     end
   end
 
+  longint fault_census;   // -1 without a census
+
+  initial if (!$value$plusargs("fault_census=%d", fault_census)) fault_census = -1;
+
   always_ff @(posedge clk)
     if (we) begin
+      if (fault_census >= 0 && $time >= fault_census) $display("WRITE %m %0d %0t", waddr, $time);
       if (fault_armed && !fault_done) begin
         mem[waddr] <= wdata ^ (WIDTH'(1) << fault_bit);
         fault_addr <= waddr;

@@ -12,6 +12,8 @@ namespace {
 const char* kCopyVar = "tmr_q";
 const char* kApartVar = "apart";    // fault_upset: register differs from its clean twin
 const char* kUpsetVar = "upset";
+const char* kRamApartVar = "fault_apart";   // ram_lut: the upset word differs from its clean twin
+const char* kRamVar = "mem";
 
 std::string plus_value(VerilatedContext* context, const char* name) {
   std::string prefix = std::string(name) + "=";
@@ -104,6 +106,22 @@ int fault_list(VerilatedContext* context, FILE* out) {
                  below_top.c_str());
     count++;
   }
+
+  // DISTRIBUTED RAMS, one hook in every ram_lut
+  for (const auto& entry : *scopes) {
+    const VerilatedVar* apart = scope_var(entry.second, kRamApartVar);
+    if (!apart) continue;
+    const VerilatedVar* mem = scope_var(entry.second, kRamVar);
+    if (!mem || mem->udims() != 1) {
+      std::fprintf(out, "ERROR %s has %s but no readable %s\n", entry.first, kRamApartVar, kRamVar);
+      continue;
+    }
+    std::string modules, below_top;
+    enclosing(scopes, entry.first, &modules, &below_top);
+    std::fprintf(out, "RAM %s %d %d %s %s\n", entry.first, static_cast<int>(mem->entBits()),
+                 mem->unpackedRanges()[0].elements(), modules.c_str(), below_top.c_str());
+    count++;
+  }
   return count;
 }
 
@@ -122,6 +140,25 @@ bool FaultWatch::setup(VerilatedContext* context, std::string* error) {
   // A plain register is followed through its hook, which compares it with a clean twin.
   auto hook = context->scopeNameMap()->find(reg_.c_str());
   const VerilatedScope* hook_scope = hook == context->scopeNameMap()->end() ? nullptr : hook->second;
+
+  // So is a RAM, whose hook flips the word of the first write after +fault_ps.
+  const VerilatedVar* ram_apart = scope_var(hook_scope, kRamApartVar);
+  const VerilatedVar* mem = scope_var(hook_scope, kRamVar);
+  if (ram_apart && mem) {
+    if (copies_ != 1) {
+      *error = "a RAM word has one copy, so +fault_copies must be 1";
+      return false;
+    }
+    ram_ = true;
+    width_ = static_cast<int>(mem->entBits());
+    data_.push_back(static_cast<const uint8_t*>(ram_apart->datap()));
+    if (bit_ < 0 || bit_ >= width_) {
+      *error = "bit " + std::to_string(bit_) + " outside the " + std::to_string(width_) + " bits of " + reg_;
+      return false;
+    }
+    active_ = true;
+    return true;
+  }
   const VerilatedVar* apart = scope_var(hook_scope, kApartVar);
   const VerilatedVar* upset = scope_var(hook_scope, kUpsetVar);
   if (apart && upset) {
@@ -160,7 +197,7 @@ bool FaultWatch::setup(VerilatedContext* context, std::string* error) {
 }
 
 bool FaultWatch::differs() const {
-  if (plain_) return bit_of(data_[0], 0);
+  if (plain_ || ram_) return bit_of(data_[0], 0);
   for (int upset = 0; upset < 3; upset++) {
     if (!((copies_ >> upset) & 1)) continue;
     for (int clean = 0; clean < 3; clean++)
@@ -170,7 +207,7 @@ bool FaultWatch::differs() const {
 }
 
 bool FaultWatch::agree() const {
-  if (plain_) return !bit_of(data_[0], 0);
+  if (plain_ || ram_) return !bit_of(data_[0], 0);
   int bytes = (width_ + 7) / 8;
   int spare = bytes * 8 - width_;
   for (int copy = 1; copy < 3; copy++) {
@@ -194,6 +231,13 @@ void FaultWatch::step(int64_t now) {
 
 bool FaultWatch::ok(std::string* problem) const {
   if (!active_) return true;
+
+  // A RAM word keeps its flip until it is written again, which may never happen.
+  if (ram_) {
+    if (first_split_ >= 0) return true;
+    *problem = "upset in " + reg_ + " never reached its RAM, no write after +fault_ps";
+    return false;
+  }
   if (first_split_ < 0) {
     *problem = "upset in " + reg_ + (plain_ ? " never reached its register" : " never reached its copy");
   } else if (healed_ < 0) {
@@ -208,6 +252,14 @@ bool FaultWatch::ok(std::string* problem) const {
 
 std::string FaultWatch::summary() const {
   char text[400];
+  if (ram_) {
+    std::string end = first_split_ < 0 ? "no write after the upset time"
+                      : healed_ < 0    ? "still apart at the end"
+                                       : "written again at " + std::to_string(healed_) + " ps";
+    std::snprintf(text, sizeof text, "UPSET %s bit %d at %lld ps: apart at %lld ps, %s", reg_.c_str(), bit_,
+                  static_cast<long long>(when_), static_cast<long long>(first_split_), end.c_str());
+    return text;
+  }
   std::snprintf(text, sizeof text, "UPSET %s copies %d bit %d at %lld ps: apart at %lld ps, equal again at %lld ps",
                 reg_.c_str(), copies_, bit_, static_cast<long long>(when_), static_cast<long long>(first_split_),
                 static_cast<long long>(healed_));

@@ -11,7 +11,8 @@ class VerilatedScope;
 // Prints one line for every triplicated register of the model: the path of the
 // scope that holds its copies, its width and the modules from the top down to it.
 // Plain registers with an upset hook follow, each with the path of its hook, the
-// width, the modules and the path below dtt_top.
+// width, the modules and the path below dtt_top, and then every ram_lut with its
+// path, width, depth, modules and path below dtt_top.
 int fault_list(VerilatedContext* context, FILE* out);
 
 // Follows the copies of the register named by +fault_reg after every evaluation.
@@ -29,6 +30,7 @@ class FaultWatch {
 
   bool active_ = false;
   bool plain_ = false;          // one register with a fault_upset hook instead of three copies
+  bool ram_ = false;            // one word of a ram_lut
   std::string reg_;
   int copies_ = 0;
   int bit_ = 0;
