@@ -18,7 +18,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TAIL_IDLES = 64
 COMMITTED = ("idle", "single_muon", "muons_noise", "full_lanes", "link_errors", "review_vertical_871mm",
              "review_noise_pair", "review_drift16_last_slot", "review_mirror_ghost", "review_five_hits_one_crossing",
-             "review_four_peaks_one_group", "track_five_hits", "muon_cell_repeats")
+             "review_four_peaks_one_group", "track_five_hits", "muon_cell_repeats", "five_muons")
 
 
 def finish(folder, event, config, comment, seed=0, delay=None, lines=None, lanes=None):
@@ -102,6 +102,11 @@ def committed(root):
                    "A four-hit muon in superlayer 0 and two later hits in its layer-2 cell, crossing 0x240", delay=0)
     failed += checked(muon_cell_repeats_check, model, 0x240, own)
 
+    event = five_muons(0x200, 0x228)
+    model = finish(os.path.join(cases, "five_muons"), event, config,
+                   "Five clean four-hit muons in both superlayers, 60 crossings apart from crossing 0x228")
+    failed += checked(five_muons_check, model, event)
+
     ghost_config = Config(threshold=3, chi2_cut=config.chi2_cut, prune_tol=config.prune_tol,
                           match_window=config.match_window)
     event = scenarios.mirror_ghost()
@@ -123,6 +128,27 @@ def checked(check, *args):
 
 # (bin, slot-in-group, position in the bin in u, tan theta) of four muons of one slot group
 FOUR_PEAKS = ((58, 0, 896, -0.2), (62, 0, 320, -0.3), (50, 1, 576, -0.1), (54, 1, 960, 0.3))
+
+
+# (x_ref in u, tan theta) of the isolated muons of five_muons
+FIVE_MUONS = ((12000.0, 0.1), (20300.5, -0.2), (30500.0, 0.3), (41000.0, 0.0), (52000.0, -0.1))
+
+
+def five_muons(first, t0):
+    """Isolated muons without smearing, so that each one's frame carries its own primitives."""
+    event = generator.Event(first, 360)
+    for n, (x_ref, tan) in enumerate(FIVE_MUONS):
+        muon = generator.single_muon(first, 360, t0 + 60 * n, x_ref, tan)
+        event.muons += muon.muons
+        event.hits += muon.hits
+    return event
+
+
+def five_muons_check(model, event):
+    for muon in event.muons:
+        prims = model.primitives[muon.t0]
+        if not any(p.sl_mask == 3 and p.hits == 8 for p in prims):
+            raise ValueError(f"five_muons: no eight-hit primitive for {muon}: {prims}")
 
 
 def four_peaks_one_group(first, t0):
@@ -596,6 +622,21 @@ def first_enable_case(folder, seed, comment):
     case.save(folder, comment, case.frames(case.hits))
 
 
+# A clean four-hit muon of superlayer 0 alone, 6 crossings after the output is first enabled, with
+# its t0 at 3172 so that its first hit-table job has base group 45.
+ENABLE_MUON_FIRST = 3166
+
+
+def enable_muon_case(folder, seed, comment):
+    first = ENABLE_MUON_FIRST
+    event = generator.single_muon(first, 200, first + 6, 20300.5, 0.1)
+    event.hits = [h for h in event.hits if h.sl == 0]
+    case = TopCase(event, seed, idle=ENABLE_IDLE)
+    case.at(case.start_ps(first - 8), "status 1")
+    case.at(case.start_ps(first), "status 3")
+    case.save(folder, comment, case.frames(case.hits))
+
+
 def top_level(root):
     cases = os.path.join(root, "tests", "cases")
 
@@ -628,6 +669,8 @@ def top_level(root):
 
     first_enable_case(os.path.join(cases, "enable_noise_muon"), 81,
                       "A muon 6 crossings after the output is first enabled, then noise in crossings 24 to 63")
+    enable_muon_case(os.path.join(cases, "enable_muon_sl0"), 83,
+                     "A muon of superlayer 0 alone, 6 crossings after the output is first enabled")
 
 
 def long_run(folder, length, seed):
