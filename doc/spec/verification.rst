@@ -654,14 +654,17 @@ What is not checked
 Fault injection
 ---------------
 
-Every triplicated register must mask a single upset in any one of its copies.
-We check this at the top level by flipping one bit of one copy in the middle of
-a passing noise case, and the case must then pass exactly as it does without
-the upset. The same run flips single bits of the plain registers that make the
-resets and cross the clock domains of control: the stages of every reset
-synchroniser, the voted reset registers, the power-on counters and the
-two-register synchronisers. RAM bits are covered by ``ecc_single`` and
-``ecc_double`` through ECC_INJECT and are not part of this run.
+Every triplicated register must mask a single upset in any one of its copies,
+and every RAM must correct one flipped bit. We check this at the top level by
+flipping one bit of one copy in the middle of a passing case, and the case must
+then pass exactly as it does without the upset. The same run flips single bits
+of the plain registers that make the resets and cross the clock domains of
+control: the stages of every reset synchroniser, the voted reset registers, the
+power-on counters and the two-register synchronisers. It also flips sampled
+bits of every distributed RAM built from ``ram_lut``, on live writes of cases
+with muons, and a few directed bits in live words of a single muon. The block
+RAMs are covered by ``ecc_single`` and ``ecc_double`` through ECC_INJECT and
+are not part of this run.
 
 Hook
 ~~~~
@@ -722,6 +725,17 @@ the register differs from its twin. ``+fault_copies`` must be 1 for them.
 The hook is outside the synthesised code. ``flow/synth.sh ctrl_top`` and
 ``flow/synth.sh link_fifo`` give the same ``stat.txt`` with and without it.
 
+``ram_lut`` (``rtl/common/ram_lut.sv``) has a hook of its own under
+``DTT_FAULT``. The instance whose path equals ``+fault_reg`` arms itself at
+``+fault_ps``, and the first write from then on stores its word with bit
+``+fault_bit`` flipped, as after an upset of that cell just behind the write.
+It prints an ``UPSET`` line with the word address. A clean twin of the word
+follows the later writes to that address, and ``fault_apart`` is high while the
+stored word differs from it, which lasts until the word is written again.
+``ram_lut_tmr`` is made of three ``ram_lut`` instances, so each of its copies
+has its own hook. With ``+fault_census=<t>`` every ``ram_lut`` prints a line
+``WRITE <path> <address> <time>`` for each of its writes from instant t on.
+
 Registers and classes
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -733,8 +747,9 @@ width and the module names from the top down. This takes in the copies inside
 ``tmr_reg``, those of ``dc_sync_stage`` and the reset request copies of
 ``ctrl_rst_seq``, whatever the units name their registers. A ``PLAIN`` line
 follows for every ``fault_upset`` instance, with its width and its path below
-``dtt_top``. ``tb/fault/public.vlt`` makes ``tmr_q``, ``apart`` and ``upset``
-readable.
+``dtt_top``, and a ``RAM`` line for every ``ram_lut``, with its width, depth and
+path below ``dtt_top``. ``tb/fault/public.vlt`` makes ``tmr_q``, ``apart``,
+``upset`` and, in ``ram_lut``, ``fault_apart`` and ``mem`` readable.
 
 A class of a triplicated register is the chain of module names below
 ``dtt_top`` with the register's instance name, so the 16 lanes and the two
@@ -745,6 +760,45 @@ synchroniser shows only in its instance name. The three copies of a reset
 synchroniser and the 16 lanes therefore share a class. The kind of a class is
 set by the first matching pattern in ``tb/fault/cases.txt``, and a class that
 no pattern names is reported as ``other`` and still gets its upsets.
+
+A RAM class is the path of its ``ram_lut`` below ``dtt_top`` without indices, so
+both superlayers, every bank and the three copies of a ``ram_lut_tmr`` share a
+class. Its kind comes from the ``ram_kind`` lines. The list holds
+256 RAMs in five classes, all in the vote generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Kind
+     - Bits x words
+     - Instances
+     - Contents
+   * - ``g_sl.u_vote.u_pair.g_bank.u_ctrl``
+     - hit store
+     - 3 x 16
+     - 32
+     - valid flags and newer place of a cell
+   * - ``g_sl.u_vote.u_pair.g_bank.g_slot.u_data``
+     - hit store
+     - 22 x 16
+     - 64
+     - stamp, cut and fine time of a place
+   * - ``g_sl.u_vote.u_pair.g_bank.g_slot.u_ring``
+     - hit store
+     - 32 x 16
+     - 64
+     - window of a place
+   * - ``g_sl.u_vote.u_pair.g_bank.g_slot.u_open``
+     - hit store
+     - 16 x 16
+     - 64
+     - open crossings of a place
+   * - ``g_sl.u_vote.g_build.u_build.g_bank.u_places``
+     - place copy
+     - 149 x 16
+     - 32
+     - hit-table place records of one word builder, own and widening places
 
 Plan
 ~~~~
@@ -759,6 +813,19 @@ so that at least 48 checked crossings follow it.
 ``count_plain all`` in ``tb/fault/cases.txt`` gives every bit of a plain
 register one upset, in turn over the instances of its class, instead of the 3
 upsets of a triplicated class.
+
+A RAM upset lands on the next write of its instance, so it is timed on writes
+that actually happen. Before the plan, ``run.sh`` runs each case of a
+``ram_case`` line once without an upset and with ``+fault_census`` at the
+start of its window, and it stops unless that run passes. ``count_ram`` (8)
+gives each RAM class that many upsets in different bits, with the RAM cases
+taking turns. Each upset takes the next instance of a shuffled order that the
+case writes within its window, one of those writes at random, and a time
+between the write of the same instance before it and that write. The flip
+therefore lands on the chosen write, because the upset run repeats the census
+run cycle for cycle until then. A class that no case writes still gets its
+runs, and they fail. The RAM upsets are drawn after the register upsets, so
+the register plan is the same as without them.
 
 .. list-table::
    :header-rows: 1
@@ -776,6 +843,52 @@ upsets of a triplicated class.
      - 340 to 460
      - after the left link reset is released (at line 324), because a copy
        held in reset cannot take the upset
+   * - ``five_muons`` (RAM upsets)
+     - 20 to 300
+     - five clean four-hit muons in both superlayers, 60 crossings apart, each
+       sending an eight-hit primitive, so a lost or changed primitive fails
+   * - ``muons_noise`` (RAM upsets)
+     - 16 to 260
+     - muons, pileup stubs and noise at the design background
+
+A noise case sends empty frames and would hide a lost primitive, so the RAM
+upsets use only cases with muons.
+
+Directed upsets
+~~~~~~~~~~~~~~~
+
+A ``directed`` line of ``tb/fault/cases.txt`` names a RAM, a bit and a stimulus
+line, and the upset is armed at the start of that line's crossing. The RAM is
+the ``ram_lut`` at that path, or the first one below it, so a RAM that becomes
+a ``ram_lut_tmr`` keeps its line and the upset goes into copy 0. Each of these
+upsets changes a primitive of ``enable_muon_sl0`` when the RAM has no check
+code, and must pass once it has one. The association store is not built from
+``ram_lut``, so its line was shown to change the primitive on a copy of the RTL
+whose record memory is a ``ram_lut`` and is otherwise unchanged. In that case a clean four-hit muon of
+superlayer 0 (x_ref 20,300.5 u, tan theta 0.1) has t0 3172, 6 crossings after
+the output is first enabled, and nothing else is sent. Its frame leaves at
+crossing 3220 (0xc94) with the primitive word ``5a7a683300``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - RAM and bit
+     - Word that takes the flip
+   * - ``place_group``
+     - ``g_sl[0].u_vote.g_build[0].u_build.g_bank[0].u_places``, bit 147
+       (bit 4 of ``vote_place_t.group``)
+     - the muon's first job, own place 0, in the copy of word builder 0 only.
+       Its group goes from 45 to 61, and the other seven copies keep 45.
+   * - ``hit_stamp``
+     - ``g_sl[0].u_vote.u_pair.g_bank[15].g_slot[0].u_data``, bit 21 (stamp
+       bit 11)
+     - the muon's first stored hit (layer 3, column 19), which its three
+       partners read in the store
+   * - ``assoc_fine``
+     - ``g_sl[0].u_seg.u_assoc.g_layer[3].g_bank[3].g_place[0]``, bit 6 (fine
+       time bit 2)
+     - the same hit in the association store, before its candidate reads it
 
 Checks
 ~~~~~~
@@ -788,6 +901,14 @@ part only once. A hook that does nothing therefore cannot pass. For a plain
 register the harness reads ``apart`` of its hook in the same way: the register
 must leave its clean twin after ``+fault_ps``, return to it later and leave it
 only once.
+
+For a RAM upset the harness reads ``fault_apart`` of the hook after every
+evaluation, and the run fails unless it is high at some instant after
+``+fault_ps``. That proves that a write took the flip. A RAM word can keep the
+flip to the end of the run, so it need not be written again. Every frame must
+then match the model as in a normal run, with the same rules for register
+reads. A directed upset is judged in the same way, and a directed line whose
+RAM is not in the list fails.
 
 An upset that the vote masks can still set STICKY bit 2 (control) or
 PROC_STICKY bit 4 (processing), and ``drift_lanes`` and ``reset_link_left`` read
@@ -804,6 +925,13 @@ does so with the crossing field 16 ahead::
 
   FAIL idle: crossing 169: frame 149000000000000000000000 carries crossing 149,
        expected 139
+
+The negative check of the RAM watch (``negative_ram``) arms the place copy of
+word builder 0 in ``idle``, which writes no RAM of the vote generator after its
+reset. The hook never acts, and the run must fail with::
+
+  FAIL idle: upset in tb_top.tb_top.u_dut.g_sl[0].u_vote.g_build[0].u_build.
+       g_bank[0].u_places never reached its RAM, no write after +fault_ps
 
 Plain registers
 ~~~~~~~~~~~~~~~
@@ -841,14 +969,20 @@ Running
 
 .. code-block:: sh
 
-   tb/fault/run.sh               # build, list, plan, 8 runs side by side, summary
+   tb/fault/run.sh               # build, list, census, plan, 8 runs side by side, summary
    tb/fault/run.sh --no-build    # reuse build/fault/obj_fault
+   ROLES="ram directed negative_ram" tb/fault/run.sh --no-build   # RAM rows only
    build/fault/obj_fault/tb_dtt_fault tests/cases/idle --fault-list
 
-Everything goes to ``build/fault`` (``registers.txt``, ``plan.txt``,
-``runs/<n>.log``, ``summary.txt``). ``run.sh`` exits non-zero when an upset run
-fails, a run cannot be read, or the negative check passes. It is not part of
-CI.
+Everything goes to ``build/fault`` (``registers.txt``, ``census/<case>.log``,
+``plan.txt``, ``runs/<n>.log``, ``summary.txt``). The summary gives the runs
+per class, every failing run, each directed upset and each negative check, and
+ends with the totals of register upsets, RAM upsets, directed upsets and
+negative checks. ``run.sh`` exits non-zero when an upset run fails, a run
+cannot be read, a census run fails or a negative check passes. ``ROLES`` runs
+only the rows of those kinds (``upset``, ``ram``, ``directed``, ``negative``,
+``negative_ram``), and the summary then judges only them. ``JOBS`` sets the
+runs side by side. It is not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -857,6 +991,8 @@ CI.
      - Contents
    * - ``rtl/common/tmr_reg.sv``
      - the hook in ``tmr_copy``, only under ``DTT_FAULT``
+   * - ``rtl/common/ram_lut.sv``
+     - the hook and the write census in ``ram_lut``, only under ``DTT_FAULT``
    * - ``rtl/ctrl/ctrl_rst_stage.sv``, ``ctrl_rst_sync.sv``, ``ctrl_por.sv``,
        ``ctrl_sync.sv``, ``rtl/common/dc_sync_tmr.sv``
      - the hooks of the plain registers, only under ``DTT_FAULT``
@@ -865,12 +1001,13 @@ CI.
    * - ``tb/fault/build.sh``
      - fault build of the top-level testbench into ``build/fault/obj_fault``
    * - ``tb/fault/public.vlt``
-     - makes the copies readable from the harness
+     - makes the copies, the hooks and the RAMs readable from the harness
    * - ``tb/fault/fault_watch.cpp``
-     - register list and the watch on the target's copies or twin
+     - register and RAM list and the watch on the target's copies, twin or
+       RAM word
    * - ``tb/fault/cases.txt``
-     - case windows, kind patterns, flag bits, upsets per class and the
-       negative check
+     - case windows, kind patterns, flag bits, upsets per class, directed
+       upsets and the negative checks
    * - ``tb/fault/fault.py``
      - plan and summary
    * - ``tb/fault/run.sh``
@@ -1002,6 +1139,52 @@ recorded in ``runs/faults-cc9b7ea.md``.
   clears as well, and the run counts as a reset. It starts no histogram clear
   sweep, unlike a soft reset.
 
+With the RAM upsets added (commit 2ed012a, seed 1, ``JOBS=3``), the list holds
+300 triplicated and 164 plain registers in 66 classes and 256 RAMs in five
+classes, and 271 runs took 36.5 minutes with the build already made. The 226
+register upsets gave the same 219 passes and the same seven failures as above.
+Both negative checks held. The record is ``runs/faults-ram-2ed012a.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM class
+     - Upsets
+     - Passed
+     - Failure
+   * - ``u_pair.g_bank.u_ctrl``
+     - 8
+     - 8
+     -
+   * - ``u_pair.g_bank.g_slot.u_data``
+     - 8
+     - 7
+     - stamp bit 10 of a hit of superlayer 1 in ``five_muons`` changed the
+       primitive of crossing 0x264
+   * - ``u_pair.g_bank.g_slot.u_ring``
+     - 8
+     - 8
+     -
+   * - ``u_pair.g_bank.g_slot.u_open``
+     - 8
+     - 8
+     -
+   * - ``g_build.u_build.g_bank.u_places``
+     - 8
+     - 7
+     - group bit 1 of a widening place in builder 2 sent its word to the port
+       of another histogram bank, and the bank's assertion stopped the run
+
+All three directed upsets failed, as they must while their RAMs have no check
+code. ``place_group`` and ``hit_stamp`` both lose the muon's primitive::
+
+  FAIL enable_muon_sl0: crossing c94: got c64000000000000000000000,
+       expected c6445a7a6833000000000000
+
+``assoc_fine`` failed because the association store has no ``ram_lut``. With
+the record memory rebuilt from ``ram_lut`` on a scratch copy, the same upset
+moves the primitive (``got c6445a7a7035000000000000``).
+
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1011,13 +1194,25 @@ What is not covered
 - A voted reset register has one bit and gets one upset, in one case.
 - After an upset that drops or clips a frame, ``make faults`` checks no later
   frame, so the return to crossing t0 + 48 is seen only in a run by hand.
-- One upset per run, in mid-traffic of noise cases only. Upsets during
-  alignment, a reset, a register access or muon traffic are not sampled, and
-  with 3 to 5 upsets per class most bits of a wide register are never flipped.
+- One upset per run. Register upsets fall in mid-traffic of noise cases only,
+  so upsets during alignment, a reset, a register access or muon traffic are
+  not sampled, and with 3 to 5 upsets per class most bits of a wide register
+  are never flipped.
 - The noise cases send empty frames, so an upset in the histogram, vote,
-  segment or correlator logic that escaped the vote would show only if it
-  broke the framing or the crossing field. These classes are weakly observed
-  until cases with primitives pass.
+  segment or correlator registers that escaped the vote would show only if it
+  broke the framing or the crossing field.
+- Only memories built from ``ram_lut`` have a hook. The association store of
+  ``seg_assoc`` (stamps and records), the ``seg_delay`` lines and the frame
+  FIFO are plain arrays, so no upset reaches them and the directed
+  ``assoc_fine`` fails because its RAM is not in the list.
+- A RAM upset flips a word as it is written. An upset later in the word's life
+  acts in the same way on the reads after it, but one that falls between a
+  read and the next write of the word is not distinguished from no upset.
+  Address and read paths, two flips in one word and upsets in a word that the
+  case never reads again are not sampled, and 8 upsets per class leave most
+  bits of a 149-bit place record unflipped.
+- No upset is placed in the histogram's or the pipeline's own state to show
+  that it flushes within the 48-crossing latency.
 - Link-domain registers set no disagreement flag, so their upsets are seen
   only through the frames and the watch.
 - Only ``drift_lanes`` and ``reset_link_left`` read the disagreement flags, so

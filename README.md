@@ -47,7 +47,7 @@ Runs outside CI:
 | Target | Run |
 |---|---|
 | `make model` | the Murphi models of the histogram bank (needs `apt-get install rumur`) |
-| `make faults` | single upsets in every class of triplicated register at the pins, checked against the model |
+| `make faults` | single upsets in every class of triplicated and plain register and of distributed RAM, and directed RAM upsets, at the pins, checked against the model |
 | `make coverage` | line coverage of the RTL by the passing top-level cases, and separately by the unit testbenches |
 | `make four-state` | the board from power-up in Icarus with idle lanes, every control output checked for X and Z after reset |
 | `make figures` | the model's efficiency and burst figures into `runs/model/` |
@@ -83,7 +83,7 @@ and counted, and the shorter back-end schedule.
 | Fits the device | open | 190,904 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at a849741 (203,468 at 12b7b4a, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (73,118), EBRs (122) and multipliers (68) fit | `runs/vote-gen-timing-a849741.md`, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
-| Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers | 219 of 226 upsets pass at aad2bff (revision 3), as at 1b467fd, every one in a triplicated class among them; the 7 failures are in the same four plain classes; the negative check held | `runs/faults-aad2bff.md`, `make faults` |
+| Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers and for the distributed RAMs | 219 of 226 register upsets pass at 2ed012a, as at aad2bff, every one in a triplicated class among them, and the 7 failures are in the same four plain classes; 38 of 40 sampled RAM upsets and none of the 3 directed RAM upsets pass, because the RAMs have no check code; both negative checks held | `runs/faults-ram-2ed012a.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 54.57, 54.85 and 53.30 at a849741 (38.3, 38.4 and 39.4 at 714860c, 71.2 and 62.1 with the four builders), segment finder 98.20 and 94.63 at 67eea24 (91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-gen-timing-a849741.md`, `runs/seg-size-67eea24.md`, `runs/rev2-c4b6d2c.md` |
@@ -155,7 +155,9 @@ Function
 - The hit stores of the vote generator and of the association, and the
   eight copies of the vote generator's hit table, are distributed RAM
   without SECDED, against the requirement that every RAM carries SECDED
-  (review row D32). Decoders for the 32 places that the vote generator's
+  (review row D32). A single flipped bit in them loses or changes a
+  primitive in the directed upsets of `make faults`
+  (`runs/faults-ram-2ed012a.md`). Decoders for the 32 places that the vote generator's
   store reads per cycle would take about 13,000 LUT4 and five logic levels.
 - An upset in a hit-table place's base can move its words by up to 64
   crossings (review row D33). The histogram refuses and counts a word whose
@@ -233,8 +235,8 @@ Verification not yet built or run
 - Line coverage was not rerun on revision 3 of the vote path. Upset
   injection and `make long` were rerun at aad2bff
   (`runs/faults-aad2bff.md`), and the netlist smoke test and the four-state
-  run pass at a849741. The hit table's places and pick have no upset hook
-  yet.
+  run pass at a849741. The registers of the hit table's places and pick have
+  no upset hook, while the word builders' place copies take RAM upsets.
 - Line coverage is 97.0 % at 6b942b4
   (`runs/coverage-6b942b4.md`), but `make coverage` exits 1 because three
   clock-loss cases time out at 600 s in the coverage build.
@@ -249,7 +251,9 @@ Verification not yet built or run
 - Fault injection places 3 to 5 upsets per triplicated class and one per bit
   of every plain register, in mid-traffic of noise cases whose frames are
   empty, so upsets in the histogram, vote and segment classes are seen only
-  through framing and the crossing field. No upset is placed during
+  through framing and the crossing field. RAM upsets (8 per class) use the
+  muon cases `five_muons` and `muons_noise`, and only RAMs built from
+  `ram_lut` take them. No upset is placed during
   alignment, resets or register accesses. The top-level harness stops at the
   first clipped frame, so a domain reset that recovers cannot pass.
 - No reset of the control domain is tested, because control is reset only at
