@@ -1185,6 +1185,11 @@ code. ``place_group`` and ``hit_stamp`` both lose the muon's primitive::
 the record memory rebuilt from ``ram_lut`` on a scratch copy, the same upset
 moves the primitive (``got c6445a7a7035000000000000``).
 
+On an uncommitted merge of 2ed012a with the protected RAMs of 2f4e8e1 (vote
+generator) and f66f4ab (segment finder, delay lines, frame FIFO), the list
+holds 1,095 RAMs in 13 classes, and all 104 RAM upsets and the three directed
+upsets pass.
+
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
