@@ -13,6 +13,12 @@ frame FIFO are plain arrays without a hook. The build took 12.5 minutes with
 219 of 226 register upsets passed (26 flagged in a register, 1 as a reset of their domain), 38 of 40 RAM upsets and 0 of 3 directed RAM upsets passed, 2 of 2 negative checks held
 ```
 
+The fault build of 5a494ef, without the RAM list and the census, took 8.9
+minutes at a load of about 6 on the host, against 12.5 minutes for 2ed012a
+earlier beside other builds. Verilator wrote 179.1 MB of C++ for 5a494ef and
+181.6 MB for 2ed012a, so most of that difference is the load. The merged tree
+with 1,095 RAMs took 16.3 minutes.
+
 ## What was injected
 
 Each RAM class took 8 upsets in different bits. The census runs of
