@@ -65,8 +65,9 @@ Runs outside CI:
 ## Status
 
 Each row names the run its figure comes from. The test results, synthesis
-and packing figures are from `.ci/run` on a clean clone of commit 2245de3,
-which passed in 11 minutes 28 seconds. The data path follows revision 3 of the plan: slot groups of
+and packing figures are from `.ci/run` on a clean clone of commit 13ed7c3,
+which passed in 11 minutes 11 seconds (68 suites, 0 failed, 4 known misses,
+no planted fault survived). Later commits change only this file. The data path follows revision 3 of the plan: slot groups of
 two crossings, a vote path sized for the mean rate whose words go straight
 into the histogram's ways before their own scan read, late words skipped
 and counted, and the shorter back-end schedule.
@@ -76,17 +77,17 @@ and counted, and the shorter back-end schedule.
 | Right crossing for at least 95 % of four-hit tracks at the design background | met in the model, with the RTL equal to the model at the pins in every CI case | 95.62, 95.42 and 95.47 % on seeds 1 to 3 (120,000 crossings each) with the hit-table vote path as built (73.29, 73.36 and 73.59 % with the four-builder vote path at ec363f2); the pair rule with every word landed keeps 96.28, 96.00 and 96.07 % | `runs/model/background.md`, `runs/vote-path-capacity.md` |
 | Every hit received, counted, spied and associated in the full-lane burst; skipped vote words equal in the model and the RTL | met in simulation | no hit lost in the burst; the vote generator's words and skip count equal the model's in its unit testbench, and every vote word, scan word, segment and frame of the burst equals the model in the core testbench | `unit-vote-burst`, `core-full_lanes`, `top-full-lanes`, `runs/model/bursts.md` |
 | Histogram protocol model-checked | met | both Murphi models pass for the bank with votes handed straight into the way under the issue rule and its 45-cycle lead (38,009 states) and for the read-modify-write pipeline (666,925 states), and fail on four planted faults | `doc/spec/hist.rst`, `make model` |
-| Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 38 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
+| Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 42 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, reloads of the crossing counter to another latency in traffic, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
 | Long runs equal to the model at the pins | met in simulation | at aad2bff, with the revision-3 vote path, the design background (20,064 crossings) and the full-lane burst equal the model frame for frame and counter for counter | `make long`, `runs/faults-aad2bff.md` |
-| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 217,020 logic cells (259 %) and 73,118 flip-flops (87 %) at a849741 (235,952 and 74,786 at 12b7b4a) | `make pack` at a849741, `runs/vote-gen-timing-a849741.md` |
-| Fits the device | open | 190,904 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at a849741 (203,468 at 12b7b4a, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (73,118), EBRs (122) and multipliers (68) fit | `runs/vote-gen-timing-a849741.md`, review row D24 |
+| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 265,158 logic cells (317 %) and 73,220 flip-flops (87 %) at 13ed7c3 (217,020 and 73,118 at a849741) | `make pack` in `.ci/run` at 13ed7c3 |
+| Fits the device | open | 211,522 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at 13ed7c3, with every distributed RAM of the data path protected (190,904 at a849741, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (73,220), EBRs (122) and multipliers (68) fit | `make synth` in `.ci/run` at 13ed7c3, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
-| Single upsets in protected state never reach the outputs | met for the triplicated registers in simulation, open for four classes of plain registers and for the distributed RAMs | 219 of 226 register upsets pass at 2ed012a, as at aad2bff, every one in a triplicated class among them, and the 7 failures are in the same four plain classes; 38 of 40 sampled RAM upsets and none of the 3 directed RAM upsets pass, because the RAMs have no check code; both negative checks held | `runs/faults-ram-2ed012a.md`, `make faults` |
+| Single upsets in protected state never reach the outputs | met for the triplicated registers and the distributed RAMs in simulation, open for four classes of plain registers | 219 of 226 register upsets pass at 2ed012a, as at aad2bff, every one in a triplicated class among them, and the 7 failures are in the same four plain classes; with the RAMs protected (a merge of 2f4e8e1 and f66f4ab) 104 of 104 sampled RAM upsets in 13 classes and the 3 directed upsets pass, against 38 of 40 and 0 of 3 on the unprotected RAMs of 2ed012a; both negative checks held; the register plan was not rerun on the merge | `runs/faults-ram-2ed012a.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 54.57, 54.85 and 53.30 at a849741 (38.3, 38.4 and 39.4 at 714860c, 71.2 and 62.1 with the four builders), segment finder 96.45 and 90.73 at f66f4ab with its RAMs protected (98.20 and 94.63 at 67eea24, 91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-gen-timing-a849741.md`, `runs/seg-ram-f66f4ab.md`, `runs/rev2-c4b6d2c.md` |
+| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator with its RAMs in three copies: no result on seeds 1 to 3 at 2f4e8e1 with the default router, stopped after 35 to 50 minutes of routing, and 42.61, 42.62 and 45.64 with router2 (46.08, 46.46 and 46.83 with router2 and 54.57, 54.85 and 53.30 with the default router on the logic of a849741; 71.2 and 62.1 with the four builders), segment finder 96.45 and 90.73 at f66f4ab with its RAMs protected (98.20 and 94.63 at 67eea24, 91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-ram-2f4e8e1.md`, `runs/vote-gen-timing-a849741.md`, `runs/seg-ram-f66f4ab.md`, `runs/rev2-c4b6d2c.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
 | Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of a849741 (and of 1b467fd); four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/vote-gen-timing-a849741.md`, `runs/smoke-1b467fd.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at a849741 (and at 6b942b4) | `make four-state`, `runs/vote-gen-timing-a849741.md` |
@@ -99,22 +100,38 @@ miss with the same reason.
 
 Size and timing
 - The design does not fit the device (review row D24). The units synthesised
-  alone add up to 190,904 LUT4-equivalents against 83,640 and the plan's
-  budget of 66,500 (`make synth` at a849741): segment finders 67,550 (budget
-  17,000), vote generators 68,514 (10,000), histogram planes 24,314
-  (18,000), link receivers 16,458 (10,500), correlator and framer 6,782
-  (3,500). This is still more than the 168,981 of the first data path. The
+  alone add up to 211,522 LUT4-equivalents against 83,640 and the plan's
+  budget of 66,500 (`make synth` at 13ed7c3): vote generators 86,876
+  (budget 10,000), segment finders 75,264 (17,000), histogram planes 18,710
+  (18,000), link receivers 16,458 (10,500), correlator and framer 6,928
+  (3,500). This is more than the 168,981 of the first data path and the
+  190,904 of a849741. The
   segment finder's association enumerates the first 8 combinations of a
   candidate in one pass (21,637 per superlayer alone), and the vote
   generator's pending words and pick take 18,164 per superlayer alone. The
-  protection of the segment finder's RAMs at f66f4ab adds 3,857 per
-  superlayer, and that of the frame FIFO 146 (`runs/seg-ram-f66f4ab.md`).
+  three copies of the vote generator's store and place copies add 8,771 per
+  superlayer (`runs/vote-ram-2f4e8e1.md`), SECDED and three copies in the
+  segment finder 3,857 and the frame FIFO's copies 146
+  (`runs/seg-ram-f66f4ab.md`). After packing a TRELLIS_DPR16X4 takes six
+  LUT places, not the two that the project counts, so the vote generator's
+  copies take about 18,400 LUT places each. The histogram planes fell from
+  24,314 to 18,710 when the issue rule's compare changed from the sign of
+  the lead to a bound of 45; the old compare on the same tree gives the old
+  figure, the plane still places at 114.63 MHz alone on seed 1, and the
+  netlist smoke test has not been run on that netlist.
   Place and route at full size therefore has not run, and
   every clock, hold, the copy bands and the routed delays of the clock
   crossings are unchecked.
-- Out of context the vote generator reaches 54.57, 54.85 and 53.30 MHz
-  against 107 on seeds 1 to 3 at a849741, and it is 34,257
-  LUT4-equivalents per superlayer, against 71.2 and 62.1 MHz and 17,138 with
+- With its RAMs in three copies (2f4e8e1) the vote generator takes 43,028
+  LUT4-equivalents per superlayer, and out of context the default router
+  did not finish on seeds 1 to 3 (stopped after 35 to 50 minutes with 28 to
+  59 % of the arcs unrouted). With router2 it reaches 42.61, 42.62 and 45.64
+  MHz, against 46.08, 46.46 and 46.83 MHz with router2 before, and every
+  seed ends in the chain from a place's drop flags through the job write and
+  the release into the read stage, 86 to 89 % routing
+  (`runs/vote-ram-2f4e8e1.md`). Before the copies it reached 54.57, 54.85
+  and 53.30 MHz against 107 on seeds 1 to 3 at a849741 with the default
+  router, at 34,257 LUT4-equivalents per superlayer, against 71.2 and 62.1 MHz and 17,138 with
   the four builders of revision 2 (`runs/vote-gen-timing-a849741.md`). Every
   seed now ends in the write of a new job into the table (about 18.3 ns, 75 %
   routing), which can be prepared a cycle earlier; behind it the pick loop
@@ -131,7 +148,8 @@ Size and timing
   cycle. A faster pick of the first two peaks made the unit 1,700 to 3,800
   LUT4-equivalents larger and was not kept. Hold is not reported out of
   context.
-- `.ci/run` took 11 minutes 28 seconds on a clean clone of 2245de3 (16
+- `.ci/run` took 11 minutes 11 seconds on a clean clone of 13ed7c3 (11
+  minutes 28 seconds at 2245de3, 16
   minutes 52 seconds at 12b7b4a, 9 minutes 53 seconds at ec363f2).
   Verilator's lint of the whole design took about 5 minutes at 12b7b4a and
   85 s at a849741, where the vote generator's pick converts faster; the lint
@@ -156,13 +174,14 @@ Function
   crossings, because a hit of a group's second slot at k = 15 must start
   within 4 crossings of its stamp. About 60 % of the sent primitives are
   false.
-- The hit store of the vote generator and the eight copies of its hit
-  table are distributed RAM
-  without SECDED, against the requirement that every RAM carries SECDED
-  (review row D32). A single flipped bit in them loses or changes a
-  primitive in the directed upsets of `make faults`
-  (`runs/faults-ram-2ed012a.md`). Decoders for the 32 places that the vote generator's
-  store reads per cycle would take about 13,000 LUT4 and five logic levels.
+- The distributed RAMs of the data path correct one flipped bit by three
+  voted copies (the vote generator's store and place copies, the segment
+  finder's records and delay lines, the frame FIFO) or by SECDED (the
+  segment finder's stamp copies), in place of SECDED everywhere (review row
+  D32). A word with one upset copy stays so until it is written again,
+  because nothing scrubs these memories, so a second upset in the same bit
+  of another copy is not masked. The valid bits, pointers and pipeline
+  registers beside them are plain flip-flops.
 - An upset in a hit-table place's base can move its words by up to 64
   crossings (review row D33). The histogram refuses and counts a word whose
   read is not 1 to 45 cycles ahead of its issue, the longest lead of a
@@ -227,7 +246,13 @@ Function
   after the measured rise of status pin 1, so a change in lock or reload
   timing moves them, and its window of one counter sweep (93 crossings) would
   pass a loss of up to about 110 frames. After a jump of `bx` (a reload,
-  BX_LOAD or a phase slip) the frames in flight are dropped uncounted.
+  BX_LOAD or a phase slip) the frames in flight are dropped uncounted, and
+  the vote generator flushes its table and stages. After a backward step
+  the queued hits wait for the new count and release late (790 words
+  dropped at their read after a 100-crossing step, against 149 without it,
+  in `unit-vote-jump`). A step of about half the count range with hits
+  queued could make an overdue hit look early, so that its words are
+  refused; this was found by reasoning and is not tested.
 - Events of one kind in several ways or superlayers in the same cycle count
   once (histogram, correlator), so the histogram's drop counts can read low.
 - Model: the mirror ghost of review row D11 (threshold 3) lies 3 crossings
