@@ -84,7 +84,7 @@ and counted, and the shorter back-end schedule.
 | Fits the device | open | 211,522 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at 13ed7c3, with every distributed RAM of the data path protected (190,904 at a849741, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (73,220), EBRs (122) and multipliers (68) fit | `make synth` in `.ci/run` at 13ed7c3, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
-| Single upsets in protected state never reach the outputs | met for the triplicated registers and the distributed RAMs in simulation, open for four classes of plain registers | 219 of 226 register upsets pass at 2ed012a, as at aad2bff, every one in a triplicated class among them, and the 7 failures are in the same four plain classes; with the RAMs protected (a merge of 2f4e8e1 and f66f4ab) 104 of 104 sampled RAM upsets in 13 classes and the 3 directed upsets pass, against 38 of 40 and 0 of 3 on the unprotected RAMs of 2ed012a; both negative checks held; the register plan was not rerun on the merge | `runs/faults-ram-2ed012a.md`, `make faults` |
+| Single upsets in protected state never reach the outputs | met for the triplicated registers and the distributed RAMs in simulation, open for four classes of plain registers | 219 of 226 register upsets pass at 2ed012a, as at aad2bff, every one in a triplicated class among them, and the 7 failures are in the same four plain classes; with the RAMs protected at 13ed7c3 104 of 104 sampled RAM upsets in 13 classes and the 3 directed upsets pass, against 38 of 40 and 0 of 3 on the unprotected RAMs of 2ed012a; both negative checks held; the register rows were not rerun at 13ed7c3 | `runs/faults-ram-13ed7c3.md`, `runs/faults-ram-2ed012a.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator with its RAMs in three copies: no result on seeds 1 to 3 at 2f4e8e1 with the default router, stopped after 35 to 50 minutes of routing, and 42.61, 42.62 and 45.64 with router2 (46.08, 46.46 and 46.83 with router2 and 54.57, 54.85 and 53.30 with the default router on the logic of a849741; 71.2 and 62.1 with the four builders), segment finder 96.45 and 90.73 at f66f4ab with its RAMs protected (98.20 and 94.63 at 67eea24, 91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-ram-2f4e8e1.md`, `runs/vote-gen-timing-a849741.md`, `runs/seg-ram-f66f4ab.md`, `runs/rev2-c4b6d2c.md` |
