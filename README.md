@@ -67,7 +67,7 @@ Runs outside CI:
 Each row names the run its figure comes from. The test results, synthesis
 and packing figures are from `.ci/run` on a clean clone of commit 13ed7c3,
 which passed in 11 minutes 11 seconds (68 suites, 0 failed, 4 known misses,
-no planted fault survived). Later commits change only this file. The data path follows revision 3 of the plan: slot groups of
+no planted fault survived). Later commits change only documents and run records. The data path follows revision 3 of the plan: slot groups of
 two crossings, a vote path sized for the mean rate whose words go straight
 into the histogram's ways before their own scan read, late words skipped
 and counted, and the shorter back-end schedule.
