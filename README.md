@@ -89,7 +89,7 @@ and counted, and the shorter back-end schedule.
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator with its RAMs in three copies: no result on seeds 1 to 3 at 2f4e8e1 with the default router, stopped after 35 to 50 minutes of routing, and 42.61, 42.62 and 45.64 with router2 (46.08, 46.46 and 46.83 with router2 and 54.57, 54.85 and 53.30 with the default router on the logic of a849741; 71.2 and 62.1 with the four builders), segment finder 96.45 and 90.73 at f66f4ab with its RAMs protected (98.20 and 94.63 at 67eea24, 91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-ram-2f4e8e1.md`, `runs/vote-gen-timing-a849741.md`, `runs/seg-ram-f66f4ab.md`, `runs/rev2-c4b6d2c.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
-| Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of a849741 (and of 1b467fd); four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/vote-gen-timing-a849741.md`, `runs/smoke-1b467fd.md` |
+| Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of 13ed7c3 (and of a849741 and 1b467fd); four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/smoke-fbc2fdc.md`, `runs/smoke-1b467fd.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at a849741 (and at 6b942b4) | `make four-state`, `runs/vote-gen-timing-a849741.md` |
 | Testbench covers 90 % of the RTL's lines | met by line count; `make coverage` exits 1 | 97.0 % of the top level's lines from 34 passing top-level cases at 6b942b4; three clock-loss cases timed out at 600 s in the coverage build and are left out | `runs/coverage-6b942b4.md` |
 
@@ -116,9 +116,12 @@ Size and timing
   LUT places, not the two that the project counts, so the vote generator's
   copies take about 18,400 LUT places each. The histogram planes fell from
   24,314 to 18,710 when the issue rule's compare changed from the sign of
-  the lead to a bound of 45; the old compare on the same tree gives the old
-  figure, the plane still places at 114.63 MHz alone on seed 1, and the
-  netlist smoke test has not been run on that netlist.
+  the lead to a bound of 45. The bound's carry chain lengthens the plane's
+  longest path, and ABC maps the rest of the plane to that slower target in
+  fewer, deeper LUTs. The mapping is proved equal to ABC's input, and the
+  plane's netlist equals the RTL in simulation
+  (`runs/hist-size-13ed7c3.md`). The plane still places at 114.63 MHz alone
+  on seed 1.
   Place and route at full size therefore has not run, and
   every clock, hold, the copy bands and the routed delays of the clock
   crossings are unchecked.
