@@ -32,7 +32,7 @@ fi
 
 # BUILD
 packages=(rtl/gen/dtt_constants_pkg.sv rtl/dtt_pkg.sv rtl/vote/vote_pkg.sv rtl/fit/fit_pkg.sv)
-sources=(rtl/common/ram_sdp.sv rtl/common/tmr_reg.sv
+sources=(rtl/common/ram_sdp.sv rtl/common/tmr_reg.sv rtl/common/ram_lut.sv
          $(ls rtl/vote/*.sv rtl/hist/*.sv rtl/peak/*.sv rtl/fit/*.sv | grep -v '_pkg\.sv$')
          rtl/corr/corr_ghost.sv rtl/corr/corr_match.sv rtl/corr/correlator.sv)
 # TRACE=1 adds FST tracing, and each case then writes $BUILD_DIR/waves/<case>.fst.
