@@ -256,6 +256,7 @@ module vote_gen
   logic        w_paired;
   logic        fetch_room;
   logic        buffer_done;
+  logic [4:0]  fetch_age;
 
   vote_pair u_pair (
     .clk          (clk),
@@ -281,7 +282,8 @@ module vote_gen
     .fetch_valid  (fetch_valid),
     .fetch        (fetch),
     .buffer_done  (buffer_done),
-    .buffer_quiet (buffer_quiet)
+    .buffer_quiet (buffer_quiet),
+    .fetch_age    (fetch_age)
   );
 
   // The raw entry of the pair stage's hit is on copy 0 in its first cycle there. It is kept here
@@ -297,47 +299,95 @@ module vote_gen
     if (w_fresh) w_raw <= raw0;
 
   // OWN STAGE
-  // The own crossings of the hit that leaves the pair stage wait here for a free own place.
-  logic [1:0]      job_valid;
-  vote_job_t [1:0] job;
-  logic [1:0]      job_done;
-  logic [1:0][3:0] job_place;
-  logic [1:0]      job_room;
-  logic            own_valid;
-  hit_t            own_hit;
-  logic [31:0]     own_ring;
-  vote_raw_t       own_raw;
-  logic [11:0]     own_base;
-  logic            own_load;
+  // The own crossings of the hit that leaves the pair stage wait here for a free own place. The
+  // job is prepared for the table one cycle ahead of each write that can take it, from the pair
+  // stage on the load and from the own stage while it waits. Its margin is kept as a count for
+  // a write in the next cycle, because the margin of a place saturates only at its write.
+  logic [1:0]        job_valid;
+  vote_job_t [1:0]   job;           // as the testbench logs the write
+  vote_prep_t [1:0]  job_prep;
+  logic [1:0]        job_done;
+  logic [1:0][3:0]   job_place;
+  logic [1:0]        job_room;
+  logic              free_next;     // free half of the first pick after a write in the next cycle
+  logic [12:0]       w_margin;      // margin of a write in the next cycle, pair stage
+  logic              own_valid;
+  logic              own_hold;
+  hit_t              own_hit;
+  logic [31:0]       own_ring;
+  vote_raw_t         own_raw;
+  logic [11:0]       own_base;
+  logic [8:0]        own_groups;
+  logic [12:0]       own_margin;
+  logic [6:0]        own_e;         // own_margin saturated
+  logic              own_load;
 
-  assign own_load = adv && w_valid && w_own_any;
-  assign adv      = !w_valid || ((!w_own_any || !own_valid || job_done[0]) && (!w_paired || buffer_done));
+  assign free_next = !(cycle[0] ^ cycle[2]);
+  assign own_load  = adv && w_valid && w_own_any;
+  assign own_hold  = own_valid && !job_done[0];
+  assign adv       = !w_valid || ((!w_own_any || !own_valid || job_done[0]) && (!w_paired || buffer_done));
+
+  always_ff @(posedge clk)
+    if (adv) w_margin <= write_margin(cycle + 13'd2, job_base(r_hit.stamp), position_groups(r_hit.column)[0][2:1]);
+    else     w_margin <= w_margin + 13'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) own_valid <= 1'b0;
-    else     own_valid <= own_load || (own_valid && !job_done[0]);
+    else     own_valid <= own_load || own_hold;
 
+  // The own stage takes the pair stage's hit whenever it does not hold a job of its own, which
+  // keeps the advance out of the enables. A hit that does not load leaves the stage empty.
   always_ff @(posedge clk)
-    if (own_load) begin
+    if (!own_hold) begin
       own_hit  <= w_hit;
       own_ring <= w_ring;
       own_raw  <= w_fresh ? raw0 : w_raw;
       own_base <= job_base(w_hit.stamp);
     end
 
+  // A waiting job is prepared again for the next cycle, from a registered margin. Otherwise the
+  // pair stage's hit is prepared, which is kept only when it loads. Both are prepared in every
+  // cycle, so that the hold, which waits for the free own place, only selects between them.
+  always_ff @(posedge clk) begin
+    logic [3:0]  first_pair;     // base[4:1]
+    logic [8:0]  groups;
+    logic [12:0] margin;
+
+    first_pair = job_base(w_hit.stamp)[4:1];
+    groups     = crossing_groups(w_ring, first_pair);
+    margin     = own_hold ? own_margin : w_margin;
+    if (!own_hold) own_groups <= groups;
+    own_margin <= margin + 13'd1;
+    own_e      <= saturate_margin(margin + 13'd1);
+    job_prep[0] <= own_hold
+                   ? prepare_job(own_hit.layer, own_hit.column, own_base[2:1], own_groups, own_e, free_next)
+                   : prepare_job(w_hit.layer, w_hit.column, first_pair[1:0], groups, saturate_margin(w_margin),
+                                 free_next);
+  end
+
   // WIDENING PATH
   // A widening handed out by the fetch buffer reads copy 1 (read stage), has its syndrome
   // registered (fix stage) and is corrected and written into a free widening place. It waits in
   // the fix stage while no such place is free, and the read stage and the buffer wait with it.
+  // Its job is prepared in the read stage and again in each cycle it waits in the fix stage. The
+  // fix stage takes the read stage's widening whenever it holds none.
   vote_widen_t  rd;
   logic         rd_moves;
+  logic [12:0]  rd_margin;      // margin of a write in the next cycle
   logic         fx_valid;
+  logic         fx_hold;
   vote_widen_t  fx;
   vote_raw_t    fx_raw;
   logic [17:0]  fx_x;
   logic [11:0]  fx_base;
+  logic [8:0]   fx_groups;
+  logic [12:0]  fx_margin;
+  logic [6:0]   fx_e;           // fx_margin saturated
+  logic [12:0]  buffer_count;   // cycle - 23 - 2 S
+  logic         buffer_odd;     // S[0]
 
   assign rd_moves   = rd_valid && (!fx_valid || job_done[1]);
+  assign fx_hold    = fx_valid && !job_done[1];
   assign fetch_room = (!rd_valid || rd_moves) && !rb_busy;
 
   always_ff @(posedge clk or posedge rst)
@@ -346,17 +396,53 @@ module vote_gen
       fx_valid <= 1'b0;
     end else begin
       rd_valid <= fetch_valid || (rd_valid && !rd_moves);
-      fx_valid <= rd_moves || (fx_valid && !job_done[1]);
+      fx_valid <= rd_moves || fx_hold;
+    end
+
+  // The margin of a widening is taken from its distance a to the start S of the buffer's hit, so
+  // that the fetch adds no subtraction of stamps. Its stamp S - a gives 2 base = 2 S - 2 a - 32
+  // + 2 (S[0] ^ a[0]).
+  always_ff @(posedge clk)
+    if (buffer_done) begin
+      buffer_count <= cycle - 13'd22 - {w_hit.start, 1'b0};
+      buffer_odd   <= w_hit.start[0];
+    end else begin
+      buffer_count <= buffer_count + 13'd1;
     end
 
   always_ff @(posedge clk) begin
+    logic [6:0] offset;
+
+    offset = {1'b0, fetch_age, 1'b0} - {5'd0, buffer_odd ^ fetch_age[0], 1'b0}
+             - 7'(position_groups(fetch.column)[0][2:1]);
+    if (fetch_valid) rd_margin <= buffer_count + 13'(signed'(offset));
+    else             rd_margin <= rd_margin + 13'd1;
+  end
+
+  always_ff @(posedge clk) begin
     if (fetch_valid) rd <= fetch;
-    if (rd_moves) begin
+    if (!fx_hold) begin
       fx      <= rd;
       fx_raw  <= raw1;
       fx_base <= job_base(rd.stamp);
       fx_x    <= place_crossings(rd.crossings, job_base(rd.stamp)[4:0]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [3:0]  first_pair;     // base[4:1]
+    logic [8:0]  groups;
+    logic [12:0] margin;
+
+    first_pair = job_base(rd.stamp)[4:1];
+    groups     = crossing_groups(rd.crossings, first_pair);
+    margin     = fx_hold ? fx_margin : rd_margin;
+    if (!fx_hold) fx_groups <= groups;
+    fx_margin <= margin + 13'd1;
+    fx_e      <= saturate_margin(margin + 13'd1);
+    job_prep[1] <= fx_hold
+                   ? prepare_job(fx.layer, fx.column, fx_base[2:1], fx_groups, fx_e, free_next)
+                   : prepare_job(rd.layer, rd.column, first_pair[1:0], groups, saturate_margin(rd_margin), free_next);
   end
 
   // TABLE WRITES
@@ -416,7 +502,7 @@ module vote_gen
     .rst       (rst),
     .cycle     (cycle),
     .job_valid (job_valid),
-    .job       (job),
+    .job       (job_prep),
     .job_done  (job_done),
     .job_place (job_place),
     .job_room  (job_room),
@@ -467,7 +553,7 @@ module vote_gen
     .pulse (evt)
   );
 
-  wire unused = ^{SL[0], rst_tmr, a2_fixed[112], w_hit.start, w_hit.fine, w_window, w_slot, fx.fine, fx.stamp,
+  wire unused = ^{SL[0], rst_tmr, job, a2_fixed[112], w_hit.start, w_hit.fine, w_window, w_slot, fx.fine, fx.stamp,
                   w_store, own_fixed[112], fx_fixed[112], job_room, own_hit.start, own_hit.fine, fx.crossings};
 
 endmodule

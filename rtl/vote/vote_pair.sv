@@ -32,7 +32,8 @@ module vote_pair
   output logic                 fetch_valid,
   output vote_widen_t          fetch,
   output logic                 buffer_done,    // the buffer is empty at the end of this cycle
-  output logic                 buffer_quiet    // registered, no widening is handed out in this cycle
+  output logic                 buffer_quiet,   // registered, no widening is handed out in this cycle
+  output logic [4:0]           fetch_age       // distance of the widening's stamp to the hit's start
 );
 
   // PLACE MEMORIES, bank {layer, column mod 4}, row column / 4
@@ -212,6 +213,19 @@ module vote_pair
   logic [31:0]      late;
   logic [1:0]       own_live;
   logic             own_newer;
+
+  function automatic logic at_most_one(input logic [31:0] v);
+    logic seen;
+    logic two;
+
+    seen = 1'b0;
+    two  = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      two  |= seen && v[i];
+      seen |= v[i];
+    end
+    return !two;
+  endfunction
 
   // x < y
   function automatic logic less(input logic [4:0] x, input logic [4:0] y);
@@ -507,6 +521,7 @@ module vote_pair
   logic [31:0]       first;           // lowest bit of remain
   logic [31:0]       first_place;
   logic              remain_any;
+  logic              remain_last;     // at most one place remains
   logic              load_buffer;
   logic [31:0]       remain_next;
 
@@ -533,7 +548,7 @@ module vote_pair
   end
 
   assign fetch_valid = remain_any && fetch_room;
-  assign buffer_done = !remain_any || (fetch_valid && (remain & ~first) == '0);
+  assign buffer_done = !remain_any || (fetch_valid && remain_last);
   assign load_buffer = adv && w_valid && w_paired;
   assign remain_next = remain & ~first;
 
@@ -543,24 +558,27 @@ module vote_pair
       first_place[2 * b + 1] = first[2 * b + 32'(buffer_newer[b])];
     end
 
-  // remain_any and the lowest bit are kept in registers, because the advance and the table read
-  // depend on them.
+  // remain_any, remain_last and the lowest bit are kept in registers, because the advance and
+  // the table read depend on them.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       remain       <= '0;
       remain_any   <= 1'b0;
+      remain_last  <= 1'b0;
       first        <= '0;
       buffer_quiet <= 1'b0;
     end else begin
       if (load_buffer) begin
-        remain     <= order_new;
-        remain_any <= bank_new != '0;
+        remain      <= order_new;
+        remain_any  <= bank_new != '0;
+        remain_last <= at_most_one(has_new);
         for (int b = 0; b < 16; b++)
           first[2 * b +: 2] <= bank_first[b] ? {!order_new[2 * b], order_new[2 * b]} : 2'b00;
       end else if (fetch_valid) begin
-        remain     <= remain_next;
-        remain_any <= remain_next != '0;
-        first      <= lowest32(remain_next);
+        remain      <= remain_next;
+        remain_any  <= remain_next != '0;
+        remain_last <= at_most_one(remain_next);
+        first       <= lowest32(remain_next);
       end
       buffer_quiet <= !load_buffer && !remain_any;
     end
@@ -584,7 +602,6 @@ module vote_pair
   // Widening of the first place
   always_comb begin
     logic [15:0] gain_fold;
-    logic [4:0]  fetch_age;
     logic        forward;
 
     fetch     = '0;

@@ -177,6 +177,230 @@ package vote_pkg;
     return result;
   endfunction
 
+  // OFFER OF ONE GROUP OF A TABLE PLACE, as the next pick sees it
+  typedef struct packed {
+    logic [3:0]      group;
+    logic [1:0]      valid;      // pending, by word
+    logic [1:0]      urgent;     // offered and urgent
+    logic [1:0]      normal;     // offered and not urgent
+    logic [1:0][2:0] port;
+    logic [1:0][7:0] ports;      // port, one-hot
+  } vote_offer_t;
+
+  // JOB PREPARED FOR THE TABLE, everything that the place taking it registers
+  typedef struct packed {
+    logic [6:0]      margin;     // margin of the place's second pick
+    logic            delta;
+    logic            two;
+    logic [1:0][2:0] port;
+    logic [1:0]      half;
+    logic [17:0]     dropped;    // words past their read at the write, 2 g + i
+    vote_offer_t     a;
+    vote_offer_t     b;
+    logic [8:0]      tail;
+  } vote_prep_t;
+
+  // Margin of the first pick after a table write in cycle c, 13 bits
+  function automatic logic [12:0] write_margin(input logic [12:0] c, input logic [11:0] base,
+                                               input logic [1:0] pg_high);
+    return c + 13'd1 - 13'd58 - {base, 1'b0} - 13'(pg_high);
+  endfunction
+
+  // Margins of a place are 7-bit two's complement, saturated at -64 and 63
+  function automatic logic [6:0] saturate_margin(input logic [12:0] margin);
+    if (margin[12] && margin[11:6] != '1)       return 7'h40;
+    else if (!margin[12] && margin[11:6] != '0) return 7'h3f;
+    else                                        return margin[6:0];
+  endfunction
+
+  function automatic logic [6:0] step_margin(input logic [6:0] e);
+    return e == 7'd63 ? e : e + 7'd1;
+  endfunction
+
+  // group_past(e, delta) holds e - delta >= 4 g for each slot group g, flags indexed 2 g + i: the
+  // words of position group i are at or past their read when issued two cycles after a pick
+  // with margin e.
+  function automatic logic [17:0] group_past(input logic [6:0] e, input logic delta);
+    logic [9:0]  reached;    // e / 4 >= g
+    logic [17:0] result;
+
+    for (int q = 0; q < 16; q++)
+      if (e[5:2] == 4'(q))
+        for (int g = 0; g < 10; g++) reached[g] = q >= g;
+    for (int g = 0; g < 9; g++) begin
+      result[2 * g]     = !e[6] && reached[g];
+      result[2 * g + 1] = !e[6] && (delta ? reached[g + 1] || (reached[g] && e[1:0] != '0) : reached[g]);
+    end
+    return result;
+  endfunction
+
+  // The words of group g are past their read for g < reach and urgent for g <= reach, with
+  // reach = floor((e - delta) / 4) + 1, signed.
+  function automatic logic [1:0][5:0] group_reach(input logic [6:0] e, input logic delta);
+    logic [5:0] quarter;
+
+    quarter = 6'(signed'(e[6:2])) + 6'd1;
+    return {delta && e[1:0] == '0 ? quarter - 6'd1 : quarter, quarter};
+  endfunction
+
+  function automatic logic group_below(input logic [3:0] group, input logic [5:0] limit);
+    return signed'({2'b00, group}) < signed'(limit);
+  endfunction
+
+  function automatic vote_offer_t group_offer(input logic [3:0] group, input logic [1:0] valid,
+                                              input logic [1:0][5:0] limit, input logic [1:0][2:0] port0,
+                                              input logic [1:0] half0, input logic free);
+    vote_offer_t result;
+
+    result.group = group;
+    result.valid = valid;
+    for (int i = 0; i < 2; i++) begin
+      logic ok;
+      logic urgent;
+
+      ok     = valid[i] && (half0[i] ^ group[0]) == free;
+      urgent = group_below(group, limit[i]) || {2'b00, group} == limit[i];
+      result.urgent[i] = ok && urgent;
+      result.normal[i] = ok && !urgent;
+      result.port[i]   = port0[i] + {group[1:0], 1'b0};
+      for (int p = 0; p < 8; p++) result.ports[i][p] = result.port[i] == 3'(p);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] encode9(input logic [8:0] onehot);
+    logic [3:0] result;
+
+    result = '0;
+    for (int g = 0; g < 9; g++)
+      if (onehot[g]) result |= 4'(g);
+    return result;
+  endfunction
+
+  function automatic logic [8:0] lowest9(input logic [8:0] v);
+    logic [8:0] result;
+    logic       seen;
+
+    seen = 1'b0;
+    for (int g = 0; g < 9; g++) begin
+      result[g] = v[g] && !seen;
+      seen |= v[g];
+    end
+    return result;
+  endfunction
+
+  // Offer of the group picked by a one-hot vector, urgent where the group's mask bit is set. The
+  // port is selected by the group's position in its quad, so that no adder follows the pick.
+  function automatic vote_offer_t masked_offer(input logic [8:0] onehot, input logic [1:0] valid,
+                                               input logic [1:0][8:0] urgent_at, input logic [1:0][2:0] port0,
+                                               input logic [1:0] half0, input logic free);
+    vote_offer_t result;
+    logic [3:0]  quad;       // group mod 4, one-hot, 0 when no group is picked
+
+    quad[0] = onehot[0] || onehot[4] || onehot[8] || onehot == '0;
+    quad[1] = onehot[1] || onehot[5];
+    quad[2] = onehot[2] || onehot[6];
+    quad[3] = onehot[3] || onehot[7];
+    result.group = encode9(onehot);
+    result.valid = valid;
+    for (int i = 0; i < 2; i++) begin
+      logic ok;
+      logic urgent;
+
+      ok     = valid[i] && (half0[i] ^ (quad[1] || quad[3])) == free;
+      urgent = (onehot & urgent_at[i]) != '0;
+      result.urgent[i] = ok && urgent;
+      result.normal[i] = ok && !urgent;
+      result.port[i]   = '0;
+      for (int q = 0; q < 4; q++)
+        if (quad[q]) result.port[i] |= port0[i] + 3'(2 * q);
+      for (int p = 0; p < 8; p++) result.ports[i][p] = result.port[i] == 3'(p);
+    end
+    return result;
+  endfunction
+
+  // Slot groups of a job with a crossing, from its ring of 32 and base[4:1]
+  function automatic logic [8:0] crossing_groups(input logic [31:0] ring, input logic [3:0] first_pair);
+    logic [15:0] pairs;
+    logic [8:0]  groups;
+
+    for (int j = 0; j < 16; j++) pairs[j] = ring[2 * j] || ring[2 * j + 1];
+    for (int g = 0; g < 9; g++) groups[g] = pairs[4'(g) + first_pair];
+    return groups;
+  endfunction
+
+  // e >= j for a 7-bit signed margin and a constant j, as plain logic rather than a carry chain
+  function automatic logic margin_at_least(input logic [6:0] e, input int j);
+    logic [6:0] biased;
+    int         level;
+    logic       result;
+
+    biased = {!e[6], e[5:0]};
+    level  = j + 64;
+    if (level <= 0)  return 1'b1;
+    if (level > 127) return 1'b0;
+    result = 1'b1;
+    for (int i = 0; i < 7; i++)
+      result = level[i] ? biased[i] && result : biased[i] || result;
+    return result;
+  endfunction
+
+  // A job as a table write puts it into a place: the margin e of the first pick, the words
+  // already past their read dropped, the first two groups left and their offers.
+  function automatic vote_prep_t prepare_job(input logic [1:0] layer, input logic [5:0] column,
+                                             input logic [1:0] g0, input logic [8:0] hit_groups,
+                                             input logic [6:0] e, input logic free);
+    vote_prep_t      prep;
+    logic [1:0][2:0] pg;
+    logic [1:0][8:0] urgent_at;
+    logic [17:0]     words;
+    logic [17:0]     closed;
+    logic [17:0]     left;
+    logic [8:0]      groups;
+    logic [8:0]      first;
+    logic [8:0]      second;
+    logic [1:0]      a_valid;
+    logic [1:0]      b_valid;
+
+    pg         = position_groups(column);
+    prep.two   = pg[0] != pg[1];
+    prep.delta = pg[0][2:1] != pg[1][2:1];
+    for (int i = 0; i < 2; i++) begin
+      prep.port[i] = {pg[i][0], 2'b00} + 3'(layer) + {g0, 1'b0} + {pg[i][2:1], 1'b0} + 3'(pg[i][2:1]);
+      prep.half[i] = pg[i][1] ^ g0[0];
+    end
+    prep.margin = step_margin(e);
+
+    // A word of group g is past its read when e >= 4 g + d and urgent when e >= 4 g - 4 + d,
+    // with d = 1 for the high word of a job whose second position group reads a cycle later.
+    for (int g = 0; g < 9; g++) begin
+      closed[2 * g]       = margin_at_least(e, 4 * g);
+      closed[2 * g + 1]   = prep.delta ? margin_at_least(e, 4 * g + 1) : margin_at_least(e, 4 * g);
+      urgent_at[0][g]     = margin_at_least(e, 4 * g - 4);
+      urgent_at[1][g]     = prep.delta ? margin_at_least(e, 4 * g - 3) : margin_at_least(e, 4 * g - 4);
+      words[2 * g]        = hit_groups[g];
+      words[2 * g + 1]    = hit_groups[g] && prep.two;
+    end
+    left         = words & ~closed;
+    prep.dropped = words & closed;
+
+    for (int g = 0; g < 9; g++) groups[g] = left[2 * g] || left[2 * g + 1];
+    first     = lowest9(groups);
+    second    = lowest9(groups & ~first);
+    prep.tail = groups & ~first & ~second;
+    for (int i = 0; i < 2; i++) begin
+      a_valid[i] = 1'b0;
+      b_valid[i] = 1'b0;
+      for (int g = 0; g < 9; g++) begin
+        a_valid[i] |= first[g] && left[2 * g + i];
+        b_valid[i] |= second[g] && left[2 * g + i];
+      end
+    end
+    prep.a = masked_offer(first, a_valid, urgent_at, prep.port, prep.half, free);
+    prep.b = masked_offer(second, b_valid, urgent_at, prep.port, prep.half, free);
+    return prep;
+  endfunction
+
   // Place record of a job. The drift crossing of slot u is k = (even ? 16 : 15) - u, and an end
   // with move point m has moved when k >= m, that is when u < max(0, (even ? 17 : 16) - m).
   // Only the slots of the window [T - 15, T] can be set in x, so k never wraps there.

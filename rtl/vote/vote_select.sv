@@ -8,7 +8,7 @@ module vote_select
 
   // WRITES, own places 0 to 15 and widening places 16 to 31
   input  logic [1:0]           job_valid,      // own, widening
-  input  vote_job_t [1:0]      job,
+  input  vote_prep_t [1:0]     job,            // prepared for a write in this cycle
   output logic [1:0]           job_done,       // written in this cycle
   output logic [1:0][3:0]      job_place,
   output logic [1:0]           job_room,       // a place of the kind is free
@@ -24,91 +24,6 @@ module vote_select
 
   localparam int N_PLACE = 32;
 
-  // One group of a place as the next pick offers it
-  typedef struct packed {
-    logic [3:0]      group;
-    logic [1:0]      valid;      // pending, by word
-    logic [1:0]      urgent;     // offered and urgent
-    logic [1:0]      normal;     // offered and not urgent
-    logic [1:0][2:0] port;
-    logic [1:0][7:0] ports;      // port, one-hot
-  } offer_t;
-
-  // Margins are 7-bit two's complement, saturated at -64 and 63. past(e, delta) holds
-  // e - delta >= 4 g for each slot group g, flags indexed 2 g + i: the words of position group i
-  // are at or past their read when issued two cycles after a pick with margin e.
-  function automatic logic [17:0] past(input logic [6:0] e, input logic delta);
-    logic [9:0]  reached;    // e / 4 >= g
-    logic [17:0] result;
-
-    for (int q = 0; q < 16; q++)
-      if (e[5:2] == 4'(q))
-        for (int g = 0; g < 10; g++) reached[g] = q >= g;
-    for (int g = 0; g < 9; g++) begin
-      result[2 * g]     = !e[6] && reached[g];
-      result[2 * g + 1] = !e[6] && (delta ? reached[g + 1] || (reached[g] && e[1:0] != '0) : reached[g]);
-    end
-    return result;
-  endfunction
-
-  function automatic logic [6:0] step_margin(input logic [6:0] e);
-    return e == 7'd63 ? e : e + 7'd1;
-  endfunction
-
-  // The words of group g are past their read for g < reach and urgent for g <= reach, with
-  // reach = floor((e - delta) / 4) + 1, signed.
-  function automatic logic [1:0][5:0] reach(input logic [6:0] e, input logic delta);
-    logic [5:0] quarter;
-
-    quarter = 6'(signed'(e[6:2])) + 6'd1;
-    return {delta && e[1:0] == '0 ? quarter - 6'd1 : quarter, quarter};
-  endfunction
-
-  function automatic logic below(input logic [3:0] group, input logic [5:0] limit);
-    return signed'({2'b00, group}) < signed'(limit);
-  endfunction
-
-  function automatic offer_t offer(input logic [3:0] group, input logic [1:0] valid, input logic [1:0][5:0] limit,
-                                   input logic [1:0][2:0] port0, input logic [1:0] half0, input logic free);
-    offer_t result;
-
-    result.group = group;
-    result.valid = valid;
-    for (int i = 0; i < 2; i++) begin
-      logic ok;
-      logic urgent;
-
-      ok     = valid[i] && (half0[i] ^ group[0]) == free;
-      urgent = below(group, limit[i]) || {2'b00, group} == limit[i];
-      result.urgent[i] = ok && urgent;
-      result.normal[i] = ok && !urgent;
-      result.port[i]   = port0[i] + {group[1:0], 1'b0};
-      for (int p = 0; p < 8; p++) result.ports[i][p] = result.port[i] == 3'(p);
-    end
-    return result;
-  endfunction
-
-  function automatic logic [3:0] encode9(input logic [8:0] onehot);
-    logic [3:0] result;
-
-    result = '0;
-    for (int g = 0; g < 9; g++)
-      if (onehot[g]) result |= 4'(g);
-    return result;
-  endfunction
-
-  function automatic logic [8:0] lowest9(input logic [8:0] v);
-    logic [8:0] result;
-    logic       seen;
-
-    seen = 1'b0;
-    for (int g = 0; g < 9; g++) begin
-      result[g] = v[g] && !seen;
-      seen |= v[g];
-    end
-    return result;
-  endfunction
-
   // Free half in the issue cycle of the next pick, two cycles after it
   logic [2:0] scan_x;
   logic       free_half;
@@ -117,36 +32,14 @@ module vote_select
   assign free_half = !(scan_x[0] ^ scan_x[2]);
 
   // WRITE SIDE
-  // The lowest free place of the kind takes the job. Its margin is that of the first pick that
-  // sees it, in the next cycle, and the words that are already past their read are dropped here.
-  // Everything a place registers from a job is prepared once per kind.
+  // The lowest free place of the kind takes the job, which comes prepared for the write: the
+  // words already past their read are dropped, and the offers are those of the first pick.
   logic [N_PLACE-1:0]         occ;
   logic [1:0][15:0]           free_first;
-  logic [1:0][6:0]            new_e;         // margin of the second pick
-  logic [1:0]                 new_delta;
-  logic [1:0]                 new_two;
-  logic [1:0][1:0][2:0]       new_port;
-  logic [1:0][1:0]            new_half;
-  logic [1:0][4:0]            new_dropped;
-  offer_t [1:0]               new_a;
-  offer_t [1:0]               new_b;
-  logic [1:0][8:0]            new_tail;
 
   always_comb
     for (int s = 0; s < 2; s++) begin
-      logic [15:0]       free;
-      logic [1:0][2:0]   pg;
-      logic [1:0]        g0;
-      logic [12:0]       margin;
-      logic [6:0]        e;
-      logic [17:0]       words;
-      logic [17:0]       closed;
-      logic [17:0]       left;
-      logic [8:0]        groups;
-      logic [8:0]        first;
-      logic [8:0]        second;
-      logic [1:0]        a_valid;
-      logic [1:0]        b_valid;
+      logic [15:0] free;
 
       free          = ~occ[16 * s +: 16];
       free_first[s] = 16'(lowest32({16'd0, free}));
@@ -155,45 +48,6 @@ module vote_select
       job_place[s]  = '0;
       for (int q = 0; q < 16; q++)
         if (free_first[s][q]) job_place[s] |= 4'(q);
-
-      pg     = position_groups(job[s].column);
-      g0     = job[s].base[2:1];
-      new_two[s]   = pg[0] != pg[1];
-      new_delta[s] = pg[0][2:1] != pg[1][2:1];
-      for (int i = 0; i < 2; i++) begin
-        new_port[s][i] = {pg[i][0], 2'b00} + 3'(job[s].layer) + {g0[1:0], 1'b0} + {pg[i][2:1], 1'b0}
-                         + 3'(pg[i][2:1]);
-        new_half[s][i] = pg[i][1] ^ g0[0];
-      end
-
-      margin = cycle + 13'd1 - 13'd58 - {job[s].base, 1'b0} - 13'(pg[0][2:1]);
-      if (margin[12] && margin[11:6] != '1)       e = 7'h40;
-      else if (!margin[12] && margin[11:6] != '0) e = 7'h3f;
-      else                                        e = margin[6:0];
-      new_e[s] = step_margin(e);
-
-      for (int g = 0; g < 9; g++) begin
-        words[2 * g]     = job[s].x[2 * g] | job[s].x[2 * g + 1];
-        words[2 * g + 1] = words[2 * g] && new_two[s];
-      end
-      closed         = past(e, new_delta[s]);
-      left           = words & ~closed;
-      new_dropped[s] = 5'($countones(words & closed));
-
-      for (int g = 0; g < 9; g++) groups[g] = left[2 * g] || left[2 * g + 1];
-      first       = lowest9(groups);
-      second      = lowest9(groups & ~first);
-      new_tail[s] = groups & ~first & ~second;
-      for (int i = 0; i < 2; i++) begin
-        a_valid[i] = 1'b0;
-        b_valid[i] = 1'b0;
-        for (int g = 0; g < 9; g++) begin
-          a_valid[i] |= first[g] && left[2 * g + i];
-          b_valid[i] |= second[g] && left[2 * g + i];
-        end
-      end
-      new_a[s] = offer(encode9(first), a_valid, reach(e, new_delta[s]), new_port[s], new_half[s], free_half);
-      new_b[s] = offer(encode9(second), b_valid, reach(e, new_delta[s]), new_port[s], new_half[s], free_half);
     end
 
   // PLACES
@@ -211,8 +65,8 @@ module vote_select
   logic [N_PLACE-1:0]            stay_q;       // the head group keeps a word, offer A
   logic [N_PLACE-1:0]            a_head;       // A is the group offered in the pick before
   logic [N_PLACE-1:0][1:0]       won_q;
-  offer_t [N_PLACE-1:0]          a_q;
-  offer_t [N_PLACE-1:0]          b_q;
+  vote_offer_t [N_PLACE-1:0]     a_q;
+  vote_offer_t [N_PLACE-1:0]     b_q;
   logic [N_PLACE-1:0][8:0]       tail;
   logic [N_PLACE-1:0][3:0]       head;
   logic [N_PLACE-1:0][1:0]       dropped;
@@ -244,8 +98,8 @@ module vote_select
     logic [3:0]  b_group;
     logic [1:0]  b_valid;
     logic [8:0]  tail_next;
-    offer_t      a_next;
-    offer_t      b_next;
+    vote_offer_t a_next;
+    vote_offer_t b_next;
 
     assign write = job_done[S] && free_first[S][k % 16];
     assign stay  = stay_q[k];
@@ -277,9 +131,9 @@ module vote_select
     // The head group is A again if a word of it is left at the next pick, and the later groups
     // move up by one for each of: B was offered, the head group is left empty.
     always_comb begin
-      limit    = reach(margin_e[k], delta[k]);
+      limit    = group_reach(margin_e[k], delta[k]);
       for (int i = 0; i < 2; i++) begin
-        head_closed[i] = below(head[k], limit[i]);
+        head_closed[i] = group_below(head[k], limit[i]);
         kept[i]        = head_valid[i] && !head_closed[i];
       end
       c_onehot = lowest9(tail[k]);
@@ -311,8 +165,8 @@ module vote_select
           tail_next = tail[k] & ~c_onehot & ~d_onehot;
         end
       endcase
-      a_next = offer(a_group, a_valid, limit, port0[k], half0[k], free_half);
-      b_next = offer(b_group, b_valid, limit, port0[k], half0[k], free_half);
+      a_next = group_offer(a_group, a_valid, limit, port0[k], half0[k], free_half);
+      b_next = group_offer(b_group, b_valid, limit, port0[k], half0[k], free_half);
 
       // The A word just won is gone if A is this pick's group.
       if (kept != '0) begin
@@ -340,16 +194,16 @@ module vote_select
         occ[k]   <= write || (occ[k] && keep);
         won_q[k] <= won;
         if (write) begin
-          margin_e[k] <= new_e[S];
-          delta[k]    <= new_delta[S];
-          two[k]      <= new_two[S];
-          port0[k]    <= new_port[S];
-          half0[k]    <= new_half[S];
+          margin_e[k] <= job[S].margin;
+          delta[k]    <= job[S].delta;
+          two[k]      <= job[S].two;
+          port0[k]    <= job[S].port;
+          half0[k]    <= job[S].half;
           stay_q[k]   <= 1'b1;
           a_head[k]   <= 1'b0;
-          a_q[k]      <= new_a[S];
-          b_q[k]      <= new_b[S];
-          tail[k]     <= new_tail[S];
+          a_q[k]      <= job[S].a;
+          b_q[k]      <= job[S].b;
+          tail[k]     <= job[S].tail;
           dropped[k]  <= '0;
         end else begin
           margin_e[k] <= step_margin(margin_e[k]);
@@ -437,10 +291,10 @@ module vote_select
       skipped       <= '0;
     end else begin
       dropped_q <= dropped;
-      for (int s = 0; s < 2; s++) new_dropped_q[s] <= job_done[s] ? new_dropped[s] : 5'd0;
+      for (int s = 0; s < 2; s++) new_dropped_q[s] <= job_done[s] ? 5'($countones(job[s].dropped)) : 5'd0;
       skipped <= 7'($countones(dropped_q)) + 7'(new_dropped_q[0]) + 7'(new_dropped_q[1]);
     end
 
-  wire unused = scan_x[1];
+  wire unused = ^{scan_x[1], cycle[12:3]};
 
 endmodule
