@@ -34,8 +34,11 @@ module vote_select
   // WRITE SIDE
   // The lowest free place of the kind takes the job, which comes prepared for the write: the
   // words already past their read are dropped, and the offers are those of the first pick.
+  // The room of a kind gates the stages in front of the table, so it is taken from kept ORs
+  // over groups of four places rather than from the prefix ORs of the lowest free place.
   logic [N_PLACE-1:0]         occ;
   logic [1:0][15:0]           free_first;
+  (* keep *) logic [1:0][3:0] free_quad;
 
   always_comb
     for (int s = 0; s < 2; s++) begin
@@ -43,7 +46,8 @@ module vote_select
 
       free          = ~occ[16 * s +: 16];
       free_first[s] = 16'(lowest32({16'd0, free}));
-      job_room[s]   = free != '0;
+      for (int q = 0; q < 4; q++) free_quad[s][q] = free[4 * q +: 4] != '0;
+      job_room[s]   = free_quad[s] != '0;
       job_done[s]   = job_valid[s] && job_room[s];
       job_place[s]  = '0;
       for (int q = 0; q < 16; q++)
