@@ -246,8 +246,17 @@ select between them. The port of each word of A and B is registered one-hot.
 The two words of a group always go to different ports, so a place offers at
 most one word per port. Each port ranks 64 entries (urgent places 0 to 31, then the others) in
 a tree of groups of four. The winner's place, position group and slot group
-(``sel_group``) are registered together for the builders. A job is prepared
-once per kind and copied into the place that takes it.
+(``sel_group``) are registered together for the builders.
+
+A job comes to the table prepared, so that the write only copies registers
+into the place that takes it. Its margin, the words past their read, its first
+two groups and their offers are prepared in the cycle before each write that
+can take it: in the cycle that loads the own stage or the widening fix stage,
+from the values that load it, and again in every cycle in which the job waits
+there. The margin of a waiting job is kept as a 13-bit count for a write in
+the next cycle and is saturated only at the write, as the place's margin
+starts from the saturated value. A widening's count follows from its distance
+``S - T`` to the start of the buffer's hit, so the fetch subtracts no stamps.
 
 Word builders
 -------------
