@@ -319,7 +319,7 @@ module vote_gen
   // stage on the load and from the own stage while it waits. Its margin is kept as a count for
   // a write in the next cycle, because the margin of a place saturates only at its write.
   logic [1:0]        job_valid;
-  vote_job_t [1:0]   job;           // as the testbench logs the write
+  vote_job_t [1:0]   job;           // unprepared, as the testbench logs the write
   vote_prep_t [1:0]  job_prep;
   logic [1:0]        job_done;
   logic [1:0][3:0]   job_place;
@@ -519,6 +519,7 @@ module vote_gen
     .flush     (flush),
     .job_valid (job_valid),
     .job       (job_prep),
+    .job_plain (job),
     .job_done  (job_done),
     .job_place (job_place),
     .job_room  (job_room),
@@ -569,7 +570,7 @@ module vote_gen
     .pulse (evt)
   );
 
-  wire unused = ^{SL[0], rst_tmr, job, a2_fixed[112], w_hit.start, w_hit.fine, w_window, w_slot, fx.fine, fx.stamp,
+  wire unused = ^{SL[0], rst_tmr, a2_fixed[112], w_hit.start, w_hit.fine, w_window, w_slot, fx.fine, fx.stamp,
                   w_store, own_fixed[112], fx_fixed[112], job_room, own_hit.start, own_hit.fine, fx.crossings};
 
 endmodule
