@@ -301,49 +301,41 @@ module vote_select
 
   // DROPS
   // A job written in the cycle in which the count steps was prepared under the old count. Its
-  // words past their read are counted again in the flush cycle, from the count of its write, so
-  // that evt[4] does not depend on when the job was prepared.
-  logic [63:0]     dropped_q;
-  logic [1:0][4:0] new_dropped_q;
-  vote_job_t [1:0] step_job;
-  logic [12:0]     step_cycle;
-  logic [1:0]      step_done;
-  logic [1:0][4:0] step_dropped;
+  // words past their read are found again from the count of its write and counted in the flush
+  // cycle in place of the prepared ones, so that evt[4] does not depend on when the job was
+  // prepared. The margin and the flags are taken in the cycle of the write and only counted in
+  // the next, which keeps both halves short.
+  logic [63:0]      dropped_q;
+  logic [1:0][4:0]  new_dropped_q;
+  logic [1:0][17:0] step_closed;    // words past their read from the count of the write
 
-  always_ff @(posedge clk) begin
-    step_job   <= job_plain;
-    step_cycle <= cycle;
-  end
-
-  always_comb
+  always_ff @(posedge clk)
     for (int s = 0; s < 2; s++) begin
       logic [1:0][2:0] pg;
       logic [6:0]      e;
       logic [17:0]     words;
 
-      pg = position_groups(step_job[s].column);
-      e  = saturate_margin(write_margin(step_cycle, step_job[s].base, pg[0][2:1]));
+      pg = position_groups(job_plain[s].column);
+      e  = saturate_margin(write_margin(cycle, job_plain[s].base, pg[0][2:1]));
       for (int g = 0; g < 9; g++) begin
-        words[2 * g]     = step_job[s].x[2 * g] | step_job[s].x[2 * g + 1];
+        words[2 * g]     = job_plain[s].x[2 * g] | job_plain[s].x[2 * g + 1];
         words[2 * g + 1] = words[2 * g] && pg[0] != pg[1];
       end
-      step_dropped[s] = step_done[s] ? 5'($countones(words & group_past(e, pg[0][2:1] != pg[1][2:1]))) : 5'd0;
+      step_closed[s] <= job_done[s] && !flush ? words & group_past(e, pg[0][2:1] != pg[1][2:1]) : '0;
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       dropped_q     <= '0;
       new_dropped_q <= '0;
-      step_done     <= '0;
       skipped       <= '0;
     end else begin
       dropped_q <= dropped;
       for (int s = 0; s < 2; s++) new_dropped_q[s] <= job_done[s] && !flush ? 5'($countones(job[s].dropped)) : 5'd0;
-      step_done <= job_done & ~{2{flush}};
       skipped   <= 7'($countones(dropped_q))
-                   + (flush ? 7'(step_dropped[0]) + 7'(step_dropped[1]) : 7'(new_dropped_q[0]) + 7'(new_dropped_q[1]));
+                   + (flush ? 7'($countones(step_closed)) : 7'(new_dropped_q[0]) + 7'(new_dropped_q[1]));
     end
 
-  wire unused = ^{scan_x[1], step_job[0].layer, step_job[1].layer};
+  wire unused = ^{scan_x[1], job_plain[0].layer, job_plain[1].layer};
 
 endmodule
