@@ -285,6 +285,14 @@ The offers of the next pick are registers that the flush leaves alone, so
 that no gate is added to the end of the pick loop. They still hold the old
 count's words for one more pick, and that pick is not issued.
 
+The jobs prepared for the table go with their stages. A job prepared in the
+flush cycle is never written, because its stage is empty after the flush,
+and a job written in the flush cycle is emptied with every other place. A job
+written in the cycle of the step was prepared under the old count. Its place
+is emptied as well, and its words past their read are counted again in the
+flush cycle from the count of its write, which keeps ``evt[4]`` independent of
+when a job is prepared.
+
 Hits still queued in the lane FIFOs are then released under the new count
 as usual, some of them as late releases. A hit stored before the step stays
 in the store and can pair with later hits, which vote only crossings of their
@@ -476,7 +484,9 @@ Rules fixed here
   late crossings as ``late_pair_votes``.
 - ``evt[4]`` counts dropped flags, the model's ``skipped_words``. A dropped
   word whose mask would have been empty is counted as well. The words that a
-  step of the count empties from the table are not counted.
+  step of the count empties from the table are not counted. The words of a job
+  written in the cycle of the step that are past their read under the new
+  count are counted.
 
 Verification
 ------------
@@ -609,109 +619,79 @@ is full.
 Resources and timing
 --------------------
 
-The unit was synthesised alone with ``flow/synth.sh vote_gen OUT -GSL=0`` and
-placed and routed out of context with
-``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
-static --seed N --pre-pack flow/ooc_clocks.py`` at a849741, and synthesised
-and placed again at 2f4e8e1 with three copies of every distributed RAM
-(``runs/vote-ram-2f4e8e1.md``). The revision-2 figures are those of its last
-run (four builders).
+The unit is synthesised alone with ``flow/synth.sh vote_gen OUT -GSL=0`` and
+placed and routed out of context with ``nextpnr-ecp5 --85k --package CABGA381
+--speed 8 --out-of-context --placer static --seed N --pre-pack
+flow/ooc_clocks.py``. The figures are those of f88e0b8
+(``runs/vote-prep-f88e0b8.md``).
 
 .. list-table::
    :header-rows: 1
 
    * - Resource, one superlayer
-     - Revision 2
-     - a849741
-     - 2f4e8e1
+     - f88e0b8
      - Budget
    * - LUT4 (logic)
-     - 12,272
-     - 28,653
-     - 32,624
+     - 33,070
      -
    * - CCU2C (carry, two LUTs each)
-     - 1,698
-     - 1,602
-     - 1,602
+     - 1,682
      -
    * - TRELLIS_DPR16X4 (distributed RAM, two LUTs each)
-     - 735
-     - 1,200
      - 3,600
      -
    * - LUT4-equivalents
-     - 17,138
-     - 34,257
-     - 43,028
+     - 43,634
      - 5,000 (estimate 3,000)
    * - LUT places after packing (TRELLIS_COMB)
-     -
-     - 40,869
-     - 59,240
+     - 59,894
      -
    * - Flip-flops
-     - 5,999
-     - 8,324
-     - 8,324
+     - 8,773
      -
    * - DP16KD
      - 8 (table)
-     - 8 (table)
-     - 8 (table)
      - 8
-
-At a849741, synthesised alone, ``vote_pair`` (store, pairing and fetch
-buffer) takes 7,608 LUT4-equivalents, ``vote_select`` (pending words and
-pick) 18,164 and each ``vote_build`` with its place copies 995. The copies of
-2f4e8e1 add 2,400 TRELLIS_DPR16X4 and 3,971 LUT4.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
-     - Fmax (MHz, target 107)
-     - Critical path
+     - Placed estimate (MHz)
+     - Default router (MHz)
+     - router2 (MHz)
    * - 1
-     - 54.57, fails
-     - widening fix stage ``fx`` through the new job's margin, past-read
-       flags, first and second group and offers into a place's registers
-       (18.33 ns, 30 cells)
+     - 38.04
+     - stopped after 60 minutes
+     - 44.10
    * - 2
-     - 54.85, fails
-     - own stage ``own_hit`` through the same preparation into a port's pick
-       entry (18.23 ns)
+     - 40.16
+     - stopped after 60 minutes
+     - 48.38
    * - 3
-     - 53.30, fails
-     - ``fx`` into a port's pick entry (18.76 ns)
+     - 39.61
+     - 51.44
+     - 45.59
 
-At 2f4e8e1 routing with nextpnr's default router did not finish on any of
-the three seeds. With ``--router router2`` the unit reaches 42.61, 42.62 and
-45.64 MHz against 46.08, 46.46 and 46.83 MHz at 5a494ef, and every worst
-path runs from the hit table's place state through the own stage's load and
-the pipeline advance, none through a RAM vote (``runs/vote-ram-2f4e8e1.md``).
-
-Routing takes 75 % of the three paths. The pick loop alone reaches 62.12 to
-63.70 MHz (``vote_select`` placed alone, whose job inputs are ports and so
-not timed), and ``vote_pair`` alone 84.65 and 83.54 MHz on seeds 1 and 2.
-Two paths of about 11.8 ns limit ``vote_pair``, each with 9 ns of routing:
-the read stage's window from the cut register into the 32 window
-intersections, and the pair stage's open-crossing read through the
-new-crossing test and the first-place choice of the fetch buffer.
+Every seed fails the target of 107 MHz, and every worst path is the pick
+loop: a place's registered offer, one port's priority tree over 64 entries,
+the win, and either the winning place's next offer or the port's pick
+register. The loop has 16 or 17 cells and about 3.3 ns of logic, and routing
+takes 83 to 87 % of it, because the unit fills 71 % of the device's LUT
+places. No worst path runs through a table write or a RAM vote.
+Placed alone, ``vote_select`` reached 62 to 64 MHz and ``vote_pair`` 84.65
+and 83.54 MHz at a849741 (``runs/vote-gen-timing-a849741.md``).
 
 Open points
 -----------
 
-- The unit misses 107 MHz by a factor of about 2. The new job's preparation
-  (margin, past-read flags, first two groups and their offers) runs from the
-  own stage and the widening fix stage into the places in one cycle. It can
-  be prepared a cycle earlier from the values that load those stages, with
-  the margin kept as a 13-bit count that steps while the job waits. The pick
-  loop itself reaches about 62 MHz, and ``vote_pair`` about 84 MHz. The
-  window can be registered with the hit at the pop, and the first place of
-  the fetch buffer needs a shallower choice than the 16-bank priority over
-  the new-crossing tests.
-- The unit is 8.6 times its budget of 5,000 LUT4-equivalents and 2.5 times
+- The unit misses 107 MHz by a factor of about 2.2 in the pick loop, whose
+  routing spans the unit. Masking the won word at the next offer rather than
+  in the offer register would take two or three cells out of it, but not the
+  tree. A smaller unit or table, or a pick over two cycles, is needed, and the
+  latter changes the schedule (a place that waits a cycle before offering its
+  next group keeps only about 94.5 %).
+- The unit is 8.7 times its budget of 5,000 LUT4-equivalents and 2.5 times
   revision 2. The pending words and pick take about 18,200 and the eight
   builders about 8,000, against estimates of 2,500 and 4,400, and the second
   and third RAM copies with their votes 8,771. A table of
