@@ -77,32 +77,63 @@ module seg_assoc
     return bound >= 16 || x[3:0] <= 4'(bound);
   endfunction
 
-  logic [N_PLACE-1:0] blocked_now;
+  // S - T <= STORE_LIVE is split at bit 5, so that the stamp read from the store meets no
+  // carry chain. T either shares S[11:5] and lies at most STORE_LIVE below S, or its
+  // T[11:5] is one less and its low bits lie above S[4:0] - STORE_LIVE mod 32.
+  if (STORE_LIVE > 31) begin : g_live_width
+    $error("the split live test needs STORE_LIVE below 32");
+  end
+
+  typedef struct packed {
+    logic [6:0] high, high_less;   // S[11:5] and S[11:5] - 1
+    logic [4:0] low, floor;        // S[4:0] and S[4:0] - STORE_LIVE mod 32
+    logic       wrap;              // S[4:0] < STORE_LIVE
+  } live_t;
+
+  // a >= b of 5 bits, split at bit 4
+  function automatic logic no_less(input logic [4:0] a, input logic [4:0] b);
+    return (a[4] != b[4]) ? a[4] : a[3:0] >= b[3:0];
+  endfunction
+
+  function automatic logic blocks(input live_t live, input logic [11:0] stamp);
+    logic above_floor;
+    above_floor = no_less(stamp[4:0], live.floor);
+    return stamp[11:5] == live.high && no_less(live.low, stamp[4:0]) && (live.wrap || above_floor)
+           || live.wrap && stamp[11:5] == live.high_less && above_floor;
+  endfunction
+
+  live_t              live_now;
+  logic [N_PLACE-1:0] valid_now, blocked_now;
   logic [1:0]         close_now;      // the hit one and two stages ahead blocks
   store_hit_t         in_hit, write_hit;
 
   always_comb begin
-    for (int p = 0; p < N_PLACE; p++)
-      blocked_now[p] = valid[hit.layer][hit.column[1:0]][hit.column[5:2]][p]
-                       && at_most(hit.start - place_stamp_now[p], STORE_LIVE);
-    close_now[0] = hit_cell == in_hit.cell_index && at_most(hit.start - in_hit.stamp, STORE_LIVE);
-    close_now[1] = hit_cell == write_hit.cell_index && at_most(hit.start - write_hit.stamp, STORE_LIVE);
+    live_now = '{high: hit.start[11:5], high_less: hit.start[11:5] - 7'd1, low: hit.start[4:0],
+                 floor: hit.start[4:0] - 5'(STORE_LIVE), wrap: at_most(12'(hit.start[4:0]), STORE_LIVE - 1)};
+    for (int p = 0; p < N_PLACE; p++) begin
+      valid_now[p]   = valid[hit.layer][hit.column[1:0]][hit.column[5:2]][p];
+      blocked_now[p] = blocks(live_now, place_stamp_now[p]);
+    end
+    close_now[0] = hit_cell == in_hit.cell_index && blocks(live_now, in_hit.stamp);
+    close_now[1] = hit_cell == write_hit.cell_index && blocks(live_now, write_hit.stamp);
   end
 
   logic               in_store;
-  logic [N_PLACE-1:0] in_blocked;
+  logic [N_PLACE-1:0] in_valid, in_blocked;   // a place blocks when both are set
   logic [1:0]         in_close;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_store   <= 1'b0;
       in_hit     <= '0;
+      in_valid   <= '0;
       in_blocked <= '0;
       in_close   <= '0;
     end else begin
       in_store   <= hit_valid && at_most(hit_slack, DL_OFFSET);
       in_hit     <= '{cell_index: hit_cell, stamp: hit.stamp, fine: hit.fine,
                       last: last_k[4] ? 4'd15 : last_k[3:0]};
+      in_valid   <= valid_now;
       in_blocked <= blocked_now;
       in_close   <= close_now;
     end
@@ -119,7 +150,7 @@ module seg_assoc
 
   always_comb begin
     for (int p = 0; p < N_PLACE; p++)
-      live[p] = in_blocked[p] || in_close[0] && write_on[0] && write_place[0] == 2'(p)
+      live[p] = in_valid[p] && in_blocked[p] || in_close[0] && write_on[0] && write_place[0] == 2'(p)
                 || in_close[1] && write_on[1] && write_place[1] == 2'(p);
     place = 2'd0;
     for (int p = N_PLACE - 1; p >= 0; p--)
@@ -387,6 +418,14 @@ module seg_assoc
   logic [3:0][3:0][1:0]         s1_delta;   // [layer copy][bank]
   rule_t [3:0][3:0][1:0]        s1_rule;    // [layer][bank][lr]
 
+  // k = T - t0 lies in 0 to 15 exactly when T[11:4] equals t0[11:4] and T[3:0] >= t0[3:0],
+  // or T[11:4] is one more and T[3:0] < t0[3:0]. The test is split this way, so that the
+  // record read from the store meets no carry chain.
+  logic [3:0][7:0] c0_t0_next;   // [layer], t0[11:4] + 1
+
+  always_comb
+    for (int l = 0; l < 4; l++) c0_t0_next[l] = c0_t0[l][11:4] + 8'd1;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s1_valid <= 1'b0;
@@ -398,13 +437,15 @@ module seg_assoc
       for (int l = 0; l < 4; l++)
         for (int r = 0; r < 4; r++)
           for (int p = 0; p < N_PLACE; p++) begin
-            automatic logic [11:0] stamp, k;
+            automatic logic [11:0] stamp;
             automatic logic [4:0]  fine;
-            automatic logic [3:0]  last;
+            automatic logic [3:0]  last, k;
+            automatic logic        near;
             {stamp, fine, last} = record[l][r][p];
-            k = stamp - c0_t0[l];
-            s1_place[l][r][p] <= '{ok: c0_use[l][r] && valid[l][r][c0_row[l][r]][p] && k[11:4] == '0 && last >= k[3:0],
-                                   drift: {k[3:0], fine}};
+            k    = stamp[3:0] - c0_t0[l][3:0];
+            near = (stamp[3:0] >= c0_t0[l][3:0]) ? stamp[11:4] == c0_t0[l][11:4] : stamp[11:4] == c0_t0_next[l];
+            s1_place[l][r][p] <= '{ok: c0_use[l][r] && valid[l][r][c0_row[l][r]][p] && near && last >= k,
+                                   drift: {k, fine}};
           end
     end
   end
@@ -510,7 +551,7 @@ module seg_assoc
   candidate_t           s3, s4;
   two_t [3:0][3:0]      s3_bank;    // [layer][bank]
   two_t [3:0][1:0]      s4_pair;
-  logic                 s3_cap;
+  logic [3:0]           s3_many;    // [layer], more than two hits in the window
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -520,15 +561,15 @@ module seg_assoc
       s4       <= '0;
       s3_bank  <= '0;
       s4_pair  <= '0;
-      s3_cap   <= 1'b0;
+      s3_many  <= '0;
       evt_cap  <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
       s3       <= s2;
       s4       <= s3;
-      s3_cap   <= s2_valid && (many(s2_entry[0]) || many(s2_entry[1]) || many(s2_entry[2]) || many(s2_entry[3]));
-      evt_cap  <= s3_cap;
+      for (int l = 0; l < 4; l++) s3_many[l] <= s2_valid && many(s2_entry[l]);
+      evt_cap  <= |s3_many;
       for (int l = 0; l < 4; l++) begin
         for (int r = 0; r < 4; r++) s3_bank[l][r] <= best_two(s2_entry[l][r][0], s2_entry[l][r][1], s2_entry[l][r][2]);
         for (int h = 0; h < 2; h++) s4_pair[l][h] <= merge_two(s3_bank[l][2 * h], s3_bank[l][2 * h + 1]);
@@ -891,19 +932,36 @@ module seg_assoc
   end
 
   // STAGE 11, COMBINATION OF EACH LANE
-  // The set bits before each bit are counted per nibble and the nibbles' counts added,
-  // so that no count ripples through the sixteen bits.
-  function automatic logic [3:0] nth_bit(input logic [15:0] bits, input logic [2:0] rank);
-    logic [3:0]      index;
-    logic [3:0][4:0] nibble_before;
+  // The set bit of the lane's rank lies in the last nibble with at most rank set bits
+  // below it. Every nibble picks its bit for the rank left over at the same time, and the
+  // nibble found selects one of the four picks, so that no count runs through the row.
+  function automatic logic [1:0] nth_of_nibble(input logic [3:0] bits, input logic [1:0] rank);
+    logic [1:0] index, seen;
     index = '0;
-    nibble_before[0] = '0;
-    for (int h = 1; h < 4; h++) nibble_before[h] = add_small(nibble_before[h - 1], 5'(ones4(bits[4 * (h - 1) +: 4])));
-    for (int b = 0; b < 16; b++) begin
-      automatic logic [4:0] seen = add_small(nibble_before[b / 4], 5'(ones4(bits[4 * (b / 4) +: 4] & 4'((1 << (b % 4)) - 1))));
-      if (bits[b] && seen == {2'b00, rank}) index = index | 4'(b);
+    seen  = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (bits[b] && seen == rank) index = 2'(b);
+      seen = seen + 2'(bits[b]);
     end
     return index;
+  endfunction
+
+  function automatic logic [3:0] nth_bit(input logic [15:0] bits, input logic [2:0] rank);
+    logic [2:0][2:0] count;
+    logic [3:0][3:0] prior;     // set bits in the nibbles below
+    logic [3:1]      reached;   // at most rank set bits below the nibble
+    logic [3:0][1:0] pick;
+    logic [1:0]      nibble;
+    for (int h = 0; h < 3; h++) count[h] = ones4(bits[4 * h +: 4]);
+    prior[0] = '0;
+    prior[1] = 4'(count[0]);
+    prior[2] = 4'(add_small(5'(count[0]), 5'(count[1])));
+    prior[3] = 4'(add_small(5'(prior[2]), 5'(count[2])));
+    for (int h = 1; h < 4; h++) reached[h] = !prior[h][3] && prior[h][2:0] <= rank;
+    for (int h = 0; h < 4; h++) pick[h] = nth_of_nibble(bits[4 * h +: 4], rank[1:0] - prior[h][1:0]);
+    // reached is a thermometer, so the nibble is the count of its upper three bits
+    nibble = {reached[2], reached[1] ^ reached[2] ^ reached[3]};
+    return {nibble, pick[nibble]};
   endfunction
 
   always_ff @(posedge clk or posedge rst) begin
