@@ -40,42 +40,54 @@ module seg_peak
   assign turn_next  = {cycle_next[3:2], 1'b0} + {cycle_next[1:0], 1'b0} + {1'b0, cycle_next[1:0]};
   assign half_next  = cycle_next[0] ^ cycle_next[2];
 
-  tag_t                         tag_in;
-  logic [N_WAY-1:0]        expect_on, expect_pg0;
-  logic [N_WAY-1:0][1:0]   expect_layer;
-  logic [3:0]                   low_first;   // merged word m holds pg 2k, and m + 4 holds pg 2k + 1
+  // Every way compares its word with its own copy of the expected header, so that the
+  // header register is not one flip-flop per bit routed to all sixteen ways.
+  typedef struct packed {
+    logic        on;
+    logic [11:0] t0g;
+    logic [2:0]  pg;
+    logic [1:0]  layer;
+  } expect_t;
+
+  tag_t                    tag_in;
+  expect_t [N_WAY-1:0]     expect_word;
+  logic [3:0]              low_first;   // merged word m holds pg 2k, and m + 4 holds pg 2k + 1
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      tag_in       <= '0;
-      expect_on    <= '0;
-      expect_pg0   <= '0;
-      expect_layer <= '0;
-      low_first    <= '0;
+      tag_in    <= '0;
+      low_first <= '0;
     end else begin
       tag_in <= tag_next;
-      for (int w = 0; w < N_WAY; w++) begin
-        automatic logic [2:0] j = 3'(w) - turn_next;
-        expect_on[w]    <= 1'(w / 8) == half_next;
-        expect_pg0[w]   <= j[2];
-        expect_layer[w] <= j[1:0];
-      end
       for (int m = 0; m < 4; m++) low_first[m] <= 3'(m) - turn_next < 3'd4;
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) expect_word <= '0;
+    else
+      for (int w = 0; w < N_WAY; w++) begin
+        automatic logic [2:0] j = 3'(w) - turn_next;
+        expect_word[w] <= '{on: 1'(w / 8) == half_next, t0g: tag_next.t0g, pg: {tag_next.step, j[2]}, layer: j[1:0]};
+      end
+  end
+
   // ACCEPTED WORDS
-  logic [N_WAY-1:0] take;
+  // The dropped words are registered per way and ORed behind the register.
+  logic [N_WAY-1:0] take, stray;
 
   always_comb
     for (int w = 0; w < N_WAY; w++)
-      take[w] = scan_valid[w] && expect_on[w] && scan[w].group_t0 == tag_in.t0g
-                && scan[w].pg == {tag_in.step, expect_pg0[w]} && scan[w].layer == expect_layer[w];
+      take[w] = scan_valid[w] && expect_word[w].on
+                && {scan[w].group_t0, scan[w].pg, scan[w].layer} == {expect_word[w].t0g, expect_word[w].pg, expect_word[w].layer};
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) evt_stray <= 1'b0;
-    else     evt_stray <= |(scan_valid & ~take);
+    if (rst) stray <= '0;
+    else     stray <= scan_valid & ~take;
   end
+
+  assign evt_stray = |stray;
 
   // LAYER COUNTS
   // Only one half of the ways carries words in a cycle, so ways m and m + 8 are merged
@@ -160,54 +172,68 @@ module seg_peak
       for (int s = 0; s < 3; s++)
         for (int q = 0; q < 19; q++) same[i][s][q] = window[i][s][q] == window[i][s + 1][q];
 
-  logic [1:0][16:0][3:0]      peak_d;   // [slot][place - 1][slope]
-  logic [1:0][16:0][3:0][1:0] low_d;
-  logic [1:0][16:0][3:0][2:0] count_d;
+  // A place holds at most two peaks, because a peak is above the slope after it and the
+  // slope before it is never above it, so no two peaks of a place are adjacent slopes. Of
+  // two peaks the lower is at slope 0 or 1 and the upper at slope 2 or 3. Each place
+  // passes on both as items, so that the pick below only selects.
+  typedef struct packed {
+    logic [1:0] slope;
+    logic [1:0] low;
+    logic [2:0] count;
+  } peak_t;
+
+  typedef struct packed {
+    logic  any;
+    logic  two;
+    peak_t lower;   // the lowest peak of the place
+    peak_t upper;   // the upper one when there are two
+  } place_t;
+
+  place_t [1:0][16:0] place_d;   // [slot][place - 1]
 
   always_comb
     for (int i = 0; i < 2; i++)
-      for (int q = 1; q <= 17; q++)
+      for (int q = 1; q <= 17; q++) begin
+        automatic logic [3:0]      ok;
+        automatic logic [3:0][1:0] lo;
+        automatic logic [1:0]      first_slope, upper_slope;
         for (int s = 0; s < 4; s++) begin
-          automatic logic [2:0] c  = window[i][s][q];
-          automatic logic       ok = c >= level && (q < 17 || tag_cur.step == 2'd3);
-          automatic logic [1:0] lo = 2'(s);
-          ok = ok && above_next[i][s][q] && !above_next[i][s][q - 1];
+          ok[s] = window[i][s][q] >= level && (q < 17 || tag_cur.step == 2'd3);
+          ok[s] = ok[s] && above_next[i][s][q] && !above_next[i][s][q - 1];
           for (int d = 0; d < 3; d++) begin
-            if (s < 3) ok = ok && above_rise[i][s][q][d];
+            if (s < 3) ok[s] = ok[s] && above_rise[i][s][q][d];
             // (s - 1, q + 1 - d) has this bin as its neighbour d
-            if (s > 0) ok = ok && !above_rise[i][s - 1][q + 1 - d][d];
+            if (s > 0) ok[s] = ok[s] && !above_rise[i][s - 1][q + 1 - d][d];
           end
-          // the plateau reaches down through equal counts, and never up, since c > the slope above
+          // the plateau reaches down through equal counts, and never up past a peak
+          lo[s] = 2'(s);
           for (int t = s - 1; t >= 0; t--)
-            if (lo == 2'(t + 1) && same[i][t][q]) lo = 2'(t);
-          peak_d[i][q - 1][s]  = ok;
-          low_d[i][q - 1][s]   = lo;
-          count_d[i][q - 1][s] = c;
+            if (lo[s] == 2'(t + 1) && same[i][t][q]) lo[s] = 2'(t);
         end
+        first_slope = ok[0] ? 2'd0 : ok[1] ? 2'd1 : ok[2] ? 2'd2 : 2'd3;
+        upper_slope = ok[3] ? 2'd3 : 2'd2;
+        place_d[i][q - 1] = '{any: |ok, two: (ok[0] || ok[1]) && (ok[2] || ok[3]),
+                              lower: '{slope: first_slope, low: lo[first_slope], count: window[i][first_slope][q]},
+                              upper: '{slope: upper_slope, low: lo[upper_slope], count: window[i][upper_slope][q]}};
+      end
 
-  logic [1:0][16:0][3:0]      peak;
-  logic [1:0][16:0][3:0][1:0] peak_low;
-  logic [1:0][16:0][3:0][2:0] peak_count;
-  tag_t                       tag_peak;
+  place_t [1:0][16:0] place;
+  tag_t               tag_peak;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      peak       <= '0;
-      peak_low   <= '0;
-      peak_count <= '0;
-      tag_peak   <= '0;
+      place    <= '0;
+      tag_peak <= '0;
     end else begin
-      peak       <= peak_d;
-      peak_low   <= low_d;
-      peak_count <= count_d;
-      tag_peak   <= tag_cur;
+      place    <= place_d;
+      tag_peak <= tag_cur;
     end
   end
 
   // FIRST TWO PEAKS OF EACH SLOT
-  // The tested places are in position order, and the slopes of one place after them.
-  // The first two places with a peak are isolated as one-hot vectors, and the first two
-  // peaks of the cycle lie in them. The slot's running pair comes first.
+  // The places are in position order. The first peak is the lower one of the first place
+  // with a peak, and the second is the upper one of that place or the lower one of the
+  // next place with a peak. The slot's running pair comes first.
   typedef struct packed {
     logic       valid;
     logic [5:0] bin;
@@ -216,68 +242,39 @@ module seg_peak
     logic [2:0] count;
   } item_t;
 
-  typedef struct packed {
-    logic [3:0]      peak;
-    logic [3:0][1:0] low;
-    logic [3:0][2:0] count;
-  } place_t;
-
-  // lowest set bit of four, the last one need not be looked at
-  function automatic logic [1:0] lowest_slope(input logic [2:0] bits);
-    return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
-  endfunction
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic item_t item_of(input logic valid, input place_t place, input logic [5:0] bin,
-                                    input logic [1:0] slope);
-    return '{valid: valid, bin: bin, slope: slope, low: place.low[slope], count: place.count[slope]};
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
   item_t [1:0][1:0] running, final_pair;
-  logic  [1:0][7:0] peak_total;
 
   for (genvar i = 0; i < 2; i++) begin : g_first
-    logic [16:0]     any, one_first, rest, one_second;
-    place_t          first_place, second_place;
-    logic [5:0]      first_bin, second_bin;
-    logic [3:0]      more;
-    item_t           first, second;
-    logic            keep;
+    logic [16:0] none_before, one_before;   // no peak, or exactly one, in the places before
+    logic [16:0] take_first, take_upper, take_second;
+    item_t       first, second;
+    logic        keep;
 
     always_comb begin
-      // Plain logic rather than carry chains, because two chains in a row set the depth here.
-      for (int q = 0; q < 17; q++) any[q] = |peak[i][q];
+      automatic logic none = 1'b1, one = 1'b0;
       for (int q = 0; q < 17; q++) begin
-        automatic logic one_below = 1'b0, two_below = 1'b0;
-        for (int u = 0; u < q; u++) begin
-          two_below = two_below || one_below && any[u];
-          one_below = one_below || any[u];
-        end
-        one_first[q]  = any[q] && !one_below;
-        one_second[q] = any[q] && one_below && !two_below;
+        none_before[q] = none;
+        one_before[q]  = one;
+        one  = none && place[i][q].any && !place[i][q].two || one && !place[i][q].any;
+        none = none && !place[i][q].any;
       end
-      rest = any & ~one_first;
-      first_place  = '0;
-      second_place = '0;
-      first_bin    = '0;
-      second_bin   = '0;
       for (int q = 0; q < 17; q++) begin
-        automatic place_t     place = '{peak: peak[i][q], low: peak_low[i][q], count: peak_count[i][q]};
-        automatic logic [5:0] bin   = {tag_peak.step, 4'd0} + 6'(q) - 6'd1;
-        if (one_first[q]) begin
-          first_place = first_place | place;
-          first_bin   = first_bin | bin;
-        end
-        if (one_second[q]) begin
-          second_place = second_place | place;
-          second_bin   = second_bin | bin;
-        end
+        take_first[q]  = place[i][q].any && none_before[q];
+        take_upper[q]  = place[i][q].two && none_before[q];
+        take_second[q] = place[i][q].any && one_before[q];
       end
-      more   = first_place.peak & (first_place.peak - 4'd1);
-      first  = item_of(|any, first_place, first_bin, lowest_slope(first_place.peak[2:0]));
-      second = (more != '0) ? item_of(1'b1, first_place, first_bin, lowest_slope(more[2:0]))
-                            : item_of(|rest, second_place, second_bin, lowest_slope(second_place.peak[2:0]));
+      first  = '0;
+      second = '0;
+      for (int q = 0; q < 17; q++) begin
+        automatic logic [5:0] bin = {tag_peak.step, 4'd0} + 6'(q) - 6'd1;
+        automatic item_t lower = '{valid: 1'b1, bin: bin, slope: place[i][q].lower.slope,
+                                   low: place[i][q].lower.low, count: place[i][q].lower.count};
+        automatic item_t upper = '{valid: 1'b1, bin: bin, slope: place[i][q].upper.slope,
+                                   low: place[i][q].upper.low, count: place[i][q].upper.count};
+        if (take_first[q])  first  = first | lower;
+        if (take_upper[q])  second = second | upper;
+        if (take_second[q]) second = second | lower;
+      end
     end
 
     assign keep = running[i][0].valid && tag_peak.step != 2'd0;
@@ -336,6 +333,7 @@ module seg_peak
   // as single pulses, one per cycle. The backlog saturates, which only a group with more
   // than 255 extra peaks would reach.
   logic [1:0][6:0] found;
+  logic [1:0][7:0] peak_total;
   logic [1:0]      step_found;
   logic [1:0][7:0] slot_extra;
   logic [1:0]      total_done;
@@ -354,7 +352,12 @@ module seg_peak
     end else begin
       automatic logic [8:0] next = 9'(backlog) + 9'(group_extra) - 9'(backlog != 8'd0);
       for (int i = 0; i < 2; i++) begin
-        found[i]      <= 7'($countones(peak[i]));
+        automatic logic [16:0] any, two;
+        for (int q = 0; q < 17; q++) begin
+          any[q] = place[i][q].any;
+          two[q] = place[i][q].two;
+        end
+        found[i]      <= 7'($countones(any)) + 7'($countones(two));
         peak_total[i] <= ((step_found == 2'd0) ? 8'd0 : peak_total[i]) + 8'(found[i]);
         slot_extra[i] <= (total_done[0] && (peak_total[i][7:2] != '0 || peak_total[i][1:0] == 2'd3)) ? peak_total[i] - 8'd2 : 8'd0;
       end
