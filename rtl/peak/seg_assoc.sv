@@ -251,14 +251,15 @@ module seg_assoc
     end
 
   // STAGE 0, BANK ROWS
-  // The rows, the bank use and t0 are registered once per layer, so that the store read
-  // starts at a register with a small fan-out. The copies are kept, because synthesis
-  // would otherwise merge them back into one register.
+  // The bank use, t0 and t0[11:4] + 1 are registered once per layer and the rows once
+  // per place, so that the store read starts at registers with a small fan-out. The
+  // copies are kept, because synthesis would otherwise merge them back into one register.
   logic                 c0_valid;
   candidate_t           c0;
-  logic [3:0][3:0][3:0] c0_row;     // [layer][bank]
+  logic [3:0][3:0][N_PLACE-1:0][3:0] c0_row;   // [layer][bank][place]
   logic [3:0][3:0]      c0_use;     // [layer][bank]
   logic [3:0][11:0]     c0_t0;      // [layer]
+  logic [3:0][7:0]      c0_t0_next; // [layer], t0[11:4] + 1
   logic [3:0][1:0]      c0_delta;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -276,14 +277,17 @@ module seg_assoc
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      c0_row <= '0;
-      c0_use <= '0;
-      c0_t0  <= '0;
+      c0_row     <= '0;
+      c0_use     <= '0;
+      c0_t0      <= '0;
+      c0_t0_next <= {4{8'd1}};
     end else begin
       for (int l = 0; l < 4; l++) begin
-        c0_use[l] <= bank_use;
-        c0_t0[l]  <= cand.t0;
-        for (int r = 0; r < 4; r++) c0_row[l][r] <= bank_col[r][5:2];
+        c0_use[l]     <= bank_use;
+        c0_t0[l]      <= cand.t0;
+        c0_t0_next[l] <= cand.t0[11:4] + 8'd1;
+        for (int r = 0; r < 4; r++)
+          for (int p = 0; p < N_PLACE; p++) c0_row[l][r][p] <= bank_col[r][5:2];
       end
     end
   end
@@ -296,7 +300,7 @@ module seg_assoc
         ram_lut_tmr #(.WIDTH(REC_W), .DEPTH(16)) u_ram (
           .clk(clk), .we(write_on[0] && write_hit.cell_index[7:6] == 2'(l) && write_hit.cell_index[1:0] == 2'(r) && write_place[0] == 2'(p)),
           .waddr(write_hit.cell_index[5:2]), .wdata({write_hit.stamp, write_hit.fine, write_hit.last}),
-          .raddr(c0_row[l][r]), .rdata(record[l][r][p])
+          .raddr(c0_row[l][r][p]), .rdata(record[l][r][p])
         );
       end
     end
@@ -438,11 +442,6 @@ module seg_assoc
   // k = T - t0 lies in 0 to 15 exactly when T[11:4] equals t0[11:4] and T[3:0] >= t0[3:0],
   // or T[11:4] is one more and T[3:0] < t0[3:0]. The test is split this way, so that the
   // record read from the store meets no carry chain.
-  logic [3:0][7:0] c0_t0_next;   // [layer], t0[11:4] + 1
-
-  always_comb
-    for (int l = 0; l < 4; l++) c0_t0_next[l] = c0_t0[l][11:4] + 8'd1;
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       s1_valid <= 1'b0;
@@ -461,7 +460,7 @@ module seg_assoc
             {stamp, fine, last} = record[l][r][p];
             k    = stamp[3:0] - c0_t0[l][3:0];
             near = (stamp[3:0] >= c0_t0[l][3:0]) ? stamp[11:4] == c0_t0[l][11:4] : stamp[11:4] == c0_t0_next[l];
-            s1_place[l][r][p] <= '{ok: c0_use[l][r] && valid[l][r][c0_row[l][r]][p] && near && last >= k,
+            s1_place[l][r][p] <= '{ok: c0_use[l][r] && valid[l][r][c0_row[l][r][p]][p] && near && last >= k,
                                    drift: {k, fine}};
           end
     end
