@@ -105,27 +105,22 @@ module seg_sl
   end
 
   // JOB CONTEXT OF THE SEGMENT STAGE
-  // The positions x = 1024 b + y of every option wait beside the lanes, so that the kept
-  // combination selects its positions after the lanes rather than among them.
+  // The positions y = x - 1024 b of every option wait beside the lanes with the bin, so
+  // that the kept combination selects its positions after the lanes rather than among them.
   logic                  head_valid;
   logic [11:0]           head_t0;
   logic                  head_rank;
-  logic [5:0]            head_bin;
   kept_hit_t [3:0][1:0]  head_hit;
-  logic [3:0][3:0][16:0] job_x, option_x;   // [layer][option]
+  logic [5:0]            wait_bin;
+  logic [3:0][3:0][12:0] option_y;   // [layer][option]
 
-  always_comb
-    for (int l = 0; l < 4; l++)
-      for (int o = 0; o < 4; o++)
-        job_x[l][o] = {7'({1'b0, job_cand.bin} + 7'($signed(lane_y[l][o][12:10]))), lane_y[l][o][9:0]};
-
-  seg_delay #(.W(20), .D(7)) u_head_delay (
+  seg_delay #(.W(14), .D(7)) u_head_delay (
     .clk (clk),
-    .d   ({job_valid, job_cand.t0, job_cand.rank, job_cand.bin}),
-    .q   ({head_valid, head_t0, head_rank, head_bin})
+    .d   ({job_valid, job_cand.t0, job_cand.rank}),
+    .q   ({head_valid, head_t0, head_rank})
   );
   seg_delay #(.W($bits(lane_hit)), .D(7)) u_hit_delay (.clk(clk), .d(lane_hit), .q(head_hit));
-  seg_delay #(.W($bits(job_x)), .D(6)) u_x_delay (.clk(clk), .d(job_x), .q(option_x));
+  seg_delay #(.W(6 + $bits(lane_y)), .D(6)) u_y_delay (.clk(clk), .d({job_cand.bin, lane_y}), .q({wait_bin, option_y}));
 
   // SELECTION
   // The lanes hold the combinations in order, and every lane ahead of another has at
@@ -181,31 +176,58 @@ module seg_sl
       for (int c = 0; c < 2; c++) win_set[l][c] <= win_combo_d.set;
 
   // PRODUCTS OF THE KEPT COMBINATION
-  // Each product stays below 2^33 in magnitude, the sums below 2^35.
+  // The multipliers take y rather than x = 1024 b + y. The weights of x_ref add up to
+  // 2^16 or 2^16 - 1 for every set and those of the slope to 0, so the bin only adds
+  // 1024 b times that sum, which enters the sum with the rounding half. Each product
+  // stays below 2^28 in magnitude, the sums below 2^33.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic int weight_sum(input logic signed [19:0] weights [5][4], input int set);
+    int sum = 0;
+    for (int l = 0; l < 4; l++) sum += int'(weights[set][l]);
+    return sum;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar set = 0; set < 5; set++) begin : g_weights
+    if (weight_sum(FIT_A, set) != 65536 && weight_sum(FIT_A, set) != 65535) begin : g_sum_a
+      $error("x_ref weights of set %0d add up to %0d", set, weight_sum(FIT_A, set));
+    end
+    if (weight_sum(FIT_B, set) != 0) begin : g_sum_b
+      $error("slope weights of set %0d add up to %0d", set, weight_sum(FIT_B, set));
+    end
+  end
+
   combo_t             kept_combo;
   logic [15:0]        kept_chi2;
   logic               kept_valid;
+  logic [5:0]         kept_bin;
+  logic [35:0]        kept_offset;   // rounding half and 1024 b times the weight sum
   logic signed [33:0] product_a [4];
   logic signed [33:0] product_b [4];
-  logic [3:0][16:0]   operand_x;
+  logic [3:0][12:0]   operand_y;
   logic [3:0][17:0]   operand_a, operand_b;
 
   always_comb
     for (int l = 0; l < 4; l++) begin
-      operand_x[l] = option_x[l][win_combo.option[l]];
+      operand_y[l] = option_y[l][win_combo.option[l]];
       operand_a[l] = 18'(FIT_A[(win_set[l][0] > 3'd4) ? 3'd0 : win_set[l][0]][l]);
       operand_b[l] = 18'(FIT_B[(win_set[l][1] > 3'd4) ? 3'd0 : win_set[l][1]][l]);
     end
 
   always_ff @(posedge clk) begin
-    automatic logic [15:0] chi2 = '0;
+    automatic logic [15:0] chi2  = '0;
+    automatic logic        short = 1'b0;
     for (int j = 0; j < N_LANE_FIT; j++)
       if (win[j]) chi2 = chi2 | pick_chi2[j];
-    kept_combo <= win_combo;
-    kept_chi2  <= chi2;
+    for (int set = 0; set < 5; set++)
+      if (weight_sum(FIT_A, set) == 65535 && win_combo.set == 3'(set)) short = 1'b1;
+    kept_combo  <= win_combo;
+    kept_chi2   <= chi2;
+    kept_bin    <= wait_bin;
+    kept_offset <= {4'd0, wait_bin, 26'd32768} - (short ? {20'd0, wait_bin, 10'd0} : 36'd0);
     for (int l = 0; l < 4; l++) begin
-      product_a[l] <= 34'($signed(operand_a[l]) * $signed({1'b0, operand_x[l]}));
-      product_b[l] <= 34'($signed(operand_b[l]) * $signed({1'b0, operand_x[l]}));
+      product_a[l] <= 34'($signed(operand_a[l]) * $signed(operand_y[l]));
+      product_b[l] <= 34'($signed(operand_b[l]) * $signed(operand_y[l]));
     end
   end
 
@@ -215,33 +237,33 @@ module seg_sl
   end
 
   // POSITION, SLOPE AND HIT IDENTITIES
-  // The rounding half is added with the first pair of products, as a carry-save step,
-  // so that the sums take two carry chains. Both hits of a layer get their identity, and
+  // The offset is added with the first pair of products, as a carry-save step, so that
+  // the sums take two carry chains. Both hits of a layer get their identity, and
   // the kept one is chosen after the adders.
   logic signed [35:0] sum_a, sum_b;
   logic signed [19:0] x_ref_wide, tan_wide;
   hit_id_t [3:0]      kept_id;
 
-  function automatic logic signed [35:0] round_pair(input logic signed [33:0] first, input logic signed [33:0] second);
-    logic [35:0] a, b, half, bits;
+  function automatic logic signed [35:0] round_pair(input logic signed [33:0] first, input logic signed [33:0] second,
+                                                    input logic [35:0] offset);
+    logic [35:0] a, b, bits;
     logic [34:0] carry;
     a     = 36'(first);
     b     = 36'(second);
-    half  = 36'd32768;
-    bits  = a ^ b ^ half;
-    carry = 35'((a & b) | (a & half) | (b & half));
+    bits  = a ^ b ^ offset;
+    carry = 35'((a & b) | (a & offset) | (b & offset));
     return bits + {carry, 1'b0};
   endfunction
 
   always_comb begin
-    sum_a = round_pair(product_a[0], product_a[1]) + (36'(product_a[2]) + 36'(product_a[3]));
-    sum_b = round_pair(product_b[0], product_b[1]) + (36'(product_b[2]) + 36'(product_b[3]));
+    sum_a = round_pair(product_a[0], product_a[1], kept_offset) + (36'(product_a[2]) + 36'(product_a[3]));
+    sum_b = round_pair(product_b[0], product_b[1], 36'd32768) + (36'(product_b[2]) + 36'(product_b[3]));
     x_ref_wide = 20'(sum_a >>> 16);
     tan_wide   = 20'(sum_b >>> 16);
     for (int l = 0; l < 4; l++) begin
       automatic hit_id_t [1:0] both;
       for (int h = 0; h < 2; h++)
-        both[h] = '{valid: 1'b1, column: head_bin + 6'(head_hit[l][h].delta) - 6'd2,
+        both[h] = '{valid: 1'b1, column: kept_bin + 6'(head_hit[l][h].delta) - 6'd2,
                     stamp: head_t0[5:0] + 6'(head_hit[l][h].drift[8:5]), fine: head_hit[l][h].drift[4:0]};
       kept_id[l] = missing_layer(kept_combo.set, 2'(l)) ? '0 : both[kept_combo.option[l][1]];
     end
