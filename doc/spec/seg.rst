@@ -85,8 +85,9 @@ cycle s + 3 + k. The word of position group pg and layer l is driven on way
 ``G = t0g[5:1]``. The next group's words follow directly in cycle s + 7.
 
 Every cycle therefore expects exactly one (t0g, k). The peak finder decodes it
-a cycle ahead from ``bx`` and ``ph`` and accepts a word when its way, group,
-position group and layer all match. Any other valid word is dropped and raises
+a cycle ahead from ``bx`` and ``ph`` into a copy of the expected header per
+way, and accepts a word when its way, group, position group and layer all
+match. Any other valid word is dropped and raises
 event 7, and a word that never arrives counts as all zero. Only one half of the
 ways carries words in a cycle, so ways m and m + 8 are merged with an AND-OR,
 and of the merged words m and m + 4 exactly one belongs to each position group.
@@ -156,12 +157,17 @@ taken as 1 when it is 0.
 A peak is above the slope after it, so its plateau only extends downwards. The
 span is read at the peak's own position and ends at its own slope.
 
-The peaks of a cycle are ordered by position and then slope. The first two
-places with a peak are isolated as one-hot vectors in plain logic, because two
-carry chains in a row were deeper, and the first two peaks of the cycle lie in
-them. The slot's running pair comes before them. The pair is final in the last scan cycle and is
-loaded into a four-place shift register, which is empty again exactly when the
-next group's pair is final. The fields of ``cand`` carry no meaning while
+The peaks of a cycle are ordered by position and then slope. A place holds at
+most two peaks, because a peak is above the slope after it and the slope before
+it is never above it, so two peaks of a place are never adjacent slopes. The
+peak test therefore registers for every place whether it has one or two peaks
+and the slope and span of its lower and upper peak. The first peak of the cycle
+is the lower one of the first place with a peak, and the second is the upper
+one of that place or the lower one of the next place with a peak, so the pick
+only selects among the places with no or exactly one peak before them. The
+slot's running pair comes before them. The pair is final in the last scan cycle
+and is loaded into a four-place shift register, which is empty again exactly
+when the next group's pair is final. The fields of ``cand`` carry no meaning while
 ``cand_valid`` is low.
 
 The peaks of each slot are counted. After the group, every peak beyond the
@@ -249,7 +255,8 @@ Association is a pipeline of twelve stages that takes one candidate per cycle.
    * - Stage
      - Work
    * - 0
-     - bank rows of the candidate's columns, one copy per layer
+     - bank rows of the candidate's columns, one copy per place, t0 and
+       ``t0[11:4] + 1`` per layer
    * - 1
      - records and valid bits of the 48 places, ``k = T - t0`` in 0 to 15,
        the deadline bound and the window bound of every bank and choice
@@ -341,11 +348,14 @@ least its hits. Lane j is kept when it passes the cut, no lane before it
 passes with more hits or a chi2 at most its own, and every lane after it fails,
 has fewer hits or a chi2 not below its own. That is the specification's rule:
 most hits, then lowest chi2, then first in order. The winner is registered as
-a one-hot vector together with its combination. The positions ``x = 1024 b +
-y`` of all options wait in LUT RAM beside the lanes, so that the multipliers
-start behind a 4:1 select of the positions and a table of the set's
-coefficients. The products take a cycle, and the sums, rounding, saturation
-and hit identities the last one.
+a one-hot vector together with its combination. The positions ``y = x - 1024 b``
+of all options wait in LUT RAM beside the lanes together with the bin, so that
+the multipliers start behind a 4:1 select of 13-bit positions and a table of the
+set's coefficients. The weights of ``x_ref`` add up to 2^16 or 2^16 - 1 for
+every set and those of the slope to 0, which elaboration checks, so the bin adds
+``1024 b`` times the weight sum to the sum for ``x_ref``. That term is registered
+beside the products and enters the sum with the rounding half. The products take
+a cycle, and the sums, rounding, saturation and hit identities the last one.
 
 Events
 ------
@@ -410,9 +420,9 @@ Every RAM of the unit corrects one flipped bit, and each is built from
      - 16 x 208, 16 x 88
      - 1 each
      - three voted copies
-   * - head, kept hits and positions in ``seg_sl`` (``seg_delay``, 7, 7 and
-       6 cycles)
-     - 16 x 20, 16 x 88, 16 x 272
+   * - head, kept hits, and positions with the bin in ``seg_sl``
+       (``seg_delay``, 7, 7 and 6 cycles)
+     - 16 x 14, 16 x 88, 16 x 214
      - 1 each
      - three voted copies
 
@@ -470,7 +480,8 @@ context with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --placer static --pre-pack flow/ooc_clocks.py`` on seeds 1
 and 2, which sets 107 MHz. LUT equivalents count a CCU2C or a DPR16X4 as two
 LUT4. The figures of ``seg_peak`` and ``seg_fit_lane`` are from 67eea24, and
-those of ``seg_assoc`` and ``seg_sl`` from f66f4ab. No part uses an EBR.
+those of ``seg_assoc`` from f66f4ab and those of ``seg_sl`` from 3e9f807
+(``runs/seg-timing-3e9f807.md``). No part uses an EBR.
 
 .. list-table::
    :header-rows: 1
@@ -508,13 +519,13 @@ those of ``seg_assoc`` and ``seg_sl`` from f66f4ab. No part uses an EBR.
      - 3
      - not placed alone
    * - ``seg_sl``
-     - 25930
-     - 4240
-     - 1611
-     - 37632
-     - 10656
+     - 26694
+     - 3877
+     - 1566
+     - 37580
+     - 11022
      - 32
-     - 96.45 and 90.73 (seeds 1 and 2)
+     - 104.99 and 101.03 (seeds 1 and 2)
 
 The ``seg_sl`` row contains the peak finder, association, the eight lanes, the
 selection and the segment stage. Against the plan's ceilings per superlayer
@@ -553,19 +564,18 @@ The logic follows from what one candidate per cycle needs in parallel:
 - the clear of stale places gives each of the 768 valid bits its own clear
   condition and a flip-flop for its half, about 1,600 LUT equivalents and 770
   flip-flops in ``seg_assoc``,
-- the protection of the RAMs takes 3,857 LUT equivalents: two more copies of
-  the records and the delay lines with their votes (1,010 DPR16X4 more in
-  all), and the check bits, encoder and decoders of the stamp copies.
+- the protection of the RAMs adds two more copies of the records and the
+  delay lines with their votes, and the check bits, encoder and decoders of
+  the stamp copies, 980 DPR16X4 in all, and cost 3,857 LUT equivalents at
+  f66f4ab (``runs/seg-ram-f66f4ab.md``).
 
-The unit misses 107 MHz. At f66f4ab nextpnr reports 96.45 and 90.73 MHz on
-seeds 1 and 2 with 47,294 of 83,640 logic cells. On seed 1 the
-worst path runs from the peaks of a scan cycle through the first two places
-with a peak into the running pair of a slot (10.37 ns against 9.35 ns, 7.6 ns
-of it routing, through twelve logic cells). On seed 2 it runs in association
-stage 11 from the lane's row through the set bit of its rank and the decode
-into the lane's combination (11.02 ns, 8.7 ns of it routing, through ten logic
-cells). The detailed net timing of the same runs gives the arrival at every
-register. The stages that reach 9.35 ns on either seed are:
+The unit misses 107 MHz. At 3e9f807 nextpnr reports 104.99 and 101.03 MHz on
+seeds 1 and 2 with 46,806 of 83,640 logic cells. On both seeds the worst path
+runs from a lane's chi2 through a compare chain, the win decision and the
+AND-OR of the combinations into the kept set or combination (9.52 and 9.90 ns
+against 9.35 ns, about 7.1 ns of it routing). The detailed net timing of the
+same runs gives the arrival at every register. The stages above 9 ns on
+either seed are:
 
 .. list-table::
    :header-rows: 1
@@ -573,36 +583,30 @@ register. The stages that reach 9.35 ns on either seed are:
    * - Path
      - Seed 1 (ns)
      - Seed 2 (ns)
-   * - first two peaks of a slot, into the running pair and the candidates
-     - 10.37
-     - 10.56
-   * - association stage 11, set bit of the rank and decode
-     - 10.07
-     - 11.02
-   * - association stages 1 and 2, records through the deadline and window
-       compares
-     - 9.53
-     - 10.93
    * - selection of the winning combination and its set
-     - 9.41
-     - 10.60
-   * - association stage 3, count of the kept hits for the cap
-     - 8.94
-     - 9.71
-   * - association stage 6, pair bits and fitting options
-     - 9.71
-     - 9.23
+     - 9.52
+     - 9.90
    * - products of the kept combination
-     - 9.63
-     - 9.99
+     - 9.28
+     - 9.90
+   * - association stage 1, records through the deadline test
+     - 8.68
+     - 9.41
+   * - association stage 6, pair bits and fitting options
+     - 8.95
+     - 9.30
+   * - association stage 7, row counts
+     - 8.59
+     - 9.23
+   * - association stage 11, set bit of the rank and decode
+     - 8.48
+     - 9.15
 
-The place lookup of the hit store starts at the registered stamps and
-reaches 8.10 and 8.33 ns, and the early read of the stamps with their decoder
-7.30 and 7.20 ns. Stages 1 and 2 carry the vote of the records and the
-spread of their three copies.
-
-Every one of them is a stage of the 23 that the schedule needs, so a faster
-unit needs less logic per stage rather than more stages.
+The products start at the registered combination and take 3.07 ns in the
+multiplier, so the route from the select of the positions to the multiplier
+decides them. Every one of these paths is a stage of the 23 that the schedule
+needs, so a faster unit needs less logic or shorter routes per stage rather
+than more stages.
 
 Verification
 ------------
