@@ -65,9 +65,10 @@ Runs outside CI:
 ## Status
 
 Each row names the run its figure comes from. The test results, synthesis
-and packing figures are from `.ci/run` on a clean clone of commit 13ed7c3,
-which passed in 11 minutes 11 seconds (68 suites, 0 failed, 4 known misses,
-no planted fault survived). Later commits change only documents and run records. The data path follows revision 3 of the plan: slot groups of
+and packing figures are from `.ci/run` on a clean clone of commit 2a5239f,
+which passed in 17 minutes 14 seconds on a machine shared with two
+place-and-route runs (68 suites, 0 failed, 4 known misses, no planted fault
+survived). Later commits change only documents and run records. The data path follows revision 3 of the plan: slot groups of
 two crossings, a vote path sized for the mean rate whose words go straight
 into the histogram's ways before their own scan read, late words skipped
 and counted, and the shorter back-end schedule.
@@ -80,14 +81,14 @@ and counted, and the shorter back-end schedule.
 | Primitives exactly 48 crossings after their crossing | met in simulation for every CI case | 42 top-level cases pass at the pins bit for bit against the model and true time, primitives included, through resets of each fast clock domain, stops of the timing clock, reloads of the crossing counter to another latency in traffic, drifting and late lanes, SECDED injection and the full-lane burst | `tests/suites.txt`, top group |
 | Control stays up through a loss of the crossing clock, lanes realign and histograms clear within 100 ms of its return | met in simulation | correct frames 460.0 us after the return, with the PLL models' lock time | `clock_loss`, `clock_loss_reconfig`, `doc/spec/verification.rst` |
 | Long runs equal to the model at the pins | met in simulation | at aad2bff, with the revision-3 vote path, the design background (20,064 crossings) and the full-lane burst equal the model frame for frame and counter for counter | `make long`, `runs/faults-aad2bff.md` |
-| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 265,158 logic cells (317 %) and 73,220 flip-flops (87 %) at 13ed7c3 (217,020 and 73,118 at a849741) | `make pack` in `.ci/run` at 13ed7c3 |
-| Fits the device | open | 211,522 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at 13ed7c3, with every distributed RAM of the data path protected (190,904 at a849741, 182,118 at ec363f2); every unit of the data path is over its budget; flip-flops (73,220), EBRs (122) and multipliers (68) fit | `make synth` in `.ci/run` at 13ed7c3, review row D24 |
+| Full design synthesised and packed | met | every unit synthesised and stitched; packing reports 264,670 logic cells (316 %) and 74,772 flip-flops (89 %) at 2a5239f (265,158 and 73,220 at 13ed7c3) | `make pack` in `.ci/run` at 2a5239f |
+| Fits the device | open | 211,810 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at 2a5239f, with every distributed RAM of the data path protected (211,522 at 13ed7c3, 190,904 at a849741, 182,118 at ec363f2, 168,981 for the first data path); every unit of the data path is over its budget; flip-flops (74,772), EBRs (122) and multipliers (68) fit | `make synth` in `.ci/run` at 2a5239f, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
 | Single upsets in protected state never reach the outputs | met for the triplicated registers and the distributed RAMs in simulation, open for four classes of plain registers | 219 of 226 register upsets pass at 2ed012a, as at aad2bff, every one in a triplicated class among them, and the 7 failures are in the same four plain classes; with the RAMs protected at 13ed7c3 104 of 104 sampled RAM upsets in 13 classes and the 3 directed upsets pass, against 38 of 40 and 0 of 3 on the unprotected RAMs of 2ed012a; both negative checks held; the register rows were not rerun at 13ed7c3 | `runs/faults-ram-13ed7c3.md`, `runs/faults-ram-2ed012a.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
-| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator with its RAMs in three copies: no result on seeds 1 to 3 at 2f4e8e1 with the default router, stopped after 35 to 50 minutes of routing, and 42.61, 42.62 and 45.64 with router2 (46.08, 46.46 and 46.83 with router2 and 54.57, 54.85 and 53.30 with the default router on the logic of a849741; 71.2 and 62.1 with the four builders), segment finder 96.45 and 90.73 at f66f4ab with its RAMs protected (98.20 and 94.63 at 67eea24, 91.75 and 91.92 at 29e687f); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/vote-ram-2f4e8e1.md`, `runs/vote-gen-timing-a849741.md`, `runs/seg-ram-f66f4ab.md`, `runs/rev2-c4b6d2c.md` |
+| Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 44.10, 48.38 and 45.59 with router2 at f88e0b8, and 51.44 on seed 3 with the default router, which did not finish seeds 1 and 2 in 60 minutes (42.61, 42.62 and 45.64 with router2 at 2f4e8e1; 100.0, 93.5 and 98.6 for the first data path); segment finder 104.99 and 101.03 at 3e9f807 (96.45 and 90.73 at f66f4ab; 115.7 and 110.3 for the first data path); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/speed-size-2a5239f.md`, `runs/vote-prep-f88e0b8.md`, `runs/seg-timing-3e9f807.md`, `runs/ooc-timing-cc9b7ea.md`, `runs/rev2-c4b6d2c.md` |
 | Planted faults caught by CI | met | 4 of 4 active rows, one in the constraints and one in the flow; two rows retired when their lines were removed | `flow/mutants.tsv`, `make mutants` |
 | Smoke test passes on the synthesised netlist | met | `idle`, `reset_proc`, `ecc_single` and `table_readback` pass on the netlist of 13ed7c3 (and of a849741 and 1b467fd); four bad inputs were caught by `tb/smoke/negative.sh` at cc9b7ea | `runs/smoke-fbc2fdc.md`, `runs/smoke-1b467fd.md` |
 | No unknown control output after reset in a four-state run | met on the elaborated netlist | every bit of the status, reconfiguration, SPI, front-end clock, forwarded clock and output lane pins free of X and Z over crossings 1,655 to 2,655 at a849741 (and at 6b942b4) | `make four-state`, `runs/vote-gen-timing-a849741.md` |
@@ -100,12 +101,16 @@ miss with the same reason.
 
 Size and timing
 - The design does not fit the device (review row D24). The units synthesised
-  alone add up to 211,522 LUT4-equivalents against 83,640 and the plan's
-  budget of 66,500 (`make synth` at 13ed7c3): vote generators 86,876
-  (budget 10,000), segment finders 75,264 (17,000), histogram planes 18,710
+  alone add up to 211,810 LUT4-equivalents against 83,640 and the plan's
+  budget of 66,500 (`make synth` at 2a5239f): vote generators 87,268
+  (budget 10,000), segment finders 75,160 (17,000), histogram planes 18,710
   (18,000), link receivers 16,458 (10,500), correlator and framer 6,928
   (3,500). This is more than the 168,981 of the first data path and the
-  190,904 of a849741. The
+  190,904 of a849741. The first data path's four builders kept only 73 % of
+  four-hit tracks, and the vote generator that reaches 95 % takes about
+  17,100 per superlayer more than they did (34,257 against 17,138 before its
+  RAMs were protected). The protection of every data-path RAM adds about
+  12,600 per superlayer. The
   segment finder's association enumerates the first 8 combinations of a
   candidate in one pass (21,637 per superlayer alone), and the vote
   generator's pending words and pick take 18,164 per superlayer alone. The
@@ -125,33 +130,39 @@ Size and timing
   Place and route at full size therefore has not run, and
   every clock, hold, the copy bands and the routed delays of the clock
   crossings are unchecked.
-- With its RAMs in three copies (2f4e8e1) the vote generator takes 43,028
-  LUT4-equivalents per superlayer, and out of context the default router
-  did not finish on seeds 1 to 3 (stopped after 35 to 50 minutes with 28 to
-  59 % of the arcs unrouted). With router2 it reaches 42.61, 42.62 and 45.64
-  MHz, against 46.08, 46.46 and 46.83 MHz with router2 before, and every
-  seed ends in the chain from a place's drop flags through the job write and
-  the release into the read stage, 86 to 89 % routing
-  (`runs/vote-ram-2f4e8e1.md`). Before the copies it reached 54.57, 54.85
-  and 53.30 MHz against 107 on seeds 1 to 3 at a849741 with the default
-  router, at 34,257 LUT4-equivalents per superlayer, against 71.2 and 62.1 MHz and 17,138 with
-  the four builders of revision 2 (`runs/vote-gen-timing-a849741.md`). Every
-  seed now ends in the write of a new job into the table (about 18.3 ns, 75 %
-  routing), which can be prepared a cycle earlier; behind it the pick loop
-  reaches about 62 MHz and the store and pairing about 84 MHz. A place that
-  waits a cycle before offering its next group keeps only about 94.5 %, a
-  pick without the urgent class 93.79 % on seed 2, and a table of 12 + 12
-  places 95.31 % on seed 2 (`runs/vote-path-capacity.md`).
-- The segment finder reaches 96.45 and 90.73 MHz on seeds 1 and 2 at
-  f66f4ab, with the first two peaks of a slot (10.37 ns) and association
-  stage 11 (11.02 ns) as the worst paths, about 75 % routing, and the three
-  copies of the store's records bring association stage 1 to 10.93 ns on
-  seed 2 (`runs/seg-ram-f66f4ab.md`). Its association takes 12 cycles
-  against the plan's 8, so no stage can be added without moving the output
-  cycle. A faster pick of the first two peaks made the unit 1,700 to 3,800
-  LUT4-equivalents larger and was not kept. Hold is not reported out of
-  context.
-- `.ci/run` took 11 minutes 11 seconds on a clean clone of 13ed7c3 (11
+- The vote generator misses its clock alone by a factor of 2.1 to 2.4, and
+  it stays slower than the first data path's 100.0, 93.5 and 98.6 MHz (at
+  20,906 LUT4-equivalents, whose vote path kept only 73 % of four-hit
+  tracks). Three reworks of the revision-3 unit have each missed: the rework
+  of the store, builders and pick (a849741, 54.57, 54.85 and 53.30 MHz), the
+  voted copies of its RAMs (2f4e8e1, 42.61, 42.62 and 45.64 with router2,
+  default router unfinished) and the preparation of each table job a cycle
+  ahead of its write on top of the copies (f88e0b8, 44.10, 48.38 and 45.59
+  with router2, 51.44 with the default router on seed 3, which did not
+  finish seeds 1 and 2 in 60 minutes). At f88e0b8 it takes 43,634
+  LUT4-equivalents per superlayer (43,438 before) and 71 % of the device's
+  LUT places alone. Every seed ends in the pick loop, from a place's offer
+  through one port's 64-entry priority tree and the win into that place's
+  next offer, with about 3.3 ns of logic and 83 to 87 % routing, because the
+  32 places and eight trees spread over most of the device
+  (`runs/vote-prep-f88e0b8.md`). A smaller table or a pick over two cycles
+  would shorten it, but a place that waits a cycle before offering its next
+  group keeps only about 94.5 %, a pick without the urgent class 93.79 % on
+  seed 2, and a table of 12 + 12 places 95.31 % on seed 2
+  (`runs/vote-path-capacity.md`).
+- The segment finder reaches 104.99 and 101.03 MHz alone on seeds 1 and 2
+  at 3e9f807, at 37,580 LUT4-equivalents, against 107.01 and against the
+  first data path's 115.7 and 110.3 (96.45 and 90.73 at f66f4ab with its
+  RAMs protected, 98.20 and 94.63 at 67eea24, 91.75 and 91.92 at 29e687f).
+  Both seeds end in the selection of the kept combination, from a lane's
+  chi2 through the compare and the win decision into `win_set` and
+  `win_combo` (9.52 and 9.90 ns, about 7.1 ns of routing toward the
+  multipliers), and on seed 2 the products behind it take as long
+  (`runs/seg-timing-3e9f807.md`). Its association takes 12 cycles against
+  the plan's 8, so no stage can be added without moving the output cycle.
+  Hold is not reported out of context.
+- `.ci/run` took 17 minutes 14 seconds on a clean clone of 2a5239f, with
+  two place-and-route runs beside it (11 minutes 11 seconds at 13ed7c3, 11
   minutes 28 seconds at 2245de3, 16
   minutes 52 seconds at 12b7b4a, 9 minutes 53 seconds at ec363f2).
   Verilator's lint of the whole design took about 5 minutes at 12b7b4a and
