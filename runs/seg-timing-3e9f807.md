@@ -113,6 +113,47 @@ which 3.07 ns is the multiplier.
   stage 0 rows, so a few hundred LUT4-equivalents of the figures above are
   noise of the ABC mapping. The second of them placed at 101.19 and 93.34 MHz,
   limited by the products (10.71 ns) and the selection (10.53 ns).
+- The positions of the kept combination were taken from the lanes instead of
+  being selected behind the win registers. Every lane carried the four
+  positions of its combination in flip-flops from its first stage to its
+  chi2, the selection registered the kept lane's positions (`win_y`) with its
+  combination, and the multipliers took them without the 4:1 select. Only the
+  bin still waited in LUT RAM in `seg_sl` (16 x 6 instead of 16 x 214). The
+  unit synthesised to 37,239 LUT4-equivalents (26,665 LUT4, 3,877 CCU2C,
+  1,410 DPR16X4) with 12,782 flip-flops, and placed at 102.72 and 94.56 MHz on
+  seeds 1 and 2, with 21 and 49 register inputs over 9.35 ns.
+
+  The products came down from 9.28 and 9.90 ns to 8.42 and 8.92 ns, but the
+  selection rose from 9.52 and 9.90 ns to 9.73 and 10.57 ns. Each win bit now
+  drives the AND-OR of 63 bits instead of 11, and the placer spread the
+  decision towards the registers of the positions. On seed 1 the net from the
+  last LUT of the decision to the AND-OR of `win_y` alone took 2.61 ns:
+
+      seed 1
+      clk-to-q  0.40  0.40 Source g_lane[7].u_lane.out_chi2_TRELLIS_FF_Q_1.Q
+      routing   2.61  8.47 Net win_combo_d_LUT4_Z_1_D_LUT4_Z_3_B[2] (110,33) -> (100,65)
+      setup     0.00  9.73 Source win_y_TRELLIS_FF_Q_2.DI
+      2.73 ns logic, 7.01 ns routing
+      seed 2
+      clk-to-q  0.40  0.40 Source g_lane[7].u_lane.out_chi2_TRELLIS_FF_Q_2.Q
+      routing   1.48  7.02 Net win_d_..._Z[4] (98,33) -> (105,47)
+      setup     0.00 10.57 Source win_set_TRELLIS_FF_Q_17.M
+      2.74 ns logic, 7.83 ns routing
+
+  | | 3e9f807 | positions from the lanes |
+  |---|---|---|
+  | LUT4-equivalents | 37,580 | 37,239 |
+  | Fmax seed 1, seed 2 (MHz) | 104.99, 101.03 | 102.72, 94.56 |
+  | selection, seeds 1 and 2 (ns) | 9.52, 9.90 | 9.73, 10.57 |
+  | products, seeds 1 and 2 (ns) | 9.28, 9.90 | 8.42, 8.92 |
+  | first two peaks, seeds 1 and 2 (ns) | 8.71, 8.83 | 9.22, 9.24 |
+
+  The lockstep passed seeds 1 to 5 of 200,000 cycles and failed with 156
+  differences in 60,000 cycles on a planted `+ 1` in the layer-2 position of
+  every lane, and `make lint`, `unit-secded`, `unit-seg` and the five core
+  and five top-level cases above passed. The change was not kept. The
+  positions only pay off if their selection does not load the win decision,
+  for example when a second copy of the decision drives them.
 
 ## Verification
 
