@@ -158,8 +158,11 @@ Size and timing
   chi2 through the compare and the win decision into `win_set` and
   `win_combo` (9.52 and 9.90 ns, about 7.1 ns of routing toward the
   multipliers), and on seed 2 the products behind it take as long
-  (`runs/seg-timing-3e9f807.md`). Its association takes 12 cycles against
-  the plan's 8, so no stage can be added without moving the output cycle.
+  (`runs/seg-timing-3e9f807.md`). Three reworks have missed 107 MHz
+  (29e687f, 67eea24 and 3e9f807), and a fourth, which registered the kept
+  lane's positions beside its combination, routed at 102.72 and 94.56 MHz and
+  was not kept. Its association takes 12 cycles against the plan's 8, so no
+  stage can be added without moving the output cycle.
   Hold is not reported out of context.
 - `.ci/run` took 17 minutes 14 seconds on a clean clone of 2a5239f, with
   two place-and-route runs beside it (11 minutes 11 seconds at 13ed7c3, 11
