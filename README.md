@@ -85,7 +85,7 @@ and counted, and the shorter back-end schedule.
 | Fits the device | open | 211,810 LUT4-equivalents against 83,640 and the plan's budget of 66,500 at 2a5239f, with every distributed RAM of the data path protected (211,522 at 13ed7c3, 190,904 at a849741, 182,118 at ec363f2, 168,981 for the first data path); every unit of the data path is over its budget; flip-flops (74,772), EBRs (122) and multipliers (68) fit | `make synth` in `.ci/run` at 2a5239f, review row D24 |
 | Every clock met, placed and routed at full size | open | cannot run until the design fits; the place-and-route gate fails until then | review row D24 |
 | Triplicated copies survive synthesis and sit in three bands | copies met, bands not yet placed | 300 triplicated registers, 7,647 flip-flops in copies, each with three copies | `runs/rev2-c4b6d2c.md` |
-| Single upsets in protected state never reach the outputs | met for the triplicated registers and the distributed RAMs in simulation, open for four classes of plain registers | 219 of 226 register upsets pass at 2ed012a, as at aad2bff, every one in a triplicated class among them, and the 7 failures are in the same four plain classes; with the RAMs protected at 13ed7c3 104 of 104 sampled RAM upsets in 13 classes and the 3 directed upsets pass, against 38 of 40 and 0 of 3 on the unprotected RAMs of 2ed012a; both negative checks held; the register rows were not rerun at 13ed7c3 | `runs/faults-ram-13ed7c3.md`, `runs/faults-ram-2ed012a.md`, `make faults` |
+| Single upsets in protected state never reach the outputs | met for the triplicated registers and the distributed RAMs in simulation, open for four classes of plain registers | 219 of 226 register upsets pass at 2ed012a, as at aad2bff, every one in a triplicated class among them, and the 7 failures are in the same four plain classes; with the RAMs protected 104 of 104 sampled RAM upsets in 13 classes and the 3 directed upsets pass at 13ed7c3 and again at 2a5239f, against 38 of 40 and 0 of 3 on the unprotected RAMs of 2ed012a; both negative checks held; the register rows were not rerun after 2ed012a | `runs/speed-size-2a5239f.md`, `runs/faults-ram-13ed7c3.md`, `runs/faults-ram-2ed012a.md`, `make faults` |
 | Golden image and flash layout | golden image met, flash open | the golden image is routed on the full device with every clock met and no hold violation on seeds 1 to 4 at 027d675; the flash check passes a stand-in and rejects six bad images; the operational image is not assembled | `runs/golden-027d675.md`, `make golden` |
 | Every port has its pin and I/O standard | met | 40 port bits, banks and sides checked against the package database | `make check-pins` |
 | Each unit a third faster than its clock when placed alone | open for the vote generator, segment finder and link receiver | histogram plane 117.0 and 113.6 MHz, correlator 119.9 and 113.9, control 115.9, 110.0 and 121.2 (all against 107); vote generator 44.10, 48.38 and 45.59 with router2 at f88e0b8, and 51.44 on seed 3 with the default router, which did not finish seeds 1 and 2 in 60 minutes (42.61, 42.62 and 45.64 with router2 at 2f4e8e1; 100.0, 93.5 and 98.6 for the first data path); segment finder 104.99 and 101.03 at 3e9f807 (96.45 and 90.73 at f66f4ab; 115.7 and 110.3 for the first data path); one lane's link clock 158.7 MHz on seed 1 against 160 | `runs/speed-size-2a5239f.md`, `runs/vote-prep-f88e0b8.md`, `runs/seg-timing-3e9f807.md`, `runs/ooc-timing-cc9b7ea.md`, `runs/rev2-c4b6d2c.md` |

@@ -54,12 +54,25 @@ efficiency stands.
   generator's jobs made it 196 larger than at 13ed7c3, and the segment
   finder's changes made it 52 smaller.
 
+## RAM upsets at 2a5239f
+
+Both units changed, so the RAM rows of `make faults` were run again on the
+clean clone of the CI run, with `ROLES="ram directed negative_ram" JOBS=5
+tb/fault/run.sh` (30 minutes 36 seconds, build included):
+
+```
+104 of 104 RAM upsets and 3 of 3 directed RAM upsets passed, 1 of 1 negative checks held
+```
+
+The 13 RAM classes each took 8 upsets, as at 13ed7c3
+(`runs/faults-ram-13ed7c3.md`).
+
 ## Not run
 
 - Hold out of context, which nextpnr does not report there.
 - Seeds other than those listed.
 - Full-size place and route, which cannot run while the design is about
   2.5 times the device.
-- `make faults`, `make long`, `make coverage`, `make four-state` and the
-  netlist smoke test at 2a5239f. The smoke test passed at fbc2fdc
-  (`runs/smoke-fbc2fdc.md`).
+- The register rows of `make faults`, `make long`, `make coverage`,
+  `make four-state` and the netlist smoke test at 2a5239f. The smoke test
+  passed at fbc2fdc (`runs/smoke-fbc2fdc.md`).
