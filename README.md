@@ -65,10 +65,10 @@ Runs outside CI:
 ## Status
 
 Each row names the run its figure comes from. The test results, synthesis
-and packing figures are from `.ci/run` on a clean clone of commit 2a5239f,
-which passed in 17 minutes 14 seconds on a machine shared with two
-place-and-route runs (68 suites, 0 failed, 4 known misses, no planted fault
-survived). Later commits change only documents and run records. The data path follows revision 3 of the plan: slot groups of
+and packing figures are from `.ci/run` on a clean clone of commit a23fff0,
+which passed in 17 minutes 1 second (68 suites, 0 failed, 4 known misses,
+no planted fault survived), with the same synthesis figures as at 2a5239f,
+whose logic it holds. Later commits change only the README. The data path follows revision 3 of the plan: slot groups of
 two crossings, a vote path sized for the mean rate whose words go straight
 into the histogram's ways before their own scan read, late words skipped
 and counted, and the shorter back-end schedule.
@@ -164,10 +164,12 @@ Size and timing
   was not kept. Its association takes 12 cycles against the plan's 8, so no
   stage can be added without moving the output cycle.
   Hold is not reported out of context.
-- `.ci/run` took 17 minutes 14 seconds on a clean clone of 2a5239f, with
-  two place-and-route runs beside it (11 minutes 11 seconds at 13ed7c3, 11
-  minutes 28 seconds at 2245de3, 16
-  minutes 52 seconds at 12b7b4a, 9 minutes 53 seconds at ec363f2).
+- `.ci/run` took 17 minutes 1 second on a clean clone of a23fff0 (11
+  minutes 11 seconds at 13ed7c3, 11 minutes 28 seconds at 2245de3, 16
+  minutes 52 seconds at 12b7b4a, 9 minutes 53 seconds at ec363f2). The
+  synthesis of the vote generators sets its length. Each took 828 s at
+  a23fff0 against 554 s at 13ed7c3, and each segment finder 499 s against
+  326 s.
   Verilator's lint of the whole design took about 5 minutes at 12b7b4a and
   85 s at a849741, where the vote generator's pick converts faster; the lint
   and the planted fault that lint catches both pay it.
